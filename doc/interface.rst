@@ -1,0 +1,139 @@
+lmm_stepper interface specification
+===================================
+
+1. Ports
+--------
+
+``lmm_stepper`` has the ports below and no others. Every output is driven by a register.
+
+=========================  =====  ======  ===========  ==========================================
+Port                       Dir    Width   Clock        Function
+=========================  =====  ======  ===========  ==========================================
+``clk``                    in     1       n/a          core clock, 937.5 MHz
+``rst_n``                  in     1       async        core reset, active low
+``s_axis_nrm_tdata``       in     64      ``clk``      normals beat
+``s_axis_nrm_tvalid``      in     1       ``clk``      normals beat valid
+``s_axis_nrm_tready``      out    1       ``clk``      normals beat accepted
+``m_axis_fwd_tdata``       out    64      ``clk``      updated log-forward and its tags
+``m_axis_fwd_tvalid``      out    1       ``clk``      output beat valid
+``m_axis_fwd_tlast``       out    1       ``clk``      last forward of a path step
+``m_axis_fwd_tready``      in     1       ``clk``      output beat accepted
+``apb_pclk``               in     1       n/a          APB clock, 250 MHz
+``apb_presetn``            in     1       async        APB reset, active low
+``apb_psel``               in     1       ``apb_pclk`` APB select
+``apb_penable``            in     1       ``apb_pclk`` APB enable
+``apb_pwrite``             in     1       ``apb_pclk`` APB write
+``apb_paddr``              in     12      ``apb_pclk`` APB byte address
+``apb_pwdata``             in     32      ``apb_pclk`` APB write data
+``apb_prdata``             out    32      ``apb_pclk`` APB read data
+``apb_pready``             out    1       ``apb_pclk`` APB ready
+``apb_pslverr``            out    1       ``apb_pclk`` APB error
+``scan_en``                in     1       n/a          scan shift enable
+``scan_in``                in     8       ``clk``      scan chain inputs
+``scan_out``               out    8       ``clk``      scan chain outputs, 0 in the RTL
+=========================  =====  ======  ===========  ==========================================
+
+2. Streams
+----------
+
+2.1 Normals input
+~~~~~~~~~~~~~~~~~
+
+The normals port is an AXI4-Stream slave. One beat carries the normals of one path step, factor
+``k`` in ``tdata[16k+15:16k]`` as a signed 16-bit number with 12 fraction bits. Lanes at and above
+``NUM_FACTORS`` are ignored. A beat is taken when ``tvalid`` and ``tready`` are both 1 at a rising
+edge of ``clk``.
+
+``tready`` is 1 only while a run is in progress, the input FIFO (4 beats) has room, and fewer than
+``PATH_COUNT * NUM_STEPS`` beats have been taken in this run. Beats are used in the path-step order of
+the specification (section 4.1), one per path step. The generator must present them in that order.
+
+2.2 Updated log-forwards output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output port is an AXI4-Stream master. One beat carries one updated log-forward.
+
+==========  =====================================================================
+Bits        Field
+==========  =====================================================================
+``[23:0]``  updated log-forward ``x'``, signed, 19 fraction bits
+``[29:24]`` forward index ``i``
+``[35:30]`` step ``n`` just taken
+``[63:36]`` path number
+==========  =====================================================================
+
+``tlast`` is 1 on the beat of forward ``N-1``, the last of a path step. Beats leave in issue order.
+``tdata`` and ``tlast`` are 0 while ``tvalid`` is 0. A beat, once valid, stays valid and unchanged
+until it is taken.
+
+3. Registers
+------------
+
+The APB3 slave decodes ``apb_paddr[11:2]``. Bits ``[1:0]`` are ignored and every access is 32 bits
+wide. ``PSTRB`` and ``PPROT`` are absent. The table lists the registers. Fields not listed read 0 and
+ignore writes.
+
+===========  ==============  ======  ==================================================================
+Offset       Name            Access  Fields
+===========  ==============  ======  ==================================================================
+``0x000``    INFO            RO      ``[3:0]`` NUM_FACTORS, ``[15:8]`` slots (32), ``[23:16]`` forwards (40)
+``0x004``    CTRL            RW      ``[0]`` run, ``[1]`` clear (writes act, reads 0)
+``0x008``    STATUS          RO      ``[0]`` running, ``[1]`` paused, ``[2]`` idle, ``[3]`` done, ``[4]`` error
+``0x00C``    NUM_FWD         RW      ``[5:0]`` ``N``, the number of forwards, reset 0
+``0x010``    NUM_STEPS       RW      ``[5:0]`` the steps of each path, reset 0
+``0x014``    PATH_COUNT      RW      ``[27:0]`` the paths of a run, reset 0
+``0x018``    PATHS_DONE      RO      ``[27:0]`` paths whose last beat has left in this run
+``0x01C``    CYCLES          RO      ``[31:0]`` ``clk`` cycles spent running or pausing in this run
+``0x020``    STALLS          RO      ``[31:0]`` running cycles with no issue in this run
+``0x024``    LD_INDEX        RW      ``[9:0]`` loading row of the window
+``0x028``    LD_CMD          WO      ``[0]`` write the window to the row, ``[1]`` read the row into it
+``0x030``    LD_DATA0        RW      row bits ``[31:0]``
+``0x034``    LD_DATA1        RW      row bits ``[63:32]``
+``0x038``    LD_DATA2        RW      row bits ``[95:64]``
+``0x03C``    LD_DATA3        RW      row bits ``[127:96]``
+``0x100``    X0[0..39]       RW      ``[23:0]`` initial log-forward ``i`` at ``0x100 + 4 i``
+===========  ==============  ======  ==================================================================
+
+Every register resets to 0 on ``rst_n``, except STATUS, which reads ``idle`` after reset. CYCLES and
+STALLS stop at their maximum value. A row written through the window holds the loadings
+``l_k`` in bits ``[18k+17:18k]`` (``k < 4``, unused factors 0), ``h`` in ``[95:72]``, ``t`` in
+``[111:96]`` and 0 in ``[127:112]``. The loading macros have no reset, so rows must be written before
+a run reads them.
+
+4. Register accesses
+--------------------
+
+4.1 Transfers
+~~~~~~~~~~~~~
+
+An access completes with ``pready`` after its request and acknowledge have crossed both ways, in 4 to
+8 ``apb_pclk`` cycles. ``apb_prdata`` is 0 outside the completing cycle of a read. A write has taken
+effect when it completes, and an LD_CMD command has finished by then: a read of LD_DATA after a read
+command returns the row.
+
+4.2 Errors
+~~~~~~~~~~
+
+An access completes with ``pslverr`` and no effect in these cases:
+
+* the offset is not in the register table;
+* a write to INFO, STATUS, PATHS_DONE, CYCLES or STALLS;
+* a read of LD_CMD;
+* while the engine is not idle, a write to NUM_FWD, NUM_STEPS, PATH_COUNT, LD_INDEX, LD_CMD, LD_DATA0
+  to LD_DATA3 or X0;
+* ``rst_n`` is asserted, or was released less than 4 ``apb_pclk`` cycles before the access.
+
+An erroneous read returns 0.
+
+4.3 Meeting requests
+~~~~~~~~~~~~~~~~~~~~
+
+Only one access is in flight at a time, because the APB protocol issues one. Where an access meets
+the engine, the outcome is fixed:
+
+* A CTRL write that starts a run and the engine's own completion cannot meet, because completion
+  only happens in a run.
+* A CTRL write with ``run = 0`` in the cycle a run completes leaves the engine idle with ``done``.
+* A CTRL write with ``run = 1`` and ``clear = 1`` clears. Clear wins.
+* STATUS, PATHS_DONE, CYCLES and STALLS are sampled in the cycle the request reaches the core.
+* LD_CMD with both bits set writes the row and leaves LD_DATA unchanged.
