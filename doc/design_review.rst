@@ -1,0 +1,190 @@
+lmm_stepper design review
+=========================
+
+1. Scope
+--------
+
+The plan was reviewed against the requirements before any RTL, by reviewers who had no part in it.
+Each row below gives a failing case that they showed, its severity, the answer in the design and the
+test or run that covers it. A second round of cases, found by reading the plan, follows in section 3.
+The state column says whether the covering test or run has passed on the current design.
+
+2. First review
+---------------
+
+The table lists the findings of the first review. Severity S is serious and L is lesser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 20 10
+
+   * - Id
+     - Failing case
+     - Sev
+     - Answer in the design
+     - Covered by
+     - State
+   * - DR-1
+     - With the credit counter at the output FIFO, credits return 33 to 35 cycles after issue, so 32
+       credits give 0.91 to 0.97 updates a cycle, and a registered count over-issues by 2 when
+       ``tready`` is low for 32 cycles.
+     - S
+     - The credit counter is in the scheduler, taken at issue and returned two cycles after a pop.
+       The FIFO has 40 entries against a credit loop of 31 cycles (specification, section 5.3).
+     - bench runs ``workload`` (cycles per update) and ``stalls`` (tready low for 64 cycles or more,
+       overflow assertion, scoreboard)
+     - open
+   * - DR-2
+     - Fifteen multipliers hang on the loading row at K = 3, six of them 18 x 48 bits.
+     - S
+     - The normals are folded into the projections: ``4K`` multipliers, twelve at K = 3. The model
+       fixes the operand narrowing (N4, N9).
+     - first synthesis report by unit; bench runs bit-exact to the model
+     - open
+   * - DR-3
+     - A core reset alone after a CTRL write replays the write from the APB side's toggle, and an APB
+       reset alone starts a transfer nobody issued.
+     - S
+     - Each reset is synchronized into the other domain and holds both ends of the handshake in reset.
+       During a core reset an access completes at once with PSLVERR.
+     - bench run ``resets``
+     - open
+   * - DR-4
+     - A paused run counted as idle accepts a new NUM_STEPS and then hangs.
+     - S
+     - Idle means no run in progress. A paused run is not idle. Configuration, X0 and window writes
+       complete with PSLVERR while not idle. Clear aborts a paused run.
+     - bench runs ``pause`` and ``apb``
+     - open
+   * - DR-5
+     - A start with ``N = 0`` or ``NUM_STEPS = 0`` hangs on an empty sweep or wraps the sweep.
+     - S
+     - A start is refused unless ``1 <= N <= 40`` and ``1 <= NUM_STEPS <= N``. ``PATH_COUNT = 0``
+       completes at once.
+     - bench run ``edges``
+     - open
+   * - DR-6
+     - A window read while running takes the single-port loading macro from the pipeline.
+     - S
+     - Window commands complete with PSLVERR unless idle.
+     - bench run ``apb``
+     - open
+   * - DR-7
+     - Abutted macros block three of four loading pin faces and four of five state pin faces.
+     - S
+     - Loading macros in two mirrored pairs and state macros mirrored, each pin face on a channel.
+     - floorplan run: layout picture, global route overflow, pin access
+     - open
+   * - DR-8
+     - A 50 ps SRAM clock advance at SS is about 26 ps at FF, so thousands of hold cells appear.
+     - S
+     - Each SRAM clock pin has its own tap buffer, hung on the register tree after the tree is built and
+       advanced by at least 50 ps at FF.
+     - clock-tree run: SRAM clock arrival at FF and SS, hold cells on SRAM inputs
+     - open
+   * - DR-9
+     - ``scan_en`` held at 1 by case analysis leaves the chains untimed in the flow.
+     - S
+     - Case analysis ``scan_en = 0`` in the functional mode only. The shift mode and the flow leave it
+       free.
+     - sign-off timing in shift mode
+     - open
+   * - DR-10
+     - The plan's 8,000 flops leaves out storage and pipeline carry, about 11,000 to 12,500 flops.
+     - S
+     - Flops and cells are counted by unit at the first synthesis for K = 2, 3 and 4.
+     - first synthesis report
+     - open
+   * - L1
+     - The stage list lacked the state-read travel stage.
+     - L
+     - Cycle 2 registers the read data (specification, section 5.1).
+     - bench runs bit-exact; placed timing
+     - open
+   * - L2
+     - The kit's register-file model has single-port pins and no write mask, and both kit models OR
+       writes into the word.
+     - L
+     - Own behavioural models of both macros, pin for pin with their LEF.
+     - sign-off check ``macros``; bench runs
+     - open
+   * - L3
+     - ``tdata`` and ``tlast`` at 0 while ``tvalid`` is 0 needs a reset output register.
+     - L
+     - The output register is reset.
+     - bench AXI rule checks
+     - open
+   * - L4
+     - Beats beyond a run, or buffered at an abort, shift the next run's normals.
+     - L
+     - A run takes exactly ``PATH_COUNT * NUM_STEPS`` beats, and an abort empties the FIFO.
+     - bench runs ``edges`` and ``pause``
+     - open
+   * - L5
+     - A check that rows exceed 1,024 could never fire.
+     - L
+     - Removed. ``N <= 40`` needs 820 rows.
+     - none needed
+     - closed
+   * - L6
+     - Scan shift drives the SRAMs' enables.
+     - L
+     - The wrappers hold chip and write enables off while ``scan_en`` is 1.
+     - scan shift simulation with macro contents checked
+     - open
+   * - L7
+     - Chain ends far from the west edge miss their port budget.
+     - L
+     - Chain ends sit near the west edge.
+     - floorplan check script; sign-off port timing
+     - open
+   * - L8
+     - A routing obstruction over a box die's notch blocks the generator in the abstract.
+     - L
+     - The die is an L polygon.
+     - floorplan run
+     - open
+   * - L9
+     - No power figure stood behind the IR budget.
+     - L
+     - Power is estimated at synthesis and placement before the grid is sized.
+     - placement run power estimate; sign-off ``ir``
+     - open
+   * - L10
+     - M7 via landings exist only where M8 crosses M6, and pass-through registers need hold repair.
+     - L
+     - Via stacks where straps cross. Hold cells on pass-through registers are counted.
+     - power-grid run; clock-tree run hold-cell count
+     - open
+
+3. Second review
+----------------
+
+The table lists the cases of the second review, found by reading the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 20 10
+
+   * - Id
+     - Failing case
+     - Sev
+     - Answer in the design
+     - Covered by
+     - State
+   * - R2-1
+     - After a clear, a beat held at the port by the generator is taken as path 0, step 0 of the next
+       run, so every later path step is one beat late.
+     - S
+     - The port takes beats only in a run. After an abort the generator must be reset, with
+       ``tvalid`` low, before the next start (specification, section 6.2).
+     - bench run ``pause``: abort with a beat held at the port, generator reset, restart bit-exact
+     - open
+   * - R2-2
+     - A clear written while a pause waits for its path-step boundary, with credits exhausted, has no
+       defined result.
+     - S
+     - A clear while running or pausing acts as a pause and aborts to idle when the pause completes.
+       Only complete path steps leave the port.
+     - bench run ``pause``: clear during a stalled sweep
+     - open
