@@ -1,0 +1,114 @@
+// ---------------------------------------------------------------------------
+// lmm_model.h: bit-exact model of the forward-rate path stepper
+// ---------------------------------------------------------------------------
+// Every quantity is an int64_t holding the integer of its fixed-point format
+// (doc/spec.rst, section 3.1). The functions lmm_n1 .. lmm_n10 are the
+// narrowing points N1 .. N10 of section 3.3, one each.
+
+#ifndef LMM_MODEL_H
+#define LMM_MODEL_H
+
+#include <stdint.h>
+
+// Sizes
+#define LMM_MAX_FACTORS  4
+#define LMM_SLOTS        32
+#define LMM_MAX_FORWARDS 40
+#define LMM_ROW_COUNT    1024
+
+// Widths and fraction bits
+#define LMM_LFWD_WIDTH       24
+#define LMM_LFWD_FRACTION    19
+#define LMM_ACCRUAL_WIDTH    16
+#define LMM_ACCRUAL_FRACTION 12
+#define LMM_LOADING_WIDTH    18
+#define LMM_LOADING_FRACTION 17
+#define LMM_NORMAL_WIDTH     16
+#define LMM_NORMAL_FRACTION  12
+#define LMM_WEIGHT_WIDTH     18
+#define LMM_WEIGHT_FRACTION  17
+#define LMM_ACCUM_WIDTH      48
+#define LMM_ACCUM_FRACTION   34
+#define LMM_OPERAND_WIDTH    24
+#define LMM_OPERAND_FRACTION 18
+
+// Output beat fields
+#define LMM_BEAT_FORWARD_SHIFT 24
+#define LMM_BEAT_STEP_SHIFT    30
+#define LMM_BEAT_PATH_SHIFT    36
+#define LMM_PATH_BITS          28
+
+// Narrowing points that saturate, indexed 1 .. 10 as N1 .. N10
+#define LMM_POINTS 11
+
+typedef struct {
+    uint64_t lower[LMM_POINTS];
+    uint64_t upper[LMM_POINTS];
+} lmm_saturation_t;
+
+// One loading row, 128 bits
+typedef struct {
+    uint64_t low;    // bits [63:0]
+    uint64_t high;   // bits [127:64]
+} lmm_row_t;
+
+// Fields of one loading row
+typedef struct {
+    int64_t loading[LMM_MAX_FACTORS];
+    int64_t half_variance;
+    int64_t accrual;
+} lmm_row_fields_t;
+
+// One run of the engine, as the registers, the loading macros and the normals stream give it
+typedef struct {
+    int             forwards;      // NUM_FWD, N
+    int             steps;         // NUM_STEPS
+    uint32_t        paths;         // PATH_COUNT
+    int             factors;       // NUM_FACTORS, K
+    int64_t         x0[LMM_MAX_FORWARDS];
+    const lmm_row_t *rows;         // rows 0 .. base(steps) - 1
+    const uint64_t  *normals;      // beats, paths * steps of them, in the order taken
+} lmm_config_t;
+
+// Output beat consumer: tdata and tlast, in issue order
+typedef void (*lmm_emit_t)(void *context, uint64_t tdata, int tlast);
+
+// Rounding and saturation (section 3.2)
+int64_t lmm_rne(int64_t value, int shift);
+int64_t lmm_sat(int64_t value, int width, uint64_t *lower, uint64_t *upper);
+int64_t lmm_sign_extend(uint64_t value, int width);
+
+// Drift weight by table and interpolation (section 3.4)
+int64_t lmm_drift_weight(int64_t argument, lmm_saturation_t *saturation, int point);
+
+// Narrowing points (section 3.3)
+int64_t lmm_n1_weight_argument(int64_t lfwd, int64_t accrual, lmm_saturation_t *saturation);
+int64_t lmm_n2_drift_weight(int64_t argument, lmm_saturation_t *saturation);
+int64_t lmm_n3_accumulate(int64_t accum, int64_t weight, int64_t loading);
+int64_t lmm_n4_predictor_operand(int64_t accum, int64_t normal, lmm_saturation_t *saturation);
+int64_t lmm_n5_predicted(int64_t lfwd, const int64_t *loading, const int64_t *operand,
+                         int64_t half_variance, int factors, lmm_saturation_t *saturation);
+int64_t lmm_n6_weight_argument(int64_t predicted, int64_t accrual, lmm_saturation_t *saturation);
+int64_t lmm_n7_drift_weight(int64_t argument, lmm_saturation_t *saturation);
+int64_t lmm_n8_accumulate(int64_t accum, int64_t weight, int64_t loading);
+int64_t lmm_n9_corrector_operand(int64_t accum, int64_t corrector_accum, int64_t normal,
+                                 lmm_saturation_t *saturation);
+int64_t lmm_n10_updated(int64_t lfwd, const int64_t *loading, const int64_t *operand,
+                        int64_t half_variance, int factors, lmm_saturation_t *saturation);
+
+// Rows, normals and beats
+int      lmm_row_base(int forwards, int step);
+void     lmm_row_unpack(lmm_row_t row, lmm_row_fields_t *fields);
+lmm_row_t lmm_row_pack(const lmm_row_fields_t *fields);
+int64_t  lmm_beat_normal(uint64_t beat, int factor);
+uint64_t lmm_beat_tdata(int64_t lfwd, int forward, int step, uint32_t path);
+
+// One path step of one path: log-forwards step .. N-1 updated in place
+void lmm_path_step(int64_t *lfwd, const lmm_row_t *rows, int forwards, int step, int factors,
+                   uint64_t normals, lmm_saturation_t *saturation);
+
+// A whole run in the scheduler order of section 4.1; returns the beat count, or -1 on a refused start
+int64_t lmm_run(const lmm_config_t *config, lmm_emit_t emit, void *context, lmm_saturation_t *saturation);
+int64_t lmm_output_count(int forwards, int steps, uint32_t paths);
+
+#endif
