@@ -1,0 +1,43 @@
+// ---------------------------------------------------------------------------
+// lmm_profile.h: seeded inputs for the model's test cases
+// ---------------------------------------------------------------------------
+
+#ifndef LMM_PROFILE_H
+#define LMM_PROFILE_H
+
+#include <stdint.h>
+
+#include "lmm_model.h"
+
+// Largest path count a case may hold in memory
+#define LMM_CASE_MAX_PATHS (1u << 20)
+
+// splitmix64 with a Box-Muller spare
+typedef struct {
+    uint64_t state;
+    int      has_spare;
+    double   spare;
+} lmm_random_t;
+
+// Inputs of one run: configuration, loading rows and normals beats
+typedef struct {
+    lmm_config_t config;
+    lmm_row_t    rows[LMM_ROW_COUNT];
+    int          row_count;
+    int64_t      beat_count;
+    uint64_t    *normals;
+} lmm_case_t;
+
+void     lmm_random_seed(lmm_random_t *random, uint64_t seed);
+uint64_t lmm_random_next(lmm_random_t *random);
+double   lmm_random_uniform(lmm_random_t *random);
+double   lmm_random_gaussian(lmm_random_t *random);
+int64_t  lmm_random_range(lmm_random_t *random, int64_t minimum, int64_t maximum);
+int64_t  lmm_quantize(double value, int fraction, int width);
+
+// Both return 0, or -1 when the sizes are out of range or memory runs out
+int  lmm_case_realistic(lmm_case_t *run, int forwards, int steps, uint32_t paths, int factors, uint64_t seed);
+int  lmm_case_extreme(lmm_case_t *run, int forwards, int steps, uint32_t paths, int factors, uint64_t seed);
+void lmm_case_free(lmm_case_t *run);
+
+#endif

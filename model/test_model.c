@@ -1,0 +1,492 @@
+// ---------------------------------------------------------------------------
+// test_model.c: unit, table, accuracy and scheduler checks of the model
+// ---------------------------------------------------------------------------
+// Each check prints PASS or FAIL and its figures. The program exits 1 if any
+// check fails.
+
+#include <math.h>
+#include <stdio.h>
+#include <stdlib.h>
+#include <string.h>
+
+#include "lmm_dwu_table.h"
+#include "lmm_model.h"
+#include "lmm_profile.h"
+
+// Bounds of the accuracy checks.
+// g: the spec's interpolation bound of 6.1 LSB, plus 0.5 LSB for the table's rounding
+// and 0.5 LSB for the weight's.
+#define WEIGHT_ERROR_BOUND_LSB 7.1
+// Path: 2^-13 in the log-forward after 40 steps, a relative error of 1.2e-4 in F.
+#define PATH_ERROR_BOUND_LSB   64.0
+#define RANDOM_RNE_VALUES      1000000
+#define PATH_SEED              1
+#define WORKLOAD_PATHS         64
+
+static int failures;
+
+static void report(const char *check, int failed, const char *figures)
+{
+    printf("%-10s %s  %s\n", check, failed ? "FAIL" : "PASS", figures);
+    if (failed)
+        failures += 1;
+}
+
+// g(y) = e^y / (1 + e^y) in double precision
+static double drift_weight_double(double argument)
+{
+    double growth = exp(argument);
+    return growth / (1.0 + growth);
+}
+
+// ---------------------------------------------------------------------------
+// rne and sat
+// ---------------------------------------------------------------------------
+
+typedef struct {
+    int64_t value;
+    int     shift;
+    int64_t expected;
+} rne_case_t;
+
+static void check_rne(void)
+{
+    static const rne_case_t cases[] = {
+        {0, 1, 0},   {1, 1, 0},   {2, 1, 1},   {3, 1, 2},   {5, 1, 2},   {7, 1, 4},
+        {-1, 1, 0},  {-2, 1, -1}, {-3, 1, -2}, {-5, 1, -2}, {-7, 1, -4},
+        {5, 2, 1},   {6, 2, 2},   {7, 2, 2},   {10, 2, 2},  {14, 2, 4},  {9, 2, 2},
+        {-5, 2, -1}, {-6, 2, -2}, {-7, 2, -2}, {-10, 2, -2}, {-14, 2, -4}, {-9, 2, -2},
+        {-7, 0, -7}, {7, 0, 7},
+        {((int64_t)1 << 62) + ((int64_t)1 << 15), 16, (int64_t)1 << 46},
+        {((int64_t)1 << 62) + 3 * ((int64_t)1 << 15), 16, ((int64_t)1 << 46) + 2},
+        {-((int64_t)1 << 62) - ((int64_t)1 << 15), 16, -((int64_t)1 << 46)},
+        {-((int64_t)1 << 62) - 3 * ((int64_t)1 << 15), 16, -((int64_t)1 << 46) - 2},
+    };
+    int  count  = (int)(sizeof(cases) / sizeof(cases[0]));
+    int  wrong  = 0;
+    char figures[160];
+
+    for (int c = 0; c < count; c++) {
+        int64_t result = lmm_rne(cases[c].value, cases[c].shift);
+        if (result != cases[c].expected) {
+            printf("  rne(%lld, %d) = %lld, expected %lld\n", (long long)cases[c].value, cases[c].shift,
+                   (long long)result, (long long)cases[c].expected);
+            wrong += 1;
+        }
+    }
+
+    // rint rounds half to even, and v / 2^s is exact in double for |v| < 2^52
+    lmm_random_t random;
+    lmm_random_seed(&random, 0x726E65);
+    for (int r = 0; r < RANDOM_RNE_VALUES; r++) {
+        int64_t value  = lmm_random_range(&random, -((int64_t)1 << 52), (int64_t)1 << 52);
+        int     shift  = (int)lmm_random_range(&random, 1, 30);
+        int64_t result = lmm_rne(value, shift);
+        if ((double)result != rint(ldexp((double)value, -shift)))
+            wrong += 1;
+    }
+
+    snprintf(figures, sizeof(figures), "%d fixed cases, %d random values against rint, %d wrong", count,
+             RANDOM_RNE_VALUES, wrong);
+    report("rne", wrong != 0, figures);
+}
+
+typedef struct {
+    int64_t  value;
+    int      width;
+    int64_t  expected;
+    uint64_t lower;
+    uint64_t upper;
+} sat_case_t;
+
+static void check_sat(void)
+{
+    static const sat_case_t cases[] = {
+        {8388607, 24, 8388607, 0, 0},   {8388608, 24, 8388607, 0, 1},  {-8388608, 24, -8388608, 0, 0},
+        {-8388609, 24, -8388608, 1, 0}, {0, 24, 0, 0, 0},              {-1, 24, -1, 0, 0},
+        {131071, 18, 131071, 0, 0},     {131072, 18, 131071, 0, 1},    {-131072, 18, -131072, 0, 0},
+        {-131073, 18, -131072, 1, 0},   {(int64_t)1 << 50, 24, 8388607, 0, 1},
+        {-((int64_t)1 << 50), 24, -8388608, 1, 0},
+    };
+    int  count = (int)(sizeof(cases) / sizeof(cases[0]));
+    int  wrong = 0;
+    char figures[160];
+
+    for (int c = 0; c < count; c++) {
+        uint64_t lower  = 0;
+        uint64_t upper  = 0;
+        int64_t  result = lmm_sat(cases[c].value, cases[c].width, &lower, &upper);
+        if (result != cases[c].expected || lower != cases[c].lower || upper != cases[c].upper) {
+            printf("  sat_%d(%lld) = %lld, counts %llu/%llu\n", cases[c].width, (long long)cases[c].value,
+                   (long long)result, (unsigned long long)lower, (unsigned long long)upper);
+            wrong += 1;
+        }
+    }
+
+    snprintf(figures, sizeof(figures), "%d cases at and beyond the bounds, %d wrong", count, wrong);
+    report("sat", wrong != 0, figures);
+}
+
+// ---------------------------------------------------------------------------
+// Drift-weight table and accuracy of g
+// ---------------------------------------------------------------------------
+
+static void check_table(void)
+{
+    int64_t maximum = ((int64_t)1 << LMM_WEIGHT_FRACTION) - 1;
+    int     wrong   = 0;
+    int     largest = 0;
+    char    figures[160];
+
+    for (int m = 0; m <= LMM_DWU_SEGMENTS; m++) {
+        double  scaled   = ldexp(drift_weight_double(-16.0 + m / 16.0), LMM_WEIGHT_FRACTION);
+        int64_t expected = (int64_t)rint(scaled);
+        if (expected > maximum)
+            expected = maximum;
+
+        int bad = lmm_dwu_base[m] != expected || lmm_dwu_base[m] < 0 || lmm_dwu_base[m] > maximum;
+        if (m > 0 && lmm_dwu_base[m] < lmm_dwu_base[m - 1])
+            bad = 1;
+        if (bad) {
+            printf("  T[%d] = %d, expected %lld\n", m, lmm_dwu_base[m], (long long)expected);
+            wrong += 1;
+        }
+    }
+
+    for (int j = 0; j < LMM_DWU_SEGMENTS; j++) {
+        int slope = lmm_dwu_slope[j];
+        if (slope != lmm_dwu_base[j + 1] - lmm_dwu_base[j] || slope < 0 || slope > 2048) {
+            printf("  D[%d] = %d\n", j, slope);
+            wrong += 1;
+        }
+        if (slope > largest)
+            largest = slope;
+    }
+
+    snprintf(figures, sizeof(figures), "T monotone, T <= 2^17-1, D = T[j+1]-T[j] <= 2048 (largest %d), %d wrong",
+             largest, wrong);
+    report("table", wrong != 0, figures);
+}
+
+// every 24-bit argument: |w - g(y)|, and w monotone in y
+static void check_weight_accuracy(void)
+{
+    lmm_saturation_t saturation;
+    int64_t          count    = (int64_t)1 << LMM_LFWD_WIDTH;
+    int64_t          previous = -1;
+    int64_t          worst_y  = 0;
+    double           worst    = 0.0;
+    int              wrong    = 0;
+    char             figures[200];
+
+    memset(&saturation, 0, sizeof(saturation));
+    for (int64_t u = 0; u < count; u++) {
+        int64_t argument = u - (count >> 1);
+        int64_t weight   = lmm_drift_weight(argument, &saturation, 2);
+        double  error    = fabs(ldexp((double)weight, -LMM_WEIGHT_FRACTION)
+                                - drift_weight_double(ldexp((double)argument, -LMM_LFWD_FRACTION)));
+
+        if (error > worst) {
+            worst   = error;
+            worst_y = argument;
+        }
+        if (weight < previous)
+            wrong += 1;
+        previous = weight;
+    }
+    if (saturation.lower[2] || saturation.upper[2])
+        wrong += 1;
+
+    double worst_lsb = ldexp(worst, LMM_WEIGHT_FRACTION);
+    snprintf(figures, sizeof(figures),
+             "largest |w - g(y)| over 2^24 arguments %.3e = %.3f LSB at y = %.6f (bound %.1f LSB), "
+             "%d not monotone or saturated",
+             worst, worst_lsb, ldexp((double)worst_y, -LMM_LFWD_FRACTION), WEIGHT_ERROR_BOUND_LSB, wrong);
+    report("g", worst_lsb > WEIGHT_ERROR_BOUND_LSB || wrong != 0, figures);
+}
+
+// ---------------------------------------------------------------------------
+// Row, normals and beat packing
+// ---------------------------------------------------------------------------
+
+static void check_packing(void)
+{
+    lmm_row_fields_t fields = {{-131072, 131071, -1, 77}, -8388608, 32767};
+    lmm_row_fields_t back;
+    int              wrong = 0;
+    char             figures[160];
+
+    // row layout: l_k at [18k+17:18k], h at [95:72], t at [111:96], [127:112] zero
+    lmm_row_t row = lmm_row_pack(&fields);
+    lmm_row_unpack(row, &back);
+    if (memcmp(&fields, &back, sizeof(fields)))
+        wrong += 1;
+    if ((row.high >> 48) != 0)
+        wrong += 1;
+    if ((row.low & 0x3FFFFull) != 0x20000ull || ((row.high >> 8) & 0xFFFFFFull) != 0x800000ull)
+        wrong += 1;
+    if (((row.high >> 32) & 0xFFFFull) != 0x7FFFull)
+        wrong += 1;
+
+    // normals: factor k in tdata[16k+15:16k]
+    uint64_t beat = 0x8000FFFF7FFF0001ull;
+    if (lmm_beat_normal(beat, 0) != 1 || lmm_beat_normal(beat, 1) != 32767)
+        wrong += 1;
+    if (lmm_beat_normal(beat, 2) != -1 || lmm_beat_normal(beat, 3) != -32768)
+        wrong += 1;
+
+    // output beat: x' [23:0], i [29:24], n [35:30], path [63:36]
+    uint64_t tdata = lmm_beat_tdata(-1, 39, 38, 0x0FFFFFFF);
+    if (tdata != (0xFFFFFFull | (39ull << 24) | (38ull << 30) | (0x0FFFFFFFull << 36)))
+        wrong += 1;
+
+    snprintf(figures, sizeof(figures), "row layout, normals lanes and output beat fields, %d wrong", wrong);
+    report("packing", wrong != 0, figures);
+}
+
+// ---------------------------------------------------------------------------
+// Scheduler order
+// ---------------------------------------------------------------------------
+
+#define RECORD_LIMIT 4096
+
+typedef struct {
+    int      count;
+    uint64_t tdata[RECORD_LIMIT];
+    int      tlast[RECORD_LIMIT];
+} record_t;
+
+static void record_beat(void *context, uint64_t tdata, int tlast)
+{
+    record_t *record = context;
+
+    if (record->count < RECORD_LIMIT) {
+        record->tdata[record->count] = tdata;
+        record->tlast[record->count] = tlast;
+    }
+    record->count += 1;
+}
+
+static int field(uint64_t tdata, int shift, int width)
+{
+    return (int)((tdata >> shift) & ((1ull << width) - 1));
+}
+
+// expected turn t of N = 3, NUM_STEPS = 2, PATH_COUNT = 33:
+// paths 0 .. 31 at step 0, then at step 1, then path 32 (slot 0) at steps 0 and 1
+static void expected_turn(int turn, int *path, int *step)
+{
+    if (turn < 64) {
+        *path = turn % 32;
+        *step = turn / 32;
+        return;
+    }
+    *path = 32;
+    *step = turn - 64;
+}
+
+static void check_schedule(void)
+{
+    static record_t record;
+    static uint64_t normals[66];
+    static lmm_row_t rows[5];
+    lmm_config_t    config;
+    int             wrong = 0;
+    int             turn  = 0;
+    char            figures[200];
+
+    memset(&config, 0, sizeof(config));
+    config.forwards = 3;
+    config.steps    = 2;
+    config.paths    = 33;
+    config.factors  = 3;
+    config.rows     = rows;
+    config.normals  = normals;
+
+    // beats of each turn: forwards n .. N-1, tlast on N-1
+    record.count = 0;
+    int64_t outputs = lmm_run(&config, record_beat, &record, 0);
+    if (outputs != 165 || record.count != 165 || lmm_output_count(3, 2, 33) != 165)
+        wrong += 1;
+    for (int b = 0; b < record.count && b < RECORD_LIMIT; turn++) {
+        int path;
+        int step;
+        expected_turn(turn, &path, &step);
+        for (int i = step; i < 3; i++, b++) {
+            uint64_t tdata = record.tdata[b];
+            if (field(tdata, LMM_BEAT_PATH_SHIFT, LMM_PATH_BITS) != path
+                || field(tdata, LMM_BEAT_STEP_SHIFT, 6) != step
+                || field(tdata, LMM_BEAT_FORWARD_SHIFT, 6) != i || record.tlast[b] != (i == 2))
+                wrong += 1;
+        }
+    }
+    if (turn != 66)
+        wrong += 1;
+    int beats = record.count;
+
+    // PATH_COUNT = 0 completes with no beat
+    config.paths = 0;
+    record.count = 0;
+    if (lmm_run(&config, record_beat, &record, 0) != 0 || record.count != 0)
+        wrong += 1;
+
+    // refused starts: N = 0, N = 41, NUM_STEPS = 0, NUM_STEPS > N
+    static const int refused[4][2] = {{0, 1}, {41, 1}, {3, 0}, {3, 4}};
+    config.paths = 1;
+    for (int r = 0; r < 4; r++) {
+        config.forwards = refused[r][0];
+        config.steps    = refused[r][1];
+        if (lmm_run(&config, record_beat, &record, 0) != -1)
+            wrong += 1;
+    }
+
+    snprintf(figures, sizeof(figures), "N 3, 2 steps, 33 paths: %d turns, %d beats in slot order; "
+             "PATH_COUNT 0 and refused starts, %d wrong", turn, beats, wrong);
+    report("schedule", wrong != 0, figures);
+}
+
+// ---------------------------------------------------------------------------
+// Fixed point against double precision, one 40-step path
+// ---------------------------------------------------------------------------
+
+// the algorithm of section 2 in double precision on the same quantized inputs
+static void path_double(const lmm_case_t *run, double updated[LMM_MAX_FORWARDS][LMM_MAX_FORWARDS])
+{
+    double lfwd[LMM_MAX_FORWARDS];
+    int    forwards = run->config.forwards;
+    int    factors  = run->config.factors;
+
+    for (int i = 0; i < forwards; i++)
+        lfwd[i] = ldexp((double)run->config.x0[i], -LMM_LFWD_FRACTION);
+
+    for (int n = 0; n < run->config.steps; n++) {
+        double accum[LMM_MAX_FACTORS]           = {0};
+        double corrector_accum[LMM_MAX_FACTORS] = {0};
+        double normal[LMM_MAX_FACTORS];
+
+        for (int k = 0; k < factors; k++)
+            normal[k] = ldexp((double)lmm_beat_normal(run->normals[n], k), -LMM_NORMAL_FRACTION);
+
+        for (int i = n; i < forwards; i++) {
+            lmm_row_fields_t row;
+            double           loading[LMM_MAX_FACTORS];
+            lmm_row_unpack(run->rows[lmm_row_base(forwards, n) + i - n], &row);
+            double half_variance = ldexp((double)row.half_variance, -LMM_LFWD_FRACTION);
+            double accrual       = ldexp((double)row.accrual, -LMM_ACCRUAL_FRACTION);
+            for (int k = 0; k < factors; k++)
+                loading[k] = ldexp((double)row.loading[k], -LMM_LOADING_FRACTION);
+
+            // predictor
+            double weight    = drift_weight_double(lfwd[i] + accrual);
+            double predicted = lfwd[i] - half_variance;
+            for (int k = 0; k < factors; k++) {
+                accum[k] += weight * loading[k];
+                predicted += loading[k] * (accum[k] + normal[k]);
+            }
+
+            // corrector
+            double corrector_weight = drift_weight_double(predicted + accrual);
+            double next             = lfwd[i] - half_variance;
+            for (int k = 0; k < factors; k++) {
+                corrector_accum[k] += corrector_weight * loading[k];
+                next += loading[k] * ((accum[k] + corrector_accum[k]) / 2.0 + normal[k]);
+            }
+            lfwd[i]       = next;
+            updated[n][i] = next;
+        }
+    }
+}
+
+static void check_path(void)
+{
+    static record_t  record;
+    static lmm_case_t run;
+    static double    updated[LMM_MAX_FORWARDS][LMM_MAX_FORWARDS];
+    lmm_saturation_t saturation;
+    char             figures[300];
+    int              wrong = 0;
+
+    if (lmm_case_realistic(&run, 40, 40, 1, 3, PATH_SEED)) {
+        report("path", 1, "cannot build the realistic case");
+        return;
+    }
+    memset(&saturation, 0, sizeof(saturation));
+    record.count = 0;
+    lmm_run(&run.config, record_beat, &record, &saturation);
+    path_double(&run, updated);
+    if (record.count != 820)
+        wrong += 1;
+
+    // all 820 updates, and each forward's last value (after step i)
+    double largest       = 0.0;
+    double sum           = 0.0;
+    double final_largest = 0.0;
+    double final_sum     = 0.0;
+    for (int b = 0; b < record.count && b < RECORD_LIMIT; b++) {
+        uint64_t tdata = record.tdata[b];
+        int      i     = field(tdata, LMM_BEAT_FORWARD_SHIFT, 6);
+        int      n     = field(tdata, LMM_BEAT_STEP_SHIFT, 6);
+        double   fixed = (double)lmm_sign_extend(tdata, LMM_LFWD_WIDTH);
+        double   error = fabs(fixed - ldexp(updated[n][i], LMM_LFWD_FRACTION));
+
+        sum += error;
+        if (error > largest)
+            largest = error;
+        if (i == n) {
+            final_sum += error;
+            if (error > final_largest)
+                final_largest = error;
+        }
+    }
+    for (int point = 1; point < LMM_POINTS; point++) {
+        if (saturation.lower[point] || saturation.upper[point])
+            wrong += 1;
+    }
+
+    double mean       = sum / record.count;
+    double final_mean = final_sum / LMM_MAX_FORWARDS;
+    snprintf(figures, sizeof(figures),
+             "40 forwards, 40 steps, seed %d, |x' - x'_double| in LSB of 2^-19: all 820 updates largest %.2f "
+             "mean %.3f; last value of each forward largest %.2f mean %.3f (bound %.0f LSB)",
+             PATH_SEED, largest, mean, final_largest, final_mean, PATH_ERROR_BOUND_LSB);
+    report("path", largest > PATH_ERROR_BOUND_LSB || wrong != 0, figures);
+    lmm_case_free(&run);
+}
+
+// the workload's configuration stays clear of every bound
+static void check_workload_range(void)
+{
+    static lmm_case_t run;
+    lmm_saturation_t  saturation;
+    uint64_t          total = 0;
+    char              figures[160];
+
+    if (lmm_case_realistic(&run, 40, 40, WORKLOAD_PATHS, 3, 1)) {
+        report("range", 1, "cannot build the realistic case");
+        return;
+    }
+    memset(&saturation, 0, sizeof(saturation));
+    int64_t outputs = lmm_run(&run.config, 0, 0, &saturation);
+    for (int point = 1; point < LMM_POINTS; point++)
+        total += saturation.lower[point] + saturation.upper[point];
+
+    snprintf(figures, sizeof(figures), "realistic, 40 forwards, 40 steps, %d paths: %lld outputs, %llu saturations",
+             WORKLOAD_PATHS, (long long)outputs, (unsigned long long)total);
+    report("range", total != 0 || outputs != 52480, figures);
+    lmm_case_free(&run);
+}
+
+int main(void)
+{
+    check_rne();
+    check_sat();
+    check_table();
+    check_weight_accuracy();
+    check_packing();
+    check_schedule();
+    check_path();
+    check_workload_range();
+
+    printf("test_model: %s\n", failures ? "FAIL" : "PASS");
+    return failures ? 1 : 0;
+}
