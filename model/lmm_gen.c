@@ -1,9 +1,6 @@
 // ---------------------------------------------------------------------------
 // lmm_gen.c: test case generator for the bench
 // ---------------------------------------------------------------------------
-// lmm_gen --name NAME --forwards N --steps S --paths P --seed SEED
-//         --profile realistic|extreme --out DIR [--factors K]
-// writes DIR/config.hex, x0.hex, rows.hex, normals.hex and expected.hex.
 
 #include <errno.h>
 #include <stdio.h>

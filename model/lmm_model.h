@@ -2,7 +2,7 @@
 // lmm_model.h: bit-exact model of the forward-rate path stepper
 // ---------------------------------------------------------------------------
 // Every quantity is an int64_t holding the integer of its fixed-point format
-// (doc/spec.rst, section 3.1). The functions lmm_n1 .. lmm_n10 are the
+// (specification, section 3.1). The functions lmm_n1 .. lmm_n10 are the
 // narrowing points N1 .. N10 of section 3.3, one each.
 
 #ifndef LMM_MODEL_H

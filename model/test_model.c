@@ -1,8 +1,6 @@
 // ---------------------------------------------------------------------------
 // test_model.c: unit, table, accuracy and scheduler checks of the model
 // ---------------------------------------------------------------------------
-// Each check prints PASS or FAIL and its figures. The program exits 1 if any
-// check fails.
 
 #include <math.h>
 #include <stdio.h>
@@ -14,12 +12,14 @@
 #include "lmm_profile.h"
 
 // Bounds of the accuracy checks.
-// g: the spec's interpolation bound of 6.1 LSB, plus 0.5 LSB for the table's rounding
+// g: the specification's interpolation bound of 6.1 LSB, plus 0.5 LSB for the table's rounding
 // and 0.5 LSB for the weight's.
 #define WEIGHT_ERROR_BOUND_LSB 7.1
 // Path: 2^-13 in the log-forward after 40 steps, a relative error of 1.2e-4 in F.
 #define PATH_ERROR_BOUND_LSB   64.0
 #define RANDOM_RNE_VALUES      1000000
+#define WORKLOAD_ARGUMENT_LOW  (-5 * ((int64_t)1 << LMM_LFWD_FRACTION))
+#define WORKLOAD_ARGUMENT_HIGH (-4 * ((int64_t)1 << LMM_LFWD_FRACTION))
 #define PATH_SEED              1
 #define WORKLOAD_PATHS         64
 
@@ -172,19 +172,28 @@ static void check_table(void)
 static void check_weight_accuracy(void)
 {
     lmm_saturation_t saturation;
-    int64_t          count    = (int64_t)1 << LMM_LFWD_WIDTH;
-    int64_t          previous = -1;
-    int64_t          worst_y  = 0;
-    double           worst    = 0.0;
-    int              wrong    = 0;
-    char             figures[200];
+    int64_t          count          = (int64_t)1 << LMM_LFWD_WIDTH;
+    int64_t          previous       = -1;
+    int64_t          worst_y        = 0;
+    double           worst          = 0.0;
+    double           workload_bias  = 0.0;
+    double           workload_count = 0.0;
+    int              wrong          = 0;
+    char             figures[300];
 
     memset(&saturation, 0, sizeof(saturation));
     for (int64_t u = 0; u < count; u++) {
         int64_t argument = u - (count >> 1);
         int64_t weight   = lmm_drift_weight(argument, &saturation, 2);
-        double  error    = fabs(ldexp((double)weight, -LMM_WEIGHT_FRACTION)
-                                - drift_weight_double(ldexp((double)argument, -LMM_LFWD_FRACTION)));
+        double  exact    = drift_weight_double(ldexp((double)argument, -LMM_LFWD_FRACTION));
+        double  signed_error = ldexp((double)weight, -LMM_WEIGHT_FRACTION) - exact;
+        double  error        = fabs(signed_error);
+
+        // signed error over the workload's arguments, y in [-5, -4]
+        if (argument >= WORKLOAD_ARGUMENT_LOW && argument <= WORKLOAD_ARGUMENT_HIGH) {
+            workload_bias  += signed_error;
+            workload_count += 1;
+        }
 
         if (error > worst) {
             worst   = error;
@@ -198,10 +207,12 @@ static void check_weight_accuracy(void)
         wrong += 1;
 
     double worst_lsb = ldexp(worst, LMM_WEIGHT_FRACTION);
+    double bias_lsb  = ldexp(workload_bias / workload_count, LMM_WEIGHT_FRACTION);
     snprintf(figures, sizeof(figures),
-             "largest |w - g(y)| over 2^24 arguments %.3e = %.3f LSB at y = %.6f (bound %.1f LSB), "
-             "%d not monotone or saturated",
-             worst, worst_lsb, ldexp((double)worst_y, -LMM_LFWD_FRACTION), WEIGHT_ERROR_BOUND_LSB, wrong);
+             "largest |w - g(y)| over 2^24 arguments %.3e = %.3f LSB at y = %.6f (bound %.1f LSB); "
+             "mean w - g(y) over y in [-5, -4] %+.3f LSB; %d not monotone or saturated",
+             worst, worst_lsb, ldexp((double)worst_y, -LMM_LFWD_FRACTION), WEIGHT_ERROR_BOUND_LSB, bias_lsb,
+             wrong);
     report("g", worst_lsb > WEIGHT_ERROR_BOUND_LSB || wrong != 0, figures);
 }
 
