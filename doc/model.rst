@@ -1,0 +1,209 @@
+lmm_stepper C model
+===================
+
+1. Design
+---------
+
+The C model in ``model/`` is the bit-exact reference of the lmm_stepper specification. It
+holds every quantity as an ``int64_t`` integer scaled by the fraction bits of its format, computes
+each narrowing point of section 3.3 in a function of its own, and runs a whole configuration in the
+scheduler order of section 4.1. The case generator builds the bench's test cases from it. The model
+is C11 and builds with ``gcc -O2``.
+
+The files are listed below.
+
+======================================  ===============================================================
+File                                    Content
+======================================  ===============================================================
+``lmm_model.h``, ``lmm_model.c``        rounding, saturation, narrowing points, drift weight, run order
+``lmm_dwu_table.h``                     drift-weight table ``T`` and ``D``, generated
+``gen_dwu_table.py``                    table generator, also writes ``rtl/lmm_dwu_table.sv``
+``lmm_profile.h``, ``lmm_profile.c``    seeded random numbers, realistic and extreme inputs
+``lmm_gen.c``                           case generator
+``test_model.c``                        unit, table, accuracy and scheduler checks
+``Makefile``                            build, tests and generated files
+======================================  ===============================================================
+
+2. Arithmetic
+-------------
+
+``lmm_rne(v, s)`` divides by ``2^s`` with floor division and rounds the remainder to nearest, ties
+to even. ``lmm_sat(v, W)`` clamps to ``W`` signed bits and counts each clamp at its lower or upper
+bound. Every narrowing point passes its own counter pair, so a run reports how often each point
+saturated.
+
+The narrowing points map to the functions below. ``k`` runs over the ``K`` factors.
+
+=====  ================================  ========================================================
+Point  Function                          Operation
+=====  ================================  ========================================================
+N1     ``lmm_n1_weight_argument``        ``sat_24(x + t * 2^7)``
+N2     ``lmm_n2_drift_weight``           ``sat_18(rne(T[j] * 2^15 + D[j] * f, 15))``
+N3     ``lmm_n3_accumulate``             ``A_k + w * l_k``, exact
+N4     ``lmm_n4_predictor_operand``      ``sat_24(rne(A_k + Z_k * 2^22, 16))``
+N5     ``lmm_n5_predicted``              ``sat_24(rne(x * 2^16 + sum l_k * S_k - h * 2^16, 16))``
+N6     ``lmm_n6_weight_argument``        ``sat_24(xp + t * 2^7)``
+N7     ``lmm_n7_drift_weight``           as N2, on ``yc``
+N8     ``lmm_n8_accumulate``             ``C_k + wc * l_k``, exact
+N9     ``lmm_n9_corrector_operand``      ``sat_24(rne(A_k + C_k + Z_k * 2^23, 17))``
+N10    ``lmm_n10_updated``               ``sat_24(rne(x * 2^16 + sum l_k * R_k - h * 2^16, 16))``
+=====  ================================  ========================================================
+
+N2 and N7 go through ``lmm_drift_weight``, which offsets the argument by ``2^23`` and takes the
+segment ``j`` from bits ``[23:15]`` and the fraction ``f`` from bits ``[14:0]``. Their ``sat_18``
+never acts, because the table stays within 0 to ``2^17 - 1``, and their counters stay at 0 in
+every case.
+
+``lmm_path_step`` performs one path step of one path. It clears ``A`` and ``C`` at ``i = n`` and
+updates the forwards ``i = n .. N-1`` in place, in the order N1 to N10 for each forward.
+
+3. Drift-weight table
+---------------------
+
+``gen_dwu_table.py`` computes ``T[0..512]`` and ``D[0..511]`` as section 3.4 states, in double
+precision with ties to even, using the Python 3 standard library alone. It then evaluates every
+entry again with 40-digit decimal arithmetic and stops unless both agree and each scaled value lies
+at least ``1e-6`` from a rounding tie, so the table does not depend on the C library's ``exp``. The
+closest entry is ``T[159]``, 0.0016 LSB from a tie. The largest slope is ``D[255] = D[256] = 2047``.
+
+The RTL table ``rtl/lmm_dwu_table.sv`` holds ``T[0..511]`` and ``D`` as two constant arrays indexed
+by ``segment``. ``T[512]`` is needed only for ``D[511]``. Both generated files state their
+generator in their banner.
+
+4. Run order
+------------
+
+``lmm_run`` takes ``N``, ``NUM_STEPS``, ``PATH_COUNT``, ``K``, ``X0``, the packed 128-bit rows and the
+normals beats. It refuses the start (returns -1, no beat) unless ``1 <= N <= 40`` and
+``1 <= NUM_STEPS <= N``. Slots 0 to ``min(32, PATH_COUNT) - 1`` take paths 0 upwards. Turns go round
+the active slots in slot order, each turn takes the next normals beat and issues forwards ``n`` to
+``N-1``, and a slot whose path has finished takes the next unstarted path at step 0. At step 0
+``X0`` replaces the state. Each forward gives one output beat, passed to a callback with ``tdata``
+in the layout of the interface specification, section 2.2, and ``tlast`` on forward ``N-1``.
+``PATH_COUNT`` times ``base_{NUM_STEPS}`` beats leave in all.
+
+5. Case generator
+-----------------
+
+The generator writes one case folder in the format that the bench reads:
+
+::
+
+   lmm_gen --name NAME --forwards N --steps S --paths P --seed SEED
+           --profile realistic|extreme --out DIR [--factors K]
+
+``K`` defaults to 3, the value of ``NUM_FACTORS`` in ``lmm_pkg``. The folder holds ``config.hex``,
+``x0.hex``, ``rows.hex``, ``normals.hex`` and ``expected.hex``, each with a first comment line naming
+the generator. ``tests/cases/cases.list`` holds one command line a case, and ``make -C model cases``
+runs them all from the repository root.
+
+The realistic profile has these inputs.
+
+======================  ====================================================================
+Input                   Value
+======================  ====================================================================
+time step               0.25 years, loadings scaled by ``sqrt(0.25)``
+volatility              ``(0.06 + 0.10 tau) exp(-0.7 tau) + 0.15``, 0.15 to 0.23, ``tau = (i - n) / 4``
+factor shapes           level 1, slope ``0.5 (2u - 1)``, curvature ``0.25 cos(2 pi u)``,
+                        twist ``0.12 sin(3 pi u)`` (``K = 4`` only), ``u = tau / 10``,
+                        normalized over the first ``K``
+loadings                ``rne`` to 17 fraction bits, unused factors 0
+half-variance ``h``     ``1/2 sum l_k^2`` from the quantized loadings, ``rne`` to 19 fraction bits
+log-accrual ``t``       ``ln 0.25``, ``rne`` to 12 fraction bits (-5678)
+initial curve           ``ln F_i``, ``F_i`` from a short rate of 3.0 to 3.5 % to a long rate of 4.5 to 5.0 %
+normals                 splitmix64 and Box-Muller, ``rne`` to 12 fraction bits, clamped to the format
+seed                    draws the two curve rates, then the normals in beat order
+======================  ====================================================================
+
+Every normals lane is filled, those at and above ``K`` too. The block ignores them, and the rows
+hold 0 loadings there, so a case made for ``K = 3`` gives the same outputs at ``K = 4``.
+
+The extreme profile uses the bounds of every input format: loadings -1 and ``1 - 2^-17``, normals
+-8 and ``8 - 2^-12``, ``X0`` at or near +16 for the first three quarters of the forwards and at or
+near -16 for the rest, ``t`` at either bound or anywhere, ``h`` small, at either bound or anywhere.
+Each factor of a step is all at +1, all at -1, at random bounds or anywhere, and step 0 holds factor 0
+at +1 and factor 1 at -1. The generator tries candidates from the seed until N1, N4, N5, N6, N9 and
+N10 each reach both bounds, prints the counts and fails after 1,000 candidates. N4 and N9 can
+saturate only when ``|A|`` exceeds 24, which needs more than 24 forwards in one sweep, so an extreme
+case needs ``N`` of 25 or more.
+
+The committed cases are listed below, with the counts from ``make -C model cases``.
+
+============  ==  =====  =====  =========  ======  =======  ======================================
+Case          N   Steps  Paths  Profile    Beats   Outputs  Saturations
+============  ==  =====  =====  =========  ======  =======  ======================================
+workload      40  40     64     realistic  2,560   52,480   none
+stalls        40  3      40     realistic  120     4,680    none
+edge_one      1   1      5      realistic  5       5        none
+edge_short    9   4      37     realistic  148     1,110    none
+edge_few      40  2      3      realistic  6       237      none
+saturation    40  8      6      extreme    48      1,752    every bound of N1, N4, N5, N6, N9, N10
+============  ==  =====  =====  =========  ======  =======  ======================================
+
+The saturation case gives these counts, lower and upper, with candidate 0 of seed 6.
+
+=====  =====  =====
+Point  Lower  Upper
+=====  =====  =====
+N1     59     840
+N4     112    247
+N5     38     1431
+N6     42     854
+N9     114    254
+N10    39     1418
+=====  =====  =====
+
+6. Accuracy
+-----------
+
+``make -C model test`` gave the figures below. An LSB of ``g`` is ``2^-17`` and an LSB of the
+log-forward is ``2^-19``.
+
+========================================================  ================================  =======
+Figure                                                    Measured                          Bound
+========================================================  ================================  =======
+largest ``|w - g(y)|``, all ``2^24`` arguments            5.07e-5 (6.64 LSB) at y = -1.469  7.1 LSB
+mean ``w - g(y)``, y in [-5, -4]                          +0.37 LSB
+largest ``|x' - x'_double|``, all 820 updates             12.51 LSB                         64 LSB
+mean ``|x' - x'_double|``, all 820 updates                3.85 LSB
+largest ``|x' - x'_double|``, last value of each forward  12.38 LSB                         64 LSB
+mean ``|x' - x'_double|``, last value of each forward     4.12 LSB
+========================================================  ================================  =======
+
+The ``g`` bound is the interpolation error of section 3.4 (6.1 LSB) plus half an LSB each for the
+table's and the weight's rounding. The path figures compare one realistic path (40 forwards, 40
+steps, seed 1) with the same algorithm in double precision on the same quantized inputs. The error is
+mostly the weight's systematic error at the workload's arguments (y near -4.5), which the drift sums
+carry over the steps. The 64 LSB bound is ``2^-13`` in the log-forward, a relative error of
+``1.2e-4`` in ``F``.
+
+7. Tests and targets
+--------------------
+
+``test_model`` prints PASS or FAIL for each check and exits 1 if any fails. The checks are listed
+below.
+
+==========  ==============================================================================
+Check       Content
+==========  ==============================================================================
+rne         29 fixed cases (ties, negatives, large values), 1,000,000 random values against ``rint``
+sat         both bounds of 24 and 18 bits, one beyond each, and the counters
+table       ``T`` against the formula, monotone, at most ``2^17 - 1``; ``D = T[j+1] - T[j]``, 0 to 2048
+g           every 24-bit argument, error bound, monotone weight, no saturation
+packing     row layout, normals lanes, output beat fields
+schedule    turn order for 33 paths of 2 steps, ``PATH_COUNT = 0``, four refused starts
+path        fixed point against double precision, section 6
+range       the workload's configuration saturates nowhere
+==========  ==============================================================================
+
+The Makefile targets are listed below. ``BUILD`` defaults to ``../build/model``.
+
+===================  ===========================================================================
+Target               Action
+===================  ===========================================================================
+``all``              builds ``lmm_gen`` and ``test_model`` in ``BUILD``
+``test``             runs ``test_model``
+``table``            regenerates ``rtl/lmm_dwu_table.sv`` and ``model/lmm_dwu_table.h``
+``cases``            regenerates every case of ``tests/cases/cases.list``
+``check-generated``  regenerates the table and the cases and fails on any difference or new file
+===================  ===========================================================================
