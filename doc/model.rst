@@ -76,7 +76,7 @@ generator in their banner.
 ``lmm_run`` takes ``N``, ``NUM_STEPS``, ``PATH_COUNT``, ``K``, ``X0``, the packed 128-bit rows and the
 normals beats. It refuses the start (returns -1, no beat) unless ``1 <= N <= 40`` and
 ``1 <= NUM_STEPS <= N``. Slots 0 to ``min(32, PATH_COUNT) - 1`` take paths 0 upwards. Turns go round
-the active slots in slot order, each turn takes the next normals beat and issues forwards ``n`` to
+the active slots in slot order, each turn takes the next normals beat and sends forwards ``n`` to
 ``N-1``, and a slot whose path has finished takes the next unstarted path at step 0. At step 0
 ``X0`` replaces the state. Each forward gives one output beat, passed to a callback with ``tdata``
 in the layout of the interface specification, section 2.2, and ``tlast`` on forward ``N-1``.

@@ -70,7 +70,7 @@ typedef struct {
     const uint64_t  *normals;      // beats, paths * steps of them, in the order taken
 } lmm_config_t;
 
-// Output beat consumer: tdata and tlast, in issue order
+// Output beat consumer: tdata and tlast, in pipeline order
 typedef void (*lmm_emit_t)(void *context, uint64_t tdata, int tlast);
 
 // Rounding and saturation (section 3.2)
