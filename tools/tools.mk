@@ -1,0 +1,106 @@
+# ---------------------------------------------------------------------------
+# tools.mk: synthesis, trials, equivalence and early sign-off targets
+# ---------------------------------------------------------------------------
+# Included by the top Makefile and run from the repository root. gatesyn
+# synthesizes, eqcheck proves the netlist against the RTL, and signoff judges
+# the constraints early. Each run keeps its log beside its results.
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+
+TOP        := lmm_stepper
+RTL_LIST   := rtl/files.f
+RTL_FILES   = $(shell grep -v '^\#' $(RTL_LIST))
+SDC_FILE   := constraints/lmm_stepper.sdc
+SYNTH_TCL  := tools/synth.tcl
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+# SS corner, RVT first; the macros' typical views last.
+
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_LIST) $(RTL_FILES) $(SYNTH_TCL) $(SDC_FILE)
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) $(SYNTH_TCL) $(RTL_LIST) $(SYNTH_DIR) full > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# ---------------------------------------------------------------------------
+# Trial synthesis by factor count
+# ---------------------------------------------------------------------------
+# Each trial reads a copy of the package with NUM_FACTORS changed, and counts
+# cells and flops by unit.
+
+TRIAL_FACTORS := 2 3 4
+TRIAL_DIR     := $(SYNTH_DIR)/trials
+TRIAL_UNITS   := $(foreach factors,$(TRIAL_FACTORS),$(TRIAL_DIR)/k$(factors)/reports/units.tsv)
+
+.PHONY: synth-trials
+synth-trials: $(TRIAL_DIR)/summary.txt
+
+.PRECIOUS: $(TRIAL_DIR)/k%/lmm_pkg.sv $(TRIAL_DIR)/k%/files.f
+
+$(TRIAL_DIR)/k%/lmm_pkg.sv: rtl/lmm_pkg.sv
+	mkdir -p $(@D)
+	sed 's/\(parameter int NUM_FACTORS *= *\)[0-9][0-9]*;/\1$*;/' $< > $@
+	grep -q "parameter int NUM_FACTORS *= *$*;" $@
+
+$(TRIAL_DIR)/k%/files.f: $(RTL_LIST)
+	mkdir -p $(@D)
+	sed 's|^rtl/lmm_pkg.sv$$|$(TRIAL_DIR)/k$*/lmm_pkg.sv|' $< > $@
+	grep -q "^$(TRIAL_DIR)/k$*/lmm_pkg.sv$$" $@
+
+$(TRIAL_DIR)/k%/reports/units.tsv: $(TRIAL_DIR)/k%/files.f $(TRIAL_DIR)/k%/lmm_pkg.sv $(RTL_FILES) $(SYNTH_TCL) $(SDC_FILE)
+	$(GATESYN) $(SYNTH_TCL) $(TRIAL_DIR)/k$*/files.f $(TRIAL_DIR)/k$* trial > $(TRIAL_DIR)/k$*/synth.log 2>&1 || (tail -20 $(TRIAL_DIR)/k$*/synth.log; exit 1)
+
+$(TRIAL_DIR)/summary.txt: $(TRIAL_UNITS) scripts/size_table.tcl
+	tclsh scripts/size_table.tcl $(TRIAL_DIR) $(TRIAL_FACTORS) > $@
+	cat $@
+
+# ---------------------------------------------------------------------------
+# Equivalence of the synthesized netlist and the RTL
+# ---------------------------------------------------------------------------
+# The check holds scan_en at 0 and leaves the scan outputs out of both designs.
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real folder with its inputs in in/.
+
+EQCHECK_DIR := build/eqcheck
+
+.PHONY: eqcheck
+eqcheck: $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	    --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
+	tclsh tools/eqcheck_netlist.tcl $(SYNTH_NETLIST) $(EQCHECK_DIR)/in/$(TOP).v scan_out
+	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
+	tclsh tools/eqcheck_job.tcl $(TOP) $(SS_LIBS) $(MACRO_LIBS) > $(EQCHECK_DIR)/job.yaml
+	cd $$(readlink -f $(EQCHECK_DIR)) && /usr/bin/time -f "eqcheck: %e s, %M kB" $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+	    || (tail -30 eqcheck.out; exit 1)
+	tail -5 $(EQCHECK_DIR)/eqcheck.out
+
+# ---------------------------------------------------------------------------
+# Early sign-off
+# ---------------------------------------------------------------------------
+# Constraints against the limits in every mode and corner: the synthesized
+# netlist until a placed DEF exists.
+
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+.PHONY: early
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run signoff/lmm_stepper.toml --early $(EARLY_INPUT)
