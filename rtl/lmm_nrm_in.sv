@@ -39,15 +39,32 @@ module lmm_nrm_in
 
   // A run takes NUM_STEPS beats for each of its PATH_COUNT paths. The count
   // runs as steps of the current path and paths still to come.
+  // The counts move by values formed from registers alone, since tvalid
+  // arrives late in the cycle
   logic        push;
   logic [2:0]  count_next;
+  logic        step_last;
   logic        path_complete;
+  logic [5:0]  step_count_more;
+  logic [27:0] paths_left_less;
   logic        beats_left_next;
 
   assign push            = s_axis_nrm_tvalid & s_axis_nrm_tready;
-  assign count_next      = count + 3'(push) - 3'(nrm_pop);
-  assign path_complete   = push & (step_count == num_steps - 6'd1);
+  assign step_last       = step_count == num_steps - 6'd1;
+  assign path_complete   = push & step_last;
+  assign step_count_more = step_count + 6'd1;
+  assign paths_left_less = paths_left - 28'd1;
   assign beats_left_next = (paths_left > 28'd1) | ((paths_left == 28'd1) & ~path_complete);
+
+  always_comb begin
+    if (push & ~nrm_pop) begin
+      count_next = count + 3'd1;
+    end else if (nrm_pop & ~push) begin
+      count_next = count - 3'd1;
+    end else begin
+      count_next = count;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Control
@@ -73,9 +90,13 @@ module lmm_nrm_in
       write_pointer     <= write_pointer + 2'(push);
       read_pointer      <= read_pointer + 2'(nrm_pop);
       count             <= count_next;
-      step_count        <= path_complete ? 6'd0 : step_count + 6'(push);
-      paths_left        <= paths_left - 28'(path_complete);
       s_axis_nrm_tready <= beats_left_next & (count_next != COUNT_FULL);
+      if (path_complete) begin
+        step_count <= 6'd0;
+        paths_left <= paths_left_less;
+      end else if (push) begin
+        step_count <= step_count_more;
+      end
     end
   end
 

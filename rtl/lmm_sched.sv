@@ -365,8 +365,10 @@ module lmm_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= CREDITS_FULL;
-    end else begin
-      credits <= credits - 6'(issue) + 6'(credit_return);
+    end else if (issue & ~credit_return) begin
+      credits <= credits - 6'd1;
+    end else if (credit_return & ~issue) begin
+      credits <= credits + 6'd1;
     end
   end
 

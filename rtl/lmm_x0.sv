@@ -41,17 +41,20 @@ module lmm_x0
     end
   end
 
-  // Entry by index, 0 until written
-  function automatic lfwd_t entry(input logic [5:0] index);
-    lfwd_t value;
-    value = '0;
-    for (int i = 0; i < MAX_FORWARDS; i++) begin
-      value = value | (curve[i] & {24{written[i] & (index == 6'(i))}});
-    end
-    return value;
-  endfunction
+  // Entries by index, 0 until written
+  lfwd_t register_entry;
+  lfwd_t pipeline_entry;
 
-  assign x0_rdata = entry(x0_index);
+  always_comb begin
+    register_entry = '0;
+    pipeline_entry = '0;
+    for (int i = 0; i < MAX_FORWARDS; i++) begin
+      register_entry = register_entry | (curve[i] & {24{written[i] & (x0_index == 6'(i))}});
+      pipeline_entry = pipeline_entry | (curve[i] & {24{written[i] & (read_forward == 6'(i))}});
+    end
+  end
+
+  assign x0_rdata = register_entry;
 
   // ---------------------------------------------------------------------------
   // Pipeline read, cycles 1 and 2
@@ -62,7 +65,7 @@ module lmm_x0
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      read_entry <= entry(read_forward);
+      read_entry <= pipeline_entry;
     end
   end
 

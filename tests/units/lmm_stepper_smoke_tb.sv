@@ -5,6 +5,9 @@
 // Loads a case of tests/cases through APB, runs it and compares every output
 // beat with expected.hex. +case=NAME picks the case, +stall=1 drops tready
 // and tvalid at random, +pause=CYCLE pauses and resumes once at that cycle.
+// +abort=CYCLE holds tready low from that cycle, clears, lets the run drain
+// to idle and then starts the case again. +refuse=1 first tries the starts
+// that must be refused and a run of no paths.
 `timescale 1ns / 1ps
 
 module lmm_stepper_smoke_tb;
@@ -53,6 +56,8 @@ module lmm_stepper_smoke_tb;
   string        case_dir;
   int           stall;
   int           pause_cycle;
+  int           abort_cycle;
+  int           refuse;
   logic [31:0]  config_words [7];
   logic [23:0]  x0_words [40];
   logic [127:0] rows [1024];
@@ -102,14 +107,41 @@ module lmm_stepper_smoke_tb;
     end
   endtask
 
+  task automatic wait_idle(output logic [31:0] status);
+    do begin
+      apb_read(12'h008, status);
+    end while (status[2] == 1'b0);
+  endtask
+
+  // Writes a configuration, starts and checks STATUS after the start
+  task automatic start_expect(input logic [5:0] forwards, input logic [5:0] steps, input logic [27:0] paths,
+                              input logic [31:0] status_expected);
+    logic [31:0] status;
+    apb_write(12'h00C, 32'(forwards));
+    apb_write(12'h010, 32'(steps));
+    apb_write(12'h014, 32'(paths));
+    apb_write(12'h004, 32'd1);
+    apb_read(12'h008, status);
+    if (status !== status_expected) begin
+      $error("start with N %0d, steps %0d, paths %0d: status %h, expected %h",
+             forwards, steps, paths, status, status_expected);
+    end
+    apb_write(12'h004, 32'd2);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Normals source
   // ---------------------------------------------------------------------------
 
   int beats_sent = 0;
+  bit source_reset = 0;
 
   always @(posedge clk) begin
-    if (!s_axis_nrm_tvalid || s_axis_nrm_tready) begin
+    if (source_reset) begin
+      beats_sent = 0;
+      s_axis_nrm_tvalid <= 1'b0;
+      s_axis_nrm_tdata  <= '0;
+    end else if (!s_axis_nrm_tvalid || s_axis_nrm_tready) begin
       if (s_axis_nrm_tvalid) begin
         beats_sent = beats_sent + 1;
       end
@@ -129,9 +161,17 @@ module lmm_stepper_smoke_tb;
 
   int beats_received = 0;
   int mismatches = 0;
+  bit sink_hold = 0;
+  bit last_was_tlast = 1;
 
   always @(posedge clk) begin
-    m_axis_fwd_tready <= (stall == 0) || ($urandom_range(4) != 0);
+    m_axis_fwd_tready <= !sink_hold && ((stall == 0) || ($urandom_range(4) != 0));
+  end
+
+  always @(posedge clk) begin
+    if (m_axis_fwd_tvalid && m_axis_fwd_tready) begin
+      last_was_tlast <= m_axis_fwd_tlast;
+    end
   end
 
   always @(posedge clk) begin
@@ -177,6 +217,12 @@ module lmm_stepper_smoke_tb;
     if (!$value$plusargs("pause=%d", pause_cycle)) begin
       pause_cycle = 0;
     end
+    if (!$value$plusargs("abort=%d", abort_cycle)) begin
+      abort_cycle = 0;
+    end
+    if (!$value$plusargs("refuse=%d", refuse)) begin
+      refuse = 0;
+    end
     case_dir = {"tests/cases/", case_name, "/"};
     $readmemh({case_dir, "config.hex"}, config_words);
     row_count    = int'(config_words[3]);
@@ -220,9 +266,44 @@ module lmm_stepper_smoke_tb;
     if (value !== 32'(x0_words[1])) begin
       $error("X0[1] read back %h, written %h", value, x0_words[1]);
     end
+    // Refused starts leave the engine idle with error, and no paths completes at once
+    if (refuse != 0) begin
+      start_expect(6'd0, 6'd1, 28'd1, 32'h14);
+      start_expect(6'd41, 6'd1, 28'd1, 32'h14);
+      start_expect(6'd4, 6'd0, 28'd1, 32'h14);
+      start_expect(6'd4, 6'd5, 28'd1, 32'h14);
+      start_expect(6'd4, 6'd4, 28'd0, 32'h0C);
+      if (s_axis_nrm_tready !== 1'b0 || beats_received != 0) begin
+        $error("refused or empty starts took or gave beats");
+      end
+    end
     apb_write(12'h00C, config_words[0]);
     apb_write(12'h010, config_words[1]);
     apb_write(12'h014, config_words[2]);
+
+    // Abort in a stalled sweep: only whole path steps leave, then a new run
+    if (abort_cycle != 0) begin
+      start_cycle = cycle;
+      apb_write(12'h004, 32'd1);
+      wait (cycle >= start_cycle + abort_cycle);
+      sink_hold = 1;
+      repeat (100) @(posedge clk);
+      apb_write(12'h004, 32'd2);
+      apb_read(12'h008, status);
+      if (status[0] !== 1'b1) begin
+        $error("clear in a stalled sweep did not wait: status %h", status);
+      end
+      sink_hold = 0;
+      wait_idle(status);
+      $display("aborted at cycle %0d with %0d beats out, status %h", cycle - start_cycle, beats_received, status);
+      if (status[3] !== 1'b0 || !last_was_tlast) begin
+        $error("abort ended with status %h, last beat tlast %0d", status, last_was_tlast);
+      end
+      source_reset = 1;
+      repeat (4) @(posedge clk);
+      source_reset   = 0;
+      beats_received = 0;
+    end
 
     // Run
     start_cycle = cycle;
@@ -236,9 +317,7 @@ module lmm_stepper_smoke_tb;
       $display("paused at cycle %0d with %0d beats out", cycle - start_cycle, beats_received);
       apb_write(12'h004, 32'd1);
     end
-    do begin
-      apb_read(12'h008, status);
-    end while (status[2] == 1'b0);
+    wait_idle(status);
     apb_read(12'h018, value);
     $display("done at cycle %0d, status %h, paths done %0d", cycle - start_cycle, status, value);
     apb_read(12'h01C, value);
