@@ -165,14 +165,20 @@ module lmm_fwd_out
   // ---------------------------------------------------------------------------
 
   // Checked from the first reset on, since every register starts unknown.
-  // Only the assertion reads the flag, so synthesis drops it.
-  logic reset_seen;
+  // The reset writes a 16-bit key, which a random start state matches with
+  // a chance of 2^-16. Only the assertion reads it, so synthesis drops it.
+  localparam logic [15:0] CHECK_KEY = 16'hA5C3;
+
+  logic [15:0] check_key;
+  logic        reset_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reset_seen <= 1'b1;
+      check_key <= CHECK_KEY;
     end
   end
+
+  assign reset_seen = check_key == CHECK_KEY;
 
   always_ff @(posedge clk) begin
     if (reset_seen & ~rst & store_push) begin

@@ -619,14 +619,20 @@ module lmm_stepper
   // ---------------------------------------------------------------------------
 
   // Checked from the first reset on, since every register starts unknown.
-  // Only the assertions read the flag, so synthesis drops it.
-  logic reset_seen;
+  // The reset writes a 16-bit key, which a random start state matches with
+  // a chance of 2^-16. Only the assertions read it, so synthesis drops it.
+  localparam logic [15:0] CHECK_KEY = 16'hA5C3;
+
+  logic [15:0] check_key;
+  logic        reset_seen;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      reset_seen <= 1'b1;
+      check_key <= CHECK_KEY;
     end
   end
+
+  assign reset_seen = check_key == CHECK_KEY;
 
   // A state read never meets a write of its slot from an earlier turn that
   // has not committed, that is one issued in the 27 cycles before. Reads of

@@ -137,7 +137,7 @@ module lmm_stepper_smoke_tb;
   bit source_reset = 0;
 
   always @(posedge clk) begin
-    if (source_reset) begin
+    if (source_reset || !rst_n) begin
       beats_sent = 0;
       s_axis_nrm_tvalid <= 1'b0;
       s_axis_nrm_tdata  <= '0;
@@ -168,14 +168,15 @@ module lmm_stepper_smoke_tb;
     m_axis_fwd_tready <= !sink_hold && ((stall == 0) || ($urandom_range(4) != 0));
   end
 
+  // Outputs count once the reset has acted
   always @(posedge clk) begin
-    if (m_axis_fwd_tvalid && m_axis_fwd_tready) begin
+    if (rst_n && m_axis_fwd_tvalid && m_axis_fwd_tready) begin
       last_was_tlast <= m_axis_fwd_tlast;
     end
   end
 
   always @(posedge clk) begin
-    if (m_axis_fwd_tvalid && m_axis_fwd_tready) begin
+    if (rst_n && m_axis_fwd_tvalid && m_axis_fwd_tready) begin
       if (beats_received >= output_count) begin
         $error("beat %0d beyond the %0d expected", beats_received, output_count);
       end else if ({m_axis_fwd_tlast, m_axis_fwd_tdata} !== expected[beats_received]) begin
