@@ -1,0 +1,79 @@
+# ---------------------------------------------------------------------------
+# config.mk: layout flow settings of lmm_stepper, by stage
+# ---------------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ---------------------------------------------------------------------------
+# Design and inputs
+# ---------------------------------------------------------------------------
+export DESIGN_NAME         = lmm_stepper
+export PLATFORM            = asap7
+export NUM_CORES           = 8
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/lmm_stepper.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/lmm_stepper.sdc
+
+# The flow clears SDC_FILE before the clock tree stage, so the repair hook
+# reads the same file under this name.
+export FLOW_SDC_FILE       ?= $(SDC_FILE)
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+# The first threshold voltage gives taps, ties and fill; repair may use all three.
+export ASAP7_USE_VT        = RVT LVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+
+MACRO_NAMES                = fakeram_256x128 fakeregfile_128x64
+MACRO_LEFS                 = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS                 = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Both macros have a typical view only; it serves at both corners.
+export ADDITIONAL_LEFS     = $(MACRO_LEFS)
+export ADDITIONAL_LIBS     = $(MACRO_LIBS)
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY     = fake.*
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The L outline is sized in the outline hook from the netlist's cell and
+# macro area. OUTLINE_HEIGHT fixes it instead, once the outline is frozen.
+export OUTLINE_UTILIZATION = 54
+export OUTLINE_MARGIN      = 1.08
+export OUTLINE_HEIGHT      ?=
+
+export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL        = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY                = 0.62
+export GPL_TIMING_DRIVEN            = 1
+export GPL_ROUTABILITY_DRIVEN       = 1
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/parasitics.tcl
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 5
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Signals on M2 to M7; M8 and M9 carry the power mesh alone.
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7

@@ -1,0 +1,189 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl: macro and pin placement on the L outline
+# ---------------------------------------------------------------------------
+# Runs after the outline and rows exist. Every object is found by query:
+# macros by master name, ports by name pattern. Coordinates are in microns
+# from the die origin; W and H come from the die's bounding box.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set margin     $::env(OUTLINE_MARGIN)
+set half_width  [expr {$die_width / 2.0}]
+set half_height [expr {$die_height / 2.0}]
+
+proc instances_of { master_name } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name } {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc snap { value pitch } {
+  return [format %.3f [expr {round($value / $pitch) * $pitch}]]
+}
+
+# Snapped up, so abutted macros never overlap
+proc snap_up { value pitch } {
+  return [format %.3f [expr {ceil($value / $pitch - 1e-9) * $pitch}]]
+}
+
+# ---------------------------------------------------------------------------
+# Loading macros: two mirrored pairs in the north-west
+# ---------------------------------------------------------------------------
+# Pins are on the west face at R0 and on the east face at MY. The pairs are
+# A(MY) | channel | B(R0) C(MY) | channel | D(R0): each pin face meets its
+# partner's across a channel, and B and C stand back to back. Every corner
+# lies on the site grid (0.054 um by 0.27 um).
+
+set loading_macros  [instances_of fakeram_256x128]
+set loading_width   16.72
+set loading_height  84.0
+set loading_channel 13.5
+set macro_gap       2.0
+
+if { [llength $loading_macros] != 4 } {
+  utl::error FLW 901 "Expected 4 fakeram_256x128 macros, found [llength $loading_macros]."
+}
+
+set loading_y [snap [expr {$die_height - $margin - $macro_gap - $loading_height}] 0.27]
+set x_a [snap [expr {$margin + $macro_gap}] 0.054]
+set x_b [snap_up [expr {$x_a + $loading_width + $loading_channel}] 0.054]
+set x_c [snap_up [expr {$x_b + $loading_width}] 0.054]
+set x_d [snap_up [expr {$x_c + $loading_width + $loading_channel}] 0.054]
+
+foreach name $loading_macros x [list $x_a $x_b $x_c $x_d] orient {MY R0 MY R0} {
+  place_macro -macro_name $name -location [list $x $loading_y] -orientation $orient -exact
+}
+
+# ---------------------------------------------------------------------------
+# State macros: one row in the south-east arm, next to the inner corner
+# ---------------------------------------------------------------------------
+# S0(R0) S1(MY) | channel | S2(R0) S3(MY) | channel | S4(R0). S0 faces the
+# west arm's logic at the corner; the other faces share the two channels.
+# The row stands below the notch's south edge, clear of the normals pins.
+
+set state_macros  [instances_of fakeregfile_128x64]
+set state_width   8.36
+set state_height  33.6
+set state_channel 12.0
+set corner_offset 6.0
+set notch_gap     4.0
+
+if { [llength $state_macros] != 5 } {
+  utl::error FLW 902 "Expected 5 fakeregfile_128x64 macros, found [llength $state_macros]."
+}
+
+set state_y [snap [expr {$half_height - $margin - $notch_gap - $state_height}] 0.27]
+set x_state [snap [expr {$half_width + $corner_offset}] 0.054]
+set state_x {}
+foreach step {0 1 2 3 4} {
+  lappend state_x $x_state
+  if { $step % 2 == 1 } {
+    set x_state [snap_up [expr {$x_state + $state_width + $state_channel}] 0.054]
+  } else {
+    set x_state [snap_up [expr {$x_state + $state_width}] 0.054]
+  }
+}
+
+foreach name $state_macros x $state_x orient {R0 MY R0 MY R0} {
+  place_macro -macro_name $name -location [list $x $state_y] -orientation $orient -exact
+}
+
+# Placed macros stay where they are
+foreach name [concat $loading_macros $state_macros] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+# Each edge takes a list of ports, spread evenly over a span, alternating
+# between two routing layers of the edge's direction. Each pin sits on a
+# track of its layer.
+
+proc layer_track { layer } {
+  set tracks {
+    M4 {0.012 0.048 0.024}
+    M5 {0.012 0.048 0.024}
+    M6 {0.016 0.064 0.032}
+    M7 {0.016 0.064 0.032}
+  }
+  return [dict get $tracks $layer]
+}
+
+proc port_names { pattern } {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# axis x: the edge is vertical at x = edge; y otherwise. inward: +1 or -1.
+proc place_edge_pins { names axis edge inward from to layers } {
+  set pin_length 0.384
+  set step  [expr {($to - $from) / double(max([llength $names], 1))}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    lassign [layer_track $layer] offset pitch width
+    set along  [expr {$from + ($index + 0.5) * $step}]
+    set along  [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    set across [expr {$edge + $inward * $pin_length / 2.0}]
+    if { $axis eq "x" } {
+      set location [list $across $along]
+      set size     [list $pin_length $width]
+    } else {
+      set location [list $along $across]
+      set size     [list $width $pin_length]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr index
+  }
+}
+
+# West edge, below the loading macros: clocks, resets, scan, APB
+set west_ports [concat \
+  [port_names scan_out*] [port_names scan_in*] [port_names scan_en] \
+  [port_names clk] [port_names rst_n] \
+  [port_names apb_pclk] [port_names apb_presetn] \
+  [port_names apb_psel] [port_names apb_penable] [port_names apb_pwrite] \
+  [port_names apb_paddr*] [port_names apb_pwdata*] \
+  [port_names apb_prdata*] [port_names apb_pready] [port_names apb_pslverr]]
+place_edge_pins $west_ports x 0.0 1 \
+  [expr {$margin + 2.0}] [expr {$loading_y - 3.0}] {M4 M6}
+
+# Notch edges, from the inner corner: half the normals lanes on each
+set normal_ports   [port_names s_axis_nrm_tdata*]
+set notch_west     [concat [port_names s_axis_nrm_tvalid] [port_names s_axis_nrm_tready] [lrange $normal_ports 0 31]]
+set notch_south    [lrange $normal_ports 32 end]
+set notch_span     28.0
+place_edge_pins $notch_west x $half_width -1 \
+  [expr {$half_height + 2.0}] [expr {$half_height + 2.0 + $notch_span}] {M4 M6}
+place_edge_pins $notch_south y $half_height -1 \
+  [expr {$half_width + 2.0}] [expr {$half_width + 2.0 + $notch_span}] {M5 M7}
+
+# South edge, below the east end of the south-east arm: output stream
+set output_ports [concat [port_names m_axis_fwd_tvalid] [port_names m_axis_fwd_tlast] \
+  [port_names m_axis_fwd_tready] [port_names m_axis_fwd_tdata*]]
+set output_center [expr {$half_width + 0.65 * $half_width}]
+set output_span   40.0
+place_edge_pins $output_ports y 0.0 1 \
+  [expr {$output_center - $output_span / 2.0}] [expr {$output_center + $output_span / 2.0}] {M5 M7}
+
+# Every port is placed
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getFirstPinPlacementStatus] eq "NONE" } {
+    lappend unplaced [$bterm getName]
+  }
+}
+if { [llength $unplaced] > 0 } {
+  utl::error FLW 903 "Ports without a place: $unplaced"
+}

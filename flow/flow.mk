@@ -1,0 +1,116 @@
+# ---------------------------------------------------------------------------
+# flow.mk: layout flow targets, floorplan to final
+# ---------------------------------------------------------------------------
+# Each target runs the make flow of OpenROAD-flow-scripts up to its stage,
+# with the project's configuration and hooks, then writes that stage's DEF.
+# The synthesized netlist and the flow constraints enter as the flow's
+# synthesis results; a newer netlist or constraint file restarts the flow,
+# and a changed hook restarts its stage.
+
+include tools/layout.mk
+
+FLOW_WORK     := $(CURDIR)/build/flow
+FLOW_CONFIG   := $(CURDIR)/flow/config.mk
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/lmm_stepper/base
+FLOW_NETLIST  ?= $(CURDIR)/build/synth/lmm_stepper.v
+FLOW_SDC      ?= $(CURDIR)/constraints/lmm_stepper.sdc
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Stale results
+# ---------------------------------------------------------------------------
+# A step's result older than one of its hooks or the configuration goes.
+FLOW_HOOKS_2_1_floorplan        = flow/outline.tcl flow/floorplan.tcl
+FLOW_HOOKS_2_4_floorplan_pdn    = flow/pdn.tcl
+FLOW_HOOKS_3_1_place_gp_skip_io = flow/scan_swap.tcl
+FLOW_HOOKS_3_3_place_gp         = flow/scan_stitch.tcl
+FLOW_HOOKS_4_1_cts              = flow/cts.tcl flow/repair.tcl flow/parasitics.tcl
+FLOW_STEPS                      = 2_1_floorplan 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp 4_1_cts
+
+flow_stale = if [ -f $(FLOW_RESULTS)/$(1).odb ] && \
+	[ -n "$$(find $(FLOW_CONFIG) $(FLOW_HOOKS_$(1)) -newer $(FLOW_RESULTS)/$(1).odb)" ]; then \
+	echo "flow: $(1) is older than its hooks"; rm -f $(FLOW_RESULTS)/$(1).odb; fi
+
+.PHONY: flow-inputs
+flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	@$(foreach step,$(FLOW_STEPS),$(call flow_stale,$(step));)
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+# DEF of a stage's database
+flow_def = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
+	$(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_WORK)/$(1).def.log
+
+.PHONY: floorplan place cts route final
+floorplan: flow-inputs
+	$(FLOW_MAKE) floorplan
+	$(call flow_def,2_floorplan)
+
+place: flow-inputs
+	$(FLOW_MAKE) place
+	$(call flow_def,3_place)
+
+cts: flow-inputs
+	$(FLOW_MAKE) cts
+	$(call flow_def,4_cts)
+
+route: flow-inputs
+	$(FLOW_MAKE) route
+	$(call flow_def,5_route)
+
+final: flow-inputs
+	$(FLOW_MAKE) finish
+
+# ---------------------------------------------------------------------------
+# Own checks, picture and early sign-off on the stage DEFs
+# ---------------------------------------------------------------------------
+FLOW_VIEW = FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit
+
+# A check passes only when the script ran to its end and counted no failure.
+flow_check = LAYOUT_DEF=$(FLOW_RESULTS)/$(1).def LAYOUT_STAGE=$(2) \
+	$(FLOW_VIEW) scripts/check_layout.tcl > $(FLOW_WORK)/check_$(2).txt 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|Error|  chain|[0-9]+ failed)' $(FLOW_WORK)/check_$(2).txt; \
+	test $$status -eq 0 && grep -q '^0 failed' $(FLOW_WORK)/check_$(2).txt
+
+.PHONY: check-floorplan check-place utilization layout-picture early-place
+check-floorplan: floorplan
+	$(call flow_check,2_floorplan,floorplan)
+
+check-place: place
+	$(call flow_check,3_place,place)
+
+utilization: place
+	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def \
+	  $(FLOW_VIEW) scripts/utilization.tcl > $(FLOW_WORK)/utilization.txt 2>&1
+	grep -A8 '^Die' $(FLOW_WORK)/utilization.txt
+
+layout-picture: place
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_PICTURE=$(CURDIR)/doc/layout.png \
+	  $(FLOW_VIEW) flow/picture.tcl
+
+early-place: place
+	signoff run signoff/lmm_stepper.toml --early $(FLOW_RESULTS)/3_place.def

@@ -1,0 +1,59 @@
+# ---------------------------------------------------------------------------
+# outline.tcl: L-shaped die and core sized from the netlist
+# ---------------------------------------------------------------------------
+# The die is a W x H box (W = 2H) with its north-east quarter removed. The
+# core is the L inset by the margin on every edge, notch edges included.
+# H steps by 0.54 um, so both arms hold whole rows of 0.27 um and both widths
+# whole sites of 0.054 um.
+
+set margin      $::env(OUTLINE_MARGIN)
+set utilization [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
+set height_step 0.54
+
+proc l_polygon { width height inset } {
+  set east  [expr {$width - $inset}]
+  set north [expr {$height - $inset}]
+  set notch_x [expr {$width / 2.0 - $inset}]
+  set notch_y [expr {$height / 2.0 - $inset}]
+  set points {}
+  foreach value [list $inset $inset  $east $inset  $east $notch_y  $notch_x $notch_y  $notch_x $north  $inset $north] {
+    lappend points [format %.3f $value]
+  }
+  return $points
+}
+
+proc l_core_area { width height inset } {
+  set south_arm [expr {($width - 2 * $inset) * ($height / 2.0 - 2 * $inset)}]
+  set west_arm  [expr {($width / 2.0 - 2 * $inset) * ($height / 2.0)}]
+  return [expr {$south_arm + $west_arm}]
+}
+
+# Cell and macro area of the netlist
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master    [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+# Height: fixed, or the least step that meets the utilization
+if { [env_var_exists_and_non_empty OUTLINE_HEIGHT] } {
+  set height $::env(OUTLINE_HEIGHT)
+} else {
+  set steps 8
+  while { [l_core_area [expr {2 * $steps * $height_step}] [expr {$steps * $height_step}] $margin] \
+            * $utilization < $cell_area } {
+    incr steps
+  }
+  set height [format %.3f [expr {$steps * $height_step}]]
+}
+set width [format %.3f [expr {2 * $height}]]
+set core_area [l_core_area $width $height $margin]
+
+# Polygons for the floorplan step
+set ::env(DIE_AREA)  [l_polygon $width $height 0]
+set ::env(CORE_AREA) [l_polygon $width $height $margin]
+
+puts [format "Outline: die %.2f x %.2f um (L), core %.1f um2, cells %.1f um2, utilization %.1f%%" \
+  $width $height $core_area $cell_area [expr {100.0 * $cell_area / $core_area}]]

@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl: power grid from M1 rails to the M9 mesh
+# ---------------------------------------------------------------------------
+# Rails on M1 and M2 follow the rows. Straps on M5 (vertical) and M6
+# (horizontal) spread the current over the core. The M8/M9 mesh carries it
+# from the bumps. M8 runs parallel to M6, so it lands on the M5 straps by
+# via stacks where they cross; their M6 and M7 pads are the only M7 shapes.
+# Each M8 strap lies over an M6 strap of its own net, so no stack pad can
+# touch the other net. The V6/V7 and V8 cut pitches keep cut spacing legal.
+
+# ---------------------------------------------------------------------------
+# Supplies
+# ---------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+# Strap sets, as width, VDD-to-VSS spacing, pitch and offset in um
+set rail_width    0.018
+set m5_strap      {0.120  0.072  5.4   0.300}
+set m6_strap      {0.288  2.412  5.4   0.513}
+set m8_strap      {1.600 11.900 27.0  -0.143}
+set m9_strap      {1.600 11.900 27.0   2.000}
+set stack_pitch   0.114
+
+proc add_straps { grid layer strap } {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset
+}
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_straps core M5 $m5_strap
+add_straps core M6 $m6_strap
+add_straps core M8 $m8_strap
+add_straps core M9 $m9_strap
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $stack_pitch $stack_pitch]
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $stack_pitch $stack_pitch]
+
+# ---------------------------------------------------------------------------
+# Macro grids
+# ---------------------------------------------------------------------------
+# SRAM supplies are horizontal M4 stripes; the core's M5 straps cross them.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
