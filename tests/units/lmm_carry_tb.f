@@ -1,0 +1,2 @@
+rtl/lmm_carry.sv
+tests/units/lmm_carry_tb.sv
