@@ -9,10 +9,10 @@
 
 module lmm_tb;
 
-  import lmm_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import lmm_tb_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
@@ -23,8 +23,8 @@ module lmm_tb;
 
   logic        clk            = 0;
   logic        apb_pclk       = 0;
-  logic        rst_n          = 0;
-  logic        apb_presetn    = 0;
+  logic        rst_n;
+  logic        apb_presetn;
 
   logic [63:0] s_axis_nrm_tdata;
   logic        s_axis_nrm_tvalid;
@@ -105,6 +105,7 @@ module lmm_tb;
 
   // Run selection
   string        test_name      = "";
+  string        phase          = "start";
   int           seed           = 1;
   int           max_errors     = 1;
   int           errors         = 0;
@@ -154,9 +155,11 @@ module lmm_tb;
     end
   endfunction
 
+  // The run ends in this time step, so the caller never goes on
   task automatic bench_fail(input string text);
     $display("BENCH FAIL: %s (at %.1f ns, case %s)", text, $realtime, case_name);
     $finish;
+    #(1.0);
   endtask
 
   function automatic int total_errors();
@@ -169,215 +172,23 @@ module lmm_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Waits
+  // Reset pins and monitors
   // ---------------------------------------------------------------------------
 
-  task automatic wait_clk(input int count);
-    repeat (count) @(posedge clk);
-  endtask
+  // The pins follow the sequences' requests from a process of this module.
+  // One simulator takes a pin written only inside a class method for a constant.
+  bit core_reset_request = 1;
+  bit apb_reset_request  = 1;
 
-  task automatic wait_pclk(input int count);
-    repeat (count) @(posedge apb_pclk);
-  endtask
-
-  // Sub-cycle phase so that resets meet every alignment of the two clocks
-  task automatic random_phase();
-    #(pclk_period_ns * random_below(1000) / 1000.0);
-  endtask
-
-  // Beats at the output, with no progress for stall_limit cycles as a hang
-  task automatic wait_beats(input int count, input string what);
-    int     seen;
-    longint quiet;
-    seen  = u_sink.beats;
-    quiet = 0;
-    while (u_sink.beats < count) begin
-      @(posedge clk);
-      if (u_sink.beats != seen) begin
-        seen  = u_sink.beats;
-        quiet = 0;
-      end else begin
-        quiet++;
-      end
-      if (quiet > 20000)
-        bench_fail($sformatf("%s: output stopped at beat %0d of %0d", what, u_sink.beats, count));
+  initial begin
+    rst_n       = 0;
+    apb_presetn = 0;
+    forever begin
+      @(core_reset_request or apb_reset_request);
+      rst_n       = !core_reset_request;
+      apb_presetn = !apb_reset_request;
     end
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // APB transfers
-  // ---------------------------------------------------------------------------
-
-  // Access time of the interface specification, away from resets
-  function automatic void check_access_time(input logic [11:0] address);
-    if ($realtime - last_release > 12 * pclk_period_ns && u_apb.cycles > ACCESS_CYCLES)
-      note_error($sformatf("access to %03h took %0d apb_pclk cycles", address, u_apb.cycles));
-  endfunction
-
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
-    u_apb.access(1, address, data);
-    if (!u_apb.completed)
-      bench_fail($sformatf("write of %08h to %03h did not complete", data, address));
-    if (u_apb.slave_error !== expect_error)
-      note_error($sformatf("write of %08h to %03h completed with pslverr %0b, expected %0b",
-                           data, address, u_apb.slave_error, expect_error));
-    check_access_time(address);
-  endtask
-
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error);
-    u_apb.access(0, address, '0);
-    if (!u_apb.completed)
-      bench_fail($sformatf("read of %03h did not complete", address));
-    if (u_apb.slave_error !== expect_error)
-      note_error($sformatf("read of %03h completed with pslverr %0b, expected %0b",
-                           address, u_apb.slave_error, expect_error));
-    check_access_time(address);
-    data = u_apb.read_data;
-  endtask
-
-  task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input string what);
-    logic [31:0] data;
-    apb_read(address, data, 0);
-    if (data !== value)
-      note_error($sformatf("%s: %03h reads %08h, expected %08h", what, address, data, value));
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Register model
-  // ---------------------------------------------------------------------------
-
-  function automatic bit is_x0(input logic [11:0] address);
-    return address >= REG_X0 && int'(address) < int'(REG_X0) + 4 * FORWARDS;
-  endfunction
-
-  function automatic logic [31:0] field_mask(input logic [11:0] address);
-    if (is_x0(address)) return MASK_X0;
-    case (address)
-      REG_NUM_FWD:    return MASK_NUM_FWD;
-      REG_NUM_STEPS:  return MASK_NUM_STEPS;
-      REG_PATH_COUNT: return MASK_PATH_COUNT;
-      REG_LD_INDEX:   return MASK_LD_INDEX;
-      default:        return MASK_LD_DATA;
-    endcase
-  endfunction
-
-  function automatic void model_write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] value;
-    value = data & field_mask(address);
-    if (is_x0(address)) begin
-      expect_x0[(address - REG_X0) / 4] = value;
-    end else begin
-      case (address)
-        REG_NUM_FWD:    expect_num_fwd    = value;
-        REG_NUM_STEPS:  expect_num_steps  = value;
-        REG_PATH_COUNT: expect_path_count = value;
-        REG_LD_INDEX:   expect_ld_index   = value;
-        default:        expect_ld_data[(address - REG_LD_DATA0) / 4] = value;
-      endcase
-    end
-  endfunction
-
-  function automatic void model_reset();
-    expect_num_fwd    = '0;
-    expect_num_steps  = '0;
-    expect_path_count = '0;
-    expect_ld_index   = '0;
-    for (int word = 0; word < 4; word++) expect_ld_data[word] = '0;
-    for (int index = 0; index < FORWARDS; index++) expect_x0[index] = '0;
-  endfunction
-
-  // An accepted write of a configuration, window or X0 register
-  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
-    apb_write(address, data, 0);
-    model_write(address, data);
-  endtask
-
-  // A write that must end with PSLVERR and leave the register as it was
-  task automatic write_refused(input logic [11:0] address, input logic [31:0] data, input string what);
-    logic [31:0] old_value;
-    logic [31:0] new_value;
-    apb_read(address, old_value, 0);
-    apb_write(address, data, 1);
-    apb_read(address, new_value, 0);
-    if (new_value !== old_value)
-      note_error($sformatf("%s: refused write of %08h to %03h changed it from %08h to %08h",
-                           what, data, address, old_value, new_value));
-  endtask
-
-  // Every readable register against the model
-  task automatic check_registers(input string what);
-    expect_read(REG_INFO,       expect_info,       what);
-    expect_read(REG_NUM_FWD,    expect_num_fwd,    what);
-    expect_read(REG_NUM_STEPS,  expect_num_steps,  what);
-    expect_read(REG_PATH_COUNT, expect_path_count, what);
-    expect_read(REG_LD_INDEX,   expect_ld_index,   what);
-    for (int word = 0; word < 4; word++)
-      expect_read(REG_LD_DATA0 + 12'(4 * word), expect_ld_data[word], what);
-    for (int index = 0; index < FORWARDS; index++)
-      expect_read(REG_X0 + 12'(4 * index), expect_x0[index], what);
-  endtask
-
-  // STATUS polled until (STATUS & mask) == value
-  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
-    logic [31:0] status;
-    int          polls;
-    polls  = 0;
-    status = '0;
-    apb_read(REG_STATUS, status, 0);
-    while ((status & mask) !== value) begin
-      polls++;
-      if (polls > 2000)
-        bench_fail($sformatf("%s: STATUS stays %08h, waiting for %08h under mask %08h", what, status, value, mask));
-      wait_pclk(4);
-      apb_read(REG_STATUS, status, 0);
-    end
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Resets
-  // ---------------------------------------------------------------------------
-
-  // Assert the chosen resets now, hold them for length_ns and release them.
-  // The streams and pready are checked low once the synchronizers have passed
-  // the reset (four edges). A core reset ends any run, so the scoreboard
-  // takes no beat after it.
-  task automatic reset_pulse(input bit core, input bit apb, input real length_ns);
-    realtime start;
-    start = $realtime;
-    if (core) begin
-      rst_n            = 0;
-      u_sink.checking  = 0;
-    end
-    if (apb) apb_presetn = 0;
-
-    fork
-      begin
-        if (core) begin
-          wait_clk(4);
-          core_reset_settled = 1;
-          u_sink.armed       = 0;
-        end
-      end
-      begin
-        if (apb) begin
-          wait_pclk(4);
-          apb_reset_settled = 1;
-        end
-      end
-    join
-
-    #(start + length_ns - $realtime);
-    core_reset_settled = 0;
-    apb_reset_settled  = 0;
-    if (core) rst_n = 1;
-    if (apb) apb_presetn = 1;
-    last_release = $realtime;
-    if (core) begin
-      u_sink.holding  = 0;
-      u_sink.checking = 1;
-      model_reset();
-    end
-  endtask
+  end
 
   // Streams in core reset
   always @(posedge clk) begin
@@ -399,691 +210,937 @@ module lmm_tb;
       note_error("apb_pready is not 0 during the APB reset");
   end
 
-  // INFO: the factor count of the design, 32 slots, 40 forwards
-  task automatic read_info();
-    apb_read(REG_INFO, expect_info, 0);
-    if (expect_info[31:16] !== 16'd40 || expect_info[15:8] !== 8'd32 || expect_info[7:4] !== 4'd0 ||
-        expect_info[3:0] < 4'd2 || expect_info[3:0] > 4'd4)
-      note_error($sformatf("INFO reads %08h", expect_info));
-  endtask
-
   // ---------------------------------------------------------------------------
-  // Cases
+  // Test sequences
   // ---------------------------------------------------------------------------
 
-  task automatic load_case(input string name);
-    string folder;
-    int    expected_rows;
-    folder    = {"tests/cases/", name, "/"};
-    case_name = name;
-    for (int word = 0; word < 7; word++) config_words[word] = '0;
-    for (int index = 0; index < FORWARDS; index++) x0_values[index] = '0;
-    $readmemh({folder, "config.hex"}, config_words);
-    forwards     = int'(config_words[0]);
-    steps        = int'(config_words[1]);
-    paths        = int'(config_words[2]);
-    row_count    = int'(config_words[3]);
-    beat_total   = int'(config_words[4]);
-    output_total = int'(config_words[5]);
-    factors      = int'(config_words[6]);
+  // The sequences are methods of a class, so that each is compiled once and
+  // not inlined at every call.
+  class test_sequences;
 
-    // Configuration consistent with the specification's schedule
-    expected_rows = 0;
-    for (int step = 0; step < steps; step++) expected_rows += forwards - step;
-    if (forwards < 1 || forwards > FORWARDS || steps < 1 || steps > forwards)
-      bench_fail($sformatf("case %s is missing or has N %0d and NUM_STEPS %0d", name, forwards, steps));
-    if (row_count != expected_rows || beat_total != paths * steps || output_total != paths * expected_rows)
-      bench_fail($sformatf("case %s: rows %0d, beats %0d, outputs %0d do not follow from N %0d, NUM_STEPS %0d, PATH_COUNT %0d",
-                           name, row_count, beat_total, output_total, forwards, steps, paths));
-    if (beat_total > MAX_BEATS || output_total > MAX_OUTPUTS)
-      bench_fail($sformatf("case %s exceeds the bench's %0d beats or %0d outputs", name, MAX_BEATS, MAX_OUTPUTS));
-    if (factors != int'(expect_info[3:0]))
-      bench_fail($sformatf("case %s is made for %0d factors, the design has %0d", name, factors, expect_info[3:0]));
+    // ---------------------------------------------------------------------------
+    // Waits
+    // ---------------------------------------------------------------------------
 
-    $readmemh({folder, "x0.hex"}, x0_values);
-    $readmemh({folder, "rows.hex"}, row_values, 0, row_count - 1);
-    u_source.load({folder, "normals.hex"}, beat_total);
-    u_sink.load({folder, "expected.hex"}, output_total, steps);
+    task wait_clk(input int count);
+      repeat (count) @(posedge clk);
+    endtask
 
-    // First and last beat of the expected stream
-    if (u_sink.expected[0][63:24] !== '0 || u_sink.expected[output_total - 1][64] !== 1'b1)
-      bench_fail($sformatf("case %s: expected.hex does not start at path 0, step 0, forward 0 or end with tlast", name));
-    $display("case %s: N %0d, NUM_STEPS %0d, PATH_COUNT %0d, %0d rows, %0d beats, %0d outputs",
-             name, forwards, steps, paths, row_count, beat_total, output_total);
-  endtask
+    task wait_pclk(input int count);
+      repeat (count) @(posedge apb_pclk);
+    endtask
 
-  task automatic program_config();
-    write_register(REG_NUM_FWD,    32'(forwards));
-    write_register(REG_NUM_STEPS,  32'(steps));
-    write_register(REG_PATH_COUNT, 32'(paths));
-  endtask
+    // Sub-cycle phase so that resets meet every alignment of the two clocks
+    task random_phase();
+      #(pclk_period_ns * random_below(1000) / 1000.0);
+    endtask
 
-  task automatic program_x0();
-    for (int index = 0; index < FORWARDS; index++)
-      write_register(REG_X0 + 12'(4 * index), 32'(x0_values[index]));
-  endtask
-
-  task automatic program_row(input int row, input logic [127:0] value);
-    write_register(REG_LD_INDEX, 32'(row));
-    for (int word = 0; word < 4; word++)
-      write_register(REG_LD_DATA0 + 12'(4 * word), value[32 * word +: 32]);
-    apb_write(REG_LD_CMD, LD_CMD_WRITE, 0);
-  endtask
-
-  task automatic program_rows();
-    for (int row = 0; row < row_count; row++) program_row(row, row_values[row]);
-  endtask
-
-  task automatic program_case();
-    program_config();
-    program_x0();
-    program_rows();
-  endtask
-
-  // Row read back through the window
-  task automatic read_row(input int row, output logic [127:0] value);
-    logic [31:0] word_value;
-    write_register(REG_LD_INDEX, 32'(row));
-    apb_write(REG_LD_CMD, LD_CMD_READ, 0);
-    for (int word = 0; word < 4; word++) begin
-      apb_read(REG_LD_DATA0 + 12'(4 * word), word_value, 0);
-      value[32 * word +: 32] = word_value;
-      expect_ld_data[word]   = word_value;
-    end
-  endtask
-
-  task automatic expect_row(input int row, input logic [127:0] value, input string what);
-    logic [127:0] found;
-    read_row(row, found);
-    if (found !== value)
-      note_error($sformatf("%s: row %0d reads %032h, expected %032h", what, row, found, value));
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Runs
-  // ---------------------------------------------------------------------------
-
-  // Generator reset, scoreboard from the case's first beat, then CTRL.run
-  task automatic start_run();
-    u_source.restart(1);
-    u_sink.arm();
-    apb_write(REG_CTRL, CTRL_RUN, 0);
-  endtask
-
-  // Every beat bit-exact, done, counters, and nothing after the last beat
-  task automatic finish_run(input bit check_counters, input string what);
-    logic [31:0] cycles;
-    logic [31:0] stalls;
-    int          taken;
-    wait_beats(output_total, what);
-    wait_status(STATUS_IDLE, STATUS_IDLE, what);
-    expect_read(REG_STATUS,     STATUS_IDLE | STATUS_DONE, what);
-    expect_read(REG_CTRL,       32'h0,                     what);
-    expect_read(REG_PATHS_DONE, 32'(paths),                what);
-    apb_read(REG_CYCLES, cycles, 0);
-    apb_read(REG_STALLS, stalls, 0);
-    if (check_counters && cycles - stalls != 32'(output_total))
-      note_error($sformatf("%s: CYCLES %0d less STALLS %0d is not the %0d issues of the run",
-                           what, cycles, stalls, output_total));
-    taken = u_source.taken;
-    if (taken != beat_total)
-      note_error($sformatf("%s: %0d normals beats taken, the run has %0d", what, taken, beat_total));
-    if (u_sink.paths_finished != paths)
-      note_error($sformatf("%s: %0d paths finished at the output, expected %0d", what, u_sink.paths_finished, paths));
-    wait_clk(64);
-    if (u_source.taken != taken)
-      note_error($sformatf("%s: normals beats taken after the run ended", what));
-    u_sink.armed = 0;
-    $display("%s: %0d beats bit-exact, CYCLES %0d, STALLS %0d", what, u_sink.beats, cycles, stalls);
-  endtask
-
-  // Beats delivered by an aborted run: whole path steps, each bit-exact
-  function automatic void check_whole_steps(input string what);
-    if (u_sink.beats > 0 && u_sink.last_beat[64] !== 1'b1)
-      note_error($sformatf("%s: the delivered stream ends inside a path step at %s",
-                           what, describe(u_sink.last_beat)));
-  endfunction
-
-  // ---------------------------------------------------------------------------
-  // Run: workload
-  // ---------------------------------------------------------------------------
-
-  // Full rate: tvalid high whenever a beat is left, tready always 1.
-  // The window of cycles_per_update holds every beat from the first beat of
-  // path 0's step 1 to the first beat of the last round (path PATH_COUNT-32 at
-  // its last step). All 32 slots are active throughout, the generation change
-  // and the one-forward turns at the end of the first generation included.
-  task automatic test_workload();
-    int  first;
-    int  last;
-    real ratio;
-    load_case("workload");
-    if (paths < 2 * SLOTS)
-      bench_fail("the workload needs two generations of 32 paths");
-    program_case();
-    u_source.gap_percent = 0;
-    u_sink.ready_percent = 100;
-    start_run();
-    finish_run(1, "workload");
-
-    first = -1;
-    last  = -1;
-    for (int index = 0; index < output_total; index++) begin
-      if (first < 0 && beat_path(u_sink.expected[index]) == 0 && beat_step(u_sink.expected[index]) == 1)
-        first = index;
-      if (last < 0 && beat_path(u_sink.expected[index]) == paths - SLOTS && beat_step(u_sink.expected[index]) == steps - 1)
-        last = index;
-    end
-    ratio = real'(u_sink.beat_cycle[last] - u_sink.beat_cycle[first]) / real'(last - first);
-    $display("workload window: beats %0d to %0d, %0d cycles for %0d updates",
-             first, last, u_sink.beat_cycle[last] - u_sink.beat_cycle[first], last - first);
-    $display("FIGURE cycles_per_update %.4f", ratio);
-    if (ratio > 1.0)
-      note_error($sformatf("the workload takes %.4f cycles an update, above 1", ratio));
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Run: stalls
-  // ---------------------------------------------------------------------------
-
-  // Random tvalid gaps and random tready, and tready held low for 64 cycles or
-  // more inside a path step four times, so that the FIFO fills and the credits
-  // run out.
-  task automatic test_stalls();
-    load_case("stalls");
-    program_case();
-    u_source.gap_percent = 10 + random_below(50);
-    u_sink.ready_percent = 30 + random_below(50);
-    $display("stalls: tvalid gaps %0d%%, tready %0d%%", u_source.gap_percent, u_sink.ready_percent);
-    start_run();
-    fork
-      finish_run(1, "stalls");
-      for (int hold = 1; hold <= 4; hold++) begin
-        while (u_sink.beats < hold * output_total / 5 || u_sink.last_beat[64]) @(posedge clk);
-        u_sink.hold_cycles = 64 + random_below(96);
-        $display("stalls: tready held low for %0d cycles after beat %0d", u_sink.hold_cycles, u_sink.beats);
+    // Beats at the output, with no progress for stall_limit cycles as a hang
+    task wait_beats(input int count, input string what);
+      int     seen;
+      longint quiet;
+      seen  = u_sink.beats;
+      quiet = 0;
+      while (u_sink.beats < count) begin
+        @(posedge clk);
+        if (u_sink.beats != seen) begin
+          seen  = u_sink.beats;
+          quiet = 0;
+        end else begin
+          quiet++;
+        end
+        if (quiet > 20000)
+          bench_fail($sformatf("%s: output stopped at beat %0d of %0d", what, u_sink.beats, count));
       end
-    join
-  endtask
+    endtask
 
-  // ---------------------------------------------------------------------------
-  // Run: edges
-  // ---------------------------------------------------------------------------
+    // ---------------------------------------------------------------------------
+    // APB transfers
+    // ---------------------------------------------------------------------------
 
-  // A start outside 1 <= N <= 40, 1 <= NUM_STEPS <= N sets error and issues nothing
-  task automatic refused_start(input int forward_count, input int step_count, input string what);
-    longint ready_before;
-    write_register(REG_NUM_FWD,    32'(forward_count));
-    write_register(REG_NUM_STEPS,  32'(step_count));
-    write_register(REG_PATH_COUNT, 32'd1);
-    u_source.restart(1);
-    ready_before = u_source.ready_cycles;
-    apb_write(REG_CTRL, CTRL_RUN, 0);
-    expect_read(REG_STATUS, STATUS_IDLE | STATUS_ERROR, what);
-    expect_read(REG_CTRL,   32'h0,                      what);
-    wait_clk(200);
-    expect_read(REG_STATUS, STATUS_IDLE | STATUS_ERROR, what);
-    if (u_source.ready_cycles != ready_before || u_source.taken != 0)
-      note_error($sformatf("%s: s_axis_nrm_tready rose after a refused start", what));
-  endtask
+    task apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
+      u_apb.transfer(1, address, data, int'(expect_error), 0, '0, phase);
+    endtask
 
-  task automatic test_edges();
-    longint ready_before;
+    task apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error);
+      u_apb.transfer(0, address, '0, int'(expect_error), 0, '0, phase);
+      data = u_apb.read_data;
+    endtask
 
-    // Rows and X0 of edge_one stay for its run below
-    load_case("edge_one");
-    program_x0();
-    program_rows();
+    task expect_read(input logic [11:0] address, input logic [31:0] value, input string what);
+      u_apb.transfer(0, address, '0, 0, 1, value, what);
+    endtask
 
-    refused_start(0,  1, "start with N = 0");
-    apb_write(REG_CTRL, CTRL_CLEAR, 0);
-    expect_read(REG_STATUS, STATUS_IDLE, "clear while idle");
-    refused_start(41, 1, "start with N = 41");
-    refused_start(63, 1, "start with N = 63");
-    refused_start(5,  0, "start with NUM_STEPS = 0");
-    refused_start(5,  6, "start with NUM_STEPS > N");
+    // ---------------------------------------------------------------------------
+    // Register model
+    // ---------------------------------------------------------------------------
 
-    // PATH_COUNT = 0 completes at once with done
-    write_register(REG_NUM_FWD,    32'd5);
-    write_register(REG_NUM_STEPS,  32'd3);
-    write_register(REG_PATH_COUNT, 32'd0);
-    u_source.restart(1);
-    ready_before = u_source.ready_cycles;
-    apb_write(REG_CTRL, CTRL_RUN, 0);
-    expect_read(REG_STATUS,     STATUS_IDLE | STATUS_DONE, "start with PATH_COUNT = 0");
-    expect_read(REG_PATHS_DONE, 32'h0,                     "start with PATH_COUNT = 0");
-    wait_clk(200);
-    if (u_source.ready_cycles != ready_before)
-      note_error("s_axis_nrm_tready rose in a run of PATH_COUNT = 0");
+    function bit is_x0(input logic [11:0] address);
+      return address >= REG_X0 && int'(address) < int'(REG_X0) + 4 * FORWARDS;
+    endfunction
 
-    // N = 1, started with error still set from a refused start
-    refused_start(0, 1, "start with N = 0");
-    program_config();
-    start_run();
-    finish_run(1, "edge_one");
+    function logic [31:0] field_mask(input logic [11:0] address);
+      if (is_x0(address)) return MASK_X0;
+      case (address)
+        REG_NUM_FWD:    return MASK_NUM_FWD;
+        REG_NUM_STEPS:  return MASK_NUM_STEPS;
+        REG_PATH_COUNT: return MASK_PATH_COUNT;
+        REG_LD_INDEX:   return MASK_LD_INDEX;
+        default:        return MASK_LD_DATA;
+      endcase
+    endfunction
 
-    // NUM_STEPS < N, PATH_COUNT 37
-    load_case("edge_short");
-    program_case();
-    start_run();
-    finish_run(1, "edge_short");
-
-    // PATH_COUNT 3, with random stalls
-    load_case("edge_few");
-    program_case();
-    u_source.gap_percent = 30;
-    u_sink.ready_percent = 60;
-    start_run();
-    finish_run(1, "edge_few");
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Run: saturation
-  // ---------------------------------------------------------------------------
-
-  task automatic test_saturation();
-    load_case("saturation");
-    program_case();
-    start_run();
-    finish_run(1, "saturation");
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Run: apb
-  // ---------------------------------------------------------------------------
-
-  // Protected registers while not idle: each write ends with PSLVERR and no effect
-  task automatic refuse_protected_writes(input string what);
-    write_refused(REG_NUM_FWD,    32'd7,          what);
-    write_refused(REG_NUM_STEPS,  32'd2,          what);
-    write_refused(REG_PATH_COUNT, 32'd1000,       what);
-    write_refused(REG_LD_INDEX,   32'd3,          what);
-    for (int word = 0; word < 4; word++)
-      write_refused(REG_LD_DATA0 + 12'(4 * word), 32'h5A5A_A5A5, what);
-    write_refused(REG_X0,                          32'h00_1234, what);
-    write_refused(REG_X0 + 12'(4 * (forwards / 2)), 32'h7F_FFFF, what);
-    write_refused(REG_X0 + 12'(4 * (forwards - 1)), 32'h80_0000, what);
-    apb_write(REG_LD_CMD, LD_CMD_WRITE, 1);
-    apb_write(REG_LD_CMD, LD_CMD_READ,  1);
-    apb_write(REG_LD_CMD, LD_CMD_WRITE | LD_CMD_READ, 1);
-    check_registers(what);
-  endtask
-
-  task automatic test_apb();
-    logic [31:0]  value;
-    logic [127:0] pattern;
-    int           test_rows [10] = '{0, 1, 255, 256, 511, 512, 767, 768, 1022, 1023};
-    logic [11:0]  unmapped  [8]  = '{12'h02C, 12'h040, 12'h0FC, 12'h1A0, 12'h200, 12'h7FC, 12'h800, 12'hFFC};
-    logic [11:0]  read_only [5]  = '{REG_INFO, REG_STATUS, REG_PATHS_DONE, REG_CYCLES, REG_STALLS};
-    int           paths_before;
-    int           paths_after;
-
-    // Reset values
-    expect_read(REG_CTRL,       32'h0,       "reset value");
-    expect_read(REG_STATUS,     STATUS_IDLE, "reset value");
-    expect_read(REG_PATHS_DONE, 32'h0,       "reset value");
-    expect_read(REG_CYCLES,     32'h0,       "reset value");
-    expect_read(REG_STALLS,     32'h0,       "reset value");
-    check_registers("reset value");
-    apb_read(REG_LD_CMD, value, 1);
-
-    // Fields: all ones read back masked
-    for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), 32'hFFFF_FFFF);
-    write_register(REG_NUM_FWD,    32'hFFFF_FFFF);
-    write_register(REG_NUM_STEPS,  32'hFFFF_FFFF);
-    write_register(REG_PATH_COUNT, 32'hFFFF_FFFF);
-    write_register(REG_LD_INDEX,   32'hFFFF_FFFF);
-    for (int index = 0; index < FORWARDS; index++) write_register(REG_X0 + 12'(4 * index), 32'hFFFF_FFFF);
-    check_registers("all ones written");
-
-    // Distinct values, so that every address reaches its own register
-    write_register(REG_NUM_FWD,    32'h0000_0015);
-    write_register(REG_NUM_STEPS,  32'h0000_002A);
-    write_register(REG_PATH_COUNT, 32'h0ABC_DEF1);
-    write_register(REG_LD_INDEX,   32'h0000_0255);
-    for (int word = 0; word < 4; word++)
-      write_register(REG_LD_DATA0 + 12'(4 * word), 32'h1111_1111 * (word + 1) ^ 32'h8040_2010);
-    for (int index = 0; index < FORWARDS; index++)
-      write_register(REG_X0 + 12'(4 * index), 32'(index) * 32'h0004_1041 ^ 32'h00A5_5A00);
-    check_registers("distinct values written");
-
-    // Address bits [1:0] are ignored
-    apb_write(REG_NUM_FWD + 12'h3, 32'h0000_0021, 0);
-    model_write(REG_NUM_FWD, 32'h0000_0021);
-    apb_read(REG_NUM_STEPS + 12'h2, value, 0);
-    if (value !== expect_num_steps)
-      note_error($sformatf("NUM_STEPS at offset %03h reads %08h", REG_NUM_STEPS + 12'h2, value));
-    expect_read(REG_NUM_FWD, expect_num_fwd, "byte address bits ignored");
-
-    // Unmapped offsets, read-only registers and the write-only command
-    foreach (unmapped[index]) begin
-      apb_read(unmapped[index], value, 1);
-      apb_write(unmapped[index], 32'hFFFF_FFFF, 1);
-    end
-    foreach (read_only[index]) apb_write(read_only[index], 32'hFFFF_FFFF, 1);
-    apb_read(REG_LD_CMD, value, 1);
-    check_registers("after refused accesses");
-    expect_read(REG_STATUS, STATUS_IDLE, "after refused accesses");
-    expect_read(REG_CTRL,   32'h0,       "after refused accesses");
-
-    // CTRL while idle: pause does nothing, clear only clears done and error
-    apb_write(REG_CTRL, CTRL_PAUSE, 0);
-    expect_read(REG_STATUS, STATUS_IDLE, "CTRL.run = 0 while idle");
-    apb_write(REG_CTRL, CTRL_CLEAR, 0);
-    expect_read(REG_STATUS, STATUS_IDLE, "CTRL.clear while idle");
-
-    // Loading window: one row in each macro half and at each macro edge
-    foreach (test_rows[index]) begin
-      pattern = {16'h0000, 16'(test_rows[index] * 7 + 1), 32'(test_rows[index]) * 32'h0101_0101 ^ 32'hC3A5_0F96,
-                 32'(test_rows[index]) ^ 32'h2468_ACE0, ~32'(test_rows[index])};
-      program_row(test_rows[index], pattern);
-    end
-    foreach (test_rows[index]) begin
-      pattern = {16'h0000, 16'(test_rows[index] * 7 + 1), 32'(test_rows[index]) * 32'h0101_0101 ^ 32'hC3A5_0F96,
-                 32'(test_rows[index]) ^ 32'h2468_ACE0, ~32'(test_rows[index])};
-      expect_row(test_rows[index], pattern, "window write and read");
-    end
-
-    // LD_CMD with both bits writes the row and leaves the window
-    pattern = 128'h0000_1357_9BDF_0246_8ACE_FDB9_7531;
-    for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), pattern[32 * word +: 32]);
-    write_register(REG_LD_INDEX, 32'd511);
-    apb_write(REG_LD_CMD, LD_CMD_WRITE | LD_CMD_READ, 0);
-    check_registers("LD_CMD with both bits");
-    for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), 32'h0);
-    expect_row(511, pattern, "LD_CMD with both bits");
-
-    // A run with every protected access made while it runs
-    load_case("stalls");
-    program_case();
-    write_register(REG_LD_INDEX, 32'd5);
-    for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), 32'hBAD0_0000 | 32'(word));
-    u_source.gap_percent = 20;
-    u_sink.ready_percent = 70;
-    start_run();
-    expect_read(REG_STATUS, STATUS_RUNNING, "while running");
-    expect_read(REG_CTRL,   CTRL_RUN,       "while running");
-    refuse_protected_writes("while running");
-    apb_write(REG_CTRL, CTRL_RUN, 0);
-    expect_read(REG_STATUS, STATUS_RUNNING, "CTRL.run = 1 while running");
-
-    // PATHS_DONE between the paths finished before and after the read
-    paths_before = u_sink.paths_finished;
-    apb_read(REG_PATHS_DONE, value, 0);
-    paths_after  = u_sink.paths_finished;
-    if (int'(value) < paths_before || int'(value) > paths_after)
-      note_error($sformatf("PATHS_DONE %0d while %0d to %0d paths had left the port", value, paths_before, paths_after));
-
-    finish_run(1, "apb");
-    expect_row(5, row_values[5], "row 5 after refused window commands");
-    apb_write(REG_CTRL, CTRL_CLEAR, 0);
-    expect_read(REG_STATUS, STATUS_IDLE, "CTRL.clear after done");
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Run: pause
-  // ---------------------------------------------------------------------------
-
-  task automatic test_pause();
-    int     delivered;
-    int     pause_step;
-    longint ready_before;
-
-    load_case("pause");
-    program_case();
-    pause_step = (steps > 20) ? 20 : steps / 2;
-
-    // Pause at step 20, every protected write refused, resume to the end
-    write_register(REG_LD_INDEX, 32'(row_count - 1));
-    for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), 32'hDEAD_0000 | 32'(word));
-    start_run();
-    while (beat_step(u_sink.last_beat) < pause_step) @(posedge clk);
-    apb_write(REG_CTRL, CTRL_PAUSE, 0);
-    wait_status(STATUS_PAUSED, STATUS_PAUSED, "pause");
-    expect_read(REG_STATUS, STATUS_PAUSED, "paused");
-    expect_read(REG_CTRL,   32'h0,         "paused");
-    check_whole_steps("paused");
-    delivered = u_sink.beats;
-    $display("pause: paused after %0d beats at %s", delivered, describe(u_sink.last_beat));
-    refuse_protected_writes("while paused");
-    expect_read(REG_STATUS, STATUS_PAUSED, "paused after refused writes");
-    if (u_sink.beats != delivered)
-      note_error("beats left the port while paused");
-    apb_write(REG_CTRL, CTRL_RUN, 0);
-    finish_run(0, "pause and resume");
-
-    // Pause, then clear from paused to idle
-    start_run();
-    wait_beats(output_total / 3, "pause before clear");
-    apb_write(REG_CTRL, CTRL_PAUSE, 0);
-    wait_status(STATUS_PAUSED, STATUS_PAUSED, "pause before clear");
-    apb_write(REG_CTRL, CTRL_CLEAR, 0);
-    expect_read(REG_STATUS, STATUS_IDLE, "clear while paused");
-    check_whole_steps("clear while paused");
-    wait_clk(100);
-    if (u_source.tvalid !== 1'b1)
-      note_error("the generator holds no beat after the clear while paused");
-    u_sink.armed = 0;
-    $display("pause: cleared from paused after %0d beats", u_sink.beats);
-
-    // Clear in a stalled sweep: tready low until the credits run out
-    start_run();
-    while (u_sink.beats < output_total / 4 || u_sink.last_beat[64]) @(posedge clk);
-    u_sink.blocked = 1;
-    wait_clk(200);
-    delivered = u_sink.beats;
-    apb_write(REG_CTRL, CTRL_CLEAR, 0);
-    expect_read(REG_STATUS, STATUS_RUNNING, "clear in a stalled sweep");
-    wait_clk(100);
-    expect_read(REG_STATUS, STATUS_RUNNING, "clear in a stalled sweep, tready still low");
-    if (u_sink.beats != delivered)
-      note_error("beats left the port while tready was low");
-    u_sink.blocked = 0;
-    wait_status(STATUS_IDLE, STATUS_IDLE, "clear in a stalled sweep");
-    expect_read(REG_STATUS, STATUS_IDLE, "clear in a stalled sweep");
-    check_whole_steps("clear in a stalled sweep");
-    $display("pause: cleared in a stalled sweep after %0d beats, %0d after tready returned",
-             u_sink.beats, u_sink.beats - delivered);
-
-    // The generator still holds a beat, which the idle port never takes
-    if (!(u_source.tvalid === 1'b1 && s_axis_nrm_tready === 1'b0))
-      note_error("no normals beat is held at the port at the abort");
-    ready_before = u_source.ready_cycles;
-    wait_clk(100);
-    if (u_source.ready_cycles != ready_before)
-      note_error("s_axis_nrm_tready rose after the abort");
-    u_sink.armed = 0;
-
-    // Generator reset, then a new run from its first normal
-    start_run();
-    finish_run(0, "restart after the abort");
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Run: resets
-  // ---------------------------------------------------------------------------
-
-  // An access started in the first apb_pclk cycle after the reset ends
-  task automatic first_access_refused(input string what);
-    apb_write(REG_NUM_FWD, 32'd3, 1);
-    wait_pclk(8);
-    expect_read(REG_NUM_FWD, expect_num_fwd, what);
-  endtask
-
-  // No run, no error and no late register write after a reset
-  task automatic check_quiet(input string what);
-    longint ready_before;
-    ready_before = u_source.ready_cycles;
-    expect_read(REG_STATUS, STATUS_IDLE, what);
-    expect_read(REG_CTRL,   32'h0,       what);
-    wait_clk(100);
-    if (u_source.ready_cycles != ready_before)
-      note_error($sformatf("%s: s_axis_nrm_tready rose after the reset", what));
-    expect_read(REG_STATUS, STATUS_IDLE, what);
-  endtask
-
-  // A reset in cycle k of an access. An APB reset also resets the master, which drops the access.
-  task automatic reset_in_access(input bit core, input bit apb, input int cycle,
-                                 input bit write, input logic [11:0] address, input logic [31:0] data);
-    fork
-      u_apb.access(write, address, data);
-      begin
-        @(posedge apb_pclk);
-        repeat (cycle) @(posedge apb_pclk);
-        random_phase();
-        if (apb) u_apb.abandon = 1;
-        reset_pulse(core, apb, RESET_NS);
+    function void model_write(input logic [11:0] address, input logic [31:0] data);
+      logic [31:0] value;
+      value = data & field_mask(address);
+      if (is_x0(address)) begin
+        expect_x0[(address - REG_X0) / 4] = value;
+      end else begin
+        case (address)
+          REG_NUM_FWD:    expect_num_fwd    = value;
+          REG_NUM_STEPS:  expect_num_steps  = value;
+          REG_PATH_COUNT: expect_path_count = value;
+          REG_LD_INDEX:   expect_ld_index   = value;
+          default:        expect_ld_data[(address - REG_LD_DATA0) / 4] = value;
+        endcase
       end
-    join
-    u_apb.abandon = 0;
-    if (!apb && !u_apb.completed)
-      note_error($sformatf("the access to %03h in a core reset at its cycle %0d never completed", address, cycle));
-  endtask
+    endfunction
 
-  task automatic test_resets();
-    logic [31:0] value;
-    logic [31:0] old_value;
+    function void model_reset();
+      expect_num_fwd    = '0;
+      expect_num_steps  = '0;
+      expect_path_count = '0;
+      expect_ld_index   = '0;
+      for (int word = 0; word < 4; word++) expect_ld_data[word] = '0;
+      for (int index = 0; index < FORWARDS; index++) expect_x0[index] = '0;
+    endfunction
 
-    // Both resets at power-up, then an access in the first cycle after
-    first_access_refused("power-up reset, access in the first cycle");
-    read_info();
-    check_registers("after the power-up reset");
-    check_quiet("after the power-up reset");
+    // An accepted write of a configuration, window or X0 register
+    task write_register(input logic [11:0] address, input logic [31:0] data);
+      apb_write(address, data, 0);
+      model_write(address, data);
+    endtask
 
-    load_case("edge_short");
-    program_case();
+    // A write that must end with PSLVERR and leave the register as it was
+    task write_refused(input logic [11:0] address, input logic [31:0] data, input string what);
+      logic [31:0] old_value;
+      apb_read(address, old_value, 0);
+      u_apb.transfer(1, address, data, 1, 0, '0, what);
+      expect_read(address, old_value, {what, ", after a refused write"});
+    endtask
 
-    // rst_n alone while idle, an access inside it and one in the first cycle after
-    random_phase();
-    fork
-      reset_pulse(1, 0, RESET_NS);
-      begin
-        wait_pclk(3);
-        u_apb.access(0, REG_NUM_FWD, '0);
-        if (!u_apb.completed || u_apb.slave_error !== 1'b1 || u_apb.cycles > 2)
-          note_error($sformatf("an access in the core reset completed %0b with pslverr %0b after %0d cycles",
-                               u_apb.completed, u_apb.slave_error, u_apb.cycles));
+    // Every readable register against the model
+    task check_registers(input string what);
+      expect_read(REG_INFO,       expect_info,       what);
+      expect_read(REG_NUM_FWD,    expect_num_fwd,    what);
+      expect_read(REG_NUM_STEPS,  expect_num_steps,  what);
+      expect_read(REG_PATH_COUNT, expect_path_count, what);
+      expect_read(REG_LD_INDEX,   expect_ld_index,   what);
+      for (int word = 0; word < 4; word++)
+        expect_read(REG_LD_DATA0 + 12'(4 * word), expect_ld_data[word], what);
+      for (int index = 0; index < FORWARDS; index++)
+        expect_read(REG_X0 + 12'(4 * index), expect_x0[index], what);
+    endtask
+
+    // STATUS polled until (STATUS & mask) == value
+    task wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+      logic [31:0] status;
+      int          polls;
+      polls  = 0;
+      status = '0;
+      apb_read(REG_STATUS, status, 0);
+      while ((status & mask) !== value) begin
+        polls++;
+        if (polls > 2000)
+          bench_fail($sformatf("%s: STATUS stays %08h, waiting for %08h under mask %08h", what, status, value, mask));
+        wait_pclk(4);
+        apb_read(REG_STATUS, status, 0);
       end
-    join
-    first_access_refused("rst_n alone while idle");
-    check_registers("after rst_n alone while idle");
-    check_quiet("after rst_n alone while idle");
+    endtask
 
-    // rst_n alone in mid-run: the run is lost, the registers reset
-    program_config();
-    program_x0();
-    start_run();
-    wait_beats(output_total / 3, "before rst_n in mid-run");
-    random_phase();
-    reset_pulse(1, 0, RESET_NS);
-    first_access_refused("rst_n alone in mid-run");
-    check_quiet("after rst_n alone in mid-run");
-    check_registers("after rst_n alone in mid-run");
+    // ---------------------------------------------------------------------------
+    // Resets
+    // ---------------------------------------------------------------------------
 
-    // A new run on the rows loaded before the reset
-    program_config();
-    program_x0();
-    start_run();
-    finish_run(1, "run after rst_n");
+    // Assert the chosen resets now, hold them for length_ns and release them.
+    // The streams and pready are checked low once the synchronizers have passed
+    // the reset (four edges). A core reset ends any run, so the scoreboard
+    // takes no beat after it.
+    task reset_pulse(input bit core, input bit apb, input real length_ns);
+      realtime start;
+      start = $realtime;
+      if (core) begin
+        core_reset_request = 1;
+        u_sink.checking    = 0;
+      end
+      if (apb) apb_reset_request = 1;
 
-    // rst_n in each cycle of a register write and of a start
-    for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) begin
-      reset_in_access(1, 0, cycle, 1, REG_NUM_FWD, 32'(cycle + 1));
+      fork
+        begin
+          if (core) begin
+            wait_clk(4);
+            core_reset_settled = 1;
+            u_sink.armed       = 0;
+          end
+        end
+        begin
+          if (apb) begin
+            wait_pclk(4);
+            apb_reset_settled = 1;
+          end
+        end
+      join
+
+      #(start + length_ns - $realtime);
+      core_reset_settled = 0;
+      apb_reset_settled  = 0;
+      if (core) core_reset_request = 0;
+      if (apb) apb_reset_request = 0;
+      last_release     = $realtime;
+      u_apb.timed_from = $realtime + 12 * pclk_period_ns;
+      if (core) begin
+        u_sink.holding  = 0;
+        u_sink.checking = 1;
+        model_reset();
+      end
+    endtask
+
+    // INFO: the factor count of the design, 32 slots, 40 forwards
+    task read_info();
+      apb_read(REG_INFO, expect_info, 0);
+      if (expect_info[31:16] !== 16'd40 || expect_info[15:8] !== 8'd32 || expect_info[7:4] !== 4'd0 ||
+          expect_info[3:0] < 4'd2 || expect_info[3:0] > 4'd4)
+        note_error($sformatf("INFO reads %08h", expect_info));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Cases
+    // ---------------------------------------------------------------------------
+
+    task load_case(input string name);
+      string folder;
+      int    expected_rows;
+      folder    = {"tests/cases/", name, "/"};
+      case_name = name;
+      phase     = {"loading case ", name};
+      for (int word = 0; word < 7; word++) config_words[word] = '0;
+      for (int index = 0; index < FORWARDS; index++) x0_values[index] = '0;
+      $readmemh({folder, "config.hex"}, config_words);
+      forwards     = int'(config_words[0]);
+      steps        = int'(config_words[1]);
+      paths        = int'(config_words[2]);
+      row_count    = int'(config_words[3]);
+      beat_total   = int'(config_words[4]);
+      output_total = int'(config_words[5]);
+      factors      = int'(config_words[6]);
+
+      // Configuration consistent with the specification's schedule
+      expected_rows = 0;
+      for (int step = 0; step < steps; step++) expected_rows += forwards - step;
+      if (forwards < 1 || forwards > FORWARDS || steps < 1 || steps > forwards)
+        bench_fail($sformatf("case %s is missing or has N %0d and NUM_STEPS %0d", name, forwards, steps));
+      if (row_count != expected_rows || beat_total != paths * steps || output_total != paths * expected_rows)
+        bench_fail($sformatf("case %s: rows %0d, beats %0d, outputs %0d do not follow from N %0d, NUM_STEPS %0d, PATH_COUNT %0d",
+                             name, row_count, beat_total, output_total, forwards, steps, paths));
+      if (beat_total > MAX_BEATS || output_total > MAX_OUTPUTS)
+        bench_fail($sformatf("case %s exceeds the bench's %0d beats or %0d outputs", name, MAX_BEATS, MAX_OUTPUTS));
+      if (factors != int'(expect_info[3:0]))
+        bench_fail($sformatf("case %s is made for %0d factors, the design has %0d", name, factors, expect_info[3:0]));
+
+      $readmemh({folder, "x0.hex"}, x0_values);
+      $readmemh({folder, "rows.hex"}, row_values, 0, row_count - 1);
+      u_source.load({folder, "normals.hex"}, beat_total);
+      u_sink.load({folder, "expected.hex"}, output_total, steps);
+
+      // First and last beat of the expected stream
+      if (u_sink.expected[0][63:24] !== '0 || u_sink.expected[output_total - 1][64] !== 1'b1)
+        bench_fail($sformatf("case %s: expected.hex does not start at path 0, step 0, forward 0 or end with tlast", name));
+      $display("case %s: N %0d, NUM_STEPS %0d, PATH_COUNT %0d, %0d rows, %0d beats, %0d outputs",
+               name, forwards, steps, paths, row_count, beat_total, output_total);
+    endtask
+
+    task program_config();
+      write_register(REG_NUM_FWD,    32'(forwards));
+      write_register(REG_NUM_STEPS,  32'(steps));
+      write_register(REG_PATH_COUNT, 32'(paths));
+    endtask
+
+    task program_x0();
+      for (int index = 0; index < FORWARDS; index++)
+        write_register(REG_X0 + 12'(4 * index), 32'(x0_values[index]));
+    endtask
+
+    task program_row(input int row, input logic [127:0] value);
+      write_register(REG_LD_INDEX, 32'(row));
+      for (int word = 0; word < 4; word++)
+        write_register(REG_LD_DATA0 + 12'(4 * word), value[32 * word +: 32]);
+      apb_write(REG_LD_CMD, LD_CMD_WRITE, 0);
+    endtask
+
+    task program_rows();
+      for (int row = 0; row < row_count; row++) program_row(row, row_values[row]);
+    endtask
+
+    task program_case();
+      program_config();
+      program_x0();
+      program_rows();
+    endtask
+
+    // Row read back through the window
+    task read_row(input int row, output logic [127:0] value);
+      logic [31:0] word_value;
+      write_register(REG_LD_INDEX, 32'(row));
+      apb_write(REG_LD_CMD, LD_CMD_READ, 0);
+      for (int word = 0; word < 4; word++) begin
+        apb_read(REG_LD_DATA0 + 12'(4 * word), word_value, 0);
+        value[32 * word +: 32] = word_value;
+        expect_ld_data[word]   = word_value;
+      end
+    endtask
+
+    task expect_row(input int row, input logic [127:0] value, input string what);
+      logic [127:0] found;
+      read_row(row, found);
+      if (found !== value)
+        note_error($sformatf("%s: row %0d reads %032h, expected %032h", what, row, found, value));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Runs
+    // ---------------------------------------------------------------------------
+
+    // Generator reset, scoreboard from the case's first beat, then CTRL.run
+    task start_run();
+      u_source.restart(1);
+      u_sink.arm();
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+    endtask
+
+    // Every beat bit-exact, done, counters, and nothing after the last beat
+    task finish_run(input bit check_counters, input string what);
+      logic [31:0] cycles;
+      logic [31:0] stalls;
+      int          taken;
+      phase = what;
+      wait_beats(output_total, what);
+      wait_status(STATUS_IDLE, STATUS_IDLE, what);
+      expect_read(REG_STATUS,     STATUS_IDLE | STATUS_DONE, what);
+      expect_read(REG_CTRL,       32'h0,                     what);
+      expect_read(REG_PATHS_DONE, 32'(paths),                what);
+      apb_read(REG_CYCLES, cycles, 0);
+      apb_read(REG_STALLS, stalls, 0);
+      if (check_counters && cycles - stalls != 32'(output_total))
+        note_error($sformatf("%s: CYCLES %0d less STALLS %0d is not the %0d issues of the run",
+                             what, cycles, stalls, output_total));
+      taken = u_source.taken;
+      if (taken != beat_total)
+        note_error($sformatf("%s: %0d normals beats taken, the run has %0d", what, taken, beat_total));
+      if (u_sink.paths_finished != paths)
+        note_error($sformatf("%s: %0d paths finished at the output, expected %0d", what, u_sink.paths_finished, paths));
+      wait_clk(64);
+      if (u_source.taken != taken)
+        note_error($sformatf("%s: normals beats taken after the run ended", what));
+      u_sink.armed = 0;
+      $display("%s: %0d beats bit-exact, CYCLES %0d, STALLS %0d", what, u_sink.beats, cycles, stalls);
+    endtask
+
+    // Beats delivered by an aborted run: whole path steps, each bit-exact
+    function void check_whole_steps(input string what);
+      if (u_sink.beats > 0 && u_sink.last_beat[64] !== 1'b1)
+        note_error($sformatf("%s: the delivered stream ends inside a path step at %s",
+                             what, describe(u_sink.last_beat)));
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Run: workload
+    // ---------------------------------------------------------------------------
+
+    // Full rate: tvalid high whenever a beat is left, tready always 1.
+    // The window of cycles_per_update holds every beat from the first beat of
+    // path 0's step 1 to the first beat of the last round (path PATH_COUNT-32 at
+    // its last step). All 32 slots are active throughout, the generation change
+    // and the one-forward turns at the end of the first generation included.
+    task test_workload();
+      int  first;
+      int  last;
+      real ratio;
+      load_case("workload");
+      if (paths < 2 * SLOTS)
+        bench_fail("the workload needs two generations of 32 paths");
+      program_case();
+      u_source.gap_percent = 0;
+      u_sink.ready_percent = 100;
+      start_run();
+      finish_run(1, "workload");
+
+      first = -1;
+      last  = -1;
+      for (int index = 0; index < output_total; index++) begin
+        if (first < 0 && beat_path(u_sink.expected[index]) == 0 && beat_step(u_sink.expected[index]) == 1)
+          first = index;
+        if (last < 0 && beat_path(u_sink.expected[index]) == paths - SLOTS && beat_step(u_sink.expected[index]) == steps - 1)
+          last = index;
+      end
+      ratio = real'(u_sink.beat_cycle[last] - u_sink.beat_cycle[first]) / real'(last - first);
+      $display("workload window: beats %0d to %0d, %0d cycles for %0d updates",
+               first, last, u_sink.beat_cycle[last] - u_sink.beat_cycle[first], last - first);
+      $display("FIGURE cycles_per_update %.4f", ratio);
+      $display("FIGURE steady_from_ns %.1f", u_sink.beat_time[first]);
+      $display("FIGURE steady_to_ns %.1f", u_sink.beat_time[last]);
+      if (ratio > 1.0)
+        note_error($sformatf("the workload takes %.4f cycles an update, above 1", ratio));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: stalls
+    // ---------------------------------------------------------------------------
+
+    // Random tvalid gaps and random tready, and tready held low for 64 cycles or
+    // more inside a path step four times, so that the FIFO fills and the credits
+    // run out.
+    task test_stalls();
+      load_case("stalls");
+      program_case();
+      u_source.gap_percent = 10 + random_below(50);
+      u_sink.ready_percent = 30 + random_below(50);
+      $display("stalls: tvalid gaps %0d%%, tready %0d%%", u_source.gap_percent, u_sink.ready_percent);
+      start_run();
+      fork
+        finish_run(1, "stalls");
+        for (int hold = 1; hold <= 4; hold++) begin
+          while (u_sink.beats < hold * output_total / 5 || u_sink.last_beat[64]) @(posedge clk);
+          u_sink.hold_cycles = 64 + random_below(96);
+          $display("stalls: tready held low for %0d cycles after beat %0d", u_sink.hold_cycles, u_sink.beats);
+        end
+      join
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: edges
+    // ---------------------------------------------------------------------------
+
+    // A start outside 1 <= N <= 40, 1 <= NUM_STEPS <= N sets error and issues nothing
+    task refused_start(input int forward_count, input int step_count, input string what);
+      longint ready_before;
+      phase = what;
+      write_register(REG_NUM_FWD,    32'(forward_count));
+      write_register(REG_NUM_STEPS,  32'(step_count));
+      write_register(REG_PATH_COUNT, 32'd1);
+      u_source.restart(1);
+      ready_before = u_source.ready_cycles;
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+      expect_read(REG_STATUS, STATUS_IDLE | STATUS_ERROR, what);
+      expect_read(REG_CTRL,   32'h0,                      what);
+      wait_clk(200);
+      expect_read(REG_STATUS, STATUS_IDLE | STATUS_ERROR, what);
+      if (u_source.ready_cycles != ready_before || u_source.taken != 0)
+        note_error($sformatf("%s: s_axis_nrm_tready rose after a refused start", what));
+    endtask
+
+    task test_edges();
+      longint ready_before;
+
+      // Rows and X0 of edge_one stay for its run below
+      phase = "Rows and X0 of edge_one stay for its run below";
+      load_case("edge_one");
+      program_x0();
+      program_rows();
+
+      refused_start(0,  1, "start with N = 0");
+      apb_write(REG_CTRL, CTRL_CLEAR, 0);
+      expect_read(REG_STATUS, STATUS_IDLE, "clear while idle");
+      refused_start(41, 1, "start with N = 41");
+      refused_start(63, 1, "start with N = 63");
+      refused_start(5,  0, "start with NUM_STEPS = 0");
+      refused_start(5,  6, "start with NUM_STEPS > N");
+
+      // PATH_COUNT = 0 completes at once with done
+      phase = "PATH_COUNT = 0 completes at once with done";
+      write_register(REG_NUM_FWD,    32'd5);
+      write_register(REG_NUM_STEPS,  32'd3);
+      write_register(REG_PATH_COUNT, 32'd0);
+      u_source.restart(1);
+      ready_before = u_source.ready_cycles;
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+      expect_read(REG_STATUS,     STATUS_IDLE | STATUS_DONE, "start with PATH_COUNT = 0");
+      expect_read(REG_PATHS_DONE, 32'h0,                     "start with PATH_COUNT = 0");
+      wait_clk(200);
+      if (u_source.ready_cycles != ready_before)
+        note_error("s_axis_nrm_tready rose in a run of PATH_COUNT = 0");
+
+      // N = 1, started with error still set from a refused start
+      phase = "N = 1, started with error still set from a refused start";
+      refused_start(0, 1, "start with N = 0");
+      program_config();
+      start_run();
+      finish_run(1, "edge_one");
+
+      // NUM_STEPS < N, PATH_COUNT 37
+      phase = "NUM_STEPS < N, PATH_COUNT 37";
+      load_case("edge_short");
+      program_case();
+      start_run();
+      finish_run(1, "edge_short");
+
+      // PATH_COUNT 3, with random stalls
+      phase = "PATH_COUNT 3, with random stalls";
+      load_case("edge_few");
+      program_case();
+      u_source.gap_percent = 30;
+      u_sink.ready_percent = 60;
+      start_run();
+      finish_run(1, "edge_few");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: saturation
+    // ---------------------------------------------------------------------------
+
+    task test_saturation();
+      load_case("saturation");
+      program_case();
+      start_run();
+      finish_run(1, "saturation");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: apb
+    // ---------------------------------------------------------------------------
+
+    // Protected registers while not idle: each write ends with PSLVERR and no effect
+    task refuse_protected_writes(input string what);
+      write_refused(REG_NUM_FWD,    32'd7,          what);
+      write_refused(REG_NUM_STEPS,  32'd2,          what);
+      write_refused(REG_PATH_COUNT, 32'd1000,       what);
+      write_refused(REG_LD_INDEX,   32'd3,          what);
+      for (int word = 0; word < 4; word++)
+        write_refused(REG_LD_DATA0 + 12'(4 * word), 32'h5A5A_A5A5, what);
+      write_refused(REG_X0,                          32'h00_1234, what);
+      write_refused(REG_X0 + 12'(4 * (forwards / 2)), 32'h7F_FFFF, what);
+      write_refused(REG_X0 + 12'(4 * (forwards - 1)), 32'h80_0000, what);
+      apb_write(REG_LD_CMD, LD_CMD_WRITE, 1);
+      apb_write(REG_LD_CMD, LD_CMD_READ,  1);
+      apb_write(REG_LD_CMD, LD_CMD_WRITE | LD_CMD_READ, 1);
+      check_registers(what);
+    endtask
+
+    task test_apb();
+      logic [31:0]  value;
+      logic [127:0] pattern;
+      int           test_rows [10] = '{0, 1, 255, 256, 511, 512, 767, 768, 1022, 1023};
+      logic [11:0]  unmapped  [8]  = '{12'h02C, 12'h040, 12'h0FC, 12'h1A0, 12'h200, 12'h7FC, 12'h800, 12'hFFC};
+      logic [11:0]  read_only [5]  = '{REG_INFO, REG_STATUS, REG_PATHS_DONE, REG_CYCLES, REG_STALLS};
+      int           paths_before;
+      int           paths_after;
+
+      // Reset values
+      phase = "Reset values";
+      expect_read(REG_CTRL,       32'h0,       "reset value");
+      expect_read(REG_STATUS,     STATUS_IDLE, "reset value");
+      expect_read(REG_PATHS_DONE, 32'h0,       "reset value");
+      expect_read(REG_CYCLES,     32'h0,       "reset value");
+      expect_read(REG_STALLS,     32'h0,       "reset value");
+      check_registers("reset value");
+      apb_read(REG_LD_CMD, value, 1);
+
+      // Fields: all ones read back masked
+      phase = "Fields: all ones read back masked";
+      for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), 32'hFFFF_FFFF);
+      write_register(REG_NUM_FWD,    32'hFFFF_FFFF);
+      write_register(REG_NUM_STEPS,  32'hFFFF_FFFF);
+      write_register(REG_PATH_COUNT, 32'hFFFF_FFFF);
+      write_register(REG_LD_INDEX,   32'hFFFF_FFFF);
+      for (int index = 0; index < FORWARDS; index++) write_register(REG_X0 + 12'(4 * index), 32'hFFFF_FFFF);
+      check_registers("all ones written");
+
+      // Distinct values, so that every address reaches its own register
+      phase = "Distinct values, so that every address reaches its own register";
+      write_register(REG_NUM_FWD,    32'h0000_0015);
+      write_register(REG_NUM_STEPS,  32'h0000_002A);
+      write_register(REG_PATH_COUNT, 32'h0ABC_DEF1);
+      write_register(REG_LD_INDEX,   32'h0000_0255);
+      for (int word = 0; word < 4; word++)
+        write_register(REG_LD_DATA0 + 12'(4 * word), 32'h1111_1111 * (word + 1) ^ 32'h8040_2010);
+      for (int index = 0; index < FORWARDS; index++)
+        write_register(REG_X0 + 12'(4 * index), 32'(index) * 32'h0004_1041 ^ 32'h00A5_5A00);
+      check_registers("distinct values written");
+
+      // Address bits [1:0] are ignored
+      phase = "Address bits [1:0] are ignored";
+      apb_write(REG_NUM_FWD + 12'h3, 32'h0000_0021, 0);
+      model_write(REG_NUM_FWD, 32'h0000_0021);
+      apb_read(REG_NUM_STEPS + 12'h2, value, 0);
+      if (value !== expect_num_steps)
+        note_error($sformatf("NUM_STEPS at offset %03h reads %08h", REG_NUM_STEPS + 12'h2, value));
+      expect_read(REG_NUM_FWD, expect_num_fwd, "byte address bits ignored");
+
+      // Unmapped offsets, read-only registers and the write-only command
+      phase = "Unmapped offsets, read-only registers and the write-only command";
+      foreach (unmapped[index]) begin
+        apb_read(unmapped[index], value, 1);
+        apb_write(unmapped[index], 32'hFFFF_FFFF, 1);
+      end
+      foreach (read_only[index]) apb_write(read_only[index], 32'hFFFF_FFFF, 1);
+      apb_read(REG_LD_CMD, value, 1);
+      check_registers("after refused accesses");
+      expect_read(REG_STATUS, STATUS_IDLE, "after refused accesses");
+      expect_read(REG_CTRL,   32'h0,       "after refused accesses");
+
+      // CTRL while idle: pause does nothing, clear only clears done and error
+      phase = "CTRL while idle: pause does nothing, clear only clears done and error";
+      apb_write(REG_CTRL, CTRL_PAUSE, 0);
+      expect_read(REG_STATUS, STATUS_IDLE, "CTRL.run = 0 while idle");
+      apb_write(REG_CTRL, CTRL_CLEAR, 0);
+      expect_read(REG_STATUS, STATUS_IDLE, "CTRL.clear while idle");
+
+      // Loading window: one row in each macro half and at each macro edge
+      phase = "Loading window: one row in each macro half and at each macro edge";
+      foreach (test_rows[index]) begin
+        pattern = {16'h0000, 16'(test_rows[index] * 7 + 1), 32'(test_rows[index]) * 32'h0101_0101 ^ 32'hC3A5_0F96,
+                   32'(test_rows[index]) ^ 32'h2468_ACE0, ~32'(test_rows[index])};
+        program_row(test_rows[index], pattern);
+      end
+      foreach (test_rows[index]) begin
+        pattern = {16'h0000, 16'(test_rows[index] * 7 + 1), 32'(test_rows[index]) * 32'h0101_0101 ^ 32'hC3A5_0F96,
+                   32'(test_rows[index]) ^ 32'h2468_ACE0, ~32'(test_rows[index])};
+        expect_row(test_rows[index], pattern, "window write and read");
+      end
+
+      // LD_CMD with both bits writes the row and leaves the window
+      phase = "LD_CMD with both bits writes the row and leaves the window";
+      pattern = 128'h0000_1357_9BDF_0246_8ACE_FDB9_7531;
+      for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), pattern[32 * word +: 32]);
+      write_register(REG_LD_INDEX, 32'd511);
+      apb_write(REG_LD_CMD, LD_CMD_WRITE | LD_CMD_READ, 0);
+      check_registers("LD_CMD with both bits");
+      for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), 32'h0);
+      expect_row(511, pattern, "LD_CMD with both bits");
+
+      // A run with every protected access made while it runs
+      phase = "A run with every protected access made while it runs";
+      load_case("stalls");
+      program_case();
+      write_register(REG_LD_INDEX, 32'd5);
+      for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), 32'hBAD0_0000 | 32'(word));
+      u_source.gap_percent = 20;
+      u_sink.ready_percent = 70;
+      start_run();
+      expect_read(REG_STATUS, STATUS_RUNNING, "while running");
+      expect_read(REG_CTRL,   CTRL_RUN,       "while running");
+      refuse_protected_writes("while running");
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+      expect_read(REG_STATUS, STATUS_RUNNING, "CTRL.run = 1 while running");
+
+      // PATHS_DONE between the paths finished before and after the read
+      phase = "PATHS_DONE between the paths finished before and after the read";
+      paths_before = u_sink.paths_finished;
+      apb_read(REG_PATHS_DONE, value, 0);
+      paths_after  = u_sink.paths_finished;
+      if (int'(value) < paths_before || int'(value) > paths_after)
+        note_error($sformatf("PATHS_DONE %0d while %0d to %0d paths had left the port", value, paths_before, paths_after));
+
+      finish_run(1, "apb");
+      expect_row(5, row_values[5], "row 5 after refused window commands");
+      apb_write(REG_CTRL, CTRL_CLEAR, 0);
+      expect_read(REG_STATUS, STATUS_IDLE, "CTRL.clear after done");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: pause
+    // ---------------------------------------------------------------------------
+
+    task test_pause();
+      int     delivered;
+      int     pause_step;
+      longint ready_before;
+
+      load_case("pause");
+      program_case();
+      pause_step = (steps > 20) ? 20 : steps / 2;
+
+      // The window points at the last row with other data, so that a window
+      // write taken while not idle would change the run's output
+      phase = "Window set for refused commands";
+      write_register(REG_LD_INDEX, 32'(row_count - 1));
+      for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), 32'hDEAD_0000 | 32'(word));
+      start_run();
+
+      // Resume while pausing: tready low holds the pause short of its boundary
+      phase = "Resume while pausing";
+      while (beat_step(u_sink.last_beat) < 2 || u_sink.last_beat[64]) @(posedge clk);
+      u_sink.blocked = 1;
+      apb_write(REG_CTRL, CTRL_PAUSE, 0);
+      expect_read(REG_STATUS, STATUS_RUNNING, "pausing");
+      expect_read(REG_CTRL,   32'h0,          "pausing");
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+      expect_read(REG_CTRL,   CTRL_RUN,       "resumed while pausing");
+      u_sink.blocked = 0;
+
+      // Pause at step 20, every protected write refused, resume to the end
+      phase = "Pause at step 20, every protected write refused, resume to the end";
+      while (beat_step(u_sink.last_beat) < pause_step) @(posedge clk);
+      apb_write(REG_CTRL, CTRL_PAUSE, 0);
+      wait_status(STATUS_PAUSED, STATUS_PAUSED, "pause");
+      expect_read(REG_STATUS, STATUS_PAUSED, "paused");
+      expect_read(REG_CTRL,   32'h0,         "paused");
+      check_whole_steps("paused");
+      delivered = u_sink.beats;
+      $display("pause: paused after %0d beats at %s", delivered, describe(u_sink.last_beat));
+      refuse_protected_writes("while paused");
+      expect_read(REG_STATUS, STATUS_PAUSED, "paused after refused writes");
+      if (u_sink.beats != delivered)
+        note_error("beats left the port while paused");
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+      finish_run(0, "pause and resume");
+
+      // Pause, then clear from paused to idle
+      phase = "Pause, then clear from paused to idle";
+      start_run();
+      wait_beats(output_total / 3, "pause before clear");
+      apb_write(REG_CTRL, CTRL_PAUSE, 0);
+      wait_status(STATUS_PAUSED, STATUS_PAUSED, "pause before clear");
+      apb_write(REG_CTRL, CTRL_RUN | CTRL_CLEAR, 0);
+      expect_read(REG_STATUS, STATUS_IDLE, "clear with run while paused, clear wins");
+      check_whole_steps("clear while paused");
+      wait_clk(100);
+      if (u_source.tvalid !== 1'b1)
+        note_error("the generator holds no beat after the clear while paused");
+      u_sink.armed = 0;
+      $display("pause: cleared from paused after %0d beats", u_sink.beats);
+
+      // Clear in a stalled sweep: tready low until the credits run out
+      phase = "Clear in a stalled sweep: tready low until the credits run out";
+      start_run();
+      while (u_sink.beats < output_total / 4 || u_sink.last_beat[64]) @(posedge clk);
+      u_sink.blocked = 1;
+      wait_clk(200);
+      delivered = u_sink.beats;
+      apb_write(REG_CTRL, CTRL_CLEAR, 0);
+      expect_read(REG_STATUS, STATUS_RUNNING, "clear in a stalled sweep");
+      wait_clk(100);
+      expect_read(REG_STATUS, STATUS_RUNNING, "clear in a stalled sweep, tready still low");
+      if (u_sink.beats != delivered)
+        note_error("beats left the port while tready was low");
+      u_sink.blocked = 0;
+      wait_status(STATUS_IDLE, STATUS_IDLE, "clear in a stalled sweep");
+      expect_read(REG_STATUS, STATUS_IDLE, "clear in a stalled sweep");
+      check_whole_steps("clear in a stalled sweep");
+      $display("pause: cleared in a stalled sweep after %0d beats, %0d after tready returned",
+               u_sink.beats, u_sink.beats - delivered);
+
+      // The generator still holds a beat, which the idle port never takes
+      phase = "The generator still holds a beat, which the idle port never takes";
+      if (!(u_source.tvalid === 1'b1 && s_axis_nrm_tready === 1'b0))
+        note_error("no normals beat is held at the port at the abort");
+      ready_before = u_source.ready_cycles;
+      wait_clk(100);
+      if (u_source.ready_cycles != ready_before)
+        note_error("s_axis_nrm_tready rose after the abort");
+      u_sink.armed = 0;
+
+      // Generator reset, then a new run from its first normal
+      phase = "Generator reset, then a new run from its first normal";
+      start_run();
+      expect_read(REG_PATHS_DONE, 32'h0, "PATHS_DONE after a start");
+      finish_run(0, "restart after the abort");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: resets
+    // ---------------------------------------------------------------------------
+
+    // An access started in the first apb_pclk cycle after the reset ends
+    task first_access_refused(input string what);
+      apb_write(REG_NUM_FWD, 32'd3, 1);
       wait_pclk(8);
-      expect_read(REG_NUM_FWD, 32'h0, $sformatf("rst_n in cycle %0d of a NUM_FWD write", cycle));
-      check_quiet($sformatf("rst_n in cycle %0d of a NUM_FWD write", cycle));
+      expect_read(REG_NUM_FWD, expect_num_fwd, what);
+    endtask
+
+    // No run, no error and no late register write after a reset
+    task check_quiet(input string what);
+      longint ready_before;
+      ready_before = u_source.ready_cycles;
+      expect_read(REG_STATUS, STATUS_IDLE, what);
+      expect_read(REG_CTRL,   32'h0,       what);
+      wait_clk(100);
+      if (u_source.ready_cycles != ready_before)
+        note_error($sformatf("%s: s_axis_nrm_tready rose after the reset", what));
+      expect_read(REG_STATUS, STATUS_IDLE, what);
+    endtask
+
+    // A reset in cycle k of an access. An APB reset also resets the master, which drops the access.
+    task reset_in_access(input bit core, input bit apb, input int cycle,
+                                   input bit write, input logic [11:0] address, input logic [31:0] data);
+      fork
+        u_apb.transfer(write, address, data, -1, 0, '0, $sformatf("reset in cycle %0d of an access", cycle));
+        begin
+          @(posedge apb_pclk);
+          repeat (cycle) @(posedge apb_pclk);
+          random_phase();
+          if (apb) u_apb.abandon = 1;
+          reset_pulse(core, apb, RESET_NS);
+        end
+      join
+      u_apb.abandon = 0;
+    endtask
+
+    task test_resets();
+      logic [31:0] value;
+      logic [31:0] old_value;
+
+      // Both resets at power-up, then an access in the first cycle after
+      phase = "Both resets at power-up, then an access in the first cycle after";
+      first_access_refused("power-up reset, access in the first cycle");
+      read_info();
+      check_registers("after the power-up reset");
+      check_quiet("after the power-up reset");
+
+      load_case("edge_short");
+      program_case();
+
+      // rst_n alone while idle, an access inside it and one in the first cycle after
+      phase = "rst_n alone while idle, an access inside it and one in the first cycle after";
+      random_phase();
+      fork
+        reset_pulse(1, 0, RESET_NS);
+        begin
+          wait_pclk(3);
+          u_apb.transfer(0, REG_NUM_FWD, '0, 1, 1, '0, "access in the core reset");
+          if (u_apb.cycles > 2)
+            note_error($sformatf("an access in the core reset completed after %0d cycles, not at once", u_apb.cycles));
+        end
+      join
+      first_access_refused("rst_n alone while idle");
+      check_registers("after rst_n alone while idle");
+      check_quiet("after rst_n alone while idle");
+
+      // rst_n alone in mid-run: the run is lost, the registers reset
+      phase = "rst_n alone in mid-run: the run is lost, the registers reset";
+      program_config();
+      program_x0();
+      start_run();
+      wait_beats(output_total / 3, "before rst_n in mid-run");
+      random_phase();
+      reset_pulse(1, 0, RESET_NS);
+      first_access_refused("rst_n alone in mid-run");
+      check_quiet("after rst_n alone in mid-run");
+      check_registers("after rst_n alone in mid-run");
+
+      // A new run on the rows loaded before the reset
+      phase = "A new run on the rows loaded before the reset";
+      program_config();
+      program_x0();
+      start_run();
+      finish_run(1, "run after rst_n");
+
+      // rst_n in each cycle of a register write and of a start
+      phase = "rst_n in each cycle of a register write and of a start";
+      for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) begin
+        reset_in_access(1, 0, cycle, 1, REG_NUM_FWD, 32'(cycle + 1));
+        wait_pclk(8);
+        expect_read(REG_NUM_FWD, 32'h0, $sformatf("rst_n in cycle %0d of a NUM_FWD write", cycle));
+        check_quiet($sformatf("rst_n in cycle %0d of a NUM_FWD write", cycle));
+
+        program_config();
+        u_source.restart(1);
+        u_sink.arm();
+        reset_in_access(1, 0, cycle, 1, REG_CTRL, CTRL_RUN);
+        wait_pclk(8);
+        expect_read(REG_NUM_FWD, 32'h0, $sformatf("rst_n in cycle %0d of a start", cycle));
+        check_quiet($sformatf("rst_n in cycle %0d of a start", cycle));
+      end
+
+      // apb_presetn alone while idle, with an access held through it
+      phase = "apb_presetn alone while idle, with an access held through it";
+      program_config();
+      program_x0();
+      write_register(REG_LD_INDEX, 32'd17);
+      reset_in_access(0, 1, 1, 0, REG_NUM_STEPS, '0);
+      expect_read(REG_NUM_FWD, expect_num_fwd, "apb_presetn alone while idle, access in the first cycle");
+      check_registers("after apb_presetn alone while idle");
+      check_quiet("after apb_presetn alone while idle");
+
+      // apb_presetn alone in mid-run: the run goes on bit-exact
+      phase = "apb_presetn alone in mid-run: the run goes on bit-exact";
+      start_run();
+      wait_beats(output_total / 3, "before apb_presetn in mid-run");
+      random_phase();
+      reset_pulse(0, 1, RESET_NS);
+      expect_read(REG_STATUS, STATUS_RUNNING, "apb_presetn alone in mid-run, access in the first cycle");
+      finish_run(1, "run through apb_presetn");
+      check_registers("after apb_presetn alone in mid-run");
+
+      // apb_presetn in each cycle of a register write and of a start
+      phase = "apb_presetn in each cycle of a register write and of a start";
+      for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) begin
+        apb_read(REG_PATH_COUNT, old_value, 0);
+        reset_in_access(0, 1, cycle, 1, REG_PATH_COUNT, old_value + 1);
+        wait_pclk(8);
+        apb_read(REG_PATH_COUNT, value, 0);
+        if (value !== old_value && value !== old_value + 1)
+          note_error($sformatf("apb_presetn in cycle %0d of a write: PATH_COUNT %08h, written %08h over %08h",
+                               cycle, value, old_value + 1, old_value));
+        wait_pclk(40);
+        expect_read(REG_PATH_COUNT, value, $sformatf("apb_presetn in cycle %0d of a write, later", cycle));
+        model_write(REG_PATH_COUNT, value);
+        write_register(REG_PATH_COUNT, 32'(paths));
+
+        apb_write(REG_CTRL, CTRL_CLEAR, 0);
+        u_source.restart(1);
+        u_sink.arm();
+        ready_seen = 0;
+        reset_in_access(0, 1, cycle, 1, REG_CTRL, CTRL_RUN);
+        wait_clk(200);
+        if (ready_seen) begin
+          if (first_ready_time > last_release)
+            note_error($sformatf("apb_presetn in cycle %0d of a start: the run started %.1f ns after the reset ended",
+                                 cycle, first_ready_time - last_release));
+          finish_run(1, $sformatf("start in apb_presetn cycle %0d", cycle));
+        end else begin
+          check_quiet($sformatf("apb_presetn in cycle %0d of a start, not started", cycle));
+          u_sink.armed = 0;
+        end
+      end
+
+      // Both resets while idle, in mid-run and in each cycle of a write
+      phase = "Both resets while idle, in mid-run and in each cycle of a write";
+      random_phase();
+      reset_pulse(1, 1, RESET_NS);
+      first_access_refused("both resets while idle");
+      check_registers("after both resets while idle");
 
       program_config();
-      u_source.restart(1);
-      u_sink.arm();
-      reset_in_access(1, 0, cycle, 1, REG_CTRL, CTRL_RUN);
-      wait_pclk(8);
-      expect_read(REG_NUM_FWD, 32'h0, $sformatf("rst_n in cycle %0d of a start", cycle));
-      check_quiet($sformatf("rst_n in cycle %0d of a start", cycle));
-    end
+      program_x0();
+      start_run();
+      wait_beats(output_total / 2, "before both resets in mid-run");
+      random_phase();
+      reset_pulse(1, 1, RESET_NS);
+      first_access_refused("both resets in mid-run");
+      check_quiet("after both resets in mid-run");
+      check_registers("after both resets in mid-run");
 
-    // apb_presetn alone while idle, with an access held through it
-    program_config();
-    program_x0();
-    write_register(REG_LD_INDEX, 32'd17);
-    reset_in_access(0, 1, 1, 0, REG_NUM_STEPS, '0);
-    expect_read(REG_NUM_FWD, expect_num_fwd, "apb_presetn alone while idle, access in the first cycle");
-    check_registers("after apb_presetn alone while idle");
-    check_quiet("after apb_presetn alone while idle");
-
-    // apb_presetn alone in mid-run: the run goes on bit-exact
-    start_run();
-    wait_beats(output_total / 3, "before apb_presetn in mid-run");
-    random_phase();
-    reset_pulse(0, 1, RESET_NS);
-    expect_read(REG_STATUS, STATUS_RUNNING, "apb_presetn alone in mid-run, access in the first cycle");
-    finish_run(1, "run through apb_presetn");
-    check_registers("after apb_presetn alone in mid-run");
-
-    // apb_presetn in each cycle of a register write and of a start
-    for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) begin
-      apb_read(REG_PATH_COUNT, old_value, 0);
-      reset_in_access(0, 1, cycle, 1, REG_PATH_COUNT, old_value + 1);
-      wait_pclk(8);
-      apb_read(REG_PATH_COUNT, value, 0);
-      if (value !== old_value && value !== old_value + 1)
-        note_error($sformatf("apb_presetn in cycle %0d of a write: PATH_COUNT %08h, written %08h over %08h",
-                             cycle, value, old_value + 1, old_value));
-      wait_pclk(40);
-      expect_read(REG_PATH_COUNT, value, $sformatf("apb_presetn in cycle %0d of a write, later", cycle));
-      model_write(REG_PATH_COUNT, value);
-      write_register(REG_PATH_COUNT, 32'(paths));
-
-      u_source.restart(1);
-      u_sink.arm();
-      ready_seen = 0;
-      reset_in_access(0, 1, cycle, 1, REG_CTRL, CTRL_RUN);
-      wait_clk(200);
-      if (ready_seen) begin
-        if (first_ready_time > last_release)
-          note_error($sformatf("apb_presetn in cycle %0d of a start: the run started %.1f ns after the reset ended",
-                               cycle, first_ready_time - last_release));
-        finish_run(1, $sformatf("start in apb_presetn cycle %0d", cycle));
-      end else begin
-        check_quiet($sformatf("apb_presetn in cycle %0d of a start, not started", cycle));
-        u_sink.armed = 0;
+      for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) begin
+        reset_in_access(1, 1, cycle, 1, REG_NUM_FWD, 32'(cycle + 1));
+        wait_pclk(8);
+        expect_read(REG_NUM_FWD, 32'h0, $sformatf("both resets in cycle %0d of a write", cycle));
       end
-    end
 
-    // Both resets while idle, in mid-run and in each cycle of a write
-    random_phase();
-    reset_pulse(1, 1, RESET_NS);
-    first_access_refused("both resets while idle");
-    check_registers("after both resets while idle");
+      program_config();
+      program_x0();
+      start_run();
+      finish_run(1, "run after both resets");
+    endtask
 
-    program_config();
-    program_x0();
-    start_run();
-    wait_beats(output_total / 2, "before both resets in mid-run");
-    random_phase();
-    reset_pulse(1, 1, RESET_NS);
-    first_access_refused("both resets in mid-run");
-    check_quiet("after both resets in mid-run");
-    check_registers("after both resets in mid-run");
-
-    for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) begin
-      reset_in_access(1, 1, cycle, 1, REG_NUM_FWD, 32'(cycle + 1));
-      wait_pclk(8);
-      expect_read(REG_NUM_FWD, 32'h0, $sformatf("both resets in cycle %0d of a write", cycle));
-    end
-
-    program_config();
-    program_x0();
-    start_run();
-    finish_run(1, "run after both resets");
-  endtask
+  endclass
 
   // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
 
   initial begin
-    real watchdog_ns;
+    real           watchdog_ns;
+    test_sequences sequences;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1093,8 +1150,9 @@ module lmm_tb;
     random_state = next_random(32'(seed) * 32'h9E37_79B9);
     u_source.random_state = next_random(random_state ^ 32'h0000_5A5A);
     u_sink.random_state   = next_random(random_state ^ 32'h00A5_A500);
-    for (int word = 0; word < 4; word++) expect_ld_data[word] = '0;
-    model_reset();
+    u_apb.period_ns       = pclk_period_ns;
+    sequences = new();
+    sequences.model_reset();
 
     // Clocks, asynchronous to each other
     fork
@@ -1120,31 +1178,31 @@ module lmm_tb;
 
     // Both resets at power-up, at the specification's minimum length
     $display("run %s, seed %0d, clk %.5f ns, apb_pclk %.3f ns", test_name, seed, clk_period_ns, pclk_period_ns);
-    reset_pulse(1, 1, RESET_NS);
+    sequences.reset_pulse(1, 1, RESET_NS);
     u_apb.checking  = 1;
     u_sink.checking = 1;
 
     // The first access of the resets run falls in the first cycle after the reset
     if (test_name != "resets") begin
-      wait_pclk(12);
-      read_info();
+      sequences.wait_pclk(12);
+      sequences.read_info();
     end
 
     case (test_name)
-      "workload":   test_workload();
-      "stalls":     test_stalls();
-      "edges":      test_edges();
-      "saturation": test_saturation();
-      "apb":        test_apb();
-      "pause":      test_pause();
-      "resets":     test_resets();
+      "workload":   sequences.test_workload();
+      "stalls":     sequences.test_stalls();
+      "edges":      sequences.test_edges();
+      "saturation": sequences.test_saturation();
+      "apb":        sequences.test_apb();
+      "pause":      sequences.test_pause();
+      "resets":     sequences.test_resets();
       default:      bench_fail($sformatf("unknown run %s", test_name));
     endcase
 
-    wait_clk(32);
+    sequences.wait_clk(32);
+    $display("run %s: %0d APB accesses, the longest %0d cycles", test_name, u_apb.accesses, u_apb.longest);
     if (total_errors() != 0)
       bench_fail($sformatf("%0d errors", total_errors()));
-    $display("run %s: %0d APB accesses, the longest %0d cycles", test_name, u_apb.accesses, u_apb.longest);
     $display("BENCH PASS");
     $finish;
   end

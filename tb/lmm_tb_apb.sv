@@ -1,6 +1,10 @@
 // ---------------------------------------------------------------------------
-// lmm_tb_apb.sv: APB3 master and read-data checks
+// lmm_tb_apb.sv: APB3 master, response and read-data checks
 // ---------------------------------------------------------------------------
+
+// One process makes every transfer that the bench requests through transfer(),
+// and checks its response there. The test sequences stay short in simulators
+// that inline every call of a task.
 
 module lmm_tb_apb
   import lmm_tb_pkg::*;
@@ -19,21 +23,33 @@ module lmm_tb_apb
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Settings from the bench
-  bit          checking    = 0;
-  bit          abandon     = 0;
-  int          max_errors  = 1;
+  // Settings from the bench: access time is checked after timed_from
+  real         period_ns       = 4.0;
+  bit          checking        = 0;
+  bit          abandon         = 0;
+  realtime     timed_from      = 0.0;
+  int          max_errors      = 1;
 
-  // Outcome of the last access
-  bit          completed   = 0;
-  bit          slave_error = 0;
-  logic [31:0] read_data   = '0;
-  int          cycles      = 0;
+  // Request
+  bit          pending         = 0;
+  bit          request_write   = 0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_data    = '0;
+  int          request_error   = 0;
+  bit          request_check   = 0;
+  logic [31:0] request_value   = '0;
+  string       request_what    = "";
+
+  // Outcome of the last transfer
+  bit          completed       = 0;
+  bit          slave_error     = 0;
+  logic [31:0] read_data       = '0;
+  int          cycles          = 0;
 
   // Statistics
-  int          errors      = 0;
-  int          accesses    = 0;
-  int          longest     = 0;
+  int          errors          = 0;
+  int          accesses        = 0;
+  int          longest         = 0;
 
   initial begin
     apb_psel    = 0;
@@ -53,54 +69,102 @@ module lmm_tb_apb
     end
   endfunction
 
-  // One transfer: setup phase at the next edge, then the access phase until pready.
-  // cycles counts the access phase. The bench ends a transfer early by setting abandon,
-  // as a master does in its own reset.
-  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data);
-    @(posedge apb_pclk);
-    apb_psel    <= 1;
-    apb_penable <= 0;
-    apb_pwrite  <= write;
-    apb_paddr   <= address;
-    apb_pwdata  <= write ? data : '0;
-    completed   = 0;
-    slave_error = 0;
-    read_data   = '0;
-    cycles      = 0;
-
-    @(posedge apb_pclk);
-    apb_penable <= 1;
-
-    while (!completed && !abandon && cycles < ACCESS_LIMIT) begin
-      @(posedge apb_pclk);
-      cycles++;
-      if (apb_pready === 1'b1) begin
-        completed   = 1;
-        slave_error = apb_pslverr;
-        read_data   = apb_prdata;
-        if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata)))
-          note_error($sformatf("unknown pslverr or prdata completing the access to %03h", address));
-      end
-    end
-
-    apb_psel    <= 0;
-    apb_penable <= 0;
-    apb_pwrite  <= 0;
-    apb_paddr   <= '0;
-    apb_pwdata  <= '0;
-    accesses++;
-    if (completed && cycles > longest) longest = cycles;
+  // Transfer request. expect_error is 0 or 1 for the pslverr that must end
+  // the access, or -1 where either may. With check set, a read must return
+  // value. A transfer that ends by abandon, or not at all, completes with 0.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          input int expect_error, input bit check, input logic [31:0] value, input string what);
+    request_write   = write;
+    request_address = address;
+    request_data    = data;
+    request_error   = expect_error;
+    request_check   = check;
+    request_value   = value;
+    request_what    = what;
+    pending         = 1;
+    wait (!pending);
   endtask
 
-  // prdata and pready after reset
-  always @(posedge apb_pclk) begin
-    if (checking) begin
-      if ($isunknown(apb_pready))
-        note_error("pready is unknown");
-      else if (!(apb_psel && apb_penable && apb_pready && !apb_pwrite) && apb_prdata !== 32'h0)
-        note_error($sformatf("prdata is %08h outside the completing cycle of a read", apb_prdata));
-      else if (apb_psel && apb_penable && apb_pready && apb_pslverr === 1'b1 && apb_prdata !== 32'h0)
-        note_error($sformatf("an erroneous read returns %08h, not 0", apb_prdata));
+  // Response of a completed transfer
+  function automatic void judge();
+    string action;
+    action = request_write ? $sformatf("write of %08h to %03h", request_data, request_address)
+                           : $sformatf("read of %03h", request_address);
+    if ($isunknown(slave_error) || (!request_write && $isunknown(read_data)))
+      note_error($sformatf("%s: %s completed with unknown pslverr or prdata", request_what, action));
+    else if (request_error >= 0 && slave_error != request_error[0])
+      note_error($sformatf("%s: %s completed with pslverr %0b, expected %0b",
+                           request_what, action, slave_error, request_error[0]));
+    else if (request_check && read_data !== request_value)
+      note_error($sformatf("%s: %s returned %08h, expected %08h",
+                           request_what, action, read_data, request_value));
+    if ($realtime > timed_from && cycles > ACCESS_CYCLES)
+      note_error($sformatf("%s: %s took %0d apb_pclk cycles", request_what, action, cycles));
+  endfunction
+
+  // Bus values of the current cycle, a quarter period after its rising edge
+  function automatic void check_idle_cycle(input bit completing);
+    if (!checking) return;
+    if ($isunknown(apb_pready))
+      note_error("pready is unknown");
+    else if (!completing && apb_prdata !== 32'h0)
+      note_error($sformatf("prdata is %08h outside the completing cycle of a read", apb_prdata));
+  endfunction
+
+  // Every pin is driven and sampled a quarter period after the rising edge,
+  // so the design samples them at the next edge and the bench sees the values
+  // of the cycle, whatever order a simulator gives processes at one edge.
+  // A transfer starts in the cycle after the request: setup, then access
+  // cycles until the one with pready, then psel falls in the next cycle. The
+  // bench ends a transfer early with abandon, as a master does in its own reset.
+  initial begin
+    forever begin
+      @(posedge apb_pclk);
+      #(period_ns / 4.0);
+      check_idle_cycle(0);
+      if (pending) begin
+        apb_psel    = 1;
+        apb_penable = 0;
+        apb_pwrite  = request_write;
+        apb_paddr   = request_address;
+        apb_pwdata  = request_write ? request_data : '0;
+        completed   = 0;
+        slave_error = 0;
+        read_data   = '0;
+        cycles      = 0;
+
+        while (!completed && !abandon && cycles < ACCESS_LIMIT) begin
+          @(posedge apb_pclk);
+          #(period_ns / 4.0);
+          apb_penable = 1;
+          if (apb_pready === 1'b1) begin
+            completed   = 1;
+            slave_error = apb_pslverr;
+            read_data   = apb_prdata;
+            check_idle_cycle(!request_write && apb_pslverr !== 1'b1);
+          end else begin
+            check_idle_cycle(0);
+          end
+          cycles++;
+        end
+
+        @(posedge apb_pclk);
+        #(period_ns / 4.0);
+        apb_psel    = 0;
+        apb_penable = 0;
+        apb_pwrite  = 0;
+        apb_paddr   = '0;
+        apb_pwdata  = '0;
+        check_idle_cycle(0);
+        accesses++;
+        if (completed) begin
+          judge();
+          if (cycles > longest && $realtime > timed_from) longest = cycles;
+        end else if (!abandon) begin
+          note_error($sformatf("%s: access to %03h did not complete in %0d cycles", request_what, request_address, cycles));
+        end
+        pending = 0;
+      end
     end
   end
 

@@ -34,6 +34,7 @@ module lmm_tb_sink
   int          beats          = 0;
   int          paths_finished = 0;
   longint      beat_cycle [MAX_OUTPUTS];
+  realtime     beat_time [MAX_OUTPUTS];
   logic [64:0] last_beat      = '0;
   int          errors         = 0;
 
@@ -82,6 +83,7 @@ module lmm_tb_sink
         note_error($sformatf("beat %0d is %s, expected %s (previous beat %s)",
                              beats, describe(beat), describe(expected[beats]), describe(last_beat)));
       beat_cycle[beats] = cycle;
+      beat_time[beats]  = $realtime;
       if (beat[64] && beat_step(beat) == final_step) paths_finished++;
       last_beat = beat;
       beats++;
@@ -104,7 +106,8 @@ module lmm_tb_sink
                              describe(held_beat), describe(beat), tvalid));
     end
 
-    if (tvalid === 1'b1 && tready) take(beat);
+    // Beats count once the reset has acted, and not while the core is in reset
+    if (checking && tvalid === 1'b1 && tready) take(beat);
 
     holding   = checking && tvalid === 1'b1 && !tready;
     held_beat = beat;
