@@ -4,16 +4,15 @@
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # far from the registers. Their clock pins are therefore disconnected before
 # the tree is built. After it, each gets a tap buffer hung on the register
-# tree at the node whose arrival is nearest the registers' mean arrival less
-# the advance. The advance is set at the fast corner, where the SRAM inputs'
-# hold binds: 60 ps there (about twice that at the slow corner) leaves 50 ps
-# after the legalizer moves the taps, so few delay cells are needed.
+# tree at the node that brings its clock nearest the registers' mean
+# arrival less the advance. The advance is set at the fast corner, where the
+# SRAM inputs' hold binds: 65 ps there is about twice that at the slow
+# corner, so the SRAM inputs need few delay cells.
 
-set ::sram_clock_advance  60.0
+set ::sram_clock_advance  65.0
 set ::sram_tap_delay      20.0
 set ::sram_distance_cost  0.2
-set ::sram_tap_tolerance  8.0
-set ::sram_tap_rounds     4
+set ::sram_tap_trials     8
 set ::sram_tap_master     BUFx6f_ASAP7_75t_L
 set ::sram_clock_pins     {}
 
@@ -114,33 +113,31 @@ proc distance_um { box_a box_b } {
   return [expr {(abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])) / double($dbu)}]
 }
 
-# Tree node whose driver arrives nearest a time, ties broken by distance
-proc nearest_node { nodes arrival_target pin_box } {
-  set best ""
-  set best_cost 1e30
+# Tree nodes by their foreseen error: the driver's arrival, the tap's delay
+# and the wire to the pin, against the target
+proc ranked_nodes { nodes target pin_box } {
+  set ranked {}
   foreach node $nodes {
     lassign $node net arrival box
-    set cost [expr {abs($arrival - $arrival_target) + $::sram_distance_cost * [distance_um $box $pin_box]}]
-    if { $cost < $best_cost } {
-      set best_cost $cost
-      set best $net
-    }
+    set foreseen [expr {$arrival + $::sram_tap_delay + $::sram_distance_cost * [distance_um $box $pin_box]}]
+    lappend ranked [list $net [expr {abs($foreseen - $target)}]]
   }
-  return $best
+  return [lsort -real -index 1 $ranked]
 }
 
+# Each tap tries the best foreseen nodes in turn and keeps the one whose
+# measured arrival at the SRAM pin is nearest the target.
 proc hang_sram_clocks { } {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  # Taps on the node that the estimate of the tap's delay points to
-  set taps {}
   set index 0
   foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name net_name
     set iterm   [[$block findInst $inst_name] findITerm $pin_name]
     set root    [$block findNet $net_name]
+    set pin     [get_pins "$inst_name/$pin_name"]
     set mean    [register_mean_arrival [clock_subtree $root 1] fast]
     set target  [expr {$mean - $::sram_clock_advance}]
     set pin_box [$iterm getBBox]
@@ -149,62 +146,39 @@ proc hang_sram_clocks { } {
     foreach net [clock_subtree $root 0] {
       set driver [clock_driver_pin $net]
       if { $driver ne "" } {
-        set driver_box [[lindex [$net getITerms] 0] getBBox]
-        lappend nodes [list $net [pin_arrival $driver fast] $driver_box]
+        lappend nodes [list $net [pin_arrival $driver fast] [[lindex [$net getITerms] 0] getBBox]]
       }
     }
-    set node [nearest_node $nodes [expr {$target - $::sram_tap_delay}] $pin_box]
 
     set tap     [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_tap_master] "sram_clock_tap_$index"]
     set tap_net [odb::dbNet_create $block "sram_clock_$index"]
     $tap setLocation [$pin_box xMin] [$pin_box yMin]
     $tap setPlacementStatus PLACED
-    [$tap findITerm A] connect $node
     [$tap findITerm Y] connect $tap_net
     $iterm connect $tap_net
     $tap_net setSigType CLOCK
-    lappend taps [list $tap $nodes $target $pin_box [get_pins "$inst_name/$pin_name"]]
+    set input [$tap findITerm A]
+
+    set best ""
+    set best_error 1e30
+    foreach candidate [lrange [ranked_nodes $nodes $target $pin_box] 0 [expr {$::sram_tap_trials - 1}]] {
+      set node [lindex $candidate 0]
+      if { [$input getNet] ne "NULL" } {
+        $input disconnect
+      }
+      $input connect $node
+      estimate_parasitics -placement
+      set error [expr {abs([pin_arrival $pin fast] - $target)}]
+      if { $error < $best_error } {
+        set best_error $error
+        set best $node
+      }
+    }
+    $input disconnect
+    $input connect $best
     incr index
   }
   global_connect
-
-  # Rounds of correction by the measured error; each tap keeps its best node
-  set best_node  [dict create]
-  set best_error [dict create]
-  for { set round 0 } { $round < $::sram_tap_rounds } { incr round } {
-    estimate_parasitics -placement
-    set moved 0
-    foreach tap_entry $taps {
-      lassign $tap_entry tap nodes target pin_box pin
-      set node  [[$tap findITerm A] getNet]
-      set error [expr {[pin_arrival $pin fast] - $target}]
-      if { ![dict exists $best_error $tap] || abs($error) < abs([dict get $best_error $tap]) } {
-        dict set best_error $tap $error
-        dict set best_node  $tap $node
-      }
-      if { abs($error) > $::sram_tap_tolerance } {
-        set node_arrival [pin_arrival [clock_driver_pin $node] fast]
-        set better [nearest_node $nodes [expr {$node_arrival - $error}] $pin_box]
-        if { $better ne $node } {
-          set input [$tap findITerm A]
-          $input disconnect
-          $input connect $better
-          incr moved
-        }
-      }
-    }
-    if { $moved == 0 } {
-      break
-    }
-  }
-  foreach tap_entry $taps {
-    set tap   [lindex $tap_entry 0]
-    set input [$tap findITerm A]
-    if { [$input getNet] ne [dict get $best_node $tap] } {
-      $input disconnect
-      $input connect [dict get $best_node $tap]
-    }
-  }
   estimate_parasitics -placement
 }
 

@@ -29,15 +29,16 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
-	mkdir -p $(@D)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	cp $< $@
+# Compared by content, so a netlist from elsewhere, older or not, restarts too.
+flow_input = if ! cmp -s $(1) $(2); then \
+	echo "flow: new $(notdir $(1)), the flow starts anew"; \
+	mkdir -p $(FLOW_RESULTS); rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*; \
+	cp $(1) $(2); fi
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
-	mkdir -p $(@D)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	cp $< $@
+.PHONY: flow-netlist
+flow-netlist:
+	@$(call flow_input,$(FLOW_NETLIST),$(FLOW_RESULTS)/1_2_yosys.v)
+	@$(call flow_input,$(FLOW_SDC),$(FLOW_RESULTS)/1_2_yosys.sdc)
 
 # ---------------------------------------------------------------------------
 # Stale results
@@ -55,7 +56,7 @@ flow_stale = if [ -f $(FLOW_RESULTS)/$(1).odb ] && \
 	echo "flow: $(1) is older than its hooks"; rm -f $(FLOW_RESULTS)/$(1).odb; fi
 
 .PHONY: flow-inputs
-flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+flow-inputs: flow-netlist
 	@$(foreach step,$(FLOW_STEPS),$(call flow_stale,$(step));)
 
 # ---------------------------------------------------------------------------
@@ -114,3 +115,11 @@ layout-picture: place
 
 early-place: place
 	signoff run signoff/lmm_stepper.toml --early $(FLOW_RESULTS)/3_place.def
+
+# Timing at SS and power at TT of the placed design
+.PHONY: report-place
+report-place: place
+	$(foreach corner,SS TT,LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_SDC=$(FLOW_SDC) \
+	  REPORT_CORNER=$(corner) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(LAYOUT_TOOL) -exit flow/report_place.tcl > $(FLOW_WORK)/report_place_$(corner).txt 2>&1 || exit 1;)
+	grep -A3 '^Corner' $(FLOW_WORK)/report_place_SS.txt
