@@ -8,7 +8,7 @@
 #   PLATFORM_DIR  the ASAP7 platform
 # Prints PASS or FAIL for each check and exits 1 on any failure, or when an
 # input is missing. The targets are those of the specification's floorplan
-# and design-for-test sections.
+# and design-for-test sections, with a supply grid joined to its mesh.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -227,7 +227,11 @@ foreach inst $loading {
   lassign [facing_macro $inst $loading] partner gap
   if { $partner eq "" || [lindex [facing_macro $partner $loading] 0] ne $inst \
          || $gap < $channel_low || $gap > $channel_high } {
-    lappend face_faults [format "%s faces %s at %.2f um" [$inst getName] [expr {$partner eq "" ? "nothing" : [$partner getName]}] $gap]
+    if { $partner eq "" } {
+      lappend face_faults "[$inst getName] faces no macro"
+    } else {
+      lappend face_faults [format "%s faces %s at %.2f um" [$inst getName] [$partner getName] $gap]
+    }
   }
   if { [um [[$inst getBBox] xMax]] > $half_width || [um [[$inst getBBox] yMax]] < $height - 6.0 } {
     lappend face_faults "[$inst getName] outside the north-west"
@@ -342,6 +346,16 @@ set mesh_layers [lsort -unique $mesh_layers]
 check routing_layers [expr {[info exists lowest] && [info exists highest] && $lowest eq "M2" && $highest eq "M7" \
   && [lsort $mesh_layers] eq [lsort {GROUND:M8 GROUND:M9 POWER:M8 POWER:M9}]}] \
   "signals [expr {[info exists lowest] ? $lowest : "?"}] to [expr {[info exists highest] ? $highest : "?"}], M8/M9 shapes $mesh_layers"
+
+# ---------------------------------------------------------------------------
+# Supply grid: every shape and cell joined to the mesh
+# ---------------------------------------------------------------------------
+foreach net {VDD VSS} {
+  if { [catch {check_power_grid -net $net} connected] } {
+    set connected 0
+  }
+  check "grid_$net" [expr {$connected == 1}] "check_power_grid gives $connected"
+}
 
 # ---------------------------------------------------------------------------
 # Scan chains, from placement on
