@@ -157,16 +157,15 @@ module lmm_sched
     end
   end
 
-  // Done and error flags
+  // Done and error flags. Every start clears them, and a refused one then
+  // sets error.
   always_ff @(posedge clk) begin
     if (rst) begin
       done  <= 1'b0;
       error <= 1'b0;
-    end else if (start_accepted) begin
-      done  <= path_count == 28'd0;
-      error <= 1'b0;
-    end else if (start_refused) begin
-      error <= 1'b1;
+    end else if (start_request) begin
+      done  <= start_accepted & (path_count == 28'd0);
+      error <= start_refused;
     end else if (complete) begin
       done  <= 1'b1;
     end else if ((state == STATE_IDLE) & cmd_clear) begin
@@ -401,7 +400,7 @@ module lmm_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       paths_done <= 28'd0;
-    end else if (start_accepted) begin
+    end else if (start_request) begin
       paths_done <= 28'd0;
     end else if (path_done) begin
       paths_done <= paths_done + 28'd1;
@@ -412,7 +411,7 @@ module lmm_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       cycles <= 32'd0;
-    end else if (start_accepted) begin
+    end else if (start_request) begin
       cycles <= 32'd0;
     end else if (in_run & (cycles != '1)) begin
       cycles <= cycles + 32'd1;
@@ -422,7 +421,7 @@ module lmm_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       stalls <= 32'd0;
-    end else if (start_accepted) begin
+    end else if (start_request) begin
       stalls <= 32'd0;
     end else if ((state == STATE_RUNNING) & ~issue & (stalls != '1)) begin
       stalls <= stalls + 32'd1;
