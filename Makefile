@@ -1,0 +1,74 @@
+# ---------------------------------------------------------------------------
+# Makefile: model, bench, synthesis, layout, checks and sign-off
+# ---------------------------------------------------------------------------
+# Every target runs from the repository root. Results go under build/, which
+# is never committed. `make test` is what continuous integration runs.
+
+SHELL   := /bin/bash
+SIGNOFF ?= signoff
+CONFIG  := signoff/lmm_stepper.toml
+
+.PHONY: all model model-test cases check-generated bench function coverage mutants test signoff
+
+all: model-test bench synth
+
+# ---------------------------------------------------------------------------
+# Model, drift-weight table and test cases
+# ---------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model all
+
+model-test:
+	$(MAKE) -C model test
+
+cases:
+	$(MAKE) -C model cases
+
+check-generated:
+	$(MAKE) -C model check-generated
+
+# ---------------------------------------------------------------------------
+# Bench, coverage and mutants through sign-off's function checks
+# ---------------------------------------------------------------------------
+# Each partial run writes to a folder of its own, since a run empties it.
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only design,bench,coverage --out build/signoff/coverage
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only design,bench,mutants --out build/signoff/mutants
+
+# The landing's function checks in one run
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# ---------------------------------------------------------------------------
+# Unit testbenches
+# ---------------------------------------------------------------------------
+
+include tests/units/units.mk
+
+# ---------------------------------------------------------------------------
+# Synthesis, layout and own checks
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+include flow/flow.mk
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+test:
+	bash scripts/run_checks.sh
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+
+signoff:
+	$(SIGNOFF) run $(CONFIG)
