@@ -15,8 +15,9 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -width 1600 \
+save_image -width 1000 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
+  -display_option {{Misc/Detailed view} true} \
   $::env(LAYOUT_PICTURE)
