@@ -57,7 +57,7 @@ u_update_predictor.gen_factor[1].partial_high[17]                           983.
 u_update_corrector.gen_factor[2].partial_low[28]                            1,000.4   994.8     5.6
 u_dwu_predictor.interpolation_step[21]                                      992.4     985.6     6.9
 u_dwu_predictor.interpolation_step[16]                                      994.1     986.8     7.3
-u_update_predictor.gen_factor[1].partial_low[18]                            992.4     986.2     6.3
+u_update_corrector.gen_factor[1].partial_high[26]                           1,002.6   994.8     7.8
 ==========================================================================  ========  ========  ========
 
 The worst path starts at ``u_dwu_predictor.fraction[0]`` and runs through an OR4, a NOR2 and a
