@@ -12,8 +12,8 @@ include tools/layout.mk
 FLOW_WORK     := $(CURDIR)/build/flow
 FLOW_CONFIG   := $(CURDIR)/flow/config.mk
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/lmm_stepper/base
-FLOW_NETLIST  ?= $(CURDIR)/build/synth/lmm_stepper.v
-FLOW_SDC      ?= $(CURDIR)/constraints/lmm_stepper.sdc
+FLOW_NETLIST  ?= build/synth/lmm_stepper.v
+FLOW_SDC      ?= constraints/lmm_stepper.sdc
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin.
@@ -22,7 +22,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
-	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -30,13 +30,15 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Inputs
 # ---------------------------------------------------------------------------
 # Compared by content, so a netlist from elsewhere, older or not, restarts too.
+# Where the synthesis targets are included, the netlist's own rule keeps it
+# up to date with the RTL first.
 flow_input = if ! cmp -s $(1) $(2); then \
 	echo "flow: new $(notdir $(1)), the flow starts anew"; \
 	mkdir -p $(FLOW_RESULTS); rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*; \
 	cp $(1) $(2); fi
 
 .PHONY: flow-netlist
-flow-netlist:
+flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
 	@$(call flow_input,$(FLOW_NETLIST),$(FLOW_RESULTS)/1_2_yosys.v)
 	@$(call flow_input,$(FLOW_SDC),$(FLOW_RESULTS)/1_2_yosys.sdc)
 
