@@ -8,9 +8,10 @@
 // whose read data and error flag the core holds stable. While the core is in
 // reset, and shortly after, an access completes at once with PSLVERR.
 //
-// A transfer starts on PSEL alone, not on the setup phase, so PENABLE is
-// not read. A master that leaves its own reset earlier than this slave may
-// already be in its access phase when the slave sees it.
+// A transfer starts on PSEL, in its setup phase or in its access phase: a
+// master that leaves its own reset earlier than this slave may already be
+// in its access phase when the slave sees it. The completing cycle, with
+// PENABLE and PREADY high, starts none.
 module lmm_apb (
   input  logic        apb_pclk,
   input  logic        apb_rst,
@@ -66,7 +67,7 @@ module lmm_apb (
   assign core_refuses = core_in_reset || (refusal_count != 2'd0);
 
   // Transfer start
-  assign transfer_start = apb_psel && !waiting && !apb_pready;
+  assign transfer_start = apb_psel && !waiting && !(apb_penable && apb_pready);
   assign launch         = transfer_start && !core_refuses;
   assign refusal        = core_refuses && (transfer_start || waiting);
 
