@@ -121,7 +121,11 @@ An access completes with ``pslverr`` and no effect in these cases:
 * a read of LD_CMD;
 * while the engine is not idle, a write to NUM_FWD, NUM_STEPS, PATH_COUNT, LD_INDEX, LD_CMD, LD_DATA0
   to LD_DATA3 or X0;
-* ``rst_n`` is asserted, or was released less than 4 ``apb_pclk`` cycles before the access.
+* the core reset is seen in the ``apb_pclk`` domain. It is seen from 2 to 3 ``apb_pclk`` cycles
+  after ``rst_n`` falls until 4 to 5 cycles after it rises, because the pin passes a two-flop
+  synchronizer. An access that starts in that window, or is in flight when it opens, completes within
+  3 ``apb_pclk`` cycles with PSLVERR and no effect. An access that starts 6 or more cycles after
+  ``rst_n`` rises is served.
 
 An erroneous read returns 0.
 

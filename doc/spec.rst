@@ -107,7 +107,8 @@ segment is ``j = u[23:15]`` and the fraction is ``f = u[14:0]``.
 ``model/gen_dwu_table.py`` computes both and writes the RTL table (``rtl/lmm_dwu_table.sv``) and the
 model's header (``model/lmm_dwu_table.h``). Both files are generated and committed. The largest
 interpolation error of ``g`` is about ``4.7e-5`` (6 LSB), as ``(1/16)^2 / 8`` times the largest
-``|g''|`` of 0.096. The model's tests measure it.
+``|g''|`` of 0.096. With the final rounding, the model's tests measure 6.64 LSB (5.07e-5) over all
+``2^24`` arguments.
 
 4. Schedule
 -----------
@@ -274,12 +275,14 @@ Reset alone                   Effect
 ============================  =====================================================================
 ``rst_n``                     The run is lost and every register of the core takes its reset value.
                               Both ends of the handshake are held in reset. An APB access during
-                              the reset, and up to 4 ``apb_pclk`` cycles after it, completes at once
-                              with PSLVERR and no effect. Both streams hold ``tready`` and ``tvalid``
-                              low.
+                              the reset, and up to 5 ``apb_pclk`` cycles after it, completes with
+                              PSLVERR and no effect (interface specification, section 4.2). Both
+                              streams hold ``tready`` and ``tvalid`` low from the second ``clk``
+                              edge after ``rst_n`` falls.
 ``apb_presetn``               The APB slave and both ends of the handshake are held in reset. The
                               run and every register of the core continue unchanged. ``pready`` is
-                              low during the reset, so no access completes.
+                              low from the third ``apb_pclk`` edge after the pin falls until the
+                              reset ends, so no access completes.
 ============================  =====================================================================
 
 An access that the handshake had started when either reset arrived never completes its effect later:
