@@ -1,0 +1,63 @@
+# ---------------------------------------------------------------------------
+# checks.mk: four-state reset check and scan flush test
+# ---------------------------------------------------------------------------
+# Included by the top Makefile and run from the repository root. Poppy runs
+# both benches in four states, so every register starts unknown. Netlists run
+# on the kit's cell models without specify blocks, from a run-time copy that
+# covers every threshold voltage.
+
+POPPY ?= poppy
+
+CHECKS_DIR          := build/checks
+CHECK_SIMULATOR      = $(POPPY) sim --threads 4 --timescale 1ns/1ps
+CHECK_NETLIST_FLAGS := -nospecify
+
+CELL_MODEL_DIR      ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL_LIST     := $(CHECKS_DIR)/cells/cells.f
+
+$(CELL_MODEL_LIST): tests/scan/cell_models.tcl
+	tclsh tests/scan/cell_models.tcl $(CELL_MODEL_DIR) $(CHECKS_DIR)/cells
+
+# ---------------------------------------------------------------------------
+# Four-state reset check
+# ---------------------------------------------------------------------------
+# The RTL, and the synthesized netlist, which its own rule keeps up to date
+# with the RTL.
+
+XCHECK_DIR     := $(CHECKS_DIR)/xcheck
+XCHECK_NETLIST ?= build/synth/lmm_stepper.v
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	tclsh tests/xcheck/run_xcheck.tcl rtl $(XCHECK_DIR) -- \
+	  $(CHECK_SIMULATOR) -f $(XCHECK_DIR)/rtl.f --top lmm_xcheck_tb
+
+xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODEL_LIST)
+	tclsh tests/xcheck/run_xcheck.tcl netlist $(XCHECK_DIR) $(XCHECK_NETLIST) $(CELL_MODEL_LIST) -- \
+	  $(CHECK_SIMULATOR) $(CHECK_NETLIST_FLAGS) -f $(XCHECK_DIR)/netlist.f --top lmm_xcheck_tb
+
+# ---------------------------------------------------------------------------
+# Scan flush test
+# ---------------------------------------------------------------------------
+# On the DEF of a layout stage after the stitch (3_place, 4_cts, 5_route or
+# 6_final), which the flow target of that stage brings up to date. The chains
+# are traced in its netlist and held to the stitch report before the shift.
+
+SCAN_DIR         := $(CHECKS_DIR)/scan
+SCAN_RESULTS     ?= build/flow/results/asap7/lmm_stepper/base
+SCAN_STAGE       ?= 3_place
+SCAN_FLOW_TARGET  = $(word 2,$(subst _, ,$(SCAN_STAGE)))
+SCAN_DEF         ?= $(SCAN_RESULTS)/$(SCAN_STAGE).def
+SCAN_REPORT      ?= $(SCAN_RESULTS)/scan_chains.tsv
+SCAN_NETLIST     := $(SCAN_DIR)/$(SCAN_STAGE).v
+
+.PHONY: scan-flush
+scan-flush: $(SCAN_FLOW_TARGET) $(CELL_MODEL_LIST)
+	mkdir -p $(SCAN_DIR)
+	LAYOUT_DEF=$(SCAN_DEF) NETLIST_OUT=$(SCAN_NETLIST) openroad -no_init -exit tests/scan/def_netlist.tcl \
+	  > $(SCAN_DIR)/def_netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/def_netlist.log; exit 1; }
+	tclsh tests/scan/trace_chains.tcl $(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODEL_LIST) $(SCAN_DIR)
+	tclsh tests/scan/run_scan.tcl $(SCAN_DIR) $(SCAN_NETLIST) $(CELL_MODEL_LIST) $(SCAN_DIR)/chains.args -- \
+	  $(CHECK_SIMULATOR) $(CHECK_NETLIST_FLAGS) -f $(SCAN_DIR)/flush.f --top lmm_scan_tb
