@@ -24,6 +24,12 @@ proc instances_of { master_name } {
   return [lsort -dictionary $found]
 }
 
+proc master_size { master_name } {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
 proc snap { value pitch } {
   return [format %.3f [expr {round($value / $pitch) * $pitch}]]
 }
@@ -33,25 +39,35 @@ proc snap_up { value pitch } {
   return [format %.3f [expr {ceil($value / $pitch - 1e-9) * $pitch}]]
 }
 
+# Snapped down, so a macro keeps at least its gap to the edge above it
+proc snap_down { value pitch } {
+  return [format %.3f [expr {floor($value / $pitch + 1e-9) * $pitch}]]
+}
+
+# The macros' pins are M4 stubs on a 0.048 um pitch from their origin. A
+# macro's y on a multiple of 2.16 um puts them on the M4 tracks (0.012 +
+# n 0.048) and its edges on row boundaries (0.27 um); off the tracks the
+# router finds no access point on any of them.
+set macro_y_pitch 2.16
+
 # ---------------------------------------------------------------------------
 # Loading macros: two mirrored pairs in the north-west
 # ---------------------------------------------------------------------------
 # Pins are on the west face at R0 and on the east face at MY. The pairs are
 # A(MY) | channel | B(R0) C(MY) | channel | D(R0): each pin face meets its
 # partner's across a channel, and B and C stand back to back. Every corner
-# lies on the site grid (0.054 um by 0.27 um).
+# lies on the site grid (0.054 um by 0.27 um), and y on the pin grid.
 
 set loading_macros  [instances_of fakeram_256x128]
-set loading_width   16.72
-set loading_height  84.0
 set loading_channel 13.5
 set macro_gap       2.0
+lassign [master_size fakeram_256x128] loading_width loading_height
 
 if { [llength $loading_macros] != 4 } {
   utl::error FLW 901 "Expected 4 fakeram_256x128 macros, found [llength $loading_macros]."
 }
 
-set loading_y [snap [expr {$die_height - $margin - $macro_gap - $loading_height}] 0.27]
+set loading_y [snap_down [expr {$die_height - $margin - $macro_gap - $loading_height}] $macro_y_pitch]
 set x_a [snap [expr {$margin + $macro_gap}] 0.054]
 set x_b [snap_up [expr {$x_a + $loading_width + $loading_channel}] 0.054]
 set x_c [snap_up [expr {$x_b + $loading_width}] 0.054]
@@ -69,17 +85,16 @@ foreach name $loading_macros x [list $x_a $x_b $x_c $x_d] orient {MY R0 MY R0} {
 # The row stands below the notch's south edge, clear of the normals pins.
 
 set state_macros  [instances_of fakeregfile_128x64]
-set state_width   8.36
-set state_height  33.6
 set state_channel 12.0
 set corner_offset 6.0
 set notch_gap     4.0
+lassign [master_size fakeregfile_128x64] state_width state_height
 
 if { [llength $state_macros] != 5 } {
   utl::error FLW 902 "Expected 5 fakeregfile_128x64 macros, found [llength $state_macros]."
 }
 
-set state_y [snap [expr {$half_height - $margin - $notch_gap - $state_height}] 0.27]
+set state_y [snap_down [expr {$half_height - $margin - $notch_gap - $state_height}] $macro_y_pitch]
 set x_state [snap [expr {$half_width + $corner_offset}] 0.054]
 set state_x {}
 foreach step {0 1 2 3 4} {

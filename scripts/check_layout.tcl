@@ -188,6 +188,27 @@ foreach inst $macros {
     }
   }
 }
+# Every macro pin on a track of its layer, or the router cannot reach it
+set track_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set on_track [dict create]
+foreach y [$track_grid getGridY] {
+  dict set on_track $y 1
+}
+set off_track 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set box [$iterm getBBox]
+    if { ![dict exists $on_track [expr {([$box yMin] + [$box yMax]) / 2}]] } {
+      incr off_track
+    }
+  }
+}
+if { $off_track > 0 } {
+  lappend macro_faults "$off_track macro pins off the M4 tracks"
+}
 check macro_placement [expr {[llength $macro_faults] == 0}] "[llength $macro_faults] faults [lrange $macro_faults 0 3]"
 
 # Pin face: west at R0, east at MY
