@@ -41,9 +41,11 @@ xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODEL_LIST)
 # ---------------------------------------------------------------------------
 # Scan flush test
 # ---------------------------------------------------------------------------
-# On the DEF of a layout stage after the stitch (3_place, 4_cts, 5_route or
-# 6_final), which the flow target of that stage brings up to date. The chains
-# are traced in its netlist and held to the stitch report before the shift.
+# On the DEF of a layout stage after the stitch, which the flow target of that
+# stage brings up to date: 3_place by default, the first such stage, and
+# SCAN_STAGE=6_final for the routed netlist with its clock tree and hold
+# buffers. The chains are traced in the netlist and held to the stitch report
+# before the shift.
 
 SCAN_DIR         := $(CHECKS_DIR)/scan
 SCAN_RESULTS     ?= build/flow/results/asap7/lmm_stepper/base
