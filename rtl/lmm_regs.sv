@@ -53,7 +53,7 @@ module lmm_regs
   output logic         ld_write,
   output logic         ld_read,
   output logic [9:0]   ld_index,
-  output logic [127:0] ld_wdata,
+  output logic [3:0][31:0] ld_wdata,
   input  logic [127:0] ld_rdata,
   input  logic         ld_done,
 
@@ -217,7 +217,7 @@ module lmm_regs
       select_cycles:     read_data = cycles;
       select_stalls:     read_data = stalls;
       select_ld_index:   read_data[9:0] = ld_index;
-      select_ld_data:    read_data = ld_wdata[32*ld_word +: 32];
+      select_ld_data:    read_data = ld_wdata[ld_word];
       select_x0:         read_data[23:0] = x0_rdata;
     endcase
   end
@@ -252,7 +252,7 @@ module lmm_regs
     end else if (window_done && window_reading) begin
       ld_wdata <= ld_rdata;
     end else if (write_accepted && select_ld_data) begin
-      ld_wdata[32*ld_word +: 32] <= access_wdata;
+      ld_wdata[ld_word] <= access_wdata;
     end
   end
 
