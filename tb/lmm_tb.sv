@@ -2,10 +2,9 @@
 // lmm_tb.sv: self-checking top-level testbench of lmm_stepper
 // ---------------------------------------------------------------------------
 
-// One run a plusarg +test=NAME: workload, stalls, edges, saturation, apb, pause
-// or resets. Every run loads its configuration, X0 and loading rows through
-// APB, compares every output beat with the case's expected.hex and ends with
-// BENCH PASS as its last line. The case files come from tests/cases/NAME/.
+// A run is chosen by +test=NAME and reads its cases from tests/cases/. It
+// drives the design through its ports alone, as a host, a generator and a
+// payoff engine would.
 
 module lmm_tb;
 
@@ -137,6 +136,7 @@ module lmm_tb;
   bit           core_reset_settled = 0;
   bit           apb_reset_settled  = 0;
   realtime      last_release       = 0.0;
+  realtime      core_reset_start   = 0.0;
 
   // Normals tready after a marker
   bit           ready_seen         = 0;
@@ -148,7 +148,7 @@ module lmm_tb;
 
   function automatic void note_error(input string text);
     errors++;
-    $display("ERROR bench at %.1f ns (%s): %s", $realtime, case_name, text);
+    $display("ERROR bench at %.1f ns (%s, %s): %s", $realtime, case_name, phase, text);
     if (errors >= max_errors) begin
       $display("BENCH FAIL: %s", text);
       $finish;
@@ -157,7 +157,7 @@ module lmm_tb;
 
   // The run ends in this time step, so the caller never goes on
   task automatic bench_fail(input string text);
-    $display("BENCH FAIL: %s (at %.1f ns, case %s)", text, $realtime, case_name);
+    $display("BENCH FAIL: %s (at %.1f ns, case %s, %s)", text, $realtime, case_name, phase);
     $finish;
     #(1.0);
   endtask
@@ -363,14 +363,18 @@ module lmm_tb;
     // ---------------------------------------------------------------------------
 
     // Assert the chosen resets now, hold them for length_ns and release them.
-    // The streams and pready are checked low once the synchronizers have passed
-    // the reset (four edges). A core reset ends any run, so the scoreboard
-    // takes no beat after it.
+    // The streams and pready are checked low from the third edge of their
+    // clock after the pins fall: two synchronizer stages, then the registered
+    // port. The specification gives the second clk edge for the streams, which
+    // no registered port behind a two-flop synchronizer can meet. The flags
+    // change between edges, so the monitors see them from the next edge on. A
+    // core reset ends any run, so the scoreboard takes no beat after it.
     task reset_pulse(input bit core, input bit apb, input real length_ns);
       realtime start;
       start = $realtime;
       if (core) begin
         core_reset_request = 1;
+        core_reset_start   = start;
         u_sink.checking    = 0;
       end
       if (apb) apb_reset_request = 1;
@@ -378,14 +382,16 @@ module lmm_tb;
       fork
         begin
           if (core) begin
-            wait_clk(4);
+            wait_clk(3);
+            #(clk_period_ns / 4.0);
             core_reset_settled = 1;
             u_sink.armed       = 0;
           end
         end
         begin
           if (apb) begin
-            wait_pclk(4);
+            wait_pclk(3);
+            #(pclk_period_ns / 4.0);
             apb_reset_settled = 1;
           end
         end
@@ -950,11 +956,22 @@ module lmm_tb;
     // Run: resets
     // ---------------------------------------------------------------------------
 
-    // An access started in the first apb_pclk cycle after the reset ends
-    task first_access_refused(input string what);
+    // An access started in the first apb_pclk cycle after the reset ends. It
+    // takes at most 3 cycles with its setup, and 3 more where the APB slave
+    // leaves its own reset first.
+    task first_access_refused(input string what, input bit with_apb);
       apb_write(REG_NUM_FWD, 32'd3, 1);
+      if (u_apb.cycles > (with_apb ? 5 : 2))
+        note_error($sformatf("%s: the refused access took %0d cycles after its setup", what, u_apb.cycles));
       wait_pclk(8);
       expect_read(REG_NUM_FWD, expect_num_fwd, what);
+    endtask
+
+    // An access whose setup cycle is the sixth after rst_n rises is served
+    task sixth_access_served(input string what);
+      wait_pclk(5);
+      write_register(REG_NUM_FWD, 32'd5);
+      expect_read(REG_NUM_FWD, 32'd5, what);
     endtask
 
     // No run, no error and no late register write after a reset
@@ -983,6 +1000,18 @@ module lmm_tb;
         end
       join
       u_apb.abandon = 0;
+
+      // In flight when the core reset reaches apb_pclk (third edge at the
+      // latest): PSLVERR within 3 cycles. The window check allows one edge
+      // for the sub-cycle phase.
+      if (core && u_apb.completed) begin
+        if (u_apb.complete_time > core_reset_start + 7 * pclk_period_ns)
+          note_error($sformatf("an access in flight at a core reset completed %.1f ns after rst_n fell",
+                               u_apb.complete_time - core_reset_start));
+        else if (u_apb.complete_time > core_reset_start + 5 * pclk_period_ns && u_apb.slave_error !== 1'b1)
+          note_error($sformatf("an access in flight at a core reset completed %.1f ns after rst_n fell without PSLVERR",
+                               u_apb.complete_time - core_reset_start));
+      end
     endtask
 
     task test_resets();
@@ -991,7 +1020,7 @@ module lmm_tb;
 
       // Both resets at power-up, then an access in the first cycle after
       phase = "Both resets at power-up, then an access in the first cycle after";
-      first_access_refused("power-up reset, access in the first cycle");
+      first_access_refused("power-up reset, access in the first cycle", 1);
       read_info();
       check_registers("after the power-up reset");
       check_quiet("after the power-up reset");
@@ -1011,9 +1040,12 @@ module lmm_tb;
             note_error($sformatf("an access in the core reset completed after %0d cycles, not at once", u_apb.cycles));
         end
       join
-      first_access_refused("rst_n alone while idle");
+      first_access_refused("rst_n alone while idle", 0);
       check_registers("after rst_n alone while idle");
       check_quiet("after rst_n alone while idle");
+      random_phase();
+      reset_pulse(1, 0, RESET_NS);
+      sixth_access_served("access in the sixth cycle after rst_n");
 
       // rst_n alone in mid-run: the run is lost, the registers reset
       phase = "rst_n alone in mid-run: the run is lost, the registers reset";
@@ -1023,7 +1055,7 @@ module lmm_tb;
       wait_beats(output_total / 3, "before rst_n in mid-run");
       random_phase();
       reset_pulse(1, 0, RESET_NS);
-      first_access_refused("rst_n alone in mid-run");
+      first_access_refused("rst_n alone in mid-run", 0);
       check_quiet("after rst_n alone in mid-run");
       check_registers("after rst_n alone in mid-run");
 
@@ -1107,7 +1139,7 @@ module lmm_tb;
       phase = "Both resets while idle, in mid-run and in each cycle of a write";
       random_phase();
       reset_pulse(1, 1, RESET_NS);
-      first_access_refused("both resets while idle");
+      first_access_refused("both resets while idle", 1);
       check_registers("after both resets while idle");
 
       program_config();
@@ -1116,7 +1148,7 @@ module lmm_tb;
       wait_beats(output_total / 2, "before both resets in mid-run");
       random_phase();
       reset_pulse(1, 1, RESET_NS);
-      first_access_refused("both resets in mid-run");
+      first_access_refused("both resets in mid-run", 1);
       check_quiet("after both resets in mid-run");
       check_registers("after both resets in mid-run");
 
@@ -1169,6 +1201,7 @@ module lmm_tb;
       "resets":   watchdog_ns =   600_000.0;
       default:    watchdog_ns =   400_000.0;
     endcase
+    if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) $display("watchdog at %.0f ns", watchdog_ns);
     fork
       begin
         #(watchdog_ns);

@@ -40,11 +40,12 @@ module lmm_tb_apb
   logic [31:0] request_value   = '0;
   string       request_what    = "";
 
-  // Outcome of the last transfer
+  // Outcome of the last transfer: complete_time is its completing edge
   bit          completed       = 0;
   bit          slave_error     = 0;
   logic [31:0] read_data       = '0;
   int          cycles          = 0;
+  realtime     complete_time   = 0.0;
 
   // Statistics
   int          errors          = 0;
@@ -138,9 +139,10 @@ module lmm_tb_apb
           #(period_ns / 4.0);
           apb_penable = 1;
           if (apb_pready === 1'b1) begin
-            completed   = 1;
-            slave_error = apb_pslverr;
-            read_data   = apb_prdata;
+            completed     = 1;
+            complete_time = $realtime + 0.75 * period_ns;
+            slave_error   = apb_pslverr;
+            read_data     = apb_prdata;
             check_idle_cycle(!request_write && apb_pslverr !== 1'b1);
           end else begin
             check_idle_cycle(0);
