@@ -5,7 +5,7 @@
 package lmm_pkg;
 
   // Sizing
-  parameter int NUM_FACTORS  = 3;
+  parameter int NUM_FACTORS  = 4;
   parameter int NUM_SLOTS    = 32;
   parameter int MAX_FORWARDS = 40;
   parameter int ROW_COUNT    = 1024;
