@@ -37,8 +37,8 @@ The table lists the findings of the first review. Severity S is serious and L is
    * - DR-2
      - Fifteen multipliers hang on the loading row at K = 3, six of them 18 x 48 bits.
      - S
-     - The normals are folded into the projections: ``4K`` multipliers, twelve at K = 3. The model
-       fixes the operand narrowing (N4, N9).
+     - The normals are folded into the projections: ``4K`` multipliers, twelve at K = 3 and sixteen
+       at the chosen K = 4. The model fixes the operand narrowing (N4, N9).
      - first synthesis report by unit; bench runs bit-exact to the model
      - open
    * - DR-3

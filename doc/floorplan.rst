@@ -25,8 +25,11 @@ and route tool takes a polygon for the die and the core (``initialize_floorplan 
 ``-core_area`` with a list of x y pairs), the database keeps it, and the DEF carries it as a
 six-point ``DIEAREA``. Rows are cut to the L, the power grid's straps end at the notch edges,
 and no cell, row, pin or supply wire lies in the notch (check ``notch`` of the layout check).
-A box die with a blockage over the notch is therefore not needed. Routing and the abstract LEF
-of the L have not been run yet.
+A box die with a blockage over the notch is therefore not needed. The global router's guides
+reach into the notch only where a routing cell straddles its edge, by 0.15 um at most. The
+detailed router treats the notch as an obstruction, so it keeps wires out; the pins on the notch
+edges touch that obstruction, and the first route left 68 end-of-line and short markers there
+(run record "Trial route"). The abstract LEF of the L has not been written yet.
 
 1.2 Size
 ~~~~~~~~
@@ -46,15 +49,15 @@ The table gives the sizing figures of the netlist of section 7.
 ===============================  ==============  ===================================
 Quantity                         Value           Source
 ===============================  ==============  ===================================
-Cells of the netlist             7,497.9 um2     45,256 cells, 14,192 registers
+Cells of the netlist             7,484.0 um2     45,280 cells, 14,127 registers
 Macros                           7,022.4 um2     4 x 1,404.5 + 5 x 280.9 um2
-Netlist total                    14,520.3 um2
-Core area needed at 54%          26,889.4 um2    14,520.3 / 0.54
+Netlist total                    14,506.4 um2
+Core area needed at 54%          26,863.7 um2    14,506.4 / 0.54
 Margin ``m``                     1.08 um         4 rows
 Height ``H``                     136.08 um       252 steps of 0.54 um
 Width ``W``                      272.16 um       ``2 H``
 Core area ``A_core``             26,899.5 um2
-Starting utilization             53.98%
+Starting utilization             53.93%
 ===============================  ==============  ===================================
 
 The margin of four rows leaves room between the die edge and the first row for the pins'
@@ -75,7 +78,8 @@ pairs whose pin faces meet across a channel, and the two middle macros stand bac
 The channel is 13.5 um wide, within the plan's 12 to 15 um. It holds the row-select registers
 and the hold buffers of the macro inputs, and gives each face's 267 pins room to leave on M3
 (375 tracks across the channel) and on M5 and M7 over the macros, which block M1 to M4 only.
-Each macro keeps 2 um from the core's west and north edges. Macro ``k`` holds rows
+Each macro keeps 2 um from the core's west edge and at least 2 um from its north edge.
+Macro ``k`` holds rows
 ``256k`` to ``256k + 255``, and the macros are taken in the order of their instance names.
 
 2.2 State macros
@@ -88,29 +92,32 @@ south-east arm:
 
 S0's pins face west, towards the west arm's logic at the inner corner, where the state read
 travels to the front end. The other faces share two channels of 12 um. The row starts 6 um east
-of the inner corner and its top stands 4 um below the core's notch edge, so the normals pins
-on the notch's south edge keep a path into the core.
+of the inner corner and its top stands at least 4 um below the core's notch edge, so the
+normals pins on the notch's south edge keep a path into the core.
 
 2.3 Positions and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/floorplan.tcl`` finds the macros by master name, places them with ``place_macro`` on the
-site grid (0.054 um by 0.27 um), and fixes them. Rows are cut 2 um around every macro
+``flow/floorplan.tcl`` finds the macros by master name, places them with ``place_macro``, and
+fixes them. Each x lies on the site grid (0.054 um) and each y on a multiple of 2.16 um, which
+puts the macro's edges on row boundaries and its M4 pins, 0.048 um apart, on the M4 tracks.
+Off the tracks the router finds no access point on any macro pin (run record "Macro pin
+access"). Rows are cut 2 um around every macro
 (``MACRO_ROWS_HALO_X`` and ``_Y``), so no cell stands within 2 um of a macro. The table gives
 the positions of the run of section 7, in um from the die origin.
 
 ====  ==================  ======  =========================  ====================
 Name  Master              Orient  Lower left                 Channel on pin face
 ====  ==================  ======  =========================  ====================
-A     fakeram_256x128     MY      (3.078, 48.870)            13.52 to B
-B     fakeram_256x128     R0      (33.318, 48.870)           13.52 to A
-C     fakeram_256x128     MY      (50.058, 48.870)           13.52 to D
-D     fakeram_256x128     R0      (80.298, 48.870)           13.52 to C
-S0    fakeregfile_128x64  R0      (142.074, 29.430)          open to the corner
-S1    fakeregfile_128x64  MY      (150.444, 29.430)          12.05 to S2
-S2    fakeregfile_128x64  R0      (170.856, 29.430)          12.05 to S1
-S3    fakeregfile_128x64  MY      (179.226, 29.430)          12.05 to S4
-S4    fakeregfile_128x64  R0      (199.638, 29.430)          12.05 to S3
+A     fakeram_256x128     MY      (3.078, 47.520)            13.52 to B
+B     fakeram_256x128     R0      (33.318, 47.520)           13.52 to A
+C     fakeram_256x128     MY      (50.058, 47.520)           13.52 to D
+D     fakeram_256x128     R0      (80.298, 47.520)           13.52 to C
+S0    fakeregfile_128x64  R0      (142.074, 28.080)          open to the corner
+S1    fakeregfile_128x64  MY      (150.444, 28.080)          12.05 to S2
+S2    fakeregfile_128x64  R0      (170.856, 28.080)          12.05 to S1
+S3    fakeregfile_128x64  MY      (179.226, 28.080)          12.05 to S4
+S4    fakeregfile_128x64  R0      (199.638, 28.080)          12.05 to S3
 ====  ==================  ======  =========================  ====================
 
 The front end between D and the notch's west edge is 39.1 um wide.
@@ -125,7 +132,7 @@ direction. Signal pins use M4 to M7 only. The table gives the edges.
 =================  ========================================  ================================  ======
 Edge               Ports                                     Span                              Layers
 =================  ========================================  ================================  ======
-West               scan_out, scan_in, scan_en, clk, rst_n,   y = 3.1 to 45.9 um, below the     M4, M6
+West               scan_out, scan_in, scan_en, clk, rst_n,   y = 3.1 to 44.5 um, below the     M4, M6
                    apb_pclk, apb_presetn, APB (102 pins)     loading macros
 Notch, west        s_axis_nrm_tvalid, tready,                y = H/2 + 2 to H/2 + 30 um        M4, M6
                    tdata[31:0] (34 pins)
@@ -210,17 +217,17 @@ The table gives the chains of the run of section 7.
 =====  ========  =====  ================================
 Chain  Domain    Flops  Ends (x from the west edge, um)
 =====  ========  =====  ================================
-0      apb_pclk  87     19.0 and 14.2
-1      clk       2,015  76.6 and 22.5
-2      clk       2,015  22.1 and 22.2
-3      clk       2,015  21.9 and 13.0
-4      clk       2,015  8.2 and 7.0
-5      clk       2,015  7.2 and 6.8
-6      clk       2,015  6.1 and 7.2
-7      clk       2,015  6.5 and 10.9
+0      apb_pclk  87     35.7 and 11.2
+1      clk       2,006  75.3 and 22.1
+2      clk       2,006  22.0 and 22.2
+3      clk       2,006  21.9 and 1.9
+4      clk       2,006  2.0 and 2.8
+5      clk       2,006  4.8 and 11.7
+6      clk       2,006  11.4 and 11.2
+7      clk       2,004  12.7 and 14.7
 =====  ========  =====  ================================
 
-Chain 1 starts 76.6 um from the west edge, since its band lies beside the loading macros and
+Chain 1 starts 75.3 um from the west edge, since its band lies beside the loading macros and
 its westmost flops stand in the first macro channel.
 
 6. Clock tree
@@ -240,8 +247,8 @@ before legalizing.
 7. First placement
 ------------------
 
-The figures below come from the netlist of ``make synth`` with 45,256 cells (sha256
-``8189a3672c85``), through detailed placement, timed at SS (0.63 V, 100 C) with the flow
+The figures below come from the netlist of ``make synth`` with 45,280 cells (sha256
+``c9772a7f68c8``), through detailed placement, timed at SS (0.63 V, 100 C) with the flow
 constraints, 5% derates and 32 ps of setup uncertainty, ideal clocks and wires estimated from
 placement. Power is at TT with the default activity, so it is an estimate, and the macros'
 share rests on their typical-only views.
@@ -249,16 +256,17 @@ share rests on their typical-only views.
 ========================================  ===================================
 Figure                                    Value
 ========================================  ===================================
-Instances placed                          52,415 (48,261 cells, 4,145 taps, 9 macros)
-Cell area after placement                 8,777.0 um2
-Utilization over the L core               59.2%
-Worst setup slack, SS                     -9.8 ps
-Total negative slack, SS                  -15.4 ps, 3 endpoints
-Worst hold slack, SS                      17.4 ps
-Power, TT, default activity               103.6 mW (cells 67.1, macros 36.5)
-Run time, floorplan                       14 s
-Run time, placement                       41 s
+Instances placed                          52,401 (48,241 cells, 4,151 taps, 9 macros)
+Cell area after placement                 8,748.5 um2, taps 121.0 um2
+Utilization over the L core               59.1%
+Worst setup slack, SS                     -5.8 ps
+Total negative slack, SS                  -15.8 ps, 7 endpoints
+Worst hold slack, SS                      21.7 ps
+Power, TT, default activity               93.8 mW (cells 57.3, macros 36.5)
+Run time, floorplan                       12 s
+Run time, placement                       35 s
 ========================================  ===================================
 
-The three failing endpoints are in the predictor's drift-weight interpolation and the
-corrector's multipliers. The run record "First placement" lists the ten worst paths.
+The failing endpoints are the multipliers' partial products in the update stage and the drift
+accumulators, logic-bound paths of a ripple of full adders. The run record "Trial route" lists
+the ten worst paths, and the clock tree and the first route of the same netlist.

@@ -5,8 +5,8 @@ lmm_stepper specification
 ---------
 
 ``lmm_stepper`` is the forward-rate path stepper of a LIBOR-market-model Monte Carlo accelerator.
-It evolves the log-forwards of up to 32 resident paths with a three-factor log-Euler
-predictor-corrector step in spot measure, and sustains one forward update per cycle of the
+It evolves the log-forwards of up to 32 resident paths with a log-Euler predictor-corrector step
+in spot measure, driven by ``K = NUM_FACTORS = 4`` factors, and sustains one forward update per cycle of the
 937.5 MHz core clock. Normals arrive from a generator on one AXI4-Stream, updated log-forwards
 leave for a payoff engine on another, and an APB3 register file configures the run.
 
@@ -38,7 +38,11 @@ Corrector, for the same ``i``:
 
 ``x'_i`` is the log-forward after step ``n``. The normals are folded into the projections, so the
 loading row feeds ``4K`` multipliers: ``K`` for ``w l``, ``K`` for ``wc l`` and ``K`` for each
-projection.
+projection, sixteen in all.
+
+``K`` is set in the package ``lmm_pkg``. The first synthesis at SS gave 37,814, 45,280 and 53,159
+cells for ``K = 2, 3`` and ``4`` (README, size table). ``K = 4`` lies nearest the planned 50,000
+cells. The ports, the row layout and the throughput do not depend on ``K``.
 
 3. Number formats and narrowing
 -------------------------------
