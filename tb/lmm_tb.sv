@@ -949,7 +949,17 @@ module lmm_tb;
       phase = "Generator reset, then a new run from its first normal";
       start_run();
       expect_read(REG_PATHS_DONE, 32'h0, "PATHS_DONE after a start");
-      finish_run(0, "restart after the abort");
+
+      // Pause after the last issue, with its beats held in the FIFO: the run
+      // completes while pausing and ends idle with done
+      phase = "Pause after the last issue";
+      while (u_sink.beats < output_total - 30) @(posedge clk);
+      u_sink.blocked = 1;
+      wait_clk(100);
+      apb_write(REG_CTRL, CTRL_PAUSE, 0);
+      expect_read(REG_STATUS, STATUS_RUNNING, "pause after the last issue");
+      u_sink.blocked = 0;
+      finish_run(0, "restart after the abort, paused at its end");
     endtask
 
     // ---------------------------------------------------------------------------
