@@ -647,7 +647,6 @@ module lmm_tb;
     task test_edges();
       longint ready_before;
 
-      // Rows and X0 of edge_one stay for its run below
       phase = "Rows and X0 of edge_one stay for its run below";
       load_case("edge_one");
       program_x0();
@@ -661,7 +660,6 @@ module lmm_tb;
       refused_start(5,  0, "start with NUM_STEPS = 0");
       refused_start(5,  6, "start with NUM_STEPS > N");
 
-      // PATH_COUNT = 0 completes at once with done
       phase = "PATH_COUNT = 0 completes at once with done";
       write_register(REG_NUM_FWD,    32'd5);
       write_register(REG_NUM_STEPS,  32'd3);
@@ -675,21 +673,18 @@ module lmm_tb;
       if (u_source.ready_cycles != ready_before)
         note_error("s_axis_nrm_tready rose in a run of PATH_COUNT = 0");
 
-      // N = 1, started with error still set from a refused start
       phase = "N = 1, started with error still set from a refused start";
       refused_start(0, 1, "start with N = 0");
       program_config();
       start_run();
       finish_run(1, "edge_one");
 
-      // NUM_STEPS < N, PATH_COUNT 37
       phase = "NUM_STEPS < N, PATH_COUNT 37";
       load_case("edge_short");
       program_case();
       start_run();
       finish_run(1, "edge_short");
 
-      // PATH_COUNT 3, with random stalls
       phase = "PATH_COUNT 3, with random stalls";
       load_case("edge_few");
       program_case();
@@ -740,7 +735,6 @@ module lmm_tb;
       int           paths_before;
       int           paths_after;
 
-      // Reset values
       phase = "Reset values";
       expect_read(REG_CTRL,       32'h0,       "reset value");
       expect_read(REG_STATUS,     STATUS_IDLE, "reset value");
@@ -750,7 +744,6 @@ module lmm_tb;
       check_registers("reset value");
       apb_read(REG_LD_CMD, value, 1);
 
-      // Fields: all ones read back masked
       phase = "Fields: all ones read back masked";
       for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), 32'hFFFF_FFFF);
       write_register(REG_NUM_FWD,    32'hFFFF_FFFF);
@@ -760,7 +753,6 @@ module lmm_tb;
       for (int index = 0; index < FORWARDS; index++) write_register(REG_X0 + 12'(4 * index), 32'hFFFF_FFFF);
       check_registers("all ones written");
 
-      // Distinct values, so that every address reaches its own register
       phase = "Distinct values, so that every address reaches its own register";
       write_register(REG_NUM_FWD,    32'h0000_0015);
       write_register(REG_NUM_STEPS,  32'h0000_002A);
@@ -772,7 +764,6 @@ module lmm_tb;
         write_register(REG_X0 + 12'(4 * index), 32'(index) * 32'h0004_1041 ^ 32'h00A5_5A00);
       check_registers("distinct values written");
 
-      // Address bits [1:0] are ignored
       phase = "Address bits [1:0] are ignored";
       apb_write(REG_NUM_FWD + 12'h3, 32'h0000_0021, 0);
       model_write(REG_NUM_FWD, 32'h0000_0021);
@@ -781,7 +772,6 @@ module lmm_tb;
         note_error($sformatf("NUM_STEPS at offset %03h reads %08h", REG_NUM_STEPS + 12'h2, value));
       expect_read(REG_NUM_FWD, expect_num_fwd, "byte address bits ignored");
 
-      // Unmapped offsets, read-only registers and the write-only command
       phase = "Unmapped offsets, read-only registers and the write-only command";
       foreach (unmapped[index]) begin
         apb_read(unmapped[index], value, 1);
@@ -793,14 +783,12 @@ module lmm_tb;
       expect_read(REG_STATUS, STATUS_IDLE, "after refused accesses");
       expect_read(REG_CTRL,   32'h0,       "after refused accesses");
 
-      // CTRL while idle: pause does nothing, clear only clears done and error
       phase = "CTRL while idle: pause does nothing, clear only clears done and error";
       apb_write(REG_CTRL, CTRL_PAUSE, 0);
       expect_read(REG_STATUS, STATUS_IDLE, "CTRL.run = 0 while idle");
       apb_write(REG_CTRL, CTRL_CLEAR, 0);
       expect_read(REG_STATUS, STATUS_IDLE, "CTRL.clear while idle");
 
-      // Loading window: one row in each macro half and at each macro edge
       phase = "Loading window: one row in each macro half and at each macro edge";
       foreach (test_rows[index]) begin
         pattern = {16'h0000, 16'(test_rows[index] * 7 + 1), 32'(test_rows[index]) * 32'h0101_0101 ^ 32'hC3A5_0F96,
@@ -813,7 +801,6 @@ module lmm_tb;
         expect_row(test_rows[index], pattern, "window write and read");
       end
 
-      // LD_CMD with both bits writes the row and leaves the window
       phase = "LD_CMD with both bits writes the row and leaves the window";
       pattern = 128'h0000_1357_9BDF_0246_8ACE_FDB9_7531;
       for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), pattern[32 * word +: 32]);
@@ -823,7 +810,6 @@ module lmm_tb;
       for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), 32'h0);
       expect_row(511, pattern, "LD_CMD with both bits");
 
-      // A run with every protected access made while it runs
       phase = "A run with every protected access made while it runs";
       load_case("stalls");
       program_case();
@@ -838,7 +824,6 @@ module lmm_tb;
       apb_write(REG_CTRL, CTRL_RUN, 0);
       expect_read(REG_STATUS, STATUS_RUNNING, "CTRL.run = 1 while running");
 
-      // PATHS_DONE between the paths finished before and after the read
       phase = "PATHS_DONE between the paths finished before and after the read";
       paths_before = u_sink.paths_finished;
       apb_read(REG_PATHS_DONE, value, 0);
@@ -883,7 +868,6 @@ module lmm_tb;
       expect_read(REG_CTRL,   CTRL_RUN,       "resumed while pausing");
       u_sink.blocked = 0;
 
-      // Pause at step 20, every protected write refused, resume to the end
       phase = "Pause at step 20, every protected write refused, resume to the end";
       while (beat_step(u_sink.last_beat) < pause_step) @(posedge clk);
       apb_write(REG_CTRL, CTRL_PAUSE, 0);
@@ -900,7 +884,6 @@ module lmm_tb;
       apb_write(REG_CTRL, CTRL_RUN, 0);
       finish_run(0, "pause and resume");
 
-      // Pause, then clear from paused to idle
       phase = "Pause, then clear from paused to idle";
       start_run();
       wait_beats(output_total / 3, "pause before clear");
@@ -915,7 +898,6 @@ module lmm_tb;
       u_sink.armed = 0;
       $display("pause: cleared from paused after %0d beats", u_sink.beats);
 
-      // Clear in a stalled sweep: tready low until the credits run out
       phase = "Clear in a stalled sweep: tready low until the credits run out";
       start_run();
       while (u_sink.beats < output_total / 4 || u_sink.last_beat[64]) @(posedge clk);
@@ -935,7 +917,6 @@ module lmm_tb;
       $display("pause: cleared in a stalled sweep after %0d beats, %0d after tready returned",
                u_sink.beats, u_sink.beats - delivered);
 
-      // The generator still holds a beat, which the idle port never takes
       phase = "The generator still holds a beat, which the idle port never takes";
       if (!(u_source.tvalid === 1'b1 && s_axis_nrm_tready === 1'b0))
         note_error("no normals beat is held at the port at the abort");
@@ -945,7 +926,6 @@ module lmm_tb;
         note_error("s_axis_nrm_tready rose after the abort");
       u_sink.armed = 0;
 
-      // Generator reset, then a new run from its first normal
       phase = "Generator reset, then a new run from its first normal";
       start_run();
       expect_read(REG_PATHS_DONE, 32'h0, "PATHS_DONE after a start");
@@ -1028,7 +1008,6 @@ module lmm_tb;
       logic [31:0] value;
       logic [31:0] old_value;
 
-      // Both resets at power-up, then an access in the first cycle after
       phase = "Both resets at power-up, then an access in the first cycle after";
       first_access_refused("power-up reset, access in the first cycle", 1);
       read_info();
@@ -1038,7 +1017,6 @@ module lmm_tb;
       load_case("edge_short");
       program_case();
 
-      // rst_n alone while idle, an access inside it and one in the first cycle after
       phase = "rst_n alone while idle, an access inside it and one in the first cycle after";
       random_phase();
       fork
@@ -1057,7 +1035,6 @@ module lmm_tb;
       reset_pulse(1, 0, RESET_NS);
       sixth_access_served("access in the sixth cycle after rst_n");
 
-      // rst_n alone in mid-run: the run is lost, the registers reset
       phase = "rst_n alone in mid-run: the run is lost, the registers reset";
       program_config();
       program_x0();
@@ -1069,14 +1046,12 @@ module lmm_tb;
       check_quiet("after rst_n alone in mid-run");
       check_registers("after rst_n alone in mid-run");
 
-      // A new run on the rows loaded before the reset
       phase = "A new run on the rows loaded before the reset";
       program_config();
       program_x0();
       start_run();
       finish_run(1, "run after rst_n");
 
-      // rst_n in each cycle of a register write and of a start
       phase = "rst_n in each cycle of a register write and of a start";
       for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) begin
         reset_in_access(1, 0, cycle, 1, REG_NUM_FWD, 32'(cycle + 1));
@@ -1093,7 +1068,6 @@ module lmm_tb;
         check_quiet($sformatf("rst_n in cycle %0d of a start", cycle));
       end
 
-      // apb_presetn alone while idle, with an access held through it
       phase = "apb_presetn alone while idle, with an access held through it";
       program_config();
       program_x0();
@@ -1103,7 +1077,6 @@ module lmm_tb;
       check_registers("after apb_presetn alone while idle");
       check_quiet("after apb_presetn alone while idle");
 
-      // apb_presetn alone in mid-run: the run goes on bit-exact
       phase = "apb_presetn alone in mid-run: the run goes on bit-exact";
       start_run();
       wait_beats(output_total / 3, "before apb_presetn in mid-run");
@@ -1113,7 +1086,6 @@ module lmm_tb;
       finish_run(1, "run through apb_presetn");
       check_registers("after apb_presetn alone in mid-run");
 
-      // apb_presetn in each cycle of a register write and of a start
       phase = "apb_presetn in each cycle of a register write and of a start";
       for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) begin
         apb_read(REG_PATH_COUNT, old_value, 0);
@@ -1145,7 +1117,6 @@ module lmm_tb;
         end
       end
 
-      // Both resets while idle, in mid-run and in each cycle of a write
       phase = "Both resets while idle, in mid-run and in each cycle of a write";
       random_phase();
       reset_pulse(1, 1, RESET_NS);
