@@ -59,9 +59,10 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
+      "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=edges",
       "+test=saturation",

@@ -13,8 +13,8 @@ leave for a payoff engine on another, and an APB3 register file configures the r
 The block is one level, hardened flat on ASAP7. It contains nine SRAM macros: four
 ``fakeram_256x128`` for the loadings and five ``fakeregfile_128x64`` for the resident log-forwards.
 
-The C model in ``model/`` is the bit-exact reference of this specification. Ports and registers are
-specified in the interface specification (``doc/interface.rst``).
+The C model is the bit-exact reference of this specification. Ports and registers are specified in
+the interface specification.
 
 2. Algorithm
 ------------
@@ -41,8 +41,7 @@ loading row feeds ``4K`` multipliers: ``K`` for ``w l``, ``K`` for ``wc l`` and 
 projection, sixteen in all.
 
 ``K`` is set in the package ``lmm_pkg``. The first synthesis at SS gave 37,814, 45,280 and 53,159
-cells for ``K = 2, 3`` and ``4`` (README, size table). ``K = 4`` lies nearest the planned 50,000
-cells. The ports, the row layout and the throughput do not depend on ``K``.
+cells for ``K = 2, 3`` and ``4``. ``K = 4`` lies nearest the planned 50,000 cells. The ports, the row layout and the throughput do not depend on ``K``.
 
 3. Number formats and narrowing
 -------------------------------
@@ -281,7 +280,7 @@ Reset alone                   Effect
                               Both ends of the handshake are held in reset. An APB access during
                               the reset, and up to 5 ``apb_pclk`` cycles after it, completes with
                               PSLVERR and no effect (interface specification, section 4.2). Both
-                              streams hold ``tready`` and ``tvalid`` low from the second ``clk``
+                              streams hold ``tready`` and ``tvalid`` low from the third ``clk``
                               edge after ``rst_n`` falls.
 ``apb_presetn``               The APB slave and both ends of the handshake are held in reset. The
                               run and every register of the core continue unchanged. ``pready`` is
