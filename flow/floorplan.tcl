@@ -44,6 +44,24 @@ proc snap_down { value pitch } {
   return [format %.3f [expr {floor($value / $pitch + 1e-9) * $pitch}]]
 }
 
+# A macro's x on the site grid whose pin face has no M5 track over its
+# 0.024 um pin stubs: the router then reaches the pins along M4 from the
+# channel, where a via onto a stub would come too close to the macro's own
+# M4 supply stripes. R0 has its pins on the west face, MY on the east.
+proc clear_of_tracks { x width orient } {
+  set stub   0.024
+  set offset 0.012
+  set pitch  0.048
+  while { 1 } {
+    set face [expr {$orient eq "R0" ? $x : $x + $width - $stub}]
+    set next [expr {$offset + ceil(($face - $offset) / $pitch - 1e-9) * $pitch}]
+    if { $next > $face + $stub + 1e-9 } {
+      return [format %.3f $x]
+    }
+    set x [expr {$x + 0.054}]
+  }
+}
+
 # The macros' pins are M4 stubs on a 0.048 um pitch from their origin. A
 # macro's y on a multiple of 2.16 um puts them on the M4 tracks (0.012 +
 # n 0.048) and its edges on row boundaries (0.27 um); off the tracks the
@@ -55,12 +73,14 @@ set macro_y_pitch 2.16
 # ---------------------------------------------------------------------------
 # Pins are on the west face at R0 and on the east face at MY. The pairs are
 # A(MY) | channel | B(R0) C(MY) | channel | D(R0): each pin face meets its
-# partner's across a channel, and B and C stand back to back. Every corner
-# lies on the site grid (0.054 um by 0.27 um), and y on the pin grid.
+# partner's across a channel, and B and C stand back to back, 0.54 um apart
+# so their obstructions keep their spacing. Every corner lies on the site
+# grid (0.054 um by 0.27 um), and y on the pin grid.
 
 set loading_macros  [instances_of fakeram_256x128]
 set loading_channel 13.5
 set macro_gap       2.0
+set back_gap        0.54
 lassign [master_size fakeram_256x128] loading_width loading_height
 
 if { [llength $loading_macros] != 4 } {
@@ -68,10 +88,10 @@ if { [llength $loading_macros] != 4 } {
 }
 
 set loading_y [snap_down [expr {$die_height - $margin - $macro_gap - $loading_height}] $macro_y_pitch]
-set x_a [snap [expr {$margin + $macro_gap}] 0.054]
-set x_b [snap_up [expr {$x_a + $loading_width + $loading_channel}] 0.054]
-set x_c [snap_up [expr {$x_b + $loading_width}] 0.054]
-set x_d [snap_up [expr {$x_c + $loading_width + $loading_channel}] 0.054]
+set x_a [clear_of_tracks [snap [expr {$margin + $macro_gap}] 0.054] $loading_width MY]
+set x_b [clear_of_tracks [snap_up [expr {$x_a + $loading_width + $loading_channel}] 0.054] $loading_width R0]
+set x_c [clear_of_tracks [snap_up [expr {$x_b + $loading_width + $back_gap}] 0.054] $loading_width MY]
+set x_d [clear_of_tracks [snap_up [expr {$x_c + $loading_width + $loading_channel}] 0.054] $loading_width R0]
 
 foreach name $loading_macros x [list $x_a $x_b $x_c $x_d] orient {MY R0 MY R0} {
   place_macro -macro_name $name -location [list $x $loading_y] -orientation $orient -exact
@@ -97,12 +117,13 @@ if { [llength $state_macros] != 5 } {
 set state_y [snap_down [expr {$half_height - $margin - $notch_gap - $state_height}] $macro_y_pitch]
 set x_state [snap [expr {$half_width + $corner_offset}] 0.054]
 set state_x {}
-foreach step {0 1 2 3 4} {
+foreach step {0 1 2 3 4} orient {R0 MY R0 MY R0} {
+  set x_state [clear_of_tracks $x_state $state_width $orient]
   lappend state_x $x_state
   if { $step % 2 == 1 } {
     set x_state [snap_up [expr {$x_state + $state_width + $state_channel}] 0.054]
   } else {
-    set x_state [snap_up [expr {$x_state + $state_width}] 0.054]
+    set x_state [snap_up [expr {$x_state + $state_width + $back_gap}] 0.054]
   }
 }
 
@@ -141,7 +162,8 @@ proc port_names { pattern } {
 }
 
 # axis x: the edge is vertical at x = edge; y otherwise. inward: +1 or -1.
-proc place_edge_pins { names axis edge inward from to layers } {
+# inset: distance of the pins' outer ends from the edge.
+proc place_edge_pins { names axis edge inward from to layers { inset 0.0 } } {
   set pin_length 0.384
   set step  [expr {($to - $from) / double(max([llength $names], 1))}]
   set index 0
@@ -150,7 +172,7 @@ proc place_edge_pins { names axis edge inward from to layers } {
     lassign [layer_track $layer] offset pitch width
     set along  [expr {$from + ($index + 0.5) * $step}]
     set along  [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
-    set across [expr {$edge + $inward * $pin_length / 2.0}]
+    set across [expr {$edge + $inward * ($inset + $pin_length / 2.0)}]
     if { $axis eq "x" } {
       set location [list $across $along]
       set size     [list $pin_length $width]
@@ -179,10 +201,11 @@ set normal_ports   [port_names s_axis_nrm_tdata*]
 set notch_west     [concat [port_names s_axis_nrm_tvalid] [port_names s_axis_nrm_tready] [lrange $normal_ports 0 31]]
 set notch_south    [lrange $normal_ports 32 end]
 set notch_span     28.0
+set notch_inset    0.2
 place_edge_pins $notch_west x $half_width -1 \
-  [expr {$half_height + 2.0}] [expr {$half_height + 2.0 + $notch_span}] {M4 M6}
+  [expr {$half_height + 2.0}] [expr {$half_height + 2.0 + $notch_span}] {M4 M6} $notch_inset
 place_edge_pins $notch_south y $half_height -1 \
-  [expr {$half_width + 2.0}] [expr {$half_width + 2.0 + $notch_span}] {M5 M7}
+  [expr {$half_width + 2.0}] [expr {$half_width + 2.0 + $notch_span}] {M5 M7} $notch_inset
 
 # South edge, below the east end of the south-east arm: output stream
 set output_ports [concat [port_names m_axis_fwd_tvalid] [port_names m_axis_fwd_tlast] \

@@ -308,8 +308,9 @@ proc pin_side { bterm } {
   set y_max [um [$box yMax]]
   if { $x_min < 0.001 } { return west }
   if { $y_min < 0.001 } { return south }
-  if { abs($x_max - $half_width) < 0.001 && $y_min >= $half_height } { return notch }
-  if { abs($y_max - $half_height) < 0.001 && $x_min >= $half_width } { return notch }
+  # Pins on the notch edges may stand back from them by up to 0.5 um
+  if { $x_max <= $half_width && $half_width - $x_max < 0.5 && $y_min >= $half_height } { return notch }
+  if { $y_max <= $half_height && $half_height - $y_max < 0.5 && $x_min >= $half_width } { return notch }
   return other
 }
 
@@ -396,7 +397,7 @@ proc driver_of { net } {
 }
 
 proc is_repeater { inst } {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 proc repeater_output { inst } {
