@@ -58,6 +58,7 @@ include tests/units/units.mk
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -30,8 +30,11 @@ Port                       Dir    Width   Clock        Function
 ``apb_pslverr``            out    1       ``apb_pclk`` APB error
 ``scan_en``                in     1       n/a          scan shift enable
 ``scan_in``                in     8       ``clk``      scan chain inputs
-``scan_out``               out    8       ``clk``      scan chain outputs, 0 in the RTL
+``scan_out``               out    8       ``clk``      scan chain outputs, 0 in the RTL (note 1)
 =========================  =====  ======  ===========  ==========================================
+
+Note 1: after stitching, ``scan_out[c]`` shows the last flip-flop of chain ``c``. It is defined in a
+shift (``scan_en = 1``) and is not defined in functional mode, since that flip-flop has no reset.
 
 2. Streams
 ----------
