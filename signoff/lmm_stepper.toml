@@ -80,17 +80,19 @@ reason = "scan flops, chain stitching and the clock gates' test enable are added
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
-# Feed points at bumps, 50 um apart on each rail, the two rails offset by
-# 25 um, over the L outline of the plan (272 x 136 um, north-east quarter
-# removed). They move onto the M9 straps once the power grid is fixed.
+# Feed points at bumps, one a bump, on the M9 straps of the power grid
+# (VDD at x = 16.58 um + 27 um k, VSS at x = 3.08 um + 27 um k, on the
+# 272.16 x 136.08 um L outline). Each rail takes every second strap, 54 um
+# apart, with rows 50 um apart; VSS stands 13.5 um west and 25 um north of VDD.
+# The south-east arm's straps end at y = 67 um, below the notch.
 
 [power]
 sources.VDD = [
-    ["M9",  25.0,  25.0], ["M9",  75.0,  25.0], ["M9", 125.0,  25.0], ["M9", 175.0,  25.0], ["M9", 225.0,  25.0],
-    ["M9",  25.0,  75.0], ["M9",  75.0,  75.0], ["M9", 125.0,  75.0],
-    ["M9",  25.0, 125.0], ["M9",  75.0, 125.0], ["M9", 125.0, 125.0],
+    ["M9",  16.58,  25.0], ["M9",  70.58,  25.0], ["M9", 124.58,  25.0], ["M9", 178.58,  25.0], ["M9", 232.58,  25.0],
+    ["M9",  16.58,  75.0], ["M9",  70.58,  75.0], ["M9", 124.58,  75.0],
+    ["M9",  16.58, 125.0], ["M9",  70.58, 125.0], ["M9", 124.58, 125.0],
 ]
 sources.VSS = [
-    ["M9",  50.0,  50.0], ["M9", 100.0,  50.0], ["M9", 150.0,  50.0], ["M9", 200.0,  50.0], ["M9", 250.0,  50.0],
-    ["M9",  50.0, 100.0], ["M9", 100.0, 100.0],
+    ["M9",   3.08,  50.0], ["M9",  57.08,  50.0], ["M9", 111.08,  50.0], ["M9", 165.08,  50.0], ["M9", 219.08,  50.0],
+    ["M9",   3.08, 100.0], ["M9",  57.08, 100.0], ["M9", 111.08, 100.0],
 ]
