@@ -27,9 +27,10 @@ six-point ``DIEAREA``. Rows are cut to the L, the power grid's straps end at the
 and no cell, row, pin or supply wire lies in the notch (check ``notch`` of the layout check).
 A box die with a blockage over the notch is therefore not needed. The global router's guides
 reach into the notch only where a routing cell straddles its edge, by 0.15 um at most. The
-detailed router treats the notch as an obstruction, so it keeps wires out; the pins on the notch
-edges touch that obstruction, and the first route left 68 end-of-line and short markers there
-(run record "Trial route"). The abstract LEF of the L has not been written yet.
+detailed router treats the notch as an obstruction, so it keeps wires out of it, and holds pins
+to its spacing: the pins on the notch edges therefore stand 0.2 um back from them (section 3).
+A trial route of the placed design then left no marker (run record "Trial route"). The abstract
+LEF of the L has not been written yet.
 
 1.2 Size
 ~~~~~~~~
@@ -75,6 +76,8 @@ pairs whose pin faces meet across a channel, and the two middle macros stand bac
 
 ``A (MY) | channel | B (R0) C (MY) | channel | D (R0)``
 
+B and C stand 0.54 um apart, so their obstructions keep their spacing.
+
 The channel is 13.5 um wide, within the plan's 12 to 15 um. It holds the row-select registers
 and the hold buffers of the macro inputs, and gives each face's 267 pins room to leave on M3
 (375 tracks across the channel) and on M5 and M7 over the macros, which block M1 to M4 only.
@@ -90,6 +93,8 @@ south-east arm:
 
 ``S0 (R0) S1 (MY) | channel | S2 (R0) S3 (MY) | channel | S4 (R0)``
 
+S0 and S1, and S2 and S3, stand back to back 0.54 um apart.
+
 S0's pins face west, towards the west arm's logic at the inner corner, where the state read
 travels to the front end. The other faces share two channels of 12 um. The row starts 6 um east
 of the inner corner and its top stands at least 4 um below the core's notch edge, so the
@@ -99,28 +104,30 @@ normals pins on the notch's south edge keep a path into the core.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/floorplan.tcl`` finds the macros by master name, places them with ``place_macro``, and
-fixes them. Each x lies on the site grid (0.054 um) and each y on a multiple of 2.16 um, which
-puts the macro's edges on row boundaries and its M4 pins, 0.048 um apart, on the M4 tracks.
-Off the tracks the router finds no access point on any macro pin (run record "Macro pin
-access"). Rows are cut 2 um around every macro
+fixes them. Each y lies on a multiple of 2.16 um, which puts the macro's edges on row
+boundaries and its M4 pins, 0.048 um apart, on the M4 tracks; off the tracks the router finds no
+access point on any macro pin (run record "Macro pin access"). Each x lies on the site grid
+(0.054 um) where no M5 track crosses the pin stubs, so the router reaches the pins along M4
+from the channel; a via onto a stub comes too close to the macro's own M4 supply stripes
+(run record "Trial route"). Rows are cut 2 um around every macro
 (``MACRO_ROWS_HALO_X`` and ``_Y``), so no cell stands within 2 um of a macro. The table gives
 the positions of the run of section 7, in um from the die origin.
 
 ====  ==================  ======  =========================  ====================
 Name  Master              Orient  Lower left                 Channel on pin face
 ====  ==================  ======  =========================  ====================
-A     fakeram_256x128     MY      (3.078, 47.520)            13.52 to B
-B     fakeram_256x128     R0      (33.318, 47.520)           13.52 to A
-C     fakeram_256x128     MY      (50.058, 47.520)           13.52 to D
-D     fakeram_256x128     R0      (80.298, 47.520)           13.52 to C
-S0    fakeregfile_128x64  R0      (142.074, 28.080)          open to the corner
-S1    fakeregfile_128x64  MY      (150.444, 28.080)          12.05 to S2
-S2    fakeregfile_128x64  R0      (170.856, 28.080)          12.05 to S1
-S3    fakeregfile_128x64  MY      (179.226, 28.080)          12.05 to S4
-S4    fakeregfile_128x64  R0      (199.638, 28.080)          12.05 to S3
+A     fakeram_256x128     MY      (3.240, 47.520)            13.52 to B
+B     fakeram_256x128     R0      (33.480, 47.520)           13.52 to A
+C     fakeram_256x128     MY      (50.760, 47.520)           13.52 to D
+D     fakeram_256x128     R0      (81.000, 47.520)           13.52 to C
+S0    fakeregfile_128x64  R0      (142.290, 28.080)          open to the corner
+S1    fakeregfile_128x64  MY      (151.200, 28.080)          12.11 to S2
+S2    fakeregfile_128x64  R0      (171.666, 28.080)          12.11 to S1
+S3    fakeregfile_128x64  MY      (180.576, 28.080)          12.11 to S4
+S4    fakeregfile_128x64  R0      (201.042, 28.080)          12.11 to S3
 ====  ==================  ======  =========================  ====================
 
-The front end between D and the notch's west edge is 39.1 um wide.
+The front end between D and the notch's west edge is 38.4 um wide.
 
 3. Pins
 -------
@@ -141,7 +148,10 @@ South              m_axis_fwd_* (67 pins)                    40 um centred at x 
                                                              below the output FIFO
 =================  ========================================  ================================  ======
 
-Both notch spans start at the inner corner, next to the front end and the state macros.
+Both notch spans start at the inner corner, next to the front end and the state macros. The
+pins on the notch edges stand 0.2 um back from them: the router keeps pins that far from the
+notch, which it takes as an obstruction. The pins on the west and south edges touch the die
+edge.
 
 4. Power grid
 -------------
@@ -217,17 +227,17 @@ The table gives the chains of the run of section 7.
 =====  ========  =====  ================================
 Chain  Domain    Flops  Ends (x from the west edge, um)
 =====  ========  =====  ================================
-0      apb_pclk  87     35.7 and 11.2
-1      clk       2,006  75.3 and 22.1
-2      clk       2,006  22.0 and 22.2
-3      clk       2,006  21.9 and 1.9
-4      clk       2,006  2.0 and 2.8
-5      clk       2,006  4.8 and 11.7
-6      clk       2,006  11.4 and 11.2
-7      clk       2,004  12.7 and 14.7
+0      apb_pclk  87     24.7 and 13.8
+1      clk       2,006  76.6 and 22.9
+2      clk       2,006  22.2 and 22.1
+3      clk       2,006  22.1 and 2.0
+4      clk       2,006  2.0 and 4.5
+5      clk       2,006  3.6 and 6.4
+6      clk       2,006  13.6 and 13.7
+7      clk       2,004  15.4 and 15.8
 =====  ========  =====  ================================
 
-Chain 1 starts 75.3 um from the west edge, since its band lies beside the loading macros and
+Chain 1 starts 76.6 um from the west edge, since its band lies beside the loading macros and
 its westmost flops stand in the first macro channel.
 
 6. Clock tree
@@ -256,17 +266,20 @@ share rests on their typical-only views.
 ========================================  ===================================
 Figure                                    Value
 ========================================  ===================================
-Instances placed                          52,401 (48,241 cells, 4,151 taps, 9 macros)
-Cell area after placement                 8,748.5 um2, taps 121.0 um2
+Instances placed                          52,571 (48,411 cells, 4,151 taps, 9 macros)
+Cell area after placement                 8,761.6 um2, taps 121.0 um2
 Utilization over the L core               59.1%
-Worst setup slack, SS                     -5.8 ps
-Total negative slack, SS                  -15.8 ps, 7 endpoints
-Worst hold slack, SS                      21.7 ps
-Power, TT, default activity               93.8 mW (cells 57.3, macros 36.5)
+Worst setup slack, SS                     -25.6 ps
+Total negative slack, SS                  -232.6 ps
+Worst hold slack, SS                      18.1 ps
+Power, TT, default activity               92.3 mW (cells 55.8, macros 36.5)
 Run time, floorplan                       12 s
-Run time, placement                       35 s
+Run time, placement                       30 s
 ========================================  ===================================
 
-The failing endpoints are the multipliers' partial products in the update stage and the drift
-accumulators, logic-bound paths of a ripple of full adders. The run record "Trial route" lists
-the ten worst paths, and the clock tree and the first route of the same netlist.
+The failing endpoints are the multipliers' partial products in the update stage and the
+corrector's drift-weight interpolation, logic-bound paths through chains of full adders. The
+same netlist placed 20 ps better on the floorplan before the last macro and pin moves (run 10),
+so a part of the miss is the placer's spread from one run to the next. Repair after the tree met
+setup with 20.0 ps to spare and hold with 7.1 ps. The run record "Trial route" lists the ten
+worst paths, the clock tree and the route of this run.

@@ -116,7 +116,7 @@ layout-picture: place
 	  $(FLOW_VIEW) flow/picture.tcl
 
 early-place: place
-	signoff run signoff/lmm_stepper.toml --early $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/lmm_stepper.toml --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_WORK)/signoff.early
 
 # Timing at SS and power at TT of the placed design
 .PHONY: report-place
