@@ -94,8 +94,9 @@ set_keep_hierarchy -all -across
 set_thread_count 4
 
 # Layout loses time that the estimate does not see, so paths between registers
-# are built with 5% more late derate than the constraints give.
-set_layout_estimate -figures {derate 0.05}
+# are built with 10% more late derate than the constraints give. At 5% the
+# first placement missed the clock by 10 ps on the drift-weight unit's adders.
+set_layout_estimate -figures {derate 0.10}
 
 # ---------------------------------------------------------------------------
 # Clock gates
