@@ -3,10 +3,8 @@ lmm_stepper floorplan
 
 The block is hardened flat on an L-shaped die. Its loading macros stand in the north-west,
 its state macros in the south-east arm next to the inner corner, and the pipeline follows the
-L between them. This document derives the outline, the macro and pin positions, the power grid,
-the scan chains and the SRAM clocking, and gives the figures of the first placement. The flow
-scripts in ``flow/`` implement it, and ``scripts/check_layout.tcl`` holds each placed design to
-it.
+L between them. The scripts in ``flow/`` build this floorplan, and ``scripts/check_layout.tcl``
+holds each placed design to it.
 
 .. image:: layout.png
 
@@ -81,9 +79,9 @@ B and C stand 0.54 um apart, so their obstructions keep their spacing.
 The channel is 13.5 um wide, within the plan's 12 to 15 um. It holds the row-select registers
 and the hold buffers of the macro inputs, and gives each face's 267 pins room to leave on M3
 (375 tracks across the channel) and on M5 and M7 over the macros, which block M1 to M4 only.
-Each macro keeps 2 um from the core's west edge and at least 2 um from its north edge.
-Macro ``k`` holds rows
-``256k`` to ``256k + 255``, and the macros are taken in the order of their instance names.
+Each macro keeps 2 um from the core's west edge and at least 2 um from its north edge. Macro
+``k`` holds rows ``256k`` to ``256k + 255``, and the macros are taken in the order of their
+instance names.
 
 2.2 State macros
 ~~~~~~~~~~~~~~~~
@@ -96,7 +94,7 @@ south-east arm:
 S0 and S1, and S2 and S3, stand back to back 0.54 um apart.
 
 S0's pins face west, towards the west arm's logic at the inner corner, where the state read
-travels to the front end. The other faces share two channels of 12 um. The row starts 6 um east
+travels to the front end. The other faces share two channels of 12.1 um. The row starts 6 um east
 of the inner corner and its top stands at least 4 um below the core's notch edge, so the
 normals pins on the notch's south edge keep a path into the core.
 
@@ -109,8 +107,8 @@ boundaries and its M4 pins, 0.048 um apart, on the M4 tracks; off the tracks the
 access point on any macro pin (run record "Macro pin access"). Each x lies on the site grid
 (0.054 um) where no M5 track crosses the pin stubs, so the router reaches the pins along M4
 from the channel; a via onto a stub comes too close to the macro's own M4 supply stripes
-(run record "Trial route"). Rows are cut 2 um around every macro
-(``MACRO_ROWS_HALO_X`` and ``_Y``), so no cell stands within 2 um of a macro. The table gives
+(run record "Trial route"). Rows are cut 2 um around every macro (``MACRO_ROWS_HALO_X`` and
+``_Y``), so no cell stands within 2 um of a macro. The table gives
 the positions of the run of section 7, in um from the die origin.
 
 ====  ==================  ======  =========================  ====================
@@ -237,8 +235,9 @@ Chain  Domain    Flops  Ends (x from the west edge, um)
 7      clk       2,004  15.4 and 15.8
 =====  ========  =====  ================================
 
-Chain 1 starts 76.6 um from the west edge, since its band lies beside the loading macros and
-its westmost flops stand in the first macro channel.
+Chain 1 starts 76.6 um from the west edge: the top sub-row of its band holds no flop west of
+the second macro channel. The ``scan_en`` tree has 1,040 repeaters, with at most 64 loads on a
+net.
 
 6. Clock tree
 -------------
@@ -252,7 +251,9 @@ length foresee the nearest arrival to the target are tried, and the one measured
 kept. The target is the mean arrival of the registers less 65 ps at the fast corner, where the
 SRAM inputs' hold binds. The repair hook then sets ``clock_tree_built``, reads the flow
 constraints again so the port budgets take their reference pins, and repairs setup and hold
-before legalizing.
+before legalizing. In the run of section 7 the SRAM clocks came 54.5 to 143.5 ps ahead of the
+registers' mean at the fast corner, and loading macro 0, whose nearer nodes all came too late,
+came the earliest (run record "SRAM clock taps").
 
 7. First placement
 ------------------

@@ -6,9 +6,10 @@
 # from the bumps. M8 runs parallel to M6, so it lands on the M5 straps by
 # via stacks where they cross; the stacks' M6 and M7 pads are the only M7
 # shapes. The grid builder makes no stack whose pad would touch a strap of
-# the pad's layer, so each M8 strap lies in the 2.4 um gap between an M6
-# VSS strap and the next M6 VDD strap, 0.4 um clear of both. The cut pitch
-# of 0.114 um keeps V6, V7 and V8 cut spacing legal.
+# the pad's layer, so each M8 strap lies in a 2.4 um gap between two M6
+# straps, 0.4 um clear of both: VSS in the gap above an M6 VSS strap, VDD
+# in the gap above an M6 VDD strap, every other M6 period. The cut pitch of
+# 0.114 um keeps V6, V7 and V8 cut spacing legal.
 
 # ---------------------------------------------------------------------------
 # Supplies
@@ -25,8 +26,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set rail_width    0.018
 set m5_strap      {0.120  0.072  5.4   0.300}
 set m6_strap      {0.288  2.412  5.4   0.513}
-set m8_strap      {1.600 11.900 27.0   1.863}
-set m9_strap      {1.600 11.900 27.0   2.000}
+set m8_strap      {1.600  1.100 10.8   1.863}
+set m9_strap      {1.600  2.900  9.0   2.000}
 set stack_pitch   0.114
 
 proc add_straps { grid layer strap } {

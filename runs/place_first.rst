@@ -29,7 +29,7 @@ Worst hold slack, SS                      17.4 ps
 Power, TT, default activity               103.6 mW: cells 67.1, macros 36.5
 Power, SS, default activity               90.5 mW: cells 54.0, macros 36.5
 Run time                                  floorplan 14 s, placement 41 s
-Layout check                              all 15 checks PASS
+Layout check                              all 13 checks of the time PASS
 Early sign-off on the placed DEF          SIGNOFF PARTIAL: lock, placement, sdc,
                                           constrained, exceptions PASS (3 min 43 s)
 ========================================  =======================================
