@@ -9,7 +9,7 @@
 
 include tools/layout.mk
 
-FLOW_WORK     := $(CURDIR)/build/flow
+FLOW_WORK     ?= $(CURDIR)/build/flow
 FLOW_CONFIG   := $(CURDIR)/flow/config.mk
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/lmm_stepper/base
 FLOW_NETLIST  ?= build/synth/lmm_stepper.v
@@ -125,3 +125,10 @@ report-place: place
 	  REPORT_CORNER=$(corner) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(LAYOUT_TOOL) -exit flow/report_place.tcl > $(FLOW_WORK)/report_place_$(corner).txt 2>&1 || exit 1;)
 	grep -A3 '^Corner' $(FLOW_WORK)/report_place_SS.txt
+
+# Feed points of the sign-off's IR drop on the final grid; the configuration
+# holds the output under [power].
+.PHONY: power-sources
+power-sources: final
+	tclsh scripts/power_sources.tcl $(FLOW_RESULTS)/6_final.def > $(FLOW_WORK)/power_sources.toml
+	cat $(FLOW_WORK)/power_sources.toml
