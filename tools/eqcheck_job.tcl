@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
-# eqcheck_job.tcl: eqcheck job of the RTL against the synthesized netlist
+# eqcheck_job.tcl: eqcheck job of the RTL against a netlist
 # ---------------------------------------------------------------------------
 # Run by tclsh: tclsh tools/eqcheck_job.tcl TOP LIBERTY.. > job.yaml
 # Paths in the job count from the check's own folder, with the inputs in in/.
+# The synthesized and the placed netlist take the same job.
 
 set top       [lindex $argv 0]
 set libraries [lrange $argv 1 end]

@@ -94,6 +94,35 @@ eqcheck: $(SYNTH_NETLIST)
 	tail -5 $(EQCHECK_DIR)/eqcheck.out
 
 # ---------------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL
+# ---------------------------------------------------------------------------
+# Global placement is the last stage of the flow in CI. Its netlist holds the
+# scan flops, the stitched chains, the scan_en buffer tree and the repair
+# buffers. laypnr writes it without the taps, and only once every scan input
+# is connected. With scan_en at 0, scan_in reaches no register, as in the RTL.
+# The flow's results are read where the flow target of placement left them.
+
+EQCHECK_PLACE_DIR := build/eqcheck_place
+EQCHECK_PLACE_ODB  = $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: eqcheck-place
+eqcheck-place: place $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_PLACE_DIR)
+	mkdir -p $(EQCHECK_PLACE_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	    --findings $(EQCHECK_PLACE_DIR)/in/ref.findings -o $(EQCHECK_PLACE_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_PLACE_DIR)/ref.log 2>&1
+	LAYOUT_ODB=$(EQCHECK_PLACE_ODB) NETLIST_OUT=$(EQCHECK_PLACE_DIR)/3_place.v \
+	    $(LAYOUT_TOOL) -exit tools/eqcheck_layout.tcl > $(EQCHECK_PLACE_DIR)/netlist.log 2>&1 \
+	    || (tail -5 $(EQCHECK_PLACE_DIR)/netlist.log; exit 1)
+	grep "^eqcheck_layout" $(EQCHECK_PLACE_DIR)/netlist.log
+	tclsh tools/eqcheck_netlist.tcl $(EQCHECK_PLACE_DIR)/3_place.v $(EQCHECK_PLACE_DIR)/in/$(TOP).v scan_out
+	cp -r $(SYNTH_DIR)/hints $(EQCHECK_PLACE_DIR)/in/hints
+	tclsh tools/eqcheck_job.tcl $(TOP) $(SS_LIBS) $(MACRO_LIBS) > $(EQCHECK_PLACE_DIR)/job.yaml
+	cd $$(readlink -f $(EQCHECK_PLACE_DIR)) && /usr/bin/time -f "eqcheck: %e s, %M kB" $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+	    || (tail -30 eqcheck.out; exit 1)
+	tail -5 $(EQCHECK_PLACE_DIR)/eqcheck.out
+
+# ---------------------------------------------------------------------------
 # Early sign-off
 # ---------------------------------------------------------------------------
 # Constraints against the limits in every mode and corner: the synthesized
