@@ -25,3 +25,42 @@ grid via stacks"), whose mesh does not reach the rails. The check exited 1::
 The macro pin test failed likewise on the DEF of run 3, with 2,118 macro pins off the M4
 tracks (record "Macro pin access"). A missing DEF or a crash of the script also exits non-zero,
 and ``make check-place`` passes only when the script ran to its end and printed ``0 failed``.
+
+Equivalence of the placed netlist on bad inputs
+===============================================
+
+``make eqcheck-place`` writes the netlist of ``3_place.odb`` without its taps, removes the scan
+outputs from it and from the reference, and proves it equal to the RTL with ``scan_en`` held at
+0. It passes only on the checker's exit code 0. On the K = 4 placement (``3_place.odb`` sha256
+``203b63dbf200``, netlist copy ``8bfc7d8c7ff0``, 15,918 scan flops on 8 chains) it passed in
+42 s on 4 threads. It was then run on three bad inputs. The checker's own lines for each stand
+in the tools README, section 5.3.
+
+The first bad input is the database before the stitch, ``3_1_place_gp_skip_io.odb``, whose scan
+flops have open SI pins. The target stopped before the proof::
+
+    make -o place -o build/synth/lmm_stepper.v eqcheck-place \
+        EQCHECK_PLACE_ODB=build/flow/results/asap7/lmm_stepper/base/3_1_place_gp_skip_io.odb
+
+    eqcheck_layout: 15918 scan flops with an open SI, such as {select_fields\[0\]$_DFFE_PP_} ...
+    make: *** [tools/tools.mk:113: eqcheck-place] Error 1
+
+The second is the netlist copy with the inverter ahead of the output buffer of
+``s_axis_nrm_tready`` made a buffer. The job of the passing run was run again on a copy of its
+inputs, changed by one line::
+
+    sed -i '62682s/^ INVx1_ASAP7_75t_R _6994_ / BUFx2_ASAP7_75t_R _6994_ /' in/lmm_stepper.v
+
+The check exited 1 after 160 s. It found the difference at ``s_axis_nrm_tready``, with a trace
+of six cycles.
+
+The third is the netlist copy with the write-enable gate of state macro 0
+(``u_state.gen_macro[0].u_ram._019_``) turned from NOR2 to AND2, which holds the enable low::
+
+    sed -i '238516s/^ NOR2x1_ASAP7_75t_L / AND2x2_ASAP7_75t_L /' in/lmm_stepper.v
+
+The check exited 2, no answer, after 906 s, so it failed. A cell of the scheduler turned from
+AND2 to OR2 (``u_sched._05277_``) ended the same way after 930 s. In both the checker found no
+relation between the registers and gave no trace; it names the missing reset in the job as the
+likely cause. Such a failure takes about 15 minutes of the 20 that CI aims at. The line numbers
+of the ``sed`` commands are those of the netlist copy ``8bfc7d8c7ff0``.
