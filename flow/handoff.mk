@@ -1,0 +1,117 @@
+# ---------------------------------------------------------------------------
+# handoff.mk: hand-off views of the final layout
+# ---------------------------------------------------------------------------
+# Included by the top Makefile and run from the repository root. The views
+# come from the final database and GDS of HANDOFF_RESULTS, the flow's results
+# folder by default; an ECO names its own. `make final` makes them there.
+# Each view is written in build/handoff_work, checked, and only then copied
+# to build/handoff, so that folder holds checked views alone.
+
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_ODB      = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS      = $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_DIR     := build/handoff
+HANDOFF_WORK    := build/handoff_work
+HANDOFF_DESIGN  := lmm_stepper
+HANDOFF_CORNERS := SS FF
+HANDOFF_SDC     := constraints/lmm_stepper.sdc
+
+# Clock ports, and the port that the functional mode holds by case analysis
+HANDOFF_CLOCKS  := clk apb_pclk
+HANDOFF_HELD    := scan_en
+
+HANDOFF_STEM     = $(HANDOFF_DIR)/$(HANDOFF_DESIGN)
+HANDOFF_WORKSTEM = $(HANDOFF_WORK)/$(HANDOFF_DESIGN)
+HANDOFF_LAYOUT  = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_WORK=$(HANDOFF_WORK) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT_TOOL) -exit
+
+HANDOFF_VIEWS = $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).lib $(HANDOFF_STEM)_$(corner).spef) \
+	$(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_shift.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@echo "handoff: views of $(HANDOFF_RESULTS), bytes"
+	@wc -c $(HANDOFF_VIEWS)
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+$(HANDOFF_STEM).gds: $(HANDOFF_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+	cmp $< $@
+
+# ---------------------------------------------------------------------------
+# Constraints by mode, and the copy for the timing views
+# ---------------------------------------------------------------------------
+
+$(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_WORK)/views.sdc &: $(HANDOFF_SDC) flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF_WORK)
+	tclsh flow/handoff_sdc.tcl $(HANDOFF_SDC) $(HANDOFF_WORK)
+
+# ---------------------------------------------------------------------------
+# Abstract, netlist, outline and ports of the final database
+# ---------------------------------------------------------------------------
+
+HANDOFF_DATABASE_FILES = $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORKSTEM).v $(HANDOFF_WORK)/outline.txt \
+	$(HANDOFF_WORK)/ports.tsv $(HANDOFF_WORK)/netlist.txt
+
+$(HANDOFF_DATABASE_FILES) &: $(HANDOFF_ODB) flow/handoff_abstract.tcl
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $(HANDOFF_DATABASE_FILES)
+	$(HANDOFF_LAYOUT) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/abstract.log; rm -f $(HANDOFF_DATABASE_FILES); exit 1; }
+	grep "^handoff_abstract" $(HANDOFF_WORK)/abstract.log
+
+# ---------------------------------------------------------------------------
+# LEF: the abstract cut to the L, with its pins
+# ---------------------------------------------------------------------------
+
+HANDOFF_OUTLINE_TCL := flow/handoff_outline.tcl
+
+$(HANDOFF_STEM).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/outline.txt $(HANDOFF_WORK)/ports.tsv \
+	    flow/handoff_lef.tcl flow/handoff_check.tcl $(HANDOFF_OUTLINE_TCL)
+	mkdir -p $(HANDOFF_DIR)
+	tclsh flow/handoff_lef.tcl $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/outline.txt $(HANDOFF_WORKSTEM).lef
+	tclsh flow/handoff_check.tcl lef $(HANDOFF_WORKSTEM).lef $(HANDOFF_WORK)/outline.txt $(HANDOFF_WORK)/ports.tsv \
+	    | tee $(HANDOFF_WORK)/check_lef.txt; test $${PIPESTATUS[0]} -eq 0
+	cp $(HANDOFF_WORKSTEM).lef $@
+
+# ---------------------------------------------------------------------------
+# SPEF and Liberty, one layout run a corner
+# ---------------------------------------------------------------------------
+# The run checks the SPEF as it reads it back, and fails on a miss.
+
+.PRECIOUS: $(HANDOFF_WORKSTEM)_%.lib $(HANDOFF_WORKSTEM)_%.spef
+
+$(HANDOFF_WORKSTEM)_%.lib $(HANDOFF_WORKSTEM)_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/views.sdc flow/handoff_corner.tcl
+	rm -f $(HANDOFF_WORKSTEM)_$*.lib $(HANDOFF_WORKSTEM)_$*.spef
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc $(HANDOFF_LAYOUT) flow/handoff_corner.tcl \
+	    > $(HANDOFF_WORK)/corner_$*.log 2>&1 \
+	    || { tail -8 $(HANDOFF_WORK)/corner_$*.log; rm -f $(HANDOFF_WORKSTEM)_$*.lib $(HANDOFF_WORKSTEM)_$*.spef; exit 1; }
+	grep -E "^(PASS|FAIL|worst|[0-9]+ failed)" $(HANDOFF_WORK)/corner_$*.log
+
+$(HANDOFF_STEM)_%.lib: $(HANDOFF_WORKSTEM)_%.lib $(HANDOFF_WORK)/ports.tsv flow/handoff_check.tcl $(HANDOFF_OUTLINE_TCL)
+	mkdir -p $(HANDOFF_DIR)
+	tclsh flow/handoff_check.tcl liberty $< $(HANDOFF_WORK)/ports.tsv $* "$(HANDOFF_CLOCKS)" "$(HANDOFF_HELD)" \
+	    | tee $(HANDOFF_WORK)/check_lib_$*.txt; test $${PIPESTATUS[0]} -eq 0
+	cp $< $@
+
+$(HANDOFF_STEM)_%.spef: $(HANDOFF_WORKSTEM)_%.spef
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Netlist and constraints, read back
+# ---------------------------------------------------------------------------
+
+HANDOFF_READ_BACK = $(HANDOFF_STEM).v $(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_shift.sdc
+
+$(HANDOFF_READ_BACK) &: $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc \
+	    $(HANDOFF_WORK)/netlist.txt $(HANDOFF_WORK)/ports.tsv flow/handoff_readback.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_LAYOUT) flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|Error|[0-9]+ failed)" $(HANDOFF_WORK)/readback.log; test $$status -eq 0
+	cp $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_DIR)/

@@ -1,0 +1,115 @@
+# ---------------------------------------------------------------------------
+# handoff_outline.tcl: die outline procedures for the hand-off views
+# ---------------------------------------------------------------------------
+# Sourced by handoff_lef.tcl and handoff_check.tcl. The outline is a
+# rectilinear polygon, one "x y" point in um a line. The grid of its x and
+# y values splits the bounding box into cells that lie wholly inside or
+# wholly outside it.
+
+proc read_outline { path } {
+  set channel [open $path r]
+  set points {}
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} {
+      lappend points $line
+    }
+  }
+  close $channel
+  if {[llength $points] < 4} {
+    error "outline $path has [llength $points] points"
+  }
+  return $points
+}
+
+# Even-odd rule on a horizontal ray
+proc point_inside { x y points } {
+  set inside 0
+  set count [llength $points]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $points $index] x1 y1
+    lassign [lindex $points [expr {($index + 1) % $count}]] x2 y2
+    if {($y1 > $y) != ($y2 > $y)} {
+      set crossing [expr {$x1 + ($y - $y1) * ($x2 - $x1) / double($y2 - $y1)}]
+      if {$x < $crossing} {
+        set inside [expr {!$inside}]
+      }
+    }
+  }
+  return $inside
+}
+
+proc grid_values { points axis } {
+  return [lsort -real -unique [lmap point $points {lindex $point $axis}]]
+}
+
+proc grid_cells { points wanted } {
+  set xs [grid_values $points 0]
+  set ys [grid_values $points 1]
+  set cells {}
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set x1 [lindex $xs $i]
+      set x2 [lindex $xs $i+1]
+      set y1 [lindex $ys $j]
+      set y2 [lindex $ys $j+1]
+      if {[point_inside [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $points] == $wanted} {
+        lappend cells [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return $cells
+}
+
+proc inside_cells { points } {
+  return [grid_cells $points 1]
+}
+
+proc outside_cells { points } {
+  return [grid_cells $points 0]
+}
+
+proc bounding_box { points } {
+  set xs [grid_values $points 0]
+  set ys [grid_values $points 1]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+proc area { rectangle } {
+  lassign $rectangle x1 y1 x2 y2
+  return [expr {($x2 - $x1) * ($y2 - $y1)}]
+}
+
+# Overlap of two rectangles, empty when they only touch
+proc overlap { first second } {
+  lassign $first ax1 ay1 ax2 ay2
+  lassign $second bx1 by1 bx2 by2
+  set x1 [expr {max($ax1, $bx1)}]
+  set y1 [expr {max($ay1, $by1)}]
+  set x2 [expr {min($ax2, $bx2)}]
+  set y2 [expr {min($ay2, $by2)}]
+  if {$x2 <= $x1 || $y2 <= $y1} {
+    return {}
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+
+proc clip_rectangle { rectangle cells } {
+  set pieces {}
+  foreach cell $cells {
+    set piece [overlap $rectangle $cell]
+    if {$piece ne {}} {
+      lappend pieces $piece
+    }
+  }
+  return $pieces
+}
+
+# Shortest decimal text of a length in um, to the database's nanometre
+proc format_um { value } {
+  set text [format %.4f $value]
+  set text [string trimright [string trimright $text 0] .]
+  if {$text eq "-0" || $text eq ""} {
+    set text 0
+  }
+  return $text
+}
