@@ -64,3 +64,61 @@ AND2 to OR2 (``u_sched._05277_``) ended the same way after 930 s. In both the ch
 relation between the registers and gave no trace; it names the missing reset in the job as the
 likely cause. Such a failure takes about 15 minutes of the 20 that CI aims at. The line numbers
 of the ``sed`` commands are those of the netlist copy ``8bfc7d8c7ff0``.
+
+Hand-off view checks on bad inputs
+==================================
+
+``make handoff`` checks each view in ``build/handoff_work`` and copies it to ``build/handoff``
+only when its check passed. On the final database (``6_final.odb`` sha256 ``3ecf305607b6``)
+every check passed. Each check was then run on a bad input made from that run's files. The
+commands run from the repository root, with ``W=build/handoff_work``, ``R`` the flow's results
+folder, ``P=$FLOW_HOME/platforms/asap7`` and ``$LAYOUT_TOOL`` the layout tool of
+``tools/layout.mk``.
+
+The abstract as the layout tool writes it, before the notch is cut out, failed the LEF check::
+
+    tclsh flow/handoff_check.tcl lef $W/abstract.lef $W/outline.txt $W/ports.tsv
+
+    FAIL lef_notch: 1 notch part(s) of the box; layers with an obstruction there: 20, such as
+        {Active {0 0 284.04 142.02}} {Gate {0 0 284.04 142.02}} ...
+    1 failed
+
+A timing model written from the shift constraints, in which ``scan_en`` is free, failed the
+Liberty check. The functional mode holds ``scan_en``, so its model has no arc on it::
+
+    HANDOFF_ODB=$R/6_final.odb HANDOFF_CORNER=SS HANDOFF_SDC=$W/lmm_stepper_shift.sdc \
+        HANDOFF_WORK=$W/bad_mode PLATFORM_DIR=$P $LAYOUT_TOOL -exit flow/handoff_corner.tcl
+    tclsh flow/handoff_check.tcl liberty $W/bad_mode/lmm_stepper_SS.lib $W/ports.tsv SS \
+        "clk apb_pclk" scan_en
+
+    FAIL lib_held: 1 port(s) held by case analysis (scan_en), with arcs on 1, such as scan_en
+    1 failed
+
+The SS SPEF with every 500th net left out (134 of 67,427 nets) failed the SPEF check of the
+corner run, which read it in place of a fresh extraction. The run exited 1::
+
+    awk '/^\*D_NET/ {count++; drop = (count % 500 == 0)} !drop' $W/lmm_stepper_SS.spef > $W/bad_cts/dropped.spef
+    HANDOFF_SPEF=$W/bad_cts/dropped.spef HANDOFF_ODB=$R/6_final.odb HANDOFF_CORNER=SS \
+        HANDOFF_SDC=$W/views.sdc HANDOFF_WORK=$W/bad_cts PLATFORM_DIR=$P \
+        $LAYOUT_TOOL -exit flow/handoff_corner.tcl
+
+    FAIL spef: 0 drivers annotated in part, 134 driving a net without parasitics, such as
+        {s_axis_nrm_tdata[0]} _7187_/Y _7707_/Y _8214_/Y clkbuf_0_u_carry_weight_c__1217_/Y
+    1 failed
+
+The same run on the clock tree database ``4_cts.odb``, which has no wires, stopped in the
+extraction, and exited 1 before it wrote a SPEF.
+
+A netlist written from the final database with its taps, fill and decap (``write_verilog``
+without ``-remove_cells``, in ``$W/bad_fill``) failed the read-back, which links from Liberty
+alone. The run exited 1::
+
+    HANDOFF_WORK=$W/bad_fill PLATFORM_DIR=$P $LAYOUT_TOOL -exit flow/handoff_readback.tcl
+
+    FAIL netlist_link: link_design gives 0
+
+The read-back of the constraints failed when the functional-mode file was a copy of the shift
+file (``$W/bad_mode/lmm_stepper_func.sdc``)::
+
+    FAIL sdc_func: periods clk 10000.000, apb_pclk 10000.000 ps
+    1 failed
