@@ -65,6 +65,94 @@ relation between the registers and gave no trace; it names the missing reset in 
 likely cause. Such a failure takes about 15 minutes of the 20 that CI aims at. The line numbers
 of the ``sed`` commands are those of the netlist copy ``8bfc7d8c7ff0``.
 
+Vt mix report on bad inputs
+===========================
+
+``scripts/vt_mix.tcl`` counts the standard cells of a DEF by threshold voltage, taps, fill,
+decap and macros apart, and holds the count to the specification's Vt mix after recovery. On
+the final DEF of the netlist ``83045bd36df5`` it passed (record "Layout reports"). The bad
+input is that DEF with every RVT standard cell (49,375) turned into its SLVT twin. The target
+exited with an error::
+
+    make vt-mix REPORT_STAGE=bad REPORT_DEF=build/reports/bad/vt_slvt.def
+
+    FAIL slvt_share: SLVT 83.6 % of cells (84.4 % of area), at most 25 %
+    FAIL rvt_share: RVT 0.0 % of cells (0.0 % of area), at least 35 %
+    2 failed
+    make: *** [flow/reports.mk:24: vt-mix] Error 1
+
+Clock gating report on bad inputs
+=================================
+
+``scripts/clock_gating.tcl`` traces every register's clock pin back through the tree's
+repeaters and the clock gates to a clock port, and fails on a trace that stops short. On the
+same final DEF it passed. The bad input is that DEF with the leaf clock buffer
+``clkbuf_leaf_10_clk`` made an ``AND2x2_ASAP7_75t_L`` (its A and Y pins kept), and the clock
+pin of ``u_regs.access_valid$_SDFF_PP0_`` moved from its leaf net to a new net with no driver.
+The target exited with an error::
+
+    make clock-gating REPORT_STAGE=bad REPORT_DEF=build/reports/bad/clock_unknown.def
+
+    FAIL clock_trace: 15804 registers and 1316 gates traced to clk or apb_pclk, 123 cells untraced {122 where clkbuf_leaf_10_clk (AND2x2_ASAP7_75t_L) drives the clock} {1 where net orphan_clock has no driver}
+    1 failed
+    make: *** [flow/reports.mk:27: clock-gating] Error 1
+
+The 122 cells are the registers and clock gates on that leaf buffer.
+
+Clock report on bad inputs
+==========================
+
+``scripts/clock_report.tcl`` reports insertion delay and skew at the registers and each SRAM
+clock pin's advance over the registers' mean, at one corner a session, and fails where an
+advance at FF is under 50 ps. On the same final DEF with its SPEF it passed at SS and FF.
+
+The first bad input names a SPEF that does not exist. The target stopped before timing::
+
+    make clock-report REPORT_STAGE=bad REPORT_DEF=build/reports/bad/sram_late.def \
+        REPORT_SPEF=build/reports/bad/missing.spef REPORT_CORNERS=FF
+
+    FAIL parasitics: LAYOUT_SPEF build/reports/bad/missing.spef is not there
+    1 failed
+    make: *** [flow/reports.mk:31: clock-report] Error 1
+
+The second is the final DEF with the read clock of state macro 2 moved late, from its tap net
+``sram_clock_9`` to the leaf net ``clknet_leaf_0_u_drift_corrector__00368_`` of the register
+tree, timed with the stage's SPEF (which warns that the pin has left ``sram_clock_9``). Both
+corners ran. SS, which has no limit, passed with that pin 42.4 ps behind the registers' mean.
+FF failed, so the target exited with an error::
+
+    make clock-report REPORT_STAGE=bad REPORT_DEF=build/reports/bad/sram_late.def \
+        REPORT_SPEF=build/flow/results/asap7/lmm_stepper/base/6_final.spef
+
+      u_state.gen_macro[2].u_ram.u_macro       rclk  clk          221.2     -21.1
+    FAIL sram_advance: 14 SRAM clock pins -21.1 to 137.9 ps ahead of the registers' mean, at least 50.0 ps; 1 faults {u_state.gen_macro[2].u_ram.u_macro/rclk -21.1 ps ahead}
+    1 failed
+    make: *** [flow/reports.mk:31: clock-report] Error 1
+
+Hold cell report on bad inputs
+==============================
+
+``scripts/hold_cells.tcl`` counts the repair's hold cells by the loads they drive and times
+the SRAM inputs' hold at FF. It fails on a hold cell that is no buffer on a data net and on
+negative hold slack at an SRAM input. On the same final DEF with its SPEF it passed. The bad
+input is the DEF of the second clock report case, with the hold cell ``hold10000`` also made
+an ``AND2x2_ASAP7_75t_R``. The target exited with an error::
+
+    make hold-cells REPORT_STAGE=bad REPORT_DEF=build/reports/bad/sram_late.def \
+        REPORT_SPEF=build/flow/results/asap7/lmm_stepper/base/6_final.spef
+
+    FAIL hold_identity: 3193 hold cells (1 AND2x2_ASAP7_75t_R, 2561 BUFx2_ASAP7_75t_R, 631 BUFx4_ASAP7_75t_R), 1 not buffers on data nets {hold10000 is AND2x2_ASAP7_75t_R}
+      u_state.gen_macro[2].u_ram.u_macro                0        -32.6
+    FAIL sram_hold: worst hold slack at 1112 timed of 1272 SRAM input pins -32.6 ps at FF (u_state.gen_macro[2].u_ram.u_macro/raddr_in[4]), at least 0.0 ps
+    2 failed
+    make: *** [flow/reports.mk:36: hold-cells] Error 1
+
+The late read clock takes state macro 2's worst input hold slack from 60.0 ps to -32.6 ps,
+at a read address pin.
+
+A missing DEF or a crash of a script also exits non-zero, and each of these targets passes
+only when its script ran to its end and printed ``0 failed``.
+
 Hand-off view checks on bad inputs
 ==================================
 

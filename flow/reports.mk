@@ -1,0 +1,38 @@
+# ---------------------------------------------------------------------------
+# reports.mk: own layout reports on a stage's DEF
+# ---------------------------------------------------------------------------
+# Vt mix, clock gating, clock tree at both corners and hold cells of one
+# stage of the flow's results, written to build/reports/STAGE/. The DEF is
+# read as the flow left it: these targets never run the flow. The final
+# stage is timed with its SPEF, earlier ones with placement estimates.
+
+REPORT_STAGE   ?= 6_final
+REPORT_DIR     := $(CURDIR)/build/reports/$(REPORT_STAGE)
+REPORT_DEF     := $(FLOW_RESULTS)/$(REPORT_STAGE).def
+REPORT_SPEF    := $(if $(filter 6_final,$(REPORT_STAGE)),$(FLOW_RESULTS)/6_final.spef)
+REPORT_CORNERS := SS FF
+
+# A report passes only when its script ran to its end and counted no failure.
+report_run = mkdir -p $(REPORT_DIR); \
+	LAYOUT_DEF=$(REPORT_DEF) LAYOUT_SDC=$(CURDIR)/$(FLOW_SDC) LAYOUT_SPEF=$(REPORT_SPEF) $(3) \
+	  $(FLOW_VIEW) -threads 4 scripts/$(1).tcl > $(REPORT_DIR)/$(2).txt 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|Error|\[ERROR|  |[0-9]+ failed)' $(REPORT_DIR)/$(2).txt; \
+	test $$status -eq 0 && grep -q '^0 failed' $(REPORT_DIR)/$(2).txt
+
+.PHONY: vt-mix clock-gating clock-report hold-cells layout-reports
+vt-mix:
+	$(call report_run,vt_mix,vt_mix)
+
+clock-gating:
+	$(call report_run,clock_gating,clock_gating)
+
+# One session a corner; both run before the target fails
+clock-report:
+	failed=0; \
+	$(foreach corner,$(REPORT_CORNERS),{ $(call report_run,clock_report,clock_report_$(corner),REPORT_CORNER=$(corner)); } || failed=1;) \
+	test $$failed -eq 0
+
+hold-cells:
+	$(call report_run,hold_cells,hold_cells)
+
+layout-reports: vt-mix clock-gating clock-report hold-cells
