@@ -21,24 +21,30 @@ module lmm_carry #(
   assign valid_stage[0] = valid_in;
   assign data_stage[0]  = data_in;
 
+  // Each stage's registers are declared in its own block, so the netlist and
+  // the RTL name every register bit alike (gen_stage[d].data[b]).
   for (genvar d = 1; d <= DEPTH; d++) begin : gen_stage
+    logic             valid;
+    logic [WIDTH-1:0] data;
 
     // Stage valid
     always_ff @(posedge clk) begin
       if (rst) begin
-        valid_stage[d] <= 1'b0;
+        valid <= 1'b0;
       end else begin
-        valid_stage[d] <= valid_stage[d-1];
+        valid <= valid_stage[d-1];
       end
     end
 
     // Data loads behind a valid stage only
     always_ff @(posedge clk) begin
       if (valid_stage[d-1]) begin
-        data_stage[d] <= data_stage[d-1];
+        data <= data_stage[d-1];
       end
     end
 
+    assign valid_stage[d] = valid;
+    assign data_stage[d]  = data;
   end
 
   assign valid_out = valid_stage[DEPTH];
