@@ -9,7 +9,10 @@
 # the pad's layer, so each M8 strap lies in a 2.4 um gap between two M6
 # straps, 0.4 um clear of both: VSS in the gap above an M6 VSS strap, VDD
 # in the gap above an M6 VDD strap, every other M6 period. The cut pitch of
-# 0.114 um keeps V6, V7 and V8 cut spacing legal.
+# 0.114 um keeps V6, V7 and V8 cut spacing legal. A stack's M6 pad must be
+# at most 0.64 um tall (rule M6.W.2): across a full 1.6 um M8 strap the
+# first sign-off DRC found 309 pads over it, so a stack takes at most four
+# rows of cuts, centered on the strap.
 
 # ---------------------------------------------------------------------------
 # Supplies
@@ -29,6 +32,7 @@ set m6_strap      {0.288  2.412  5.4   0.513}
 set m8_strap      {1.600  1.100 10.8   1.863}
 set m9_strap      {1.600  2.900  9.0   2.000}
 set stack_pitch   0.114
+set stack_rows    4
 
 proc add_straps { grid layer strap } {
   lassign $strap width spacing pitch offset
@@ -47,7 +51,7 @@ add_straps core M9 $m9_strap
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $stack_pitch $stack_pitch]
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $stack_pitch $stack_pitch] -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $stack_pitch $stack_pitch]
 
 # ---------------------------------------------------------------------------
