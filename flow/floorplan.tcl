@@ -97,6 +97,21 @@ foreach name $loading_macros x [list $x_a $x_b $x_c $x_d] orient {MY R0 MY R0} {
   place_macro -macro_name $name -location [list $x $loading_y] -orientation $orient -exact
 }
 
+# Channel mouths
+# Each channel's 534 pin nets leave through its south mouth. The first K = 4
+# route filled the mouth between C and D to 103% of what detailed routing can
+# take, with logic packed into the lowest 14 um of the channel. A soft
+# blockage keeps global placement out of the mouth; repair and legalization
+# may still use it for the macro inputs' hold buffers.
+set mouth_below 6.0
+set mouth_above 14.0
+foreach left [list [expr {$x_a + $loading_width}] [expr {$x_c + $loading_width}]] right [list $x_b $x_d] {
+  set mouth [odb::dbBlockage_create $block \
+    [expr {round($left * $dbu)}] [expr {round(($loading_y - $mouth_below) * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round(($loading_y + $mouth_above) * $dbu)}]]
+  $mouth setSoft
+}
+
 # ---------------------------------------------------------------------------
 # State macros: one row in the south-east arm, next to the inner corner
 # ---------------------------------------------------------------------------
