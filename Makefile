@@ -59,6 +59,8 @@ include tests/units/units.mk
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include flow/reports.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
