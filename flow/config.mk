@@ -77,3 +77,10 @@ export HOLD_SLACK_MARGIN      = 5
 # Signals on M2 to M7; M8 and M9 carry the power mesh alone.
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+
+# ---------------------------------------------------------------------------
+# ECO on the routed database
+# ---------------------------------------------------------------------------
+# Slack margins of the routed repair, in ps.
+export ECO_SETUP_MARGIN       = 0
+export ECO_HOLD_MARGIN        = 10

@@ -68,7 +68,7 @@ flow-inputs: flow-netlist
 flow_def = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
 	$(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_WORK)/$(1).def.log
 
-.PHONY: floorplan place cts route final
+.PHONY: floorplan place cts route final eco
 floorplan: flow-inputs
 	$(FLOW_MAKE) floorplan
 	$(call flow_def,2_floorplan)
@@ -87,6 +87,18 @@ route: flow-inputs
 
 final: flow-inputs
 	$(FLOW_MAKE) finish
+
+# ECO: the eco variant takes the base variant's routed database, repairs it
+# with flow/eco.tcl and runs the final stages and the GDS merge on it.
+FLOW_ECO_RESULTS     := $(FLOW_WORK)/results/asap7/lmm_stepper/eco
+FLOW_SIGNOFF_RESULTS := $(FLOW_ECO_RESULTS)
+eco: final
+	rm -rf $(FLOW_ECO_RESULTS)
+	mkdir -p $(FLOW_ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/
+	$(FLOW_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
+	cp $(FLOW_RESULTS)/scan_chains.tsv $(FLOW_ECO_RESULTS)/
 
 # ---------------------------------------------------------------------------
 # Own checks, picture and early sign-off on the stage DEFs
@@ -129,6 +141,6 @@ report-place: place
 # Feed points of the sign-off's IR drop on the final grid; the configuration
 # holds the output under [power].
 .PHONY: power-sources
-power-sources: final
-	tclsh scripts/power_sources.tcl $(FLOW_RESULTS)/6_final.def > $(FLOW_WORK)/power_sources.toml
+power-sources: eco
+	tclsh scripts/power_sources.tcl $(FLOW_SIGNOFF_RESULTS)/6_final.def > $(FLOW_WORK)/power_sources.toml
 	cat $(FLOW_WORK)/power_sources.toml

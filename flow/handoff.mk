@@ -2,12 +2,12 @@
 # handoff.mk: hand-off views of the final layout
 # ---------------------------------------------------------------------------
 # Included by the top Makefile and run from the repository root. The views
-# come from the final database and GDS of HANDOFF_RESULTS, the flow's results
-# folder by default; an ECO names its own. `make final` makes them there.
+# come from the final database and GDS of HANDOFF_RESULTS, by default the
+# signed-off layout after the ECO, which `make eco` makes.
 # Each view is written in build/handoff_work, checked, and only then copied
 # to build/handoff, so that folder holds checked views alone.
 
-HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_RESULTS ?= $(FLOW_SIGNOFF_RESULTS)
 HANDOFF_ODB      = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS      = $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_DIR     := build/handoff

@@ -2,14 +2,16 @@
 # reports.mk: own layout reports on a stage's DEF
 # ---------------------------------------------------------------------------
 # Vt mix, clock gating, clock tree at both corners and hold cells of one
-# stage of the flow's results, written to build/reports/STAGE/. The DEF is
+# stage of the flow's results, written to build/reports/STAGE/. The final
+# stage is the signed-off one, after the ECO. The DEF is
 # read as the flow left it: these targets never run the flow. The final
 # stage is timed with its SPEF, earlier ones with placement estimates.
 
 REPORT_STAGE   ?= 6_final
+REPORT_RESULTS ?= $(if $(filter 6_final,$(REPORT_STAGE)),$(FLOW_SIGNOFF_RESULTS),$(FLOW_RESULTS))
 REPORT_DIR     := $(CURDIR)/build/reports/$(REPORT_STAGE)
-REPORT_DEF     := $(FLOW_RESULTS)/$(REPORT_STAGE).def
-REPORT_SPEF    := $(if $(filter 6_final,$(REPORT_STAGE)),$(FLOW_RESULTS)/6_final.spef)
+REPORT_DEF     := $(REPORT_RESULTS)/$(REPORT_STAGE).def
+REPORT_SPEF    := $(if $(filter 6_final,$(REPORT_STAGE)),$(REPORT_RESULTS)/6_final.spef)
 REPORT_CORNERS := SS FF
 
 # A report passes only when its script ran to its end and counted no failure.
