@@ -48,7 +48,7 @@ xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODEL_LIST)
 # before the shift.
 
 SCAN_DIR         := $(CHECKS_DIR)/scan
-SCAN_RESULTS     ?= build/flow/results/asap7/lmm_stepper/base
+SCAN_RESULTS     ?= $(if $(filter 6_final,$(SCAN_STAGE)),$(FLOW_SIGNOFF_RESULTS),$(FLOW_RESULTS))
 SCAN_STAGE       ?= 3_place
 SCAN_FLOW_TARGET  = $(word 2,$(subst _, ,$(SCAN_STAGE)))
 SCAN_DEF         ?= $(SCAN_RESULTS)/$(SCAN_STAGE).def
