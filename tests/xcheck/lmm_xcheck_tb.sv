@@ -9,6 +9,10 @@
 // are driven unknown whenever their valid or select is low, as a real source
 // may leave them.
 //
+// The output stream's tready is unknown throughout, because nothing runs and
+// no output may depend on it. Held at 1, it would let an output register
+// without reset take a known value from its reset neighbours during the reset.
+//
 // The run covers a read of STATUS in the refusal window after the core
 // reset (PSLVERR, data 0) and a read after it, which must show idle.
 `timescale 1ns / 1ps
@@ -54,7 +58,7 @@ module lmm_xcheck_tb;
   logic [63:0] m_axis_fwd_tdata;
   logic        m_axis_fwd_tvalid;
   logic        m_axis_fwd_tlast;
-  logic        m_axis_fwd_tready = 1'b1;
+  logic        m_axis_fwd_tready = 1'bx;
   logic        apb_pclk          = 1'b0;
   logic        apb_presetn       = 1'b0;
   logic        apb_psel          = 1'b0;
