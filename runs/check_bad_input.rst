@@ -210,3 +210,168 @@ file (``$W/bad_mode/lmm_stepper_func.sdc``)::
 
     FAIL sdc_func: periods clk 10000.000, apb_pclk 10000.000 ps
     1 failed
+
+Four-state reset check on bad inputs
+====================================
+
+``make xcheck`` runs the reset bench of ``tests/xcheck`` in four states on the RTL and on the
+synthesized netlist. Every register starts unknown, and both resets are held for the
+specification's minimum of 32 ns and released together. For the 300 ``apb_pclk`` cycles after
+the release every control output must be 0 or 1 at each cycle of its clock, and a STATUS read
+after the refusal window must show idle. A run passes only on exit code 0 with the bench's pass
+line. The variable ``XCHECK_NETLIST`` points the netlist run at a copy.
+
+The bench first held the output stream's ``m_axis_fwd_tready`` at 1. On the netlist with
+54,431 cells and 15,918 registers (sha256 ``5a5950e9df99``) it passed on the RTL in 0.3 s and
+on the netlist in 1.3 s, each with 1,424 samples and no unknown output. The bench now leaves
+``m_axis_fwd_tready`` unknown, and the same RTL and netlist pass in 0.2 s and 1.2 s, with the
+same 1,424 samples.
+
+The first bad input is that netlist with the reset taken out of the ``m_axis_fwd_tvalid``
+register: the reset net at the B pin of the AOI21 ahead of its D pin is replaced by 0. With
+``m_axis_fwd_tready`` at 1 the check passed, because the register then takes the value of the
+reset ``head_valid`` register, which is 0 from the first core edge of the reset. With
+``m_axis_fwd_tready`` unknown the register stays unknown, and the check fails::
+
+    sed -e '84599s/(_5487_)/(1'\''b0)/' build/synth/lmm_stepper.v > build/simchecks/tvalid_noreset.v
+    make -o build/synth/lmm_stepper.v xcheck-netlist XCHECK_NETLIST=build/simchecks/tvalid_noreset.v
+
+    ERROR: tests/xcheck/lmm_xcheck_tb.sv:116: XCHECK at 33.046 ns: m_axis_fwd_tvalid is x
+    ERROR: tests/xcheck/lmm_xcheck_tb.sv:116: XCHECK at 33.046 ns: m_axis_fwd_tvalid is not 0 without a run
+    ERROR: tests/xcheck/lmm_xcheck_tb.sv:116: XCHECK at 35.178 ns: m_axis_fwd_tlast is x
+    ERROR: tests/xcheck/lmm_xcheck_tb.sv:232: XCHECK FAIL: 4492 faults in 1424 samples
+    xcheck: FAIL: netlist, exit code 1, 1.7 s, log build/checks/xcheck/netlist.log
+    make: *** [tools/checks.mk:38: xcheck-netlist] Error 1
+
+The second is the netlist with the reset taken out of the scheduler's engine state
+(``u_sched.state[1:0]``): in the NOR2 and the AND2 ahead of the two D pins the reset net is
+replaced by a constant, so each register holds its unknown start value. The check failed
+with the bench in either form. With ``m_axis_fwd_tready`` unknown::
+
+    sed -e '65386s/(_5487_)/(1'\''b0)/' -e '65391s/(_5486_)/(1'\''b1)/' \
+        build/synth/lmm_stepper.v > build/simchecks/state_noreset.v
+    make -o build/synth/lmm_stepper.v xcheck-netlist XCHECK_NETLIST=build/simchecks/state_noreset.v
+
+    ERROR: tests/xcheck/lmm_xcheck_tb.sv:116: XCHECK at 33.046 ns: s_axis_nrm_tready is x
+    ERROR: tests/xcheck/lmm_xcheck_tb.sv:116: XCHECK at 33.046 ns: s_axis_nrm_tready is not 0 without a run
+    XCHECK early STATUS read: data 00000000, pslverr 1
+    XCHECK late STATUS read: data 0000000x, pslverr 0
+    ERROR: tests/xcheck/lmm_xcheck_tb.sv:232: XCHECK FAIL: 2250 faults in 1424 samples
+    xcheck: FAIL: netlist, exit code 1, 1.5 s, log build/checks/xcheck/netlist.log
+    make: *** [tools/checks.mk:38: xcheck-netlist] Error 1
+
+The bench reports the first 20 faults only. The line numbers of the ``sed`` commands are those
+of the netlist ``5a5950e9df99``.
+
+Scan flush test on bad inputs
+=============================
+
+``make scan-flush`` writes the netlist of a layout stage's DEF, traces the 8 chains in it and
+holds them to the stitch report (``scan_chains.tsv``). It then shifts every chain in
+simulation with ``scan_en`` at 1, checks each macro's enables at every shift edge and checks
+each macro's contents after the shift. On the routed DEF after the ECO (``6_final.def`` of the
+eco variant, sha256 ``37382eb2286a``) it passed in 25.4 s (record "Scan flush on the routed
+netlist").
+
+Each bad input is that DEF with one pin moved from its net to another net in the NETS section,
+by a text edit. ``net654`` is driven by a TIELO cell. ``SCAN_DEF`` points the target at the
+copy, ``SCAN_STAGE`` names its netlist, and ``SCAN_REPORT`` names the stitch report of the
+passing run. For the first bad input the command was::
+
+    make scan-flush SCAN_STAGE=si_tied SCAN_FLOW_TARGET= SCAN_DEF=build/simchecks/eco_bad/si_tied.def \
+        SCAN_REPORT=build/flow/results/asap7/lmm_stepper/eco/scan_chains.tsv
+
+The first bad input breaks chain 3. The SI pin of its flop at position 1000
+(``u_regs.path_count[10]``) is moved from net ``_1348_``, driven by the flop at position 999,
+to ``net654``. The trace failed, and the target stopped before the shift::
+
+    trace_chains: FAULT: chain 3 stops at u_dwu_corrector.segment_slope[11]$_DFFE_PP__654 (TIELOx1_ASAP7_75t_R), which drives net654 from pin L
+    trace_chains: FAULT: 1000 flops on no chain, such as {select_fields[182]$_DFFE_PP_ (SDFHx1_ASAP7_75t_R)} ...
+    trace_chains: FAULT: chain 3 has 1262 flops in the netlist and 2262 in the stitch report
+    trace_chains: FAULT: chain 3 position 0 holds u_regs.path_count[10]$_SDFFE_PP0P_ in the netlist and u_sched.slot_path[28][17]$_DFFE_PP_ in the stitch report
+    trace_chains: 14918 of 15918 flops on 8 chains
+    trace_chains: FAIL, 4 faults
+    make: *** [tools/checks.mk:62: scan-flush] Error 1
+
+The shift of that netlist was then run alone, with the chain lengths and inversions of the
+passing run. The simulator command is the one of ``tools/checks.mk``. Chain 3 failed from its
+first compared bit::
+
+    tclsh tests/scan/run_scan.tcl build/simchecks/eco_bad/si_tied/sim build/checks/scan/si_tied.v \
+        build/checks/cells/cells.f build/simchecks/eco_good/chains.args -- \
+        SIMULATOR -nospecify -f build/simchecks/eco_bad/si_tied/sim/flush.f --top lmm_scan_tb
+
+    ERROR: tests/scan/lmm_scan_tb.sv:131: SCAN at 22621.0 ns: chain 3 after edge 2261: scan_out 0, expected 1 (bit of edge 0)
+    SCAN chain 3: 2262 flops, not inverting, 2288 bits compared, single one out after edge -1 (in at 2277)
+    ERROR: tests/scan/lmm_scan_tb.sv:199: SCAN FAIL: 1136 faults
+    scan-flush: FAIL: exit code 1, 8.8 s, log build/simchecks/eco_bad/si_tied/sim/flush.log
+
+The second bad input breaks chain 5 where the trace cannot see it. The SE pin of its flop at
+position 1000 (``u_carry_weight_p.gen_stage[1].data[98]``) is moved from its ``scan_en`` net
+to ``net654``, so the flop takes its D input in the shift. The trace passed and the shift
+failed::
+
+    trace_chains: 15918 of 15918 flops on 8 chains
+    trace_chains: PASS
+    ERROR: tests/scan/lmm_scan_tb.sv:131: SCAN at 22621.0 ns: chain 5 after edge 2261: scan_out 1, expected 0 (bit of edge 0)
+    SCAN chain 5: 2262 flops, not inverting, 2288 bits compared, single one out after edge -1 (in at 2281)
+    ERROR: tests/scan/lmm_scan_tb.sv:199: SCAN FAIL: 1138 faults
+    scan-flush: FAIL: exit code 1, 3.9 s, log build/checks/scan/flush.log
+    make: *** [tools/checks.mk:63: scan-flush] Error 1
+
+The third bad input lets a shift write state macro 0. The B pin of its write-enable gate
+(``u_state.gen_macro[0].u_ram._019_``, a NOR2 of the write enable and ``scan_en``) is moved
+from ``net3992`` of the ``scan_en`` tree to ``net654``. ``wen_in`` then follows the register
+``u_state.write_enable[0]``, which holds chain data in the shift. The chains passed and the
+contents check failed, with 16 of the macro's 128 words changed::
+
+    ERROR: tests/scan/lmm_scan_macro_watch.sv:55: SCAN lmm_scan_tb.dut.u_state.gen_macro[0].u_ram.u_macro.u_scan_watch: word 35 changed from 1e5cad6f49143b58 to 1e91947949143b58
+    SCAN lmm_scan_tb.dut.u_state.gen_macro[0].u_ram.u_macro.u_scan_watch: 128 words, 16 changed, 3414 enable faults
+    ERROR: tests/scan/lmm_scan_tb.sv:131: SCAN at 45492.0 ns: 3430 macro faults during the shift
+    ERROR: tests/scan/lmm_scan_tb.sv:199: SCAN FAIL: 1 faults
+    scan-flush: FAIL: exit code 1, 5.2 s, log build/checks/scan/flush.log
+    make: *** [tools/checks.mk:63: scan-flush] Error 1
+
+The fourth bad input bypasses the chip-enable gate of loading macro 0. Its ``ce_in`` pin is
+moved from the output of ``u_ldmem.gen_macro[0].u_ram._004_`` (an AND2 of the enable and a
+term that holds it off while ``scan_en`` is 1) to the gate's enable input, ``net2944``. The
+write enable stays gated, so the macro only reads and no word changed. The enable check
+failed at 2,463 of the 4,549 shift edges::
+
+    ERROR: tests/scan/lmm_scan_macro_watch.sv:43: SCAN lmm_scan_tb.dut.u_ldmem.gen_macro[0].u_ram.u_macro.u_scan_watch: enable x, write 0 at a shift edge
+    SCAN lmm_scan_tb.dut.u_ldmem.gen_macro[0].u_ram.u_macro.u_scan_watch: 256 words, 0 changed, 2463 enable faults
+    ERROR: tests/scan/lmm_scan_tb.sv:131: SCAN at 45492.0 ns: 2463 macro faults during the shift
+    scan-flush: FAIL: exit code 1, 5.9 s, log build/checks/scan/flush.log
+    make: *** [tools/checks.mk:63: scan-flush] Error 1
+
+The contents check cannot see a chip enable that reads only. The macro models also take an
+unknown enable as off, so an unknown write enable shows in the enable check and never as a
+changed word. The four inputs made from the routed DEF before the ECO (sha256
+``a79dbd4d2768``) failed with the same lines. Each failing run of the target took 22 to 29 s.
+
+IR feed points on bad inputs
+============================
+
+``scripts/power_sources.tcl`` reads the M9 straps of VDD and VSS from the final DEF and writes
+the feed points of the sign-off's IR analysis. It exits 1 when a rail has fewer than two M9
+straps, when an M9 stripe is not vertical, when an M9 line does not parse and when no bump of
+a rail lands on a strap. On the final DEF after the ECO (sha256 ``37382eb2286a``) the script
+of commit ``06869b0`` wrote 270 VDD points from 15 bumps and 170 VSS points from 12 bumps in
+8.9 s.
+
+It was then run on two short DEFs written for the purpose, each with the die's L outline and
+the two supply nets only. The first has three M8 straps per rail and no M9::
+
+    tclsh scripts/power_sources.tcl build/simchecks/power/no_m9.def > build/simchecks/power/no_m9.out
+
+    power_sources: fewer than two M9 straps on VDD
+
+The second has two vertical M9 straps per rail, and one VDD stripe that runs east from
+(1.071, 50.58) um to (277.58, 50.58) um::
+
+    tclsh scripts/power_sources.tcl build/simchecks/power/m9_horizontal.def > build/simchecks/power/m9_horizontal.out
+
+    power_sources: M9 stripe of VDD is not vertical:       NEW M9 1600 + SHAPE STRIPE ( 1071 50580 ) ( 277580 50580 )
+
+Both runs exited 1 and wrote nothing to standard output, so ``make power-sources`` stops at
+that line.
