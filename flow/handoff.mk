@@ -27,12 +27,23 @@ HANDOFF_LAYOUT  = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_WORK=$(HANDOFF_WORK) \
 
 HANDOFF_VIEWS = $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).lib $(HANDOFF_STEM)_$(corner).spef) \
-	$(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_shift.sdc
+	$(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_shift.sdc $(HANDOFF_STEM)_vt_mix.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: views of $(HANDOFF_RESULTS), bytes"
 	@wc -c $(HANDOFF_VIEWS)
+
+# ---------------------------------------------------------------------------
+# Vt-mix report
+# ---------------------------------------------------------------------------
+# The report of the signed-off layout, copied only once it has passed.
+
+.PHONY: $(HANDOFF_STEM)_vt_mix.txt
+$(HANDOFF_STEM)_vt_mix.txt:
+	$(MAKE) --no-print-directory vt-mix REPORT_STAGE=6_final REPORT_RESULTS=$(HANDOFF_RESULTS)
+	mkdir -p $(HANDOFF_DIR)
+	cp build/reports/6_final/vt_mix.txt $@
 
 # ---------------------------------------------------------------------------
 # GDS
