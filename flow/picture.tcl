@@ -2,8 +2,9 @@
 # picture.tcl: layout picture of a stage's DEF
 # ---------------------------------------------------------------------------
 # Usage: QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl, with
-# LAYOUT_DEF, LAYOUT_PICTURE (a .png) and PLATFORM_DIR set. The power grid
-# and the tap cells are hidden so the cells, macros and pins show.
+# LAYOUT_DEF, LAYOUT_PICTURE (a .png) and PLATFORM_DIR set. The power grid,
+# the signal wires and the physical-only cells are hidden so the cells,
+# macros and pins show.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,6 +19,8 @@ read_def $::env(LAYOUT_DEF)
 save_image -width 1000 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {{Shape Types/Routing/Segments} false} \
+  -display_option {{Shape Types/Routing/Vias} false} \
   -display_option {Instances/Physical/* false} \
   -display_option {{Misc/Detailed view} true} \
   $::env(LAYOUT_PICTURE)
