@@ -3,11 +3,13 @@ Layout runs
 
 Every run took a netlist of ``make synth`` through the flow of ``flow/`` on ASAP7, 8 threads:
 runs 1 to 9 the one with 45,256 cells (sha256 ``8189a3672c85``), runs 10 to 13 the one with
-45,280 cells (``c9772a7f68c8``). Slacks are at SS (0.63 V, 100 C) with the flow constraints, 5%
-derates and 32 ps of setup uncertainty; before the tree with ideal clocks, after it with hold at
-both corners. Wires are estimated from placement. Area is the standard-cell area, taps
-included, macros left out. Overflow is the global router's last count, DRC the detailed
-router's markers.
+45,280 cells (``c9772a7f68c8``), runs 14 to 16 the first one at K = 4, with 54,431 cells and
+15,918 registers (``83045bd36df5``), and runs 17 and 18 the one with the same counts after the
+carry stages' change (``5a5950e9df99``). Slacks are at SS (0.63 V, 100 C) with the flow
+constraints, 5% derates and 32 ps of setup uncertainty; before the tree with ideal clocks,
+after it with hold at both corners. Wires are estimated from placement up to the tree and
+extracted after detailed routing. Area is the standard-cell area, taps included, macros left
+out. Overflow is the global router's last count, DRC the detailed router's markers.
 
 The table lists the runs in order, each with the record that covers it.
 
@@ -27,9 +29,24 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 11    route       not read  not read   not read   not read      132    not read    Trial route
 12    route       not read  not read   not read   not read      66     not read    Trial route
 13    route       +20.0     0.0        7.1        6 tracks      0      8,882.6     Trial route
+14    final       +14.7     0.0        4.5        34 tracks     0      10,828.6    K = 4 first pass
+15    final       +61.0     0.0        6.1        26 tracks     0      10,818.6    Routing overflow
+16    final       +38.6     0.0        6.8        11 tracks     0      10,824.6    Routing overflow
+17    final       +45.3     0.0        5.5        17 tracks     0      10,846.6    K = 4 first pass
+18    eco         +45.3     0.0        11.1       17 tracks     0      10,951.6    ECO on the routed database
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
-10 and 13 are those after the tree's repair; no run has been extracted. Run 10 routed
-with unrouted nets left; run 13 is the flow as committed. Its placement gave -25.6 ps and
--232.6 ps before the tree.
+10 and 13 are those after the tree's repair, on estimated wires. Run 10 routed with unrouted
+nets left.
+
+Runs 14 to 18 are extracted. The slacks of runs 15 to 18 are the flow's final report
+(``6_finish.rpt``), setup at SS and hold at FF; those of run 14 are the hand-off corner runs'
+on its final database in the functional mode (record "Hand-off views"), since the next run
+overwrote its final report. Run 14's placement gave -9.0 ps and -20.8 ps before the tree. Area
+is the flow's ``report_design_area`` at the last stage less the 7,022.4 um2 of the macros. Runs
+15 and 16 were trials in work folders of their own (record "Routing overflow"). Run 17 is the
+committed flow and run 18 the ECO on its routed database, the layout that sign-off and the
+hand-off take. Whole sign-off 1 failed on run 14 (record "First whole sign-off") and whole
+sign-off 2 passed on run 18 (record "Whole sign-off of the first full pass"); the IR feed
+trials ran on run 14's layout (record "IR feed points").

@@ -1,0 +1,87 @@
+Routing overflow
+================
+
+1. Failure
+----------
+
+Run 14, the first full pass at K = 4, routed with 0 markers, but its global route left gcell
+edges over the router's adjusted capacity. The first count and the tightest area were::
+
+    [INFO GRT-9010] 38 gcell edges exceed the adjusted capacity by 38 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (68.4, 53.6) (70.7, 55.9) um: 103% of what detailed routing
+    can fill; 0.0% of the die is above 100%.
+
+The repair after global route brought the count to 34 edges. The tightest area lies just east
+of loading macro C's east edge (67.48 um) and just below the macros' south edge (54.0 um): the
+south mouth of the east loading channel, between C and D. Each loading channel carries the
+534 pin nets of its two pin faces, and they leave it through that mouth. Global placement had
+packed 1,534 cells into the lowest 14 um of the channels and the 6 um below them, so the nets
+met the logic there.
+
+2. Fixes
+--------
+
+Two trials in work folders of their own each changed one thing; both went into the flow.
+
+* Run 15 (commit ``6182215``): a soft placement blockage over each loading channel's south
+  mouth, from 6 um below to 14 um above the macros' south edge, channel wide. Global placement
+  keeps out of it; repair and legalization may still put the macro inputs' hold buffers there.
+  The boxes held 131 cells in place of 1,534.
+* Run 16 (commit ``7a913e6``): run 15 with at most four rows of cuts in each M5-to-M8 via stack.
+  The stack's M6 pad fell from 1.536 um to 0.396 um tall. The change came from sign-off's DRC
+  (record "First whole sign-off"); it also gives M6 tracks back under every M8 strap.
+
+Run 17 is the committed flow with both fixes, on the netlist after the carry stages' change
+(record "K = 4 first pass").
+
+The table gives the global route of each run (flow logs ``5_1_grt``). The first count is that
+of global route, the last that after the repair's incremental route.
+
+=====  ============================  ===========  ==========  ==================================  ========
+Run    Change                        First count  Last count  Tightest area, um                   Share
+=====  ============================  ===========  ==========  ==================================  ========
+14     none (commit ``f9b4334``)     38 edges     34 edges    (68.4, 53.6) to (70.7, 55.9)        103%
+15     mouth blockages               31 edges     26 edges    (63.8, 63.8) to (66.1, 66.1)        96%
+16     mouth blockages, 4-row        13 edges     11 edges    (63.8, 63.8) to (66.1, 66.1)        94%
+       stacks
+17     committed flow, new netlist   21 edges     17 edges    (180.1, 39.9) to (182.4, 42.2)      94%
+=====  ============================  ===========  ==========  ==================================  ========
+
+Every edge in every run is over by one track and has free tracks. Every run left 0 markers after
+detailed routing, and the final setup and hold slacks were positive in each (record "Layout
+runs"). Runs 16 and 17 run the same flow; the six edges between them come from the new netlist
+and the placer's spread from one run to the next.
+
+3. What is left
+---------------
+
+In runs 15 to 17 the tightest area no longer lies at a channel but over a macro: loading macro
+C in runs 15 and 16, state macro S2 in run 17. The congestion report after the repair of run 17
+(``congestion_post_repair_timing.rpt``) lists its 17 edges, all horizontal, each 0.57 um
+across. The table groups them.
+
+=============================  ============  =====  ========  ====================================
+Place                          y (um)        Edges  Tracks    M8 strap row
+=============================  ============  =====  ========  ====================================
+Over state macros S0 to S3     37.6 to 38.2  5      1         VDD at y = 38.04 um
+Over loading macros B and C    67.3 to 79.2  6      2 to 4    VSS at y = 67.74 and 78.54 um
+Loading macro B's west edge    66.7 to 79.0  5      2 to 6    four at VSS, y = 67.74 and 78.54 um,
+                                                              one at y = 76.4 um, off the rows
+Logic below S2, x = 184.7 um   14.8          1      13        none
+=============================  ============  =====  ========  ====================================
+
+Tracks is the edge's capacity. A macro blocks M1 to M4, so over it M6 is the only horizontal
+signal layer. Where an M8 strap crosses an M5 strap, the via stack's M6 pad takes the M6 tracks
+under it, and at a strap row the pads leave 1 to 4 M6 tracks across a gcell. Wires that run
+east or west over a macro at such a row have nowhere else to go. The five edges at B's west
+edge straddle its pin face, where wires from the channel run onto the area over the macro. The
+overflow is no longer at the channels' mouths or at a pin face's access: the router reached
+every macro pin with 0 markers.
+
+4. Not run or not checked
+-------------------------
+
+No run tried a wider channel, an M8 strap row moved off the macros, or a routing blockage to
+steer the wires over the macros. The cells in the mouth boxes were not counted again for run
+17. Congestion was read from the global router's report only; detailed routing was not checked
+for detours or lengthened nets at these edges.
