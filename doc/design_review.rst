@@ -33,14 +33,16 @@ The table lists the findings of the first review. Severity S is serious and L is
        The FIFO has 40 entries against a credit loop of 31 cycles (specification, section 5.3).
      - bench runs ``workload`` (cycles per update) and ``stalls`` (tready low for 64 cycles or more,
        overflow assertion, scoreboard)
-     - open
+     - closed: make function, commit b972227 (bench runs ``workload``, 1.0 cycle per update, and
+       ``stalls``)
    * - DR-2
      - Fifteen multipliers hang on the loading row at K = 3, six of them 18 x 48 bits.
      - S
      - The normals are folded into the projections: ``4K`` multipliers, twelve at K = 3 and sixteen
        at the chosen K = 4. The model fixes the operand narrowing (N4, N9).
      - first synthesis report by unit; bench runs bit-exact to the model
-     - open
+     - closed: make function, commit b972227; cells and flops by unit at synthesis for K = 2, 3 and
+       4 (specification, section 1)
    * - DR-3
      - A core reset alone after a CTRL write replays the write from the APB side's toggle, and an APB
        reset alone starts a transfer nobody issued.
@@ -48,78 +50,86 @@ The table lists the findings of the first review. Severity S is serious and L is
      - Each reset is synchronized into the other domain and holds both ends of the handshake in reset.
        During a core reset an access completes at once with PSLVERR.
      - bench run ``resets``
-     - open
+     - closed: make function, commit b972227 (bench run ``resets``)
    * - DR-4
      - A paused run counted as idle accepts a new NUM_STEPS and then hangs.
      - S
      - Idle means no run in progress. A paused run is not idle. Configuration, X0 and window writes
        complete with PSLVERR while not idle. Clear aborts a paused run.
      - bench runs ``pause`` and ``apb``
-     - open
+     - closed: make function, commit b972227 (bench runs ``pause`` and ``apb``)
    * - DR-5
      - A start with ``N = 0`` or ``NUM_STEPS = 0`` hangs on an empty sweep or wraps the sweep.
      - S
      - A start is refused unless ``1 <= N <= 40`` and ``1 <= NUM_STEPS <= N``. ``PATH_COUNT = 0``
        completes at once.
      - bench run ``edges``
-     - open
+     - closed: make function, commit b972227 (bench run ``edges``)
    * - DR-6
      - A window read while running takes the single-port loading macro from the pipeline.
      - S
      - Window commands complete with PSLVERR unless idle.
      - bench run ``apb``
-     - open
+     - closed: make function, commit b972227 (bench run ``apb``)
    * - DR-7
      - Abutted macros block three of four loading pin faces and four of five state pin faces.
      - S
      - Loading macros in two mirrored pairs and state macros mirrored, each pin face on a channel.
      - floorplan run: layout picture, global route overflow, pin access
-     - open
+     - closed: every pin face on a channel in the floorplan's picture; run 17 routed with 0 markers
+       and no unreachable macro pin; its 17 global route edges over capacity lie over the macros, on
+       loading macro B's west edge and one in logic, none in a channel (run record "Routing
+       overflow")
    * - DR-8
      - A 50 ps SRAM clock advance at SS is about 26 ps at FF, so thousands of hold cells appear.
      - S
      - Each SRAM clock pin has its own tap buffer, hung on the register tree after the tree is built and
        advanced by at least 50 ps at FF.
      - clock-tree run: SRAM clock arrival at FF and SS, hold cells on SRAM inputs
-     - open
+     - closed: layout reports on run 18, SRAM clocks 55.9 to 131.4 ps ahead at FF and 114.1 to 253.4
+       ps at SS, no hold cell on an SRAM input (run record "Layout reports")
    * - DR-9
      - ``scan_en`` held at 1 by case analysis leaves the chains untimed in the flow.
      - S
      - Case analysis ``scan_en = 0`` in the functional mode only. The shift mode and the flow leave it
        free.
      - sign-off timing in shift mode
-     - open
+     - closed: whole sign-off 2 on run 18, checks ``slack`` 36 of 36 and ``clocks`` 16 of 16 in
+       modes func and shift, hold met at FF, worst hold slack 11.0 ps (run record "Whole sign-off of
+       the first full pass")
    * - DR-10
      - The plan's 8,000 flops leaves out storage and pipeline carry, about 11,000 to 12,500 flops.
      - S
      - Flops and cells are counted by unit at the first synthesis for K = 2, 3 and 4.
      - first synthesis report
-     - open
+     - closed: synthesis at K = 2, 3 and 4, cells and flops counted by unit (specification, section
+       1)
    * - L1
      - The stage list lacked the state-read travel stage.
      - L
      - Cycle 2 registers the read data (specification, section 5.1).
      - bench runs bit-exact; placed timing
-     - open
+     - closed: make function, commit b972227; run 17 routed and extracted with setup met by 45.3 ps
    * - L2
      - The kit's register-file model has single-port pins and no write mask, and both kit models OR
        writes into the word.
      - L
      - Own behavioural models of both macros, pin for pin with their LEF.
      - sign-off check ``macros``; bench runs
-     - open
+     - closed: sign-off check ``macros`` 11 of 11 (whole sign-off 2 on run 18); make function,
+       commit b972227
    * - L3
      - ``tdata`` and ``tlast`` at 0 while ``tvalid`` is 0 needs a reset output register.
      - L
      - The output register is reset.
      - bench AXI rule checks
-     - open
+     - closed: make function, commit b972227
    * - L4
      - Beats beyond a run, or buffered at an abort, shift the next run's normals.
      - L
      - A run takes exactly ``PATH_COUNT * NUM_STEPS`` beats, and an abort empties the FIFO.
      - bench runs ``edges`` and ``pause``
-     - open
+     - closed: make function, commit b972227 (bench runs ``edges`` and ``pause``)
    * - L5
      - A check that rows exceed 1,024 could never fire.
      - L
@@ -131,31 +141,39 @@ The table lists the findings of the first review. Severity S is serious and L is
      - L
      - The wrappers hold chip and write enables off while ``scan_en`` is 1.
      - scan shift simulation with macro contents checked
-     - open
+     - closed: scan flush on the final layout of run 18, 8 chains flushed and 9 macros unchanged,
+       every enable off in the shift (run record "Scan flush on the routed netlist")
    * - L7
      - Chain ends far from the west edge miss their port budget.
      - L
      - Chain ends sit near the west edge.
      - floorplan check script; sign-off port timing
-     - open
+     - closed: whole sign-off 2 on run 18 (run record "Whole sign-off of the first full pass"),
+       check ``slack`` 36 of 36 with the port budgets; every chain end but chain 1's first flop
+       within 24.6 um of the west edge, layout check passes its chain and pin side tests (run 14)
    * - L8
      - A routing obstruction over a box die's notch blocks the generator in the abstract.
      - L
      - The die is an L polygon.
      - floorplan run
-     - open
+     - closed: the L die in every run, and the hand-off LEF leaves the notch free (run record
+       "Hand-off views")
    * - L9
      - No power figure stood behind the IR budget.
      - L
      - Power is estimated at synthesis and placement before the grid is sized.
      - placement run power estimate; sign-off ``ir``
-     - open
+     - closed: placement power estimated (run record "First placement"); whole sign-off 2 on run 18,
+       check ``ir`` 2 of 2, VDD 2.91% and VSS 2.79% against 3% at 61.9 mW, estimates on the macros'
+       typical-only views (run record "Whole sign-off of the first full pass")
    * - L10
      - M7 via landings exist only where M8 crosses M6, and pass-through registers need hold repair.
      - L
      - Via stacks where straps cross. Hold cells on pass-through registers are counted.
      - power-grid run; clock-tree run hold-cell count
-     - open
+     - closed: grid with stacks where the straps cross, sign-off check ``grid`` 7 of 7 (whole
+       sign-off 2 on run 18); 387 hold cells on 390 pass-through registers counted (run record
+       "Layout reports")
 
 3. Second review
 ----------------
@@ -179,7 +197,7 @@ The table lists the cases of the second review, found by reading the plan.
      - The port takes beats only in a run. After an abort the generator must be reset, with
        ``tvalid`` low, before the next start (specification, section 6.2).
      - bench run ``pause``: abort with a beat held at the port, generator reset, restart bit-exact
-     - open
+     - closed: make function, commit b972227 (bench run ``pause``)
    * - R2-2
      - A clear written while a pause waits for its path-step boundary, with credits exhausted, has no
        defined result.
@@ -187,4 +205,4 @@ The table lists the cases of the second review, found by reading the plan.
      - A clear while running or pausing acts as a pause and aborts to idle when the pause completes.
        Only complete path steps leave the port.
      - bench run ``pause``: clear during a stalled sweep
-     - open
+     - closed: make function, commit b972227 (bench run ``pause``)

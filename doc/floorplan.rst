@@ -8,8 +8,9 @@ holds each placed design to it.
 
 .. image:: layout.png
 
-The picture shows the placed design of section 7 with the power grid hidden. It is made by
-``flow/picture.tcl`` (``make layout-picture``).
+The picture shows the final layout of section 8, after the ECO, with the power grid, the signal
+wires and the physical-only cells hidden. The hatched boxes are the soft blockages of section
+2.4. It is made by ``flow/picture.tcl`` on the final DEF of the ECO variant.
 
 1. Outline
 ----------
@@ -27,8 +28,8 @@ A box die with a blockage over the notch is therefore not needed. The global rou
 reach into the notch only where a routing cell straddles its edge, by 0.15 um at most. The
 detailed router treats the notch as an obstruction, so it keeps wires out of it, and holds pins
 to its spacing: the pins on the notch edges therefore stand 0.2 um back from them (section 3).
-A trial route of the placed design then left no marker (run record "Trial route"). The abstract
-LEF of the L has not been written yet.
+The abstract LEF of the hand-off blocks every layer over the L and leaves the notch free (run
+record "Hand-off views").
 
 1.2 Size
 ~~~~~~~~
@@ -43,24 +44,26 @@ steps of 0.54 um, for which that sum is at most 54% of ``A_core``. With the step
 both arms hold whole rows (0.27 um) and both widths whole sites (0.054 um). Once the outline is
 frozen, ``OUTLINE_HEIGHT`` in ``flow/config.mk`` fixes it.
 
-The table gives the sizing figures of the netlist of section 7.
+The table gives the sizing figures of the netlist of section 8.
 
 ===============================  ==============  ===================================
 Quantity                         Value           Source
 ===============================  ==============  ===================================
-Cells of the netlist             7,484.0 um2     45,280 cells, 14,127 registers
+Cells of the netlist             8,776.6 um2     54,431 cells, 15,918 registers
 Macros                           7,022.4 um2     4 x 1,404.5 + 5 x 280.9 um2
-Netlist total                    14,506.4 um2
-Core area needed at 54%          26,863.7 um2    14,506.4 / 0.54
+Netlist total                    15,799.0 um2
+Core area needed at 54%          29,257.4 um2    15,799.0 / 0.54
 Margin ``m``                     1.08 um         4 rows
-Height ``H``                     136.08 um       252 steps of 0.54 um
-Width ``W``                      272.16 um       ``2 H``
-Core area ``A_core``             26,899.5 um2
-Starting utilization             53.93%
+Height ``H``                     142.02 um       263 steps of 0.54 um
+Width ``W``                      284.04 um       ``2 H``
+Core area ``A_core``             29,338.9 um2
+Starting utilization             53.8%
 ===============================  ==============  ===================================
 
 The margin of four rows leaves room between the die edge and the first row for the pins'
-wires to turn onto the tracks.
+wires to turn onto the tracks. The sum counts the flops as synthesized. The scan swap of
+section 5 replaces each by a scan flop 0.073 um2 larger, about 1,160 um2 in all, so the
+placement starts from 57.8% of the core.
 
 2. Macros
 ---------
@@ -74,9 +77,9 @@ pairs whose pin faces meet across a channel, and the two middle macros stand bac
 
 ``A (MY) | channel | B (R0) C (MY) | channel | D (R0)``
 
-B and C stand 0.54 um apart, so their obstructions keep their spacing.
+B and C stand 0.56 um apart, so their obstructions keep their spacing.
 
-The channel is 13.5 um wide, within the plan's 12 to 15 um. It holds the row-select registers
+The channel is 13.52 um wide, within the plan's 12 to 15 um. It holds the row-select registers
 and the hold buffers of the macro inputs, and gives each face's 267 pins room to leave on M3
 (375 tracks across the channel) and on M5 and M7 over the macros, which block M1 to M4 only.
 Each macro keeps 2 um from the core's west edge and at least 2 um from its north edge. Macro
@@ -91,12 +94,12 @@ south-east arm:
 
 ``S0 (R0) S1 (MY) | channel | S2 (R0) S3 (MY) | channel | S4 (R0)``
 
-S0 and S1, and S2 and S3, stand back to back 0.54 um apart.
+S0 and S1, and S2 and S3, stand back to back, 0.71 and 0.55 um apart.
 
 S0's pins face west, towards the west arm's logic at the inner corner, where the state read
-travels to the front end. The other faces share two channels of 12.1 um. The row starts 6 um east
-of the inner corner and its top stands at least 4 um below the core's notch edge, so the
-normals pins on the notch's south edge keep a path into the core.
+travels to the front end. The other faces share two channels of 12.27 and 12.11 um. The row
+starts 6 um east of the inner corner and its top stands at least 4 um below the core's notch
+edge, so the normals pins on the notch's south edge keep a path into the core.
 
 2.3 Positions and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,48 +111,73 @@ access point on any macro pin (run record "Macro pin access"). Each x lies on th
 (0.054 um) where no M5 track crosses the pin stubs, so the router reaches the pins along M4
 from the channel; a via onto a stub comes too close to the macro's own M4 supply stripes
 (run record "Trial route"). Rows are cut 2 um around every macro (``MACRO_ROWS_HALO_X`` and
-``_Y``), so no cell stands within 2 um of a macro. The table gives
-the positions of the run of section 7, in um from the die origin.
+``_Y``), so no cell stands within 2 um of a macro. The table gives the positions in the final
+DEF of section 8, in um from the die origin.
 
 ====  ==================  ======  =========================  ====================
 Name  Master              Orient  Lower left                 Channel on pin face
 ====  ==================  ======  =========================  ====================
-A     fakeram_256x128     MY      (3.240, 47.520)            13.52 to B
-B     fakeram_256x128     R0      (33.480, 47.520)           13.52 to A
-C     fakeram_256x128     MY      (50.760, 47.520)           13.52 to D
-D     fakeram_256x128     R0      (81.000, 47.520)           13.52 to C
-S0    fakeregfile_128x64  R0      (142.290, 28.080)          open to the corner
-S1    fakeregfile_128x64  MY      (151.200, 28.080)          12.11 to S2
-S2    fakeregfile_128x64  R0      (171.666, 28.080)          12.11 to S1
-S3    fakeregfile_128x64  MY      (180.576, 28.080)          12.11 to S4
-S4    fakeregfile_128x64  R0      (201.042, 28.080)          12.11 to S3
+A     fakeram_256x128     MY      (3.240, 54.000)            13.52 to B
+B     fakeram_256x128     R0      (33.480, 54.000)           13.52 to A
+C     fakeram_256x128     MY      (50.760, 54.000)           13.52 to D
+D     fakeram_256x128     R0      (81.000, 54.000)           13.52 to C
+S0    fakeregfile_128x64  R0      (148.014, 30.240)          open to the corner
+S1    fakeregfile_128x64  MY      (157.086, 30.240)          12.27 to S2
+S2    fakeregfile_128x64  R0      (177.714, 30.240)          12.27 to S1
+S3    fakeregfile_128x64  MY      (186.624, 30.240)          12.11 to S4
+S4    fakeregfile_128x64  R0      (207.090, 30.240)          12.11 to S3
 ====  ==================  ======  =========================  ====================
 
-The front end between D and the notch's west edge is 38.4 um wide.
+The loading macros' tops stand 2.94 um below the core's north edge, and the state macros' tops
+6.09 um below the core's notch edge. The front end between D and the notch's west edge is
+44.3 um wide.
+
+2.4 Channel mouths
+~~~~~~~~~~~~~~~~~~
+
+Each loading channel carries the 534 pin nets of its two faces, and they leave it through its
+south mouth. In the first full pass at K = 4 global placement packed logic into the mouths, and
+the tightest routing area, at the east channel's mouth, came to 103% of what detailed routing
+can fill (run record "Routing overflow"). ``flow/floorplan.tcl`` therefore puts a soft
+placement blockage over each mouth, channel wide, from 6 um below to 14 um above the macros'
+south edge. Global placement keeps out of it; repair and legalization may still place the macro
+inputs' hold buffers there. The table gives the two boxes of the final DEF.
+
+=============  ===========================  ===========================
+Channel        Lower left (um)              Upper right (um)
+=============  ===========================  ===========================
+A to B         (19.960, 48.000)             (33.480, 68.000)
+C to D         (67.480, 48.000)             (81.000, 68.000)
+=============  ===========================  ===========================
+
+The boxes held 1,534 cells without the blockages and 131 with them, and the tightest area fell
+to 96%.
 
 3. Pins
 -------
 
 ``flow/floorplan.tcl`` places every port with ``place_pin`` on a track of its layer, the ports
 of an edge spread evenly over a span and alternating between two layers of the edge's
-direction. Signal pins use M4 to M7 only. The table gives the edges.
+direction. Signal pins use M4 to M7 only. The table gives the edges and the pins' spans in the
+final DEF.
 
 =================  ========================================  ================================  ======
 Edge               Ports                                     Span                              Layers
 =================  ========================================  ================================  ======
-West               scan_out, scan_in, scan_en, clk, rst_n,   y = 3.1 to 44.5 um, below the     M4, M6
+West               scan_out, scan_in, scan_en, clk, rst_n,   y = 3.3 to 50.8 um, below the     M4, M6
                    apb_pclk, apb_presetn, APB (102 pins)     loading macros
-Notch, west        s_axis_nrm_tvalid, tready,                y = H/2 + 2 to H/2 + 30 um        M4, M6
-                   tdata[31:0] (34 pins)
-Notch, south       s_axis_nrm_tdata[63:32] (32 pins)         x = W/2 + 2 to W/2 + 30 um        M5, M7
-South              m_axis_fwd_* (67 pins)                    40 um centred at x = 0.825 W,     M5, M7
-                                                             below the output FIFO
+Notch, west        s_axis_nrm_tvalid, tready,                y = 73.4 to 100.6 um,             M4, M6
+                   tdata[31:0] (34 pins)                     from H/2 + 2 um
+Notch, south       s_axis_nrm_tdata[63:32] (32 pins)         x = 144.4 to 171.6 um,            M5, M7
+                                                             from W/2 + 2 um
+South              m_axis_fwd_* (67 pins)                    x = 214.6 to 254.0 um, 40 um      M5, M7
+                                                             centred at 0.825 W
 =================  ========================================  ================================  ======
 
 Both notch spans start at the inner corner, next to the front end and the state macros. The
 pins on the notch edges stand 0.2 um back from them: the router keeps pins that far from the
 notch, which it takes as an obstruction. The pins on the west and south edges touch the die
-edge.
+edge. The output pins stand below the east end of the south-east arm, under the output FIFO.
 
 4. Power grid
 -------------
@@ -169,8 +197,8 @@ M2     horizontal  0.018     rows         0.54    rows    rails over the M1 rail
 M5     vertical    0.120     0.072        5.4     0.300   straps across the core and the macros
 M6     horizontal  0.288     2.412        5.4     0.513   straps across the core
 M7     none        pads      none         none    none    landings of the M5 to M8 via stacks
-M8     horizontal  1.600     11.900       27.0    1.863   mesh
-M9     vertical    1.600     11.900       27.0    2.000   mesh, the block's supply pins
+M8     horizontal  1.600     1.100        10.8    1.863   mesh
+M9     vertical    1.600     2.900        9.0     2.000   mesh, the block's supply pins
 =====  ==========  ========  ===========  ======  ======  ========================================
 
 Vias join M1 to M2, M2 to M5, M5 to M6, M5 to M8 (stacks where the straps cross) and M8 to M9.
@@ -185,24 +213,43 @@ M8 runs parallel to M6, so it cannot land on M6 directly. It lands on the M5 str
 stacks where they cross, and the stacks' M6 and M7 pads are the only M7 shapes. The grid
 builder makes no stack whose pad would touch a strap of the pad's own layer. With M8 over the
 M6 straps the first grid had no stack at all, and the lower grid was cut off from the mesh
-(run record "Power grid via stacks"). Each M8 strap therefore lies in the 2.41 um gap between an
-M6 VSS strap and the next M6 VDD strap, 0.4 um clear of both, which gives 375 stacks.
+(run record "Power grid via stacks"). Each M8 strap therefore lies in the 2.41 um gap between
+two M6 straps, 0.4 um clear of both. At a pitch of 10.8 um, twice that of M6, each VSS strap
+lies in the gap above an M6 VSS strap and each VDD strap in the gap above an M6 VDD strap.
+
+A stack's M6 pad may be at most 0.64 um tall (rule M6.W.2). Across a full 1.6 um M8 strap the
+first whole sign-off found 309 pads 1.536 um tall (run record "First whole sign-off"), so each
+stack takes at most four rows of cuts, centred on the strap, and its M6 pad is 0.396 um tall.
+The shorter pads also leave more M6 tracks to the signals under the M8 straps.
 
 4.3 Feed points
 ~~~~~~~~~~~~~~~
 
-The table gives the M9 straps, on which sign-off's feed points must lie. Each strap runs the
-full height of its arm.
+The table gives the straps of the mesh in the final DEF. Each M9 strap runs the full height of
+its arm and each M8 strap the full width of its arm.
 
-=====  ==========================================  ==========================
-Net    Strap centres (x, um)                       Strap centres on M8 (y, um)
-=====  ==========================================  ==========================
-VDD    16.58 + 27k, k = 0 to 9                     16.443 + 27k
-VSS    3.08 + 27k, k = 0 to 9                      2.943 + 27k
-=====  ==========================================  ==========================
+=====  ===================================  ===================================
+Net    M9 strap centres (x, um)             M8 strap centres (y, um)
+=====  ===================================  ===================================
+VDD    7.58 + 9k, k = 0 to 30               5.643 + 10.8k, k = 0 to 12
+VSS    3.08 + 9k, k = 0 to 31               2.943 + 10.8k, k = 0 to 12
+=====  ===================================  ===================================
 
-The grid passes the connectivity check of every shape and cell on both nets (check ``grid`` of
-the layout check). Static IR drop has not been run on it yet.
+Sign-off's static IR drop feeds each rail at points on its M9 straps, listed in the sign-off
+configuration and written from the final DEF by ``scripts/power_sources.tcl``
+(``make power-sources``). The package bumps stand on a 50 um grid for each rail, in rows 50 um
+apart from 10.5 um above the south edge, so the 71 um south-east arm holds two rows, each
+10.5 um from an edge of the arm. Within a row VDD bumps (x = 12.5 + 50k um) and VSS bumps
+(x = 37.5 + 50k um) alternate 25 um apart. A bump's 16 um pad lands on every M9 strap of its
+rail that runs under it and feeds it over the pad's height, as points 1.6 um apart. A bump
+whose pad leaves the L feeds nothing. On the final DEF this gives 15 VDD bumps on 270 points
+and 12 VSS bumps on 170 points, the table of the sign-off configuration.
+
+On the final layout of section 8 this feed gives a static drop of 2.91% on VDD and 2.80% on VSS
+against 3%, an estimate, since the macros' power rests on their typical-only views. The first
+feed, one point a bump, gave 4.25% and 6.20% on run 14 (run record "IR feed points"). The grid
+passes the connectivity check of every shape and cell on both nets (check ``grid`` of the
+layout check, and sign-off's ``grid``).
 
 5. Scan
 -------
@@ -216,28 +263,30 @@ holds the ``apb_pclk`` domain. Chains 1 to 7 hold the ``clk`` domain in seven ba
 north to south. Each band is walked as a serpentine of an even number of sub-rows 3 um high, so
 a chain starts and ends at its band's west end, near the scan ports. A flop whose D sees,
 within two gates, a flop of the other domain or an asynchronous reset pin is taken as a
-synchronizer's first stage, and no chain ends on one. Each scan port gets its own buffer. The
-chain order is written to ``scan_chains.tsv`` in the flow's results. The placement's repair
-builds the ``scan_en`` tree.
+synchronizer's first stage, and no chain ends on one; 82 such flops were kept off the chain
+ends. Each scan port gets its own buffer. The chain order is written to ``scan_chains.tsv`` in
+the flow's results. The placement's repair builds the ``scan_en`` tree.
 
-The table gives the chains of the run of section 7.
+The table gives the chains of the final DEF of section 8, with the x of each chain's first and
+last flop.
 
 =====  ========  =====  ================================
 Chain  Domain    Flops  Ends (x from the west edge, um)
 =====  ========  =====  ================================
-0      apb_pclk  87     24.7 and 13.8
-1      clk       2,006  76.6 and 22.9
-2      clk       2,006  22.2 and 22.1
-3      clk       2,006  22.1 and 2.0
-4      clk       2,006  2.0 and 4.5
-5      clk       2,006  3.6 and 6.4
-6      clk       2,006  13.6 and 13.7
-7      clk       2,004  15.4 and 15.8
+0      apb_pclk  87     22.2 and 11.7
+1      clk       2,262  75.4 and 22.4
+2      clk       2,262  22.1 and 1.6
+3      clk       2,262  1.6 and 1.9
+4      clk       2,262  1.7 and 1.8
+5      clk       2,262  1.8 and 1.9
+6      clk       2,262  1.8 and 3.4
+7      clk       2,259  21.4 and 24.6
 =====  ========  =====  ================================
 
-Chain 1 starts 76.6 um from the west edge: the top sub-row of its band holds no flop west of
-the second macro channel. The ``scan_en`` tree has 1,040 repeaters, with at most 64 loads on a
-net.
+Chain 1 starts 75.4 um from the west edge, in the channel between C and D: the top sub-row of
+its band holds no flop farther west. In the first full pass at K = 4 the layout check found the
+``scan_en`` tree at 1,030 repeaters over 17,257 pins, with at most 64 loads on a net (run
+record "K = 4 first pass").
 
 6. Clock tree
 -------------
@@ -251,36 +300,59 @@ length foresee the nearest arrival to the target are tried, and the one measured
 kept. The target is the mean arrival of the registers less 65 ps at the fast corner, where the
 SRAM inputs' hold binds. The repair hook then sets ``clock_tree_built``, reads the flow
 constraints again so the port budgets take their reference pins, and repairs setup and hold
-before legalizing. In the run of section 7 the SRAM clocks came 54.5 to 143.5 ps ahead of the
-registers' mean at the fast corner, and loading macro 0, whose nearer nodes all came too late,
-came the earliest (run record "SRAM clock taps").
+before legalizing.
 
-7. First placement
-------------------
+On the final layout of section 8, extracted, the core clock's tree has 1,563 buffers and
+inverters and reaches the registers in 384.0 to 409.8 ps at SS and 186.7 to 204.5 ps at FF.
+The SRAM clocks come 55.9 to 131.4 ps ahead of the registers' mean at FF, loading macro 0 the
+earliest, whose nearer nodes all come too late. No hold cell sits on an SRAM input, and their
+worst hold slack at FF is 39.1 ps, an estimate on the macros' typical-only views (run record
+"Layout reports").
 
-The figures below come from the netlist of ``make synth`` with 45,280 cells (sha256
-``c9772a7f68c8``), through detailed placement, timed at SS (0.63 V, 100 C) with the flow
-constraints, 5% derates and 32 ps of setup uncertainty, ideal clocks and wires estimated from
-placement. Power is at TT with the default activity, so it is an estimate, and the macros'
-share rests on their typical-only views.
+7. ECO
+------
+
+The frozen flow ends at the routed database. ``flow/eco.tcl`` (``make eco``) takes a copy of it
+into the flow's ``eco`` variant, removes the fillers, repairs timing on the extracted wires with
+incremental routing, places the fillers again and runs the flow's final stages and GDS merge.
+The margins are 0 ps for setup and 10 ps for hold (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``),
+since timing at the chip's top reads the block's inner hold paths a few ps worse than the
+block alone. Sign-off, the hand-off views and the layout reports take the ECO variant's final
+stage. On the committed flow one round raised the hold slack from 5.1 to 11.1 ps with 1,859
+hold buffers, and setup went from 45.9 to 45.8 ps (run record "ECO on the routed database").
+
+8. Results
+----------
+
+The figures below come from the netlist of ``make synth`` with 54,431 cells and 15,918
+registers (sha256 ``5a5950e9df99``), through the committed flow (run 17) and the ECO (run 18),
+on 8 threads. Slacks are at SS (0.63 V, 100 C) for setup and FF for hold, with the flow
+constraints, 5% derates and 32 ps of setup uncertainty, on extracted wires. Figures through the
+SRAMs rest on their typical-only views and are estimates. The table gives the figures of the
+final layout.
 
 ========================================  ===================================
 Figure                                    Value
 ========================================  ===================================
-Instances placed                          52,571 (48,411 cells, 4,151 taps, 9 macros)
-Cell area after placement                 8,761.6 um2, taps 121.0 um2
-Utilization over the L core               59.1%
-Worst setup slack, SS                     -25.6 ps
-Total negative slack, SS                  -232.6 ps
-Worst hold slack, SS                      18.1 ps
-Power, TT, default activity               92.3 mW (cells 55.8, macros 36.5)
-Run time, floorplan                       12 s
-Run time, placement                       30 s
+Outline                                   284.04 x 142.02 um L, 53.8% starting
+Utilization of the final layout           61.3% over the L core without fill
+                                          and decap, 92.6% with them
+Standard-cell area, taps in               10,951.6 um2
+Global route overflow                     17 tracks on 17 gcell edges, 16
+                                          of them over or at the macros
+Detailed route                            376,955 um, 0 markers
+Setup WNS and TNS                         +45.3 ps, 0.0 ps
+Hold WNS                                  +11.1 ps
+SLVT and RVT share of cells               7.5% and 75.9%
+Registers behind a clock gate             97.8%
+Static IR drop, VDD and VSS               2.91% and 2.80%, estimates
+Whole sign-off 2                          SIGNOFF PASS, 28 checks passed
 ========================================  ===================================
 
-The failing endpoints are the multipliers' partial products in the update stage and the
-corrector's drift-weight interpolation, logic-bound paths through chains of full adders. The
-same netlist placed 20 ps better on the floorplan before the last macro and pin moves (run 10),
-so a part of the miss is the placer's spread from one run to the next. Repair after the tree met
-setup with 20.0 ps to spare and hold with 7.1 ps. The run record "Trial route" lists the ten
-worst paths, the clock tree and the route of this run.
+The table takes the flow's final report for the slacks. Whole sign-off 2 timed the same layout
+in both modes at every corner with 57.8 ps of setup and 11.0 ps of hold slack. The run records
+hold the rest: "K = 4 first pass" (runs 14 and 17, outline, chains and route), "Routing
+overflow" (runs 14 to 17), "First whole sign-off" (its failures and their fixes), "Whole sign-
+off of the first full pass" (sign-off 2), "IR feed points" (the feed trials), "ECO on the
+routed database" (run 18) and "Layout reports" (Vt mix, clock gating, clock tree and hold cells
+of the final layout). The table of all runs is "Layout runs".
