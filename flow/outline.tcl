@@ -28,12 +28,21 @@ proc l_core_area { width height inset } {
   return [expr {$south_arm + $west_arm}]
 }
 
-# Cell and macro area of the netlist
+# Cell and macro area of the netlist, each flip-flop at the area of the
+# scan flip-flop that replaces it after the floorplan
 set block     [ord::get_db_block]
+set db        [ord::get_db]
 set dbu       [$block getDbUnitsPerMicron]
 set cell_area 0.0
+set scan_area 0.0
 foreach inst [$block getInsts] {
-  set master    [$inst getMaster]
+  set master [$inst getMaster]
+  if { [regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavor] } {
+    set plain_area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set master [$db findMaster "SDFHx${drive}_ASAP7_75t_${flavor}"]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set scan_area [expr {$scan_area + $area - $plain_area}]
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
@@ -55,5 +64,5 @@ set core_area [l_core_area $width $height $margin]
 set ::env(DIE_AREA)  [l_polygon $width $height 0]
 set ::env(CORE_AREA) [l_polygon $width $height $margin]
 
-puts [format "Outline: die %.2f x %.2f um (L), core %.1f um2, cells %.1f um2, utilization %.1f%%" \
-  $width $height $core_area $cell_area [expr {100.0 * $cell_area / $core_area}]]
+puts [format "Outline: die %.2f x %.2f um (L), core %.1f um2, cells %.1f um2 (scan flip-flops %.1f um2 over the plain ones), utilization %.1f%%" \
+  $width $height $core_area $cell_area $scan_area [expr {100.0 * $cell_area / $core_area}]]
