@@ -10,6 +10,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
+# The flow's cell set: the repair takes no cell that the other stages bar
+set_dont_use $::env(DONT_USE_CELLS)
+
 # ---------------------------------------------------------------------------
 # Constraints after the tree
 # ---------------------------------------------------------------------------
