@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------------------
 # Runs after the first global placement. Chain 0 holds the apb_pclk domain,
 # chains 1 to 7 the clk domain in seven bands of equal count, north to south.
-# Each band is walked as a serpentine of an even number of sub-rows, so a
-# chain starts and ends at its band's west end, near the scan ports. No
+# Each band is walked as a serpentine of an even number of sub-rows between
+# its two westmost flops, so a chain starts and ends near the scan ports. No
 # chain ends on a synchronizer's first stage. The chains are written to
 # scan_chains.tsv in the results folder.
 
@@ -140,6 +140,7 @@ foreach name [array names ::scan_flop_domain] {
     lappend first_stages $name
   }
 }
+set ::scan_first_stages $first_stages
 
 # ---------------------------------------------------------------------------
 # Ordering
@@ -155,6 +156,28 @@ proc serpentine { flops } {
     lassign [center_of $inst] x y
     lappend points [list $inst $x $y]
   }
+  # The chain's ends are the band's westmost flops, which lie nearest the
+  # scan ports: the first strip of the walk can lie wholly east of the
+  # loading macros, and the last one east of the APB logic (K = 4, 293.76 um
+  # die: chain 1 started at x = 114.7 um and chain 7 ended at x = 113.4 um).
+  # The end is no synchronizer's first stage.
+  set by_x [lsort -real -increasing -index 1 $points]
+  set head [lindex $by_x 0]
+  set tail ""
+  foreach point [lrange $by_x 1 end] {
+    if { [lsearch -exact $::scan_first_stages [[lindex $point 0] getName]] < 0 } {
+      set tail $point
+      break
+    }
+  }
+  if { $tail eq "" || [llength $points] < 4 } {
+    set head ""
+    set tail ""
+  } else {
+    set points [lsearch -all -inline -not -exact $points $head]
+    set points [lsearch -all -inline -not -exact $points $tail]
+  }
+
   set points [lsort -real -decreasing -index 2 $points]
   set top    [lindex $points 0 2]
   set bottom [lindex $points end 2]
@@ -171,6 +194,9 @@ proc serpentine { flops } {
     foreach member $members {
       lappend order [lindex $member 0]
     }
+  }
+  if { $head ne "" } {
+    set order [concat [list [lindex $head 0]] $order [list [lindex $tail 0]]]
   }
   return $order
 }
