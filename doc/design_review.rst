@@ -76,17 +76,16 @@ The table lists the findings of the first review. Severity S is serious and L is
      - S
      - Loading macros in two mirrored pairs and state macros mirrored, each pin face on a channel.
      - floorplan run: layout picture, global route overflow, pin access
-     - closed: every pin face on a channel in the floorplan's picture; run 17 routed with 0 markers
-       and no unreachable macro pin; its 17 global route edges over capacity lie over the macros, on
-       loading macro B's west edge and one in logic, none in a channel (run record "Routing
-       overflow")
+     - closed: every pin face on a channel in the floorplan's picture; run 19 routed with 0 markers
+       and no unreachable macro pin; its one global route edge over capacity lies over state macro
+       S1, none in a channel (run record "Routing overflow")
    * - DR-8
      - A 50 ps SRAM clock advance at SS is about 26 ps at FF, so thousands of hold cells appear.
      - S
      - Each SRAM clock pin has its own tap buffer, hung on the register tree after the tree is built and
        advanced by at least 50 ps at FF.
      - clock-tree run: SRAM clock arrival at FF and SS, hold cells on SRAM inputs
-     - closed: layout reports on run 18, SRAM clocks 55.9 to 131.4 ps ahead at FF and 114.1 to 253.4
+     - closed: layout reports on run 20, SRAM clocks 60.2 to 138.9 ps ahead at FF and 122.7 to 260.8
        ps at SS, no hold cell on an SRAM input (run record "Layout reports")
    * - DR-9
      - ``scan_en`` held at 1 by case analysis leaves the chains untimed in the flow.
@@ -109,7 +108,7 @@ The table lists the findings of the first review. Severity S is serious and L is
      - L
      - Cycle 2 registers the read data (specification, section 5.1).
      - bench runs bit-exact; placed timing
-     - closed: make function, commit b972227; run 17 routed and extracted with setup met by 45.3 ps
+     - closed: make function, commit b972227; run 19 routed and extracted with setup met by 18.0 ps
    * - L2
      - The kit's register-file model has single-port pins and no write mask, and both kit models OR
        writes into the word.
@@ -149,8 +148,9 @@ The table lists the findings of the first review. Severity S is serious and L is
      - Chain ends sit near the west edge.
      - floorplan check script; sign-off port timing
      - closed: whole sign-off 2 on run 18 (run record "Whole sign-off of the first full pass"),
-       check ``slack`` 36 of 36 with the port budgets; every chain end but chain 1's first flop
-       within 24.6 um of the west edge, layout check passes its chain and pin side tests (run 14)
+       check ``slack`` 36 of 36 with the port budgets; every chain end within 69.7 um of the west
+       edge on run 20's final layout, layout check passes its chain and pin side tests (run 19,
+       run record "Outline and scan chain ends")
    * - L8
      - A routing obstruction over a box die's notch blocks the generator in the abstract.
      - L
@@ -172,8 +172,8 @@ The table lists the findings of the first review. Severity S is serious and L is
      - Via stacks where straps cross. Hold cells on pass-through registers are counted.
      - power-grid run; clock-tree run hold-cell count
      - closed: grid with stacks where the straps cross, sign-off check ``grid`` 7 of 7 (whole
-       sign-off 2 on run 18); 387 hold cells on 390 pass-through registers counted (run record
-       "Layout reports")
+       sign-off 2 on run 18); 814 hold cells on 534 pass-through registers counted on run 20 (run
+       record "Layout reports")
 
 3. Second review
 ----------------

@@ -39,8 +39,9 @@ The core is the L inset by a margin ``m`` on every edge, the notch edges include
 ``A_core = (W - 2m)(H/2 - 2m) + (W/2 - 2m)(H/2)``
 
 ``flow/outline.tcl`` sizes the outline from the synthesized netlist before the floorplan is
-made. It sums the area of every cell and macro of the netlist and takes the least ``H``, in
-steps of 0.54 um, for which that sum is at most 54% of ``A_core``. With the step of 0.54 um
+made. It sums the area of every cell and macro of the netlist, each flop at the area of the
+scan flop that replaces it after the floorplan (section 5), and takes the least ``H``, in steps
+of 0.54 um, for which that sum is at most 54% of ``A_core``. With the step of 0.54 um
 both arms hold whole rows (0.27 um) and both widths whole sites (0.054 um). Once the outline is
 frozen, ``OUTLINE_HEIGHT`` in ``flow/config.mk`` fixes it.
 
@@ -50,20 +51,21 @@ The table gives the sizing figures of the netlist of section 8.
 Quantity                         Value           Source
 ===============================  ==============  ===================================
 Cells of the netlist             8,776.6 um2     54,431 cells, 15,918 registers
+Scan flops over the plain flops  1,160.4 um2     ``SDFHxN`` in place of ``DFFHQNxN``
 Macros                           7,022.4 um2     4 x 1,404.5 + 5 x 280.9 um2
-Netlist total                    15,799.0 um2
-Core area needed at 54%          29,257.4 um2    15,799.0 / 0.54
+Netlist total                    16,959.4 um2
+Core area needed at 54%          31,406.3 um2    16,959.4 / 0.54
 Margin ``m``                     1.08 um         4 rows
-Height ``H``                     142.02 um       263 steps of 0.54 um
-Width ``W``                      284.04 um       ``2 H``
-Core area ``A_core``             29,338.9 um2
-Starting utilization             53.8%
+Height ``H``                     146.88 um       272 steps of 0.54 um
+Width ``W``                      293.76 um       ``2 H``
+Core area ``A_core``             31,413.5 um2
+Starting utilization             54.0%
 ===============================  ==============  ===================================
 
 The margin of four rows leaves room between the die edge and the first row for the pins'
-wires to turn onto the tracks. The sum counts the flops as synthesized. The scan swap of
-section 5 replaces each by a scan flop 0.073 um2 larger, about 1,160 um2 in all, so the
-placement starts from 57.8% of the core.
+wires to turn onto the tracks. A ``DFFHQNx1`` takes 0.292 um2 and the ``SDFHx1`` that replaces
+it 0.365 um2. Summed as synthesized, the flops gave an outline of 284.04 x 142.02 um, on which
+placement started from 57.8% of the core (run record "Outline and scan chain ends").
 
 2. Macros
 ---------
@@ -94,12 +96,12 @@ south-east arm:
 
 ``S0 (R0) S1 (MY) | channel | S2 (R0) S3 (MY) | channel | S4 (R0)``
 
-S0 and S1, and S2 and S3, stand back to back, 0.71 and 0.55 um apart.
+S0 and S1, and S2 and S3, stand back to back, 0.55 um apart.
 
 S0's pins face west, towards the west arm's logic at the inner corner, where the state read
-travels to the front end. The other faces share two channels of 12.27 and 12.11 um. The row
-starts 6 um east of the inner corner and its top stands at least 4 um below the core's notch
-edge, so the normals pins on the notch's south edge keep a path into the core.
+travels to the front end. The other faces share two channels of 12.11 um each. The row starts
+6.21 um east of the inner corner and its top stands at least 4 um below the core's notch edge,
+so the normals pins on the notch's south edge keep a path into the core.
 
 2.3 Positions and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,20 +119,20 @@ DEF of section 8, in um from the die origin.
 ====  ==================  ======  =========================  ====================
 Name  Master              Orient  Lower left                 Channel on pin face
 ====  ==================  ======  =========================  ====================
-A     fakeram_256x128     MY      (3.240, 54.000)            13.52 to B
-B     fakeram_256x128     R0      (33.480, 54.000)           13.52 to A
-C     fakeram_256x128     MY      (50.760, 54.000)           13.52 to D
-D     fakeram_256x128     R0      (81.000, 54.000)           13.52 to C
-S0    fakeregfile_128x64  R0      (148.014, 30.240)          open to the corner
-S1    fakeregfile_128x64  MY      (157.086, 30.240)          12.27 to S2
-S2    fakeregfile_128x64  R0      (177.714, 30.240)          12.27 to S1
-S3    fakeregfile_128x64  MY      (186.624, 30.240)          12.11 to S4
-S4    fakeregfile_128x64  R0      (207.090, 30.240)          12.11 to S3
+A     fakeram_256x128     MY      (3.240, 58.320)            13.52 to B
+B     fakeram_256x128     R0      (33.480, 58.320)           13.52 to A
+C     fakeram_256x128     MY      (50.760, 58.320)           13.52 to D
+D     fakeram_256x128     R0      (81.000, 58.320)           13.52 to C
+S0    fakeregfile_128x64  R0      (153.090, 34.560)          open to the corner
+S1    fakeregfile_128x64  MY      (162.000, 34.560)          12.11 to S2
+S2    fakeregfile_128x64  R0      (182.466, 34.560)          12.11 to S1
+S3    fakeregfile_128x64  MY      (191.376, 34.560)          12.11 to S4
+S4    fakeregfile_128x64  R0      (211.842, 34.560)          12.11 to S3
 ====  ==================  ======  =========================  ====================
 
-The loading macros' tops stand 2.94 um below the core's north edge, and the state macros' tops
-6.09 um below the core's notch edge. The front end between D and the notch's west edge is
-44.3 um wide.
+The loading macros' tops stand 3.48 um below the core's north edge, and the state macros' tops
+4.20 um below the core's notch edge. The front end between D and the notch's west edge is
+49.2 um wide.
 
 2.4 Channel mouths
 ~~~~~~~~~~~~~~~~~~
@@ -146,12 +148,12 @@ inputs' hold buffers there. The table gives the two boxes of the final DEF.
 =============  ===========================  ===========================
 Channel        Lower left (um)              Upper right (um)
 =============  ===========================  ===========================
-A to B         (19.960, 48.000)             (33.480, 68.000)
-C to D         (67.480, 48.000)             (81.000, 68.000)
+A to B         (19.960, 52.320)             (33.480, 72.320)
+C to D         (67.480, 52.320)             (81.000, 72.320)
 =============  ===========================  ===========================
 
-The boxes held 1,534 cells without the blockages and 131 with them, and the tightest area fell
-to 96%.
+On the outline of 284.04 x 142.02 um the boxes held 1,534 cells without the blockages and 131
+with them, and the tightest area fell to 96% (runs 14 and 15).
 
 3. Pins
 -------
@@ -164,13 +166,13 @@ final DEF.
 =================  ========================================  ================================  ======
 Edge               Ports                                     Span                              Layers
 =================  ========================================  ================================  ======
-West               scan_out, scan_in, scan_en, clk, rst_n,   y = 3.3 to 50.8 um, below the     M4, M6
+West               scan_out, scan_in, scan_en, clk, rst_n,   y = 3.3 to 55.1 um, below the     M4, M6
                    apb_pclk, apb_presetn, APB (102 pins)     loading macros
-Notch, west        s_axis_nrm_tvalid, tready,                y = 73.4 to 100.6 um,             M4, M6
+Notch, west        s_axis_nrm_tvalid, tready,                y = 75.9 to 103.1 um,             M4, M6
                    tdata[31:0] (34 pins)                     from H/2 + 2 um
-Notch, south       s_axis_nrm_tdata[63:32] (32 pins)         x = 144.4 to 171.6 um,            M5, M7
+Notch, south       s_axis_nrm_tdata[63:32] (32 pins)         x = 149.3 to 176.5 um,            M5, M7
                                                              from W/2 + 2 um
-South              m_axis_fwd_* (67 pins)                    x = 214.6 to 254.0 um, 40 um      M5, M7
+South              m_axis_fwd_* (67 pins)                    x = 222.6 to 262.0 um, 40 um      M5, M7
                                                              centred at 0.825 W
 =================  ========================================  ================================  ======
 
@@ -231,25 +233,29 @@ its arm and each M8 strap the full width of its arm.
 =====  ===================================  ===================================
 Net    M9 strap centres (x, um)             M8 strap centres (y, um)
 =====  ===================================  ===================================
-VDD    7.58 + 9k, k = 0 to 30               5.643 + 10.8k, k = 0 to 12
-VSS    3.08 + 9k, k = 0 to 31               2.943 + 10.8k, k = 0 to 12
+VDD    7.58 + 9k, k = 0 to 31               5.643 + 10.8k, k = 0 to 12
+VSS    3.08 + 9k, k = 0 to 32               2.943 + 10.8k, k = 0 to 13
 =====  ===================================  ===================================
 
 Sign-off's static IR drop feeds each rail at points on its M9 straps, listed in the sign-off
 configuration and written from the final DEF by ``scripts/power_sources.tcl``
 (``make power-sources``). The package bumps stand on a 50 um grid for each rail, in rows 50 um
-apart from 10.5 um above the south edge, so the 71 um south-east arm holds two rows, each
-10.5 um from an edge of the arm. Within a row VDD bumps (x = 12.5 + 50k um) and VSS bumps
+apart from 10.5 um above the south edge, so the 73.44 um south-east arm holds two rows, 10.5
+and 12.9 um from its edges. Within a row VDD bumps (x = 12.5 + 50k um) and VSS bumps
 (x = 37.5 + 50k um) alternate 25 um apart. A bump's 16 um pad lands on every M9 strap of its
 rail that runs under it and feeds it over the pad's height, as points 1.6 um apart. A bump
-whose pad leaves the L feeds nothing. On the final DEF this gives 15 VDD bumps on 270 points
-and 12 VSS bumps on 170 points, the table of the sign-off configuration.
+whose pad leaves the L feeds nothing. On the final DEF of section 8 this gives 15 VDD bumps on
+270 points and 13 VSS bumps on 180 points. The sign-off configuration holds the table written
+from the final DEF of run 18 on the outline of 284.04 x 142.02 um: the same VDD points, and 12
+VSS bumps on 170 points. The VSS bump at (137.5, 110.5) um, whose pad crossed the notch's west
+edge on that die, lies inside the west arm on this one and is missing from the table.
 
-On the final layout of section 8 this feed gives a static drop of 2.91% on VDD and 2.80% on VSS
-against 3%, an estimate, since the macros' power rests on their typical-only views. The first
-feed, one point a bump, gave 4.25% and 6.20% on run 14 (run record "IR feed points"). The grid
-passes the connectivity check of every shape and cell on both nets (check ``grid`` of the
-layout check, and sign-off's ``grid``).
+On the final layout of run 18 this feed gave a static drop of 2.91% on VDD and 2.80% on VSS
+against 3%, an estimate, since the macros' power rests on their typical-only views. The drop
+on the layout of section 8 is not measured here. The first feed, one point a bump, gave 4.25%
+and 6.20% on run 14 (run record "IR feed points"). The grid passes the connectivity check of
+every shape and cell on both nets (check ``grid`` of the layout check, and sign-off's
+``grid``).
 
 5. Scan
 -------
@@ -260,8 +266,9 @@ drive ``QN = !D``, so the logic is unchanged. In shift, ``QN = !SI``, so every c
 
 After the first global placement, ``flow/scan_stitch.tcl`` stitches 8 chains by location. Chain 0
 holds the ``apb_pclk`` domain. Chains 1 to 7 hold the ``clk`` domain in seven bands of equal count,
-north to south. Each band is walked as a serpentine of an even number of sub-rows 3 um high, so
-a chain starts and ends at its band's west end, near the scan ports. A flop whose D sees,
+north to south. A chain starts at its band's westmost flop and ends at the next westmost one,
+near the scan ports, and between them walks the rest of the band as a serpentine of an even
+number of sub-rows 3 um high. A flop whose D sees,
 within two gates, a flop of the other domain or an asynchronous reset pin is taken as a
 synchronizer's first stage, and no chain ends on one; 82 such flops were kept off the chain
 ends. Each scan port gets its own buffer. The chain order is written to ``scan_chains.tsv`` in
@@ -273,20 +280,23 @@ last flop.
 =====  ========  =====  ================================
 Chain  Domain    Flops  Ends (x from the west edge, um)
 =====  ========  =====  ================================
-0      apb_pclk  87     22.2 and 11.7
-1      clk       2,262  75.4 and 22.4
-2      clk       2,262  22.1 and 1.6
-3      clk       2,262  1.6 and 1.9
-4      clk       2,262  1.7 and 1.8
-5      clk       2,262  1.8 and 1.9
-6      clk       2,262  1.8 and 3.4
-7      clk       2,259  21.4 and 24.6
+0      apb_pclk  87     1.9 and 1.7
+1      clk       2,262  69.6 and 69.7
+2      clk       2,262  36.0 and 36.5
+3      clk       2,262  3.0 and 3.6
+4      clk       2,262  1.2 and 1.2
+5      clk       2,262  2.3 and 2.8
+6      clk       2,262  2.3 and 2.6
+7      clk       2,259  6.8 and 7.2
 =====  ========  =====  ================================
 
-Chain 1 starts 75.4 um from the west edge, in the channel between C and D: the top sub-row of
-its band holds no flop farther west. In the first full pass at K = 4 the layout check found the
-``scan_en`` tree at 1,030 repeaters over 17,257 pins, with at most 64 loads on a net (run
-record "K = 4 first pass").
+The x is that of the flop's west edge, as the layout check reads it. Chain 1's band is the
+top one, beside the loading macros, and its westmost flops stand in the channel between C and
+D. Every end lies within the layout check's 0.34 ``W`` (99.9 um) of the west edge. When the
+walk's first and last sub-rows set the ends, chains 1 and 7 ended 114.0 and 112.8 um from it
+on this outline (run record "Outline and scan chain ends"). On the placement of run 19 the
+layout check found the ``scan_en`` tree at 1,034 repeaters over 17,257 pins, with at most 64
+loads on a net.
 
 6. Clock tree
 -------------
@@ -302,11 +312,11 @@ SRAM inputs' hold binds. The repair hook then sets ``clock_tree_built``, reads t
 constraints again so the port budgets take their reference pins, and repairs setup and hold
 before legalizing.
 
-On the final layout of section 8, extracted, the core clock's tree has 1,563 buffers and
-inverters and reaches the registers in 384.0 to 409.8 ps at SS and 186.7 to 204.5 ps at FF.
-The SRAM clocks come 55.9 to 131.4 ps ahead of the registers' mean at FF, loading macro 0 the
+On the final layout of section 8, extracted, the core clock's tree has 1,506 buffers and
+inverters and reaches the registers in 386.2 to 422.0 ps at SS and 190.5 to 214.9 ps at FF.
+The SRAM clocks come 60.2 to 138.9 ps ahead of the registers' mean at FF, loading macro 0 the
 earliest, whose nearer nodes all come too late. No hold cell sits on an SRAM input, and their
-worst hold slack at FF is 39.1 ps, an estimate on the macros' typical-only views (run record
+worst hold slack at FF is 60.4 ps, an estimate on the macros' typical-only views (run record
 "Layout reports").
 
 7. ECO
@@ -315,17 +325,22 @@ worst hold slack at FF is 39.1 ps, an estimate on the macros' typical-only views
 The frozen flow ends at the routed database. ``flow/eco.tcl`` (``make eco``) takes a copy of it
 into the flow's ``eco`` variant, removes the fillers, repairs timing on the extracted wires with
 incremental routing, places the fillers again and runs the flow's final stages and GDS merge.
-The margins are 0 ps for setup and 10 ps for hold (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``),
-since timing at the chip's top reads the block's inner hold paths a few ps worse than the
-block alone. Sign-off, the hand-off views and the layout reports take the ECO variant's final
-stage. On the committed flow one round raised the hold slack from 5.1 to 11.1 ps with 1,859
-hold buffers, and setup went from 45.9 to 45.8 ps (run record "ECO on the routed database").
+The repair takes the cell set of the flow's placement, tree and route stages: it bars the cells
+of ``DONT_USE_CELLS`` (``set_dont_use``), among them every ``x1p`` and ``xp`` cell, the HB delay
+cells included, and the ``SDF*``, ``ICG*`` and ``DFFHQx4`` cells, so it buffers with ``BUFx2``
+and ``BUFx4``. The margins are 0 ps for setup and 10 ps for hold (``ECO_SETUP_MARGIN``,
+``ECO_HOLD_MARGIN``), since timing at the chip's top reads the block's inner hold paths a few ps
+worse than the block alone. Sign-off, the hand-off views and the layout reports take the ECO variant's final
+stage. On the committed flow one round raised the hold slack from 5.6 to 11.1 ps with 1,556
+hold buffers and 133 cells resized, and setup stayed at 18.3 ps (run record "ECO on the routed
+database"). The floorplan stage's setup repair runs without the don't-use list, so the final
+layout still holds 8,933 ``xp`` logic cells, none of them from the ECO.
 
 8. Results
 ----------
 
 The figures below come from the netlist of ``make synth`` with 54,431 cells and 15,918
-registers (sha256 ``5a5950e9df99``), through the committed flow (run 17) and the ECO (run 18),
+registers (sha256 ``5a5950e9df99``), through the committed flow (run 19) and the ECO (run 20),
 on 8 threads. Slacks are at SS (0.63 V, 100 C) for setup and FF for hold, with the flow
 constraints, 5% derates and 32 ps of setup uncertainty, on extracted wires. Figures through the
 SRAMs rest on their typical-only views and are estimates. The table gives the figures of the
@@ -334,25 +349,29 @@ final layout.
 ========================================  ===================================
 Figure                                    Value
 ========================================  ===================================
-Outline                                   284.04 x 142.02 um L, 53.8% starting
-Utilization of the final layout           61.3% over the L core without fill
-                                          and decap, 92.6% with them
-Standard-cell area, taps in               10,951.6 um2
-Global route overflow                     17 tracks on 17 gcell edges, 16
-                                          of them over or at the macros
-Detailed route                            376,955 um, 0 markers
-Setup WNS and TNS                         +45.3 ps, 0.0 ps
+Outline                                   293.76 x 146.88 um L, 54.0% starting
+Utilization after placement               55.3% over the L core (run 19)
+Utilization of the final layout           57.1% over the L core without fill
+                                          and decap, 93.3% with them
+Standard-cell area, taps in               10,913.6 um2
+Global route overflow                     1 track on 1 gcell edge, over
+                                          state macro S1
+Detailed route                            368,941 um, 0 markers
+Setup WNS and TNS                         +18.0 ps, 0.0 ps
 Hold WNS                                  +11.1 ps
-SLVT and RVT share of cells               7.5% and 75.9%
+SLVT and RVT share of cells               3.9% and 81.9%
 Registers behind a clock gate             97.8%
-Static IR drop, VDD and VSS               2.91% and 2.80%, estimates
-Whole sign-off 2                          SIGNOFF PASS, 28 checks passed
+Hold cells on the ``scan_en`` tree        2, layout report FAIL
+Static IR drop, VDD and VSS               not measured on this layout
+Whole sign-off                            not run on this layout
 ========================================  ===================================
 
-The table takes the flow's final report for the slacks. Whole sign-off 2 timed the same layout
-in both modes at every corner with 57.8 ps of setup and 11.0 ps of hold slack. The run records
-hold the rest: "K = 4 first pass" (runs 14 and 17, outline, chains and route), "Routing
-overflow" (runs 14 to 17), "First whole sign-off" (its failures and their fixes), "Whole sign-
-off of the first full pass" (sign-off 2), "IR feed points" (the feed trials), "ECO on the
-routed database" (run 18) and "Layout reports" (Vt mix, clock gating, clock tree and hold cells
-of the final layout). The table of all runs is "Layout runs".
+The table takes the flow's final report for the slacks. Whole sign-off 2 timed run 18's
+layout, on the outline of 284.04 x 142.02 um, in both modes at every corner with 57.8 ps of
+setup and 11.0 ps of hold slack and 2.91% and 2.80% of IR drop, and passed. The run records
+hold the rest: "Outline and scan chain ends" (runs 19 and 20, outline, chains, placed timing
+and route), "K = 4 first pass" (runs 14 and 17), "Routing overflow" (runs 14 to 19), "First
+whole sign-off" (its failures and their fixes), "Whole sign-off of the first full pass"
+(sign-off 2), "IR feed points" (the feed trials), "ECO on the routed database" (runs 18 and
+20) and "Layout reports" (Vt mix, clock gating, clock tree and hold cells of the final
+layout). The table of all runs is "Layout runs".

@@ -32,7 +32,9 @@ Two trials in work folders of their own each changed one thing; both went into t
   (record "First whole sign-off"); it also gives M6 tracks back under every M8 strap.
 
 Run 17 is the committed flow with both fixes, on the netlist after the carry stages' change
-(record "K = 4 first pass").
+(record "K = 4 first pass"). Run 19 is the committed flow on the same netlist with the outline
+sized for the scan flops, 293.76 x 146.88 um in place of 284.04 x 142.02 um, and the new chain
+ends (record "Outline and scan chain ends").
 
 The table gives the global route of each run (flow logs ``5_1_grt``). The first count is that
 of global route, the last that after the repair's incremental route.
@@ -45,20 +47,26 @@ Run    Change                        First count  Last count  Tightest area, um 
 16     mouth blockages, 4-row        13 edges     11 edges    (63.8, 63.8) to (66.1, 66.1)        94%
        stacks
 17     committed flow, new netlist   21 edges     17 edges    (180.1, 39.9) to (182.4, 42.2)      94%
+19     outline for the scan flops,   1 edge       1 edge      (182.4, 39.9) to (184.7, 42.2)      93%
+       new chain ends
 =====  ============================  ===========  ==========  ==================================  ========
 
 Every edge in every run is over by one track and has free tracks. Every run left 0 markers after
 detailed routing, and the final setup and hold slacks were positive in each (record "Layout
 runs"). Runs 16 and 17 run the same flow; the six edges between them come from the new netlist
-and the placer's spread from one run to the next.
+and the placer's spread from one run to the next. Run 19's global route reads::
+
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (182.4, 39.9) (184.7, 42.2) um: 93% of what detailed routing
+    can fill; 0.0% of the die is above 100%.
 
 3. What is left
 ---------------
 
-In runs 15 to 17 the tightest area no longer lies at a channel but over a macro: loading macro
+In runs 15 to 17 the tightest area no longer lay at a channel but over a macro: loading macro
 C in runs 15 and 16, state macro S2 in run 17. The congestion report after the repair of run 17
-(``congestion_post_repair_timing.rpt``) lists its 17 edges, all horizontal, each 0.57 um
-across. The table groups them.
+(``congestion_post_repair_timing.rpt``) listed its 17 edges, all horizontal, each 0.57 um
+across. The table groups them, at run 17's macro positions.
 
 =============================  ============  =====  ========  ====================================
 Place                          y (um)        Edges  Tracks    M8 strap row
@@ -74,14 +82,29 @@ Tracks is the edge's capacity. A macro blocks M1 to M4, so over it M6 is the onl
 signal layer. Where an M8 strap crosses an M5 strap, the via stack's M6 pad takes the M6 tracks
 under it, and at a strap row the pads leave 1 to 4 M6 tracks across a gcell. Wires that run
 east or west over a macro at such a row have nowhere else to go. The five edges at B's west
-edge straddle its pin face, where wires from the channel run onto the area over the macro. The
-overflow is no longer at the channels' mouths or at a pin face's access: the router reached
-every macro pin with 0 markers.
+edge straddled its pin face, where wires from the channel run onto the area over the macro.
+
+The same report of run 19 lists one edge, the first kind of run 17's table::
+
+    violation type: Horizontal congestion
+        srcs: net:u_state._263_ net:u_state._445_
+        comment: capacity:1 usage:2 congestion:1
+        bbox = (163.0200, 37.6200) - (163.5900, 38.1900) on Layer -
+
+It lies over state macro S1 (x = 162.0 to 170.4 um), under the VDD strap row of M8 at
+y = 38.04 um, and carries two nets of the state macros' logic. The M8 rows keep their y on the
+larger die, so the loading macros, now 4.32 um higher, still stand under the VSS rows at
+y = 67.74 and 78.54 um, and the edges over them and at B's west edge are gone. The tightest
+area, at 93%, lies at state macro S2's west edge, its pin face. The overflow is no longer at
+the channels' mouths or at a pin face's access: the router reached every macro pin with 0
+markers.
 
 4. Not run or not checked
 -------------------------
 
 No run tried a wider channel, an M8 strap row moved off the macros, or a routing blockage to
-steer the wires over the macros. The cells in the mouth boxes were not counted again for run
-17. Congestion was read from the global router's report only; detailed routing was not checked
-for detours or lengthened nets at these edges.
+steer the wires over the macros. The cells in the mouth boxes were not counted again for runs
+17 and 19. Run 19 changed the outline and the chain ends together, so the fall from 17 edges
+to 1 is not laid to one of them, nor to the placer's spread. Congestion was read from the
+global router's report only; detailed routing was not checked for detours or lengthened nets
+at these edges.
