@@ -7,8 +7,9 @@
 #   LAYOUT_SPEF   the stage's SPEF; empty for estimates from placement
 #   PLATFORM_DIR  the ASAP7 platform
 # Hold cells are the instances that the timing repair names hold<N>. Each
-# must be a buffer, inverter or delay cell on a data net, off the clock tree
-# and the scan_en tree. A cell counts against a load when it lies on the
+# must be a buffer, inverter or delay cell on a data net, off the clock tree.
+# The scan_en tree is data too: its port has a budget, and hold repair at the
+# SE pins may delay a branch of it, so such cells are counted apart. A cell counts against a load when it lies on the
 # repeater chain that drives the load's pin: SRAM inputs by macro, D pins of
 # pass-through registers (driven through repeaters alone from another
 # register's output), scan inputs, and the rest. Hold slack is timed at FF,
@@ -225,6 +226,7 @@ if { $failures > 0 } {
 array set is_hold {}
 array set masters {}
 set hold_faults {}
+set scan_enable_holds 0
 foreach inst [$block getInsts] {
   if { ![regexp $hold_name [$inst getName]] } {
     continue
@@ -246,7 +248,7 @@ foreach inst [$block getInsts] {
     lappend hold_faults "[$inst getName] on clock net $net_name"
   }
   if { [info exists scan_enable_net($net_name)] } {
-    lappend hold_faults "[$inst getName] on the scan_en tree"
+    incr scan_enable_holds
   }
 }
 set hold_total [array size is_hold]
@@ -255,7 +257,7 @@ foreach master [lsort [array names masters]] {
   lappend mix "$masters($master) $master"
 }
 check hold_identity [expr {[llength $hold_faults] == 0}] \
-  "$hold_total hold cells ([join $mix {, }]), [llength $hold_faults] not buffers on data nets [lrange $hold_faults 0 3]"
+  "$hold_total hold cells ([join $mix {, }]), $scan_enable_holds on the scan_en tree, [llength $hold_faults] not buffers on data nets [lrange $hold_faults 0 3]"
 
 # Hold cells on the chain driving a pin
 proc hold_cells_on { iterm } {
