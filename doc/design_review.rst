@@ -93,9 +93,9 @@ The table lists the findings of the first review. Severity S is serious and L is
      - Case analysis ``scan_en = 0`` in the functional mode only. The shift mode and the flow leave it
        free.
      - sign-off timing in shift mode
-     - closed: whole sign-off 2 on run 18, checks ``slack`` 36 of 36 and ``clocks`` 16 of 16 in
-       modes func and shift, hold met at FF, worst hold slack 11.0 ps (run record "Whole sign-off of
-       the first full pass")
+     - closed: whole sign-off 3 (run 21, run 20's layout), checks ``slack`` 36 of 36 and ``clocks``
+       16 of 16 in modes func and shift, hold met at FF, worst hold slack 10.9 ps (table "Layout
+       runs")
    * - DR-10
      - The plan's 8,000 flops leaves out storage and pipeline carry, about 11,000 to 12,500 flops.
      - S
@@ -115,7 +115,7 @@ The table lists the findings of the first review. Severity S is serious and L is
      - L
      - Own behavioural models of both macros, pin for pin with their LEF.
      - sign-off check ``macros``; bench runs
-     - closed: sign-off check ``macros`` 11 of 11 (whole sign-off 2 on run 18); make function,
+     - closed: sign-off check ``macros`` 11 of 11 (whole sign-off 3, run 21); make function,
        commit b972227
    * - L3
      - ``tdata`` and ``tlast`` at 0 while ``tvalid`` is 0 needs a reset output register.
@@ -147,8 +147,8 @@ The table lists the findings of the first review. Severity S is serious and L is
      - L
      - Chain ends sit near the west edge.
      - floorplan check script; sign-off port timing
-     - closed: whole sign-off 2 on run 18 (run record "Whole sign-off of the first full pass"),
-       check ``slack`` 36 of 36 with the port budgets; every chain end within 69.7 um of the west
+     - closed: whole sign-off 3 (run 21, table "Layout runs"), check ``slack`` 36 of 36 with the
+       port budgets; every chain end within 69.7 um of the west
        edge on run 20's final layout, layout check passes its chain and pin side tests (run 19,
        run record "Outline and scan chain ends")
    * - L8
@@ -163,16 +163,16 @@ The table lists the findings of the first review. Severity S is serious and L is
      - L
      - Power is estimated at synthesis and placement before the grid is sized.
      - placement run power estimate; sign-off ``ir``
-     - closed: placement power estimated (run record "First placement"); whole sign-off 2 on run 18,
-       check ``ir`` 2 of 2, VDD 2.91% and VSS 2.79% against 3% at 61.9 mW, estimates on the macros'
-       typical-only views (run record "Whole sign-off of the first full pass")
+     - closed: placement power estimated (run record "First placement"); whole sign-off 3 (run
+       21), check ``ir`` 2 of 2, VDD 2.73% and VSS 2.78% against 3% at 61.8 mW, estimates on the
+       macros' typical-only views (table "Layout runs")
    * - L10
      - M7 via landings exist only where M8 crosses M6, and pass-through registers need hold repair.
      - L
      - Via stacks where straps cross. Hold cells on pass-through registers are counted.
      - power-grid run; clock-tree run hold-cell count
      - closed: grid with stacks where the straps cross, sign-off check ``grid`` 7 of 7 (whole
-       sign-off 2 on run 18); 814 hold cells on 534 pass-through registers counted on run 20 (run
+       sign-off 3, run 21); 814 hold cells on 534 pass-through registers counted on run 20 (run
        record "Layout reports")
 
 3. Second review

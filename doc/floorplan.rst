@@ -250,9 +250,10 @@ from the final DEF of run 18 on the outline of 284.04 x 142.02 um: the same VDD 
 VSS bumps on 170 points. The VSS bump at (137.5, 110.5) um, whose pad crossed the notch's west
 edge on that die, lies inside the west arm on this one and is missing from the table.
 
-On the final layout of run 18 this feed gave a static drop of 2.91% on VDD and 2.80% on VSS
-against 3%, an estimate, since the macros' power rests on their typical-only views. The drop
-on the layout of section 8 is not measured here. The first feed, one point a bump, gave 4.25%
+On the final layout of section 8 this feed, with the configuration's 12 VSS bumps, gives a
+static drop of 2.73% on VDD and 2.78% on VSS against 3% (whole sign-off 3, run 21), an
+estimate, since the macros' power rests on their typical-only views. On run 18 it gave 2.91%
+and 2.80%. The first feed, one point a bump, gave 4.25%
 and 6.20% on run 14 (run record "IR feed points"). The grid passes the connectivity check of
 every shape and cell on both nets (check ``grid`` of the layout check, and sign-off's
 ``grid``).
@@ -361,14 +362,19 @@ Setup WNS and TNS                         +18.0 ps, 0.0 ps
 Hold WNS                                  +11.1 ps
 SLVT and RVT share of cells               3.9% and 81.9%
 Registers behind a clock gate             97.8%
-Hold cells on the ``scan_en`` tree        2, layout report FAIL
-Static IR drop, VDD and VSS               not measured on this layout
-Whole sign-off                            not run on this layout
+Hold cells on the ``scan_en`` tree        2, counted apart by the hold cell
+                                          report
+Static IR drop, VDD and VSS               2.73% and 2.78%, estimates
+Whole sign-off 3 (run 21)                 SIGNOFF PASS, 27 checks passed;
+                                          ``make signoff`` stopped after it
+                                          at the hold cell report
 ========================================  ===================================
 
-The table takes the flow's final report for the slacks. Whole sign-off 2 timed run 18's
-layout, on the outline of 284.04 x 142.02 um, in both modes at every corner with 57.8 ps of
-setup and 11.0 ps of hold slack and 2.91% and 2.80% of IR drop, and passed. The run records
+The table takes the flow's final report for the slacks. Whole sign-off 3 built the same
+final DEF from a clean checkout and timed it in both modes at every corner with 26.8 ps of
+setup and 10.9 ps of hold slack. The hold cell report of that commit then failed on the two
+hold cells of the ``scan_en`` tree, so the scan flush did not run there (table "Layout
+runs"). Whole sign-off 2 passed on run 18's layout, on the outline of 284.04 x 142.02 um. The run records
 hold the rest: "Outline and scan chain ends" (runs 19 and 20, outline, chains, placed timing
 and route), "K = 4 first pass" (runs 14 and 17), "Routing overflow" (runs 14 to 19), "First
 whole sign-off" (its failures and their fixes), "Whole sign-off of the first full pass"

@@ -51,8 +51,8 @@ Hold WNS, FF                    5.1 ps          11.1 ps         5.6 ps          
 Final report, setup and hold    45.3 ps,        45.3 ps,        18.0 ps,        18.0 ps,
                                 5.5 ps          11.1 ps         6.1 ps          11.1 ps
 Endpoints under the margin      52              none            158             none
-Hold buffers added              none            1,859           none            1,556
-Cells resized                   none            398             none            133
+Hold buffers of the ECO         n/a             1,859           n/a             1,556
+Cells resized by the ECO        n/a             398             n/a             133
 HB delay cells in the final     0               2,257           0               0
 DEF
 Standard-cell area, taps in     10,846.6 um2    10,951.6 um2    10,796.6 um2    10,913.6 um2
@@ -90,8 +90,9 @@ its placement, tree and route scripts, calls no ``set_dont_use`` before it.
 
 The repair timed the ECO on its own extraction in the flow mode. Whole sign-off 2 timed run
 18's layout in both modes at every corner and passed, with 57.8 ps of setup and 11.0 ps of
-hold slack (record "Whole sign-off of the first full pass"). Whole sign-off did not run on run
-20's layout here. The SRAM paths rest on the macros' typical-only
+hold slack (record "Whole sign-off of the first full pass"). Whole sign-off 3 (run 21) built
+run 20's final DEF again from a clean checkout and passed, with 26.8 ps of setup and 10.9 ps
+of hold slack (table "Layout runs"). The SRAM paths rest on the macros' typical-only
 views, so their slacks are estimates. No second round or other margin was tried. The floorplan
 stage was not rerun with the don't-use list, so what the ``xp`` cells give or cost in slack
 and area was not measured.

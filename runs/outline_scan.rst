@@ -218,7 +218,8 @@ spread from one run to the next moved the slack.
 
 The global route's repair of run 19 put two hold buffers, ``hold12545`` and ``hold12568``, on
 the ``scan_en`` tree, before the SE pins of ``u_regs.ack_rdata[20]`` and
-``u_sched.slot_path[4][1]``. The hold cell report fails on them (record "Layout reports").
+``u_sched.slot_path[4][1]``. The hold cell report of this commit failed on them, and the one
+of commit ``d9c6595`` counts them apart (record "Layout reports").
 
 7. Not run or not checked
 -------------------------

@@ -36,6 +36,7 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 18    eco         +45.3     0.0        11.1       17 tracks     0      10,951.6    ECO on the routed database
 19    final       +18.0     0.0        6.1        1 track       0      10,796.6    Outline and scan chain ends
 20    eco         +18.0     0.0        11.1       1 track       0      10,913.6    ECO on the routed database
+21    signoff     +26.8     not read   10.9       1 track       0      10,913.6    notes below the table
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -59,3 +60,45 @@ the hand-off take. Run 19's placement gave -46.3 ps and -1,099.5 ps before the t
 ps of hold at SS and 55.3% utilization over the L core. Before run 19, the placement of commit
 ``3c39bc9`` on the new outline failed the layout check on the ends of chains 1 and 7 and was
 not routed; it has no run number (record "Outline and scan chain ends").
+
+Run 21 is whole sign-off 3, ``make signoff`` from a clean checkout of commit ``22262d7`` on 8
+threads for the flow and ``-j 4`` for the sign-off command. Its synthesis gave the same netlist
+(sha256 ``5a5950e9df99``), and its flow and ECO the same final DEF as run 20 (sha256
+``29fdba9d401e``), so its area and overflow are run 20's. Its slacks are the sign-off
+command's, in both modes at SS, TT and FF with extracted parasitics: the worst setup slack in
+the functional mode at SS and the worst hold slack at FF. The command reports no TNS. DRC is
+the sign-off deck's count beyond a stock block's. The command ended::
+
+    SIGNOFF PASS lmm_stepper: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The table gives its main figures.
+
+=========================================  ==================================================
+Figure                                     Value
+=========================================  ==================================================
+Setup WNS, func, SS, TT, FF                +26.8, +214.4, +285.3 ps
+Hold WNS, func, SS, TT, FF                 +25.4, +18.1, +10.9 ps
+Setup WNS, shift, SS                       +5,428.8 ps
+Hold WNS, shift, FF                        +10.9 ps
+Static IR drop, VDD and VSS                2.73% (19.1 mV) and 2.78% (19.4 mV), at most 3%
+Power from the bench's activity            61.8 mW, 48.9 mW of it in the macros
+Bench                                      1.0 cycle per update over the workload's steady state
+Coverage, mutants                          lines and branches 100%, mutants 30 of 30 caught
+Equivalence with the synthesized netlist   15,918 of 15,918 registers, 101 of 101 outputs
+LVS, DRC                                   0 shorts, 0 of 68,567 nets open; 0 markers
+Check time                                 3,615 s; whole ``make signoff`` 76 min 5 s
+=========================================  ==================================================
+
+The worst setup path in the functional mode at SS runs from
+``u_update_corrector.gen_factor[1].operand[3]`` to its ``partial_low[26]``, and the worst hold
+path at FF from ``u_update_corrector.x_out[16]`` to the SI pin of ``x_out[18]``. The static IR
+drop and the power rest on the macros' typical-only views and are estimates. The IR drop was
+fed at the points of the sign-off configuration, which lack one VSS bump of run 20's grid
+(floorplan document, section 4.3). Check ``lock`` found nothing to compare in the clean
+checkout and stood not applicable, where whole sign-off 2 passed it.
+
+After the sign-off command, ``make signoff`` stopped at the layout reports: ``hold-cells``
+failed on two hold buffers on the ``scan_en`` tree (record "Layout reports"), so the
+utilization, the layout cross-check and the scan flush on the final stage did not run. The
+design is therefore not signed off by run 21. The hold cell report of commit ``d9c6595``
+passes on the same DEF; ``make signoff`` has not run again since.
