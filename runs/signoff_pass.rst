@@ -1,18 +1,25 @@
-Whole sign-off of the first full pass
-=====================================
+Whole sign-off
+==============
 
 1. Run
 ------
 
-``signoff run signoff/lmm_stepper.toml -j 4 --record`` ran on commit ``81fe9e0``: the netlist of
-``make synth`` with 54,431 cells and 15,918 registers (sha256 ``5a5950e9df99``), through
-``make eco`` (runs 17 and 18), every check, both modes and the SS, TT and FF corners. It took
-58 min 15 s and ended::
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit ``22262d7`` with an empty
+home folder. It synthesized the RTL (54,431 cells, 15,918 registers, netlist sha256
+``5a5950e9df99``), ran the flow to the routed GDS and the ECO (runs 19 and 20), made the hand-off
+views, and ran ``signoff run signoff/lmm_stepper.toml -j 4 --record``: every check, both modes and
+the SS, TT and FF corners. The sign-off took 60 min and ended::
 
-    SIGNOFF PASS lmm_stepper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lmm_stepper: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The run wrote its figures to ``runs/signoff.csv``, which the sign-off command generates and the
+The clone stands outside the project's own folder, so the lock had nothing to compare. The same
+configuration gave ``lock`` PASS (2 of 2) in the project's folder in the run of section 6. The
+run wrote its figures to ``runs/signoff.csv``, which the sign-off command generates and the
 project commits as it is.
+
+The own checks that ``make signoff`` runs next then ran on the same layout, with the hold cell
+report of commit ``d9c6595``: layout reports, scan flush and the four-state reset check all
+passed (section 5).
 
 2. Checks
 ---------
@@ -22,36 +29,36 @@ The table gives each check's line of the run.
 ===========  ======  =========================================================
 Check        Result  Items and time
 ===========  ======  =========================================================
-rebuilt      N/A     no [[rebuilt]] view is listed
-lock         PASS    2 of 2 items passed, 0 s
 frozen       N/A     the configuration freezes nothing
+lock         N/A     no lock folder beside the clone, so nothing was compared
+rebuilt      N/A     no [[rebuilt]] view is listed
 design       PASS    14 of 14 items passed, 2 s
 antenna      N/A     the kit has no antenna rules
-coverage     PASS    3 of 3 items passed, 53 s
-bench        PASS    12 of 12 items passed, 55 s
-size         PASS    2 of 2 items passed, 60 s
-structure    PASS    7 of 7 items passed, 72 s
-grid         PASS    7 of 7 items passed, 102 s
-placement    PASS    4 of 4 items passed, 106 s
-equiv        PASS    6 of 6 items passed, 467 s
-lvs          PASS    7 of 7 items passed, 543 s
-crossings    PASS    8 of 8 items passed, 550 s
-macros       PASS    11 of 11 items passed, 1184 s
-electrical   PASS    13 of 13 items passed, 1229 s
-parasitics   PASS    3 of 3 items passed, 1231 s
-slack        PASS    36 of 36 items passed, 1236 s
-corners      PASS    11 of 11 items passed, 1236 s
-routing      PASS    5 of 5 items passed, 1705 s
-exceptions   PASS    3 of 3 items passed, 2040 s
-constrained  PASS    19 of 19 items passed, 2041 s
-clocks       PASS    16 of 16 items passed, 2042 s
-sdc          PASS    21 of 21 items passed, 2042 s
-rtl          PASS    7 of 7 items passed, 2219 s
-power        PASS    4 of 4 items passed, 2311 s
-gatesim      PASS    16 of 16 items passed, 2334 s
-ir           PASS    2 of 2 items passed, 2500 s
-mutants      PASS    2 of 2 items passed, 3360 s
-drc          PASS    3 of 3 items passed, 3472 s
+bench        PASS    12 of 12 items passed, 62 s
+coverage     PASS    3 of 3 items passed, 62 s
+placement    PASS    4 of 4 items passed, 63 s
+size         PASS    2 of 2 items passed, 68 s
+structure    PASS    7 of 7 items passed, 80 s
+grid         PASS    7 of 7 items passed, 97 s
+equiv        PASS    6 of 6 items passed, 325 s
+lvs          PASS    7 of 7 items passed, 373 s
+crossings    PASS    8 of 8 items passed, 493 s
+macros       PASS    11 of 11 items passed, 755 s
+parasitics   PASS    3 of 3 items passed, 1034 s
+electrical   PASS    13 of 13 items passed, 1034 s
+slack        PASS    36 of 36 items passed, 1040 s
+corners      PASS    11 of 11 items passed, 1041 s
+routing      PASS    5 of 5 items passed, 1791 s
+power        PASS    4 of 4 items passed, 1905 s
+exceptions   PASS    3 of 3 items passed, 2000 s
+constrained  PASS    19 of 19 items passed, 2001 s
+clocks       PASS    16 of 16 items passed, 2001 s
+sdc          PASS    21 of 21 items passed, 2002 s
+ir           PASS    2 of 2 items passed, 2259 s
+rtl          PASS    7 of 7 items passed, 2284 s
+gatesim      PASS    16 of 16 items passed, 2398 s
+mutants      PASS    2 of 2 items passed, 3473 s
+drc          PASS    3 of 3 items passed, 3615 s
 levels       N/A     no macro is a hardened block with a gds and no netlist
 goals        PASS    1 of 1 items passed, 0 s
 faults       N/A     no [[fault]] is listed for this run
@@ -68,21 +75,22 @@ estimates.
 ======================================  ==============================================
 Figure                                  Value
 ======================================  ==============================================
-Worst setup slack, func, SS             57.8 ps
-Worst setup slack, func, TT and FF      226.3 ps, 293.3 ps
-Worst hold slack, func, FF              11.0 ps (SS 29.6 ps, TT 17.3 ps)
-Worst setup and hold slack, shift       5,427.6 ps at SS, 11.0 ps at FF
+Worst setup slack, func, SS             26.8 ps
+Worst setup slack, func, TT and FF      214.4 ps, 285.3 ps
+Worst hold slack, func, FF              10.9 ps (SS 25.4 ps, TT 18.1 ps)
+Worst setup and hold slack, shift       5,428.8 ps at SS, 10.9 ps at FF
 Timed endpoints                         86,003, of which 510 under 6 exceptions
-Clock insertion, clk, SS and FF         373.9 ps, 213.4 ps (mean at the registers)
-Clock skew, clk                         24.8 ps; port skew 13.7 ps
-Power, TT, sustained workload           61.9 mW: macros 48.9 mW, clock 5.5 mW,
-                                        leakage 1.3 mW
-Static IR drop                          VDD 2.91%, VSS 2.79% (20.3 mV worst)
-Wire length                             376,955 um on M2 to M7, 586,137 vias
-Router and DRC markers                  0 and 0; 36,288 markers in 13 rules that
+Clock insertion, clk                    379.5 ps at SS, 221.5 ps at FF (mean at the
+                                        registers)
+Clock skew, clk                         33.2 ps; port skew 17.8 ps
+Power, TT, sustained workload           61.8 mW: macros 48.9 mW, clock 5.4 mW,
+                                        leakage 1.2 mW
+Static IR drop                          VDD 2.73%, VSS 2.78% (19.4 mV worst)
+Wire length                             368,942 um on M2 to M7, 585,069 vias
+Router and DRC markers                  0 and 0; 39,837 markers in 13 rules that
                                         stock blocks break too, not judged
-Die, core, cells                        40,339 um2 die, 39,424 um2 core box,
-                                        10,825.5 um2 in 64,816 placed cells
+Die, core, cells                        43,147 um2 die, 42,200 um2 core box,
+                                        10,782.4 um2 in 63,886 placed cells
 Bench                                   1.0000 cycles per update over the steady state
 Coverage, mutants                       100% of lines and branches; 30 of 30 and
                                         20 of 20 mutants caught
@@ -92,37 +100,61 @@ Coverage, mutants                       100% of lines and branches; 30 of 30 and
 ----------------------------
 
 The table gives the ten worst setup endpoints of the functional mode at SS, from the sign-off's
-timing of that mode and corner.
+timing of that mode and corner. All lie in the multipliers' partial products and the
+interpolation of the drift-weight unit.
 
-========  ===========================================================  ==================================================
-Slack     Endpoint                                                     Startpoint
-========  ===========================================================  ==================================================
-57.8 ps   ``u_regs.ld_wdata[113]/D``                                   ``u_regs.access_addr[2]``
-79.4 ps   ``u_update_predictor.gen_factor[2].partial_low[24]/D``       ``u_update_predictor.gen_factor[2].loading_operand[1]``
-83.2 ps   ``u_drift_corrector.gen_factor[2].partial_low[18]/D``        ``u_dwu_corrector.w_out[1]``
-84.3 ps   ``u_update_predictor.gen_factor[2].partial_high[27]/D``      ``u_update_predictor.gen_factor[2].loading_operand[15]``
-85.2 ps   ``u_update_predictor.gen_factor[2].partial_high[29]/D``      ``u_update_predictor.gen_factor[2].loading_operand[15]``
-86.5 ps   ``u_dwu_predictor.interpolation_step[26]/D``                 ``u_dwu_predictor.segment_slope[2]``
-86.6 ps   ``u_dwu_predictor.interpolation_step[21]/D``                 ``u_dwu_predictor.segment_slope[2]``
-89.1 ps   ``u_regs.ld_wdata[8]/D``                                     ``u_ldmem.macro_select[0]``
-89.6 ps   ``u_update_corrector.gen_factor[3].partial_high[28]/D``      ``u_update_corrector.gen_factor[3].loading_operand[3]``
-90.1 ps   ``u_update_predictor.gen_factor[2].partial_high[28]/D``      ``u_update_predictor.gen_factor[2].loading_operand[15]``
-========  ===========================================================  ==================================================
+========  =======================================================  ========================================================
+Slack     Endpoint                                                 Startpoint
+========  =======================================================  ========================================================
+26.8 ps   ``u_update_corrector.gen_factor[1].partial_low[26]/D``   ``u_update_corrector.gen_factor[1].operand[3]``
+29.8 ps   ``u_update_corrector.product[0][41]/D``                  ``u_update_corrector.gen_factor[0].partial_high[0]``
+30.2 ps   ``u_update_corrector.gen_factor[1].partial_low[29]/D``   ``u_update_corrector.gen_factor[1].loading_operand[0]``
+31.1 ps   ``u_update_corrector.gen_factor[1].partial_low[18]/D``   ``u_update_corrector.gen_factor[1].loading_operand[0]``
+31.4 ps   ``u_dwu_predictor.interpolation_step[26]/D``             ``u_dwu_predictor.segment_slope[2]``
+33.8 ps   ``u_update_corrector.gen_factor[1].partial_high[24]/D``  ``u_update_corrector.gen_factor[1].loading_operand[14]``
+34.2 ps   ``u_update_corrector.gen_factor[1].partial_low[17]/D``   ``u_update_corrector.gen_factor[1].loading_operand[0]``
+34.3 ps   ``u_drift_predictor.gen_factor[1].product[35]/D``        ``u_drift_predictor.gen_factor[1].partial_low[9]``
+34.7 ps   ``u_update_corrector.gen_factor[1].partial_low[28]/D``   ``u_update_corrector.gen_factor[1].loading_operand[0]``
+35.0 ps   ``u_update_corrector.gen_factor[1].partial_high[26]/D``  ``u_update_corrector.gen_factor[1].loading_operand[14]``
+========  =======================================================  ========================================================
 
-The five worst hold endpoints at FF are scan inputs of neighboring flops in a chain, 11.0 to
-12.2 ps (``u_sched.slot_current[3]/SI`` the worst).
+The three worst hold endpoints at FF are scan inputs of neighboring flops in a chain, 10.9 to
+11.5 ps (``u_update_corrector.x_out[18]/SI`` the worst).
 
-5. Changes after the run
+5. Own checks on the same layout
+--------------------------------
+
+The table gives the project's own checks on the ECO layout of this commit.
+
+==========================  ===============================================================
+Check                       Result
+==========================  ===============================================================
+Vt mix                      PASS: SLVT 3.9%, RVT 81.9% of the standard cells
+Clock gating                PASS: 97.8% of 15,918 registers behind 1,325 clock gates
+Clock report, SS and FF     PASS: SRAM clocks 122.7 to 260.8 ps ahead of the registers' mean
+                            at SS, 60.2 to 138.9 ps at FF (at least 50 ps)
+Hold cells                  PASS: 4,830 hold cells, none on an SRAM input, 2 on the
+                            ``scan_en`` tree; SRAM input hold slack 60.4 ps at FF
+Scan flush                  PASS: 8 chains flushed in 4,549 shifts, 9 macros unchanged
+Four-state reset check      PASS on the RTL and the synthesized netlist
+==========================  ===============================================================
+
+In the clone, the hold cell report of commit ``22262d7`` still failed its identity test on the
+two hold buffers on the ``scan_en`` tree, so ``make signoff`` stopped there. Commit ``d9c6595``
+counts them apart, and the reports above ran with it in the project's folder.
+
+6. Earlier run
+--------------
+
+The first whole sign-off of this configuration ran on commit ``81fe9e0``, on the 284.04 x
+142.02 um outline, and gave SIGNOFF PASS with 28 checks (lock included): setup 57.8 ps at SS,
+hold 11.0 ps at FF, IR drop 2.91%. Its outline began placement at 57.8% of the L core, because it
+counted the flip-flops before the scan swap, and its ECO used delay cells that the flow's stages
+bar. Commits ``1e185cd``, ``3c39bc9`` and ``22262d7`` changed that, and this record's run
+replaces it.
+
+7. Not run or not judged
 ------------------------
 
-The IR feed points of the run came from the generator before it dropped bumps whose pad leaves
-the L: 15 VDD and 13 VSS bumps (180 VSS points), one VSS pad standing over the notch edge at
-(137.5, 110.5) um. The committed configuration has 12 VSS bumps (170 points). ``signoff run
---only ir`` on the same layout with it passed: VDD 2.91%, VSS 2.80%, 958 s.
-
-6. Not run or not judged
-------------------------
-
-The DRC deck ran on 87 of the die's 435 windows, as the sign-off draws them. Antenna rules are
-not part of the kit. The macros are black boxes in DRC and LVS, taken as their LEF pins. The
-own scripts (layout reports, scan flush, reset check) are recorded apart.
+The DRC deck ran on a sample of the die's windows, as the sign-off draws them. Antenna rules are
+not part of the kit. The macros are black boxes in DRC and LVS, taken as their LEF pins.

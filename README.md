@@ -1,0 +1,232 @@
+# lmm_stepper
+
+`lmm_stepper` is the forward-rate path stepper of a LIBOR-market-model Monte Carlo accelerator.
+It evolves the log-forwards of 32 resident paths with a four-factor log-Euler predictor-corrector
+step in spot measure and sustains one forward update per cycle of its 937.5 MHz core clock.
+Normals enter on a 64-bit AXI4-Stream from a generator in the die's notch, updated log-forwards
+leave on a 64-bit AXI4-Stream, and an APB3 register file on a 250 MHz clock configures a run.
+The block is one level, hardened flat on ASAP7 in an L-shaped die with nine SRAM macros.
+The specification, the interface specification and the floorplan are in `doc/`.
+
+<img src="doc/layout.png" width="520" alt="Signed-off layout: L die, four loading macros in the north-west, five state macros in the south-east arm">
+
+The figures in this file come from commit 22262d7 (synthesis, layout and sign-off) and commit d9c6595
+(own layout reports on that layout), and the runs named beside them.
+
+## 1. Targets and results
+
+The sign-off command passes. `make signoff` in a clean clone of commit 22262d7 rebuilt the
+design from the RTL to the GDS with the ECO and gave SIGNOFF PASS: 27 checks passed, every mode
+and corner, in 60 min on 4 cores, and the lock, which a clone has no copy of, was not applicable
+(run record "Whole sign-off", run 21). The same configuration passed the lock in the project's
+folder. `make signoff` then stopped at the hold cell report; with commit d9c6595 the project's
+own checks pass on the same layout, run one by one. `make signoff` has not run in one piece
+since, so the block is not yet signed off by that command. The macros have typical-only timing views and
+a power figure of their own, so slack through them, power and IR drop are estimates.
+
+The table gives each target of the specification against its measured result.
+
+| Target of the specification | Measured | Run |
+|---|---|---|
+| Core clock 937.5 MHz (1,066.7 ps), setup at SS (0.63 V, 100 C) with 5% OCV and 32 ps uncertainty | worst setup slack +26.8 ps; TT +214.4 ps, FF +285.3 ps | whole sign-off |
+| Hold met at FF as well, 10 ps uncertainty | worst hold slack +10.9 ps at FF, +25.4 ps at SS | whole sign-off |
+| APB clock 250 MHz, asynchronous to the core | timed in both modes; 8 of 8 crossing items pass | whole sign-off |
+| Scan shift at 100 MHz, full scan | 15,918 of 15,918 flops on 8 chains; shift setup +5,428.8 ps, hold +10.9 ps | whole sign-off; scan flush |
+| Clock gating throughout | 97.8% of registers behind a clock gate (1,325 gates) | layout reports |
+| I/O budgets: normals 430 ps, output stream 530 ps, APB 1.8 ns | all ports within budget; port skew 17.8 ps | whole sign-off |
+| One forward update per cycle, sustained | 1.0000 cycles per update over the steady state | bench `workload` |
+| Bit-exact to the C model | the bench passes on the RTL, the synthesized and the final netlist | whole sign-off (bench, gatesim) |
+| About 50,000 cells and nine SRAM macros | 54,431 cells at K = 4 (15,918 registers), nine macros | synthesis |
+| Outline: L, 2:1 box, north-east quarter notched, 54% starting utilization | 293.76 x 146.88 um die, 54.0% starting utilization | run 19 |
+| Edges: normals on the notch edges, output on the south edge, APB, clocks and scan on the west | every signal pin on its edge | layout check |
+| Signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, 368,942 um; none on M8 or M9 | whole sign-off |
+| Static IR drop at most 3% per rail | VDD 2.73%, VSS 2.78% (19.4 mV), bumps on a 50 um pitch per rail (estimate) | sign-off `ir` |
+| Vt mix after recovery: SLVT at most 25%, RVT at least 35% of cells | SLVT 3.9%, LVT 14.2%, RVT 81.9% of 63,886 cells | layout reports |
+| DRC and LVS, no class of error beyond a stock block's | 0 DRC markers in judged rules, 0 router markers, LVS 7 of 7 | whole sign-off |
+| Power (no limit) | 61.8 mW at TT on the sustained workload, macros 48.9 mW (estimate) | whole sign-off |
+
+The SRAM clock pins lead the registers' mean arrival by 60.2 to 138.9 ps at FF (at least 50 ps
+asked), and the worst hold slack at an SRAM input is 60.4 ps at FF (layout reports).
+
+## 2. Closed and open
+
+Closed:
+
+- The sign-off command passes on the layout after the ECO (section 1).
+- The flow runs from the RTL to the GDS in one command, `make signoff`, with a saved database a stage.
+- The synthesized and the placed netlist are proved equal to the RTL (eqcheck, 41 s and 42 s).
+- The own checks pass on that layout: layout check, Vt mix, clock gating, clock tree, hold cells,
+  scan flush and the four-state reset check. Each was seen to fail on a bad input (the run
+  records of checks on bad inputs).
+- `make test` passes from a clean clone with an empty home folder: 10 of 10 steps in 14 min 42 s
+  (commit 22262d7).
+- In the clean clone, `make signoff` stopped after the sign-off at the hold cell report, which
+  took two hold buffers on the `scan_en` tree (put in by the repair after global routing) for a
+  fault. Commit d9c6595 counts them apart, and the layout reports, the scan flush and the reset
+  check then passed on the same layout, each run alone.
+
+Open, and weaknesses found:
+
+- Global routing ends with one gcell edge over the derated capacity by one track, with free
+  tracks; the tightest area is at 93% of what detailed routing can fill, and detailed routing
+  has no marker (run 19).
+- The IR drop of 2.78% leaves 0.22 points to the limit, on macro power that is an estimate.
+- The cell count lies 8.9% over the planned 50,000 (section 5).
+- Timing through the macros, the power and the IR drop rest on typical-only macro views.
+- Sign-off's RTL comparison proves 48,263 of 49,141 points and rests 878, multiplier partial
+  products among them, on 20,000 random cycles. eqcheck proves the synthesized and the placed
+  netlist equal to the RTL, and sign-off's equivalence check the final netlist equal to the
+  synthesized one.
+- The DRC deck ran on 87 of the die's 435 windows.
+- The ECO takes hold from 5.6 to 10 ps of margin with 1,556 buffers (run 20). Of the layout's
+  4,830 hold cells, 3,580 sit on scan inputs and none on an SRAM input.
+- The scan flush test checks function only. A chip enable that is wrong on a macro that only
+  reads shows in its enable check, never as a changed word.
+- The hand-off LEF blocks M1 to M9 over the whole L, and its timing models leave out the
+  crossing bounds. Neither has been tried at a chip's top level.
+- Setup slack after the ECO is 18.0 ps in the flow and 26.8 ps at sign-off, against 45.8 ps on
+  the smaller die of the previous pass. The worst paths are multiplier partial products.
+- The flow's stages bar the platform's `xp` cells, but the layout holds 8,933 of them, most of
+  them `INVxp33` from synthesis and from the stock floorplan step's repair.
+- The mutant draw has no survivor now. The carry stages' valid bits only enable their clock
+  gates, so a mutant on them changes no output.
+
+## 3. Tools
+
+The project needs these installed tools. `tools/README.rst` gives their versions and the steps
+that each runs.
+
+| Tool | Use |
+|---|---|
+| `signoff` | sign-off: every check of the hand-off, and the early constraint checks |
+| gatesyn | synthesis |
+| laypnr | placement, clock tree, routing and ECO, as the OPENROAD_EXE of OpenROAD-flow-scripts |
+| Poppy | simulation of the four-state reset check and the scan flush test |
+| eqcheck | equivalence of the synthesized and placed netlists with the RTL |
+| OpenROAD-flow-scripts (`$FLOW_HOME`) | the layout flow, with the ASAP7 platform |
+| OpenROAD (`openroad`) | layout checks, reports and pictures |
+| Verilator | the unit testbenches |
+| KLayout | the GDS merge |
+| gcc, make, python3, tclsh with tcllib | the C model, the build and the scripts |
+
+## 4. Build and test
+
+Every target runs from the repository root and writes to `build/`.
+
+| Command | What it does |
+|---|---|
+| `make test` | the landing checks, as continuous integration runs them (`.ci/run`) |
+| `make signoff` | RTL to GDS with the ECO, the hand-off views, the whole sign-off and the own layout checks |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the signed-off layout in `build/handoff/` |
+| `make function` | sign-off's bench, coverage and mutant checks |
+| `make synth` and `make synth-trials` | synthesis at K = 4, and the trial syntheses at K = 2, 3 and 4 |
+| `make place`, `make final`, `make eco` | the layout flow to placement, to the routed GDS, and the ECO on the routed database |
+| `make layout-reports` | Vt mix, clock gating, clock tree and hold cells of the signed-off layout |
+| `make scan-flush SCAN_STAGE=6_final` | the scan flush test on the signed-off netlist |
+| `make xcheck` | the four-state reset check on the RTL and the synthesized netlist |
+
+`make test` runs these steps and prints a line for each: the C model's tests, the comparison of
+the generated drift-weight table, the unit testbenches, sign-off's lock, design, bench, coverage
+and mutant checks, synthesis, equivalence of the synthesized netlist, the flow to placement with
+the layout check, equivalence of the placed netlist, sign-off's early checks on the placed DEF,
+and the four-state reset check.
+
+## 5. Size by unit and factor count
+
+The plan sets the factor count K within 2 to 4 to the first synthesis nearest 50,000 cells. The
+first synthesis at SS gave 37,814, 45,280 and 53,159 cells for K = 2, 3 and 4 (commit af840b5),
+so K = 4. Registers have since been kept by name for sign-off's RTL comparison, which adds 0.9 to
+2.4% of cells. The table gives the counts of `make synth-trials` on the RTL of commit b972227.
+
+| Unit | Cells, K = 2 | Cells, K = 3 | Cells, K = 4 | Flops, K = 2 | Flops, K = 3 | Flops, K = 4 |
+|---|---:|---:|---:|---:|---:|---:|
+| `lmm_stepper` (top level) | 1,617 | 1,825 | 2,032 | 251 | 285 | 319 |
+| `u_apb` | 149 | 149 | 149 | 83 | 83 | 83 |
+| `u_carry_busy_clear` | 14 | 14 | 14 | 6 | 6 | 6 |
+| `u_carry_drift_c` | 1,494 | 1,944 | 2,394 | 735 | 960 | 1,185 |
+| `u_carry_drift_p` | 1,088 | 1,283 | 1,475 | 540 | 642 | 744 |
+| `u_carry_read` | 323 | 389 | 455 | 160 | 192 | 224 |
+| `u_carry_update_c` | 394 | 394 | 394 | 187 | 187 | 187 |
+| `u_carry_update_p` | 2,037 | 2,588 | 3,155 | 1,048 | 1,348 | 1,648 |
+| `u_carry_weight_c` | 2,048 | 2,672 | 3,296 | 984 | 1,284 | 1,584 |
+| `u_carry_weight_p` | 1,472 | 1,756 | 2,038 | 720 | 856 | 992 |
+| `u_drift_corrector` | 2,174 | 3,366 | 4,656 | 281 | 419 | 557 |
+| `u_drift_predictor` | 2,215 | 3,359 | 4,746 | 281 | 419 | 557 |
+| `u_dwu_corrector` | 1,504 | 1,493 | 1,500 | 134 | 134 | 134 |
+| `u_dwu_predictor` | 1,452 | 1,469 | 1,474 | 134 | 134 | 134 |
+| `u_fwd_out` | 4,400 | 4,397 | 4,429 | 2,662 | 2,662 | 2,662 |
+| `u_ldmem` | 120 | 141 | 160 | 82 | 100 | 118 |
+| `u_nrm_in` | 350 | 419 | 483 | 170 | 234 | 298 |
+| `u_regs` | 1,380 | 1,335 | 1,318 | 267 | 267 | 267 |
+| `u_reset` | 12 | 12 | 12 | 8 | 8 | 8 |
+| `u_sched` | 5,240 | 5,334 | 5,517 | 1,699 | 1,715 | 1,731 |
+| `u_state` | 288 | 282 | 292 | 73 | 73 | 73 |
+| `u_update_corrector` | 3,489 | 5,114 | 6,652 | 391 | 535 | 679 |
+| `u_update_predictor` | 3,122 | 4,580 | 5,950 | 391 | 535 | 679 |
+| `u_x0` | 1,779 | 1,776 | 1,840 | 1,049 | 1,049 | 1,049 |
+| **total** | 38,161 | 46,091 | 54,431 | 12,336 | 14,127 | 15,918 |
+
+At K = 4 the design holds 54,431 cells, 8.9% over the planned 50,000. With the registers kept,
+K = 3 now lies nearer, 3,909 cells under 50,000 against 4,431 over. The design is neither padded
+nor cut to meet the figure.
+
+## 6. Outline, scan and clock
+
+The outline is sized from the synthesized netlist: its cells, each flip-flop at its scan
+flip-flop's area, and the macros, 16,959.4 um2, at 54% over the L core give a 293.76 x 146.88 um
+die, a 2:1 box with its 146.88 x 73.44 um north-east quarter notched, with a 1.08 um core margin
+and a 31,413.5 um2 L core (run 19, 54.0%). After placement the cells and taps take 55.3% of the L
+core (own utilization script). Placed timing at SS in the functional mode, with scan flops, clock
+gates, 5% OCV and 32 ps uncertainty, is -46.3 ps worst and -1,099.5 ps total setup slack, within
+the 5% of the period (-53 ps) that the trial netlist allows; the clock tree's repair and the ECO
+close it.
+
+Scan has 8 chains, stitched by location after global placement, one clock domain each. Each
+chain starts and ends on its band's two westmost flops (run 19). Chain 1's band lies beside the
+loading macros, so its ends stand in the east loading channel.
+
+| Chain | Domain | Flops | Ends, x from the west edge |
+|---|---|---:|---|
+| 0 | apb_pclk | 87 | 2.3 um and 2.3 um |
+| 1 | clk | 2,262 | 70.3 um and 70.3 um |
+| 2 | clk | 2,262 | 36.2 um and 37.1 um |
+| 3 | clk | 2,262 | 3.4 um and 4.2 um |
+| 4 | clk | 2,262 | 1.8 um and 1.9 um |
+| 5 | clk | 2,262 | 2.9 um and 3.0 um |
+| 6 | clk | 2,262 | 2.8 um and 2.9 um |
+| 7 | clk | 2,259 | 7.4 um and 7.5 um |
+
+No chain ends on a synchronizer's first stage. The SRAMs' chip and write enables are held off
+while `scan_en` is 1, and the flush test shows a shift leaves all nine macros' contents
+unchanged. The clock tree puts each SRAM clock pin on its own tap buffer. The core clock's
+insertion delay is 379.5 ps at SS and 221.5 ps at FF, with 33.2 ps of skew (whole sign-off).
+
+## 7. Review
+
+`doc/design_review.rst` holds the review table: every finding of the design review (DR-1 to
+DR-10, L1 to L10) and of the second review, with its answer in the design, the test or run that
+covers it, and its state.
+
+## 8. RTL freeze
+
+The RTL is frozen at commit b972227. That commit is the last RTL change of the first full pass,
+which the sign-off's RTL comparison called for: each carry stage's registers now stand in their
+own block, so the RTL and the netlist name them alike. A later RTL change names its reason (a
+report, a review finding or a failing test) in its commit.
+
+## 9. Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module a file, and `files.f` |
+| `sim/` | behavioural models of the two SRAM macros |
+| `model/` | the bit-exact C model, the drift-weight table generator and the vector generator |
+| `tb/` | the top-level testbench |
+| `tests/` | test cases, unit testbenches, the scan flush test and the four-state reset check |
+| `constraints/` | the constraints of every mode |
+| `flow/` | layout flow settings, hooks, the ECO stage and the hand-off views |
+| `scripts/` | layout checks, reports, the IR feed points and the landing check runner |
+| `tools/` | synthesis, equivalence and tool-specific make includes |
+| `signoff/` | the sign-off configuration and the specification's limits |
+| `runs/` | the table of layout runs and a record of each run that decided something |
+| `doc/` | specification, interface, floorplan, model and design review |
