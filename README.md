@@ -40,7 +40,7 @@ The table gives each target of the specification against its measured result.
 | Outline: L, 2:1 box, north-east quarter notched, 54% starting utilization | 293.76 x 146.88 um die, 54.0% starting utilization | run 19 |
 | Edges: normals on the notch edges, output on the south edge, APB, clocks and scan on the west | every signal pin on its edge | layout check |
 | Signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, 368,942 um; none on M8 or M9 | whole sign-off |
-| Static IR drop at most 3% per rail | VDD 2.73%, VSS 2.78% (19.4 mV), bumps on a 50 um pitch per rail (estimate) | sign-off `ir` |
+| Static IR drop at most 3% per rail | VDD 2.73%, VSS 2.78% (19.4 mV), bumps on a 50 um pitch per rail (estimate); 2.73% and 2.77% with the committed feed points | sign-off `ir` |
 | Vt mix after recovery: SLVT at most 25%, RVT at least 35% of cells | SLVT 3.9%, LVT 14.2%, RVT 81.9% of 63,886 cells | layout reports |
 | DRC and LVS, no class of error beyond a stock block's | 0 DRC markers in judged rules, 0 router markers, LVS 7 of 7 | whole sign-off |
 | Power (no limit) | 61.8 mW at TT on the sustained workload, macros 48.9 mW (estimate) | whole sign-off |
@@ -203,9 +203,34 @@ insertion delay is 379.5 ps at SS and 221.5 ps at FF, with 33.2 ps of skew (whol
 
 ## 7. Review
 
-`doc/design_review.rst` holds the review table: every finding of the design review (DR-1 to
-DR-10, L1 to L10) and of the second review, with its answer in the design, the test or run that
-covers it, and its state.
+The table gives every finding of the design review (DR-1 to DR-10, L1 to L10) and of the second
+review (R2-1, R2-2) in short. `doc/design_review.rst` holds each in full, with the run that closed
+it.
+
+| Id | Failing case | Answer in the design | Covered by | State |
+|---|---|---|---|---|
+| DR-1 | Output credits and busy clear did not cover the latency bound | credit counter in the scheduler, 40-entry FIFO | bench `workload`, `stalls` | closed |
+| DR-2 | Fifteen multipliers on the loading row | normals folded into the projections, 4K multipliers | synthesis by unit; bench bit-exact | closed |
+| DR-3 | A reset of one domain replays or invents an APB transfer | each reset synchronized into both domains, PSLVERR during a core reset | bench `resets` | closed |
+| DR-4 | A paused run counted as idle | configuration, X0 and window writes refused while not idle | bench `pause`, `apb` | closed |
+| DR-5 | Start accepted with N = 0 or NUM_STEPS = 0 | start refused outside 1 <= N <= 40, 1 <= NUM_STEPS <= N | bench `edges` | closed |
+| DR-6 | A window read while running takes the loading macro | window accesses refused unless idle | bench `apb` | closed |
+| DR-7 | Abutted macros block their pin faces | mirrored pairs, every pin face on a channel | layout picture, routing (run 19) | closed |
+| DR-8 | A 50 ps SRAM clock advance at SS is too little at FF | own tap buffer per SRAM clock pin, at least 50 ps ahead at FF | layout reports (run 20) | closed |
+| DR-9 | scan_en held at 1 leaves shift untimed | case analysis scan_en = 0 in func only | sign-off shift timing (run 21) | closed |
+| DR-10 | The plan's flop count was low | cells and flops counted by unit for K = 2, 3, 4 | synthesis trials | closed |
+| L1 | Missing state-read travel stage | cycle 2 registers the read data | bench; timing | closed |
+| L2 | Kit macro models wrong | own models pin for pin with LEF and Liberty | sign-off `macros`; bench | closed |
+| L3 | Output data not 0 while tvalid is 0 | output register reset | bench | closed |
+| L4 | Stray normals beats across runs | exactly PATH_COUNT x NUM_STEPS beats, flush at abort | bench `edges`, `pause` | closed |
+| L5 | Row-count check could never fire | removed | none needed | closed |
+| L6 | Scan shift drives the SRAM enables | enables held off while scan_en is 1 | scan flush test | closed |
+| L7 | Chain ends far from the west edge | chain ends on each band's westmost flops | layout check; sign-off port timing | closed |
+| L8 | Obstruction over a box die's notch | L polygon die | floorplan; hand-off LEF | closed |
+| L9 | No power figure behind the IR budget | power estimated before sizing the grid | sign-off `power`, `ir` | closed |
+| L10 | M7 via landings and pass-through hold cells | via stacks where straps cross; hold cells counted | sign-off `grid`; hold cell report | closed |
+| R2-1 | A held beat after a clear shifts the next run | beats taken only in a run; generator reset after an abort | bench `pause` | closed |
+| R2-2 | Clear during a stalled pause undefined | clear acts as a pause, then aborts to idle | bench `pause` | closed |
 
 ## 8. RTL freeze
 
