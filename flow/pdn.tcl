@@ -7,12 +7,19 @@
 # via stacks where they cross; the stacks' M6 and M7 pads are the only M7
 # shapes. The grid builder makes no stack whose pad would touch a strap of
 # the pad's layer, so each M8 strap lies in a 2.4 um gap between two M6
-# straps, 0.4 um clear of both: VSS in the gap above an M6 VSS strap, VDD
-# in the gap above an M6 VDD strap, every other M6 period. The cut pitch of
-# 0.114 um keeps V6, V7 and V8 cut spacing legal. A stack's M6 pad must be
-# at most 0.64 um tall (rule M6.W.2): across a full 1.6 um M8 strap the
-# first sign-off DRC found 309 pads over it, so a stack takes at most four
-# rows of cuts, centered on the strap.
+# straps: VSS in the gap above an M6 VSS strap, VDD in the gap above an M6
+# VDD strap, in every M6 period. The cut pitch of 0.114 um keeps V6, V7 and
+# V8 cut spacing legal.
+#
+# A stack's M6 pad blocks the M6 tracks across it, and over a macro M6 is
+# the only horizontal signal layer. A stack of four rows of cuts under a
+# 1.6 um M8 strap every 10.8 um left a 0.396 um pad, and one or two of a
+# gcell's nine M6 tracks free at each strap row over the macros; the last
+# global route overflow lay there. M8 straps of 0.8 um every 5.4 um, with
+# two rows of cuts a stack, keep the M8 metal and the cuts per M5 strap
+# and leave a 0.168 um pad, about four tracks blocked in place of eight.
+# Each M5 strap also meets a stack every 5.4 um in place of 10.8 um. A
+# pad must stay at most 0.64 um tall (rule M6.W.2).
 
 # ---------------------------------------------------------------------------
 # Supplies
@@ -29,10 +36,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set rail_width    0.018
 set m5_strap      {0.120  0.072  5.4   0.300}
 set m6_strap      {0.288  2.412  5.4   0.513}
-set m8_strap      {1.600  1.100 10.8   1.863}
+set m8_strap      {0.800  1.900  5.4   2.263}
 set m9_strap      {1.600  2.900  9.0   2.000}
 set stack_pitch   0.114
-set stack_rows    4
+set stack_rows    2
 
 proc add_straps { grid layer strap } {
   lassign $strap width spacing pitch offset
