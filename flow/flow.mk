@@ -45,7 +45,13 @@ flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
 # ---------------------------------------------------------------------------
 # Stale results
 # ---------------------------------------------------------------------------
-# A step's result older than one of its hooks or the configuration goes.
+# A step's result goes when the content of the configuration or of one of
+# its hooks differs from what made it. Each step's result has a stamp file
+# beside it (STEP.inputs) with the sha256 of those files as they were; a
+# result without a stamp goes too. These rules compare no dates. The
+# flow's own makefile still does: a result older than the one before it
+# is made again, and so is the power grid step when PDN_TCL is newer than
+# its result, as it is in a fresh checkout over an earlier build folder.
 FLOW_HOOKS_2_1_floorplan        = flow/outline.tcl flow/floorplan.tcl
 FLOW_HOOKS_2_4_floorplan_pdn    = flow/pdn.tcl
 FLOW_HOOKS_3_1_place_gp_skip_io = flow/scan_swap.tcl
@@ -53,9 +59,16 @@ FLOW_HOOKS_3_3_place_gp         = flow/scan_stitch.tcl
 FLOW_HOOKS_4_1_cts              = flow/cts.tcl flow/repair.tcl flow/parasitics.tcl
 FLOW_STEPS                      = 2_1_floorplan 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp 4_1_cts
 
+flow_inputs_sum = $$(cat $(FLOW_CONFIG) $(FLOW_HOOKS_$(1)) | sha256sum | cut -d' ' -f1)
+
 flow_stale = if [ -f $(FLOW_RESULTS)/$(1).odb ] && \
-	[ -n "$$(find $(FLOW_CONFIG) $(FLOW_HOOKS_$(1)) -newer $(FLOW_RESULTS)/$(1).odb)" ]; then \
-	echo "flow: $(1) is older than its hooks"; rm -f $(FLOW_RESULTS)/$(1).odb; fi
+	[ "$(call flow_inputs_sum,$(1))" != "$$(cat $(FLOW_RESULTS)/$(1).inputs 2>/dev/null)" ]; then \
+	echo "flow: the inputs of $(1) changed"; rm -f $(FLOW_RESULTS)/$(1).odb; fi
+
+# After a stage: each step whose result now exists gets the stamp of the
+# inputs that it was made from.
+flow_stamp = $(foreach step,$(FLOW_STEPS),if [ -f $(FLOW_RESULTS)/$(step).odb ]; then \
+	echo "$(call flow_inputs_sum,$(step))" > $(FLOW_RESULTS)/$(step).inputs; fi;)
 
 .PHONY: flow-inputs
 flow-inputs: flow-netlist
@@ -71,22 +84,27 @@ flow_def = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
 .PHONY: floorplan place cts route final eco
 floorplan: flow-inputs
 	$(FLOW_MAKE) floorplan
+	@$(flow_stamp)
 	$(call flow_def,2_floorplan)
 
 place: flow-inputs
 	$(FLOW_MAKE) place
+	@$(flow_stamp)
 	$(call flow_def,3_place)
 
 cts: flow-inputs
 	$(FLOW_MAKE) cts
+	@$(flow_stamp)
 	$(call flow_def,4_cts)
 
 route: flow-inputs
 	$(FLOW_MAKE) route
+	@$(flow_stamp)
 	$(call flow_def,5_route)
 
 final: flow-inputs
 	$(FLOW_MAKE) finish
+	@$(flow_stamp)
 
 # ECO: the eco variant takes the base variant's routed database, repairs it
 # with flow/eco.tcl and runs the final stages and the GDS merge on it.
