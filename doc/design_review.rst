@@ -76,9 +76,10 @@ The table lists the findings of the first review. Severity S is serious and L is
      - S
      - Loading macros in two mirrored pairs and state macros mirrored, each pin face on a channel.
      - floorplan run: layout picture, global route overflow, pin access
-     - closed: every pin face on a channel in the floorplan's picture; run 19 routed with 0 markers
-       and no unreachable macro pin; its one global route edge over capacity lies over state macro
-       S1, none in a channel (run record "Routing overflow")
+     - closed: every pin face on a channel in the floorplan's picture; runs 19 and 23 routed with
+       0 markers and no unreachable macro pin; run 19's one global route edge over capacity lay
+       over state macro S1, at a via stack of the grid, and run 23's grid left none (run record
+       "Routing overflow")
    * - DR-8
      - A 50 ps SRAM clock advance at SS is about 26 ps at FF, so thousands of hold cells appear.
      - S

@@ -199,7 +199,7 @@ M2     horizontal  0.018     rows         0.54    rows    rails over the M1 rail
 M5     vertical    0.120     0.072        5.4     0.300   straps across the core and the macros
 M6     horizontal  0.288     2.412        5.4     0.513   straps across the core
 M7     none        pads      none         none    none    landings of the M5 to M8 via stacks
-M8     horizontal  1.600     1.100        10.8    1.863   mesh
+M8     horizontal  0.800     1.900        5.4     2.263   mesh
 M9     vertical    1.600     2.900        9.0     2.000   mesh, the block's supply pins
 =====  ==========  ========  ===========  ======  ======  ========================================
 
@@ -216,13 +216,17 @@ stacks where they cross, and the stacks' M6 and M7 pads are the only M7 shapes. 
 builder makes no stack whose pad would touch a strap of the pad's own layer. With M8 over the
 M6 straps the first grid had no stack at all, and the lower grid was cut off from the mesh
 (run record "Power grid via stacks"). Each M8 strap therefore lies in the 2.41 um gap between
-two M6 straps, 0.4 um clear of both. At a pitch of 10.8 um, twice that of M6, each VSS strap
-lies in the gap above an M6 VSS strap and each VDD strap in the gap above an M6 VDD strap.
+two M6 straps, 0.4 um below the upper one. At the pitch of M6, 5.4 um, each VSS strap lies in
+the gap above an M6 VSS strap and each VDD strap in the gap above an M6 VDD strap.
 
 A stack's M6 pad may be at most 0.64 um tall (rule M6.W.2). Across a full 1.6 um M8 strap the
-first whole sign-off found 309 pads 1.536 um tall (run record "First whole sign-off"), so each
-stack takes at most four rows of cuts, centred on the strap, and its M6 pad is 0.396 um tall.
-The shorter pads also leave more M6 tracks to the signals under the M8 straps.
+first whole sign-off found 309 pads 1.536 um tall (run record "First whole sign-off"), and the
+stacks then took at most four rows of cuts, with pads 0.396 um tall. Over a macro M6 is the
+only horizontal signal layer, and such a pad left one or two of a gcell's nine M6 tracks at
+each M8 strap row; the last global route overflow lay there (run record "Routing overflow").
+The grid now has M8 straps of 0.8 um every 5.4 um, in place of 1.6 um every 10.8 um, and two
+rows of cuts a stack. The M8 metal and the cuts per M5 strap stay the same, and each M6 pad is
+0.168 um tall, 0.12 um wide.
 
 4.3 Feed points
 ~~~~~~~~~~~~~~~
@@ -233,8 +237,8 @@ its arm and each M8 strap the full width of its arm.
 =====  ===================================  ===================================
 Net    M9 strap centres (x, um)             M8 strap centres (y, um)
 =====  ===================================  ===================================
-VDD    7.58 + 9k, k = 0 to 31               5.643 + 10.8k, k = 0 to 12
-VSS    3.08 + 9k, k = 0 to 32               2.943 + 10.8k, k = 0 to 13
+VDD    7.58 + 9k, k = 0 to 31               6.043 + 5.4k, k = 0 to 25
+VSS    3.08 + 9k, k = 0 to 32               3.343 + 5.4k, k = 0 to 26
 =====  ===================================  ===================================
 
 Sign-off's static IR drop feeds each rail at points on its M9 straps, listed in the sign-off
@@ -245,18 +249,15 @@ and 12.9 um from its edges. Within a row VDD bumps (x = 12.5 + 50k um) and VSS b
 (x = 37.5 + 50k um) alternate 25 um apart. A bump's 16 um pad lands on every M9 strap of its
 rail that runs under it and feeds it over the pad's height, as points 1.6 um apart. A bump
 whose pad leaves the L feeds nothing. On the final DEF of section 8 this gives 15 VDD bumps on
-270 points and 13 VSS bumps on 180 points. The sign-off configuration holds the table written
-from the final DEF of run 18 on the outline of 284.04 x 142.02 um: the same VDD points, and 12
-VSS bumps on 170 points. The VSS bump at (137.5, 110.5) um, whose pad crossed the notch's west
-edge on that die, lies inside the west arm on this one and is missing from the table.
+270 points and 13 VSS bumps on 180 points, the table that the sign-off configuration holds.
 
-On the final layout of section 8 this feed, with the configuration's 12 VSS bumps, gives a
-static drop of 2.73% on VDD and 2.78% on VSS against 3% (whole sign-off 3, run 21), an
-estimate, since the macros' power rests on their typical-only views. On run 18 it gave 2.91%
-and 2.80%. The first feed, one point a bump, gave 4.25%
-and 6.20% on run 14 (run record "IR feed points"). The grid passes the connectivity check of
-every shape and cell on both nets (check ``grid`` of the layout check, and sign-off's
-``grid``).
+On the final layout of section 8 this feed gives a static drop of 2.44% on VDD and 2.67%
+on VSS against 3% (whole sign-off 5, run 25), an estimate, since the macros' power rests on
+their typical-only views. The grid of 1.6 um M8 straps every 10.8 um gave 2.73% and 2.77% on
+run 20 with the same feed points, and 2.91% and 2.80% on run 18. The first feed, one point a
+bump, gave 4.25% and 6.20% on run 14 (run record "IR feed points"). The grid passes the
+connectivity check of every shape and cell on both nets (check ``grid`` of the layout check,
+and sign-off's ``grid``).
 
 5. Scan
 -------
@@ -341,43 +342,41 @@ layout still holds 8,933 ``xp`` logic cells, none of them from the ECO.
 ----------
 
 The figures below come from the netlist of ``make synth`` with 54,431 cells and 15,918
-registers (sha256 ``5a5950e9df99``), through the committed flow (run 19) and the ECO (run 20),
-on 8 threads. Slacks are at SS (0.63 V, 100 C) for setup and FF for hold, with the flow
-constraints, 5% derates and 32 ps of setup uncertainty, on extracted wires. Figures through the
-SRAMs rest on their typical-only views and are estimates. The table gives the figures of the
-final layout.
+registers (sha256 ``5a5950e9df99``), through the committed flow of commit ``1b3c94a`` (run 23)
+and the ECO (run 24), on 8 threads, and from whole sign-off 5 on that layout (run 25). Slacks
+are at SS (0.63 V, 100 C) for setup and FF for hold, with the flow constraints, 5% derates and
+32 ps of setup uncertainty, on extracted wires. Figures through the SRAMs rest on their
+typical-only views and are estimates. The table gives the figures of the final layout.
 
 ========================================  ===================================
 Figure                                    Value
 ========================================  ===================================
 Outline                                   293.76 x 146.88 um L, 54.0% starting
-Utilization after placement               55.3% over the L core (run 19)
+Utilization after placement               55.3% over the L core (run 23)
 Utilization of the final layout           57.1% over the L core without fill
                                           and decap, 93.3% with them
-Standard-cell area, taps in               10,913.6 um2
-Global route overflow                     1 track on 1 gcell edge, over
-                                          state macro S1
-Detailed route                            368,941 um, 0 markers
-Setup WNS and TNS                         +18.0 ps, 0.0 ps
-Hold WNS                                  +11.1 ps
-SLVT and RVT share of cells               3.9% and 81.9%
+Standard-cell area, taps in               10,913.5 um2
+Global route overflow                     0 gcell edges (run 23)
+Detailed route                            369,141 um, 0 markers
+Setup WNS and TNS, flow                   +26.3 ps, 0.0 ps
+Hold WNS, flow                            +10.8 ps
+Setup and hold WNS, sign-off              +33.7 ps at SS, +10.5 ps at FF
+SLVT and RVT share of cells               4.8% and 81.3%
 Registers behind a clock gate             97.8%
-Hold cells on the ``scan_en`` tree        2, counted apart by the hold cell
-                                          report
-Static IR drop, VDD and VSS               2.73% and 2.78%, estimates
-Whole sign-off 3 (run 21)                 SIGNOFF PASS, 27 checks passed;
-                                          ``make signoff`` stopped after it
-                                          at the hold cell report
+Hold cells                                4,490, none on an SRAM input or on
+                                          the ``scan_en`` tree
+Static IR drop, VDD and VSS               2.44% and 2.67%, estimates
+Whole sign-off 5 (run 25)                 SIGNOFF PASS, 27 checks passed;
+                                          every own check of ``make signoff``
+                                          passed
 ========================================  ===================================
 
-The table takes the flow's final report for the slacks. Whole sign-off 3 built the same
-final DEF from a clean checkout and timed it in both modes at every corner with 26.8 ps of
-setup and 10.9 ps of hold slack. The hold cell report of that commit then failed on the two
-hold cells of the ``scan_en`` tree, so the scan flush did not run there (table "Layout
-runs"). Whole sign-off 2 passed on run 18's layout, on the outline of 284.04 x 142.02 um. The run records
-hold the rest: "Outline and scan chain ends" (runs 19 and 20, outline, chains, placed timing
-and route), "K = 4 first pass" (runs 14 and 17), "Routing overflow" (runs 14 to 19), "First
-whole sign-off" (its failures and their fixes), "Whole sign-off of the first full pass"
-(sign-off 2), "IR feed points" (the feed trials), "ECO on the routed database" (runs 18 and
-20) and "Layout reports" (Vt mix, clock gating, clock tree and hold cells of the final
-layout). The table of all runs is "Layout runs".
+The flow's slacks are those of its final report. Whole sign-off 5 built the same final DEF from
+a clean checkout and timed it in both modes at every corner. The run records hold the rest:
+"Whole sign-off" (sign-off 5 and the own checks after it), "Routing overflow" (runs 14 to 23,
+and the grid of commit ``1b3c94a``), "Outline and scan chain ends" (runs 19 and 20, outline,
+chains, placed timing and route), "K = 4 first pass" (runs 14 and 17), "First whole sign-off"
+(its failures and their fixes), "Whole sign-off of the first full pass" (sign-off 2), "IR feed
+points" (the feed trials), "ECO on the routed database" (runs 18 and 20) and "Layout reports"
+(Vt mix, clock gating, clock tree and hold cells of run 20). The table of all runs is "Layout
+runs".

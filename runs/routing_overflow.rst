@@ -49,9 +49,11 @@ Run    Change                        First count  Last count  Tightest area, um 
 17     committed flow, new netlist   21 edges     17 edges    (180.1, 39.9) to (182.4, 42.2)      94%
 19     outline for the scan flops,   1 edge       1 edge      (182.4, 39.9) to (184.7, 42.2)      93%
        new chain ends
+23     M8 every 5.4 um, 2-row        0 edges      0 edges     (182.4, 38.8) to (184.7, 41.0)      89%
+       stacks
 =====  ============================  ===========  ==========  ==================================  ========
 
-Every edge in every run is over by one track and has free tracks. Every run left 0 markers after
+Every edge in runs 14 to 19 is over by one track and has free tracks. Every run left 0 markers after
 detailed routing, and the final setup and hold slacks were positive in each (record "Layout
 runs"). Runs 16 and 17 run the same flow; the six edges between them come from the new netlist
 and the placer's spread from one run to the next. Run 19's global route reads::
@@ -99,12 +101,51 @@ area, at 93%, lies at state macro S2's west edge, its pin face. The overflow is 
 the channels' mouths or at a pin face's access: the router reached every macro pin with 0
 markers.
 
-4. Not run or not checked
+4. Last fix
+-----------
+
+Run 19's last edge lay in the gcell over S1 from y = 37.62 to 38.19 um, at x = 163.02 to
+163.59 um. The VDD stack of the M5 strap at x = 163.51 um stood there, its M6 pad 0.12 um wide
+and 0.396 um tall (y = 37.845 to 38.241 um, four rows of cuts). With the M6 pitch of 0.064 um
+and its spacing, the pad kept about eight of the gcell's nine M6 tracks, and the two state
+nets that cross the macro row there (``u_state._263_`` from S0's ``rdata_out[35]`` to a read
+multiplexer at x = 201.9 um, and ``u_state._445_``) found one track after the router's
+derating. Every M8 strap row over a macro has such a pad at each M5 strap: the gcells there
+are the only narrow ones on the one horizontal layer over the macros.
+
+Commit ``1b3c94a`` keeps the M8 metal and the cuts but spreads them: M8 straps of 0.8 um every
+5.4 um in place of 1.6 um every 10.8 um, and two rows of cuts a stack in place of four. Each
+M5 strap now meets a stack of its net every 5.4 um, with the same four cuts per 10.8 um, and
+each M6 pad is 0.168 um tall, which keeps about four M6 tracks in place of eight. Each M8 strap
+stays in an M6 gap of its own net, 0.4 um below the M6 strap above it.
+
+Run 23 is the committed flow of that commit on the same netlist, run 24 the ECO on its routed
+database. The table compares the global route of runs 19 and 23 (flow logs ``5_1_grt``).
+
+====================================  ===============================  ===============================
+Figure                                Run 19                           Run 23
+====================================  ===============================  ===============================
+M6 pad of a stack                     0.396 um, four rows of cuts      0.168 um, two rows of cuts
+M8 straps                             1.6 um every 10.8 um a net       0.8 um every 5.4 um a net
+M6 capacity after derating            490,550                          489,647
+Overflow of the first routes          7,214 tracks on 4,511 edges      7,351 tracks on 4,648 edges
+Extra rounds of the router            6, ending at 1 edge              5, ending at 0 edges
+Last count, after every repair        1 edge, 1 track                  0 edges
+Tightest area                         (182.4, 39.9) to (184.7, 42.2),  (182.4, 38.8) to (184.7, 41.0),
+                                      93%                              89%
+Global route wire length              491,078 um                       492,630 um
+Detailed route markers                0                                0
+====================================  ===============================  ===============================
+
+The router's last repair passes wrote no congestion report in run 23, since no edge was over.
+The setup, hold and IR figures of the new grid are in the table "Layout runs" (runs 23 to 25).
+
+5. Not run or not checked
 -------------------------
 
-No run tried a wider channel, an M8 strap row moved off the macros, or a routing blockage to
-steer the wires over the macros. The cells in the mouth boxes were not counted again for runs
-17 and 19. Run 19 changed the outline and the chain ends together, so the fall from 17 edges
-to 1 is not laid to one of them, nor to the placer's spread. Congestion was read from the
-global router's report only; detailed routing was not checked for detours or lengthened nets
-at these edges.
+No run tried a wider channel, or a routing blockage to steer the wires over the macros. The
+cells in the mouth boxes were not counted again for runs 17, 19 and 23. Run 19 changed the
+outline and the chain ends together, so the fall from 17 edges to 1 is not laid to one of them,
+nor to the placer's spread. Run 23 changed the grid alone, on the same netlist and outline as
+run 19. Congestion was read from the global router's report and log only; detailed routing was
+not checked for detours or lengthened nets at these edges.

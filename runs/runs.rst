@@ -5,7 +5,7 @@ Every run took a netlist of ``make synth`` through the flow of ``flow/`` on ASAP
 runs 1 to 9 the one with 45,256 cells (sha256 ``8189a3672c85``), runs 10 to 13 the one with
 45,280 cells (``c9772a7f68c8``), runs 14 to 16 the first one at K = 4, with 54,431 cells and
 15,918 registers (``83045bd36df5``), and runs 17 to 20 the one with the same counts after the
-carry stages' change (``5a5950e9df99``). Slacks are at SS (0.63 V, 100 C) with the flow
+carry stages' change (``5a5950e9df99``), as do runs 22 to 25. Slacks are at SS (0.63 V, 100 C) with the flow
 constraints, 5% derates and 32 ps of setup uncertainty; before the tree with ideal clocks,
 after it with hold at both corners. Wires are estimated from placement up to the tree and
 extracted after detailed routing. Area is the standard-cell area, taps included, macros left
@@ -37,6 +37,10 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 19    final       +18.0     0.0        6.1        1 track       0      10,796.6    Outline and scan chain ends
 20    eco         +18.0     0.0        11.1       1 track       0      10,913.6    ECO on the routed database
 21    signoff     +26.8     not read   10.9       1 track       0      10,913.6    notes below the table
+22    signoff     +26.8     not read   10.9       1 track       0      10,913.6    notes below the table
+23    final       +26.3     0.0        5.0        0 tracks      0      10,798.0    Routing overflow
+24    eco         +26.3     0.0        10.8       0 tracks      0      10,913.5    Routing overflow
+25    signoff     +33.7     not read   10.5       0 tracks      0      10,913.5    Whole sign-off
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -101,4 +105,26 @@ After the sign-off command, ``make signoff`` stopped at the layout reports: ``ho
 failed on two hold buffers on the ``scan_en`` tree (record "Layout reports"), so the
 utilization, the layout cross-check and the scan flush on the final stage did not run. The
 design is therefore not signed off by run 21. The hold cell report of commit ``d9c6595``
-passes on the same DEF; ``make signoff`` has not run again since.
+passes on the same DEF; ``make signoff`` ran in one piece as run 22.
+
+Run 22 is whole sign-off 4, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit ``c929ea6`` with an empty home folder. It built the same netlist and the same final DEF
+as runs 20 and 21 (sha256 ``29fdba9d401e``), gave the same figures as run 21 and SIGNOFF PASS
+with 27 checks passed, and then ran every own check of ``make signoff`` to the end: layout
+reports (Vt mix, clock gating, clock tree at SS and FF, hold cells), utilization, the
+four-state reset check and the scan flush, each PASS. The whole command took 66 min.
+
+Runs 23 and 24 take the grid of commit ``1b3c94a``: M8 straps of 0.8 um every 5.4 um and via
+stacks of two rows of cuts (record "Routing overflow"). Run 23 is the committed flow and run 24
+the ECO on its routed database, in a work folder of its own. Sign-off's slack, electrical,
+routing, grid, LVS and IR checks passed on run 24 (``--only``, 30 min): setup +33.7 ps at SS,
+hold +10.5 ps at FF, IR drop 2.44% on VDD and 2.67% (18.7 mV) on VSS, wire length 369,141 um.
+Run 23's placement gave -45.4 ps and -1,106.3 ps before the tree, with 17.8 ps of hold at SS
+(``make report-place``).
+
+Run 25 is whole sign-off 5, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit ``1b3c94a`` with an empty home folder. It built the same final DEF as run 24 (sha256
+``4e9f97e47ea5``), gave SIGNOFF PASS with 27 checks passed, setup +33.7 ps at SS, hold +10.5 ps
+at FF, IR drop 2.44% and 2.67%, and every own check after it passed; the whole command took
+70 min 10 s (record "Whole sign-off").
+

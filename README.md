@@ -10,84 +10,81 @@ The specification, the interface specification and the floorplan are in `doc/`.
 
 <img src="doc/layout.png" width="520" alt="Signed-off layout: L die, four loading macros in the north-west, five state macros in the south-east arm">
 
-The figures in this file come from commit 22262d7 (synthesis, layout and sign-off) and commit d9c6595
-(own layout reports on that layout), and the runs named beside them.
+The figures in this file come from commit 1b3c94a: its whole sign-off, `make signoff` in a clean
+clone (run 25, record "Whole sign-off" in `runs/`), and the runs named beside them.
 
 ## 1. Targets and results
 
-The sign-off command passes. `make signoff` in a clean clone of commit 22262d7 rebuilt the
-design from the RTL to the GDS with the ECO and gave SIGNOFF PASS: 27 checks passed, every mode
-and corner, in 60 min on 4 cores, and the lock, which a clone has no copy of, was not applicable
-(run record "Whole sign-off", run 21). The same configuration passed the lock in the project's
-folder. `make signoff` then stopped at the hold cell report; with commit d9c6595 the project's
-own checks pass on the same layout, run one by one. `make signoff` has not run in one piece
-since, so the block is not yet signed off by that command. The macros have typical-only timing views and
-a power figure of their own, so slack through them, power and IR drop are estimates.
+The block is signed off. `make signoff` in a clean clone of commit 1b3c94a, with an empty home
+folder, rebuilt the design from the RTL to the GDS with the ECO and the hand-off views, gave
+SIGNOFF PASS (27 checks passed, every mode and corner, 3,328 s on 4 cores), and then passed every
+own check: Vt mix, clock gating, clock tree at SS and FF, hold cells, utilization, the four-state
+reset check and the scan flush (run 25, 70 min 10 s in all). The lock, which a clone has no copy
+of, was not applicable there; `signoff run --only lock` passes in the project's folder. The macros
+have typical-only timing views and a power figure of their own, so slack through them, power and
+IR drop are estimates.
 
 The table gives each target of the specification against its measured result.
 
 | Target of the specification | Measured | Run |
 |---|---|---|
-| Core clock 937.5 MHz (1,066.7 ps), setup at SS (0.63 V, 100 C) with 5% OCV and 32 ps uncertainty | worst setup slack +26.8 ps; TT +214.4 ps, FF +285.3 ps | whole sign-off |
-| Hold met at FF as well, 10 ps uncertainty | worst hold slack +10.9 ps at FF, +25.4 ps at SS | whole sign-off |
+| Core clock 937.5 MHz (1,066.7 ps), setup at SS (0.63 V, 100 C) with 5% OCV and 32 ps uncertainty | worst setup slack +33.7 ps; TT +224.6 ps, FF +291.2 ps | whole sign-off |
+| Hold met at FF as well, 10 ps uncertainty | worst hold slack +10.5 ps at FF, +25.3 ps at SS | whole sign-off |
 | APB clock 250 MHz, asynchronous to the core | timed in both modes; 8 of 8 crossing items pass | whole sign-off |
-| Scan shift at 100 MHz, full scan | 15,918 of 15,918 flops on 8 chains; shift setup +5,428.8 ps, hold +10.9 ps | whole sign-off; scan flush |
-| Clock gating throughout | 97.8% of registers behind a clock gate (1,325 gates) | layout reports |
+| Scan shift at 100 MHz, full scan | 15,918 of 15,918 flops on 8 chains; shift setup +5,427.4 ps, hold +10.5 ps | whole sign-off; scan flush |
+| Clock gating throughout | 97.8% of registers behind a clock gate (1,325 gates) | own check in `make signoff` |
 | I/O budgets: normals 430 ps, output stream 530 ps, APB 1.8 ns | all ports within budget; port skew 17.8 ps | whole sign-off |
 | One forward update per cycle, sustained | 1.0000 cycles per update over the steady state | bench `workload` |
 | Bit-exact to the C model | the bench passes on the RTL, the synthesized and the final netlist | whole sign-off (bench, gatesim) |
 | About 50,000 cells and nine SRAM macros | 54,431 cells at K = 4 (15,918 registers), nine macros | synthesis |
-| Outline: L, 2:1 box, north-east quarter notched, 54% starting utilization | 293.76 x 146.88 um die, 54.0% starting utilization | run 19 |
+| Outline: L, 2:1 box, north-east quarter notched, 54% starting utilization | 293.76 x 146.88 um die, 54.0% starting utilization | runs 19 and 23 |
 | Edges: normals on the notch edges, output on the south edge, APB, clocks and scan on the west | every signal pin on its edge | layout check |
-| Signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, 368,942 um; none on M8 or M9 | whole sign-off |
-| Static IR drop at most 3% per rail | VDD 2.73%, VSS 2.78% (19.4 mV), bumps on a 50 um pitch per rail (estimate); 2.73% and 2.77% with the committed feed points | sign-off `ir` |
-| Vt mix after recovery: SLVT at most 25%, RVT at least 35% of cells | SLVT 3.9%, LVT 14.2%, RVT 81.9% of 63,886 cells | layout reports |
+| Signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, 369,141 um; none on M8 or M9 | whole sign-off |
+| Static IR drop at most 3% per rail | VDD 2.44% (17.1 mV), VSS 2.67% (18.7 mV), bumps on a 50 um pitch per rail (estimate) | whole sign-off |
+| Vt mix after recovery: SLVT at most 25%, RVT at least 35% of cells | SLVT 4.8%, LVT 13.9%, RVT 81.3% of 63,877 cells | own check in `make signoff` |
 | DRC and LVS, no class of error beyond a stock block's | 0 DRC markers in judged rules, 0 router markers, LVS 7 of 7 | whole sign-off |
-| Power (no limit) | 61.8 mW at TT on the sustained workload, macros 48.9 mW (estimate) | whole sign-off |
+| Global route without overflow | 0 gcell edges over capacity; tightest area 89% | run 23 |
+| Power (no limit) | 61.9 mW at TT on the sustained workload, macros 48.9 mW (estimate) | whole sign-off |
 
-The SRAM clock pins lead the registers' mean arrival by 60.2 to 138.9 ps at FF (at least 50 ps
-asked), and the worst hold slack at an SRAM input is 60.4 ps at FF (layout reports).
+The SRAM clock pins lead the registers' mean arrival by 59.8 to 132.7 ps at FF (at least 50 ps
+asked), and the worst hold slack at an SRAM input is 51.4 ps at FF (own checks of run 25).
 
 ## 2. Closed and open
 
 Closed:
 
-- The sign-off command passes on the layout after the ECO (section 1).
-- The flow runs from the RTL to the GDS in one command, `make signoff`, with a saved database a stage.
-- The synthesized and the placed netlist are proved equal to the RTL (eqcheck, 41 s and 42 s).
-- The own checks pass on that layout: layout check, Vt mix, clock gating, clock tree, hold cells,
-  scan flush and the four-state reset check. Each was seen to fail on a bad input (the run
-  records of checks on bad inputs).
-- `make test` passes from a clean clone with an empty home folder: 10 of 10 steps in 14 min 42 s
-  (commit 22262d7).
-- In the clean clone, `make signoff` stopped after the sign-off at the hold cell report, which
-  took two hold buffers on the `scan_en` tree (put in by the repair after global routing) for a
-  fault. Commit d9c6595 counts them apart, and the layout reports, the scan flush and the reset
-  check then passed on the same layout, each run alone.
+- The sign-off command passes on the layout after the ECO, and every own check after it
+  (section 1).
+- The flow runs from the RTL to the GDS in one command, `make signoff`, with a saved database a
+  stage; a stage is redone when its hooks' or the configuration's content changes.
+- Global routing ends with no gcell edge over capacity (run 23). The last edge, over a state
+  macro, came from the via stacks' M6 pads under the M8 straps; the grid now has 0.8 um M8 straps
+  every 5.4 um with two rows of cuts a stack (record "Routing overflow").
+- The synthesized and the placed netlist are proved equal to the RTL (eqcheck, 40 s and 39 s).
+- Each own check was seen to fail on a bad input (the run records of checks on bad inputs).
+- `make test` passes from a clean clone of commit 1b3c94a with an empty home folder: 10 of 10
+  steps in 13 min 15 s.
 
 Open, and weaknesses found:
 
-- Global routing ends with one gcell edge over the derated capacity by one track, with free
-  tracks; the tightest area is at 93% of what detailed routing can fill, and detailed routing
-  has no marker (run 19).
-- The IR drop of 2.78% leaves 0.22 points to the limit, on macro power that is an estimate.
+- The IR drop of 2.67% leaves 0.33 points to the limit, on macro power that is an estimate.
 - The cell count lies 8.9% over the planned 50,000 (section 5).
 - Timing through the macros, the power and the IR drop rest on typical-only macro views.
 - Sign-off's RTL comparison proves 48,263 of 49,141 points and rests 878, multiplier partial
   products among them, on 20,000 random cycles. eqcheck proves the synthesized and the placed
   netlist equal to the RTL, and sign-off's equivalence check the final netlist equal to the
   synthesized one.
-- The DRC deck ran on 87 of the die's 435 windows.
-- The ECO takes hold from 5.6 to 10 ps of margin with 1,556 buffers (run 20). Of the layout's
-  4,830 hold cells, 3,580 sit on scan inputs and none on an SRAM input.
+- The DRC deck ran on 90 of the die's 450 windows.
+- The ECO takes hold from 5.0 to 10 ps of margin with 1,524 buffers (run 24). Of the layout's
+  4,490 hold cells, 3,550 sit on scan inputs and none on an SRAM input.
 - The scan flush test checks function only. A chip enable that is wrong on a macro that only
   reads shows in its enable check, never as a changed word.
 - The hand-off LEF blocks M1 to M9 over the whole L, and its timing models leave out the
   crossing bounds. Neither has been tried at a chip's top level.
-- Setup slack after the ECO is 18.0 ps in the flow and 26.8 ps at sign-off, against 45.8 ps on
-  the smaller die of the previous pass. The worst paths are multiplier partial products.
-- The flow's stages bar the platform's `xp` cells, but the layout holds 8,933 of them, most of
-  them `INVxp33` from synthesis and from the stock floorplan step's repair.
+- Setup slack after the ECO is 26.3 ps in the flow and 33.7 ps at sign-off, 3.2% of the period.
+  The worst paths are multiplier partial products.
+- The flow's stages bar the platform's `xp` cells, but the final layout holds 8,865 of them (fill
+  left out), most of them `INVxp33` from synthesis and from the stock floorplan step's repair.
 - The mutant draw has no survivor now. The carry stages' valid bits only enable their clock
   gates, so a mutant on them changes no output.
 
@@ -176,30 +173,31 @@ The outline is sized from the synthesized netlist: its cells, each flip-flop at 
 flip-flop's area, and the macros, 16,959.4 um2, at 54% over the L core give a 293.76 x 146.88 um
 die, a 2:1 box with its 146.88 x 73.44 um north-east quarter notched, with a 1.08 um core margin
 and a 31,413.5 um2 L core (run 19, 54.0%). After placement the cells and taps take 55.3% of the L
-core (own utilization script). Placed timing at SS in the functional mode, with scan flops, clock
-gates, 5% OCV and 32 ps uncertainty, is -46.3 ps worst and -1,099.5 ps total setup slack, within
-the 5% of the period (-53 ps) that the trial netlist allows; the clock tree's repair and the ECO
-close it.
+core (own utilization script, runs 19 and 23). Placed timing at SS in the functional mode, with
+scan flops, clock gates, 5% OCV and 32 ps uncertainty, is -45.4 ps worst and -1,106.3 ps total
+setup slack (run 23; run 19 gave -46.3 ps and -1,099.5 ps), within the 5% of the period (-53 ps)
+that the trial netlist allows; the clock tree's repair and the ECO close it.
 
 Scan has 8 chains, stitched by location after global placement, one clock domain each. Each
-chain starts and ends on its band's two westmost flops (run 19). Chain 1's band lies beside the
-loading macros, so its ends stand in the east loading channel.
+chain starts and ends on its band's two westmost flops; the table gives the layout check's
+figures on the placement of run 23. Chain 1's band lies beside the loading macros, so its ends
+stand in the east loading channel.
 
 | Chain | Domain | Flops | Ends, x from the west edge |
 |---|---|---:|---|
-| 0 | apb_pclk | 87 | 2.3 um and 2.3 um |
-| 1 | clk | 2,262 | 70.3 um and 70.3 um |
-| 2 | clk | 2,262 | 36.2 um and 37.1 um |
-| 3 | clk | 2,262 | 3.4 um and 4.2 um |
-| 4 | clk | 2,262 | 1.8 um and 1.9 um |
-| 5 | clk | 2,262 | 2.9 um and 3.0 um |
-| 6 | clk | 2,262 | 2.8 um and 2.9 um |
-| 7 | clk | 2,259 | 7.4 um and 7.5 um |
+| 0 | apb_pclk | 87 | 1.8 um and 2.1 um |
+| 1 | clk | 2,262 | 69.6 um and 69.6 um |
+| 2 | clk | 2,262 | 35.7 um and 36.0 um |
+| 3 | clk | 2,262 | 2.7 um and 3.6 um |
+| 4 | clk | 2,262 | 1.5 um and 2.5 um |
+| 5 | clk | 2,262 | 2.5 um and 2.4 um |
+| 6 | clk | 2,262 | 2.5 um and 2.4 um |
+| 7 | clk | 2,259 | 6.9 um and 6.9 um |
 
 No chain ends on a synchronizer's first stage. The SRAMs' chip and write enables are held off
 while `scan_en` is 1, and the flush test shows a shift leaves all nine macros' contents
 unchanged. The clock tree puts each SRAM clock pin on its own tap buffer. The core clock's
-insertion delay is 379.5 ps at SS and 221.5 ps at FF, with 33.2 ps of skew (whole sign-off).
+insertion delay is 379.8 ps at SS and 216.5 ps at FF, with 28.7 ps of skew (whole sign-off).
 
 ## 7. Review
 
@@ -215,9 +213,9 @@ it.
 | DR-4 | A paused run counted as idle | configuration, X0 and window writes refused while not idle | bench `pause`, `apb` | closed |
 | DR-5 | Start accepted with N = 0 or NUM_STEPS = 0 | start refused outside 1 <= N <= 40, 1 <= NUM_STEPS <= N | bench `edges` | closed |
 | DR-6 | A window read while running takes the loading macro | window accesses refused unless idle | bench `apb` | closed |
-| DR-7 | Abutted macros block their pin faces | mirrored pairs, every pin face on a channel | layout picture, routing (run 19) | closed |
-| DR-8 | A 50 ps SRAM clock advance at SS is too little at FF | own tap buffer per SRAM clock pin, at least 50 ps ahead at FF | layout reports (run 20) | closed |
-| DR-9 | scan_en held at 1 leaves shift untimed | case analysis scan_en = 0 in func only | sign-off shift timing (run 21) | closed |
+| DR-7 | Abutted macros block their pin faces | mirrored pairs, every pin face on a channel | layout picture, routing (runs 19 and 23) | closed |
+| DR-8 | A 50 ps SRAM clock advance at SS is too little at FF | own tap buffer per SRAM clock pin, at least 50 ps ahead at FF | clock report (runs 20 and 25) | closed |
+| DR-9 | scan_en held at 1 leaves shift untimed | case analysis scan_en = 0 in func only | sign-off shift timing (runs 21 and 25) | closed |
 | DR-10 | The plan's flop count was low | cells and flops counted by unit for K = 2, 3, 4 | synthesis trials | closed |
 | L1 | Missing state-read travel stage | cycle 2 registers the read data | bench; timing | closed |
 | L2 | Kit macro models wrong | own models pin for pin with LEF and Liberty | sign-off `macros`; bench | closed |
