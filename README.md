@@ -60,10 +60,11 @@ Closed:
 - Global routing ends with no gcell edge over capacity (run 23). The last edge, over a state
   macro, came from the via stacks' M6 pads under the M8 straps; the grid now has 0.8 um M8 straps
   every 5.4 um with two rows of cuts a stack (record "Routing overflow").
-- The synthesized and the placed netlist are proved equal to the RTL (eqcheck, 40 s and 39 s).
+- No sign-off item fails, so the project keeps no `signoff/pending` list.
+- The synthesized and the placed netlist are proved equal to the RTL (eqcheck, 40 s and 42 s).
 - Each own check was seen to fail on a bad input (the run records of checks on bad inputs).
-- `make test` passes from a clean clone of commit 1b3c94a with an empty home folder: 10 of 10
-  steps in 13 min 15 s.
+- `make test` passes from a clean clone of commit 50c2430 with an empty home folder: 10 of 10
+  steps in 13 min 50 s.
 
 Open, and weaknesses found:
 
