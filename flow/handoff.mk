@@ -13,7 +13,7 @@ HANDOFF_GDS      = $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_DIR     := build/handoff
 HANDOFF_WORK    := build/handoff_work
 HANDOFF_DESIGN  := lmm_stepper
-HANDOFF_CORNERS := SS FF
+HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC     := constraints/lmm_stepper.sdc
 
 # Clock ports, and the port that the functional mode holds by case analysis

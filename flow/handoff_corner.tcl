@@ -2,7 +2,7 @@
 # handoff_corner.tcl: parasitics and timing model of one corner
 # ---------------------------------------------------------------------------
 # Usage: the place-and-route tool with -exit, and HANDOFF_ODB,
-# HANDOFF_CORNER (SS or FF), HANDOFF_SDC, HANDOFF_WORK and PLATFORM_DIR set.
+# HANDOFF_CORNER (SS, TT or FF), HANDOFF_SDC, HANDOFF_WORK and PLATFORM_DIR set.
 # One corner a run: with two corners loaded, the fast model takes the
 # slow clock-to-output. The SPEF is extracted as the flow's final report
 # extracts it, read back, and then times the model. HANDOFF_SPEF names a
@@ -26,7 +26,7 @@ foreach flavor {RVT LVT SLVT} {
   }
 }
 
-# The macros have a typical view only, which serves at both corners
+# The macros have a typical view only, which serves at every corner
 foreach macro {fakeram_256x128 fakeregfile_128x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
