@@ -16,6 +16,9 @@ HANDOFF_DESIGN  := lmm_stepper
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC     := constraints/lmm_stepper.sdc
 
+# The top layer of the power grid, whose straps are the supply pins
+HANDOFF_SUPPLY_LAYER := M9
+
 # Clock ports, and the port that the functional mode holds by case analysis
 HANDOFF_CLOCKS  := clk apb_pclk
 HANDOFF_HELD    := scan_en
@@ -63,30 +66,33 @@ $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_WORK)/views
 	tclsh flow/handoff_sdc.tcl $(HANDOFF_SDC) $(HANDOFF_WORK)
 
 # ---------------------------------------------------------------------------
-# Abstract, netlist, outline and ports of the final database
+# Abstract, netlist, outline, ports, layers and supply straps of the final database
 # ---------------------------------------------------------------------------
 
 HANDOFF_DATABASE_FILES = $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORKSTEM).v $(HANDOFF_WORK)/outline.txt \
-	$(HANDOFF_WORK)/ports.tsv $(HANDOFF_WORK)/netlist.txt
+	$(HANDOFF_WORK)/ports.tsv $(HANDOFF_WORK)/netlist.txt $(HANDOFF_WORK)/layers.tsv $(HANDOFF_WORK)/supplies.tsv
 
 $(HANDOFF_DATABASE_FILES) &: $(HANDOFF_ODB) flow/handoff_abstract.tcl
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_DATABASE_FILES)
-	$(HANDOFF_LAYOUT) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	HANDOFF_SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) $(HANDOFF_LAYOUT) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	    || { tail -5 $(HANDOFF_WORK)/abstract.log; rm -f $(HANDOFF_DATABASE_FILES); exit 1; }
 	grep "^handoff_abstract" $(HANDOFF_WORK)/abstract.log
 
 # ---------------------------------------------------------------------------
-# LEF: the abstract cut to the L, with its pins
+# LEF: the abstract cut to the L and clear of its pins, with the supply straps as pins
 # ---------------------------------------------------------------------------
 
 HANDOFF_OUTLINE_TCL := flow/handoff_outline.tcl
 
 $(HANDOFF_STEM).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/outline.txt $(HANDOFF_WORK)/ports.tsv \
+	    $(HANDOFF_WORK)/layers.tsv $(HANDOFF_WORK)/supplies.tsv \
 	    flow/handoff_lef.tcl flow/handoff_check.tcl $(HANDOFF_OUTLINE_TCL)
 	mkdir -p $(HANDOFF_DIR)
-	tclsh flow/handoff_lef.tcl $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/outline.txt $(HANDOFF_WORKSTEM).lef
+	tclsh flow/handoff_lef.tcl $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/outline.txt $(HANDOFF_WORK)/layers.tsv \
+	    $(HANDOFF_WORKSTEM).lef
 	tclsh flow/handoff_check.tcl lef $(HANDOFF_WORKSTEM).lef $(HANDOFF_WORK)/outline.txt $(HANDOFF_WORK)/ports.tsv \
+	    $(HANDOFF_WORK)/layers.tsv $(HANDOFF_WORK)/supplies.tsv $(HANDOFF_SUPPLY_LAYER) \
 	    | tee $(HANDOFF_WORK)/check_lef.txt; test $${PIPESTATUS[0]} -eq 0
 	cp $(HANDOFF_WORKSTEM).lef $@
 

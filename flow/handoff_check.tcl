@@ -1,12 +1,15 @@
 # ---------------------------------------------------------------------------
 # handoff_check.tcl: checks of the abstract and the timing models
 # ---------------------------------------------------------------------------
-# Usage: tclsh flow/handoff_check.tcl lef LEF OUTLINE PORTS
+# Usage: tclsh flow/handoff_check.tcl lef LEF OUTLINE PORTS LAYERS SUPPLIES SUPPLY_LAYER
 #        tclsh flow/handoff_check.tcl liberty LIB PORTS CORNER CLOCKS HELD
 # PORTS is the port list of the final database, one "name direction use
-# loads" a line. CLOCKS are the clock ports, HELD the ports that the functional mode
-# holds by case analysis. Each check prints PASS or FAIL, and the script
-# exits 1 after the first file that fails any.
+# loads" a line. LAYERS gives the routing layers bottom up, one "layer
+# shapes" a line, and SUPPLIES each supply net's highest layer of special
+# wires and its special wires on SUPPLY_LAYER, the layer stated for the
+# supply pins. CLOCKS are the clock ports, HELD the ports that the
+# functional mode holds by case analysis. Each check prints PASS or FAIL,
+# and the script exits 1 after the first file that fails any.
 
 source [file join [file dirname [info script]] handoff_outline.tcl]
 
@@ -43,6 +46,61 @@ proc read_lines { path } {
   return $lines
 }
 
+# Routing layers bottom up, with the count of the block's shapes on each
+proc read_layers { path } {
+  set layers [dict create]
+  foreach line [read_lines $path] {
+    set fields [split $line \t]
+    if {[llength $fields] == 2} {
+      dict set layers {*}$fields
+    }
+  }
+  return $layers
+}
+
+# Supply nets: highest layer of special wires, and straps on the supply layer
+proc read_supplies { path } {
+  set supplies [dict create]
+  foreach line [read_lines $path] {
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      top {
+        dict set supplies [lindex $fields 1] top [lindex $fields 2]
+        dict set supplies [lindex $fields 1] straps {}
+      }
+      strap {
+        dict with supplies [lindex $fields 1] { lappend straps [lrange $fields 2 6] }
+      }
+    }
+  }
+  return $supplies
+}
+
+# Rectangles of the first list that no rectangle of the second equals
+proc unmatched { rectangles references } {
+  set left {}
+  foreach rectangle $rectangles {
+    set found 0
+    foreach reference $references {
+      set equal 1
+      foreach value $rectangle other $reference {
+        if {abs($value - $other) > 0.0005} {
+          set equal 0
+          break
+        }
+      }
+      if {$equal} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend left $rectangle
+    }
+  }
+  return $left
+}
+
 proc sample { names } {
   if {[llength $names] == 0} {
     return none
@@ -53,17 +111,20 @@ proc sample { names } {
 # ---------------------------------------------------------------------------
 # Abstract
 # ---------------------------------------------------------------------------
-proc check_lef { lef_file outline_file ports_file } {
-  set outline [read_outline $outline_file]
-  set inside  [inside_cells $outline]
-  set outside [outside_cells $outline]
-  set ports   [read_ports $ports_file]
+proc check_lef { lef_file outline_file ports_file layers_file supplies_file supply_layer } {
+  set outline  [read_outline $outline_file]
+  set inside   [inside_cells $outline]
+  set outside  [outside_cells $outline]
+  set ports    [read_ports $ports_file]
+  set layers   [read_layers $layers_file]
+  set supplies [read_supplies $supplies_file]
   lassign [bounding_box $outline] box_x1 box_y1 box_x2 box_y2
 
   # Macro, pins and obstructions as written
   set macro ""
   set size {}
   set pins [dict create]
+  set pin_layers [dict create]
   set obstructions [dict create]
   set section ""
   set pin ""
@@ -82,6 +143,7 @@ proc check_lef { lef_file outline_file ports_file } {
         set rectangle [lrange $words 1 4]
         if {$section eq "pin"} {
           dict with pins $pin { lappend shapes $rectangle }
+          dict lappend pin_layers $pin [list $layer $rectangle]
         } elseif {$section eq "obstruction"} {
           dict lappend obstructions $layer $rectangle
         }
@@ -146,7 +208,102 @@ proc check_lef { lef_file outline_file ports_file } {
   check lef_pin_shapes [expr {[llength $empty] == 0 && [llength $outside_pins] == 0}] \
     "no shape on [sample $empty], outside the L on [sample $outside_pins]"
 
-  # Obstructions: none in the notch, each routing layer blocked over both arms
+  # Supply pins: each supply net of the database a pin, with its kind
+  set supply_ports {}
+  dict for {name entry} $ports {
+    if {[lindex $entry 1] in {POWER GROUND}} {
+      lappend supply_ports $name
+    }
+  }
+  set supply_nets [dict keys $supplies]
+  set wrong_supplies {}
+  foreach name $supply_nets {
+    set use [expr {[dict exists $ports $name] ? [lindex [dict get $ports $name] 1] : "none"}]
+    if {![dict exists $pins $name] || [dict get $pins $name direction] ne "INOUT"
+        || [dict get $pins $name use] ne $use || $use ni {POWER GROUND}} {
+      lappend wrong_supplies $name
+    }
+  }
+  check lef_supply_pins [expr {[llength $supply_nets] > 0 && [lsort $supply_nets] eq [lsort $supply_ports]
+      && [llength $wrong_supplies] == 0}] \
+    "supply nets [lsort $supply_nets] of the database, supply ports [lsort $supply_ports]; not an INOUT pin of USE POWER or GROUND: [sample $wrong_supplies]"
+
+  # Supply pins: on the stated layer, the top layer of the net's special wires
+  set off_layer {}
+  set top_layers {}
+  foreach name $supply_nets {
+    set top [dict get $supplies $name top]
+    lappend top_layers "$name $top"
+    if {$top ne $supply_layer} {
+      lappend off_layer "$name (grid top $top)"
+    }
+    foreach strap [dict get $supplies $name straps] {
+      if {[lindex $strap 0] ne $supply_layer} {
+        lappend off_layer "$name (strap on [lindex $strap 0])"
+        break
+      }
+    }
+    set shapes_by_layer [expr {[dict exists $pin_layers $name] ? [dict get $pin_layers $name] : {}}]
+    foreach entry $shapes_by_layer {
+      if {[lindex $entry 0] ne $supply_layer} {
+        lappend off_layer "$name ([lindex $entry 0])"
+        break
+      }
+    }
+  }
+  check lef_supply_layer [expr {[llength $off_layer] == 0}] \
+    "stated layer $supply_layer; top layer of the special wires: [join $top_layers {, }]; off the stated layer: [sample $off_layer]"
+
+  # Supply pins: shapes equal to the special wires on that layer, one for one
+  set strap_detail {}
+  set strap_faults 0
+  foreach name $supply_nets {
+    set straps [lmap strap [dict get $supplies $name straps] {lrange $strap 1 4}]
+    set shapes {}
+    if {[dict exists $pin_layers $name]} {
+      foreach entry [dict get $pin_layers $name] {
+        if {[lindex $entry 0] eq $supply_layer} {
+          lappend shapes [lindex $entry 1]
+        }
+      }
+    }
+    set missing [unmatched $straps $shapes]
+    set extra   [unmatched $shapes $straps]
+    if {[llength $straps] == 0 || [llength $shapes] != [llength $straps]
+        || [llength $missing] > 0 || [llength $extra] > 0} {
+      incr strap_faults
+    }
+    lappend strap_detail "$name [llength $shapes] shapes for [llength $straps] straps, missing [sample $missing], extra [sample $extra]"
+  }
+  check lef_supply_straps [expr {[llength $supply_nets] > 0 && $strap_faults == 0}] [join $strap_detail {; }]
+
+  # Pin access: no obstruction on a pin's layer over the pin, and none on
+  # a routing layer above over a supply pin
+  set routing [dict keys $layers]
+  set level [lsearch -exact $routing $supply_layer]
+  set above [expr {$level < 0 ? {} : [lrange $routing $level+1 end]}]
+  set covered_pins {}
+  dict for {name entries} $pin_layers {
+    foreach entry $entries {
+      lassign $entry layer shape
+      set blocking [list $layer]
+      if {$name in $supply_nets} {
+        lappend blocking {*}$above
+      }
+      foreach layer $blocking {
+        if {[dict exists $obstructions $layer]
+            && [llength [clip_rectangle $shape [dict get $obstructions $layer]]] > 0} {
+          lappend covered_pins "$name ($layer)"
+          break
+        }
+      }
+    }
+  }
+  set covered_pins [lsort -unique $covered_pins]
+  check lef_pin_access [expr {$level >= 0 && [llength $covered_pins] == 0}] \
+    "routing layers above $supply_layer: [expr {[llength $above] ? $above : {none}}]; pins under an obstruction: [sample $covered_pins]"
+
+  # Obstructions: none in the notch
   set in_notch {}
   dict for {layer rectangles} $obstructions {
     foreach rectangle $rectangles {
@@ -159,27 +316,39 @@ proc check_lef { lef_file outline_file ports_file } {
   check lef_notch [expr {[llength $in_notch] == 0}] \
     "[llength $outside] notch part(s) of the box; layers with an obstruction there: [sample $in_notch]"
 
+  # Obstructions and pins together cover the L on every routing layer up
+  # to the supply layer, and on any above it that the block draws on
+  set covered_layers {}
   set open_layers {}
-  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    set rectangles [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
-    foreach cell $inside {
-      set covered 0
-      foreach rectangle $rectangles {
-        set piece [overlap $rectangle $cell]
-        if {$piece ne {} && abs([area $piece] - [area $cell]) < 1e-6} {
-          set covered 1
-          break
+  dict for {layer count} $layers {
+    if {$count == 0 && ($level < 0 || [lsearch -exact $routing $layer] > $level)} {
+      continue
+    }
+    lappend covered_layers $layer
+    set cover [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+    dict for {name entries} $pin_layers {
+      foreach entry $entries {
+        if {[lindex $entry 0] eq $layer} {
+          lappend cover [lindex $entry 1]
         }
       }
-      if {!$covered} {
-        lappend open_layers $layer
+    }
+    foreach cell $inside {
+      set local [lsort -decreasing -command compare_area [clip_rectangle $cell $cover]]
+      set remaining [subtract_rectangles [list $cell] $local]
+      if {[llength $remaining] > 0} {
+        lappend open_layers "$layer {[lindex $remaining 0]}"
         break
       }
     }
   }
   set parts [llength $inside]
-  check lef_outline [expr {[llength $open_layers] == 0}] \
-    "M1 to M9 blocked over the $parts parts of the L; not blocked on [sample $open_layers]"
+  check lef_outline [expr {[llength $covered_layers] > 0 && [llength $open_layers] == 0}] \
+    "[llength $covered_layers] routing layers ([lindex $covered_layers 0] to [lindex $covered_layers end]) covered by obstructions and pins over the $parts parts of the L; open on [sample $open_layers]"
+}
+
+proc compare_area { first second } {
+  return [expr {[area $first] < [area $second] ? -1 : [area $first] > [area $second] ? 1 : 0}]
 }
 
 # ---------------------------------------------------------------------------
@@ -316,7 +485,7 @@ proc check_liberty { lib_file ports_file corner clocks held } {
 # Run
 # ---------------------------------------------------------------------------
 switch -- $kind {
-  lef     { check_lef {*}[lrange $argv 1 3] }
+  lef     { check_lef {*}[lrange $argv 1 6] }
   liberty { check_liberty {*}[lrange $argv 1 5] }
   default {
     puts stderr "handoff_check: kind '$kind' is neither lef nor liberty"

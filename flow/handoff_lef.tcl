@@ -1,14 +1,20 @@
 # ---------------------------------------------------------------------------
-# handoff_lef.tcl: abstract obstructions cut to the L outline
+# handoff_lef.tcl: abstract obstructions cut to the L outline and the pins
 # ---------------------------------------------------------------------------
-# Usage: tclsh flow/handoff_lef.tcl ABSTRACT OUTLINE LEF
+# Usage: tclsh flow/handoff_lef.tcl ABSTRACT OUTLINE LAYERS LEF
 # A LEF macro is a rectangle, and the abstract blocks every layer over the
 # whole of it, the notch included. The generator sits in the notch, so each
 # obstruction is cut to the parts that lie inside the die outline. The
 # kit's technology LEF has no OVERLAP layer, so the L is given by the
-# obstructions alone. Pins and the rest of the file are kept as they are.
+# obstructions alone.
+# The abstract also blocks each pin's own layer over the pin, and a routing
+# layer above the grid on which the block draws nothing. The integrating
+# level lands on the supply pins from above, so each obstruction is cut
+# clear of every pin shape on its layer, and a routing layer with no shape
+# of the block (LAYERS, one "layer shapes" a line) gets no obstruction.
+# Pins and the rest of the file are kept as they are.
 
-lassign $argv abstract_file outline_file lef_file
+lassign $argv abstract_file outline_file layers_file lef_file
 source [file join [file dirname [info script]] handoff_outline.tcl]
 
 set outline [read_outline $outline_file]
@@ -19,13 +25,52 @@ set channel [open $abstract_file r]
 set lines [split [read $channel] \n]
 close $channel
 
+# Routing layers without a shape of the block
+set free_layers {}
+set channel [open $layers_file r]
+foreach line [split [read $channel] \n] {
+  set fields [split $line \t]
+  if {[llength $fields] == 2 && [lindex $fields 1] == 0} {
+    lappend free_layers [lindex $fields 0]
+  }
+}
+close $channel
+
+# ---------------------------------------------------------------------------
+# Pin shapes by layer
+# ---------------------------------------------------------------------------
+set pin_shapes [dict create]
+set section ""
+set layer ""
+foreach line $lines {
+  set words [regexp -inline -all {\S+} $line]
+  switch -- [lindex $words 0] {
+    PIN   { set section pin }
+    OBS   { set section obstruction }
+    LAYER { set layer [lindex $words 1] }
+    RECT {
+      if {$section eq "pin"} {
+        dict lappend pin_shapes $layer [lrange $words 1 4]
+      }
+    }
+    POLYGON {
+      puts stderr "handoff_lef: a polygon in a $section, which this script does not cut"
+      exit 1
+    }
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Obstructions
 # ---------------------------------------------------------------------------
 set written {}
 set in_obstructions 0
+set layer ""
+set skip_layer 0
 set cut 0
 set dropped 0
+set cleared 0
+set freed {}
 foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obstructions 1
@@ -37,8 +82,20 @@ foreach line $lines {
     lappend written $line
     continue
   }
-  if {!$in_obstructions || [regexp {^\s*LAYER\s} $line]} {
+  if {!$in_obstructions} {
     lappend written $line
+    continue
+  }
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    set skip_layer [expr {$layer in $free_layers}]
+    if {$skip_layer} {
+      lappend freed $layer
+    } else {
+      lappend written $line
+    }
+    continue
+  }
+  if {$skip_layer} {
     continue
   }
 
@@ -47,17 +104,28 @@ foreach line $lines {
     puts stderr "handoff_lef: obstruction line not understood: $line"
     exit 1
   }
-  # A rectangle clear of the notch stays as it is
   set rectangle [list $x1 $y1 $x2 $y2]
-  if {[llength [clip_rectangle $rectangle $outside]] == 0} {
+  set layer_pins [expr {[dict exists $pin_shapes $layer] ? [dict get $pin_shapes $layer] : {}}]
+  set touches_notch [expr {[llength [clip_rectangle $rectangle $outside]] > 0}]
+  set touches_pin [expr {[llength [clip_rectangle $rectangle $layer_pins]] > 0}]
+
+  # A rectangle clear of the notch and of the pins stays as it is
+  if {!$touches_notch && !$touches_pin} {
     lappend written $line
     continue
   }
-  set pieces [clip_rectangle $rectangle $inside]
-  if {[llength $pieces] == 0} {
-    incr dropped
-  } else {
-    incr cut
+  set pieces [list $rectangle]
+  if {$touches_notch} {
+    set pieces [clip_rectangle $rectangle $inside]
+    if {[llength $pieces] == 0} {
+      incr dropped
+    } else {
+      incr cut
+    }
+  }
+  if {$touches_pin} {
+    set pieces [subtract_rectangles $pieces $layer_pins]
+    incr cleared
   }
   foreach piece $pieces {
     lappend written "${indent}RECT  [join [lmap value $piece {format_um $value}] { }] ;"
@@ -67,4 +135,5 @@ foreach line $lines {
 set channel [open $lef_file w]
 puts -nonewline $channel [join $written \n]
 close $channel
-puts "handoff_lef: $cut obstructions cut to the outline, $dropped inside the notch left out"
+puts "handoff_lef: $cut obstructions cut to the outline, $dropped inside the notch left out,\
+$cleared cleared of the pins, no obstruction on [expr {[llength $freed] ? $freed : {no layer}}]"

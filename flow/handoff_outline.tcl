@@ -1,10 +1,10 @@
 # ---------------------------------------------------------------------------
-# handoff_outline.tcl: die outline procedures for the hand-off views
+# handoff_outline.tcl: outline and rectangle procedures for the hand-off views
 # ---------------------------------------------------------------------------
 # Sourced by handoff_lef.tcl and handoff_check.tcl. The outline is a
 # rectilinear polygon, one "x y" point in um a line. The grid of its x and
 # y values splits the bounding box into cells that lie wholly inside or
-# wholly outside it.
+# wholly outside it. Rectangles are {x1 y1 x2 y2} lists in um.
 
 proc read_outline { path } {
   set channel [open $path r]
@@ -102,6 +102,44 @@ proc clip_rectangle { rectangle cells } {
     }
   }
   return $pieces
+}
+
+# A rectangle less another: up to four pieces, full-height strips left and
+# right of the cut and the parts below and above it
+proc subtract_rectangle { rectangle cut } {
+  if {[overlap $rectangle $cut] eq {}} {
+    return [list $rectangle]
+  }
+  lassign $rectangle x1 y1 x2 y2
+  lassign $cut cx1 cy1 cx2 cy2
+  set pieces {}
+  if {$cx1 > $x1} {
+    lappend pieces [list $x1 $y1 $cx1 $y2]
+  }
+  if {$cx2 < $x2} {
+    lappend pieces [list $cx2 $y1 $x2 $y2]
+  }
+  set middle_x1 [expr {max($x1, $cx1)}]
+  set middle_x2 [expr {min($x2, $cx2)}]
+  if {$cy1 > $y1} {
+    lappend pieces [list $middle_x1 $y1 $middle_x2 $cy1]
+  }
+  if {$cy2 < $y2} {
+    lappend pieces [list $middle_x1 $cy2 $middle_x2 $y2]
+  }
+  return $pieces
+}
+
+# Rectangles less every cut
+proc subtract_rectangles { rectangles cuts } {
+  foreach cut $cuts {
+    set remaining {}
+    foreach rectangle $rectangles {
+      lappend remaining {*}[subtract_rectangle $rectangle $cut]
+    }
+    set rectangles $remaining
+  }
+  return $rectangles
 }
 
 # Shortest decimal text of a length in um, to the database's nanometre
