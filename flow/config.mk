@@ -40,11 +40,13 @@ export GDS_ALLOW_EMPTY     = fake.*
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# The L outline is sized in the outline hook from the netlist's cell and
-# macro area. OUTLINE_HEIGHT fixes it instead, once the outline is frozen.
+# The L outline is frozen with the RTL (commit b972227): a 293.76 x 146.88 um
+# box with its north-east quarter notched, the netlist at 54% of the core.
+# The outline hook fails where a netlist no longer fits at 54% or less.
+# Without OUTLINE_HEIGHT the hook sizes the outline from the netlist.
 export OUTLINE_UTILIZATION = 54
 export OUTLINE_MARGIN      = 1.08
-export OUTLINE_HEIGHT      ?=
+export OUTLINE_HEIGHT      ?= 146.88
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/outline.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/floorplan.tcl
@@ -69,7 +71,16 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 5
+# Setup margin of the repairs at the floorplan, tree and global route stages,
+# in ps. With 0 ps the routed layout met setup at SS by 16.2 ps in the flow
+# and 22.8 ps at sign-off (run 26); with 30 ps by 56.3 ps and 62.9 ps (run 27).
+export SETUP_SLACK_MARGIN     = 30
+
+# Hold margin of the repairs at the tree and global route stages, in ps: the
+# routed ECO's 10 ps, plus 5 ps that an endpoint near the margin loses from
+# the tree stage to the routed database (run 23 at FF: at most 6.6 ps on a
+# scan input and 4.6 ps on a register's D, 99% of them under 2.7 ps).
+export HOLD_SLACK_MARGIN      = 15
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -81,6 +92,7 @@ export MAX_ROUTING_LAYER      = M7
 # ---------------------------------------------------------------------------
 # ECO on the routed database
 # ---------------------------------------------------------------------------
-# Slack margins of the routed repair, in ps.
+# Slack margins of the routed repair, in ps. The hold repair pads only the
+# endpoints under the margin.
 export ECO_SETUP_MARGIN       = 0
 export ECO_HOLD_MARGIN        = 10

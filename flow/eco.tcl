@@ -33,9 +33,13 @@ remove_fillers
 # the chip's top reads a block's inner hold paths a few ps worse than the
 # block alone does. The repair extracts the routed wires first and logs the
 # slacks it starts from (RCX-0910) and those of each round it keeps.
+# -hold_missed_only keeps the hold repair to the endpoints under the margin:
+# without it the repair also pads those that meet it narrowly (run 24: 1,417
+# scan inputs padded, 111 of them under 10 ps).
 repair_routed_timing \
   -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -hold_args [list -hold_missed_only] \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # ---------------------------------------------------------------------------

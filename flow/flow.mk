@@ -16,8 +16,13 @@ FLOW_NETLIST  ?= build/synth/lmm_stepper.v
 FLOW_SDC      ?= constraints/lmm_stepper.sdc
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
-# line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# line. Barred cells never stand in the layout: the platform's xp and x1p
+# cells, and DFFHQx4, which has no scan twin. Scan flops and clock gates
+# stand in it by design (the scan swap's, synthesis's) and are kept from the
+# repairs alone. The fill cells are xp cells too, laid by the filler step
+# from the platform's list; the layout check leaves them out.
+FLOW_BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+FLOW_DONT_USE     := $(FLOW_BARRED_CELLS) SDF* ICG*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
@@ -56,7 +61,7 @@ FLOW_HOOKS_2_1_floorplan        = flow/outline.tcl flow/floorplan.tcl
 FLOW_HOOKS_2_4_floorplan_pdn    = flow/pdn.tcl
 FLOW_HOOKS_3_1_place_gp_skip_io = flow/scan_swap.tcl
 FLOW_HOOKS_3_3_place_gp         = flow/scan_stitch.tcl
-FLOW_HOOKS_4_1_cts              = flow/cts.tcl flow/repair.tcl flow/parasitics.tcl
+FLOW_HOOKS_4_1_cts              = flow/cts.tcl flow/repair.tcl flow/scan_reorder.tcl flow/parasitics.tcl
 FLOW_STEPS                      = 2_1_floorplan 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp 4_1_cts
 
 flow_inputs_sum = $$(cat $(FLOW_CONFIG) $(FLOW_HOOKS_$(1)) | sha256sum | cut -d' ' -f1)
@@ -116,7 +121,7 @@ eco: final
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/
 	$(FLOW_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
-	cp $(FLOW_RESULTS)/scan_chains.tsv $(FLOW_ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/scan_chains_tree.tsv $(FLOW_ECO_RESULTS)/scan_chains.tsv
 
 # ---------------------------------------------------------------------------
 # Own checks, picture and early sign-off on the stage DEFs
@@ -124,17 +129,21 @@ eco: final
 FLOW_VIEW = FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit
 
 # A check passes only when the script ran to its end and counted no failure.
-flow_check = LAYOUT_DEF=$(FLOW_RESULTS)/$(1).def LAYOUT_STAGE=$(2) \
+flow_check = LAYOUT_DEF=$(1) LAYOUT_STAGE=$(2) LAYOUT_BARRED_CELLS='$(FLOW_BARRED_CELLS)' \
 	$(FLOW_VIEW) scripts/check_layout.tcl > $(FLOW_WORK)/check_$(2).txt 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|Error|  chain|[0-9]+ failed)' $(FLOW_WORK)/check_$(2).txt; \
 	test $$status -eq 0 && grep -q '^0 failed' $(FLOW_WORK)/check_$(2).txt
 
-.PHONY: check-floorplan check-place utilization layout-picture early-place
+.PHONY: check-floorplan check-place check-final utilization layout-picture early-place
 check-floorplan: floorplan
-	$(call flow_check,2_floorplan,floorplan)
+	$(call flow_check,$(FLOW_RESULTS)/2_floorplan.def,floorplan)
 
 check-place: place
-	$(call flow_check,3_place,place)
+	$(call flow_check,$(FLOW_RESULTS)/3_place.def,place)
+
+# The signed-off layout, read as the flow left it: this target runs no stage.
+check-final:
+	$(call flow_check,$(FLOW_SIGNOFF_RESULTS)/6_final.def,final)
 
 utilization: place
 	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def \

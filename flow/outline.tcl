@@ -1,10 +1,19 @@
 # ---------------------------------------------------------------------------
-# outline.tcl: L-shaped die and core sized from the netlist
+# outline.tcl: the flow's cell set and the L-shaped die and core
 # ---------------------------------------------------------------------------
-# The die is a W x H box (W = 2H) with its north-east quarter removed. The
-# core is the L inset by the margin on every edge, notch edges included.
-# H steps by 0.54 um, so both arms hold whole rows of 0.27 um and both widths
-# whole sites of 0.054 um.
+# Runs before the floorplan step's own work. The die is a W x H box (W = 2H)
+# with its north-east quarter removed. The core is the L inset by the margin
+# on every edge, notch edges included. H steps by 0.54 um, so both arms hold
+# whole rows of 0.27 um and both widths whole sites of 0.054 um. With the
+# RTL frozen the outline is fixed (OUTLINE_HEIGHT), and this hook only
+# checks that the netlist still fits at the starting utilization or less;
+# without OUTLINE_HEIGHT it sizes the outline from the netlist.
+
+# The floorplan step's setup repair resizes cells. The stock step calls no
+# set_dont_use, unlike placement, tree and routing, so without this line its
+# repair takes the cells that every other stage bars (run 19: 10,371 xp
+# cells in its floorplan DEF).
+set_dont_use $::env(DONT_USE_CELLS)
 
 set margin      $::env(OUTLINE_MARGIN)
 set utilization [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
@@ -64,5 +73,12 @@ set core_area [l_core_area $width $height $margin]
 set ::env(DIE_AREA)  [l_polygon $width $height 0]
 set ::env(CORE_AREA) [l_polygon $width $height $margin]
 
+set starting_utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "Outline: die %.2f x %.2f um (L), core %.1f um2, cells %.1f um2 (scan flip-flops %.1f um2 over the plain ones), utilization %.1f%%" \
-  $width $height $core_area $cell_area $scan_area [expr {100.0 * $cell_area / $core_area}]]
+  $width $height $core_area $cell_area $scan_area $starting_utilization]
+
+# A fixed outline must still hold the netlist at the starting utilization.
+if { $starting_utilization > $::env(OUTLINE_UTILIZATION) } {
+  utl::error FLW 911 [format "The netlist needs %.1f %% of the fixed outline's core, over the %s %% limit." \
+    $starting_utilization $::env(OUTLINE_UTILIZATION)]
+}

@@ -2,10 +2,11 @@
 # check_layout.tcl: layout against the floorplan and scan targets
 # ---------------------------------------------------------------------------
 # Usage: openroad -exit scripts/check_layout.tcl, with
-#   LAYOUT_DEF    DEF of the floorplan or of the placed design
-#   LAYOUT_STAGE  floorplan or place (chains exist from placement on)
-#   FLOW_CONFIG   the flow's config.mk, for its routing layers
-#   PLATFORM_DIR  the ASAP7 platform
+#   LAYOUT_DEF           DEF of the floorplan, the placed or the final design
+#   LAYOUT_STAGE         floorplan, place or final (chains from placement on)
+#   LAYOUT_BARRED_CELLS  patterns of the masters that no stage may place
+#   FLOW_CONFIG          the flow's config.mk, for its routing layers
+#   PLATFORM_DIR         the ASAP7 platform
 # Prints PASS or FAIL for each check and exits 1 on any failure, or when an
 # input is missing. The targets are those of the specification's floorplan
 # and design-for-test sections, with a supply grid joined to its mesh.
@@ -24,6 +25,14 @@ set stage $::env(LAYOUT_STAGE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set failures 0
+if { [lsearch -exact {floorplan place final} $stage] < 0 } {
+  puts "Error: LAYOUT_STAGE is '$stage', none of floorplan, place, final"
+  exit 1
+}
+if { ![info exists ::env(LAYOUT_BARRED_CELLS)] || [llength $::env(LAYOUT_BARRED_CELLS)] == 0 } {
+  puts "Error: LAYOUT_BARRED_CELLS is not set"
+  exit 1
+}
 
 proc check { name passed detail } {
   if { $passed } {
@@ -126,10 +135,46 @@ foreach net [$block getNets] {
 check notch [expr {[llength $intruders] == 0}] "[llength $intruders] objects in the notch [lrange [lsort -unique $intruders] 0 4]"
 
 # ---------------------------------------------------------------------------
+# Barred masters
+# ---------------------------------------------------------------------------
+# No stage places a master of the flow's barred list. The fill and decap
+# cells of the platform's filler list are xp cells too; the filler step lays
+# them by that list, so they are left out, and counted.
+proc is_fill { master_name } {
+  return [regexp {^(FILLER|FILLERxp5|DECAPx[0-9]+)_ASAP7_75t_(R|L|SL)$} $master_name]
+}
+set barred [dict create]
+set fill_count 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { [is_fill $master_name] } {
+    incr fill_count
+    continue
+  }
+  foreach pattern $::env(LAYOUT_BARRED_CELLS) {
+    if { [string match $pattern $master_name] } {
+      dict incr barred $master_name
+      break
+    }
+  }
+}
+set barred_total 0
+set barred_list {}
+foreach master_name [lsort [dict keys $barred]] {
+  set barred_total [expr {$barred_total + [dict get $barred $master_name]}]
+  lappend barred_list "$master_name [dict get $barred $master_name]"
+}
+check barred_masters [expr {$barred_total == 0}] \
+  "$barred_total instances of barred masters, $fill_count fill and decap cells left out [lrange $barred_list 0 3]"
+
+# ---------------------------------------------------------------------------
 # Utilization over the L core
 # ---------------------------------------------------------------------------
 # At the floorplan it holds the netlist's cells and macros, taps left out,
-# against the starting utilization; after placement everything counts.
+# each flip-flop at the area of the scan flip-flop that replaces it before
+# placement, as the outline hook counts them, against the starting
+# utilization; after placement everything counts, and on the final design
+# everything but fill and decap.
 set margin 1e30
 foreach row [$block getRows] {
   set margin [expr {min($margin, [um [[$row getBBox] yMin]])}]
@@ -140,6 +185,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { $stage eq "floorplan" && [string match TAPCELL* [$master getName]] } {
     continue
+  }
+  if { $stage eq "final" && [is_fill [$master getName]] } {
+    continue
+  }
+  if { $stage eq "floorplan" && [regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavor] } {
+    set master [[ord::get_db] findMaster "SDFHx${drive}_ASAP7_75t_${flavor}"]
   }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }

@@ -98,3 +98,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_update"
 max = 1.0
+
+# Outline: the L of the frozen RTL at 54% starting utilization, a 293.76 x 146.88 um box with its
+# north-east quarter notched. The figure counts the bounding box: 43,147.5 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 43140.0
+max = 43150.0
