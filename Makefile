@@ -73,13 +73,14 @@ test:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Everything from the RTL to the signed-off GDS after the ECO, the hand-off
-# views, the sign-off command and the project's own checks on that layout.
+# Everything from the RTL to the signed-off GDS after the ECO and the Vt
+# recovery, the hand-off views, the sign-off command and the project's own
+# checks on that layout.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: eco
+signoff: vt
 	$(MAKE) handoff
 	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_ARGS)
-	$(MAKE) layout-reports utilization xcheck
+	$(MAKE) power-split check-final layout-reports utilization xcheck
 	$(MAKE) scan-flush SCAN_STAGE=6_final

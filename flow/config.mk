@@ -96,3 +96,14 @@ export MAX_ROUTING_LAYER      = M7
 # endpoints under the margin.
 export ECO_SETUP_MARGIN       = 0
 export ECO_HOLD_MARGIN        = 10
+
+# ---------------------------------------------------------------------------
+# Vt recovery on the routed database
+# ---------------------------------------------------------------------------
+# Setup slack in ps that every path keeps at SS when its cells go to a slower
+# threshold voltage: the 30 ps that the repairs aim at. The recovery gives
+# back only the slack above what closure asked for, and the margin, 2.8% of
+# the period, is left for the chip's top level: its own derates on the
+# block's 400 ps of clock insertion at SS (5% is 20 ps) and its extraction
+# and crosstalk on the block's boundary paths.
+export VT_RECOVERY_SETUP_MARGIN = 30

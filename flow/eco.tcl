@@ -59,7 +59,7 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 # Slack of the result
 # ---------------------------------------------------------------------------
 # Extraction drops the router's patches, so it follows the write.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 puts "ECO result"
 report_worst_slack -max
 report_worst_slack -min

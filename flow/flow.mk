@@ -114,7 +114,6 @@ final: flow-inputs
 # ECO: the eco variant takes the base variant's routed database, repairs it
 # with flow/eco.tcl and runs the final stages and the GDS merge on it.
 FLOW_ECO_RESULTS     := $(FLOW_WORK)/results/asap7/lmm_stepper/eco
-FLOW_SIGNOFF_RESULTS := $(FLOW_ECO_RESULTS)
 eco: final
 	rm -rf $(FLOW_ECO_RESULTS)
 	mkdir -p $(FLOW_ECO_RESULTS)
@@ -122,6 +121,21 @@ eco: final
 	$(FLOW_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
 	cp $(FLOW_RESULTS)/scan_chains_tree.tsv $(FLOW_ECO_RESULTS)/scan_chains.tsv
+
+# Vt recovery: the vt variant takes the eco variant's routed database, swaps
+# cells to slower threshold voltages of the same footprint with
+# flow/vt_recovery.tcl and runs the final stages and the GDS merge on it.
+# Its final database is the signed-off layout.
+FLOW_VT_RESULTS      := $(FLOW_WORK)/results/asap7/lmm_stepper/vt
+FLOW_SIGNOFF_RESULTS := $(FLOW_VT_RESULTS)
+.PHONY: vt
+vt: eco
+	rm -rf $(FLOW_VT_RESULTS)
+	mkdir -p $(FLOW_VT_RESULTS)
+	cp $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_ECO_RESULTS)/5_route.sdc $(FLOW_VT_RESULTS)/
+	$(FLOW_MAKE) FLOW_VARIANT=vt RUN_SCRIPT=$(CURDIR)/flow/vt_recovery.tcl RUN_LOG_NAME_STEM=5_5_vt_recovery run
+	$(FLOW_MAKE) FLOW_VARIANT=vt do-finish do-gds
+	cp $(FLOW_ECO_RESULTS)/scan_chains.tsv $(FLOW_VT_RESULTS)/
 
 # ---------------------------------------------------------------------------
 # Own checks, picture and early sign-off on the stage DEFs
@@ -168,6 +182,6 @@ report-place: place
 # Feed points of the sign-off's IR drop on the final grid; the configuration
 # holds the output under [power].
 .PHONY: power-sources
-power-sources: eco
+power-sources: vt
 	tclsh scripts/power_sources.tcl $(FLOW_SIGNOFF_RESULTS)/6_final.def > $(FLOW_WORK)/power_sources.toml
 	cat $(FLOW_WORK)/power_sources.toml

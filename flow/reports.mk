@@ -38,3 +38,14 @@ hold-cells:
 	$(call report_run,hold_cells,hold_cells)
 
 layout-reports: vt-mix clock-gating clock-report hold-cells
+
+# Split of the sign-off's power figure: the macros' Liberty power, the
+# specification's macro power that the limits add, clock, registers, logic
+# and leakage. Reads the whole sign-off's output folder.
+SIGNOFF_OUT ?= build/signoff/lmm_stepper
+
+.PHONY: power-split
+power-split:
+	mkdir -p build/reports
+	tclsh scripts/power_split.tcl $(SIGNOFF_OUT) signoff/lmm_stepper.limits.toml | tee build/reports/power_split.txt; \
+	test $${PIPESTATUS[0]} -eq 0
