@@ -101,9 +101,10 @@ export ECO_HOLD_MARGIN        = 10
 # Vt recovery on the routed database
 # ---------------------------------------------------------------------------
 # Setup slack in ps that every path keeps at SS when its cells go to a slower
-# threshold voltage: the 30 ps that the repairs aim at. The recovery gives
-# back only the slack above what closure asked for, and the margin, 2.8% of
-# the period, is left for the chip's top level: its own derates on the
-# block's 400 ps of clock insertion at SS (5% is 20 ps) and its extraction
-# and crosstalk on the block's boundary paths.
-export VT_RECOVERY_SETUP_MARGIN = 30
+# threshold voltage. The margin, 3.3% of the period, is left for the chip's
+# top level: its own derates on the block's 400 ps of clock insertion at SS
+# (5% is 20 ps), and its extraction and crosstalk on the block's paths
+# (10 ps), over the 0 ps of the ECO. After the recovery the flow reads the
+# worst path within about 1 ps of sign-off (run 28: 30.0 ps, sign-off 31.1 ps),
+# so 35 ps keeps sign-off's setup slack at or above run 25's 33.7 ps.
+export VT_RECOVERY_SETUP_MARGIN = 35

@@ -5,7 +5,7 @@ Every run took a netlist of ``make synth`` through the flow of ``flow/`` on ASAP
 runs 1 to 9 the one with 45,256 cells (sha256 ``8189a3672c85``), runs 10 to 13 the one with
 45,280 cells (``c9772a7f68c8``), runs 14 to 16 the first one at K = 4, with 54,431 cells and
 15,918 registers (``83045bd36df5``), and runs 17 to 20 the one with the same counts after the
-carry stages' change (``5a5950e9df99``), as do runs 22 to 25. Slacks are at SS (0.63 V, 100 C) with the flow
+carry stages' change (``5a5950e9df99``), as do runs 22 to 29. Slacks are at SS (0.63 V, 100 C) with the flow
 constraints, 5% derates and 32 ps of setup uncertainty; before the tree with ideal clocks,
 after it with hold at both corners. Wires are estimated from placement up to the tree and
 extracted after detailed routing. Area is the standard-cell area, taps included, macros left
@@ -41,6 +41,10 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 23    final       +26.3     0.0        5.0        0 tracks      0      10,798.0    Routing overflow
 24    eco         +26.3     0.0        10.8       0 tracks      0      10,913.5    Routing overflow
 25    signoff     +33.7     not read   10.5       0 tracks      0      10,913.5    Whole sign-off
+26    eco         +16.2     0.0        10.1       3 tracks      0      10,756.3    Closure on the outline
+27    eco         +56.3     0.0        11.1       14 tracks     0      10,787.1    Closure on the outline
+28    vt          +30.0     0.0        10.6       14 tracks     0      10,787.1    Vt recovery
+29    vt          +35.0     0.0        10.6       14 tracks     0      10,787.1    Vt recovery
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -127,4 +131,17 @@ commit ``1b3c94a`` with an empty home folder. It built the same final DEF as run
 ``4e9f97e47ea5``), gave SIGNOFF PASS with 27 checks passed, setup +33.7 ps at SS, hold +10.5 ps
 at FF, IR drop 2.44% and 2.67%, and every own check after it passed; the whole command took
 70 min 10 s (record "Whole sign-off").
+
+Runs 26 to 29 take the locked outline (record "Closure on the locked outline"): the floorplan
+repair under the flow's cell set, the scan chains ordered along the clock tree's leaves after
+the tree, hold repair at 15 ps before routing and an ECO that pads only the endpoints under its
+margin. Run 26 ran with the repairs' setup margin at 0 ps, run 27 (commit ``7828b40``) at 30 ps;
+neither ECO changed a cell, so each row gives the flow's final report on the ECO variant. Their
+placements gave -9.8 ps and -9.8 ps, and +2.0 ps and 0.0 ps, before the tree. Runs 28 and 29 add
+the Vt recovery stage (record "Vt recovery on the routed database") on run 27's layout, at 30 ps
+(commit ``5f74707``) and 35 ps of setup margin; the flow and the ECO gave run 27's final DEF
+(sha256 ``e421af7e30ac``) again. Their rows give the flow's final report on the vt variant. The
+global route of runs 27 to 29 ends with 14 gcell edges over the derated capacity by one track
+each, all with free tracks, on M6 over the state macros at the M8 strap rows; run 26 ended with
+3. The detailed route of each has no marker.
 
