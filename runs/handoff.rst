@@ -4,14 +4,17 @@ Hand-off views
 1. Run
 ------
 
-This run is a trial of the hand-off on the layout of commit ``1b3c94a``: the ECO results of run
-24 in the runs table, with final DEF sha256 ``4e9f97e47ea5``, ``6_final.odb`` ``2c516459b2b2``
-and ``6_final.gds`` ``9aaa7ed6f554``. The released layout is made again by ``make signoff``,
-and this record is then brought to that layout. ``make handoff`` ran on a copy of those
-results, with no flow stage rerun. The die is an L of 293.76 x 146.88 um with its north-east
-quarter notched. It holds 152,774 instances, 63,886 of them cells with a function (the 9
-macros among them). The whole target took 61 s of wall time, with 4 threads in each layout
-run.
+The views are those of the released layout: the final database of the flow's ``vt`` variant,
+run 29 in the runs table, on commit ``d68b048``. Run 29's ECO changed no cell. Its Vt recovery
+kept 35 ps of setup margin at SS (``VT_RECOVERY_SETUP_MARGIN``) and swapped 9,636 cells to
+slower flavours of the same footprint: 2,569 SLVT to RVT, 856 SLVT to LVT and 6,211 LVT to RVT
+(record "Vt recovery on the routed database", section 4). The final DEF has sha256
+``136f5fde14bd``, ``6_final.odb`` ``06e18719b545`` and ``6_final.gds`` ``39a0a481d20b``.
+``make handoff`` ran once more on this layout, on ``build/flow/results/asap7/lmm_stepper/vt``,
+with no flow stage rerun and 4 threads in each layout run. Its wall time on run 29 was not
+recorded. On run 28's layout (commit ``5f74707``) the whole target took 54 s of wall time. The
+die is an L of 293.76 x 146.88 um with its north-east quarter notched. It holds 150,968
+instances, 62,382 of them cells with a function (the 9 macros among them).
 
 2. Views
 --------
@@ -21,21 +24,21 @@ The table gives each view in ``build/handoff`` with its size and how it was made
 ==========================  ============  ============  ==================================================
 View                        Bytes         sha256        Made by
 ==========================  ============  ============  ==================================================
-``lmm_stepper.gds``         86,849,812    9aaa7ed6f554  copy of ``6_final.gds``
+``lmm_stepper.gds``         86,672,470    39a0a481d20b  copy of ``6_final.gds``
 ``lmm_stepper.lef``         65,388        73b6635bff1c  ``write_abstract_lef -bloat_occupied_layers``,
                                                         obstructions cut to the L outline and clear of
                                                         the pins, none on Pad
-``lmm_stepper.v``           12,259,769    9860a3f7ee21  ``write_verilog``, 88,888 taps, fill and decap
+``lmm_stepper.v``           12,137,518    35ef0f22f809  ``write_verilog``, 88,586 taps, fill and decap
                                                         cells (22 masters) left out
-``lmm_stepper_SS.lib``      652,354       8f3a588fb7dc  ``write_timing_model`` at SS (0.63 V, 100 C)
-``lmm_stepper_TT.lib``      643,522       cccf3973aaf8  ``write_timing_model`` at TT (0.70 V, 25 C)
-``lmm_stepper_FF.lib``      652,876       a63acae5a952  ``write_timing_model`` at FF (0.77 V, 0 C)
-``lmm_stepper_SS.spef``     63,738,690    ea0fd906b668  ``extract_parasitics``, 68,308 nets
-``lmm_stepper_TT.spef``     63,738,784    298b270aaf1c  ``extract_parasitics``, 68,308 nets
-``lmm_stepper_FF.spef``     63,738,871    892b0270b703  ``extract_parasitics``, 68,308 nets
+``lmm_stepper_SS.lib``      662,018       ef8dd63cda1c  ``write_timing_model`` at SS (0.63 V, 100 C)
+``lmm_stepper_TT.lib``      646,146       3d1bd0c71b2c  ``write_timing_model`` at TT (0.70 V, 25 C)
+``lmm_stepper_FF.lib``      669,089       43621fcc9f04  ``write_timing_model`` at FF (0.77 V, 0 C)
+``lmm_stepper_SS.spef``     63,693,145    fd892751455b  ``extract_parasitics``, 66,805 nets
+``lmm_stepper_TT.spef``     63,693,142    3f8e3b4bd01b  ``extract_parasitics``, 66,805 nets
+``lmm_stepper_FF.spef``     63,693,413    bf1ebc260ec7  ``extract_parasitics``, 66,805 nets
 ``lmm_stepper_func.sdc``    7,606         d15db2ad50b0  the constraints with ``sdc_mode`` func
 ``lmm_stepper_shift.sdc``   7,609         74668a0b0e69  the constraints with ``sdc_mode`` shift
-``lmm_stepper_vt_mix.txt``  2,272         5cf849023b89  the Vt-mix report of ``6_final``, once it passed
+``lmm_stepper_vt_mix.txt``  2,258         c6e11867a4e9  the Vt-mix report of ``6_final``, once it passed
 ==========================  ============  ============  ==================================================
 
 Each corner has a layout run of its own, since with two corners loaded the fast model takes
@@ -44,11 +47,16 @@ flow's final report does, reads the SPEF back, reads the func constraints withou
 ``set_driving_cell`` line, and writes the model. The driving cell is left out because a timing
 model counts the clock port's driver into every arc, which the integrating level counts again.
 
-The kit's extraction rules hold one model, so the three SPEF files come from the same rules.
-They hold the same 68,308 nets with the same total capacitance on each, 59.33 pF in all. 934
-of the SS file's 2,465,224 lines differ from FF and 603 from TT, all capacitance entries inside
-such nets: the split of a net's capacitance between ground and coupling. No corner has RC of
-its own.
+The kit's extraction rules hold one model, and each run extracts with model 0 of the same
+rules. No corner has RC of its own. The three SPEF files hold the same 66,805 nets, 60.77 pF
+in all. Each net has the same total capacitance in the three files, but one net at TT, which
+differs in the sixth digit. 226 of the SS file's 2,459,530 lines differ from TT, in 82 nets,
+and 1,181 differ from FF, in 102 nets. These are capacitance and resistance entries: a net's
+ground capacitance differs by at most 4 ppm and its resistance by at most 0.3%. In 6 of the FF
+file's nets the count of entries differs too: the FF run extracted 707,141 pieces of metal and
+239,036 coupling capacitances, the SS and TT runs 707,139 and 239,035. The SS and TT runs read
+the same database with the same rules, so these differences are the extraction's spread from
+run to run. The FF file is byte for byte the flow's ``6_final.spef`` of run 29.
 
 3. Supply pins
 --------------
@@ -69,7 +77,8 @@ VSS    33      1.6 um     9.0 um     3.08 + 9k          1.071 to        1.071 to
 =====  ======  =========  =========  =================  ==============  ==============
 
 The west arm holds 16 straps of each net, and the east arm 16 VDD and 17 VSS straps. A VSS
-strap runs 4.5 um west of each VDD strap.
+strap runs 4.5 um west of each VDD strap. The LEF of run 29 is byte for byte the LEF of the
+trial on run 24 (sha256 ``73b6635bff1c``): outline, pins and straps are the same.
 
 The abstract as the tool writes it blocks every layer over the whole box, each pin's own
 layer over the pin and Pad, the routing layer above M9, included. ``flow/handoff_lef.tcl``
@@ -106,28 +115,32 @@ Liberty, SS, TT and FF   library ``lmm_stepper_SS`` (0.63 V), ``lmm_stepper_TT``
                          pulse-width checks; 121 inputs with setup and hold arcs; 109 outputs with
                          clock-to-output arcs; ``apb_paddr[1:0]``, which drive no cell, and
                          ``scan_en``, which the functional mode holds at 0, without arcs
-SPEF, SS, TT and FF      read back; every driver with a load is annotated, none in part; the 259
-                         drivers without parasitics drive no load (unused adder carries and macro
-                         outputs)
-Netlist                  links from the SS Liberty alone with no black box: 63,886 instances, the
+SPEF, SS, TT and FF      read back; every driver with a load is annotated, none in part; the 262
+                         drivers without parasitics drive no load (unused adder and macro outputs
+                         among them)
+Netlist                  links from the SS Liberty alone with no black box: 62,382 instances, the
                          database's cells less the physical-only ones, and 235 ports
 SDC                      each file read on the netlist: ``clk`` 1,066.667 ps and ``apb_pclk``
                          4,000 ps in func, both 10,000 ps in shift
-Vt mix                   SLVT 4.8% of 63,877 standard cells (at most 25%), RVT 81.3% (at least 35%)
+Vt mix                   SLVT 1.9% of 62,373 standard cells (at most 25%), RVT 89.6% (at least 35%)
 =======================  =============================================================================
 
 5. Checks on bad inputs
 -----------------------
 
-The supply pin checks and the new coverage rule were run on bad inputs made from this run's
-files, with ``W=build/handoff_work``::
+The bad-input runs of this section were made on the trial layout, not on run 29: the layout of
+commit ``1b3c94a``, run 24 in the runs table, with final DEF sha256 ``4e9f97e47ea5``. The supply
+pin checks and the coverage rule were run on bad inputs made from that trial's files, with
+``W=build/handoff_work`` of the trial::
 
     tclsh flow/handoff_check.tcl lef BAD.lef $W/outline.txt $W/ports.tsv $W/layers.tsv \
         $W/supplies.tsv M9
 
 The M8 case stated M8 and read the straps that the abstract step wrote for M8. The M5 case
 read a layer list with no shape on M5. The table gives each bad input and the checks that
-failed. Each run exited 1, and the LEF of this run passed the same command with ``0 failed``.
+failed. Each run exited 1, and the trial's LEF passed the same command with ``0 failed``. On run
+29 the hand-off ran the same command on its LEF, byte for byte the trial's, with ``0 failed``;
+no bad input was made from run 29's files.
 
 =============================================================  ======================================
 Bad input                                                      Failed
@@ -177,29 +190,33 @@ corner, so figures through them are estimates.
 ==========================================  ==================  ==================  ==================
 Figure                                      SS                  TT                  FF
 ==========================================  ==================  ==================  ==================
-Worst setup slack                           +26.3 ps            +240.1 ps           +301.5 ps
-Worst hold slack                            +30.0 ps            +14.8 ps            +8.5 ps
-``clk`` insertion                           58.2 to 325.4 ps    46.2 to 250.2 ps    38.5 to 210.0 ps
-``apb_pclk`` insertion                      75.2 to 93.8 ps     55.4 to 67.1 ps     43.9 to 53.0 ps
-``clk`` minimum period                      1,040.4 ps          731.3 ps            577.1 ps
-``apb_pclk`` minimum period                 691.7 ps            501.5 ps            396.9 ps
+Worst setup slack                           +30.2 ps            +195.7 ps           +273.6 ps
+Worst hold slack                            +34.1 ps            +19.2 ps            +10.6 ps
+``clk`` insertion                           57.9 to 327.8 ps    46.0 to 253.6 ps    38.3 to 215.0 ps
+``apb_pclk`` insertion                      74.4 to 90.7 ps     55.2 to 65.2 ps     44.0 to 51.7 ps
+``clk`` minimum period                      1,036.4 ps          734.4 ps            572.0 ps
+``apb_pclk`` minimum period                 585.7 ps            429.5 ps            342.4 ps
 ==========================================  ==================  ==================  ==================
 
-The SS setup slack equals the flow's figure for run 24. Sign-off read 33.7 ps of setup at SS
-and 10.5 ps of hold at FF on the same layout (run 25). The FF hold slack here, 8.5 ps, is
-the layout tool's on the func constraints without the driving cell.
+The flow's final report of run 29 (``6_finish.rpt`` of the ``vt`` variant) reads +35.03 ps of
+setup at SS and +10.57 ps of hold at FF, on the flow's constraints. The SS corner run reads
+4.8 ps less setup; the cause of the difference was not traced. The FF hold slack here, 10.6
+ps, is the layout tool's on the func constraints without the driving cell. This record cites
+no sign-off figure of run 29; record "Whole sign-off" gives them.
 
 7. Limits
 ---------
 
-* This is a trial on the layout of run 24. The views of the released layout are not made yet.
+* The bad-input runs of section 5 were on the trial layout of run 24, not on run 29.
+* The SS corner run's setup slack, +30.2 ps, is below the flow's +35.03 ps on run 29; the
+  difference was not traced.
 * The timing models leave out the exceptions that end on a clock (``-to``), so the crossing
   bounds of the constraints are not in them. The arcs of ``rst_n`` and ``apb_presetn`` to the
   other domain's clock may be tighter than the constraints.
 * The LEF blocks M1 to M9 over the L outside the pin shapes, so the integrating level routes no
   signal wire over the block. It joins the supply pins on M9, or from Pad through V9. The
   notch is free on every layer.
-* The hand-off SDC files source the sign-off helper for the mean clock arrival, as the
-  constraints do, so they read where that helper is installed.
+* The hand-off SDC files source the sign-off's SDC procedures for the mean clock arrival, as
+  the constraints do, so they read only where the sign-off is installed.
 * No DRC, LVS or timing sign-off was run on the views, and the LEF has not been read at a
   chip's top level.
