@@ -28,8 +28,8 @@ A box die with a blockage over the notch is therefore not needed. The global rou
 reach into the notch only where a routing cell straddles its edge, by 0.15 um at most. The
 detailed router treats the notch as an obstruction, so it keeps wires out of it, and holds pins
 to its spacing: the pins on the notch edges therefore stand 0.2 um back from them (section 3).
-The abstract LEF of the hand-off blocks every layer over the L and leaves the notch free (run
-record "Hand-off views").
+The abstract LEF of the hand-off blocks every layer over the L, clear of its pin shapes, and
+leaves the notch free (run record "Hand-off views").
 
 1.2 Size
 ~~~~~~~~
@@ -276,20 +276,30 @@ synchronizer's first stage, and no chain ends on one; 82 such flops were kept of
 ends. Each scan port gets its own buffer. The chain order is written to ``scan_chains.tsv`` in
 the flow's results. The placement's repair builds the ``scan_en`` tree.
 
-The table gives the chains of the final DEF of section 8, with the x of each chain's first and
-last flop.
+After the clock tree, ``flow/scan_reorder.tcl`` orders each chain again along the tree's leaves,
+before the hold repair. It keeps the chain's flops and its two ends, groups the flops between
+by the net at their clock pin, walks the groups as a serpentine over their centres, 12 um rows,
+and each group nearest first. Neighbours on one leaf share their clock path down to that net,
+so their scan link loses no hold slack to skew or to derates on parted clock paths. Links
+between two leaves fell from 8,253 to 1,989 (run 27), and the hold cells on scan inputs from
+3,550 to 1,122 (run 25 against run 29). The new order is written to ``scan_chains_tree.tsv``,
+which the ECO and Vt variants take as their chain report (run record "Closure on the locked
+outline").
+
+The table gives the chains of the final DEF of section 8 (run 29, ``make check-final``), with
+the x of each chain's first and last flop.
 
 =====  ========  =====  ================================
 Chain  Domain    Flops  Ends (x from the west edge, um)
 =====  ========  =====  ================================
-0      apb_pclk  87     1.9 and 1.7
-1      clk       2,262  69.6 and 69.7
-2      clk       2,262  36.0 and 36.5
-3      clk       2,262  3.0 and 3.6
+0      apb_pclk  87     11.0 and 12.3
+1      clk       2,262  45.8 and 69.6
+2      clk       2,262  16.0 and 35.9
+3      clk       2,262  1.9 and 1.9
 4      clk       2,262  1.2 and 1.2
-5      clk       2,262  2.3 and 2.8
-6      clk       2,262  2.3 and 2.6
-7      clk       2,259  6.8 and 7.2
+5      clk       2,262  2.2 and 2.2
+6      clk       2,262  3.2 and 4.3
+7      clk       2,259  7.7 and 7.9
 =====  ========  =====  ================================
 
 The x is that of the flop's west edge, as the layout check reads it. Chain 1's band is the
@@ -321,62 +331,65 @@ earliest, whose nearer nodes all come too late. No hold cell sits on an SRAM inp
 worst hold slack at FF is 60.4 ps, an estimate on the macros' typical-only views (run record
 "Layout reports").
 
-7. ECO
-------
+7. ECO and Vt recovery
+----------------------
 
 The frozen flow ends at the routed database. ``flow/eco.tcl`` (``make eco``) takes a copy of it
 into the flow's ``eco`` variant, removes the fillers, repairs timing on the extracted wires with
 incremental routing, places the fillers again and runs the flow's final stages and GDS merge.
-The repair takes the cell set of the flow's placement, tree and route stages: it bars the cells
-of ``DONT_USE_CELLS`` (``set_dont_use``), among them every ``x1p`` and ``xp`` cell, the HB delay
-cells included, and the ``SDF*``, ``ICG*`` and ``DFFHQx4`` cells, so it buffers with ``BUFx2``
-and ``BUFx4``. The margins are 0 ps for setup and 10 ps for hold (``ECO_SETUP_MARGIN``,
+The repair takes the flow's cell set (``set_dont_use`` with ``DONT_USE_CELLS``): no ``x1p`` or
+``xp`` cell, no HB delay cell, no ``SDF*``, ``ICG*`` or ``DFFHQx4`` cell, so it buffers with
+``BUFx2`` and ``BUFx4``. The margins are 0 ps for setup and 10 ps for hold (``ECO_SETUP_MARGIN``,
 ``ECO_HOLD_MARGIN``), since timing at the chip's top reads the block's inner hold paths a few ps
-worse than the block alone. Sign-off, the hand-off views and the layout reports take the ECO variant's final
-stage. On the committed flow one round raised the hold slack from 5.6 to 11.1 ps with 1,556
-hold buffers and 133 cells resized, and setup stayed at 18.3 ps (run record "ECO on the routed
-database"). The floorplan stage's setup repair runs without the don't-use list, so the final
-layout still holds 8,933 ``xp`` logic cells, none of them from the ECO.
+worse than the block alone; the hold repair pads only the endpoints under the margin. The tree
+and global route repairs aim at 15 ps of hold and 30 ps of setup, so on the released layout the
+ECO started from +56.3 ps of setup and +11.1 ps of hold and changed no cell (runs 27 to 29, run
+record "Closure on the locked outline").
+
+``flow/vt_recovery.tcl`` (``make vt``) then takes the ECO's routed database into the flow's
+``vt`` variant and swaps LVT and SLVT cells, registers among them and clock cells excepted, to
+the slowest flavour of the same footprint whose paths keep 35 ps of setup at SS and 10 ps of
+hold. It checks every net's wire and every cell's place unchanged and runs the router's check.
+Sign-off, the hand-off views and the layout reports take the ``vt`` variant's final stage (run
+record "Vt recovery on the routed database").
 
 8. Results
 ----------
 
 The figures below come from the netlist of ``make synth`` with 54,431 cells and 15,918
-registers (sha256 ``5a5950e9df99``), through the committed flow of commit ``1b3c94a`` (run 23)
-and the ECO (run 24), on 8 threads, and from whole sign-off 5 on that layout (run 25). Slacks
-are at SS (0.63 V, 100 C) for setup and FF for hold, with the flow constraints, 5% derates and
-32 ps of setup uncertainty, on extracted wires. Figures through the SRAMs rest on their
-typical-only views and are estimates. The table gives the figures of the final layout.
+registers (sha256 ``5a5950e9df99``), through the flow of commit ``d68b048`` (runs 27 and 29, the
+same layout up to the Vt recovery) on 8 threads, and from the whole sign-off of that layout in
+the project's folder (run 30). Slacks are at SS (0.63 V, 100 C) for setup and FF for hold, with
+5% derates and 32 ps of setup uncertainty, on extracted wires. Figures through the SRAMs rest on
+their typical-only views and are estimates. The table gives the figures of the final layout.
 
 ========================================  ===================================
 Figure                                    Value
 ========================================  ===================================
-Outline                                   293.76 x 146.88 um L, 54.0% starting
-Utilization after placement               55.3% over the L core (run 23)
-Utilization of the final layout           57.1% over the L core without fill
-                                          and decap, 93.3% with them
-Standard-cell area, taps in               10,913.5 um2
-Global route overflow                     0 gcell edges (run 23)
-Detailed route                            369,141 um, 0 markers
-Setup WNS and TNS, flow                   +26.3 ps, 0.0 ps
-Hold WNS, flow                            +10.8 ps
-Setup and hold WNS, sign-off              +33.7 ps at SS, +10.5 ps at FF
-SLVT and RVT share of cells               4.8% and 81.3%
+Outline                                   293.76 x 146.88 um L, fixed, 54.0%
+                                          starting
+Utilization after placement               55.2% over the L core (run 27)
+Utilization of the final layout           56.69% over the L core without
+                                          fill and decap (run 29)
+Standard-cell area, taps in               10,787.1 um2 (run 29)
+Global route overflow                     14 gcell edges by one track each,
+                                          all with free tracks (run 27)
+Detailed route                            376,536 um, 0 markers
+Setup WNS and TNS, flow                   +35.0 ps, 0.0 ps (run 29)
+Hold WNS, flow                            +10.6 ps (run 29)
+Setup and hold WNS, sign-off              +36.5 ps at SS, +11.6 ps at FF
+SLVT and RVT share of cells               1.9% and 89.6%
 Registers behind a clock gate             97.8%
-Hold cells                                4,490, none on an SRAM input or on
-                                          the ``scan_en`` tree
+Hold cells                                2,420, none on an SRAM input, 1,122
+                                          on scan inputs
 Static IR drop, VDD and VSS               2.44% and 2.67%, estimates
-Whole sign-off 5 (run 25)                 SIGNOFF PASS, 27 checks passed;
-                                          every own check of ``make signoff``
-                                          passed
+Whole sign-off (run 30)                   SIGNOFF PASS, 28 checks passed,
+                                          lock and outline goal among them
 ========================================  ===================================
 
-The flow's slacks are those of its final report. Whole sign-off 5 built the same final DEF from
-a clean checkout and timed it in both modes at every corner. The run records hold the rest:
-"Whole sign-off" (sign-off 5 and the own checks after it), "Routing overflow" (runs 14 to 23,
-and the grid of commit ``1b3c94a``), "Outline and scan chain ends" (runs 19 and 20, outline,
-chains, placed timing and route), "K = 4 first pass" (runs 14 and 17), "First whole sign-off"
-(its failures and their fixes), "Whole sign-off of the first full pass" (sign-off 2), "IR feed
-points" (the feed trials), "ECO on the routed database" (runs 18 and 20) and "Layout reports"
-(Vt mix, clock gating, clock tree and hold cells of run 20). The table of all runs is "Layout
-runs".
+The flow's slacks are those of its final report. The run records hold the rest: "Whole
+sign-off" (runs 30 to 32 and the own checks), "Closure on the locked outline" (runs 23, 26 and
+27), "Vt recovery on the routed database" (runs 28 and 29), "Routing overflow" (runs 14 to 23,
+and the grid of commit ``1b3c94a``), "Outline and scan chain ends" (runs 19 and 20), "K = 4
+first pass" (runs 14 and 17), "First whole sign-off", "Whole sign-off of the first full pass",
+"IR feed points", "ECO on the routed database" (runs 18 and 20) and "Layout reports".
