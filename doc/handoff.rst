@@ -1,0 +1,590 @@
+lmm_stepper integration notes
+=============================
+
+``lmm_stepper`` is the forward-rate path stepper, hardened flat on ASAP7 as one block. Its die is
+an L, a 293.76 x 146.88 um box with the 146.88 x 73.44 um north-east quarter notched for the
+normals generator, and it holds nine SRAM macros. The block runs on a 937.5 MHz core clock and a
+250 MHz APB clock. Normals enter on a 64-bit AXI4-Stream at the notch, and updated log-forwards
+leave on a 64-bit AXI4-Stream at the south edge. These notes give what the chip's top level needs
+to place, supply, time and test the block.
+
+These notes describe release 1.0, commit ``6b1083b`` (tag ``v1.0``). Its layout is run 29: the
+final database of the flow's ``vt`` variant on commit ``d68b048``, made by the flow, an ECO that
+changed no cell and the Vt recovery stage at 35 ps of setup margin (final DEF sha256
+``136f5fde14bd``, GDS ``39a0a481d20b``).
+
+Each figure names the run that gave it. Sign-off figures come from run 30, ``signoff run
+signoff/lmm_stepper.toml --record -j 4`` in the project's folder on the layout of run 29. It
+gave SIGNOFF PASS with 28 checks passed, the lock and the goals among them, in 3,349 s; commit
+``6b1083b`` holds the figures that it recorded. The views and their checks come from the run
+record "Hand-off views", which made them with ``make handoff`` on the layout of run 29. The
+project's own checks (``make`` targets) ran on the same layout. Figures of earlier runs are
+named with their run. Figures through the SRAM macros rest on their typical-only views and are
+estimates.
+
+1. Views
+--------
+
+``make handoff`` writes the views of the signed-off layout into ``build/handoff/``. That layout
+is the final stage of the flow's ``vt`` variant, after the ECO and the Vt recovery. Each view is
+written and checked in ``build/handoff_work/`` and copied only when its check has passed. ``make
+signoff`` makes the views too, after the Vt recovery and before the sign-off command. The views
+of run 29 include the supply pins on the M9 straps (section 5.1) and the Liberty model at TT
+beside SS and FF. The target ran on run 29's layout with 4 threads in each layout run; its wall
+time was not recorded. On run 28's layout it took 54 s (record "Hand-off views", section 1).
+
+The table gives each view, how it is made and what its check read on the layout of run 29
+(record "Hand-off views", sections 2 and 4).
+
+==========================  ================================  ======================================
+View                        Made by                           Check on run 29
+==========================  ================================  ======================================
+``lmm_stepper.gds``         copy of the final GDS             equal to it byte for byte, sha256
+                                                              ``39a0a481d20b``
+``lmm_stepper.lef``         abstract of the final database,   SIZE 293.76 x 146.88 um, the die box;
+                            obstructions cut to the L and     237 pins for the 235 signal ports and
+                            clear of the pin shapes, none on  VDD and VSS; all pins inside the L; no
+                            Pad                               obstruction in the notch; M1 to M9
+                                                              covered over the L
+``lmm_stepper.v``           netlist of the final database     links from the SS Liberty alone, no
+                            less 88,586 taps, fill and decap  black box; 62,382 instances, the 9
+                            cells (22 masters)                macros among them; 235 ports
+``lmm_stepper_SS.spef``     extraction with the kit's rules,  read back; each driver with a load
+                            one layout run a corner, also     annotated; 66,805 nets, 60.77 pF
+                            ``_TT.spef`` and ``_FF.spef``
+``lmm_stepper_SS.lib``      timing model on the corner's      235 pins; ``clk`` and ``apb_pclk``
+                            SPEF, one layout run a corner:    with pulse-width checks; 121 inputs
+                            SS (0.63 V, 100 C), also          with setup and hold arcs; 109 outputs
+                            ``_TT.lib`` at TT (0.70 V, 25 C)  with clock-to-output arcs
+                            and ``_FF.lib`` at FF (0.77 V, 0
+                            C)
+``lmm_stepper_func.sdc``    the constraints with              read on the netlist: ``clk`` 1,066.667
+                            ``sdc_mode`` set to func          ps, ``apb_pclk`` 4,000 ps
+``lmm_stepper_shift.sdc``   the constraints with              read on the netlist: both clocks
+                            ``sdc_mode`` set to shift         10,000 ps
+``lmm_stepper_vt_mix.txt``  Vt-mix report of the final stage  passed: SLVT 1.9% and RVT 89.6% of
+                                                              62,373 cells
+==========================  ================================  ======================================
+
+Each corner's model is written in a separate layout run, because with two corners loaded the
+fast model takes the slow clock-to-output. The models are written from the func constraints
+without ``set_driving_cell``. A timing model counts the clock port's driving cell into each
+arc, and the top's driver would count it a second time. ``apb_paddr[1:0]``, which drive no
+cell, and ``scan_en``, which the functional mode holds at 0, have no arcs.
+
+The kit's extraction rules hold one model, and each corner's run extracts with the same model,
+so no corner has RC of its own. The three SPEF files hold the same 66,805 nets. Each net has the
+same total capacitance in the three files, but for one net at TT, which differs in the sixth
+digit. 226 of the SS file's 2,459,530 lines differ from TT, in 82 nets, and 1,181 differ from
+FF, in 102 nets. A net's ground capacitance differs by at most 4 ppm and its resistance by at
+most 0.3%, which is the extraction's spread from run to run (record "Hand-off views", section 2,
+run 29).
+
+2. Pins
+-------
+
+2.1 Edges
+~~~~~~~~~
+
+Each signal pin stands on the edge that the specification gives its interface (the
+specification, section 9). The table gives the edges of the final layout, with the count of
+input and output pins, their layers and their span (the floorplan document, section 3, run 25).
+The LEF of run 29 is byte for byte that of run 24, with the same outline and pins (record
+"Hand-off views", section 3). The notch's west edge lies at x = 146.88 um and its south edge at
+y = 73.44 um.
+
+============  ====================================  ===  ===  ======  =====================
+Edge          Ports                                 In   Out  Layers  Span
+============  ====================================  ===  ===  ======  =====================
+West          ``clk``, ``rst_n``, ``apb_pclk``,     60   42   M4, M6  y = 3.3 to 55.1 um
+              ``apb_presetn``, APB, ``scan_en``,
+              ``scan_in[7:0]``, ``scan_out[7:0]``
+Notch, west   ``s_axis_nrm_tvalid``,                33   1    M4, M6  y = 75.9 to 103.1 um
+              ``s_axis_nrm_tready``,
+              ``s_axis_nrm_tdata[31:0]``
+Notch, south  ``s_axis_nrm_tdata[63:32]``           32   0    M5, M7  x = 149.3 to 176.5 um
+South         ``m_axis_fwd_tdata[63:0]``,           1    66   M5, M7  x = 222.6 to 262.0 um
+              ``m_axis_fwd_tvalid``,
+              ``m_axis_fwd_tlast``,
+              ``m_axis_fwd_tready``
+============  ====================================  ===  ===  ======  =====================
+
+The pins of an edge alternate between its two layers, each on a track of its layer. The LEF
+holds the signal pins on M4 (68), M5 (50), M6 (68) and M7 (49) (record "Hand-off views",
+section 3, run 29). The pins on the notch edges stand 0.2 um back from them, which is the
+router's spacing to the notch. The pins on the west and south edges touch the die edge. Inside
+the block signals route on M2 to M7, and M8 and M9 carry power and ground only (``make
+check-final`` on run 29's final DEF).
+
+2.2 Budgets
+~~~~~~~~~~~
+
+A port budget is the part of the period that the logic outside the block may take. It counts
+from the mean clock arrival at the block's registers, not from the clock port, and the block's
+logic takes the rest of the period. The minimum input and output delays are 0 ps. Each port is
+driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF, in both modes. The table gives the
+budgets of the constraints, which the specification's limits hold them to.
+
+========================================  ============  ===========================  ========
+Ports                                     Clock         Func, input and output       Shift
+========================================  ============  ===========================  ========
+``s_axis_nrm_*``                          ``clk``       430 ps                       4,000 ps
+``m_axis_fwd_*``                          ``clk``       530 ps                       4,000 ps
+APB ports, ``apb_presetn`` among them     ``apb_pclk``  1,800 ps                     4,000 ps
+``rst_n``, ``scan_en``, ``scan_in[7:1]``  ``clk``       426.7 ps, 40% of the period  4,000 ps
+``scan_out[7:1]``                         ``clk``       426.7 ps, 40% of the period  4,000 ps
+``scan_in[0]``, ``scan_out[0]``           ``apb_pclk``  1,600 ps, 40% of the period  4,000 ps
+========================================  ============  ===========================  ========
+
+The specification gives no budget to the reset and scan pins, so they take 40% of their clock's
+period. In shift all ports take 4,000 ps, 40% of the 10,000 ps shift period. On run 30 all
+ports met their budgets, and the registers on port paths lay within 14.9 ps of the mean clock
+arrival (the port skew). The budgets assume that the top clocks the registers of the
+generator and of the payoff engine in step with the mean register arrival of the block (section
+3.1).
+
+The block's worst setup path in the func mode is a port path (run 30, section 6). It starts at
+``m_axis_fwd_tready``, an input of the ``m_axis_fwd_*`` group, whose input delay of 530 ps counts
+from the mean clock arrival at the registers. It ends on the enables of the clock gates of
+``u_fwd_out``, the worst ``u_fwd_out.clockgate$_178/ENA`` with +36.5 ps at SS. The block's logic
+on that path takes what the 1,066.667 ps period leaves after the 530 ps budget, 536.7 ps, less
+the 32 ps setup uncertainty and the gate's setup time. The gates take their clock on leaf nets
+of the tree, above the registers that they gate, so the capture edge at a gate comes before the
+mean register arrival from which the budget counts (sign-off's setup report of run 30, func
+mode, SS). The payoff engine must drive ``m_axis_fwd_tready`` within its 530 ps budget. Any
+delay over the budget comes off the 36.5 ps.
+
+2.3 Notch
+~~~~~~~~~
+
+The notch holds the normal-number generator that drives the normals stream (the specification,
+section 9). It spans x = 146.88 to 293.76 um and y = 73.44 to 146.88 um. No cell, row, pin or
+supply wire of the block lies in it, the power grid's straps end at its edges, and the LEF
+blocks no layer over it (record "Hand-off views", section 4, and ``make check-final``, both on
+run 29). Both normals spans start at the inner corner, next to the block's front end.
+
+3. Clocks and resets
+--------------------
+
+3.1 Clocks
+~~~~~~~~~~
+
+The block has two clocks, each on the port of the same name. The table gives their figures in
+the constraints.
+
+============  ========================  ======================  ============  ============
+Clock         Func                      Shift                   Setup         Hold
+                                                                uncertainty   uncertainty
+============  ========================  ======================  ============  ============
+``clk``       937.5 MHz (1,066.667 ps)  100 MHz (10,000 ps)     32 ps         10 ps
+``apb_pclk``  250 MHz (4,000 ps)        100 MHz (10,000 ps)     120 ps        10 ps
+============  ========================  ======================  ============  ============
+
+The two clocks are asynchronous in both modes. All functional registers are on ``clk``, and the
+APB slave alone is on ``apb_pclk`` (the specification, section 7.1). The constraints derate
+cells and nets by 5% early and late, and the SRAM macros, whose Liberty views are typical only,
+by 10%.
+
+The table gives the clock figures that the top's tree must balance against. The mean arrival
+is sign-off's and the skew that of the layout reports' clock report, both with the
+``BUFx2_ASAP7_75t_R`` driver at the port. The model figures are the insertion delays of the
+timing models at zero input slew, earliest to latest.
+
+=======================================  =================  ================  =================  ===
+Figure                                   SS                 TT                FF                 Run
+=======================================  =================  ================  =================  ===
+``clk``, mean arrival at the registers   381.9 ps           277.4 ps          220.7 ps           30
+``apb_pclk``, mean at the registers      109.8 ps           not recorded      59.5 ps            30
+``clk``, skew at the registers           24.4 ps            not recorded      17.9 ps            29
+``clk``, arrival range, clock report     392.5 to 416.9 ps  not recorded      192.4 to 210.3 ps  29
+``clk``, insertion in the model          57.9 to 327.8 ps   46.0 to 253.6 ps  38.3 to 215.0 ps   29
+``apb_pclk``, insertion in the model     74.4 to 90.7 ps    55.2 to 65.2 ps   44.0 to 51.7 ps    29
+``clk``, minimum period in the model     1,036.4 ps         734.4 ps          572.0 ps           29
+``apb_pclk``, minimum period             585.7 ps           429.5 ps          342.4 ps           29
+=======================================  =================  ================  =================  ===
+
+The run 30 figures are sign-off's. The skews and arrival ranges come from the clock report
+(``make clock-report``) on run 29's final DEF, the model figures from the record "Hand-off
+views", section 6. The clock report reads a mean ``clk`` arrival of 404.7 ps at SS and 199.7 ps
+at FF, on the flow's extraction; the budgets count from sign-off's mean. Sign-off's clock check
+gives 25.0 ps of ``clk`` skew, 14.9 ps of port skew and 28.9 ps of clock slew at TT (run 30).
+
+3.2 Resets
+~~~~~~~~~~
+
+``rst_n`` resets the core and ``apb_presetn`` the APB slave. Both are active low and
+asynchronous at the pins. Each passes a two-flop synchronizer in its domain and a second one
+into the other domain. The synchronizer flops have no reset, and the other flops have a
+synchronous reset or none, because the scan flops have no asynchronous reset. Both clocks must
+therefore run during a reset. Each reset must be held for at least 8 ``apb_pclk`` cycles
+(32 ns), alone or together with the other (the specification, section 7.2).
+
+The table gives what each reset does alone (the specification, section 7.2, and the interface
+specification, section 4.2).
+
+===================  ==========================================================================
+Reset                Effect
+===================  ==========================================================================
+``rst_n``            The run is lost and the core registers take their reset values. Both ends
+                     of the APB handshake are held in reset. Both streams hold ``tready`` and
+                     ``tvalid`` low from the third ``clk`` edge after the pin falls. An APB
+                     access during the reset, or up to 5 ``apb_pclk`` cycles after it ends,
+                     completes with PSLVERR and no effect. An access that starts 6 or more
+                     ``apb_pclk`` cycles after ``rst_n`` rises is served.
+``apb_presetn``      The APB slave and both ends of the handshake are held in reset. The core
+                     and its run continue unchanged. ``pready`` is low from the third
+                     ``apb_pclk`` edge after the pin falls until the reset ends.
+===================  ==========================================================================
+
+The block needs no order between the two resets. Each reaches both domains, and the handshake
+stays in reset while either is asserted, so either reset may be released first. At power-up the
+top starts both clocks, asserts both resets for at least 32 ns and releases them in either
+order. The first APB access starts 6 or more ``apb_pclk`` cycles after ``rst_n`` rises. A run
+starts only by an APB write, so the normals generator needs no reset order. After an
+aborted run the generator must be reset, with ``tvalid`` low, before the next start (the
+specification, section 6.2).
+
+3.3 Crossing constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each path between ``clk`` and ``apb_pclk`` ends on a two-flop synchronizer, or carries data that
+is held stable while a handshake toggle crosses (the specification, section 7.1). The
+constraints bound each such path to one core period without clock latency, so the data reaches
+its register before the toggle leaves its synchronizer, and they remove its hold check. They
+declare no ``set_clock_groups`` and no full false path between the clocks, because either would
+remove the bound. The table gives the exceptions of the constraints.
+
+=======================================  ==================  ============  ============  ===========
+Exception                                From                To            Func          Shift
+=======================================  ==================  ============  ============  ===========
+``set_max_delay -ignore_clock_latency``  clock ``clk``       ``apb_pclk``  1,066.667 ps  10,000 ps
+``set_false_path -hold``                 clock ``clk``       ``apb_pclk``  all paths     all paths
+``set_max_delay -ignore_clock_latency``  clock ``apb_pclk``  ``clk``       1,066.667 ps  10,000 ps
+``set_false_path -hold``                 clock ``apb_pclk``  ``clk``       all paths     all paths
+``set_max_delay -ignore_clock_latency``  port                ``clk``       2,866.667 ps  14,000 ps
+                                         ``apb_presetn``
+``set_case_analysis 0``                  port ``scan_en``    none          applied       not applied
+=======================================  ==================  ============  ============  ===========
+
+The bound from ``apb_presetn`` is its pin budget plus one core period. On run 30, 510 of the
+86,003 timed endpoints lie under the 6 exceptions. Sign-off counts 82 crossings, and its 8
+crossing items pass.
+
+The timing models leave out the exceptions that end on a clock (``-to``), so the bounds above
+are not in them (record "Hand-off views", section 7). The crossings inside the block are closed
+by its sign-off and do not reach the model's pins. Two arcs of the models are affected: ``rst_n``
+into the ``apb_pclk`` synchronizer and ``apb_presetn`` into the ``clk`` synchronizer. The models
+can time them as plain setup arcs against the other clock, which may be tighter than the bounds.
+A top that times the block by its models gives these two pins the bounds of the table, 1,066.667
+ps for ``rst_n`` and 2,866.667 ps for ``apb_presetn`` in func. A top that times the block flat,
+from its netlist and SPEF, reads ``build/handoff/lmm_stepper_func.sdc`` and
+``lmm_stepper_shift.sdc`` for the block. It must not place the two clocks in asynchronous clock
+groups, which would remove the bounds inside the block.
+
+4. Scan
+-------
+
+4.1 Chains
+~~~~~~~~~~
+
+All flip-flops are scan flip-flops, and the 15,918 stand on 8 chains of one clock domain each
+(``make check-final`` on run 29's final DEF). The chains are stitched by location after the first
+global placement. After the clock tree, ``flow/scan_reorder.tcl`` orders the flops between each
+chain's first and last flop along the tree's leaves: it groups them by the leaf net at their
+clock pin, walks the groups as a serpentine over their centres and each group nearest first, so
+that neighbours on a chain share a clock leaf. A chain keeps its flops and its two ends, so the
+chain lengths are those of the stitch. On run 27 the order cut the scan links between two leaves
+from 8,253 to 1,989 (record "Closure on the locked outline", section 6); runs 28 and 29 keep run
+27's cell places and wires. The order of the final layout is in
+``build/flow/results/asap7/lmm_stepper/vt/scan_chains.tsv``.
+
+The table gives each chain with its ports, its clock, its length and the x of the left edge of
+its first and last flop on run 29's final DEF (``make check-final``).
+
+=====  ================================  ============  =====  =======  ==========================
+Chain  Ports                             Clock         Flops  Inverts  Ends, x from the west edge
+=====  ================================  ============  =====  =======  ==========================
+0      ``scan_in[0]``, ``scan_out[0]``   ``apb_pclk``  87     yes      11.0 and 12.3 um
+1      ``scan_in[1]``, ``scan_out[1]``   ``clk``       2,262  no       45.8 and 69.6 um
+2      ``scan_in[2]``, ``scan_out[2]``   ``clk``       2,262  no       16.0 and 35.9 um
+3      ``scan_in[3]``, ``scan_out[3]``   ``clk``       2,262  no       1.9 and 1.9 um
+4      ``scan_in[4]``, ``scan_out[4]``   ``clk``       2,262  no       1.2 and 1.2 um
+5      ``scan_in[5]``, ``scan_out[5]``   ``clk``       2,262  no       2.2 and 2.2 um
+6      ``scan_in[6]``, ``scan_out[6]``   ``clk``       2,262  no       3.2 and 4.3 um
+7      ``scan_in[7]``, ``scan_out[7]``   ``clk``       2,259  yes      7.7 and 7.9 um
+=====  ================================  ============  =====  =======  ==========================
+
+A scan flop shifts ``QN = !SI``, so a chain inverts when its flops and inverters add up to an odd
+count. The Inverts column is that of the record "Scan flush on the routed netlist", section 2,
+on an earlier ECO layout: chains 0 and 7 invert there. The inversions of run 29's chains are not
+recorded. The scan flush on run 29's final netlist passed (section 4.3). Each scan port has a
+separate buffer beside its pin. No chain ends on a synchronizer's first stage.
+``scan_out[c]`` is defined only in a shift, since the last flop of a chain has no reset (the
+interface specification, section 1, note 1).
+
+4.2 Shift clocking and scan_en
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift both clocks run at 100 MHz (10,000 ps). The shift constraints keep them asynchronous,
+with the crossing bound of 10,000 ps, and each chain holds one domain, so no chain crosses
+between the clocks. The scan flush test ran both clocks in phase (record "Scan flush on the
+routed netlist", section 1). The clock gates take ``scan_en`` as their test enable, so a shift
+clocks all chains. On run 29, 97.8% of the 15,918 registers stand behind 1,325 clock gates
+(``make clock-gating``).
+
+``scan_en`` is a data input on ``clk``. The func constraints hold it at 0 by case analysis, and
+the top must hold it at 0 in functional operation. In shift its budget is 4,000 ps, as for the other
+ports. The placement's repair builds its buffer tree. The tree's figures are these:
+
+* 1,034 repeaters over 17,257 pins, at most 64 loads on a net, at the placement of run 19 (the
+  floorplan document, section 5).
+* 746 repeaters over 17,258 pins on the final stage of run 20 (record "Layout reports", section
+  4).
+* 1,623 repeaters over 17,257 pins, at most 64 loads on a net, on the final DEF of run 29
+  (``make check-final``).
+* 4 hold cells on the tree on run 29 (``make hold-cells``). On run 27, whose hold cells run 29
+  keeps, 3 lie on branches of the tree and 1 drives the SE pins of four ``u_sched.slot_path``
+  registers (record "Closure on the locked outline", section 5.3).
+
+The shift mode met setup with +5,394.7 ps at SS (+5,562.0 ps at TT, +5,636.7 ps at FF) and hold
+with +11.6 ps at FF on run 30. The timing models hold no arc of ``scan_en``, so the top must time
+the shift mode flat, from the netlist, the SPEF and ``lmm_stepper_shift.sdc``.
+
+4.3 SRAMs in shift
+~~~~~~~~~~~~~~~~~~
+
+The SRAM wrappers gate the macro enables with ``scan_en``. While ``scan_en`` is 1, a loading
+macro's chip and write enables and a state macro's read and write enables are held at 0. A shift
+therefore neither reads nor writes a macro, and the macros keep their contents. In the project's
+macro models the read data holds while the enables are off. The macros are not on the chains.
+
+On run 29 the scan flush (``make scan-flush``) shifted the 8 chains in 4,549 shifts at 100 MHz
+and left the 9 macros unchanged. In the same test on an earlier ECO layout, each chip, read
+and write enable was 0 at each shift edge (record "Scan flush on the routed netlist", section
+3).
+
+5. Power
+--------
+
+5.1 Supply pins
+~~~~~~~~~~~~~~~
+
+The block has one supply domain, VDD and VSS. Its supply pins are the straps of the grid's top
+layer, M9, which the top joins from above through V9. In the LEF, ``VDD`` is an INOUT pin of USE
+POWER and ``VSS`` one of USE GROUND, with the straps as their shapes, and Pad carries no
+obstruction. The LEF check holds each supply pin's shapes to the database's M9 special wires,
+one for one. The table gives the straps (record "Hand-off views", sections 3 and 4, run 29).
+
+=====  ======  ======  ======  =================  =======================  =====================
+Net    Straps  Width   Pitch   Centres            West arm                 East arm
+=====  ======  ======  ======  =================  =======================  =====================
+VDD    32      1.6 um  9.0 um  x = 7.58 + 9k um,  y = 1.071 to 145.809 um  y = 1.071 to 72.44 um
+                               k < 32
+VSS    33      1.6 um  9.0 um  x = 3.08 + 9k um,  y = 1.071 to 145.809 um  y = 1.071 to 72.44 um
+                               k < 33
+=====  ======  ======  ======  =================  =======================  =====================
+
+A VSS strap runs 4.5 um west of each VDD strap. The west arm holds 16 straps of each net, and
+the east arm 16 VDD and 17 VSS straps.
+
+5.2 Grid
+~~~~~~~~
+
+The table gives each layer of the grid (the floorplan document, section 4.1, run 25). Runs 26
+to 29 take the same grid, that of commit ``1b3c94a`` (record "Closure on the locked outline",
+section 2). Widths, spacings and pitches are in um.
+
+=====  ==========  =====  ===========  =====  ==========================================
+Layer  Direction   Width  VDD to VSS   Pitch  Purpose
+=====  ==========  =====  ===========  =====  ==========================================
+M1     horizontal  0.018  rows         0.54   rails along the rows
+M2     horizontal  0.018  rows         0.54   rails over the M1 rails
+M5     vertical    0.120  0.072        5.4    straps across the core and the macros
+M6     horizontal  0.288  2.412        5.4    straps across the core
+M7     none        pads   none         none   landings of the M5 to M8 via stacks
+M8     horizontal  0.800  1.900        5.4    mesh
+M9     vertical    1.600  2.900        9.0    mesh, the supply pins
+=====  ==========  =====  ===========  =====  ==========================================
+
+Vias join M1 to M2, M2 to M5, M5 to M6, M5 to M8 by stacks where the straps cross, and M8 to
+M9. The SRAMs' supplies are horizontal M4 stripes, joined to the M5 straps that cross them. The
+straps end at the notch edges.
+
+5.3 Feed points
+~~~~~~~~~~~~~~~
+
+Sign-off's static IR analysis holds each rail ideal at points on its M9 straps, listed in the
+sign-off configuration (table ``power``, ``sources``). They stand for package bumps (the
+floorplan document, section 4.3, run 25):
+
+* A 50 um grid of bumps for each rail, in rows at y = 10.5, 60.5 and 110.5 um.
+* VDD bumps at x = 12.5 + 50k um and VSS bumps at x = 37.5 + 50k um, 25 um apart within a row.
+* A bump's 16 um pad feeds every M9 strap of its rail under it, at points 1.6 um apart over the
+  pad's height.
+* A bump whose pad leaves the L feeds nothing.
+* VDD has 15 bumps on 270 points and VSS 13 bumps on 180 points. Run 30 fed VDD at 270 points
+  and VSS at 180 points.
+
+The bump rows and pitch are not taken from a package drawing (record "IR feed points", section
+4). A top that feeds the straps more sparsely gives the block a larger drop than section 5.5
+gives.
+
+5.4 Power by part
+~~~~~~~~~~~~~~~~~
+
+Sign-off's power on run 30 is 61.9 mW (61.87 mW) at TT on the activity of the sustained
+workload. ``make power-split`` (``scripts/power_split.tcl``) split it on the output folder of run
+30 and found that the parts add to the macro figure and the total within 0.05 mW. The table
+gives the split.
+
+================================================  ========  ======================================
+Part                                              Power     Source
+================================================  ========  ======================================
+Macros, Liberty power, 4 ``fakeram_256x128``      10.62 mW  run 30
+Macros, Liberty power, 5 ``fakeregfile_128x64``   25.88 mW  run 30
+Macros, Liberty power of the 9 instances          36.50 mW  run 30
+Macros, the specification's figure                12.40 mW  the specification's limits, 4 x 1.6 mW
+                                                            (256x128) and 5 x 1.2 mW (128x64) at
+                                                            full rate, added to the instances
+Macros in all, sign-off's figure                  48.90 mW  run 30
+Clock network                                     5.55 mW   run 30
+Registers                                         5.28 mW   run 30
+Logic                                             2.15 mW   run 30
+Total, sign-off's figure                          61.87 mW  run 30
+Leakage of all parts, within the parts above      1.19 mW   run 30
+================================================  ========  ======================================
+
+The specification asks the IR analysis to assume 1.6 mW for each 256x128 macro and 1.2 mW for
+each 128x64 macro at full rate, 12.4 mW in all. The sign-off's macro power holds that figure and
+the macros' own Liberty power, 36.5 mW, together: 48.9 mW. The IR analysis carries the
+sign-off's power, so it carries 36.5 mW more macro power than the specification assumes: at
+0.70 V about 70 mA of macro current against the 18 mA of the specification's figures (run
+30). The Liberty power
+comes from the typical-only views, so the power and the drop are estimates.
+
+5.5 IR drop by rail
+~~~~~~~~~~~~~~~~~~~
+
+The table gives the static drop of each rail at TT (0.70 V) with the feed of section 5.3
+(run 30).
+
+=====  ========  ======  ============  =====================  ========================
+Rail   Drop      Share   Limit         Left to the limit      Worst at
+=====  ========  ======  ============  =====================  ========================
+VDD    17.1 mV   2.44%   3% (21 mV)    3.9 mV (0.56 points)   ``u_state.gen_macro[3]``
+VSS    18.7 mV   2.67%   3% (21 mV)    2.3 mV (0.33 points)   ``u_state.gen_macro[0]``
+=====  ========  ======  ============  =====================  ========================
+
+The specification's 3% per rail is divided between the levels of the chip, because their drops
+add. The top's drop from its supply to the block's M9 straps must stay within what the block
+leaves, 0.56 points on VDD and 0.33 points on VSS on run 30.
+
+6. Timing
+---------
+
+The table gives the worst slack of each mode and corner at sign-off, on the sign-off's
+extraction with 5% derates (run 30).
+
+=====  ======  ============  ============  ============
+Mode   Check   SS            TT            FF
+=====  ======  ============  ============  ============
+func   setup   +36.5 ps      +183.0 ps     +265.1 ps
+func   hold    +27.0 ps      +20.5 ps      +11.6 ps
+shift  setup   +5,394.7 ps   +5,562.0 ps   +5,636.7 ps
+shift  hold    not recorded  not recorded  +11.6 ps
+=====  ======  ============  ============  ============
+
+Setup binds at SS on a port path: from ``m_axis_fwd_tready`` to
+``u_fwd_out.clockgate$_178/ENA``, a clock gate's enable, with +36.5 ps, 3.4% of the period. It
+takes the 530 ps input budget of the ``m_axis_fwd_*`` ports (section 2.2). The worst path that
+ends on a register ends on ``u_update_corrector.gen_factor[0].operand[17]/D``, an operand
+register of the corrector's update multiplier, with +39.1 ps. Hold binds at FF on a scan link:
+``u_update_predictor.product[0][30]/SI`` from ``u_carry_update_p.gen_stage[3].data[180]``, with
++11.6 ps (run 30).
+
+The table gives the worst slacks that each corner's model run read before it wrote its model, in
+the func mode without the driving cell (record "Hand-off views", section 6, run 29). These are
+the layout tool's figures, not sign-off's. On the same layout the flow's final report reads
++35.03 ps of setup at SS and +10.57 ps of hold at FF on the flow's constraints; the SS model
+run's 4.8 ps less setup was not traced (record "Hand-off views", section 6).
+
+=====  ============  ============  ============
+Check  SS            TT            FF
+=====  ============  ============  ============
+setup  +30.2 ps      +195.7 ps     +273.6 ps
+hold   +34.1 ps      +19.2 ps      +10.6 ps
+=====  ============  ============  ============
+
+The setup uncertainty is 32 ps on ``clk``. Beyond it, the Vt recovery keeps 35 ps of setup at SS
+on every path through a cell that it swaps (``VT_RECOVERY_SETUP_MARGIN``), for the top's own
+derates on the block's clock insertion and its extraction and crosstalk on the block's paths
+(record "Vt recovery on the routed database", section 2). Sign-off reads +36.5 ps at SS on run
+30.
+
+The hold uncertainty of 10 ps applies to all hold checks. Beyond it, the flow keeps a hold
+margin of 10 ps at FF (``ECO_HOLD_MARGIN``): the ECO repairs hold to it, because timing at the
+chip's top reads the block's inner hold paths a few ps worse than the block alone (record "ECO
+on the routed database", section 1), and the Vt recovery lets no hold endpoint at SS or FF fall
+below it (record "Vt recovery on the routed database", section 2). Sign-off reads +11.6 ps at FF
+on run 30, so the top keeps 11.6 ps of inner hold margin beyond the uncertainty. The FF model
+run read +10.6 ps on the same layout (run 29). The SRAM inputs hold with 38.1 ps at FF, because
+each SRAM clock pin leads the registers' mean arrival by 59.3 to 136.5 ps at FF (run 29, ``make
+hold-cells`` and ``make clock-report``). The port hold checks take minimum delays of 0 ps
+against the mean register arrival.
+
+7. Open weaknesses and limits
+-----------------------------
+
+The list gives the open weaknesses of the block and the limits of its analysis, each with the
+document or run that shows it.
+
+* The SRAM macros have typical-only Liberty views, which serve at all corners. Slack through
+  the macros, the power and the IR drop are estimates (the README, section 2).
+* The kit's SRAM macros have no layout. The GDS merge leaves the 9 macros as empty cells
+  (``GDS_ALLOW_EMPTY``), and DRC and LVS take them as black boxes by their LEF pins (record
+  "Whole sign-off", section 7).
+* The DRC deck ran on 90 of the die's 450 windows, a sample that the sign-off draws (run 30).
+* 39,316 DRC markers in 13 rules that stock blocks break too were not judged (run 30).
+* The kit has no antenna rules, so no antenna check ran (run 30).
+* The global route of runs 27 to 29 ends with 14 gcell edges over the derated capacity by one
+  track each, all with free tracks, on M6 over the state macros at the M8 strap rows. The
+  detailed route has 0 markers. Run 23 had no such edge. The overflow was not removed (records
+  "Closure on the locked outline", section 8, and "Layout runs").
+* The timing models leave out the crossing bounds, and their reset arcs to the other clock may
+  be tighter than the constraints (section 3.3).
+* The LEF blocks M1 to M9 over the L outside the pin shapes, so the top routes no signal over
+  the block.
+* The LEF macro is the 293.76 x 146.88 um box, because the kit's technology LEF has no OVERLAP
+  layer. The L is given by the obstructions alone, so a tool that takes a macro's box as its
+  footprint keeps the notch empty.
+* The LEF has not been read at a chip's top level (record "Hand-off views", section 7).
+* No DRC, LVS or timing sign-off ran on the views themselves (record "Hand-off views", section
+  7).
+* The supply pin checks and the LEF coverage rule were seen to fail on bad inputs made from the
+  trial layout of run 24, not from run 29's files (record "Hand-off views", section 5).
+* The SS model run reads +30.2 ps of setup where the flow's final report reads +35.03 ps on run
+  29; the difference was not traced (record "Hand-off views", section 7).
+* Run 30 ran in the project's folder. No sign-off of a clean clone of release 1.0 is recorded.
+* The three SPEF files come from one extraction model and carry no RC of a corner.
+* The hand-off SDC files source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so they
+  read only where the sign-off command is installed.
+* The IR drop of 2.67% on VSS leaves 0.33 points to the limit, on macro power that is an
+  estimate (run 30).
+* The drop is static and at TT alone. No dynamic drop ran (record "IR feed points", section 4).
+* The feed points stand for a package's bumps and are not taken from a package drawing.
+* Setup slack is +36.5 ps at SS, 3.4% of the period, on the port path from
+  ``m_axis_fwd_tready``, and holds only while the top keeps that port within its 530 ps budget
+  (run 30).
+* The scan flush test checks function alone, without cell delays beyond 20 ps at each register
+  output, without parasitics and without a capture cycle (record "Scan flush on the routed
+  netlist", section 5).
+* The macro models take an unknown enable as off, so a wrong chip enable on a macro that only
+  reads shows in the enable check and never as a changed word (the README, section 2).
+* No test patterns were generated and no fault coverage was measured.
+* Sign-off's RTL comparison proves the next states of 15,038 of the 15,918 registers. 880 of its
+  49,141 compare points rest on 20,000 random cycles in 64 random runs, with 0 differences (run
+  30).
+* The block holds 54,431 cells at synthesis, 8.9% over the planned 50,000 (the README, section
+  5). Sign-off counts 54,422 (run 30).
+* The carry stages' valid bits only enable their clock gates, so a mutant on them changes no
+  output (the README, section 2).
