@@ -45,6 +45,8 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 27    eco         +56.3     0.0        11.1       14 tracks     0      10,787.1    Closure on the outline
 28    vt          +30.0     0.0        10.6       14 tracks     0      10,787.1    Vt recovery
 29    vt          +35.0     0.0        10.6       14 tracks     0      10,787.1    Vt recovery
+30    signoff     +36.5     not read   11.6       14 tracks     0      10,787.1    Whole sign-off
+31    signoff     +36.5     not read   11.6       14 tracks     0      10,787.1    Whole sign-off
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -144,4 +146,10 @@ the Vt recovery stage (record "Vt recovery on the routed database") on run 27's 
 global route of runs 27 to 29 ends with 14 gcell edges over the derated capacity by one track
 each, all with free tracks, on M6 over the state macros at the M8 strap rows; run 26 ended with
 3. The detailed route of each has no marker.
+
+Runs 30 and 31 are whole sign-offs of run 29's layout in the project's folder, with the lock:
+run 30 with ``--record`` (SIGNOFF PASS, 28 checks passed), run 31 with ``--release`` (SIGNOFF
+PASS, 29 checks passed, the record among them) on commit ``6b1083b``, release 1.0. Their slacks
+are the sign-off command's: setup in the functional mode at SS, hold at FF (record "Whole
+sign-off").
 

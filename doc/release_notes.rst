@@ -1,0 +1,92 @@
+lmm_stepper release 1.0
+=======================
+
+Release 1.0 is commit ``6b1083b`` (tag ``v1.0``). It holds the block signed off on its locked
+outline, after closure and the Vt recovery, with the hand-off views and notes for the chip's
+top level.
+
+1. Contents
+-----------
+
+- RTL of ``lmm_stepper`` at K = 4 factors, frozen at commit ``b972227``, with its testbench, the
+  bit-exact C model and the four-state reset check.
+- Constraints of the functional and the shift mode, and of the flow.
+- Synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO and Vt recovery
+  scripts, run by ``make signoff`` from the RTL to the GDS.
+- Hand-off views, made by ``make signoff`` or ``make handoff`` from the signed-off layout: GDS,
+  abstract LEF of the L with VDD and VSS pins on the M9 straps, netlist, SPEF at SS, TT and FF,
+  Liberty timing models at SS, TT and FF, and the SDC of each mode (record "Hand-off views").
+- Integration notes: the document "lmm_stepper integration notes".
+- Sign-off configuration, the specification's locked limits and the record of the release's
+  figures (``runs/signoff.csv``, written by the sign-off's ``--record``).
+
+2. Layout
+---------
+
+- Die: an L in a 293.76 x 146.88 um box, its 146.88 x 73.44 um north-east quarter notched;
+  43,147.5 um2 of box, within the locked goal of 43,140 to 43,150 um2.
+- Cells: 62,373 standard cells with a timing view, 15,918 of them scan flip-flops; 9 SRAM
+  macros (4 of 256 x 128, 5 of 128 x 64).
+- Flow: floorplan repair under the flow's cell set (no ``xp`` cell in the layout), scan chains
+  ordered along the clock tree's leaves, hold repaired to 15 ps before routing, an ECO that
+  changed no cell, and a Vt recovery that swapped 9,636 cells to slower flavours of the same
+  footprint (run 29; records "Closure on the locked outline" and "Vt recovery on the routed
+  database").
+- Final DEF sha256 ``136f5fde14bd``; GDS sha256 ``39a0a481d20b`` (run 29).
+
+3. Figures
+----------
+
+Each figure comes from the sign-off of the release layout in the project's folder (run 30,
+``signoff run signoff/lmm_stepper.toml --record``) unless another run is named. The macros have
+typical-only timing views and a power figure of the specification's, so slack through them,
+power and IR drop are estimates.
+
+======================================  ==================================================
+Figure                                  Value
+======================================  ==================================================
+Core clock                              937.5 MHz (1,066.7 ps)
+Setup slack, func, SS, TT, FF           +36.5 ps, +183.0 ps, +265.1 ps
+Hold slack, func, FF, SS, TT            +11.6 ps, +27.0 ps, +20.5 ps
+Setup and hold slack, shift             +5,394.7 ps at SS, +11.6 ps at FF
+Vt mix                                  SLVT 1.9%, LVT 8.5%, RVT 89.6% of 62,373 cells
+                                        (run 29, own Vt report)
+Clock gating                            97.8% of 15,918 registers behind 1,325 gates
+Hold cells                              2,420; 1,122 on scan inputs, 0 on SRAM inputs
+Power, TT, sustained workload           61.9 mW: macros 48.9 mW (36.5 mW of
+                                        Liberty, 12.4 mW of the specification),
+                                        clock 5.5 mW, registers 5.3 mW, logic
+                                        2.2 mW; leakage 1.2 mW
+Static IR drop                          VDD 2.44% (17.1 mV), VSS 2.67% (18.7 mV)
+Wire                                    376,536 um on M2 to M7, 585,107 vias
+DRC, LVS                                0 markers in judged rules, 0 router
+                                        markers; LVS 7 of 7, 0 opens, 0 shorts
+======================================  ==================================================
+
+4. Runs
+-------
+
+- Run 29: ``make vt`` on commit ``d68b048``, the layout of the release.
+- Run 30: ``signoff run signoff/lmm_stepper.toml --record`` in the project's folder: SIGNOFF PASS, 28 checks passed with the lock and the outline goal, 55 min 49 s.
+- Run 31: ``signoff run signoff/lmm_stepper.toml --release`` in the project's folder: SIGNOFF PASS, 29 checks passed, nothing open, figures within the record, 53 min 9 s.
+- Run 32: ``make signoff`` from a clean clone of the release commit with an empty home folder:
+  not finished at this commit.
+
+5. Known limits
+---------------
+
+- The SRAM macros have typical-only timing views, and their power is the specification's
+  figure added to their Liberty power; slack through them, power and IR drop are estimates.
+- The sign-off's IR analysis carries the macros' Liberty power and the specification's 12.4 mW
+  together, more macro current than the specification assumes.
+- The DRC deck runs on a sample of the die's windows (90 of 450 windows).
+- Sign-off's RTL comparison rests some compare points on random cycles (880 of 49,141 points on 20,000 random cycles); eqcheck proves
+  the synthesized and the placed netlist equal to the RTL.
+- The timing models leave out the crossing bounds between ``clk`` and ``apb_pclk``; the
+  integration notes give them as constraints for the top.
+- The LEF and the timing models have not been tried at a chip's top level.
+- The global route ends with 14 gcell edges over the derated capacity by one track each, all
+  with free tracks, on M6 over the state macros; the detailed route has no marker.
+- The cell count lies 8.9% over the planned 50,000 (54,431 after synthesis).
+- The scan flush test checks function only; no test patterns or fault coverage are part of the
+  release.

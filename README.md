@@ -10,82 +10,104 @@ The specification, the interface specification and the floorplan are in `doc/`.
 
 <img src="doc/layout.png" width="520" alt="Signed-off layout: L die, four loading macros in the north-west, five state macros in the south-east arm">
 
-The figures in this file come from commit 1b3c94a: its whole sign-off, `make signoff` in a clean
-clone (run 25, record "Whole sign-off" in `runs/`), and the runs named beside them.
+This is release 1.0 of the block: commit 6b1083b, tag `v1.0` (release notes in
+`doc/release_notes.rst`, integration notes in `doc/handoff.rst`). The figures in this file come
+from that commit's layout (run 29, made by commit d68b048's flow) and its whole sign-offs: run
+30, `signoff run signoff/lmm_stepper.toml --record` in the project's folder, run 31, the same
+with `--release`, and run 32, `make signoff` in a clean clone (record "Whole sign-off" in
+`runs/`), and from the runs named beside them.
 
 ## 1. Targets and results
 
-The block is signed off. `make signoff` in a clean clone of commit 1b3c94a, with an empty home
-folder, rebuilt the design from the RTL to the GDS with the ECO and the hand-off views, gave
-SIGNOFF PASS (27 checks passed, every mode and corner, 3,328 s on 4 cores), and then passed every
-own check: Vt mix, clock gating, clock tree at SS and FF, hold cells, utilization, the four-state
-reset check and the scan flush (run 25, 70 min 10 s in all). The lock, which a clone has no copy
-of, was not applicable there; `signoff run --only lock` passes in the project's folder. The macros
-have typical-only timing views and a power figure of their own, so slack through them, power and
-IR drop are estimates.
+The block is signed off and released. Run 30 judged run 29's layout in the project's folder,
+with the lock and the locked outline goal: SIGNOFF PASS, 28 checks passed, every mode and
+corner, 3,349 s on 4 cores. Run 31, `signoff run signoff/lmm_stepper.toml --release` in the project's folder on commit 6b1083b, gave SIGNOFF PASS at the release bars, 29 checks passed, the record among them, with the same figures. Run 32, `make signoff` in a clean clone of commit 6b1083b, has not finished at this commit. The macros have typical-only timing views and a
+power figure of the specification's, so slack through them, power and IR drop are estimates.
 
 The table gives each target of the specification against its measured result.
 
 | Target of the specification | Measured | Run |
 |---|---|---|
-| Core clock 937.5 MHz (1,066.7 ps), setup at SS (0.63 V, 100 C) with 5% OCV and 32 ps uncertainty | worst setup slack +33.7 ps; TT +224.6 ps, FF +291.2 ps | whole sign-off |
-| Hold met at FF as well, 10 ps uncertainty | worst hold slack +10.5 ps at FF, +25.3 ps at SS | whole sign-off |
-| APB clock 250 MHz, asynchronous to the core | timed in both modes; 8 of 8 crossing items pass | whole sign-off |
-| Scan shift at 100 MHz, full scan | 15,918 of 15,918 flops on 8 chains; shift setup +5,427.4 ps, hold +10.5 ps | whole sign-off; scan flush |
-| Clock gating throughout | 97.8% of registers behind a clock gate (1,325 gates) | own check in `make signoff` |
-| I/O budgets: normals 430 ps, output stream 530 ps, APB 1.8 ns | all ports within budget; port skew 17.8 ps | whole sign-off |
-| One forward update per cycle, sustained | 1.0000 cycles per update over the steady state | bench `workload` |
-| Bit-exact to the C model | the bench passes on the RTL, the synthesized and the final netlist | whole sign-off (bench, gatesim) |
+| Core clock 937.5 MHz (1,066.7 ps), setup at SS (0.63 V, 100 C) with 5% OCV and 32 ps uncertainty | worst setup slack +36.5 ps; TT +183.0 ps, FF +265.1 ps | 30 |
+| Hold met at FF as well, 10 ps uncertainty | worst hold slack +11.6 ps at FF, +27.0 ps at SS | 30 |
+| APB clock 250 MHz, asynchronous to the core | timed in both modes; 8 of 8 crossing items pass | 30 |
+| Scan shift at 100 MHz, full scan | 15,918 of 15,918 flops on 8 chains; shift setup +5,394.7 ps, hold +11.6 ps | 30; scan flush |
+| Clock gating throughout | 97.8% of registers behind a clock gate (1,325 gates) | own check, run 29 |
+| I/O budgets: normals 430 ps, output stream 530 ps, APB 1.8 ns | all ports within budget; port skew 14.9 ps | 30 |
+| One forward update per cycle, sustained | 1.0000 cycles per update over the steady state | 30, bench `workload` |
+| Bit-exact to the C model | the bench passes on the RTL, the synthesized and the final netlist | 30 (bench, gatesim) |
 | About 50,000 cells and nine SRAM macros | 54,431 cells at K = 4 (15,918 registers), nine macros | synthesis |
-| Outline: L, 2:1 box, north-east quarter notched, 54% starting utilization | 293.76 x 146.88 um die, 54.0% starting utilization | runs 19 and 23 |
-| Edges: normals on the notch edges, output on the south edge, APB, clocks and scan on the west | every signal pin on its edge | layout check |
-| Signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, 369,141 um; none on M8 or M9 | whole sign-off |
-| Static IR drop at most 3% per rail | VDD 2.44% (17.1 mV), VSS 2.67% (18.7 mV), bumps on a 50 um pitch per rail (estimate) | whole sign-off |
-| Vt mix after recovery: SLVT at most 25%, RVT at least 35% of cells | SLVT 4.8%, LVT 13.9%, RVT 81.3% of 63,877 cells | own check in `make signoff` |
-| DRC and LVS, no class of error beyond a stock block's | 0 DRC markers in judged rules, 0 router markers, LVS 7 of 7 | whole sign-off |
-| Global route without overflow | 0 gcell edges over capacity; tightest area 89% | run 23 |
-| Power (no limit) | 61.9 mW at TT on the sustained workload, macros 48.9 mW (estimate) | whole sign-off |
+| Outline: L, 2:1 box, north-east quarter notched, 54% starting utilization | 293.76 x 146.88 um die (43,147.5 um2, locked goal 43,140 to 43,150 um2), 54.0% starting utilization | 30 (goals); run 27 |
+| Edges: normals on the notch edges, output on the south edge, APB, clocks and scan on the west | every signal pin on its edge | layout check, run 29 |
+| Signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, 376,536 um; none on M8 or M9 | 30 |
+| Static IR drop at most 3% per rail | VDD 2.44% (17.1 mV), VSS 2.67% (18.7 mV), bumps on a 50 um pitch per rail (estimate) | 30 |
+| Vt mix after recovery: SLVT at most 25%, RVT at least 35% of cells | SLVT 1.9%, LVT 8.5%, RVT 89.6% of 62,373 cells | own check, run 29 |
+| DRC and LVS, no class of error beyond a stock block's | 0 DRC markers in judged rules, 0 router markers, LVS 7 of 7 | 30 |
+| Power (no limit) | 61.9 mW at TT on the sustained workload; macros 48.9 mW, of it 12.4 mW the specification's (estimate) | 30; `make power-split` |
 
-The SRAM clock pins lead the registers' mean arrival by 59.8 to 132.7 ps at FF (at least 50 ps
-asked), and the worst hold slack at an SRAM input is 51.4 ps at FF (own checks of run 25).
+The SRAM clock pins lead the registers' mean arrival by 59.3 to 136.5 ps at FF (at least 50 ps
+asked), and the worst hold slack at an SRAM input is 38.1 ps at FF (own checks, run 29).
 
 ## 2. Closed and open
 
 Closed:
 
-- The sign-off command passes on the layout after the ECO, and every own check after it
-  (section 1).
-- The flow runs from the RTL to the GDS in one command, `make signoff`, with a saved database a
-  stage; a stage is redone when its hooks' or the configuration's content changes.
-- Global routing ends with no gcell edge over capacity (run 23). The last edge, over a state
-  macro, came from the via stacks' M6 pads under the M8 straps; the grid now has 0.8 um M8 straps
-  every 5.4 um with two rows of cuts a stack (record "Routing overflow").
+- The sign-off command passes on the released layout in the project's folder, with the lock and
+  the locked outline goal (run 30), and at the release bars (run 31); every own check passes on
+  the same layout (record "Whole sign-off", section 5).
+- The outline is fixed at 146.88 um (`OUTLINE_HEIGHT`); the outline hook fails where the netlist
+  needs more than 54% of the core (record "Closure on the locked outline", section 3).
+- No stage places a barred master: the floorplan step's repair takes the flow's cell set, and
+  the layout check fails on any `xp`, `x1p` or `DFFHQx4` instance in a stage's DEF (seen to fail
+  on run 23's floorplan DEF with 10,371). The final layout holds none (run 29). Without the `xp`
+  cells the placement comes within 9.8 ps of setup in place of 45.4 ps (run 26 against run 23).
+- Hold is closed before routing: the tree and global route repairs aim at 15 ps, the ECO's 10 ps
+  plus 5 ps that an endpoint near the margin loses from the tree to the routed database (at most
+  6.6 ps, run 23). The ECO pads only endpoints under its margin and changed no cell (runs 27 to
+  29; run 24: 1,524 buffers).
+- The scan chains are ordered along the clock tree's leaves after the tree: links between two
+  leaves fall from 8,253 to 1,989 (run 27). Hold cells fall from 4,490 to 2,420, those on scan
+  inputs from 3,550 to 1,122 (run 25 against run 29).
+- The Vt recovery stage runs on the routed database after the ECO: SLVT 7.4% to 1.9% and RVT
+  75.5% to 89.6% of cells, standard-cell leakage at TT 64.4 to 23.7 uW, every wire and place
+  unchanged and the router's check clean (run 29, record "Vt recovery on the routed database").
+- Sign-off margins stay above run 25's: setup +36.5 ps at SS (run 25: +33.7 ps), hold +11.6 ps
+  at FF (run 25: +10.5 ps).
+- The power is split by part from the sign-off's instance power (record "Whole sign-off",
+  section 3).
+- The hand-off views come from the released layout: the LEF carries VDD and VSS pins on the 32
+  and 33 M9 straps, and Liberty models stand at SS, TT and FF (record "Hand-off views").
 - No sign-off item fails, so the project keeps no `signoff/pending` list.
-- The synthesized and the placed netlist are proved equal to the RTL (eqcheck, 40 s and 42 s).
-- Each own check was seen to fail on a bad input (the run records of checks on bad inputs).
-- `make test` passes from a clean clone of commit 50c2430 with an empty home folder: 10 of 10
-  steps in 13 min 50 s.
+- The synthesized and the placed netlist are proved equal to the RTL (eqcheck).
+- Each own check was seen to fail on a bad input (the run records of checks on bad inputs, and
+  the records of this release's stages).
+- `make test` (`.ci/run`) passes from a clean clone of commit 6b1083b with an empty home
+  folder: 10 of 10 steps in 13 min 48 s.
 
 Open, and weaknesses found:
 
-- The IR drop of 2.67% leaves 0.33 points to the limit, on macro power that is an estimate.
-- The cell count lies 8.9% over the planned 50,000 (section 5).
+- The IR drop of 2.67% leaves 0.33 points to the limit. It carries the macros' Liberty power and
+  the specification's 12.4 mW together, about four times the macro current that the
+  specification assumes.
 - Timing through the macros, the power and the IR drop rest on typical-only macro views.
-- Sign-off's RTL comparison proves 48,263 of 49,141 points and rests 878, multiplier partial
+- The global route of runs 27 to 29 ends with 14 gcell edges over the derated capacity by one
+  track each, all with free tracks, on M6 over the state macros at the M8 strap rows (run 23 had
+  none). The detailed route has no marker.
+- The cell count lies 8.9% over the planned 50,000 (section 5).
+- Sign-off's RTL comparison proves 48,261 of 49,141 points and rests 880, multiplier partial
   products among them, on 20,000 random cycles. eqcheck proves the synthesized and the placed
   netlist equal to the RTL, and sign-off's equivalence check the final netlist equal to the
   synthesized one.
 - The DRC deck ran on 90 of the die's 450 windows.
-- The ECO takes hold from 5.0 to 10 ps of margin with 1,524 buffers (run 24). Of the layout's
-  4,490 hold cells, 3,550 sit on scan inputs and none on an SRAM input.
+- Of the 2,420 hold cells, 1,122 sit on scan inputs: 803 links between two leaves where a chain
+  passes from one leaf group to the next, and links of one leaf where a flop's own clock-to-QN
+  time misses the SI hold time, uncertainty and margin at FF. 4 sit on the scan_en tree.
 - The scan flush test checks function only. A chip enable that is wrong on a macro that only
   reads shows in its enable check, never as a changed word.
-- The hand-off LEF blocks M1 to M9 over the whole L, and its timing models leave out the
-  crossing bounds. Neither has been tried at a chip's top level.
-- Setup slack after the ECO is 26.3 ps in the flow and 33.7 ps at sign-off, 3.2% of the period.
-  The worst paths are multiplier partial products.
-- The flow's stages bar the platform's `xp` cells, but the final layout holds 8,865 of them (fill
-  left out), most of them `INVxp33` from synthesis and from the stock floorplan step's repair.
+- The timing models leave out the crossing bounds; the integration notes give them. The LEF and
+  the models have not been tried at a chip's top level.
+- The hand-off corner runs read setup at SS 4.8 ps under the flow's figure; the cause is not
+  traced (record "Hand-off views").
 - The mutant draw has no survivor now. The carry stages' valid bits only enable their clock
   gates, so a mutant on them changes no output.
 
@@ -114,12 +136,13 @@ Every target runs from the repository root and writes to `build/`.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks, as continuous integration runs them (`.ci/run`) |
-| `make signoff` | RTL to GDS with the ECO, the hand-off views, the whole sign-off and the own layout checks |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the signed-off layout in `build/handoff/` |
+| `make signoff` | RTL to GDS with the ECO and the Vt recovery, the hand-off views, the whole sign-off and the own layout checks |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the signed-off layout in `build/handoff/` |
 | `make function` | sign-off's bench, coverage and mutant checks |
 | `make synth` and `make synth-trials` | synthesis at K = 4, and the trial syntheses at K = 2, 3 and 4 |
-| `make place`, `make final`, `make eco` | the layout flow to placement, to the routed GDS, and the ECO on the routed database |
+| `make place`, `make final`, `make eco`, `make vt` | the layout flow to placement, to the routed GDS, the ECO on the routed database, and the Vt recovery after it |
 | `make layout-reports` | Vt mix, clock gating, clock tree and hold cells of the signed-off layout |
+| `make check-final`, `make power-split` | the layout check on the signed-off DEF, and the sign-off's power split by part |
 | `make scan-flush SCAN_STAGE=6_final` | the scan flush test on the signed-off netlist |
 | `make xcheck` | the four-state reset check on the RTL and the synthesized netlist |
 
@@ -170,37 +193,47 @@ nor cut to meet the figure.
 
 ## 6. Outline, scan and clock
 
-The outline is sized from the synthesized netlist: its cells, each flip-flop at its scan
-flip-flop's area, and the macros, 16,959.4 um2, at 54% over the L core give a 293.76 x 146.88 um
+The outline is frozen with the RTL and locked: the netlist's cells, each flip-flop at its scan
+flip-flop's area, and the macros, 16,959.4 um2, at 54% over the L core gave a 293.76 x 146.88 um
 die, a 2:1 box with its 146.88 x 73.44 um north-east quarter notched, with a 1.08 um core margin
-and a 31,413.5 um2 L core (run 19, 54.0%). After placement the cells and taps take 55.3% of the L
-core (own utilization script, runs 19 and 23). Placed timing at SS in the functional mode, with
-scan flops, clock gates, 5% OCV and 32 ps uncertainty, is -45.4 ps worst and -1,106.3 ps total
-setup slack (run 23; run 19 gave -46.3 ps and -1,099.5 ps), within the 5% of the period (-53 ps)
-that the trial netlist allows; the clock tree's repair and the ECO close it.
+and a 31,413.5 um2 L core. `OUTLINE_HEIGHT` fixes it, and the outline hook fails on a netlist
+that needs more than 54% of it. After placement the cells and taps take 55.2% of the L core
+(own utilization script, run 27). Placed timing at SS in the functional mode, with scan flops,
+clock gates, 5% OCV and 32 ps uncertainty, is +2.0 ps worst and 0.0 ps total setup slack (run
+27; run 23, with the floorplan repair's `xp` cells, gave -45.4 ps and -1,106.3 ps).
 
-Scan has 8 chains, stitched by location after global placement, one clock domain each. Each
-chain starts and ends on its band's two westmost flops; the table gives the layout check's
-figures on the placement of run 23. Chain 1's band lies beside the loading macros, so its ends
-stand in the east loading channel.
+Scan has 8 chains, stitched by location after global placement, one clock domain each, and
+ordered again along the clock tree's leaves after the tree. Each chain starts and ends on its
+band's two westmost flops; the table gives the layout check's figures on the final DEF of run
+29. Chain 1's band lies beside the loading macros, so its ends stand in the east loading
+channel.
 
 | Chain | Domain | Flops | Ends, x from the west edge |
 |---|---|---:|---|
-| 0 | apb_pclk | 87 | 1.8 um and 2.1 um |
-| 1 | clk | 2,262 | 69.6 um and 69.6 um |
-| 2 | clk | 2,262 | 35.7 um and 36.0 um |
-| 3 | clk | 2,262 | 2.7 um and 3.6 um |
-| 4 | clk | 2,262 | 1.5 um and 2.5 um |
-| 5 | clk | 2,262 | 2.5 um and 2.4 um |
-| 6 | clk | 2,262 | 2.5 um and 2.4 um |
-| 7 | clk | 2,259 | 6.9 um and 6.9 um |
+| 0 | apb_pclk | 87 | 11.0 um and 12.3 um |
+| 1 | clk | 2,262 | 45.8 um and 69.6 um |
+| 2 | clk | 2,262 | 16.0 um and 35.9 um |
+| 3 | clk | 2,262 | 1.9 um and 1.9 um |
+| 4 | clk | 2,262 | 1.2 um and 1.2 um |
+| 5 | clk | 2,262 | 2.2 um and 2.2 um |
+| 6 | clk | 2,262 | 3.2 um and 4.3 um |
+| 7 | clk | 2,259 | 7.7 um and 7.9 um |
 
 No chain ends on a synchronizer's first stage. The SRAMs' chip and write enables are held off
 while `scan_en` is 1, and the flush test shows a shift leaves all nine macros' contents
 unchanged. The clock tree puts each SRAM clock pin on its own tap buffer. The core clock's
-insertion delay is 379.8 ps at SS and 216.5 ps at FF, with 28.7 ps of skew (whole sign-off).
+insertion delay is 381.9 ps at SS and 220.7 ps at FF, with 25.0 ps of skew (run 30).
 
-## 7. Review
+## 7. Release 1.0
+
+Release 1.0 is commit 6b1083b, tag `v1.0`. It holds the RTL frozen at b972227, the flow with
+the ECO and the Vt recovery, the hand-off views that `make signoff` and `make handoff` make from
+the signed-off layout (GDS, LEF with VDD and VSS pins on M9, netlist, SPEF and Liberty at SS, TT
+and FF, SDC of each mode), the integration notes (`doc/handoff.rst`) and the release notes
+(`doc/release_notes.rst`). Run 31 signed it off at the release bars in the project's
+folder. Run 32, its rebuild from a clean clone, has not finished at this commit.
+
+## 8. Review
 
 The table gives every finding of the design review (DR-1 to DR-10, L1 to L10) and of the second
 review (R2-1, R2-2) in short. `doc/design_review.rst` holds each in full, with the run that closed
@@ -231,14 +264,14 @@ it.
 | R2-1 | A held beat after a clear shifts the next run | beats taken only in a run; generator reset after an abort | bench `pause` | closed |
 | R2-2 | Clear during a stalled pause undefined | clear acts as a pause, then aborts to idle | bench `pause` | closed |
 
-## 8. RTL freeze
+## 9. RTL freeze
 
 The RTL is frozen at commit b972227. That commit is the last RTL change of the first full pass,
 which the sign-off's RTL comparison called for: each carry stage's registers now stand in their
 own block, so the RTL and the netlist name them alike. A later RTL change names its reason (a
 report, a review finding or a failing test) in its commit.
 
-## 9. Repository
+## 10. Repository
 
 | Folder | Contents |
 |---|---|
@@ -248,9 +281,9 @@ report, a review finding or a failing test) in its commit.
 | `tb/` | the top-level testbench |
 | `tests/` | test cases, unit testbenches, the scan flush test and the four-state reset check |
 | `constraints/` | the constraints of every mode |
-| `flow/` | layout flow settings, hooks, the ECO stage and the hand-off views |
+| `flow/` | layout flow settings, hooks, the ECO and Vt recovery stages and the hand-off views |
 | `scripts/` | layout checks, reports, the IR feed points and the landing check runner |
 | `tools/` | synthesis, equivalence and tool-specific make includes |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `runs/` | the table of layout runs and a record of each run that decided something |
-| `doc/` | specification, interface, floorplan, model and design review |
+| `doc/` | specification, interface, floorplan, model, design review, hand-off notes and release notes |
