@@ -124,8 +124,8 @@ figure, and so the IR analysis, holds the macros' Liberty power and the specific
 together: 48.9 mW, about four times the macro current that the specification assumes. The IR
 drop stays at 2.67% or less on both rails with it.
 
-4. Ten worst setup endpoints
-----------------------------
+4. Ten worst setup and hold endpoints
+-------------------------------------
 
 The table gives the ten worst setup endpoints of the functional mode at SS, from the sign-off's
 timing of that mode and corner (``timing/func/SS/sta.tsv``). Six end on clock gate enables of
@@ -147,9 +147,23 @@ Slack     Endpoint                                                         Start
 41.3 ps   ``u_update_predictor.product[0][41]/D``                          ``u_update_predictor.gen_factor[0].partial_low[12]``
 ========  ===============================================================  ===================================================
 
-The five worst hold endpoints at FF are scan inputs, 11.6 to 12.9 ps
-(``u_update_predictor.product[0][30]/SI`` from ``u_carry_update_p.gen_stage[3].data[180]`` the
-worst).
+The table gives the ten worst hold endpoints of the functional mode at FF (``timing/func/FF/sta.tsv``).
+All are scan inputs, each behind the QN of the flop before it on its chain.
+
+========  ============================================================  ==================================================
+Slack     Endpoint                                                      Startpoint
+========  ============================================================  ==================================================
+11.6 ps   ``u_update_predictor.product[0][30]/SI``                      ``u_carry_update_p.gen_stage[3].data[180]``
+12.3 ps   ``u_carry_update_p.gen_stage[2].data[115]/SI``                ``u_dwu_corrector.interpolation_step[11]``
+12.5 ps   ``u_carry_drift_c.gen_stage[1].data[262]/SI``                 ``u_carry_drift_c.gen_stage[1].data[178]``
+12.6 ps   ``u_sched.slot_base[15][1]/SI``                               ``u_sched.slot_base[14][7]``
+12.9 ps   ``u_carry_weight_c.gen_stage[2].data[198]/SI``                ``u_carry_drift_c.gen_stage[1].data[90]``
+13.2 ps   ``u_carry_update_p.gen_stage[1].data[387]/SI``                ``u_carry_update_p.gen_stage[1].data[385]``
+13.4 ps   ``u_sched.slot_base[31][3]/SI``                               ``u_sched.slot_base[30][3]``
+13.4 ps   ``u_drift_predictor.gen_factor[1].accumulator[34]/SI``        ``u_carry_update_p.gen_stage[1].data[251]``
+13.4 ps   ``u_carry_weight_c.gen_stage[1].data[54]/SI``                 ``u_carry_update_p.gen_stage[3].data[292]``
+13.4 ps   ``u_carry_drift_p.gen_stage[2].data[51]/SI``                  ``u_carry_update_p.gen_stage[2].data[181]``
+========  ============================================================  ==================================================
 
 5. Own checks on the same layout
 --------------------------------
