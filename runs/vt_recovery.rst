@@ -108,6 +108,12 @@ The sign-off rows are ``signoff run --only slack,electrical`` on each final DEF 
 timing view. Taps, fill and decap cells keep their flavour and have no Liberty view; their
 leakage is in no figure. The macros' leakage comes from their typical-only views.
 
+The sign-off's power at TT on the bench's sustained workload (run 30, on run 29's layout) gives
+1.19 mW of leakage: 1.16 mW in the nine macros' Liberty views and 29.1 uW in the standard cells
+(from its instance power). Run 25, on run 24's layout before the recovery stage existed, gave
+1.26 mW in all; its split by instance was not kept. The total is 61.87 mW in run 30 and 61.87 mW
+in run 25.
+
 5. Trial on run 24's layout
 ---------------------------
 
