@@ -564,7 +564,7 @@ document or run that shows it.
   trial layout of run 24, not from run 29's files (record "Hand-off views", section 5).
 * The SS model run reads +30.2 ps of setup where the flow's final report reads +35.03 ps on run
   29; the difference was not traced (record "Hand-off views", section 7).
-* Run 30 ran in the project's folder. No sign-off of a clean clone of release 1.0 is recorded.
+* Run 32 rebuilt release 1.0 from a clean clone and passed the sign-off and the own checks.
 * The three SPEF files come from one extraction model and carry no RC of a corner.
 * The hand-off SDC files source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so they
   read only where the sign-off command is installed.

@@ -70,7 +70,8 @@ DRC, LVS                                0 markers in judged rules, 0 router
 - Run 30: ``signoff run signoff/lmm_stepper.toml --record`` in the project's folder: SIGNOFF PASS, 28 checks passed with the lock and the outline goal, 55 min 49 s.
 - Run 31: ``signoff run signoff/lmm_stepper.toml --release`` in the project's folder: SIGNOFF PASS, 29 checks passed, nothing open, figures within the record, 53 min 9 s.
 - Run 32: ``make signoff`` from a clean clone of the release commit with an empty home folder:
-  not finished at this commit.
+  the same final DEF, SIGNOFF PASS with 28 checks and the record within bounds, every own check
+  passed, 70 min 6 s.
 
 5. Known limits
 ---------------

@@ -19,7 +19,10 @@ database"). Three whole sign-offs judge it.
   items: every main figure lies within the sign-off's bounds of ``runs/signoff.csv``. Its 97
   figures equal run 30's but for the RTL simulation's time.
 - Run 32: ``make signoff`` in a clean clone of commit ``6b1083b`` with an empty home folder:
-  not finished at this commit.
+  it rebuilt the same final DEF (sha256 ``136f5fde14bd``), gave ``SIGNOFF PASS lmm_stepper: 28
+  passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`` with ``record`` 18 of
+  18, and every own check after it passed; 70 min 6 s. The clone's flow had first run with
+  ``make vt handoff`` in the same clone; the lock had nothing to compare there.
 
 Run 30 ended::
 

@@ -21,7 +21,7 @@ with `--release`, and run 32, `make signoff` in a clean clone (record "Whole sig
 
 The block is signed off and released. Run 30 judged run 29's layout in the project's folder,
 with the lock and the locked outline goal: SIGNOFF PASS, 28 checks passed, every mode and
-corner, 3,349 s on 4 cores. Run 31, `signoff run signoff/lmm_stepper.toml --release` in the project's folder on commit 6b1083b, gave SIGNOFF PASS at the release bars, 29 checks passed, the record among them, with the same figures. Run 32, `make signoff` in a clean clone of commit 6b1083b, has not finished at this commit. The macros have typical-only timing views and a
+corner, 3,349 s on 4 cores. Run 31, `signoff run signoff/lmm_stepper.toml --release` in the project's folder on commit 6b1083b, gave SIGNOFF PASS at the release bars, 29 checks passed, the record among them, with the same figures. Run 32, `make signoff` in a clean clone of commit 6b1083b with an empty home folder (run 32), rebuilt the same final DEF (sha256 136f5fde14bd) and gave SIGNOFF PASS, 28 checks passed, the record within bounds (the lock had nothing to compare in the clone), and every own check after it passed; 70 min 6 s for the command, after its flow had first run in the same clone. The macros have typical-only timing views and a
 power figure of the specification's, so slack through them, power and IR drop are estimates.
 
 The table gives each target of the specification against its measured result.
@@ -231,7 +231,7 @@ the ECO and the Vt recovery, the hand-off views that `make signoff` and `make ha
 the signed-off layout (GDS, LEF with VDD and VSS pins on M9, netlist, SPEF and Liberty at SS, TT
 and FF, SDC of each mode), the integration notes (`doc/handoff.rst`) and the release notes
 (`doc/release_notes.rst`). Run 31 signed it off at the release bars in the project's
-folder. Run 32, its rebuild from a clean clone, has not finished at this commit.
+folder. Run 32 rebuilt it from a clean clone and passed.
 
 ## 8. Review
 
