@@ -1,6 +1,9 @@
 // ---------------------------------------------------------------------------
 // lmm_dwu.sv: drift weight by table and interpolation
 // ---------------------------------------------------------------------------
+// The argument's saturation (N1 in the predictor, N6 in the corrector) also
+// gives saturated_out: a one-cycle pulse, registered at the edge that
+// registers the clamped argument, for the SAT_POINTS register.
 
 module lmm_dwu
   import lmm_pkg::*;
@@ -11,7 +14,8 @@ module lmm_dwu
   input  lfwd_t    x_in,
   input  accrual_t t_in,
   output logic     valid_out,
-  output weight_t  w_out
+  output weight_t  w_out,
+  output logic     saturated_out
 );
 
   localparam lfwd_t       ARGUMENT_MAX = lfwd_t'(24'h7fffff);
@@ -46,12 +50,16 @@ module lmm_dwu
   logic signed [24:0] argument_sum;
   lfwd_t              argument_next;
   lfwd_t              argument;
+  logic               argument_clamped;
 
   assign accrual_scaled = {t_in, 7'b0};
   assign argument_sum   = 25'(x_in) + 25'(accrual_scaled);
 
+  // The sum leaves the 24-bit range when its two top bits differ
+  assign argument_clamped = argument_sum[24] != argument_sum[23];
+
   always_comb begin
-    if (argument_sum[24] == argument_sum[23]) begin
+    if (!argument_clamped) begin
       argument_next = argument_sum[23:0];
     end else if (argument_sum[24]) begin
       argument_next = ARGUMENT_MIN;
@@ -63,6 +71,15 @@ module lmm_dwu
   always_ff @(posedge clk) begin
     if (valid_in) begin
       argument <= argument_next;
+    end
+  end
+
+  // Saturation pulse of a valid argument
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturated_out <= 1'b0;
+    end else begin
+      saturated_out <= valid_in & argument_clamped;
     end
   end
 

@@ -47,6 +47,7 @@ module lmm_regs
   input  logic [27:0]  paths_done,
   input  logic [31:0]  cycles,
   input  logic [31:0]  stalls,
+  input  logic [5:0]   sat_points,
 
   // Loading window: one-cycle ld_write or ld_read, answered by a one-cycle
   // ld_done with the row on ld_rdata in that cycle
@@ -77,6 +78,7 @@ module lmm_regs
   localparam logic [11:2] ADDR_STALLS     = 10'h008;
   localparam logic [11:2] ADDR_LD_INDEX   = 10'h009;
   localparam logic [11:2] ADDR_LD_CMD     = 10'h00A;
+  localparam logic [11:2] ADDR_SAT_POINTS = 10'h010;
   localparam logic [11:4] ADDR_LD_DATA    = 8'h03;
   localparam logic [11:8] ADDR_X0         = 4'h1;
 
@@ -101,6 +103,8 @@ module lmm_regs
   logic         select_stalls;
   logic         select_ld_index;
   logic         select_ld_cmd;
+  logic         select_sat_points;
+  logic         saturated;
   logic         select_ld_data;
   logic         select_x0;
   logic         known;
@@ -159,6 +163,7 @@ module lmm_regs
   assign select_stalls     = access_addr == ADDR_STALLS;
   assign select_ld_index   = access_addr == ADDR_LD_INDEX;
   assign select_ld_cmd     = access_addr == ADDR_LD_CMD;
+  assign select_sat_points = access_addr == ADDR_SAT_POINTS;
   assign select_ld_data    = access_addr[11:4] == ADDR_LD_DATA;
   assign select_x0         = (access_addr[11:8] == ADDR_X0) && (access_addr[7:2] < 6'(MAX_FORWARDS));
 
@@ -178,6 +183,7 @@ module lmm_regs
               || select_stalls
               || select_ld_index
               || select_ld_cmd
+              || select_sat_points
               || select_ld_data
               || select_x0;
 
@@ -185,7 +191,8 @@ module lmm_regs
                   || select_status
                   || select_paths_done
                   || select_cycles
-                  || select_stalls;
+                  || select_stalls
+                  || select_sat_points;
 
   assign protected_write = select_num_fwd
                         || select_num_steps
@@ -203,13 +210,16 @@ module lmm_regs
   assign write_accepted = access_valid && access_write && !access_error;
   assign window_command = write_accepted && select_ld_cmd && (access_wdata[1:0] != 2'b00);
 
+  // STATUS bit 5: some point clamped in this run
+  assign saturated = sat_points != 6'd0;
+
   // Read data
   always_comb begin
     read_data = '0;
     case (1'b1)
       select_info:       read_data = INFO_VALUE;
       select_ctrl:       read_data[0] = run_bit;
-      select_status:     read_data[4:0] = {error, done, idle, paused, running};
+      select_status:     read_data[5:0] = {saturated, error, done, idle, paused, running};
       select_num_fwd:    read_data[5:0] = num_fwd;
       select_num_steps:  read_data[5:0] = num_steps;
       select_path_count: read_data[27:0] = path_count;
@@ -217,6 +227,7 @@ module lmm_regs
       select_cycles:     read_data = cycles;
       select_stalls:     read_data = stalls;
       select_ld_index:   read_data[9:0] = ld_index;
+      select_sat_points: read_data[5:0] = sat_points;
       select_ld_data:    read_data = ld_wdata[ld_word];
       select_x0:         read_data[23:0] = x0_rdata;
     endcase

@@ -29,6 +29,11 @@ module lmm_sched
   output logic [31:0] cycles,
   output logic [31:0] stalls,
 
+  // Saturation pulses of the datapath, bit i for SAT_POINTS bit i, and the
+  // register of the points that clamped in this run
+  input  logic [5:0]  sat_events,
+  output logic [5:0]  sat_points,
+
   // Normals FIFO
   output logic        in_run_next,
   input  logic        nrm_valid,
@@ -415,6 +420,26 @@ module lmm_sched
       cycles <= 32'd0;
     end else if (in_run & (cycles != '1)) begin
       cycles <= cycles + 32'd1;
+    end
+  end
+
+  // Saturation points. A start clears them, as it clears the counters, and
+  // so does a clear once it takes effect: at once while idle or paused, and
+  // when the abort completes while running or pausing. The datapath is empty
+  // at each of these, so no pulse of the run is lost or left over.
+  logic sat_clear;
+  logic abort_done;
+
+  assign abort_done = (state == STATE_PAUSING) & (state_next == STATE_IDLE) & ~complete;
+  assign sat_clear  = start_request | abort_done | (cmd_clear & ((state == STATE_IDLE) | (state == STATE_PAUSED)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sat_points <= 6'd0;
+    end else if (sat_clear) begin
+      sat_points <= 6'd0;
+    end else begin
+      sat_points <= sat_points | sat_events;
     end
   end
 

@@ -120,6 +120,8 @@ module lmm_stepper
   logic [27:0]  paths_done;
   logic [31:0]  cycles;
   logic [31:0]  stalls;
+  logic [5:0]   sat_events;
+  logic [5:0]   sat_points;
 
   logic         ld_write;
   logic         ld_read;
@@ -181,6 +183,7 @@ module lmm_stepper
     .paths_done    (paths_done),
     .cycles        (cycles),
     .stalls        (stalls),
+    .sat_points    (sat_points),
     .ld_write      (ld_write),
     .ld_read       (ld_read),
     .ld_index      (ld_index),
@@ -243,6 +246,8 @@ module lmm_stepper
     .paths_done      (paths_done),
     .cycles          (cycles),
     .stalls          (stalls),
+    .sat_events      (sat_events),
+    .sat_points      (sat_points),
     .in_run_next     (in_run_next),
     .nrm_valid       (nrm_valid),
     .nrm_z           (nrm_z),
@@ -381,8 +386,9 @@ module lmm_stepper
     .valid_in  (select_valid),
     .x_in      (select_fields.fields.x),
     .t_in      (select_fields.t),
-    .valid_out (weight_p_valid),
-    .w_out     (weight_p)
+    .valid_out     (weight_p_valid),
+    .w_out         (weight_p),
+    .saturated_out (sat_events[0])
   );
 
   lmm_carry #(
@@ -443,8 +449,10 @@ module lmm_stepper
     .z_in      (drift_p_fields.fields.z),
     .a_in      (drift_p_sum),
     .c_in      ('0),
-    .valid_out (update_p_valid),
-    .x_out     (update_p_x)
+    .valid_out             (update_p_valid),
+    .x_out                 (update_p_x),
+    .operand_saturated_out (sat_events[1]),
+    .update_saturated_out  (sat_events[2])
   );
 
   always_comb begin
@@ -480,8 +488,9 @@ module lmm_stepper
     .valid_in  (update_p_valid),
     .x_in      (update_p_x),
     .t_in      (update_p_fields.t),
-    .valid_out (weight_c_valid),
-    .w_out     (weight_c)
+    .valid_out     (weight_c_valid),
+    .w_out         (weight_c),
+    .saturated_out (sat_events[3])
   );
 
   lmm_carry #(
@@ -548,8 +557,10 @@ module lmm_stepper
     .z_in      (drift_c_fields.fields.z),
     .a_in      (drift_p_restored),
     .c_in      (drift_c_sum),
-    .valid_out (update_c_valid),
-    .x_out     (update_c_x)
+    .valid_out             (update_c_valid),
+    .x_out                 (update_c_x),
+    .operand_saturated_out (sat_events[4]),
+    .update_saturated_out  (sat_events[5])
   );
 
   lmm_carry #(

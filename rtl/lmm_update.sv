@@ -1,6 +1,9 @@
 // ---------------------------------------------------------------------------
 // lmm_update.sv: projection and log-forward update
 // ---------------------------------------------------------------------------
+// The operand's saturation (N4 or N9, any factor) and the update's (N5 or
+// N10) also give one-cycle pulses, registered at the edge that registers
+// the clamped value, for the SAT_POINTS register.
 
 module lmm_update
   import lmm_pkg::*;
@@ -17,7 +20,9 @@ module lmm_update
   input  accum_vec_t   a_in,
   input  accum_vec_t   c_in,
   output logic         valid_out,
-  output lfwd_t        x_out
+  output lfwd_t        x_out,
+  output logic         operand_saturated_out,
+  output logic         update_saturated_out
 );
 
   // Operand sum: A + Z * 2^22 (N4) or A + C + Z * 2^23 (N9), then rne by 2^OPERAND_SHIFT
@@ -78,7 +83,8 @@ module lmm_update
     end
   end
 
-  logic signed [41:0] product [NUM_FACTORS];
+  logic signed [41:0]     product [NUM_FACTORS];
+  logic [NUM_FACTORS-1:0] operand_clamped;
 
   for (genvar k = 0; k < NUM_FACTORS; k++) begin : gen_factor
 
@@ -116,8 +122,11 @@ module lmm_update
     assign operand_tie      = operand_sum[OPERAND_SHIFT-1:0] == '0;
     assign operand_quotient = {operand_sum[OPERAND_WIDTH-1:OPERAND_SHIFT+1], operand_sum[OPERAND_SHIFT] & ~operand_tie};
 
+    // The quotient leaves the 24-bit range when its bits 32 to 23 differ
+    assign operand_clamped[k] = !(operand_quotient[32:23] == '0 || operand_quotient[32:23] == '1);
+
     always_comb begin
-      if (operand_quotient[32:23] == '0 || operand_quotient[32:23] == '1) begin
+      if (!operand_clamped[k]) begin
         operand_next = operand_quotient[23:0];
       end else if (operand_quotient[32]) begin
         operand_next = OPERAND_MIN;
@@ -168,6 +177,15 @@ module lmm_update
 
   end
 
+  // Saturation pulse of a valid operand, any factor
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_saturated_out <= 1'b0;
+    end else begin
+      operand_saturated_out <= valid_in & (operand_clamped != '0);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Stage d: N5 or N10, x * 2^16 + sum_k l_k * operand_k - h * 2^16
   // ---------------------------------------------------------------------------
@@ -178,6 +196,7 @@ module lmm_update
   logic signed [UPDATE_WIDTH-17:0] update_quotient;
   logic                            update_tie;
   lfwd_t                           update_next;
+  logic                            update_clamped;
 
   assign difference_scaled = {difference_product, 16'h8000};
 
@@ -191,8 +210,11 @@ module lmm_update
   assign update_tie      = update_sum[15:0] == '0;
   assign update_quotient = {update_sum[UPDATE_WIDTH-1:17], update_sum[16] & ~update_tie};
 
+  // The quotient leaves the 24-bit range when its bits from 23 up differ
+  assign update_clamped = !(update_quotient[UPDATE_WIDTH-17:23] == '0 || update_quotient[UPDATE_WIDTH-17:23] == '1);
+
   always_comb begin
-    if (update_quotient[UPDATE_WIDTH-17:23] == '0 || update_quotient[UPDATE_WIDTH-17:23] == '1) begin
+    if (!update_clamped) begin
       update_next = update_quotient[23:0];
     end else if (update_quotient[UPDATE_WIDTH-17]) begin
       update_next = LFWD_MIN;
@@ -204,6 +226,15 @@ module lmm_update
   always_ff @(posedge clk) begin
     if (valid_product) begin
       x_out <= update_next;
+    end
+  end
+
+  // Saturation pulse of a valid update
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_saturated_out <= 1'b0;
+    end else begin
+      update_saturated_out <= valid_product & update_clamped;
     end
   end
 

@@ -266,10 +266,13 @@ it.
 
 ## 9. RTL freeze
 
-The RTL is frozen at commit b972227. That commit is the last RTL change of the first full pass,
-which the sign-off's RTL comparison called for: each carry stage's registers now stand in their
-own block, so the RTL and the netlist name them alike. A later RTL change names its reason (a
-report, a review finding or a failing test) in its commit.
+The RTL of release 1.0 is frozen at commit b972227, the last RTL change of the first full pass,
+which the sign-off's RTL comparison called for: each carry stage's registers stand in their own
+block, so the RTL and the netlist name them alike.
+
+Release 1.1 lifts the freeze for one change: the saturation status (SAT_POINTS at `0x040` and
+STATUS bit 5). The RTL is frozen again at the commit of that change. A later RTL change names its
+reason (a report, a review finding or a failing test) in its commit.
 
 ## 10. Repository
 
