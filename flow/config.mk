@@ -97,6 +97,11 @@ export MAX_ROUTING_LAYER      = M7
 export ECO_SETUP_MARGIN       = 0
 export ECO_HOLD_MARGIN        = 10
 
+# Setup margin of the functional ECO's repair at SS, in ps: the Vt
+# recovery's margin, which release 1.0's final layout keeps on every path
+# (run 29: 35.03 ps in the flow, 36.5 ps at sign-off).
+export ECO_FUNCTION_SETUP_MARGIN = 35
+
 # ---------------------------------------------------------------------------
 # Vt recovery on the routed database
 # ---------------------------------------------------------------------------

@@ -127,7 +127,6 @@ eco: final
 # flow/vt_recovery.tcl and runs the final stages and the GDS merge on it.
 # Its final database is the signed-off layout.
 FLOW_VT_RESULTS      := $(FLOW_WORK)/results/asap7/lmm_stepper/vt
-FLOW_SIGNOFF_RESULTS := $(FLOW_VT_RESULTS)
 .PHONY: vt
 vt: eco
 	rm -rf $(FLOW_VT_RESULTS)
@@ -136,6 +135,72 @@ vt: eco
 	$(FLOW_MAKE) FLOW_VARIANT=vt RUN_SCRIPT=$(CURDIR)/flow/vt_recovery.tcl RUN_LOG_NAME_STEM=5_5_vt_recovery run
 	$(FLOW_MAKE) FLOW_VARIANT=vt do-finish do-gds
 	cp $(FLOW_ECO_RESULTS)/scan_chains.tsv $(FLOW_VT_RESULTS)/
+
+# ---------------------------------------------------------------------------
+# Release 1.0, the start of the functional ECO
+# ---------------------------------------------------------------------------
+# Release 1.0's final layout is rebuilt from its commit: the commit's files
+# are extracted into build/release_1.0, its own `make vt` runs there, and
+# the final DEF must have the digest of the released layout (run 32) before
+# the database, SDC, GDS and scan chain report are copied to its start/.
+RELEASE_1_0_COMMIT     := 6b1083b
+RELEASE_1_0_DEF_SHA256 := 136f5fde14bd09b192203c2af69ab38ba510a5758515170957cca3473ab502f9
+RELEASE_1_0_SOURCE     := $(CURDIR)/build/release_1.0
+RELEASE_1_0_RESULTS     = $(RELEASE_1_0_SOURCE)/build/flow/results/asap7/lmm_stepper/vt
+RELEASE_1_0_START      := $(RELEASE_1_0_SOURCE)/start
+
+.PHONY: release-1.0
+release-1.0: $(RELEASE_1_0_START)/6_final.odb
+
+$(RELEASE_1_0_START)/6_final.odb:
+	@if [ ! -f $(RELEASE_1_0_SOURCE)/Makefile ]; then \
+	  mkdir -p $(RELEASE_1_0_SOURCE); \
+	  git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_SOURCE); fi
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0_SOURCE) vt
+	echo "$(RELEASE_1_0_DEF_SHA256)  $(RELEASE_1_0_RESULTS)/6_final.def" | sha256sum --check
+	mkdir -p $(RELEASE_1_0_START)
+	cp $(RELEASE_1_0_RESULTS)/6_final.def $(RELEASE_1_0_RESULTS)/6_final.gds $(RELEASE_1_0_RESULTS)/6_final.sdc \
+	  $(RELEASE_1_0_RESULTS)/scan_chains.tsv $(RELEASE_1_0_START)/
+	cp $(RELEASE_1_0_RESULTS)/6_final.odb $@
+
+# ---------------------------------------------------------------------------
+# Functional ECO on release 1.0
+# ---------------------------------------------------------------------------
+# The func_eco variant takes release 1.0's final database as its routed
+# database and the new synthesized netlist, and patches the logic with
+# flow/eco_function.tcl; the func_vt variant then runs the Vt recovery on
+# the ECO's new cells alone. Each runs the final stages and the GDS merge.
+# func_vt's final database is the signed-off layout. Random patterns of
+# ECO_PATCH_BITS bits match the nets.
+FLOW_FUNC_ECO_RESULTS := $(FLOW_WORK)/results/asap7/lmm_stepper/func_eco
+FLOW_FUNC_VT_RESULTS  := $(FLOW_WORK)/results/asap7/lmm_stepper/func_vt
+FLOW_SIGNOFF_RESULTS  := $(FLOW_FUNC_VT_RESULTS)
+ECO_PATCH_BITS        ?= 4096
+
+.PHONY: func-eco func-vt
+func-eco: release-1.0 flow-netlist
+	rm -rf $(FLOW_FUNC_ECO_RESULTS)
+	mkdir -p $(FLOW_FUNC_ECO_RESULTS)
+	cp $(RELEASE_1_0_START)/6_final.odb $(FLOW_FUNC_ECO_RESULTS)/5_route.odb
+	cp $(RELEASE_1_0_START)/6_final.sdc $(FLOW_FUNC_ECO_RESULTS)/5_route.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=func_eco RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=5_4_eco_function \
+	  ECO_NETLIST=$(abspath $(FLOW_NETLIST)) ECO_START_RESULTS=$(RELEASE_1_0_START) ECO_PATCH_BITS=$(ECO_PATCH_BITS) run
+	$(FLOW_MAKE) FLOW_VARIANT=func_eco do-finish do-gds
+
+func-vt: func-eco
+	rm -rf $(FLOW_FUNC_VT_RESULTS)
+	mkdir -p $(FLOW_FUNC_VT_RESULTS)
+	cp $(FLOW_FUNC_ECO_RESULTS)/5_route.odb $(FLOW_FUNC_ECO_RESULTS)/5_route.sdc $(FLOW_FUNC_VT_RESULTS)/
+	$(FLOW_MAKE) FLOW_VARIANT=func_vt RUN_SCRIPT=$(CURDIR)/flow/vt_recovery.tcl RUN_LOG_NAME_STEM=5_5_vt_recovery \
+	  VT_RECOVERY_CELLS_FILE=$(FLOW_FUNC_ECO_RESULTS)/eco_cells.tsv run
+	$(FLOW_MAKE) FLOW_VARIANT=func_vt do-finish do-gds
+	cp $(FLOW_FUNC_ECO_RESULTS)/scan_chains.tsv $(FLOW_FUNC_ECO_RESULTS)/eco_cells.tsv $(FLOW_FUNC_VT_RESULTS)/
+
+# The removed start cells that the configuration lists under [frozen]
+# except must be those of the ECO's report.
+.PHONY: frozen-except
+frozen-except:
+	tclsh scripts/frozen_except.tcl $(FLOW_FUNC_VT_RESULTS)/eco_cells.tsv signoff/lmm_stepper.toml
 
 # ---------------------------------------------------------------------------
 # Own checks, picture and early sign-off on the stage DEFs

@@ -504,13 +504,37 @@ puts "Endpoints below the margins before: [dict size $setup_before] setup, [dict
 # Candidates
 # ---------------------------------------------------------------------------
 # Each candidate has its flavours to try, slowest first.
-array set kept {clock 0 dont_touch 0 no_timing_view 0 no_flavour 0}
+# VT_RECOVERY_CELLS_FILE, where set, is a functional ECO's cell report
+# (columns change, instance, master): only the cells that it added may
+# change, so the ECO's start cells keep their flavour.
+array set kept {clock 0 dont_touch 0 no_timing_view 0 no_flavour 0 not_named 0}
+set named_only 0
+if { [info exists ::env(VT_RECOVERY_CELLS_FILE)] && $::env(VT_RECOVERY_CELLS_FILE) ne "" } {
+  set named_only 1
+  set channel [open $::env(VT_RECOVERY_CELLS_FILE) r]
+  set report_lines [split [string trim [read $channel]] \n]
+  close $channel
+  if { [lindex $report_lines 0] ne "change\tinstance\tmaster" } {
+    stage_fail "$::env(VT_RECOVERY_CELLS_FILE) does not start with the ECO report's header"
+  }
+  foreach line [lrange $report_lines 1 end] {
+    lassign [split $line \t] change instance
+    if { $change eq "added" } {
+      set named_cell($instance) 1
+    }
+  }
+  puts "Cells that may change: [array size named_cell], the ECO's new cells"
+}
 set registers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
   set flavour [flavour_of $name]
   if { $flavour ni {SLVT LVT} || [is_physical $master] } {
+    continue
+  }
+  if { $named_only && ![info exists named_cell([$inst getName])] } {
+    incr kept(not_named)
     continue
   }
   if { [$inst isDoNotTouch] } {
@@ -564,7 +588,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Candidates: [array size targets] LVT and SLVT cells, $registers of them registers;\
-      kept: $kept(clock) in a clock network, $kept(dont_touch) dont-touch,\
+      kept: $kept(clock) in a clock network, $kept(dont_touch) dont-touch, $kept(not_named) not named,\
       $kept(no_timing_view) without timing view, $kept(no_flavour) without a slower flavour"
 puts "Footprints compared: [array size footprint_checked] pairs of masters, all the same"
 

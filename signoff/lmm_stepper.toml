@@ -7,6 +7,10 @@
 include = "signoff/lmm_stepper.limits.toml"
 design  = "design.json"
 
+# The flow variant whose final layout is signed off
+[vars]
+layout = "func_vt"
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
@@ -28,8 +32,90 @@ vars = { sdc_mode = "shift" }
 
 [files]
 synth = "build/synth/lmm_stepper.v"
-def   = "build/flow/results/asap7/lmm_stepper/vt/6_final.def"
-gds   = "build/flow/results/asap7/lmm_stepper/vt/6_final.gds"
+def   = "build/flow/results/asap7/lmm_stepper/$layout/6_final.def"
+gds   = "build/flow/results/asap7/lmm_stepper/$layout/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Frozen layout
+# ---------------------------------------------------------------------------
+# Release 1.1 is a functional ECO on release 1.0's final layout, which
+# make release-1.0 rebuilds from its commit and checks by digest.
+
+[frozen]
+start  = "build/release_1.0/start/6_final.def"
+keep   = ["placement", "pins", "pin_order", "outline"]
+# The start cells that the ECO removes, as scripts/frozen_except.tcl prints
+# them from the ECO's cell report; make frozen-except holds this list to the
+# report. New cells are no change of the placement.
+except = [
+  "u_regs._1120_",
+  "u_regs._1357_",
+  "u_regs._1385_",
+  "u_regs._1404_",
+  "u_regs._1423_",
+  "u_regs._1424_",
+  "u_regs._1429_",
+  "u_regs._1432_",
+  "u_regs._1436_",
+  "u_regs._1437_",
+  "u_regs._1438_",
+  "u_regs._1439_",
+  "u_regs._1442_",
+  "u_regs._1443_",
+  "u_regs._1444_",
+  "u_regs._1446_",
+  "u_regs._1447_",
+  "u_regs._1448_",
+  "u_regs._1449_",
+  "u_regs._1450_",
+  "u_regs._1455_",
+  "u_regs._1456_",
+  "u_regs._1457_",
+  "u_regs._1463_",
+  "u_regs._1465_",
+  "u_regs._1466_",
+  "u_regs._1468_",
+  "u_regs._1469_",
+  "u_regs._1470_",
+  "u_regs._1471_",
+  "u_regs._1473_",
+  "u_regs._1497_",
+  "u_regs._1498_",
+  "u_regs._1499_",
+  "u_regs._1500_",
+  "u_regs._1502_",
+  "u_regs._1503_",
+  "u_regs._1504_",
+  "u_regs._1512_",
+  "u_regs._1516_",
+  "u_regs._1517_",
+  "u_regs._1518_",
+  "u_regs._1522_",
+  "u_regs._1523_",
+  "u_regs._1524_",
+  "u_regs._1525_",
+  "u_regs._1526_",
+  "u_regs._1527_",
+  "u_regs._1528_",
+  "u_regs._1529_",
+  "u_regs._1530_",
+  "u_regs._1531_",
+  "u_regs._1532_",
+  "u_regs._1533_",
+  "u_regs._1534_",
+  "u_regs._1553_",
+  "u_regs._1554_",
+  "u_regs._1562_",
+  "u_regs._1572_",
+  "u_regs._1573_",
+  "u_regs._1574_",
+  "u_regs._1575_",
+  "u_regs._1576_",
+  "u_regs._1577_",
+  "u_regs._1578_",
+  "u_regs._1579_",
+]
+reason = "release 1.1 adds the saturation status by a functional ECO: new registers and the gates of their fan-in cones come, and the gates that the changed registers no longer read go"
 
 # ---------------------------------------------------------------------------
 # Macros

@@ -1,0 +1,389 @@
+# ---------------------------------------------------------------------------
+# eco_function.tcl: functional ECO on the released layout
+# ---------------------------------------------------------------------------
+# Runs in the flow's environment of the func_eco variant, on a copy of the
+# start layout's final database (ECO_START_RESULTS: 6_final.odb, its SDC and
+# its scan chain report), with the new synthesized netlist ECO_NETLIST. It
+# changes only what the new function needs, and keeps every other cell
+# where it stands:
+#   1. fillers out; incremental global routing opens
+#   2. the logic patch (flow/eco_patch.tcl): new registers, the changed
+#      registers' fan-in cones taken from the new netlist where the layout
+#      lacks their function, dead gates swept
+#   3. a check by simulation on a second set of random patterns: every
+#      endpoint of the new netlist has its function in the patched layout
+#   4. first places for the new cells; new registers on the clock leaf and
+#      scan enable of their nearest register of the same clock, and in the
+#      scan chain link that they lengthen least
+#   5. spare-cell clusters (flow/spare_cells.tcl)
+#   6. the new cells legalized with every other cell LOCKED; the stage
+#      fails if any other cell moved
+#   7. wires of the nets whose pins changed destroyed; incremental global
+#      route; detailed route
+#   8. setup and hold repair on the new cells' paths alone, all other cells
+#      dont-touch
+#   9. fillers back, the database written as the variant's 5_route.odb
+# The flow's final stages make the GDS and the final reports from it, and
+# flow/vt_recovery.tcl runs on the new cells in the variant that follows.
+#
+# Outputs beside the database: eco_cells.tsv (new and removed cells),
+# scan_chains.tsv (the chains with the new registers) and eco_summary.txt.
+
+set stage_start [clock seconds]
+set stage_dir   [file dirname [file normalize [info script]]]
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $stage_dir/eco_patch.tcl
+
+foreach name {ECO_NETLIST ECO_START_RESULTS ECO_PATCH_BITS ECO_HOLD_MARGIN ECO_FUNCTION_SETUP_MARGIN} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    eco::fail "$name is not set"
+  }
+}
+foreach path [list $::env(ECO_NETLIST) $::env(ECO_START_RESULTS)/scan_chains.tsv] {
+  if { ![file readable $path] } {
+    eco::fail "$path is missing"
+  }
+}
+
+# The flow's cell set: the repair takes no cell that the other stages bar
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ---------------------------------------------------------------------------
+# Constraints after the tree
+# ---------------------------------------------------------------------------
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set units [[$block getTech] getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# 1. Fillers out, incremental routing open
+# ---------------------------------------------------------------------------
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# 2. Logic patch
+# ---------------------------------------------------------------------------
+set patch [eco::patch_logic $block $::env(ECO_NETLIST) $::env(ECO_PATCH_BITS) 1]
+set new_registers [dict get $patch new_registers]
+puts "eco_function: [llength $new_registers] new registers, [llength [dict get $patch changed]] changed registers"
+puts "eco_function: [llength $eco::new_insts] new cells, [dict get $patch matched] nets taken from the layout,\
+  [dict get $patch inverted] through a new inverter, [llength [dict get $patch removed]] cells swept"
+
+# ---------------------------------------------------------------------------
+# 3. Check by simulation on a second pattern set
+# ---------------------------------------------------------------------------
+# The patched layout and the new netlist, on patterns of another seed, must
+# agree at every endpoint of the new netlist.
+proc check_patch { block netlist_path bits seed } {
+  set saved_leaves $::eco::leaf_values
+  set ::eco::leaf_values [dict create]
+  eco::setup_patterns $bits $seed
+  set graph_layout [eco::graph_of_block $block]
+  set graph_netlist [eco::graph_of_netlist [eco::read_netlist $netlist_path]]
+  set signature_layout [eco::signatures $graph_layout]
+  set signature_netlist [eco::signatures $graph_netlist]
+  set pairs [eco::pair_gates $graph_netlist $graph_layout]
+  set compared 0
+  set differ {}
+  foreach endpoint [eco::endpoints $graph_netlist] {
+    lassign $endpoint kind name pin net
+    if { $kind eq "port" } {
+      set layout_net ""
+      dict for {candidate loads} [dict get $graph_layout loads] {
+        if { [list port $pin] in $loads } {
+          set layout_net $candidate
+        }
+      }
+    } else {
+      if { $kind eq "gate" } {
+        set name [dict get $pairs $name]
+      }
+      set layout_net [dict get [dict get $graph_layout cells] $name inputs $pin]
+    }
+    incr compared
+    if { [dict get $signature_netlist $net] != [dict get $signature_layout $layout_net] } {
+      lappend differ "$kind $name/$pin"
+    }
+  }
+  set ::eco::leaf_values $saved_leaves
+  return [list $compared $differ]
+}
+
+lassign [check_patch $block $::env(ECO_NETLIST) $::env(ECO_PATCH_BITS) 2] compared differ
+puts "eco_function: check by simulation: $compared endpoints compared, [llength $differ] differ"
+if { [llength $differ] > 0 } {
+  eco::fail "the patched layout differs from the new netlist at [lrange $differ 0 9]"
+}
+
+# ---------------------------------------------------------------------------
+# 4. Places, clocks and scan of the new cells
+# ---------------------------------------------------------------------------
+eco::place_new
+set clocks [eco::connect_clocks $new_registers [dict get $patch gate_pairs]]
+foreach entry $clocks {
+  lassign $entry inst source neighbour
+  puts "eco_function: clock of $inst from $source, leaf and scan enable of $neighbour"
+}
+
+# The clock domain of each new register: the port at the root of its clock
+set scan_entries {}
+foreach entry $clocks {
+  lassign $entry inst source
+  if { ![string match port:* $source] } {
+    eco::fail "new register $inst is behind a clock gate; its scan domain is not traced"
+  }
+  lappend scan_entries [list $inst [string range $source 5 end]]
+}
+set chains [eco::read_chains $::env(ECO_START_RESULTS)/scan_chains.tsv]
+lassign [eco::insert_scan $chains $scan_entries] chains scan_links
+foreach entry $scan_links {
+  lassign $entry inst chain index after
+  puts "eco_function: scan: $inst in chain $chain at position $index, before $after"
+}
+
+# ---------------------------------------------------------------------------
+# 5. Spare cells
+# ---------------------------------------------------------------------------
+set spare_insts {}
+if { [file exists $stage_dir/spare_cells.tcl] } {
+  source $stage_dir/spare_cells.tcl
+  set spare_insts [spare_cells_insert]
+  foreach name $spare_insts {
+    set eco::new_set([eco::plain $name]) 1
+  }
+}
+
+# ---------------------------------------------------------------------------
+# 6. Legalization of the new cells alone
+# ---------------------------------------------------------------------------
+eco::legalize
+global_connect
+eco::write_chains $chains $::env(RESULTS_DIR)/scan_chains.tsv
+
+# ---------------------------------------------------------------------------
+# 7. Routing of the changed nets
+# ---------------------------------------------------------------------------
+set rerouted 0
+dict for {name flag} $eco::touched {
+  if { ![info exists eco::db_nets($name)] } {
+    continue
+  }
+  set wire [$eco::db_nets($name) getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco_function: $rerouted nets to route"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_function_drc.rpt -verbose 1
+
+# ---------------------------------------------------------------------------
+# 8. Repair of the touched paths
+# ---------------------------------------------------------------------------
+# Every cell and net of the start stays as it is: dont-touch on each start
+# cell, and on each net but those whose pins the patch changed. The repair
+# can then only resize the new cells and buffer the touched nets, which
+# takes new loads off a start path that they slowed. Its new cells are
+# legalized like the patch's, and the nets whose pins it changed are routed
+# again.
+proc net_pins { block } {
+  set result [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+
+proc report_slack { label } {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  puts "eco_function: $label: setup [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps at SS,\
+    hold [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+
+report_slack "routed patch"
+
+set held_insts {}
+foreach inst [$block getInsts] {
+  if { ![eco::is_new [eco::plain [$inst getName]]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "SIGNAL" && ![dict exists $eco::touched [eco::plain [$net getName]]] && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set pins_before [net_pins $block]
+set insts_before [dict create]
+foreach inst [$block getInsts] {
+  dict set insts_before [$inst getName] 1
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_FUNCTION_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set repair_insts {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $insts_before [$inst getName]] } {
+    lappend repair_insts [$inst getName]
+    set eco::db_insts([eco::plain [$inst getName]]) $inst
+    lappend eco::new_insts [eco::plain [$inst getName]]
+    set eco::new_set([eco::plain [$inst getName]]) 1
+  }
+}
+puts "eco_function: repair added [llength $repair_insts] cells"
+eco::legalize
+global_connect
+
+set pins_after [net_pins $block]
+set repair_rerouted 0
+dict for {name pins} $pins_after {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins } {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  dict set eco::touched [eco::plain $name] 1
+  incr repair_rerouted
+}
+puts "eco_function: $repair_rerouted nets to route after the repair"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_function_repair_drc.rpt -verbose 1
+report_slack "routed repair"
+
+# ---------------------------------------------------------------------------
+# 8b. Faster flavours on the start paths that the new loads slowed
+# ---------------------------------------------------------------------------
+# A new load on a start net slows the start path through it, and the start
+# cells may not move or grow. Their _R, _L and _SL views share footprint,
+# pins and routing obstructions (flow/vt_recovery.tcl checks each pair it
+# swaps), so a start cell on such a path may go to a faster flavour in its
+# place, with no change to placement or wires. Each round swaps every start
+# logic cell one flavour faster on the worst path of each endpoint below the
+# margin that passes a net with a new load; a round that gains nothing is
+# taken back, and the step ends.
+proc flavour_faster { master_name } {
+  if { [regexp {^(.*)_ASAP7_75t_R$} $master_name -> base] } {
+    return ${base}_ASAP7_75t_L
+  }
+  if { [regexp {^(.*)_ASAP7_75t_L$} $master_name -> base] } {
+    return ${base}_ASAP7_75t_SL
+  }
+  return ""
+}
+
+proc path_touches_new_load { path } {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach load [get_pins -quiet -of_objects $net] {
+        if { [eco::is_new [eco::plain [get_full_name [get_property $load instance]]]] } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set faster_swaps {}
+set margin_ps $::env(ECO_FUNCTION_SETUP_MARGIN)
+for {set round 1} {$round <= 4} {incr round} {
+  set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set round_swaps {}
+  foreach path [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 200 -endpoint_path_count 1] {
+    if { ![path_touches_new_load $path] } {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set sta_inst [get_property [get_property $point pin] instance]
+      if { $sta_inst eq "" } {
+        continue
+      }
+      set name [get_full_name $sta_inst]
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" || [eco::is_new [eco::plain $name]] || [[$inst getMaster] isSequential] } {
+        continue
+      }
+      set master_name [[$inst getMaster] getName]
+      set target [flavour_faster $master_name]
+      if { $target eq "" || [[ord::get_db] findMaster $target] eq "NULL" || [dict exists $round_swaps $name] } {
+        continue
+      }
+      dict set round_swaps $name [list $master_name $target]
+    }
+  }
+  if { [dict size $round_swaps] == 0 } {
+    break
+  }
+  dict for {name swap} $round_swaps {
+    replace_cell [get_cells $name] [lindex $swap 1]
+  }
+  set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts "eco_function: faster flavours, round $round: [dict size $round_swaps] start cells, setup [format %.2f $worst_before] to [format %.2f $worst_after] ps"
+  if { $worst_after <= $worst_before } {
+    dict for {name swap} $round_swaps {
+      replace_cell [get_cells $name] [lindex $swap 0]
+    }
+    puts "eco_function: round $round taken back"
+    break
+  }
+  dict for {name swap} $round_swaps {
+    lappend faster_swaps [list $name {*}$swap]
+  }
+}
+report_slack "faster flavours"
+
+# ---------------------------------------------------------------------------
+# 9. Fillers and result
+# ---------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# New and removed cells
+set channel [open $::env(RESULTS_DIR)/eco_cells.tsv w]
+puts $channel "change\tinstance\tmaster"
+foreach name $eco::new_insts {
+  puts $channel "added\t[$eco::db_insts($name) getName]\t[[$eco::db_insts($name) getMaster] getName]"
+}
+foreach name [dict get $patch removed] {
+  puts $channel "removed\t$name\t"
+}
+foreach swap $faster_swaps {
+  lassign $swap name from to
+  puts $channel "flavour\t$name\t$to"
+}
+close $channel
+
+puts "eco_function: done in [expr {[clock seconds] - $stage_start}] s"
