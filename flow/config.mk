@@ -102,6 +102,11 @@ export ECO_HOLD_MARGIN        = 10
 # (run 29: 35.03 ps in the flow, 36.5 ps at sign-off).
 export ECO_FUNCTION_SETUP_MARGIN = 35
 
+# Hold margin of the functional ECO's repair at FF, in ps: sign-off read a
+# touched scan input 0.56 ps under the flow's figure (run 33), and release
+# 1.0 signs off at 11.6 ps; 12.5 ps keeps the touched paths above that.
+export ECO_FUNCTION_HOLD_MARGIN = 12.5
+
 # ---------------------------------------------------------------------------
 # Vt recovery on the routed database
 # ---------------------------------------------------------------------------

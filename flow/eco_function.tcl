@@ -36,7 +36,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $stage_dir/eco_patch.tcl
 
-foreach name {ECO_NETLIST ECO_START_RESULTS ECO_PATCH_BITS ECO_HOLD_MARGIN ECO_FUNCTION_SETUP_MARGIN} {
+foreach name {ECO_NETLIST ECO_START_RESULTS ECO_PATCH_BITS ECO_FUNCTION_HOLD_MARGIN ECO_FUNCTION_SETUP_MARGIN} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     eco::fail "$name is not set"
   }
@@ -80,43 +80,8 @@ puts "eco_function: [llength $eco::new_insts] new cells, [dict get $patch matche
 # 3. Check by simulation on a second pattern set
 # ---------------------------------------------------------------------------
 # The patched layout and the new netlist, on patterns of another seed, must
-# agree at every endpoint of the new netlist.
-proc check_patch { block netlist_path bits seed } {
-  set saved_leaves $::eco::leaf_values
-  set ::eco::leaf_values [dict create]
-  eco::setup_patterns $bits $seed
-  set graph_layout [eco::graph_of_block $block]
-  set graph_netlist [eco::graph_of_netlist [eco::read_netlist $netlist_path]]
-  set signature_layout [eco::signatures $graph_layout]
-  set signature_netlist [eco::signatures $graph_netlist]
-  set pairs [eco::pair_gates $graph_netlist $graph_layout]
-  set compared 0
-  set differ {}
-  foreach endpoint [eco::endpoints $graph_netlist] {
-    lassign $endpoint kind name pin net
-    if { $kind eq "port" } {
-      set layout_net ""
-      dict for {candidate loads} [dict get $graph_layout loads] {
-        if { [list port $pin] in $loads } {
-          set layout_net $candidate
-        }
-      }
-    } else {
-      if { $kind eq "gate" } {
-        set name [dict get $pairs $name]
-      }
-      set layout_net [dict get [dict get $graph_layout cells] $name inputs $pin]
-    }
-    incr compared
-    if { [dict get $signature_netlist $net] != [dict get $signature_layout $layout_net] } {
-      lappend differ "$kind $name/$pin"
-    }
-  }
-  set ::eco::leaf_values $saved_leaves
-  return [list $compared $differ]
-}
-
-lassign [check_patch $block $::env(ECO_NETLIST) $::env(ECO_PATCH_BITS) 2] compared differ
+# agree at every endpoint of the new netlist (eco::check_patch).
+lassign [eco::check_patch $block $::env(ECO_NETLIST) $::env(ECO_PATCH_BITS) 2] compared differ
 puts "eco_function: check by simulation: $compared endpoints compared, [llength $differ] differ"
 if { [llength $differ] > 0 } {
   eco::fail "the patched layout differs from the new netlist at [lrange $differ 0 9]"
@@ -224,9 +189,23 @@ foreach inst [$block getInsts] {
     lappend held_insts $inst
   }
 }
+# A leaf that took a new register clocks its other sinks a little later,
+# so the data inputs of those sinks are touched paths too.
+set repairable $eco::touched
+foreach entry $clocks {
+  set leaf [[$eco::db_insts([lindex $entry 0]) findITerm CLK] getNet]
+  foreach iterm [$leaf getITerms] {
+    foreach pin {D SI} {
+      set data [[$iterm getInst] findITerm $pin]
+      if { $data ne "NULL" && [$data getNet] ne "NULL" } {
+        dict set repairable [eco::plain [[$data getNet] getName]] 1
+      }
+    }
+  }
+}
 set held_nets {}
 foreach net [$block getNets] {
-  if { [$net getSigType] eq "SIGNAL" && ![dict exists $eco::touched [eco::plain [$net getName]]] && ![$net isDoNotTouch] } {
+  if { [$net getSigType] eq "SIGNAL" && ![dict exists $repairable [eco::plain [$net getName]]] && ![$net isDoNotTouch] } {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
@@ -239,7 +218,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_FUNCTION_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_FUNCTION_HOLD_MARGIN)
 
 foreach inst $held_insts {
   $inst setDoNotTouch 0

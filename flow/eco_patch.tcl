@@ -1161,15 +1161,40 @@ proc eco::nearest { name candidates } {
   return $best
 }
 
-# Each new register takes the clock leaf net of the nearest register with
-# the same clock source (the same clock gate, or the same clock port with
-# no gate), and the scan enable net of that register. The tree was built
-# for the leaf's load, to which one flop's clock pin adds about 0.6 fF.
+# Registers of a list within a distance (um, Manhattan) of a cell, nearest first
+proc eco::near_registers { name candidates distance_um } {
+  variable db_insts
+  set units [[[ord::get_db_block] getTech] getDbUnitsPerMicron]
+  lassign [eco::center $db_insts($name)] x y
+  set found {}
+  foreach candidate $candidates {
+    if { ![info exists db_insts($candidate)] } {
+      continue
+    }
+    lassign [eco::center $db_insts($candidate)] cx cy
+    set distance [expr {double(abs($cx - $x) + abs($cy - $y)) / $units}]
+    if { $distance <= $distance_um } {
+      lappend found [list $candidate $distance]
+    }
+  }
+  return [lsort -real -index 1 $found]
+}
+
+# Each new register takes a clock leaf net of a register with the same
+# clock source (the same clock gate, or the same clock port with no gate),
+# and the scan enable net of that register. The tree was built for the
+# leaf's load, to which one flop's clock pin adds about 0.6 fF and a little
+# wire: that comes later to every sink of the leaf, by about 1 ps on a
+# BUFx4 leaf, which takes hold slack from the paths that the leaf captures.
+# So each leaf takes one new register at most: the register goes to the
+# nearest leaf within 15 um of it that has none yet, or else to the
+# nearest. Returns {inst source neighbour} for each, and the leaf nets.
 proc eco::connect_clocks { new_registers gate_pairs } {
   variable graph_new
   variable db_insts
   set by_clock [eco::registers_by_clock]
   set result {}
+  set used_leaves [dict create]
   foreach inst $new_registers {
     set source [eco::clock_source $graph_new $inst]
     if { [string match gate:* $source] } {
@@ -1179,6 +1204,15 @@ proc eco::connect_clocks { new_registers gate_pairs } {
       eco::fail "no register of the database is clocked by $source, as $inst is"
     }
     set neighbour [eco::nearest $inst [dict get $by_clock $source]]
+    foreach entry [eco::near_registers $inst [dict get $by_clock $source] 15] {
+      set candidate [lindex $entry 0]
+      set leaf [[[$db_insts($candidate) findITerm CLK] getNet] getName]
+      if { ![dict exists $used_leaves $leaf] } {
+        set neighbour $candidate
+        break
+      }
+    }
+    dict set used_leaves [[[$db_insts($neighbour) findITerm CLK] getNet] getName] 1
     set neighbour_inst $db_insts($neighbour)
     foreach pin {CLK SE} {
       set net [[$neighbour_inst findITerm $pin] getNet]
@@ -1307,3 +1341,51 @@ proc eco::legalize { } {
     eco::fail "[llength $moved] unchanged cells moved, such as [lindex $moved 0]"
   }
 }
+
+# ---------------------------------------------------------------------------
+# Check by simulation
+# ---------------------------------------------------------------------------
+# The layout and the new netlist, on patterns of another seed, compared at
+# every endpoint of the new netlist. Returns {compared differing}.
+proc eco::check_patch { block netlist_path bits seed } {
+  set saved_leaves $::eco::leaf_values
+  set ::eco::leaf_values [dict create]
+  eco::setup_patterns $bits $seed
+  set graph_layout [eco::graph_of_block $block]
+  set graph_netlist [eco::graph_of_netlist [eco::read_netlist $netlist_path]]
+  set signature_layout [eco::signatures $graph_layout]
+  set signature_netlist [eco::signatures $graph_netlist]
+  set pairs [eco::pair_gates $graph_netlist $graph_layout]
+  set compared 0
+  set differ {}
+  foreach endpoint [eco::endpoints $graph_netlist] {
+    lassign $endpoint kind name pin net
+    if { $kind eq "port" } {
+      set layout_net ""
+      dict for {candidate loads} [dict get $graph_layout loads] {
+        if { [list port $pin] in $loads } {
+          set layout_net $candidate
+        }
+      }
+    } else {
+      if { $kind eq "gate" } {
+        set name [dict get $pairs $name]
+      }
+      set layout_net ""
+      if { [dict exists [dict get $graph_layout cells] $name inputs $pin] } {
+        set layout_net [dict get [dict get $graph_layout cells] $name inputs $pin]
+      }
+    }
+    incr compared
+    if { $layout_net eq "" } {
+      lappend differ "$kind $name/$pin (missing)"
+      continue
+    }
+    if { [dict get $signature_netlist $net] != [dict get $signature_layout $layout_net] } {
+      lappend differ "$kind $name/$pin"
+    }
+  }
+  set ::eco::leaf_values $saved_leaves
+  return [list $compared $differ]
+}
+

@@ -9,7 +9,7 @@
 # QN only, so a flop inverts, and so does each inverter on the path.
 #
 # The walk must reach scan_in of its own chain, every flop of the netlist
-# must lie on exactly one chain, and each chain must list the same flops in
+# but the spare flops must lie on exactly one chain, and each chain must list the same flops in
 # the same order as the stitch step's report (columns chain, position and
 # instance). Runs from the repository root. The simulation models of the
 # cells (listed in CELL_LIST) and of the macros (sim/) give each pin's
@@ -216,11 +216,21 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 # ---------------------------------------------------------------------------
 # Every flop on a chain
 # ---------------------------------------------------------------------------
+# Spare flops (instances named spare*) hold no state of the design and
+# stand on no chain by design; one on a chain is a fault.
 set unchained {}
 set flop_total 0
+set spare_flops 0
 foreach instance [array names instance_master] {
   set master $instance_master($instance)
   if { [regexp {^(SDF|DFF|DHL|DLL)} $master] } {
+    if { [string match spare* [string trimleft $instance \\]] } {
+      incr spare_flops
+      if { [info exists chain_of($instance)] } {
+        fault "spare flop $instance is on chain $chain_of($instance)"
+      }
+      continue
+    }
     incr flop_total
     if { ![info exists chain_of($instance)] } {
       lappend unchained "$instance ($master)"
@@ -287,7 +297,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 close $arguments
 close $table
-puts "trace_chains: $chained of $flop_total flops on $chain_count chains"
+puts "trace_chains: $chained of $flop_total flops on $chain_count chains, $spare_flops spare flops on none"
 
 if { [llength $faults] > 0 } {
   puts "trace_chains: FAIL, [llength $faults] faults"
