@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 # Included by the top Makefile and run from the repository root. The views
 # come from the final database and GDS of HANDOFF_RESULTS, by default the
-# signed-off layout after the ECO, which `make eco` makes.
+# signed-off layout after the ECO and the Vt recovery, which `make vt`
+# makes; HANDOFF_RESULTS=FOLDER on the command line takes another layout.
 # Each view is written in build/handoff_work, checked, and only then copied
 # to build/handoff, so that folder holds checked views alone.
 
@@ -58,14 +59,6 @@ $(HANDOFF_STEM).gds: $(HANDOFF_GDS)
 	cmp $< $@
 
 # ---------------------------------------------------------------------------
-# Constraints by mode, and the copy for the timing views
-# ---------------------------------------------------------------------------
-
-$(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_WORK)/views.sdc &: $(HANDOFF_SDC) flow/handoff_sdc.tcl
-	mkdir -p $(HANDOFF_WORK)
-	tclsh flow/handoff_sdc.tcl $(HANDOFF_SDC) $(HANDOFF_WORK)
-
-# ---------------------------------------------------------------------------
 # Abstract, netlist, outline, ports, layers and supply straps of the final database
 # ---------------------------------------------------------------------------
 
@@ -97,27 +90,65 @@ $(HANDOFF_STEM).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/outline.txt $(
 	cp $(HANDOFF_WORKSTEM).lef $@
 
 # ---------------------------------------------------------------------------
-# SPEF and Liberty, one layout run a corner
+# SPEF, one layout run a corner
 # ---------------------------------------------------------------------------
-# The run checks the SPEF as it reads it back, and fails on a miss.
+# The run reads the SPEF back and checks it, and fails on a miss.
 
-.PRECIOUS: $(HANDOFF_WORKSTEM)_%.lib $(HANDOFF_WORKSTEM)_%.spef
+.PRECIOUS: $(HANDOFF_WORKSTEM)_%.spef
 
-$(HANDOFF_WORKSTEM)_%.lib $(HANDOFF_WORKSTEM)_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/views.sdc flow/handoff_corner.tcl
-	rm -f $(HANDOFF_WORKSTEM)_$*.lib $(HANDOFF_WORKSTEM)_$*.spef
-	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc $(HANDOFF_LAYOUT) flow/handoff_corner.tcl \
-	    > $(HANDOFF_WORK)/corner_$*.log 2>&1 \
-	    || { tail -8 $(HANDOFF_WORK)/corner_$*.log; rm -f $(HANDOFF_WORKSTEM)_$*.lib $(HANDOFF_WORKSTEM)_$*.spef; exit 1; }
+$(HANDOFF_WORKSTEM)_%.spef: $(HANDOFF_ODB) flow/handoff_extract.tcl flow/handoff_spef.tcl
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $@
+	HANDOFF_CORNER=$* $(HANDOFF_LAYOUT) flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract_$*.log 2>&1 \
+	    || { tail -8 $(HANDOFF_WORK)/extract_$*.log; rm -f $@; exit 1; }
+	grep -E "^(PASS|FAIL|[0-9]+ failed)" $(HANDOFF_WORK)/extract_$*.log
+
+$(HANDOFF_STEM)_%.spef: $(HANDOFF_WORKSTEM)_%.spef
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Clock arrival of the layout, and the constraints by mode
+# ---------------------------------------------------------------------------
+# The constraints count the port budgets from the mean clock arrival, which
+# the sign-off's SDC procedures measure as the constraints are read. The
+# arrival run measures it on the final database with the SPEF of every
+# corner, and the hand-off SDC files hold its figures in place of the
+# procedures.
+
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORKSTEM)_$(corner).spef)
+
+$(HANDOFF_WORK)/arrival.tsv: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_SDC) flow/handoff_arrival.tcl
+	rm -f $@
+	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" \
+	    $(HANDOFF_LAYOUT) flow/handoff_arrival.tcl > $(HANDOFF_WORK)/arrival.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|Error|[0-9]+ failed)" $(HANDOFF_WORK)/arrival.log; \
+	    test $$status -eq 0 || { rm -f $@; exit 1; }
+
+$(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_WORK)/views.sdc &: $(HANDOFF_SDC) \
+	    $(HANDOFF_WORK)/arrival.tsv flow/handoff_sdc.tcl
+	tclsh flow/handoff_sdc.tcl $(HANDOFF_SDC) $(HANDOFF_WORK)/arrival.tsv $(HANDOFF_WORK)
+
+# ---------------------------------------------------------------------------
+# Liberty, one layout run a corner
+# ---------------------------------------------------------------------------
+# The run checks the corner's SPEF again as it reads it, and times the
+# model from the views' constraints.
+
+.PRECIOUS: $(HANDOFF_WORKSTEM)_%.lib
+
+$(HANDOFF_WORKSTEM)_%.lib: $(HANDOFF_ODB) $(HANDOFF_WORKSTEM)_%.spef $(HANDOFF_WORK)/views.sdc \
+	    flow/handoff_corner.tcl flow/handoff_spef.tcl
+	rm -f $@
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF=$(HANDOFF_WORKSTEM)_$*.spef \
+	    $(HANDOFF_LAYOUT) flow/handoff_corner.tcl > $(HANDOFF_WORK)/corner_$*.log 2>&1 \
+	    || { tail -8 $(HANDOFF_WORK)/corner_$*.log; rm -f $@; exit 1; }
 	grep -E "^(PASS|FAIL|worst|[0-9]+ failed)" $(HANDOFF_WORK)/corner_$*.log
 
 $(HANDOFF_STEM)_%.lib: $(HANDOFF_WORKSTEM)_%.lib $(HANDOFF_WORK)/ports.tsv flow/handoff_check.tcl $(HANDOFF_OUTLINE_TCL)
 	mkdir -p $(HANDOFF_DIR)
 	tclsh flow/handoff_check.tcl liberty $< $(HANDOFF_WORK)/ports.tsv $* "$(HANDOFF_CLOCKS)" "$(HANDOFF_HELD)" \
 	    | tee $(HANDOFF_WORK)/check_lib_$*.txt; test $${PIPESTATUS[0]} -eq 0
-	cp $< $@
-
-$(HANDOFF_STEM)_%.spef: $(HANDOFF_WORKSTEM)_%.spef
-	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # ---------------------------------------------------------------------------
