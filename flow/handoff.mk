@@ -152,13 +152,45 @@ $(HANDOFF_STEM)_%.lib: $(HANDOFF_WORKSTEM)_%.lib $(HANDOFF_WORK)/ports.tsv flow/
 	cp $< $@
 
 # ---------------------------------------------------------------------------
+# Constraints read where the sign-off is not installed
+# ---------------------------------------------------------------------------
+# Each mode's file is read by plain OpenSTA in a scratch folder that holds
+# copies of the netlist, the constraints, the SS SPEF, the port list and
+# the kit's SS Liberty, with the environment cleared. The session refuses
+# any source command, and fails on an error or a warning of the read.
+
+HANDOFF_STA        ?= $(shell command -v sta)
+HANDOFF_STANDALONE := $(HANDOFF_WORK)/standalone
+HANDOFF_STA_LIBS    = $(foreach flavor,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2[012]*.lib*))) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+$(HANDOFF_WORK)/check_standalone.txt: $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc \
+	    $(HANDOFF_WORKSTEM)_SS.spef $(HANDOFF_WORK)/ports.tsv flow/handoff_standalone.tcl
+	rm -rf $(HANDOFF_STANDALONE) $@
+	test -x "$(HANDOFF_STA)"
+	mkdir -p $(HANDOFF_STANDALONE)/lib
+	cp $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_WORKSTEM)_SS.spef \
+	    $(HANDOFF_WORK)/ports.tsv flow/handoff_standalone.tcl $(HANDOFF_STANDALONE)/
+	cp $(HANDOFF_STA_LIBS) $(HANDOFF_STANDALONE)/lib/
+	for mode in func shift; do \
+	    (cd $(HANDOFF_STANDALONE) && env -i HOME=$(abspath $(HANDOFF_STANDALONE)) PATH=/usr/bin:/bin HANDOFF_MODE=$$mode \
+	        $(HANDOFF_STA) -no_init -no_splash -threads 4 -exit handoff_standalone.tcl) \
+	        > $(HANDOFF_STANDALONE)/$$mode.log 2>&1; \
+	    echo "$$mode: exit $$?" >> $(HANDOFF_STANDALONE)/status.txt; \
+	done
+	tclsh flow/handoff_check.tcl standalone $(HANDOFF_STANDALONE) "func shift" | tee $@.part; \
+	    test $${PIPESTATUS[0]} -eq 0 || { rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+# ---------------------------------------------------------------------------
 # Netlist and constraints, read back
 # ---------------------------------------------------------------------------
 
 HANDOFF_READ_BACK = $(HANDOFF_STEM).v $(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_shift.sdc
 
 $(HANDOFF_READ_BACK) &: $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc \
-	    $(HANDOFF_WORK)/netlist.txt $(HANDOFF_WORK)/ports.tsv flow/handoff_readback.tcl
+	    $(HANDOFF_WORK)/netlist.txt $(HANDOFF_WORK)/ports.tsv $(HANDOFF_WORK)/check_standalone.txt flow/handoff_readback.tcl
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_LAYOUT) flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL|Error|[0-9]+ failed)" $(HANDOFF_WORK)/readback.log; test $$status -eq 0

@@ -1,15 +1,19 @@
 # ---------------------------------------------------------------------------
-# handoff_check.tcl: checks of the abstract and the timing models
+# handoff_check.tcl: checks of the abstract, timing models and constraints
 # ---------------------------------------------------------------------------
 # Usage: tclsh flow/handoff_check.tcl lef LEF OUTLINE PORTS LAYERS SUPPLIES SUPPLY_LAYER
 #        tclsh flow/handoff_check.tcl liberty LIB PORTS CORNER CLOCKS HELD
+#        tclsh flow/handoff_check.tcl standalone FOLDER MODES
 # PORTS is the port list of the final database, one "name direction use
 # loads" a line. LAYERS gives the routing layers bottom up, one "layer
 # shapes" a line, and SUPPLIES each supply net's highest layer of special
 # wires and its special wires on SUPPLY_LAYER, the layer stated for the
 # supply pins. CLOCKS are the clock ports, HELD the ports that the
-# functional mode holds by case analysis. Each check prints PASS or FAIL,
-# and the script exits 1 after the first file that fails any.
+# functional mode holds by case analysis. FOLDER holds the logs of the
+# plain OpenSTA sessions that read the constraints of MODES
+# (flow/handoff_standalone.tcl), and status.txt with their exit codes.
+# Each check prints PASS or FAIL, and the script exits 1 after the first
+# file that fails any.
 
 source [file join [file dirname [info script]] handoff_outline.tcl]
 
@@ -482,13 +486,62 @@ proc check_liberty { lib_file ports_file corner clocks held } {
 }
 
 # ---------------------------------------------------------------------------
+# Constraints read without the sign-off
+# ---------------------------------------------------------------------------
+# A session passes when it exited 0, ended with "0 failed" and printed no
+# warning or error below its line "Constraints of the MODE mode": a pin
+# that a constraint names and the netlist lacks is only a warning to the
+# timer. The kit's Liberty warns above that line.
+proc check_standalone { folder modes } {
+  set codes [dict create]
+  if {[file readable $folder/status.txt]} {
+    foreach line [read_lines $folder/status.txt] {
+      if {[regexp {^(\S+): exit (\d+)$} $line -> mode code]} {
+        dict set codes $mode $code
+      }
+    }
+  }
+  foreach mode $modes {
+    set log $folder/$mode.log
+    if {![file readable $log] || ![dict exists $codes $mode]} {
+      check standalone_$mode 0 "no log or exit code of the $mode session"
+      continue
+    }
+    set lines [read_lines $log]
+    set start [lsearch -exact $lines "Constraints of the $mode mode"]
+    set messages {}
+    set failed {}
+    set last ""
+    foreach line [lrange $lines [expr {max($start, 0)}] end] {
+      if {[regexp -nocase {^\s*\[?(warning|error)} $line]} {
+        lappend messages [string trim $line]
+      }
+      if {[string match "FAIL *" $line]} {
+        lappend failed $line
+      }
+      if {[regexp {^\d+ failed$} $line]} {
+        set last $line
+      }
+    }
+    set code [dict get $codes $mode]
+    if {$start < 0} {
+      check standalone_$mode 0 "exit $code, no line 'Constraints of the $mode mode' in $log"
+      continue
+    }
+    check standalone_$mode [expr {$code == 0 && $last eq "0 failed" && [llength $messages] == 0}] \
+      "exit $code, '$last', [llength $failed] FAIL line(s) [lrange $failed 0 1], [llength $messages] warning or error line(s) [lrange $messages 0 1]"
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Run
 # ---------------------------------------------------------------------------
 switch -- $kind {
-  lef     { check_lef {*}[lrange $argv 1 6] }
-  liberty { check_liberty {*}[lrange $argv 1 5] }
+  lef        { check_lef {*}[lrange $argv 1 6] }
+  liberty    { check_liberty {*}[lrange $argv 1 5] }
+  standalone { check_standalone {*}[lrange $argv 1 2] }
   default {
-    puts stderr "handoff_check: kind '$kind' is neither lef nor liberty"
+    puts stderr "handoff_check: kind '$kind' is none of lef, liberty, standalone"
     exit 1
   }
 }
