@@ -39,6 +39,25 @@ handoff: $(HANDOFF_VIEWS)
 	@wc -c $(HANDOFF_VIEWS)
 
 # ---------------------------------------------------------------------------
+# Layout of the views
+# ---------------------------------------------------------------------------
+# The stamp holds the sha256 of the database and the GDS. It is written
+# anew only when they differ from what the views were made of, so another
+# layout remakes every view, whatever the dates of its files.
+
+HANDOFF_STAMP := $(HANDOFF_WORK)/layout.sha256
+
+.PHONY: handoff-layout
+handoff-layout:
+	mkdir -p $(HANDOFF_WORK)
+	sha256sum $(HANDOFF_ODB) $(HANDOFF_GDS) | cut -d' ' -f1 > $(HANDOFF_STAMP).new
+	if cmp -s $(HANDOFF_STAMP).new $(HANDOFF_STAMP); then rm $(HANDOFF_STAMP).new; \
+	else echo "handoff: new layout $(HANDOFF_RESULTS)"; mv $(HANDOFF_STAMP).new $(HANDOFF_STAMP); fi
+
+$(HANDOFF_STAMP): handoff-layout
+	@test -s $@
+
+# ---------------------------------------------------------------------------
 # Vt-mix report
 # ---------------------------------------------------------------------------
 # The report of the signed-off layout, copied only once it has passed.
@@ -53,10 +72,10 @@ $(HANDOFF_STEM)_vt_mix.txt:
 # GDS
 # ---------------------------------------------------------------------------
 
-$(HANDOFF_STEM).gds: $(HANDOFF_GDS)
+$(HANDOFF_STEM).gds: $(HANDOFF_GDS) $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-	cmp $< $@
+	cp $(HANDOFF_GDS) $@
+	cmp $(HANDOFF_GDS) $@
 
 # ---------------------------------------------------------------------------
 # Abstract, netlist, outline, ports, layers and supply straps of the final database
@@ -65,7 +84,7 @@ $(HANDOFF_STEM).gds: $(HANDOFF_GDS)
 HANDOFF_DATABASE_FILES = $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORKSTEM).v $(HANDOFF_WORK)/outline.txt \
 	$(HANDOFF_WORK)/ports.tsv $(HANDOFF_WORK)/netlist.txt $(HANDOFF_WORK)/layers.tsv $(HANDOFF_WORK)/supplies.tsv
 
-$(HANDOFF_DATABASE_FILES) &: $(HANDOFF_ODB) flow/handoff_abstract.tcl
+$(HANDOFF_DATABASE_FILES) &: $(HANDOFF_STAMP) flow/handoff_abstract.tcl
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_DATABASE_FILES)
 	HANDOFF_SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) $(HANDOFF_LAYOUT) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
@@ -96,7 +115,7 @@ $(HANDOFF_STEM).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/outline.txt $(
 
 .PRECIOUS: $(HANDOFF_WORKSTEM)_%.spef
 
-$(HANDOFF_WORKSTEM)_%.spef: $(HANDOFF_ODB) flow/handoff_extract.tcl flow/handoff_spef.tcl
+$(HANDOFF_WORKSTEM)_%.spef: $(HANDOFF_STAMP) flow/handoff_extract.tcl flow/handoff_spef.tcl
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $@
 	HANDOFF_CORNER=$* $(HANDOFF_LAYOUT) flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract_$*.log 2>&1 \
@@ -118,7 +137,7 @@ $(HANDOFF_STEM)_%.spef: $(HANDOFF_WORKSTEM)_%.spef
 
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORKSTEM)_$(corner).spef)
 
-$(HANDOFF_WORK)/arrival.tsv: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_SDC) flow/handoff_arrival.tcl
+$(HANDOFF_WORK)/arrival.tsv: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) $(HANDOFF_SDC) flow/handoff_arrival.tcl
 	rm -f $@
 	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" \
 	    $(HANDOFF_LAYOUT) flow/handoff_arrival.tcl > $(HANDOFF_WORK)/arrival.log 2>&1; status=$$?; \
@@ -137,7 +156,7 @@ $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_WORK)/views
 
 .PRECIOUS: $(HANDOFF_WORKSTEM)_%.lib
 
-$(HANDOFF_WORKSTEM)_%.lib: $(HANDOFF_ODB) $(HANDOFF_WORKSTEM)_%.spef $(HANDOFF_WORK)/views.sdc \
+$(HANDOFF_WORKSTEM)_%.lib: $(HANDOFF_STAMP) $(HANDOFF_WORKSTEM)_%.spef $(HANDOFF_WORK)/views.sdc \
 	    flow/handoff_corner.tcl flow/handoff_spef.tcl
 	rm -f $@
 	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF=$(HANDOFF_WORKSTEM)_$*.spef \
