@@ -17,8 +17,10 @@ Each figure names the run that gave it. Sign-off figures come from run 30, ``sig
 signoff/lmm_stepper.toml --record -j 4`` in the project's folder on the layout of run 29. It
 gave SIGNOFF PASS with 28 checks passed, the lock and the goals among them, in 3,349 s; commit
 ``6b1083b`` holds the figures that it recorded. The views and their checks come from the run
-record "Hand-off views", which made them with ``make handoff`` on the layout of run 29. The
-project's own checks (``make`` targets) ran on the same layout. Figures of earlier runs are
+record "Hand-off views". Its run made them with ``make handoff`` and the scripts of commit
+``09fab61`` from the rebuild of release 1.0, whose final DEF and database are run 29's files
+byte for byte. Where a figure is that of run 29's own views, it says so. The project's own
+checks (``make`` targets) ran on the same layout. Figures of earlier runs are
 named with their run. Figures through the SRAM macros rest on their typical-only views and are
 estimates.
 
@@ -26,21 +28,25 @@ estimates.
 --------
 
 ``make handoff`` writes the views of the signed-off layout into ``build/handoff/``. That layout
-is the final stage of the flow's ``vt`` variant, after the ECO and the Vt recovery. Each view is
-written and checked in ``build/handoff_work/`` and copied only when its check has passed. ``make
-signoff`` makes the views too, after the Vt recovery and before the sign-off command. The views
-of run 29 include the supply pins on the M9 straps (section 5.1) and the Liberty model at TT
-beside SS and FF. The target ran on run 29's layout with 4 threads in each layout run; its wall
-time was not recorded. On run 28's layout it took 54 s (record "Hand-off views", section 1).
+is the final stage of the flow's ``vt`` variant, after the ECO and the Vt recovery.
+``HANDOFF_RESULTS=FOLDER`` on the command line takes the final stage of another results folder.
+A stamp of the database's and the GDS's sha256 makes every view anew when they change. Each
+view is written and checked in ``build/handoff_work/`` and copied only when its check has
+passed. ``make signoff`` makes the views too, after the Vt recovery and before the sign-off
+command. The views include the supply pins on the M9 straps (section 5.1) and the Liberty model
+at TT beside SS and FF. On release 1.0's layout the target took 111.7 s, with 4 threads in each
+layout run and OpenSTA session and one run at a time (record "Hand-off views", section 1).
 
-The table gives each view, how it is made and what its check read on the layout of run 29
-(record "Hand-off views", sections 2 and 4).
+The table gives each view, how it is made and what its check read on release 1.0's layout
+(record "Hand-off views", sections 2 and 5).
 
 ==========================  ================================  ======================================
-View                        Made by                           Check on run 29
+View                        Made by                           Check on release 1.0's layout
 ==========================  ================================  ======================================
 ``lmm_stepper.gds``         copy of the final GDS             equal to it byte for byte, sha256
-                                                              ``39a0a481d20b``
+                                                              ``86ca497607b0`` (run 29's
+                                                              ``39a0a481d20b`` differs in its time
+                                                              stamps alone)
 ``lmm_stepper.lef``         abstract of the final database,   SIZE 293.76 x 146.88 um, the die box;
                             obstructions cut to the L and     237 pins for the 235 signal ports and
                             clear of the pin shapes, none on  VDD and VSS; all pins inside the L; no
@@ -49,8 +55,8 @@ View                        Made by                           Check on run 29
 ``lmm_stepper.v``           netlist of the final database     links from the SS Liberty alone, no
                             less 88,586 taps, fill and decap  black box; 62,382 instances, the 9
                             cells (22 masters)                macros among them; 235 ports
-``lmm_stepper_SS.spef``     extraction with the kit's rules,  read back; each driver with a load
-                            one layout run a corner, also     annotated; 66,805 nets, 60.77 pF
+``lmm_stepper_SS.spef``     extraction with the kit's rules,  read back twice; each driver with a
+                            one layout run a corner, also     load annotated; 66,805 nets, 60.77 pF
                             ``_TT.spef`` and ``_FF.spef``
 ``lmm_stepper_SS.lib``      timing model on the corner's      235 pins; ``clk`` and ``apb_pclk``
                             SPEF, one layout run a corner:    with pulse-width checks; 121 inputs
@@ -59,16 +65,20 @@ View                        Made by                           Check on run 29
                             and ``_FF.lib`` at FF (0.77 V, 0
                             C)
 ``lmm_stepper_func.sdc``    the constraints with              read on the netlist: ``clk`` 1,066.667
-                            ``sdc_mode`` set to func          ps, ``apb_pclk`` 4,000 ps
-``lmm_stepper_shift.sdc``   the constraints with              read on the netlist: both clocks
-                            ``sdc_mode`` set to shift         10,000 ps
+                            ``sdc_mode`` set to func and the  ps, ``apb_pclk`` 4,000 ps; read by
+                            layout's reference pins in place  plain OpenSTA without the sign-off:
+                            of the sign-off's procedures      233 ports with both delays, 2
+                            (section 2.2)                     reference pins on registers
+``lmm_stepper_shift.sdc``   the same, ``sdc_mode`` set to     read on the netlist: both clocks
+                            shift                             10,000 ps; read by plain OpenSTA as
+                                                              the func file
 ``lmm_stepper_vt_mix.txt``  Vt-mix report of the final stage  passed: SLVT 1.9% and RVT 89.6% of
                                                               62,373 cells
 ==========================  ================================  ======================================
 
 Each corner's model is written in a separate layout run, because with two corners loaded the
-fast model takes the slow clock-to-output. The models are written from the func constraints
-without ``set_driving_cell``. A timing model counts the clock port's driving cell into each
+fast model takes the slow clock-to-output. The models are written from the func file without
+``set_driving_cell``. A timing model counts the clock port's driving cell into each
 arc, and the top's driver would count it a second time. ``apb_paddr[1:0]``, which drive no
 cell, and ``scan_en``, which the functional mode holds at 0, have no arcs.
 
@@ -77,8 +87,9 @@ so no corner has RC of its own. The three SPEF files hold the same 66,805 nets. 
 same total capacitance in the three files, but for one net at TT, which differs in the sixth
 digit. 226 of the SS file's 2,459,530 lines differ from TT, in 82 nets, and 1,181 differ from
 FF, in 102 nets. A net's ground capacitance differs by at most 4 ppm and its resistance by at
-most 0.3%, which is the extraction's spread from run to run (record "Hand-off views", section 2,
-run 29).
+most 0.3%. Each corner's file is byte for byte the same in run 29's views and in the record's
+run, so the differences follow the libraries of each corner's run and are no spread from run to
+run (record "Hand-off views", section 2).
 
 2. Pins
 -------
@@ -143,6 +154,28 @@ arrival (the port skew). The budgets assume that the top clocks the registers of
 generator and of the payoff engine in step with the mean register arrival of the block (section
 3.1).
 
+The constraints take the mean arrival from the sign-off's SDC procedures, which they source.
+The hand-off SDC files hold the layout's figures in their place and source nothing, so they
+read where the sign-off is not installed. For each clock they name a reference pin, the
+register clock pin nearest the mean arrival at SS, TT and FF together, and every budget of that
+clock counts from it: ``set_input_delay -clock clk -reference_pin [get_pins {PIN}]``. The timer
+then counts each budget from that pin's own early or late arrival at the corner that it times,
+with its derates, as the sign-off does. The files also set ``set_propagated_clock [all_clocks]``,
+which the reference pins need. The table gives the pins of release 1.0's layout, from the
+hand-off's arrival run on the hand-off SPEF (record "Hand-off views", section 4). A header
+comment in each file gives the means and the pin's arrivals at each corner, and the database's
+sha256.
+
+============  =======================================  ===================================
+Clock         Reference pin                            Pin's middle less the mean
+============  =======================================  ===================================
+``clk``       ``select_fields[85]$_DFFE_PP_/CLK``      +0.03 ps SS, -0.01 ps TT, -0.03 ps FF
+``apb_pclk``  ``u_apb.req_wdata[22]$_DFFE_PP_/CLK``    +0.03 ps SS, +0.02 ps TT, -0.09 ps FF
+============  =======================================  ===================================
+
+The pins are registers of that layout's netlist. ``make handoff`` picks them anew on each
+layout, and a file read with another layout's netlist fails at its reference pins.
+
 The block's worst setup path in the func mode is a port path (run 30, section 6). It starts at
 ``m_axis_fwd_tready``, an input of the ``m_axis_fwd_*`` group, whose input delay of 530 ps counts
 from the mean clock arrival at the registers. It ends on the enables of the clock gates of
@@ -160,8 +193,9 @@ delay over the budget comes off the 36.5 ps.
 The notch holds the normal-number generator that drives the normals stream (the specification,
 section 9). It spans x = 146.88 to 293.76 um and y = 73.44 to 146.88 um. No cell, row, pin or
 supply wire of the block lies in it, the power grid's straps end at its edges, and the LEF
-blocks no layer over it (record "Hand-off views", section 4, and ``make check-final``, both on
-run 29). Both normals spans start at the inner corner, next to the block's front end.
+blocks no layer over it (record "Hand-off views", section 5, on release 1.0's layout, and ``make
+check-final`` on run 29). Both normals spans start at the inner corner, next to the block's
+front end.
 
 3. Clocks and resets
 --------------------
@@ -190,24 +224,30 @@ is sign-off's and the skew that of the layout reports' clock report, both with t
 ``BUFx2_ASAP7_75t_R`` driver at the port. The model figures are the insertion delays of the
 timing models at zero input slew, earliest to latest.
 
-=======================================  =================  ================  =================  ===
+=======================================  =================  ================  =================  ========
 Figure                                   SS                 TT                FF                 Run
-=======================================  =================  ================  =================  ===
+=======================================  =================  ================  =================  ========
 ``clk``, mean arrival at the registers   381.9 ps           277.4 ps          220.7 ps           30
 ``apb_pclk``, mean at the registers      109.8 ps           not recorded      59.5 ps            30
+``clk``, mean, hand-off SDC              374.8 ps           271.8 ps          215.8 ps           hand-off
+``apb_pclk``, mean, hand-off SDC         108.6 ps           76.7 ps           59.0 ps            hand-off
 ``clk``, skew at the registers           24.4 ps            not recorded      17.9 ps            29
 ``clk``, arrival range, clock report     392.5 to 416.9 ps  not recorded      192.4 to 210.3 ps  29
 ``clk``, insertion in the model          57.9 to 327.8 ps   46.0 to 253.6 ps  38.3 to 215.0 ps   29
 ``apb_pclk``, insertion in the model     74.4 to 90.7 ps    55.2 to 65.2 ps   44.0 to 51.7 ps    29
 ``clk``, minimum period in the model     1,036.4 ps         734.4 ps          572.0 ps           29
 ``apb_pclk``, minimum period             585.7 ps           429.5 ps          342.4 ps           29
-=======================================  =================  ================  =================  ===
+=======================================  =================  ================  =================  ========
 
-The run 30 figures are sign-off's. The skews and arrival ranges come from the clock report
-(``make clock-report``) on run 29's final DEF, the model figures from the record "Hand-off
-views", section 6. The clock report reads a mean ``clk`` arrival of 404.7 ps at SS and 199.7 ps
-at FF, on the flow's extraction; the budgets count from sign-off's mean. Sign-off's clock check
-gives 25.0 ps of ``clk`` skew, 14.9 ps of port skew and 28.9 ps of clock slew at TT (run 30).
+The run 30 figures are sign-off's. The hand-off rows are those of the arrival run of the record
+"Hand-off views" (section 4) on the hand-off SPEF, which the hand-off SDC files quote. They lie
+7.1 ps (SS) and 4.9 ps (FF) below sign-off's, which extracts afresh. The difference was not
+traced. The skews and arrival ranges come from the clock report (``make clock-report``) on run
+29's final DEF, the model figures from the record "Hand-off views", section 7, where the
+record's models repeat them. The clock report reads a mean ``clk`` arrival of 404.7 ps at SS
+and 199.7 ps at FF, on the flow's extraction; the budgets count from sign-off's mean. Sign-off's
+clock check gives 25.0 ps of ``clk`` skew, 14.9 ps of port skew and 28.9 ps of clock slew at TT
+(run 30).
 
 3.2 Resets
 ~~~~~~~~~~
@@ -271,14 +311,15 @@ The bound from ``apb_presetn`` is its pin budget plus one core period. On run 30
 crossing items pass.
 
 The timing models leave out the exceptions that end on a clock (``-to``), so the bounds above
-are not in them (record "Hand-off views", section 7). The crossings inside the block are closed
+are not in them (record "Hand-off views", section 8). The crossings inside the block are closed
 by its sign-off and do not reach the model's pins. Two arcs of the models are affected: ``rst_n``
 into the ``apb_pclk`` synchronizer and ``apb_presetn`` into the ``clk`` synchronizer. The models
 can time them as plain setup arcs against the other clock, which may be tighter than the bounds.
 A top that times the block by its models gives these two pins the bounds of the table, 1,066.667
 ps for ``rst_n`` and 2,866.667 ps for ``apb_presetn`` in func. A top that times the block flat,
 from its netlist and SPEF, reads ``build/handoff/lmm_stepper_func.sdc`` and
-``lmm_stepper_shift.sdc`` for the block. It must not place the two clocks in asynchronous clock
+``lmm_stepper_shift.sdc`` for the block. They need nothing beyond the views and the kit's
+Liberty, and they propagate the clocks themselves. It must not place the two clocks in asynchronous clock
 groups, which would remove the bounds inside the block.
 
 4. Scan
@@ -373,7 +414,7 @@ The block has one supply domain, VDD and VSS. Its supply pins are the straps of 
 layer, M9, which the top joins from above through V9. In the LEF, ``VDD`` is an INOUT pin of USE
 POWER and ``VSS`` one of USE GROUND, with the straps as their shapes, and Pad carries no
 obstruction. The LEF check holds each supply pin's shapes to the database's M9 special wires,
-one for one. The table gives the straps (record "Hand-off views", sections 3 and 4, run 29).
+one for one. The table gives the straps (record "Hand-off views", sections 3 and 5, run 29).
 
 =====  ======  ======  ======  =================  =======================  =====================
 Net    Straps  Width   Pitch   Centres            West arm                 East arm
@@ -503,17 +544,34 @@ register of the corrector's update multiplier, with +39.1 ps. Hold binds at FF o
 +11.6 ps (run 30).
 
 The table gives the worst slacks that each corner's model run read before it wrote its model, in
-the func mode without the driving cell (record "Hand-off views", section 6, run 29). These are
-the layout tool's figures, not sign-off's. On the same layout the flow's final report reads
-+35.03 ps of setup at SS and +10.57 ps of hold at FF on the flow's constraints; the SS model
-run's 4.8 ps less setup was not traced (record "Hand-off views", section 6).
+the func mode without the driving cell, on release 1.0's layout (record "Hand-off views",
+section 7.1). These are the place-and-route tool's figures, not sign-off's. Run 29's model runs
+read the same, but +273.6 ps of setup at FF.
 
 =====  ============  ============  ============
 Check  SS            TT            FF
 =====  ============  ============  ============
-setup  +30.2 ps      +195.7 ps     +273.6 ps
+setup  +30.2 ps      +195.7 ps     +273.8 ps
 hold   +34.1 ps      +19.2 ps      +10.6 ps
 =====  ============  ============  ============
+
+Plain OpenSTA reads the hand-off files on the netlist and the SS SPEF with +33.1 ps of setup and
++34.1 ps of hold at SS in func, the setup on ``u_fwd_out.clockgate$_178/ENA`` as at sign-off,
+and +5,392.8 ps and +34.1 ps in shift (record "Hand-off views", section 7.1).
+
+On the same layout the flow's final report reads +35.03 ps of setup at SS and +10.57 ps of hold
+at FF on the flow's constraints, where the SS model run reads +30.2 ps. The 4.8 ps come from one
+gate and the mode (record "Hand-off views", section 7.2). The model run's worst path, from
+``u_dwu_predictor.segment_slope[4]`` to ``u_dwu_predictor.interpolation_step[26]/D``, ends on an
+XOR2 (``u_dwu_predictor._2025_``) whose two inputs both come from that register. With
+``scan_en`` held at 0, as the func mode holds it, the place-and-route tool counts a
+multi-input switching term of 7.7 ps on that gate, 8.1 ps after the late derate, and the path
+falls from +38.3 ps to +30.2 ps. With ``scan_en`` free, as the flow's constraints leave it, the
+tool counts no term there, and the flow's worst path is another at +35.03 ps in both modes.
+Parasitics, the corners loaded, the driving cell, the derates and the clock arrival figures
+change neither path. OpenSTA, which the sign-off runs, has no such term and reads +39.1 ps on
+the model run's path. The SS model carries the term in its ``clk`` minimum period, 1,036.4 ps
+against the flow's 1,031.64 ps. Nothing in the views was changed for it.
 
 The setup uncertainty is 32 ps on ``clk``. Beyond it, the Vt recovery keeps 35 ps of setup at SS
 on every path through a cell that it swaps (``VT_RECOVERY_SETUP_MARGIN``), for the top's own
@@ -527,7 +585,7 @@ chip's top reads the block's inner hold paths a few ps worse than the block alon
 on the routed database", section 1), and the Vt recovery lets no hold endpoint at SS or FF fall
 below it (record "Vt recovery on the routed database", section 2). Sign-off reads +11.6 ps at FF
 on run 30, so the top keeps 11.6 ps of inner hold margin beyond the uncertainty. The FF model
-run read +10.6 ps on the same layout (run 29). The SRAM inputs hold with 38.1 ps at FF, because
+run read +10.6 ps on the same layout. The SRAM inputs hold with 38.1 ps at FF, because
 each SRAM clock pin leads the registers' mean arrival by 59.3 to 136.5 ps at FF (run 29, ``make
 hold-cells`` and ``make clock-report``). The port hold checks take minimum delays of 0 ps
 against the mean register arrival.
@@ -557,17 +615,23 @@ document or run that shows it.
 * The LEF macro is the 293.76 x 146.88 um box, because the kit's technology LEF has no OVERLAP
   layer. The L is given by the obstructions alone, so a tool that takes a macro's box as its
   footprint keeps the notch empty.
-* The LEF has not been read at a chip's top level (record "Hand-off views", section 7).
-* No DRC, LVS or timing sign-off ran on the views themselves (record "Hand-off views", section
-  7).
+* The LEF has not been read at a chip's top level (record "Hand-off views", section 8).
+* No DRC, LVS or timing sign-off ran on the views themselves. The sign-off reads the
+  constraints and the final DEF, not the views (record "Hand-off views", section 8).
 * The supply pin checks and the LEF coverage rule were seen to fail on bad inputs made from the
-  trial layout of run 24, not from run 29's files (record "Hand-off views", section 5).
-* The SS model run reads +30.2 ps of setup where the flow's final report reads +35.03 ps on run
-  29; the difference was not traced (record "Hand-off views", section 7).
+  trial layout of run 24, not from run 29's files (record "Hand-off views", section 6.2).
+* The SS model carries an 8.1 ps multi-input switching term on one gate, which the
+  place-and-route tool counts only with ``scan_en`` held at 0 and OpenSTA does not count, so it
+  reads +30.2 ps of setup where the flow's final report reads +35.03 ps (record "Hand-off
+  views", section 7.2).
 * Run 32 rebuilt release 1.0 from a clean clone and passed the sign-off and the own checks.
 * The three SPEF files come from one extraction model and carry no RC of a corner.
-* The hand-off SDC files source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so they
-  read only where the sign-off command is installed.
+* The hand-off SDC files name one reference pin for each clock, for all corners, within 0.1 ps
+  of each corner's mean arrival. They name registers of the layout that they were made from.
+  They read without the sign-off, but ``make handoff`` needs it to make them (record "Hand-off
+  views", section 4).
+* The mean arrival in the hand-off SDC files lies 7.1 ps (SS) and 4.9 ps (FF) below
+  sign-off's of run 30. The difference was not traced.
 * The IR drop of 2.67% on VSS leaves 0.33 points to the limit, on macro power that is an
   estimate (run 30).
 * The drop is static and at TT alone. No dynamic drop ran (record "IR feed points", section 4).

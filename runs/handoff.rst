@@ -4,48 +4,72 @@ Hand-off views
 1. Run
 ------
 
-The views are those of the released layout: the final database of the flow's ``vt`` variant,
+The views are those of release 1.0's layout: the final database of the flow's ``vt`` variant,
 run 29 in the runs table, on commit ``d68b048``. Run 29's ECO changed no cell. Its Vt recovery
 kept 35 ps of setup margin at SS (``VT_RECOVERY_SETUP_MARGIN``) and swapped 9,636 cells to
 slower flavours of the same footprint: 2,569 SLVT to RVT, 856 SLVT to LVT and 6,211 LVT to RVT
-(record "Vt recovery on the routed database", section 4). The final DEF has sha256
-``136f5fde14bd``, ``6_final.odb`` ``06e18719b545`` and ``6_final.gds`` ``39a0a481d20b``.
-``make handoff`` ran once more on this layout, on ``build/flow/results/asap7/lmm_stepper/vt``,
-with no flow stage rerun and 4 threads in each layout run. Its wall time on run 29 was not
-recorded. On run 28's layout (commit ``5f74707``) the whole target took 54 s of wall time. The
-die is an L of 293.76 x 146.88 um with its north-east quarter notched. It holds 150,968
-instances, 62,382 of them cells with a function (the 9 macros among them).
+(record "Vt recovery on the routed database", section 4). The die is an L of 293.76 x 146.88 um
+with its north-east quarter notched. It holds 150,968 instances, 62,382 of them cells with a
+function (the 9 macros among them).
+
+The views of this record were made from the rebuild of release 1.0, whose final DEF (sha256
+``136f5fde14bd``) and ``6_final.odb`` (``06e18719b545``) are run 29's files byte for byte. Its
+``6_final.gds`` has sha256 ``86ca497607b0``, where run 29's had ``39a0a481d20b``. The two files
+hold the same 9,112,751 records, and only the time stamps differ: the library's BGNLIB record
+and the 244 BGNSTR records of the cells.
+
+``make handoff HANDOFF_RESULTS=FOLDER`` ran once with the scripts of commit ``09fab61``, on the
+results folder of that rebuild, from an empty ``build/handoff_work``, with no flow stage rerun.
+Each layout run used 4 threads and ran alone, and each OpenSTA session used 4 threads. The
+target took 111.7 s of wall time and printed 53 PASS lines and no FAIL. The views of run 29
+itself were made by the scripts of commit ``6b1083b``. Where a figure below is theirs, it says
+so. On run 28's layout (commit ``5f74707``) those scripts took 54 s.
 
 2. Views
 --------
 
-The table gives each view in ``build/handoff`` with its size and how it was made.
+The table gives each view in ``build/handoff`` with its size and how it was made, from this
+record's run.
 
 ==========================  ============  ============  ==================================================
 View                        Bytes         sha256        Made by
 ==========================  ============  ============  ==================================================
-``lmm_stepper.gds``         86,672,470    39a0a481d20b  copy of ``6_final.gds``
+``lmm_stepper.gds``         86,672,470    86ca497607b0  copy of ``6_final.gds``
 ``lmm_stepper.lef``         65,388        73b6635bff1c  ``write_abstract_lef -bloat_occupied_layers``,
                                                         obstructions cut to the L outline and clear of
                                                         the pins, none on Pad
 ``lmm_stepper.v``           12,137,518    35ef0f22f809  ``write_verilog``, 88,586 taps, fill and decap
                                                         cells (22 masters) left out
-``lmm_stepper_SS.lib``      662,018       ef8dd63cda1c  ``write_timing_model`` at SS (0.63 V, 100 C)
-``lmm_stepper_TT.lib``      646,146       3d1bd0c71b2c  ``write_timing_model`` at TT (0.70 V, 25 C)
-``lmm_stepper_FF.lib``      669,089       43621fcc9f04  ``write_timing_model`` at FF (0.77 V, 0 C)
+``lmm_stepper_SS.lib``      661,964       2a49ced55c34  ``write_timing_model`` at SS (0.63 V, 100 C)
+``lmm_stepper_TT.lib``      646,144       ed4b194b84ca  ``write_timing_model`` at TT (0.70 V, 25 C)
+``lmm_stepper_FF.lib``      669,095       ff74a61e19d6  ``write_timing_model`` at FF (0.77 V, 0 C)
 ``lmm_stepper_SS.spef``     63,693,145    fd892751455b  ``extract_parasitics``, 66,805 nets
 ``lmm_stepper_TT.spef``     63,693,142    3f8e3b4bd01b  ``extract_parasitics``, 66,805 nets
 ``lmm_stepper_FF.spef``     63,693,413    bf1ebc260ec7  ``extract_parasitics``, 66,805 nets
-``lmm_stepper_func.sdc``    7,606         d15db2ad50b0  the constraints with ``sdc_mode`` func
-``lmm_stepper_shift.sdc``   7,609         74668a0b0e69  the constraints with ``sdc_mode`` shift
-``lmm_stepper_vt_mix.txt``  2,258         c6e11867a4e9  the Vt-mix report of ``6_final``, once it passed
+``lmm_stepper_func.sdc``    8,714         67ac45f2da0d  the constraints with ``sdc_mode`` func and the
+                                                        layout's reference pins (section 4)
+``lmm_stepper_shift.sdc``   8,717         f8338a119cad  the constraints with ``sdc_mode`` shift and the
+                                                        layout's reference pins (section 4)
+``lmm_stepper_vt_mix.txt``  2,318         5c3905a4d22a  the Vt-mix report of ``6_final``, once it passed
 ==========================  ============  ============  ==================================================
 
-Each corner has a layout run of its own, since with two corners loaded the fast model takes
-the slow clock-to-output. Each run extracts the final database with the kit's rules, as the
-flow's final report does, reads the SPEF back, reads the func constraints without the
+The LEF, the netlist and the three SPEF files are byte for byte those of run 29. The Vt-mix
+report names the path of the DEF that it read, so its size follows the results folder. Its
+figures are run 29's.
+
+Each corner has an extraction run and a model run of its own, since with two corners loaded
+the fast model takes the slow clock-to-output. The extraction run extracts the final database
+with the kit's rules, as the flow's final report does, reads the SPEF back and checks it. The
+model run reads that SPEF, checks it again, reads the func constraints of the views without the
 ``set_driving_cell`` line, and writes the model. The driving cell is left out because a timing
 model counts the clock port's driver into every arc, which the integrating level counts again.
+
+The models of run 29 were timed from constraints that sourced the sign-off's SDC procedures, in
+a session of one corner, so each corner took the reference pin nearest its own mean. This
+record's models are timed from the reference pins of section 4. Their clock figures (minimum
+period and insertion tables) equal run 29's to 0.0001 ps. In every arc table the values at the
+load and slew points common to both differ by at most 0.14 ps at SS and 0.01 ps at TT and FF.
+Five SS tables, all of output ports, take the load point 5.76 fF in place of 11.52 fF.
 
 The kit's extraction rules hold one model, and each run extracts with model 0 of the same
 rules. No corner has RC of its own. The three SPEF files hold the same 66,805 nets, 60.77 pF
@@ -54,9 +78,12 @@ differs in the sixth digit. 226 of the SS file's 2,459,530 lines differ from TT,
 and 1,181 differ from FF, in 102 nets. These are capacitance and resistance entries: a net's
 ground capacitance differs by at most 4 ppm and its resistance by at most 0.3%. In 6 of the FF
 file's nets the count of entries differs too: the FF run extracted 707,141 pieces of metal and
-239,036 coupling capacitances, the SS and TT runs 707,139 and 239,035. The SS and TT runs read
-the same database with the same rules, so these differences are the extraction's spread from
-run to run. The FF file is byte for byte the flow's ``6_final.spef`` of run 29.
+239,036 coupling capacitances, the SS and TT runs 707,139 and 239,035 (run 29). Run 29's record
+took these differences for the extraction's spread from run to run. They are not: each corner's
+file of this record is byte for byte that corner's file of run 29, so the extraction repeats
+exactly, and the small differences between corners follow the libraries that each run loads.
+The FF file is byte for byte the flow's ``6_final.spef``, which the flow's final report reads
+with both corners loaded.
 
 3. Supply pins
 --------------
@@ -90,11 +117,76 @@ integrating level reaches the M9 straps from above through V9. M9 is blocked ove
 between and beyond the straps, in 231 rectangles. M1 to M8 are blocked over the L except
 under the signal pins, which lie on M4 (68), M5 (50), M6 (68) and M7 (49).
 
-4. Checks
+4. Constraints
+--------------
+
+The port budgets count from the mean clock arrival at the block's registers, as the
+specification's limits state them. ``constraints/lmm_stepper.sdc`` takes that reference from
+the sign-off's SDC procedures. It sources ``/opt/signoff/sdc.tcl`` and sets the clock words of
+every budget from ``at_mean_arrival clk`` and ``at_mean_arrival apb_pclk``. Before the tree
+the procedure gives ``-clock CLOCK``. In a session that sets ``clock_tree_built``, it propagates
+the clocks and gives ``-clock CLOCK -reference_pin PIN``, with PIN the register clock pin nearest
+the mean arrival at every corner loaded. Clock gates and macros are no sinks. The timer then
+counts each budget from that pin's own arrival, early or late, at each corner.
+
+The hand-off SDC files of run 29 were that file with ``sdc_mode`` set ahead of it, so they
+sourced ``/opt/signoff/sdc.tcl`` too. Where the sign-off is not installed, that command finds
+no file and the read fails. No such machine was at hand, so the check of section 5 refuses
+every ``source`` command in its place. On this machine a plain OpenSTA session read run 29's func file (sha256
+``d15db2ad50b0``) on the hand-off netlist without a message, because it found the procedures
+in ``/opt/signoff``. The session set no ``clock_tree_built``, so the budgets counted from the
+clock ports: its ``write_sdc`` holds no ``-reference_pin``, for instance::
+
+    set_input_delay 1800.000 -clock [get_clocks {apb_pclk}] -max -add_delay [get_ports {apb_paddr[0]}]
+
+The timing models did take reference pins, because the model runs set ``clock_tree_built``.
+
+The hand-off files now hold the figures of the layout in place of the procedures. Two stages
+make them:
+
+* ``flow/handoff_arrival.tcl`` reads the final database with the libraries and the hand-off
+  SPEF of SS, TT and FF in one layout run, sets ``clock_tree_built``, reads the func
+  constraints, and asks the procedures for each clock's reference pin and each corner's mean.
+  It writes them, with that pin's early and late arrival at each corner and the database's
+  sha256, into ``build/handoff_work/arrival.tsv``. It fails where a clock gets no reference pin
+  or a figure cannot be read, and then writes nothing.
+* ``flow/handoff_sdc.tcl`` writes each mode's file as the constraints with ``sdc_mode`` set. The
+  ``source`` line and the comment above it give way to a comment table of the figures and to
+  ``set_propagated_clock [all_clocks]``. Each ``at_mean_arrival`` call gives way to
+  ``[list -clock CLOCK -reference_pin [get_pins {PIN}]]``. The stage fails where the
+  constraints source any other file, where a clock has no figure, and where a call of the
+  procedures is left outside a comment. The copy for the timing views is the func file less its
+  ``set_driving_cell`` line.
+
+The files read as the sign-off reads the constraints at this layout, with one reference pin for
+all corners in place of one for each session's corner. The table gives the figures of this
+record's arrival run, in ps, with ``BUFx2_ASAP7_75t_R`` driving the clock port. The middle is
+the mean of the pin's early and late arrival.
+
+============  ======  =====  ==========  =========  ================  ===============================
+Clock         Corner  Mean   Pin, early  Pin, late  Middle less mean  Reference pin
+============  ======  =====  ==========  =========  ================  ===============================
+``clk``       SS      374.8  345.1       404.4      +0.03             ``select_fields[85]$_DFFE_PP_``
+``clk``       TT      271.8  251.0       292.6      -0.01             same
+``clk``       FF      215.8  199.8       231.8      -0.03             same
+``apb_pclk``  SS      108.6  98.4        118.9      +0.03             ``u_apb.req_wdata[22]$_DFFE_PP_``
+``apb_pclk``  TT      76.7   69.9        83.6       +0.02             same
+``apb_pclk``  FF      59.0   53.9        64.0       -0.09             same
+============  ======  =====  ==========  =========  ================  ===============================
+
+The pins are the clock pins ``CLK`` of these registers. In trial runs of one corner on the same
+files, the procedures gave the same means and other pins: at SS
+``u_carry_drift_p.gen_stage[1].data[142]$_DFFE_PP_/CLK`` for ``clk``, at FF
+``u_carry_update_c.gen_stage[4].data[26]$_DFFE_PP_/CLK``. A trial arrival run in the shift mode
+gave the pins and means of the table. Sign-off's mean ``clk`` arrival on run 30 is 381.9 ps at
+SS and 220.7 ps at FF, on its own extraction in sessions of its own. The 7.1 ps and 4.9 ps by
+which the table lies below it were not traced.
+
+5. Checks
 ---------
 
 Every view is checked in ``build/handoff_work`` and copied only when its check passed. The
-table gives the checks and what they read on this run.
+table gives the checks and what they read on this record's run.
 
 =======================  =============================================================================
 View                     Check and result
@@ -115,18 +207,81 @@ Liberty, SS, TT and FF   library ``lmm_stepper_SS`` (0.63 V), ``lmm_stepper_TT``
                          pulse-width checks; 121 inputs with setup and hold arcs; 109 outputs with
                          clock-to-output arcs; ``apb_paddr[1:0]``, which drive no cell, and
                          ``scan_en``, which the functional mode holds at 0, without arcs
-SPEF, SS, TT and FF      read back; every driver with a load is annotated, none in part; the 262
-                         drivers without parasitics drive no load (unused adder and macro outputs
-                         among them)
+SPEF, SS, TT and FF      read back in the extraction run and again in the model run; every driver
+                         with a load is annotated, none in part; the 262 drivers without parasitics
+                         drive no load (unused adder and macro outputs among them)
 Netlist                  links from the SS Liberty alone with no black box: 62,382 instances, the
                          database's cells less the physical-only ones, and 235 ports
-SDC                      each file read on the netlist: ``clk`` 1,066.667 ps and ``apb_pclk``
-                         4,000 ps in func, both 10,000 ps in shift
+Clock arrival            a reference pin for each clock and a mean at each corner (section 4)
+SDC, read back           each file read on the netlist in a layout run: ``clk`` 1,066.667 ps and
+                         ``apb_pclk`` 4,000 ps in func, both 10,000 ps in shift
+SDC, without sign-off    each file read by plain OpenSTA (below): no line that reads or runs a file,
+                         no file sourced, no warning or error from the read on; the periods above;
+                         233 signal ports besides the clocks, each with a minimum and a maximum
+                         delay; 2 reference pins, each a register clock pin of the netlist; case
+                         analysis ``scan_en`` 0 in func and none in shift
 Vt mix                   SLVT 1.9% of 62,373 standard cells (at most 25%), RVT 89.6% (at least 35%)
 =======================  =============================================================================
 
-5. Checks on bad inputs
+The check without the sign-off (``flow/handoff_standalone.tcl``, judged by
+``flow/handoff_check.tcl standalone``) copies the netlist, both SDC files, the SS SPEF, the
+port list and the kit's SS Liberty into ``build/handoff_work/standalone``. In that folder it
+starts OpenSTA once for each mode with the environment cleared but for ``HANDOFF_MODE``, a
+``PATH`` of ``/usr/bin:/bin`` and ``HOME`` on the folder. The session scans the file for
+``source``, ``open``, ``exec``, ``load`` and ``package``, and replaces ``source`` by a command
+that fails, so a file that reads anything from outside the views cannot pass, even on a machine
+where that file exists. It writes back the constraints that it holds (``write_sdc``) and takes
+each port's delays and reference pin from them. A session passes only when it exited 0, printed
+``0 failed`` and gave no warning or error below the line that opens the constraints. The kit's
+Liberty gives warnings of its own above that line. The SDC files reach ``build/handoff`` only
+after both sessions and the read-back passed. Each session took 31 s.
+
+6. Checks on bad inputs
 -----------------------
+
+6.1 Constraints
+~~~~~~~~~~~~~~~
+
+The check without the sign-off, the SDC stage and the arrival run were run on bad inputs made
+from this record's files. Each bad SDC took the place of ``lmm_stepper_func.sdc`` in a copy of
+the scratch folder, and the session and the judge ran as ``make handoff`` runs them. The table
+gives each bad input and what failed. Each run exited 1.
+
+=================================================================  ===================================================
+Bad input                                                          Failed
+=================================================================  ===================================================
+Run 29's func file, which sources ``/opt/signoff/sdc.tcl``         ``sdc_func_text``, ``sdc_func_read``,
+                                                                   ``sdc_func_source``; ``standalone_func``
+Reference pin renamed to ``select_fields[999]$_DFFE_PP_/CLK``,     ``sdc_func_read`` (error), a warning below the
+which the netlist lacks                                            constraints line; ``standalone_func``
+The two maximum delays of the APB ports left out                   ``sdc_func_ports``: 82 ports lack a delay;
+                                                                   ``standalone_func``
+Constraints with a second ``source`` line                          the SDC stage: ``sources /opt/signoff/extra.tcl,
+                                                                   which no figure replaces``
+Arrival figures without ``apb_pclk``                               the SDC stage: ``no reference pin of apb_pclk``
+A clock ``pclk`` that the constraints do not define                the arrival run stopped after the ``clk`` figures,
+                                                                   with no ``arrival.tsv``
+=================================================================  ===================================================
+
+Run 29's func file gave::
+
+    FAIL sdc_func_text: 1 line(s) that read or run a file {source /opt/signoff/sdc.tcl}
+    FAIL sdc_func_read: Error: lmm_stepper_func.sdc, 105 the constraints source /opt/signoff/sdc.tcl,
+        which the views do not hold
+    FAIL sdc_func_source: files sourced: 1 /opt/signoff/sdc.tcl
+    3 failed
+
+The renamed reference pin gave::
+
+    Warning 363: lmm_stepper_func.sdc line 123, pin 'select_fields[999]$_DFFE_PP_/CLK' not found.
+    FAIL sdc_func_read: Error 130: lmm_stepper_func.sdc line 129, pin  not found.
+    FAIL standalone_func: exit 1, '1 failed', 1 FAIL line(s) ..., 1 warning or error line(s) ...
+
+A file made from one layout names registers of that netlist, so this is also what the check
+gives on one layout's SDC read with another layout's netlist.
+
+6.2 Abstract
+~~~~~~~~~~~~
 
 The bad-input runs of this section were made on the trial layout, not on run 29: the layout of
 commit ``1b3c94a``, run 24 in the runs table, with final DEF sha256 ``4e9f97e47ea5``. The supply
@@ -175,22 +330,30 @@ The M8 run of the abstract step wrote 53 straps, and the check gave::
     2 failed
 
 The other checks of the views were seen to fail on bad inputs of an earlier layout (run record
-"Layout check on bad inputs", section "Hand-off view checks on bad inputs"). The Liberty check
+"Layout check on bad inputs", section "Hand-off view checks on bad inputs"). That record's SPEF
+case ran ``flow/handoff_corner.tcl`` with ``HANDOFF_SPEF`` naming a SPEF with nets left out.
+The model run of this record still reads and checks the SPEF that ``HANDOFF_SPEF`` names, with
+the same code, which the extraction run shares (``flow/handoff_spef.tcl``). The Liberty check
 at TT is the same code as at SS and FF and was not run on a bad input of its own.
 
-6. Timing read by the corner runs
+7. Timing read by the views' runs
 ---------------------------------
 
-The table gives the worst slacks that each corner's run read before it wrote its model, in the
-functional mode on the extracted parasitics, and the model's clock figures: the insertion
-delays at zero input slew, earliest to latest, and the minimum period. These are the layout
-tool's figures, not sign-off's. The macros have a typical view only, which serves at every
-corner, so figures through them are estimates.
+7.1 Slacks
+~~~~~~~~~~
+
+The table gives the worst slacks that each corner's model run read before it wrote its model,
+in the functional mode without the driving cell, on the hand-off SPEF, and the model's clock
+figures: the insertion delays at zero input slew, earliest to latest, and the minimum period.
+These are the place-and-route tool's figures, not sign-off's. The slacks are this record's run,
+and run 29's runs read the same but +273.6 ps of setup at FF. The clock figures are run 29's,
+which this record's models repeat (section 2). The macros have a typical view only, which
+serves at every corner, so figures through them are estimates.
 
 ==========================================  ==================  ==================  ==================
 Figure                                      SS                  TT                  FF
 ==========================================  ==================  ==================  ==================
-Worst setup slack                           +30.2 ps            +195.7 ps           +273.6 ps
+Worst setup slack                           +30.2 ps            +195.7 ps           +273.8 ps
 Worst hold slack                            +34.1 ps            +19.2 ps            +10.6 ps
 ``clk`` insertion                           57.9 to 327.8 ps    46.0 to 253.6 ps    38.3 to 215.0 ps
 ``apb_pclk`` insertion                      74.4 to 90.7 ps     55.2 to 65.2 ps     44.0 to 51.7 ps
@@ -198,25 +361,110 @@ Worst hold slack                            +34.1 ps            +19.2 ps        
 ``apb_pclk`` minimum period                 585.7 ps            429.5 ps            342.4 ps
 ==========================================  ==================  ==================  ==================
 
-The flow's final report of run 29 (``6_finish.rpt`` of the ``vt`` variant) reads +35.03 ps of
-setup at SS and +10.57 ps of hold at FF, on the flow's constraints. The SS corner run reads
-4.8 ps less setup; the cause of the difference was not traced. The FF hold slack here, 10.6
-ps, is the layout tool's on the func constraints without the driving cell. This record cites
-no sign-off figure of run 29; record "Whole sign-off" gives them.
+The plain OpenSTA sessions of the check read the hand-off files, with the driving cell, on the
+SS SPEF. The table gives their worst slacks at SS (this record's run).
 
-7. Limits
+=====  ===========  ==========  =========================================================
+Mode   Setup        Hold        Worst setup endpoint
+=====  ===========  ==========  =========================================================
+func   +33.1 ps     +34.1 ps    ``u_fwd_out.clockgate$_178/ENA``, from ``m_axis_fwd_tready``
+shift  +5,392.8 ps  +34.1 ps    not listed
+=====  ===========  ==========  =========================================================
+
+Sign-off's worst func setup on run 30, +36.5 ps at SS, ends on the same clock gate enable, on
+its own extraction.
+
+7.2 The setup slack at SS, traced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's final report of the release 1.0 rebuild (``6_finish.rpt`` of the ``vt`` variant,
+files of run 29) reads +35.03 ps of setup at SS, and the SS model run +30.2 ps, 4.8 ps less.
+The two reports' worst paths were read side by side, and each possible cause was tried alone
+in trial runs of the place-and-route tool on the final database with the hand-off SS SPEF. The
+flow's report ends on ``u_update_corrector.gen_factor[3].partial_low[21]$_DFFE_PP_/D``, the
+model run on ``u_dwu_predictor.interpolation_step[26]$_DFFE_PP_/D``, from
+``u_dwu_predictor.segment_slope[4]$_DFFE_PP_``. Both are register paths on ``clk``. The table
+gives the slack of both endpoints and the worst slack under each reading, in ps.
+
+==========================================================  ==========================  ===============  =======
+Reading at SS                                               ``interpolation_step[26]``  partial_low[21]  Worst
+==========================================================  ==========================  ===============  =======
+Flow constraints as the flow wrote them, ``scan_en`` free   +38.319                     +35.029          +35.029
+The same, both corners loaded, as in the flow's report      +38.319                     +35.029          +35.029
+Func constraints with the driving cell (run 29's view)      +30.238                     +35.029          +30.238
+Func constraints without it (the model run's)               +30.238                     +35.029          +30.238
+Flow constraints with ``scan_en`` held at 0                 +30.238                     +35.029          +30.238
+Flow constraints with ``scan_in[0]`` held at 0              +38.319                     +35.029          +35.029
+Func, multi-input switching term off                        +39.063                     +41.231          +32.794
+Model run's constraints, that term off                      +39.064                     +41.232          +35.124
+Flow constraints, that term off                             +39.063                     +41.231          +35.124
+Plain OpenSTA, hand-off func file                           +39.128                     +41.273          +33.1
+==========================================================  ==========================  ===============  =======
+
+The readings differ at one cell of the model run's path. The last gate,
+``u_dwu_predictor._2025_`` (``XOR2x1_ASAP7_75t_L``), takes 36.655 ps from a falling A to a
+falling Y in the func mode and 28.575 ps in the flow mode, on the same 16.94 ps input slew and
+0.57 fF load. Its table gives 27.214 ps, which the 5% late derate takes to 28.575 ps. In the
+func mode the tool's delay calculation adds a multi-input switching term of 7.695 ps to that
+arc before the derate, (27.214 + 7.695) x 1.05 = 36.655 ps, and terms of 3.0 to 6.8 ps to each
+of the cell's seven other arcs. In the flow mode it adds none to this cell. Both inputs of the gate
+carry the same register's output: A and B start at ``segment_slope[4]`` and share its first
+gates. Their fan-in cones are the same in both modes, 27 and 13 start points, 389 and 38
+cells. The term is counted only while ``scan_en`` is held at 0. Holding another port,
+``scan_in[0]``, leaves it out. The 8.081 ps that it costs takes ``interpolation_step[26]``
+from +38.319 to +30.238 ps, below ``partial_low[21]``, whose +35.029 ps is the same in both
+modes. 35.029 - 30.238 = 4.791 ps, the 4.8 ps of run 29's record.
+
+The other causes give nothing:
+
+* Parasitics. The flow's report reads its own ``6_final.spef``, the trial runs the hand-off SS
+  SPEF. Both give +35.03 ps, and the FF SPEF is byte for byte ``6_final.spef``.
+* Corners loaded at once. The flow constraints give +35.029 ps with SS alone and with both
+  corners.
+* The driving cell. With it and without it the func constraints give +30.238 ps. The common
+  clock path from the port to ``clkbuf_4_3__f_clk`` takes its delay into both clock paths, and
+  clock reconvergence pessimism removal gives it back: 38.389 ps of credit with the driver and
+  27.247 ps without.
+* The derates. Both constraint files derate cells and nets by 5%, and the macros by 10%.
+* The clock arrival figures. Both endpoints are register paths, which no port budget reaches.
+  Run 29's view and this record's read the same +30.238 ps.
+* The model's arcs. The slack is read before the model is written. The model's SS minimum
+  period, 1,036.4 ps, is the period less that slack.
+
+So the difference is no fault of the views. The model runs time the func mode, the mode of the
+views, and the flow's final report the flow mode, with ``scan_en`` free. In the func mode the
+place-and-route tool counts the two inputs of ``u_dwu_predictor._2025_`` as switching
+together. OpenSTA, which the sign-off runs, has no such term, and reads +39.128 ps on that path.
+Nothing was changed for it. The SS model carries the term, so its minimum period of ``clk``,
+1,036.4 ps, is 4.8 ps over the 1,031.64 ps of the flow's report.
+
+8. Limits
 ---------
 
-* The bad-input runs of section 5 were on the trial layout of run 24, not on run 29.
-* The SS corner run's setup slack, +30.2 ps, is below the flow's +35.03 ps on run 29; the
-  difference was not traced.
+* The bad-input runs of section 6.2 were on the trial layout of run 24, not on run 29.
+* Each clock has one reference pin for all corners, within 0.1 ps of each corner's mean on
+  release 1.0's layout. The sign-off picks the pin of each session's corner.
+* The SDC files name registers of the layout that they were made from. They serve with that
+  layout's netlist alone, and ``make handoff`` makes them anew for another layout.
+* The arrival run sources the sign-off's SDC procedures, as the constraints do, so the views
+  are made only where the sign-off is installed. They are read without it.
+* The arrival figures lie 7.1 ps (SS) and 4.9 ps (FF) below sign-off's mean ``clk`` arrival of
+  run 30. The difference was not traced.
+* The SS model's setup and minimum period carry the place-and-route tool's multi-input
+  switching term at ``u_dwu_predictor._2025_``, 8.1 ps, which the tool counts only with
+  ``scan_en`` held at 0 and which OpenSTA does not count (section 7.2).
+* The trace of section 7.2 ran in trial runs outside ``make handoff``, which does not repeat it
+  on another layout. The tool's own command that turns the multi-input switching term off is
+  not named outside ``tools/``, where the tool's commands belong, and ``tools/README.rst`` does
+  not list it yet.
+* The check without the sign-off ran on this machine, where ``/opt/signoff`` exists. It refuses
+  every ``source`` command in place of a machine without the sign-off.
 * The timing models leave out the exceptions that end on a clock (``-to``), so the crossing
   bounds of the constraints are not in them. The arcs of ``rst_n`` and ``apb_presetn`` to the
   other domain's clock may be tighter than the constraints.
 * The LEF blocks M1 to M9 over the L outside the pin shapes, so the integrating level routes no
   signal wire over the block. It joins the supply pins on M9, or from Pad through V9. The
   notch is free on every layer.
-* The hand-off SDC files source the sign-off's SDC procedures for the mean clock arrival, as
-  the constraints do, so they read only where the sign-off is installed.
-* No DRC, LVS or timing sign-off was run on the views, and the LEF has not been read at a
-  chip's top level.
+* No DRC, LVS or timing sign-off was run on the views. The sign-off's configuration reads the
+  constraints and the final DEF, not ``build/handoff``, so no ``signoff run --only`` group reads
+  them. The LEF has not been read at a chip's top level.
