@@ -108,8 +108,8 @@ lappend block \
 # ---------------------------------------------------------------------------
 # Constraints with the figures in place
 # ---------------------------------------------------------------------------
-# The comment paragraph above the source line names the procedures, so it
-# goes with them.
+# The comment paragraph above the source line, and the blank lines between
+# them, name the procedures, so they go with them.
 set lines    [split $constraints \n]
 set resolved {}
 set sourced  0
@@ -120,6 +120,9 @@ foreach line $lines {
       fail "$sdc_file sources $path, which no figure replaces"
     }
     set sourced 1
+    while {[llength $resolved] > 0 && [string trim [lindex $resolved end]] eq ""} {
+      set resolved [lrange $resolved 0 end-1]
+    }
     while {[llength $resolved] > 0} {
       set last [lindex $resolved end]
       if {![string match "#*" $last] || $last eq $rule} {
@@ -144,13 +147,12 @@ if {!$sourced || [llength $replaced] == 0} {
   fail "$sdc_file has no source line of the SDC procedures or no at_mean_arrival"
 }
 
-# Nothing of the procedures may be left outside comments
+# Nothing of the procedures may be left, not even in a comment
 foreach line $resolved {
-  if {[string match "#*" [string trim $line]]} {
-    continue
+  if {[regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built|/opt/signoff} $line]} {
+    fail "left in the hand-off constraints: $line"
   }
-  if {[regexp {(^|[;\[\{])\s*(source|at_mean_arrival|mean_clock_arrival)\y} $line]
-      || [regexp {clock_tree_built} $line]} {
+  if {![string match "#*" [string trim $line]] && [regexp {(^|[;\[\{])\s*source\y} $line]} {
     fail "left in the hand-off constraints: $line"
   }
 }
