@@ -18,7 +18,7 @@ signoff/lmm_stepper.toml --record -j 4`` in the project's folder on the layout o
 gave SIGNOFF PASS with 28 checks passed, the lock and the goals among them, in 3,349 s; commit
 ``6b1083b`` holds the figures that it recorded. The views and their checks come from the run
 record "Hand-off views". Its run made them with ``make handoff`` and the scripts of commit
-``09fab61`` from the rebuild of release 1.0, whose final DEF and database are run 29's files
+``e222784`` from the rebuild of release 1.0, whose final DEF and database are run 29's files
 byte for byte. Where a figure is that of run 29's own views, it says so. The project's own
 checks (``make`` targets) ran on the same layout. Figures of earlier runs are
 named with their run. Figures through the SRAM macros rest on their typical-only views and are
@@ -34,7 +34,7 @@ A stamp of the database's and the GDS's sha256 makes every view anew when they c
 view is written and checked in ``build/handoff_work/`` and copied only when its check has
 passed. ``make signoff`` makes the views too, after the Vt recovery and before the sign-off
 command. The views include the supply pins on the M9 straps (section 5.1) and the Liberty model
-at TT beside SS and FF. On release 1.0's layout the target took 111.7 s, with 4 threads in each
+at TT beside SS and FF. On release 1.0's layout the target took 119.8 s, with 4 threads in each
 layout run and OpenSTA session and one run at a time (record "Hand-off views", section 1).
 
 The table gives each view, how it is made and what its check read on release 1.0's layout

@@ -18,10 +18,10 @@ The views of this record were made from the rebuild of release 1.0, whose final 
 hold the same 9,112,751 records, and only the time stamps differ: the library's BGNLIB record
 and the 244 BGNSTR records of the cells.
 
-``make handoff HANDOFF_RESULTS=FOLDER`` ran once with the scripts of commit ``09fab61``, on the
+``make handoff HANDOFF_RESULTS=FOLDER`` ran once with the scripts of commit ``e222784``, on the
 results folder of that rebuild, from an empty ``build/handoff_work``, with no flow stage rerun.
 Each layout run used 4 threads and ran alone, and each OpenSTA session used 4 threads. The
-target took 111.7 s of wall time and printed 53 PASS lines and no FAIL. The views of run 29
+target took 119.8 s of wall time and printed 53 PASS lines and no FAIL. The views of run 29
 itself were made by the scripts of commit ``6b1083b``. Where a figure below is theirs, it says
 so. On run 28's layout (commit ``5f74707``) those scripts took 54 s.
 
@@ -46,9 +46,9 @@ View                        Bytes         sha256        Made by
 ``lmm_stepper_SS.spef``     63,693,145    fd892751455b  ``extract_parasitics``, 66,805 nets
 ``lmm_stepper_TT.spef``     63,693,142    3f8e3b4bd01b  ``extract_parasitics``, 66,805 nets
 ``lmm_stepper_FF.spef``     63,693,413    bf1ebc260ec7  ``extract_parasitics``, 66,805 nets
-``lmm_stepper_func.sdc``    8,714         67ac45f2da0d  the constraints with ``sdc_mode`` func and the
+``lmm_stepper_func.sdc``    8,580         a8987bd5ea40  the constraints with ``sdc_mode`` func and the
                                                         layout's reference pins (section 4)
-``lmm_stepper_shift.sdc``   8,717         f8338a119cad  the constraints with ``sdc_mode`` shift and the
+``lmm_stepper_shift.sdc``   8,583         3cb25adb2ede  the constraints with ``sdc_mode`` shift and the
                                                         layout's reference pins (section 4)
 ``lmm_stepper_vt_mix.txt``  2,318         5c3905a4d22a  the Vt-mix report of ``6_final``, once it passed
 ==========================  ============  ============  ==================================================
@@ -243,7 +243,7 @@ after both sessions and the read-back passed. Each session took 31 s.
 ~~~~~~~~~~~~~~~
 
 The check without the sign-off, the SDC stage and the arrival run were run on bad inputs made
-from this record's files. Each bad SDC took the place of ``lmm_stepper_func.sdc`` in a copy of
+from the files of this layout. Each bad SDC took the place of ``lmm_stepper_func.sdc`` in a copy of
 the scratch folder, and the session and the judge ran as ``make handoff`` runs them. The table
 gives each bad input and what failed. Each run exited 1.
 
@@ -258,6 +258,8 @@ The two maximum delays of the APB ports left out                   ``sdc_func_po
                                                                    ``standalone_func``
 Constraints with a second ``source`` line                          the SDC stage: ``sources /opt/signoff/extra.tcl,
                                                                    which no figure replaces``
+Constraints with ``at_mean_arrival`` named in a later comment      the SDC stage: ``left in the hand-off
+                                                                   constraints``
 Arrival figures without ``apb_pclk``                               the SDC stage: ``no reference pin of apb_pclk``
 A clock ``pclk`` that the constraints do not define                the arrival run stopped after the ``clk`` figures,
                                                                    with no ``arrival.tsv``
