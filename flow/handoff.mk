@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 # Included by the top Makefile and run from the repository root. The views
 # come from the final database and GDS of HANDOFF_RESULTS, by default the
-# signed-off layout after the ECO, which `make eco` makes.
+# signed-off layout after the ECO and the Vt recovery, which `make vt`
+# makes; HANDOFF_RESULTS=FOLDER on the command line takes another layout.
 # Each view is written in build/handoff_work, checked, and only then copied
 # to build/handoff, so that folder holds checked views alone.
 
@@ -38,6 +39,25 @@ handoff: $(HANDOFF_VIEWS)
 	@wc -c $(HANDOFF_VIEWS)
 
 # ---------------------------------------------------------------------------
+# Layout of the views
+# ---------------------------------------------------------------------------
+# The stamp holds the sha256 of the database and the GDS. It is written
+# anew only when they differ from what the views were made of, so another
+# layout remakes every view, whatever the dates of its files.
+
+HANDOFF_STAMP := $(HANDOFF_WORK)/layout.sha256
+
+.PHONY: handoff-layout
+handoff-layout:
+	mkdir -p $(HANDOFF_WORK)
+	sha256sum $(HANDOFF_ODB) $(HANDOFF_GDS) | cut -d' ' -f1 > $(HANDOFF_STAMP).new
+	if cmp -s $(HANDOFF_STAMP).new $(HANDOFF_STAMP); then rm $(HANDOFF_STAMP).new; \
+	else echo "handoff: new layout $(HANDOFF_RESULTS)"; mv $(HANDOFF_STAMP).new $(HANDOFF_STAMP); fi
+
+$(HANDOFF_STAMP): handoff-layout
+	@test -s $@
+
+# ---------------------------------------------------------------------------
 # Vt-mix report
 # ---------------------------------------------------------------------------
 # The report of the signed-off layout, copied only once it has passed.
@@ -52,18 +72,10 @@ $(HANDOFF_STEM)_vt_mix.txt:
 # GDS
 # ---------------------------------------------------------------------------
 
-$(HANDOFF_STEM).gds: $(HANDOFF_GDS)
+$(HANDOFF_STEM).gds: $(HANDOFF_GDS) $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-	cmp $< $@
-
-# ---------------------------------------------------------------------------
-# Constraints by mode, and the copy for the timing views
-# ---------------------------------------------------------------------------
-
-$(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_WORK)/views.sdc &: $(HANDOFF_SDC) flow/handoff_sdc.tcl
-	mkdir -p $(HANDOFF_WORK)
-	tclsh flow/handoff_sdc.tcl $(HANDOFF_SDC) $(HANDOFF_WORK)
+	cp $(HANDOFF_GDS) $@
+	cmp $(HANDOFF_GDS) $@
 
 # ---------------------------------------------------------------------------
 # Abstract, netlist, outline, ports, layers and supply straps of the final database
@@ -72,7 +84,7 @@ $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_WORK)/views
 HANDOFF_DATABASE_FILES = $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORKSTEM).v $(HANDOFF_WORK)/outline.txt \
 	$(HANDOFF_WORK)/ports.tsv $(HANDOFF_WORK)/netlist.txt $(HANDOFF_WORK)/layers.tsv $(HANDOFF_WORK)/supplies.tsv
 
-$(HANDOFF_DATABASE_FILES) &: $(HANDOFF_ODB) flow/handoff_abstract.tcl
+$(HANDOFF_DATABASE_FILES) &: $(HANDOFF_STAMP) flow/handoff_abstract.tcl
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_DATABASE_FILES)
 	HANDOFF_SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) $(HANDOFF_LAYOUT) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
@@ -97,17 +109,59 @@ $(HANDOFF_STEM).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/outline.txt $(
 	cp $(HANDOFF_WORKSTEM).lef $@
 
 # ---------------------------------------------------------------------------
-# SPEF and Liberty, one layout run a corner
+# SPEF, one layout run a corner
 # ---------------------------------------------------------------------------
-# The run checks the SPEF as it reads it back, and fails on a miss.
+# The run reads the SPEF back and checks it, and fails on a miss.
 
-.PRECIOUS: $(HANDOFF_WORKSTEM)_%.lib $(HANDOFF_WORKSTEM)_%.spef
+.PRECIOUS: $(HANDOFF_WORKSTEM)_%.spef
 
-$(HANDOFF_WORKSTEM)_%.lib $(HANDOFF_WORKSTEM)_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/views.sdc flow/handoff_corner.tcl
-	rm -f $(HANDOFF_WORKSTEM)_$*.lib $(HANDOFF_WORKSTEM)_$*.spef
-	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc $(HANDOFF_LAYOUT) flow/handoff_corner.tcl \
-	    > $(HANDOFF_WORK)/corner_$*.log 2>&1 \
-	    || { tail -8 $(HANDOFF_WORK)/corner_$*.log; rm -f $(HANDOFF_WORKSTEM)_$*.lib $(HANDOFF_WORKSTEM)_$*.spef; exit 1; }
+$(HANDOFF_WORKSTEM)_%.spef: $(HANDOFF_STAMP) flow/handoff_extract.tcl flow/handoff_spef.tcl
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $@
+	HANDOFF_CORNER=$* $(HANDOFF_LAYOUT) flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract_$*.log 2>&1 \
+	    || { tail -8 $(HANDOFF_WORK)/extract_$*.log; rm -f $@; exit 1; }
+	grep -E "^(PASS|FAIL|[0-9]+ failed)" $(HANDOFF_WORK)/extract_$*.log
+
+$(HANDOFF_STEM)_%.spef: $(HANDOFF_WORKSTEM)_%.spef
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Clock arrival of the layout, and the constraints by mode
+# ---------------------------------------------------------------------------
+# The constraints count the port budgets from the mean clock arrival, which
+# the sign-off's SDC procedures measure as the constraints are read. The
+# arrival run measures it on the final database with the SPEF of every
+# corner, and the hand-off SDC files hold its figures in place of the
+# procedures.
+
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORKSTEM)_$(corner).spef)
+
+$(HANDOFF_WORK)/arrival.tsv: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) $(HANDOFF_SDC) flow/handoff_arrival.tcl
+	rm -f $@
+	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" \
+	    $(HANDOFF_LAYOUT) flow/handoff_arrival.tcl > $(HANDOFF_WORK)/arrival.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|Error|[0-9]+ failed)" $(HANDOFF_WORK)/arrival.log; \
+	    test $$status -eq 0 || { rm -f $@; exit 1; }
+
+$(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_WORK)/views.sdc &: $(HANDOFF_SDC) \
+	    $(HANDOFF_WORK)/arrival.tsv flow/handoff_sdc.tcl
+	tclsh flow/handoff_sdc.tcl $(HANDOFF_SDC) $(HANDOFF_WORK)/arrival.tsv $(HANDOFF_WORK)
+
+# ---------------------------------------------------------------------------
+# Liberty, one layout run a corner
+# ---------------------------------------------------------------------------
+# The run checks the corner's SPEF again as it reads it, and times the
+# model from the views' constraints.
+
+.PRECIOUS: $(HANDOFF_WORKSTEM)_%.lib
+
+$(HANDOFF_WORKSTEM)_%.lib: $(HANDOFF_STAMP) $(HANDOFF_WORKSTEM)_%.spef $(HANDOFF_WORK)/views.sdc \
+	    flow/handoff_corner.tcl flow/handoff_spef.tcl
+	rm -f $@
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF=$(HANDOFF_WORKSTEM)_$*.spef \
+	    $(HANDOFF_LAYOUT) flow/handoff_corner.tcl > $(HANDOFF_WORK)/corner_$*.log 2>&1 \
+	    || { tail -8 $(HANDOFF_WORK)/corner_$*.log; rm -f $@; exit 1; }
 	grep -E "^(PASS|FAIL|worst|[0-9]+ failed)" $(HANDOFF_WORK)/corner_$*.log
 
 $(HANDOFF_STEM)_%.lib: $(HANDOFF_WORKSTEM)_%.lib $(HANDOFF_WORK)/ports.tsv flow/handoff_check.tcl $(HANDOFF_OUTLINE_TCL)
@@ -116,9 +170,37 @@ $(HANDOFF_STEM)_%.lib: $(HANDOFF_WORKSTEM)_%.lib $(HANDOFF_WORK)/ports.tsv flow/
 	    | tee $(HANDOFF_WORK)/check_lib_$*.txt; test $${PIPESTATUS[0]} -eq 0
 	cp $< $@
 
-$(HANDOFF_STEM)_%.spef: $(HANDOFF_WORKSTEM)_%.spef
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# ---------------------------------------------------------------------------
+# Constraints read where the sign-off is not installed
+# ---------------------------------------------------------------------------
+# Each mode's file is read by plain OpenSTA in a scratch folder that holds
+# copies of the netlist, the constraints, the SS SPEF, the port list and
+# the kit's SS Liberty, with the environment cleared. The session refuses
+# any source command, and fails on an error or a warning of the read.
+
+HANDOFF_STA        ?= $(shell command -v sta)
+HANDOFF_STANDALONE := $(HANDOFF_WORK)/standalone
+HANDOFF_STA_LIBS    = $(foreach flavor,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2[012]*.lib*))) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+$(HANDOFF_WORK)/check_standalone.txt: $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc \
+	    $(HANDOFF_WORKSTEM)_SS.spef $(HANDOFF_WORK)/ports.tsv flow/handoff_standalone.tcl
+	rm -rf $(HANDOFF_STANDALONE) $@
+	test -x "$(HANDOFF_STA)"
+	mkdir -p $(HANDOFF_STANDALONE)/lib
+	cp $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_WORKSTEM)_SS.spef \
+	    $(HANDOFF_WORK)/ports.tsv flow/handoff_standalone.tcl $(HANDOFF_STANDALONE)/
+	cp $(HANDOFF_STA_LIBS) $(HANDOFF_STANDALONE)/lib/
+	for mode in func shift; do \
+	    (cd $(HANDOFF_STANDALONE) && env -i HOME=$(abspath $(HANDOFF_STANDALONE)) PATH=/usr/bin:/bin HANDOFF_MODE=$$mode \
+	        $(HANDOFF_STA) -no_init -no_splash -threads 4 -exit handoff_standalone.tcl) \
+	        > $(HANDOFF_STANDALONE)/$$mode.log 2>&1; \
+	    echo "$$mode: exit $$?" >> $(HANDOFF_STANDALONE)/status.txt; \
+	done
+	tclsh flow/handoff_check.tcl standalone $(HANDOFF_STANDALONE) "func shift" | tee $@.part; \
+	    test $${PIPESTATUS[0]} -eq 0 || { rm -f $@.part; exit 1; }
+	mv $@.part $@
 
 # ---------------------------------------------------------------------------
 # Netlist and constraints, read back
@@ -127,7 +209,7 @@ $(HANDOFF_STEM)_%.spef: $(HANDOFF_WORKSTEM)_%.spef
 HANDOFF_READ_BACK = $(HANDOFF_STEM).v $(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_shift.sdc
 
 $(HANDOFF_READ_BACK) &: $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc \
-	    $(HANDOFF_WORK)/netlist.txt $(HANDOFF_WORK)/ports.tsv flow/handoff_readback.tcl
+	    $(HANDOFF_WORK)/netlist.txt $(HANDOFF_WORK)/ports.tsv $(HANDOFF_WORK)/check_standalone.txt flow/handoff_readback.tcl
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_LAYOUT) flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL|Error|[0-9]+ failed)" $(HANDOFF_WORK)/readback.log; test $$status -eq 0
