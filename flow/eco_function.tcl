@@ -13,21 +13,22 @@
 #   3. a check by simulation on a second set of random patterns: every
 #      endpoint of the new netlist has its function in the patched layout
 #   4. first places for the new cells; new registers on the clock leaf and
-#      scan enable of their nearest register of the same clock, and in the
-#      scan chain link that they lengthen least
-#   5. spare-cell clusters (flow/spare_cells.tcl)
-#   6. the new cells legalized with every other cell LOCKED; the stage
+#      scan enable of a near register of the same clock (one a leaf), and
+#      in the scan chain link that they lengthen least
+#   5. the new cells legalized with every other cell LOCKED; the stage
 #      fails if any other cell moved
+#   6. spare-cell clusters (flow/spare_cells.tcl), legalized alone
 #   7. wires of the nets whose pins changed destroyed; incremental global
 #      route; detailed route
-#   8. setup and hold repair on the new cells' paths alone, all other cells
-#      dont-touch
+#   8. setup and hold repair on the touched paths alone, all other cells
+#      and nets dont-touch; start cells on start paths that new loads
+#      slowed go one flavour faster in place
 #   9. fillers back, the database written as the variant's 5_route.odb
 # The flow's final stages make the GDS and the final reports from it, and
 # flow/vt_recovery.tcl runs on the new cells in the variant that follows.
 #
-# Outputs beside the database: eco_cells.tsv (new and removed cells),
-# scan_chains.tsv (the chains with the new registers) and eco_summary.txt.
+# Outputs beside the database: eco_cells.tsv (new, removed and swapped cells)
+# and scan_chains.tsv (the chains with the new registers).
 
 set stage_start [clock seconds]
 set stage_dir   [file dirname [file normalize [info script]]]
@@ -68,6 +69,50 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # ---------------------------------------------------------------------------
+# Leaves of registers with little slack
+# ---------------------------------------------------------------------------
+# A new clock pin on a leaf comes later to the leaf's other registers. The
+# leaves of registers with little slack take none: those with a setup
+# slack at SS under the repair's margin plus 10 ps, as the start or the end
+# of a path, or a hold slack at FF under the hold margin plus 5 ps, on the
+# start layout's routed wires.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set critical_leaves [dict create]
+set start_setup [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if { $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" } {
+    continue
+  }
+  set name [$inst getName]
+  set setup_slack 1e9
+  set hold_slack 1e9
+  foreach pin {QN D} {
+    set sta_pin [get_pins -quiet "$name/$pin"]
+    if { $sta_pin ne "" } {
+      set pin_slack [get_property $sta_pin slack_max]
+      set setup_slack [expr {min($setup_slack, $pin_slack)}]
+      if { $pin eq "D" } {
+        dict set start_setup [eco::plain "$name/D"] $pin_slack
+      }
+    }
+  }
+  foreach pin {D SI} {
+    set sta_pin [get_pins -quiet "$name/$pin"]
+    if { $sta_pin ne "" } {
+      set hold_slack [expr {min($hold_slack, [get_property $sta_pin slack_min])}]
+    }
+  }
+  if { $setup_slack < $::env(ECO_FUNCTION_SETUP_MARGIN) + 10 || $hold_slack < $::env(ECO_FUNCTION_HOLD_MARGIN) + 5 } {
+    dict set critical_leaves [[$clock_iterm getNet] getName] 1
+  }
+}
+puts "eco_function: [dict size $critical_leaves] clock leaves clock registers with little slack"
+
+# ---------------------------------------------------------------------------
 # 2. Logic patch
 # ---------------------------------------------------------------------------
 set patch [eco::patch_logic $block $::env(ECO_NETLIST) $::env(ECO_PATCH_BITS) 1]
@@ -91,7 +136,7 @@ if { [llength $differ] > 0 } {
 # 4. Places, clocks and scan of the new cells
 # ---------------------------------------------------------------------------
 eco::place_new
-set clocks [eco::connect_clocks $new_registers [dict get $patch gate_pairs]]
+set clocks [eco::connect_clocks $new_registers [dict get $patch gate_pairs] [dict keys $critical_leaves]]
 foreach entry $clocks {
   lassign $entry inst source neighbour
   puts "eco_function: clock of $inst from $source, leaf and scan enable of $neighbour"
@@ -114,21 +159,40 @@ foreach entry $scan_links {
 }
 
 # ---------------------------------------------------------------------------
-# 5. Spare cells
-# ---------------------------------------------------------------------------
-set spare_insts {}
-if { [file exists $stage_dir/spare_cells.tcl] } {
-  source $stage_dir/spare_cells.tcl
-  set spare_insts [spare_cells_insert]
-  foreach name $spare_insts {
-    set eco::new_set([eco::plain $name]) 1
-  }
-}
-
-# ---------------------------------------------------------------------------
-# 6. Legalization of the new cells alone
+# 5. Legalization of the new cells alone
 # ---------------------------------------------------------------------------
 eco::legalize
+
+# ---------------------------------------------------------------------------
+# 6. Spare cells
+# ---------------------------------------------------------------------------
+# The procedure wants every instance locked, the patch's too, and legalizes
+# its own cells alone. Its tie nets and the clock leaves of its flops are
+# routed with the patch's nets. The spare flops' leaves clock their other
+# sinks a little later, like the new registers' leaves.
+source $stage_dir/spare_cells.tcl
+set saved_status {}
+foreach inst [$block getInsts] {
+  lappend saved_status [list $inst [$inst getPlacementStatus]]
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+# Two spare flops a leaf at most, away from the leaves of registers with
+# little slack; an ungated leaf is preferred only within 5 um, since each
+# um of clock wire loads the leaf too.
+set spares [spare_cells_insert -avoid_leaves [dict keys $critical_leaves] -leaf_spares 2 -leaf_reach 5]
+foreach entry $saved_status {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+set spare_cells [dict get $spares cells]
+foreach net_name [concat [dict get $spares tie_nets] [dict get $spares clock_nets]] {
+  dict set eco::touched [eco::plain $net_name] 1
+}
+eco::index_block $block
+puts "eco_function: [dict get $spares clusters] spare clusters, [llength $spare_cells] spare cells,\
+  [format %.2f [dict get $spares area_um2]] um2, every register within [format %.2f [dict get $spares reach_um]] um of one"
 global_connect
 eco::write_chains $chains $::env(RESULTS_DIR)/scan_chains.tsv
 
@@ -189,11 +253,19 @@ foreach inst [$block getInsts] {
     lappend held_insts $inst
   }
 }
-# A leaf that took a new register clocks its other sinks a little later,
-# so the data inputs of those sinks are touched paths too.
+# A leaf that took a new register or a spare flop clocks its other sinks a
+# little later, so the data inputs of those sinks are touched paths too.
 set repairable $eco::touched
+set changed_leaves {}
 foreach entry $clocks {
-  set leaf [[$eco::db_insts([lindex $entry 0]) findITerm CLK] getNet]
+  lappend changed_leaves [[$eco::db_insts([lindex $entry 0]) findITerm CLK] getNet]
+}
+foreach net_name [dict get $spares clock_nets] {
+  lappend changed_leaves [$block findNet $net_name]
+}
+set changed_leaf_names [dict create]
+foreach leaf $changed_leaves {
+  dict set changed_leaf_names [$leaf getName] 1
   foreach iterm [$leaf getITerms] {
     foreach pin {D SI} {
       set data [[$iterm getInst] findITerm $pin]
@@ -267,8 +339,10 @@ report_slack "routed repair"
 # swaps), so a start cell on such a path may go to a faster flavour in its
 # place, with no change to placement or wires. Each round swaps every start
 # logic cell one flavour faster on the worst path of each endpoint below the
-# margin that passes a net with a new load; a round that gains nothing is
-# taken back, and the step ends.
+# margin that the ECO touched: a path through a net with a new load, from or
+# to a register on a leaf that took one, or to an endpoint whose slack fell
+# since the start (coupling to the new wires). A round that gains nothing
+# is taken back, and the step ends.
 proc flavour_faster { master_name } {
   if { [regexp {^(.*)_ASAP7_75t_R$} $master_name -> base] } {
     return ${base}_ASAP7_75t_L
@@ -280,6 +354,25 @@ proc flavour_faster { master_name } {
 }
 
 proc path_touches_new_load { path } {
+  # An endpoint that the start layout timed better: the new wires couple
+  # to the path's, or its clock changed
+  set end_name [eco::plain [get_full_name [get_property $path endpoint]]]
+  if { [dict exists $::start_setup $end_name] && [get_property $path slack] < [dict get $::start_setup $end_name] - 0.05 } {
+    return 1
+  }
+  # A register of the path on a leaf that took a new load
+  foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set end_inst [get_property $end instance]
+    if { $end_inst eq "" } {
+      continue
+    }
+    set clock_pin [get_pins -quiet "[get_full_name $end_inst]/CLK"]
+    foreach net [get_nets -quiet -of_objects $clock_pin] {
+      if { [dict exists $::changed_leaf_names [get_full_name $net]] } {
+        return 1
+      }
+    }
+  }
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     foreach net [get_nets -quiet -of_objects $pin] {
@@ -293,9 +386,13 @@ proc path_touches_new_load { path } {
   return 0
 }
 
+# The rounds aim 1 ps above the repair's margin, since the final report's
+# own extraction read 0.25 ps less than the stage's (run 37). Each round
+# extracts again.
 set faster_swaps {}
-set margin_ps $::env(ECO_FUNCTION_SETUP_MARGIN)
-for {set round 1} {$round <= 4} {incr round} {
+set margin_ps [expr {$::env(ECO_FUNCTION_SETUP_MARGIN) + 1.0}]
+for {set round 1} {$round <= 6} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
   set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set round_swaps {}
   foreach path [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 200 -endpoint_path_count 1] {
@@ -355,6 +452,10 @@ set channel [open $::env(RESULTS_DIR)/eco_cells.tsv w]
 puts $channel "change\tinstance\tmaster"
 foreach name $eco::new_insts {
   puts $channel "added\t[$eco::db_insts($name) getName]\t[[$eco::db_insts($name) getMaster] getName]"
+}
+foreach name $spare_cells {
+  set spare_inst [$block findInst $name]
+  puts $channel "added\t$name\t[[$spare_inst getMaster] getName]"
 }
 foreach name [dict get $patch removed] {
   puts $channel "removed\t$name\t"

@@ -1186,15 +1186,19 @@ proc eco::near_registers { name candidates distance_um } {
 # leaf's load, to which one flop's clock pin adds about 0.6 fF and a little
 # wire: that comes later to every sink of the leaf, by about 1 ps on a
 # BUFx4 leaf, which takes hold slack from the paths that the leaf captures.
-# So each leaf takes one new register at most: the register goes to the
-# nearest leaf within 15 um of it that has none yet, or else to the
-# nearest. Returns {inst source neighbour} for each, and the leaf nets.
-proc eco::connect_clocks { new_registers gate_pairs } {
+# So each leaf takes one new register at most, and none of avoid_leaves
+# (the leaves of registers with little slack): the register goes to the
+# nearest such leaf within 15 um of it, or else to the nearest.
+# Returns {inst source neighbour} for each.
+proc eco::connect_clocks { new_registers gate_pairs {avoid_leaves {}} } {
   variable graph_new
   variable db_insts
   set by_clock [eco::registers_by_clock]
   set result {}
   set used_leaves [dict create]
+  foreach leaf $avoid_leaves {
+    dict set used_leaves $leaf 1
+  }
   foreach inst $new_registers {
     set source [eco::clock_source $graph_new $inst]
     if { [string match gate:* $source] } {
