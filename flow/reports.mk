@@ -2,7 +2,8 @@
 # reports.mk: own layout reports on a stage's DEF
 # ---------------------------------------------------------------------------
 # Vt mix, clock gating, clock tree at both corners and hold cells of one
-# stage of the flow's results, written to build/reports/STAGE/. The final
+# stage of the flow's results, written to build/reports/STAGE/, and the
+# spare cells of a layout, written to build/reports/spares/. The final
 # stage is the signed-off one, after the ECO. The DEF is
 # read as the flow left it: these targets never run the flow. The final
 # stage is timed with its SPEF, earlier ones with placement estimates.
@@ -49,3 +50,17 @@ power-split:
 	mkdir -p build/reports
 	tclsh scripts/power_split.tcl $(SIGNOFF_OUT) signoff/lmm_stepper.limits.toml | tee build/reports/power_split.txt; \
 	test $${PIPESTATUS[0]} -eq 0
+
+# Spare-cell clusters of a layout: count, area, kinds, reach from the
+# registers, ties and the flops' clocks. SPARE_DEF names the DEF, by default
+# that of REPORT_STAGE.
+SPARE_DEF ?= $(REPORT_DEF)
+SPARE_DIR := $(CURDIR)/build/reports/spares
+
+.PHONY: spare-report
+spare-report:
+	mkdir -p $(SPARE_DIR)
+	LAYOUT_DEF=$(abspath $(SPARE_DEF)) LAYOUT_BARRED_CELLS='$(FLOW_BARRED_CELLS)' \
+	  $(FLOW_VIEW) -threads 4 scripts/spare_report.tcl > $(SPARE_DIR)/spare_report.txt 2>&1; status=$$?; \
+	grep -E '^(Spare|PASS|FAIL|Error|\[ERROR|  |[0-9]+ failed)' $(SPARE_DIR)/spare_report.txt; \
+	test $$status -eq 0 && grep -q '^0 failed' $(SPARE_DIR)/spare_report.txt
