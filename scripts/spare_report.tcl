@@ -373,11 +373,11 @@ foreach cluster $clusters {
 }
 
 proc nearest_distance { x y } {
-  global bins bin_size
+  global bins bin_size ring_limit
   set bx [expr {$x / $bin_size}]
   set by [expr {$y / $bin_size}]
   set best 1e30
-  for { set ring 0 } { $ring < 64 } { incr ring } {
+  for { set ring 0 } { $ring < $ring_limit } { incr ring } {
     for { set i [expr {$bx - $ring}] } { $i <= $bx + $ring } { incr i } {
       for { set j [expr {$by - $ring}] } { $j <= $by + $ring } { incr j } {
         if { abs($i - $bx) != $ring && abs($j - $by) != $ring } {
@@ -402,10 +402,19 @@ proc nearest_distance { x y } {
   return $best
 }
 
+# Rings reach across the die and no farther
+set die [$block getDieArea]
+set ring_limit [expr {max([$die dx], [$die dy]) / $bin_size + 2}]
+
 set worst 0
 set worst_name ""
 set beyond 0
-foreach inst $registers {
+if { [array size bins] == 0 } {
+  set registers_timed {}
+} else {
+  set registers_timed $registers
+}
+foreach inst $registers_timed {
   set distance [nearest_distance {*}[centre $inst]]
   if { $distance > $worst } {
     set worst $distance
@@ -416,7 +425,11 @@ foreach inst $registers {
   }
 }
 set worst_um [expr {$worst >= 1e30 ? "none" : [format %.2f [expr {double($worst) / $dbu}]]}]
-check reach [expr {[llength $registers] > 0 && $beyond == 0 && [llength $clusters] > 0}] \
-  "[llength $registers] registers, the farthest $worst_um um from a spare cell ($worst_name), $beyond beyond $reach um (Manhattan, cell centres)"
+if { [llength $registers_timed] == 0 } {
+  check reach 0 "[llength $registers] registers and no spare cell to measure from"
+} else {
+  check reach [expr {[llength $registers] > 0 && $beyond == 0}] \
+    "[llength $registers] registers, the farthest $worst_um um from a spare cell ($worst_name), $beyond beyond $reach um (Manhattan, cell centres)"
+}
 
 finish
