@@ -287,8 +287,10 @@ proc spare_take_site { x y width } {
 # ---------------------------------------------------------------------------
 # Nearest spare cell
 # ---------------------------------------------------------------------------
-# Spare cell centres in square bins; a query walks rings of bins outwards.
-set ::spare_bin_size 10000
+# Spare cell centres in square bins; a query walks rings of bins outwards,
+# as far as the die reaches.
+set ::spare_bin_size   10000
+set ::spare_ring_limit 64
 
 proc spare_bins_add { x y } {
   set key "[expr {$x / $::spare_bin_size}],[expr {$y / $::spare_bin_size}]"
@@ -300,7 +302,7 @@ proc spare_nearest_distance { x y } {
   set bx [expr {$x / $::spare_bin_size}]
   set by [expr {$y / $::spare_bin_size}]
   set best 1e30
-  for { set ring 0 } { $ring < 64 } { incr ring } {
+  for { set ring 0 } { $ring < $::spare_ring_limit } { incr ring } {
     for { set i [expr {$bx - $ring}] } { $i <= $bx + $ring } { incr i } {
       for { set j [expr {$by - $ring}] } { $j <= $by + $ring } { incr j } {
         if { abs($i - $bx) != $ring && abs($j - $by) != $ring } {
@@ -574,8 +576,9 @@ proc spare_cells_insert { args } {
   # -------------------------------------------------------------------------
   spare_free_space_init $macro_halo
   array unset ::spare_bins
+  set die [$block getDieArea]
+  set ::spare_ring_limit [expr {max([$die dx], [$die dy]) / $::spare_bin_size + 2}]
   set step [expr {round($pitch * $dbu)}]
-  set die  [$block getDieArea]
   set points {}
   for { set j 0 } { [$die yMin] + $step / 2 + $j * $step < [$die yMax] } { incr j } {
     for { set i 0 } { [$die xMin] + $step / 2 + $i * $step < [$die xMax] } { incr i } {
@@ -597,6 +600,9 @@ proc spare_cells_insert { args } {
     lappend clusters [spare_place_cluster [llength $clusters] {*}$point]
   }
   set lattice_count [llength $clusters]
+  if { $lattice_count == 0 } {
+    spare_fail 944 "no point of the $pitch um lattice lies near a free site"
+  }
 
   # -------------------------------------------------------------------------
   # Registers in the lattice's gaps
