@@ -375,3 +375,80 @@ The second has two vertical M9 straps per rail, and one VDD stripe that runs eas
 
 Both runs exited 1 and wrote nothing to standard output, so ``make power-sources`` stops at
 that line.
+
+Spare cells on bad inputs
+=========================
+
+``spare_cells_insert`` (``flow/spare_cells.tcl``) adds the spare-cell clusters on a routed
+database and ``scripts/spare_report.tcl`` reports them. The trial ran on a copy of release 1.0's
+final database (``6_final.odb`` sha256 ``06e18719b545``) in the flow's environment on 4 threads.
+It removed the fillers, locked every instance, called ``spare_cells_insert`` with its defaults,
+set the instances back to their status, checked the placement, placed the fillers again and
+wrote the DEF (sha256 ``481f746ec00a``). The procedure logged::
+
+    [INFO FLW-0948] spare_cells: 89 clusters (88 on the 13.0 um lattice), 1335 cells, 140.14 um2, 1.32 % of 10655.5 um2 of standard cells
+    [INFO FLW-0949] spare_cells: 15918 registers within 16.63 um of a cluster (Manhattan); 89 spare flops on 69 leaves of clk, 42 of them behind a clock gate, flop to leaf pin at most 46.40 um; spares moved at most 0.000 um by legalization; 66897 existing instances unchanged; 0.7 s
+
+The report passed all 7 checks on that DEF in 4.8 s::
+
+    make spare-report SPARE_DEF=build/trial/results/asap7/lmm_stepper/spares/6_spares.def
+
+    PASS kinds: 89 of 89 clusters hold all of tielo nand2 nor2 inv buf aoi21 oai21 xor2 mux2 sdff, 0 members of a wrong master
+    PASS reach: 15918 registers, the farthest 16.63 um from a spare cell (u_carry_weight_c.gen_stage\[3\].data\[12\]$_DFFE_PP_), 0 beyond 20.0 um (Manhattan, cell centres)
+    0 failed
+
+The bad input is that DEF with seven faults, made in OpenROAD by a short script that reads the
+DEF, makes these edits and writes the DEF again (sha256 ``6f67e4948504``). Its procedure
+``spare NAME`` finds an instance and lifts its dont-touch, which would refuse the edit::
+
+    foreach inst [$block getInsts] {
+      if { [string match spare_c040_* [$inst getName]] } { $inst setDoNotTouch 0; odb::dbInst_destroy $inst }
+    }
+    set net [$block findNet spare_c040_tie]; $net setDoNotTouch 0; odb::dbNet_destroy $net
+    odb::dbInst_destroy [spare spare_c010_xor2]
+    [spare spare_c020_nand2_1] swapMaster [$db findMaster NAND2xp5_ASAP7_75t_R]
+    [[spare spare_c030_nor2_1] findITerm B] disconnect
+    [[spare spare_c050_sdff] findITerm CLK] disconnect
+    [spare spare_c060_buf_1] swapMaster [$db findMaster BUFx2_ASAP7_75t_L]
+    [spare spare_c070_inv_1] rename spare_inv_70
+
+Cluster 40 loses every cell and its tie net, cluster 10 its XOR2, and ``spare_c020_nand2_1``
+becomes an xp cell. An input and the flop's clock of two clusters are left open, a buffer turns
+LVT, and an inverter leaves the naming scheme. Every check failed, so the target
+exited with an error::
+
+    make spare-report SPARE_DEF=build/reports/bad/spares_bad.def
+
+    FAIL names: 88 clusters, 1318 cells, 1 spare names unparsed spare_inv_70
+    FAIL kinds: 87 of 88 clusters hold all of tielo nand2 nor2 inv buf aoi21 oai21 xor2 mux2 sdff, 1 members of a wrong master {cluster 10 lacks xor2} {spare_c020_nand2_1 is NAND2xp5_ASAP7_75t_R}
+    FAIL flavour: 1 spares not RVT {spare_c060_buf_1 is BUFx2_ASAP7_75t_L}
+    FAIL barred_masters: 1 spares of barred masters {spare_c020_nand2_1 is NAND2xp5_ASAP7_75t_R}
+    FAIL ties: 1 inputs of unused spares not tied {spare_c030_nor2_1/B open}
+    FAIL flop_clocks: 88 unused spare flops, 87 clocked from clk (41 behind a clock gate), 1 not {spare_c050_sdff/CLK open}
+    FAIL reach: 15918 registers, the farthest 23.92 um from a spare cell (u_drift_corrector.gen_factor\[2\].partial_high\[25\]$_DFFE_PP_), 15 beyond 20.0 um (Manhattan, cell centres)
+    7 failed
+    make: *** [flow/reports.mk:63: spare-report] Error 1
+
+Without cluster 40, 15 registers lie 20 to 23.92 um from the nearest spare. A DEF that does not
+exist fails with ``FAIL inputs: LAYOUT_DEF ... is not there``. Release 1.0's final DEF, which
+has no spare cells, fails ``names``, ``kinds``, ``flop_clocks`` and ``reach`` (``15918
+registers and no spare cell to measure from``).
+
+The procedure's own checks stop the stage. Each case ran in its own session on the same copy
+of the database, with the other steps of the trial before the call::
+
+    one instance (clkbuf_leaf_134_clk) left PLACED:
+    [ERROR FLW-0941] spare_cells: 1 instances are not locked, such as clkbuf_leaf_134_clk
+
+    fillers not removed:
+    [ERROR FLW-0941] spare_cells: 84071 fill cells are placed; remove_fillers first
+
+    detailed_placement wrapped so that it also moves clkbuf_leaf_134_clk by one site, then locks it again:
+    [ERROR FLW-0946] spare_cells: 1 existing instances moved or changed, such as clkbuf_leaf_134_clk
+
+    -pitch 40.0, with the fill of the lattice's gaps held off up to 50 um (::spare_gap_margin -30.0):
+    [ERROR FLW-0947] spare_cells: a register lies 44.01 um from the nearest cluster, over 20.0 um
+
+The database itself refuses to move a locked instance (``ODB-0359``), which is why the wrapper
+unlocks the cell before it moves it. The check of the procedure compares every existing
+instance's place, orientation and status, so it also catches a placer that changes a status.
