@@ -43,14 +43,14 @@ xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODEL_LIST)
 # ---------------------------------------------------------------------------
 # On the DEF of a layout stage after the stitch, which the flow target of that
 # stage brings up to date: 3_place by default, the first such stage, and
-# SCAN_STAGE=6_final for the routed netlist with its clock tree and hold
-# buffers. The chains are traced in the netlist and held to the stitch report
+# SCAN_STAGE=6_final for the signed-off layout with its clock tree and hold
+# buffers, which make func-vt makes and this target reads as it stands. The chains are traced in the netlist and held to the stitch report
 # before the shift.
 
 SCAN_DIR         := $(CHECKS_DIR)/scan
 SCAN_RESULTS     ?= $(if $(filter 6_final,$(SCAN_STAGE)),$(FLOW_SIGNOFF_RESULTS),$(FLOW_RESULTS))
 SCAN_STAGE       ?= 3_place
-SCAN_FLOW_TARGET  = $(word 2,$(subst _, ,$(SCAN_STAGE)))
+SCAN_FLOW_TARGET  = $(if $(filter 6_final,$(SCAN_STAGE)),,$(word 2,$(subst _, ,$(SCAN_STAGE))))
 SCAN_DEF         ?= $(SCAN_RESULTS)/$(SCAN_STAGE).def
 SCAN_REPORT      ?= $(SCAN_RESULTS)/scan_chains.tsv
 SCAN_NETLIST     := $(SCAN_DIR)/$(SCAN_STAGE).v
