@@ -14,6 +14,7 @@
 #   -leaf_spares  spare flops on one leaf net at most, 2
 #   -leaf_reach   distance to an ungated leaf's pin that is taken, 20.0 um
 #   -macro_halo   keep-out around a macro, 2.0 um
+#   -avoid_leaves clock leaf nets that take no spare flop, none by default
 #
 # Before the call: the routed database is loaded, its fillers are removed
 # (remove_fillers), and every instance is LOCKED (or FIRM or FIXED). Where
@@ -498,8 +499,10 @@ proc spare_cells_insert { args } {
   set leaf_spares 2
   set leaf_reach  20.0
   set macro_halo  2.0
+  set avoid_leaves {}
   foreach {key value} $args {
     switch -- $key {
+      -avoid_leaves { set avoid_leaves $value }
       -pitch       { set pitch $value }
       -reach       { set reach $value }
       -clock_port  { set clock_port $value }
@@ -659,6 +662,9 @@ proc spare_cells_insert { args } {
     spare_fail 945 "no leaf net of $clock_port clocks a register"
   }
   array unset ::spare_leaf_load
+  foreach name $avoid_leaves {
+    set ::spare_leaf_load($name) $leaf_spares
+  }
   set leaf_reach_dbu [expr {round($leaf_reach * $dbu)}]
   set gated_flops 0
   set tie_nets   {}

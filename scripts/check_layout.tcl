@@ -550,13 +550,18 @@ proc is_first_stage { inst domain } {
 }
 
 if { $stage ne "floorplan" } {
-  # Every register is a scan flop; every clock gate's test enable is scan_en
+  # Every register is a scan flop; every clock gate's test enable is scan_en.
+  # Spare flops (spare*) hold no state of the design and stand on no chain:
+  # they are counted apart, and one on a chain is a fault.
   set scan_flops 0
+  set spare_flops {}
   set plain {}
   set gates_off {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if { [string match SDFH* $master_name] } {
+    if { [string match SDFH* $master_name] && [string match spare* [$inst getName]] } {
+      lappend spare_flops $inst
+    } elseif { [string match SDFH* $master_name] } {
       incr scan_flops
     } elseif { [string match ICG* $master_name] } {
       if { [source_port [[$inst findITerm SE] getNet]] ne "scan_en" } {
@@ -629,7 +634,12 @@ if { $stage ne "floorplan" } {
   if { $chained != $scan_flops } {
     lappend chain_faults "[expr {$scan_flops - $chained}] scan flops on no chain"
   }
-  check chains [expr {[llength $chain_faults] == 0}] "$chained flops on $chain_count chains, [llength $chain_faults] faults [lrange $chain_faults 0 3]"
+  foreach inst $spare_flops {
+    if { [info exists visits([$inst getName])] } {
+      lappend chain_faults "spare flop [$inst getName] is on chain $visits([$inst getName])"
+    }
+  }
+  check chains [expr {[llength $chain_faults] == 0}] "$chained flops on $chain_count chains, [llength $spare_flops] spare flops on none, [llength $chain_faults] faults [lrange $chain_faults 0 3]"
 
   # scan_en reaches its loads through a buffer tree
   set tree    [list [[$block findBTerm scan_en] getNet]]
