@@ -6,32 +6,32 @@ lmm_stepper interface specification
 
 ``lmm_stepper`` has the ports below and no others. Every output is driven by a register.
 
-=========================  =====  ======  ===========  ==========================================
-Port                       Dir    Width   Clock        Function
-=========================  =====  ======  ===========  ==========================================
-``clk``                    in     1       n/a          core clock, 937.5 MHz
-``rst_n``                  in     1       async        core reset, active low
-``s_axis_nrm_tdata``       in     64      ``clk``      normals beat
-``s_axis_nrm_tvalid``      in     1       ``clk``      normals beat valid
-``s_axis_nrm_tready``      out    1       ``clk``      normals beat accepted
-``m_axis_fwd_tdata``       out    64      ``clk``      updated log-forward and its tags
-``m_axis_fwd_tvalid``      out    1       ``clk``      output beat valid
-``m_axis_fwd_tlast``       out    1       ``clk``      last forward of a path step
-``m_axis_fwd_tready``      in     1       ``clk``      output beat accepted
-``apb_pclk``               in     1       n/a          APB clock, 250 MHz
-``apb_presetn``            in     1       async        APB reset, active low
-``apb_psel``               in     1       ``apb_pclk`` APB select
-``apb_penable``            in     1       ``apb_pclk`` APB enable
-``apb_pwrite``             in     1       ``apb_pclk`` APB write
-``apb_paddr``              in     12      ``apb_pclk`` APB byte address
-``apb_pwdata``             in     32      ``apb_pclk`` APB write data
-``apb_prdata``             out    32      ``apb_pclk`` APB read data
-``apb_pready``             out    1       ``apb_pclk`` APB ready
-``apb_pslverr``            out    1       ``apb_pclk`` APB error
-``scan_en``                in     1       n/a          scan shift enable
-``scan_in``                in     8       ``clk``      scan chain inputs
-``scan_out``               out    8       ``clk``      scan chain outputs, 0 in the RTL (note 1)
-=========================  =====  ======  ===========  ==========================================
+=========================  =====  ======  ============  ==========================================
+Port                       Dir    Width   Clock         Function
+=========================  =====  ======  ============  ==========================================
+``clk``                    in     1       n/a           core clock, 937.5 MHz
+``rst_n``                  in     1       async         core reset, active low
+``s_axis_nrm_tdata``       in     64      ``clk``       normals beat
+``s_axis_nrm_tvalid``      in     1       ``clk``       normals beat valid
+``s_axis_nrm_tready``      out    1       ``clk``       normals beat accepted
+``m_axis_fwd_tdata``       out    64      ``clk``       updated log-forward and its tags
+``m_axis_fwd_tvalid``      out    1       ``clk``       output beat valid
+``m_axis_fwd_tlast``       out    1       ``clk``       last forward of a path step
+``m_axis_fwd_tready``      in     1       ``clk``       output beat accepted
+``apb_pclk``               in     1       n/a           APB clock, 250 MHz
+``apb_presetn``            in     1       async         APB reset, active low
+``apb_psel``               in     1       ``apb_pclk``  APB select
+``apb_penable``            in     1       ``apb_pclk``  APB enable
+``apb_pwrite``             in     1       ``apb_pclk``  APB write
+``apb_paddr``              in     12      ``apb_pclk``  APB byte address
+``apb_pwdata``             in     32      ``apb_pclk``  APB write data
+``apb_prdata``             out    32      ``apb_pclk``  APB read data
+``apb_pready``             out    1       ``apb_pclk``  APB ready
+``apb_pslverr``            out    1       ``apb_pclk``  APB error
+``scan_en``                in     1       n/a           scan shift enable
+``scan_in``                in     8       ``clk``       scan chain inputs
+``scan_out``               out    8       ``clk``       scan chain outputs, 0 in the RTL (note 1)
+=========================  =====  ======  ============  ==========================================
 
 Note 1: after stitching, ``scan_out[c]`` shows the last flip-flop of chain ``c``. It is defined in a
 shift (``scan_en = 1``) and is not defined in functional mode, since that flip-flop has no reset.
@@ -56,14 +56,14 @@ the specification (section 4.1), one per path step. The generator must present t
 
 The output port is an AXI4-Stream master. One beat carries one updated log-forward.
 
-==========  =====================================================================
-Bits        Field
-==========  =====================================================================
-``[23:0]``  updated log-forward ``x'``, signed, 19 fraction bits
-``[29:24]`` forward index ``i``
-``[35:30]`` step ``n`` just taken
-``[63:36]`` path number
-==========  =====================================================================
+===========  =====================================================================
+Bits         Field
+===========  =====================================================================
+``[23:0]``   updated log-forward ``x'``, signed, 19 fraction bits
+``[29:24]``  forward index ``i``
+``[35:30]``  step ``n`` just taken
+``[63:36]``  path number
+===========  =====================================================================
 
 ``tlast`` is 1 on the beat of forward ``N-1``, the last of a path step. Beats leave in issue order.
 ``tdata`` and ``tlast`` are 0 while ``tvalid`` is 0. A beat, once valid, stays valid and unchanged
