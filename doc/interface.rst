@@ -76,12 +76,12 @@ The APB3 slave decodes ``apb_paddr[11:2]``. Bits ``[1:0]`` are ignored and every
 wide. ``PSTRB`` and ``PPROT`` are absent. The table lists the registers. Fields not listed read 0 and
 ignore writes.
 
-===========  ==============  ======  ==================================================================
+===========  ==============  ======  =============================================================================================
 Offset       Name            Access  Fields
-===========  ==============  ======  ==================================================================
+===========  ==============  ======  =============================================================================================
 ``0x000``    INFO            RO      ``[3:0]`` NUM_FACTORS, ``[15:8]`` slots (32), ``[23:16]`` forwards (40)
 ``0x004``    CTRL            RW      ``[0]`` run, ``[1]`` clear (writes act, reads 0)
-``0x008``    STATUS          RO      ``[0]`` running, ``[1]`` paused, ``[2]`` idle, ``[3]`` done, ``[4]`` error
+``0x008``    STATUS          RO      ``[0]`` running, ``[1]`` paused, ``[2]`` idle, ``[3]`` done, ``[4]`` error, ``[5]`` saturated
 ``0x00C``    NUM_FWD         RW      ``[5:0]`` ``N``, the number of forwards, reset 0
 ``0x010``    NUM_STEPS       RW      ``[5:0]`` the steps of each path, reset 0
 ``0x014``    PATH_COUNT      RW      ``[27:0]`` the paths of a run, reset 0
@@ -94,14 +94,62 @@ Offset       Name            Access  Fields
 ``0x034``    LD_DATA1        RW      row bits ``[63:32]``
 ``0x038``    LD_DATA2        RW      row bits ``[95:64]``
 ``0x03C``    LD_DATA3        RW      row bits ``[127:96]``
+``0x040``    SAT_POINTS      RO      ``[5:0]`` narrowing points that clamped in this run: N1, N4, N5, N6, N9, N10 (section 3.1)
 ``0x100``    X0[0..39]       RW      ``[23:0]`` initial log-forward ``i`` at ``0x100 + 4 i``
-===========  ==============  ======  ==================================================================
+===========  ==============  ======  =============================================================================================
 
 Every register resets to 0 on ``rst_n``, except STATUS, which reads ``idle`` after reset. CYCLES and
 STALLS stop at their maximum value. A row written through the window holds the loadings
 ``l_k`` in bits ``[18k+17:18k]`` (``k < 4``, unused factors 0), ``h`` in ``[95:72]``, ``t`` in
 ``[111:96]`` and 0 in ``[127:112]``. The loading macros have no reset, so rows must be written before
 a run reads them.
+
+3.1 Saturation status
+~~~~~~~~~~~~~~~~~~~~~
+
+SAT_POINTS shows which narrowing points of the specification (section 3.3) have clamped in this
+run. A point's bit is set when its ``sat_24`` changes a value of a forward update of the run. N4
+and N9 set their bit for a clamp in any factor. STATUS bit 5, ``saturated``, reads 1 exactly when
+SAT_POINTS is not 0, in every state.
+
+The table gives each bit with the cycle after issue (specification, section 5.1) in which the
+point's clamped value is registered and the cycle in which the bit is registered. The last column
+counts the cycles from the bit to the forward's output beat, which the output register takes in
+cycle 28 when the output FIFO is empty. The beat can leave the port one cycle later at the earliest,
+and a beat that waits in the FIFO leaves later still.
+
+===  =====  ===========================  =====================  ===============  =================
+Bit  Point  Value clamped                Clamped value, cycle   Bit set, cycle   Cycles to the beat
+===  =====  ===========================  =====================  ===============  =================
+0    N1     weight argument ``y``        4                      5                23
+1    N4     predictor operand ``S_k``    11                     12               16
+2    N5     predicted ``xp``             14                     15               13
+3    N6     weight argument ``yc``       15                     16               12
+4    N9     corrector operand ``R_k``    22                     23               5
+5    N10    updated ``x'``               25                     26               2
+===  =====  ===========================  =====================  ===============  =================
+
+A bit is therefore set one cycle after the edge that registers the clamped value, and at least 2
+cycles before the forward's beat is valid at the output port. A read that reaches the core in or
+after the first cycle in which that beat is valid returns the bit set.
+
+A read during a run returns the points that have clamped so far in the run, sampled in the cycle the
+request reaches the core, as STATUS is (section 4.3). While issue has stopped and the pipeline is
+empty, as while paused or while every output credit is taken, SAT_POINTS holds exactly the points of
+the forwards issued so far.
+
+SAT_POINTS is cleared in these cases, and bits are never cleared one at a time:
+
+* by ``rst_n``;
+* by a start request, a CTRL write with ``run = 1`` that reaches an idle engine, whether the start is
+  accepted, refused or of ``PATH_COUNT = 0``, as PATHS_DONE, CYCLES and STALLS are;
+* by a clear once it takes effect: at once while idle or paused, and when the abort reaches idle
+  while running or pausing.
+
+A resume written before the abort reaches idle cancels the clear, and SAT_POINTS keeps the run's
+points. A run that completes while its clear waits ends with ``done`` and keeps its points. After a
+run ends, SAT_POINTS holds until one of the cases above. The pipeline is empty at each of them, so
+a clamp and a clear never meet.
 
 4. Register accesses
 --------------------
@@ -120,7 +168,7 @@ command returns the row.
 An access completes with ``pslverr`` and no effect in these cases:
 
 * the offset is not in the register table;
-* a write to INFO, STATUS, PATHS_DONE, CYCLES or STALLS;
+* a write to INFO, STATUS, PATHS_DONE, CYCLES, STALLS or SAT_POINTS;
 * a read of LD_CMD;
 * while the engine is not idle, a write to NUM_FWD, NUM_STEPS, PATH_COUNT, LD_INDEX, LD_CMD, LD_DATA0
   to LD_DATA3 or X0;
@@ -142,5 +190,10 @@ the engine, the outcome is fixed:
   only happens in a run.
 * A CTRL write with ``run = 0`` in the cycle a run completes leaves the engine idle with ``done``.
 * A CTRL write with ``run = 1`` and ``clear = 1`` clears. Clear wins.
-* STATUS, PATHS_DONE, CYCLES and STALLS are sampled in the cycle the request reaches the core.
+* STATUS, PATHS_DONE, CYCLES, STALLS and SAT_POINTS are sampled in the cycle the request reaches the
+  core. STATUS bit 5 agrees with SAT_POINTS of the same cycle. A read of each is two accesses, so a
+  clamp that falls between them shows in the second alone.
+* A CTRL write with ``clear = 1`` while running or pausing, after the last issue of the run: the run
+  completes before the pause does, so the engine ends idle with ``done``, and SAT_POINTS keeps the
+  run's points.
 * LD_CMD with both bits set writes the row and leaves LD_DATA unchanged.

@@ -72,6 +72,12 @@ projection operand ``S, R``   24          18             -32 to 32 - 2^-18
 ``sat_W(v)`` clamps ``v`` to ``[-2^(W-1), 2^(W-1) - 1]``. Every narrowing below applies both, in
 that order. Sums inside one narrowing are exact.
 
+A clamp is not an error: the result stays bit-exact to the C model. The block reports it, so that a
+host can tell a run whose results were clamped. Each ``sat_24`` that changes a value of a forward
+update sets the bit of its point in the SAT_POINTS register, for N1, N4, N5, N6, N9 and N10, and
+STATUS bit 5 reads 1 while any bit is set (interface specification, section 3.1). N4 and N9 count a
+clamp in any factor. The ``sat_18`` of N2 and N7 never acts, as section 3.3 shows, and has no bit.
+
 3.3 Narrowing points
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -187,6 +193,9 @@ Cycle  Work                                      Unit
 28     write committed in the state macro        ``lmm_state``
 =====  ========================================  ==================
 
+With the output FIFO empty, the output register takes a forward's beat in cycle 28, and the beat is
+valid at the port from then on.
+
 5.2 Hazard bound
 ~~~~~~~~~~~~~~~~
 
@@ -226,8 +235,8 @@ Running and pausing both show as ``running`` in STATUS. Paused is not idle.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Start: writing ``CTRL.run = 1`` while idle starts a run if ``1 <= N <= 40`` and
-  ``1 <= NUM_STEPS <= N``. A start clears ``PATHS_DONE``, the cycle and stall counters, ``done`` and
-  ``error``. A start that fails this test sets ``error``, leaves ``CTRL.run`` at 0 and issues nothing.
+  ``1 <= NUM_STEPS <= N``. A start clears ``PATHS_DONE``, the cycle and stall counters, SAT_POINTS,
+  ``done`` and ``error``. A start that fails this test sets ``error``, leaves ``CTRL.run`` at 0 and issues nothing.
   With ``PATH_COUNT = 0`` a valid start completes at once with ``done``.
 * Pause: writing ``CTRL.run = 0`` while running moves to pausing. Issue stops at the next path-step
   boundary: a turn in progress completes. The run is paused when every issued forward has left the
@@ -235,8 +244,8 @@ Running and pausing both show as ``running`` in STATUS. Paused is not idle.
 * Resume: writing ``CTRL.run = 1`` while paused or pausing continues the run where it stopped.
 * Clear: writing ``CTRL.clear = 1`` while paused aborts the run to idle at once. While running or
   pausing, clear acts as a pause and then aborts to idle as soon as the pause completes. A clear while
-  idle only clears ``done`` and ``error``. An abort empties the normals FIFO. Clear wins over a run
-  bit written in the same access.
+  idle only clears ``done``, ``error`` and SAT_POINTS. An abort empties the normals FIFO and clears
+  SAT_POINTS when it reaches idle. Clear wins over a run bit written in the same access.
 * Completion: when the last forward of the last path has left the output port, the run ends. The
   engine is idle, ``done`` is set and ``CTRL.run`` returns to 0.
 
