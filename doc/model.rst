@@ -18,7 +18,7 @@ File                                    Content
 ``lmm_model.h``, ``lmm_model.c``        rounding, saturation, narrowing points, drift weight, run order
 ``lmm_dwu_table.h``                     drift-weight table ``T`` and ``D``, generated
 ``gen_dwu_table.py``                    table generator, also writes ``rtl/lmm_dwu_table.sv``
-``lmm_profile.h``, ``lmm_profile.c``    seeded random numbers, realistic and extreme inputs
+``lmm_profile.h``, ``lmm_profile.c``    seeded random numbers, realistic, extreme and point inputs
 ``lmm_gen.c``                           case generator
 ``test_model.c``                        unit, table, accuracy and scheduler checks
 ``Makefile``                            build, tests and generated files
@@ -55,7 +55,13 @@ never acts, because the table stays within 0 to ``2^17 - 1``, and their counters
 every case.
 
 ``lmm_path_step`` performs one path step of one path. It clears ``A`` and ``C`` at ``i = n`` and
-updates the forwards ``i = n .. N-1`` in place, in the order N1 to N10 for each forward.
+updates the forwards ``i = n .. N-1`` in place, in the order N1 to N10 for each forward. Each
+forward's clamps are counted apart first and then added to the run's counters, so the model also
+gives the SAT_POINTS bits of each forward's own update.
+
+``lmm_sat_points`` turns a set of counters into the SAT_POINTS register of the interface
+specification, section 3.1: bit 0 to 5 for N1, N4, N5, N6, N9 and N10, each set when its point
+clamped at either bound. ``lmm_status_saturated`` gives STATUS bit 5 of a SAT_POINTS value.
 
 3. Drift-weight table
 ---------------------
@@ -79,8 +85,10 @@ normals beats. It refuses the start (returns -1, no beat) unless ``1 <= N <= 40`
 the active slots in slot order, each turn takes the next normals beat and sends forwards ``n`` to
 ``N-1``, and a slot whose path has finished takes the next unstarted path at step 0. At step 0
 ``X0`` replaces the state. Each forward gives one output beat, passed to a callback with ``tdata``
-in the layout of the interface specification, section 2.2, and ``tlast`` on forward ``N-1``.
-``PATH_COUNT`` times ``base_{NUM_STEPS}`` beats leave in all.
+in the layout of the interface specification, section 2.2, ``tlast`` on forward ``N-1`` and the
+run's SAT_POINTS once that forward is updated: the points of this forward and of every forward
+issued before it. ``PATH_COUNT`` times ``base_{NUM_STEPS}`` beats leave in all. The run's SAT_POINTS
+at its end is ``lmm_sat_points`` of its counters, and the last beat's value.
 
 5. Case generator
 -----------------
@@ -90,11 +98,14 @@ The generator writes one case folder in the format that the bench reads:
 ::
 
    lmm_gen --name NAME --forwards N --steps S --paths P --seed SEED
-           --profile realistic|extreme --out DIR [--factors K]
+           --profile realistic|extreme|point --out DIR [--factors K]
+           [--point 1|5|6|10] [--sat-points MASK]
 
-``K`` defaults to 3, the value of ``NUM_FACTORS`` in ``lmm_pkg``. The folder holds ``config.hex``,
-``x0.hex``, ``rows.hex``, ``normals.hex`` and ``expected.hex``, each with a first comment line naming
-the generator. ``tests/cases/cases.list`` holds one command line a case, and ``make -C model cases``
+``K`` defaults to 3. The folder holds ``config.hex``, ``x0.hex``, ``rows.hex``, ``normals.hex``,
+``expected.hex`` and ``saturation.hex``, each with a first comment line naming the generator.
+``saturation.hex`` has one line a beat, in beat order: SAT_POINTS once that beat's forward is
+updated. A read returns that value once every forward up to this one has passed the pipeline and
+none after it has issued. ``tests/cases/cases.list`` holds one command line a case, and ``make -C model cases``
 runs them all from the repository root.
 
 The realistic profile has these inputs.
@@ -123,34 +134,66 @@ The extreme profile uses the bounds of every input format: loadings -1 and ``1 -
 near -16 for the rest, ``t`` at either bound or anywhere, ``h`` small, at either bound or anywhere.
 Each factor of a step is all at +1, all at -1, at random bounds or anywhere, and step 0 holds factor 0
 at +1 and factor 1 at -1. The generator tries candidates from the seed until N1, N4, N5, N6, N9 and
-N10 each reach both bounds, prints the counts and fails after 1,000 candidates. N4 and N9 can
+N10 each reach both bounds, prints the counts and fails after 1,000 candidates. With
+``--sat-points MASK`` it tries them until the run's SAT_POINTS equals ``MASK`` instead. N4 and N9 can
 saturate only when ``|A|`` exceeds 24, which needs more than 24 forwards in one sweep, so an extreme
 case needs ``N`` of 25 or more.
 
+The point profile (``--point P``) makes one step in which only point P clamps, for P = 1, 5, 6 or
+10, and the generator fails unless the run's SAT_POINTS holds that point's bit alone. The leading
+rows put the point's bound inside the range of factor 0's normal, which is drawn for each path, so
+some path steps clamp and others do not. The other rows carry no loading, no half-variance and no
+accrual, and their forwards keep an ``X0`` drawn from -4 to 4. The leading rows are below, in real
+units, with loadings of ``1 - 2^-17`` and factor 1's normal at -8.
+
+=====  ====  ========================================================  ================
+Point  Rows  Leading rows (``X0``, ``t``, ``h``, loadings)                 Factor 0 normal
+=====  ====  ========================================================  ================
+N1     all   ``X0`` 14.5 to 15.9, ``t`` 1, ``h`` 1, no loading             any
+N5     2     row 0: 10, -3, 15.5, factors 0 and 1;                     7.5 to 8
+             row 1: 8, -2, 1.75, factor 0
+N6     1     11.5, 4, 0.5, factor 0                                    -2 to 3
+N10    1     8.5, -8, 0.272, factor 0                                  6.8 to 7.1
+=====  ====  ========================================================  ================
+
+N5 alone and N10 alone rest on the corrector's weights. In the N10 case ``wc`` exceeds ``w`` (``y``
+is 0.5, ``yc`` near 7.9), so ``x'`` lies 0.19 above ``xp``, and only ``x'`` reaches 16. In the N5 case
+row 0 drives its ``xp`` to -3.5 through factor 1, so ``wc`` is near 0 and ``C`` falls 0.5 behind
+``A``; row 1's ``xp`` reaches 16 while its ``x'`` stays 0.25 below.
+
 The committed cases are listed below, with the counts from ``make -C model cases``.
 
-============  ==  =====  =====  =========  ======  =======  ======================================
-Case          N   Steps  Paths  Profile    Beats   Outputs  Saturations
-============  ==  =====  =====  =========  ======  =======  ======================================
-workload      40  40     64     realistic  2,560   52,480   none
-stalls        40  3      40     realistic  120     4,680    none
-edge_one      1   1      5      realistic  5       5        none
-edge_short    9   4      37     realistic  148     1,110    none
-edge_few      40  2      3      realistic  6       237      none
-saturation    40  8      6      extreme    48      1,752    every bound of N1, N4, N5, N6, N9, N10
-============  ==  =====  =====  =========  ======  =======  ======================================
+============  ==  =====  =====  =========  ======  =======  ==========  ==================================
+Case          N   Steps  Paths  Profile    Beats   Outputs  SAT_POINTS  Saturations
+============  ==  =====  =====  =========  ======  =======  ==========  ==================================
+workload      40  40     64     realistic  2,560   52,480   00          none
+stalls        40  3      40     realistic  120     4,680    00          none
+edge_one      1   1      5      realistic  5       5        00          none
+edge_short    9   4      37     realistic  148     1,110    00          none
+edge_few      40  2      3      realistic  6       237      00          none
+saturation    40  8      6      extreme    48      1,752    3f          every bound of N1, N4, N5, N6,
+                                                                        N9 and N10
+pause         24  22     36     realistic  792     10,692   00          none
+point_n1      6   1      12     point 1    12      72       01          N1 upper, 60
+point_n5      4   1      20     point 5    20      80       04          N5 upper, 12
+point_n6      4   1      20     point 6    20      80       08          N6 upper, 11
+point_n10     4   1      20     point 10   20      80       20          N10 upper, 12
+extreme_n9    32  1      3      extreme    3       96       3d          every point but N4
+============  ==  =====  =====  =========  ======  =======  ==========  ==================================
 
-The saturation case gives these counts, lower and upper, with candidate 0 of seed 6.
+The saturation case gives these counts, lower and upper, with candidate 0 of seed 6. Its beat 1
+sets N5 and N10, beat 3 N1 and N6, and beat 24 N4 and N9. extreme_n9 (candidate 0 of seed 12,
+SAT_POINTS ``0x3d`` asked for) gives N1 15/33, N5 0/87, N6 0/38, N9 16/8, N10 0/88 and no N4.
 
 =====  =====  =====
 Point  Lower  Upper
 =====  =====  =====
-N1     59     840
-N4     112    247
-N5     38     1431
-N6     42     854
-N9     114    254
-N10    39     1418
+N1     61     724
+N4     114    244
+N5     33     1315
+N6     19     730
+N9     136    293
+N10    39     1304
 =====  =====  =====
 
 6. Accuracy
@@ -194,6 +237,10 @@ packing     row layout, normals lanes, output beat fields
 schedule    turn order for 33 paths of 2 steps, ``PATH_COUNT = 0``, four refused starts
 path        fixed point against double precision, section 6
 range       the workload's configuration saturates nowhere
+satpoints   the bit of each point and none for N2, N3, N7, N8; STATUS bit 5; each point profile
+            sets its bit alone in some beats but not all; four workload paths give 00 and the
+            saturation case's candidate 3f; the value after each beat only gains bits and ends
+            at the run's
 ==========  ==============================================================================
 
 The Makefile targets are listed below. ``BUILD`` defaults to ``../build/model``.

@@ -27,13 +27,16 @@ typedef struct {
     int         steps;
     long long   paths;
     int         factors;
+    int         point;
+    int         sat_points;
     uint64_t    seed;
 } arguments_t;
 
 static void usage(void)
 {
     fprintf(stderr, "usage: lmm_gen --name NAME --forwards N --steps S --paths P --seed SEED\n"
-                    "               --profile realistic|extreme --out DIR [--factors K]\n");
+                    "               --profile realistic|extreme|point --out DIR [--factors K]\n"
+                    "               [--point 1|5|6|10] [--sat-points MASK]\n");
     exit(2);
 }
 
@@ -61,7 +64,7 @@ static long long parse_integer(const char *text)
 
 static arguments_t parse_arguments(int argc, char **argv)
 {
-    arguments_t arguments = {0, 0, 0, -1, -1, -1, DEFAULT_FACTORS, 0};
+    arguments_t arguments = {0, 0, 0, -1, -1, -1, DEFAULT_FACTORS, 0, -1, 0};
     int         has_seed  = 0;
 
     for (int a = 1; a < argc; a += 2) {
@@ -84,6 +87,10 @@ static arguments_t parse_arguments(int argc, char **argv)
             arguments.paths = parse_integer(value);
         else if (!strcmp(option, "--factors"))
             arguments.factors = (int)parse_integer(value);
+        else if (!strcmp(option, "--point"))
+            arguments.point = (int)parse_integer(value);
+        else if (!strcmp(option, "--sat-points"))
+            arguments.sat_points = (int)parse_integer(value);
         else if (!strcmp(option, "--seed")) {
             arguments.seed = (uint64_t)parse_integer(value);
             has_seed       = 1;
@@ -93,8 +100,15 @@ static arguments_t parse_arguments(int argc, char **argv)
 
     if (!arguments.name || !arguments.profile || !arguments.out || !has_seed)
         usage();
-    if (strcmp(arguments.profile, "realistic") && strcmp(arguments.profile, "extreme"))
+    if (strcmp(arguments.profile, "realistic") && strcmp(arguments.profile, "extreme")
+        && strcmp(arguments.profile, "point"))
         fail("unknown profile", arguments.profile);
+    if (!strcmp(arguments.profile, "point") != (arguments.point != 0))
+        fail("--point goes with the point profile, and only there", 0);
+    if (arguments.sat_points != -1 && strcmp(arguments.profile, "extreme"))
+        fail("--sat-points goes with the extreme profile", 0);
+    if (arguments.sat_points != -1 && (arguments.sat_points < 1 || arguments.sat_points > 0x3F))
+        fail("--sat-points must be 0x01 to 0x3f", 0);
     if (arguments.forwards < 1 || arguments.forwards > LMM_MAX_FORWARDS)
         fail("--forwards must be 1 to 40", 0);
     if (arguments.steps < 1 || arguments.steps > arguments.forwards)
@@ -190,10 +204,21 @@ static void write_normals(const arguments_t *arguments, const lmm_case_t *run)
     close_case_file(stream);
 }
 
-// expected.hex line: tlast in bit 64, tdata in bits 63:0
-static void emit_expected(void *context, uint64_t tdata, int tlast)
+// Expected outputs, a line a beat in both files
+typedef struct {
+    FILE *beats;
+    FILE *sat_points;
+} expected_t;
+
+// expected.hex: tlast in bit 64, tdata in bits 63:0. saturation.hex: SAT_POINTS
+// once the beat's forward is updated, which a read returns once every forward
+// up to this one has passed the pipeline and none after it has issued.
+static void emit_expected(void *context, uint64_t tdata, int tlast, unsigned sat_points)
 {
-    fprintf((FILE *)context, "%d%016llx\n", tlast ? 1 : 0, (unsigned long long)tdata);
+    expected_t *expected = context;
+
+    fprintf(expected->beats, "%d%016llx\n", tlast ? 1 : 0, (unsigned long long)tdata);
+    fprintf(expected->sat_points, "%02x\n", sat_points);
 }
 
 // ---------------------------------------------------------------------------
@@ -222,12 +247,38 @@ static void print_saturation(const char *name, const lmm_saturation_t *saturatio
     printf("\n");
 }
 
+// SAT_POINTS bit of a narrowing point, or 0
+static unsigned point_bit(int point)
+{
+    for (int b = 0; b < LMM_SAT_POINT_COUNT; b++) {
+        if (lmm_sat_point[b] == point)
+            return 1u << b;
+    }
+    return 0;
+}
+
 static void build_case(const arguments_t *arguments, lmm_case_t *run, lmm_saturation_t *saturation)
 {
     int      forwards = arguments->forwards;
     int      steps    = arguments->steps;
     uint32_t paths    = (uint32_t)arguments->paths;
     int      factors  = arguments->factors;
+
+    // point: the run's SAT_POINTS must hold that point's bit alone
+    if (!strcmp(arguments->profile, "point")) {
+        unsigned target = point_bit(arguments->point);
+        if (!target)
+            fail("--point must be 1, 5, 6 or 10", 0);
+        if (lmm_case_point(run, forwards, steps, paths, factors, arguments->point, arguments->seed))
+            fail("the point profile needs 1 step, 2 or more forwards and 2 or more factors", arguments->name);
+        memset(saturation, 0, sizeof(*saturation));
+        lmm_run(&run->config, 0, 0, saturation);
+        if (lmm_sat_points(saturation) != target) {
+            print_saturation(arguments->name, saturation);
+            fail("the run clamps other points than the one asked for, or none", arguments->name);
+        }
+        return;
+    }
 
     if (!strcmp(arguments->profile, "realistic")) {
         if (lmm_case_realistic(run, forwards, steps, paths, factors, arguments->seed))
@@ -237,7 +288,8 @@ static void build_case(const arguments_t *arguments, lmm_case_t *run, lmm_satura
         return;
     }
 
-    // extreme: candidates from the seed until every saturating point reaches both bounds
+    // extreme: candidates from the seed until every saturating point reaches
+    // both bounds, or until SAT_POINTS is the mask asked for
     for (int attempt = 0; attempt < EXTREME_ATTEMPTS; attempt++) {
         uint64_t candidate = arguments->seed + ATTEMPT_STRIDE * (uint64_t)attempt;
 
@@ -245,7 +297,9 @@ static void build_case(const arguments_t *arguments, lmm_case_t *run, lmm_satura
             fail("cannot build the case", arguments->name);
         memset(saturation, 0, sizeof(*saturation));
         lmm_run(&run->config, 0, 0, saturation);
-        if (reaches_every_bound(saturation)) {
+        int found = arguments->sat_points == -1 ? reaches_every_bound(saturation)
+                                                : lmm_sat_points(saturation) == (unsigned)arguments->sat_points;
+        if (found) {
             printf("%s: extreme candidate %d of seed %llu\n", arguments->name, attempt,
                    (unsigned long long)arguments->seed);
             return;
@@ -253,6 +307,8 @@ static void build_case(const arguments_t *arguments, lmm_case_t *run, lmm_satura
         lmm_case_free(run);
     }
     print_saturation(arguments->name, saturation);
+    if (arguments->sat_points != -1)
+        fail("no candidate gives the SAT_POINTS asked for", arguments->name);
     fail("no candidate reaches both bounds of N1, N4, N5, N6, N9 and N10", arguments->name);
 }
 
@@ -274,10 +330,13 @@ int main(int argc, char **argv)
     write_rows(&arguments, run);
     write_normals(&arguments, run);
 
-    // expected output beats
-    FILE   *stream  = open_case_file(&arguments, "expected.hex");
-    int64_t emitted = lmm_run(&run->config, emit_expected, stream, 0);
-    close_case_file(stream);
+    // expected output beats and SAT_POINTS
+    expected_t expected;
+    expected.beats      = open_case_file(&arguments, "expected.hex");
+    expected.sat_points = open_case_file(&arguments, "saturation.hex");
+    int64_t emitted = lmm_run(&run->config, emit_expected, &expected, 0);
+    close_case_file(expected.beats);
+    close_case_file(expected.sat_points);
     if (emitted != outputs)
         fail("output count differs from the configuration", arguments.name);
 
@@ -285,6 +344,9 @@ int main(int argc, char **argv)
            run->config.forwards, run->config.steps, run->config.paths, run->row_count,
            (long long)run->beat_count, (long long)outputs);
     print_saturation(arguments.name, &saturation);
+    unsigned sat_points = lmm_sat_points(&saturation);
+    printf("%s: SAT_POINTS %02x, STATUS bit 5 %u at the end of the run\n", arguments.name, sat_points,
+           lmm_status_saturated(sat_points) ? 1u : 0u);
 
     lmm_case_free(run);
     free(run);

@@ -70,6 +70,30 @@ static int64_t saturate_at(int64_t value, int width, lmm_saturation_t *saturatio
 }
 
 // ---------------------------------------------------------------------------
+// SAT_POINTS and STATUS bit 5
+// ---------------------------------------------------------------------------
+
+// Points of SAT_POINTS bits 0 .. 5
+const int lmm_sat_point[LMM_SAT_POINT_COUNT] = {1, 4, 5, 6, 9, 10};
+
+unsigned lmm_sat_points(const lmm_saturation_t *saturation)
+{
+    unsigned points = 0;
+
+    for (int b = 0; b < LMM_SAT_POINT_COUNT; b++) {
+        int point = lmm_sat_point[b];
+        if (saturation->lower[point] || saturation->upper[point])
+            points |= 1u << b;
+    }
+    return points;
+}
+
+unsigned lmm_status_saturated(unsigned sat_points)
+{
+    return sat_points != 0 ? LMM_STATUS_SATURATED : 0;
+}
+
+// ---------------------------------------------------------------------------
 // Drift weight
 // ---------------------------------------------------------------------------
 
@@ -254,7 +278,7 @@ uint64_t lmm_beat_tdata(int64_t lfwd, int forward, int step, uint32_t path)
 // ---------------------------------------------------------------------------
 
 void lmm_path_step(int64_t *lfwd, const lmm_row_t *rows, int forwards, int step, int factors,
-                   uint64_t normals, lmm_saturation_t *saturation)
+                   uint64_t normals, lmm_saturation_t *saturation, unsigned *forward_points)
 {
     int64_t normal[LMM_MAX_FACTORS];
     int64_t accum[LMM_MAX_FACTORS]           = {0};
@@ -267,26 +291,43 @@ void lmm_path_step(int64_t *lfwd, const lmm_row_t *rows, int forwards, int step,
 
     for (int i = step; i < forwards; i++) {
         lmm_row_fields_t row;
+        lmm_saturation_t own;
         lmm_row_unpack(rows[base + i - step], &row);
         int64_t x = lfwd[i];
 
+        // this forward's clamps, counted apart first
+        for (int point = 0; point < LMM_POINTS; point++) {
+            own.lower[point] = 0;
+            own.upper[point] = 0;
+        }
+
         // predictor
-        int64_t argument = lmm_n1_weight_argument(x, row.accrual, saturation);
-        int64_t weight   = lmm_n2_drift_weight(argument, saturation);
+        int64_t argument = lmm_n1_weight_argument(x, row.accrual, &own);
+        int64_t weight   = lmm_n2_drift_weight(argument, &own);
         for (int k = 0; k < factors; k++)
             accum[k] = lmm_n3_accumulate(accum[k], weight, row.loading[k]);
         for (int k = 0; k < factors; k++)
-            operand[k] = lmm_n4_predictor_operand(accum[k], normal[k], saturation);
-        int64_t predicted = lmm_n5_predicted(x, row.loading, operand, row.half_variance, factors, saturation);
+            operand[k] = lmm_n4_predictor_operand(accum[k], normal[k], &own);
+        int64_t predicted = lmm_n5_predicted(x, row.loading, operand, row.half_variance, factors, &own);
 
         // corrector
-        int64_t corrector_argument = lmm_n6_weight_argument(predicted, row.accrual, saturation);
-        int64_t corrector_weight   = lmm_n7_drift_weight(corrector_argument, saturation);
+        int64_t corrector_argument = lmm_n6_weight_argument(predicted, row.accrual, &own);
+        int64_t corrector_weight   = lmm_n7_drift_weight(corrector_argument, &own);
         for (int k = 0; k < factors; k++)
             corrector_accum[k] = lmm_n8_accumulate(corrector_accum[k], corrector_weight, row.loading[k]);
         for (int k = 0; k < factors; k++)
-            operand[k] = lmm_n9_corrector_operand(accum[k], corrector_accum[k], normal[k], saturation);
-        lfwd[i] = lmm_n10_updated(x, row.loading, operand, row.half_variance, factors, saturation);
+            operand[k] = lmm_n9_corrector_operand(accum[k], corrector_accum[k], normal[k], &own);
+        lfwd[i] = lmm_n10_updated(x, row.loading, operand, row.half_variance, factors, &own);
+
+        // run counts and the forward's SAT_POINTS bits
+        if (saturation) {
+            for (int point = 0; point < LMM_POINTS; point++) {
+                saturation->lower[point] += own.lower[point];
+                saturation->upper[point] += own.upper[point];
+            }
+        }
+        if (forward_points)
+            forward_points[i] = lmm_sat_points(&own);
     }
 }
 
@@ -331,9 +372,11 @@ int64_t lmm_run(const lmm_config_t *config, lmm_emit_t emit, void *context, lmm_
         }
     }
 
-    // turns in strict slot order, inactive slots skipped
-    int64_t beats   = 0;
-    int64_t outputs = 0;
+    // turns in strict slot order, inactive slots skipped; SAT_POINTS gathers
+    // the points of every forward in issue order
+    int64_t  beats      = 0;
+    int64_t  outputs    = 0;
+    unsigned sat_points = 0;
     while (active > 0) {
         for (int s = 0; s < LMM_SLOTS; s++) {
             if (!slot[s].active)
@@ -345,14 +388,16 @@ int64_t lmm_run(const lmm_config_t *config, lmm_emit_t emit, void *context, lmm_
                     slot[s].lfwd[i] = config->x0[i];
             }
 
+            unsigned forward_points[LMM_MAX_FORWARDS];
             lmm_path_step(slot[s].lfwd, config->rows, forwards, step, config->factors,
-                          config->normals[beats], saturation);
+                          config->normals[beats], saturation, forward_points);
             beats += 1;
 
             for (int i = step; i < forwards; i++) {
                 uint64_t tdata = lmm_beat_tdata(slot[s].lfwd[i], i, step, slot[s].path);
+                sat_points |= forward_points[i];
                 if (emit)
-                    emit(context, tdata, i == forwards - 1);
+                    emit(context, tdata, i == forwards - 1, sat_points);
                 outputs += 1;
             }
 

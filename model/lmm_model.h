@@ -46,6 +46,14 @@ typedef struct {
     uint64_t upper[LMM_POINTS];
 } lmm_saturation_t;
 
+// SAT_POINTS register (interface specification, section 3): bit b is set
+// when point lmm_sat_point[b] clamps a value of a forward update of the run.
+// STATUS bit 5 is set when SAT_POINTS is not 0.
+#define LMM_SAT_POINT_COUNT  6
+#define LMM_STATUS_SATURATED 0x20u
+
+extern const int lmm_sat_point[LMM_SAT_POINT_COUNT];
+
 // One loading row, 128 bits
 typedef struct {
     uint64_t low;    // bits [63:0]
@@ -70,13 +78,19 @@ typedef struct {
     const uint64_t  *normals;      // beats, paths * steps of them, in the order taken
 } lmm_config_t;
 
-// Output beat consumer: tdata and tlast, in pipeline order
-typedef void (*lmm_emit_t)(void *context, uint64_t tdata, int tlast);
+// Output beat consumer: tdata and tlast, in pipeline order, and SAT_POINTS
+// once the beat's forward is updated: the points that this forward and every
+// forward issued before it in the run have clamped
+typedef void (*lmm_emit_t)(void *context, uint64_t tdata, int tlast, unsigned sat_points);
 
 // Rounding and saturation (section 3.2)
 int64_t lmm_rne(int64_t value, int shift);
 int64_t lmm_sat(int64_t value, int width, uint64_t *lower, uint64_t *upper);
 int64_t lmm_sign_extend(uint64_t value, int width);
+
+// SAT_POINTS of a run's counts, and STATUS bit 5 of a SAT_POINTS value
+unsigned lmm_sat_points(const lmm_saturation_t *saturation);
+unsigned lmm_status_saturated(unsigned sat_points);
 
 // Drift weight by table and interpolation (section 3.4)
 int64_t lmm_drift_weight(int64_t argument, lmm_saturation_t *saturation, int point);
@@ -103,9 +117,10 @@ lmm_row_t lmm_row_pack(const lmm_row_fields_t *fields);
 int64_t  lmm_beat_normal(uint64_t beat, int factor);
 uint64_t lmm_beat_tdata(int64_t lfwd, int forward, int step, uint32_t path);
 
-// One path step of one path: log-forwards step .. N-1 updated in place
+// One path step of one path: log-forwards step .. N-1 updated in place.
+// forward_points[i], when given, takes the SAT_POINTS bits of forward i's own update.
 void lmm_path_step(int64_t *lfwd, const lmm_row_t *rows, int forwards, int step, int factors,
-                   uint64_t normals, lmm_saturation_t *saturation);
+                   uint64_t normals, lmm_saturation_t *saturation, unsigned *forward_points);
 
 // A whole run in the scheduler order of section 4.1; returns the beat count, or -1 on a refused start
 int64_t lmm_run(const lmm_config_t *config, lmm_emit_t emit, void *context, lmm_saturation_t *saturation);

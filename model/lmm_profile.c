@@ -286,6 +286,119 @@ int lmm_case_extreme(lmm_case_t *run, int forwards, int steps, uint32_t paths, i
     return 0;
 }
 
+// ---------------------------------------------------------------------------
+// Point profile
+// ---------------------------------------------------------------------------
+
+// Values in real units, quantized to their formats
+typedef struct {
+    double x;
+    double accrual;
+    double half_variance;
+    double loading[LMM_MAX_FACTORS];
+} point_row_t;
+
+static lmm_row_t point_row_pack(const point_row_t *row)
+{
+    lmm_row_fields_t fields;
+
+    for (int k = 0; k < LMM_MAX_FACTORS; k++)
+        fields.loading[k] = lmm_quantize(row->loading[k], LMM_LOADING_FRACTION, LMM_LOADING_WIDTH);
+    fields.half_variance = lmm_quantize(row->half_variance, LMM_LFWD_FRACTION, LMM_LFWD_WIDTH);
+    fields.accrual       = lmm_quantize(row->accrual, LMM_ACCRUAL_FRACTION, LMM_ACCRUAL_WIDTH);
+    return lmm_row_pack(&fields);
+}
+
+// One step in which only the given point can clamp. The leading rows are
+// set up so that the point's bound lies inside the range of the drawn
+// normals, so some path steps clamp and others do not. The other rows carry
+// no loading, no half-variance and no accrual: their forwards keep X0, drawn
+// well inside the range, and clamp nowhere. With loadings of 1 and weights
+// near 1 in the leading rows (real units):
+//   N1:  x + t reaches 16 for X0 above 15, and x - h + t stays below 16.
+//   N6:  y = 15.5, xp = 12 + Z0, so yc = xp + 4 reaches 16 for Z0 above 0.
+//   N10: y = 0.5 (w 0.62), yc near 7.9 (wc near 1), so x' exceeds xp by
+//        (wc - w) / 2 = 0.19 and only x' reaches 16, for Z0 above 6.96.
+//   N5:  row 0 drives its xp to -3.5 with factor 1, so wc is near 0 and C
+//        falls 0.5 behind A; row 1's xp reaches 16 for Z0 above 7.75, and
+//        its x' stays 0.25 below.
+int lmm_case_point(lmm_case_t *run, int forwards, int steps, uint32_t paths, int factors, int point,
+                   uint64_t seed)
+{
+    lmm_random_t random;
+    point_row_t  lead[2];
+    int          leading;
+    double       normal_low;
+    double       normal_high;
+    double       loading_max = 1.0;
+
+    if (steps != 1 || forwards < 2 || factors < 2)
+        return -1;
+    if (case_open(run, forwards, steps, paths, factors))
+        return -1;
+    lmm_random_seed(&random, seed);
+    memset(lead, 0, sizeof(lead));
+
+    switch (point) {
+    case 1:
+        leading     = 0;
+        normal_low  = -8.0;
+        normal_high = 8.0;
+        break;
+    case 6:
+        leading = 1;
+        lead[0] = (point_row_t){11.5, 4.0, 0.5, {loading_max, 0.0, 0.0, 0.0}};
+        normal_low  = -2.0;
+        normal_high = 3.0;
+        break;
+    case 10:
+        leading = 1;
+        lead[0] = (point_row_t){8.5, -8.0, 0.272, {loading_max, 0.0, 0.0, 0.0}};
+        normal_low  = 6.8;
+        normal_high = 7.1;
+        break;
+    case 5:
+        leading = 2;
+        lead[0] = (point_row_t){10.0, -3.0, 15.5, {loading_max, loading_max, 0.0, 0.0}};
+        lead[1] = (point_row_t){8.0, -2.0, 1.75, {loading_max, 0.0, 0.0, 0.0}};
+        normal_low  = 7.5;
+        normal_high = 8.0;
+        break;
+    default:
+        lmm_case_free(run);
+        return -1;
+    }
+
+    // initial curve and rows of the one step
+    for (int i = 0; i < forwards; i++) {
+        point_row_t row = {0.0, 0.0, 0.0, {0.0, 0.0, 0.0, 0.0}};
+
+        if (point == 1) {
+            // N1 clamps for X0 above 15: x' = X0 - 1, and yc = X0 stays below 16
+            row.x             = 14.5 + 1.4 * lmm_random_uniform(&random);
+            row.accrual       = 1.0;
+            row.half_variance = 1.0;
+        } else if (i < leading) {
+            row = lead[i];
+        } else {
+            row.x = -4.0 + 8.0 * lmm_random_uniform(&random);
+        }
+        run->config.x0[i] = lmm_quantize(row.x, LMM_LFWD_FRACTION, LMM_LFWD_WIDTH);
+        run->rows[i]      = point_row_pack(&row);
+    }
+
+    // normals: factor 0 drawn across the point's bound, factor 1 at -8, others 0
+    for (int64_t beat = 0; beat < run->beat_count; beat++) {
+        int64_t normal[LMM_MAX_FACTORS] = {0, 0, 0, 0};
+        double  factor_0 = normal_low + (normal_high - normal_low) * lmm_random_uniform(&random);
+
+        normal[0] = lmm_quantize(factor_0, LMM_NORMAL_FRACTION, LMM_NORMAL_WIDTH);
+        normal[1] = lmm_quantize(-8.0, LMM_NORMAL_FRACTION, LMM_NORMAL_WIDTH);
+        run->normals[beat] = pack_normals(normal);
+    }
+    return 0;
+}
+
 void lmm_case_free(lmm_case_t *run)
 {
     free(run->normals);

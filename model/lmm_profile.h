@@ -35,9 +35,13 @@ double   lmm_random_gaussian(lmm_random_t *random);
 int64_t  lmm_random_range(lmm_random_t *random, int64_t minimum, int64_t maximum);
 int64_t  lmm_quantize(double value, int fraction, int width);
 
-// Both return 0, or -1 when the sizes are out of range or memory runs out
+// Each returns 0, or -1 when the sizes are out of range or memory runs out.
+// lmm_case_point aims at one narrowing point (1, 5, 6 or 10) alone, in one
+// step of 2 or more forwards and 2 or more factors.
 int  lmm_case_realistic(lmm_case_t *run, int forwards, int steps, uint32_t paths, int factors, uint64_t seed);
 int  lmm_case_extreme(lmm_case_t *run, int forwards, int steps, uint32_t paths, int factors, uint64_t seed);
+int  lmm_case_point(lmm_case_t *run, int forwards, int steps, uint32_t paths, int factors, int point,
+                    uint64_t seed);
 void lmm_case_free(lmm_case_t *run);
 
 #endif

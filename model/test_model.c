@@ -265,15 +265,17 @@ typedef struct {
     int      count;
     uint64_t tdata[RECORD_LIMIT];
     int      tlast[RECORD_LIMIT];
+    unsigned sat_points[RECORD_LIMIT];
 } record_t;
 
-static void record_beat(void *context, uint64_t tdata, int tlast)
+static void record_beat(void *context, uint64_t tdata, int tlast, unsigned sat_points)
 {
     record_t *record = context;
 
     if (record->count < RECORD_LIMIT) {
-        record->tdata[record->count] = tdata;
-        record->tlast[record->count] = tlast;
+        record->tdata[record->count]      = tdata;
+        record->tlast[record->count]      = tlast;
+        record->sat_points[record->count] = sat_points;
     }
     record->count += 1;
 }
@@ -487,6 +489,123 @@ static void check_workload_range(void)
     lmm_case_free(&run);
 }
 
+// ---------------------------------------------------------------------------
+// SAT_POINTS and STATUS bit 5
+// ---------------------------------------------------------------------------
+
+// SAT_POINTS of a run, checked against its counts and its beats: the value
+// after each beat only gains bits, and the last one is the run's
+static unsigned run_sat_points(const lmm_case_t *run, int *wrong, uint64_t *clamps)
+{
+    static record_t  record;
+    lmm_saturation_t saturation;
+    unsigned         previous = 0;
+
+    memset(&saturation, 0, sizeof(saturation));
+    record.count = 0;
+    lmm_run(&run->config, record_beat, &record, &saturation);
+    unsigned points = lmm_sat_points(&saturation);
+
+    if (record.count > RECORD_LIMIT) {
+        *wrong += 1;
+        return points;
+    }
+    for (int b = 0; b < record.count; b++) {
+        if ((record.sat_points[b] & previous) != previous)
+            *wrong += 1;
+        previous = record.sat_points[b];
+    }
+    if (previous != points)
+        *wrong += 1;
+
+    *clamps = 0;
+    for (int b = 0; b < LMM_SAT_POINT_COUNT; b++)
+        *clamps += saturation.lower[lmm_sat_point[b]] + saturation.upper[lmm_sat_point[b]];
+    return points;
+}
+
+static void check_sat_points(void)
+{
+    static lmm_case_t run;
+    static const int  point_case[4] = {1, 5, 6, 10};
+    lmm_saturation_t  saturation;
+    uint64_t          clamps;
+    int               wrong = 0;
+    char              figures[300];
+    char              text[200];
+    size_t            used = 0;
+
+    // each counted point sets its own bit, N2, N3, N7 and N8 none
+    for (int point = 1; point < LMM_POINTS; point++) {
+        unsigned expected = 0;
+        for (int b = 0; b < LMM_SAT_POINT_COUNT; b++) {
+            if (lmm_sat_point[b] == point)
+                expected = 1u << b;
+        }
+        for (int bound = 0; bound < 2; bound++) {
+            memset(&saturation, 0, sizeof(saturation));
+            if (bound)
+                saturation.upper[point] = 1;
+            else
+                saturation.lower[point] = 1;
+            if (lmm_sat_points(&saturation) != expected)
+                wrong += 1;
+        }
+    }
+    memset(&saturation, 0, sizeof(saturation));
+    if (lmm_sat_points(&saturation) != 0 || lmm_status_saturated(0) != 0)
+        wrong += 1;
+    for (unsigned points = 1; points < 64; points++) {
+        if (lmm_status_saturated(points) != LMM_STATUS_SATURATED)
+            wrong += 1;
+    }
+
+    // each point profile clamps its point alone, in some beats and not in others
+    for (int c = 0; c < 4; c++) {
+        unsigned target = 0;
+        for (int b = 0; b < LMM_SAT_POINT_COUNT; b++) {
+            if (lmm_sat_point[b] == point_case[c])
+                target = 1u << b;
+        }
+        if (lmm_case_point(&run, 4, 1, 16, 4, point_case[c], 11)) {
+            wrong += 1;
+            continue;
+        }
+        unsigned points = run_sat_points(&run, &wrong, &clamps);
+        if (points != target || clamps == 0 || clamps >= (uint64_t)lmm_output_count(4, 1, 16))
+            wrong += 1;
+        used += (size_t)snprintf(text + used, sizeof(text) - used, "N%d %02x in %llu of 64, ", point_case[c],
+                                 points, (unsigned long long)clamps);
+        lmm_case_free(&run);
+    }
+    if (lmm_case_point(&run, 4, 2, 16, 4, 1, 11) != -1 || lmm_case_point(&run, 4, 1, 16, 4, 4, 11) != -1)
+        wrong += 1;
+
+    // four paths of the workload clamp nowhere; the saturation case's
+    // candidate clamps at every point
+    if (lmm_case_realistic(&run, 40, 40, 4, 4, 1)) {
+        wrong += 1;
+    } else {
+        unsigned points = run_sat_points(&run, &wrong, &clamps);
+        if (points != 0 || lmm_status_saturated(points) != 0)
+            wrong += 1;
+        lmm_case_free(&run);
+    }
+    unsigned extreme = 0;
+    if (lmm_case_extreme(&run, 40, 8, 6, 4, 6)) {
+        wrong += 1;
+    } else {
+        extreme = run_sat_points(&run, &wrong, &clamps);
+        if (extreme != 0x3Fu || lmm_status_saturated(extreme) != LMM_STATUS_SATURATED)
+            wrong += 1;
+        lmm_case_free(&run);
+    }
+
+    snprintf(figures, sizeof(figures), "bit of each point, STATUS bit 5; point cases %sworkload paths 00, "
+             "extreme %02x; %d wrong", text, extreme, wrong);
+    report("satpoints", wrong != 0, figures);
+}
+
 int main(void)
 {
     check_rne();
@@ -497,6 +616,7 @@ int main(void)
     check_schedule();
     check_path();
     check_workload_range();
+    check_sat_points();
 
     printf("test_model: %s\n", failures ? "FAIL" : "PASS");
     return failures ? 1 : 0;
