@@ -34,6 +34,7 @@ module lmm_apb_tb;
   localparam logic [11:0] LD_INDEX   = 12'h024;
   localparam logic [11:0] LD_CMD     = 12'h028;
   localparam logic [11:0] LD_DATA0   = 12'h030;
+  localparam logic [11:0] SAT_POINTS = 12'h040;
   localparam logic [11:0] X0_BASE    = 12'h100;
 
   localparam logic [31:0] INFO_EXPECTED = {8'd0, 8'd40, 8'd32, 4'd0, 4'(NUM_FACTORS)};
@@ -126,6 +127,7 @@ module lmm_apb_tb;
   logic [27:0]  engine_paths_done = '0;
   logic [31:0]  engine_cycles     = '0;
   logic [31:0]  engine_stalls     = '0;
+  logic [5:0]   engine_sat_points = '0;
 
   lmm_reset u_reset (
     .clk                (clk),
@@ -187,6 +189,7 @@ module lmm_apb_tb;
     .paths_done    (engine_paths_done),
     .cycles        (engine_cycles),
     .stalls        (engine_stalls),
+    .sat_points    (engine_sat_points),
     .ld_write      (ld_write),
     .ld_read       (ld_read),
     .ld_index      (ld_index),
@@ -518,13 +521,15 @@ module lmm_apb_tb;
   task automatic read_all();
     read_check(INFO, INFO_EXPECTED);
     read_check(CTRL, {31'd0, engine_run_bit});
-    read_check(STATUS, {27'd0, engine_error, engine_done, engine_idle, engine_paused, engine_running});
+    read_check(STATUS, {26'd0, engine_sat_points != 6'd0, engine_error, engine_done, engine_idle, engine_paused,
+                        engine_running});
     read_check(NUM_FWD, {26'd0, shadow_num_fwd});
     read_check(NUM_STEPS, {26'd0, shadow_num_steps});
     read_check(PATH_COUNT, {4'd0, shadow_path_count});
     read_check(PATHS_DONE, {4'd0, engine_paths_done});
     read_check(CYCLES, engine_cycles);
     read_check(STALLS, engine_stalls);
+    read_check(SAT_POINTS, {26'd0, engine_sat_points});
     read_check(LD_INDEX, {22'd0, shadow_ld_index});
     for (int word = 0; word < 4; word++) begin
       read_check(LD_DATA0 + 12'(4 * word), shadow_window[32*word +: 32]);
@@ -699,6 +704,21 @@ module lmm_apb_tb;
     read_check(PATHS_DONE, {4'd0, engine_paths_done});
     read_check(CYCLES, engine_cycles);
     read_check(STALLS, engine_stalls);
+
+    // SAT_POINTS bit by bit and at random, STATUS bit 5 with it
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      engine_sat_points = 6'(1 << bit_index);
+      read_check(SAT_POINTS, 32'(1 << bit_index));
+      read_check(STATUS, 32'h24);
+    end
+    for (int trial = 0; trial < 4; trial++) begin
+      engine_sat_points = 6'($urandom_range(63, 1));
+      read_check(SAT_POINTS, {26'd0, engine_sat_points});
+      read_check(STATUS, 32'h24);
+    end
+    engine_sat_points = 6'd0;
+    read_check(SAT_POINTS, 32'h0);
+    read_check(STATUS, 32'h04);
   endtask
 
   task automatic write_window(input logic [127:0] row);
@@ -769,7 +789,7 @@ module lmm_apb_tb;
   endtask
 
   task automatic test_errors();
-    logic [11:0] unmapped [9] = '{12'h02C, 12'h040, 12'h0FC, 12'h0FF, 12'h1A0, 12'h1FC, 12'h200, 12'h800, 12'hFFC};
+    logic [11:0] unmapped [9] = '{12'h02C, 12'h044, 12'h0FC, 12'h0FF, 12'h1A0, 12'h1FC, 12'h200, 12'h800, 12'hFFC};
 
     // Offsets outside the table
     foreach (unmapped[i]) begin
@@ -783,6 +803,10 @@ module lmm_apb_tb;
     write_error(PATHS_DONE, $urandom);
     write_error(CYCLES, $urandom);
     write_error(STALLS, $urandom);
+    engine_sat_points = 6'h2A;
+    write_error(SAT_POINTS, $urandom);
+    read_check(SAT_POINTS, 32'h2A);
+    engine_sat_points = 6'd0;
 
     // Write-only register
     read_error(LD_CMD);

@@ -3,7 +3,9 @@
 // ---------------------------------------------------------------------------
 
 // The reference builds the table T[m] from g itself (specification,
-// section 3.4), so the generated table is checked along with the unit.
+// section 3.4), so the generated table is checked along with the unit. The
+// saturation pulse of N1 must follow each valid argument that clamps by one
+// cycle, at the edge that registers the argument, and no other.
 module lmm_dwu_tb;
 
   import lmm_pkg::*;
@@ -20,6 +22,7 @@ module lmm_dwu_tb;
   accrual_t t_in = '0;
   logic     valid_out;
   weight_t  w_out;
+  logic     saturated_out;
 
   always #5 clk = ~clk;
 
@@ -29,8 +32,9 @@ module lmm_dwu_tb;
     .valid_in  (valid_in),
     .x_in      (x_in),
     .t_in      (t_in),
-    .valid_out (valid_out),
-    .w_out     (w_out)
+    .valid_out     (valid_out),
+    .w_out         (w_out),
+    .saturated_out (saturated_out)
   );
 
   // Reference table: T[m] = min(rne(g(-16 + m / 16) * 2^17), 2^17 - 1)
@@ -62,6 +66,8 @@ module lmm_dwu_tb;
   int saturated_low   = 0;
   int segment_first   = 0;
   int segment_last    = 0;
+  int pulses          = 0;
+  logic pulse_expected = 1'b0;
 
   // N1 and N2, transcribed
   function automatic longint reference_weight(input longint x, input longint t);
@@ -97,6 +103,11 @@ module lmm_dwu_tb;
 
   task automatic check_outputs();
     longint expected;
+    if (saturated_out !== pulse_expected) begin
+      errors = errors + 1;
+      $display("lmm_dwu_tb: saturated_out %b, expected %b at %0t", saturated_out, pulse_expected, $time);
+    end
+    pulses = pulses + (saturated_out === 1'b1 ? 1 : 0);
     if (valid_out !== expected_valid[LATENCY-1]) begin
       errors = errors + 1;
       $display("lmm_dwu_tb: valid_out %b, expected %b at %0t", valid_out, expected_valid[LATENCY-1], $time);
@@ -128,6 +139,7 @@ module lmm_dwu_tb;
     valid_in = valid;
     x_in     = lfwd_t'(x);
     t_in     = accrual_t'(t);
+    pulse_expected = !reset && valid && saturation_side(x + t * 128, 24) != 0;
     if (reset) begin
       output_seen = 1'b0;
       expected_queue.delete();
@@ -226,9 +238,9 @@ module lmm_dwu_tb;
       cycle(1'b0, 0, 0, 1'b0);
     end
 
-    $display("lmm_dwu_tb: %0d checks, %0d errors, %0d ties, %0d/%0d saturated high/low, %0d/%0d first/last segment",
-             checks, errors, ties, saturated_high, saturated_low, segment_first, segment_last);
-    if (ties == 0 || saturated_high == 0 || saturated_low == 0 || segment_first == 0 || segment_last == 0) begin
+    $display("lmm_dwu_tb: %0d checks, %0d errors, %0d ties, %0d/%0d saturated high/low, %0d/%0d first/last segment, %0d saturation pulses",
+             checks, errors, ties, saturated_high, saturated_low, segment_first, segment_last, pulses);
+    if (ties == 0 || saturated_high == 0 || saturated_low == 0 || segment_first == 0 || segment_last == 0 || pulses == 0) begin
       errors = errors + 1;
       $display("lmm_dwu_tb: a corner was not reached");
     end

@@ -3,6 +3,9 @@
 // ---------------------------------------------------------------------------
 
 // Both variants of the unit take the same inputs. The predictor ignores C.
+// The operand's saturation pulse (N4 or N9, any factor) must follow each
+// valid input that clamps an operand by one cycle, and the update's (N5 or
+// N10) must come with the clamped result, and no others.
 module lmm_update_tb;
 
   import lmm_pkg::*;
@@ -23,6 +26,8 @@ module lmm_update_tb;
   accum_vec_t   c_in = '0;
   logic         valid_out [2];
   lfwd_t        x_out [2];
+  logic         operand_pulse [2];
+  logic         update_pulse [2];
 
   always #5 clk = ~clk;
 
@@ -36,8 +41,10 @@ module lmm_update_tb;
     .z_in      (z_in),
     .a_in      (a_in),
     .c_in      (c_in),
-    .valid_out (valid_out[0]),
-    .x_out     (x_out[0])
+    .valid_out             (valid_out[0]),
+    .x_out                 (x_out[0]),
+    .operand_saturated_out (operand_pulse[0]),
+    .update_saturated_out  (update_pulse[0])
   );
 
   lmm_update #(.CORRECTOR(1'b1)) dut_corrector (
@@ -50,8 +57,10 @@ module lmm_update_tb;
     .z_in      (z_in),
     .a_in      (a_in),
     .c_in      (c_in),
-    .valid_out (valid_out[1]),
-    .x_out     (x_out[1])
+    .valid_out             (valid_out[1]),
+    .x_out                 (x_out[1]),
+    .operand_saturated_out (operand_pulse[1]),
+    .update_saturated_out  (update_pulse[1])
   );
 
   // One set of inputs, as integers
@@ -73,6 +82,8 @@ module lmm_update_tb;
   int update_ties [2]     = '{0, 0};
   int update_high [2]     = '{0, 0};
   int update_low [2]      = '{0, 0};
+  int operand_pulses [2]  = '{0, 0};
+  int update_pulses [2]   = '{0, 0};
 
   // N4 and N9, transcribed
   function automatic longint reference_operand(input int variant, input inputs_t in, input int k);
@@ -108,16 +119,61 @@ module lmm_update_tb;
     return sat(rounded, 24);
   endfunction
 
+  // Whether N4 or N9 clamps in any factor, and whether N5 or N10 clamps.
+  // Transcribed again, without the corner counters.
+  function automatic bit operand_clamps(input int variant, input inputs_t in);
+    bit clamps;
+    clamps = 1'b0;
+    for (int k = 0; k < NUM_FACTORS; k++) begin
+      if (variant == 0) begin
+        clamps = clamps | (saturation_side(rne(in.a[k] + in.z[k] * (64'sd1 <<< 22), 16), 24) != 0);
+      end else begin
+        clamps = clamps | (saturation_side(rne(in.a[k] + in.c[k] + in.z[k] * (64'sd1 <<< 23), 17), 24) != 0);
+      end
+    end
+    return clamps;
+  endfunction
+
+  function automatic bit update_clamps(input int variant, input inputs_t in);
+    longint sum;
+    longint operand;
+    sum = in.x * 65536 - in.h * 65536;
+    for (int k = 0; k < NUM_FACTORS; k++) begin
+      if (variant == 0) begin
+        operand = sat(rne(in.a[k] + in.z[k] * (64'sd1 <<< 22), 16), 24);
+      end else begin
+        operand = sat(rne(in.a[k] + in.c[k] + in.z[k] * (64'sd1 <<< 23), 17), 24);
+      end
+      sum = sum + in.l[k] * operand;
+    end
+    return saturation_side(rne(sum, 16), 24) != 0;
+  endfunction
+
   // Scoreboard: expected results in order, valid bits by latency.
   // The output holds while valid is 0, except at a reset edge.
   longint expected_queue [2][$];
+  bit     update_queue [2][$];
+  logic   operand_expected [2] = '{1'b0, 1'b0};
   logic   expected_valid [LATENCY];
   logic   output_seen [2] = '{1'b0, 1'b0};
   lfwd_t  output_held [2];
 
   task automatic check_outputs();
     longint expected;
+    bit     pulse;
     for (int variant = 0; variant < 2; variant++) begin
+      if (operand_pulse[variant] !== operand_expected[variant]) begin
+        errors = errors + 1;
+        $display("lmm_update_tb: variant %0d operand pulse %b, expected %b at %0t", variant, operand_pulse[variant],
+                 operand_expected[variant], $time);
+      end
+      operand_pulses[variant] = operand_pulses[variant] + (operand_pulse[variant] === 1'b1 ? 1 : 0);
+      pulse = (valid_out[variant] === 1'b1 && update_queue[variant].size() > 0) ? update_queue[variant][0] : 1'b0;
+      if (update_pulse[variant] !== pulse) begin
+        errors = errors + 1;
+        $display("lmm_update_tb: variant %0d update pulse %b, expected %b at %0t", variant, update_pulse[variant], pulse, $time);
+      end
+      update_pulses[variant] = update_pulses[variant] + (update_pulse[variant] === 1'b1 ? 1 : 0);
       if (valid_out[variant] !== expected_valid[LATENCY-1]) begin
         errors = errors + 1;
         $display("lmm_update_tb: variant %0d valid_out %b, expected %b at %0t", variant, valid_out[variant],
@@ -125,6 +181,7 @@ module lmm_update_tb;
       end else if (valid_out[variant]) begin
         expected = expected_queue[variant][0];
         expected_queue[variant].delete(0);
+        update_queue[variant].delete(0);
         checks   = checks + 1;
         if (longint'(x_out[variant]) !== expected) begin
           errors = errors + 1;
@@ -158,10 +215,14 @@ module lmm_update_tb;
       a_in[k] = accum_t'(in.a[k]);
       c_in[k] = accum_t'(in.c[k]);
     end
+    for (int variant = 0; variant < 2; variant++) begin
+      operand_expected[variant] = !reset && valid && operand_clamps(variant, in);
+    end
     if (reset) begin
       for (int variant = 0; variant < 2; variant++) begin
         output_seen[variant] = 1'b0;
         expected_queue[variant].delete();
+        update_queue[variant].delete();
       end
       for (int stage = 0; stage < LATENCY; stage++) begin
         expected_valid[stage] = 1'b0;
@@ -171,6 +232,7 @@ module lmm_update_tb;
       if (valid) begin
         for (int variant = 0; variant < 2; variant++) begin
           expected_queue[variant].push_back(reference_update(variant, in));
+          update_queue[variant].push_back(update_clamps(variant, in));
         end
       end
     end
@@ -301,11 +363,12 @@ module lmm_update_tb;
     end
 
     for (int variant = 0; variant < 2; variant++) begin
-      $display("lmm_update_tb: variant %0d: operand %0d ties, %0d/%0d saturated; update %0d ties, %0d/%0d saturated",
-               variant, operand_ties[variant], operand_high[variant], operand_low[variant],
-               update_ties[variant], update_high[variant], update_low[variant]);
+      $display("lmm_update_tb: variant %0d: operand %0d ties, %0d/%0d saturated, %0d pulses; update %0d ties, %0d/%0d saturated, %0d pulses",
+               variant, operand_ties[variant], operand_high[variant], operand_low[variant], operand_pulses[variant],
+               update_ties[variant], update_high[variant], update_low[variant], update_pulses[variant]);
       if (operand_ties[variant] == 0 || operand_high[variant] == 0 || operand_low[variant] == 0 ||
-          update_ties[variant] == 0 || update_high[variant] == 0 || update_low[variant] == 0) begin
+          update_ties[variant] == 0 || update_high[variant] == 0 || update_low[variant] == 0 ||
+          operand_pulses[variant] == 0 || update_pulses[variant] == 0) begin
         errors = errors + 1;
         $display("lmm_update_tb: variant %0d: a corner was not reached", variant);
       end
