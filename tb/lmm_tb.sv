@@ -123,6 +123,10 @@ module lmm_tb;
   int           output_total   = 0;
   int           factors        = 0;
 
+  // SAT_POINTS of the case after each beat's forward, and at the run's end
+  logic [7:0]   sat_after [MAX_OUTPUTS];
+  logic [31:0]  sat_final      = '0;
+
   // Registers as the bench expects them
   logic [31:0]  expect_num_fwd    = '0;
   logic [31:0]  expect_num_steps  = '0;
@@ -458,11 +462,23 @@ module lmm_tb;
       u_source.load({folder, "normals.hex"}, beat_total);
       u_sink.load({folder, "expected.hex"}, output_total, steps);
 
+      // SAT_POINTS only gains bits during a run. An entry left at FF means a
+      // short or missing file.
+      for (int index = 0; index < MAX_OUTPUTS; index++) sat_after[index] = 8'hFF;
+      $readmemh({folder, "saturation.hex"}, sat_after, 0, output_total - 1);
+      for (int index = 0; index < output_total; index++) begin
+        if ((32'(sat_after[index]) & ~MASK_SAT_POINTS) != 0 ||
+            (index > 0 && (sat_after[index] & sat_after[index - 1]) != sat_after[index - 1]))
+          bench_fail($sformatf("case %s: saturation.hex is short or holds %02h after %02h at beat %0d",
+                               name, sat_after[index], (index > 0) ? sat_after[index - 1] : 8'h00, index));
+      end
+      sat_final = 32'(sat_after[output_total - 1]);
+
       // First and last beat of the expected stream
       if (u_sink.expected[0][63:24] !== '0 || u_sink.expected[output_total - 1][64] !== 1'b1)
         bench_fail($sformatf("case %s: expected.hex does not start at path 0, step 0, forward 0 or end with tlast", name));
-      $display("case %s: N %0d, NUM_STEPS %0d, PATH_COUNT %0d, %0d rows, %0d beats, %0d outputs",
-               name, forwards, steps, paths, row_count, beat_total, output_total);
+      $display("case %s: N %0d, NUM_STEPS %0d, PATH_COUNT %0d, %0d rows, %0d beats, %0d outputs, SAT_POINTS %02h",
+               name, forwards, steps, paths, row_count, beat_total, output_total, sat_final);
     endtask
 
     task program_config();
@@ -513,6 +529,136 @@ module lmm_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Saturation status
+    // ---------------------------------------------------------------------------
+
+    // SAT_POINTS once the first `issued` forwards of the run have passed the pipeline
+    function logic [31:0] sat_expected(input int issued);
+      if (issued <= 0) return '0;
+      if (issued > output_total) return sat_final;
+      return 32'(sat_after[issued - 1]);
+    endfunction
+
+    function logic [31:0] saturated_bit(input logic [31:0] points);
+      return (points != '0) ? STATUS_SATURATED : '0;
+    endfunction
+
+    // Issue has stopped after `issued` forwards and every one has passed the
+    // pipeline: SAT_POINTS holds their points, and STATUS bit 5 follows it
+    task expect_points_held(input logic [31:0] status, input int issued, input string what);
+      logic [31:0] points;
+      points = sat_expected(issued);
+      expect_read(REG_SAT_POINTS, points,                         what);
+      expect_read(REG_STATUS,     status | saturated_bit(points), what);
+    endtask
+
+    // No beat taken for `cycles` cycles in a row
+    task wait_output_quiet(input int cycles, input string what);
+      int seen;
+      int quiet;
+      int waited;
+      seen   = u_sink.beats;
+      quiet  = 0;
+      waited = 0;
+      while (quiet < cycles) begin
+        @(posedge clk);
+        waited++;
+        if (u_sink.beats != seen) begin
+          seen  = u_sink.beats;
+          quiet = 0;
+        end else begin
+          quiet++;
+        end
+        if (waited > 20000)
+          bench_fail($sformatf("%s: beats still leave after %0d cycles", what, waited));
+      end
+    endtask
+
+    // Beat `index` of the run valid at the output port, held there by the sink
+    task wait_beat_at_port(input int index, input string what);
+      int waited;
+      waited = 0;
+      forever begin
+        @(posedge clk);
+        #(clk_period_ns / 4.0);
+        if (u_sink.beats == index && m_axis_fwd_tvalid === 1'b1) break;
+        waited++;
+        if (waited > 20000)
+          bench_fail($sformatf("%s: beat %0d never reached the port, %0d beats taken", what, index, u_sink.beats));
+      end
+      if ({m_axis_fwd_tlast, m_axis_fwd_tdata} !== u_sink.expected[index])
+        note_error($sformatf("%s: the port holds %s, expected beat %0d %s", what,
+                             describe({m_axis_fwd_tlast, m_axis_fwd_tdata}), index, describe(u_sink.expected[index])));
+    endtask
+
+    // A run with its normals held at the start: SAT_POINTS and STATUS bit 5
+    // read 0 whatever the run before left. Then at each beat that adds points:
+    // for the first such beat, the path steps before its own issue and drain,
+    // and SAT_POINTS holds their points alone; the beat is held at the output
+    // port, and a read then finds its points set; the output stays stalled
+    // until every credit is taken, and SAT_POINTS holds the points of the
+    // forwards issued. The run then goes to its end.
+    task run_points(input string what);
+      logic [31:0] previous;
+      logic [31:0] points;
+      int          turn;
+      int          turn_first;
+      bit          first;
+
+      phase = {what, ": start with the normals held"};
+      u_source.restart(0);
+      u_sink.arm();
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+      wait_clk(100);
+      expect_read(REG_STATUS,     STATUS_RUNNING, phase);
+      expect_read(REG_SAT_POINTS, 32'h0,          phase);
+
+      previous   = '0;
+      turn       = 0;
+      turn_first = 0;
+      first      = 1;
+      for (int index = 0; index < output_total; index++) begin
+        if (32'(sat_after[index]) != previous) begin
+          phase = $sformatf("%s: beat %0d takes SAT_POINTS from %02h to %02h", what, index, previous, sat_after[index]);
+          u_sink.take_limit = index;
+          if (first) begin
+            u_source.beat_limit = turn;
+            u_source.enabled    = 1;
+            wait_beats(turn_first, phase);
+            wait_output_quiet(200, phase);
+            if (u_sink.beats != turn_first)
+              note_error($sformatf("%s: %0d beats left before the held normals beat, expected %0d", phase, u_sink.beats, turn_first));
+            expect_points_held(STATUS_RUNNING, turn_first, {phase, ", the path steps before its own drained"});
+            $display("%s: SAT_POINTS %02h with the %0d path steps before it issued", phase, sat_expected(turn_first), turn);
+            u_source.beat_limit = -1;
+            first = 0;
+          end
+
+          wait_beat_at_port(index, phase);
+          apb_read(REG_SAT_POINTS, points, 0);
+          if ((points & 32'(sat_after[index])) != 32'(sat_after[index]) || (points & ~sat_expected(index + OUT_DEPTH)) != '0)
+            note_error($sformatf("%s: SAT_POINTS reads %02h with the beat at the port, expected %02h and at most %02h",
+                                 phase, points, sat_after[index], sat_expected(index + OUT_DEPTH)));
+          expect_read(REG_STATUS, STATUS_RUNNING | STATUS_SATURATED, {phase, ", the beat at the port"});
+
+          wait_clk(200);
+          expect_points_held(STATUS_RUNNING, index + OUT_DEPTH, {phase, ", every credit taken"});
+          $display("%s: SAT_POINTS %02h with the beat at the port, %02h with %0d forwards issued",
+                   phase, points, sat_expected(index + OUT_DEPTH), (index + OUT_DEPTH < output_total) ? index + OUT_DEPTH : output_total);
+          previous = 32'(sat_after[index]);
+        end
+        if (u_sink.expected[index][64]) begin
+          turn++;
+          turn_first = index + 1;
+        end
+      end
+
+      u_source.enabled  = 1;
+      u_sink.take_limit = -1;
+      finish_run(1, what);
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Runs
     // ---------------------------------------------------------------------------
 
@@ -531,9 +677,10 @@ module lmm_tb;
       phase = what;
       wait_beats(output_total, what);
       wait_status(STATUS_IDLE, STATUS_IDLE, what);
-      expect_read(REG_STATUS,     STATUS_IDLE | STATUS_DONE, what);
+      expect_read(REG_STATUS,     STATUS_IDLE | STATUS_DONE | saturated_bit(sat_final), what);
       expect_read(REG_CTRL,       32'h0,                     what);
       expect_read(REG_PATHS_DONE, 32'(paths),                what);
+      expect_read(REG_SAT_POINTS, sat_final,                 what);
       apb_read(REG_CYCLES, cycles, 0);
       apb_read(REG_STALLS, stalls, 0);
       if (check_counters && cycles - stalls != 32'(output_total))
@@ -698,11 +845,60 @@ module lmm_tb;
     // Run: saturation
     // ---------------------------------------------------------------------------
 
+    // Each point case clamps one point alone, extreme_n9 every point but N4,
+    // and saturation every point. Each case ends with another event that
+    // clears SAT_POINTS while idle, or with a refused write to it.
+    function string saturation_case(input int index);
+      case (index)
+        0:       return "point_n1";
+        1:       return "point_n5";
+        2:       return "point_n6";
+        3:       return "point_n10";
+        4:       return "extreme_n9";
+        default: return "saturation";
+      endcase
+    endfunction
+
     task test_saturation();
-      load_case("saturation");
-      program_case();
-      start_run();
-      finish_run(1, "saturation");
+      string name;
+      for (int c = 0; c < 6; c++) begin
+        name = saturation_case(c);
+        load_case(name);
+        program_case();
+        run_points(name);
+
+        case (c)
+          0: begin
+            phase = "Clear while idle";
+            apb_write(REG_CTRL, CTRL_CLEAR, 0);
+            expect_read(REG_STATUS,     STATUS_IDLE, phase);
+            expect_read(REG_SAT_POINTS, 32'h0,       phase);
+          end
+          1: begin
+            refused_start(0, 1, "refused start after a run with points set");
+            expect_read(REG_SAT_POINTS, 32'h0, "refused start after a run with points set");
+          end
+          2: begin
+            phase = "Start with PATH_COUNT = 0 after a run with points set";
+            write_register(REG_PATH_COUNT, 32'd0);
+            apb_write(REG_CTRL, CTRL_RUN, 0);
+            expect_read(REG_STATUS,     STATUS_IDLE | STATUS_DONE, phase);
+            expect_read(REG_SAT_POINTS, 32'h0,                     phase);
+          end
+          3: begin
+            phase = "rst_n alone after a run with points set";
+            reset_pulse(1, 0, RESET_NS);
+            wait_pclk(12);
+            expect_read(REG_STATUS,     STATUS_IDLE, phase);
+            expect_read(REG_SAT_POINTS, 32'h0,       phase);
+          end
+          4: begin
+            write_refused(REG_SAT_POINTS, 32'h0, "write to SAT_POINTS with points set");
+            expect_read(REG_STATUS, STATUS_IDLE | STATUS_DONE | STATUS_SATURATED, "write to SAT_POINTS with points set");
+          end
+          default: ;
+        endcase
+      end
     endtask
 
     // ---------------------------------------------------------------------------
@@ -730,8 +926,8 @@ module lmm_tb;
       logic [31:0]  value;
       logic [127:0] pattern;
       int           test_rows [10] = '{0, 1, 255, 256, 511, 512, 767, 768, 1022, 1023};
-      logic [11:0]  unmapped  [8]  = '{12'h02C, 12'h040, 12'h0FC, 12'h1A0, 12'h200, 12'h7FC, 12'h800, 12'hFFC};
-      logic [11:0]  read_only [5]  = '{REG_INFO, REG_STATUS, REG_PATHS_DONE, REG_CYCLES, REG_STALLS};
+      logic [11:0]  unmapped  [8]  = '{12'h02C, 12'h044, 12'h0FC, 12'h1A0, 12'h200, 12'h7FC, 12'h800, 12'hFFC};
+      logic [11:0]  read_only [6]  = '{REG_INFO, REG_STATUS, REG_PATHS_DONE, REG_CYCLES, REG_STALLS, REG_SAT_POINTS};
       int           paths_before;
       int           paths_after;
 
@@ -741,6 +937,7 @@ module lmm_tb;
       expect_read(REG_PATHS_DONE, 32'h0,       "reset value");
       expect_read(REG_CYCLES,     32'h0,       "reset value");
       expect_read(REG_STALLS,     32'h0,       "reset value");
+      expect_read(REG_SAT_POINTS, 32'h0,       "reset value");
       check_registers("reset value");
       apb_read(REG_LD_CMD, value, 1);
 
@@ -780,8 +977,9 @@ module lmm_tb;
       foreach (read_only[index]) apb_write(read_only[index], 32'hFFFF_FFFF, 1);
       apb_read(REG_LD_CMD, value, 1);
       check_registers("after refused accesses");
-      expect_read(REG_STATUS, STATUS_IDLE, "after refused accesses");
-      expect_read(REG_CTRL,   32'h0,       "after refused accesses");
+      expect_read(REG_STATUS,     STATUS_IDLE, "after refused accesses");
+      expect_read(REG_CTRL,       32'h0,       "after refused accesses");
+      expect_read(REG_SAT_POINTS, 32'h0,       "after refused accesses");
 
       phase = "CTRL while idle: pause does nothing, clear only clears done and error";
       apb_write(REG_CTRL, CTRL_PAUSE, 0);
@@ -940,6 +1138,63 @@ module lmm_tb;
       expect_read(REG_STATUS, STATUS_RUNNING, "pause after the last issue");
       u_sink.blocked = 0;
       finish_run(0, "restart after the abort, paused at its end");
+
+      // The same rules on the saturation case, whose runs clamp from their
+      // second beat on: SAT_POINTS holds while paused or stalled, a clear
+      // empties it once it takes effect, and a resume before then keeps it.
+      phase = "Saturation case: paused, then a clear from paused";
+      load_case("saturation");
+      program_case();
+      start_run();
+      wait_beats(output_total / 3, phase);
+      apb_write(REG_CTRL, CTRL_PAUSE, 0);
+      wait_status(STATUS_PAUSED, STATUS_PAUSED, phase);
+      expect_points_held(STATUS_PAUSED, u_sink.beats, "paused with points set");
+      apb_write(REG_CTRL, CTRL_CLEAR, 0);
+      expect_read(REG_STATUS,     STATUS_IDLE, "clear while paused with points set");
+      expect_read(REG_SAT_POINTS, 32'h0,       "clear while paused with points set");
+      check_whole_steps("clear while paused with points set");
+      u_sink.armed = 0;
+
+      phase = "Saturation case: a clear in a stalled sweep takes effect at the abort";
+      start_run();
+      while (u_sink.beats < output_total / 4 || u_sink.last_beat[64]) @(posedge clk);
+      u_sink.blocked = 1;
+      wait_clk(200);
+      delivered = u_sink.beats;
+      expect_points_held(STATUS_RUNNING, delivered + OUT_DEPTH, "stalled sweep with points set");
+      apb_write(REG_CTRL, CTRL_CLEAR, 0);
+      wait_clk(100);
+      expect_points_held(STATUS_RUNNING, delivered + OUT_DEPTH, "clear waiting in a stalled sweep");
+      u_sink.blocked = 0;
+      wait_status(STATUS_IDLE, STATUS_IDLE, phase);
+      expect_read(REG_STATUS,     STATUS_IDLE, "clear in a stalled sweep with points set, after the abort");
+      expect_read(REG_SAT_POINTS, 32'h0,       "clear in a stalled sweep with points set, after the abort");
+      check_whole_steps("clear in a stalled sweep with points set");
+      u_sink.armed = 0;
+
+      phase = "Saturation case: a resume before the abort completes cancels the clear";
+      start_run();
+      while (u_sink.beats < output_total / 2 || u_sink.last_beat[64]) @(posedge clk);
+      u_sink.blocked = 1;
+      wait_clk(200);
+      delivered = u_sink.beats;
+      apb_write(REG_CTRL, CTRL_CLEAR, 0);
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+      expect_read(REG_CTRL, CTRL_RUN, "resumed before the abort");
+      expect_points_held(STATUS_RUNNING, delivered + OUT_DEPTH, "resumed before the abort");
+      u_sink.blocked = 0;
+      finish_run(0, "resumed before the abort, to the end of the run");
+
+      phase = "Saturation case: a clear after the last issue, the run completes";
+      start_run();
+      while (u_sink.beats < output_total - 30) @(posedge clk);
+      u_sink.blocked = 1;
+      wait_clk(100);
+      apb_write(REG_CTRL, CTRL_CLEAR, 0);
+      expect_points_held(STATUS_RUNNING, output_total, "clear after the last issue");
+      u_sink.blocked = 0;
+      finish_run(0, "clear after the last issue, completed with done");
     endtask
 
     // ---------------------------------------------------------------------------

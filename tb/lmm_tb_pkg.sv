@@ -17,6 +17,7 @@ package lmm_tb_pkg;
   localparam logic [11:0] REG_LD_INDEX   = 12'h024;
   localparam logic [11:0] REG_LD_CMD     = 12'h028;
   localparam logic [11:0] REG_LD_DATA0   = 12'h030;
+  localparam logic [11:0] REG_SAT_POINTS = 12'h040;
   localparam logic [11:0] REG_X0         = 12'h100;
 
   // Register fields
@@ -40,11 +41,16 @@ package lmm_tb_pkg;
   localparam logic [31:0] STATUS_IDLE    = 32'h04;
   localparam logic [31:0] STATUS_DONE    = 32'h08;
   localparam logic [31:0] STATUS_ERROR   = 32'h10;
+  localparam logic [31:0] STATUS_SATURATED = 32'h20;
+
+  // SAT_POINTS bits of N1, N4, N5, N6, N9 and N10
+  localparam logic [31:0] MASK_SAT_POINTS = 32'h0000_003F;
 
   // Block sizes
-  localparam int SLOTS    = 32;
-  localparam int FORWARDS = 40;
-  localparam int ROWS     = 1024;
+  localparam int SLOTS     = 32;
+  localparam int FORWARDS  = 40;
+  localparam int ROWS      = 1024;
+  localparam int OUT_DEPTH = 40;
 
   // Bench capacities
   localparam int MAX_BEATS   = 4096;

@@ -20,12 +20,14 @@ module lmm_tb_sink
   int          expected_count = 0;
   int          final_step     = 0;
 
-  // Settings from the bench
+  // Settings from the bench. With take_limit at 0 or more, tready stays low
+  // once that many beats of the run have been taken.
   bit          armed          = 0;
   bit          checking       = 0;
   bit          blocked        = 0;
   int          ready_percent  = 100;
   int          hold_cycles    = 0;
+  int          take_limit     = -1;
   logic [31:0] random_state   = 32'h0000_0002;
   int          max_errors     = 1;
 
@@ -69,6 +71,7 @@ module lmm_tb_sink
     beats          = 0;
     paths_finished = 0;
     last_beat      = '0;
+    take_limit     = -1;
     armed          = 1;
   endfunction
 
@@ -114,7 +117,8 @@ module lmm_tb_sink
 
     random_state = next_random(random_state);
     if (hold_cycles > 0) hold_cycles--;
-    tready <= !blocked && hold_cycles == 0 && int'(random_state % 100) < ready_percent;
+    tready <= !blocked && hold_cycles == 0 && (take_limit < 0 || beats < take_limit) &&
+              int'(random_state % 100) < ready_percent;
   end
 
 endmodule

@@ -21,11 +21,13 @@ module lmm_tb_source
   logic [63:0] normals [MAX_BEATS];
   int          beat_count   = 0;
 
-  // Settings from the bench
+  // Settings from the bench. With beat_limit at 0 or more, no beat from that
+  // index on is presented.
   bit          enabled      = 0;
   bit          surplus      = 1;
   bit          flush        = 0;
   int          gap_percent  = 0;
+  int          beat_limit   = -1;
   logic [31:0] random_state = 32'h0000_0001;
   int          max_errors   = 1;
 
@@ -59,8 +61,9 @@ module lmm_tb_source
 
   // Generator reset: tvalid low at the next edge, then the stream starts again at beat 0
   task automatic restart(input bit enable);
-    enabled = 0;
-    flush   = 1;
+    enabled    = 0;
+    flush      = 1;
+    beat_limit = -1;
     @(posedge clk);
     @(posedge clk);
     enabled = enable;
@@ -85,7 +88,8 @@ module lmm_tb_source
       flush      = 0;
     end else if (!(tvalid && tready !== 1'b1)) begin
       random_state = next_random(random_state);
-      if (enabled && (next_index < beat_count || surplus) && (random_state % 100) >= gap_percent) begin
+      if (enabled && (next_index < beat_count || surplus) && (beat_limit < 0 || next_index < beat_limit) &&
+          (random_state % 100) >= gap_percent) begin
         tvalid <= 1;
         tdata  <= (next_index < beat_count) ? normals[next_index] : SURPLUS_BEAT;
       end else begin
