@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# checks.mk: four-state reset check and scan flush test
+# checks.mk: four-state reset check, scan flush test, bench on the netlist
 # ---------------------------------------------------------------------------
 # Included by the top Makefile and run from the repository root. Poppy runs
-# both benches in four states, so every register starts unknown. Netlists run
+# these benches in four states, so every register starts unknown. Netlists run
 # on the kit's cell models without specify blocks, from a run-time copy that
 # covers every threshold voltage.
 
@@ -37,6 +37,32 @@ xcheck-rtl:
 xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODEL_LIST)
 	tclsh tests/xcheck/run_xcheck.tcl netlist $(XCHECK_DIR) $(XCHECK_NETLIST) $(CELL_MODEL_LIST) -- \
 	  $(CHECK_SIMULATOR) $(CHECK_NETLIST_FLAGS) -f $(XCHECK_DIR)/netlist.f --top lmm_xcheck_tb
+
+# ---------------------------------------------------------------------------
+# Top-level bench on the synthesized netlist
+# ---------------------------------------------------------------------------
+# Every run of design.json's bench on the synthesized netlist, which its own
+# rule keeps up to date with the RTL, from each start state of the flops:
+# unknown (x), all ones (1) and three random draws. Sign-off's gatesim check
+# runs the bench on this netlist and on the final one; this target needs no
+# layout. BENCH_NETLIST names another netlist. Every start runs, and the
+# target fails if one of them fails.
+
+BENCH_NETLIST_DIR    := $(CHECKS_DIR)/bench_netlist
+BENCH_NETLIST        ?= build/synth/lmm_stepper.v
+BENCH_NETLIST_STARTS ?= x 1 random:1 random:2 random:3
+
+.PHONY: bench-netlist
+bench-netlist: $(BENCH_NETLIST) $(CELL_MODEL_LIST)
+	@status=0; \
+	for start in $(BENCH_NETLIST_STARTS); do \
+	  folder=$(BENCH_NETLIST_DIR)/start_$$(echo $$start | tr : _); \
+	  if [ $$start = x ]; then start_flag=""; else start_flag="-initreg $$start"; fi; \
+	  echo "bench-netlist: flops start at $$start"; \
+	  tclsh tests/netlist/run_bench.tcl $$folder $(BENCH_NETLIST) $(CELL_MODEL_LIST) -- \
+	    $(CHECK_SIMULATOR) $(CHECK_NETLIST_FLAGS) $$start_flag -f $$folder/bench.f --top lmm_tb || status=1; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Scan flush test
