@@ -7,7 +7,8 @@ lmm_stepper design review
 The plan was reviewed against the requirements before any RTL, by reviewers who had no part in it.
 Each row below gives a failing case that they showed, its severity, the answer in the design and the
 test or run that covers it. A second round of cases, found by reading the plan, follows in section 3.
-The state column says whether the covering test or run has passed on the current design.
+Section 4 holds the review of the saturation status that release 1.1 adds. The state column says
+whether the covering test or run has passed on the current design.
 
 2. First review
 ---------------
@@ -207,3 +208,99 @@ The table lists the cases of the second review, found by reading the plan.
        Only complete path steps leave the port.
      - bench run ``pause``: clear during a stalled sweep
      - closed: make function, commit b972227 (bench run ``pause``)
+
+4. Saturation status of release 1.1
+-----------------------------------
+
+Release 1.1 adds SAT_POINTS at ``0x040`` and STATUS bit 5 (interface specification, section 3.1).
+The table lists the failing cases of the change, one row for each bench case that covers it. The
+closing runs are ``make function`` on commit c5807ec (bench 12 of 12 items, coverage 100% of lines
+and branches, mutants 30 of 30 and 20 of 20), ``make bench-netlist`` on the synthesized netlist of
+the RTL of commit 6480c6d (40 of 40 runs from five start states), and the sign-off's gatesim check
+on that netlist (8 of 8 runs from four start states). The final netlist has not been run: there is
+no layout of this RTL yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 20 10
+
+   * - Id
+     - Failing case
+     - Sev
+     - Answer in the design
+     - Covered by
+     - State
+   * - R3-1
+     - In the saturation case N5 and N10 first clamp in one forward (beat 1), and N4 and N9 in one
+       forward (beat 24), so a bench on that case alone passes with the bits of either pair swapped.
+     - S
+     - Each point gives its own pulse, from the stage that registers its clamped value. Four cases
+       clamp N1, N5, N6 or N10 alone, and one clamps every point but N4.
+     - bench run ``saturation``: cases ``point_n1``, ``point_n5``, ``point_n6``, ``point_n10``,
+       ``extreme_n9`` and ``saturation``; unit benches of the drift-weight and update units
+     - closed: make function, commit c5807ec; bench-netlist
+   * - R3-2
+     - A bubble after a clamped forward keeps that forward's data in the stage registers, so a pulse
+       not gated by the stage's valid bit sets a point in a run that clamps nowhere.
+     - S
+     - Every pulse is gated by the valid bit of its stage. A run with no clamp reads 0 in SAT_POINTS
+       and in STATUS bit 5.
+     - every bench run checks both at done, and the realistic cases clamp nowhere (runs
+       ``workload``, ``stalls``, ``edges``, ``apb``, ``pause``, ``resets``); unit benches with
+       bubbles
+     - closed: make function, commit c5807ec; bench-netlist
+   * - R3-3
+     - After the saturation case ends with SAT_POINTS ``3f``, a run started next reports ``3f``
+       from its first cycle although it has not clamped.
+     - S
+     - A start request clears SAT_POINTS, as it clears PATHS_DONE, CYCLES and STALLS, whether the
+       start is accepted, refused or of ``PATH_COUNT = 0``. A clear while idle and ``rst_n`` clear it
+       too.
+     - bench run ``saturation``: each case starts with its normals held and reads 0 after a case
+       with points set; a clear while idle, a refused start, a start of ``PATH_COUNT = 0`` and
+       ``rst_n`` after a case with points set
+     - closed: make function, commit c5807ec; bench-netlist
+   * - R3-4
+     - A clear in a stalled sweep (row R2-2) waits for the pause. A clear at the write would be undone
+       by the clamps of the turn that completes after ``tready`` returns, and a resume before the
+       abort would lose the run's points.
+     - S
+     - A clear takes effect at once while idle or paused, and while running or pausing when the abort
+       reaches idle. A resume before then cancels it. A run that completes first ends with ``done``
+       and keeps its points.
+     - bench run ``pause`` on the saturation case: a clear from paused, a clear in a stalled sweep,
+       a resume before the abort, a clear after the last issue
+     - closed: make function, commit c5807ec; bench-netlist
+   * - R3-5
+     - A host takes the beat of a forward whose N10 clamped and then reads SAT_POINTS. N10 is
+       registered 3 cycles before the beat is valid, so a bit set later than that reads clear.
+     - S
+     - A bit is registered one cycle after its clamped value, at least 2 cycles before the beat is
+       valid at the output port with the FIFO empty.
+     - bench run ``saturation``: SAT_POINTS read with the first clamped beat of each point held at
+       the port, which the read must show set
+     - closed: make function, commit c5807ec; bench-netlist
+   * - R3-6
+     - A read during a run has no defined value: forwards issued behind the beat at the port may
+       already have clamped.
+     - L
+     - A read returns the points clamped so far, sampled in the cycle the request reaches the core.
+       While issue has stopped and the pipeline is empty, SAT_POINTS holds exactly the points of
+       the forwards issued.
+     - bench run ``saturation``: the path steps before the first clamp drained (bits clear), every
+       credit taken (bits of the forwards issued); run ``pause``: paused and stalled
+     - closed: make function, commit c5807ec; bench-netlist
+   * - R3-7
+     - STATUS bit 5 taken from a register of its own can disagree with SAT_POINTS for a cycle.
+     - L
+     - STATUS bit 5 is decoded from SAT_POINTS in the cycle of the read.
+     - STATUS read beside SAT_POINTS while running, paused and done in bench runs ``saturation``
+       and ``pause``; unit bench of the APB side, each bit alone
+     - closed: make function, commit c5807ec; unit benches
+   * - R3-8
+     - ``0x040`` was an unmapped offset. A write to it must not reach the register once it is mapped.
+     - L
+     - SAT_POINTS is read-only. A write completes with PSLVERR and no effect.
+     - bench runs ``apb`` (read-only list, ``0x044`` now in the unmapped list) and ``saturation``
+       (a write refused with points set); unit bench of the APB side
+     - closed: make function, commit c5807ec; unit benches

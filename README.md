@@ -145,6 +145,7 @@ Every target runs from the repository root and writes to `build/`.
 | `make check-final`, `make power-split` | the layout check on the signed-off DEF, and the sign-off's power split by part |
 | `make scan-flush SCAN_STAGE=6_final` | the scan flush test on the signed-off netlist |
 | `make xcheck` | the four-state reset check on the RTL and the synthesized netlist |
+| `make bench-netlist` | every run of the top-level bench on the synthesized netlist, from five start states of the flops |
 
 `make test` runs these steps and prints a line for each: the C model's tests, the comparison of
 the generated drift-weight table, the unit testbenches, sign-off's lock, design, bench, coverage
@@ -235,9 +236,9 @@ folder. Run 32 rebuilt it from a clean clone and passed.
 
 ## 8. Review
 
-The table gives every finding of the design review (DR-1 to DR-10, L1 to L10) and of the second
-review (R2-1, R2-2) in short. `doc/design_review.rst` holds each in full, with the run that closed
-it.
+The table gives every finding of the design review (DR-1 to DR-10, L1 to L10), of the second
+review (R2-1, R2-2) and of the saturation status of release 1.1 (R3-1 to R3-8) in short.
+`doc/design_review.rst` holds each in full, with the run that closed it.
 
 | Id | Failing case | Answer in the design | Covered by | State |
 |---|---|---|---|---|
@@ -263,6 +264,14 @@ it.
 | L10 | M7 via landings and pass-through hold cells | via stacks where straps cross; hold cells counted | sign-off `grid`; hold cell report | closed |
 | R2-1 | A held beat after a clear shifts the next run | beats taken only in a run; generator reset after an abort | bench `pause` | closed |
 | R2-2 | Clear during a stalled pause undefined | clear acts as a pause, then aborts to idle | bench `pause` | closed |
+| R3-1 | N5 and N10, N4 and N9 clamp together in the saturation case | a pulse per point; cases that clamp N1, N5, N6 or N10 alone, and all but N4 | bench `saturation`; unit benches | closed |
+| R3-2 | A bubble with stale data sets a point | pulses gated by the stage valid bit | every bench run at done | closed |
+| R3-3 | The last run's points read in the next run | a start request clears SAT_POINTS, as clear while idle and `rst_n` do | bench `saturation` | closed |
+| R3-4 | Clear in a stalled sweep (R2-2) with points set | clear takes effect at idle; a resume before it keeps the points | bench `pause` | closed |
+| R3-5 | A host reads SAT_POINTS after the clamped beat | bit set one cycle after the clamp, at least 2 cycles before the beat | bench `saturation` | closed |
+| R3-6 | A read during a run undefined | points clamped so far; exact while issue is stopped | bench `saturation`, `pause` | closed |
+| R3-7 | STATUS bit 5 and SAT_POINTS disagree | bit 5 decoded from SAT_POINTS in the read's cycle | bench `saturation`, `pause`; unit bench | closed |
+| R3-8 | A write to the newly mapped 0x040 | read-only, PSLVERR and no effect | bench `apb`, `saturation`; unit bench | closed |
 
 ## 9. RTL freeze
 
