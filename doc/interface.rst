@@ -129,8 +129,8 @@ Bit  Point  Value clamped                Clamped value, cycle   Bit set, cycle  
 5    N10    updated ``x'``               25                     26               2
 ===  =====  ===========================  =====================  ===============  =================
 
-A bit is therefore set one cycle after the edge that registers the clamped value, and at least 2
-cycles before the forward's beat is valid at the output port. A read that reaches the core in or
+A bit is therefore set at the ``clk`` edge after the one that registers the clamped value, at least
+2 cycles before the forward's beat is valid at the output port. A read that reaches the core in or
 after the first cycle in which that beat is valid returns the bit set.
 
 A read during a run returns the points that have clamped so far in the run, sampled in the cycle the
@@ -141,8 +141,9 @@ the forwards issued so far.
 SAT_POINTS is cleared in these cases, and bits are never cleared one at a time:
 
 * by ``rst_n``;
-* by a start request, a CTRL write with ``run = 1`` that reaches an idle engine, whether the start is
-  accepted, refused or of ``PATH_COUNT = 0``, as PATHS_DONE, CYCLES and STALLS are;
+* by a start request, a CTRL write with ``run = 1`` and ``clear = 0`` that reaches an idle engine,
+  whether the start is accepted, refused or of ``PATH_COUNT = 0``, as PATHS_DONE, CYCLES and STALLS
+  are;
 * by a clear once it takes effect: at once while idle or paused, and when the abort reaches idle
   while running or pausing.
 

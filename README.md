@@ -110,6 +110,12 @@ Open, and weaknesses found:
   traced (record "Hand-off views").
 - The mutant draw has no survivor now. The carry stages' valid bits only enable their clock
   gates, so a mutant on them changes no output.
+- A second draw (`--seed 2`, on commit c5807ec) passes its bars with 3 survivors, none in the
+  saturation status: the lowest active slot at a wrap of the slot order, which is slot 0 in every
+  schedule; the busy bit of slot 16, since in strict slot order a slot other than slot 0 comes back
+  at most one cycle before its own busy bit clears, after the write-back of its last forward (cases
+  of 15 to 30 two-step paths did not catch it); and the state read enable at step 0, whose data X0
+  replaces.
 
 ## 3. Tools
 
