@@ -86,6 +86,11 @@ Closed:
 
 Open, and weaknesses found:
 
+- `make test` fails 3 of 10 steps on the RTL of release 1.1 (commit 6480c6d; run on commit 8b93590):
+  the outline hook stops the floorplan with FLW-0911, since the netlist's cells at their scan
+  area take 16,967.2 um2, 54.01% of the locked 31,413.5 um2 core, over the 54% limit of
+  16,963.3 um2 (release 1.0 took 16,959.4 um2). `check-place` fails, and `eqcheck-place` and
+  `early-place` with it.
 - The IR drop of 2.67% leaves 0.33 points to the limit. It carries the macros' Liberty power and
   the specification's 12.4 mW together, about four times the macro current that the
   specification assumes.
