@@ -86,6 +86,11 @@ Closed:
 
 Open, and weaknesses found:
 
+- `make test` fails 3 of 10 steps on the RTL of release 1.1 (commit 6480c6d; run on commit 8b93590):
+  the outline hook stops the floorplan with FLW-0911, since the netlist's cells at their scan
+  area take 16,967.2 um2, 54.01% of the locked 31,413.5 um2 core, over the 54% limit of
+  16,963.3 um2 (release 1.0 took 16,959.4 um2). `check-place` fails, and `eqcheck-place` and
+  `early-place` with it.
 - The IR drop of 2.67% leaves 0.33 points to the limit. It carries the macros' Liberty power and
   the specification's 12.4 mW together, about four times the macro current that the
   specification assumes.
@@ -110,6 +115,12 @@ Open, and weaknesses found:
   traced (record "Hand-off views").
 - The mutant draw has no survivor now. The carry stages' valid bits only enable their clock
   gates, so a mutant on them changes no output.
+- A second draw (`--seed 2`, on commit c5807ec) passes its bars with 3 survivors, none in the
+  saturation status: the lowest active slot at a wrap of the slot order, which is slot 0 in every
+  schedule; the busy bit of slot 16, since in strict slot order a slot other than slot 0 comes back
+  at most one cycle before its own busy bit clears, after the write-back of its last forward (cases
+  of 15 to 30 two-step paths did not catch it); and the state read enable at step 0, whose data X0
+  replaces.
 
 ## 3. Tools
 
@@ -145,6 +156,7 @@ Every target runs from the repository root and writes to `build/`.
 | `make check-final`, `make power-split` | the layout check on the signed-off DEF, and the sign-off's power split by part |
 | `make scan-flush SCAN_STAGE=6_final` | the scan flush test on the signed-off netlist |
 | `make xcheck` | the four-state reset check on the RTL and the synthesized netlist |
+| `make bench-netlist` | every run of the top-level bench on the synthesized netlist, from five start states of the flops |
 
 `make test` runs these steps and prints a line for each: the C model's tests, the comparison of
 the generated drift-weight table, the unit testbenches, sign-off's lock, design, bench, coverage
@@ -235,9 +247,9 @@ folder. Run 32 rebuilt it from a clean clone and passed.
 
 ## 8. Review
 
-The table gives every finding of the design review (DR-1 to DR-10, L1 to L10) and of the second
-review (R2-1, R2-2) in short. `doc/design_review.rst` holds each in full, with the run that closed
-it.
+The table gives every finding of the design review (DR-1 to DR-10, L1 to L10), of the second
+review (R2-1, R2-2) and of the saturation status of release 1.1 (R3-1 to R3-8) in short.
+`doc/design_review.rst` holds each in full, with the run that closed it.
 
 | Id | Failing case | Answer in the design | Covered by | State |
 |---|---|---|---|---|
@@ -263,6 +275,14 @@ it.
 | L10 | M7 via landings and pass-through hold cells | via stacks where straps cross; hold cells counted | sign-off `grid`; hold cell report | closed |
 | R2-1 | A held beat after a clear shifts the next run | beats taken only in a run; generator reset after an abort | bench `pause` | closed |
 | R2-2 | Clear during a stalled pause undefined | clear acts as a pause, then aborts to idle | bench `pause` | closed |
+| R3-1 | N5 and N10, N4 and N9 clamp together in the saturation case | a pulse per point; cases that clamp N1, N5, N6 or N10 alone, and all but N4 | bench `saturation`; unit benches | closed |
+| R3-2 | A bubble with stale data sets a point | pulses gated by the stage valid bit | every bench run at done | closed |
+| R3-3 | The last run's points read in the next run | a start request clears SAT_POINTS, as clear while idle and `rst_n` do | bench `saturation` | closed |
+| R3-4 | Clear in a stalled sweep (R2-2) with points set | clear takes effect at idle; a resume before it keeps the points | bench `pause` | closed |
+| R3-5 | A host reads SAT_POINTS after the clamped beat | bit set one cycle after the clamp, at least 2 cycles before the beat | bench `saturation` | closed |
+| R3-6 | A read during a run undefined | points clamped so far; exact while issue is stopped | bench `saturation`, `pause` | closed |
+| R3-7 | STATUS bit 5 and SAT_POINTS disagree | bit 5 decoded from SAT_POINTS in the read's cycle | bench `saturation`, `pause`; unit bench | closed |
+| R3-8 | A write to the newly mapped 0x040 | read-only, PSLVERR and no effect | bench `apb`, `saturation`; unit bench | closed |
 
 ## 9. RTL freeze
 
