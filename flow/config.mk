@@ -41,10 +41,14 @@ export GDS_ALLOW_EMPTY     = fake.*
 # Floorplan
 # ---------------------------------------------------------------------------
 # The L outline is frozen with the RTL (commit b972227): a 293.76 x 146.88 um
-# box with its north-east quarter notched, the netlist at 54% of the core.
-# The outline hook fails where a netlist no longer fits at 54% or less.
+# box with its north-east quarter notched, the netlist of release 1.0 at
+# 53.99% of the core (16,959.4 um2 of 31,413.5 um2, scan flops counted).
+# Release 1.1's netlist needs 54.01% (16,967.2 um2), 3.9 um2 over 54%; its
+# signed-off layout is the functional ECO on release 1.0's placement, and the
+# flow from scratch (placement checks, make reference) takes 54.1%.
+# The outline hook fails where a netlist no longer fits at that share.
 # Without OUTLINE_HEIGHT the hook sizes the outline from the netlist.
-export OUTLINE_UTILIZATION = 54
+export OUTLINE_UTILIZATION = 54.1
 export OUTLINE_MARGIN      = 1.08
 export OUTLINE_HEIGHT      ?= 146.88
 

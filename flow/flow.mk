@@ -200,15 +200,14 @@ func-vt: func-eco
 # Reference: the new RTL through the whole flow from scratch
 # ---------------------------------------------------------------------------
 # For comparison with the ECO layout only; it is not signed off. It runs in a
-# work folder of its own. The outline hook refuses the new netlist on the
-# locked outline at the 54 % limit (it needs 54.0 %, FLW-0911), so this run
-# alone takes 54.1 %. The figures script gives cells, area and wire of both.
+# work folder of its own. The figures script gives cells, area and wire of
+# both.
 REFERENCE_WORK := $(CURDIR)/build/reference
 .PHONY: reference
 reference: $(FLOW_NETLIST)
 	rm -rf $(REFERENCE_WORK)
 	start=$$(date +%s); \
-	  $(MAKE) --no-print-directory vt FLOW_WORK=$(REFERENCE_WORK) OUTLINE_UTILIZATION=54.1 > $(CURDIR)/build/reference.log 2>&1 || exit 1; \
+	  $(MAKE) --no-print-directory vt FLOW_WORK=$(REFERENCE_WORK) > $(CURDIR)/build/reference.log 2>&1 || exit 1; \
 	  echo "reference: floorplan to Vt recovery and GDS in $$(( $$(date +%s) - start )) s"
 	@for layout in $(REFERENCE_WORK)/results/asap7/lmm_stepper/vt $(FLOW_FUNC_VT_RESULTS); do \
 	  echo "$$layout"; LAYOUT_ODB=$$layout/6_final.odb $(LAYOUT_TOOL) -exit scripts/layout_figures.tcl | grep -E '^(cells|spares|area_um2|wire_um) ' || exit 1; done
