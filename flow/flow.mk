@@ -249,6 +249,13 @@ layout-picture: place
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_PICTURE=$(CURDIR)/doc/layout.png \
 	  $(FLOW_VIEW) flow/picture.tcl
 
+# The picture of the signed-off layout, spare cells marked, as the README
+# shows it; this target runs no stage.
+.PHONY: layout-picture-final
+layout-picture-final:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_SIGNOFF_RESULTS)/6_final.def LAYOUT_PICTURE=$(CURDIR)/doc/layout.png \
+	  $(FLOW_VIEW) flow/picture.tcl
+
 early-place: place
 	signoff run signoff/lmm_stepper.toml --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_WORK)/signoff.early
 
