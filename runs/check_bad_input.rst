@@ -452,3 +452,31 @@ of the database, with the other steps of the trial before the call::
 The database itself refuses to move a locked instance (``ODB-0359``), which is why the wrapper
 unlocks the cell before it moves it. The check of the procedure compares every existing
 instance's place, orientation and status, so it also catches a placer that changes a status.
+
+Functional ECO checks on bad inputs
+===================================
+
+The ECO's check by simulation (``eco::check_patch`` in ``flow/eco_patch.tcl``) compares a
+layout with the new synthesized netlist at every endpoint on 4,096 random patterns. On run 37's
+final database it finds 0 of 18,638 endpoints that differ. On release 1.0's final database,
+which lacks the change, it finds 17::
+
+    check by simulation on .../release_1.0/start/6_final.odb: 18638 endpoints compared, 17 differ:
+    {register u_update_corrector.operand_saturated_out$_SDFF_PP0_/D (missing)} ...
+
+The frozen layout's exception list (``make frozen-except``) holds the ``[frozen]`` list of the
+configuration to the ECO's cell report. With one removed cell deleted from a copy of the
+configuration::
+
+    frozen_except: FAIL: 1 removed cells not listed (u_regs._1120_), 0 listed cells not removed ()
+
+The layout check and the scan trace count spare flops apart from the chains. On a copy of run
+37's final DEF in which the chained flop ``u_sched.sat_points[0]`` is renamed ``spare_bad_flop``::
+
+    FAIL chains: 15930 flops on 8 chains, 90 spare flops, 2 faults {-1 scan flops on no chain} {spare flop spare_bad_flop is on chain 3}
+
+    trace_chains: FAULT: spare flop spare_bad_flop is on chain 3
+    trace_chains: FAULT: chain 3 position 2001 holds spare_bad_flop in the netlist and u_sched.sat_points[0]$_SDFF_PP0_ in the stitch report
+    trace_chains: FAIL, 2 faults
+
+(The layout check's line then still read "spare flops on none"; it now reads "spare flops".)

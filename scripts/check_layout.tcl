@@ -639,7 +639,7 @@ if { $stage ne "floorplan" } {
       lappend chain_faults "spare flop [$inst getName] is on chain $visits([$inst getName])"
     }
   }
-  check chains [expr {[llength $chain_faults] == 0}] "$chained flops on $chain_count chains, [llength $spare_flops] spare flops on none, [llength $chain_faults] faults [lrange $chain_faults 0 3]"
+  check chains [expr {[llength $chain_faults] == 0}] "$chained flops on $chain_count chains, [llength $spare_flops] spare flops, [llength $chain_faults] faults [lrange $chain_faults 0 3]"
 
   # scan_en reaches its loads through a buffer tree
   set tree    [list [[$block findBTerm scan_en] getNet]]
