@@ -259,23 +259,55 @@ proc eco::evaluate { master_name input_values } {
 # ---------------------------------------------------------------------------
 # Leaf values
 # ---------------------------------------------------------------------------
+# Uniform random leaves make many functions of this datapath near constant:
+# a sum of random words leaves the 24-bit range on almost every pattern,
+# so its saturation detect reads 1 nearly always, and an address compare of
+# ten bits reads 0. Such nets then match each other by chance. The patterns
+# therefore come in five classes, in blocks of 64: leaves uniform, and
+# leaves that are 1 with a chance of 1/8, 7/8, 1/32 and 31/32. Sparse and
+# dense leaves make small positive and negative words, whose sums stay in
+# range, and draw the low register addresses often.
 proc eco::setup_patterns { bits seed } {
   variable mask
+  variable class_masks
   set ::eco::bits $bits
   set mask [expr {(1 << $bits) - 1}]
+  set class_masks {0 0 0 0 0}
+  for {set pattern 0} {$pattern < $bits} {incr pattern} {
+    set class [expr {($pattern / 64) % 5}]
+    lset class_masks $class [expr {[lindex $class_masks $class] | (1 << $pattern)}]
+  }
   expr {srand($seed)}
+}
+
+# A word rotated by a number of patterns: its bits are other draws
+proc eco::rotate { value shift } {
+  set bits $::eco::bits
+  return [expr {(($value << $shift) | ($value >> ($bits - $shift))) & $::eco::mask}]
 }
 
 proc eco::leaf { key } {
   variable leaf_values
+  variable class_masks
   if { [dict exists $leaf_values $key] } {
     return [dict get $leaf_values $key]
   }
-  set value 0
+  set uniform 0
   for {set chunk 0} {$chunk < $::eco::bits} {incr chunk 30} {
-    set value [expr {($value << 30) | int(rand() * 1073741824)}]
+    set uniform [expr {($uniform << 30) | int(rand() * 1073741824)}]
   }
-  set value [expr {$value & $::eco::mask}]
+  set uniform [expr {$uniform & $::eco::mask}]
+  set r1 [eco::rotate $uniform 997]
+  set r2 [eco::rotate $uniform 1511]
+  set r3 [eco::rotate $uniform 2029]
+  set r4 [eco::rotate $uniform 2549]
+  set r5 [eco::rotate $uniform 3079]
+  set sparse  [expr {$r1 & $r2 & $r3}]
+  set dense   [expr {$r1 | $r2 | $r3}]
+  set rare    [expr {$sparse & $r4 & $r5}]
+  set common  [expr {$dense | $r4 | $r5}]
+  lassign $class_masks m0 m1 m2 m3 m4
+  set value [expr {($uniform & $m0) | ($sparse & $m1) | ($dense & $m2) | ($rare & $m3) | ($common & $m4)}]
   dict set leaf_values $key $value
   return $value
 }

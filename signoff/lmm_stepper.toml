@@ -54,8 +54,6 @@ except = [
   "u_regs._1404_",
   "u_regs._1423_",
   "u_regs._1424_",
-  "u_regs._1429_",
-  "u_regs._1432_",
   "u_regs._1436_",
   "u_regs._1437_",
   "u_regs._1438_",
@@ -98,7 +96,6 @@ except = [
   "u_regs._1527_",
   "u_regs._1528_",
   "u_regs._1529_",
-  "u_regs._1530_",
   "u_regs._1531_",
   "u_regs._1532_",
   "u_regs._1533_",
