@@ -759,6 +759,11 @@ proc eco::connect { inst_name pin net_name } {
   dict set touched $net_name 1
 }
 
+# A residue of a signature modulo the prime 2^61 - 1, the key of the tables
+proc eco::signature_key { value } {
+  return [expr {$value % 2305843009213693951}]
+}
+
 # The database nets of each signature, a gate's output before a buffer's
 proc eco::index_signatures { } {
   variable graph_old
@@ -785,13 +790,20 @@ proc eco::index_signatures { } {
       continue
     }
     set complement [expr {$value ^ $::eco::mask}]
-    if { ![info exists by_signature($value)] || ($by_signature($value,buffered) && !$buffered) } {
-      set by_signature($value) $net
-      set by_signature($value,buffered) $buffered
+    # Arrays are keyed by a residue of the signature, since the decimal
+    # text of a wide word costs time of its square; the value is compared
+    # in full on each look-up.
+    set key [eco::signature_key $value]
+    set complement_key [eco::signature_key $complement]
+    if { ![info exists by_signature($key)] || ($by_signature($key,buffered) && !$buffered) } {
+      set by_signature($key) $net
+      set by_signature($key,value) $value
+      set by_signature($key,buffered) $buffered
     }
-    if { ![info exists by_complement($complement)] || ($by_complement($complement,buffered) && !$buffered) } {
-      set by_complement($complement) $net
-      set by_complement($complement,buffered) $buffered
+    if { ![info exists by_complement($complement_key)] || ($by_complement($complement_key,buffered) && !$buffered) } {
+      set by_complement($complement_key) $net
+      set by_complement($complement_key,value) $complement
+      set by_complement($complement_key,buffered) $buffered
     }
   }
 }
@@ -839,16 +851,17 @@ proc eco::realize { net } {
   }
   if { $kind eq "comb" && ![dict exists $reached $net] } {
     set value [dict get $signature_new $net]
-    if { [info exists by_signature($value)] } {
+    set key [eco::signature_key $value]
+    if { [info exists by_signature($key)] && $by_signature($key,value) == $value } {
       incr matched_count
-      set realized($net) $by_signature($value)
+      set realized($net) $by_signature($key)
       return $realized($net)
     }
-    if { [info exists by_complement($value)] } {
+    if { [info exists by_complement($key)] && $by_complement($key,value) == $value } {
       incr inverted_count
       set gate [eco::next_gate_name]
       eco::new_inst INVx1_ASAP7_75t_R $gate
-      eco::connect $gate A $by_complement($value)
+      eco::connect $gate A $by_complement($key)
       set out [eco::new_net]
       eco::connect $gate Y $out
       set realized($net) $out

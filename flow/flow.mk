@@ -175,7 +175,7 @@ $(RELEASE_1_0_START)/6_final.odb:
 FLOW_FUNC_ECO_RESULTS := $(FLOW_WORK)/results/asap7/lmm_stepper/func_eco
 FLOW_FUNC_VT_RESULTS  := $(FLOW_WORK)/results/asap7/lmm_stepper/func_vt
 FLOW_SIGNOFF_RESULTS  := $(FLOW_FUNC_VT_RESULTS)
-ECO_PATCH_BITS        ?= 4096
+ECO_PATCH_BITS        ?= 32768
 
 .PHONY: func-eco func-vt
 func-eco: release-1.0 flow-netlist

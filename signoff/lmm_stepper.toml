@@ -96,6 +96,7 @@ except = [
   "u_regs._1527_",
   "u_regs._1528_",
   "u_regs._1529_",
+  "u_regs._1530_",
   "u_regs._1531_",
   "u_regs._1532_",
   "u_regs._1533_",
