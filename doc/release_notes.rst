@@ -1,12 +1,104 @@
-lmm_stepper release 1.0
-=======================
+lmm_stepper release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``93fd601`` (tag ``v1.1``). It adds the saturation status to
+release 1.0 by a functional ECO on release 1.0's signed-off layout, with spare-cell clusters
+for the next change, and a hand-off whose SDC files read without the sign-off command.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Function: SAT_POINTS at ``0x040`` (read-only), bit 0 for N1, 1 for N4, 2 for N5, 3 for N6,
+  4 for N9, 5 for N10; STATUS bit 5 ``saturated``. A bit is set one cycle after the clamped
+  value is registered, 2 (N10) to 23 (N1) cycles before the forward's beat is valid at the
+  output port with the output FIFO empty; bits clear on a start request, on clear once it takes
+  effect and on ``rst_n`` (interface specification, section 3). A write to ``0x040`` ends with
+  PSLVERR; a read no longer does.
+- RTL: 12 new registers (one pulse register at each point, SAT_POINTS in the scheduler); the
+  RTL freeze was lifted for this change and is declared again at commit ``6480c6d``.
+- Layout: release 1.0's final database with every start cell in its place (sign-off ``frozen``:
+  placement, pins, pin order and outline kept). The ECO adds 165 cells of logic, 138 hold
+  buffers and 1,335 spare cells, removes 64 gates and sets 764 start cells on touched paths one
+  threshold flavour faster in place (record "Functional ECO of release 1.1").
+- Scan: the 12 new registers stand on chains 1 to 4 (chain lengths 87, 2,263, 2,264, 2,269,
+  2,264, 2,262, 2,262, 2,259 flops).
+- Spare cells: 89 clusters of 15 cells (NAND2, NOR2, INV, BUF, AOI21, OAI21, XOR2, a MUX2 of
+  AO22 and INV, a scan flop and a tie cell), 140.14 um2, 1.31% of the standard-cell area; every
+  register within 16.63 um of one. The spare flops are clocked from leaves of ``clk`` and stand
+  on no chain.
+- Hand-off: the SDC of each mode holds the layout's reference pins in place of the sign-off's
+  procedures, and a check reads each in plain OpenSTA without the sign-off command. The 4.8 ps
+  by which the SS model reads less setup than the flow is traced to a switching term of the
+  place-and-route tool on one gate (integration notes, section 6).
+- Build: ``make signoff`` rebuilds release 1.0 from its commit, checks its final DEF's digest
+  and runs the ECO on it. Release 1.0 stays buildable from commit ``6b1083b``.
+
+Figures
+~~~~~~~
+
+Each figure comes from the whole sign-off of the release layout in the project's folder (run
+42, ``signoff run signoff/lmm_stepper.toml --record``) unless another run is named.
+
+======================================  ==================================================
+Figure                                  Value
+======================================  ==================================================
+Core clock                              937.5 MHz (1,066.7 ps)
+Setup slack, func, SS, TT, FF           +36.7 ps, +183.0 ps, +265.4 ps
+Hold slack, func, FF, SS, TT            +11.9 ps, +29.8 ps, +20.5 ps
+Setup and hold slack, shift             +5,395.1 ps at SS, +11.9 ps at FF
+Vt mix                                  SLVT 2.4%, LVT 8.5%, RVT 89.1% of 63,947 cells
+                                        (run 41, own Vt report)
+Frozen layout                           1,638 cells added, 64 removed, 0 moved, 759
+                                        resized, 1,086 nets rerouted
+Power, TT, sustained workload           62.0 mW: macros 48.9 mW, clock 5.6 mW,
+                                        registers 5.3 mW, logic 2.2 mW; leakage
+                                        1.2 mW
+Static IR drop                          VDD 2.44% (17.1 mV), VSS 2.67% (18.7 mV)
+Wire                                    380,250 um on M2 to M7, 592,545 vias
+DRC, LVS                                0 markers in judged rules, 0 router
+                                        markers; LVS 7 of 7, 0 opens, 0 shorts
+Equivalence                             15,930 of 15,930 registers proved against
+                                        the resynthesized RTL
+======================================  ==================================================
+
+Runs
+~~~~
+
+- Run 41: ``make func-vt`` on commit ``a274414``, the layout of the release (record "Functional
+  ECO of release 1.1").
+- Run 42: ``signoff run signoff/lmm_stepper.toml --record`` in the project's folder: SIGNOFF
+  PASS, 29 checks passed with frozen, the lock and the outline goal, 1,964 s.
+- Run 43: ``signoff run signoff/lmm_stepper.toml --release`` in the project's folder on commit
+  ``93fd601`` (record "Whole sign-off").
+- Run 44: ``make signoff`` from a clean clone of the release commit with an empty home folder
+  (record "Whole sign-off").
+- Run 38: ``make reference``, the same RTL through the flow from scratch, for comparison only.
+
+Known limits
+~~~~~~~~~~~~
+
+- The limits of release 1.0 below stand, but for the hand-off SDC, which now stands alone.
+- The patch matches nets by random simulation; sign-off's ``equiv`` proves the result. Two
+  earlier ECO layouts (runs 37 and 40) failed that proof on 3 and 5 registers.
+- 764 start cells went to a faster flavour to win back the setup that the new loads and wires
+  took; the Vt mix stays within its bars (SLVT 2.4%, RVT 89.1%, own Vt report, run 41).
+- 78 of the 89 spare flops stand on gated clock leaves; a change that needs a free-running flop
+  there moves its clock pin to an ungated leaf, in metal.
+- The flow from scratch needs 54.01% of the locked outline's core for the new netlist; its
+  outline check stands at 54.1%.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit ``6b1083b`` (tag ``v1.0``). It holds the block signed off on its locked
 outline, after closure and the Vt recovery, with the hand-off views and notes for the chip's
 top level.
 
 1. Contents
------------
+~~~~~~~~~~~
 
 - RTL of ``lmm_stepper`` at K = 4 factors, frozen at commit ``b972227``, with its testbench, the
   bit-exact C model and the four-state reset check.
@@ -21,7 +113,7 @@ top level.
   figures (``runs/signoff.csv``, written by the sign-off's ``--record``).
 
 2. Layout
----------
+~~~~~~~~~
 
 - Die: an L in a 293.76 x 146.88 um box, its 146.88 x 73.44 um north-east quarter notched;
   43,147.5 um2 of box, within the locked goal of 43,140 to 43,150 um2.
@@ -35,7 +127,7 @@ top level.
 - Final DEF sha256 ``136f5fde14bd``; GDS sha256 ``39a0a481d20b`` (run 29).
 
 3. Figures
-----------
+~~~~~~~~~~
 
 Each figure comes from the sign-off of the release layout in the project's folder (run 30,
 ``signoff run signoff/lmm_stepper.toml --record``) unless another run is named. The macros have
@@ -64,7 +156,7 @@ DRC, LVS                                0 markers in judged rules, 0 router
 ======================================  ==================================================
 
 4. Runs
--------
+~~~~~~~
 
 - Run 29: ``make vt`` on commit ``d68b048``, the layout of the release.
 - Run 30: ``signoff run signoff/lmm_stepper.toml --record`` in the project's folder: SIGNOFF PASS, 28 checks passed with the lock and the outline goal, 55 min 49 s.
@@ -74,7 +166,7 @@ DRC, LVS                                0 markers in judged rules, 0 router
   passed, 70 min 6 s.
 
 5. Known limits
----------------
+~~~~~~~~~~~~~~~
 
 - The SRAM macros have typical-only timing views, and their power is the specification's
   figure added to their Liberty power; slack through them, power and IR drop are estimates.

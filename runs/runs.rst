@@ -47,6 +47,17 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 29    vt          +35.0     0.0        10.6       14 tracks     0      10,787.1    Vt recovery
 30    signoff     +36.5     not read   11.6       14 tracks     0      10,787.1    Whole sign-off
 31    signoff     +36.5     not read   11.6       14 tracks     0      10,787.1    Whole sign-off
+32    signoff     +36.5     not read   11.6       14 tracks     0      10,787.1    Whole sign-off
+33    func_vt     +34.98    0.0        10.49      not read      0      not read    Functional ECO
+34    func_vt     +34.98    0.0        10.57      not read      0      not read    Functional ECO
+35    func_vt     +34.27    0.0        not read   not read      0      not read    Functional ECO
+36    func_vt     +34.43    0.0        not read   not read      0      not read    Functional ECO
+37    func_vt     +34.98    0.0        10.98      not read      0      10,946.9    Functional ECO
+38    vt          +35.04    0.0        12.95      not read      0      10,783.1    Functional ECO
+39    signoff     +37.0     not read   11.9       not read      0      10,946.9    Functional ECO
+40    func_vt     +35.15    0.0        not read   not read      0      not read    Functional ECO
+41    func_vt     +35.15    0.0        10.97      not read      0      10,949.8    Functional ECO
+42    signoff     +36.7     not read   11.9       not read      0      10,949.8    Whole sign-off
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -152,4 +163,18 @@ run 30 with ``--record`` (SIGNOFF PASS, 28 checks passed), run 31 with ``--relea
 PASS, 29 checks passed, the record among them) on commit ``6b1083b``, release 1.0. Their slacks
 are the sign-off command's: setup in the functional mode at SS, hold at FF (record "Whole
 sign-off").
+
+Run 32 is ``make signoff`` in a clean clone of commit ``6b1083b`` (record "Whole sign-off").
+
+Runs 33 to 41 are the functional ECO of release 1.1 on release 1.0's final database (record
+"Functional ECO of release 1.1"): the ``func_eco`` variant patches the logic, adds the spare
+cells and repairs the touched paths, and the ``func_vt`` variant recovers the Vt of the new
+cells; each row gives the flow's final report on ``func_vt``, whose area counts the 1,335
+spare cells of runs 35 to 41 (140.1 um2). The incremental routes had no marker; the global
+route's overflow was not read. Run 38 is ``make reference``, the same netlist through the whole
+flow from scratch in a work folder of its own, at 54.1% outline check. Run 39, the whole
+sign-off of run 37 with ``--record``, failed equiv, rtl, gatesim, power and ir on 3 registers
+that the patch got wrong; its slacks are the sign-off's. Run 40 failed sign-off's equiv on 5
+registers. Run 41 (commit ``a274414``) is the layout of release 1.1, and run 42 its whole
+sign-off with ``--record`` in the project's folder.
 
