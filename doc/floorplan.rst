@@ -8,9 +8,11 @@ holds each placed design to it.
 
 .. image:: layout.png
 
-The picture shows the final layout of section 8, after the ECO, with the power grid, the signal
-wires and the physical-only cells hidden. The hatched boxes are the soft blockages of section
-2.4. It is made by ``flow/picture.tcl`` on the final DEF of the ECO variant.
+The picture shows the final layout of run 41, the released layout of section 9, with the
+power grid, the signal wires and the physical-only cells hidden. The spare-cell clusters of
+section 8 are the magenta marks, and the hatched boxes are the soft blockages of section 2.4. ``make
+layout-picture-final`` draws it with ``flow/picture.tcl`` on the final DEF of the ``func_vt``
+variant.
 
 1. Outline
 ----------
@@ -45,7 +47,8 @@ of 0.54 um, for which that sum is at most 54% of ``A_core``. With the step of 0.
 both arms hold whole rows (0.27 um) and both widths whole sites (0.054 um). Once the outline is
 frozen, ``OUTLINE_HEIGHT`` in ``flow/config.mk`` fixes it.
 
-The table gives the sizing figures of the netlist of section 8.
+The outline was sized from release 1.0's netlist and then frozen. The table gives its sizing
+figures.
 
 ===============================  ==============  ===================================
 Quantity                         Value           Source
@@ -66,6 +69,10 @@ The margin of four rows leaves room between the die edge and the first row for t
 wires to turn onto the tracks. A ``DFFHQNx1`` takes 0.292 um2 and the ``SDFHx1`` that replaces
 it 0.365 um2. Summed as synthesized, the flops gave an outline of 284.04 x 142.02 um, on which
 placement started from 57.8% of the core (run record "Outline and scan chain ends").
+
+The netlist of release 1.1 (54,717 cells, 15,930 registers) sums to 16,967.2 um2 by the same
+rule, 54.01% of the locked core and 3.9 um2 over 54%. The outline stays as locked, and release
+1.1's layout is the functional ECO on release 1.0's placement (section 8).
 
 2. Macros
 ---------
@@ -114,7 +121,7 @@ access point on any macro pin (run record "Macro pin access"). Each x lies on th
 from the channel; a via onto a stub comes too close to the macro's own M4 supply stripes
 (run record "Trial route"). Rows are cut 2 um around every macro (``MACRO_ROWS_HALO_X`` and
 ``_Y``), so no cell stands within 2 um of a macro. The table gives the positions in the final
-DEF of section 8, in um from the die origin.
+DEF of section 9, in um from the die origin.
 
 ====  ==================  ======  =========================  ====================
 Name  Master              Orient  Lower left                 Channel on pin face
@@ -248,12 +255,13 @@ apart from 10.5 um above the south edge, so the 73.44 um south-east arm holds tw
 and 12.9 um from its edges. Within a row VDD bumps (x = 12.5 + 50k um) and VSS bumps
 (x = 37.5 + 50k um) alternate 25 um apart. A bump's 16 um pad lands on every M9 strap of its
 rail that runs under it and feeds it over the pad's height, as points 1.6 um apart. A bump
-whose pad leaves the L feeds nothing. On the final DEF of section 8 this gives 15 VDD bumps on
+whose pad leaves the L feeds nothing. On the final DEF of section 9 this gives 15 VDD bumps on
 270 points and 13 VSS bumps on 180 points, the table that the sign-off configuration holds.
 
-On the final layout of section 8 this feed gives a static drop of 2.44% on VDD and 2.67%
-on VSS against 3% (whole sign-off 5, run 25), an estimate, since the macros' power rests on
-their typical-only views. The grid of 1.6 um M8 straps every 10.8 um gave 2.73% and 2.77% on
+On release 1.1's final layout this feed gives a static drop of 2.44% on VDD and 2.67% on VSS
+against 3% (run 42), as on release 1.0's (run 30, and whole sign-off 5 on run 25), an estimate,
+since the macros' power rests on their typical-only views. The functional ECO keeps the grid and
+the feed points. The grid of 1.6 um M8 straps every 10.8 um gave 2.73% and 2.77% on
 run 20 with the same feed points, and 2.91% and 2.80% on run 18. The first feed, one point a
 bump, gave 4.25% and 6.20% on run 14 (run record "IR feed points"). The grid passes the
 connectivity check of every shape and cell on both nets (check ``grid`` of the layout check,
@@ -286,21 +294,27 @@ between two leaves fell from 8,253 to 1,989 (run 27), and the hold cells on scan
 which the ECO and Vt variants take as their chain report (run record "Closure on the locked
 outline").
 
-The table gives the chains of the final DEF of section 8 (run 29, ``make check-final``), with
-the x of each chain's first and last flop.
+The functional ECO of release 1.1 puts each of its 12 new registers into the link of a ``clk``
+chain that it lengthens least, and keeps the order of every other flop and each chain's ends
+(section 8.1). The table gives the chains of the final DEF of section 9 (run 41, the layout
+check of ``make check-final``), with the x of each chain's first and last flop and release 1.0's
+length (run 29).
 
-=====  ========  =====  ================================
-Chain  Domain    Flops  Ends (x from the west edge, um)
-=====  ========  =====  ================================
-0      apb_pclk  87     11.0 and 12.3
-1      clk       2,262  45.8 and 69.6
-2      clk       2,262  16.0 and 35.9
-3      clk       2,262  1.9 and 1.9
-4      clk       2,262  1.2 and 1.2
-5      clk       2,262  2.2 and 2.2
-6      clk       2,262  3.2 and 4.3
-7      clk       2,259  7.7 and 7.9
-=====  ========  =====  ================================
+=====  ========  =====  ===========  ================================
+Chain  Domain    Flops  Release 1.0  Ends (x from the west edge, um)
+=====  ========  =====  ===========  ================================
+0      apb_pclk  87     87           11.0 and 12.3
+1      clk       2,263  2,262        45.8 and 69.6
+2      clk       2,264  2,262        16.0 and 35.9
+3      clk       2,269  2,262        1.9 and 1.9
+4      clk       2,264  2,262        1.2 and 1.2
+5      clk       2,262  2,262        2.2 and 2.2
+6      clk       2,262  2,262        3.2 and 4.3
+7      clk       2,259  2,259        7.7 and 7.9
+=====  ========  =====  ===========  ================================
+
+Chain 3 takes the six SAT_POINTS flops, which stand beside the register file's window flops.
+The 89 spare flops are on no chain (section 8.3).
 
 The x is that of the flop's west edge, as the layout check reads it. Chain 1's band is the
 top one, beside the loading macros, and its westmost flops stand in the channel between C and
@@ -308,7 +322,7 @@ D. Every end lies within the layout check's 0.34 ``W`` (99.9 um) of the west edg
 walk's first and last sub-rows set the ends, chains 1 and 7 ended 114.0 and 112.8 um from it
 on this outline (run record "Outline and scan chain ends"). On the placement of run 19 the
 layout check found the ``scan_en`` tree at 1,034 repeaters over 17,257 pins, with at most 64
-loads on a net.
+loads on a net, and on the final DEF of run 41 at 1,623 repeaters over 17,269 pins.
 
 6. Clock tree
 -------------
@@ -324,12 +338,14 @@ SRAM inputs' hold binds. The repair hook then sets ``clock_tree_built``, reads t
 constraints again so the port budgets take their reference pins, and repairs setup and hold
 before legalizing.
 
-On the final layout of section 8, extracted, the core clock's tree has 1,506 buffers and
-inverters and reaches the registers in 386.2 to 422.0 ps at SS and 190.5 to 214.9 ps at FF.
-The SRAM clocks come 60.2 to 138.9 ps ahead of the registers' mean at FF, loading macro 0 the
-earliest, whose nearer nodes all come too late. No hold cell sits on an SRAM input, and their
-worst hold slack at FF is 60.4 ps, an estimate on the macros' typical-only views (run record
-"Layout reports").
+On the final layout of section 9, extracted, the core clock's tree has 1,537 buffers and
+inverters and reaches its 15,932 registers, the 89 spare flops among them, in 394.1 to 418.5 ps
+at SS and 193.3 to 213.1 ps at FF (run 41, the clock report of ``make clock-report``). The SRAM
+clocks come 59.4 to 136.2 ps ahead of the registers' mean at FF, loading macro 0 the earliest,
+whose nearer nodes all come too late. No hold cell sits on an SRAM input, and their worst hold
+slack at FF is 38.1 ps, on the write mask of state macro 4, an estimate on the macros'
+typical-only views (run 41, the hold cell report of ``make hold-cells``). The functional ECO adds
+no clock buffer. Its new registers and the spare flops take leaves of this tree (section 8.3).
 
 7. ECO and Vt recovery
 ----------------------
@@ -349,47 +365,219 @@ record "Closure on the locked outline").
 ``flow/vt_recovery.tcl`` (``make vt``) then takes the ECO's routed database into the flow's
 ``vt`` variant and swaps LVT and SLVT cells, registers among them and clock cells excepted, to
 the slowest flavour of the same footprint whose paths keep 35 ps of setup at SS and 10 ps of
-hold. It checks every net's wire and every cell's place unchanged and runs the router's check.
-Sign-off, the hand-off views and the layout reports take the ``vt`` variant's final stage (run
-record "Vt recovery on the routed database").
+hold. It checks every net's wire and every cell's place unchanged and runs the router's check
+(run record "Vt recovery on the routed database"). In release 1.0, sign-off, the hand-off views
+and the layout reports take the ``vt`` variant's final stage. In release 1.1 they take the final
+stage of the ``func_vt`` variant (section 8).
 
-8. Results
+8. Functional ECO and spare cells
+---------------------------------
+
+8.1 What the ECO keeps and adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the saturation status (SAT_POINTS and STATUS bit 5) to release 1.0's frozen
+layout as a functional ECO, not as a new layout. ``make release-1.0`` rebuilds release 1.0's
+final database from its commit and checks it against the released digest. ``make func-eco``
+runs ``flow/eco_function.tcl`` on a copy of it with the netlist of release 1.1, and ``make
+func-vt`` recovers the Vt mix of the ECO's new cells (run record "Functional ECO of release 1.1
+on release 1.0's layout", sections 2 and 3).
+
+The ECO keeps these parts of release 1.0's layout:
+
+* The outline, the rows, the macros and their keep-outs, the soft blockages and every pin.
+* The place, orientation and footprint of every start cell but the 64 removed gates. The start
+  cells are locked while the new cells are legalized, and the stage stops if one moves.
+* The power grid and its feed points.
+* The clock tree. Its 1,554 buffers and inverters keep their masters and places in the
+  placement that sign-off's frozen check compares (run 42), and the new registers and the spare
+  flops take existing leaves.
+* The scan chains' order and ends, with the 12 new flops put into links (section 5).
+* The wires of every net whose pins do not change. Only the changed nets and those of the
+  repair are routed again.
+
+Sign-off's frozen check holds the layout to release 1.0's final DEF: no change of placement,
+pins, pin order or outline beyond the 64 listed removals, and 1,638 cells added, 64 removed, 759
+resized, 0 moved and 1,086 nets routed again (run 42). The table gives what the ECO adds (run
+41, the ECO's ``eco_cells.tsv``).
+
+==================================  ======  ============================================================
+Addition                            Cells   Purpose
+==================================  ======  ============================================================
+Logic patch                         165     12 registers and 153 gates of the new function; 64 gates
+                                            of the read-data mux that nothing reads are removed
+Repair of the touched paths         138     138 hold buffers at a 12.5 ps margin at FF; the setup
+                                            repair at a 35 ps margin at SS resizes 10 cells and adds
+                                            none
+Spare cells                         1,335   89 clusters for later changes in metal alone (section 8.2)
+Faster flavours                     764     start cells swapped in place to the faster flavour of the
+                                            same footprint, counted as resized, not added
+==================================  ======  ============================================================
+
+The ECO's list holds 764 start cells swapped to a faster flavour; sign-off's frozen check counts
+759 cells whose master differs from release 1.0's. The difference was not traced.
+
+Each new cell starts at the mean of its neighbours' centres and is legalized with every start
+cell locked. Legalization moved 3 of the new cells over 12 rows, the farthest 7.9 um. The new
+registers take the leaf and the scan enable of a near register with the same clock, one new
+register a leaf at most, and none takes one of the 567 leaves that clock a register with little
+slack (section 8.3).
+
+8.2 Spare-cell clusters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spare_cells.tcl`` places the clusters as the ECO's stage calls it. Its cluster points
+lie on a checkerboard lattice of pitch ``p = 13.0 um``: the points ``(i, j) p`` with ``i + j``
+even. The lattice's Manhattan covering radius is ``p`` itself, with half the points of a square
+grid of the same radius. A point that falls on a macro, its 2 um halo, a soft blockage or the
+notch moves to the nearest free site within ``p / 2``, or is dropped. A register still farther
+than the reach less 2 um from every cluster then gets a cluster of its own, farthest first.
+
+The reach is 20 um of Manhattan distance from a register's cell centre to the centre of the
+nearest spare cell. Routing runs in x and y, so that distance is the least wire that a change
+needs between the two. A point of the core lies at most ``p`` = 13.0 um from a lattice point,
+and a cluster spans at most 3.89 x 5.67 um. Where no point had to move, the nearest spare cell
+therefore lies at most about 13.0 + (3.89 + 5.67) / 2 = 17.8 um from any register, inside the
+reach. The clusters of the gaps cover the registers near points that moved, by up to ``p / 2``.
+The table gives the clusters of release 1.1's final DEF (run 41, the script of ``make
+spare-report``).
+
+=======================================  ===============================================
+Figure                                   Value
+=======================================  ===============================================
+Clusters                                 89, 88 on the lattice and 1 in a gap
+Cells                                    1,335, 15 a cluster
+Area                                     140.14 um2, 1.57 um2 a cluster
+Share of the standard-cell area          1.31% of 10,678.0 um2 (spares, taps, fill and
+                                         decap left out)
+Farthest register from a spare cell      16.63 um, ``u_carry_weight_c.gen_stage[3].data[12]``
+Registers farther than 20 um             0 of 15,930
+Cluster extent                           at most 3.89 um wide and 5.67 um high
+Spares moved by legalization             0.000 um
+=======================================  ===============================================
+
+The table gives the contents of a cluster. Every cell is RVT, and none is an ``xp`` or ``x1p``
+cell or ``DFFHQx4``, which the flow bars.
+
+============  ===========================  =====
+Member        Master                       Count
+============  ===========================  =====
+Tie cell      ``TIELOx1_ASAP7_75t_R``      1
+NAND2         ``NAND2x1_ASAP7_75t_R``      2
+NOR2          ``NOR2x1_ASAP7_75t_R``       2
+Inverter      ``INVx1_ASAP7_75t_R``        2
+Buffer        ``BUFx2_ASAP7_75t_R``        2
+AOI21         ``AOI21x1_ASAP7_75t_R``      1
+OAI21         ``OAI21x1_ASAP7_75t_R``      1
+XOR2          ``XOR2x1_ASAP7_75t_R``       1
+MUX2 gate     ``AO22x1_ASAP7_75t_R``       1
+MUX2 select   ``INVx1_ASAP7_75t_R``        1
+Scan flop     ``SDFHx1_ASAP7_75t_R``       1
+============  ===========================  =====
+
+The kit has no MUX2 cell, so an AO22 with an inverter on its select serves:
+``Y = S & D1 | !S & D0``. The select inverter belongs to the mux, so the cluster's two inverters
+stay free. Every gate input, and D, SI and SE of the flop, is tied to the cluster's TIELO, which
+drives the cluster's 28 input pins. The tie output has no capacitance limit in the library, and
+a constant net has no slew to meet. Every output is open. Names follow ``spare_cNNN_MEMBER``
+(``spare_c007_nand2_1``, net ``spare_c007_tie``). The gates, the tie cell and the tie net are
+dont-touch, so that repairs neither size nor remove them.
+
+Each cell goes to the free site nearest its cluster point, largest cell first, and the new
+cells are then legalized alone, with every other instance locked. The stage compares every
+other instance's place, orientation and status before and after, and stops on any difference.
+On run 41, 66,998 start instances kept their place.
+
+8.3 Clocking of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop takes its clock from a leaf net of the ``clk`` tree that clocks registers, so that
+it sits on the balanced tree at its neighbours' arrival and a change that uses it routes no clock
+wire. A flop with its clock tied would be an unclocked register to timing and to the clock
+trace. The flop is on no chain, so the chains and their order stay as they are, and its D, SI
+and SE are tied low. It is not dont-touch, because a dont-touch flop stops the clock tree
+builder.
+
+The stage takes the nearest leaf that no clock gate precedes where its nearest register clock
+pin lies within 5 um of the flop, and else the nearest leaf, gated or not, with at most two spare
+flops a leaf. On release 1.0's final layout at SS the clock reaches the ungated registers at
+398.6 ps and the gated ones at 404.8 ps on average, and the clock gates' own clock pins at 340.0
+ps, so a leaf of clock gates is no place for a flop. Ungated registers are few, 337 of 15,918 on
+51 of 1,396 leaves: the nearest ungated leaf alone put up to 12 spare flops on one leaf with up
+to 63 um of wire. A spare flop on a gated leaf takes its clock only while that gate is open. A
+change that needs a free-running flop there moves its clock pin to an ungated leaf, which is a
+metal-only change too.
+
+A spare flop loads its leaf. The stage therefore keeps the spare flops off the 567 leaves that
+clock a register with setup slack under 45 ps at SS or hold slack under 17.5 ps at FF on release
+1.0's routed wires. In run 35 spare flops on the multipliers' leaves, up to 47 um from the leaf
+pin, took 0.8 ps from those paths (run record "Functional ECO of release 1.1 on release 1.0's
+layout", section 4). On run 41 the 89 spare flops stand on 85 leaves, 78 of them behind a clock
+gate, at most 47.31 um from the leaf's pin. The worst clock slew at TT is 33.3 ps, at the clock
+pin of ``spare_c000_sdff``, against a limit of 60 ps (run 42). A leaf that also clocks the port
+register behind ``scan_in[1]`` took two spare flops, and that register's clock came 7.4 ps later
+at SS, which moves the timing models' arcs of ``scan_in[1]`` (run record "Hand-off views",
+section 7.3).
+
+9. Results
 ----------
 
-The figures below come from the netlist of ``make synth`` with 54,431 cells and 15,918
-registers (sha256 ``5a5950e9df99``), through the flow of commit ``d68b048`` (runs 27 and 29, the
-same layout up to the Vt recovery) on 8 threads, and from the whole sign-off of that layout in
-the project's folder (run 30). Slacks are at SS (0.63 V, 100 C) for setup and FF for hold, with
-5% derates and 32 ps of setup uncertainty, on extracted wires. Figures through the SRAMs rest on
-their typical-only views and are estimates. The table gives the figures of the final layout.
+The figures below come from the netlist of ``make synth`` for the RTL of release 1.1, with
+54,717 cells and 15,930 registers (sha256 ``b1dce6b5d44a``). The functional ECO and the Vt
+recovery of its new cells put it on release 1.0's final database (run 41, final DEF sha256
+``27fac066cb74``). Release 1.0's layout came from the netlist of 54,431 cells and 15,918
+registers (sha256 ``5a5950e9df99``) through the flow of commit ``d68b048`` on 8 threads (runs 27
+and 29). Sign-off figures come from the whole sign-off of run 41's layout in the project's
+folder (run 42) and, for release 1.0, of run 29's (run 30). Slacks are at SS (0.63 V, 100 C) for
+setup and FF for hold, with 5% derates and 32 ps of setup uncertainty, on extracted wires.
+Figures through the SRAMs rest on their typical-only views and are estimates.
 
-========================================  ===================================
-Figure                                    Value
-========================================  ===================================
-Outline                                   293.76 x 146.88 um L, fixed, 54.0%
-                                          starting
-Utilization after placement               55.2% over the L core (run 27)
-Utilization of the final layout           56.69% over the L core without
-                                          fill and decap (run 29)
-Standard-cell area, taps in               10,787.1 um2 (run 29)
-Global route overflow                     14 gcell edges by one track each,
-                                          all with free tracks (run 27)
-Detailed route                            376,536 um, 0 markers
-Setup WNS and TNS, flow                   +35.0 ps, 0.0 ps (run 29)
-Hold WNS, flow                            +10.6 ps (run 29)
-Setup and hold WNS, sign-off              +36.5 ps at SS, +11.6 ps at FF
-SLVT and RVT share of cells               1.9% and 89.6%
-Registers behind a clock gate             97.8%
-Hold cells                                2,420, none on an SRAM input, 1,122
-                                          on scan inputs
-Static IR drop, VDD and VSS               2.44% and 2.67%, estimates
-Whole sign-off (run 30)                   SIGNOFF PASS, 28 checks passed,
-                                          lock and outline goal among them
-========================================  ===================================
+Run 42 gave SIGNOFF PASS, with 29 checks passed, the frozen layout check against release 1.0's
+final DEF and the equivalence of all 15,930 registers among them. The earlier ECO layouts of
+runs 37 and 40 failed that equivalence check on 3 and 5 registers (run record "Functional ECO
+of release 1.1 on release 1.0's layout", section 4).
 
-The flow's slacks are those of its final report. The run records hold the rest: "Whole
-sign-off" (runs 30 to 32 and the own checks), "Closure on the locked outline" (runs 23, 26 and
-27), "Vt recovery on the routed database" (runs 28 and 29), "Routing overflow" (runs 14 to 23,
-and the grid of commit ``1b3c94a``), "Outline and scan chain ends" (runs 19 and 20), "K = 4
-first pass" (runs 14 and 17), "First whole sign-off", "Whole sign-off of the first full pass",
-"IR feed points", "ECO on the routed database" (runs 18 and 20) and "Layout reports".
+The table gives the figures of the final layouts of both releases.
+
+========================================  ===================================  ===================================
+Figure                                    Release 1.1                          Release 1.0
+========================================  ===================================  ===================================
+Outline                                   293.76 x 146.88 um L, fixed          the same, sized at 54.0% starting
+Utilization after placement               55.2% over the L core (run 27),      55.2% (run 27)
+                                          kept by the ECO
+Utilization of the final layout           57.21% over the L core without fill  56.69% (run 29)
+                                          and decap (run 41)
+Standard cells                            63,947, 1,335 spares among them      62,373 (run 29)
+                                          (run 41)
+Standard-cell area, taps in               10,949.8 um2 (run 41)                10,787.1 um2 (run 29)
+Spare cells                               89 clusters, 140.14 um2, every       none
+                                          register within 16.63 um (run 41)
+Global route overflow                     not counted again by the ECO         14 gcell edges by one track each,
+                                                                               all with free tracks (run 27)
+Detailed route                            380,250 um, 0 violations (run 42)    376,536 um, 0 markers (run 30)
+Setup WNS and TNS, flow                   +35.15 ps, 0.0 ps (run 41)           +35.0 ps, 0.0 ps (run 29)
+Hold WNS, flow                            +10.97 ps (run 41)                   +10.6 ps (run 29)
+Setup and hold WNS, sign-off              +36.7 ps at SS, +11.9 ps at FF       +36.5 ps at SS, +11.6 ps at FF
+                                          (run 42)                             (run 30)
+SLVT and RVT share of cells               2.4% and 89.1% (run 41)              1.9% and 89.6% (run 29)
+Registers behind a clock gate             97.7% of 16,019, spare flops         97.8% of 15,918 (run 29)
+                                          counted (run 41)
+Hold cells                                2,558, none on an SRAM input,        2,420, none on an SRAM input,
+                                          1,160 on scan inputs (run 41)        1,122 on scan inputs (run 29)
+Power at TT, sign-off                     61.95 mW, an estimate (run 42)       61.87 mW, an estimate (run 30)
+Static IR drop, VDD and VSS               2.44% and 2.67%, estimates           2.44% and 2.67%, estimates
+                                          (run 42)                             (run 30)
+Whole sign-off                            SIGNOFF PASS, 29 checks passed,      SIGNOFF PASS, 28 checks passed,
+                                          lock, frozen and outline goal        lock and outline goal among them
+                                          among them (run 42)                  (run 30)
+========================================  ===================================  ===================================
+
+The flow's slacks are those of its final report. The layout figures of run 41 come from the
+layout check and the layout reports on its final DEF and SPEF, and the spare figures from the
+spare report. The run records hold the rest: "Functional ECO of release 1.1 on release 1.0's
+layout" (runs 33 to 41), "Hand-off views", "Whole sign-off" (runs 30 to 32 and the own checks),
+"Closure on the locked outline" (runs 23, 26 and 27), "Vt recovery on the routed database" (runs
+28 and 29), "Routing overflow" (runs 14 to 23, and the grid of commit ``1b3c94a``), "Outline and
+scan chain ends" (runs 19 and 20), "K = 4 first pass" (runs 14 and 17), "First whole sign-off",
+"Whole sign-off of the first full pass", "IR feed points", "ECO on the routed database" (runs 18
+and 20) and "Layout reports".

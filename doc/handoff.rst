@@ -8,55 +8,70 @@ normals generator, and it holds nine SRAM macros. The block runs on a 937.5 MHz 
 leave on a 64-bit AXI4-Stream at the south edge. These notes give what the chip's top level needs
 to place, supply, time and test the block.
 
-These notes describe release 1.0, commit ``6b1083b`` (tag ``v1.0``). Its layout is run 29: the
-final database of the flow's ``vt`` variant on commit ``d68b048``, made by the flow, an ECO that
-changed no cell and the Vt recovery stage at 35 ps of setup margin (final DEF sha256
-``136f5fde14bd``, GDS ``39a0a481d20b``).
+These notes describe release 1.1. It adds the saturation status (SAT_POINTS at ``0x040`` and
+STATUS bit 5, the interface specification, sections 3 and 3.1) to release 1.0 as a functional
+ECO on release 1.0's final database. The ports, pins, outline, macros, power grid and clock tree
+of release 1.0 stay as they were, and so does the place of every cell that release 1.0 holds.
+The layout of release 1.1 is run 41, the final database of the flow's ``func_vt`` variant.
+``make release-1.0`` rebuilds release 1.0's layout (run 29, commit ``6b1083b``, tag ``v1.0``) and
+checks it by digest, ``make func-eco`` patches the netlist of the RTL of commit ``6480c6d`` into
+it and adds the spare cells, and ``make func-vt`` recovers the Vt mix of the new cells (record
+"Functional ECO of release 1.1 on release 1.0's layout", sections 2 and 3). Run 41's final DEF
+has sha256 ``27fac066cb74``, its database ``8a2f7347ab23`` and its GDS ``c062e0397827``. A
+clean clone of commit ``a274414``, the ECO's sources as the release commit holds them, rebuilt
+release 1.0's layout, checked it by digest and then made the same final DEF and database, by
+sha256, in 480 s. Section 8 lists what differs from release 1.0.
 
-Each figure names the run that gave it. Sign-off figures come from run 30, ``signoff run
-signoff/lmm_stepper.toml --record -j 4`` in the project's folder on the layout of run 29. It
-gave SIGNOFF PASS with 28 checks passed, the lock and the goals among them, in 3,349 s; commit
-``6b1083b`` holds the figures that it recorded. The views and their checks come from the run
-record "Hand-off views". Its run made them with ``make handoff`` and the scripts of commit
-``e222784`` from the rebuild of release 1.0, whose final DEF and database are run 29's files
-byte for byte. Where a figure is that of run 29's own views, it says so. The project's own
-checks (``make`` targets) ran on the same layout. Figures of earlier runs are
-named with their run. Figures through the SRAM macros rest on their typical-only views and are
-estimates.
+Release 1.1 is signed off. Run 42, ``signoff run signoff/lmm_stepper.toml --record -j 4`` in
+the project's folder on run 41's layout, gave SIGNOFF PASS in 1,964 s: 29 checks passed, and
+antenna, rebuilt, levels, faults and record do not apply. Sign-off figures below are run 42's.
+The earlier ECO layouts failed sign-off's comparison of the final netlist: run 37 on 3 registers
+(run 39) and run 40 on 5, because the stage's random patterns left a few nets of the patch near
+constant, so that other nets of the layout matched them (record "Functional ECO of release 1.1
+on release 1.0's layout", section 4).
+
+The views and their checks come from the run record "Hand-off views", whose run made them with
+``make handoff`` from run 41's final database and GDS. The layout check and the layout reports
+(the scripts of ``make check-final``, ``make clock-gating``, ``make hold-cells``, ``make
+clock-report`` and ``make spare-report``) and the scan flush (the steps of ``make scan-flush``)
+read run 41's final DEF and SPEF. Figures of release 1.0 are named as such, with the run of its
+layout (29) or of its sign-off (30). Figures through the SRAM macros rest on their typical-only
+views and are estimates.
 
 1. Views
 --------
 
-``make handoff`` writes the views of the signed-off layout into ``build/handoff/``. That layout
-is the final stage of the flow's ``vt`` variant, after the ECO and the Vt recovery.
-``HANDOFF_RESULTS=FOLDER`` on the command line takes the final stage of another results folder.
-A stamp of the database's and the GDS's sha256 makes every view anew when they change. Each
-view is written and checked in ``build/handoff_work/`` and copied only when its check has
-passed. ``make signoff`` makes the views too, after the Vt recovery and before the sign-off
-command. The views include the supply pins on the M9 straps (section 5.1) and the Liberty model
-at TT beside SS and FF. On release 1.0's layout the target took 119.8 s, with 4 threads in each
-layout run and OpenSTA session and one run at a time (record "Hand-off views", section 1).
+``make handoff`` writes the views of the layout that sign-off judges into ``build/handoff/``.
+That layout is the final stage of the flow's ``func_vt`` variant, after the functional ECO and
+the Vt recovery of its new cells. ``HANDOFF_RESULTS=FOLDER`` on the command line takes the
+final stage of another results folder. A stamp of the database's and the GDS's sha256 makes
+every view anew when they change. Each view is written and checked in ``build/handoff_work/`` and copied only
+when its check has passed. ``make signoff`` makes the views too, after the Vt recovery and before
+the sign-off command. The views include the supply pins on the M9 straps (section 5.1) and the
+Liberty model at TT beside SS and FF. On release 1.1's layout the target took about 115 s, with
+4 threads in each layout run and OpenSTA session and one run at a time, while run 42 ran on the
+same machine. On release 1.0's layout it took 119.8 s (record "Hand-off views", section 1).
 
-The table gives each view, how it is made and what its check read on release 1.0's layout
+The table gives each view, how it is made and what its check read on release 1.1's layout
 (record "Hand-off views", sections 2 and 5).
 
 ==========================  ================================  ======================================
-View                        Made by                           Check on release 1.0's layout
+View                        Made by                           Check on release 1.1's layout
 ==========================  ================================  ======================================
 ``lmm_stepper.gds``         copy of the final GDS             equal to it byte for byte, sha256
-                                                              ``86ca497607b0`` (run 29's
-                                                              ``39a0a481d20b`` differs in its time
-                                                              stamps alone)
+                                                              ``c062e0397827``
 ``lmm_stepper.lef``         abstract of the final database,   SIZE 293.76 x 146.88 um, the die box;
                             obstructions cut to the L and     237 pins for the 235 signal ports and
                             clear of the pin shapes, none on  VDD and VSS; all pins inside the L; no
                             Pad                               obstruction in the notch; M1 to M9
-                                                              covered over the L
+                                                              covered over the L; byte for byte
+                                                              release 1.0's LEF
 ``lmm_stepper.v``           netlist of the final database     links from the SS Liberty alone, no
-                            less 88,586 taps, fill and decap  black box; 62,382 instances, the 9
-                            cells (22 masters)                macros among them; 235 ports
+                            less 87,973 taps, fill and decap  black box; 63,956 instances, the 9
+                            cells (22 masters)                macros and the 1,335 spare cells among
+                                                              them; 235 ports
 ``lmm_stepper_SS.spef``     extraction with the kit's rules,  read back twice; each driver with a
-                            one layout run a corner, also     load annotated; 66,805 nets, 60.77 pF
+                            one layout run a corner, also     load annotated; 67,133 nets, 61.43 pF
                             ``_TT.spef`` and ``_FF.spef``
 ``lmm_stepper_SS.lib``      timing model on the corner's      235 pins; ``clk`` and ``apb_pclk``
                             SPEF, one layout run a corner:    with pulse-width checks; 121 inputs
@@ -72,8 +87,8 @@ View                        Made by                           Check on release 1
 ``lmm_stepper_shift.sdc``   the same, ``sdc_mode`` set to     read on the netlist: both clocks
                             shift                             10,000 ps; read by plain OpenSTA as
                                                               the func file
-``lmm_stepper_vt_mix.txt``  Vt-mix report of the final stage  passed: SLVT 1.9% and RVT 89.6% of
-                                                              62,373 cells
+``lmm_stepper_vt_mix.txt``  Vt-mix report of the final stage  passed: SLVT 2.4% and RVT 89.1% of
+                                                              63,947 cells
 ==========================  ================================  ======================================
 
 Each corner's model is written in a separate layout run, because with two corners loaded the
@@ -83,13 +98,12 @@ arc, and the top's driver would count it a second time. ``apb_paddr[1:0]``, whic
 cell, and ``scan_en``, which the functional mode holds at 0, have no arcs.
 
 The kit's extraction rules hold one model, and each corner's run extracts with the same model,
-so no corner has RC of its own. The three SPEF files hold the same 66,805 nets. Each net has the
-same total capacitance in the three files, but for one net at TT, which differs in the sixth
-digit. 226 of the SS file's 2,459,530 lines differ from TT, in 82 nets, and 1,181 differ from
-FF, in 102 nets. A net's ground capacitance differs by at most 4 ppm and its resistance by at
-most 0.3%. Each corner's file is byte for byte the same in run 29's views and in the record's
-run, so the differences follow the libraries of each corner's run and are no spread from run to
-run (record "Hand-off views", section 2).
+so no corner has RC of its own. The three SPEF files hold the same 67,133 nets, and each net has
+the same total capacitance in the three. 224 of the SS file's 2,488,201 lines differ from TT, in
+82 nets, and 1,176 differ from FF, in 101 nets. A net's ground capacitance differs by at most
+4 ppm and its resistance by at most 0.3%. On release 1.0's layout each corner's file came out
+byte for byte the same in two runs, so the differences follow the libraries of each corner's run
+and are no spread from run to run (record "Hand-off views", section 2).
 
 2. Pins
 -------
@@ -100,9 +114,10 @@ run (record "Hand-off views", section 2).
 Each signal pin stands on the edge that the specification gives its interface (the
 specification, section 9). The table gives the edges of the final layout, with the count of
 input and output pins, their layers and their span (the floorplan document, section 3, run 25).
-The LEF of run 29 is byte for byte that of run 24, with the same outline and pins (record
-"Hand-off views", section 3). The notch's west edge lies at x = 146.88 um and its south edge at
-y = 73.44 um.
+The functional ECO moves no pin, and sign-off's frozen check finds no change of pins or pin order
+against release 1.0's final DEF (run 42). The LEF of run 41 is byte for byte that of release 1.0
+(run 29) and of the trial on run 24, with the same outline and pins (record "Hand-off views",
+section 3). The notch's west edge lies at x = 146.88 um and its south edge at y = 73.44 um.
 
 ============  ====================================  ===  ===  ======  =====================
 Edge          Ports                                 In   Out  Layers  Span
@@ -122,10 +137,10 @@ South         ``m_axis_fwd_tdata[63:0]``,           1    66   M5, M7  x = 222.6 
 
 The pins of an edge alternate between its two layers, each on a track of its layer. The LEF
 holds the signal pins on M4 (68), M5 (50), M6 (68) and M7 (49) (record "Hand-off views",
-section 3, run 29). The pins on the notch edges stand 0.2 um back from them, which is the
+section 3, run 41). The pins on the notch edges stand 0.2 um back from them, which is the
 router's spacing to the notch. The pins on the west and south edges touch the die edge. Inside
-the block signals route on M2 to M7, and M8 and M9 carry power and ground only (``make
-check-final`` on run 29's final DEF).
+the block signals route on M2 to M7, and M8 and M9 carry power and ground only (layout check on
+run 41's final DEF).
 
 2.2 Budgets
 ~~~~~~~~~~~
@@ -148,9 +163,9 @@ APB ports, ``apb_presetn`` among them     ``apb_pclk``  1,800 ps                
 ========================================  ============  ===========================  ========
 
 The specification gives no budget to the reset and scan pins, so they take 40% of their clock's
-period. In shift all ports take 4,000 ps, 40% of the 10,000 ps shift period. On run 30 all
-ports met their budgets, and the registers on port paths lay within 14.9 ps of the mean clock
-arrival (the port skew). The budgets assume that the top clocks the registers of the
+period. In shift all ports take 4,000 ps, 40% of the 10,000 ps shift period. On run 42 all
+ports met their budgets, and the registers on port paths lay within 14.7 ps of the mean
+clock arrival (the port skew). The budgets assume that the top clocks the registers of the
 generator and of the payoff engine in step with the mean register arrival of the block (section
 3.1).
 
@@ -161,7 +176,7 @@ register clock pin nearest the mean arrival at SS, TT and FF together, and every
 clock counts from it: ``set_input_delay -clock clk -reference_pin [get_pins {PIN}]``. The timer
 then counts each budget from that pin's own early or late arrival at the corner that it times,
 with its derates, as the sign-off does. The files also set ``set_propagated_clock [all_clocks]``,
-which the reference pins need. The table gives the pins of release 1.0's layout, from the
+which the reference pins need. The table gives the pins of release 1.1's layout, from the
 hand-off's arrival run on the hand-off SPEF (record "Hand-off views", section 4). A header
 comment in each file gives the means and the pin's arrivals at each corner, and the database's
 sha256.
@@ -169,23 +184,25 @@ sha256.
 ============  =======================================  ===================================
 Clock         Reference pin                            Pin's middle less the mean
 ============  =======================================  ===================================
-``clk``       ``select_fields[85]$_DFFE_PP_/CLK``      +0.03 ps SS, -0.01 ps TT, -0.03 ps FF
-``apb_pclk``  ``u_apb.req_wdata[22]$_DFFE_PP_/CLK``    +0.03 ps SS, +0.02 ps TT, -0.09 ps FF
+``clk``       ``select_fields[87]$_DFFE_PP_/CLK``      -0.06 ps SS, -0.07 ps TT, -0.07 ps FF
+``apb_pclk``  ``u_apb.req_wdata[22]$_DFFE_PP_/CLK``    +0.03 ps SS, +0.01 ps TT, -0.09 ps FF
 ============  =======================================  ===================================
 
 The pins are registers of that layout's netlist. ``make handoff`` picks them anew on each
-layout, and a file read with another layout's netlist fails at its reference pins.
+layout. A file serves only with the netlist of its own layout, because another layout's netlist
+may lack its pins or hold them away from the mean. Release 1.0's files named
+``select_fields[85]$_DFFE_PP_/CLK`` for ``clk``.
 
-The block's worst setup path in the func mode is a port path (run 30, section 6). It starts at
+The block's worst setup path in the func mode is a port path (run 42, section 6). It starts at
 ``m_axis_fwd_tready``, an input of the ``m_axis_fwd_*`` group, whose input delay of 530 ps counts
 from the mean clock arrival at the registers. It ends on the enables of the clock gates of
-``u_fwd_out``, the worst ``u_fwd_out.clockgate$_178/ENA`` with +36.5 ps at SS. The block's logic
-on that path takes what the 1,066.667 ps period leaves after the 530 ps budget, 536.7 ps, less
-the 32 ps setup uncertainty and the gate's setup time. The gates take their clock on leaf nets
-of the tree, above the registers that they gate, so the capture edge at a gate comes before the
-mean register arrival from which the budget counts (sign-off's setup report of run 30, func
-mode, SS). The payoff engine must drive ``m_axis_fwd_tready`` within its 530 ps budget. Any
-delay over the budget comes off the 36.5 ps.
+``u_fwd_out``, the worst ``u_fwd_out.clockgate$_178/ENA`` with +36.7 ps at SS. The block's
+logic on that path takes what the 1,066.667 ps period leaves after the 530 ps budget, 536.7 ps,
+less the 32 ps setup uncertainty and the gate's setup time. The gates take their clock on leaf
+nets of the tree, above the registers that they gate, so the capture edge at a gate comes before
+the mean register arrival from which the budget counts. The payoff engine must drive
+``m_axis_fwd_tready`` within its 530 ps budget. Any delay over the budget comes off the
+36.7 ps.
 
 2.3 Notch
 ~~~~~~~~~
@@ -193,9 +210,9 @@ delay over the budget comes off the 36.5 ps.
 The notch holds the normal-number generator that drives the normals stream (the specification,
 section 9). It spans x = 146.88 to 293.76 um and y = 73.44 to 146.88 um. No cell, row, pin or
 supply wire of the block lies in it, the power grid's straps end at its edges, and the LEF
-blocks no layer over it (record "Hand-off views", section 5, on release 1.0's layout, and ``make
-check-final`` on run 29). Both normals spans start at the inner corner, next to the block's
-front end.
+blocks no layer over it (record "Hand-off views", section 5, and the layout check on run 41).
+No spare cell stands in it (the floorplan document, section 8.2). Both normals spans start at
+the inner corner, next to the block's front end.
 
 3. Clocks and resets
 --------------------
@@ -227,27 +244,34 @@ timing models at zero input slew, earliest to latest.
 =======================================  =================  ================  =================  ========
 Figure                                   SS                 TT                FF                 Run
 =======================================  =================  ================  =================  ========
-``clk``, mean arrival at the registers   381.9 ps           277.4 ps          220.7 ps           30
-``apb_pclk``, mean at the registers      109.8 ps           not recorded      59.5 ps            30
-``clk``, mean, hand-off SDC              374.8 ps           271.8 ps          215.8 ps           hand-off
+``clk``, mean arrival at the registers   382.6 ps           277.5 ps          220.5 ps           42
+``apb_pclk``, mean at the registers      109.8 ps           77.5 ps           59.5 ps            42
+``clk``, mean, hand-off SDC              376.3 ps           272.7 ps          216.3 ps           hand-off
 ``apb_pclk``, mean, hand-off SDC         108.6 ps           76.7 ps           59.0 ps            hand-off
-``clk``, skew at the registers           24.4 ps            not recorded      17.9 ps            29
-``clk``, arrival range, clock report     392.5 to 416.9 ps  not recorded      192.4 to 210.3 ps  29
-``clk``, insertion in the model          57.9 to 327.8 ps   46.0 to 253.6 ps  38.3 to 215.0 ps   29
-``apb_pclk``, insertion in the model     74.4 to 90.7 ps    55.2 to 65.2 ps   44.0 to 51.7 ps    29
-``clk``, minimum period in the model     1,036.4 ps         734.4 ps          572.0 ps           29
-``apb_pclk``, minimum period             585.7 ps           429.5 ps          342.4 ps           29
+``clk``, skew at the registers           24.4 ps            not recorded      19.8 ps            41
+``clk``, arrival range, clock report     394.1 to 418.5 ps  not recorded      193.3 to 213.1 ps  41
+``clk``, insertion in the model          58.5 to 327.9 ps   46.4 to 255.2 ps  38.7 to 218.2 ps   hand-off
+``apb_pclk``, insertion in the model     74.4 to 90.7 ps    55.2 to 65.2 ps   44.0 to 51.8 ps    hand-off
+``clk``, minimum period in the model     1,036.4 ps         741.0 ps          584.4 ps           hand-off
+``apb_pclk``, minimum period             585.8 ps           429.5 ps          342.4 ps           hand-off
 =======================================  =================  ================  =================  ========
 
-The run 30 figures are sign-off's. The hand-off rows are those of the arrival run of the record
-"Hand-off views" (section 4) on the hand-off SPEF, which the hand-off SDC files quote. They lie
-7.1 ps (SS) and 4.9 ps (FF) below sign-off's, which extracts afresh. The difference was not
-traced. The skews and arrival ranges come from the clock report (``make clock-report``) on run
-29's final DEF, the model figures from the record "Hand-off views", section 7, where the
-record's models repeat them. The clock report reads a mean ``clk`` arrival of 404.7 ps at SS
-and 199.7 ps at FF, on the flow's extraction; the budgets count from sign-off's mean. Sign-off's
-clock check gives 25.0 ps of ``clk`` skew, 14.9 ps of port skew and 28.9 ps of clock slew at TT
-(run 30).
+The run 42 figures are sign-off's. The hand-off rows are those of the views' own runs on the
+hand-off SPEF (record "Hand-off views", sections 4 and 7.1), which the hand-off SDC files quote
+and the models carry. The SDC means lie 6.3 ps (SS) and 4.2 ps (FF) below sign-off's,
+which extracts afresh. The difference was not traced. The skews and arrival ranges come from
+the clock report on run 41's final DEF and SPEF. It counts the 15,932 registers on ``clk``, the
+89 spare flops among them, and reads a mean ``clk`` arrival of 406.4 ps at SS and 200.2 ps at
+FF on the flow's extraction. The budgets count from sign-off's mean. Sign-off's clock check
+gives 24.8 ps of ``clk`` skew, 14.7 ps of port skew and 33.3 ps of clock slew at TT
+(run 42), the worst slew at the clock pin of the spare flop ``spare_c000_sdff``. The ``clk``
+minimum periods of the TT and FF models lie 6.6 and 12.3 ps over release 1.0's, because the
+new register ``u_update_corrector.operand_saturated_out`` ends the worst register path at TT
+and FF (section 8).
+
+The 89 spare flops take their clock from leaves of the ``clk`` tree, at most two a leaf, on 85
+leaves (the floorplan document, section 8.3). On a leaf that also clocks a port register they
+shift that register's clock, and the timing models' arcs with it (section 8).
 
 3.2 Resets
 ~~~~~~~~~~
@@ -265,12 +289,12 @@ specification, section 4.2).
 ===================  ==========================================================================
 Reset                Effect
 ===================  ==========================================================================
-``rst_n``            The run is lost and the core registers take their reset values. Both ends
-                     of the APB handshake are held in reset. Both streams hold ``tready`` and
-                     ``tvalid`` low from the third ``clk`` edge after the pin falls. An APB
-                     access during the reset, or up to 5 ``apb_pclk`` cycles after it ends,
-                     completes with PSLVERR and no effect. An access that starts 6 or more
-                     ``apb_pclk`` cycles after ``rst_n`` rises is served.
+``rst_n``            The run is lost and the core registers take their reset values, SAT_POINTS
+                     among them. Both ends of the APB handshake are held in reset. Both streams
+                     hold ``tready`` and ``tvalid`` low from the third ``clk`` edge after the pin
+                     falls. An APB access during the reset, or up to 5 ``apb_pclk`` cycles after
+                     it ends, completes with PSLVERR and no effect. An access that starts 6 or
+                     more ``apb_pclk`` cycles after ``rst_n`` rises is served.
 ``apb_presetn``      The APB slave and both ends of the handshake are held in reset. The core
                      and its run continue unchanged. ``pready`` is low from the third
                      ``apb_pclk`` edge after the pin falls until the reset ends.
@@ -306,9 +330,12 @@ Exception                                From                To            Func 
 ``set_case_analysis 0``                  port ``scan_en``    none          applied       not applied
 =======================================  ==================  ============  ============  ===========
 
-The bound from ``apb_presetn`` is its pin budget plus one core period. On run 30, 510 of the
-86,003 timed endpoints lie under the 6 exceptions. Sign-off counts 82 crossings, and its 8
-crossing items pass.
+The bound from ``apb_presetn`` is its pin budget plus one core period. On run 42, 510 of the
+86,063 timed endpoints lie under the 6 exceptions. Sign-off counts 82 crossings, and
+its 8 crossing items pass. A read of SAT_POINTS crosses as every register read does: the core
+samples it into its read-data register, which the acknowledge's handshake carries into the
+``apb_pclk`` domain under the first bound of the table, and ``apb_prdata`` leaves from the APB
+slave's own registers.
 
 The timing models leave out the exceptions that end on a clock (``-to``), so the bounds above
 are not in them (record "Hand-off views", section 8). The crossings inside the block are closed
@@ -319,8 +346,8 @@ A top that times the block by its models gives these two pins the bounds of the 
 ps for ``rst_n`` and 2,866.667 ps for ``apb_presetn`` in func. A top that times the block flat,
 from its netlist and SPEF, reads ``build/handoff/lmm_stepper_func.sdc`` and
 ``lmm_stepper_shift.sdc`` for the block. They need nothing beyond the views and the kit's
-Liberty, and they propagate the clocks themselves. It must not place the two clocks in asynchronous clock
-groups, which would remove the bounds inside the block.
+Liberty, and they propagate the clocks themselves. It must not place the two clocks in
+asynchronous clock groups, which would remove the bounds inside the block.
 
 4. Scan
 -------
@@ -328,40 +355,44 @@ groups, which would remove the bounds inside the block.
 4.1 Chains
 ~~~~~~~~~~
 
-All flip-flops are scan flip-flops, and the 15,918 stand on 8 chains of one clock domain each
-(``make check-final`` on run 29's final DEF). The chains are stitched by location after the first
-global placement. After the clock tree, ``flow/scan_reorder.tcl`` orders the flops between each
-chain's first and last flop along the tree's leaves: it groups them by the leaf net at their
-clock pin, walks the groups as a serpentine over their centres and each group nearest first, so
-that neighbours on a chain share a clock leaf. A chain keeps its flops and its two ends, so the
-chain lengths are those of the stitch. On run 27 the order cut the scan links between two leaves
-from 8,253 to 1,989 (record "Closure on the locked outline", section 6); runs 28 and 29 keep run
-27's cell places and wires. The order of the final layout is in
-``build/flow/results/asap7/lmm_stepper/vt/scan_chains.tsv``.
+All functional flip-flops are scan flip-flops, and the 15,930 stand on 8 chains of one clock
+domain each (layout check on run 41's final DEF). The 89 spare flops are scan flops on no chain,
+with D, SI and SE tied low (the floorplan document, section 8.3). The chains are stitched by
+location after the first global placement. After the clock tree, ``flow/scan_reorder.tcl``
+orders the flops between each chain's first and last flop along the tree's leaves: it groups
+them by the leaf net at their clock pin, walks the groups as a serpentine over their centres and
+each group nearest first, so that neighbours on a chain share a clock leaf. On run 27 the order
+cut the scan links between two leaves from 8,253 to 1,989 (record "Closure on the locked
+outline", section 6). Release 1.0 keeps run 27's order. The functional ECO puts each of its 12
+new registers into the link of a ``clk`` chain that it lengthens least and keeps every other
+flop's place in its chain and each chain's two ends (record "Functional ECO of release 1.1 on
+release 1.0's layout", section 3). The order of the final layout is in
+``build/flow/results/asap7/lmm_stepper/func_vt/scan_chains.tsv``.
 
-The table gives each chain with its ports, its clock, its length and the x of the left edge of
-its first and last flop on run 29's final DEF (``make check-final``).
+The table gives each chain with its ports, its clock, its length, whether it inverts, and the x
+of the left edge of its first and last flop on run 41's final DEF (layout check and scan flush).
 
 =====  ================================  ============  =====  =======  ==========================
 Chain  Ports                             Clock         Flops  Inverts  Ends, x from the west edge
 =====  ================================  ============  =====  =======  ==========================
 0      ``scan_in[0]``, ``scan_out[0]``   ``apb_pclk``  87     yes      11.0 and 12.3 um
-1      ``scan_in[1]``, ``scan_out[1]``   ``clk``       2,262  no       45.8 and 69.6 um
-2      ``scan_in[2]``, ``scan_out[2]``   ``clk``       2,262  no       16.0 and 35.9 um
-3      ``scan_in[3]``, ``scan_out[3]``   ``clk``       2,262  no       1.9 and 1.9 um
-4      ``scan_in[4]``, ``scan_out[4]``   ``clk``       2,262  no       1.2 and 1.2 um
+1      ``scan_in[1]``, ``scan_out[1]``   ``clk``       2,263  yes      45.8 and 69.6 um
+2      ``scan_in[2]``, ``scan_out[2]``   ``clk``       2,264  no       16.0 and 35.9 um
+3      ``scan_in[3]``, ``scan_out[3]``   ``clk``       2,269  yes      1.9 and 1.9 um
+4      ``scan_in[4]``, ``scan_out[4]``   ``clk``       2,264  no       1.2 and 1.2 um
 5      ``scan_in[5]``, ``scan_out[5]``   ``clk``       2,262  no       2.2 and 2.2 um
 6      ``scan_in[6]``, ``scan_out[6]``   ``clk``       2,262  no       3.2 and 4.3 um
 7      ``scan_in[7]``, ``scan_out[7]``   ``clk``       2,259  yes      7.7 and 7.9 um
 =====  ================================  ============  =====  =======  ==========================
 
 A scan flop shifts ``QN = !SI``, so a chain inverts when its flops and inverters add up to an odd
-count. The Inverts column is that of the record "Scan flush on the routed netlist", section 2,
-on an earlier ECO layout: chains 0 and 7 invert there. The inversions of run 29's chains are not
-recorded. The scan flush on run 29's final netlist passed (section 4.3). Each scan port has a
-separate buffer beside its pin. No chain ends on a synchronizer's first stage.
-``scan_out[c]`` is defined only in a shift, since the last flop of a chain has no reset (the
-interface specification, section 1, note 1).
+count. The Inverts column is the scan flush's chain trace on run 41's final DEF. Chain 1 took one
+new flop, chains 2 and 4 two each and chain 3 seven, so chains 1 and 3 invert in release 1.1 and
+chains 2 and 4 do not. On release 1.0's final DEF (run 29) the same trace finds chains 0 and 7
+inverting and the other six not. The scan flush on run 41's final netlist passed (section 4.3).
+Each scan port has a separate buffer beside its pin. No chain ends on a synchronizer's first
+stage. ``scan_out[c]`` is defined only in a shift, since the last flop of a chain has no reset
+(the interface specification, section 1, note 1).
 
 4.2 Shift clocking and scan_en
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,26 +401,22 @@ In shift both clocks run at 100 MHz (10,000 ps). The shift constraints keep them
 with the crossing bound of 10,000 ps, and each chain holds one domain, so no chain crosses
 between the clocks. The scan flush test ran both clocks in phase (record "Scan flush on the
 routed netlist", section 1). The clock gates take ``scan_en`` as their test enable, so a shift
-clocks all chains. On run 29, 97.8% of the 15,918 registers stand behind 1,325 clock gates
-(``make clock-gating``).
+clocks all chains. On run 41, 97.7% of the 16,019 registers, the 89 spare flops among them,
+stand behind 1,325 clock gates (clock-gating report).
 
 ``scan_en`` is a data input on ``clk``. The func constraints hold it at 0 by case analysis, and
-the top must hold it at 0 in functional operation. In shift its budget is 4,000 ps, as for the other
-ports. The placement's repair builds its buffer tree. The tree's figures are these:
+the top must hold it at 0 in functional operation. In shift its budget is 4,000 ps, as for the
+other ports. The placement's repair builds its buffer tree. The tree's figures are these:
 
-* 1,034 repeaters over 17,257 pins, at most 64 loads on a net, at the placement of run 19 (the
-  floorplan document, section 5).
-* 746 repeaters over 17,258 pins on the final stage of run 20 (record "Layout reports", section
-  4).
-* 1,623 repeaters over 17,257 pins, at most 64 loads on a net, on the final DEF of run 29
-  (``make check-final``).
-* 4 hold cells on the tree on run 29 (``make hold-cells``). On run 27, whose hold cells run 29
-  keeps, 3 lie on branches of the tree and 1 drives the SE pins of four ``u_sched.slot_path``
-  registers (record "Closure on the locked outline", section 5.3).
+* 1,623 repeaters over 17,269 pins, at most 64 loads on a net, on the final DEF of run 41
+  (layout check). Release 1.0 had 1,623 repeaters over 17,257 pins (run 29).
+* 4 hold cells on the tree on run 41 (hold cell report), as on release 1.0. On run 27, whose hold
+  cells release 1.0 keeps, 3 lie on branches of the tree and 1 drives the SE pins of four
+  ``u_sched.slot_path`` registers (record "Closure on the locked outline", section 5.3).
 
-The shift mode met setup with +5,394.7 ps at SS (+5,562.0 ps at TT, +5,636.7 ps at FF) and hold
-with +11.6 ps at FF on run 30. The timing models hold no arc of ``scan_en``, so the top must time
-the shift mode flat, from the netlist, the SPEF and ``lmm_stepper_shift.sdc``.
+The shift mode met setup with +5,395.1 ps at SS (+5,561.9 ps at TT, +5,637.4 ps at FF) and
+hold with +11.9 ps at FF on run 42. The timing models hold no arc of ``scan_en``, so the top
+must time the shift mode flat, from the netlist, the SPEF and ``lmm_stepper_shift.sdc``.
 
 4.3 SRAMs in shift
 ~~~~~~~~~~~~~~~~~~
@@ -399,10 +426,10 @@ macro's chip and write enables and a state macro's read and write enables are he
 therefore neither reads nor writes a macro, and the macros keep their contents. In the project's
 macro models the read data holds while the enables are off. The macros are not on the chains.
 
-On run 29 the scan flush (``make scan-flush``) shifted the 8 chains in 4,549 shifts at 100 MHz
-and left the 9 macros unchanged. In the same test on an earlier ECO layout, each chip, read
-and write enable was 0 at each shift edge (record "Scan flush on the routed netlist", section
-3).
+On run 41 the scan flush (the steps of ``make scan-flush`` on the final DEF) shifted the 8
+chains in 4,563 shifts at 100 MHz and left the 9 macros unchanged. Release 1.0's layout took
+4,549 shifts (run 29). In the same test on an earlier ECO layout, each chip, read and write
+enable was 0 at each shift edge (record "Scan flush on the routed netlist", section 3).
 
 5. Power
 --------
@@ -414,7 +441,7 @@ The block has one supply domain, VDD and VSS. Its supply pins are the straps of 
 layer, M9, which the top joins from above through V9. In the LEF, ``VDD`` is an INOUT pin of USE
 POWER and ``VSS`` one of USE GROUND, with the straps as their shapes, and Pad carries no
 obstruction. The LEF check holds each supply pin's shapes to the database's M9 special wires,
-one for one. The table gives the straps (record "Hand-off views", sections 3 and 5, run 29).
+one for one. The table gives the straps (record "Hand-off views", sections 3 and 5, run 41).
 
 =====  ======  ======  ======  =================  =======================  =====================
 Net    Straps  Width   Pitch   Centres            West arm                 East arm
@@ -433,7 +460,8 @@ the east arm 16 VDD and 17 VSS straps.
 
 The table gives each layer of the grid (the floorplan document, section 4.1, run 25). Runs 26
 to 29 take the same grid, that of commit ``1b3c94a`` (record "Closure on the locked outline",
-section 2). Widths, spacings and pitches are in um.
+section 2), and the functional ECO keeps it unchanged in run 41. Widths, spacings and pitches are
+in um.
 
 =====  ==========  =====  ===========  =====  ==========================================
 Layer  Direction   Width  VDD to VSS   Pitch  Purpose
@@ -463,8 +491,8 @@ floorplan document, section 4.3, run 25):
 * A bump's 16 um pad feeds every M9 strap of its rail under it, at points 1.6 um apart over the
   pad's height.
 * A bump whose pad leaves the L feeds nothing.
-* VDD has 15 bumps on 270 points and VSS 13 bumps on 180 points. Run 30 fed VDD at 270 points
-  and VSS at 180 points.
+* VDD has 15 bumps on 270 points and VSS 13 bumps on 180 points. Run 42 fed VDD at 270 points
+  and VSS at 180 points, as run 30 did on release 1.0's layout.
 
 The bump rows and pitch are not taken from a package drawing (record "IR feed points", section
 4). A top that feeds the straps more sparsely gives the block a larger drop than section 5.5
@@ -473,41 +501,46 @@ gives.
 5.4 Power by part
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's power on run 30 is 61.9 mW (61.87 mW) at TT on the activity of the sustained
-workload. ``make power-split`` (``scripts/power_split.tcl``) split it on the output folder of run
-30 and found that the parts add to the macro figure and the total within 0.05 mW. The table
-gives the split.
+Sign-off's power on run 42 is 62.0 mW (61.95 mW) at TT on the activity of the sustained
+workload, against 61.87 mW on release 1.0 (run 30). ``scripts/power_split.tcl``, the script of
+``make power-split``, split it on the output folder of run 42 and found that the parts add to the
+macro figure and the total within 0.05 mW. The table gives the split, with release 1.0's
+figures of run 30.
 
-================================================  ========  ======================================
-Part                                              Power     Source
-================================================  ========  ======================================
-Macros, Liberty power, 4 ``fakeram_256x128``      10.62 mW  run 30
-Macros, Liberty power, 5 ``fakeregfile_128x64``   25.88 mW  run 30
-Macros, Liberty power of the 9 instances          36.50 mW  run 30
-Macros, the specification's figure                12.40 mW  the specification's limits, 4 x 1.6 mW
-                                                            (256x128) and 5 x 1.2 mW (128x64) at
-                                                            full rate, added to the instances
-Macros in all, sign-off's figure                  48.90 mW  run 30
-Clock network                                     5.55 mW   run 30
-Registers                                         5.28 mW   run 30
-Logic                                             2.15 mW   run 30
-Total, sign-off's figure                          61.87 mW  run 30
-Leakage of all parts, within the parts above      1.19 mW   run 30
-================================================  ========  ======================================
+================================================  ========  ============  ======================================
+Part                                              Run 42    Release 1.0   Source
+                                                            (run 30)
+================================================  ========  ============  ======================================
+Macros, Liberty power, 4 ``fakeram_256x128``      10.62 mW  10.62 mW      sign-off's power by instance
+Macros, Liberty power, 5 ``fakeregfile_128x64``   25.88 mW  25.88 mW      sign-off's power by instance
+Macros, Liberty power of the 9 instances          36.50 mW  36.50 mW      sign-off's power by instance
+Macros, the specification's figure                12.40 mW  12.40 mW      the specification's limits, 4 x 1.6 mW
+                                                                          (256x128) and 5 x 1.2 mW (128x64) at
+                                                                          full rate, added to the instances
+Macros in all, sign-off's figure                  48.90 mW  48.90 mW      sign-off
+Clock network                                     5.57 mW   5.55 mW       sign-off
+Registers                                         5.32 mW   5.28 mW       sign-off
+Logic                                             2.17 mW   2.15 mW       sign-off
+Total, sign-off's figure                          61.95 mW  61.87 mW      sign-off
+Leakage of all parts, within the parts above      1.19 mW   1.19 mW       sign-off
+================================================  ========  ============  ======================================
 
-The specification asks the IR analysis to assume 1.6 mW for each 256x128 macro and 1.2 mW for
-each 128x64 macro at full rate, 12.4 mW in all. The sign-off's macro power holds that figure and
-the macros' own Liberty power, 36.5 mW, together: 48.9 mW. The IR analysis carries the
-sign-off's power, so it carries 36.5 mW more macro power than the specification assumes: at
+The total lies 0.08 mW over release 1.0's, in the clock network, the registers and the logic;
+the macro figures are the same. The 1,335 spare cells draw leakage alone, since their inputs are
+tied, and the spare flops' clock pins load their leaves. The specification asks the IR analysis to assume 1.6 mW for each 256x128 macro and
+1.2 mW for each 128x64 macro at full rate, 12.4 mW in all. The sign-off's macro power holds that
+figure and the macros' own Liberty power, 36.5 mW, together: 48.9 mW. The IR analysis carries
+the sign-off's power, so it carries 36.5 mW more macro power than the specification assumes: at
 0.70 V about 70 mA of macro current against the 18 mA of the specification's figures (run
-30). The Liberty power
-comes from the typical-only views, so the power and the drop are estimates.
+42). The Liberty power comes from the typical-only views, so the power and the drop are
+estimates.
 
 5.5 IR drop by rail
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives the static drop of each rail at TT (0.70 V) with the feed of section 5.3
-(run 30).
+The table gives the static drop of each rail at TT (0.70 V) with the feed of section 5.3 on
+release 1.1's layout (run 42). The functional ECO keeps release 1.0's grid and feed points, and
+the drop is that of release 1.0 (run 30) to 0.1 mV.
 
 =====  ========  ======  ============  =====================  ========================
 Rail   Drop      Share   Limit         Left to the limit      Worst at
@@ -518,77 +551,84 @@ VSS    18.7 mV   2.67%   3% (21 mV)    2.3 mV (0.33 points)   ``u_state.gen_macr
 
 The specification's 3% per rail is divided between the levels of the chip, because their drops
 add. The top's drop from its supply to the block's M9 straps must stay within what the block
-leaves, 0.56 points on VDD and 0.33 points on VSS on run 30.
+leaves, 0.56 points on VDD and 0.33 points on VSS (run 42).
 
 6. Timing
 ---------
 
 The table gives the worst slack of each mode and corner at sign-off, on the sign-off's
-extraction with 5% derates (run 30).
+extraction with 5% derates (run 42).
 
 =====  ======  ============  ============  ============
 Mode   Check   SS            TT            FF
 =====  ======  ============  ============  ============
-func   setup   +36.5 ps      +183.0 ps     +265.1 ps
-func   hold    +27.0 ps      +20.5 ps      +11.6 ps
-shift  setup   +5,394.7 ps   +5,562.0 ps   +5,636.7 ps
-shift  hold    not recorded  not recorded  +11.6 ps
+func   setup   +36.7 ps      +183.0 ps     +265.4 ps
+func   hold    +29.8 ps      +20.5 ps      +11.9 ps
+shift  setup   +5,395.1 ps   +5,561.9 ps   +5,637.4 ps
+shift  hold    +29.8 ps      +20.5 ps      +11.9 ps
 =====  ======  ============  ============  ============
 
 Setup binds at SS on a port path: from ``m_axis_fwd_tready`` to
-``u_fwd_out.clockgate$_178/ENA``, a clock gate's enable, with +36.5 ps, 3.4% of the period. It
-takes the 530 ps input budget of the ``m_axis_fwd_*`` ports (section 2.2). The worst path that
-ends on a register ends on ``u_update_corrector.gen_factor[0].operand[17]/D``, an operand
-register of the corrector's update multiplier, with +39.1 ps. Hold binds at FF on a scan link:
+``u_fwd_out.clockgate$_178/ENA``, a clock gate's enable, with +36.7 ps, 3.4% of the period, as
+on release 1.0 (+36.5 ps, run 30). It takes the 530 ps input budget of the ``m_axis_fwd_*``
+ports (section 2.2). The worst path that ends on a register ends on
+``u_update_corrector.product[0][41]/D``, from ``u_update_corrector.gen_factor[0].partial_low[12]``
+in the corrector's update multiplier, with +40.0 ps. Hold binds at FF on a scan link:
 ``u_update_predictor.product[0][30]/SI`` from ``u_carry_update_p.gen_stage[3].data[180]``, with
-+11.6 ps (run 30).
++11.9 ps (run 42), the link that bound in release 1.0 too (+11.6 ps, run 30). At SS hold binds
+from a loading macro's read data, ``u_ldmem.gen_macro[0].u_ram.u_macro/rd_out[94]``, to
+``u_ldmem.row_half_variance[22]/D``, with +29.8 ps, an estimate on the macros' typical-only
+views.
 
 The table gives the worst slacks that each corner's model run read before it wrote its model, in
-the func mode without the driving cell, on release 1.0's layout (record "Hand-off views",
-section 7.1). These are the place-and-route tool's figures, not sign-off's. Run 29's model runs
-read the same, but +273.6 ps of setup at FF.
+the func mode without the driving cell, on release 1.1's layout (record "Hand-off views",
+section 7.1). These are the place-and-route tool's figures, not sign-off's.
 
 =====  ============  ============  ============
 Check  SS            TT            FF
 =====  ============  ============  ============
-setup  +30.2 ps      +195.7 ps     +273.8 ps
-hold   +34.1 ps      +19.2 ps      +10.6 ps
+setup  +30.2 ps      +195.7 ps     +273.7 ps
+hold   +35.0 ps      +19.1 ps      +11.0 ps
 =====  ============  ============  ============
 
-Plain OpenSTA reads the hand-off files on the netlist and the SS SPEF with +33.1 ps of setup and
-+34.1 ps of hold at SS in func, the setup on ``u_fwd_out.clockgate$_178/ENA`` as at sign-off,
-and +5,392.8 ps and +34.1 ps in shift (record "Hand-off views", section 7.1).
+Plain OpenSTA reads the hand-off files on the netlist and the SS SPEF with +32.8 ps of setup and
++35.0 ps of hold at SS in func, the setup on ``u_fwd_out.clockgate$_178/ENA`` as at sign-off,
+and +5,392.5 ps and +35.0 ps in shift (record "Hand-off views", section 7.1).
 
-On the same layout the flow's final report reads +35.03 ps of setup at SS and +10.57 ps of hold
-at FF on the flow's constraints, where the SS model run reads +30.2 ps. The 4.8 ps come from one
-gate and the mode (record "Hand-off views", section 7.2). The model run's worst path, from
-``u_dwu_predictor.segment_slope[4]`` to ``u_dwu_predictor.interpolation_step[26]/D``, ends on an
-XOR2 (``u_dwu_predictor._2025_``) whose two inputs both come from that register. With
-``scan_en`` held at 0, as the func mode holds it, the place-and-route tool counts a
-multi-input switching term of 7.7 ps on that gate, 8.1 ps after the late derate, and the path
-falls from +38.3 ps to +30.2 ps. With ``scan_en`` free, as the flow's constraints leave it, the
-tool counts no term there, and the flow's worst path is another at +35.03 ps in both modes.
-Parasitics, the corners loaded, the driving cell, the derates and the clock arrival figures
-change neither path. OpenSTA, which the sign-off runs, has no such term and reads +39.1 ps on
-the model run's path. The SS model carries the term in its ``clk`` minimum period, 1,036.4 ps
-against the flow's 1,031.64 ps. Nothing in the views was changed for it.
+On the same layout the flow's final report reads +35.15 ps of setup at SS and +10.97 ps of hold
+at FF on the flow's constraints, where the SS model run reads +30.2 ps. The 4.9 ps come from one
+gate and the mode, as the 4.8 ps on release 1.0 (record "Hand-off views", section 7.2). The
+model run's worst path, from ``u_dwu_predictor.segment_slope[4]`` to
+``u_dwu_predictor.interpolation_step[26]/D``, ends on an XOR2 (``u_dwu_predictor._2025_``) whose
+two inputs both come from that register. With ``scan_en`` held at 0, as the func mode holds it,
+the place-and-route tool counts a multi-input switching term on that gate, 8.1 ps after the
+late derate, and the path falls from +38.3 ps to +30.2 ps. With ``scan_en`` free, as the flow's
+constraints leave it, the tool counts no term there, and the worst path is
+``u_update_corrector.gen_factor[2].partial_low[24]/D`` at +35.15 ps, the flow's figure.
+OpenSTA, which the sign-off runs, has no such term: sign-off reads +46.0 ps on the model run's
+path on its own extraction (run 42). The SS model carries the term in its ``clk`` minimum
+period, 1,036.4 ps against the flow's 1,031.5 ps. Nothing in the views was changed for it.
 
-The setup uncertainty is 32 ps on ``clk``. Beyond it, the Vt recovery keeps 35 ps of setup at SS
-on every path through a cell that it swaps (``VT_RECOVERY_SETUP_MARGIN``), for the top's own
-derates on the block's clock insertion and its extraction and crosstalk on the block's paths
-(record "Vt recovery on the routed database", section 2). Sign-off reads +36.5 ps at SS on run
-30.
+The setup uncertainty is 32 ps on ``clk``. Beyond it, the flow keeps 35 ps of setup at SS on
+every path that its late stages touch, for the top's own derates on the block's clock insertion
+and its extraction and crosstalk on the block's paths: release 1.0's Vt recovery on every path
+through a cell that it swapped (``VT_RECOVERY_SETUP_MARGIN``, record "Vt recovery on the routed
+database", section 2), and in release 1.1 the functional ECO's repair of its touched paths
+(``ECO_FUNCTION_SETUP_MARGIN``) and the Vt recovery of its new cells. Sign-off reads
++36.7 ps at SS on run 42.
 
 The hold uncertainty of 10 ps applies to all hold checks. Beyond it, the flow keeps a hold
-margin of 10 ps at FF (``ECO_HOLD_MARGIN``): the ECO repairs hold to it, because timing at the
-chip's top reads the block's inner hold paths a few ps worse than the block alone (record "ECO
-on the routed database", section 1), and the Vt recovery lets no hold endpoint at SS or FF fall
-below it (record "Vt recovery on the routed database", section 2). Sign-off reads +11.6 ps at FF
-on run 30, so the top keeps 11.6 ps of inner hold margin beyond the uncertainty. The FF model
-run read +10.6 ps on the same layout. The SRAM inputs hold with 38.1 ps at FF, because
-each SRAM clock pin leads the registers' mean arrival by 59.3 to 136.5 ps at FF (run 29, ``make
-hold-cells`` and ``make clock-report``). The port hold checks take minimum delays of 0 ps
-against the mean register arrival.
+margin at FF, because timing at the chip's top reads the block's inner hold paths a few ps worse
+than the block alone (record "ECO on the routed database", section 1). Release 1.0's ECO repairs
+hold to 10 ps (``ECO_HOLD_MARGIN``), and its Vt recovery lets no hold endpoint at SS or FF fall
+below that (record "Vt recovery on the routed database", section 2). The functional ECO repairs
+its touched paths to 12.5 ps (``ECO_FUNCTION_HOLD_MARGIN``), and the data inputs of the registers
+on a leaf that took a new clock pin count as touched (record "Functional ECO of release 1.1 on
+release 1.0's layout", section 3). Sign-off reads +11.9 ps at FF on run 42, so the top keeps
+11.9 ps of inner hold margin beyond the uncertainty. The FF model run read +11.0 ps on
+the same layout. The SRAM inputs hold with 38.1 ps at FF, because each SRAM clock pin leads the
+registers' mean arrival by 59.4 to 136.2 ps at FF (run 41, hold cell report and clock report).
+The port hold checks take minimum delays of 0 ps against the mean register arrival.
 
 7. Open weaknesses and limits
 -----------------------------
@@ -596,18 +636,27 @@ against the mean register arrival.
 The list gives the open weaknesses of the block and the limits of its analysis, each with the
 document or run that shows it.
 
+* The functional ECO's own check by simulation, a test on random patterns, passed on the
+  layouts of runs 37 and 40, which sign-off's comparison of the final netlist then failed on 3
+  and 5 registers. Sign-off's ``equiv`` is the proof of each ECO layout; on run 41 it proves all
+  15,930 registers' next states (run 42, record "Functional ECO of release 1.1 on release 1.0's
+  layout", section 4).
+* Sign-off's RTL comparison proves 15,049 of the 15,930 registers' next states and rests 881
+  of its 49,177 compare points on 20,000 random cycles (``rtl``, run 42).
 * The SRAM macros have typical-only Liberty views, which serve at all corners. Slack through
   the macros, the power and the IR drop are estimates (the README, section 2).
 * The kit's SRAM macros have no layout. The GDS merge leaves the 9 macros as empty cells
   (``GDS_ALLOW_EMPTY``), and DRC and LVS take them as black boxes by their LEF pins (record
   "Whole sign-off", section 7).
-* The DRC deck ran on 90 of the die's 450 windows, a sample that the sign-off draws (run 30).
-* 39,316 DRC markers in 13 rules that stock blocks break too were not judged (run 30).
-* The kit has no antenna rules, so no antenna check ran (run 30).
+* The DRC deck ran on 90 of the die's 450 windows, a sample that the sign-off draws
+  (run 42).
+* 39,610 DRC markers in 13 rules that stock blocks break too were not judged (run 42).
+* The kit has no antenna rules, so no antenna check ran (run 42).
 * The global route of runs 27 to 29 ends with 14 gcell edges over the derated capacity by one
   track each, all with free tracks, on M6 over the state macros at the M8 strap rows. The
-  detailed route has 0 markers. Run 23 had no such edge. The overflow was not removed (records
-  "Closure on the locked outline", section 8, and "Layout runs").
+  functional ECO routes its 657 changed nets on that global route incrementally and did not
+  count the overflow again (run 41). The detailed route has 0 violations (run 42). The overflow
+  was not removed (records "Closure on the locked outline", section 8, and "Layout runs").
 * The timing models leave out the crossing bounds, and their reset arcs to the other clock may
   be tighter than the constraints (section 3.3).
 * The LEF blocks M1 to M9 over the L outside the pin shapes, so the top routes no signal over
@@ -619,36 +668,111 @@ document or run that shows it.
 * No DRC, LVS or timing sign-off ran on the views themselves. The sign-off reads the
   constraints and the final DEF, not the views (record "Hand-off views", section 8).
 * The supply pin checks and the LEF coverage rule were seen to fail on bad inputs made from the
-  trial layout of run 24, not from run 29's files (record "Hand-off views", section 6.2).
+  trial layout of run 24, not from release 1.0's or release 1.1's files (record "Hand-off views",
+  section 6.2).
 * The SS model carries an 8.1 ps multi-input switching term on one gate, which the
   place-and-route tool counts only with ``scan_en`` held at 0 and OpenSTA does not count, so it
-  reads +30.2 ps of setup where the flow's final report reads +35.03 ps (record "Hand-off
+  reads +30.2 ps of setup where the flow's final report reads +35.15 ps (record "Hand-off
   views", section 7.2).
-* Run 32 rebuilt release 1.0 from a clean clone and passed the sign-off and the own checks.
+* The timing models' arcs differ from release 1.0's by up to 11.6 ps at SS, on ``scan_in[1]``:
+  two spare flops joined the clock leaf of the port register behind it, whose clock came 7.4 ps
+  later at SS. The ``clk`` minimum period of the FF model is 12.3 ps over release 1.0's, on the
+  path into the new register ``u_update_corrector.operand_saturated_out`` (record "Hand-off
+  views", section 7.3).
+* 78 of the 89 spare flops stand on gated leaves and take their clock only while that gate is
+  open. A change that needs a free-running flop there moves its clock pin to an ungated leaf
+  (the floorplan document, section 8.3).
+* Chains 1 and 3 invert in release 1.1 and did not in release 1.0, and chains 2 and 4 keep
+  their release 1.0 sense with two more flops each, so a test program written for release 1.0's
+  chains does not serve (section 4.1).
+* Sign-off's worst clock slew lies at a spare flop's clock pin, 33.3 ps at TT against 28.9 ps
+  on release 1.0 (runs 42 and 30).
+* No run of ``make signoff`` from a clean clone of release 1.1 is recorded. A clean clone of
+  commit ``a274414`` rebuilt release 1.0's layout, checked it by digest and made run 41's final
+  DEF and database again, by sha256, in 480 s; run 42 ran in the project's folder.
+* The RTL of release 1.1 needs 54.01% of the locked outline's core, over the 54% starting
+  utilization, so a layout of it from scratch does not meet the starting utilization. The
+  released layout is the ECO on release 1.0's placement (record "Functional ECO of release 1.1
+  on release 1.0's layout", section 5).
 * The three SPEF files come from one extraction model and carry no RC of a corner.
 * The hand-off SDC files name one reference pin for each clock, for all corners, within 0.1 ps
   of each corner's mean arrival. They name registers of the layout that they were made from.
   They read without the sign-off, but ``make handoff`` needs it to make them (record "Hand-off
   views", section 4).
-* The mean arrival in the hand-off SDC files lies 7.1 ps (SS) and 4.9 ps (FF) below
-  sign-off's of run 30. The difference was not traced.
+* The mean arrival in the hand-off SDC files lies 6.3 ps (SS) and 4.2 ps (FF) below
+  sign-off's of run 42. The difference was not traced.
 * The IR drop of 2.67% on VSS leaves 0.33 points to the limit, on macro power that is an
-  estimate (run 30).
+  estimate (run 42).
 * The drop is static and at TT alone. No dynamic drop ran (record "IR feed points", section 4).
 * The feed points stand for a package's bumps and are not taken from a package drawing.
-* Setup slack is +36.5 ps at SS, 3.4% of the period, on the port path from
+* Setup slack is +36.7 ps at SS, 3.4% of the period, on the port path from
   ``m_axis_fwd_tready``, and holds only while the top keeps that port within its 530 ps budget
-  (run 30).
+  (run 42).
 * The scan flush test checks function alone, without cell delays beyond 20 ps at each register
   output, without parasitics and without a capture cycle (record "Scan flush on the routed
   netlist", section 5).
 * The macro models take an unknown enable as off, so a wrong chip enable on a macro that only
   reads shows in the enable check and never as a changed word (the README, section 2).
 * No test patterns were generated and no fault coverage was measured.
-* Sign-off's RTL comparison proves the next states of 15,038 of the 15,918 registers. 880 of its
-  49,141 compare points rest on 20,000 random cycles in 64 random runs, with 0 differences (run
-  30).
-* The block holds 54,431 cells at synthesis, 8.9% over the planned 50,000 (the README, section
-  5). Sign-off counts 54,422 (run 30).
+* The block holds 54,717 cells at synthesis, 9.4% over the planned 50,000 (record "Functional
+  ECO of release 1.1 on release 1.0's layout", section 3). Sign-off counts 54,708 (run 42).
 * The carry stages' valid bits only enable their clock gates, so a mutant on them changes no
   output (the README, section 2).
+
+8. Changes from release 1.0
+---------------------------
+
+The table gives what differs between the two releases, each figure with its run.
+
+==================================  ================================  ================================
+Item                                Release 1.0                       Release 1.1
+==================================  ================================  ================================
+Register at ``0x040``               none, an access completes with    SAT_POINTS, read only
+                                    PSLVERR
+STATUS bit 5                        reads 0                           ``saturated``
+Ports, pins, outline, macros,       release 1.0's                     unchanged, the LEF byte for
+grid, clock tree                                                      byte the same
+Standard cells                      62,373 (run 29)                   63,947, 1,335 spare cells in 89
+                                                                      clusters among them (run 41)
+Registers on the chains             15,918                            15,930
+Spare flops                         none                              89, on no chain
+Chains 1 to 7, flops                2,262 each, chain 7 2,259         2,263, 2,264, 2,269, 2,264,
+                                                                      2,262, 2,262, 2,259
+Inverting chains                    0 and 7                           0, 1, 3 and 7
+Reference pin of ``clk``            ``select_fields[85]``             ``select_fields[87]``
+Netlist view                        62,382 instances                  63,956 instances
+SPEF views                          66,805 nets, 60.77 pF             67,133 nets, 61.43 pF
+Vt mix, SLVT and RVT                1.9% and 89.6% (run 29)           2.4% and 89.1% (run 41)
+Setup at SS, sign-off               +36.5 ps (run 30)                 +36.7 ps (run 42)
+Hold at FF, sign-off                +11.6 ps (run 30)                 +11.9 ps (run 42)
+Setup at SS, SS model run and flow  +30.2 ps and +35.03 ps (run 29)   +30.2 ps and +35.15 ps (run 41)
+``clk`` minimum period, FF model    572.0 ps (run 29)                 584.4 ps (run 41)
+Clock slew at TT, sign-off          28.9 ps (run 30)                  33.3 ps (run 42)
+Power at TT, sign-off               61.87 mW (run 30)                 61.95 mW (run 42)
+IR drop, VDD and VSS                2.44% and 2.67% (run 30)          2.44% and 2.67% (run 42)
+Sign-off                            SIGNOFF PASS (run 30)             SIGNOFF PASS, 29 checks passed
+                                                                      (run 42)
+==================================  ================================  ================================
+
+Beyond the table:
+
+* Every view is made anew from run 41. The LEF comes out byte for byte release 1.0's, so the top
+  places the block as before. The spare cells stand inside the block and show in the netlist,
+  the SPEF and the GDS alone.
+* The 12 new registers and their logic lie inside the core. The worst setup and hold slack
+  from or to each port group in the model run's constraints at SS differs from release 1.0's by
+  at most 0.29 ps (record "Hand-off views", section 7.3).
+* The timing models differ from release 1.0's at SS by up to 11.6 ps on ``scan_in[1]``, 5.1 ps
+  on the clock-to-output arc of ``scan_out[2]``, 4.3 ps on the pulse-width check of ``clk``,
+  1.0 ps on the hold arc of ``s_axis_nrm_tvalid`` and at most 0.8 ps on every other arc. The
+  first follows two spare flops on the clock leaf of the port register behind ``scan_in[1]``. The ``clk`` minimum periods of the TT and FF models lie
+  6.6 and 12.3 ps over release 1.0's, on the path into the new register
+  ``u_update_corrector.operand_saturated_out``; at SS the period moves by 0.01 ps. The ``clk``
+  insertion figures move by at most 3.2 ps over the three corners (record "Hand-off views",
+  section 7.3). The top times the block anew with the new models.
+* The hand-off SDC files name another reference pin for ``clk`` and hold release 1.1's means.
+  Files of one release serve with that release's netlist alone.
+* The traced gap between the SS model and the flow's report stands on release 1.1 too, on the
+  same gate and the same term: 4.9 ps against release 1.0's 4.8 ps (section 6).
+* The SPEF check finds 1,508 drivers without a load where release 1.0 had 262. The other 1,246
+  are the open outputs of the spare cells, 14 in each of the 89 clusters.

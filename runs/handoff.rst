@@ -4,58 +4,70 @@ Hand-off views
 1. Run
 ------
 
-The views are those of release 1.0's layout: the final database of the flow's ``vt`` variant,
-run 29 in the runs table, on commit ``d68b048``. Run 29's ECO changed no cell. Its Vt recovery
-kept 35 ps of setup margin at SS (``VT_RECOVERY_SETUP_MARGIN``) and swapped 9,636 cells to
-slower flavours of the same footprint: 2,569 SLVT to RVT, 856 SLVT to LVT and 6,211 LVT to RVT
-(record "Vt recovery on the routed database", section 4). The die is an L of 293.76 x 146.88 um
-with its north-east quarter notched. It holds 150,968 instances, 62,382 of them cells with a
-function (the 9 macros among them).
+The views are those of release 1.1's layout: the final database of the flow's ``func_vt``
+variant, run 41 in the record "Functional ECO of release 1.1 on release 1.0's layout". That run
+patched the netlist of the RTL of commit ``6480c6d`` into release 1.0's final database (run 29),
+added 89 spare-cell clusters and recovered the Vt mix of the new cells, with every cell of
+release 1.0 in its place (that record, section 3). The die is an L of 293.76 x 146.88 um with
+its north-east quarter notched. It holds 151,929 instances: 63,956 cells of the netlist, the 9
+macros and the 1,335 spare cells among them, and 87,973 taps, fill and decap cells. Its final
+DEF has sha256 ``27fac066cb74``, its ``6_final.odb`` ``8a2f7347ab23`` and its ``6_final.gds``
+``c062e0397827``.
 
-The views of this record were made from the rebuild of release 1.0, whose final DEF (sha256
-``136f5fde14bd``) and ``6_final.odb`` (``06e18719b545``) are run 29's files byte for byte. Its
-``6_final.gds`` has sha256 ``86ca497607b0``, where run 29's had ``39a0a481d20b``. The two files
-hold the same 9,112,751 records, and only the time stamps differ: the library's BGNLIB record
-and the 244 BGNSTR records of the cells.
+``make handoff`` ran once on this layout, from 05:58 to 06:00 UTC on commit ``a274414``, whose
+hand-off scripts are those of commit ``e222784``. It took its default results folder, that of
+the ``func_vt`` variant, with no flow stage rerun. The stamp of the database and the GDS gave a
+new layout, so every view was made anew. Each layout run used 4 threads and ran alone, and each
+OpenSTA session used 4 threads. The target took about 115 s of wall time by the times of its
+files, printed 53 PASS lines and no FAIL, and ended with ``rc=0``. The whole sign-off of run 42
+ran on the same machine at the same time. On release 1.0's layout the target took 119.8 s.
 
-``make handoff HANDOFF_RESULTS=FOLDER`` ran once with the scripts of commit ``e222784``, on the
-results folder of that rebuild, from an empty ``build/handoff_work``, with no flow stage rerun.
-Each layout run used 4 threads and ran alone, and each OpenSTA session used 4 threads. The
-target took 119.8 s of wall time and printed 53 PASS lines and no FAIL. The views of run 29
-itself were made by the scripts of commit ``6b1083b``. Where a figure below is theirs, it says
-so. On run 28's layout (commit ``5f74707``) those scripts took 54 s.
+Run 42, the whole sign-off of the same layout, gave SIGNOFF PASS: the final netlist's registers,
+outputs and macro inputs are proved equal to the synthesized netlist, and every bench passes on
+the final netlist. The views carry that netlist.
+
+The earlier run of this record made release 1.0's views from the rebuild of release 1.0, whose
+final DEF (sha256 ``136f5fde14bd``) and ``6_final.odb`` (``06e18719b545``) are run 29's files byte
+for byte, with the scripts of commit ``e222784``. Its figures are given where this record
+compares the two releases. Its rebuilt ``6_final.gds`` (``86ca497607b0``) held the same
+9,112,751 records as run 29's (``39a0a481d20b``), and only the time stamps differed.
 
 2. Views
 --------
 
 The table gives each view in ``build/handoff`` with its size and how it was made, from this
-record's run.
+record's run, and the size of release 1.0's view.
 
-==========================  ============  ============  ==================================================
-View                        Bytes         sha256        Made by
-==========================  ============  ============  ==================================================
-``lmm_stepper.gds``         86,672,470    86ca497607b0  copy of ``6_final.gds``
-``lmm_stepper.lef``         65,388        73b6635bff1c  ``write_abstract_lef -bloat_occupied_layers``,
-                                                        obstructions cut to the L outline and clear of
-                                                        the pins, none on Pad
-``lmm_stepper.v``           12,137,518    35ef0f22f809  ``write_verilog``, 88,586 taps, fill and decap
-                                                        cells (22 masters) left out
-``lmm_stepper_SS.lib``      661,964       2a49ced55c34  ``write_timing_model`` at SS (0.63 V, 100 C)
-``lmm_stepper_TT.lib``      646,144       ed4b194b84ca  ``write_timing_model`` at TT (0.70 V, 25 C)
-``lmm_stepper_FF.lib``      669,095       ff74a61e19d6  ``write_timing_model`` at FF (0.77 V, 0 C)
-``lmm_stepper_SS.spef``     63,693,145    fd892751455b  ``extract_parasitics``, 66,805 nets
-``lmm_stepper_TT.spef``     63,693,142    3f8e3b4bd01b  ``extract_parasitics``, 66,805 nets
-``lmm_stepper_FF.spef``     63,693,413    bf1ebc260ec7  ``extract_parasitics``, 66,805 nets
-``lmm_stepper_func.sdc``    8,580         a8987bd5ea40  the constraints with ``sdc_mode`` func and the
-                                                        layout's reference pins (section 4)
-``lmm_stepper_shift.sdc``   8,583         3cb25adb2ede  the constraints with ``sdc_mode`` shift and the
-                                                        layout's reference pins (section 4)
-``lmm_stepper_vt_mix.txt``  2,318         5c3905a4d22a  the Vt-mix report of ``6_final``, once it passed
-==========================  ============  ============  ==================================================
+==========================  ============  ============  ============  ==================================================
+View                        Bytes         sha256        Release 1.0   Made by
+                                                        bytes
+==========================  ============  ============  ============  ==================================================
+``lmm_stepper.gds``         87,623,732    c062e0397827  86,672,470    copy of ``6_final.gds``
+``lmm_stepper.lef``         65,388        73b6635bff1c  65,388        ``write_abstract_lef -bloat_occupied_layers``,
+                                                                      obstructions cut to the L outline and clear of
+                                                                      the pins, none on Pad
+``lmm_stepper.v``           12,278,500    72f5a7702e2a  12,137,518    ``write_verilog``, 87,973 taps, fill and decap
+                                                                      cells (22 masters) left out
+``lmm_stepper_SS.lib``      661,673       dc3f37c97580  661,964       ``write_timing_model`` at SS (0.63 V, 100 C)
+``lmm_stepper_TT.lib``      645,895       410a216fd7a4  646,144       ``write_timing_model`` at TT (0.70 V, 25 C)
+``lmm_stepper_FF.lib``      669,062       49f6c521c52d  669,095       ``write_timing_model`` at FF (0.77 V, 0 C)
+``lmm_stepper_SS.spef``     64,486,427    98b623e51794  63,693,145    ``extract_parasitics``, 67,133 nets
+``lmm_stepper_TT.spef``     64,486,420    508e0f655041  63,693,142    ``extract_parasitics``, 67,133 nets
+``lmm_stepper_FF.spef``     64,486,693    2f28df12cd78  63,693,413    ``extract_parasitics``, 67,133 nets
+``lmm_stepper_func.sdc``    8,580         deb08a950a06  8,580         the constraints with ``sdc_mode`` func and the
+                                                                      layout's reference pins (section 4)
+``lmm_stepper_shift.sdc``   8,583         698eb43b29d6  8,583         the constraints with ``sdc_mode`` shift and the
+                                                                      layout's reference pins (section 4)
+``lmm_stepper_vt_mix.txt``  2,268         325e73774dc2  2,318         the Vt-mix report of ``6_final``, once it passed
+==========================  ============  ============  ============  ==================================================
 
-The LEF, the netlist and the three SPEF files are byte for byte those of run 29. The Vt-mix
-report names the path of the DEF that it read, so its size follows the results folder. Its
-figures are run 29's.
+The LEF is byte for byte release 1.0's. The functional ECO changes no pin, strap or outline, and
+every routing layer from M1 to M9 holds shapes in both releases, so the obstructions are the same
+(the abstract step's shape counts rise by 1.0% to 2.2% a layer on M1 to M7 and stay the same on
+M8 and M9). The SDC files differ from release 1.0's in six lines: the database's sha256 in the
+header comment, the three ``clk`` rows and the ``apb_pclk`` TT row of its figure table, and the
+``clk`` reference pin. The Vt-mix report names the path of the DEF that it read,
+so its size follows the results folder.
 
 Each corner has an extraction run and a model run of its own, since with two corners loaded
 the fast model takes the slow clock-to-output. The extraction run extracts the final database
@@ -64,26 +76,20 @@ model run reads that SPEF, checks it again, reads the func constraints of the vi
 ``set_driving_cell`` line, and writes the model. The driving cell is left out because a timing
 model counts the clock port's driver into every arc, which the integrating level counts again.
 
-The models of run 29 were timed from constraints that sourced the sign-off's SDC procedures, in
-a session of one corner, so each corner took the reference pin nearest its own mean. This
-record's models are timed from the reference pins of section 4. Their clock figures (minimum
-period and insertion tables) equal run 29's to 0.0001 ps. In every arc table the values at the
-load and slew points common to both differ by at most 0.14 ps at SS and 0.01 ps at TT and FF.
-Five SS tables, all of output ports, take the load point 5.76 fF in place of 11.52 fF.
-
 The kit's extraction rules hold one model, and each run extracts with model 0 of the same
-rules. No corner has RC of its own. The three SPEF files hold the same 66,805 nets, 60.77 pF
-in all. Each net has the same total capacitance in the three files, but one net at TT, which
-differs in the sixth digit. 226 of the SS file's 2,459,530 lines differ from TT, in 82 nets,
-and 1,181 differ from FF, in 102 nets. These are capacitance and resistance entries: a net's
-ground capacitance differs by at most 4 ppm and its resistance by at most 0.3%. In 6 of the FF
-file's nets the count of entries differs too: the FF run extracted 707,141 pieces of metal and
-239,036 coupling capacitances, the SS and TT runs 707,139 and 239,035 (run 29). Run 29's record
-took these differences for the extraction's spread from run to run. They are not: each corner's
-file of this record is byte for byte that corner's file of run 29, so the extraction repeats
-exactly, and the small differences between corners follow the libraries that each run loads.
-The FF file is byte for byte the flow's ``6_final.spef``, which the flow's final report reads
-with both corners loaded.
+rules. No corner has RC of its own. The three SPEF files hold the same 67,133 nets, 61.43 pF in
+all (release 1.0: 66,805 nets, 60.77 pF). Each net has the same total capacitance in the three
+files. 224 of the SS file's 2,488,201 lines differ from TT, in 82 nets, and 1,176 differ from
+FF, in 101 nets (release 1.0: 226 and 1,181 of 2,459,530, in 82 and 102 nets). These are
+capacitance and resistance entries: a net's ground capacitance differs by at most 4 ppm and its
+summed resistance by at most 0.3%. In 6 of the FF file's nets the count of entries differs too:
+the FF run extracted 715,739 pieces of metal and 241,491 coupling capacitances, the SS and TT
+runs 715,737 and 241,490. On release 1.0's layout each corner's file of this record's earlier
+run was byte for byte that corner's file of run 29, so the extraction repeats exactly, and the
+small differences between corners follow the libraries that each run loads. The FF file is byte
+for byte the flow's ``6_final.spef`` (sha256 ``2f28df12cd78``), which the flow's final report
+reads with both corners loaded. The figures of this paragraph come from a script that compared
+the three files net by net and from ``diff``.
 
 3. Supply pins
 --------------
@@ -104,8 +110,9 @@ VSS    33      1.6 um     9.0 um     3.08 + 9k          1.071 to        1.071 to
 =====  ======  =========  =========  =================  ==============  ==============
 
 The west arm holds 16 straps of each net, and the east arm 16 VDD and 17 VSS straps. A VSS
-strap runs 4.5 um west of each VDD strap. The LEF of run 29 is byte for byte the LEF of the
-trial on run 24 (sha256 ``73b6635bff1c``): outline, pins and straps are the same.
+strap runs 4.5 um west of each VDD strap. The LEF of run 41 is byte for byte the LEF of release
+1.0 (run 29) and of the trial on run 24 (sha256 ``73b6635bff1c``): outline, pins and straps are
+the same.
 
 The abstract as the tool writes it blocks every layer over the whole box, each pin's own
 layer over the pin and Pad, the routing layer above M9, included. ``flow/handoff_lef.tcl``
@@ -160,27 +167,31 @@ make them:
 
 The files read as the sign-off reads the constraints at this layout, with one reference pin for
 all corners in place of one for each session's corner. The table gives the figures of this
-record's arrival run, in ps, with ``BUFx2_ASAP7_75t_R`` driving the clock port. The middle is
-the mean of the pin's early and late arrival.
+record's arrival run on release 1.1's layout, in ps, with ``BUFx2_ASAP7_75t_R`` driving the clock
+port. The middle is the mean of the pin's early and late arrival.
 
 ============  ======  =====  ==========  =========  ================  ===============================
 Clock         Corner  Mean   Pin, early  Pin, late  Middle less mean  Reference pin
 ============  ======  =====  ==========  =========  ================  ===============================
-``clk``       SS      374.8  345.1       404.4      +0.03             ``select_fields[85]$_DFFE_PP_``
-``clk``       TT      271.8  251.0       292.6      -0.01             same
-``clk``       FF      215.8  199.8       231.8      -0.03             same
+``clk``       SS      376.3  346.5       405.9      -0.06             ``select_fields[87]$_DFFE_PP_``
+``clk``       TT      272.7  251.8       293.4      -0.07             same
+``clk``       FF      216.3  200.2       232.3      -0.07             same
 ``apb_pclk``  SS      108.6  98.4        118.9      +0.03             ``u_apb.req_wdata[22]$_DFFE_PP_``
-``apb_pclk``  TT      76.7   69.9        83.6       +0.02             same
+``apb_pclk``  TT      76.7   69.9        83.6       +0.01             same
 ``apb_pclk``  FF      59.0   53.9        64.0       -0.09             same
 ============  ======  =====  ==========  =========  ================  ===============================
 
-The pins are the clock pins ``CLK`` of these registers. In trial runs of one corner on the same
-files, the procedures gave the same means and other pins: at SS
-``u_carry_drift_p.gen_stage[1].data[142]$_DFFE_PP_/CLK`` for ``clk``, at FF
+The pins are the clock pins ``CLK`` of these registers. On release 1.0's layout the earlier run
+took ``select_fields[85]$_DFFE_PP_/CLK`` for ``clk``, with means of 374.8, 271.8 and 215.8 ps,
+and the same ``apb_pclk`` pin and figures to 0.01 ps. The ``clk`` means of release 1.1 lie 1.5,
+0.8 and 0.5 ps later. In trial runs of one corner on release 1.0's files, the procedures gave
+the same means and other pins: at SS ``u_carry_drift_p.gen_stage[1].data[142]$_DFFE_PP_/CLK`` for ``clk``, at FF
 ``u_carry_update_c.gen_stage[4].data[26]$_DFFE_PP_/CLK``. A trial arrival run in the shift mode
-gave the pins and means of the table. Sign-off's mean ``clk`` arrival on run 30 is 381.9 ps at
-SS and 220.7 ps at FF, on its own extraction in sessions of its own. The 7.1 ps and 4.9 ps by
-which the table lies below it were not traced.
+gave that layout's pins and means. These trials were not repeated on release 1.1's layout.
+
+Sign-off's mean ``clk`` arrival on run 42 is 382.6 ps at SS and 220.5 ps at FF, on its own
+extraction in sessions of its own. The 6.3 ps and 4.2 ps by which the table lies below it were
+not traced. On release 1.0's layout the gap was 7.1 ps and 4.9 ps (run 30: 381.9 and 220.7 ps).
 
 5. Checks
 ---------
@@ -208,9 +219,11 @@ Liberty, SS, TT and FF   library ``lmm_stepper_SS`` (0.63 V), ``lmm_stepper_TT``
                          clock-to-output arcs; ``apb_paddr[1:0]``, which drive no cell, and
                          ``scan_en``, which the functional mode holds at 0, without arcs
 SPEF, SS, TT and FF      read back in the extraction run and again in the model run; every driver
-                         with a load is annotated, none in part; the 262 drivers without parasitics
-                         drive no load (unused adder and macro outputs among them)
-Netlist                  links from the SS Liberty alone with no black box: 62,382 instances, the
+                         with a load is annotated, none in part; the 1,508 drivers without
+                         parasitics drive no load: the 1,246 open outputs of the spare cells, 14 a
+                         cluster, and 262 as on release 1.0 (unused adder and macro outputs among
+                         them)
+Netlist                  links from the SS Liberty alone with no black box: 63,956 instances, the
                          database's cells less the physical-only ones, and 235 ports
 Clock arrival            a reference pin for each clock and a mean at each corner (section 4)
 SDC, read back           each file read on the netlist in a layout run: ``clk`` 1,066.667 ps and
@@ -220,7 +233,7 @@ SDC, without sign-off    each file read by plain OpenSTA (below): no line that r
                          233 signal ports besides the clocks, each with a minimum and a maximum
                          delay; 2 reference pins, each a register clock pin of the netlist; case
                          analysis ``scan_en`` 0 in func and none in shift
-Vt mix                   SLVT 1.9% of 62,373 standard cells (at most 25%), RVT 89.6% (at least 35%)
+Vt mix                   SLVT 2.4% of 63,947 standard cells (at most 25%), RVT 89.1% (at least 35%)
 =======================  =============================================================================
 
 The check without the sign-off (``flow/handoff_standalone.tcl``, judged by
@@ -234,16 +247,26 @@ where that file exists. It writes back the constraints that it holds (``write_sd
 each port's delays and reference pin from them. A session passes only when it exited 0, printed
 ``0 failed`` and gave no warning or error below the line that opens the constraints. The kit's
 Liberty gives warnings of its own above that line. The SDC files reach ``build/handoff`` only
-after both sessions and the read-back passed. Each session took 31 s.
+after both sessions and the read-back passed. The func session took 37 s and the shift session
+35 s by the times of their files, beside run 42. On release 1.0's layout each took 31 s.
+
+The spare report of the same layout (the script of ``make spare-report`` on run 41's final
+DEF) found every spare output open: no spare cell drives a pin. So the 1,246 drivers above are
+the 14 cells of each of the 89 clusters other than the tie cell, whose net takes the cluster's
+inputs.
 
 6. Checks on bad inputs
 -----------------------
+
+The bad-input runs of this section belong to the earlier run of this record: they were made from
+release 1.0's files and from the trial layout of run 24. The hand-off scripts are those of commit
+``e222784`` in both runs, and no bad input was made from release 1.1's files.
 
 6.1 Constraints
 ~~~~~~~~~~~~~~~
 
 The check without the sign-off, the SDC stage and the arrival run were run on bad inputs made
-from the files of this layout. Each bad SDC took the place of ``lmm_stepper_func.sdc`` in a copy of
+from the files of release 1.0's layout. Each bad SDC took the place of ``lmm_stepper_func.sdc`` in a copy of
 the scratch folder, and the session and the judge ran as ``make handoff`` runs them. The table
 gives each bad input and what failed. Each run exited 1.
 
@@ -347,34 +370,49 @@ at TT is the same code as at SS and FF and was not run on a bad input of its own
 The table gives the worst slacks that each corner's model run read before it wrote its model,
 in the functional mode without the driving cell, on the hand-off SPEF, and the model's clock
 figures: the insertion delays at zero input slew, earliest to latest, and the minimum period.
-These are the place-and-route tool's figures, not sign-off's. The slacks are this record's run,
-and run 29's runs read the same but +273.6 ps of setup at FF. The clock figures are run 29's,
-which this record's models repeat (section 2). The macros have a typical view only, which
-serves at every corner, so figures through them are estimates.
+Each cell holds release 1.1's figure of this record's run and, after the slash, release 1.0's of
+the earlier run. These are the place-and-route tool's figures, not sign-off's. The clock figures
+were read from the models by a script. The macros have a typical view only, which serves at
+every corner, so figures through them are estimates.
 
-==========================================  ==================  ==================  ==================
-Figure                                      SS                  TT                  FF
-==========================================  ==================  ==================  ==================
-Worst setup slack                           +30.2 ps            +195.7 ps           +273.8 ps
-Worst hold slack                            +34.1 ps            +19.2 ps            +10.6 ps
-``clk`` insertion                           57.9 to 327.8 ps    46.0 to 253.6 ps    38.3 to 215.0 ps
-``apb_pclk`` insertion                      74.4 to 90.7 ps     55.2 to 65.2 ps     44.0 to 51.7 ps
-``clk`` minimum period                      1,036.4 ps          734.4 ps            572.0 ps
-``apb_pclk`` minimum period                 585.7 ps            429.5 ps            342.4 ps
-==========================================  ==================  ==================  ==================
+==============================  ============================  ============================  ============================
+Figure                          SS                            TT                            FF
+==============================  ============================  ============================  ============================
+Worst setup slack               +30.2 / +30.2 ps              +195.7 / +195.7 ps            +273.7 / +273.8 ps
+Worst hold slack                +35.0 / +34.1 ps              +19.1 / +19.2 ps              +11.0 / +10.6 ps
+``clk`` insertion               58.5 to 327.9 /               46.4 to 255.2 /               38.7 to 218.2 /
+                                57.9 to 327.8 ps              46.0 to 253.6 ps              38.3 to 215.0 ps
+``apb_pclk`` insertion          74.4 to 90.7 /                55.2 to 65.2 /                44.0 to 51.8 /
+                                74.4 to 90.7 ps               55.2 to 65.2 ps               44.0 to 51.7 ps
+``clk`` minimum period          1,036.4 / 1,036.4 ps          741.0 / 734.4 ps              584.4 / 572.0 ps
+``apb_pclk`` minimum period     585.8 / 585.7 ps              429.5 / 429.5 ps              342.4 / 342.4 ps
+==============================  ============================  ============================  ============================
+
+The ``clk`` minimum period of the TT and FF models rose by 6.6 and 12.3 ps. Trial runs of the
+place-and-route tool at 2 threads on both final databases, each with its hand-off SPEF of the
+corner and the model run's constraints, read the clock's minimum period and the worst path from
+a register to a register. At FF release 1.1's worst ends on the new register
+``u_update_corrector.operand_saturated_out$_SDFF_PP0_/D``, from
+``u_drift_corrector.gen_factor[3].accumulator[3]``, through the operand adder and the patch's
+copy of the saturation detect (``eco_gate_93``, ``eco_gate_92``), with 482.3 ps of slack;
+release 1.0's worst ends on ``u_drift_corrector.gen_factor[1].product[33]$_DFFE_PP_/D`` with
+494.6 ps. At TT the same new register binds with 325.7 ps. The periods of these runs, 584.35 and
+572.03 ps at FF and 740.99 and 734.36 ps at TT, are those of the models. At SS the
+interpolation path of section 7.2 binds in both releases.
 
 The plain OpenSTA sessions of the check read the hand-off files, with the driving cell, on the
-SS SPEF. The table gives their worst slacks at SS (this record's run).
+SS SPEF. The table gives their worst slacks at SS, release 1.1 first.
 
-=====  ===========  ==========  =========================================================
-Mode   Setup        Hold        Worst setup endpoint
-=====  ===========  ==========  =========================================================
-func   +33.1 ps     +34.1 ps    ``u_fwd_out.clockgate$_178/ENA``, from ``m_axis_fwd_tready``
-shift  +5,392.8 ps  +34.1 ps    not listed
-=====  ===========  ==========  =========================================================
+=====  =========================  =================  =========================================================
+Mode   Setup                      Hold               Worst setup endpoint
+=====  =========================  =================  =========================================================
+func   +32.8 / +33.1 ps           +35.0 / +34.1 ps   ``u_fwd_out.clockgate$_178/ENA``, from ``m_axis_fwd_tready``
+shift  +5,392.5 / +5,392.8 ps     +35.0 / +34.1 ps   ``u_sched.clockgate$_117/SE`` on release 1.1, not listed
+                                                     on release 1.0
+=====  =========================  =================  =========================================================
 
-Sign-off's worst func setup on run 30, +36.5 ps at SS, ends on the same clock gate enable, on
-its own extraction.
+Sign-off's worst func setup on run 42, +36.7 ps at SS, ends on the same clock gate enable, on
+its own extraction (run 30: +36.5 ps).
 
 7.2 The setup slack at SS, traced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,25 +478,108 @@ together. OpenSTA, which the sign-off runs, has no such term, and reads +39.128 
 Nothing was changed for it. The SS model carries the term, so its minimum period of ``clk``,
 1,036.4 ps, is 4.8 ps over the 1,031.64 ps of the flow's report.
 
+On release 1.1's layout the two readings repeat. The flow's final report of the ``func_vt``
+variant (run 41) reads +35.15 ps of setup at SS on
+``u_update_corrector.gen_factor[2].partial_low[24]$_DFFE_PP_/D``, and the SS model run +30.2 ps.
+A trial run of the place-and-route tool at 2 threads on run 41's final database, with the
+hand-off SS SPEF and the model run's constraints, read both modes in one session, in ps:
+
+=========================================================  ==========================  ===============  =======
+Reading at SS, release 1.1                                 ``interpolation_step[26]``  partial_low[24]  Worst
+=========================================================  ==========================  ===============  =======
+Model run's constraints, ``scan_en`` held at 0             +30.230                     +35.145          +30.230
+The same with the case analysis on ``scan_en`` removed      +38.311                     +35.145          +35.145
+=========================================================  ==========================  ===============  =======
+
+The term costs 38.311 - 30.230 = 8.081 ps on ``interpolation_step[26]``, as on release 1.0, and
+35.145 - 30.230 = 4.915 ps separate the model run from the flow's report, against 4.791 ps on
+release 1.0: the flow's worst endpoint is another, with 0.12 ps more slack than release 1.0's. The second
+endpoint of the model run is ``u_dwu_corrector.interpolation_step[26]$_DFFE_PP_/D`` at
++32.447 ps. ``partial_low[21]``, the flow's worst on release 1.0, reads +84.790 ps in both modes.
+The SS model's ``clk`` minimum period, 1,036.44 ps, is the period less 30.230 ps, and 4.9 ps
+over the 1,031.52 ps of the flow's report. The trial did not rerun the other readings of the
+table above. Sign-off reads +46.0 ps on ``interpolation_step[26]`` on its own extraction (run
+42). The tool's command that takes the term out is named in the document "lmm_stepper tools",
+section 7.
+
+7.3 The views against release 1.0's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A script compared the timing models of the two releases arc by arc: for each pin, related pin,
+timing type and table, the largest difference of the values, release 1.1 less release 1.0. The
+two releases' models hold the same 1,380 tables of the same pins. The table gives every arc that
+moved by more than 1 ps at any corner, in ps.
+
+=============================  ==================  ======  ======  ======
+Pin                            Arc                 SS      TT      FF
+=============================  ==================  ======  ======  ======
+``clk``                        minimum period      +0.01   +6.63   +12.32
+``scan_in[1]``                 setup to ``clk``    -11.57  -8.42   -6.04
+``scan_in[1]``                 hold to ``clk``     +11.12  +8.00   +7.48
+``scan_out[2]``                clock to output     +5.11   +3.36   +2.11
+``clk``                        minimum pulse       +4.26   +0.53   +1.56
+                               width
+``clk``                        latest insertion    +0.06   +1.59   +3.17
+``s_axis_nrm_tvalid``          hold to ``clk``     +1.04   +0.84   +1.17
+=============================  ==================  ======  ======  ======
+
+Every other arc moved by at most 0.8 ps at each corner, the most on the clock-to-output arc of
+``apb_prdata[20]``. The functional ports' setup arcs moved by at most 0.72 ps, on
+``s_axis_nrm_tdata[17]`` at SS. The minimum period follows the new register of section 7.1.
+
+The ``scan_in[1]`` arcs follow the spare flops. Trial runs of the place-and-route tool at 2
+threads on both final databases, each with its hand-off SS SPEF and the model run's
+constraints, traced the hold path from the port. ``scan_in[1]`` reaches the SI pin of
+``u_ldmem.window_write$_SDFF_PP0_``, the first flop of chain 1, whose leaf net
+``clknet_leaf_178_clk`` clocked that flop alone in release 1.0 and also clocks ``spare_c079_sdff``
+and ``spare_c084_sdff`` in release 1.1. The flop's clock arrives at 318.93 ps on release 1.0 and
+326.35 ps on release 1.1, 7.4 ps later, and its hold time rises from 10.31 to 14.77 ps with the
+slower clock slew. A later capture clock lowers a setup arc and raises a hold arc by about as
+much. ``clknet_leaf_176_clk``, the leaf of ``u_nrm_in.write_pointer[0]$_SDFF_PP0_`` behind
+``s_axis_nrm_tvalid``, went from 5 sinks to 6 with ``spare_c069_sdff``. The hold arc of that port
+moved by 1.0 ps, and the arcs of ``scan_out[2]`` and of the ``clk`` pulse width, were not traced.
+
+The same kind of trial session read the worst setup and hold slack from and to each port
+group. They differ between the releases by at most 0.29 ps:
+
+==========================  ==================  ==================  ==================  ==================
+Paths                       Setup, release 1.1  Setup, release 1.0  Hold, release 1.1   Hold, release 1.0
+==========================  ==================  ==================  ==================  ==================
+from ``s_axis_nrm_*``       +65.89 ps           +65.90 ps           +75.88 ps           +75.86 ps
+to ``s_axis_nrm_*``         +350.06 ps          +350.35 ps          +143.27 ps          +143.07 ps
+from ``m_axis_fwd_*``       +56.96 ps           +57.00 ps           +81.04 ps           +80.83 ps
+to ``m_axis_fwd_*``         +240.09 ps          +240.06 ps          +85.17 ps           +85.19 ps
+from the APB ports          +893.77 ps          +893.80 ps          +36.54 ps           +36.57 ps
+to the APB ports            +1,861.79 ps        +1,861.85 ps        +121.84 ps          +121.81 ps
+==========================  ==================  ==================  ==================  ==================
+
+These sessions take the views' constraints without the driving cell, as the model runs do, so
+the port paths read more slack than at sign-off, whose worst from ``m_axis_fwd_*`` is +36.7 ps
+(run 42). Both releases were read with the same constraints. The same session on release 1.1
+reads +173.13 ps of setup into the SAT_POINTS registers and +541.85 ps from them.
+
 8. Limits
 ---------
 
-* The bad-input runs of section 6.2 were on the trial layout of run 24, not on run 29.
-* Each clock has one reference pin for all corners, within 0.1 ps of each corner's mean on
-  release 1.0's layout. The sign-off picks the pin of each session's corner.
+* Run 42 signed off the layout of these views. No check of this record reads function; the
+  netlist view is the final netlist that sign-off's ``equiv`` and ``gatesim`` judged.
+* The bad-input runs of section 6 were made from release 1.0's files and the trial layout of
+  run 24, not from release 1.1's.
+* Each clock has one reference pin for all corners, within 0.1 ps of each corner's mean on both
+  releases' layouts. The sign-off picks the pin of each session's corner.
 * The SDC files name registers of the layout that they were made from. They serve with that
   layout's netlist alone, and ``make handoff`` makes them anew for another layout.
 * The arrival run sources the sign-off's SDC procedures, as the constraints do, so the views
   are made only where the sign-off is installed. They are read without it.
-* The arrival figures lie 7.1 ps (SS) and 4.9 ps (FF) below sign-off's mean ``clk`` arrival of
-  run 30. The difference was not traced.
+* The arrival figures lie 6.3 ps (SS) and 4.2 ps (FF) below sign-off's mean ``clk`` arrival of
+  run 42. The difference was not traced.
 * The SS model's setup and minimum period carry the place-and-route tool's multi-input
   switching term at ``u_dwu_predictor._2025_``, 8.1 ps, which the tool counts only with
   ``scan_en`` held at 0 and which OpenSTA does not count (section 7.2).
-* The trace of section 7.2 ran in trial runs outside ``make handoff``, which does not repeat it
-  on another layout. The tool's own command that turns the multi-input switching term off is
-  not named outside ``tools/``, where the tool's commands belong, and ``tools/README.rst`` does
-  not list it yet.
+* The traces of sections 7.1 and 7.2 and the comparisons of section 7.3 ran in trial runs
+  outside ``make handoff``, which repeats none of them on another layout.
+* The models' arcs of ``scan_out[2]``, ``s_axis_nrm_tvalid`` (hold) and the ``clk`` pulse width
+  moved against release 1.0's for reasons not traced (section 7.3).
 * The check without the sign-off ran on this machine, where ``/opt/signoff`` exists. It refuses
   every ``source`` command in place of a machine without the sign-off.
 * The timing models leave out the exceptions that end on a clock (``-to``), so the crossing
@@ -470,3 +591,5 @@ Nothing was changed for it. The SS model carries the term, so its minimum period
 * No DRC, LVS or timing sign-off was run on the views. The sign-off's configuration reads the
   constraints and the final DEF, not ``build/handoff``, so no ``signoff run --only`` group reads
   them. The LEF has not been read at a chip's top level.
+* This record's run went beside run 42 on the same machine, so its times are no measure of the
+  target.

@@ -1,8 +1,94 @@
 Whole sign-off
 ==============
 
+Release 1.1
+-----------
+
+The released layout of release 1.1 is that of run 41 (commit ``a274414``): the functional ECO
+on release 1.0's final database and the Vt recovery of its new cells (final DEF sha256
+``27fac066cb74``, database ``8a2f7347ab23``; record "Functional ECO of release 1.1"). Three
+whole sign-offs judge it.
+
+- Run 42: ``signoff run signoff/lmm_stepper.toml --record -j 4`` in the project's folder, with
+  the lock beside it and ``[frozen]`` on release 1.0's final DEF. Every check, both modes, the
+  SS, TT and FF corners; 1,964 s. It wrote its figures to ``runs/signoff.csv``, which the
+  sign-off command generates and the project commits as it is (commit ``93fd601``, release 1.1).
+- Run 43: ``signoff run signoff/lmm_stepper.toml --release -j 4`` in the project's folder on
+  commit ``93fd601``: RUN43.
+- Run 44: ``make signoff`` in a clean clone of commit ``93fd601`` with an empty home folder:
+  RUN44.
+
+Run 39, the whole sign-off of run 37's layout, failed (record "Functional ECO of release 1.1",
+section 4); run 41 replaced that layout.
+
+Run 42 ended::
+
+    SIGNOFF PASS lmm_stepper: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The table gives each check's line of run 42.
+
+===========  ======  =========================================================
+Check        Result  Items and time
+===========  ======  =========================================================
+lock         PASS    2 of 2 items passed, 0 s
+rebuilt      N/A     no [[rebuilt]] view is listed
+design       PASS    14 of 14 items passed, 1 s
+size         PASS    2 of 2 items passed, 24 s
+structure    PASS    7 of 7 items passed, 28 s
+antenna      N/A     the kit has no antenna rules
+coverage     PASS    3 of 3 items passed, 49 s
+bench        PASS    12 of 12 items passed, 83 s
+placement    PASS    4 of 4 items passed, 92 s
+crossings    PASS    8 of 8 items passed, 158 s
+frozen       PASS    5 of 5 items passed, 235 s
+lvs          PASS    7 of 7 items passed, 339 s
+equiv        PASS    6 of 6 items passed, 403 s
+grid         PASS    7 of 7 items passed, 437 s
+parasitics   PASS    3 of 3 items passed, 596 s
+electrical   PASS    13 of 13 items passed, 596 s
+slack        PASS    36 of 36 items passed, 599 s
+corners      PASS    11 of 11 items passed, 599 s
+power        PASS    4 of 4 items passed, 690 s
+routing      PASS    5 of 5 items passed, 757 s
+rtl          PASS    7 of 7 items passed, 901 s
+ir           PASS    2 of 2 items passed, 930 s
+macros       PASS    11 of 11 items passed, 1137 s
+exceptions   PASS    3 of 3 items passed, 1248 s
+constrained  PASS    19 of 19 items passed, 1248 s
+clocks       PASS    16 of 16 items passed, 1248 s
+sdc          PASS    21 of 21 items passed, 1249 s
+gatesim      PASS    16 of 16 items passed, 1396 s
+mutants      PASS    2 of 2 items passed, 1907 s
+drc          PASS    3 of 3 items passed, 1945 s
+levels       N/A     no macro is a hardened block with a gds and no netlist
+goals        PASS    3 of 3 items passed, 0 s
+faults       N/A     no [[fault]] is listed for this run
+record       N/A     16 figures were written to runs/signoff.csv, not compared
+===========  ======  =========================================================
+
+Figures of run 42:
+
+- Setup slack, func: +36.7 ps at SS, +183.0 ps at TT, +265.4 ps at FF; shift +5,395.1 ps at SS.
+- Hold slack, func: +11.9 ps at FF, +29.8 ps at SS, +20.5 ps at TT; shift the same.
+- 86,063 timed endpoints, 510 of them under 6 exceptions.
+- Clock ``clk``: mean insertion 382.6 ps at SS, 277.5 ps at TT, 220.5 ps at FF; skew 24.8 ps;
+  port skew 14.7 ps; worst clock slew 33.3 ps.
+- Frozen: 1,638 cells added, 64 removed, 759 resized, 0 moved, 1,086 nets rerouted.
+- Equivalence with the resynthesized RTL: 15,930 of 15,930 registers, 101 of 101 outputs,
+  1,286 of 1,286 macro inputs proved; the RTL comparison proves 15,049 registers' next states and
+  rests 881 on 64 random runs of 20,000 cycles with 0 differences.
+- Power at TT on the sustained workload: 61.95 mW; macros 48.90 mW, clock 5.57 mW, registers
+  5.32 mW, logic 2.17 mW; leakage 1.19 mW within them.
+- IR drop: VDD 2.44% (17.1 mV), VSS 2.67% (18.7 mV).
+- Wire: 380,250 um on M2 to M7, 592,545 vias; 0 router violations; DRC 0 markers in judged
+  rules, 39,610 stock markers in 13 rules, 90 of 450 windows; LVS 7 of 7, 0 of 67,389 nets open.
+- Cells: 54,708 after synthesis, 63,947 placed, 10,818.1 um2.
+
+Release 1.0
+-----------
+
 1. Runs
--------
+~~~~~~~
 
 The released layout is that of run 29 (commit ``d68b048``): the flow on the locked outline, an
 ECO that changed no cell and the Vt recovery at 35 ps of setup margin (final DEF sha256
@@ -29,7 +115,7 @@ Run 30 ended::
     SIGNOFF PASS lmm_stepper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 2. Checks
----------
+~~~~~~~~~
 
 The table gives each check's line of run 30. The lock compares the locked limits with their
 copy in the project; the goals hold the die's box area (43,147.5 um2) within the locked 43,140
@@ -75,7 +161,7 @@ record       N/A     16 figures were written to runs/signoff.csv, not compared
 ===========  ======  =========================================================
 
 3. Main figures
----------------
+~~~~~~~~~~~~~~~
 
 The table gives run 30's main figures. The macros have typical-only timing views and a power
 figure of the specification's, so the slacks of paths through them, the power and the IR drop
@@ -128,7 +214,7 @@ together: 48.9 mW, about four times the macro current that the specification ass
 drop stays at 2.67% or less on both rails with it.
 
 4. Ten worst setup and hold endpoints
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the ten worst setup endpoints of the functional mode at SS, from the sign-off's
 timing of that mode and corner (``timing/func/SS/sta.tsv``). Six end on clock gate enables of
@@ -169,7 +255,7 @@ Slack     Endpoint                                                      Startpoi
 ========  ============================================================  ==================================================
 
 5. Own checks on the same layout
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the project's own checks on run 29's layout, run in the project's folder after
 the layout was made (``make check-final layout-reports utilization xcheck`` and ``make
@@ -196,7 +282,7 @@ Scan flush                  PASS: 8 chains flushed in 4,549 shifts, 9 macros unc
 ==========================  ===============================================================
 
 6. Earlier runs
----------------
+~~~~~~~~~~~~~~~
 
 Whole sign-off 5 (run 25, ``make signoff`` in a clean clone of commit ``1b3c94a``) passed with 27
 checks on the layout before the locked outline, the chain order by leaf and the Vt recovery:
@@ -205,7 +291,7 @@ commit ``c929ea6``) and 3 (run 21, commit ``22262d7``) ran on the grid of 1.6 um
 record's runs replace them.
 
 7. Not run or not judged
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The DRC deck ran on 90 of the die's 450 windows, a sample that the sign-off draws. Antenna rules
 are not part of the kit. The macros are black boxes in DRC and LVS, taken as their LEF pins. The
