@@ -58,6 +58,7 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 40    func_vt     +35.15    0.0        not read   not read      0      not read    Functional ECO
 41    func_vt     +35.15    0.0        10.97      not read      0      10,949.8    Functional ECO
 42    signoff     +36.7     not read   11.9       not read      0      10,949.8    Whole sign-off
+43    signoff     +36.7     not read   11.9       not read      0      10,949.8    Whole sign-off
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -175,6 +176,8 @@ route's overflow was not read. Run 38 is ``make reference``, the same netlist th
 flow from scratch in a work folder of its own, at 54.1% outline check. Run 39, the whole
 sign-off of run 37 with ``--record``, failed equiv, rtl, gatesim, power and ir on 3 registers
 that the patch got wrong; its slacks are the sign-off's. Run 40 failed sign-off's equiv on 5
-registers. Run 41 (commit ``a274414``) is the layout of release 1.1, and run 42 its whole
-sign-off with ``--record`` in the project's folder.
+registers. Run 41 (commit ``a274414``) is the layout of release 1.1; run 42 is its whole
+sign-off with ``--record`` in the project's folder (SIGNOFF PASS, 29 checks passed), and run 43
+the same with ``--release`` on commit ``93fd601`` (SIGNOFF PASS, 30 checks passed, the record
+among them).
 

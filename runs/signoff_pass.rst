@@ -14,9 +14,12 @@ whole sign-offs judge it.
   SS, TT and FF corners; 1,964 s. It wrote its figures to ``runs/signoff.csv``, which the
   sign-off command generates and the project commits as it is (commit ``93fd601``, release 1.1).
 - Run 43: ``signoff run signoff/lmm_stepper.toml --release -j 4`` in the project's folder on
-  commit ``93fd601``: RUN43.
+  commit ``93fd601``: it ended ``SIGNOFF PASS lmm_stepper: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults`` in 2,019 s. Its check ``record`` passed 18 of 18 items: every main figure lies
+  within the sign-off's bounds of ``runs/signoff.csv``. Its figures equal run 42's but for the
+  RTL simulation's time.
 - Run 44: ``make signoff`` in a clean clone of commit ``93fd601`` with an empty home folder:
-  RUN44.
+  not run to its end at this commit.
 
 Run 39, the whole sign-off of run 37's layout, failed (record "Functional ECO of release 1.1",
 section 4); run 41 replaced that layout.
@@ -83,6 +86,42 @@ Figures of run 42:
 - Wire: 380,250 um on M2 to M7, 592,545 vias; 0 router violations; DRC 0 markers in judged
   rules, 39,610 stock markers in 13 rules, 90 of 450 windows; LVS 7 of 7, 0 of 67,389 nets open.
 - Cells: 54,708 after synthesis, 63,947 placed, 10,818.1 um2.
+
+The ten worst setup endpoints of run 43 in the functional mode at SS, and the ten worst hold
+endpoints at FF (``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` of the run):
+
+========  =====================================================================  =================================================================
+Slack     Startpoint                                                             Endpoint
+========  =====================================================================  =================================================================
++36.7 ps  ``m_axis_fwd_tready``                                                  ``u_fwd_out.clockgate$_178/ENA``
++38.9 ps  ``m_axis_fwd_tready``                                                  ``u_fwd_out.clockgate$_180/ENA``
++39.8 ps  ``m_axis_fwd_tready``                                                  ``u_fwd_out.clockgate$_42/ENA``
++40.0 ps  ``u_update_corrector.gen_factor[0].partial_low[12]$_DFFE_PP_/QN``      ``u_update_corrector.product[0][41]$_DFFE_PP_/D``
++40.0 ps  ``m_axis_fwd_tready``                                                  ``u_fwd_out.clockgate$_100/ENA``
++40.3 ps  ``u_update_predictor.gen_factor[3].operand[13]$_DFFE_PP_/QN``          ``u_update_predictor.gen_factor[3].partial_high[28]$_DFFE_PP_/D``
++40.5 ps  ``m_axis_fwd_tready``                                                  ``u_fwd_out.clockgate$_102/ENA``
++40.8 ps  ``m_axis_fwd_tready``                                                  ``u_fwd_out.clockgate$_40/ENA``
++41.5 ps  ``u_update_corrector.gen_factor[2].loading_operand[17]$_DFFE_PP_/QN``  ``u_update_corrector.gen_factor[2].partial_high[24]$_DFFE_PP_/D``
++42.8 ps  ``m_axis_fwd_tready``                                                  ``u_fwd_out.clockgate$_70/ENA``
+========  =====================================================================  =================================================================
+
+========  ========================================================  ================================================================
+Slack     Startpoint                                                Endpoint
+========  ========================================================  ================================================================
++11.9 ps  ``u_carry_update_p.gen_stage[3].data[180]$_DFFE_PP_/QN``  ``u_update_predictor.product[0][30]$_DFFE_PP_/SI``
++12.3 ps  ``u_dwu_corrector.interpolation_step[11]$_DFFE_PP_/QN``   ``u_carry_update_p.gen_stage[2].data[115]$_DFFE_PP_/SI``
++12.5 ps  ``u_carry_drift_c.gen_stage[1].data[178]$_DFFE_PP_/QN``   ``u_carry_drift_c.gen_stage[1].data[262]$_DFFE_PP_/SI``
++12.6 ps  ``u_sched.slot_base[14][7]$_DFFE_PP_/QN``                 ``u_sched.slot_base[15][1]$_DFFE_PP_/SI``
++12.9 ps  ``u_carry_drift_c.gen_stage[1].data[90]$_DFFE_PP_/QN``    ``u_carry_weight_c.gen_stage[2].data[198]$_DFFE_PP_/SI``
++13.2 ps  ``u_carry_update_p.gen_stage[1].data[385]$_DFFE_PP_/QN``  ``u_carry_update_p.gen_stage[1].data[387]$_DFFE_PP_/SI``
++13.4 ps  ``u_carry_update_p.gen_stage[2].data[181]$_DFFE_PP_/QN``  ``u_carry_drift_p.gen_stage[2].data[51]$_DFFE_PP_/SI``
++13.4 ps  ``u_sched.slot_base[30][3]$_DFFE_PP_/QN``                 ``u_sched.slot_base[31][3]$_DFFE_PP_/SI``
++13.4 ps  ``u_carry_update_p.gen_stage[3].data[292]$_DFFE_PP_/QN``  ``u_carry_weight_c.gen_stage[1].data[54]$_DFFE_PP_/SI``
++13.4 ps  ``u_carry_update_p.gen_stage[1].data[251]$_DFFE_PP_/QN``  ``u_drift_predictor.gen_factor[1].accumulator[34]$_DFFE_PP_/SI``
+========  ========================================================  ================================================================
+
+The worst setup paths are those of release 1.0: ``m_axis_fwd_tready`` into the output stage's
+clock gates, and the multipliers. The worst hold endpoints are scan inputs, as in release 1.0.
 
 Release 1.0
 -----------
