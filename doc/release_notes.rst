@@ -72,9 +72,10 @@ Runs
 - Run 42: ``signoff run signoff/lmm_stepper.toml --record`` in the project's folder: SIGNOFF
   PASS, 29 checks passed with frozen, the lock and the outline goal, 1,964 s.
 - Run 43: ``signoff run signoff/lmm_stepper.toml --release`` in the project's folder on commit
-  ``93fd601`` (record "Whole sign-off").
-- Run 44: ``make signoff`` from a clean clone of the release commit with an empty home folder
-  (record "Whole sign-off").
+  ``93fd601``: SIGNOFF PASS, 30 checks passed, frozen and the record among them, 2,019 s.
+- Run 44: ``make signoff`` from nothing in a clean clone of the release commit with an empty home
+  folder: release 1.0 rebuilt to its digest, the same final DEF (``27fac066cb74``), SIGNOFF PASS
+  with the record within bounds, every own check passed, 2,511 s.
 - Run 38: ``make reference``, the same RTL through the flow from scratch, for comparison only.
 
 Known limits

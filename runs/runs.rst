@@ -59,6 +59,7 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 41    func_vt     +35.15    0.0        10.97      not read      0      10,949.8    Functional ECO
 42    signoff     +36.7     not read   11.9       not read      0      10,949.8    Whole sign-off
 43    signoff     +36.7     not read   11.9       not read      0      10,949.8    Whole sign-off
+44    signoff     +36.7     not read   11.9       not read      0      10,949.8    Whole sign-off
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -179,5 +180,6 @@ that the patch got wrong; its slacks are the sign-off's. Run 40 failed sign-off'
 registers. Run 41 (commit ``a274414``) is the layout of release 1.1; run 42 is its whole
 sign-off with ``--record`` in the project's folder (SIGNOFF PASS, 29 checks passed), and run 43
 the same with ``--release`` on commit ``93fd601`` (SIGNOFF PASS, 30 checks passed, the record
-among them).
+among them); run 44 is ``make signoff`` from nothing in a clean clone of that commit (SIGNOFF PASS,
+the same final DEF).
 

@@ -18,8 +18,13 @@ whole sign-offs judge it.
   levels, faults`` in 2,019 s. Its check ``record`` passed 18 of 18 items: every main figure lies
   within the sign-off's bounds of ``runs/signoff.csv``. Its figures equal run 42's but for the
   RTL simulation's time.
-- Run 44: ``make signoff`` in a clean clone of commit ``93fd601`` with an empty home folder:
-  not run to its end at this commit.
+- Run 44: ``make signoff`` in a clean clone of commit ``93fd601`` with an empty home folder,
+  from nothing: it rebuilt release 1.0 and matched its final DEF's digest, ran the ECO to the
+  same final DEF (sha256 ``27fac066cb74``) and database, gave ``SIGNOFF PASS lmm_stepper: 29
+  passed; not applicable: lock, antenna, rebuilt, levels, faults`` with ``record`` 18 of 18 and
+  ``frozen`` 5 of 5, and every own check after it passed (frozen exception list, hand-off views,
+  power split, layout check, layout reports, utilization, four-state check, scan flush); 2,511 s
+  for the whole command. The lock had nothing to compare in the clone.
 
 Run 39, the whole sign-off of run 37's layout, failed (record "Functional ECO of release 1.1",
 section 4); run 41 replaced that layout.

@@ -22,9 +22,11 @@ folder, run 43, the same with `--release`, and run 44, `make signoff` in a clean
 
 ## 1. Targets and results
 
-The block is signed off. Run 42 judged run 41's layout in the project's folder, with the lock,
-the locked outline goal and the frozen layout against release 1.0: SIGNOFF PASS, 29 checks
-passed, every mode and corner, 1,964 s on 4 cores. The macros have typical-only timing views and
+The block is signed off and released. Run 42 judged run 41's layout in the project's folder,
+with the lock, the locked outline goal and the frozen layout against release 1.0: SIGNOFF PASS,
+29 checks passed, every mode and corner, 1,964 s on 4 cores. Run 43 (`--release`) passed 30
+checks with the record; run 44, `make signoff` in a clean clone, rebuilt the same layout and
+passed again. The macros have typical-only timing views and
 a power figure of the specification's, so slack through them, power and IR drop are estimates.
 
 The table gives each target of the specification against its measured result.
@@ -101,7 +103,12 @@ Closed:
   gate in the func mode (integration notes, section 6).
 - Margins: setup +36.7 ps at SS and hold +11.9 ps at FF, against release 1.0's +36.5 ps and
   +11.6 ps; IR 2.44% and 2.67%; the Vt mix within its bars.
-- The release run (run 43) and the clean-clone run (run 44) are in the record "Whole sign-off".
+- Run 43, `signoff run signoff/lmm_stepper.toml --release` in the project's folder on commit
+  93fd601, gave SIGNOFF PASS at the release bars, 30 checks passed, `frozen` and the record (18
+  of 18) among them, 2,019 s. Run 44, `make signoff` from nothing in a clean clone of commit
+  93fd601 with an empty home folder, rebuilt release 1.0 to its digest, made the same final DEF
+  (sha256 27fac066cb74), gave SIGNOFF PASS with the record within bounds, and every own check
+  after it passed, in 2,511 s (record "Whole sign-off").
 - `make test` (`.ci/run`) passes from a clean clone of commit ee43ccd with an empty home
   folder: 10 of 10 steps in 9 min 4 s.
 - No sign-off item fails, so the project keeps no `signoff/pending` list.
