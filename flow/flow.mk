@@ -164,6 +164,39 @@ $(RELEASE_1_0_START)/6_final.odb:
 	cp $(RELEASE_1_0_RESULTS)/6_final.odb $@
 
 # ---------------------------------------------------------------------------
+# Release 1.1, the start of the metal-only ECO
+# ---------------------------------------------------------------------------
+# Release 1.1's final layout is rebuilt from its commit in the same way: the
+# commit's files are extracted into build/release_1.1, release 1.0 is made
+# here first and linked into that tree (the extracted tree is no git
+# checkout, so its own release-1.0 rule could not extract 6b1083b), and its
+# own `make func-vt` runs there. The final DEF must have the digest of the
+# released layout (runs 42 to 44) before the database, SDC, GDS, Verilog,
+# SPEF, LEF and the chain and cell reports are copied to its start/.
+RELEASE_1_1_COMMIT     := 93fd601
+RELEASE_1_1_DEF_SHA256 := 27fac066cb7424b415b5334f07bd79f5f1bf06bb5456832fbbb25de0ffb4c770
+RELEASE_1_1_SOURCE     := $(CURDIR)/build/release_1.1
+RELEASE_1_1_RESULTS     = $(RELEASE_1_1_SOURCE)/build/flow/results/asap7/lmm_stepper/func_vt
+RELEASE_1_1_START      := $(RELEASE_1_1_SOURCE)/start
+
+.PHONY: release-1.1
+release-1.1: $(RELEASE_1_1_START)/6_final.odb
+
+$(RELEASE_1_1_START)/6_final.odb: $(RELEASE_1_0_START)/6_final.odb
+	@if [ ! -f $(RELEASE_1_1_SOURCE)/Makefile ]; then \
+	  mkdir -p $(RELEASE_1_1_SOURCE); \
+	  git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_SOURCE); fi
+	mkdir -p $(RELEASE_1_1_SOURCE)/build
+	ln -sfn $(RELEASE_1_0_SOURCE) $(RELEASE_1_1_SOURCE)/build/release_1.0
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_SOURCE) func-vt
+	echo "$(RELEASE_1_1_DEF_SHA256)  $(RELEASE_1_1_RESULTS)/6_final.def" | sha256sum --check
+	mkdir -p $(RELEASE_1_1_START)
+	cp $(RELEASE_1_1_RESULTS)/6_final.def $(RELEASE_1_1_RESULTS)/6_final.gds $(RELEASE_1_1_RESULTS)/6_final.sdc \
+	  $(RELEASE_1_1_RESULTS)/6_final.v $(RELEASE_1_1_RESULTS)/6_final.spef \
+	  $(RELEASE_1_1_RESULTS)/scan_chains.tsv $(RELEASE_1_1_RESULTS)/eco_cells.tsv $(RELEASE_1_1_START)/
+	cp $(RELEASE_1_1_RESULTS)/6_final.odb $@
+
+# ---------------------------------------------------------------------------
 # Functional ECO on release 1.0
 # ---------------------------------------------------------------------------
 # The func_eco variant takes release 1.0's final database as its routed

@@ -35,6 +35,7 @@ module lmm_regs
   output logic         cmd_run,
   output logic         cmd_pause,
   output logic         cmd_clear,
+  output logic         sat_pause,
   output logic [5:0]   num_fwd,
   output logic [5:0]   num_steps,
   output logic [27:0]  path_count,
@@ -82,7 +83,11 @@ module lmm_regs
   localparam logic [11:4] ADDR_LD_DATA    = 8'h03;
   localparam logic [11:8] ADDR_X0         = 4'h1;
 
-  localparam logic [31:0] INFO_VALUE = {8'd0, 8'(MAX_FORWARDS), 8'(NUM_SLOTS), 4'd0, 4'(NUM_FACTORS)};
+  // INFO: REVISION in [31:24], the major release in [31:28] and the minor in
+  // [27:24]; releases before 1.2 read 0 there
+  localparam logic [3:0]  REVISION_MAJOR = 4'd1;
+  localparam logic [3:0]  REVISION_MINOR = 4'd2;
+  localparam logic [31:0] INFO_VALUE = {REVISION_MAJOR, REVISION_MINOR, 8'(MAX_FORWARDS), 8'(NUM_SLOTS), 4'd0, 4'(NUM_FACTORS)};
 
   logic         req_synced;
   logic         req_seen;
@@ -218,7 +223,7 @@ module lmm_regs
     read_data = '0;
     case (1'b1)
       select_info:       read_data = INFO_VALUE;
-      select_ctrl:       read_data[0] = run_bit;
+      select_ctrl:       read_data[2:0] = {sat_pause, 1'b0, run_bit};
       select_status:     read_data[5:0] = {saturated, error, done, idle, paused, running};
       select_num_fwd:    read_data[5:0] = num_fwd;
       select_num_steps:  read_data[5:0] = num_steps;
@@ -253,6 +258,15 @@ module lmm_regs
       if (select_ld_index) begin
         ld_index <= access_wdata[9:0];
       end
+    end
+  end
+
+  // CTRL bit 2, sat_pause: every served CTRL write writes it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sat_pause <= 1'b0;
+    end else if (write_accepted && select_ctrl) begin
+      sat_pause <= access_wdata[2];
     end
   end
 

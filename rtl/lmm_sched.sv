@@ -13,6 +13,9 @@ module lmm_sched
   input  logic        cmd_pause,
   input  logic        cmd_clear,
 
+  // CTRL bit 2: a clamp while running acts as a pause request
+  input  logic        sat_pause,
+
   // Configuration, stable while not idle
   input  logic [5:0]  num_fwd,
   input  logic [5:0]  num_steps,
@@ -88,6 +91,8 @@ module lmm_sched
   logic drained;
   logic complete;
   logic in_run;
+  logic sat_stop;
+  logic pause_request;
 
   assign config_valid   = (num_fwd != 6'd0) & (num_fwd <= FORWARDS_MAX) & (num_steps != 6'd0) & (num_steps <= num_fwd);
   assign start_request  = (state == STATE_IDLE) & cmd_run & ~cmd_clear;
@@ -99,6 +104,13 @@ module lmm_sched
   assign drained  = (credits == CREDITS_FULL) & ~turn_open;
   assign in_run   = (state == STATE_RUNNING) | (state == STATE_PAUSING);
   assign complete = in_run & (paths_done == path_count);
+
+  // Pause on saturation: a clamp pulse of any narrowing point while
+  // sat_pause is set requests a pause as a CTRL write with run = 0 does. Only
+  // the running state reads it, so a clamp while pausing or paused changes
+  // nothing.
+  assign sat_stop      = sat_pause & (sat_events != 6'd0);
+  assign pause_request = cmd_pause | sat_stop;
 
   // ---------------------------------------------------------------------------
   // Engine state
@@ -115,7 +127,7 @@ module lmm_sched
       STATE_RUNNING: begin
         if (complete) begin
           state_next = STATE_IDLE;
-        end else if (cmd_clear | cmd_pause) begin
+        end else if (cmd_clear | pause_request) begin
           state_next = STATE_PAUSING;
         end
       end

@@ -107,6 +107,7 @@ module lmm_stepper
 
   logic         cmd_run;
   logic         cmd_pause;
+  logic         sat_pause;
   logic         cmd_clear;
   logic [5:0]   num_fwd;
   logic [5:0]   num_steps;
@@ -170,6 +171,7 @@ module lmm_stepper
     .ack_error     (ack_error),
     .cmd_run       (cmd_run),
     .cmd_pause     (cmd_pause),
+    .sat_pause     (sat_pause),
     .cmd_clear     (cmd_clear),
     .num_fwd       (num_fwd),
     .num_steps     (num_steps),
@@ -233,6 +235,7 @@ module lmm_stepper
     .rst             (core_rst),
     .cmd_run         (cmd_run),
     .cmd_pause       (cmd_pause),
+    .sat_pause       (sat_pause),
     .cmd_clear       (cmd_clear),
     .num_fwd         (num_fwd),
     .num_steps       (num_steps),
