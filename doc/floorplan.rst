@@ -410,12 +410,13 @@ Repair of the touched paths         138     138 hold buffers at a 12.5 ps margin
                                             repair at a 35 ps margin at SS resizes 10 cells and adds
                                             none
 Spare cells                         1,335   89 clusters for later changes in metal alone (section 8.2)
-Faster flavours                     764     start cells swapped in place to the faster flavour of the
-                                            same footprint, counted as resized, not added
+Faster flavours                     759     start cells swapped in place to the faster flavour of the
+                                            same footprint (764 swaps), counted as resized, not added
 ==================================  ======  ============================================================
 
-The ECO's list holds 764 start cells swapped to a faster flavour; sign-off's frozen check counts
-759 cells whose master differs from release 1.0's. The difference was not traced.
+The ECO's list holds 764 swaps to a faster flavour on 759 start cells, the figure that
+sign-off's frozen check counts as resized: 5 cells went from RVT to LVT and then to SLVT in two
+rounds (record "Functional ECO of release 1.1", section 6).
 
 Each new cell starts at the mean of its neighbours' centres and is legalized with every start
 cell locked. Legalization moved 3 of the new cells over 12 rows, the farthest 7.9 um. The new

@@ -480,3 +480,20 @@ The layout check and the scan trace count spare flops apart from the chains. On 
     trace_chains: FAIL, 2 faults
 
 (The layout check's line then still read "spare flops on none"; it now reads "spare flops".)
+
+Flavour swap count on bad inputs
+================================
+
+``scripts/flavour_swaps.tcl`` counts the ECO's flavour lines against release 1.0's final DEF and
+a later one (record "Functional ECO of release 1.1", section 6). On run 41's ``func_vt`` DEF and
+report it passes with 764 swap lines on 759 cells. The bad input is a copy of that report with
+two lines deleted: the second swap of ``u_update_predictor._11718_`` (to SLVT) and the only swap
+of ``u_update_predictor._11871_``. The script exited 1::
+
+    FAIL final_masters: 1 swapped cells whose final master is not the last swap {u_update_predictor._11718_ is OAI21x1_ASAP7_75t_SL, last swap OAI21x1_ASAP7_75t_L}
+    FAIL listed: 1 start logic cells changed master with no swap {u_update_predictor._11871_ OR5x1_ASAP7_75t_R to OR5x1_ASAP7_75t_L}
+    2 failed
+
+A DEF that does not exist fails with ``FAIL inputs: ... is missing``, a DEF without a whole
+COMPONENTS section or with a component line that it cannot read fails the same way, and so does
+a report without its header or with an unknown change.

@@ -105,9 +105,10 @@ The stage, in order (figures of run 41, the released layout):
   hold buffers; 273 nets are routed again, 0 violations.
 - Faster flavours: a new load on a start net slows the start path through it, and start cells
   may not move or grow. Their _R, _L and _SL views share footprint, pins and routing
-  obstructions, so 764 start logic cells on the touched paths below 36 ps go one flavour faster
+  obstructions, so start logic cells on the touched paths below 36 ps go one flavour faster
   in place, with no change to placement or wires, in six rounds, from -35.19 ps to +35.35 ps at
-  SS. The paths so slowed are the operand adders of N4 and N9, whose sums now also feed the
+  SS: 764 swaps on 759 cells, 5 of which went faster twice (section 6). The paths so slowed
+  are the operand adders of N4 and N9, whose sums now also feed the
   copied saturation detects (-119.4 ps after the routed patch), the N5 and N10 update adders
   (run 33: +15.5 ps before repair), and the multipliers of release 1.0's critical set, which
   the new wires and later leaves slowed by up to 1.3 ps.
@@ -117,8 +118,8 @@ The stage, in order (figures of run 41, the released layout):
   LVT to RVT; the digests of every net's wire and every cell's place agree before and after.
   The Vt mix of the 63,947 cells: SLVT 2.4%, LVT 8.5%, RVT 89.1%.
 
-Outputs beside the database: ``eco_cells.tsv`` (1,638 added, 64 removed, 764 faster flavours)
-and ``scan_chains.tsv``.
+Outputs beside the database: ``eco_cells.tsv`` (1,638 added, 64 removed, 764 flavour swaps on
+759 cells) and ``scan_chains.tsv``.
 
 4. Runs
 -------
@@ -191,3 +192,51 @@ The ECO layout is the one released:
 - It carries the spare clusters for the next change in metal alone; the reference has none.
 - Its margins meet release 1.0's; the reference's are a few tenths of a ps better, and come
   with a new layout.
+
+6. Flavour swaps against the frozen count
+-----------------------------------------
+
+The stage's log gives the faster-flavour rounds of run 41 as 613, 73, 53, 17, 2 and 6 start
+cells, 764 in all, and ``eco_cells.tsv`` holds one flavour line for each swap of each round.
+Sign-off's ``frozen`` check counts ``cells_resized`` 759 (run 42): the logic cells of release
+1.0's netlist that stand in the final netlist with another master, each once. Fill, decap and
+tap cells hold no pins in the netlist and stay out of that count.
+
+``scripts/flavour_swaps.tcl`` reads release 1.0's final DEF, a later DEF and the ECO's report,
+and counts both. On the ``func_eco`` and on the ``func_vt`` final DEF it gives the same lines::
+
+    tclsh scripts/flavour_swaps.tcl build/release_1.0/start/6_final.def \
+        build/flow/results/asap7/lmm_stepper/func_vt/6_final.def \
+        build/flow/results/asap7/lmm_stepper/func_vt/eco_cells.tsv
+
+    PASS start_cells: 0 swapped cells that the start lacks
+    PASS final_masters: 0 swapped cells whose final master is not the last swap
+    PASS listed: 0 start logic cells changed master with no swap
+      swap lines:         764
+      swapped cells:      759
+      cells swapped more than once: 5
+    ...
+      start logic cells of another master in the final layout: 759
+    0 failed
+
+The 5 lines of difference are 5 start cells that went one flavour faster in two rounds, from
+RVT to SLVT. All 5 stand in the two update units.
+
+The table lists the 5 cells with the rounds of their swaps.
+
+==============================  ===========================  ======  ======
+Cell                            Masters                      Round   Round
+                                                             to L    to SL
+==============================  ===========================  ======  ======
+``u_update_predictor._11705_``  OAI21x1 R, then L, then SL   1       2
+``u_update_predictor._11718_``  OAI21x1 R, then L, then SL   1       2
+``u_update_predictor._11722_``  OAI21x1 R, then L, then SL   1       2
+``u_update_predictor._11726_``  OAI21x1 R, then L, then SL   1       2
+``u_update_corrector._12605_``  AO332x1 R, then L, then SL   1       6
+==============================  ===========================  ======  ======
+
+The rounds follow from the order of the report's lines and the log's count of each round. Of
+the 759 cells, 448 went from RVT to LVT, 306 from LVT to SLVT and 5 from RVT to SLVT. No swapped
+cell was removed, no start cell of another master is missing from the report, and the Vt
+recovery of ``func_vt`` changed no start cell: its final DEF gives the same counts as that of
+``func_eco``. The two figures therefore agree: 764 swaps, 759 cells.
