@@ -64,3 +64,26 @@ spare-report:
 	  $(FLOW_VIEW) -threads 4 scripts/spare_report.tcl > $(SPARE_DIR)/spare_report.txt 2>&1; status=$$?; \
 	grep -E '^(Spare|PASS|FAIL|Error|\[ERROR|  |[0-9]+ failed)' $(SPARE_DIR)/spare_report.txt; \
 	test $$status -eq 0 && grep -q '^0 failed' $(SPARE_DIR)/spare_report.txt
+
+# Layer-by-layer difference of two GDS files of the block, flattened: merged
+# polygons and labels in A only and in B only, and the layers that differ.
+# By default release 1.1's final GDS against the signed-off one. A layer
+# named in GDS_EXPECT_SAME that differs fails the target. A change in metal
+# alone keeps GDS_FIXED_LAYERS: the front end, V0, the implant and Vt
+# layers, the cell boundary and die area, and the power layers above the
+# signal layers (V7, M8, V8, M9).
+GDS_A           ?= $(RELEASE_1_1_START)/6_final.gds
+GDS_B           ?= $(FLOW_SIGNOFF_RESULTS)/6_final.gds
+GDS_EXPECT_SAME ?=
+GDS_FIXED_LAYERS := well fin GATE GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY DIEAREA V7 M8 V8 M9
+GDS_COMPARE_DIR := $(CURDIR)/build/reports/gds_compare
+GDS_PYTHON      ?= $(PYTHON_EXE)
+
+.PHONY: gds-compare
+gds-compare:
+	@test -n "$(GDS_PYTHON)" || { echo "gds-compare: PYTHON_EXE, a Python with the layout module, is not set"; exit 1; }
+	mkdir -p $(GDS_COMPARE_DIR)
+	$(GDS_PYTHON) scripts/gds_compare.py $(abspath $(GDS_A)) $(abspath $(GDS_B)) --threads 4 \
+	  $(if $(strip $(GDS_EXPECT_SAME)),--expect-same '$(strip $(GDS_EXPECT_SAME))') \
+	  > $(GDS_COMPARE_DIR)/gds_compare.txt 2>&1; status=$$?; \
+	cat $(GDS_COMPARE_DIR)/gds_compare.txt; test $$status -eq 0

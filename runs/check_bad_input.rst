@@ -497,3 +497,37 @@ of ``u_update_predictor._11871_``. The script exited 1::
 A DEF that does not exist fails with ``FAIL inputs: ... is missing``, a DEF without a whole
 COMPONENTS section or with a component line that it cannot read fails the same way, and so does
 a report without its header or with an unknown change.
+
+GDS comparison on bad inputs
+============================
+
+``scripts/gds_compare.py`` (``make gds-compare``) compares two GDS files of the block layer by
+layer, flattened, as merged polygons in A only and in B only, and labels apart. It ran on
+release 1.0's final GDS against release 1.1's (run 41): 26 of 47 layers differ, front-end
+layers among them, since release 1.1 adds and swaps cells. With ``GDS_EXPECT_SAME`` set to the
+layers that a change in metal alone keeps, the target failed::
+
+    make gds-compare GDS_A=build/release_1.0/start/6_final.gds \
+        GDS_B=build/flow/results/asap7/lmm_stepper/func_vt/6_final.gds \
+        GDS_EXPECT_SAME='$(GDS_FIXED_LAYERS)'
+
+    FAIL expect_same: 9 of 19 layers differ: GATE GCut Active LIG LISD V0 SDT SLVT LVT
+    make: *** [flow/reports.mk:86: gds-compare] Error 1
+
+Release 1.1's GDS against itself gives 0 of 47 layers and passes the same list. The script
+exits 2 on each of these bad inputs, with the line shown::
+
+    GDS cut at 30,000,000 bytes:
+    gds_compare: FAIL input: truncated.gds cannot be read: Unexpected end-of-file (position=30000000, record number=3193094, cell=lmm_stepper), in file: truncated.gds in Layout.read
+
+    a copy with its top cell renamed:
+    gds_compare: FAIL input: top cells differ: lmm_stepper in A, lmm_stepper_renamed in B
+
+    a DEF in place of a GDS:
+    gds_compare: FAIL input: .../6_final.def does not start with a GDSII header record
+
+    a GDS whose one cell holds no shape:
+    gds_compare: FAIL input: neither layout has a shape on any layer
+
+    --expect-same M10:
+    gds_compare: FAIL input: --expect-same names M10, which is no layer of the map or of either layout
