@@ -214,3 +214,21 @@ $(HANDOFF_READ_BACK) &: $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HAN
 	$(HANDOFF_LAYOUT) flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL|Error|[0-9]+ failed)" $(HANDOFF_WORK)/readback.log; test $$status -eq 0
 	cp $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_DIR)/
+
+# ---------------------------------------------------------------------------
+# Comparison of two LEF abstracts
+# ---------------------------------------------------------------------------
+# Macro statements, pins and their shapes, and the obstructions by layer of
+# LEF_A and LEF_B; any difference fails the target. LEF_B is this layout's
+# hand-off LEF by default, and LEF_A has no default: it names the abstract
+# of the release to compare with.
+LEF_B           ?= $(HANDOFF_STEM).lef
+LEF_COMPARE_DIR := $(CURDIR)/build/reports/lef_compare
+
+.PHONY: lef-compare
+lef-compare:
+	@test -n "$(LEF_A)" || { echo "lef-compare: LEF_A, the abstract to compare with, is not set"; exit 1; }
+	@test -n "$(PYTHON_EXE)" || { echo "lef-compare: PYTHON_EXE, a Python with the layout module, is not set"; exit 1; }
+	mkdir -p $(LEF_COMPARE_DIR)
+	$(PYTHON_EXE) scripts/lef_compare.py $(abspath $(LEF_A)) $(abspath $(LEF_B)) > $(LEF_COMPARE_DIR)/lef_compare.txt 2>&1; status=$$?; \
+	cat $(LEF_COMPARE_DIR)/lef_compare.txt; test $$status -eq 0

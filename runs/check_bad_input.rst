@@ -531,3 +531,39 @@ exits 2 on each of these bad inputs, with the line shown::
 
     --expect-same M10:
     gds_compare: FAIL input: --expect-same names M10, which is no layer of the map or of either layout
+
+LEF comparison on bad inputs
+============================
+
+``scripts/lef_compare.py`` (``make lef-compare``) compares two LEF abstracts of the block: macro
+statements, pins with their statements and shapes, and obstructions by layer, the geometry as
+merged area. Release 1.1's hand-off LEF (``build/handoff/lmm_stepper.lef``, made from the
+database ``8a2f7347ab23`` and GDS ``c062e0397827`` of run 41) against itself passes with 0
+differences; against a copy with one M4 rectangle of the VDD pin cut in two it passes too. The
+uncut abstract of the same layout (``build/handoff_work/abstract.lef``) against the hand-off LEF
+gives 20 differences, one for each obstruction layer, such as::
+
+    MACRO lmm_stepper OBS LAYER Active: 1 polygons, 10786.9 um2 in A only from (146.88, 73.44)
+    MACRO lmm_stepper OBS LAYER Pad: 1 polygons, 43147.5 um2 in A only from (0, 0)
+
+The 10,786.9 um2 is the notch (146.88 um by 73.44 um), which the hand-off LEF leaves free. The
+first bad input is a copy of the hand-off LEF with the shape of ``apb_paddr[0]`` moved up by
+0.048 um and ``apb_paddr[10]`` made an output. The script exited 1::
+
+    MACRO lmm_stepper PIN apb_paddr[0] LAYER M4: 1 polygons, 0.009216 um2 in A only from (0, 15.6); 1 polygons, 0.009216 um2 in B only from (0, 15.648)
+    MACRO lmm_stepper PIN apb_paddr[10] DIRECTION: INPUT in A, OUTPUT in B
+    FAIL: 2 differences
+
+It exits 2 on each of these bad inputs::
+
+    the first 1,000 lines:
+    lef_compare: FAIL input: truncated.lef: MACRO lmm_stepper PIN m_axis_fwd_tdata[45] PORT: the file ends inside it
+
+    RECT written RECTT once:
+    lef_compare: FAIL input: garbled.lef: MACRO lmm_stepper PIN apb_paddr[0] PORT: unread statement: RECTT 0 15.6 0.384 15.624
+
+    a file that does not exist:
+    lef_compare: FAIL input: missing.lef is not a readable file
+
+``make lef-compare`` without ``LEF_A`` stops with ``lef-compare: LEF_A, the abstract to compare
+with, is not set``.
