@@ -52,8 +52,10 @@ power-split:
 	test $${PIPESTATUS[0]} -eq 0
 
 # Spare-cell clusters of a layout: count, area, kinds, reach from the
-# registers, ties and the flops' clocks. SPARE_DEF names the DEF, by default
-# that of REPORT_STAGE.
+# registers, ties and the flops' clocks; after a change in metal alone, the
+# spares used by cluster, those left by kind and cluster, and the reach to a
+# free spare of each kind. SPARE_DEF names the DEF, by default that of
+# REPORT_STAGE.
 SPARE_DEF ?= $(REPORT_DEF)
 SPARE_DIR := $(CURDIR)/build/reports/spares
 

@@ -567,3 +567,43 @@ It exits 2 on each of these bad inputs::
 
 ``make lef-compare`` without ``LEF_A`` stops with ``lef-compare: LEF_A, the abstract to compare
 with, is not set``.
+
+Spare report after a change in metal alone
+==========================================
+
+``scripts/spare_report.tcl`` (``make spare-report``) now also reports the spares used, by
+cluster, the spares left by kind and cluster, and for each kind the farthest register from a
+free spare of that kind. A spare is used when a data input is off its cluster's tie net or its
+output drives a pin; the tie cell is used when its net reaches a pin outside its cluster. The
+``ties`` check now asks that no spare input is open and that every cluster has its tie net
+(the entry above shows its earlier wording), and a new check, ``used_outputs``, that every
+used spare drives a pin.
+
+On release 1.1's final DEF (run 41) it passes with 0 spares used, 89 of each kind left (178 of
+NAND2, NOR2, INV and BUF), and the farthest register 16.98 um (NAND2) to 18.74 um (TIELO) from
+a free spare of each kind; it ran in 7 s. The used path was tried on a scratch copy of run 41's
+database, rewired in metal alone by a scratch odb script in the router's shell, not kept: the
+NAND2 of cluster 1 takes a register output on A and drives its cluster's INV, which drives the
+A input of ``u_sched._07977_``; the BUF of cluster 40 takes a register output and drives
+``u_drift_corrector._07970_``; and cluster 50's tie net takes the A input of
+``u_drift_predictor._06359_``. The report passed::
+
+    used: 4 spares in 3 clusters (an input off the cluster's tie net, or an output that drives a pin)
+      cluster   1: spare_c001_inv_1 spare_c001_nand2_1
+      cluster  40: spare_c040_buf_1
+      cluster  50: spare_c050_tielo
+    PASS ties: 0 open spare inputs and 0 clusters without a tie net
+    PASS used_outputs: 4 used spares, 0 of them drive nothing
+          total     88    177    178    177    177     89     89     89     89     89
+      tielo   24.14 um (u_carry_drift_p.gen_stage\[2\].data\[44\]$_DFFE_PP_), 59 registers beyond 20.0 um
+
+The bad input is the same copy with the A input of cluster 60's NAND2 also taken off its tie
+and left open. The target failed::
+
+    FAIL ties: 1 open spare inputs and 0 clusters without a tie net spare_c060_nand2_1/A
+    FAIL used_outputs: 5 used spares, 1 of them drive nothing spare_c060_nand2_1
+    2 failed
+    make: *** [flow/reports.mk:63: spare-report] Error 1
+
+Release 1.0's final DEF, with no spare, still fails ``names``, ``kinds``, ``flop_clocks`` and
+``reach``, and a DEF that does not exist fails with ``FAIL inputs``.

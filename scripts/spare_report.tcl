@@ -13,12 +13,18 @@
 # standard cell other than a clock gate. The standard-cell area leaves out
 # the spares, taps, fill, decap and macros.
 #
+# After a change in metal alone it also reports the spares used, by
+# cluster: a spare is used when one of its data inputs is off its cluster's
+# tie net, or when its output drives a pin or a port (the tie cell: a pin
+# outside its cluster). It lists the spares left by kind and cluster, and
+# for each kind the farthest register from a free spare of that kind.
+#
 # Prints PASS or FAIL for each check and exits 1 on any failure, or when an
 # input is missing. A cluster must hold every kind, each of its kind's
-# masters and RVT; no spare is of a barred master; every input of a spare
-# whose output drives nothing is tied to a tie cell, but the flop's clock,
-# which must come from a clock port through the tree; and no register lies
-# farther than the reach from a cluster.
+# masters and RVT; no spare is of a barred master; every cluster has its tie
+# net and no spare input is open; a used spare drives a pin; every spare
+# flop's clock comes from a clock port through the tree; and no register
+# lies farther than the reach from a spare cell.
 
 set failures 0
 
@@ -240,7 +246,7 @@ check flavour [expr {[llength $flavour] == 0}] "[llength $flavour] spares not RV
 check barred_masters [expr {[llength $barred] == 0}] "[llength $barred] spares of barred masters [lrange $barred 0 3]"
 
 # ---------------------------------------------------------------------------
-# Ties and clocks
+# Use, ties and clocks
 # ---------------------------------------------------------------------------
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -288,18 +294,52 @@ proc clock_root { net } {
   return [list "" $gated]
 }
 
-# A spare is in use when an output drives a pin or a port. A tie cell is in
-# use when its net reaches a pin of a cell that is no spare.
-proc in_use { inst } {
-  set tie [regexp {^TIE(LO|HI)x} [[$inst getMaster] getName]]
+proc role_of { inst } {
+  regexp {^spare_c[0-9]+_([a-z0-9]+(_[a-z0-9]+)*)$} [$inst getName] -> member
+  return [regsub {_[0-9]+$} $member {}]
+}
+
+# Signal inputs of a cell, clock pins apart
+proc data_inputs { inst } {
+  set found {}
   foreach iterm [$inst getITerms] {
-    if { ![$iterm isOutputSignal] } {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    lappend found $iterm
+  }
+  return $found
+}
+
+# The cluster's tie net is the output net of its tie cell
+array set tie_net {}
+array set is_member {}
+foreach cluster $clusters {
+  set tie_net($cluster) "NULL"
+  foreach inst $cluster_of($cluster) {
+    set is_member([$inst getName]) $cluster
+    if { [role_of $inst] eq "tielo" } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+          set tie_net($cluster) [$iterm getNet]
+        }
+      }
+    }
+  }
+}
+
+# A spare is used when one of its data inputs is off its cluster's tie net,
+# or when its output drives a pin or a port. The tie cell's own net reaches
+# every spare of its cluster, so the tie is used only when that net reaches
+# a pin of another cell or a port.
+proc output_drives { inst cluster } {
+  set tie [expr {[role_of $inst] eq "tielo"}]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
       continue
     }
     set net [$iterm getNet]
-    if { $net eq "NULL" } {
-      continue
-    }
     if { [llength [$net getBTerms]] > 0 } {
       return 1
     }
@@ -307,7 +347,8 @@ proc in_use { inst } {
       if { $load eq $iterm } {
         continue
       }
-      if { !$tie || ![string match spare_* [[$load getInst] getName]] } {
+      set load_name [[$load getInst] getName]
+      if { !$tie || ![info exists ::is_member($load_name)] || $::is_member($load_name) != $cluster } {
         return 1
       }
     }
@@ -315,65 +356,156 @@ proc in_use { inst } {
   return 0
 }
 
-set used      {}
-set untied    {}
+proc spare_used { inst cluster } {
+  foreach iterm [data_inputs $inst] {
+    if { [$iterm getNet] ne $::tie_net($cluster) } {
+      return 1
+    }
+  }
+  return [output_drives $inst $cluster]
+}
+
+set used_count 0
+set used_clusters {}
+set open_inputs {}
+set half_wired {}
 set unclocked {}
 set gated_flops 0
 set flops 0
 set clock_ports {}
+array set used {}
 foreach cluster $clusters {
+  set used_here {}
   foreach inst $cluster_of($cluster) {
-    if { [in_use $inst] } {
-      lappend used [$inst getName]
-      continue
+    set used([$inst getName]) [spare_used $inst $cluster]
+    if { $used([$inst getName]) } {
+      lappend used_here [$inst getName]
+      # A used cell other than the tie must drive something
+      if { [role_of $inst] ne "tielo" && ![output_drives $inst $cluster] } {
+        lappend half_wired [$inst getName]
+      }
+    }
+    foreach iterm [data_inputs $inst] {
+      if { [$iterm getNet] eq "NULL" } {
+        lappend open_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
     }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if { [$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND} } {
+      if { [$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "CLOCK" } {
         continue
       }
+      incr flops
       set net [$iterm getNet]
-      if { [$mterm getSigType] eq "CLOCK" } {
-        incr flops
-        set port ""
-        set gated 0
-        if { $net ne "NULL" } {
-          lassign [clock_root $net] port gated
-        }
-        if { $port eq "" } {
-          lappend unclocked "[$inst getName]/[$mterm getName] [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]"
-        } else {
-          incr gated_flops $gated
-          lappend clock_ports $port
-        }
-        continue
+      set port ""
+      set gated 0
+      if { $net ne "NULL" } {
+        lassign [clock_root $net] port gated
       }
-      if { $net eq "NULL" || ![is_tie_net $net] } {
-        lappend untied "[$inst getName]/[$mterm getName] [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]"
+      if { $port eq "" } {
+        lappend unclocked "[$inst getName]/[$mterm getName] [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]"
+      } else {
+        incr gated_flops $gated
+        lappend clock_ports $port
       }
     }
   }
+  if { [llength $used_here] > 0 } {
+    incr used_count [llength $used_here]
+    lappend used_clusters [list $cluster $used_here]
+  }
 }
-puts "  in use: [llength $used] spares drive a pin [lrange $used 0 3]"
-check ties [expr {[llength $untied] == 0}] "[llength $untied] inputs of unused spares not tied [lrange $untied 0 3]"
+puts "  used: $used_count spares in [llength $used_clusters] clusters (an input off the cluster's tie net, or an output that drives a pin)"
+foreach entry $used_clusters {
+  lassign $entry cluster names
+  puts [format "    cluster %3d: %s" $cluster [join $names { }]]
+}
+set missing_ties {}
+foreach cluster $clusters {
+  if { $tie_net($cluster) eq "NULL" || ![is_tie_net $tie_net($cluster)] } {
+    lappend missing_ties $cluster
+  }
+}
+check ties [expr {[llength $open_inputs] == 0 && [llength $missing_ties] == 0}] \
+  "[llength $open_inputs] open spare inputs and [llength $missing_ties] clusters without a tie net [lrange [concat $open_inputs $missing_ties] 0 3]"
+check used_outputs [expr {[llength $half_wired] == 0}] \
+  "$used_count used spares, [llength $half_wired] of them drive nothing [lrange $half_wired 0 3]"
 check flop_clocks [expr {[llength $unclocked] == 0 && $flops > 0}] \
-  "$flops unused spare flops, [expr {$flops - [llength $unclocked]}] clocked from [lsort -unique $clock_ports] ($gated_flops behind a clock gate), [llength $unclocked] not [lrange $unclocked 0 3]"
+  "$flops spare flops, [expr {$flops - [llength $unclocked]}] clocked from [lsort -unique $clock_ports] ($gated_flops behind a clock gate), [llength $unclocked] not [lrange $unclocked 0 3]"
+
+# ---------------------------------------------------------------------------
+# Spares left by kind and cluster
+# ---------------------------------------------------------------------------
+# A MUX2 is left while both of its members are free. The point that a
+# register reaches for a kind is the free member's centre, the AO22's for
+# a MUX2. Bins of 10 um hold the free centres of each kind.
+set bin_size 10000
+array set free_bins {}
+array set left_total {}
+foreach kind $kinds {
+  set left_total($kind) 0
+}
+set rows {}
+foreach cluster $clusters {
+  array unset free_role
+  array set free_role {}
+  array unset point_of
+  array set point_of {}
+  foreach inst $cluster_of($cluster) {
+    if { $used([$inst getName]) } {
+      continue
+    }
+    set role [role_of $inst]
+    incr free_role($role)
+    lappend point_of($role) [centre $inst]
+  }
+  if { [info exists free_role(mux2_ao22)] && [info exists free_role(mux2_inv)] } {
+    set free_role(mux2) 1
+    set point_of(mux2) $point_of(mux2_ao22)
+  }
+  set row [format "    %7d" $cluster]
+  foreach kind $kinds {
+    set count [expr {[info exists free_role($kind)] ? $free_role($kind) : 0}]
+    incr left_total($kind) $count
+    append row [format " %6d" $count]
+    if { $count > 0 } {
+      foreach point $point_of($kind) {
+        lassign $point x y
+        lappend free_bins($kind,[expr {$x / $bin_size}],[expr {$y / $bin_size}]) $point
+      }
+    }
+  }
+  lappend rows $row
+}
+set header "    cluster"
+foreach kind $kinds {
+  append header [format " %6s" $kind]
+}
+puts "  left by kind and cluster:"
+puts $header
+foreach row $rows {
+  puts $row
+}
+set total_row "      total"
+foreach kind $kinds {
+  append total_row [format " %6d" $left_total($kind)]
+}
+puts $total_row
 
 # ---------------------------------------------------------------------------
 # Reach from the registers
 # ---------------------------------------------------------------------------
-# Spare cell centres in square bins; a query walks rings of bins outwards.
-set bin_size 10000
-array set bins {}
+# Centres in square bins, keyed by kind, or "all" for every spare cell; a
+# query walks rings of bins outwards.
 foreach cluster $clusters {
   foreach inst $cluster_of($cluster) {
     lassign [centre $inst] x y
-    lappend bins([expr {$x / $bin_size}],[expr {$y / $bin_size}]) [list $x $y]
+    lappend free_bins(all,[expr {$x / $bin_size}],[expr {$y / $bin_size}]) [list $x $y]
   }
 }
 
-proc nearest_distance { x y } {
-  global bins bin_size ring_limit
+proc nearest_distance { kind x y } {
+  global free_bins bin_size ring_limit
   set bx [expr {$x / $bin_size}]
   set by [expr {$y / $bin_size}]
   set best 1e30
@@ -383,10 +515,10 @@ proc nearest_distance { x y } {
         if { abs($i - $bx) != $ring && abs($j - $by) != $ring } {
           continue
         }
-        if { ![info exists bins($i,$j)] } {
+        if { ![info exists free_bins($kind,$i,$j)] } {
           continue
         }
-        foreach point $bins($i,$j) {
+        foreach point $free_bins($kind,$i,$j) {
           set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
           if { $distance < $best } {
             set best $distance
@@ -406,30 +538,41 @@ proc nearest_distance { x y } {
 set die [$block getDieArea]
 set ring_limit [expr {max([$die dx], [$die dy]) / $bin_size + 2}]
 
-set worst 0
-set worst_name ""
-set beyond 0
-if { [array size bins] == 0 } {
-  set registers_timed {}
-} else {
-  set registers_timed $registers
-}
-foreach inst $registers_timed {
-  set distance [nearest_distance {*}[centre $inst]]
-  if { $distance > $worst } {
-    set worst $distance
-    set worst_name [$inst getName]
+proc farthest { kind } {
+  set worst 0
+  set worst_name ""
+  set beyond 0
+  foreach inst $::registers {
+    set distance [nearest_distance $kind {*}[centre $inst]]
+    if { $distance > $worst } {
+      set worst $distance
+      set worst_name [$inst getName]
+    }
+    if { $distance > $::reach * $::dbu } {
+      incr beyond
+    }
   }
-  if { $distance > $reach * $dbu } {
-    incr beyond
-  }
+  return [list $worst $worst_name $beyond]
 }
-set worst_um [expr {$worst >= 1e30 ? "none" : [format %.2f [expr {double($worst) / $dbu}]]}]
-if { [llength $registers_timed] == 0 } {
-  check reach 0 "[llength $registers] registers and no spare cell to measure from"
+
+if { [array size free_bins] == 0 || [llength $registers] == 0 } {
+  check reach 0 "[llength $registers] registers and [llength $clusters] clusters to measure from"
 } else {
-  check reach [expr {[llength $registers] > 0 && $beyond == 0}] \
-    "[llength $registers] registers, the farthest $worst_um um from a spare cell ($worst_name), $beyond beyond $reach um (Manhattan, cell centres)"
+  lassign [farthest all] worst worst_name beyond
+  check reach [expr {$beyond == 0}] \
+    "[llength $registers] registers, the farthest [format %.2f [expr {double($worst) / $dbu}]] um from a spare cell ($worst_name), $beyond beyond $reach um (Manhattan, cell centres)"
+
+  # The same to the free spares of each kind; a figure, not a check
+  puts "  reach to a free spare by kind (Manhattan, register centre to the free spare's centre):"
+  foreach kind $kinds {
+    if { $left_total($kind) == 0 } {
+      puts [format "    %-6s none left" $kind]
+      continue
+    }
+    lassign [farthest $kind] worst worst_name beyond
+    puts [format "    %-6s %6.2f um (%s), %d registers beyond %.1f um" \
+      $kind [expr {double($worst) / $dbu}] $worst_name $beyond $reach]
+  }
 }
 
 finish
