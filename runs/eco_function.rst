@@ -240,3 +240,50 @@ the 759 cells, 448 went from RVT to LVT, 306 from LVT to SLVT and 5 from RVT to 
 cell was removed, no start cell of another master is missing from the report, and the Vt
 recovery of ``func_vt`` changed no start cell: its final DEF gives the same counts as that of
 ``func_eco``. The two figures therefore agree: 764 swaps, 759 cells.
+
+7. Layers that release 1.1 changes
+----------------------------------
+
+``make gds-compare`` (``scripts/gds_compare.py``) compared release 1.0's final GDS with release
+1.1's (run 41), each flattened and merged by layer, on 4 threads in 92 s (287 s of processor
+time, 0.75 GB). Of 47 layers with shapes, 26 differ: the front-end and Vt layers, because the
+ECO adds 1,638 cells, swaps 759 to faster flavours and lays the fill again (10,376 fill and
+decap cells of release 1.0 keep their names with another master), and the signal layers M1 to
+M7 with V0 to V6, because of the new and rerouted wires. V7, M8, V8 and M9, which carry the
+power grid, are the same.
+
+The table gives the merged polygons in one release only, for the drawn layers that differ.
+Label differences stand on the pin layers alone (``well.PIN``, ``P_SUB.PIN``, ``M1.PIN`` and
+``M2.PIN``), from the cells added and changed.
+
+==========  ==============  ==============
+Layer       Release 1.0     Release 1.1
+            only            only
+==========  ==============  ==============
+GATE        109             50
+GCut        2,428           3,546
+Active      6,160           7,328
+LIG         8,214           6,876
+LISD        29,887          33,981
+V0          27,958          36,998
+M1          11,777          18,994
+M2          1,655           4,384
+V1          989             5,872
+V2          2,188           5,081
+M3          1,485           2,878
+V3          1,130           2,016
+M4          710             1,225
+V4          407             728
+M5          263             488
+V5          138             328
+M6          103             242
+V6          69              205
+M7          30              96
+SDT         25,090          28,425
+SLVT        1,613           255
+LVT         2,831           642
+==========  ==============  ==============
+
+A change in metal alone must leave ``GDS_FIXED_LAYERS`` of ``flow/reports.mk`` (front end, V0,
+implant and Vt layers, boundary, die area, V7 to M9) as they are. On release 1.0 against release
+1.1 nine of them differ, as they should for this ECO (record "GDS comparison on bad inputs").
