@@ -489,6 +489,13 @@ cells are then legalized alone, with every other instance locked. The stage comp
 other instance's place, orientation and status before and after, and stops on any difference.
 On run 41, 66,998 start instances kept their place.
 
+A change in metal alone uses a spare by taking one of its data inputs off the cluster's tie net
+or by connecting its output; the tie cell is used when its net reaches a pin outside its
+cluster. ``make spare-report`` lists the spares used by cluster, the spares left by kind and
+cluster, and for each kind the farthest register from a free spare of that kind, which is the
+least wire that a change needs to reach one. On release 1.1's final DEF (run 41) no spare is
+used, and that distance runs from 16.98 um (NAND2) to 18.74 um (tie cell) over the ten kinds.
+
 8.3 Clocking of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
