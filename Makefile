@@ -73,16 +73,15 @@ test:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Everything from the RTL to the signed-off GDS: release 1.0's layout
-# rebuilt from its commit and checked by digest, the functional ECO on it
-# and the Vt recovery of the ECO's cells, the frozen layout's exception
-# list held to the ECO's report, the hand-off views, the sign-off command
-# and the project's own checks on that layout.
+# Everything from the RTL to the signed-off GDS: release 1.0's and 1.1's
+# layouts rebuilt from their commits and checked by digest, the metal-only
+# ECO on release 1.1, the hand-off views, the sign-off command and the
+# project's own checks on that layout.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: func-vt
-	$(MAKE) frozen-except handoff
+signoff: metal-eco
+	$(MAKE) handoff
 	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_ARGS)
 	$(MAKE) power-split check-final layout-reports utilization xcheck
 	$(MAKE) scan-flush SCAN_STAGE=6_final

@@ -207,7 +207,6 @@ $(RELEASE_1_1_START)/6_final.odb: $(RELEASE_1_0_START)/6_final.odb
 # ECO_PATCH_BITS bits match the nets.
 FLOW_FUNC_ECO_RESULTS := $(FLOW_WORK)/results/asap7/lmm_stepper/func_eco
 FLOW_FUNC_VT_RESULTS  := $(FLOW_WORK)/results/asap7/lmm_stepper/func_vt
-FLOW_SIGNOFF_RESULTS  := $(FLOW_FUNC_VT_RESULTS)
 ECO_PATCH_BITS        ?= 32768
 
 .PHONY: func-eco func-vt
@@ -230,6 +229,29 @@ func-vt: func-eco
 	cp $(FLOW_FUNC_ECO_RESULTS)/scan_chains.tsv $(FLOW_FUNC_ECO_RESULTS)/eco_cells.tsv $(FLOW_FUNC_VT_RESULTS)/
 
 # ---------------------------------------------------------------------------
+# Metal-only ECO on release 1.1
+# ---------------------------------------------------------------------------
+# The metal_eco variant takes release 1.1's final database as its routed
+# database and wires release 1.2's logic from its spare cells with
+# flow/eco_metal.tcl (the patch in flow/eco_metal_patch.tcl), then runs the
+# final stages and the GDS merge. Its final database is the signed-off
+# layout. New wires stay at or under ECO_METAL_TOP_LAYER.
+FLOW_METAL_ECO_RESULTS := $(FLOW_WORK)/results/asap7/lmm_stepper/metal_eco
+FLOW_SIGNOFF_RESULTS   := $(FLOW_METAL_ECO_RESULTS)
+ECO_METAL_TOP_LAYER    ?= M5
+
+.PHONY: metal-eco
+metal-eco: release-1.1 flow-netlist
+	rm -rf $(FLOW_METAL_ECO_RESULTS)
+	mkdir -p $(FLOW_METAL_ECO_RESULTS)
+	cp $(RELEASE_1_1_START)/6_final.odb $(FLOW_METAL_ECO_RESULTS)/5_route.odb
+	cp $(RELEASE_1_1_START)/6_final.sdc $(FLOW_METAL_ECO_RESULTS)/5_route.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=metal_eco RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_6_eco_metal \
+	  ECO_NETLIST=$(abspath $(FLOW_NETLIST)) ECO_START_RESULTS=$(RELEASE_1_1_START) ECO_PATCH_BITS=$(ECO_PATCH_BITS) \
+	  ECO_METAL_TOP_LAYER=$(ECO_METAL_TOP_LAYER) run
+	$(FLOW_MAKE) FLOW_VARIANT=metal_eco do-finish do-gds
+
+# ---------------------------------------------------------------------------
 # Reference: the new RTL through the whole flow from scratch
 # ---------------------------------------------------------------------------
 # For comparison with the ECO layout only; it is not signed off. It runs in a
@@ -244,12 +266,6 @@ reference: $(FLOW_NETLIST)
 	  echo "reference: floorplan to Vt recovery and GDS in $$(( $$(date +%s) - start )) s"
 	@for layout in $(REFERENCE_WORK)/results/asap7/lmm_stepper/vt $(FLOW_FUNC_VT_RESULTS); do \
 	  echo "$$layout"; LAYOUT_ODB=$$layout/6_final.odb $(LAYOUT_TOOL) -exit scripts/layout_figures.tcl | grep -E '^(cells|spares|area_um2|wire_um) ' || exit 1; done
-
-# The removed start cells that the configuration lists under [frozen]
-# except must be those of the ECO's report.
-.PHONY: frozen-except
-frozen-except:
-	tclsh scripts/frozen_except.tcl $(FLOW_FUNC_VT_RESULTS)/eco_cells.tsv signoff/lmm_stepper.toml
 
 # ---------------------------------------------------------------------------
 # Own checks, picture and early sign-off on the stage DEFs

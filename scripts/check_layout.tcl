@@ -551,15 +551,18 @@ proc is_first_stage { inst domain } {
 
 if { $stage ne "floorplan" } {
   # Every register is a scan flop; every clock gate's test enable is scan_en.
-  # Spare flops (spare*) hold no state of the design and stand on no chain:
-  # they are counted apart, and one on a chain is a fault.
+  # Spare flops (spare*) whose D is on their cluster's tie net hold no state
+  # of the design and stand on no chain: they are counted apart, and one on
+  # a chain is a fault. A spare flop that a metal-only change put in use (D
+  # off the tie net) is a register of the design like any other.
   set scan_flops 0
   set spare_flops {}
   set plain {}
   set gates_off {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if { [string match SDFH* $master_name] && [string match spare* [$inst getName]] } {
+    if { [string match SDFH* $master_name] && [string match spare* [$inst getName]]
+         && [string match spare_c*_tie [[[$inst findITerm D] getNet] getName]] } {
       lappend spare_flops $inst
     } elseif { [string match SDFH* $master_name] } {
       incr scan_flops

@@ -216,15 +216,19 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 # ---------------------------------------------------------------------------
 # Every flop on a chain
 # ---------------------------------------------------------------------------
-# Spare flops (instances named spare*) hold no state of the design and
-# stand on no chain by design; one on a chain is a fault.
+# Spare flops (instances named spare*) whose D is on their cluster's tie
+# net hold no state of the design and stand on no chain by design; one on
+# a chain is a fault. A spare flop that a metal-only change put in use (D
+# off the tie net) is a flop of the design like any other.
 set unchained {}
 set flop_total 0
 set spare_flops 0
 foreach instance [array names instance_master] {
   set master $instance_master($instance)
   if { [regexp {^(SDF|DFF|DHL|DLL)} $master] } {
-    if { [string match spare* [string trimleft $instance \\]] } {
+    if { [string match spare* [string trimleft $instance \\]]
+         && [info exists instance_pin($instance,D)]
+         && [string match spare_c*_tie [string trimleft $instance_pin($instance,D) \\]] } {
       incr spare_flops
       if { [info exists chain_of($instance)] } {
         fault "spare flop $instance is on chain $chain_of($instance)"
