@@ -1,6 +1,26 @@
 lmm_stepper release notes
 =========================
 
+Release 1.2 (in work)
+---------------------
+
+Release 1.2 is not released. It adds CTRL bit 2, ``sat_pause``, and INFO ``[31:24]``,
+REVISION ``0x12``, by a metal-only ECO on release 1.1's final layout (record "Metal-only ECO of
+release 1.2", runs 45 and 46).
+
+- RTL: one register (``u_regs.sat_pause``), the pause request of the RUNNING state widened to
+  ``cmd_pause | (sat_pause & any clamp pulse)``, CTRL read bit 2 and INFO bits 25 and 28.
+  Releases 1.0 and 1.1 read 0 in INFO ``[31:24]``.
+- Layout: 17 spare gates and one spare flop of release 1.1 take the logic; no cell added,
+  removed, moved or resized; fillers unchanged.
+- Masks that change: M2, M3, M4, M5, M6, M7 and V1, V2, V3, V4, V5, V6 (12 of 47 GDS layers,
+  ``make gds-compare``). M1, V0 and every front-end, implant and Vt layer, V7, M8, V8 and M9 are
+  the same as release 1.1's.
+- Margins on run 46: setup +36.9 ps at SS, hold +11.9 ps at FF.
+- Hand-off LEF: the same as release 1.1's (``make lef-compare``).
+- Not yet done: the specification, model and bench of the new function, the whole sign-off and
+  the release runs.
+
 Release 1.1
 -----------
 
@@ -21,8 +41,8 @@ Changes from release 1.0
   RTL freeze was lifted for this change and is declared again at commit ``6480c6d``.
 - Layout: release 1.0's final database with every start cell in its place (sign-off ``frozen``:
   placement, pins, pin order and outline kept). The ECO adds 165 cells of logic, 138 hold
-  buffers and 1,335 spare cells, removes 64 gates and sets 764 start cells on touched paths one
-  threshold flavour faster in place (record "Functional ECO of release 1.1").
+  buffers and 1,335 spare cells, removes 64 gates and sets 759 start cells on touched paths a
+  threshold flavour faster in place (764 swaps, 5 cells twice) (record "Functional ECO of release 1.1").
 - Scan: the 12 new registers stand on chains 1 to 4 (chain lengths 87, 2,263, 2,264, 2,269,
   2,264, 2,262, 2,262, 2,259 flops).
 - Spare cells: 89 clusters of 15 cells (NAND2, NOR2, INV, BUF, AOI21, OAI21, XOR2, a MUX2 of
@@ -84,8 +104,8 @@ Known limits
 - The limits of release 1.0 below stand, but for the hand-off SDC, which now stands alone.
 - The patch matches nets by random simulation; sign-off's ``equiv`` proves the result. Two
   earlier ECO layouts (runs 37 and 40) failed that proof on 3 and 5 registers.
-- 764 start cells went to a faster flavour to win back the setup that the new loads and wires
-  took; the Vt mix stays within its bars (SLVT 2.4%, RVT 89.1%, own Vt report, run 41).
+- 759 start cells (764 swaps; sign-off's frozen cells_resized 759) went to a faster flavour to
+  win back the setup that the new loads and wires took; the Vt mix stays within its bars (SLVT 2.4%, RVT 89.1%, own Vt report, run 41).
 - 78 of the 89 spare flops stand on gated clock leaves; a change that needs a free-running flop
   there moves its clock pin to an ungated leaf, in metal.
 - The flow from scratch needs 54.01% of the locked outline's core for the new netlist; its

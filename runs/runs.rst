@@ -183,3 +183,10 @@ the same with ``--release`` on commit ``93fd601`` (SIGNOFF PASS, 30 checks passe
 among them); run 44 is ``make signoff`` from nothing in a clean clone of that commit (SIGNOFF PASS,
 the same final DEF).
 
+Run 45 is ``make metal-eco`` on commit ``edb4fe5``: the metal-only ECO of release 1.2 on release
+1.1's final database (record "Metal-only ECO of release 1.2"): 17 spare gates and a spare flop,
+40 nets routed anew, detailed route 0 violations, incremental global route without overflow,
+80 s to GDS. Run 46 is ``signoff run signoff/lmm_stepper.toml --only
+slack,electrical,frozen,equiv -j 4`` on run 45's layout: the four checks pass; setup +36.9 ps
+at SS, hold +11.9 ps at FF; cells added, removed, resized and moved 0, nets rerouted 42.
+

@@ -20,6 +20,21 @@ folder, run 43, the same with `--release`, and run 44, `make signoff` in a clean
 "Whole sign-off" in `runs/`), and from the runs named beside them. Release 1.0 is commit
 6b1083b, tag `v1.0`, and stays buildable from it.
 
+Release 1.2 is in work and not signed off. It adds CTRL bit 2, `sat_pause` (a clamp while
+running pauses the run), and INFO `[31:24]`, REVISION `0x12`, by a metal-only ECO on release
+1.1's final layout from release 1.1's spare cells (`make metal-eco`; record "Metal-only ECO of
+release 1.2" in `runs/`). State on commit edb4fe5's flow (runs 45 and 46):
+
+- RTL changed at 583f413 (section 9); the specification, model and bench of the new function are not yet in this commit.
+- `make release-1.1` rebuilds release 1.1 from 93fd601 and checks its final DEF's digest (27fac066cb74) first.
+- 17 spare gates and one spare flop in clusters 24, 36, 37, 47 and 48 take the logic; no cell is added, removed, moved or resized, and the fillers stay.
+- Check by simulation: 18,639 endpoints, 0 differ (run 45); sign-off's equiv proves the final netlist against the resynthesized RTL (run 46).
+- Frozen against release 1.1 (run 46): base layers, placement, pins, pin order, outline and layers V7, M8, V8, M9 kept; cells added, removed, resized and moved 0; nets rerouted 42.
+- Setup +36.9 ps at SS, hold +11.9 ps at FF (run 46; release 1.1: +36.7 ps and +11.9 ps).
+- Masks that change: M2 to M7 and V1 to V6, 12 of 47 GDS layers (`make gds-compare`, run 45).
+- The hand-off LEF equals release 1.1's (`make lef-compare`, 0 differences).
+- Open: the whole sign-off (`--record`, `--release`), the clean-clone `make signoff`, the bench of the new function, and two held nets that the detailed router moved (`_4933_`, `_5901_`).
+
 ## 1. Targets and results
 
 The block is signed off and released. Run 42 judged run 41's layout in the project's folder,
@@ -85,8 +100,9 @@ Closed:
   release 1.1"): 12 new registers and the changed registers' fan-in cones patched in, 64 dead
   gates swept, new cells placed with every start cell locked, the new registers on the clock tree
   and in chains 1 to 4, incremental routing, repair of the touched paths only, faster flavours in
-  place on 764 start cells of touched paths, the Vt recovery on the new cells, fill and GDS.
-- Sign-off's `frozen` passes: cells_added 1,638, cells_removed 64, cells_moved 0,
+  place on 759 start cells of touched paths (764 swaps in six rounds; 5 cells went from RVT through
+  LVT to SLVT), the Vt recovery on the new cells, fill and GDS.
+- Sign-off's `frozen` passes: cells_added 1,638, cells_removed 64, cells_resized 759, cells_moved 0,
   nets_rerouted 1,086 (run 42). `equiv` proves the final netlist against the resynthesized RTL
   (15,930 of 15,930 registers), and `rtl` passes.
 - Spare cells: 89 clusters, 1,335 cells, 140.14 um2 (1.31% of the standard-cell area), every
@@ -119,8 +135,10 @@ Open, and weaknesses found:
   ECO layouts failed that proof: run 37 on 3 registers (uniform patterns left the operand
   saturation detect near constant) and run 40 on 5 (too few patterns); run 41 draws 32,768
   patterns in five density classes.
-- 764 start cells went one threshold flavour faster to win back the setup that the new loads,
-  wires and clock pins took; SLVT rose from 1.9% to 2.4% of cells.
+- 759 start cells went faster in place to win back the setup that the new loads, wires and clock
+  pins took: 754 by one flavour and 5 from RVT to SLVT in two rounds, 764 swaps in all (the
+  ECO's report writes a line a swap; sign-off's cells_resized 759 counts cells); SLVT rose from
+  1.9% to 2.4% of cells.
 - 78 of the 89 spare flops stand on gated clock leaves, up to 47 um of wire from the leaf's
   nearest pin; a change that needs a free-running flop there moves its clock pin in metal.
 - The flow from scratch needs 54.01% of the locked outline's core for the new netlist; its
@@ -267,6 +285,9 @@ insertion delay is 382.6 ps at SS and 220.5 ps at FF, with 24.8 ps of skew (run 
 
 ## 7. Releases
 
+Release 1.2 is in work: the metal-only ECO on release 1.1 (runs 45 and 46); it has no tag.
+`make release-1.1` rebuilds release 1.1 from its commit.
+
 Release 1.1 is commit 93fd601, tag `v1.1`: release 1.0 with the saturation status, made by
 the functional ECO on release 1.0's final database, the spare cells, and hand-off SDC files that
 read without the sign-off command. Run 42 recorded its figures; runs 43 and 44 are its release
@@ -323,7 +344,10 @@ which the sign-off's RTL comparison called for: each carry stage's registers sta
 block, so the RTL and the netlist name them alike.
 
 Release 1.1 lifts the freeze for one change: the saturation status (SAT_POINTS at `0x040` and
-STATUS bit 5). The RTL is frozen again at the commit of that change. A later RTL change names its
+STATUS bit 5). The RTL is frozen again at the commit of that change.
+
+Release 1.2 lifts the freeze for one change: CTRL bit 2, `sat_pause`, and INFO REVISION. The RTL
+is frozen again at commit 583f413, the commit of that change. A later RTL change names its
 reason (a report, a review finding or a failing test) in its commit.
 
 ## 10. Repository
