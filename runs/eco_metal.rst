@@ -152,3 +152,34 @@ M7      12            0
   300 shapes, obstructions on 19 layers). Release 1.1's LEF is the copy made from release 1.1's
   views before this run, kept in the release 1.1 start folder; it is not rebuilt from its
   commit by a make target.
+
+9. Paths (run 46)
+-----------------
+
+Ten worst setup endpoints, functional mode at SS (slack in ps):
+
+=====  ==========================================================  ====================================================================
+Slack  Endpoint                                                    Start
+=====  ==========================================================  ====================================================================
+36.9   u_fwd_out.clockgate$_178/ENA                                m_axis_fwd_tready
+39.1   u_fwd_out.clockgate$_180/ENA                                m_axis_fwd_tready
+40.0   u_fwd_out.clockgate$_42/ENA                                 m_axis_fwd_tready
+40.0   u_update_corrector.product[0][41]/D                         u_update_corrector.gen_factor[0].partial_low[12]/QN
+40.2   u_fwd_out.clockgate$_100/ENA                                m_axis_fwd_tready
+40.3   u_update_predictor.gen_factor[3].partial_high[28]/D         u_update_predictor.gen_factor[3].operand[13]/QN
+40.7   u_fwd_out.clockgate$_102/ENA                                m_axis_fwd_tready
+41.0   u_fwd_out.clockgate$_40/ENA                                 m_axis_fwd_tready
+41.5   u_update_corrector.gen_factor[2].partial_high[24]/D         u_update_corrector.gen_factor[2].loading_operand[17]/QN
+42.9   u_update_corrector.gen_factor[2].partial_high[26]/D         u_update_corrector.gen_factor[2].loading_operand[17]/QN
+=====  ==========================================================  ====================================================================
+
+None of them passes a patched net. The endpoints of the patch, setup at SS and hold at FF:
+
+* ``u_regs.ack_rdata[2]/D``: setup +92.0 ps, hold +62.1 ps.
+* ``u_regs.ack_rdata[25]/D``: setup +115.2 ps, hold +76.2 ps.
+* ``u_regs.ack_rdata[28]/D``: setup +157.2 ps, hold +67.1 ps.
+* ``spare_c036_sdff/D`` (sat_pause): setup +296.1 ps, hold +66.9 ps.
+* ``u_sched.state[0]/D``: setup +410.2 ps; ``u_sched.state[1]/D``: setup +439.5 ps (from a clamp
+  pulse flop, 100 um away).
+* Scan links: ``spare_c036_sdff/SI`` hold +23.6 ps; ``u_regs.window_reading/SI`` hold +40.3 ps.
+* Worst hold at FF: +11.9 ps at ``u_update_predictor.product[0][30]/SI``, as in release 1.1.
