@@ -28,6 +28,7 @@ typedef struct {
     long long   paths;
     int         factors;
     int         point;
+    int         every;
     int         sat_points;
     uint64_t    seed;
 } arguments_t;
@@ -36,7 +37,7 @@ static void usage(void)
 {
     fprintf(stderr, "usage: lmm_gen --name NAME --forwards N --steps S --paths P --seed SEED\n"
                     "               --profile realistic|extreme|point --out DIR [--factors K]\n"
-                    "               [--point 1|5|6|10] [--sat-points MASK]\n");
+                    "               [--point 1|5|6|10 [--every 1]] [--sat-points MASK]\n");
     exit(2);
 }
 
@@ -64,7 +65,7 @@ static long long parse_integer(const char *text)
 
 static arguments_t parse_arguments(int argc, char **argv)
 {
-    arguments_t arguments = {0, 0, 0, -1, -1, -1, DEFAULT_FACTORS, 0, -1, 0};
+    arguments_t arguments = {0, 0, 0, -1, -1, -1, DEFAULT_FACTORS, 0, 0, -1, 0};
     int         has_seed  = 0;
 
     for (int a = 1; a < argc; a += 2) {
@@ -89,6 +90,8 @@ static arguments_t parse_arguments(int argc, char **argv)
             arguments.factors = (int)parse_integer(value);
         else if (!strcmp(option, "--point"))
             arguments.point = (int)parse_integer(value);
+        else if (!strcmp(option, "--every"))
+            arguments.every = (int)parse_integer(value);
         else if (!strcmp(option, "--sat-points"))
             arguments.sat_points = (int)parse_integer(value);
         else if (!strcmp(option, "--seed")) {
@@ -105,6 +108,8 @@ static arguments_t parse_arguments(int argc, char **argv)
         fail("unknown profile", arguments.profile);
     if (!strcmp(arguments.profile, "point") != (arguments.point != 0))
         fail("--point goes with the point profile, and only there", 0);
+    if (arguments.every != 0 && (arguments.every != 1 || arguments.point == 0))
+        fail("--every is 1, with --point", 0);
     if (arguments.sat_points != -1 && strcmp(arguments.profile, "extreme"))
         fail("--sat-points goes with the extreme profile", 0);
     if (arguments.sat_points != -1 && (arguments.sat_points < 1 || arguments.sat_points > 0x3F))
@@ -204,21 +209,88 @@ static void write_normals(const arguments_t *arguments, const lmm_case_t *run)
     close_case_file(stream);
 }
 
-// Expected outputs, a line a beat in both files
+// Expected outputs, a line a beat in both files, and each beat's tlast and
+// own SAT_POINTS bits for the pauses on saturation
 typedef struct {
-    FILE *beats;
-    FILE *sat_points;
+    FILE     *beats;
+    FILE     *sat_points;
+    int64_t   count;
+    int      *tlast;
+    unsigned *forward_points;
 } expected_t;
 
 // expected.hex: tlast in bit 64, tdata in bits 63:0. saturation.hex: SAT_POINTS
 // once the beat's forward is updated, which a read returns once every forward
 // up to this one has passed the pipeline and none after it has issued.
-static void emit_expected(void *context, uint64_t tdata, int tlast, unsigned sat_points)
+static void emit_expected(void *context, uint64_t tdata, int tlast, unsigned sat_points, unsigned forward_points)
 {
     expected_t *expected = context;
 
     fprintf(expected->beats, "%d%016llx\n", tlast ? 1 : 0, (unsigned long long)tdata);
     fprintf(expected->sat_points, "%02x\n", sat_points);
+    expected->tlast[expected->count]          = tlast;
+    expected->forward_points[expected->count] = forward_points;
+    expected->count += 1;
+}
+
+// pause_stops.hex, a line a beat: for a beat that starts a path step, the
+// beats issued when a run with sat_pause set, started or resumed there, stops
+// issue for a pause on saturation, or the run's beat count when it completes
+// first; 0 for the other beats. The pauses of a run resumed at once after
+// each are printed.
+static void write_pause_stops(const arguments_t *arguments, const expected_t *expected)
+{
+    FILE           *stream = open_case_file(arguments, "pause_stops.hex");
+    lmm_sat_pause_t pause;
+
+    for (int64_t b = 0; b < expected->count; b++) {
+        int starts_step = b == 0 || expected->tlast[b - 1];
+        if (!starts_step) {
+            fprintf(stream, "%08x\n", 0u);
+            continue;
+        }
+        lmm_sat_pause_next(expected->forward_points, expected->tlast, expected->count, b, &pause);
+        fprintf(stream, "%08llx\n", (unsigned long long)pause.stop);
+    }
+    close_case_file(stream);
+
+    int64_t from   = 0;
+    int     pauses = 0;
+    printf("%s: with sat_pause, pauses at beats", arguments->name);
+    for (;;) {
+        lmm_sat_pause_next(expected->forward_points, expected->tlast, expected->count, from, &pause);
+        if (pause.completes)
+            break;
+        if (pauses < 12)
+            printf(" %lld", (long long)pause.stop);
+        pauses += 1;
+        from = pause.stop;
+    }
+    printf("%s; %d pauses, then %s\n", pauses > 12 ? " .." : "", pauses,
+           pause.clamped < 0 ? "no clamp to the end" : "a request that completion overrides");
+}
+
+// With --every, every path step clamps at the point
+static void check_every(const arguments_t *arguments, const expected_t *expected)
+{
+    unsigned target   = 0;
+    int64_t  unclamped = 0;
+    unsigned step_points = 0;
+
+    for (int b = 0; b < LMM_SAT_POINT_COUNT; b++) {
+        if (lmm_sat_point[b] == arguments->point)
+            target = 1u << b;
+    }
+    for (int64_t b = 0; b < expected->count; b++) {
+        step_points |= expected->forward_points[b];
+        if (expected->tlast[b]) {
+            if (!(step_points & target))
+                unclamped += 1;
+            step_points = 0;
+        }
+    }
+    if (unclamped)
+        fail("--every 1: some path steps do not clamp at the point", arguments->name);
 }
 
 // ---------------------------------------------------------------------------
@@ -269,8 +341,9 @@ static void build_case(const arguments_t *arguments, lmm_case_t *run, lmm_satura
         unsigned target = point_bit(arguments->point);
         if (!target)
             fail("--point must be 1, 5, 6 or 10", 0);
-        if (lmm_case_point(run, forwards, steps, paths, factors, arguments->point, arguments->seed))
-            fail("the point profile needs 1 step, 2 or more forwards and 2 or more factors", arguments->name);
+        if (lmm_case_point(run, forwards, steps, paths, factors, arguments->point, arguments->every,
+                           arguments->seed))
+            fail("the point profile needs 1 step, its leading rows and 2 or more factors", arguments->name);
         memset(saturation, 0, sizeof(*saturation));
         lmm_run(&run->config, 0, 0, saturation);
         if (lmm_sat_points(saturation) != target) {
@@ -332,13 +405,21 @@ int main(int argc, char **argv)
 
     // expected output beats and SAT_POINTS
     expected_t expected;
-    expected.beats      = open_case_file(&arguments, "expected.hex");
-    expected.sat_points = open_case_file(&arguments, "saturation.hex");
+    expected.beats          = open_case_file(&arguments, "expected.hex");
+    expected.sat_points     = open_case_file(&arguments, "saturation.hex");
+    expected.count          = 0;
+    expected.tlast          = calloc((size_t)outputs + 1, sizeof(int));
+    expected.forward_points = calloc((size_t)outputs + 1, sizeof(unsigned));
+    if (!expected.tlast || !expected.forward_points)
+        fail("out of memory", 0);
     int64_t emitted = lmm_run(&run->config, emit_expected, &expected, 0);
     close_case_file(expected.beats);
     close_case_file(expected.sat_points);
-    if (emitted != outputs)
+    if (emitted != outputs || expected.count != outputs)
         fail("output count differs from the configuration", arguments.name);
+    if (arguments.every)
+        check_every(&arguments, &expected);
+    write_pause_stops(&arguments, &expected);
 
     printf("%s: %d forwards, %d steps, %u paths, %d rows, %lld beats, %lld outputs\n", arguments.name,
            run->config.forwards, run->config.steps, run->config.paths, run->row_count,
@@ -348,6 +429,8 @@ int main(int argc, char **argv)
     printf("%s: SAT_POINTS %02x, STATUS bit 5 %u at the end of the run\n", arguments.name, sat_points,
            lmm_status_saturated(sat_points) ? 1u : 0u);
 
+    free(expected.tlast);
+    free(expected.forward_points);
     lmm_case_free(run);
     free(run);
     return 0;

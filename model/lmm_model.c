@@ -94,6 +94,77 @@ unsigned lmm_status_saturated(unsigned sat_points)
 }
 
 // ---------------------------------------------------------------------------
+// INFO
+// ---------------------------------------------------------------------------
+
+uint32_t lmm_info(int factors)
+{
+    uint32_t info = (uint32_t)LMM_REVISION << 24;
+
+    info |= (uint32_t)LMM_MAX_FORWARDS << 16;
+    info |= (uint32_t)LMM_SLOTS << 8;
+    info |= (uint32_t)factors & 0xFu;
+    return info;
+}
+
+// ---------------------------------------------------------------------------
+// Pause on saturation
+// ---------------------------------------------------------------------------
+
+// N1, N4, N5, N6, N9, N10
+const int lmm_sat_point_cycle[LMM_SAT_POINT_COUNT] = {4, 11, 14, 15, 22, 25};
+
+int lmm_clamp_cycle(unsigned forward_points)
+{
+    int cycle = -1;
+
+    for (int b = 0; b < LMM_SAT_POINT_COUNT; b++) {
+        if ((forward_points & (1u << b)) && (cycle < 0 || lmm_sat_point_cycle[b] < cycle))
+            cycle = lmm_sat_point_cycle[b];
+    }
+    return cycle;
+}
+
+// Beat b issues in cycle b - from. The earliest clamp is registered in cycle
+// T, its pulse with it, and the state register leaves running at the edge
+// of cycle T + 1. A turn that has issued its first forward by that edge runs
+// to its end: the turn of beat from + T + 1.
+void lmm_sat_pause_next(const unsigned *forward_points, const int *tlast, int64_t beats, int64_t from,
+                        lmm_sat_pause_t *pause)
+{
+    int64_t request = -1;
+
+    pause->clamped   = -1;
+    pause->cycle     = -1;
+    pause->stop      = beats;
+    pause->completes = 1;
+
+    // earliest registered clamp; a forward issued after it cannot be earlier
+    // by more than the largest cycle
+    for (int64_t b = from; b < beats; b++) {
+        int cycle = lmm_clamp_cycle(forward_points[b]);
+        if (request >= 0 && b - from > request)
+            break;
+        if (cycle >= 0 && (request < 0 || b - from + cycle < request)) {
+            request        = b - from + cycle;
+            pause->clamped = b;
+            pause->cycle   = cycle;
+        }
+    }
+    if (request < 0)
+        return;
+
+    // the turn that holds the last first forward to issue
+    int64_t last = from + request + 1;
+    if (last >= beats)
+        return;
+    while (!tlast[last])
+        last += 1;
+    pause->stop      = last + 1;
+    pause->completes = pause->stop == beats;
+}
+
+// ---------------------------------------------------------------------------
 // Drift weight
 // ---------------------------------------------------------------------------
 
@@ -397,7 +468,7 @@ int64_t lmm_run(const lmm_config_t *config, lmm_emit_t emit, void *context, lmm_
                 uint64_t tdata = lmm_beat_tdata(slot[s].lfwd[i], i, step, slot[s].path);
                 sat_points |= forward_points[i];
                 if (emit)
-                    emit(context, tdata, i == forwards - 1, sat_points);
+                    emit(context, tdata, i == forwards - 1, sat_points, forward_points[i]);
                 outputs += 1;
             }
 

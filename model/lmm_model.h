@@ -54,6 +54,16 @@ typedef struct {
 
 extern const int lmm_sat_point[LMM_SAT_POINT_COUNT];
 
+// Cycle after issue (specification, section 5.1) in which the point of
+// SAT_POINTS bit b registers its clamped value, and its pulse with it
+extern const int lmm_sat_point_cycle[LMM_SAT_POINT_COUNT];
+
+// INFO register (interface specification, section 3): REVISION in [31:24],
+// the major release in [31:28] and the minor in [27:24]
+#define LMM_REVISION_MAJOR 1
+#define LMM_REVISION_MINOR 2
+#define LMM_REVISION       ((LMM_REVISION_MAJOR << 4) | LMM_REVISION_MINOR)
+
 // One loading row, 128 bits
 typedef struct {
     uint64_t low;    // bits [63:0]
@@ -78,10 +88,25 @@ typedef struct {
     const uint64_t  *normals;      // beats, paths * steps of them, in the order taken
 } lmm_config_t;
 
-// Output beat consumer: tdata and tlast, in pipeline order, and SAT_POINTS
-// once the beat's forward is updated: the points that this forward and every
-// forward issued before it in the run have clamped
-typedef void (*lmm_emit_t)(void *context, uint64_t tdata, int tlast, unsigned sat_points);
+// Output beat consumer: tdata and tlast, in pipeline order, SAT_POINTS
+// once the beat's forward is updated (the points that this forward and every
+// forward issued before it in the run have clamped) and the SAT_POINTS bits of
+// this forward's own update
+typedef void (*lmm_emit_t)(void *context, uint64_t tdata, int tlast, unsigned sat_points,
+                           unsigned forward_points);
+
+// Pause on saturation (CTRL bit 2, sat_pause, interface specification,
+// section 3.2): the pause that a run meets after it starts or resumes at the
+// first beat of a path step, with one forward issued in every cycle from there
+// on. The engine leaves running one cycle after the earliest clamped value is
+// registered, a turn whose first forward issues in that cycle or before runs
+// to its end, and no later turn starts.
+typedef struct {
+    int64_t clamped;    // beat of the forward whose clamp requests the pause, -1 for none
+    int     cycle;      // cycle after that forward's issue in which its clamped value is registered
+    int64_t stop;       // beats issued before issue stops, a path-step boundary
+    int     completes;  // 1 when the run completes first: no request, or one after the last turn started
+} lmm_sat_pause_t;
 
 // Rounding and saturation (section 3.2)
 int64_t lmm_rne(int64_t value, int shift);
@@ -91,6 +116,17 @@ int64_t lmm_sign_extend(uint64_t value, int width);
 // SAT_POINTS of a run's counts, and STATUS bit 5 of a SAT_POINTS value
 unsigned lmm_sat_points(const lmm_saturation_t *saturation);
 unsigned lmm_status_saturated(unsigned sat_points);
+
+// INFO of a design with the given factor count
+uint32_t lmm_info(int factors);
+
+// Earliest cycle after issue of a forward's clamps, -1 when it clamps nowhere
+int lmm_clamp_cycle(unsigned forward_points);
+
+// The pause of a run with sat_pause set, started or resumed at beat `from`,
+// from the SAT_POINTS bits of each forward's own update and tlast of each beat
+void lmm_sat_pause_next(const unsigned *forward_points, const int *tlast, int64_t beats, int64_t from,
+                        lmm_sat_pause_t *pause);
 
 // Drift weight by table and interpolation (section 3.4)
 int64_t lmm_drift_weight(int64_t argument, lmm_saturation_t *saturation, int point);

@@ -322,52 +322,59 @@ static lmm_row_t point_row_pack(const point_row_t *row)
 //   N5:  row 0 drives its xp to -3.5 with factor 1, so wc is near 0 and C
 //        falls 0.5 behind A; row 1's xp reaches 16 for Z0 above 7.75, and
 //        its x' stays 0.25 below.
+// With every set, X0 (N1) or factor 0's normal (the others) is drawn above
+// the point's bound alone.
 int lmm_case_point(lmm_case_t *run, int forwards, int steps, uint32_t paths, int factors, int point,
-                   uint64_t seed)
+                   int every, uint64_t seed)
 {
     lmm_random_t random;
     point_row_t  lead[2];
     int          leading;
     double       normal_low;
     double       normal_high;
+    double       x_low  = 14.5;
+    double       x_span = 1.4;
     double       loading_max = 1.0;
 
-    if (steps != 1 || forwards < 2 || factors < 2)
-        return -1;
-    if (case_open(run, forwards, steps, paths, factors))
-        return -1;
-    lmm_random_seed(&random, seed);
     memset(lead, 0, sizeof(lead));
-
     switch (point) {
     case 1:
         leading     = 0;
         normal_low  = -8.0;
         normal_high = 8.0;
+        if (every) {
+            x_low  = 15.1;
+            x_span = 0.8;
+        }
         break;
     case 6:
         leading = 1;
         lead[0] = (point_row_t){11.5, 4.0, 0.5, {loading_max, 0.0, 0.0, 0.0}};
-        normal_low  = -2.0;
+        normal_low  = every ? 0.1 : -2.0;
         normal_high = 3.0;
         break;
     case 10:
         leading = 1;
         lead[0] = (point_row_t){8.5, -8.0, 0.272, {loading_max, 0.0, 0.0, 0.0}};
-        normal_low  = 6.8;
+        normal_low  = every ? 7.0 : 6.8;
         normal_high = 7.1;
         break;
     case 5:
         leading = 2;
         lead[0] = (point_row_t){10.0, -3.0, 15.5, {loading_max, loading_max, 0.0, 0.0}};
         lead[1] = (point_row_t){8.0, -2.0, 1.75, {loading_max, 0.0, 0.0, 0.0}};
-        normal_low  = 7.5;
+        normal_low  = every ? 7.8 : 7.5;
         normal_high = 8.0;
         break;
     default:
-        lmm_case_free(run);
         return -1;
     }
+
+    if (steps != 1 || forwards < leading || factors < 2)
+        return -1;
+    if (case_open(run, forwards, steps, paths, factors))
+        return -1;
+    lmm_random_seed(&random, seed);
 
     // initial curve and rows of the one step
     for (int i = 0; i < forwards; i++) {
@@ -375,7 +382,7 @@ int lmm_case_point(lmm_case_t *run, int forwards, int steps, uint32_t paths, int
 
         if (point == 1) {
             // N1 clamps for X0 above 15: x' = X0 - 1, and yc = X0 stays below 16
-            row.x             = 14.5 + 1.4 * lmm_random_uniform(&random);
+            row.x             = x_low + x_span * lmm_random_uniform(&random);
             row.accrual       = 1.0;
             row.half_variance = 1.0;
         } else if (i < leading) {

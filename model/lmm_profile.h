@@ -37,11 +37,13 @@ int64_t  lmm_quantize(double value, int fraction, int width);
 
 // Each returns 0, or -1 when the sizes are out of range or memory runs out.
 // lmm_case_point aims at one narrowing point (1, 5, 6 or 10) alone, in one
-// step of 2 or more forwards and 2 or more factors.
+// step of at least its leading rows (2 for N5, 1 for the others) and 2 or
+// more factors. With every set, every path step clamps at that point, and
+// otherwise some do and others do not.
 int  lmm_case_realistic(lmm_case_t *run, int forwards, int steps, uint32_t paths, int factors, uint64_t seed);
 int  lmm_case_extreme(lmm_case_t *run, int forwards, int steps, uint32_t paths, int factors, uint64_t seed);
 int  lmm_case_point(lmm_case_t *run, int forwards, int steps, uint32_t paths, int factors, int point,
-                    uint64_t seed);
+                    int every, uint64_t seed);
 void lmm_case_free(lmm_case_t *run);
 
 #endif

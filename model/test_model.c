@@ -266,16 +266,18 @@ typedef struct {
     uint64_t tdata[RECORD_LIMIT];
     int      tlast[RECORD_LIMIT];
     unsigned sat_points[RECORD_LIMIT];
+    unsigned forward_points[RECORD_LIMIT];
 } record_t;
 
-static void record_beat(void *context, uint64_t tdata, int tlast, unsigned sat_points)
+static void record_beat(void *context, uint64_t tdata, int tlast, unsigned sat_points, unsigned forward_points)
 {
     record_t *record = context;
 
     if (record->count < RECORD_LIMIT) {
-        record->tdata[record->count]      = tdata;
-        record->tlast[record->count]      = tlast;
-        record->sat_points[record->count] = sat_points;
+        record->tdata[record->count]          = tdata;
+        record->tlast[record->count]          = tlast;
+        record->sat_points[record->count]     = sat_points;
+        record->forward_points[record->count] = forward_points;
     }
     record->count += 1;
 }
@@ -567,7 +569,7 @@ static void check_sat_points(void)
             if (lmm_sat_point[b] == point_case[c])
                 target = 1u << b;
         }
-        if (lmm_case_point(&run, 4, 1, 16, 4, point_case[c], 11)) {
+        if (lmm_case_point(&run, 4, 1, 16, 4, point_case[c], 0, 11)) {
             wrong += 1;
             continue;
         }
@@ -578,7 +580,7 @@ static void check_sat_points(void)
                                  points, (unsigned long long)clamps);
         lmm_case_free(&run);
     }
-    if (lmm_case_point(&run, 4, 2, 16, 4, 1, 11) != -1 || lmm_case_point(&run, 4, 1, 16, 4, 4, 11) != -1)
+    if (lmm_case_point(&run, 4, 2, 16, 4, 1, 0, 11) != -1 || lmm_case_point(&run, 4, 1, 16, 4, 4, 0, 11) != -1)
         wrong += 1;
 
     // four paths of the workload clamp nowhere; the saturation case's
@@ -606,6 +608,133 @@ static void check_sat_points(void)
     report("satpoints", wrong != 0, figures);
 }
 
+// ---------------------------------------------------------------------------
+// INFO and the pause on saturation
+// ---------------------------------------------------------------------------
+
+// SAT_POINTS bit of a narrowing point
+static unsigned bit_of_point(int point)
+{
+    for (int b = 0; b < LMM_SAT_POINT_COUNT; b++) {
+        if (lmm_sat_point[b] == point)
+            return 1u << b;
+    }
+    return 0;
+}
+
+// One pause of a synthetic stream against its expected stop and clamp
+static void expect_pause(const unsigned *points, const int *tlast, int64_t beats, int64_t from,
+                         int64_t stop, int64_t clamped, int completes, int *wrong)
+{
+    lmm_sat_pause_t pause;
+
+    lmm_sat_pause_next(points, tlast, beats, from, &pause);
+    if (pause.stop != stop || pause.clamped != clamped || pause.completes != completes) {
+        printf("  pause from %lld: stop %lld clamped %lld completes %d, expected %lld %lld %d\n",
+               (long long)from, (long long)pause.stop, (long long)pause.clamped, pause.completes,
+               (long long)stop, (long long)clamped, completes);
+        *wrong += 1;
+    }
+}
+
+static void check_sat_pause(void)
+{
+    static const int cycle_of_point[LMM_POINTS] = {0, 4, 0, 0, 11, 14, 15, 0, 0, 22, 25};
+    static lmm_case_t run;
+    static record_t   record;
+    unsigned          points[64];
+    int               tlast[64];
+    int               wrong = 0;
+    char              figures[200];
+
+    // INFO: REVISION 0x12, 40 forwards, 32 slots, the factors
+    if (lmm_info(4) != 0x12282004u || lmm_info(2) != 0x12282002u || (lmm_info(3) >> 24) != 0x12u)
+        wrong += 1;
+
+    // cycle of each point's pulse, and the earliest of several
+    if (lmm_clamp_cycle(0) != -1)
+        wrong += 1;
+    for (int point = 1; point < LMM_POINTS; point++) {
+        if (bit_of_point(point) && lmm_clamp_cycle(bit_of_point(point)) != cycle_of_point[point])
+            wrong += 1;
+    }
+    if (lmm_clamp_cycle(bit_of_point(10) | bit_of_point(6)) != 15 || lmm_clamp_cycle(0x3Fu) != 4)
+        wrong += 1;
+
+    // turns of one forward: the pause ends c + 2 beats after the clamped one
+    for (int b = 0; b < 64; b++) {
+        points[b] = 0;
+        tlast[b]  = 1;
+    }
+    points[3] = bit_of_point(10);
+    expect_pause(points, tlast, 64, 0, 30, 3, 0, &wrong);
+    expect_pause(points, tlast, 64, 4, 64, -1, 1, &wrong);
+    points[3] = bit_of_point(1);
+    expect_pause(points, tlast, 64, 0, 9, 3, 0, &wrong);
+
+    // a later forward with an earlier cycle requests first
+    points[3] = bit_of_point(10);
+    points[5] = bit_of_point(1);
+    expect_pause(points, tlast, 64, 0, 11, 5, 0, &wrong);
+
+    // a clamp whose request falls after the last turn started: the run completes
+    points[3] = 0;
+    points[5] = 0;
+    points[50] = bit_of_point(9);
+    expect_pause(points, tlast, 64, 0, 64, 50, 1, &wrong);
+    points[50] = 0;
+    points[40] = bit_of_point(9);
+    expect_pause(points, tlast, 64, 0, 64, 40, 1, &wrong);
+    expect_pause(points, tlast, 64, 41, 64, -1, 1, &wrong);
+
+    // turns of four: a clamp on a turn's last forward, and the turn that
+    // holds the last first forward to issue
+    for (int b = 0; b < 64; b++) {
+        points[b] = 0;
+        tlast[b]  = (b % 4) == 3;
+    }
+    points[7] = bit_of_point(5);
+    expect_pause(points, tlast, 64, 0, 24, 7, 0, &wrong);
+    expect_pause(points, tlast, 64, 4, 24, 7, 0, &wrong);
+    points[7] = bit_of_point(1);
+    expect_pause(points, tlast, 64, 0, 16, 7, 0, &wrong);
+    points[7] = 0;
+    points[1] = bit_of_point(1);
+    expect_pause(points, tlast, 64, 0, 8, 1, 0, &wrong);
+    expect_pause(points, tlast, 64, 8, 64, -1, 1, &wrong);
+
+    // a case whose every path step clamps at N1, one forward a step: a
+    // pause every 6 beats, and the last request overridden by completion
+    int stops = 0;
+    if (lmm_case_point(&run, 1, 1, 40, 4, 1, 1, 3)) {
+        wrong += 1;
+    } else {
+        record.count = 0;
+        lmm_run(&run.config, record_beat, &record, 0);
+        int64_t from = 0;
+        for (;;) {
+            lmm_sat_pause_t pause;
+            lmm_sat_pause_next(record.forward_points, record.tlast, record.count, from, &pause);
+            if (pause.completes) {
+                if (pause.clamped != from || pause.stop != record.count)
+                    wrong += 1;
+                break;
+            }
+            if (pause.clamped != from || pause.cycle != 4 || pause.stop != from + 6)
+                wrong += 1;
+            stops += 1;
+            from = pause.stop;
+        }
+        if (stops != 6)
+            wrong += 1;
+        lmm_case_free(&run);
+    }
+
+    snprintf(figures, sizeof(figures), "INFO %08x; cycle of each point; synthetic streams; every N1 step of "
+             "40: %d pauses; %d wrong", lmm_info(4), stops, wrong);
+    report("satpause", wrong != 0, figures);
+}
+
 int main(void)
 {
     check_rne();
@@ -617,6 +746,7 @@ int main(void)
     check_path();
     check_workload_range();
     check_sat_points();
+    check_sat_pause();
 
     printf("test_model: %s\n", failures ? "FAIL" : "PASS");
     return failures ? 1 : 0;
