@@ -68,7 +68,9 @@
       "+test=saturation",
       "+test=apb",
       "+test=pause",
-      "+test=resets"
+      "+test=resets",
+      "+test=sat_pause",
+      "+test=sat_meets"
     ],
     "timescale": "1ns/1ps"
   },

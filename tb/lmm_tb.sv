@@ -127,6 +127,14 @@ module lmm_tb;
   logic [7:0]   sat_after [MAX_OUTPUTS];
   logic [31:0]  sat_final      = '0;
 
+  // With sat_pause set: the beats issued when a run started or resumed at a
+  // path step's first beat stops for a pause on saturation, or the run's
+  // beat count when it completes first; 0 for the other beats
+  logic [31:0]  pause_stops [MAX_OUTPUTS];
+
+  // CTRL at the end of a run: sat_pause as the last CTRL write left it
+  logic [31:0]  ctrl_at_end    = '0;
+
   // Registers as the bench expects them
   logic [31:0]  expect_num_fwd    = '0;
   logic [31:0]  expect_num_steps  = '0;
@@ -415,12 +423,12 @@ module lmm_tb;
       end
     endtask
 
-    // INFO: the factor count of the design, 32 slots, 40 forwards
+    // INFO: REVISION 0x12, 40 forwards, 32 slots, the factor count of the design
     task read_info();
       apb_read(REG_INFO, expect_info, 0);
-      if (expect_info[31:16] !== 16'd40 || expect_info[15:8] !== 8'd32 || expect_info[7:4] !== 4'd0 ||
-          expect_info[3:0] < 4'd2 || expect_info[3:0] > 4'd4)
-        note_error($sformatf("INFO reads %08h", expect_info));
+      if (expect_info[31:24] !== INFO_REVISION || expect_info[23:16] !== 8'd40 || expect_info[15:8] !== 8'd32 ||
+          expect_info[7:4] !== 4'd0 || expect_info[3:0] < 4'd2 || expect_info[3:0] > 4'd4)
+        note_error($sformatf("INFO reads %08h, expected REVISION %02h in [31:24]", expect_info, INFO_REVISION));
     endtask
 
     // ---------------------------------------------------------------------------
@@ -473,6 +481,21 @@ module lmm_tb;
                                name, sat_after[index], (index > 0) ? sat_after[index - 1] : 8'h00, index));
       end
       sat_final = 32'(sat_after[output_total - 1]);
+
+      // A stop lies after its start and at a path step's end, and every
+      // path step's first beat has one. An entry left at FFFFFFFF means a
+      // short or missing file.
+      for (int index = 0; index < MAX_OUTPUTS; index++) pause_stops[index] = '1;
+      $readmemh({folder, "pause_stops.hex"}, pause_stops, 0, output_total - 1);
+      for (int index = 0; index < output_total; index++) begin
+        bit step_first;
+        step_first = index == 0 || u_sink.expected[index - 1][64];
+        if (step_first ? (int'(pause_stops[index]) <= index || int'(pause_stops[index]) > output_total ||
+                          !u_sink.expected[int'(pause_stops[index]) - 1][64])
+                       : pause_stops[index] != '0)
+          bench_fail($sformatf("case %s: pause_stops.hex is short or holds %08h at beat %0d",
+                               name, pause_stops[index], index));
+      end
 
       // First and last beat of the expected stream
       if (u_sink.expected[0][63:24] !== '0 || u_sink.expected[output_total - 1][64] !== 1'b1)
@@ -678,7 +701,7 @@ module lmm_tb;
       wait_beats(output_total, what);
       wait_status(STATUS_IDLE, STATUS_IDLE, what);
       expect_read(REG_STATUS,     STATUS_IDLE | STATUS_DONE | saturated_bit(sat_final), what);
-      expect_read(REG_CTRL,       32'h0,                     what);
+      expect_read(REG_CTRL,       ctrl_at_end,               what);
       expect_read(REG_PATHS_DONE, 32'(paths),                what);
       expect_read(REG_SAT_POINTS, sat_final,                 what);
       apb_read(REG_CYCLES, cycles, 0);
@@ -1198,6 +1221,270 @@ module lmm_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Pause on saturation
+    // ---------------------------------------------------------------------------
+
+    // Stop of a start or resume at beat `from` with sat_pause set, from the
+    // case's pause_stops.hex
+    function int sat_stop(input int from);
+      if (from >= output_total) return output_total;
+      if (pause_stops[from] == '0) begin
+        note_error($sformatf("beat %0d does not start a path step, so no run resumes there", from));
+        return output_total;
+      end
+      return int'(pause_stops[from]);
+    endfunction
+
+    // Start with the generator reset and the scoreboard armed, by a CTRL value
+    task start_run_with(input logic [31:0] ctrl_value);
+      u_source.restart(1);
+      u_sink.arm();
+      apb_write(REG_CTRL, ctrl_value, 0);
+    endtask
+
+    // Paused with `stop` beats delivered, every one bit-exact: STATUS paused
+    // with saturated, CTRL with run 0 and sat_pause as `ctrl_value` has it,
+    // SAT_POINTS of the forwards issued, and no beat while paused
+    task expect_paused(input int stop, input logic [31:0] ctrl_value, input string what);
+      int delivered;
+      wait_status(STATUS_PAUSED, STATUS_PAUSED, what);
+      delivered = u_sink.beats;
+      if (delivered != stop)
+        note_error($sformatf("%s: paused after %0d beats, expected %0d", what, delivered, stop));
+      check_whole_steps(what);
+      expect_read(REG_STATUS,     STATUS_PAUSED | saturated_bit(sat_expected(stop)), what);
+      expect_read(REG_CTRL,       ctrl_value & CTRL_SAT_PAUSE,                       what);
+      expect_read(REG_SAT_POINTS, sat_expected(stop),                                what);
+      wait_clk(40);
+      if (u_sink.beats != delivered)
+        note_error($sformatf("%s: beats left the port while paused", what));
+      $display("%s: paused after %0d beats, SAT_POINTS %02h", what, delivered, sat_expected(stop));
+    endtask
+
+    // A run of the case with sat_pause set from its start. Each pause on
+    // saturation falls where the model puts it, and a resume with
+    // `resume_value` follows; a resume without sat_pause runs to the end.
+    task run_sat_pauses(input string name, input logic [31:0] resume_value);
+      int from;
+      int stop;
+      int pauses;
+      load_case(name);
+      program_case();
+      phase       = {name, ": started with sat_pause"};
+      ctrl_at_end = CTRL_SAT_PAUSE;
+      start_run_with(CTRL_RUN | CTRL_SAT_PAUSE);
+      from   = 0;
+      pauses = 0;
+      forever begin
+        stop = sat_stop(from);
+        if (stop >= output_total) break;
+        phase = $sformatf("%s: pause %0d, resumed at beat %0d", name, pauses + 1, from);
+        expect_paused(stop, CTRL_SAT_PAUSE, phase);
+        pauses++;
+        apb_write(REG_CTRL, resume_value, 0);
+        ctrl_at_end = resume_value & CTRL_SAT_PAUSE;
+        from = (resume_value & CTRL_SAT_PAUSE) != '0 ? stop : output_total;
+      end
+      finish_run(0, {name, " with sat_pause"});
+      $display("sat_pause: case %s paused %0d times on saturation, resumed with CTRL %08h, ended with done",
+               name, pauses, resume_value);
+    endtask
+
+    // A CTRL write that reaches the engine while it runs at full rate with
+    // one-forward path steps, each of which clamps. The engine leaves running
+    // in the cycle after the write acts and stops issue after that cycle's
+    // turn, so the beats delivered lie within the beats taken from the
+    // write's start and from its completion, each plus the issue-to-port
+    // latency; a clear then aborts to idle and the others pause.
+    task write_in_clamps(input logic [31:0] ctrl_value, input string what, output int stop);
+      int beats_at_start;
+      int beats_at_end;
+      phase          = what;
+      beats_at_start = u_sink.beats;
+      apb_write(REG_CTRL, ctrl_value, 0);
+      beats_at_end   = u_sink.beats;
+      if ((ctrl_value & CTRL_CLEAR) != '0)
+        wait_status(STATUS_IDLE, STATUS_IDLE, what);
+      else
+        wait_status(STATUS_PAUSED, STATUS_PAUSED, what);
+      stop = u_sink.beats;
+      if (stop < beats_at_start + ISSUE_TO_TAKEN || stop > beats_at_end + ISSUE_TO_TAKEN + 1)
+        note_error($sformatf("%s: issue stopped after %0d beats, outside %0d to %0d from the write",
+                             what, stop, beats_at_start + ISSUE_TO_TAKEN, beats_at_end + ISSUE_TO_TAKEN + 1));
+      check_whole_steps(what);
+      $display("sat_meets: %s: CTRL %08h, stop after %0d beats, %0d and %0d beats taken at the write's start and end",
+               what, ctrl_value, stop, beats_at_start, beats_at_end);
+    endtask
+
+    // A CTRL write while pausing, in the cycles in which the forwards issued
+    // before the pause clamp: the first beat of the resumed path steps, taken
+    // 29 cycles after its issue, starts the write, which reaches the engine
+    // within the clamps of the 26 forwards issued after that one.
+    task write_in_pausing_clamps(input int from, input logic [31:0] ctrl_value, input string what);
+      phase = what;
+      apb_write(REG_CTRL, CTRL_RUN | CTRL_SAT_PAUSE, 0);
+      wait_beats(from + 1, what);
+      apb_write(REG_CTRL, ctrl_value, 0);
+    endtask
+
+    // Register and reset behaviour of sat_pause, then each case of the
+    // saturation run with sat_pause set
+    task test_sat_pause();
+      phase = "CTRL bit 2 read back while idle";
+      ctrl_at_end = '0;
+      expect_read(REG_CTRL, 32'h0, "sat_pause after reset");
+      apb_write(REG_CTRL, CTRL_SAT_PAUSE, 0);
+      expect_read(REG_CTRL,   CTRL_SAT_PAUSE, "sat_pause written with run 0 while idle");
+      expect_read(REG_STATUS, STATUS_IDLE,    "sat_pause written with run 0 while idle");
+      apb_write(REG_CTRL, 32'hFFFF_FFF8, 0);
+      expect_read(REG_CTRL, 32'h0, "CTRL written FFFFFFF8");
+      apb_write(REG_CTRL, 32'hFFFF_FFFC, 0);
+      expect_read(REG_CTRL, CTRL_SAT_PAUSE, "CTRL written FFFFFFFC");
+      apb_write(REG_CTRL, CTRL_CLEAR, 0);
+      expect_read(REG_CTRL, 32'h0, "clear with sat_pause 0 while idle");
+      apb_write(REG_CTRL, CTRL_RUN | CTRL_CLEAR | CTRL_SAT_PAUSE, 0);
+      expect_read(REG_CTRL,   CTRL_SAT_PAUSE, "run, clear and sat_pause while idle, clear wins");
+      expect_read(REG_STATUS, STATUS_IDLE,    "run, clear and sat_pause while idle, clear wins");
+
+      phase = "sat_pause through apb_presetn alone, then rst_n alone";
+      reset_pulse(0, 1, RESET_NS);
+      wait_pclk(12);
+      expect_read(REG_CTRL, CTRL_SAT_PAUSE, "sat_pause after apb_presetn alone");
+      reset_pulse(1, 0, RESET_NS);
+      wait_pclk(12);
+      expect_read(REG_CTRL, 32'h0, "sat_pause after rst_n alone");
+
+      // Each pause on saturation where the model puts it. The N = 1 cases
+      // clamp in the last forward of a path step, and pause_n1 and pause_n10
+      // clamp while pausing; every case ends with done, sparse_n10 after a
+      // resume that meets no further clamp and the others with a pause request
+      // that completion overrides.
+      run_sat_pauses("point_n1",   CTRL_RUN | CTRL_SAT_PAUSE);
+      run_sat_pauses("point_n5",   CTRL_RUN);
+      run_sat_pauses("point_n6",   CTRL_RUN | CTRL_SAT_PAUSE);
+      run_sat_pauses("point_n10",  CTRL_RUN | CTRL_SAT_PAUSE);
+      run_sat_pauses("extreme_n9", CTRL_RUN | CTRL_SAT_PAUSE);
+      run_sat_pauses("sparse_n10", CTRL_RUN | CTRL_SAT_PAUSE);
+      run_sat_pauses("pause_n1",   CTRL_RUN | CTRL_SAT_PAUSE);
+      run_sat_pauses("pause_n10",  CTRL_RUN | CTRL_SAT_PAUSE);
+      run_sat_pauses("saturation", CTRL_RUN | CTRL_SAT_PAUSE);
+    endtask
+
+    // CTRL writes that meet clamps in the same cycle, on cases whose every
+    // path step has one forward and clamps
+    task test_sat_meets();
+      int stop;
+      int from;
+
+      // N1 clamps in every cycle while the run goes at full rate
+      load_case("pause_n1");
+      program_case();
+      phase = "pause_n1 started without sat_pause";
+      ctrl_at_end = '0;
+      start_run_with(CTRL_RUN);
+      wait_beats(20, phase);
+      expect_read(REG_STATUS, STATUS_RUNNING | STATUS_SATURATED, "running through clamps without sat_pause");
+      expect_read(REG_CTRL,   CTRL_RUN,                          "running through clamps without sat_pause");
+
+      write_in_clamps(CTRL_RUN | CTRL_SAT_PAUSE, "sat_pause set by a write with run 1 during the run", stop);
+      expect_paused(stop, CTRL_SAT_PAUSE, "paused by the clamp in the cycle that sat_pause was set");
+
+      phase = "resume without sat_pause runs on through the clamps";
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+      wait_beats(stop + 60, phase);
+      expect_read(REG_STATUS, STATUS_RUNNING | STATUS_SATURATED, phase);
+      expect_read(REG_CTRL,   CTRL_RUN,                          phase);
+
+      write_in_clamps(CTRL_SAT_PAUSE, "host pause with sat_pause in the cycle of a clamp", stop);
+      expect_paused(stop, CTRL_SAT_PAUSE, "paused by a host pause in the cycle of a clamp");
+
+      phase = "resume with sat_pause: the first clamp pauses";
+      from = stop;
+      apb_write(REG_CTRL, CTRL_RUN | CTRL_SAT_PAUSE, 0);
+      expect_paused(sat_stop(from), CTRL_SAT_PAUSE, phase);
+
+      phase = "writes with run 0 while paused change sat_pause alone";
+      apb_write(REG_CTRL, CTRL_PAUSE, 0);
+      expect_read(REG_CTRL,   32'h0,                             phase);
+      expect_read(REG_STATUS, STATUS_PAUSED | STATUS_SATURATED, phase);
+      apb_write(REG_CTRL, CTRL_SAT_PAUSE, 0);
+      expect_read(REG_CTRL,   CTRL_SAT_PAUSE,                    phase);
+      expect_read(REG_STATUS, STATUS_PAUSED | STATUS_SATURATED, phase);
+
+      phase = "resume with sat_pause again";
+      from = sat_stop(from);
+      apb_write(REG_CTRL, CTRL_RUN | CTRL_SAT_PAUSE, 0);
+      expect_paused(sat_stop(from), CTRL_SAT_PAUSE, phase);
+
+      phase = "resume without sat_pause, then a clear with sat_pause in the cycle of a clamp";
+      from = sat_stop(from);
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+      wait_beats(from + 30, phase);
+      write_in_clamps(CTRL_CLEAR | CTRL_SAT_PAUSE, "clear with sat_pause in the cycle of a clamp", stop);
+      expect_read(REG_STATUS,     STATUS_IDLE,    "aborted by a clear in the cycle of a clamp");
+      expect_read(REG_SAT_POINTS, 32'h0,          "aborted by a clear in the cycle of a clamp");
+      expect_read(REG_CTRL,       CTRL_SAT_PAUSE, "aborted by a clear in the cycle of a clamp");
+      u_sink.armed = 0;
+
+      // N10 clamps 25 cycles after issue, so the 27 forwards issued up to the
+      // pause clamp in the 26 cycles after it, while pausing
+      load_case("pause_n10");
+      program_case();
+      phase = "pause_n10 started with sat_pause";
+      ctrl_at_end = CTRL_SAT_PAUSE;
+      start_run_with(CTRL_RUN | CTRL_SAT_PAUSE);
+      expect_paused(sat_stop(0), CTRL_SAT_PAUSE, phase);
+      from = sat_stop(0);
+
+      write_in_pausing_clamps(from, CTRL_RUN | CTRL_SAT_PAUSE, "resume in the cycle of a clamp while pausing");
+      expect_paused(sat_stop(from) + 1, CTRL_SAT_PAUSE,
+                    "resumed in the cycle of a clamp: one more path step, paused by the next cycle's clamp");
+      from = sat_stop(from) + 1;
+
+      write_in_pausing_clamps(from, CTRL_SAT_PAUSE, "host pause in the cycle of a clamp while pausing");
+      expect_paused(sat_stop(from), CTRL_SAT_PAUSE, "host pause in the cycle of a clamp while pausing");
+      from = sat_stop(from);
+
+      write_in_pausing_clamps(from, CTRL_RUN, "resume without sat_pause in the cycle of a clamp while pausing");
+      phase = "resumed without sat_pause while pausing: no pause on the clamps that follow";
+      wait_beats(sat_stop(from) + 30, phase);
+      expect_read(REG_STATUS, STATUS_RUNNING | STATUS_SATURATED, phase);
+      expect_read(REG_CTRL,   CTRL_RUN,                          phase);
+      apb_write(REG_CTRL, CTRL_SAT_PAUSE, 0);
+      wait_status(STATUS_PAUSED, STATUS_PAUSED, "host pause");
+      from = u_sink.beats;
+
+      // STATUS while pausing on saturation: tready low holds the pause
+      phase = "STATUS while pausing on saturation";
+      u_sink.blocked = 1;
+      apb_write(REG_CTRL, CTRL_RUN | CTRL_SAT_PAUSE, 0);
+      wait_clk(200);
+      expect_read(REG_STATUS, STATUS_RUNNING | STATUS_SATURATED, phase);
+      expect_read(REG_CTRL,   CTRL_SAT_PAUSE,                    phase);
+      u_sink.blocked = 0;
+      expect_paused(sat_stop(from), CTRL_SAT_PAUSE, "paused on saturation after tready returned");
+      from = sat_stop(from);
+
+      write_in_pausing_clamps(from, CTRL_CLEAR | CTRL_SAT_PAUSE, "clear in the cycle of a clamp while pausing");
+      wait_status(STATUS_IDLE, STATUS_IDLE, "clear in the cycle of a clamp while pausing");
+      if (u_sink.beats != sat_stop(from))
+        note_error($sformatf("clear while pausing: %0d beats delivered, expected %0d", u_sink.beats, sat_stop(from)));
+      check_whole_steps("clear in the cycle of a clamp while pausing");
+      expect_read(REG_STATUS,     STATUS_IDLE,    "aborted by a clear while pausing");
+      expect_read(REG_SAT_POINTS, 32'h0,          "aborted by a clear while pausing");
+      expect_read(REG_CTRL,       CTRL_SAT_PAUSE, "aborted by a clear while pausing");
+      u_sink.armed = 0;
+
+      // A start writes sat_pause as every CTRL write does
+      phase = "a new run started with sat_pause, resumed without it";
+      start_run_with(CTRL_RUN | CTRL_SAT_PAUSE);
+      expect_paused(sat_stop(0), CTRL_SAT_PAUSE, phase);
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+      ctrl_at_end = '0;
+      finish_run(0, "pause_n10 resumed without sat_pause to the end");
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Run: resets
     // ---------------------------------------------------------------------------
 
@@ -1435,6 +1722,7 @@ module lmm_tb;
     case (test_name)
       "workload": watchdog_ns = 1_000_000.0;
       "resets":   watchdog_ns =   600_000.0;
+      "sat_pause": watchdog_ns =  800_000.0;
       default:    watchdog_ns =   400_000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) $display("watchdog at %.0f ns", watchdog_ns);
@@ -1465,6 +1753,8 @@ module lmm_tb;
       "apb":        sequences.test_apb();
       "pause":      sequences.test_pause();
       "resets":     sequences.test_resets();
+      "sat_pause":  sequences.test_sat_pause();
+      "sat_meets":  sequences.test_sat_meets();
       default:      bench_fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -32,6 +32,7 @@ package lmm_tb_pkg;
   localparam logic [31:0] CTRL_PAUSE     = 32'h0;
   localparam logic [31:0] CTRL_RUN       = 32'h1;
   localparam logic [31:0] CTRL_CLEAR     = 32'h2;
+  localparam logic [31:0] CTRL_SAT_PAUSE = 32'h4;
   localparam logic [31:0] LD_CMD_WRITE   = 32'h1;
   localparam logic [31:0] LD_CMD_READ    = 32'h2;
 
@@ -43,6 +44,9 @@ package lmm_tb_pkg;
   localparam logic [31:0] STATUS_ERROR   = 32'h10;
   localparam logic [31:0] STATUS_SATURATED = 32'h20;
 
+  // INFO [31:24], REVISION: major release in [31:28], minor in [27:24]
+  localparam logic [7:0]  INFO_REVISION  = 8'h12;
+
   // SAT_POINTS bits of N1, N4, N5, N6, N9 and N10
   localparam logic [31:0] MASK_SAT_POINTS = 32'h0000_003F;
 
@@ -51,6 +55,11 @@ package lmm_tb_pkg;
   localparam int FORWARDS  = 40;
   localparam int ROWS      = 1024;
   localparam int OUT_DEPTH = 40;
+
+  // Cycles from a forward's issue to the edge at which the sink takes its
+  // beat, with the output FIFO empty and tready high: the output register
+  // takes the beat in cycle 28 (specification, section 5.1)
+  localparam int ISSUE_TO_TAKEN = 29;
 
   // Bench capacities
   localparam int MAX_BEATS   = 4096;
