@@ -37,7 +37,8 @@ module lmm_apb_tb;
   localparam logic [11:0] SAT_POINTS = 12'h040;
   localparam logic [11:0] X0_BASE    = 12'h100;
 
-  localparam logic [31:0] INFO_EXPECTED = {8'd0, 8'd40, 8'd32, 4'd0, 4'(NUM_FACTORS)};
+  // REVISION 0x12 in [31:24]
+  localparam logic [31:0] INFO_EXPECTED = {4'd1, 4'd2, 8'd40, 8'd32, 4'd0, 4'(NUM_FACTORS)};
 
   logic clk         = 1'b0;
   logic apb_pclk    = 1'b0;
@@ -103,6 +104,7 @@ module lmm_apb_tb;
   logic         cmd_run;
   logic         cmd_pause;
   logic         cmd_clear;
+  logic         sat_pause;
   logic [5:0]   num_fwd;
   logic [5:0]   num_steps;
   logic [27:0]  path_count;
@@ -177,6 +179,7 @@ module lmm_apb_tb;
     .cmd_run       (cmd_run),
     .cmd_pause     (cmd_pause),
     .cmd_clear     (cmd_clear),
+    .sat_pause     (sat_pause),
     .num_fwd       (num_fwd),
     .num_steps     (num_steps),
     .path_count    (path_count),
@@ -286,6 +289,7 @@ module lmm_apb_tb;
   logic [27:0]  last_path_count;
   logic [9:0]   last_ld_index;
   logic [127:0] last_ld_wdata;
+  logic         last_sat_pause;
 
   always @(posedge clk) begin
     if (cmd_run) begin
@@ -318,11 +322,15 @@ module lmm_apb_tb;
     if ((ld_index !== last_ld_index) || (ld_wdata !== last_ld_wdata)) begin
       effects++;
     end
+    if (sat_pause !== last_sat_pause) begin
+      effects++;
+    end
     last_num_fwd    = num_fwd;
     last_num_steps  = num_steps;
     last_path_count = path_count;
     last_ld_index   = ld_index;
     last_ld_wdata   = ld_wdata;
+    last_sat_pause  = sat_pause;
   end
 
   // ===========================================================================
@@ -368,7 +376,7 @@ module lmm_apb_tb;
   end
 
   always @(posedge clk) begin
-    if (defined_on && $isunknown({cmd_run, cmd_pause, cmd_clear, ld_write, ld_read, x0_write, ack_toggle})) begin
+    if (defined_on && $isunknown({cmd_run, cmd_pause, cmd_clear, sat_pause, ld_write, ld_read, x0_write, ack_toggle})) begin
       fail("register file control output unknown");
     end
     if (defined_on && $isunknown({num_fwd, num_steps, path_count, ld_index, ld_wdata})) begin
@@ -396,8 +404,10 @@ module lmm_apb_tb;
   logic [9:0]   shadow_ld_index;
   logic [127:0] shadow_window;
   logic [23:0]  shadow_x0 [MAX_FORWARDS];
+  logic         shadow_sat_pause;
 
   function automatic void shadow_reset();
+    shadow_sat_pause  = 1'b0;
     shadow_num_fwd    = '0;
     shadow_num_steps  = '0;
     shadow_path_count = '0;
@@ -484,9 +494,13 @@ module lmm_apb_tb;
     end
   endtask
 
+  // Every served CTRL write writes sat_pause
   task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
     transfer(1'b1, address, data);
     check(!done_error, $sformatf("write 0x%03h failed", address));
+    if (address == CTRL) begin
+      shadow_sat_pause = data[2];
+    end
     served_length_check($sformatf("write 0x%03h", address));
   endtask
 
@@ -520,7 +534,7 @@ module lmm_apb_tb;
   // Every register against the shadow
   task automatic read_all();
     read_check(INFO, INFO_EXPECTED);
-    read_check(CTRL, {31'd0, engine_run_bit});
+    read_check(CTRL, {29'd0, shadow_sat_pause, 1'b0, engine_run_bit});
     read_check(STATUS, {26'd0, engine_sat_points != 6'd0, engine_error, engine_done, engine_idle, engine_paused,
                         engine_running});
     read_check(NUM_FWD, {26'd0, shadow_num_fwd});
@@ -687,9 +701,23 @@ module lmm_apb_tb;
     check(clear_pulses == clears + 2, "CTRL.clear writes, clear wins over run");
 
     engine_run_bit = 1'b1;
-    read_check(CTRL, 32'h1);
+    read_check(CTRL, 32'h5);
     engine_run_bit = 1'b0;
-    read_check(CTRL, 32'h0);
+    read_check(CTRL, 32'h4);
+    check(sat_pause === 1'b1, "sat_pause after a write with bit 2 set");
+
+    // sat_pause follows bit 2 of every served CTRL write, whatever its
+    // run and clear bits; a refused write cannot reach CTRL
+    for (int value = 0; value < 8; value++) begin
+      write_ok(CTRL, 32'(value ^ 4));
+      repeat (2) @(posedge apb_pclk);
+      check(sat_pause === shadow_sat_pause, $sformatf("sat_pause after CTRL written %0h", value ^ 4));
+      read_check(CTRL, {29'd0, shadow_sat_pause, 2'b00});
+    end
+    check(run_pulses == runs + 4, "CTRL.run writes with sat_pause");
+    check(pause_pulses == pauses + 4, "CTRL.run = 0 writes with sat_pause");
+    check(clear_pulses == clears + 6, "CTRL.clear writes with sat_pause");
+    write_ok(CTRL, 32'h0);
   endtask
 
   task automatic test_status();
