@@ -1290,6 +1290,51 @@ module lmm_tb;
                name, pauses, resume_value);
     endtask
 
+    // The same with random tvalid gaps and tready. Bubbles in issue only make
+    // a pause come earlier, so each pause falls at a path-step boundary at or
+    // before the model's stop from the same beat, and after that beat.
+    task run_sat_pauses_stalled(input string name);
+      logic [31:0] status;
+      int          from;
+      int          stop;
+      int          pauses;
+      int          earlier;
+      load_case(name);
+      program_case();
+      phase       = {name, ": started with sat_pause, tvalid gaps and tready stalls"};
+      ctrl_at_end = CTRL_SAT_PAUSE;
+      u_source.gap_percent = 30;
+      u_sink.ready_percent = 60;
+      start_run_with(CTRL_RUN | CTRL_SAT_PAUSE);
+      from    = 0;
+      pauses  = 0;
+      earlier = 0;
+      forever begin
+        phase  = $sformatf("%s with stalls: pause %0d, resumed at beat %0d", name, pauses + 1, from);
+        status = '0;
+        for (int polls = 0; (status & (STATUS_PAUSED | STATUS_IDLE)) == '0; polls++) begin
+          if (polls > 4000)
+            bench_fail($sformatf("%s: neither paused nor idle, STATUS %08h", phase, status));
+          wait_pclk(4);
+          apb_read(REG_STATUS, status, 0);
+        end
+        if ((status & STATUS_IDLE) != '0) break;
+        stop = u_sink.beats;
+        if (stop <= from || stop > sat_stop(from))
+          note_error($sformatf("%s: paused after %0d beats, expected %0d to %0d", phase, stop, from + 1, sat_stop(from)));
+        earlier += int'(stop < sat_stop(from));
+        expect_paused(stop, CTRL_SAT_PAUSE, phase);
+        pauses++;
+        apb_write(REG_CTRL, CTRL_RUN | CTRL_SAT_PAUSE, 0);
+        from = stop;
+      end
+      finish_run(0, {name, " with sat_pause and stalls"});
+      u_source.gap_percent = 0;
+      u_sink.ready_percent = 100;
+      $display("sat_pause: case %s with stalls paused %0d times, %0d of them before the full-rate stop",
+               name, pauses, earlier);
+    endtask
+
     // A CTRL write that reaches the engine while it runs at full rate with
     // one-forward path steps, each of which clamps. The engine leaves running
     // in the cycle after the write acts and stops issue after that cycle's
@@ -1368,6 +1413,8 @@ module lmm_tb;
       run_sat_pauses("pause_n1",   CTRL_RUN | CTRL_SAT_PAUSE);
       run_sat_pauses("pause_n10",  CTRL_RUN | CTRL_SAT_PAUSE);
       run_sat_pauses("saturation", CTRL_RUN | CTRL_SAT_PAUSE);
+      run_sat_pauses_stalled("sparse_n10");
+      run_sat_pauses_stalled("pause_n10");
     endtask
 
     // CTRL writes that meet clamps in the same cycle, on cases whose every
