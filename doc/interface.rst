@@ -79,8 +79,8 @@ ignore writes.
 ===========  ==============  ======  =============================================================================================
 Offset       Name            Access  Fields
 ===========  ==============  ======  =============================================================================================
-``0x000``    INFO            RO      ``[3:0]`` NUM_FACTORS, ``[15:8]`` slots (32), ``[23:16]`` forwards (40)
-``0x004``    CTRL            RW      ``[0]`` run, ``[1]`` clear (writes act, reads 0)
+``0x000``    INFO            RO      ``[3:0]`` NUM_FACTORS, ``[15:8]`` slots (32), ``[23:16]`` forwards (40), ``[31:24]`` REVISION
+``0x004``    CTRL            RW      ``[0]`` run, ``[1]`` clear, ``[2]`` sat_pause (section 3.2)
 ``0x008``    STATUS          RO      ``[0]`` running, ``[1]`` paused, ``[2]`` idle, ``[3]`` done, ``[4]`` error, ``[5]`` saturated
 ``0x00C``    NUM_FWD         RW      ``[5:0]`` ``N``, the number of forwards, reset 0
 ``0x010``    NUM_STEPS       RW      ``[5:0]`` the steps of each path, reset 0
@@ -98,11 +98,17 @@ Offset       Name            Access  Fields
 ``0x100``    X0[0..39]       RW      ``[23:0]`` initial log-forward ``i`` at ``0x100 + 4 i``
 ===========  ==============  ======  =============================================================================================
 
-Every register resets to 0 on ``rst_n``, except STATUS, which reads ``idle`` after reset. CYCLES and
-STALLS stop at their maximum value. A row written through the window holds the loadings
-``l_k`` in bits ``[18k+17:18k]`` (``k < 4``, unused factors 0), ``h`` in ``[95:72]``, ``t`` in
-``[111:96]`` and 0 in ``[127:112]``. The loading macros have no reset, so rows must be written before
-a run reads them.
+Every register resets to 0 on ``rst_n``, except STATUS, which reads ``idle`` after reset, and
+INFO, which is constant. CYCLES and STALLS stop at their maximum value.
+
+A row written through the window holds the loadings ``l_k`` in bits ``[18k+17:18k]`` (``k < 4``,
+unused factors 0), ``h`` in ``[95:72]``, ``t`` in ``[111:96]`` and 0 in ``[127:112]``. The loading
+macros have no reset, so rows must be written before a run reads them.
+
+INFO bits ``[31:24]`` hold REVISION, the release of the block: the major release in ``[31:28]``
+and the minor release in ``[27:24]``. Release 1.2 reads ``0x12``. Releases 1.0 and 1.1 read 0
+there, since the bits were reserved, so INFO reads ``0x12282004`` in release 1.2 and
+``0x00282004`` in releases 1.0 and 1.1.
 
 3.1 Saturation status
 ~~~~~~~~~~~~~~~~~~~~~
@@ -152,6 +158,90 @@ points. A run that completes while its clear waits ends with ``done`` and keeps 
 run ends, SAT_POINTS holds until one of the cases above. The pipeline is empty at each of them, so
 a clamp and a clear never meet.
 
+3.2 Control and pause on saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the fields of CTRL. Every CTRL write that is served acts by its run and clear bits
+(specification, section 6.2) and writes sat_pause, whatever the engine's state.
+
+===  =========  ===============================================  ========================
+Bit  Field      Write                                            Read
+===  =========  ===============================================  ========================
+0    run        with clear 0: 1 starts while idle and resumes    1 while running, 0 while
+                while pausing or paused, 0 pauses while running  pausing, paused or idle
+1    clear      1 clears, and wins over run                      0
+2    sat_pause  the pause on saturation, on at 1, reset 0        the value last written
+===  =========  ===============================================  ========================
+
+While sat_pause is 1, a clamp at any narrowing point of a forward update (section 3.1) while the
+engine is running acts as a pause request, as a CTRL write with run 0 does. The engine moves to
+pausing, issue stops at the next path-step boundary, and the run is paused when every issued
+forward has left the output port. A run that completes before the pause ends idle with ``done``,
+as for a pause after the last issue (section 4.3). A resume continues the run, and a later clamp
+pauses it again. A clamp while pausing or paused changes nothing. With sat_pause at 0 a clamp
+only sets its SAT_POINTS bit, as in release 1.1.
+
+A clamp requests the pause in the cycle in which its point registers the clamped value, cycle
+``c`` after the forward's issue in the table of section 3.1. The engine leaves running at the next
+``clk`` edge, 1 cycle later, at the edge that also sets the point's SAT_POINTS bit. A turn whose
+first forward issues in cycle ``c + 1`` or earlier runs to its end, and no later turn starts. Where
+issue runs at one forward a cycle, exactly ``c + 1`` forwards issue after the clamped one before
+the engine leaves running, and the turn that holds the last of them completes. Bubbles in issue
+only make that number smaller. The table gives these figures for each point. Where two forwards
+clamp, the earlier request counts.
+
+=====  =====================  ============================  ======================================
+Point  Clamped value, cycle   Engine leaves running, cycle  Forwards after the clamped one, at most
+=====  =====================  ============================  ======================================
+N1     4                      5                             5
+N4     11                     12                            12
+N5     14                     15                            15
+N6     15                     16                            16
+N9     22                     23                            23
+N10    25                     26                            26
+=====  =====================  ============================  ======================================
+
+The last column leaves out the rest of the turn that holds the last of those forwards, which
+issues too. With one forward a path step (``N = 1``) at full rate, the run pauses exactly ``c + 2``
+beats after the clamped forward's beat began, that beat included. The output beats before each
+pause and after each resume are those of an uninterrupted run, in the same order.
+
+STATUS and CTRL show the pause on saturation as follows, each sampled in the cycle the read
+reaches the core:
+
+* up to cycle ``c``: STATUS reads running and CTRL bit 0 reads 1;
+* from cycle ``c + 1``, while pausing: STATUS reads running and saturated, and CTRL bit 0 reads 0;
+* once paused: STATUS reads paused and saturated, and CTRL reads ``0x4``.
+
+A host tells a pause on saturation from its own pause by its own writes. Its own pause is a CTRL
+write with run 0. STATUS paused while the host's last CTRL write had run 1, clear 0 and sat_pause
+1 is a pause on saturation, and SAT_POINTS names the points that have clamped so far. STATUS
+running with CTRL bit 0 at 0 shows a pause in progress, of either kind. A host pause and a clamp
+that act in the same cycle give one pause.
+
+Since every CTRL write writes sat_pause, a host that keeps the pause on saturation writes bit 2 as 1
+in each CTRL write: ``0x5`` to start or resume and ``0x4`` to pause. The new value applies from
+the cycle in which the write acts on the engine, so a clamp in that same cycle meets the new value.
+The table gives what each CTRL value does while a run is in progress.
+
+================  =================================================  =======================================
+Value             Running                                            Pausing or paused
+================  =================================================  =======================================
+``0x0``           pause; later clamps do not pause                   nothing
+``0x1``           nothing; later clamps do not pause                 resume; later clamps do not pause
+``0x2``, ``0x3``  clear: pause, then abort to idle (specification,   clear: abort to idle when pausing ends,
+                  section 6.2); later clamps do not pause            at once while paused
+``0x4``           pause; sat_pause stays 1 for the resume            nothing
+``0x5``           the next clamp pauses, one in the write's own      resume; the next clamp pauses
+                  cycle included
+``0x6``, ``0x7``  clear, as ``0x2``; sat_pause stays 1 for the next  clear, as ``0x2``; sat_pause stays 1
+                  run
+================  =================================================  =======================================
+
+While idle, ``0x1`` and ``0x5`` start a run, a value with clear 1 clears ``done``, ``error`` and
+SAT_POINTS, and every value writes sat_pause. ``rst_n`` resets sat_pause to 0, and
+``apb_presetn`` alone leaves it unchanged.
+
 4. Register accesses
 --------------------
 
@@ -197,4 +287,13 @@ the engine, the outcome is fixed:
 * A CTRL write with ``clear = 1`` while running or pausing, after the last issue of the run: the run
   completes before the pause does, so the engine ends idle with ``done``, and SAT_POINTS keeps the
   run's points.
+* With sat_pause at 1, a clamp in the cycle in which a CTRL write with run 0 acts while running
+  gives one pause. A clamp in the cycle of a clear while running gives one pause, which the clear
+  turns into an abort; the clamp's bit is among the points that the abort clears when it reaches
+  idle.
+* With sat_pause at 1, a clamp in the cycle in which a resume acts while pausing changes nothing,
+  and the engine runs. A clamp in the next cycle, of a forward still in the pipeline, pauses it
+  again after the turn that starts in that cycle.
+* A clamp whose pause request comes after the last turn of the run has started: the run completes
+  before the pause, and the engine ends idle with ``done``. SAT_POINTS keeps the run's points.
 * LD_CMD with both bits set writes the row and leaves LD_DATA unchanged.

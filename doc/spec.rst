@@ -144,7 +144,8 @@ and the output beats leave, in that order.
 
 A forward issues in a cycle when all of these hold:
 
-* the run is running and the pause request has not stopped issue (section 6.2);
+* the run is running and no pause request, of the host or on saturation, has stopped issue
+  (section 6.2);
 * for the first forward of a turn, the slot is not busy and the normals FIFO holds a beat, which the
   issue takes;
 * an output credit is free.
@@ -246,8 +247,13 @@ Running and pausing both show as ``running`` in STATUS. Paused is not idle.
   pausing, clear acts as a pause and then aborts to idle as soon as the pause completes. A clear while
   idle only clears ``done``, ``error`` and SAT_POINTS. An abort empties the normals FIFO and clears
   SAT_POINTS when it reaches idle. Clear wins over a run bit written in the same access.
+* Pause on saturation: while ``CTRL.sat_pause`` is 1, a clamp at a narrowing point of a forward
+  update while running requests a pause, as writing ``CTRL.run = 0`` does. The engine leaves
+  running one cycle after the point registers the clamped value. A clamp while pausing or paused
+  changes nothing. Every CTRL write writes ``sat_pause`` (interface specification, section 3.2).
 * Completion: when the last forward of the last path has left the output port, the run ends. The
-  engine is idle, ``done`` is set and ``CTRL.run`` returns to 0.
+  engine is idle, ``done`` is set and ``CTRL.run`` returns to 0. A run that completes while
+  pausing ends idle with ``done`` too.
 
 A run accepts exactly ``PATH_COUNT * NUM_STEPS`` normals beats. The normals port accepts beats only
 in a run (running, pausing or paused) and while the FIFO has room. After an abort the generator must
