@@ -62,6 +62,8 @@ gives the SAT_POINTS bits of each forward's own update.
 ``lmm_sat_points`` turns a set of counters into the SAT_POINTS register of the interface
 specification, section 3.1: bit 0 to 5 for N1, N4, N5, N6, N9 and N10, each set when its point
 clamped at either bound. ``lmm_status_saturated`` gives STATUS bit 5 of a SAT_POINTS value.
+``lmm_info`` gives INFO for a factor count, with REVISION ``0x12`` in bits ``[31:24]``
+(``LMM_REVISION_MAJOR`` and ``LMM_REVISION_MINOR``).
 
 3. Drift-weight table
 ---------------------
@@ -87,8 +89,22 @@ the active slots in slot order, each turn takes the next normals beat and sends 
 ``X0`` replaces the state. Each forward gives one output beat, passed to a callback with ``tdata``
 in the layout of the interface specification, section 2.2, ``tlast`` on forward ``N-1`` and the
 run's SAT_POINTS once that forward is updated: the points of this forward and of every forward
-issued before it. ``PATH_COUNT`` times ``base_{NUM_STEPS}`` beats leave in all. The run's SAT_POINTS
-at its end is ``lmm_sat_points`` of its counters, and the last beat's value.
+issued before it, and the SAT_POINTS bits of that forward's own update. ``PATH_COUNT`` times
+``base_{NUM_STEPS}`` beats leave in all. The run's SAT_POINTS at its end is ``lmm_sat_points`` of
+its counters, and the last beat's value.
+
+``lmm_sat_pause_next`` gives the pause on saturation of the interface specification, section 3.2,
+for a run with sat_pause set that starts or resumes at the first beat of a path step, ``from``. It
+takes each beat's own SAT_POINTS bits and ``tlast``. Beat ``b`` issues in cycle ``b - from``, one
+forward a cycle, as the block issues at full rate. Each clamped forward requests the pause in cycle
+``b - from + c``, where ``c`` is the cycle of its earliest point in ``lmm_sat_point_cycle`` (4, 11,
+14, 15, 22 and 25 for N1, N4, N5, N6, N9 and N10, as ``lmm_clamp_cycle`` gives it). The earliest
+request ``T`` counts. The turn that holds beat ``from + T + 1`` is the last to issue, and the pause
+falls at its end. The result names the clamped beat, its cycle and the stop, the beats issued
+when issue stops. A run whose last turn has started by then, or that has no clamp left, completes
+first, and the stop is the run's beat count. The model holds only where issue has no bubble from
+``from`` to the stop, as at full rate with enough active slots, normals and credits. A bubble
+makes the pause come earlier.
 
 5. Case generator
 -----------------
@@ -99,13 +115,16 @@ The generator writes one case folder in the format that the bench reads:
 
    lmm_gen --name NAME --forwards N --steps S --paths P --seed SEED
            --profile realistic|extreme|point --out DIR [--factors K]
-           [--point 1|5|6|10] [--sat-points MASK]
+           [--point 1|5|6|10 [--every 1]] [--sat-points MASK]
 
 ``K`` defaults to 3. The folder holds ``config.hex``, ``x0.hex``, ``rows.hex``, ``normals.hex``,
-``expected.hex`` and ``saturation.hex``, each with a first comment line naming the generator.
-``saturation.hex`` has one line a beat, in beat order: SAT_POINTS once that beat's forward is
-updated. A read returns that value once every forward up to this one has passed the pipeline and
-none after it has issued. ``tests/cases/cases.list`` holds one command line a case, and ``make -C model cases``
+``expected.hex``, ``saturation.hex`` and ``pause_stops.hex``, each with a first comment line naming
+the generator. ``saturation.hex`` has one line a beat, in beat order: SAT_POINTS once that beat's
+forward is updated. A read returns that value once every forward up to this one has passed the
+pipeline and none after it has issued. ``pause_stops.hex`` has one line a beat too. For the first
+beat of a path step it holds the stop of ``lmm_sat_pause_next`` from that beat, and 0 for the other
+beats. The generator prints the pauses of a run with sat_pause set that resumes at once after
+each. ``tests/cases/cases.list`` holds one command line a case, and ``make -C model cases``
 runs them all from the repository root.
 
 The realistic profile has these inputs.
@@ -140,7 +159,8 @@ saturate only when ``|A|`` exceeds 24, which needs more than 24 forwards in one 
 case needs ``N`` of 25 or more.
 
 The point profile (``--point P``) makes one step in which only point P clamps, for P = 1, 5, 6 or
-10, and the generator fails unless the run's SAT_POINTS holds that point's bit alone. The leading
+10, and the generator fails unless the run's SAT_POINTS holds that point's bit alone. ``N`` may be
+as small as the point's leading rows: 2 for N5 and 1 for the others. The leading
 rows put the point's bound inside the range of factor 0's normal, which is drawn for each path, so
 some path steps clamp and others do not. The other rows carry no loading, no half-variance and no
 accrual, and their forwards keep an ``X0`` drawn from -4 to 4. The leading rows are below, in real
@@ -155,6 +175,10 @@ N5     2     row 0: 10, -3, 15.5, factors 0 and 1;                     7.5 to 8
 N6     1     11.5, 4, 0.5, factor 0                                    -2 to 3
 N10    1     8.5, -8, 0.272, factor 0                                  6.8 to 7.1
 =====  ====  ========================================================  ================
+
+With ``--every 1`` every path step clamps at the point, and the generator fails unless each does.
+The profile then draws ``X0`` from 15.1 to 15.9 for N1, and factor 0's normal from 7.8 to 8 for N5,
+from 0.1 to 3 for N6 and from 7.0 to 7.1 for N10.
 
 N5 alone and N10 alone rest on the corrector's weights. In the N10 case ``wc`` exceeds ``w`` (``y``
 is 0.5, ``yc`` near 7.9), so ``x'`` lies 0.19 above ``xp``, and only ``x'`` reaches 16. In the N5 case
@@ -179,6 +203,9 @@ point_n5      4   1      20     point 5    20      80       04          N5 upper
 point_n6      4   1      20     point 6    20      80       08          N6 upper, 11
 point_n10     4   1      20     point 10   20      80       20          N10 upper, 12
 extreme_n9    32  1      3      extreme    3       96       3d          every point but N4
+pause_n1      1   1      480    point 1    480     480      01          N1 upper, 480, every path step
+pause_n10     1   1      400    point 10   400     400      20          N10 upper, 400, every path step
+sparse_n10    1   1      118    point 10   118     118      20          N10 upper, 51
 ============  ==  =====  =====  =========  ======  =======  ==========  ==================================
 
 The saturation case gives these counts, lower and upper, with candidate 0 of seed 6. Its beat 1
@@ -195,6 +222,24 @@ N6     19     730
 N9     136    293
 N10    39     1304
 =====  =====  =====
+
+The generator gives these pauses on saturation for a run with sat_pause set from its start and
+resumed at once after each pause. Every run ends with ``done``: sparse_n10 after a resume that
+meets no further clamp, and the others with a pause request that completion overrides.
+
+============  ======  =========================================================================
+Case          Pauses  Stops, in beats issued
+============  ======  =========================================================================
+point_n1      11      6, 12 .. 66, one each path step
+point_n5      3       24, 48, 68
+point_n6      3       20, 40, 60
+point_n10     2       36, 64
+extreme_n9    2       32, 64, one each path step
+saturation    47      40, 80, 120 .. , one each path step
+pause_n1      79      6, 12 .. 474, every 6 beats, ``c + 2`` of N1
+pause_n10     14      27, 54 .. 378, every 27 beats, ``c + 2`` of N10
+sparse_n10    4       28, 59, 86, 113
+============  ======  =========================================================================
 
 6. Accuracy
 -----------
@@ -241,6 +286,11 @@ satpoints   the bit of each point and none for N2, N3, N7, N8; STATUS bit 5; eac
             sets its bit alone in some beats but not all; four workload paths give 00 and the
             saturation case's candidate 3f; the value after each beat only gains bits and ends
             at the run's
+satpause    INFO ``0x12282004`` at ``K = 4``; the cycle of each point's pulse and the earliest of
+            several; pauses of synthetic streams with turns of one and of four forwards, a clamp
+            on a turn's last forward, a later forward with an earlier cycle, requests that
+            completion overrides; a point case of ``N = 1`` whose every step clamps at N1 pauses
+            every 6 beats
 ==========  ==============================================================================
 
 The Makefile targets are listed below. ``BUILD`` defaults to ``../build/model``.
