@@ -7,7 +7,8 @@ lmm_stepper design review
 The plan was reviewed against the requirements before any RTL, by reviewers who had no part in it.
 Each row below gives a failing case that they showed, its severity, the answer in the design and the
 test or run that covers it. A second round of cases, found by reading the plan, follows in section 3.
-Section 4 holds the review of the saturation status that release 1.1 adds. The state column says
+Section 4 holds the review of the saturation status that release 1.1 adds, and section 5 that of
+the pause on saturation that release 1.2 adds. The state column says
 whether the covering test or run has passed on the current design.
 
 2. First review
@@ -304,3 +305,146 @@ no layout of this RTL yet.
      - bench runs ``apb`` (read-only list, ``0x044`` now in the unmapped list) and ``saturation``
        (a write refused with points set); unit bench of the APB side
      - closed: make function, commit c5807ec; unit benches
+
+5. Pause on saturation of release 1.2
+-------------------------------------
+
+Release 1.2 adds CTRL bit 2, sat_pause, which turns a clamp into a pause request, and REVISION in
+INFO (interface specification, section 3.2). The table lists the failing cases of the change. The
+closing runs are ``make function`` on commit f44517a (bench 10 of 10 runs, coverage
+100% of lines and branches, mutants 30 of 30 and 20 of 20) and ``make bench-netlist`` on the
+synthesized netlist of the RTL of commit 583f413 with the bench of commit f44517a (50 of 50 runs
+from five start states, 287 s). The final netlist has not been run: there is no layout of this RTL
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 20 10
+
+   * - Id
+     - Failing case
+     - Sev
+     - Answer in the design
+     - Covered by
+     - State
+   * - R4-1
+     - A clamp on the last forward of a path step. At ``N = 1`` (case sparse_n10) path step 1's only
+       forward clamps at N10, registered 25 cycles after its issue, when its turn and 25 more have
+       issued. A rule that stops at the clamped path step cannot be met, and a host that expects it
+       finds 28 beats delivered, not 2.
+     - S
+     - The engine leaves running one cycle after the clamped value is registered, cycle ``c + 1``
+       after the forward's issue, and the turn that then holds the last first forward completes. The
+       interface specification, section 3.2, gives the count for each point, exactly ``c + 2`` beats
+       from the clamped one at ``N = 1`` and full rate.
+     - bench run ``sat_pause``: sparse_n10 pauses at 28, 59, 86 and 113 beats, pause_n10 every 27
+       and pause_n1 every 6, each where the model puts it
+     - closed: make function, commit f44517a; bench-netlist
+   * - R4-2
+     - A clamp in the cycle of a host pause. In pause_n1 every forward clamps at N1, so while the run
+       goes at full rate a clamp is registered in every cycle. A CTRL write of ``0x4`` acts in a
+       cycle with a clamp and sets sat_pause in that cycle: two requests meet.
+     - S
+     - Both are one pause request of the running state, so they give one pause. The write's sat_pause
+       applies from the cycle in which the write acts, so the clamp of that cycle meets it.
+     - bench run ``sat_meets``: ``0x4`` while running through clamps pauses once, within the beats of
+       the write's start and completion; ``0x4`` in the cycle of a clamp while pausing changes nothing
+     - closed: make function, commit f44517a; bench-netlist
+   * - R4-3
+     - A clamp in the cycle of a clear. In pause_n1, ``0x6`` (clear and sat_pause) acts in a cycle
+       with a clamp. A pause taken for the clamp alone would end the run paused, not idle.
+     - S
+     - Clear wins, as before: the run pauses and aborts to idle when the pause completes, and the abort
+       clears SAT_POINTS. sat_pause keeps the written 1 for the next run.
+     - bench run ``sat_meets``: ``0x6`` in the cycle of a clamp while running and while pausing ends
+       idle, without ``done``, with SAT_POINTS 0 and CTRL ``0x4``
+     - closed: make function, commit f44517a; bench-netlist
+   * - R4-4
+     - A clamp in the cycle of a resume. In pause_n10 the 27 forwards issued up to the pause clamp at N10
+       in the 26 cycles after the engine left running. A resume that acts in one of those cycles meets
+       a clamp in its own cycle and one in the next.
+     - S
+     - A clamp while pausing changes nothing, so the resume moves the engine to running. The clamp of
+       the next cycle meets the running state and pauses again, after the one turn that starts in
+       that cycle.
+     - bench run ``sat_meets``: a resume written in those cycles pauses again after exactly one more
+       path step, at 55 beats where the model's stop is 54; an RTL copy that holds the resume while
+       a clamp is seen failed there with 54 (record "Bench checks of the pause on saturation on bad
+       inputs")
+     - closed: make function, commit f44517a; bench-netlist
+   * - R4-5
+     - A clamp while pausing or paused. In pause_n1 the 5 forwards issued after the first clamp clamp
+       too, while pausing. A request held until the resume would pause the run again at once, with
+       no new clamp.
+     - S
+     - Only a clamp pulse in the running state requests the pause, and none is held. A paused run has
+       an empty pipeline, so no clamp comes while paused.
+     - bench run ``sat_pause``: pause_n1 pauses 79 times and pause_n10 14 times, each exactly ``c + 2``
+       beats after its resume, as the model puts them
+     - closed: make function, commit f44517a; bench-netlist
+   * - R4-6
+     - A clamp in the last path step. In point_n1, resumed at beat 66, the run's last path step
+       (beats 66 to 71) clamps at N1 and requests the pause while it issues. A pause that wins would
+       leave the run paused with every beat delivered, and a resume with nothing to issue.
+     - S
+     - Completion is tested before the pause, as for a host pause after the last issue. The run ends
+       idle with ``done`` and keeps SAT_POINTS.
+     - bench run ``sat_pause``: 7 of the 9 cases, point_n1 among them, end with a request that
+       completion overrides, each with ``done``
+     - closed: make function, commit f44517a; bench-netlist
+   * - R4-7
+     - sat_pause written during a run. Every CTRL write writes it, so a resume with ``0x1`` or a pause
+       with ``0x0`` turns the pause on saturation off, and ``0x5`` while running, meant to set it, meets
+       clamps at once.
+     - S
+     - The interface specification, section 3.2, gives what each of the eight CTRL values does while
+       running and while pausing or paused, and that the new value applies from the write's own
+       cycle.
+     - bench run ``sat_meets``: ``0x5`` while running through clamps pauses at once, a resume with
+       ``0x1`` runs on through clamps, ``0x0`` and ``0x4`` while paused change the bit alone; run
+       ``sat_pause``: read-back while idle, ``apb_presetn`` keeps the bit and ``rst_n`` clears it,
+       point_n5 resumed with ``0x1`` runs to the end; unit bench of the APB side: each value
+     - closed: make function, commit f44517a; bench-netlist
+   * - R4-8
+     - A resume after a pause on saturation that meets no further clamp. A request kept from before the
+       pause would stop the run again, and the run would never complete.
+     - S
+     - No request outlives the pause. The run goes on to ``done``.
+     - bench run ``sat_pause``: sparse_n10, whose last 5 path steps after its pause at 113 beats
+       clamp nowhere
+     - closed: make function, commit f44517a; bench-netlist
+   * - R4-9
+     - STATUS has no bit for the cause of a pause, so a host that polls it reads paused after its own
+       pause and after a pause on saturation alike.
+     - L
+     - A pause on saturation shows as paused and saturated while the host's last write had run 1 and
+       sat_pause 1, and CTRL bit 0 reads 0 from the cycle the engine leaves running. SAT_POINTS names
+       the points.
+     - bench runs ``sat_pause`` and ``sat_meets``: STATUS paused and saturated with CTRL ``0x4`` at each
+       pause, running and saturated with CTRL ``0x4`` while a pause on saturation waits for tready
+     - closed: make function, commit f44517a; bench-netlist
+   * - R4-10
+     - A driver cannot tell release 1.2 from 1.1. Release 1.1 ignores CTRL bit 2, so ``0x5`` starts a
+       run there that never pauses on saturation.
+     - L
+     - INFO ``[31:24]`` reads REVISION ``0x12``. Releases 1.0 and 1.1 read 0 there.
+     - every bench run reads INFO and checks REVISION; model check ``satpause``; unit bench of the APB
+       side
+     - closed: make function, commit f44517a; bench-netlist
+   * - R4-11
+     - The request for release 1.2 says that CTRL bits 0 and 1 read 0. Release 1.1 reads the run state in
+       bit 0, and its bench expects ``0x1`` while running.
+     - L
+     - Bit 0 keeps its release 1.1 read, as a block with sat_pause at 0 must behave as release 1.1. Bit
+       1 reads 0 and bit 2 reads sat_pause (interface specification, section 3.2).
+     - bench runs ``apb`` and ``pause`` (CTRL ``0x1`` while running), ``sat_pause`` and ``sat_meets``
+     - closed: make function, commit f44517a; bench-netlist
+   * - R4-12
+     - Bubbles in issue between a clamp and the engine leaving running let fewer forwards issue, so the
+       pause comes earlier than at full rate, and the model's stop does not hold.
+     - L
+     - The model and the specification give the stop at full rate, and an upper bound otherwise. The
+       cases of the exact checks run at full rate.
+     - bench run ``sat_pause``: sparse_n10 and pause_n10 with tvalid gaps and tready stalls pause at a
+       path-step boundary at or before the model's stop, 22 of 23 pauses before it
+     - closed: make function, commit f44517a; bench-netlist
