@@ -776,3 +776,13 @@ Beyond the table:
   same gate and the same term: 4.9 ps against release 1.0's 4.8 ps (section 6).
 * The SPEF check finds 1,508 drivers without a load where release 1.0 had 262. The other 1,246
   are the open outputs of the spare cells, 14 in each of the 89 clusters.
+
+9. Release revision
+-------------------
+
+INFO bits ``[31:24]`` hold REVISION, the major release in ``[31:28]`` and the minor in ``[27:24]``
+(interface specification, section 3). Release 1.2 reads ``0x12`` there. Releases 1.0 and 1.1 read
+0, since the bits were reserved, and INFO reads ``0x00282004`` on both. Software tells those two
+apart by SAT_POINTS at ``0x040``, which release 1.1 serves and release 1.0 refuses with PSLVERR.
+Software that sets CTRL bit 2, sat_pause (interface specification, section 3.2), reads REVISION
+first: releases 1.0 and 1.1 ignore the bit, never pause on saturation and read the bit as 0.
