@@ -480,3 +480,51 @@ The layout check and the scan trace count spare flops apart from the chains. On 
     trace_chains: FAIL, 2 faults
 
 (The layout check's line then still read "spare flops on none"; it now reads "spare flops".)
+
+Bench checks of the pause on saturation on bad inputs
+=====================================================
+
+The bench runs ``sat_pause`` and ``sat_meets`` hold each pause on saturation to the stop that the
+model writes into ``pause_stops.hex``, and ``test_model``'s ``satpause`` check holds the model to
+hand-worked streams. Each was run on a copy of commit ``bef5e43`` (``git archive``) with one fault,
+by ``signoff run signoff/lmm_stepper.toml --only design,bench`` in the copy, or ``make -C model
+test``. On the commit itself both runs and the check pass.
+
+The first fault registers the clamp's pause request once more in the scheduler, so the engine
+leaves running two cycles after the clamped value, not one. Both runs failed::
+
+    fail run/test=sat_pause: BENCH FAIL: point_n1: pause 1, resumed at beat 0: paused after 12 beats, expected 6
+    fail run/test=sat_meets: BENCH FAIL: resume with sat_pause: the first clamp pauses: paused after 259 beats, expected 258
+
+The second holds a resume while pausing when a clamp comes in the same cycle
+(``cmd_run & ~cmd_clear & ~sat_stop``)::
+
+    fail run/test=sat_meets: BENCH FAIL: resumed in the cycle of a clamp: one more path step, paused by the next cycle's clamp: paused after 54 beats, expected 55
+
+The third writes sat_pause only from CTRL writes with clear 0::
+
+    fail run/test=sat_pause: BENCH FAIL: clear with sat_pause 0 while idle: read of 004 returned 00000004, expected 00000000
+    fail run/test=sat_meets: BENCH FAIL: aborted by a clear in the cycle of a clamp: read of 004 returned 00000000, expected 00000004
+
+The fourth moves pause_n10's first stop in ``pause_stops.hex`` from 27 to 28 beats, still at a
+path-step boundary::
+
+    fail run/test=sat_pause: BENCH FAIL: pause_n10: pause 1, resumed at beat 0: paused after 27 beats, expected 28
+    fail run/test=sat_meets: BENCH FAIL: pause_n10 started with sat_pause: paused after 27 beats, expected 28
+
+The fifth puts 7 into point_n1's first ``pause_stops.hex`` line, inside a path step of 6 forwards.
+Every run that loads the case stopped there::
+
+    fail run/test=saturation: BENCH FAIL: case point_n1: pause_stops.hex is short or holds 00000007 at beat 0
+
+The sixth gives N10 cycle 26 in the model's ``lmm_sat_point_cycle``::
+
+      pause from 0: stop 31 clamped 3 completes 0, expected 30 3 0
+    satpause   FAIL  INFO 12282004; cycle of each point; synthetic streams; every N1 step of 40: 6 pauses; 2 wrong
+    test_model: FAIL
+
+The stalled pauses of run ``sat_pause`` were then seen to fail apart, on a copy of commit
+``f44517a`` whose bench runs them alone, with sparse_n10's first stop in ``pause_stops.hex`` moved
+from 28 beats to 2. The run paused earlier than the full-rate 28, but later than the bound::
+
+    fail run/test=sat_pause: BENCH FAIL: sparse_n10 with stalls: pause 1, resumed at beat 0: paused after 18 beats, expected 1 to 2
