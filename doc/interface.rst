@@ -185,8 +185,9 @@ A clamp requests the pause in the cycle in which its point registers the clamped
 ``c`` after the forward's issue in the table of section 3.1. The engine leaves running at the next
 ``clk`` edge, 1 cycle later, at the edge that also sets the point's SAT_POINTS bit. A turn whose
 first forward issues in cycle ``c + 1`` or earlier runs to its end, and no later turn starts. Where
-issue runs at one forward a cycle, exactly ``c + 1`` forwards issue after the clamped one before
-the engine leaves running, and the turn that holds the last of them completes. Bubbles in issue
+issue runs at one forward a cycle, exactly ``c + 1`` forwards issue after the clamped one, the last
+at the edge at which the engine leaves running, and the turn that holds the last of them
+completes. Bubbles in issue
 only make that number smaller. The table gives these figures for each point. Where two forwards
 clamp, the earlier request counts.
 
