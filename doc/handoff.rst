@@ -8,7 +8,9 @@ normals generator, and it holds nine SRAM macros. The block runs on a 937.5 MHz 
 leave on a 64-bit AXI4-Stream at the south edge. These notes give what the chip's top level needs
 to place, supply, time and test the block.
 
-These notes describe release 1.1. It adds the saturation status (SAT_POINTS at ``0x040`` and
+These notes describe release 1.1, the released block. Release 1.2, in work, changes metal and
+via layers M2 to M7 and V1 to V6 only; its hand-off LEF equals release 1.1's (record "Metal-only
+ECO of release 1.2", section 8), and section 9 gives its new register fields. Release 1.1 adds the saturation status (SAT_POINTS at ``0x040`` and
 STATUS bit 5, the interface specification, sections 3 and 3.1) to release 1.0 as a functional
 ECO on release 1.0's final database. The ports, pins, outline, macros, power grid and clock tree
 of release 1.0 stay as they were, and so does the place of every cell that release 1.0 holds.

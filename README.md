@@ -25,7 +25,9 @@ running pauses the run), and INFO `[31:24]`, REVISION `0x12`, by a metal-only EC
 1.1's final layout from release 1.1's spare cells (`make metal-eco`; record "Metal-only ECO of
 release 1.2" in `runs/`). State on commit edb4fe5's flow (runs 45 and 46):
 
-- RTL changed at 583f413 (section 9); the specification, model and bench of the new function are not yet in this commit.
+- RTL changed at 583f413 (section 9); interface specification sections 3, 3.2 and 4.3, the C model (`lmm_info`, `lmm_sat_pause_next`) and review rows R4-1 to R4-12 give the function.
+- CTRL bit 0 still reads the run state and bit 1 reads 0; every CTRL write writes bit 2. The engine leaves running one cycle after the clamped value is registered; a pause on saturation reads STATUS paused with saturated.
+- Bench: runs `sat_pause` and `sat_meets` (10 of 12 runs); `make function` on f44517a: bench 10 of 10 runs, coverage 100% of 645 lines and 319 branches, mutants 30 of 30 and 20 of 20; `make bench-netlist` 50 of 50 runs.
 - `make release-1.1` rebuilds release 1.1 from 93fd601 and checks its final DEF's digest (27fac066cb74) first.
 - 17 spare gates and one spare flop in clusters 24, 36, 37, 47 and 48 take the logic; no cell is added, removed, moved or resized, and the fillers stay.
 - Check by simulation: 18,639 endpoints, 0 differ (run 45); sign-off's equiv proves the final netlist against the resynthesized RTL (run 46).
@@ -33,7 +35,8 @@ release 1.2" in `runs/`). State on commit edb4fe5's flow (runs 45 and 46):
 - Setup +36.9 ps at SS, hold +11.9 ps at FF (run 46; release 1.1: +36.7 ps and +11.9 ps).
 - Masks that change: M2 to M7 and V1 to V6, 12 of 47 GDS layers (`make gds-compare`, run 45).
 - The hand-off LEF equals release 1.1's (`make lef-compare`, 0 differences).
-- Open: the whole sign-off (`--record`, `--release`), the clean-clone `make signoff`, the bench of the new function, and two held nets that the detailed router moved (`_4933_`, `_5901_`).
+- Open: the release run (`--release`), the clean-clone `make signoff`, and two held nets that the detailed router moved by one via each beside clusters 47 and 48 (`_4933_`, `_5901_`).
+- Open: the pause count is measured exactly only at full rate and for N1, N5, N6 and N10; N4 and N9 and stalled runs are checked as bounds.
 
 ## 1. Targets and results
 
