@@ -183,3 +183,16 @@ None of them passes a patched net. The endpoints of the patch, setup at SS and h
   pulse flop, 100 um away).
 * Scan links: ``spare_c036_sdff/SI`` hold +23.6 ps; ``u_regs.window_reading/SI`` hold +40.3 ps.
 * Worst hold at FF: +11.9 ps at ``u_update_predictor.product[0][30]/SI``, as in release 1.1.
+
+10. Whole sign-off (run 47)
+---------------------------
+
+Run 47 is ``signoff run signoff/lmm_stepper.toml --record -j 4`` in the project's folder on run
+45's layout, commit ``39362d5``'s tree with this record's RTL, bench and configuration:
+
+* SIGNOFF PASS, 29 checks passed; N/A antenna, rebuilt, levels, faults, record; 2,038 s.
+* Setup +36.9 ps at SS, hold +11.9 ps at FF; power 61.95 mW; IR 2.67% (18.7 mV) on the worse
+  rail; wire 380,577 um; synthesized cells 53,156.
+* ``runs/signoff.csv`` is the command's ``--record`` output of this run.
+* The release run (``--release``) and ``make signoff`` in a clean clone have not run on release
+  1.2.

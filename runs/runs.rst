@@ -190,3 +190,5 @@ Run 45 is ``make metal-eco`` on commit ``edb4fe5``: the metal-only ECO of releas
 slack,electrical,frozen,equiv -j 4`` on run 45's layout: the four checks pass; setup +36.9 ps
 at SS, hold +11.9 ps at FF; cells added, removed, resized and moved 0, nets rerouted 42.
 
+Run 47 is the whole sign-off of run 45's layout with ``--record`` in the project's folder:
+SIGNOFF PASS, 29 checks passed, 2,038 s (record "Metal-only ECO of release 1.2", section 10).

@@ -23,7 +23,7 @@ folder, run 43, the same with `--release`, and run 44, `make signoff` in a clean
 Release 1.2 is in work and not signed off. It adds CTRL bit 2, `sat_pause` (a clamp while
 running pauses the run), and INFO `[31:24]`, REVISION `0x12`, by a metal-only ECO on release
 1.1's final layout from release 1.1's spare cells (`make metal-eco`; record "Metal-only ECO of
-release 1.2" in `runs/`). State on commit edb4fe5's flow (runs 45 and 46):
+release 1.2" in `runs/`). State on commit edb4fe5's flow (runs 45 to 47):
 
 - RTL changed at 583f413 (section 9); interface specification sections 3, 3.2 and 4.3, the C model (`lmm_info`, `lmm_sat_pause_next`) and review rows R4-1 to R4-12 give the function.
 - CTRL bit 0 still reads the run state and bit 1 reads 0; every CTRL write writes bit 2. The engine leaves running one cycle after the clamped value is registered; a pause on saturation reads STATUS paused with saturated.
@@ -35,6 +35,7 @@ release 1.2" in `runs/`). State on commit edb4fe5's flow (runs 45 and 46):
 - Setup +36.9 ps at SS, hold +11.9 ps at FF (run 46; release 1.1: +36.7 ps and +11.9 ps).
 - Masks that change: M2 to M7 and V1 to V6, 12 of 47 GDS layers (`make gds-compare`, run 45).
 - The hand-off LEF equals release 1.1's (`make lef-compare`, 0 differences).
+- Whole sign-off with `--record` in the project's folder (run 47): SIGNOFF PASS, 29 checks passed, power 61.95 mW, IR 2.67%, 2,038 s; `runs/signoff.csv` is its output.
 - Open: the release run (`--release`), the clean-clone `make signoff`, and two held nets that the detailed router moved by one via each beside clusters 47 and 48 (`_4933_`, `_5901_`).
 - Open: the pause count is measured exactly only at full rate and for N1, N5, N6 and N10; N4 and N9 and stalled runs are checked as bounds.
 
