@@ -188,7 +188,7 @@ None of them passes a patched net. The endpoints of the patch, setup at SS and h
 ---------------------------
 
 Run 47 is ``signoff run signoff/lmm_stepper.toml --record -j 4`` in the project's folder on run
-45's layout, commit ``39362d5``'s tree with this record's RTL, bench and configuration:
+45's layout, on the tree of commit ``e44dbcf`` (bench of ``bef5e43``):
 
 * SIGNOFF PASS, 29 checks passed; N/A antenna, rebuilt, levels, faults, record; 2,038 s.
 * Setup +36.9 ps at SS, hold +11.9 ps at FF; power 61.95 mW; IR 2.67% (18.7 mV) on the worse
