@@ -1,27 +1,33 @@
 # ---------------------------------------------------------------------------
-# eco_metal.tcl: metal-only ECO on release 1.1's final layout
+# eco_metal.tcl: metal-only ECO on release 1.1's final layout, the patch
 # ---------------------------------------------------------------------------
 # Runs in the flow's environment of the metal_eco variant, on a copy of
 # release 1.1's final database (ECO_START_RESULTS: 6_final.odb, its SDC and
 # its scan chain report), with the new synthesized netlist ECO_NETLIST.
 # Release 1.2's logic is wired from release 1.1's spare cells alone: no cell
 # is added, removed, moved, resized or given another flavour, and the
-# fillers stay.
+# fillers stay. The ECO has three stages, one file each:
+#   eco_metal.tcl         this file: the patch and its check, on the database
+#   eco_metal_route.tcl   the route of the changed nets, in a scratch session
+#                         from the DEF in which every other net is special
+#   eco_metal_splice.tcl  the new wires into the patched database, checked
+#                         shape by shape, and the stage's reports
+# This stage:
 #   1. the patch (flow/eco_metal_patch.tcl): each gate takes a free spare of
 #      its kind in its cluster, and its pins leave the cluster's tie net for
 #      the patch's nets; listed pins of existing cells move to new nets
 #   2. a check by simulation on random patterns: every endpoint of the new
 #      netlist has its function in the patched layout; the new register is
 #      the spare flop, under the new netlist's name in a copy of it
-#   3. the nets whose pins changed lose their wires; every other signal net
-#      is held (dont_touch) and keeps its wires
-#   4. incremental global route of the changed nets, its overflow read and
-#      written; detailed route
-#   5. reports: the map (gate, spare, cluster, output net and its length),
-#      the changed nets, the scan chains with the new flop, the cells of the
-#      stage (none added), and the held nets whose wires changed
-# The flow's final stages make the GDS and the final reports from the
-# database that the stage writes as the variant's 5_route.odb.
+#   3. the nets whose pins changed lose their wires; every other net keeps
+#      its wires untouched in this database
+#   4. results: the patched database and its DEF for the route stage, the
+#      list of changed nets, the map without wire lengths, the nets' pin
+#      counts, every cell's master and place, and the scan chains with the
+#      new flop
+# The wires are routed in the scratch session alone. The detailed router
+# moves wires of nets that are only dont_touch or FIXED; shapes of special
+# nets it leaves as they are, so there every held net is special.
 
 set stage_start [clock seconds]
 set stage_dir   [file dirname [file normalize [info script]]]
@@ -148,12 +154,25 @@ foreach {record} [split [string trim $::eco_metal::patch] \n] {
   switch [lindex $words 0] {
     gate {
       lassign $words - gate cluster kind connections
-      set key "[scan $cluster %d] $kind"
-      if { ![dict exists $free $key] || [llength [dict get $free $key]] == 0 } {
-        eco_metal::fail "cluster $cluster has no free $kind for $gate"
+      # KIND names a kind (nand2), whose first free spare serves, or one
+      # member of the cluster (nand2_2), which then serves
+      set member [$block findInst [format "spare_c%03d_%s" [scan $cluster %d] $kind]]
+      if { $member ne "NULL" && [regexp {^(.+)_\d+$} $kind -> member_kind] } {
+        set key "[scan $cluster %d] $member_kind"
+        set index [lsearch -exact [dict get $free $key] $member]
+        if { $index < 0 } {
+          eco_metal::fail "spare [$member getName] for $gate is taken"
+        }
+        set spare $member
+        dict set free $key [lreplace [dict get $free $key] $index $index]
+      } else {
+        set key "[scan $cluster %d] $kind"
+        if { ![dict exists $free $key] || [llength [dict get $free $key]] == 0 } {
+          eco_metal::fail "cluster $cluster has no free $kind for $gate"
+        }
+        set spare [lindex [dict get $free $key] 0]
+        dict set free $key [lrange [dict get $free $key] 1 end]
       }
-      set spare [lindex [dict get $free $key] 0]
-      dict set free $key [lrange [dict get $free $key] 1 end]
       foreach {pin net_name} $connections {
         eco_metal::connect $spare $pin $net_name
       }
@@ -205,7 +224,7 @@ if { [llength $differ] > 0 } {
 }
 
 # ---------------------------------------------------------------------------
-# 3. Changed nets and held nets
+# 3. Changed nets
 # ---------------------------------------------------------------------------
 set pins_after [eco_metal::net_pins $block]
 set changed {}
@@ -221,67 +240,49 @@ dict for {name pins} $pins_before {
 }
 puts "eco_metal: [llength $changed] nets change their pins"
 
-set held {}
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { [$net getName] in $changed } {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    set_net_routing -layers "$::env(MIN_ROUTING_LAYER)-$::env(ECO_METAL_TOP_LAYER)" [get_nets [$net getName]]
-  } elseif { ![$net isDoNotTouch] } {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-
-# ---------------------------------------------------------------------------
-# 4. Routing of the changed nets
-# ---------------------------------------------------------------------------
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_6_eco_metal_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_metal_drc.rpt -verbose 1
-foreach net $held {
-  $net setDoNotTouch 0
-}
-
-# ---------------------------------------------------------------------------
-# 5. Reports and result
-# ---------------------------------------------------------------------------
-if { [eco_metal::cells $block] ne $cells_before } {
-  eco_metal::fail "a cell was added, removed, moved or resized"
-}
-
-proc eco_metal::wire_um { net } {
+foreach name $changed {
+  set net [$block findNet $name]
   set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    return 0.0
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
   }
-  return [expr {double([$wire getLength]) / [[[ord::get_db_block] getTech] getDbUnitsPerMicron]}]
 }
 
-set channel [open $::env(RESULTS_DIR)/eco_metal_map.tsv w]
-puts $channel "gate\tspare\tmaster\tcluster\tnet\twire_um"
+# ---------------------------------------------------------------------------
+# 4. Results
+# ---------------------------------------------------------------------------
+set channel [open $::env(RESULTS_DIR)/eco_metal_changed.txt w]
+puts $channel [join $changed \n]
+close $channel
+
+set channel [open $::env(RESULTS_DIR)/eco_metal_gates.tsv w]
+puts $channel "gate\tspare\tmaster\tcluster\tnet"
 foreach entry $map {
-  lassign $entry gate spare master cluster net_name
-  puts $channel [format "%s\t%s\t%s\t%s\t%s\t%.2f" $gate $spare $master $cluster $net_name [eco_metal::wire_um [$block findNet $net_name]]]
+  puts $channel [join $entry \t]
 }
 close $channel
 
-set channel [open $::env(RESULTS_DIR)/eco_metal_nets.tsv w]
-puts $channel "net\tpins_before\tpins_after\twire_um"
+set channel [open $::env(RESULTS_DIR)/eco_metal_pins.tsv w]
+puts $channel "net\tpins_before\tpins_after"
 foreach name $changed {
   set before 0
   if { [dict exists $pins_before $name] } {
     set before [llength [dict get $pins_before $name]]
   }
-  puts $channel [format "%s\t%d\t%d\t%.2f" $name $before [llength [dict get $pins_after $name]] [eco_metal::wire_um [$block findNet $name]]]
+  puts $channel [format "%s\t%d\t%d" $name $before [llength [dict get $pins_after $name]]]
 }
 close $channel
+
+# Every cell's master, place and orientation before the patch; the splice
+# stage compares the final database with it
+set channel [open $::env(RESULTS_DIR)/eco_metal_cells.tsv w]
+dict for {name record} $cells_before {
+  puts $channel [join [concat [list $name] $record] \t]
+}
+close $channel
+if { [eco_metal::cells $block] ne $cells_before } {
+  eco_metal::fail "a cell was added, removed, moved or resized"
+}
 
 # Scan chains: the new flop before the instance whose SI it now drives
 set chains [eco::read_chains $::env(ECO_START_RESULTS)/scan_chains.tsv]
@@ -312,6 +313,7 @@ set channel [open $::env(RESULTS_DIR)/eco_cells.tsv w]
 puts $channel "change\tinstance\tmaster"
 close $channel
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-puts "eco_metal: done in [expr {[clock seconds] - $stage_start}] s"
+write_db $::env(RESULTS_DIR)/5_6_eco_metal_patched.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_6_eco_metal_patched.sdc
+write_def $::env(RESULTS_DIR)/5_6_eco_metal_patched.def
+puts "eco_metal: patch done in [expr {[clock seconds] - $stage_start}] s"

@@ -6,11 +6,15 @@
 # 3.2). The patch is written against release 1.1's final database, whose
 # content the stage checks by digest first, so its net names are fixed.
 # Every gate is a spare cell of a named cluster (flow/spare_cells.tcl); the
-# stage takes the first free spare of the kind in that cluster.
+# stage takes the first free spare of the kind in that cluster, or the
+# member that the record names.
 #
 # Records
 #   gate NAME CLUSTER KIND {PIN NET ...}   a spare takes a function; every
-#                                          listed pin leaves the tie net
+#                                          listed pin leaves the tie net,
+#                                          every other input stays on it
+#                                          (TIELO); KIND is a kind (nand2)
+#                                          or a member (nand2_2)
 #   pin  INSTANCE PIN NET                  an existing pin moves to a net
 # A net that the database lacks is made. Each line gives the function in the
 # RTL's terms; _n marks an active-low net.
@@ -57,8 +61,11 @@ set ::eco_metal::patch {
   # the corrector's N9 and N10, eco_net_4 and 5 the predictor's N4 and N5,
   # eco_net_3 and 6 the weights' N6 and N1.
   gate clamp_corrector  37 nand2     {A eco_net_1 B eco_net_2 Y u_sched.clamp_corrector}
-  gate clamp_predictor  48 nand2     {A eco_net_4 B eco_net_5 Y u_sched.clamp_predictor}
-  gate clamp_weights    48 nand2     {A eco_net_3 B eco_net_6 Y u_sched.clamp_weights}
+  # Cluster 48's first NAND2 is left: with every other wire held, its B and
+  # Y pins meet on M2 at an end-of-line space. clamp_weights takes the
+  # cluster's AOI21 with B on the tie, a NAND2 of A1 and A2.
+  gate clamp_predictor  48 nand2_2   {A eco_net_4 B eco_net_5 Y u_sched.clamp_predictor}
+  gate clamp_weights    48 aoi21     {A1 eco_net_3 A2 eco_net_6 Y u_sched.clamp_weights}
   gate clamp_updates_n  37 nor2      {A u_sched.clamp_corrector B u_sched.clamp_predictor Y u_sched.clamp_updates_n}
   gate clamp_updates    37 inv       {A u_sched.clamp_updates_n Y u_sched.clamp_updates}
   gate clamp_any_n      37 nor2      {A u_sched.clamp_updates B u_sched.clamp_weights Y u_sched.clamp_any_n}
@@ -74,9 +81,13 @@ set ::eco_metal::patch {
   gate ack_rdata_2_d    24 mux2_ao22 {A1 eco_net_53 A2 eco_net_53 B1 u_regs.ctrl_read_sat B2 u_regs._0303_ Y u_regs.ack_rdata_2_d}
   pin {u_regs.ack_rdata\[2\]$_DFFE_PP_} D u_regs.ack_rdata_2_d
 
-  # INFO read: bits 25 and 28 (REVISION 0x12) read 1
+  # INFO read: bits 25 and 28 (REVISION 0x12) read 1 on an INFO read
   gate ack_rdata_25_d   48 mux2_ao22 {A1 u_regs._1015_ A2 u_regs._1015_ B1 u_regs._0050_ B2 eco_net_36 Y u_regs.ack_rdata_25_d}
   pin {u_regs.ack_rdata\[25\]$_DFFE_PP_} D u_regs.ack_rdata_25_d
-  gate ack_rdata_28_d   47 mux2_ao22 {A1 u_regs._1026_ A2 u_regs._1026_ B1 u_regs._0050_ B2 eco_net_36 Y u_regs.ack_rdata_28_d}
+  # Cluster 47's AO22 is left: with every other wire held, its pins meet on
+  # M2 at an end-of-line space. An AOI21 and an inverter give the same
+  # function: (select_info & !zero) | old D.
+  gate ack_rdata_28_d_n 47 aoi21     {A1 u_regs._0050_ A2 eco_net_36 B u_regs._1026_ Y u_regs.ack_rdata_28_d_n}
+  gate ack_rdata_28_d   47 inv       {A u_regs.ack_rdata_28_d_n Y u_regs.ack_rdata_28_d}
   pin {u_regs.ack_rdata\[28\]$_DFFE_PP_} D u_regs.ack_rdata_28_d
 }

@@ -232,10 +232,13 @@ func-vt: func-eco
 # Metal-only ECO on release 1.1
 # ---------------------------------------------------------------------------
 # The metal_eco variant takes release 1.1's final database as its routed
-# database and wires release 1.2's logic from its spare cells with
-# flow/eco_metal.tcl (the patch in flow/eco_metal_patch.tcl), then runs the
-# final stages and the GDS merge. Its final database is the signed-off
-# layout. New wires stay at or under ECO_METAL_TOP_LAYER.
+# database and wires release 1.2's logic from its spare cells in three
+# stages: flow/eco_metal.tcl applies the patch of flow/eco_metal_patch.tcl
+# and checks it, flow/eco_metal_route.tcl routes the changed nets in a
+# scratch session from the DEF with every other net special, and
+# flow/eco_metal_splice.tcl writes their wires into the patched database.
+# The final stages and the GDS merge follow. Its final database is the
+# signed-off layout. New wires stay at or under ECO_METAL_TOP_LAYER.
 FLOW_METAL_ECO_RESULTS := $(FLOW_WORK)/results/asap7/lmm_stepper/metal_eco
 FLOW_SIGNOFF_RESULTS   := $(FLOW_METAL_ECO_RESULTS)
 ECO_METAL_TOP_LAYER    ?= M5
@@ -249,6 +252,9 @@ metal-eco: release-1.1 flow-netlist
 	$(FLOW_MAKE) FLOW_VARIANT=metal_eco RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_6_eco_metal \
 	  ECO_NETLIST=$(abspath $(FLOW_NETLIST)) ECO_START_RESULTS=$(RELEASE_1_1_START) ECO_PATCH_BITS=$(ECO_PATCH_BITS) \
 	  ECO_METAL_TOP_LAYER=$(ECO_METAL_TOP_LAYER) run
+	$(FLOW_MAKE) FLOW_VARIANT=metal_eco RUN_SCRIPT=$(CURDIR)/flow/eco_metal_route.tcl RUN_LOG_NAME_STEM=5_6_eco_metal_route \
+	  ECO_METAL_TOP_LAYER=$(ECO_METAL_TOP_LAYER) run
+	$(FLOW_MAKE) FLOW_VARIANT=metal_eco RUN_SCRIPT=$(CURDIR)/flow/eco_metal_splice.tcl RUN_LOG_NAME_STEM=5_6_eco_metal_splice run
 	$(FLOW_MAKE) FLOW_VARIANT=metal_eco do-finish do-gds
 
 # ---------------------------------------------------------------------------

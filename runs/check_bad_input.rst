@@ -655,3 +655,34 @@ The stalled pauses of run ``sat_pause`` were then seen to fail apart, on a copy 
 from 28 beats to 2. The run paused earlier than the full-rate 28, but later than the bound::
 
     fail run/test=sat_pause: BENCH FAIL: sparse_n10 with stalls: pause 1, resumed at beat 0: paused after 18 beats, expected 1 to 2
+
+Metal-only ECO route and splice on bad inputs
+=============================================
+
+``flow/eco_metal_route.tcl`` fails when the detailed route of the changed nets leaves a
+violation among the held wires, and ``flow/eco_metal_splice.tcl`` fails when a spliced wire
+differs from the routed one by a shape, when the route stage's DEF holds a token that it does
+not read, and when a cell differs from the patch stage's record. Each was run in the metal_eco
+flow environment with the flow of the commit that brings the three stages, on the changes named.
+
+The route stage on the first map of the patch, with ``ack_rdata_28_d`` on cluster 47's AO22
+and ``clamp_predictor`` on cluster 48's first NAND2, left M2 end-of-line violations between
+pins of those two cells after three calls of the detailed router. The stage failed::
+
+    eco_metal_route: detailed route violations: 10
+    eco_metal_route: FAIL: detailed route leaves 10 violations (.../5_6_eco_metal_drc.rpt)
+
+The splice stage on the finished route with one shape of ``eco_metal_route_shapes.tsv`` moved
+by 1 nm failed::
+
+    eco_metal_splice: FAIL: the spliced wires differ from the routed ones: route stage {_0538_	M2	45505	42336	45774	42354}, database {_0538_	M2	45504	42336	45774	42354}
+
+with one via of ``u_regs.ctrl_write_n`` in the routed DEF renamed VIA99::
+
+    eco_metal_splice: FAIL: u_regs.ctrl_write_n: token VIA99 is neither a via nor understood
+
+and with one cell of ``eco_metal_cells.tsv`` moved by one site::
+
+    eco_metal_splice: FAIL: 1 cells were added, moved or resized, or cells were removed
+
+On the unchanged inputs both stages pass (run 48).
