@@ -6,20 +6,30 @@ Release 1.2 (in work)
 
 Release 1.2 is not released. It adds CTRL bit 2, ``sat_pause``, and INFO ``[31:24]``,
 REVISION ``0x12``, by a metal-only ECO on release 1.1's final layout (record "Metal-only ECO of
-release 1.2", runs 45 and 46).
+release 1.2", runs 48 and 49).
 
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Function: CTRL bit 2, ``sat_pause``, read-write, reset 0, written by every served CTRL write.
+  While it is 1, a clamp at a narrowing point while the engine runs acts as a pause request;
+  the engine leaves running one cycle after the clamped value is registered, and STATUS reads
+  paused with saturated (interface specification, section 3.2). With ``sat_pause`` at 0 the
+  block behaves as release 1.1.
+- INFO ``[31:24]``, REVISION, reads ``0x12``. Releases 1.0 and 1.1 read 0 there.
 - RTL: one register (``u_regs.sat_pause``), the pause request of the RUNNING state widened to
   ``cmd_pause | (sat_pause & any clamp pulse)``, CTRL read bit 2 and INFO bits 25 and 28.
-  Releases 1.0 and 1.1 read 0 in INFO ``[31:24]``.
-- Layout: 17 spare gates and one spare flop of release 1.1 take the logic; no cell added,
-  removed, moved or resized; fillers unchanged.
+- Layout: 18 spare gates and one spare flop of release 1.1 take the logic; no cell added,
+  removed, moved or resized; fillers unchanged. The 41 nets whose pins change are routed anew at
+  or under M5; every other net keeps release 1.1's wires.
 - Masks that change: M2, M3, M4, M5, M6, M7 and V1, V2, V3, V4, V5, V6 (12 of 47 GDS layers,
   ``make gds-compare``). M1, V0 and every front-end, implant and Vt layer, V7, M8, V8 and M9 are
   the same as release 1.1's.
-- Margins on run 46: setup +36.9 ps at SS, hold +11.9 ps at FF.
+- Margins on run 49: setup +36.3 ps at SS (release 1.1: +36.7 ps), hold +11.9 ps at FF. The
+  worst setup path is not patched; its input budget's reference moves 0.7 ps with the mean
+  clock arrival.
 - Hand-off LEF: the same as release 1.1's (``make lef-compare``).
-- Not yet done: the specification, model and bench of the new function, the whole sign-off and
-  the release runs.
+- Not yet done: the whole sign-off of this layout and the release runs.
 
 Release 1.1
 -----------

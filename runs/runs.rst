@@ -192,3 +192,13 @@ at SS, hold +11.9 ps at FF; cells added, removed, resized and moved 0, nets rero
 
 Run 47 is the whole sign-off of run 45's layout with ``--record`` in the project's folder:
 SIGNOFF PASS, 29 checks passed, 2,038 s (record "Metal-only ECO of release 1.2", section 10).
+
+Run 48 is ``make metal-eco`` on commit ``b88ffe9``: the same change in three stages (patch,
+route of the changed nets in a scratch session with every other net special, splice), so that
+every other net keeps its wires: 18 spare gates and a spare flop, 41 nets routed anew, global
+route overflow 0 on the changed nets alone, detailed route 0 violations, 41 net statements of the
+final DEF differ from release 1.1's, 1 min 37 s to GDS. It replaces run 45's layout, in which the
+router moved two held nets. Run 49 is ``signoff run signoff/lmm_stepper.toml --only
+routing,drc,lvs,frozen,equiv,slack,electrical -j 4`` on run 48's layout: the seven checks pass;
+setup +36.3 ps at SS, hold +11.9 ps at FF; cells added, removed, resized and moved 0, nets
+rerouted 41 (record "Metal-only ECO of release 1.2").

@@ -20,24 +20,26 @@ folder, run 43, the same with `--release`, and run 44, `make signoff` in a clean
 "Whole sign-off" in `runs/`), and from the runs named beside them. Release 1.0 is commit
 6b1083b, tag `v1.0`, and stays buildable from it.
 
-Release 1.2 is in work and not signed off. It adds CTRL bit 2, `sat_pause` (a clamp while
+Release 1.2 is in work and not released. It adds CTRL bit 2, `sat_pause` (a clamp while
 running pauses the run), and INFO `[31:24]`, REVISION `0x12`, by a metal-only ECO on release
 1.1's final layout from release 1.1's spare cells (`make metal-eco`; record "Metal-only ECO of
-release 1.2" in `runs/`). State on commit edb4fe5's flow (runs 45 to 47):
+release 1.2" in `runs/`). State on commit b88ffe9's flow (runs 48 and 49):
 
 - RTL changed at 583f413 (section 9); interface specification sections 3, 3.2 and 4.3, the C model (`lmm_info`, `lmm_sat_pause_next`) and review rows R4-1 to R4-12 give the function.
 - CTRL bit 0 still reads the run state and bit 1 reads 0; every CTRL write writes bit 2. The engine leaves running one cycle after the clamped value is registered; a pause on saturation reads STATUS paused with saturated.
 - Bench: runs `sat_pause` and `sat_meets` (10 of 12 runs); `make function` on f44517a: bench 10 of 10 runs, coverage 100% of 645 lines and 319 branches, mutants 30 of 30 and 20 of 20; `make bench-netlist` 50 of 50 runs.
 - `make release-1.1` rebuilds release 1.1 from 93fd601 and checks its final DEF's digest (27fac066cb74) first.
-- 17 spare gates and one spare flop in clusters 24, 36, 37, 47 and 48 take the logic; no cell is added, removed, moved or resized, and the fillers stay.
-- Check by simulation: 18,639 endpoints, 0 differ (run 45); sign-off's equiv proves the final netlist against the resynthesized RTL (run 46).
-- Frozen against release 1.1 (run 46): base layers, placement, pins, pin order, outline and layers V7, M8, V8, M9 kept; cells added, removed, resized and moved 0; nets rerouted 42.
-- Setup +36.9 ps at SS, hold +11.9 ps at FF (run 46; release 1.1: +36.7 ps and +11.9 ps).
-- Masks that change: M2 to M7 and V1 to V6, 12 of 47 GDS layers (`make gds-compare`, run 45).
-- The hand-off LEF equals release 1.1's (`make lef-compare`, 0 differences).
-- Whole sign-off with `--record` in the project's folder (run 47): SIGNOFF PASS, 29 checks passed, power 61.95 mW, IR 2.67%, 2,038 s; `runs/signoff.csv` is its output.
-- Open: the release run (`--release`), the clean-clone `make signoff`, and two held nets that the detailed router moved by one via each beside clusters 47 and 48 (`_4933_`, `_5901_`).
+- 18 spare gates and one spare flop in clusters 24, 36, 37, 47 and 48 take the logic; no cell is added, removed, moved or resized, and the fillers stay.
+- The ECO runs in three stages: the patch and its check by simulation (18,639 endpoints, 0 differ), the route of the 41 changed nets in a scratch session in which every other net is special and so fixed, and the splice of their wires into the patched database, checked shape by shape (run 48).
+- Every other net keeps its wires: 41 net statements of the final DEF differ from release 1.1's, the changed nets alone; sign-off's frozen check counts 41 nets rerouted, cells added, removed, resized and moved 0, with base layers, placement, pins, pin order, outline and layers V7, M8, V8, M9 kept (run 49).
+- Global route overflow 0 on the changed nets; the global router counts no held wire against its capacity, so the room among them is shown by the detailed route: 0 violations (run 48).
+- Sign-off's equiv proves the final netlist against the resynthesized RTL; routing, drc and lvs pass (run 49).
+- Setup +36.3 ps at SS, hold +11.9 ps at FF (run 49; release 1.1: +36.7 ps and +11.9 ps). The worst setup path, `m_axis_fwd_tready` to `u_fwd_out.clockgate$_178/ENA`, is not patched and keeps release 1.1's cells and wires; its input budget counts from the register nearest the mean clock arrival, which the rerouted nets' coupling onto clock nets moves 0.7 ps later. Winning the 0.4 ps back would move held wires.
+- Masks that change: M2 to M7 and V1 to V6, 12 of 47 GDS layers (`make gds-compare`, run 48).
+- The hand-off LEF equals release 1.1's (`make lef-compare`, 0 differences, run 48's views).
+- Open: the whole sign-off of run 48's layout with `--record`, the release run (`--release`) and the clean-clone `make signoff`.
 - Open: the pause count is measured exactly only at full rate and for N1, N5, N6 and N10; N4 and N9 and stalled runs are checked as bounds.
+- Weakness: the clamp pulse nets are long and weakly driven (`eco_net_5`, 91.4 um from an SDFHx1 QN); the flow's final report reads +27.2 ps on that path, sign-off's extraction +55.3 ps in a probe.
 
 ## 1. Targets and results
 
@@ -289,7 +291,7 @@ insertion delay is 382.6 ps at SS and 220.5 ps at FF, with 24.8 ps of skew (run 
 
 ## 7. Releases
 
-Release 1.2 is in work: the metal-only ECO on release 1.1 (runs 45 and 46); it has no tag.
+Release 1.2 is in work: the metal-only ECO on release 1.1 (runs 48 and 49); it has no tag.
 `make release-1.1` rebuilds release 1.1 from its commit.
 
 Release 1.1 is commit 93fd601, tag `v1.1`: release 1.0 with the saturation status, made by
