@@ -76,7 +76,10 @@ test:
 # Everything from the RTL to the signed-off GDS: release 1.0's and 1.1's
 # layouts rebuilt from their commits and checked by digest, the metal-only
 # ECO on release 1.1, the hand-off views, the sign-off command and the
-# project's own checks on that layout.
+# project's own checks on that layout, then the ECO's comparisons with
+# release 1.1: the spare report, the GDS layer by layer with the fixed
+# layers held, and the hand-off LEF against release 1.1's, rebuilt from
+# its commit.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -85,3 +88,7 @@ signoff: metal-eco
 	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_ARGS)
 	$(MAKE) power-split check-final layout-reports utilization xcheck
 	$(MAKE) scan-flush SCAN_STAGE=6_final
+	$(MAKE) spare-report
+	$(MAKE) gds-compare GDS_EXPECT_SAME='$(GDS_FIXED_LAYERS)'
+	$(MAKE) release-1.1-lef
+	$(MAKE) lef-compare LEF_A=$(RELEASE_1_1_LEF)

@@ -1,12 +1,14 @@
 lmm_stepper release notes
 =========================
 
-Release 1.2 (in work)
----------------------
+Release 1.2
+-----------
 
-Release 1.2 is not released. It adds CTRL bit 2, ``sat_pause``, and INFO ``[31:24]``,
+Release 1.2 is tag ``v1.2``. It adds CTRL bit 2, ``sat_pause``, and INFO ``[31:24]``,
 REVISION ``0x12``, by a metal-only ECO on release 1.1's final layout (record "Metal-only ECO of
-release 1.2", runs 48 and 49).
+release 1.2"): the layout is run 48, ``make metal-eco``; run 50, ``signoff run
+signoff/lmm_stepper.toml --record`` in the project's folder, gave SIGNOFF PASS with 29 checks,
+``frozen`` against release 1.1's final DEF among them.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -23,13 +25,34 @@ Changes from release 1.1
   removed, moved or resized; fillers unchanged. The 41 nets whose pins change are routed anew at
   or under M5; every other net keeps release 1.1's wires.
 - Masks that change: M2, M3, M4, M5, M6, M7 and V1, V2, V3, V4, V5, V6 (12 of 47 GDS layers,
-  ``make gds-compare``). M1, V0 and every front-end, implant and Vt layer, V7, M8, V8 and M9 are
-  the same as release 1.1's.
-- Margins on run 49: setup +36.3 ps at SS (release 1.1: +36.7 ps), hold +11.9 ps at FF. The
-  worst setup path is not patched; its input budget's reference moves 0.7 ps with the mean
-  clock arrival.
-- Hand-off LEF: the same as release 1.1's (``make lef-compare``).
-- Not yet done: the whole sign-off of this layout and the release runs.
+  ``make gds-compare`` on run 48). M1, V0 and every front-end, implant and Vt layer, V7, M8, V8
+  and M9 are the same as release 1.1's. A re-spin orders these twelve masks. Merged polygons
+  found in one release's GDS only:
+
+  ======  ============  ============
+  Layer   1.1 only      1.2 only
+  ======  ============  ============
+  M2      91            129
+  V1      62            81
+  V2      124           243
+  M3      74            196
+  V3      63            176
+  M4      45            139
+  V4      35            117
+  M5      27            57
+  V5      20            0
+  M6      22            0
+  V6      25            0
+  M7      12            0
+  ======  ============  ============
+
+- Margins on run 50: setup +36.3 ps at SS (release 1.1: +36.7 ps), hold +11.9 ps at FF, IR
+  2.67% on the worse rail, power 61.95 mW at TT. The worst setup path is not patched; its input
+  budget's reference moves 0.7 ps with the mean clock arrival.
+- Hand-off views rebuilt from the new layout; the LEF is the same as release 1.1's (``make
+  lef-compare`` against release 1.1's LEF rebuilt from its commit).
+- Release 1.1's records now reconcile the 764 swaps of its ECO with sign-off's 759 resized cells:
+  5 cells were swapped twice, RVT to LVT to SLVT.
 
 Release 1.1
 -----------

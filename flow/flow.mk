@@ -196,6 +196,17 @@ $(RELEASE_1_1_START)/6_final.odb: $(RELEASE_1_0_START)/6_final.odb
 	  $(RELEASE_1_1_RESULTS)/scan_chains.tsv $(RELEASE_1_1_RESULTS)/eco_cells.tsv $(RELEASE_1_1_START)/
 	cp $(RELEASE_1_1_RESULTS)/6_final.odb $@
 
+# Release 1.1's hand-off LEF, made in release 1.1's tree by that tree's own
+# rules from its final database, for make lef-compare
+RELEASE_1_1_LEF := $(RELEASE_1_1_START)/handoff_1.1.lef
+
+.PHONY: release-1.1-lef
+release-1.1-lef: $(RELEASE_1_1_LEF)
+
+$(RELEASE_1_1_LEF): $(RELEASE_1_1_START)/6_final.odb
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_SOURCE) build/handoff/lmm_stepper.lef
+	cp $(RELEASE_1_1_SOURCE)/build/handoff/lmm_stepper.lef $@
+
 # ---------------------------------------------------------------------------
 # Functional ECO on release 1.0
 # ---------------------------------------------------------------------------

@@ -81,6 +81,11 @@ Clusters: 24 at (32.7, 31.7) um, 36 at (45.0, 45.5) um, 37 at (69.9, 44.7) um, 4
 * Its SE joins ``net4542``, the scan enable of ``u_sched.state[1:0]`` beside it.
 * Its SI takes ``u_regs.cmd_pause``'s QN, and ``u_regs.window_reading``'s SI takes its QN: chain
   3 grows from 2,269 to 2,270 flops (chains 87, 2,263, 2,264, 2,270, 2,264, 2,262, 2,262, 2,259).
+* ``make bench-netlist BENCH_NETLIST=`` run 48's final netlist: 50 of 50 runs pass (10 runs from
+  each of 5 starts: flops at x, at 1 and from three random seeds; 5 min 45 s). Runs ``sat_pause``
+  and ``sat_meets`` write CTRL with bit 2 at 0 and at 1, read it back after reset, after writes
+  while idle and at each pause, and pause or run on as the last written value says, so the flop
+  takes the CTRL writes on the final netlist.
 * The scan flush test on run 48's final netlist passes: 8 chains flushed in 4,565 shifts
   (``make scan-flush SCAN_STAGE=6_final``).
 
@@ -176,9 +181,11 @@ M7      12            0
 * ``make handoff`` on run 48 rebuilt the views (GDS, netlist, SPEF and Liberty at SS, TT and FF,
   SDC of each mode, LEF).
 * ``make lef-compare`` of release 1.1's hand-off LEF with release 1.2's: 0 differences (237 pins,
-  300 shapes, obstructions on 19 layers with 657 shapes). Release 1.1's LEF is the copy made from
-  release 1.1's views, kept in the release 1.1 start folder; it is not rebuilt from its commit by
-  a make target.
+  300 shapes, obstructions on 19 layers with 657 shapes). Release 1.1's LEF comes from ``make
+  release-1.1-lef``, which runs release 1.1's own LEF rule in its extracted tree on its rebuilt
+  final database; the file it made equals, byte for byte, the copy used before.
+* ``make signoff`` ends with the spare report, ``make gds-compare`` with the fixed layers held,
+  ``make release-1.1-lef`` and ``make lef-compare`` against that LEF.
 
 9. Paths (run 49)
 -----------------
@@ -233,8 +240,22 @@ The endpoints of the patch, setup at SS and hold at FF:
 * Scan links: ``spare_c036_sdff/SI`` hold +23.6 ps; ``u_regs.window_reading/SI`` hold +42.2 ps.
 * Worst hold at FF: +11.9 ps at ``u_update_predictor.product[0][30]/SI``, as in release 1.1.
 
-10. Whole sign-off
-------------------
+10. Whole sign-off (run 50)
+---------------------------
 
-Run 47, the whole sign-off of run 45's layout with ``--record`` (SIGNOFF PASS, 29 checks, 2,038
-s), judged the layout that run 48 replaces. The whole sign-off of run 48's layout follows.
+Run 50 is ``signoff run signoff/lmm_stepper.toml --record -j 4`` in the project's folder on run
+48's layout, on the tree of commit ``38cd829`` with the ``make signoff`` additions of the release
+commit (which change no input of the command):
+
+* SIGNOFF PASS, 29 checks passed; N/A antenna, rebuilt, levels, faults, record; 2,047 s.
+* Setup +36.3 ps at SS, +183.1 ps at TT, +265.1 ps at FF; hold +11.9 ps at FF, +29.8 ps at SS;
+  shift setup +5,394.6 ps.
+* frozen 9 of 9 items: cells added, removed, resized and moved 0, nets rerouted 41.
+* Power 61.95 mW at TT; IR 2.44% (17.1 mV) on VDD and 2.67% (18.7 mV) on VSS; wire 380,582 um,
+  592,833 vias; synthesized cells 53,156.
+* rtl: 15,051 of 15,931 registers' next states proved, the rest on random cycles; gatesim 20 of
+  20; bench 14 of 14; coverage 100% of 645 lines and 319 branches; mutants 30 of 30 and 20 of 20.
+* ``runs/signoff.csv`` is the command's ``--record`` output of this run.
+
+Run 47, the same command on run 45's layout (SIGNOFF PASS, 29 checks, 2,038 s), judged the
+layout that run 48 replaced.

@@ -202,3 +202,7 @@ router moved two held nets. Run 49 is ``signoff run signoff/lmm_stepper.toml --o
 routing,drc,lvs,frozen,equiv,slack,electrical -j 4`` on run 48's layout: the seven checks pass;
 setup +36.3 ps at SS, hold +11.9 ps at FF; cells added, removed, resized and moved 0, nets
 rerouted 41 (record "Metal-only ECO of release 1.2").
+
+Run 50 is the whole sign-off of run 48's layout with ``--record`` in the project's folder:
+SIGNOFF PASS, 29 checks passed, 2,047 s; setup +36.3 ps at SS, hold +11.9 ps at FF, power
+61.95 mW, IR 2.67% (record "Metal-only ECO of release 1.2", section 10).

@@ -10,8 +10,8 @@ lmm_stepper,exceptions,6
 lmm_stepper,hold_slack_ns,0.011892
 lmm_stepper,max_delays_ns,27.9333
 lmm_stepper,period_ns,1.06667
-lmm_stepper,power_mw,61.9533
-lmm_stepper,setup_slack_ns,0.036896
+lmm_stepper,power_mw,61.954
+lmm_stepper,setup_slack_ns,0.036265
 lmm_stepper,synth_cells,53156
 lmm_stepper,timed_endpoints,86068
-lmm_stepper,wire_length_um,380577
+lmm_stepper,wire_length_um,380582

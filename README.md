@@ -10,66 +10,72 @@ The specification, the interface specification and the floorplan are in `doc/`.
 
 <img src="doc/layout.png" width="520" alt="Signed-off layout: L die, four loading macros in the north-west, five state macros in the south-east arm">
 
-This is release 1.1 of the block: commit 93fd601, tag `v1.1` (release notes in
-`doc/release_notes.rst`, integration notes in `doc/handoff.rst`). Release 1.1 adds the
-saturation status (SAT_POINTS at `0x040`, STATUS bit 5) by a functional ECO on release 1.0's
-signed-off layout, with spare-cell clusters for the next change in metal alone. The figures in
-this file come from that commit's layout (run 41, the ECO made by commit a274414's flow) and its
-whole sign-offs: run 42, `signoff run signoff/lmm_stepper.toml --record` in the project's
-folder, run 43, the same with `--release`, and run 44, `make signoff` in a clean clone (record
-"Whole sign-off" in `runs/`), and from the runs named beside them. Release 1.0 is commit
-6b1083b, tag `v1.0`, and stays buildable from it.
+This is release 1.2 of the block, tag `v1.2` (release notes in `doc/release_notes.rst`,
+integration notes in `doc/handoff.rst`). Release 1.2 adds CTRL bit 2, `sat_pause` (a clamp
+while running pauses the run), and INFO `[31:24]`, REVISION `0x12`, by a metal-only ECO on
+release 1.1's final layout from release 1.1's spare cells: only M2 to M7 and V1 to V6 change.
+The figures in this file come from the release's layout (run 48, `make metal-eco`, commit
+b88ffe9's flow) and its whole sign-off, run 50, `signoff run signoff/lmm_stepper.toml --record`
+in the project's folder (record "Metal-only ECO of release 1.2" in `runs/`), and from the runs
+named beside them. Release 1.1 is commit 93fd601, tag `v1.1`, and release 1.0 commit 6b1083b,
+tag `v1.0`; both stay buildable from their commits, and `make signoff` rebuilds both first.
 
-Release 1.2 is in work and not released. It adds CTRL bit 2, `sat_pause` (a clamp while
-running pauses the run), and INFO `[31:24]`, REVISION `0x12`, by a metal-only ECO on release
-1.1's final layout from release 1.1's spare cells (`make metal-eco`; record "Metal-only ECO of
-release 1.2" in `runs/`). State on commit b88ffe9's flow (runs 48 and 49):
+Release 1.2 in short (record "Metal-only ECO of release 1.2"):
 
 - RTL changed at 583f413 (section 9); interface specification sections 3, 3.2 and 4.3, the C model (`lmm_info`, `lmm_sat_pause_next`) and review rows R4-1 to R4-12 give the function.
 - CTRL bit 0 still reads the run state and bit 1 reads 0; every CTRL write writes bit 2. The engine leaves running one cycle after the clamped value is registered; a pause on saturation reads STATUS paused with saturated.
-- Bench: runs `sat_pause` and `sat_meets` (10 of 12 runs); `make function` on f44517a: bench 10 of 10 runs, coverage 100% of 645 lines and 319 branches, mutants 30 of 30 and 20 of 20; `make bench-netlist` 50 of 50 runs.
+- Bench: runs `sat_pause` and `sat_meets` (10 of 12 runs); `make function` on f44517a: bench 10 of 10 runs, coverage 100% of 645 lines and 319 branches, mutants 30 of 30 and 20 of 20; `make bench-netlist` 50 of 50 runs on the synthesized netlist and 50 of 50 on run 48's final netlist.
 - `make release-1.1` rebuilds release 1.1 from 93fd601 and checks its final DEF's digest (27fac066cb74) first.
-- 18 spare gates and one spare flop in clusters 24, 36, 37, 47 and 48 take the logic; no cell is added, removed, moved or resized, and the fillers stay.
+- 18 spare gates and one spare flop in clusters 24, 36, 37, 47 and 48 take the logic; no cell is added, removed, moved or resized, and the fillers stay. The new register `sat_pause` is `spare_c036_sdff` on `clknet_leaf_152_clk`, an ungated leaf, in chain 3 (2,270 flops).
 - The ECO runs in three stages: the patch and its check by simulation (18,639 endpoints, 0 differ), the route of the 41 changed nets in a scratch session in which every other net is special and so fixed, and the splice of their wires into the patched database, checked shape by shape (run 48).
-- Every other net keeps its wires: 41 net statements of the final DEF differ from release 1.1's, the changed nets alone; sign-off's frozen check counts 41 nets rerouted, cells added, removed, resized and moved 0, with base layers, placement, pins, pin order, outline and layers V7, M8, V8, M9 kept (run 49).
+- Every other net keeps its wires: 41 net statements of the final DEF differ from release 1.1's, the changed nets alone; sign-off's frozen check counts 41 nets rerouted, cells added, removed, resized and moved 0, with base layers, placement, pins, pin order, outline and layers V7, M8, V8, M9 kept (run 50).
 - Global route overflow 0 on the changed nets; the global router counts no held wire against its capacity, so the room among them is shown by the detailed route: 0 violations (run 48).
-- Sign-off's equiv proves the final netlist against the resynthesized RTL; routing, drc and lvs pass (run 49).
-- Setup +36.3 ps at SS, hold +11.9 ps at FF (run 49; release 1.1: +36.7 ps and +11.9 ps). The worst setup path, `m_axis_fwd_tready` to `u_fwd_out.clockgate$_178/ENA`, is not patched and keeps release 1.1's cells and wires; its input budget counts from the register nearest the mean clock arrival, which the rerouted nets' coupling onto clock nets moves 0.7 ps later. Winning the 0.4 ps back would move held wires.
-- Masks that change: M2 to M7 and V1 to V6, 12 of 47 GDS layers (`make gds-compare`, run 48).
-- The hand-off LEF equals release 1.1's (`make lef-compare`, 0 differences, run 48's views).
-- Open: the whole sign-off of run 48's layout with `--record`, the release run (`--release`) and the clean-clone `make signoff`.
-- Open: the pause count is measured exactly only at full rate and for N1, N5, N6 and N10; N4 and N9 and stalled runs are checked as bounds.
-- Weakness: the clamp pulse nets are long and weakly driven (`eco_net_5`, 91.4 um from an SDFHx1 QN); the flow's final report reads +27.2 ps on that path, sign-off's extraction +55.3 ps in a probe.
+- Masks that change: M2 to M7 and V1 to V6, 12 of 47 GDS layers (`make gds-compare`, run 48); the 19 fixed layers are the same.
+- Setup +36.3 ps at SS, hold +11.9 ps at FF (run 50; release 1.1: +36.7 ps and +11.9 ps). The worst setup path, `m_axis_fwd_tready` to `u_fwd_out.clockgate$_178/ENA`, is not patched and keeps release 1.1's cells and wires; its input budget counts from the register nearest the mean clock arrival, which the rerouted nets' coupling onto clock nets moves 0.7 ps later. Winning the 0.4 ps back would move held wires.
+- The hand-off views are rebuilt from run 48's layout; the hand-off LEF equals release 1.1's, rebuilt from its commit (`make release-1.1-lef`, `make lef-compare`: 0 differences).
 
 ## 1. Targets and results
 
-The block is signed off and released. Run 42 judged run 41's layout in the project's folder,
-with the lock, the locked outline goal and the frozen layout against release 1.0: SIGNOFF PASS,
-29 checks passed, every mode and corner, 1,964 s on 4 cores. Run 43 (`--release`) passed 30
-checks with the record; run 44, `make signoff` in a clean clone, rebuilt the same layout and
-passed again. The macros have typical-only timing views and
-a power figure of the specification's, so slack through them, power and IR drop are estimates.
+Release 1.2 is signed off. Run 50 judged run 48's layout in the project's folder, with the lock,
+the locked outline goal and the frozen layout against release 1.1's final DEF: SIGNOFF PASS, 29
+checks passed, every mode and corner, 2,047 s on 4 cores. The macros have typical-only timing
+views and a power figure of the specification's, so slack through them, power and IR drop are
+estimates.
 
 The table gives each target of the specification against its measured result.
 
 | Target of the specification | Measured | Run |
 |---|---|---|
-| Core clock 937.5 MHz (1,066.7 ps), setup at SS (0.63 V, 100 C) with 5% OCV and 32 ps uncertainty | worst setup slack +36.7 ps; TT +183.0 ps, FF +265.4 ps | 42 |
-| Hold met at FF as well, 10 ps uncertainty | worst hold slack +11.9 ps at FF, +29.8 ps at SS | 42 |
-| APB clock 250 MHz, asynchronous to the core | timed in both modes; 8 of 8 crossing items pass | 42 |
-| Scan shift at 100 MHz, full scan | 15,930 of 15,930 flops on 8 chains; shift setup +5,395.1 ps, hold +11.9 ps | 42; scan flush |
-| Clock gating throughout | 1,325 clock gates, as in release 1.0; the 12 new registers are ungated | 42 (clocks) |
-| I/O budgets: normals 430 ps, output stream 530 ps, APB 1.8 ns | all ports within budget; port skew 14.7 ps | 42 |
-| One forward update per cycle, sustained | 1.0000 cycles per update over the steady state | 42, bench `workload` |
-| Bit-exact to the C model | the bench passes on the RTL, the synthesized and the final netlist | 42 (bench, gatesim) |
-| About 50,000 cells and nine SRAM macros | 54,708 cells after synthesis (15,930 registers), nine macros | 42 (size) |
-| Outline: L, 2:1 box, north-east quarter notched, 54% starting utilization | release 1.0's 293.76 x 146.88 um die (43,147.5 um2, locked goal 43,140 to 43,150 um2), kept by the ECO | 42 (goals, frozen) |
-| Edges: normals on the notch edges, output on the south edge, APB, clocks and scan on the west | every signal pin on its edge, pins and pin order unchanged from release 1.0 | 42 (frozen); layout check, run 41 |
-| Signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, 380,250 um, 592,545 vias; none on M8 or M9 | 42 |
-| Static IR drop at most 3% per rail | VDD 2.44% (17.1 mV), VSS 2.67% (18.7 mV), bumps on a 50 um pitch per rail (estimate) | 42 |
-| Vt mix after recovery: SLVT at most 25%, RVT at least 35% of cells | SLVT 2.4%, LVT 8.5%, RVT 89.1% of 63,947 cells | own check, run 41 |
-| DRC and LVS, no class of error beyond a stock block's | 0 DRC markers in judged rules, 0 router markers, LVS 7 of 7 | 42 |
-| Power (no limit) | 62.0 mW at TT on the sustained workload; macros 48.9 mW, clock 5.6 mW, registers 5.3 mW, logic 2.2 mW, leakage 1.2 mW (estimate) | 42 |
+| Core clock 937.5 MHz (1,066.7 ps), setup at SS (0.63 V, 100 C) with 5% OCV and 32 ps uncertainty | worst setup slack +36.3 ps; TT +183.1 ps, FF +265.1 ps | 50 |
+| Hold met at FF as well, 10 ps uncertainty | worst hold slack +11.9 ps at FF, +29.8 ps at SS | 50 |
+| APB clock 250 MHz, asynchronous to the core | timed in both modes; 8 of 8 crossing items pass | 50 |
+| Scan shift at 100 MHz, full scan | 15,931 of 15,931 flops on 8 chains; shift setup +5,394.6 ps, hold +11.9 ps | 50; scan flush, run 48 |
+| Clock gating throughout | 1,325 clock gates, as in release 1.0; release 1.1's 12 registers and `sat_pause` are ungated | 50 (clocks) |
+| I/O budgets: normals 430 ps, output stream 530 ps, APB 1.8 ns | all ports within budget; port skew 14.7 ps | 50 |
+| One forward update per cycle, sustained | 1.0000 cycles per update over the steady state | 50, bench `workload` |
+| Bit-exact to the C model | the bench passes on the RTL, the synthesized and the final netlist | 50 (bench, gatesim) |
+| About 50,000 cells and nine SRAM macros | 53,156 cells after synthesis (53,095 without buffers and ties; 15,931 registers), nine macros | 50 (size) |
+| Outline: L, 2:1 box, north-east quarter notched, 54% starting utilization | release 1.0's 293.76 x 146.88 um die (43,147.5 um2, locked goal 43,140 to 43,150 um2), kept by both ECOs | 50 (goals, frozen) |
+| Edges: normals on the notch edges, output on the south edge, APB, clocks and scan on the west | every signal pin on its edge, pins and pin order unchanged from release 1.0 | 50 (frozen); layout check, run 48 |
+| Signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, 380,582 um, 592,833 vias; none on M8 or M9 | 50 |
+| Static IR drop at most 3% per rail | VDD 2.44% (17.1 mV), VSS 2.67% (18.7 mV), bumps on a 50 um pitch per rail (estimate) | 50 |
+| Vt mix after recovery: SLVT at most 25%, RVT at least 35% of cells | SLVT 2.4%, LVT 8.5%, RVT 89.1% of 63,947 cells, release 1.1's cells unchanged | own check, run 41; frozen, run 50 |
+| DRC and LVS, no class of error beyond a stock block's | 0 DRC markers in judged rules, 0 router markers, LVS 7 of 7 | 50 |
+| Power (no limit) | 61.95 mW at TT on the sustained workload; macros 48.9 mW, clock 5.6 mW, registers 5.3 mW, logic 2.2 mW, leakage 1.2 mW (estimate) | 50 |
+
+Release 1.2 against release 1.1 (record "Metal-only ECO of release 1.2"):
+
+| Figure | Release 1.1 (run 42) | Release 1.2, metal ECO (run 50) |
+|---|---|---|
+| Setup at SS, sign-off | +36.7 ps | +36.3 ps |
+| Hold at FF, sign-off | +11.9 ps | +11.9 ps |
+| Standard cells | 63,947, 1,335 of them spares | 63,947, 18 spares used |
+| Wire, sign-off | 380,250 um | 380,582 um |
+| Nets rerouted against the start | 1,086 | 41 |
+| Mask layers that differ from the previous release | all | 12 of 47 (M2 to M7, V1 to V6) |
+| Power at TT | 61.95 mW | 61.95 mW |
+| IR drop, worse rail | 2.67% | 2.67% |
+| Run time, 8 threads | 210 s for the ECO and the Vt recovery | 97 s for the ECO to GDS |
 
 Release 1.1 against release 1.0 and against the same RTL taken through the flow from scratch
 (record "Functional ECO of release 1.1", section 5):
@@ -83,15 +89,53 @@ Release 1.1 against release 1.0 and against the same RTL taken through the flow 
 | Wire (own figures script) | 377,058 um | 380,777 um | 375,291 um |
 | Run time, 8 threads | n/a | 210 s for the ECO and the Vt recovery | 230 s from floorplan to GDS |
 
-The ECO layout is released: every start cell keeps its place (sign-off `frozen`: placement,
-pins, pin order and outline against release 1.0's final DEF, with the 64 removed gates
-listed), so the grid, macros, pins, clock tree, chains and most of the routing are those that
-release 1.0's sign-off and hand-off took; it carries the spare cells; and its margins meet
-release 1.0's.
+Release 1.1's ECO layout kept every start cell's place (sign-off `frozen`: placement, pins,
+pin order and outline against release 1.0's final DEF, with the 64 removed gates listed), so the
+grid, macros, pins, clock tree, chains and most of the routing are those that release 1.0's
+sign-off and hand-off took, and it carries the spare cells. Release 1.2 keeps all of release
+1.1's cells, their places and every wire but those of the 41 changed nets.
 
 ## 2. Closed and open
 
-Closed:
+Closed in release 1.2:
+
+- The function, its specification, model, review rows, bench, coverage and mutants, as the
+  release 1.2 list above gives them.
+- The metal-only ECO as a scripted stage in three files (`flow/eco_metal.tcl`,
+  `flow/eco_metal_route.tcl`, `flow/eco_metal_splice.tcl`; patch in `flow/eco_metal_patch.tcl`),
+  made from release 1.1's rebuilt and digest-checked database; map, clusters and net lengths in
+  the record "Metal-only ECO of release 1.2", section 2.
+- Held wires: in the scratch session every unchanged net is special, so the detailed router
+  cannot move it; the splice writes only the changed nets' wires, and the final DEF differs from
+  release 1.1's in those 41 nets alone. Two cells of the first map (cluster 47's AO22, cluster
+  48's first NAND2) could not be reached with every wire held, and the map leaves them.
+- `frozen` with release 1.1's final DEF as start: base layers, placement, pins, pin order, outline
+  and layers V7, M8, V8, M9; no `except`; cells added, removed, resized and moved 0, nets
+  rerouted 41 (run 50).
+- `equiv` proves the final netlist against the resynthesized 1.2 RTL; `rtl`, the bench and
+  gatesim pass (run 50); `make bench-netlist` passes 50 of 50 runs on the final netlist.
+- The masks that change, layer by layer (`make gds-compare`, seen to fail once on bad inputs):
+  M2 to M7 and V1 to V6.
+- The spare report after the ECO: 18 used in 5 clusters, 1,317 left, the farthest register from
+  a free MUX2 24.57 um (`make spare-report`, run 48).
+- The 764 swaps of release 1.1 against sign-off's 759 resized cells: 5 cells were swapped twice,
+  RVT to LVT to SLVT (records and release notes say which).
+- Run 50, `signoff run signoff/lmm_stepper.toml --record -j 4` in the project's folder on run 48's
+  layout: SIGNOFF PASS, 29 checks passed, 2,047 s; `runs/signoff.csv` is its output.
+
+Open in release 1.2, and weaknesses found:
+
+- The release run (`--release`) and `make signoff` from a clean clone of the release commit.
+- The pause count is measured exactly only at full rate and for N1, N5, N6 and N10; N4 and N9
+  and stalled runs are checked as bounds.
+- The clamp pulse nets are long and weakly driven (`eco_net_5`, 91.4 um from an SDFHx1 QN); the
+  flow's final report reads +27.2 ps on that path with its own extraction, where a probe with
+  sign-off's SS extraction reads +55.3 ps and sign-off's worst path elsewhere is +36.3 ps.
+- The global router counts no held wire against its capacity, so its overflow of 0 speaks for the
+  changed nets alone.
+- Worst setup 0.4 ps under release 1.1's, on an unpatched path (section above).
+
+Closed in release 1.1:
 
 - SAT_POINTS and STATUS bit 5 stand in the interface specification (section 3), the C model,
   the RTL and the bench: each bit is seen set and seen clear beside another, a run without a
@@ -135,7 +179,7 @@ Closed:
   folder: 10 of 10 steps in 9 min 4 s.
 - No sign-off item fails, so the project keeps no `signoff/pending` list.
 
-Open, and weaknesses found:
+Open in release 1.1, and weaknesses found:
 
 - The patch matches nets by random simulation, and only sign-off's `equiv` proves it. Two earlier
   ECO layouts failed that proof: run 37 on 3 registers (uniform patterns left the operand
@@ -194,10 +238,12 @@ Every target runs from the repository root and writes to `build/`.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks, as continuous integration runs them (`.ci/run`) |
-| `make signoff` | release 1.0 rebuilt and checked by digest, the functional ECO and the Vt recovery of its cells, the frozen exception list, the hand-off views, the whole sign-off and the own layout checks |
-| `make release-1.0`, `make func-eco`, `make func-vt` | release 1.0's layout from its commit; the functional ECO on it; the Vt recovery of the ECO's cells (the signed-off layout) |
+| `make signoff` | releases 1.0 and 1.1 rebuilt from their commits and checked by digest, the metal-only ECO on release 1.1, the hand-off views, the whole sign-off, the own layout checks, the spare report, the GDS and LEF comparisons with release 1.1 |
+| `make release-1.1`, `make metal-eco` | release 1.1's layout from its commit (after release 1.0's); the metal-only ECO on it in three stages (the signed-off layout) |
+| `make gds-compare`, `make lef-compare LEF_A=...`, `make release-1.1-lef` | release 1.1's GDS against the signed-off one layer by layer; two hand-off LEFs; release 1.1's hand-off LEF made in its own tree |
+| `make release-1.0`, `make func-eco`, `make func-vt` | release 1.0's layout from its commit; the functional ECO on it; the Vt recovery of the ECO's cells (release 1.1's chain) |
 | `make reference` | the RTL through the whole flow from scratch in a folder of its own, for comparison with the ECO |
-| `make frozen-except`, `make spare-report SPARE_DEF=...` | the frozen exception list held to the ECO's report; the spare-cell report |
+| `make spare-report` | the spare-cell report of the signed-off DEF (`SPARE_DEF=...` for another) |
 | `make layout-picture-final` | `doc/layout.png` from the signed-off DEF, spare cells marked |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the signed-off layout in `build/handoff/` |
 | `make function` | sign-off's bench, coverage and mutant checks |
@@ -207,7 +253,7 @@ Every target runs from the repository root and writes to `build/`.
 | `make check-final`, `make power-split` | the layout check on the signed-off DEF, and the sign-off's power split by part |
 | `make scan-flush SCAN_STAGE=6_final` | the scan flush test on the signed-off netlist |
 | `make xcheck` | the four-state reset check on the RTL and the synthesized netlist |
-| `make bench-netlist` | every run of the top-level bench on the synthesized netlist, from five start states of the flops |
+| `make bench-netlist` | every run of the top-level bench on the synthesized netlist (`BENCH_NETLIST=...` for another), from five start states of the flops |
 
 `make test` runs these steps and prints a line for each: the C model's tests, the comparison of
 the generated drift-weight table, the unit testbenches, sign-off's lock, design, bench, coverage
@@ -291,8 +337,9 @@ insertion delay is 382.6 ps at SS and 220.5 ps at FF, with 24.8 ps of skew (run 
 
 ## 7. Releases
 
-Release 1.2 is in work: the metal-only ECO on release 1.1 (runs 48 and 49); it has no tag.
-`make release-1.1` rebuilds release 1.1 from its commit.
+Release 1.2 is tag `v1.2`: release 1.1 with `sat_pause` and REVISION, made by the metal-only
+ECO on release 1.1's final database from its spare cells (run 48); only M2 to M7 and V1 to V6
+change. Run 50 recorded its figures. `make release-1.1` rebuilds release 1.1 from its commit.
 
 Release 1.1 is commit 93fd601, tag `v1.1`: release 1.0 with the saturation status, made by
 the functional ECO on release 1.0's final database, the spare cells, and hand-off SDC files that
