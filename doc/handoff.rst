@@ -8,7 +8,7 @@ normals generator, and it holds nine SRAM macros. The block runs on a 937.5 MHz 
 leave on a 64-bit AXI4-Stream at the south edge. These notes give what the chip's top level needs
 to place, supply, time and test the block.
 
-These notes describe release 1.2, tag ``v1.2``. Release 1.2 is release 1.1 with CTRL bit 2,
+These notes describe release 1.2, commit ``8ecbac8``, tag ``v1.2``. Release 1.2 is release 1.1 with CTRL bit 2,
 ``sat_pause``, and INFO REVISION ``0x12`` (section 9), wired from release 1.1's spare cells in
 metal alone: it changes the metal and via layers M2 to M7 and V1 to V6 only, and every cell,
 pin, the outline, the macros, the power grid and the clock tree stay release 1.1's. Its views
@@ -16,7 +16,8 @@ are rebuilt from its layout (run 48; ``make handoff``); its hand-off LEF equals 
 rebuilt from release 1.1's commit (``make lef-compare``: 0 differences; record "Metal-only ECO
 of release 1.2", section 8). Run 50, ``signoff run signoff/lmm_stepper.toml --record -j 4`` on
 run 48's layout, gave SIGNOFF PASS with 29 checks: setup +36.3 ps at SS, hold +11.9 ps at FF,
-IR 2.67%, power 61.95 mW. The figures in the sections below are release 1.1's (run 42) where
+IR 2.67%, power 61.95 mW; run 51 (``--release``) and run 52 (``make signoff`` in a clean
+clone, the same final DEF, sha256 ``ef0d3d9345fb``) passed too. The figures in the sections below are release 1.1's (run 42) where
 they name it; the metal change moves slack by under 1 ps at the block's worst paths. In the
 hand-off check of run 48's views, the SS model's own timing with the hand-off extraction reads
 +27.2 ps, on a patched path from a clamp pulse flop to ``u_nrm_in.s_axis_nrm_tready``; no

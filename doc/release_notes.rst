@@ -4,11 +4,14 @@ lmm_stepper release notes
 Release 1.2
 -----------
 
-Release 1.2 is tag ``v1.2``. It adds CTRL bit 2, ``sat_pause``, and INFO ``[31:24]``,
+Release 1.2 is commit ``8ecbac8`` (tag ``v1.2``). It adds CTRL bit 2, ``sat_pause``, and INFO ``[31:24]``,
 REVISION ``0x12``, by a metal-only ECO on release 1.1's final layout (record "Metal-only ECO of
 release 1.2"): the layout is run 48, ``make metal-eco``; run 50, ``signoff run
 signoff/lmm_stepper.toml --record`` in the project's folder, gave SIGNOFF PASS with 29 checks,
-``frozen`` against release 1.1's final DEF among them.
+``frozen`` against release 1.1's final DEF among them. Run 51, the same with ``--release`` on
+commit ``8ecbac8``, passed 30 checks with the record; run 52, ``make signoff`` in a clean clone
+of that commit, rebuilt releases 1.0 and 1.1 to their digests and made the same final DEF
+(sha256 ``ef0d3d9345fb``), and passed.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -259,3 +259,27 @@ commit (which change no input of the command):
 
 Run 47, the same command on run 45's layout (SIGNOFF PASS, 29 checks, 2,038 s), judged the
 layout that run 48 replaced.
+
+11. Release runs (runs 51 and 52)
+---------------------------------
+
+* Run 51 is ``signoff run signoff/lmm_stepper.toml --release -j 4`` in the project's folder on
+  commit ``8ecbac8``, tag ``v1.2``: SIGNOFF PASS at the release bars, 30 checks passed, the
+  record 18 of 18 among them; N/A antenna, rebuilt, levels, faults; about 2,085 s.
+* Run 52 is ``make signoff`` from nothing in a clean clone of commit ``8ecbac8`` with an empty
+  home folder, 53 min 45 s, 10.8 GB resident at most:
+
+  * release 1.0 rebuilt from ``6b1083b``, final DEF ``136f5fde14bd``: OK; release 1.1 rebuilt
+    from ``93fd601``, final DEF ``27fac066cb74``: OK;
+  * the three ECO stages as in run 48: 18 spares, 18,639 endpoints with 0 differences, 41
+    changed nets, overflow 0, 0 violations, 1,722 shapes equal;
+  * final DEF and database equal to run 48's by sha256 (``ef0d3d9345fb``, ``ae619aab8583``); the
+    GDS differs in 1,494 bytes, all inside the time stamps of its 249 library and structure
+    header records;
+  * SIGNOFF PASS, 29 checks passed, the record 18 of 18 among them; lock N/A, since the clone has
+    no lock folder beside it;
+  * power split, layout check, layout reports, utilization, four-state check, scan flush (4,565
+    shifts), spare report (18 used), ``make gds-compare`` with the 19 fixed layers held (12
+    layers differ, M2 to M7 and V1 to V6), ``make release-1.1-lef`` and ``make lef-compare`` (0
+    differences): all pass.
+

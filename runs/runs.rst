@@ -206,3 +206,9 @@ rerouted 41 (record "Metal-only ECO of release 1.2").
 Run 50 is the whole sign-off of run 48's layout with ``--record`` in the project's folder:
 SIGNOFF PASS, 29 checks passed, 2,047 s; setup +36.3 ps at SS, hold +11.9 ps at FF, power
 61.95 mW, IR 2.67% (record "Metal-only ECO of release 1.2", section 10).
+
+Run 51 is the same command with ``--release`` on commit ``8ecbac8`` (tag ``v1.2``): SIGNOFF PASS,
+30 checks passed, the record among them. Run 52 is ``make signoff`` from nothing in a clean clone
+of that commit: the same final DEF as run 48 (sha256 ``ef0d3d9345fb``), SIGNOFF PASS, every own
+check after it passed, 53 min 45 s (record "Metal-only ECO of release 1.2", section 11).
+

@@ -10,14 +10,15 @@ The specification, the interface specification and the floorplan are in `doc/`.
 
 <img src="doc/layout.png" width="520" alt="Signed-off layout: L die, four loading macros in the north-west, five state macros in the south-east arm">
 
-This is release 1.2 of the block, tag `v1.2` (release notes in `doc/release_notes.rst`,
+This is release 1.2 of the block: commit 8ecbac8, tag `v1.2` (release notes in `doc/release_notes.rst`,
 integration notes in `doc/handoff.rst`). Release 1.2 adds CTRL bit 2, `sat_pause` (a clamp
 while running pauses the run), and INFO `[31:24]`, REVISION `0x12`, by a metal-only ECO on
 release 1.1's final layout from release 1.1's spare cells: only M2 to M7 and V1 to V6 change.
 The figures in this file come from the release's layout (run 48, `make metal-eco`, commit
 b88ffe9's flow) and its whole sign-off, run 50, `signoff run signoff/lmm_stepper.toml --record`
-in the project's folder (record "Metal-only ECO of release 1.2" in `runs/`), and from the runs
-named beside them. Release 1.1 is commit 93fd601, tag `v1.1`, and release 1.0 commit 6b1083b,
+in the project's folder, run 51, the same with `--release` on commit 8ecbac8, and run 52, `make
+signoff` in a clean clone of that commit (record "Metal-only ECO of release 1.2" in `runs/`),
+and from the runs named beside them. Release 1.1 is commit 93fd601, tag `v1.1`, and release 1.0 commit 6b1083b,
 tag `v1.0`; both stay buildable from their commits, and `make signoff` rebuilds both first.
 
 Release 1.2 in short (record "Metal-only ECO of release 1.2"):
@@ -38,7 +39,9 @@ Release 1.2 in short (record "Metal-only ECO of release 1.2"):
 
 Release 1.2 is signed off. Run 50 judged run 48's layout in the project's folder, with the lock,
 the locked outline goal and the frozen layout against release 1.1's final DEF: SIGNOFF PASS, 29
-checks passed, every mode and corner, 2,047 s on 4 cores. The macros have typical-only timing
+checks passed, every mode and corner, 2,047 s on 4 cores. Run 51 (`--release`) passed 30
+checks with the record; run 52, `make signoff` in a clean clone, rebuilt releases 1.0 and 1.1
+to their digests, made the same final DEF and passed again. The macros have typical-only timing
 views and a power figure of the specification's, so slack through them, power and IR drop are
 estimates.
 
@@ -122,10 +125,20 @@ Closed in release 1.2:
   RVT to LVT to SLVT (records and release notes say which).
 - Run 50, `signoff run signoff/lmm_stepper.toml --record -j 4` in the project's folder on run 48's
   layout: SIGNOFF PASS, 29 checks passed, 2,047 s; `runs/signoff.csv` is its output.
+- Run 51, `signoff run signoff/lmm_stepper.toml --release -j 4` in the project's folder on commit
+  8ecbac8: SIGNOFF PASS at the release bars, 30 checks passed, `frozen` and the record (18 of 18)
+  among them.
+- Run 52, `make signoff` from nothing in a clean clone of commit 8ecbac8 with an empty home
+  folder: releases 1.0 and 1.1 rebuilt to their digests (136f5fde14bd, 27fac066cb74), the same
+  final DEF and database as run 48 (sha256 ef0d3d9345fb and ae619aab8583; the GDS differs only in
+  the time stamps of its library and structure headers), SIGNOFF PASS with the record within
+  bounds (lock N/A: the clone has no lock folder beside it), and every own check after it passed,
+  the GDS and LEF comparisons with release 1.1 among them; 53 min 45 s, 10.8 GB at most.
+- `make test` (`.ci/run`) passes from a clean clone of commit 8ecbac8 with an empty home folder:
+  10 of 10 steps.
 
 Open in release 1.2, and weaknesses found:
 
-- The release run (`--release`) and `make signoff` from a clean clone of the release commit.
 - The pause count is measured exactly only at full rate and for N1, N5, N6 and N10; N4 and N9
   and stalled runs are checked as bounds.
 - The clamp pulse nets are long and weakly driven (`eco_net_5`, 91.4 um from an SDFHx1 QN); the
@@ -134,6 +147,9 @@ Open in release 1.2, and weaknesses found:
 - The global router counts no held wire against its capacity, so its overflow of 0 speaks for the
   changed nets alone.
 - Worst setup 0.4 ps under release 1.1's, on an unpatched path (section above).
+- The spare report counts cluster 47's AO22 and cluster 48's first NAND2 as free, though with
+  release 1.2's wires held the router could not reach their pins; the report does not judge pin
+  access.
 
 Closed in release 1.1:
 
@@ -337,9 +353,10 @@ insertion delay is 382.6 ps at SS and 220.5 ps at FF, with 24.8 ps of skew (run 
 
 ## 7. Releases
 
-Release 1.2 is tag `v1.2`: release 1.1 with `sat_pause` and REVISION, made by the metal-only
+Release 1.2 is commit 8ecbac8, tag `v1.2`: release 1.1 with `sat_pause` and REVISION, made by the metal-only
 ECO on release 1.1's final database from its spare cells (run 48); only M2 to M7 and V1 to V6
-change. Run 50 recorded its figures. `make release-1.1` rebuilds release 1.1 from its commit.
+change. Run 50 recorded its figures; runs 51 and 52 are its release run and its clean-clone
+run. `make release-1.1` rebuilds release 1.1 from its commit.
 
 Release 1.1 is commit 93fd601, tag `v1.1`: release 1.0 with the saturation status, made by
 the functional ECO on release 1.0's final database, the spare cells, and hand-off SDC files that
