@@ -58,6 +58,7 @@ include tests/units/units.mk
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/grade.mk
 include tools/checks.mk
 include flow/reports.mk
 include flow/handoff.mk
@@ -92,3 +93,30 @@ signoff: metal-eco
 	$(MAKE) gds-compare GDS_EXPECT_SAME='$(GDS_FIXED_LAYERS)'
 	$(MAKE) release-1.1-lef
 	$(MAKE) lef-compare LEF_A=$(RELEASE_1_1_LEF)
+
+# ---------------------------------------------------------------------------
+# Whole sign-off of the 1,066.7 MHz grade
+# ---------------------------------------------------------------------------
+# Release 1.2 rebuilt from its commit and checked by digest (the start of
+# the frozen check), the grade's synthesis and layout from scratch, its
+# hand-off views, the sign-off command with the grade's configuration, and
+# the project's own checks on the grade's layout, each writing to folders
+# of the grade. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv under the grade's name.
+CONFIG_1067 := signoff/lmm_stepper_1067.toml
+GRADE_1067_CHECKS = FLOW_SIGNOFF_RESULTS=$(GRADE_1067_FINAL) SDC_GRADE=1067 \
+	FLOW_CONFIG=$(GRADE_1067_CONFIG) FLOW_NETLIST=$(GRADE_1067_NETLIST) \
+	REPORT_DIR=$(CURDIR)/build/reports/g1067 SPARE_DIR=$(CURDIR)/build/reports/g1067/spares \
+	CHECKS_DIR=build/checks_1067 CHECK_FINAL_NAME=final_1067 XCHECK_NETLIST=$(GRADE_1067_NETLIST) \
+	SIGNOFF_OUT=build/signoff/lmm_stepper_1067 POWER_SPLIT_LIMITS=signoff/lmm_stepper_1067.limits.toml \
+	POWER_SPLIT_OUT=build/reports/g1067/power_split.txt
+
+.PHONY: signoff-1067
+signoff-1067: release-1.2 vt-1067
+	$(MAKE) handoff-1067
+	$(SIGNOFF) run $(CONFIG_1067) -j 4 $(SIGNOFF_ARGS)
+	$(MAKE) $(GRADE_1067_CHECKS) power-split check-final layout-reports xcheck
+	$(MAKE) $(GRADE_1067_CHECKS) scan-flush SCAN_STAGE=6_final
+	$(MAKE) $(GRADE_1067_CHECKS) spare-report SPARE_DEF=$(GRADE_1067_FINAL)/6_final.def
+	$(MAKE) release-1.2-lef
+	$(MAKE) lef-compare-1067

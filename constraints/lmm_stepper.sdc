@@ -14,6 +14,30 @@ if {![info exists sdc_mode]} {
     }
 }
 
+# Speed grade, switched by the Tcl variable sdc_grade (or the environment
+# variable SDC_GRADE): 937 is the 937.5 MHz part lmm_stepper, 1067 the
+# 1,066.7 MHz part lmm_stepper_1067. Only the core clock's functional period
+# differs; the port budgets are the same picoseconds in both grades.
+if {![info exists sdc_grade]} {
+    if {[info exists ::env(SDC_GRADE)]} {
+        set sdc_grade $::env(SDC_GRADE)
+    } else {
+        set sdc_grade 937
+    }
+}
+
+switch -- $sdc_grade {
+    937 {
+        set func_core_period 1066.667
+    }
+    1067 {
+        set func_core_period 937.5
+    }
+    default {
+        error "lmm_stepper.sdc: sdc_grade '$sdc_grade' is neither 937 nor 1067"
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Mode figures
 # ---------------------------------------------------------------------------
@@ -21,7 +45,7 @@ if {![info exists sdc_mode]} {
 switch -- $sdc_mode {
     func -
     flow {
-        set core_period     1066.667
+        set core_period     $func_core_period
         set apb_period      4000.0
         set normals_budget  430.0
         set stream_budget   530.0
@@ -80,6 +104,19 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 if {$sdc_mode eq "func"} {
     # Functional mode holds scan_en low: no shift path and no clock-gate test enable is timed here.
     set_case_analysis 0 [get_ports scan_en]
+}
+
+# The flow's mode leaves scan_en free, so that the repairs see the hold of
+# the shift paths. A setup path from scan_en at the core period belongs to
+# neither sign-off mode: the functional mode holds scan_en at 0, and the
+# shift mode times it at 100 MHz. In the 1,066.7 MHz grade the port's 375 ps
+# budget against the scan-enable and test-enable pins of 15,931 flops and
+# 1,325 clock gates missed by up to 81 ps in the flow, and the repairs, which
+# go by the worst end, took it first. The grade's flow therefore leaves
+# setup from scan_en to the shift mode. The 937.5 MHz part's flow keeps
+# these paths, as its released layouts were made with them.
+if {$sdc_mode eq "flow" && $sdc_grade eq "1067"} {
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------------

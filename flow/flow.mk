@@ -10,8 +10,15 @@
 include tools/layout.mk
 
 FLOW_WORK     ?= $(CURDIR)/build/flow
-FLOW_CONFIG   := $(CURDIR)/flow/config.mk
-FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/lmm_stepper/base
+FLOW_CONFIG   ?= $(CURDIR)/flow/config.mk
+
+# Flow variants of the chain from scratch: the stages to the routed GDS,
+# the ECO on the routed database and the Vt recovery. The 937.5 MHz part
+# uses base, eco and vt; the 1,066.7 MHz grade (flow/grade.mk) names its own.
+FLOW_BASE_VARIANT ?= base
+FLOW_ECO_VARIANT  ?= eco
+FLOW_VT_VARIANT   ?= vt
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/lmm_stepper/$(FLOW_BASE_VARIANT)
 FLOW_NETLIST  ?= build/synth/lmm_stepper.v
 FLOW_SDC      ?= constraints/lmm_stepper.sdc
 
@@ -25,7 +32,7 @@ FLOW_BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 FLOW_DONT_USE     := $(FLOW_BARRED_CELLS) SDF* ICG*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_BASE_VARIANT) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
@@ -112,28 +119,32 @@ final: flow-inputs
 	@$(flow_stamp)
 
 # ECO: the eco variant takes the base variant's routed database, repairs it
-# with flow/eco.tcl and runs the final stages and the GDS merge on it.
-FLOW_ECO_RESULTS     := $(FLOW_WORK)/results/asap7/lmm_stepper/eco
-eco: final
+# with flow/eco.tcl and runs the final stages and the GDS merge on it. A
+# chain with a stage between the route and the ECO names that stage's
+# target (FLOW_ECO_PREREQ) and its results (FLOW_ECO_START).
+FLOW_ECO_RESULTS     := $(FLOW_WORK)/results/asap7/lmm_stepper/$(FLOW_ECO_VARIANT)
+FLOW_ECO_PREREQ      ?=
+FLOW_ECO_START       ?= $(FLOW_RESULTS)
+eco: final $(FLOW_ECO_PREREQ)
 	rm -rf $(FLOW_ECO_RESULTS)
 	mkdir -p $(FLOW_ECO_RESULTS)
-	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/
-	$(FLOW_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
+	cp $(FLOW_ECO_START)/5_route.odb $(FLOW_ECO_START)/5_route.sdc $(FLOW_ECO_RESULTS)/
+	$(FLOW_MAKE) FLOW_VARIANT=$(FLOW_ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(FLOW_MAKE) FLOW_VARIANT=$(FLOW_ECO_VARIANT) do-finish do-gds
 	cp $(FLOW_RESULTS)/scan_chains_tree.tsv $(FLOW_ECO_RESULTS)/scan_chains.tsv
 
 # Vt recovery: the vt variant takes the eco variant's routed database, swaps
 # cells to slower threshold voltages of the same footprint with
 # flow/vt_recovery.tcl and runs the final stages and the GDS merge on it.
 # Its final database is the signed-off layout.
-FLOW_VT_RESULTS      := $(FLOW_WORK)/results/asap7/lmm_stepper/vt
+FLOW_VT_RESULTS      := $(FLOW_WORK)/results/asap7/lmm_stepper/$(FLOW_VT_VARIANT)
 .PHONY: vt
 vt: eco
 	rm -rf $(FLOW_VT_RESULTS)
 	mkdir -p $(FLOW_VT_RESULTS)
 	cp $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_ECO_RESULTS)/5_route.sdc $(FLOW_VT_RESULTS)/
-	$(FLOW_MAKE) FLOW_VARIANT=vt RUN_SCRIPT=$(CURDIR)/flow/vt_recovery.tcl RUN_LOG_NAME_STEM=5_5_vt_recovery run
-	$(FLOW_MAKE) FLOW_VARIANT=vt do-finish do-gds
+	$(FLOW_MAKE) FLOW_VARIANT=$(FLOW_VT_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/vt_recovery.tcl RUN_LOG_NAME_STEM=5_5_vt_recovery run
+	$(FLOW_MAKE) FLOW_VARIANT=$(FLOW_VT_VARIANT) do-finish do-gds
 	cp $(FLOW_ECO_RESULTS)/scan_chains.tsv $(FLOW_VT_RESULTS)/
 
 # ---------------------------------------------------------------------------
@@ -303,8 +314,9 @@ check-place: place
 	$(call flow_check,$(FLOW_RESULTS)/3_place.def,place)
 
 # The signed-off layout, read as the flow left it: this target runs no stage.
+CHECK_FINAL_NAME ?= final
 check-final:
-	$(call flow_check,$(FLOW_SIGNOFF_RESULTS)/6_final.def,final)
+	$(call flow_check,$(FLOW_SIGNOFF_RESULTS)/6_final.def,$(CHECK_FINAL_NAME))
 
 utilization: place
 	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def \
@@ -317,9 +329,10 @@ layout-picture: place
 
 # The picture of the signed-off layout, spare cells marked, as the README
 # shows it; this target runs no stage.
+LAYOUT_PICTURE_FILE ?= doc/layout.png
 .PHONY: layout-picture-final
 layout-picture-final:
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_SIGNOFF_RESULTS)/6_final.def LAYOUT_PICTURE=$(CURDIR)/doc/layout.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_SIGNOFF_RESULTS)/6_final.def LAYOUT_PICTURE=$(CURDIR)/$(LAYOUT_PICTURE_FILE) \
 	  $(FLOW_VIEW) flow/picture.tcl
 
 early-place: place

@@ -10,7 +10,7 @@
 
 REPORT_STAGE   ?= 6_final
 REPORT_RESULTS ?= $(if $(filter 6_final,$(REPORT_STAGE)),$(FLOW_SIGNOFF_RESULTS),$(FLOW_RESULTS))
-REPORT_DIR     := $(CURDIR)/build/reports/$(REPORT_STAGE)
+REPORT_DIR     ?= $(CURDIR)/build/reports/$(REPORT_STAGE)
 REPORT_DEF     := $(REPORT_RESULTS)/$(REPORT_STAGE).def
 REPORT_SPEF    := $(if $(filter 6_final,$(REPORT_STAGE)),$(REPORT_RESULTS)/6_final.spef)
 REPORT_CORNERS := SS FF
@@ -43,12 +43,14 @@ layout-reports: vt-mix clock-gating clock-report hold-cells
 # Split of the sign-off's power figure: the macros' Liberty power, the
 # specification's macro power that the limits add, clock, registers, logic
 # and leakage. Reads the whole sign-off's output folder.
-SIGNOFF_OUT ?= build/signoff/lmm_stepper
+SIGNOFF_OUT        ?= build/signoff/lmm_stepper
+POWER_SPLIT_LIMITS ?= signoff/lmm_stepper.limits.toml
+POWER_SPLIT_OUT    ?= build/reports/power_split.txt
 
 .PHONY: power-split
 power-split:
-	mkdir -p build/reports
-	tclsh scripts/power_split.tcl $(SIGNOFF_OUT) signoff/lmm_stepper.limits.toml | tee build/reports/power_split.txt; \
+	mkdir -p $(dir $(POWER_SPLIT_OUT))
+	tclsh scripts/power_split.tcl $(SIGNOFF_OUT) $(POWER_SPLIT_LIMITS) | tee $(POWER_SPLIT_OUT); \
 	test $${PIPESTATUS[0]} -eq 0
 
 # Spare-cell clusters of a layout: count, area, kinds, reach from the
@@ -57,7 +59,7 @@ power-split:
 # free spare of each kind. SPARE_DEF names the DEF, by default that of
 # REPORT_STAGE.
 SPARE_DEF ?= $(REPORT_DEF)
-SPARE_DIR := $(CURDIR)/build/reports/spares
+SPARE_DIR ?= $(CURDIR)/build/reports/spares
 
 .PHONY: spare-report
 spare-report:
