@@ -5,8 +5,9 @@
 # and laid out from scratch at a core period of 937.5 ps (SDC_GRADE = 1067)
 # on the 937.5 MHz part's outline. Its stages run as flow variants of their
 # own in the same work folder as the 937.5 MHz part's: g1067 to the routed
-# GDS, g1067_eco for the repair on the routed database, g1067_vt for the
-# Vt recovery, whose final database is the grade's signed-off layout.
+# GDS, g1067_spare for the spare-cell clusters (flow/grade_spares.mk),
+# g1067_eco for the repair on the routed database, g1067_vt for the Vt
+# recovery, whose final database is the grade's signed-off layout.
 
 GRADE_1067_SYNTH_DIR := build/synth_1067
 GRADE_1067_NETLIST   := $(GRADE_1067_SYNTH_DIR)/lmm_stepper.v
@@ -33,7 +34,9 @@ $(GRADE_1067_NETLIST): $(RTL_LIST) $(RTL_FILES) $(SYNTH_TCL) $(SDC_FILE)
 # configuration and variants.
 GRADE_1067_MAKE = $(MAKE) --no-print-directory SDC_GRADE=1067 \
 	FLOW_CONFIG=$(GRADE_1067_CONFIG) FLOW_NETLIST=$(GRADE_1067_NETLIST) \
-	FLOW_BASE_VARIANT=g1067 FLOW_ECO_VARIANT=g1067_eco FLOW_VT_VARIANT=g1067_vt
+	FLOW_BASE_VARIANT=g1067 FLOW_ECO_VARIANT=g1067_eco FLOW_VT_VARIANT=g1067_vt \
+	FLOW_ECO_PREREQ=spares-1067 FLOW_ECO_START=$(GRADE_1067_SPARE_RESULTS)
+
 
 .PHONY: floorplan-1067 place-1067 cts-1067 route-1067 final-1067 eco-1067 vt-1067
 floorplan-1067 place-1067 cts-1067 route-1067 final-1067 eco-1067 vt-1067: %-1067: $(GRADE_1067_NETLIST)
@@ -82,3 +85,9 @@ release-1.2-lef: $(RELEASE_1_2_LEF)
 $(RELEASE_1_2_LEF): $(RELEASE_1_2_START)/6_final.odb
 	$(MAKE) --no-print-directory -C $(RELEASE_1_2_SOURCE) build/handoff/lmm_stepper.lef
 	cp $(RELEASE_1_2_SOURCE)/build/handoff/lmm_stepper.lef $@
+
+# ---------------------------------------------------------------------------
+# Spare cells and hand-off views of the grade
+# ---------------------------------------------------------------------------
+include flow/grade_spares.mk
+include flow/grade_handoff.mk

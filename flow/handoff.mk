@@ -7,6 +7,8 @@
 # makes; HANDOFF_RESULTS=FOLDER on the command line takes another layout.
 # Each view is written in build/handoff_work, checked, and only then copied
 # to build/handoff, so that folder holds checked views alone.
+# Another speed grade of the block (flow/grade_handoff.mk) runs these rules
+# with its own folders, file stem, SDC grade and core period.
 
 HANDOFF_RESULTS ?= $(FLOW_SIGNOFF_RESULTS)
 HANDOFF_ODB      = $(HANDOFF_RESULTS)/6_final.odb
@@ -17,6 +19,20 @@ HANDOFF_DESIGN  := lmm_stepper
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC     := constraints/lmm_stepper.sdc
 
+# File stem of the views; the cell, module and library keep HANDOFF_DESIGN
+HANDOFF_NAME    ?= $(HANDOFF_DESIGN)
+
+# Speed grade that the SDC views set ahead of the constraints (sdc_grade).
+# Empty for the 937.5 MHz part: its views set none and read as the
+# constraints' default grade.
+HANDOFF_SDC_GRADE ?=
+
+# Functional core period that the read-back checks expect, in ps
+HANDOFF_CORE_PERIOD ?= 1066.667
+
+# Folder of the Vt-mix report of the final stage
+HANDOFF_REPORT_DIR ?= build/reports/6_final
+
 # The top layer of the power grid, whose straps are the supply pins
 HANDOFF_SUPPLY_LAYER := M9
 
@@ -24,9 +40,12 @@ HANDOFF_SUPPLY_LAYER := M9
 HANDOFF_CLOCKS  := clk apb_pclk
 HANDOFF_HELD    := scan_en
 
-HANDOFF_STEM     = $(HANDOFF_DIR)/$(HANDOFF_DESIGN)
+HANDOFF_STEM     = $(HANDOFF_DIR)/$(HANDOFF_NAME)
 HANDOFF_WORKSTEM = $(HANDOFF_WORK)/$(HANDOFF_DESIGN)
-HANDOFF_LAYOUT  = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_WORK=$(HANDOFF_WORK) \
+
+# A layout run takes the speed grade from the SDC files and HANDOFF_SDC_GRADE
+# alone, never from an SDC_GRADE left in the environment.
+HANDOFF_LAYOUT  = env -u SDC_GRADE HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_WORK=$(HANDOFF_WORK) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT_TOOL) -exit
 
 HANDOFF_VIEWS = $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v \
@@ -64,9 +83,10 @@ $(HANDOFF_STAMP): handoff-layout
 
 .PHONY: $(HANDOFF_STEM)_vt_mix.txt
 $(HANDOFF_STEM)_vt_mix.txt:
-	$(MAKE) --no-print-directory vt-mix REPORT_STAGE=6_final REPORT_RESULTS=$(HANDOFF_RESULTS)
+	$(MAKE) --no-print-directory vt-mix REPORT_STAGE=6_final REPORT_RESULTS=$(HANDOFF_RESULTS) \
+	    REPORT_DIR=$(CURDIR)/$(HANDOFF_REPORT_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp build/reports/6_final/vt_mix.txt $@
+	cp $(HANDOFF_REPORT_DIR)/vt_mix.txt $@
 
 # ---------------------------------------------------------------------------
 # GDS
@@ -133,20 +153,20 @@ $(HANDOFF_STEM)_%.spef: $(HANDOFF_WORKSTEM)_%.spef
 # the sign-off's SDC procedures measure as the constraints are read. The
 # arrival run measures it on the final database with the SPEF of every
 # corner, and the hand-off SDC files hold its figures in place of the
-# procedures.
+# procedures. Both read the constraints at HANDOFF_SDC_GRADE when it is set.
 
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORKSTEM)_$(corner).spef)
 
 $(HANDOFF_WORK)/arrival.tsv: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) $(HANDOFF_SDC) flow/handoff_arrival.tcl
 	rm -f $@
 	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" \
-	    $(HANDOFF_LAYOUT) flow/handoff_arrival.tcl > $(HANDOFF_WORK)/arrival.log 2>&1; status=$$?; \
+	    HANDOFF_SDC_GRADE=$(HANDOFF_SDC_GRADE) $(HANDOFF_LAYOUT) flow/handoff_arrival.tcl > $(HANDOFF_WORK)/arrival.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL|Error|[0-9]+ failed)" $(HANDOFF_WORK)/arrival.log; \
 	    test $$status -eq 0 || { rm -f $@; exit 1; }
 
 $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_WORK)/views.sdc &: $(HANDOFF_SDC) \
 	    $(HANDOFF_WORK)/arrival.tsv flow/handoff_sdc.tcl
-	tclsh flow/handoff_sdc.tcl $(HANDOFF_SDC) $(HANDOFF_WORK)/arrival.tsv $(HANDOFF_WORK)
+	tclsh flow/handoff_sdc.tcl $(HANDOFF_SDC) $(HANDOFF_WORK)/arrival.tsv $(HANDOFF_WORK) $(HANDOFF_NAME) $(HANDOFF_SDC_GRADE)
 
 # ---------------------------------------------------------------------------
 # Liberty, one layout run a corner
@@ -194,7 +214,7 @@ $(HANDOFF_WORK)/check_standalone.txt: $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_
 	cp $(HANDOFF_STA_LIBS) $(HANDOFF_STANDALONE)/lib/
 	for mode in func shift; do \
 	    (cd $(HANDOFF_STANDALONE) && env -i HOME=$(abspath $(HANDOFF_STANDALONE)) PATH=/usr/bin:/bin HANDOFF_MODE=$$mode \
-	        $(HANDOFF_STA) -no_init -no_splash -threads 4 -exit handoff_standalone.tcl) \
+	        HANDOFF_CORE_PERIOD=$(HANDOFF_CORE_PERIOD) $(HANDOFF_STA) -no_init -no_splash -threads 4 -exit handoff_standalone.tcl) \
 	        > $(HANDOFF_STANDALONE)/$$mode.log 2>&1; \
 	    echo "$$mode: exit $$?" >> $(HANDOFF_STANDALONE)/status.txt; \
 	done
@@ -211,9 +231,11 @@ HANDOFF_READ_BACK = $(HANDOFF_STEM).v $(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_s
 $(HANDOFF_READ_BACK) &: $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc \
 	    $(HANDOFF_WORK)/netlist.txt $(HANDOFF_WORK)/ports.tsv $(HANDOFF_WORK)/check_standalone.txt flow/handoff_readback.tcl
 	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_LAYOUT) flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL|Error|[0-9]+ failed)" $(HANDOFF_WORK)/readback.log; test $$status -eq 0
-	cp $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_DIR)/
+	HANDOFF_CORE_PERIOD=$(HANDOFF_CORE_PERIOD) $(HANDOFF_LAYOUT) flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|Error|[0-9]+ failed)" $(HANDOFF_WORK)/readback.log; test $$status -eq 0
+	cp $(HANDOFF_WORKSTEM).v $(HANDOFF_STEM).v
+	cp $(HANDOFF_WORKSTEM)_func.sdc $(HANDOFF_STEM)_func.sdc
+	cp $(HANDOFF_WORKSTEM)_shift.sdc $(HANDOFF_STEM)_shift.sdc
 
 # ---------------------------------------------------------------------------
 # Comparison of two LEF abstracts

@@ -2,7 +2,8 @@
 # handoff_arrival.tcl: mean clock arrival and reference pins of the layout
 # ---------------------------------------------------------------------------
 # Usage: the place-and-route tool with -exit, and HANDOFF_ODB, HANDOFF_SDC,
-# HANDOFF_CORNERS, HANDOFF_CLOCKS, HANDOFF_WORK and PLATFORM_DIR set.
+# HANDOFF_CORNERS, HANDOFF_CLOCKS, HANDOFF_WORK and PLATFORM_DIR set, and
+# HANDOFF_SDC_GRADE, the constraints' sdc_grade, where it is not empty.
 # The port budgets of the constraints count from the mean clock arrival at
 # the registers, which the sign-off's SDC procedures measure on the layout
 # as the constraints are read. This run reads the final database with the
@@ -67,6 +68,9 @@ foreach corner $corners {
 # With the tree built, at_mean_arrival gives each clock's reference pin.
 set ::clock_tree_built 1
 set sdc_mode func
+if {[info exists ::env(HANDOFF_SDC_GRADE)] && $::env(HANDOFF_SDC_GRADE) ne ""} {
+  set sdc_grade $::env(HANDOFF_SDC_GRADE)
+}
 read_sdc $::env(HANDOFF_SDC)
 
 # ---------------------------------------------------------------------------

@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # handoff_readback.tcl: hand-off netlist and constraints read back
 # ---------------------------------------------------------------------------
-# Usage: the place-and-route tool with -exit, and HANDOFF_WORK and
+# Usage: the place-and-route tool with -exit, and HANDOFF_WORK,
+# HANDOFF_CORE_PERIOD (the functional core period of the grade, in ps) and
 # PLATFORM_DIR set. The netlist is linked from the SS Liberty alone, so
 # every cell must be a library cell with a function; taps, fill and decap
 # would stop the link. Each mode's constraints are then read on it.
@@ -66,9 +67,9 @@ check netlist_ports [expr {$ports == $signal_ports}] "$ports ports, $signal_port
 # ---------------------------------------------------------------------------
 # Constraints by mode
 # ---------------------------------------------------------------------------
-# The specification's periods, in ps: the core and APB clocks in func, both
-# at 100 MHz in shift.
-set periods {func {clk 1066.667 apb_pclk 4000.0} shift {clk 10000.0 apb_pclk 10000.0}}
+# The specification's periods, in ps: the grade's core clock and the APB
+# clock in func, both at 100 MHz in shift.
+set periods [dict create func [list clk $::env(HANDOFF_CORE_PERIOD) apb_pclk 4000.0] shift {clk 10000.0 apb_pclk 10000.0}]
 dict for {mode expected} $periods {
   link_design $design
   read_sdc $work/${design}_$mode.sdc

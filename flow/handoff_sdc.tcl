@@ -1,21 +1,28 @@
 # ---------------------------------------------------------------------------
 # handoff_sdc.tcl: hand-off constraints by mode, and the views' copy
 # ---------------------------------------------------------------------------
-# Usage: tclsh flow/handoff_sdc.tcl SDC ARRIVAL WORK_DIR
+# Usage: tclsh flow/handoff_sdc.tcl SDC ARRIVAL WORK_DIR ?NAME? ?GRADE?
 # Each mode's file is the constraints file with sdc_mode set ahead of it,
-# so it reads as that mode alone. The constraints take their port budgets
-# against the mean clock arrival from the sign-off's SDC procedures, which
-# they source. The hand-off files hold the figures of the layout in their
-# place: the reference pin of each clock and the arrivals that chose it,
-# as ARRIVAL (flow/handoff_arrival.tcl) gives them. The files then read
-# where the sign-off is not installed.
+# so it reads as that mode alone. With GRADE, sdc_grade is set there too,
+# so the file reads as that speed grade whatever the environment holds.
+# NAME is the views' file stem that the banner names (lmm_stepper by
+# default); the files in WORK_DIR keep the design's name.
+# The constraints take their port budgets against the mean clock arrival
+# from the sign-off's SDC procedures, which they source. The hand-off files
+# hold the figures of the layout in their place: the reference pin of each
+# clock and the arrivals that chose it, as ARRIVAL
+# (flow/handoff_arrival.tcl) gives them. The files then read where the
+# sign-off is not installed.
 # The timing views are written from the func file without
 # set_driving_cell: a timing model counts the driving cell of the clock
 # port into every arc, which an integrator's own driver would then count
 # again.
 
-lassign $argv sdc_file arrival_file work_dir
+lassign $argv sdc_file arrival_file work_dir name grade
 set design lmm_stepper
+if {$name eq ""} {
+  set name $design
+}
 
 proc fail { message } {
   puts stderr "handoff_sdc: $message"
@@ -45,6 +52,15 @@ set constraints [read_file $sdc_file]
 # The constraints take sdc_mode when it is set, and fall back to flow otherwise
 if {![regexp {info exists sdc_mode} $constraints]} {
   fail "$sdc_file does not read sdc_mode"
+}
+
+# A grade is set only in constraints that read sdc_grade
+set settings "set sdc_mode %s\n"
+if {$grade ne ""} {
+  if {![regexp {info exists sdc_grade} $constraints]} {
+    fail "$sdc_file does not read sdc_grade"
+  }
+  append settings "set sdc_grade $grade\n"
 }
 
 # ---------------------------------------------------------------------------
@@ -162,11 +178,11 @@ set constraints [join $resolved \n]
 # Modes
 # ---------------------------------------------------------------------------
 foreach mode {func shift} {
-  set name ${design}_${mode}.sdc
-  set text [banner $name "constraints of the $mode mode"]
-  append text "set sdc_mode $mode\n\n" $constraints
-  write_file $work_dir/$name $text
-  puts "handoff_sdc: $work_dir/$name, reference pins of [join $replaced {, }]"
+  set file ${design}_${mode}.sdc
+  set text [banner ${name}_${mode}.sdc "constraints of the $mode mode"]
+  append text [format $settings $mode] "\n" $constraints
+  write_file $work_dir/$file $text
+  puts "handoff_sdc: $work_dir/$file, reference pins of [join $replaced {, }]"
 }
 
 # ---------------------------------------------------------------------------
@@ -192,6 +208,6 @@ if {$removed == 0} {
 }
 
 set text [banner views.sdc "func constraints for the timing views"]
-append text "set sdc_mode func\n\n" [join $kept \n]
+append text [format $settings func] "\n" [join $kept \n]
 write_file $work_dir/views.sdc $text
 puts "handoff_sdc: $work_dir/views.sdc, $removed set_driving_cell line(s) left out"

@@ -4,7 +4,8 @@
 # Usage: sta -no_init -exit handoff_standalone.tcl, in a scratch folder that
 # holds copies of the views (lmm_stepper.v, lmm_stepper_MODE.sdc,
 # lmm_stepper_SS.spef), the port list ports.tsv and the kit's SS Liberty
-# in lib/, with HANDOFF_MODE (func or shift) the only variable of the
+# in lib/, with HANDOFF_MODE (func or shift) and HANDOFF_CORE_PERIOD (the
+# functional core period of the grade, in ps) the only variables of the
 # environment. The constraints must read on the netlist from these files
 # alone: a source command stops the read, and every port budget must end
 # on a register clock pin of the netlist as its reference pin. The
@@ -84,9 +85,9 @@ if {$read_error} {
   finish
 }
 
-# The specification's periods, in ps: the core and APB clocks in func, both
-# at 100 MHz in shift.
-set periods {func {clk 1066.667 apb_pclk 4000.0} shift {clk 10000.0 apb_pclk 10000.0}}
+# The specification's periods, in ps: the grade's core clock and the APB
+# clock in func, both at 100 MHz in shift.
+set periods [dict create func [list clk $::env(HANDOFF_CORE_PERIOD) apb_pclk 4000.0] shift {clk 10000.0 apb_pclk 10000.0}]
 set found {}
 set passed 1
 dict for {clock period} [dict get $periods $mode] {

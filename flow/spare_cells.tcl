@@ -7,6 +7,7 @@
 #
 #   spare_cells_insert ?-pitch UM? ?-reach UM? ?-clock_port NAME?
 #                      ?-leaf_spares N? ?-leaf_reach UM? ?-macro_halo UM?
+#                      ?-avoid_leaves NETS? ?-ungated_only BOOL?
 #
 #   -pitch        lattice spacing of the cluster points, 13.0 um
 #   -reach        largest distance from a register to a cluster, 20.0 um
@@ -15,6 +16,7 @@
 #   -leaf_reach   distance to an ungated leaf's pin that is taken, 20.0 um
 #   -macro_halo   keep-out around a macro, 2.0 um
 #   -avoid_leaves clock leaf nets that take no spare flop, none by default
+#   -ungated_only every spare flop on an ungated leaf, at any distance, 0
 #
 # Before the call: the routed database is loaded, its fillers are removed
 # (remove_fillers), and every instance is LOCKED (or FIRM or FIXED). Where
@@ -78,6 +80,9 @@
 #   change that needs a free-running flop there moves CLK to an ungated
 #   leaf, which is a metal-only change too. A flop with its clock tied would
 #   be an unclocked register to timing and to the clock trace.
+#   With -ungated_only 1 the flop goes to the nearest ungated leaf with room
+#   at any distance, -leaf_reach aside, and the call fails where no ungated
+#   leaf has room. A change then finds a free-running flop in every cluster.
 #   The flop is in no scan chain, so the chains and their order stay as
 #   they are; D, SI and SE are tied low. It is not dont_touch: a dont_touch
 #   flop stops the clock tree builder (ODB-0370).
@@ -500,9 +505,11 @@ proc spare_cells_insert { args } {
   set leaf_reach  20.0
   set macro_halo  2.0
   set avoid_leaves {}
+  set ungated_only 0
   foreach {key value} $args {
     switch -- $key {
       -avoid_leaves { set avoid_leaves $value }
+      -ungated_only { set ungated_only $value }
       -pitch       { set pitch $value }
       -reach       { set reach $value }
       -clock_port  { set clock_port $value }
@@ -519,6 +526,9 @@ proc spare_cells_insert { args } {
   }
   if { ![string is integer -strict $leaf_spares] || $leaf_spares < 1 } {
     spare_fail 940 "-leaf_spares $leaf_spares is no positive integer"
+  }
+  if { ![string is boolean -strict $ungated_only] } {
+    spare_fail 940 "-ungated_only $ungated_only is no boolean"
   }
 
   set block [ord::get_db_block]
@@ -696,7 +706,10 @@ proc spare_cells_insert { args } {
         # Nearest ungated leaf within the leaf reach, else nearest leaf
         lassign [spare_centre $inst] fx fy
         lassign [spare_nearest_leaf $leaves $fx $fy 1 $leaf_spares] distance net gated
-        if { $net eq "" || $distance > $leaf_reach_dbu } {
+        if { $ungated_only && $net eq "" } {
+          spare_fail 945 "no ungated leaf net of $clock_port has room for spare flop [$inst getName]"
+        }
+        if { !$ungated_only && ($net eq "" || $distance > $leaf_reach_dbu) } {
           lassign [spare_nearest_leaf $leaves $fx $fy 0 $leaf_spares] distance net gated
         }
         if { $net eq "" } {

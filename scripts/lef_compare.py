@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # lef_compare.py: differences between two LEF abstracts of a block
 # ---------------------------------------------------------------------------
-# Usage: $PYTHON_EXE scripts/lef_compare.py LEF_A LEF_B
+# Usage: $PYTHON_EXE scripts/lef_compare.py [--allow KIND]... LEF_A LEF_B
 #
 # Reads the macros of two abstracts and prints each difference: a macro or
 # pin in one file only, a macro statement (CLASS, FOREIGN, ORIGIN, SIZE,
@@ -13,10 +13,18 @@
 # each. Vias placed in a port or an obstruction are compared by name and
 # place.
 #
-# Exit status: 0 when the abstracts are the same, 1 when they differ, 2 on a
-# bad input (missing file, a statement that the script does not read, a
-# block without its END, no macro).
+# --allow KIND names a kind of difference that is printed but does not fail
+# the comparison: OBS (obstruction geometry and vias) or a macro statement
+# keyword (SIZE, FOREIGN and the others above). A pin, or a macro in one
+# file only, is never allowed. Each allowed difference is printed with its
+# kind.
+#
+# Exit status: 0 when the abstracts are the same but for allowed kinds, 1
+# when they differ otherwise, 2 on a bad input (missing file, a statement
+# that the script does not read, a block without its END, no macro, an
+# unknown kind).
 
+import argparse
 import collections
 import os
 import re
@@ -26,6 +34,11 @@ import klayout.db as db
 
 # Coordinates in units of 0.1 nm, finer than any LEF database unit in use
 GRID = 10000
+
+# Macro statements that the reader keeps, and the kinds that --allow takes
+MACRO_STATEMENTS = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "SOURCE", "EEQ", "LEQ", "PROPERTY",
+                    "FIXEDMASK")
+ALLOWABLE = ("OBS",) + MACRO_STATEMENTS
 
 
 class BadInput(Exception):
@@ -163,8 +176,7 @@ def read_macro(words, name, where):
             macro["obs"] = read_geometry(words, f"{where} OBS")
         else:
             statement = words.statement(where)
-            if statement[0] not in ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "SOURCE", "EEQ", "LEQ",
-                                    "PROPERTY", "FIXEDMASK"):
+            if statement[0] not in MACRO_STATEMENTS:
                 raise BadInput(f"{where}: unread statement: {' '.join(statement[:8])}")
             macro["statements"].setdefault(statement[0], []).append(" ".join(statement[1:]))
     words.end_of(name, where)
@@ -200,7 +212,7 @@ def first_corner(region):
     return f"({microns(box.left)}, {microns(box.bottom)})"
 
 
-def compare_geometry(where, layers_a, layers_b, differences):
+def compare_geometry(where, layers_a, layers_b, differences, kind):
     for layer in sorted(set(layers_a) | set(layers_b)):
         region_a, region_b = db.Region(layers_a.get(layer, [])), db.Region(layers_b.get(layer, []))
         region_a.merge()
@@ -212,24 +224,24 @@ def compare_geometry(where, layers_a, layers_b, differences):
         for side, region in (("A", only_a), ("B", only_b)):
             if not region.is_empty():
                 parts.append(f"{region.count()} polygons, {region.area() / GRID / GRID:.6g} um2 in {side} only from {first_corner(region)}")
-        differences.append(f"{where} LAYER {layer}: {'; '.join(parts)}")
+        differences.append((kind, f"{where} LAYER {layer}: {'; '.join(parts)}"))
 
 
-def compare_vias(where, vias_a, vias_b, differences):
+def compare_vias(where, vias_a, vias_b, differences, kind):
     for side, here, there in (("A", vias_a, vias_b), ("B", vias_b, vias_a)):
         extra = here - there
         if extra:
             name, x, y = min(extra)
-            differences.append(f"{where}: {sum(extra.values())} vias in {side} only, such as {name} at ({microns(x)}, {microns(y)})")
+            differences.append((kind, f"{where}: {sum(extra.values())} vias in {side} only, such as {name} at ({microns(x)}, {microns(y)})"))
 
 
-def compare_statements(where, statements_a, statements_b, differences):
+def compare_statements(where, statements_a, statements_b, differences, kind=None):
     for keyword in sorted(set(statements_a) | set(statements_b)):
         value_a, value_b = statements_a.get(keyword), statements_b.get(keyword)
         if value_a != value_b:
             shown_a = "; ".join(value_a) if value_a else "none"
             shown_b = "; ".join(value_b) if value_b else "none"
-            differences.append(f"{where} {keyword}: {shown_a} in A, {shown_b} in B")
+            differences.append((kind or keyword, f"{where} {keyword}: {shown_a} in A, {shown_b} in B"))
 
 
 def union_of_ports(ports):
@@ -242,28 +254,30 @@ def union_of_ports(ports):
 
 
 def compare(macros_a, macros_b):
+    """Differences as (kind, text): PIN and MACRO are never allowed, OBS
+    and the macro statement keywords may be."""
     differences = []
     for name in sorted(set(macros_a) | set(macros_b)):
         if name not in macros_b or name not in macros_a:
-            differences.append(f"MACRO {name}: in {'A' if name in macros_a else 'B'} only")
+            differences.append(("MACRO", f"MACRO {name}: in {'A' if name in macros_a else 'B'} only"))
             continue
         macro_a, macro_b = macros_a[name], macros_b[name]
         compare_statements(f"MACRO {name}", macro_a["statements"], macro_b["statements"], differences)
         for pin in sorted(set(macro_a["pins"]) | set(macro_b["pins"])):
             where = f"MACRO {name} PIN {pin}"
             if pin not in macro_a["pins"] or pin not in macro_b["pins"]:
-                differences.append(f"{where}: in {'A' if pin in macro_a['pins'] else 'B'} only")
+                differences.append(("PIN", f"{where}: in {'A' if pin in macro_a['pins'] else 'B'} only"))
                 continue
             pin_a, pin_b = macro_a["pins"][pin], macro_b["pins"][pin]
-            compare_statements(where, pin_a["statements"], pin_b["statements"], differences)
+            compare_statements(where, pin_a["statements"], pin_b["statements"], differences, "PIN")
             if len(pin_a["ports"]) != len(pin_b["ports"]):
-                differences.append(f"{where}: {len(pin_a['ports'])} ports in A, {len(pin_b['ports'])} in B")
+                differences.append(("PIN", f"{where}: {len(pin_a['ports'])} ports in A, {len(pin_b['ports'])} in B"))
             layers_a, vias_a = union_of_ports(pin_a["ports"])
             layers_b, vias_b = union_of_ports(pin_b["ports"])
-            compare_geometry(where, layers_a, layers_b, differences)
-            compare_vias(where, vias_a, vias_b, differences)
-        compare_geometry(f"MACRO {name} OBS", macro_a["obs"][0], macro_b["obs"][0], differences)
-        compare_vias(f"MACRO {name} OBS", macro_a["obs"][1], macro_b["obs"][1], differences)
+            compare_geometry(where, layers_a, layers_b, differences, "PIN")
+            compare_vias(where, vias_a, vias_b, differences, "PIN")
+        compare_geometry(f"MACRO {name} OBS", macro_a["obs"][0], macro_b["obs"][0], differences, "OBS")
+        compare_vias(f"MACRO {name} OBS", macro_a["obs"][1], macro_b["obs"][1], differences, "OBS")
     return differences
 
 
@@ -280,10 +294,13 @@ def summary(macros):
 # Main
 # ---------------------------------------------------------------------------
 def main():
-    if len(sys.argv) != 3:
-        print("usage: lef_compare.py LEF_A LEF_B", file=sys.stderr)
-        sys.exit(2)
-    path_a, path_b = sys.argv[1:]
+    parser = argparse.ArgumentParser(prog="lef_compare.py", description="Differences between two LEF abstracts.")
+    parser.add_argument("--allow", action="append", default=[], choices=ALLOWABLE, metavar="KIND",
+                        help=f"a kind of difference that does not fail: {', '.join(ALLOWABLE)}")
+    parser.add_argument("lef_a")
+    parser.add_argument("lef_b")
+    arguments = parser.parse_args()
+    path_a, path_b, allowed = arguments.lef_a, arguments.lef_b, sorted(set(arguments.allow))
     try:
         macros_a, macros_b = read_lef(path_a), read_lef(path_b)
     except BadInput as error:
@@ -291,11 +308,20 @@ def main():
         sys.exit(2)
     print(f"A: {path_a}: {summary(macros_a)}")
     print(f"B: {path_b}: {summary(macros_b)}")
+    if allowed:
+        print(f"Allowed kinds of difference: {', '.join(allowed)}")
     differences = compare(macros_a, macros_b)
-    for line in differences:
-        print(line)
-    if differences:
-        print(f"FAIL: {len(differences)} differences")
+    failing = [text for kind, text in differences if kind not in allowed]
+    passing = [(kind, text) for kind, text in differences if kind in allowed]
+    for kind, text in differences:
+        print(f"{text} (allowed: {kind})" if kind in allowed else text)
+    if allowed:
+        counts = collections.Counter(kind for kind, _ in passing)
+        named = ", ".join(f"{counts[kind]} {kind}" for kind in allowed)
+        print(f"{'FAIL' if failing else 'PASS'}: {len(failing)} differences, {len(passing)} allowed ({named})")
+        sys.exit(1 if failing else 0)
+    if failing:
+        print(f"FAIL: {len(failing)} differences")
         sys.exit(1)
     print("PASS: 0 differences")
     sys.exit(0)
