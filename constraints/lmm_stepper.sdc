@@ -66,6 +66,21 @@ switch -- $sdc_mode {
 set core_pin_budget [expr {0.4 * $core_period}]
 set apb_pin_budget  [expr {0.4 * $apb_period}]
 
+# Input margin of the 1,066.7 MHz grade's flow, in ps. The flow's repairs
+# read the constraints before the routed wires' extraction, so its port
+# budgets count from another reference register than sign-off's, 2.9 ps
+# earlier; and its extraction reads the clock trunks on M6 and M7 lighter,
+# which clocks the registers up to 5.9 ps earlier. On the grade's routed
+# trial the flow read input-port paths up to 8.3 ps better than sign-off,
+# and register paths 4.3 to 13.3 ps worse (record "Flow against sign-off,
+# lmm_stepper_1067"). With 6.5 ps more on every input budget of the flow's
+# mode, the flow reads no path of sign-off's worst 300 more than 1.8 ps
+# better. Sign-off's modes and the 937.5 MHz part's flow take no margin.
+set flow_input_margin 0.0
+if {$sdc_mode eq "flow" && $sdc_grade eq "1067"} {
+    set flow_input_margin 6.5
+}
+
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
@@ -139,7 +154,7 @@ set apb_clock  [at_mean_arrival apb_pclk]
 # Normals stream, from the generator in the notch
 set normals_in  [get_ports {s_axis_nrm_tdata[*] s_axis_nrm_tvalid}]
 set normals_out [get_ports s_axis_nrm_tready]
-set_input_delay  {*}$core_clock -max $normals_budget $normals_in
+set_input_delay  {*}$core_clock -max [expr {$normals_budget + $flow_input_margin}] $normals_in
 set_input_delay  {*}$core_clock -min 0               $normals_in
 set_output_delay {*}$core_clock -max $normals_budget $normals_out
 set_output_delay {*}$core_clock -min 0               $normals_out
@@ -147,7 +162,7 @@ set_output_delay {*}$core_clock -min 0               $normals_out
 # Updated log-forwards, to the payoff engine
 set stream_in  [get_ports m_axis_fwd_tready]
 set stream_out [get_ports {m_axis_fwd_tdata[*] m_axis_fwd_tvalid m_axis_fwd_tlast}]
-set_input_delay  {*}$core_clock -max $stream_budget $stream_in
+set_input_delay  {*}$core_clock -max [expr {$stream_budget + $flow_input_margin}] $stream_in
 set_input_delay  {*}$core_clock -min 0              $stream_in
 set_output_delay {*}$core_clock -max $stream_budget $stream_out
 set_output_delay {*}$core_clock -min 0              $stream_out
@@ -155,7 +170,7 @@ set_output_delay {*}$core_clock -min 0              $stream_out
 # APB, on apb_pclk
 set apb_in  [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay  {*}$apb_clock -max $apb_budget $apb_in
+set_input_delay  {*}$apb_clock -max [expr {$apb_budget + $flow_input_margin}] $apb_in
 set_input_delay  {*}$apb_clock -min 0           $apb_in
 set_output_delay {*}$apb_clock -max $apb_budget $apb_out
 set_output_delay {*}$apb_clock -min 0           $apb_out
@@ -163,7 +178,7 @@ set_output_delay {*}$apb_clock -min 0           $apb_out
 # Core reset and scan, on clk
 set core_pins_in  [get_ports {rst_n scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_pins_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay  {*}$core_clock -max $core_pin_budget $core_pins_in
+set_input_delay  {*}$core_clock -max [expr {$core_pin_budget + $flow_input_margin}] $core_pins_in
 set_input_delay  {*}$core_clock -min 0                $core_pins_in
 set_output_delay {*}$core_clock -max $core_pin_budget $core_pins_out
 set_output_delay {*}$core_clock -min 0                $core_pins_out
@@ -172,7 +187,7 @@ set_output_delay {*}$core_clock -min 0                $core_pins_out
 # Chain 0 holds the apb_pclk registers, so its ends are timed on that clock.
 set apb_pins_in  [get_ports {scan_in[0]}]
 set apb_pins_out [get_ports {scan_out[0]}]
-set_input_delay  {*}$apb_clock -max $apb_pin_budget $apb_pins_in
+set_input_delay  {*}$apb_clock -max [expr {$apb_pin_budget + $flow_input_margin}] $apb_pins_in
 set_input_delay  {*}$apb_clock -min 0               $apb_pins_in
 set_output_delay {*}$apb_clock -max $apb_pin_budget $apb_pins_out
 set_output_delay {*}$apb_clock -min 0               $apb_pins_out

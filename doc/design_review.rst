@@ -448,3 +448,136 @@ yet.
      - bench run ``sat_pause``: sparse_n10 and pause_n10 with tvalid gaps and tready stalls pause at a
        path-step boundary at or before the model's stop, 22 of 23 pauses before it
      - closed: make function, commit f44517a; bench-netlist
+
+6. Review of the speed grade lmm_stepper_1067 plan
+--------------------------------------------------
+
+The plan of the speed grade ``lmm_stepper_1067`` (specification, section 10, and floorplan
+document, section 10) was reviewed for budget failures: every path class and mode, the port
+budgets, the crossings, scan shift, IR drop, the Vt mix, area and power. The cases were worked
+from the plan's own figures and from sign-off's slack, power and ir checks on the grade's layouts:
+the trial (runs 55 and 56) and the recovered layout of the flow's chain without spare cells
+(run 59). Severity S is serious and L is lesser. The table lists the failing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 20 10
+
+   * - Id
+     - Failing case
+     - Sev
+     - Answer in the design
+     - Closed by
+     - State
+   * - R5-1
+     - The plan keeps 35 ps of setup at SS for the chip's top level, but the Vt recovery reads
+       that margin in the flow's timer, which is optimistic on input-port paths by up to 8.3 ps
+       (record "Flow against sign-off, lmm_stepper_1067"). Run 59's layout, which the flow reads
+       at +35.0 ps, reads +32.4 ps in sign-off at ``m_axis_fwd_tready`` to ``u_fwd_out.count[4]``,
+       with 16 endpoints under 35 ps, all from that port. The 6.5 ps input margin of the flow's
+       mode is fitted on the trial alone and has not been through the flow. Sign-off passes setup
+       at 0 ps, so no check fails when the margin is lost.
+     - S
+     - The 35 ps is a target in sign-off's view, and a short check of the project reads it from
+       sign-off's setup figures at SS in both modes and fails under 35 ps. The chain runs with the
+       flow's input margin. Where sign-off still reads less than the flow on port paths, the
+       margin is raised by the measured difference.
+     - Sign-off slack on the final layout with spare cells gives at least 35 ps of setup at SS
+       on every endpoint. The flow and sign-off compared endpoint by endpoint on that layout show
+       no input path read more than 2 ps better by the flow. The margin check fails once on
+       run 59's layout.
+     - open
+   * - R5-2
+     - ``m_axis_fwd_tready`` to the enables of the output unit's 242 clock gates binds the grade
+       and has no spread to absorb a change. The gates take their clock 118 to 121 ps before the
+       registers' mean arrival at SS, so the port's 530 ps budget leaves the path about 250 ps
+       in a 937.5 ps period. On run 59's layout 148 of the 242 enables lie within 10 ps of the
+       worst, +33.1 ps. A later tree, a spare flop's clock wire on a neighbouring leaf or a
+       slower input buffer takes the whole class under the margin at once.
+     - S
+     - Each clock gate of the output unit drives one leaf with no buffer after it, so its clock
+       pin sits within 30 ps of the registers' mean arrival at SS. The SLVT input buffer at the
+       port is kept out of the Vt recovery.
+     - The clock-tree report gives the output unit's gate clock arrival against the registers'
+       mean at SS and FF. Sign-off slack by class gives the ready class at least 35 ps at SS on
+       the final layout.
+     - open
+   * - R5-3
+     - The integration notes give the clock figures that the top's tree balances against, and
+       the port budgets count from the registers' mean arrival. The grade's mean arrival at SS
+       is 411.0 ps on the trial and 423.4 ps on run 59's layout, against 382.6 ps in release
+       1.2. At FF it is 222.4 ps and 230.9 ps against 220.5 ps. A top built for release 1.2
+       loses up to 40.8 ps at SS on the port paths, more than the 35 ps kept for it, and a top
+       delay that corrects SS leaves about 13 ps of error at FF, since the growth is not in the
+       corners' ratio. The plan also quotes two sets of arrivals (442.9 against 413.2 ps and
+       411.0 against 382.6 ps).
+     - S
+     - The grade's integration notes give its own mean arrivals and insertion delays at SS, TT
+       and FF from its final layout, and say that the top's tree is balanced again for the
+       grade. The grade takes release 1.2's place by outline, pins and pin order only. The plan
+       quotes one arrival, sign-off's mean at the registers.
+     - The hand-off views of the final layout give the mean arrival and insertion delays at SS,
+       TT and FF, compared with release 1.2's. A top-level timing run with the grade's models
+       meets the port paths of the generator and the payoff engine at SS and FF.
+     - open
+   * - R5-4
+     - The requirements start the outline at 54% utilization. The grade's netlist fills 54.9% of
+       the core after the scan swap (run 55), and the plan moves the fit check to 55.0%, which
+       leaves 0.1 point. A synthesis with 0.2% more cell area fails the floorplan check. The
+       trial's routed layout stands at 57.83% without spare cells. The 89 clusters, the hold cells
+       of the repair after the spare cells and the ECO's cells are not counted against the fixed
+       outline.
+     - L
+     - The specification states the grade's starting utilization as a departure from the
+       requirements, with the reason that the outline and pins are fixed, and derives the fit
+       check from the grade's netlist plus its spare and hold cells. Synthesis recovers area on
+       the classes with more than 100 ps of slack.
+     - The layout check passes on the final layout with spare cells, and the specification's
+       table gives its utilization and the area of the spare and hold cells.
+     - open
+   * - R5-5
+     - Release 1.2's grid on the trial's layout gives VSS 3.02% and VDD 2.77% at 70.09 mW in
+       sign-off's power and ir checks, so the grid must change. The resized grid widens the M5
+       straps from 0.12 to 0.216 um and the M8 straps to 1.6 um over the whole core, so the
+       grid takes more M5 tracks, and M5 is the upper vertical signal layer. The specification's
+       grid table is empty, and its 2.8% at 72.0 mW has no run on a layout placed and routed from
+       the floorplan with the new grid.
+     - L
+     - The grade's flow builds the resized grid at the floorplan, and the layout is placed,
+       routed, repaired and recovered on it. The specification's table gives the straps and the
+       drop.
+     - On the final layout, sign-off's grid, routing and ir checks pass, with at most 2.8% per
+       rail scaled to 72.0 mW. The global route overflow and setup by class are no worse than on
+       release 1.2's grid.
+     - open
+   * - R5-6
+     - The repair after the spare cells and the Vt recovery keep 10 ps of hold at FF in the flow's
+       view, and only setup was compared with sign-off endpoint by endpoint. The flow clocks its
+       registers 5.7 to 5.9 ps earlier through the lighter trunks, which moves hold on paths whose
+       launch and capture hang on different branches. Sign-off reads the trial's worst hold at
+       +8.0 ps (``rst_n`` into the core synchronizer). On run 59's layout 6,430 of 15,931 scan
+       links lie within 10 ps of the worst, +11.6 ps.
+     - L
+     - Hold at FF is compared between the flow and sign-off endpoint by endpoint, as setup was.
+       The repair's hold margin is raised by any optimism found.
+     - Sign-off hold at FF on the final layout is met in both modes, and the flow's hold is
+       nowhere more than 2 ps better than sign-off's.
+     - open
+
+The review found no failing case in the other parts of the plan:
+
+* The drift accumulators, the factor multipliers, the interpolation, the other clock-gate
+  enables and the other register paths meet at +39.7 to +46.4 ps in sign-off on run 59's layout,
+  above the 35 ps margin.
+* The SRAM input paths meet at +83.1 ps and the SRAM read paths at +350.6 ps on run 59's layout.
+  With the macros' delays at the standard cells' SS-to-TT ratio of 1.47, the read paths keep
+  +269.9 ps, and the macros' 50 ps setup at that ratio takes about 19 ps from the inputs. These
+  figures rest on the macros' typical-only views and are estimates.
+* The reset and crossing bounds meet at +43.8 ps on run 59's layout, where the trial read
+  +23.0 ps.
+* Scan shift at 100 MHz meets setup from ``scan_en`` by 4,257 ps at SS on run 59's layout. Leaving
+  that setup out of the flow's mode loses no sign-off check.
+* The Vt mix after the recovery is 2.7% SLVT and 86.0% RVT of 64,607 cells (run 61), far inside
+  the bars.
+* The power estimate of 70.46 mW agrees with sign-off's 70.09 mW on the trial's layout, and the
+  faster cells' leakage adds about 0.1 mW.

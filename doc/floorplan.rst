@@ -589,3 +589,126 @@ layout" (runs 33 to 41), "Hand-off views", "Whole sign-off" (runs 30 to 32 and t
 scan chain ends" (runs 19 and 20), "K = 4 first pass" (runs 14 and 17), "First whole sign-off",
 "Whole sign-off of the first full pass", "IR feed points", "ECO on the routed database" (runs 18
 and 20) and "Layout reports".
+
+10. Speed grade lmm_stepper_1067
+--------------------------------
+
+10.1 What the grade keeps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lmm_stepper_1067`` is a new layout of release 1.2's function at a core period of 937.5 ps on
+this floorplan (specification, section 10). ``make synth-1067`` synthesizes the RTL at the grade's
+period, and the grade's stages run the flow from the floorplan with ``flow/config_1067.mk``, which
+takes every setting of ``flow/config.mk`` and sets the constraints' grade. The outline, the macros
+and the pins are made by the same scripts as in sections 1 to 3, so they come out as in release
+1.2. The cells, the wires, the clock tree, the scan order and the power grid are laid out anew.
+
+Sign-off's frozen check holds the grade's final layout to release 1.2's final DEF, which ``make
+release-1.2`` rebuilds from its commit and checks by digest. It keeps the pins, the pin order and
+the outline. On the trial's routed DEF (run 55) the die area, the nine macros' places and
+orientations and every pin's layer and place are the same as in release 1.2's final DEF. The table
+gives the trial's floorplan figures beside release 1.2's.
+
+========================================  ==============================  ==============================
+Figure                                    Trial (run 55)                  Release 1.2
+========================================  ==============================  ==============================
+Outline                                   293.76 x 146.88 um L            the same
+Macros                                    as in section 2.3               the same
+Pins                                      as in section 3                 the same
+Netlist                                   55,368 cells, 15,931 registers  53,156 cells (run 50)
+Standard-cell area, taps in               11,143.6 um2                    10,949.8 um2 (run 41)
+Utilization of the routed layout          57.83% over the L core          57.21% (run 41)
+                                          without fill and decap
+Routing layers                            M1 to M7 for signals            the same
+========================================  ==============================  ==============================
+
+Release 1.2's layout is release 1.1's with a change in metal alone, so it keeps run 41's area. The
+grade's netlist is 4.2% larger than release 1.2's, and its standard cells take 1.8% more area after
+the repairs. After the scan swap the grade's netlist fills 54.9% of the core (run 55), over the 54%
+at which the outline was sized (section 1.2), so the fit check stands at 55.0% for the grade.
+
+10.2 Scan
+~~~~~~~~~
+
+The grade has the same 8 chains, stitched by location after the first global placement and ordered
+again along the tree's leaves before the hold repair (section 5). Chain 0 holds the ``apb_pclk``
+domain. The table gives the trial's chains and the x of each chain's first and last flop
+(run 55, ``scan_chains_tree.tsv``).
+
+=====  ========  =====  ================================
+Chain  Domain    Flops  Ends (x from the west edge, um)
+=====  ========  =====  ================================
+0      apb_pclk  87     2.7 and 3.4
+1      clk       2,264  70.3 and 70.3
+2      clk       2,264  6.1 and 6.2
+3      clk       2,264  2.6 and 2.7
+4      clk       2,264  4.0 and 4.0
+5      clk       2,264  4.2 and 5.3
+6      clk       2,264  6.8 and 10.6
+7      clk       2,260  10.8 and 11.2
+=====  ========  =====  ================================
+
+Every end lies within the layout check's 99.9 um of the west edge. The order by leaf took the links
+between two leaves from 7,900 to 2,041, against 8,253 to 1,989 in release 1.0 (run 27). The scan
+links meet hold at +12.4 ps at FF (run 56).
+
+10.3 Clock tree
+~~~~~~~~~~~~~~~
+
+The tree is built as in section 6. The 14 SRAM clock pins are taken off the net before the tree
+and each is hung on its own tap buffer at the register tree's node nearest the target, the
+registers' mean arrival less 65 ps at the fast corner. The table gives the trial's tree beside
+release 1.2's, with arrivals as sign-off reads them at the register clock pins (runs 56 and 51).
+
+==========================================  ==========================  ==========================
+Figure                                      Trial                       Release 1.2
+==========================================  ==========================  ==========================
+Clock buffers and inverters                 1,644 (run 55, cell types)  1,537 (run 41, clock report)
+Register arrival at SS, mean                411.0 ps (401.1 to 426.3)   382.6 ps (373.0 to 397.3)
+Register arrival at FF, mean                222.4 ps (214.1 to 233.3)   220.5 ps (212.2 to 233.8)
+SRAM clocks ahead of the mean at FF         59.8 to 133.5 ps (run 55)   59.4 to 136.2 ps (run 41)
+==========================================  ==========================  ==========================
+
+On the path to the registers' reference pin the trial's tree passes six buffers to the leaf, and
+release 1.2's five. The trial's registers' mean arrival at SS comes 28.4 ps later. The later
+arrival takes slack one for one from the reset pin's crossing bound, whose input delay counts from
+the mean arrival (specification, section 10.3). The output unit's clock gates take their clock
+118 ps before the mean arrival at SS, which binds the ready input's path to their enables.
+
+10.4 Spare-cell clusters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade takes release 1.1's spare-cell clusters (section 8.2). ``make spares-1067`` runs
+``flow/spares_1067.tcl`` on a copy of the grade's routed database before the repair on the routed
+database, and the repair and the Vt recovery then take its result. The clusters are those of
+section 8.2: the same members, the checkerboard lattice of pitch 13.0 um and the 20 um reach from
+every register.
+
+Every spare flop takes its clock from a leaf of ``clk`` that no clock gate precedes, so that a
+change in metal alone has a free-running flop at every cluster. The stage traces each spare flop's
+clock to the ``clk`` port through buffers and inverters alone and fails on a flop behind a gate.
+Ungated registers are few, so an ungated leaf is often far from its cluster, and the flop's clock
+wire delays the leaf's other registers. A leaf therefore takes three spare flops at most, and the
+leaves of registers with setup slack under 45 ps at SS or hold slack under 17.5 ps take none, as in
+release 1.1 (section 8.3). The changed nets are routed incrementally, and the stage fails on a
+route violation or on a register beyond the reach of every cluster. The trial of run 55 has no
+spare cells, so its timing holds no spare flop's load.
+
+10.5 Power grid
+~~~~~~~~~~~~~~~
+
+The grid keeps the layers and the feed points of section 4, in ``flow/pdn_1067.tcl``. At the
+grade's power release 1.2's grid leaves VSS over the 3% limit (3.02% at 70.09 mW, run 65), with the
+drop at the via stacks over the state macros (specification, section 10.6). Two strap sets change:
+
+- M5 straps widen from 0.120 um to 0.216 um, the next width of the layer's table, at the same
+  0.072 um spacing, 5.4 um pitch and 0.300 um offset.
+- Each M5 to M8 stack then has two columns of two cuts on V5, V6 and V7, so its resistance halves.
+- The M4 to M5 vias on the macros' supply pins double with the strap's width.
+- M8 straps widen from 0.8 um to 1.6 um on the same centres (1.1 um from VDD to VSS, offset 1.863 um).
+- The stacks keep two rows of cuts, so their M6 pads stay 0.168 um tall over the macros.
+- The M6 straps, the M9 straps and the bumps are those of section 4.
+
+On the routed trial with this grid the drop is 1.59% on VDD and 1.81% on VSS at 69.88 mW (run 67);
+the global route leaves 2 gcell edges over the derated capacity by 2 tracks, each with free tracks,
+the detailed route has no violation, and sign-off's grid and routing checks pass (run 68).

@@ -339,3 +339,263 @@ north-west, runs down the west arm, turns at the south-west corner and ends in t
 
 Ports by edge: normals on the two notch edges, the output stream on the south edge, APB, clocks,
 resets and scan on the west edge. Signals route on M1 to M7. M8 and M9 carry power only.
+
+10. Speed grade lmm_stepper_1067
+--------------------------------
+
+10.1 Targets
+~~~~~~~~~~~~
+
+``lmm_stepper_1067`` is the same block at 1,066.7 MHz, the DFI clock of LPDDR5X-8533 channels. It
+has the function of release 1.2 (INFO REVISION 0x12) and the 937.5 MHz part's outline, pins and pin
+order, so that it takes that part's place in the array. Its layout is new: the RTL is synthesized at
+the grade's period and laid out from scratch. The table gives the grade's targets, as its sign-off
+limits hold them, beside those of the 937.5 MHz part.
+
+==========================  ==================================================  ========================
+Target                      lmm_stepper_1067                                    937.5 MHz part
+==========================  ==================================================  ========================
+Core clock                  1,066.7 MHz (937.5 ps), met at SS, 0.63 V, 100 C,   937.5 MHz (1,066.7 ps)
+                            with 5% OCV; hold met at FF
+APB clock                   250 MHz, asynchronous to the core                   the same
+Uncertainty                 setup 32 ps on the core clock, 120 ps on APB;       the same
+                            hold 10 ps
+Modes                       functional; scan shift at 100 MHz                   the same
+Normals stream              430 ps input and output delay                       the same
+Output stream               530 ps input and output delay                       the same
+APB                         1.8 ns input and output delay                       the same
+Reset and scan pins         40% of the core period, 375 ps                      426.7 ps
+(functional mode)
+Outline                     293.76 x 146.88 um L, bounding box 43,147.5 um2     the same
+                            (goal 43,140 to 43,150 um2)
+Pins and pin order          those of release 1.2's final layout                 set by the floorplan
+Layers                      signals on M1 to M7; M8 and M9 carry power          the same
+Static IR drop              3% per rail                                         the same
+Macro power at full rate    1.83 mW per 256x128, 1.37 mW per 128x64 macro       1.6 mW and 1.2 mW
+Vt mix after recovery       SLVT at most 25%, RVT at least 35% of cells         the same
+Cells                       at most 100,000                                     the same
+Throughput                  one forward update per cycle                        the same
+==========================  ==================================================  ========================
+
+The port budgets stay in picoseconds, because the neighbours' clock-to-output, wire and setup do not
+shorten with the clock. The block's own share of each cycle therefore shrinks by the whole
+difference of the periods. The macro power is the 937.5 MHz part's, scaled with the access rate by
+1,066.7 / 937.5 = 1.138 and rounded up.
+
+10.2 Path classes
+~~~~~~~~~~~~~~~~~
+
+Every register-to-register path, and every port path with a budget in picoseconds, loses
+1,066.7 - 937.5 = 129.2 ps at the grade's period. Release 1.2's layout has 36.3 ps of setup slack at
+SS (run 50), so at 937.5 ps it would miss by 92.9 ps to first order. ``scripts/path_classes.py``
+sorts the sign-off endpoints into path classes by the names of their endpoint and startpoint, and
+gives each class's worst slack. The reset and scan pins lose 77.5 ps, because their budget is 40%
+of the period and shrinks by 51.7 ps with it.
+
+The grade's trial is release 1.2's RTL synthesized at 937.5 ps (55,368 cells, 15,931 registers)
+and laid out from scratch to the routed database (run 55), then timed by sign-off (run 56). The
+table gives the worst setup slack of each class at SS in ps: release 1.2's layout at its own period
+(run 51), the same less 129.2 ps with the count of endpoints under 0 ps, the trial's placed design
+with ideal clocks and wires estimated from placement (run 55), and the trial's routed design
+(run 56).
+
+====================  =========  =======  ===========  ========  ==========  =======
+Class                 Endpoints  Run 51   At 937.5 ps  Under 0   Run 55      Run 56
+                      (run 56)            first order  ps        placed
+====================  =========  =======  ===========  ========  ==========  =======
+Ready input to the    242        +36.3    -92.9        240       +107.2      +40.0
+output unit's clock
+gates
+Factor multipliers    2,272      +40.0    -89.2        806       -64.5       +46.6
+Other register to     12,638     +43.5    -85.7        269       +15.3       +108.5
+register
+Drift accumulators    384        +44.0    -85.2        37        +82.4       +129.3
+Drift-weight          286        +44.6    -84.6        71        -3.7        +49.5
+interpolation
+SRAM inputs           1,112      +50.2    -79.0        27        +200.0      +142.7
+Other input ports     353        +52.5    -76.7        16        +44.7       +47.4
+Other clock-gate      834        +53.4    -75.8        56        +219.8      +171.3
+enables
+Reset and crossing    246        +141.1   +11.9        0         +320.2      +23.0
+bounds
+Output ports          109        +272.2   +143.0       0         +170.5      +197.8
+Scan inputs           15,931     +318.2   +189.0       0         +313.0      +248.3
+====================  =========  =======  ===========  ========  ==========  =======
+
+Factor multipliers are the partial products, products and operands of ``lmm_update`` and
+``lmm_drift``, and drift accumulators their 48-bit loops. The SRAM read data form no class of their
+own at SS, because the worst path to each read register starts at the macro select register. At
+first order 1,522 endpoints miss, in eight classes that each lie 76 to 93 ps short. Release 1.2's
+layout has 36 to 53 ps of slack in each of them, so no single class holds the deficit.
+
+The table gives the worst hold slack at FF in ps of the classes that bind.
+
+=====================  =======  =======  ==============================================
+Class                  Run 51   Run 56   Worst endpoint in run 56
+=====================  =======  =======  ==============================================
+Reset and crossing     +16.1    +8.0     ``rst_n`` to the core reset synchronizer
+bounds
+Scan inputs            +11.9    +12.4    14,894 of 15,931 links within 20 ps of it
+Other input ports      +13.5    +14.1    ``apb_pwdata[19]``
+Other register to      +14.2    +14.4    ``u_carry_drift_p`` stage to stage
+register
+Factor multipliers     +15.1    +14.4    ``u_drift_corrector`` product
+Ready input to clock   +67.8    +27.9    ``u_fwd_out`` clock gate
+gates
+=====================  =======  =======  ==============================================
+
+10.3 Closure by class
+~~~~~~~~~~~~~~~~~~~~~
+
+The Vt recovery keeps 35 ps of setup at SS for the chip's top level (section 10.4). Each class must
+therefore gain its first-order deficit and 35 ps. The table gives that need and the trial's gain
+over release 1.2's layout at 937.5 ps, in ps. The reset and crossing class is split into its two
+worst paths, each at its own first order: the reset pin's path with its 40% budget, and the
+synchronized reset's fan-out from the core synchronizer, +142.4 ps in run 51 and +121.5 ps in
+run 56.
+
+====================  ========  ======  =======  ====================================================
+Class                 Deficit   Need    Gain     Fix
+                                        run 56
+====================  ========  ======  =======  ====================================================
+Ready input to the    -92.9     127.9   132.9    synthesis at 937.5 ps and the repairs shorten the
+output unit's clock                              ready fan-out
+gates
+Factor multipliers    -89.2     124.2   135.8    synthesis at 937.5 ps, then the repairs after the
+                                                 tree and on the routed database
+Other register to     -85.7     120.7   194.3    synthesis at 937.5 ps
+register
+Drift accumulators    -85.2     120.2   214.5    synthesis at 937.5 ps
+Drift-weight          -84.6     119.6   134.1    synthesis at 937.5 ps and the repairs
+interpolation
+SRAM inputs           -79.0     114.0   221.8    synthesis at 937.5 ps
+Other input ports     -76.7     111.7   124.1    synthesis at 937.5 ps and the repairs
+Other clock-gate      -75.8     110.8   247.0    synthesis at 937.5 ps
+enables
+Reset pin to the      +63.6     none    -40.6    hold padding on the core synchronizer's branch
+APB synchronizer                                 alone
+Synchronized reset    +13.2     21.8    108.3    synthesis at 937.5 ps
+fan-out
+====================  ========  ======  =======  ====================================================
+
+Synthesis at the grade's period gives the multiplier trees, the interpolation and the scheduler
+faster flavours and larger gates. The trial's cells are 11.0% SLVT and 20.0% LVT (run 56), against
+2.4% and 8.5% in release 1.2 (run 50). On the placed design the classes of plain logic already meet
+at 937.5 ps. The factor multipliers stand at -64.5 ps with 91 endpoints under 0 ps, and the
+drift-weight interpolation at -3.7 ps (run 55). The repairs after the tree and on the routed
+database take the multipliers to +46.6 ps and the interpolation to +49.5 ps (run 56). In the final
+layout the repair on the routed database runs again after the spare cells, with a setup margin of
+0 ps and a hold margin of 10 ps (floorplan document, section 7).
+
+The ready input ``m_axis_fwd_tready`` enters with its 530 ps budget counted from the registers'
+mean clock arrival. It drives the enables of the 242 clock gates of the output unit and its FIFO
+count, whose worst endpoint (+47.4 ps in run 56) counts among the other input ports. A gate's
+clock pin comes 118 to 121 ps before the registers' mean arrival at SS, in both layouts, so the
+gate's enable has that much less time than a register. The path from the port to the worst gate
+takes 278.2 ps in release 1.2 (run 51) and 143.0 ps in the trial (run 56). The trial's path has an
+SLVT input buffer and 5 cells in place of 7, and no hold buffer at the port. The class has little
+spread: 152 of the 242 enables lie within 20 ps of the worst. The placed design, timed with ideal
+clocks, does not show the gates' early clock and reads +107.2 ps here.
+
+The reset pin ``rst_n`` reaches the APB domain's reset synchronizer under the crossing bound of one
+core period, which ignores clock latency. Its input delay counts from the core clock's mean arrival,
+so a later tree takes slack from this path one for one. Release 1.2's layout would give +63.6 ps at
+937.5 ps, since the pin's budget shrinks to 375 ps. The trial gives +23.0 ps (run 56). Its mean
+clock arrival at SS is 29.7 ps later (442.9 ps against 413.2 ps). The hold repair put three
+buffers, 44.2 ps, on the pin's net ahead of the branch to both synchronizers, and the SLVT input
+buffer wins back 23.3 ps of them. Those buffers serve the hold of ``rst_n`` into the core's own
+synchronizer, +8.0 ps at FF, the trial's worst hold. In the final layout the hold padding goes on
+the branch to the core synchronizer alone, which returns the 44.2 ps to the crossing, so the path
+stands at about +67 ps. Left as it is, it stays under the recovery's 35 ps, and the repair at a
+10 ps hold margin would add to the shared buffers.
+
+The flow's own mode leaves ``scan_en`` free, so that the repairs see the hold of the shift paths. At
+937.5 ps the pin's 375 ps budget against the scan-enable pins of 15,931 flops and the test-enable
+pins of 1,325 clock gates missed by up to 81 ps in the flow, and the repairs, which take the worst
+endpoint first, worked on it before the functional paths. That path belongs to neither sign-off
+mode. The functional mode holds ``scan_en`` at 0, and the shift mode times it at 100 MHz, where it
+meets by 5,409 ps at SS (run 56). The grade's flow constraints therefore leave setup from
+``scan_en`` to the shift mode, with a written reason. Its hold stays timed in the flow.
+
+Hold on the scan inputs does not depend on the period. The chains are ordered again along the
+tree's leaves before the hold repair, as in release 1.2 (floorplan document, section 5), and the
+trial's scan links meet at +12.4 ps at FF (run 56).
+
+10.4 Vt mix
+~~~~~~~~~~~
+
+The trial already lies within the specification's Vt bars before any recovery. The table gives its
+mix beside release 1.2's.
+
+==========================  ========================  ========================  ==============
+Figure                      Release 1.2 (run 50)      Trial (run 56)            Bar
+==========================  ========================  ========================  ==============
+Cells                       63,947                    65,961                    100,000 at most
+SLVT                        2.4%                      11.0%                     25% at most
+LVT                         8.5%                      20.0%
+RVT                         89.1%                     69.0%                     35% at least
+==========================  ========================  ========================  ==============
+
+The Vt recovery on the routed database (floorplan document, section 7) takes LVT and SLVT cells back
+to the slowest flavour of the same footprint whose paths keep 35 ps of setup at SS and 10 ps of
+hold. It only lowers the faster share, so the final mix stays within the bars by at least the
+trial's 14 points of SLVT and 34 points of RVT, less the cells that the repairs add. The classes
+that lie near the margin in the trial (the ready fan-out, the multipliers, the interpolation and the
+other input ports, +40.0 to +49.5 ps) keep most of their faster cells. The classes with more than
+100 ps (other register to register, the accumulators, the SRAM inputs and the other clock gates)
+give theirs back where the slack allows. The flow's chain through the spare cells, the repair on the
+routed database and the Vt recovery gives SLVT 2.7% and RVT 86.0% of 64,607 cells, at +35.0 ps of
+setup and +10.4 ps of hold as the flow reads them (run 61).
+
+10.5 Power
+~~~~~~~~~~
+
+The grade's power is estimated from release 1.2's sign-off power at TT on the sustained workload
+(run 50). The macros' Liberty power and the standard cells' dynamic power scale with the clock by
+1.138. The macros' added power takes the grade's locked figures, and the standard cells' leakage
+takes the trial's Vt mix at release 1.2's leakage per cell of each flavour at TT (10.1 nW SLVT,
+1.52 nW LVT, 0.158 nW RVT). The table gives each part in mW.
+
+=============================================  ====================  =================
+Part                                           Release 1.2 (run 50)  lmm_stepper_1067
+=============================================  ====================  =================
+Macros, Liberty views at the workload          35.34                 40.21
+Macros, added power at full rate               12.40                 14.17
+Macros, leakage                                1.16                  1.16
+Clock, registers and logic, dynamic            13.02                 14.82
+Standard cells, leakage                        0.03                  0.10
+Total                                          61.95                 70.46
+=============================================  ====================  =================
+
+Release 1.2's split by group is 48.9 mW of macros, 5.6 mW of clock, 5.3 mW of registers and 2.2 mW
+of logic, with 1.2 mW of leakage among them. The grade's power is expected at 70.5 mW, within 70.4
+to 72.0 mW. The lower end takes the standard cells' leakage at run 61's recovered mix, 0.04 mW. The
+upper end allows 10% more dynamic power in the standard cells for the trial's 3.1% more cells and
+its larger, faster gates. The figure is an estimate, since the macros' power rests on their
+typical-only views. Sign-off's power check on the routed trial reads 70.09 mW: macros 55.49 mW,
+leakage 1.28 mW (run 65).
+
+10.6 Power grid and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop scales with the current, which rises with the power at the same supply. Release
+1.2's grid and feed points gave 2.44% on VDD and 2.67% on VSS at 61.95 mW (run 50). At the expected
+70.5 mW the same grid would give 2.78% and 3.04%, and at 72.0 mW 2.84% and 3.10%, so VSS misses the
+3% limit. On the routed trial the same grid reads 2.77% on VDD and 3.02% on VSS at 70.09 mW
+(run 65), and the VSS check fails. The map puts the drop over the five state macros of the
+south-east arm: a 128x64 macro is 8.36 um wide, one M5 strap of each rail crosses it and takes its
+whole current, about 10.4 mA on VSS at state macro 0, and passes it to M8 through via stacks of one
+column of two cuts. The grid is therefore sized again at the macros' stacks, the feed points stay
+at the package bumps, and the grid must give at most 2.8% on each rail at 72.0 mW.
+The table gives the resized grid.
+
+==========================================  ====================================
+Figure                                      lmm_stepper_1067
+==========================================  ====================================
+Straps changed (layer, width, pitch)        M5 0.120 to 0.216 um, 5.4 um pitch;
+                                            M8 0.8 to 1.6 um, 5.4 um pitch
+Via stacks M5 to M8                         two columns of two cuts a level,
+                                            in place of one column
+Static IR drop, VDD and VSS, routed trial   1.59% and 1.81% at 69.88 mW (run 67)
+Same netlist, release 1.2's grid            2.76% and 3.03% at 69.91 mW (run 66)
+==========================================  ====================================

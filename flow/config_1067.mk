@@ -18,3 +18,7 @@ export SDC_GRADE           = 1067
 # grade's netlist takes more area than release 1.0's at the faster clock,
 # so the hook's fit check stands at the grade's own starting utilization.
 export OUTLINE_UTILIZATION = 55.0
+
+# The grade's grid: wider M5 and M8 straps for the higher current over the
+# state macros (record "Speed grade lmm_stepper_1067", grid section).
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn_1067.tcl

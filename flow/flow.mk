@@ -65,7 +65,8 @@ flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
 # is made again, and so is the power grid step when PDN_TCL is newer than
 # its result, as it is in a fresh checkout over an earlier build folder.
 FLOW_HOOKS_2_1_floorplan        = flow/outline.tcl flow/floorplan.tcl
-FLOW_HOOKS_2_4_floorplan_pdn    = flow/pdn.tcl
+FLOW_PDN_HOOK                  ?= flow/pdn.tcl
+FLOW_HOOKS_2_4_floorplan_pdn    = $(FLOW_PDN_HOOK)
 FLOW_HOOKS_3_1_place_gp_skip_io = flow/scan_swap.tcl
 FLOW_HOOKS_3_3_place_gp         = flow/scan_stitch.tcl
 FLOW_HOOKS_4_1_cts              = flow/cts.tcl flow/repair.tcl flow/scan_reorder.tcl flow/parasitics.tcl
