@@ -104,19 +104,32 @@ signoff: metal-eco
 # of the grade. SIGNOFF_ARGS=--record writes the run's figures to
 # runs/signoff.csv under the grade's name.
 CONFIG_1067 := signoff/lmm_stepper_1067.toml
+# The layout check reads the routing layers from flow/config.mk, which the
+# grade's configuration includes and does not change.
 GRADE_1067_CHECKS = FLOW_SIGNOFF_RESULTS=$(GRADE_1067_FINAL) SDC_GRADE=1067 \
-	FLOW_CONFIG=$(GRADE_1067_CONFIG) FLOW_NETLIST=$(GRADE_1067_NETLIST) \
+	FLOW_NETLIST=$(GRADE_1067_NETLIST) \
 	REPORT_DIR=$(CURDIR)/build/reports/g1067 SPARE_DIR=$(CURDIR)/build/reports/g1067/spares \
 	CHECKS_DIR=build/checks_1067 CHECK_FINAL_NAME=final_1067 XCHECK_NETLIST=$(GRADE_1067_NETLIST) \
 	SIGNOFF_OUT=build/signoff/lmm_stepper_1067 POWER_SPLIT_LIMITS=signoff/lmm_stepper_1067.limits.toml \
 	POWER_SPLIT_OUT=build/reports/g1067/power_split.txt
 
+# An own check of the grade's layout: make grade-1067-TARGET runs TARGET
+# (check-final, layout-reports, power-split, xcheck, spare-report, ...)
+# with the grade's results, constraints and report folders.
+grade-1067-%:
+	$(MAKE) $(GRADE_1067_CHECKS) $*
+
+# The own checks after the grade's sign-off
+.PHONY: checks-1067
+checks-1067:
+	$(MAKE) grade-1067-power-split grade-1067-check-final grade-1067-layout-reports grade-1067-xcheck
+	$(MAKE) grade-1067-scan-flush SCAN_STAGE=6_final
+	$(MAKE) grade-1067-spare-report SPARE_DEF=$(GRADE_1067_FINAL)/6_final.def
+	$(MAKE) release-1.2-lef
+	$(MAKE) lef-compare-1067
+
 .PHONY: signoff-1067
 signoff-1067: release-1.2 vt-1067
 	$(MAKE) handoff-1067
 	$(SIGNOFF) run $(CONFIG_1067) -j 4 $(SIGNOFF_ARGS)
-	$(MAKE) $(GRADE_1067_CHECKS) power-split check-final layout-reports xcheck
-	$(MAKE) $(GRADE_1067_CHECKS) scan-flush SCAN_STAGE=6_final
-	$(MAKE) $(GRADE_1067_CHECKS) spare-report SPARE_DEF=$(GRADE_1067_FINAL)/6_final.def
-	$(MAKE) release-1.2-lef
-	$(MAKE) lef-compare-1067
+	$(MAKE) checks-1067

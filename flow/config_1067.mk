@@ -22,3 +22,13 @@ export OUTLINE_UTILIZATION = 55.0
 # The grade's grid: wider M5 and M8 straps for the higher current over the
 # state macros (record "Speed grade lmm_stepper_1067", grid section).
 export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn_1067.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# Release 1.1's spare-cell clusters enter before the tree, every spare flop
+# on the clk port's net, so that the tree balances them with the registers
+# and no clock gate precedes them; after the tree each spare flop's clock
+# is traced to the port.
+export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/cts_1067.tcl
+export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/repair_1067.tcl

@@ -69,7 +69,8 @@ FLOW_PDN_HOOK                  ?= flow/pdn.tcl
 FLOW_HOOKS_2_4_floorplan_pdn    = $(FLOW_PDN_HOOK)
 FLOW_HOOKS_3_1_place_gp_skip_io = flow/scan_swap.tcl
 FLOW_HOOKS_3_3_place_gp         = flow/scan_stitch.tcl
-FLOW_HOOKS_4_1_cts              = flow/cts.tcl flow/repair.tcl flow/scan_reorder.tcl flow/parasitics.tcl
+FLOW_CTS_HOOKS                 ?= flow/cts.tcl flow/repair.tcl flow/scan_reorder.tcl flow/parasitics.tcl
+FLOW_HOOKS_4_1_cts              = $(FLOW_CTS_HOOKS)
 FLOW_STEPS                      = 2_1_floorplan 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp 4_1_cts
 
 flow_inputs_sum = $$(cat $(FLOW_CONFIG) $(FLOW_HOOKS_$(1)) | sha256sum | cut -d' ' -f1)
@@ -302,10 +303,11 @@ reference: $(FLOW_NETLIST)
 FLOW_VIEW = FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit
 
 # A check passes only when the script ran to its end and counted no failure.
+# The report is check_STAGE.txt, or check_NAME.txt with a third argument.
 flow_check = LAYOUT_DEF=$(1) LAYOUT_STAGE=$(2) LAYOUT_BARRED_CELLS='$(FLOW_BARRED_CELLS)' \
-	$(FLOW_VIEW) scripts/check_layout.tcl > $(FLOW_WORK)/check_$(2).txt 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|Error|  chain|[0-9]+ failed)' $(FLOW_WORK)/check_$(2).txt; \
-	test $$status -eq 0 && grep -q '^0 failed' $(FLOW_WORK)/check_$(2).txt
+	$(FLOW_VIEW) scripts/check_layout.tcl > $(FLOW_WORK)/check_$(or $(3),$(2)).txt 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|Error|  chain|[0-9]+ failed)' $(FLOW_WORK)/check_$(or $(3),$(2)).txt; \
+	test $$status -eq 0 && grep -q '^0 failed' $(FLOW_WORK)/check_$(or $(3),$(2)).txt
 
 .PHONY: check-floorplan check-place check-final utilization layout-picture early-place
 check-floorplan: floorplan
@@ -317,7 +319,7 @@ check-place: place
 # The signed-off layout, read as the flow left it: this target runs no stage.
 CHECK_FINAL_NAME ?= final
 check-final:
-	$(call flow_check,$(FLOW_SIGNOFF_RESULTS)/6_final.def,$(CHECK_FINAL_NAME))
+	$(call flow_check,$(FLOW_SIGNOFF_RESULTS)/6_final.def,final,$(CHECK_FINAL_NAME))
 
 utilization: place
 	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def \

@@ -5,7 +5,7 @@
 # and laid out from scratch at a core period of 937.5 ps (SDC_GRADE = 1067)
 # on the 937.5 MHz part's outline. Its stages run as flow variants of their
 # own in the same work folder as the 937.5 MHz part's: g1067 to the routed
-# GDS, g1067_spare for the spare-cell clusters (flow/grade_spares.mk),
+# GDS, with the spare-cell clusters before the tree (flow/cts_1067.tcl),
 # g1067_eco for the repair on the routed database, g1067_vt for the Vt
 # recovery, whose final database is the grade's signed-off layout.
 
@@ -35,8 +35,11 @@ $(GRADE_1067_NETLIST): $(RTL_LIST) $(RTL_FILES) $(SYNTH_TCL) $(SDC_FILE)
 GRADE_1067_MAKE = $(MAKE) --no-print-directory SDC_GRADE=1067 \
 	FLOW_CONFIG=$(GRADE_1067_CONFIG) FLOW_NETLIST=$(GRADE_1067_NETLIST) \
 	FLOW_BASE_VARIANT=g1067 FLOW_ECO_VARIANT=g1067_eco FLOW_VT_VARIANT=g1067_vt \
-	FLOW_ECO_PREREQ=spares-1067 FLOW_ECO_START=$(GRADE_1067_SPARE_RESULTS) \
-	FLOW_PDN_HOOK=flow/pdn_1067.tcl
+	FLOW_PDN_HOOK=flow/pdn_1067.tcl FLOW_CTS_HOOKS='$(GRADE_1067_CTS_HOOKS)'
+
+# Hooks of the tree step, whose content restarts it
+GRADE_1067_CTS_HOOKS = flow/cts_1067.tcl flow/cts.tcl flow/spares_1067.tcl flow/spare_cells.tcl \
+	flow/repair_1067.tcl flow/clock_port_buffer.tcl flow/repair.tcl flow/spares_check_1067.tcl flow/scan_reorder.tcl flow/parasitics.tcl
 
 
 .PHONY: floorplan-1067 place-1067 cts-1067 route-1067 final-1067 eco-1067 vt-1067
@@ -88,7 +91,6 @@ $(RELEASE_1_2_LEF): $(RELEASE_1_2_START)/6_final.odb
 	cp $(RELEASE_1_2_SOURCE)/build/handoff/lmm_stepper.lef $@
 
 # ---------------------------------------------------------------------------
-# Spare cells and hand-off views of the grade
+# Hand-off views of the grade
 # ---------------------------------------------------------------------------
-include flow/grade_spares.mk
 include flow/grade_handoff.mk
