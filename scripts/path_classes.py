@@ -252,6 +252,21 @@ def print_table(check, corner, mode, runs, tables, within):
     print()
 
 
+def print_worst(check, corner, mode, run, slacks, count):
+    """The worst endpoints of one run, one row each, with class and startpoint."""
+    label, _folder, shift = run
+    rows = {}
+    for row in slacks.values():
+        if row["end"] not in rows or row["slack"] < rows[row["end"]]["slack"]:
+            rows[row["end"]] = row
+    ordered = sorted(rows.values(), key=lambda row: row["slack"])[:count]
+    print(f"{len(ordered)} worst {check} endpoints of run {label} at {corner}, mode {mode}: slack in ps")
+    for rank, row in enumerate(ordered, 1):
+        slack = row["slack"] + (shift if check == "setup" else 0.0)
+        print(f"  {rank:>3}  {slack:+8.1f}  {row['class']:<22} {row['start']} -> {row['end']}")
+    print()
+
+
 def parse_run(text):
     match = re.match(r"^([^=]+)=([^@]+)(@([-+]?\d+(\.\d+)?))?$", text)
     if not match:
@@ -268,6 +283,8 @@ def main():
     parser.add_argument("--checks", default="setup,hold")
     parser.add_argument("--setup-corner", default="SS")
     parser.add_argument("--hold-corner", default="FF")
+    parser.add_argument("--list", type=int, default=0,
+                        help="also list this many worst endpoints of the last run, with their class")
     args = parser.parse_args()
 
     try:
@@ -291,6 +308,8 @@ def main():
                 slacks = read_slacks(path, check)
                 tables.append(class_figures(slacks, shift if check == "setup" else 0.0, args.within))
             print_table(check, corner, args.mode, runs, tables, args.within)
+            if args.list > 0:
+                print_worst(check, corner, args.mode, runs[-1], slacks, args.list)
     except BadInput as error:
         print(f"path_classes.py: {error}", file=sys.stderr)
         return 2
