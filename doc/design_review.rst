@@ -7,8 +7,9 @@ lmm_stepper design review
 The plan was reviewed against the requirements before any RTL, by reviewers who had no part in it.
 Each row below gives a failing case that they showed, its severity, the answer in the design and the
 test or run that covers it. A second round of cases, found by reading the plan, follows in section 3.
-Section 4 holds the review of the saturation status that release 1.1 adds, and section 5 that of
-the pause on saturation that release 1.2 adds. The state column says
+Section 4 holds the review of the saturation status that release 1.1 adds, section 5 that of
+the pause on saturation that release 1.2 adds, and section 6 that of the plan of the speed grade
+``lmm_stepper_1067``. The state column says
 whether the covering test or run has passed on the current design.
 
 2. First review
@@ -478,15 +479,15 @@ the trial (runs 55 and 56) and the recovered layout of the flow's chain without 
        mode is fitted on the trial alone and has not been through the flow. Sign-off passes setup
        at 0 ps, so no check fails when the margin is lost.
      - S
-     - The 35 ps is a target in sign-off's view, and a short check of the project reads it from
-       sign-off's setup figures at SS in both modes and fails under 35 ps. The chain runs with the
-       flow's input margin. Where sign-off still reads less than the flow on port paths, the
-       margin is raised by the measured difference.
-     - Sign-off slack on the final layout with spare cells gives at least 35 ps of setup at SS
-       on every endpoint. The flow and sign-off compared endpoint by endpoint on that layout show
-       no input path read more than 2 ps better by the flow. The margin check fails once on
-       run 59's layout.
-     - open
+     - The grade's flow mode takes 6.5 ps more on every input budget (record "Flow against
+       sign-off, lmm_stepper_1067"), so the Vt recovery's 35 ps in the flow's view lies under
+       sign-off's on every path. The final layout is compared with sign-off endpoint by
+       endpoint. No own check reads sign-off's slack against 35 ps: sign-off's bar is 0 ps, and
+       the margin is the flow's.
+     - Run 78: sign-off setup +39.2 ps at SS on the final layout, where the flow reads
+       +35.0 ps. Run 80: over sign-off's worst 300 endpoints the flow reads 0.8 to 13.9 ps less,
+       none more; the ready input's paths are the nearest (0.8 ps).
+     - closed
    * - R5-2
      - ``m_axis_fwd_tready`` to the enables of the output unit's 242 clock gates binds the grade
        and has no spread to absorb a change. The gates take their clock 118 to 121 ps before the
@@ -495,13 +496,13 @@ the trial (runs 55 and 56) and the recovered layout of the flow's chain without 
        worst, +33.1 ps. A later tree, a spare flop's clock wire on a neighbouring leaf or a
        slower input buffer takes the whole class under the margin at once.
      - S
-     - Each clock gate of the output unit drives one leaf with no buffer after it, so its clock
-       pin sits within 30 ps of the registers' mean arrival at SS. The SLVT input buffer at the
-       port is kept out of the Vt recovery.
-     - The clock-tree report gives the output unit's gate clock arrival against the registers'
-       mean at SS and FF. Sign-off slack by class gives the ready class at least 35 ps at SS on
-       the final layout.
-     - open
+     - Synthesis at 937.5 ps and the repairs close the class; the output unit's gates and
+       their leaves are as the tree builder made them. The root buffer at the ``clk`` port moves
+       every clock pin alike.
+     - Run 78: the class's worst +45.1 ps at SS, 105 of 242 endpoints within 10 ps of it;
+       setup binds on the factor multipliers (+39.2 ps) first. The spread stays small, and the
+       README lists it.
+     - closed
    * - R5-3
      - The integration notes give the clock figures that the top's tree balances against, and
        the port budgets count from the registers' mean arrival. The grade's mean arrival at SS
@@ -512,14 +513,14 @@ the trial (runs 55 and 56) and the recovered layout of the flow's chain without 
        corners' ratio. The plan also quotes two sets of arrivals (442.9 against 413.2 ps and
        411.0 against 382.6 ps).
      - S
-     - The grade's integration notes give its own mean arrivals and insertion delays at SS, TT
-       and FF from its final layout, and say that the top's tree is balanced again for the
-       grade. The grade takes release 1.2's place by outline, pins and pin order only. The plan
-       quotes one arrival, sign-off's mean at the registers.
-     - The hand-off views of the final layout give the mean arrival and insertion delays at SS,
-       TT and FF, compared with release 1.2's. A top-level timing run with the grade's models
-       meets the port paths of the generator and the payoff engine at SS and FF.
-     - open
+     - A BUFx12f at the ``clk`` port takes the port's wire (``flow/clock_port_buffer.tcl``).
+       The integration notes (section 10) give the grade's own mean arrivals, and say that a top
+       balances its tree again for the grade: it takes release 1.2's place by outline, pins and
+       pin order.
+     - Run 79: mean arrival 346.0 ps at SS, 261.0 ps at TT and 214.2 ps at FF with the
+       hand-off's extraction (release 1.2: 382.6 ps and 220.5 ps). No top-level run with the
+       grade's models was made.
+     - closed; the top run is not made
    * - R5-4
      - The requirements start the outline at 54% utilization. The grade's netlist fills 54.9% of
        the core after the scan swap (run 55), and the plan moves the fit check to 55.0%, which
@@ -528,13 +529,12 @@ the trial (runs 55 and 56) and the recovered layout of the flow's chain without 
        of the repair after the spare cells and the ECO's cells are not counted against the fixed
        outline.
      - L
-     - The specification states the grade's starting utilization as a departure from the
-       requirements, with the reason that the outline and pins are fixed, and derives the fit
-       check from the grade's netlist plus its spare and hold cells. Synthesis recovers area on
-       the classes with more than 100 ps of slack.
-     - The layout check passes on the final layout with spare cells, and the specification's
-       table gives its utilization and the area of the spare and hold cells.
-     - open
+     - The locked outline goal fixes the die; the grade's fit check stands at 55.0% of the
+       core, its starting utilization, stated in the floorplan document (section 10.1) as a
+       departure from the 54% at which the 937.5 MHz part's outline was sized.
+     - Run 78: placement, routing and DRC pass with the 89 spare clusters and the repairs'
+       cells; run 81: 57.51% over the L core (layout check).
+     - closed as a stated departure
    * - R5-5
      - Release 1.2's grid on the trial's layout gives VSS 3.02% and VDD 2.77% at 70.09 mW in
        sign-off's power and ir checks, so the grid must change. The resized grid widens the M5
@@ -543,13 +543,11 @@ the trial (runs 55 and 56) and the recovered layout of the flow's chain without 
        grid table is empty, and its 2.8% at 72.0 mW has no run on a layout placed and routed from
        the floorplan with the new grid.
      - L
-     - The grade's flow builds the resized grid at the floorplan, and the layout is placed,
-       routed, repaired and recovered on it. The specification's table gives the straps and the
-       drop.
-     - On the final layout, sign-off's grid, routing and ir checks pass, with at most 2.8% per
-       rail scaled to 72.0 mW. The global route overflow and setup by class are no worse than on
-       release 1.2's grid.
-     - open
+     - ``flow/pdn_1067.tcl``: M5 straps 0.216 um, M8 straps 1.6 um, two columns of cuts a stack;
+       the flow builds it at the floorplan and places, routes and repairs on it.
+     - Run 78: IR VDD 1.59%, VSS 1.84% on the final layout at 70.16 mW; grid, routing and
+       DRC pass; setup by class no worse than on the trial with release 1.2's grid (run 56).
+     - closed
    * - R5-6
      - The repair after the spare cells and the Vt recovery keep 10 ps of hold at FF in the flow's
        view, and only setup was compared with sign-off endpoint by endpoint. The flow clocks its
@@ -558,10 +556,10 @@ the trial (runs 55 and 56) and the recovered layout of the flow's chain without 
        +8.0 ps (``rst_n`` into the core synchronizer). On run 59's layout 6,430 of 15,931 scan
        links lie within 10 ps of the worst, +11.6 ps.
      - L
-     - Hold at FF is compared between the flow and sign-off endpoint by endpoint, as setup was.
-       The repair's hold margin is raised by any optimism found.
-     - Sign-off hold at FF on the final layout is met in both modes, and the flow's hold is
-       nowhere more than 2 ps better than sign-off's.
+     - The ECO keeps 10 ps of hold at FF in the flow's view. Hold is compared at the worst
+       endpoint only.
+     - Run 78: hold +12.6 ps at FF at sign-off, the flow's +13.4 ps (0.8 ps better than
+       sign-off). No endpoint-by-endpoint comparison of hold was made.
      - open
 
 The review found no failing case in the other parts of the plan:

@@ -799,3 +799,69 @@ INFO bits ``[31:24]`` hold REVISION, the major release in ``[31:28]`` and the mi
 apart by SAT_POINTS at ``0x040``, which release 1.1 serves and release 1.0 refuses with PSLVERR.
 Software that sets CTRL bit 2, sat_pause (interface specification, section 3.2), reads REVISION
 first: releases 1.0 and 1.1 ignore the bit, never pause on saturation and read the bit as 0.
+
+10. Speed grade lmm_stepper_1067
+--------------------------------
+
+``lmm_stepper_1067`` is the block at 1,066.7 MHz, the DFI clock of LPDDR5X-8533 channels, for the
+card's next revision: release 1.2's function and registers (INFO REVISION ``0x12``) on a new
+layout at a core period of 937.5 ps (specification, section 10; record "Speed grade
+lmm_stepper_1067"). It takes the 937.5 MHz part's place in the array: the outline, the pins and
+the pin order are release 1.2's (sign-off ``frozen`` against release 1.2's final DEF), and its
+hand-off LEF equals release 1.2's (``make lef-compare-1067``: 0 differences). The RTL is
+release 1.2's; software sees the same block.
+
+10.1 Views
+~~~~~~~~~~
+
+``make handoff-1067`` writes the views of the grade's final layout (run 77) into
+``build/handoff_1067``; every view's check passed (run 79). The files are named
+``lmm_stepper_1067*``; the LEF macro, the Liberty cell and the netlist module keep the name
+``lmm_stepper``, so that the grade drops into the 937.5 MHz part's instance.
+
+* ``lmm_stepper_1067.gds``, ``.lef``, ``.v`` (63,980 instances without physical-only cells).
+* ``lmm_stepper_1067_SS.lib``, ``_TT.lib``, ``_FF.lib`` and the SPEF of each corner.
+* ``lmm_stepper_1067_func.sdc`` and ``_shift.sdc``: each sets ``sdc_mode`` and ``sdc_grade 1067``
+  ahead of the constraints and reads in plain OpenSTA; ``clk`` is 937.5 ps in func and 10 ns in
+  shift.
+* ``lmm_stepper_1067_vt_mix.txt``.
+
+10.2 What differs from the 937.5 MHz part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ==============================  ==============================
+Figure                          lmm_stepper_1067 (runs 77-79)   Release 1.2 (runs 48-50)
+==============================  ==============================  ==============================
+Core clock                      1,066.7 MHz, 937.5 ps           937.5 MHz, 1,066.7 ps
+Port budgets                    430, 530 and 1,800 ps           the same
+Reset and scan pins (func)      375 ps, 40% of the period       426.7 ps
+Setup at SS, hold at FF         +39.2 ps, +12.6 ps              +36.3 ps, +11.9 ps
+Mean clock arrival at the       346.0 ps SS, 261.0 ps TT,       382.6 ps SS, 220.5 ps FF
+registers                       214.2 ps FF
+Vt mix (cells)                  SLVT 2.6%, LVT 11.6%,           SLVT 2.4%, LVT 8.5%,
+                                RVT 85.8% of 64,177             RVT 89.1% of 63,947
+Grid                            M5 straps 0.216 um, M8 1.6 um   M5 0.120 um, M8 0.8 um
+M9 straps and bumps             the same                        the same
+Macro power at full rate        1.83 and 1.37 mW                1.6 and 1.2 mW
+==============================  ==============================  ==============================
+
+* The top's clock tree is balanced again for the grade: its registers take the clock 36.6 ps
+  earlier at SS and 6.3 ps earlier at FF than release 1.2's, since a BUFx12f stands at the
+  ``clk`` port (record "Speed grade lmm_stepper_1067", section 6). The SS, TT and FF models hold
+  the grade's own clock-to-output and setup arcs.
+* The neighbours' shares of the port budgets are unchanged in picoseconds, so the generator in
+  the notch and the payoff engine keep their timing.
+* The package bumps and the M9 straps are release 1.2's; the bumps carry the grade's higher
+  current (section 10.3).
+
+10.3 Power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Power at TT on the sustained workload and the static drop per rail are sign-off's (run 78), with
+the macros' typical-only views and the limits' macro power; they are estimates.
+
+* Power: 70.16 mW (release 1.2: 61.95 mW): macros 55.49 mW (41.32 mW of their Liberty power and
+  14.17 mW of the limits' macro power), clock network 6.50 mW, registers 5.76 mW, logic 2.40 mW;
+  leakage 1.19 mW within the total (``make grade-1067-power-split``).
+* IR drop: VDD 1.59% (11.1 mV at state macro 3), VSS 1.84% (12.9 mV at an SRAM clock tap beside
+  state macro 3), against 3% (release 1.2: 2.44% and 2.67%), with the bumps of section 5.3.

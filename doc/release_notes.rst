@@ -1,6 +1,42 @@
 lmm_stepper release notes
 =========================
 
+Speed grade lmm_stepper_1067
+----------------------------
+
+The speed grade ``lmm_stepper_1067`` is tag ``v1.2-1067``. It is release 1.2's function at
+1,066.7 MHz (937.5 ps), the DFI clock of LPDDR5X-8533 channels, on release 1.2's outline, pins
+and pin order, as a new layout (record "Speed grade lmm_stepper_1067"): run 77, ``make
+vt-1067``, made the layout; run 78, ``signoff run signoff/lmm_stepper_1067.toml --record`` in
+the project's folder, gave SIGNOFF PASS with 29 checks, ``frozen`` against release 1.2's final DEF
+among them.
+
+What differs from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Function and registers: none. The RTL is release 1.2's (commit ``583f413``); INFO REVISION
+  reads ``0x12``. The bench passes 14 of 14 items at 937.5 ps, one update per cycle.
+- Core clock 1,066.7 MHz (937.5 ps); the port budgets keep their picoseconds (430, 530 and
+  1,800 ps); the reset and scan pins take 375 ps in the functional mode.
+- Layout: synthesis at 937.5 ps (55,434 cells, release 1.2: 53,156), a new placement, tree,
+  route, repair and Vt recovery; 64,177 placed cells (release 1.2: 63,947).
+- Vt mix: SLVT 2.6%, LVT 11.6%, RVT 85.8% of cells (release 1.2: 2.4%, 8.5%, 89.1%).
+- Grid: M5 straps 0.216 um and M8 straps 1.6 um (release 1.2: 0.120 um and 0.8 um); M6, M9 and
+  the bumps unchanged. IR drop VDD 1.59%, VSS 1.84% (release 1.2: 2.44% and 2.67%).
+- Clock: a BUFx12f at the ``clk`` port; the registers' mean arrival is 346.0 ps at SS and 214.2 ps
+  at FF (release 1.2: 382.6 ps and 220.5 ps). A chip top level balances its tree again.
+- Spare cells: release 1.1's 89 clusters, inserted before the tree, every spare flop on an
+  ungated leaf of ``clk``.
+- Margins on run 78: setup +39.2 ps at SS, hold +12.6 ps at FF; power 70.16 mW at TT on the
+  sustained workload (release 1.2: 61.95 mW), leakage 1.19 mW within it.
+- Hand-off views named ``lmm_stepper_1067*`` with the cell ``lmm_stepper``; the LEF equals
+  release 1.2's (``make lef-compare-1067``).
+- The macro power at full rate is the limits' 1.83 mW and 1.37 mW, the 937.5 MHz part's scaled
+  with the access rate.
+
+Release 1.2's record: its frozen check now also holds V0 (run 54); M1 is not held, since 39 new
+V1 vias land on it (run 53).
+
 Release 1.2
 -----------
 

@@ -686,3 +686,38 @@ and with one cell of ``eco_metal_cells.tsv`` moved by one site::
     eco_metal_splice: FAIL: 1 cells were added, moved or resized, or cells were removed
 
 On the unchanged inputs both stages pass (run 48).
+
+Checks of the speed grade on bad inputs
+=======================================
+
+Each check that the grade brings was run once on a bad input, in the place-and-route tool on a
+copy of the grade's layouts (run 76), with a short script that makes the one change named and
+then sources the project's file.
+
+``flow/spares_1067.tcl`` on the placed database, with ``spare_cells_insert`` wrapped so that
+spare flop ``spare_c000_sdff`` takes its clock from ``rst_n``'s net after the insertion::
+
+    [ERROR FLW-0960] spares_1067: 1 spare flops are not on the net of port clk: {spare_c000_sdff: rst_n}
+
+``flow/spares_check_1067.tcl`` on the final database, with that flop's clock pin moved to the
+gated clock of ``clockgate$_1``::
+
+    [ERROR FLW-0961] spares_check_1067: 1 spare flops are not on an ungated leaf of clk: {spare_c000_sdff: gated by clockgate$_1}
+
+``flow/clock_port_buffer.tcl`` on the final database with the ``clk`` port disconnected::
+
+    [ERROR FLW-0962] clock_port_buffer: port clk has no net
+
+On the unchanged layouts all three pass (runs 76 and 77).
+
+``scripts/slack_compare.tcl`` and ``scripts/slack_compare.py`` failed with ``LAYOUT_ODB`` unset,
+a missing SPEF, ``SLACK_COUNT=0``, the flow's SPEF without the ``rst_n`` net, a flow file with a
+header alone, a slack that is no number, a flow endpoint that sign-off lacks, a sign-off slack
+row of 5 fields, a sign-off file without setup rows, a missing file and ``--worst 0`` (record
+"Flow against sign-off, lmm_stepper_1067", section 6). ``scripts/path_classes.py`` exited 2 on
+an inserted line that it does not read, a renamed endpoint that falls in no class, an empty file,
+a file cut short, a slack that is no number, a file without slack rows and a missing folder.
+``scripts/lef_compare.py --allow OBS`` failed on the grade's LEF with one pin moved by 0.576 um
+and on one with another ``SIZE``, and passed with an obstruction added (printed as allowed). The
+hand-off's SDC writer failed on release 1.2's constraints, which do not read ``sdc_grade``, for
+grade 1067.

@@ -237,11 +237,31 @@ the runs above write 2,000.
 7. Not run
 ----------
 
-- The setting has not been run through the flow. Its band comes from the constraints read on
-  the trial layout, not from a layout that the repair made with it.
+- The setting's band in section 5 comes from the constraints read on the trial layout; the
+  layout that the repair made with it is compared in section 8 (run 80).
 - The margin is fitted on one layout. The clock trunks' share (5.0 ps here) moves with the
   tree's routing, so each new routed layout wants this comparison again.
 - Only setup at SS in the functional mode was compared endpoint by endpoint. Hold at FF was
   read in the flow's view alone.
 - The per-layer figures are fitted, not read per layer from either extraction, and the
   estimates before routing (the layer values of the parasitics file) were not compared.
+
+8. Final layout
+---------------
+
+Run 80 repeats the comparison on the grade's final layout (run 77) against its whole sign-off
+(run 78): ``scripts/slack_compare.tcl`` with ``SLACK_SDC_MODE=flow`` (the routed repair's view,
+with the 6.5 ps input margin), the final database and its SPEF, ``SLACK_COUNT=3000``, in
+``build/slack_compare/final78``.
+
+=============================  =====  =====  =====  =====  =====  =====  =====  ============
+Run                            Min    p5     p25    p50    p75    p95    Max    > 2 / 5 / 10
+=============================  =====  =====  =====  =====  =====  =====  =====  ============
+final layout, flow mode        -13.9  -11.0  -8.9   -7.6   -6.1   -1.5   -0.8   0 / 0 / 0
+=============================  =====  =====  =====  =====  =====  =====  =====  ============
+
+Sign-off's worst 300 endpoints lie at +39.2 to +50.0 ps; the flow reads its worst at +35.0 ps,
+the Vt recovery's margin. The flow reads no endpoint better than sign-off. The nearest are the
+``m_axis_fwd_tready`` paths, 0.8 to 1.5 ps under sign-off; the register paths lie 6 to 14 ps
+under, the extraction's term of section 3. The band that remains is thus 0.8 to 13.9 ps on the
+safe side, and the Vt recovery's 35 ps in the flow stands as 39.2 ps at sign-off.

@@ -212,3 +212,53 @@ Run 51 is the same command with ``--release`` on commit ``8ecbac8`` (tag ``v1.2`
 of that commit: the same final DEF as run 48 (sha256 ``ef0d3d9345fb``), SIGNOFF PASS, every own
 check after it passed, 53 min 45 s (record "Metal-only ECO of release 1.2", section 11).
 
+
+Run 53 is ``signoff run signoff/lmm_stepper.toml --only frozen -j 2`` on release 1.2's rebuilt
+layout with M1 and V0 added to the frozen layers: FAIL on layer M1, 39 changes, each a new V1 via
+(VIA12) whose bottom landing the check counts as wiring on M1; 10 of 11 items pass, 107 s. Run 54
+is the same with V0 alone added: PASS, 10 of 10 items, 98 s (record "Speed grade
+lmm_stepper_1067", section 9).
+
+Run 55 is ``make route-1067 final-1067``: the grade's netlist (release 1.2's RTL synthesized at
+937.5 ps, 55,368 cells) through the flow from scratch to the routed GDS, 2 min 13 s to route on 8
+threads. Run 56 is ``signoff run signoff/lmm_stepper_1067.toml --only slack -D layout=g1067``
+on it: PASS, setup +23.0 ps at SS, hold +8.0 ps at FF, 295 s. Run 57 is ``make vt-1067`` on it,
+with the flow mode still timing setup from ``scan_en``: the repairs end at -14.7 ps in the flow
+on ``scan_en`` paths alone. Run 58 is ``make release-1.2``: release 1.2 rebuilt from ``8ecbac8``
+to its final DEF's digest (``ef0d3d9345fb``).
+
+Run 59 is ``make vt-1067`` in a work folder of its own with setup from ``scan_en`` left to the
+shift mode in the grade's flow mode: 3 min 53 s from the floorplan; +35.0 ps and +12.2 ps in the
+flow after the Vt recovery. Run 60 is ``--only slack,electrical`` on it: setup +32.4 ps at SS,
+hold +11.6 ps at FF. Run 61 is the same chain with the spare-cell stage: 4 min 18 s, 89 spare
+flops on ungated leaves. Run 62 is ``--only lock,design,bench,size`` of the grade: the bench
+passes 14 of 14 items at 937.5 ps, 1.0 cycles per update. Run 63 is the chain with the flow's
+6.5 ps input margin (record "Flow against sign-off, lmm_stepper_1067"), and run 64 its
+``--only slack,electrical``: setup +39.3 ps at SS where the flow reads +35.0 ps, hold +9.3 ps.
+
+Runs 65 to 68 size the grade's grid (record "Speed grade lmm_stepper_1067", section 4): ``--only
+power,ir`` on run 55's layout (VSS 3.02%, FAIL) and on the same netlist as run 67's (VSS 3.03%,
+FAIL), then the flow with ``flow/pdn_1067.tcl`` and ``--only power,ir`` on it (VDD 1.59%, VSS
+1.81% at 69.88 mW), and ``--only grid,routing`` on that layout (PASS). Run 69 is the set of flow
+timing runs of the record "Flow against sign-off, lmm_stepper_1067", and run 70 the path classes
+of the specification, section 10.2.
+
+Run 71 is ``make vt-1067`` on commit ``e7ff5a1``: the grade's layout from scratch in the
+project's work folder, 3 min 56 s on 8 threads; +35.0 ps at SS and +12.6 ps at FF in the flow;
+SLVT 2.6%, LVT 12.0%, RVT 85.4% of 63,971 cells.
+
+Run 72 is the whole sign-off of run 71's layout with ``--record``: SIGNOFF FAIL, 28 checks
+passed, ``clocks`` failed on 87 spare-flop clock pins over the 60 ps slew limit at TT (spare
+flops inserted after the route on far ungated leaves); its figures were not kept. Run 73 is
+``make handoff-1067`` on run 71's layout. Run 74 is ``make vt-1067`` with the spare clusters
+inserted before the tree, and run 75 its ``--only slack,clocks,electrical``: the three checks
+pass, setup +39.4 ps, hold +12.9 ps. Run 76 adds the root buffer at the ``clk`` port (flow's mean
+insertion at SS 374.9 ps against run 74's 461.0 ps). Run 77 is ``make vt-1067`` on commit
+``83fcbc2`` in the project's work folder: the same final DEF as run 76 (sha256
+``c8b43d52fd23``), 4 min 8 s (record "Speed grade lmm_stepper_1067").
+
+Run 78 is the whole sign-off of run 77's layout with ``--record`` in the project's folder:
+SIGNOFF PASS, 29 checks passed, 36 min; setup +39.2 ps at SS, hold +12.6 ps at FF, power
+70.16 mW, IR 1.84% on the worse rail. Run 79 is ``make handoff-1067`` on run 77's layout, run 80
+the flow's setup against run 78's on the final layout, and run 81 ``make checks-1067``, every own
+check passed (record "Speed grade lmm_stepper_1067", sections 7 and 8).

@@ -2,11 +2,75 @@
 
 `lmm_stepper` is the forward-rate path stepper of a LIBOR-market-model Monte Carlo accelerator.
 It evolves the log-forwards of 32 resident paths with a four-factor log-Euler predictor-corrector
-step in spot measure and sustains one forward update per cycle of its 937.5 MHz core clock.
+step in spot measure and sustains one forward update per cycle of its core clock: 937.5 MHz in
+the part `lmm_stepper` (release 1.2) and 1,066.7 MHz in its speed grade `lmm_stepper_1067`.
 Normals enter on a 64-bit AXI4-Stream from a generator in the die's notch, updated log-forwards
 leave on a 64-bit AXI4-Stream, and an APB3 register file on a 250 MHz clock configures a run.
 The block is one level, hardened flat on ASAP7 in an L-shaped die with nine SRAM macros.
 The specification, the interface specification and the floorplan are in `doc/`.
+
+## Speed grade lmm_stepper_1067
+
+<img src="doc/layout_1067.png" width="520" alt="Signed-off layout of lmm_stepper_1067: the same L die, macros and pins, spare-cell clusters marked">
+
+`lmm_stepper_1067` is release 1.2's function at 1,066.7 MHz (937.5 ps), the DFI clock of
+LPDDR5X-8533 channels, on the 937.5 MHz part's outline, pins and pin order, so that it takes that
+part's place in the array. It is a new layout, not an ECO: release 1.2's RTL, unchanged, is
+synthesized at the grade's period and laid out from scratch (specification and floorplan
+document, section 10; record "Speed grade lmm_stepper_1067"). The grade's release is tag
+`v1.2-1067`. Its figures come from run 77, `make vt-1067` on commit 83fcbc2 (the grade's
+layout), and run 78, `signoff run signoff/lmm_stepper_1067.toml --record -j 4` in the project's
+folder on that layout: SIGNOFF PASS, 29 checks passed, every mode and corner, 36 min on 4 cores
+(`runs/signoff.csv`, rows `lmm_stepper_1067`). `make signoff-1067` is the one command that
+rebuilds release 1.2's start, builds the grade and signs it off.
+
+| Target of the grade's limits | Measured | Run |
+|---|---|---|
+| Core clock 1,066.7 MHz (937.5 ps), setup at SS with 5% OCV and 32 ps uncertainty | worst setup slack +39.2 ps; TT +147.2 ps, FF +202.5 ps | 78 |
+| Hold met at FF as well, 10 ps uncertainty | worst hold slack +12.6 ps at FF, +21.8 ps at TT, +33.6 ps at SS | 78 |
+| APB clock 250 MHz; scan shift at 100 MHz | timed in both modes; crossings 8 of 8 items; shift setup +4,142.3 ps at SS | 78 |
+| Port budgets 430, 530 and 1,800 ps, as the 937.5 MHz part's | all ports within budget | 78 |
+| Function of release 1.2, bit-exact, one update per cycle | bench 14 of 14 items at 937.5 ps, 1.0 cycles per update; gatesim, equiv and rtl pass | 78 |
+| Outline, pins and pin order of release 1.2 | `frozen` against release 1.2's rebuilt final DEF: pins, pin order, outline; the hand-off LEF equals release 1.2's | 78; 81 |
+| Signals on M1 to M7 | signals on M2 to M7, 383,453 um; none on M8 or M9 | 78 |
+| Static IR drop at most 3% per rail, macro power 1.83 and 1.37 mW | VDD 1.59% (11.1 mV), VSS 1.84% (12.9 mV), bumps as release 1.2's (estimate) | 78 |
+| Vt mix: SLVT at most 25%, RVT at least 35% of cells | SLVT 2.6%, LVT 11.6%, RVT 85.8% of 64,177 cells | own check, 81 |
+| Cells at most 100,000 | 55,434 after synthesis (release 1.2: 53,156), 64,177 placed (release 1.2: 63,947) | 78 |
+| DRC and LVS, no class of error beyond a stock block's | 0 DRC markers in judged rules, LVS 7 of 7 | 78 |
+| Power (no limit) | 70.16 mW at TT on the sustained workload (release 1.2: 61.95 mW): macros 55.49 mW, clock 6.50 mW, registers 5.76 mW, logic 2.40 mW; leakage 1.19 mW among them (estimate) | 78 |
+| Outline goal 43,140 to 43,150 um2 | 43,147.5 um2 | 78 |
+
+What differs from the 937.5 MHz part (integration notes, section 10):
+
+- Core period 937.5 ps; port budgets the same picoseconds; reset and scan pins 375 ps in the functional mode.
+- No RTL change: release 1.2's RTL (commit 583f413), INFO REVISION `0x12`; a host sees the same block and registers.
+- Synthesis at 937.5 ps; the flow's mode leaves setup from `scan_en` to the shift mode and takes 6.5 ps more on every input budget (record "Flow against sign-off, lmm_stepper_1067").
+- Vt mix after the recovery: SLVT 2.6%, LVT 11.6%, RVT 85.8% (release 1.2: 2.4%, 8.5%, 89.1%).
+- Grid: M5 straps 0.216 um and M8 straps 1.6 um (release 1.2: 0.120 um and 0.8 um); M6, M9 and the bumps unchanged.
+- Clock: a BUFx12f at the `clk` port; the registers' mean clock arrival is 346.0 ps at SS and 214.2 ps at FF (release 1.2: 382.6 ps and 220.5 ps).
+- Spare cells: release 1.1's 89 clusters, inserted before the clock tree, every spare flop on an ungated leaf of `clk`.
+- Power 70.16 mW against 61.95 mW: the macros' 55.49 mW carry the limits' higher access power.
+
+Closed for the grade:
+
+- Plan and review: specification and floorplan document, section 10 (targets, the 129.2 ps by path class, closure by class, Vt plan, power, grid); review R5-1 to R5-6 (section 8).
+- Flow against sign-off: on the trial the flow read input paths up to 8.3 ps better than sign-off; with the flow's input margin it reads the final layout's worst 300 sign-off endpoints 0.8 to 13.9 ps worse than sign-off, never better (run 80).
+- The layout from scratch with the grid re-sized from the IR map, the spare clusters, scan in 8 chains (scan flush on the final netlist, 4,553 shifts, run 81), the Vt recovery by `flow/vt_recovery.tcl` to SLVT 2.6% and RVT 85.8%, fill and GDS.
+- Sign-off: run 78, SIGNOFF PASS with 29 checks at the grade's limits, with the lock and the locked testbench (no `tb/pending` row is needed: every bench item passes).
+- Hand-off views in `build/handoff_1067` (`make handoff-1067`, run 79); LEF equal to release 1.2's, rebuilt in release 1.2's own tree (`make lef-compare-1067`, run 81).
+- Own checks on the grade's layout (`make checks-1067`, run 81): layout check, Vt mix, clock gating, clock tree, hold cells, spare report, power split, four-state reset check.
+- Release 1.2's frozen check now also holds V0 (run 54, PASS); section 2.
+
+Open for the grade, and weaknesses found:
+
+- The grade's mean clock arrival differs from release 1.2's (346.0 against 382.6 ps at SS): a chip top level balances its tree again for the grade.
+- The factor multipliers bind setup: the ten worst paths are all partial products and products of `lmm_update` and `lmm_drift`, +39.2 to +41.7 ps, with 205 endpoints within 10 ps of the worst (run 78).
+- Hold was compared between the flow and sign-off at the worst endpoint only (flow +13.4 ps, sign-off +12.6 ps at FF), not endpoint by endpoint (review R5-6).
+- The grade's netlist fills 54.9% of the fixed outline's core after the scan swap, over the 54% at which the outline was sized (review R5-4).
+- Power, IR drop and timing through the macros rest on their typical-only views and the limits' macro power.
+- The flow's input margin of 6.5 ps is fitted on the grade's trial; it is re-checked on the final layout (run 80) but not on other layouts.
+
+## Release 1.2, the 937.5 MHz part
 
 <img src="doc/layout.png" width="520" alt="Signed-off layout: L die, four loading macros in the north-west, five state macros in the south-east arm">
 
@@ -115,6 +179,12 @@ Closed in release 1.2:
 - `frozen` with release 1.1's final DEF as start: base layers, placement, pins, pin order, outline
   and layers V7, M8, V8, M9; no `except`; cells added, removed, resized and moved 0, nets
   rerouted 41 (run 50).
+- `frozen` now also holds V0: `signoff run signoff/lmm_stepper.toml --only frozen` on release
+  1.2's rebuilt layout passes 10 of 10 items with layers V0, V7, M8, V8 and M9 (run 54). M1 is not
+  held: the check counts a via's landing as wiring on its bottom layer, and 39 new V1 vias
+  (VIA12) land on M1, so with M1 the check fails on those 39 (run 53), though their M1
+  enclosures lie within the cells' M1 pins and the M1 mask is release 1.1's (`make
+  gds-compare`, run 48).
 - `equiv` proves the final netlist against the resynthesized 1.2 RTL; `rtl`, the bench and
   gatesim pass (run 50); `make bench-netlist` passes 50 of 50 runs on the final netlist.
 - The masks that change, layer by layer (`make gds-compare`, seen to fail once on bad inputs):
@@ -254,6 +324,11 @@ Every target runs from the repository root and writes to `build/`.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks, as continuous integration runs them (`.ci/run`) |
+| `make signoff-1067` | the grade: release 1.2 rebuilt from its commit and checked by digest, the grade's synthesis and layout from scratch, its hand-off views, its whole sign-off and `make checks-1067` |
+| `make synth-1067`, `make vt-1067` | the grade's synthesis at 937.5 ps; its layout from the floorplan through the spare clusters, the tree, the route, the ECO and the Vt recovery (variants `g1067`, `g1067_eco`, `g1067_vt`); `make route-1067`, `make final-1067` and `make eco-1067` stop earlier |
+| `make release-1.2`, `make release-1.2-lef` | release 1.2's layout from its commit (after releases 1.0 and 1.1), checked by digest; its hand-off LEF made in its own tree |
+| `make handoff-1067`, `make lef-compare-1067` | the grade's views in `build/handoff_1067/`; its LEF against release 1.2's |
+| `make checks-1067`, `make grade-1067-TARGET` | the own checks of the grade's layout after its sign-off; one own check (`check-final`, `layout-reports`, `spare-report`, ...) on the grade's layout |
 | `make signoff` | releases 1.0 and 1.1 rebuilt from their commits and checked by digest, the metal-only ECO on release 1.1, the hand-off views, the whole sign-off, the own layout checks, the spare report, the GDS and LEF comparisons with release 1.1 |
 | `make release-1.1`, `make metal-eco` | release 1.1's layout from its commit (after release 1.0's); the metal-only ECO on it in three stages (the signed-off layout) |
 | `make gds-compare`, `make lef-compare LEF_A=...`, `make release-1.1-lef` | release 1.1's GDS against the signed-off one layer by layer; two hand-off LEFs; release 1.1's hand-off LEF made in its own tree |
@@ -353,6 +428,11 @@ insertion delay is 382.6 ps at SS and 220.5 ps at FF, with 24.8 ps of skew (run 
 
 ## 7. Releases
 
+The speed grade `lmm_stepper_1067` is tag `v1.2-1067`: release 1.2's RTL laid out from scratch
+at 937.5 ps on release 1.2's outline, pins and pin order. Run 77 made its layout and run 78
+recorded its figures. Release 1.2 stays buildable and signed off from its tag, and
+`make release-1.2` rebuilds it from its commit in this tree.
+
 Release 1.2 is commit 8ecbac8, tag `v1.2`: release 1.1 with `sat_pause` and REVISION, made by the metal-only
 ECO on release 1.1's final database from its spare cells (run 48); only M2 to M7 and V1 to V6
 change. Run 50 recorded its figures; runs 51 and 52 are its release run and its clean-clone
@@ -371,7 +451,8 @@ from its commit.
 ## 8. Review
 
 The table gives every finding of the design review (DR-1 to DR-10, L1 to L10), of the second
-review (R2-1, R2-2) and of the saturation status of release 1.1 (R3-1 to R3-8) in short.
+review (R2-1, R2-2), of the saturation status of release 1.1 (R3-1 to R3-8) and of the speed
+grade's plan (R5-1 to R5-6) in short.
 `doc/design_review.rst` holds each in full, with the run that closed it.
 
 | Id | Failing case | Answer in the design | Covered by | State |
@@ -406,6 +487,12 @@ review (R2-1, R2-2) and of the saturation status of release 1.1 (R3-1 to R3-8) i
 | R3-6 | A read during a run undefined | points clamped so far; exact while issue is stopped | bench `saturation`, `pause` | closed |
 | R3-7 | STATUS bit 5 and SAT_POINTS disagree | bit 5 decoded from SAT_POINTS in the read's cycle | bench `saturation`, `pause`; unit bench | closed |
 | R3-8 | A write to the newly mapped 0x040 | read-only, PSLVERR and no effect | bench `apb`, `saturation`; unit bench | closed |
+| R5-1 | The 35 ps setup margin for the top level is read in the flow, which was optimistic on input paths by up to 8.3 ps | flow input margin of 6.5 ps in the grade's flow mode | run 78: +39.2 ps at sign-off; run 80: the flow never reads sign-off's worst 300 better | closed |
+| R5-2 | The ready input to the output unit's 242 clock gates binds with little spread | synthesis at 937.5 ps and the repairs; gates unchanged | run 78: the class at +45.1 ps, 105 endpoints within 10 ps | closed |
+| R5-3 | The grade's mean clock arrival moves from release 1.2's | root buffer at the `clk` port; the integration notes give the grade's arrivals | run 79: 346.0 ps at SS, 214.2 ps at FF (release 1.2: 382.6, 220.5) | closed; a top rebalances its tree |
+| R5-4 | The netlist fills 54.9% of the fixed outline's core, over the 54% of the sizing | the locked outline stands; the fit check at 55.0% | run 78: placement, routing and DRC pass at 57.5% over the L core (run 81) | closed as a stated departure |
+| R5-5 | Release 1.2's grid fails VSS at the grade's current (3.02%) | M5 straps 0.216 um, M8 1.6 um | run 78: VDD 1.59%, VSS 1.84%; grid and routing pass | closed |
+| R5-6 | Hold compared with sign-off only at the worst endpoint | the ECO's 10 ps hold margin | run 78: +12.6 ps at FF, the flow +13.4 ps; no endpoint-by-endpoint comparison | open |
 
 ## 9. RTL freeze
 
@@ -419,6 +506,10 @@ STATUS bit 5). The RTL is frozen again at the commit of that change.
 Release 1.2 lifts the freeze for one change: CTRL bit 2, `sat_pause`, and INFO REVISION. The RTL
 is frozen again at commit 583f413, the commit of that change. A later RTL change names its
 reason (a report, a review finding or a failing test) in its commit.
+
+The speed grade `lmm_stepper_1067` changes no RTL: every path class closes at 937.5 ps with
+release 1.2's RTL (run 78), so the freeze at commit 583f413 stands for both parts, and sign-off's
+equiv and rtl checks of the grade compare its final netlist with that RTL.
 
 ## 10. Repository
 
