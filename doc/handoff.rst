@@ -6,7 +6,8 @@ an L, a 293.76 x 146.88 um box with the 146.88 x 73.44 um north-east quarter not
 normals generator, and it holds nine SRAM macros. The block runs on a 937.5 MHz core clock and a
 250 MHz APB clock. Normals enter on a 64-bit AXI4-Stream at the notch, and updated log-forwards
 leave on a 64-bit AXI4-Stream at the south edge. These notes give what the chip's top level needs
-to place, supply, time and test the block.
+to place, supply, time and test the block. Section 10 gives what differs in the block's speed
+grade ``lmm_stepper_1067`` at 1,066.7 MHz.
 
 These notes describe release 1.2, commit ``8ecbac8``, tag ``v1.2``. Release 1.2 is release 1.1 with CTRL bit 2,
 ``sat_pause``, and INFO REVISION ``0x12`` (section 9), wired from release 1.1's spare cells in

@@ -4,12 +4,14 @@ lmm_stepper release notes
 Speed grade lmm_stepper_1067
 ----------------------------
 
-The speed grade ``lmm_stepper_1067`` is tag ``v1.2-1067``. It is release 1.2's function at
+The speed grade ``lmm_stepper_1067`` is commit ``6fa9106`` (tag ``v1.2-1067``). It is release 1.2's function at
 1,066.7 MHz (937.5 ps), the DFI clock of LPDDR5X-8533 channels, on release 1.2's outline, pins
 and pin order, as a new layout (record "Speed grade lmm_stepper_1067"): run 77, ``make
 vt-1067``, made the layout; run 78, ``signoff run signoff/lmm_stepper_1067.toml --record`` in
 the project's folder, gave SIGNOFF PASS with 29 checks, ``frozen`` against release 1.2's final DEF
-among them.
+among them. Run 82, the same with ``--release`` on commit ``6fa9106``, passed 30 checks with the
+record; run 83, ``make signoff-1067`` in a clean clone of that commit, rebuilt releases 1.0, 1.1
+and 1.2 to their digests, made the same final DEF (sha256 ``c8b43d52fd23``) and passed.
 
 What differs from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -212,3 +212,37 @@ as well.
   merged M1 polygon in one release's GDS only (run 48).
 * Run 54, the same with V0 alone added (``--out build/signoff/frozen_v0``): PASS, 10 of 10 items.
   ``signoff/lmm_stepper.toml`` holds V0, V7, M8, V8 and M9, and says why M1 stays out.
+
+10. Release
+-----------
+
+* Run 82, ``signoff run signoff/lmm_stepper_1067.toml --release -j 4`` in the project's folder on
+  commit ``6fa9106`` (tag ``v1.2-1067``): SIGNOFF PASS at the release bars, 30 checks passed, the
+  record (18 of 18 items) among them, 32 min 37 s.
+* Run 83, ``make signoff-1067`` from nothing in a clean clone of commit ``6fa9106`` with an empty
+  home folder, 58 min 19 s, 13 GB of build: releases 1.0, 1.1 and 1.2 rebuilt to their final DEFs'
+  digests, the grade's final DEF and database the same as run 77's (sha256 ``c8b43d52fd23`` and
+  ``a72cff49d175``), SIGNOFF PASS with 29 checks and the record (18 of 18 items) within bounds
+  (lock N/A: the clone has no lock folder beside it), and every own check of ``make checks-1067``
+  passed, the LEF comparison among them (0 differences).
+* Run 84, ``signoff run signoff/lmm_stepper.toml --only slack,sdc -j 2`` in the project's folder
+  on release 1.2's layout, with this tree's constraints (the speed-grade switch and the flow
+  mode's settings): PASS, setup +36.3 ps at SS and hold +11.9 ps at FF, release 1.2's figures
+  (run 50).
+
+11. Not run, and weaknesses
+---------------------------
+
+* Hold was compared with sign-off at the worst endpoint only (flow +13.4 ps, sign-off +12.6 ps at
+  FF), not endpoint by endpoint (review R5-6).
+* No chip top-level run was made with the grade's views; the grade's clock arrives earlier than
+  release 1.2's, and a top balances its tree again.
+* The flow's input margin of 6.5 ps is fitted on the trial and checked on the final layout
+  (run 80) alone.
+* The spare-cell stage's bad inputs were run on copies of the grade's layouts by short scripts
+  that are not in the project.
+* The grade's netlist fills 54.9% of the fixed outline's core after the scan swap, over the 54% at
+  which the outline was sized; the final layout is 57.51% over the L core.
+* Power, IR drop and timing through the SRAM macros rest on their typical-only views and the
+  limits' macro power. DRC ran on 90 of 450 windows; ``rtl`` rests 889 of 49,180 compare points on
+  random cycles.

@@ -262,3 +262,10 @@ SIGNOFF PASS, 29 checks passed, 36 min; setup +39.2 ps at SS, hold +12.6 ps at F
 70.16 mW, IR 1.84% on the worse rail. Run 79 is ``make handoff-1067`` on run 77's layout, run 80
 the flow's setup against run 78's on the final layout, and run 81 ``make checks-1067``, every own
 check passed (record "Speed grade lmm_stepper_1067", sections 7 and 8).
+
+Run 82 is ``signoff run signoff/lmm_stepper_1067.toml --release`` on commit ``6fa9106`` (tag
+``v1.2-1067``): SIGNOFF PASS, 30 checks passed, the record among them. Run 83 is ``make
+signoff-1067`` from nothing in a clean clone of that commit: the same final DEF as run 77, SIGNOFF
+PASS, every own check passed, 58 min 19 s. Run 84 is ``--only slack,sdc``
+of release 1.2 with this tree's constraints: PASS, release 1.2's figures (record "Speed grade
+lmm_stepper_1067", section 10).

@@ -17,12 +17,15 @@ The specification, the interface specification and the floorplan are in `doc/`.
 LPDDR5X-8533 channels, on the 937.5 MHz part's outline, pins and pin order, so that it takes that
 part's place in the array. It is a new layout, not an ECO: release 1.2's RTL, unchanged, is
 synthesized at the grade's period and laid out from scratch (specification and floorplan
-document, section 10; record "Speed grade lmm_stepper_1067"). The grade's release is tag
-`v1.2-1067`. Its figures come from run 77, `make vt-1067` on commit 83fcbc2 (the grade's
-layout), and run 78, `signoff run signoff/lmm_stepper_1067.toml --record -j 4` in the project's
-folder on that layout: SIGNOFF PASS, 29 checks passed, every mode and corner, 36 min on 4 cores
-(`runs/signoff.csv`, rows `lmm_stepper_1067`). `make signoff-1067` is the one command that
-rebuilds release 1.2's start, builds the grade and signs it off.
+document, section 10; record "Speed grade lmm_stepper_1067"). The grade's release is commit
+6fa9106, tag `v1.2-1067`. Its figures come from run 77, `make vt-1067` on commit 83fcbc2 (the
+grade's layout), and run 78, `signoff run signoff/lmm_stepper_1067.toml --record -j 4` in the
+project's folder on that layout: SIGNOFF PASS, 29 checks passed, every mode and corner, 36 min on
+4 cores (`runs/signoff.csv`, rows `lmm_stepper_1067`). Run 82, the same with `--release` on
+commit 6fa9106, passed 30 checks with the record. `make signoff-1067` is the one command that
+rebuilds release 1.2's start, builds the grade and signs it off; run 83 ran it from nothing in a
+clean clone of commit 6fa9106 (SIGNOFF PASS, the same final DEF and database as run 77, every own check
+passed, 58 min 19 s).
 
 | Target of the grade's limits | Measured | Run |
 |---|---|---|
@@ -56,7 +59,9 @@ Closed for the grade:
 - Plan and review: specification and floorplan document, section 10 (targets, the 129.2 ps by path class, closure by class, Vt plan, power, grid); review R5-1 to R5-6 (section 8).
 - Flow against sign-off: on the trial the flow read input paths up to 8.3 ps better than sign-off; with the flow's input margin it reads the final layout's worst 300 sign-off endpoints 0.8 to 13.9 ps worse than sign-off, never better (run 80).
 - The layout from scratch with the grid re-sized from the IR map, the spare clusters, scan in 8 chains (scan flush on the final netlist, 4,553 shifts, run 81), the Vt recovery by `flow/vt_recovery.tcl` to SLVT 2.6% and RVT 85.8%, fill and GDS.
-- Sign-off: run 78, SIGNOFF PASS with 29 checks at the grade's limits, with the lock and the locked testbench (no `tb/pending` row is needed: every bench item passes).
+- Sign-off: run 78, SIGNOFF PASS with 29 checks at the grade's limits, with the lock and the locked testbench (no `tb/pending` row is needed: every bench item passes); run 82, `--release` on commit 6fa9106, SIGNOFF PASS with 30 checks, the record (18 of 18) among them.
+- Clean clone: run 83, `make signoff-1067` from nothing in a clean clone of commit 6fa9106 with an empty home folder: releases 1.0, 1.1 and 1.2 rebuilt to their digests, the same final DEF and database as run 77 (sha256 c8b43d52fd23 and a72cff49d175), SIGNOFF PASS with the record within bounds (lock N/A: the clone has no lock folder beside it), every own check passed, 58 min 19 s, 13 GB of build.
+- Release 1.2 with this tree's constraints: `signoff run signoff/lmm_stepper.toml --only slack,sdc` on release 1.2's layout passes (run 84), so the grade switch leaves release 1.2's constraints as they were.
 - Hand-off views in `build/handoff_1067` (`make handoff-1067`, run 79); LEF equal to release 1.2's, rebuilt in release 1.2's own tree (`make lef-compare-1067`, run 81).
 - Own checks on the grade's layout (`make checks-1067`, run 81): layout check, Vt mix, clock gating, clock tree, hold cells, spare report, power split, four-state reset check.
 - Release 1.2's frozen check now also holds V0 (run 54, PASS); section 2.
@@ -74,7 +79,7 @@ Open for the grade, and weaknesses found:
 
 <img src="doc/layout.png" width="520" alt="Signed-off layout: L die, four loading macros in the north-west, five state macros in the south-east arm">
 
-This is release 1.2 of the block: commit 8ecbac8, tag `v1.2` (release notes in `doc/release_notes.rst`,
+Release 1.2 of the block, the 937.5 MHz part, is commit 8ecbac8, tag `v1.2` (release notes in `doc/release_notes.rst`,
 integration notes in `doc/handoff.rst`). Release 1.2 adds CTRL bit 2, `sat_pause` (a clamp
 while running pauses the run), and INFO `[31:24]`, REVISION `0x12`, by a metal-only ECO on
 release 1.1's final layout from release 1.1's spare cells: only M2 to M7 and V1 to V6 change.
@@ -428,9 +433,10 @@ insertion delay is 382.6 ps at SS and 220.5 ps at FF, with 24.8 ps of skew (run 
 
 ## 7. Releases
 
-The speed grade `lmm_stepper_1067` is tag `v1.2-1067`: release 1.2's RTL laid out from scratch
-at 937.5 ps on release 1.2's outline, pins and pin order. Run 77 made its layout and run 78
-recorded its figures. Release 1.2 stays buildable and signed off from its tag, and
+The speed grade `lmm_stepper_1067` is commit 6fa9106, tag `v1.2-1067`: release 1.2's RTL laid
+out from scratch at 937.5 ps on release 1.2's outline, pins and pin order. Run 77 made its
+layout and run 78 recorded its figures; runs 82 and 83 are its release run and its clean-clone
+run. Release 1.2 stays buildable and signed off from its tag, and
 `make release-1.2` rebuilds it from its commit in this tree.
 
 Release 1.2 is commit 8ecbac8, tag `v1.2`: release 1.1 with `sat_pause` and REVISION, made by the metal-only
