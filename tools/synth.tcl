@@ -5,13 +5,27 @@
 #   gatesyn tools/synth.tcl FILE_LIST OUT_DIR [full|trial]
 # FILE_LIST holds the RTL in compile order, one path a line. A full run writes
 # the netlist, the flow's SDC, the equivalence stages and hints; a trial run
-# writes the reports alone.
+# writes the reports alone. The environment may name another part:
+# SYNTH_TOP its top module (lmm_stepper by default), SYNTH_MACROS its macro
+# masters (fakeram_256x128 fakeregfile_128x64), and SYNTH_UNIT_LEVEL the
+# level of the instance path that names a unit in the reports (0).
 
 lassign $argv file_list out_dir run_kind
 if {$run_kind eq ""} {
     set run_kind full
 }
 set top        lmm_stepper
+if {[info exists ::env(SYNTH_TOP)]} {
+    set top $::env(SYNTH_TOP)
+}
+set macros     {fakeram_256x128 fakeregfile_128x64}
+if {[info exists ::env(SYNTH_MACROS)]} {
+    set macros $::env(SYNTH_MACROS)
+}
+set unit_level 0
+if {[info exists ::env(SYNTH_UNIT_LEVEL)]} {
+    set unit_level $::env(SYNTH_UNIT_LEVEL)
+}
 set sdc_file   constraints/lmm_stepper.sdc
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -33,16 +47,18 @@ foreach vt {RVT LVT SLVT} {
 }
 
 # Macros, typical view only
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+}
 
 # Wires, as the flow estimates them
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $lef_dir/fakeram_256x128.lef
-read_lef $lef_dir/fakeregfile_128x64.lef
+foreach macro $macros {
+    read_lef $lef_dir/$macro.lef
+}
 flow_source $platform_dir/setRC.tcl
 
 # ---------------------------------------------------------------------------
@@ -134,12 +150,13 @@ report_checks -path_count 200 -format end > $report_dir/endpoints.txt
 report_cell_usage              > $report_dir/cell_usage.txt
 report_self_check              > $report_dir/self_check.txt
 
-# Cells, flops, clock gates, macros and area by unit: the first level of the instance path
+# Cells, flops, clock gates, macros and area by unit: the first level of the
+# instance path below the wrapper's levels
 set units {}
 foreach cell [get_cells *] {
     set path [split [get_full_name $cell] /]
-    if {[llength $path] > 1} {
-        set unit [lindex $path 0]
+    if {[llength $path] > $unit_level + 1} {
+        set unit [lindex $path $unit_level]
     } else {
         set unit $top
     }
