@@ -59,6 +59,7 @@ include tests/units/units.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/grade.mk
+include flow/f60.mk
 include tools/checks.mk
 include flow/reports.mk
 include flow/handoff.mk

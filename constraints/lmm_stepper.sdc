@@ -26,6 +26,20 @@ if {![info exists sdc_grade]} {
     }
 }
 
+# Part, switched by the Tcl variable sdc_part (or the environment variable
+# SDC_PART): stepper for lmm_stepper and its grade, f60 for the long-tenor
+# derivative lmm_stepper_f60. It changes the flow's mode alone.
+if {![info exists sdc_part]} {
+    if {[info exists ::env(SDC_PART)]} {
+        set sdc_part $::env(SDC_PART)
+    } else {
+        set sdc_part stepper
+    }
+}
+if {$sdc_part ni {stepper f60}} {
+    error "lmm_stepper.sdc: sdc_part '$sdc_part' is neither stepper nor f60"
+}
+
 switch -- $sdc_grade {
     937 {
         set func_core_period 1066.667
@@ -107,9 +121,16 @@ set_timing_derate -late  -net_delay  1.05
 
 # SRAM macros
 # Their Liberty views are typical only, so they take 10% in place of 5%.
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
-    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-    set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
+# Each part loads its own macros: lmm_stepper the 256x128 loading macro,
+# lmm_stepper_f60 the 256x256 one. A derate given an empty cell list would
+# apply to every cell, so a macro that is not loaded is skipped.
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeregfile_128x64} {
+    set macro_cells [get_lib_cells -quiet */$macro]
+    if {[llength $macro_cells] == 0} {
+        continue
+    }
+    set_timing_derate -early -cell_delay 0.90 $macro_cells
+    set_timing_derate -late  -cell_delay 1.10 $macro_cells
 }
 
 # ---------------------------------------------------------------------------
@@ -128,9 +149,13 @@ if {$sdc_mode eq "func"} {
 # budget against the scan-enable and test-enable pins of 15,931 flops and
 # 1,325 clock gates missed by up to 81 ps in the flow, and the repairs, which
 # go by the worst end, took it first. The grade's flow therefore leaves
-# setup from scan_en to the shift mode. The 937.5 MHz part's flow keeps
-# these paths, as its released layouts were made with them.
-if {$sdc_mode eq "flow" && $sdc_grade eq "1067"} {
+# setup from scan_en to the shift mode. The derivative's flow does the
+# same: its deeper clock tree (about 510 ps at SS) counts into the port's
+# budget against the apb_pclk registers' scan enables, whose crossing bound
+# takes no clock latency, and the first trial missed it by up to 123 ps.
+# The 937.5 MHz part's flow keeps these paths, as its released layouts were
+# made with them.
+if {$sdc_mode eq "flow" && ($sdc_grade eq "1067" || $sdc_part eq "f60")} {
     set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -18,7 +18,10 @@ FLOW_CONFIG   ?= $(CURDIR)/flow/config.mk
 FLOW_BASE_VARIANT ?= base
 FLOW_ECO_VARIANT  ?= eco
 FLOW_VT_VARIANT   ?= vt
-FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/lmm_stepper/$(FLOW_BASE_VARIANT)
+# The flow's design name, which names its results folder: the derivative
+# (flow/f60.mk) sets its own.
+FLOW_DESIGN       ?= lmm_stepper
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/$(FLOW_DESIGN)/$(FLOW_BASE_VARIANT)
 FLOW_NETLIST  ?= build/synth/lmm_stepper.v
 FLOW_SDC      ?= constraints/lmm_stepper.sdc
 
@@ -64,7 +67,8 @@ flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
 # flow's own makefile still does: a result older than the one before it
 # is made again, and so is the power grid step when PDN_TCL is newer than
 # its result, as it is in a fresh checkout over an earlier build folder.
-FLOW_HOOKS_2_1_floorplan        = flow/outline.tcl flow/floorplan.tcl
+FLOW_FLOORPLAN_HOOKS           ?= flow/outline.tcl flow/floorplan.tcl
+FLOW_HOOKS_2_1_floorplan        = $(FLOW_FLOORPLAN_HOOKS)
 FLOW_PDN_HOOK                  ?= flow/pdn.tcl
 FLOW_HOOKS_2_4_floorplan_pdn    = $(FLOW_PDN_HOOK)
 FLOW_HOOKS_3_1_place_gp_skip_io = flow/scan_swap.tcl
@@ -124,7 +128,7 @@ final: flow-inputs
 # with flow/eco.tcl and runs the final stages and the GDS merge on it. A
 # chain with a stage between the route and the ECO names that stage's
 # target (FLOW_ECO_PREREQ) and its results (FLOW_ECO_START).
-FLOW_ECO_RESULTS     := $(FLOW_WORK)/results/asap7/lmm_stepper/$(FLOW_ECO_VARIANT)
+FLOW_ECO_RESULTS     := $(FLOW_WORK)/results/asap7/$(FLOW_DESIGN)/$(FLOW_ECO_VARIANT)
 FLOW_ECO_PREREQ      ?=
 FLOW_ECO_START       ?= $(FLOW_RESULTS)
 eco: final $(FLOW_ECO_PREREQ)
@@ -139,7 +143,7 @@ eco: final $(FLOW_ECO_PREREQ)
 # cells to slower threshold voltages of the same footprint with
 # flow/vt_recovery.tcl and runs the final stages and the GDS merge on it.
 # Its final database is the signed-off layout.
-FLOW_VT_RESULTS      := $(FLOW_WORK)/results/asap7/lmm_stepper/$(FLOW_VT_VARIANT)
+FLOW_VT_RESULTS      := $(FLOW_WORK)/results/asap7/$(FLOW_DESIGN)/$(FLOW_VT_VARIANT)
 .PHONY: vt
 vt: eco
 	rm -rf $(FLOW_VT_RESULTS)

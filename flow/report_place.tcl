@@ -19,7 +19,12 @@ foreach flavor {RVT LVT SLVT} {
     }
   }
 }
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
+# Macro masters of the part: LAYOUT_MACROS, or those of lmm_stepper
+set layout_macros {fakeram_256x128 fakeregfile_128x64}
+if { [info exists ::env(LAYOUT_MACROS)] } {
+  set layout_macros $::env(LAYOUT_MACROS)
+}
+foreach macro $layout_macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 

@@ -17,7 +17,12 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
+# Macro masters of the part: LAYOUT_MACROS, or those of lmm_stepper
+set layout_macros {fakeram_256x128 fakeregfile_128x64}
+if { [info exists ::env(LAYOUT_MACROS)] } {
+  set layout_macros $::env(LAYOUT_MACROS)
+}
+foreach macro $layout_macros {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(LAYOUT_DEF)

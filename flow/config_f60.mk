@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# config_f60.mk: layout flow settings of lmm_stepper_f60, by stage
+# ---------------------------------------------------------------------------
+# The long-tenor derivative: the stepper with 60 forwards as instance
+# u_stepper of the top lmm_stepper_f60, four fakeram7_256x256 loading macros
+# and eight fakeregfile_128x64 state macros, at the 937.5 MHz part's clock
+# and budgets. Every setting of the 937.5 MHz part stands unless this file
+# sets it again; each setting here gives its reason.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export DESIGN_NAME         = lmm_stepper_f60
+
+# The constraints' speed grade: the 937.5 MHz part's core period
+export SDC_GRADE           = 937
+export SDC_PART            = f60
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+# The macro lists of config.mk follow MACRO_NAMES. The project's report
+# scripts read the same masters from LAYOUT_MACROS.
+MACRO_NAMES                = fakeram7_256x256 fakeregfile_128x64
+export LAYOUT_MACROS       = $(MACRO_NAMES)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The outline is sized by the floorplan document's rule (section 1.2): the
+# least height, in steps of 0.54 um, at which the netlist with its scan
+# flops fills at most 54% of the L core.
+export OUTLINE_UTILIZATION = 54.0
+export OUTLINE_HEIGHT      =
+
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/floorplan_f60.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn_f60.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# The grade's hooks: release 1.1's spare-cell clusters before the tree,
+# every spare flop on the clk port's net (flow/cts_1067.tcl); after the tree
+# a root buffer at the clk port, the SRAM taps, the chain order and the
+# repairs, then the trace of every spare flop's clock to the port
+# (flow/repair_f60.tcl, which keeps the taps off the port's own net).
+export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/cts_1067.tcl
+export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/repair_f60.tcl

@@ -1,0 +1,95 @@
+# ---------------------------------------------------------------------------
+# f60.mk: the long-tenor derivative lmm_stepper_f60, synthesis to layout
+# ---------------------------------------------------------------------------
+# Included by the top Makefile. The derivative is the top lmm_stepper_f60,
+# the stepper with 60 forwards as instance u_stepper, synthesized at the
+# 937.5 MHz part's period and laid out from scratch with flow/config_f60.mk
+# in a work folder of its own, build/flow_f60. Its stages run as flow
+# variants: f60 to the routed GDS, f60_eco for the repair on the routed
+# database, f60_vt for the Vt recovery, whose final database is the
+# derivative's signed-off layout.
+
+F60_DESIGN      := lmm_stepper_f60
+F60_DESIGN_FILE := designs/lmm_stepper_f60.json
+F60_SYNTH_DIR   := build/synth_f60
+F60_NETLIST     := $(F60_SYNTH_DIR)/$(F60_DESIGN).v
+F60_CONFIG      := $(CURDIR)/flow/config_f60.mk
+F60_WORK        := $(CURDIR)/build/flow_f60
+F60_RESULTS     := $(F60_WORK)/results/asap7/$(F60_DESIGN)/f60
+F60_FINAL       := $(F60_WORK)/results/asap7/$(F60_DESIGN)/f60_vt
+F60_MACROS      := fakeram7_256x256 fakeregfile_128x64
+F60_SIGNOFF     := signoff/lmm_stepper_f60.toml
+
+# RTL of the design file, in compile order
+F60_RTL_FILES    = $(shell tclsh scripts/design_files.tcl $(F60_DESIGN_FILE))
+
+# ---------------------------------------------------------------------------
+# Synthesis at 1,066.7 ps
+# ---------------------------------------------------------------------------
+# The synthesis script of the 937.5 MHz part with the derivative's top and
+# macros; units are counted one level below the top's u_stepper.
+.PHONY: synth-f60
+synth-f60: $(F60_NETLIST)
+
+$(F60_NETLIST): $(F60_DESIGN_FILE) $(F60_RTL_FILES) $(SYNTH_TCL) $(SDC_FILE) scripts/design_files.tcl
+	mkdir -p $(F60_SYNTH_DIR)
+	tclsh scripts/design_files.tcl $(F60_DESIGN_FILE) > $(F60_SYNTH_DIR)/files.f
+	SYNTH_TOP=$(F60_DESIGN) SYNTH_MACROS='$(F60_MACROS)' SYNTH_UNIT_LEVEL=1 SDC_GRADE=937 SDC_PART=f60 \
+	  $(GATESYN) $(SYNTH_TCL) $(F60_SYNTH_DIR)/files.f $(F60_SYNTH_DIR) full \
+	  > $(F60_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(F60_SYNTH_DIR)/synth.log; exit 1)
+	grep -h "FLOW-040\|PROOF-001" $(F60_SYNTH_DIR)/synth.log
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+# Each runs the 937.5 MHz part's stage target with the derivative's design
+# name, netlist, configuration, hooks, work folder and variants.
+F60_FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan_f60.tcl
+F60_CTS_HOOKS       = flow/repair_f60.tcl $(GRADE_1067_CTS_HOOKS)
+
+F60_MAKE = LAYOUT_MACROS='$(F60_MACROS)' SDC_PART=f60 $(MAKE) --no-print-directory SDC_GRADE=937 \
+	FLOW_DESIGN=$(F60_DESIGN) FLOW_WORK=$(F60_WORK) \
+	FLOW_CONFIG=$(F60_CONFIG) FLOW_NETLIST=$(F60_NETLIST) \
+	FLOW_BASE_VARIANT=f60 FLOW_ECO_VARIANT=f60_eco FLOW_VT_VARIANT=f60_vt \
+	FLOW_FLOORPLAN_HOOKS='$(F60_FLOORPLAN_HOOKS)' FLOW_PDN_HOOK=flow/pdn_f60.tcl \
+	FLOW_CTS_HOOKS='$(F60_CTS_HOOKS)'
+
+.PHONY: floorplan-f60 place-f60 cts-f60 route-f60 final-f60 eco-f60 vt-f60
+floorplan-f60 place-f60 cts-f60 route-f60 final-f60 eco-f60 vt-f60: %-f60: $(F60_NETLIST)
+	$(F60_MAKE) $*
+
+# ---------------------------------------------------------------------------
+# Reports and checks of the derivative's stages
+# ---------------------------------------------------------------------------
+# Timing at SS and power at TT of the placed design (build/flow_f60/
+# report_place_*.txt), utilization of the placement, the layout picture
+# of the final stage, and the feed points of the final grid.
+.PHONY: report-place-f60 utilization-f60 power-sources-f60
+report-place-f60 utilization-f60: %-f60: $(F60_NETLIST)
+	$(F60_MAKE) $*
+
+power-sources-f60:
+	tclsh scripts/power_sources.tcl $(F60_FINAL)/6_final.def > $(F60_WORK)/power_sources.toml
+	cat $(F60_WORK)/power_sources.toml
+
+# The final stage's own reports, read as the flow left them: vt-mix,
+# clock-gating, clock-report, hold-cells, layout-reports
+F60_REPORTS = FLOW_SIGNOFF_RESULTS=$(F60_FINAL) FLOW_CONFIG=$(F60_CONFIG) LAYOUT_MACROS='$(F60_MACROS)' \
+	REPORT_DIR=$(CURDIR)/build/reports/f60
+
+f60-report-%:
+	LAYOUT_MACROS='$(F60_MACROS)' $(MAKE) --no-print-directory $(F60_REPORTS) $*
+
+.PHONY: layout-picture-f60
+layout-picture-f60:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(F60_FINAL)/6_final.def LAYOUT_PICTURE=$(CURDIR)/doc/layout_f60.png \
+	  LAYOUT_MACROS='$(F60_MACROS)' FLOW_CONFIG=$(F60_CONFIG) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit flow/picture.tcl
+
+# ---------------------------------------------------------------------------
+# Early sign-off
+# ---------------------------------------------------------------------------
+# Constraints against the limits in every mode and corner, on the placed DEF
+.PHONY: early-f60
+early-f60: place-f60
+	$(SIGNOFF) run $(F60_SIGNOFF) --early $(F60_RESULTS)/3_place.def --out build/signoff/early_f60
