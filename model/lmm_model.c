@@ -97,14 +97,33 @@ unsigned lmm_status_saturated(unsigned sat_points)
 // INFO
 // ---------------------------------------------------------------------------
 
-uint32_t lmm_info(int factors)
+uint32_t lmm_info_part(int factors, int max_forwards)
 {
     uint32_t info = (uint32_t)LMM_REVISION << 24;
 
-    info |= (uint32_t)LMM_MAX_FORWARDS << 16;
+    info |= (uint32_t)max_forwards << 16;
     info |= (uint32_t)LMM_SLOTS << 8;
     info |= (uint32_t)factors & 0xFu;
     return info;
+}
+
+uint32_t lmm_info(int factors)
+{
+    return lmm_info_part(factors, LMM_MAX_FORWARDS);
+}
+
+// ---------------------------------------------------------------------------
+// Parts
+// ---------------------------------------------------------------------------
+
+int lmm_part_max_forwards(const lmm_config_t *config)
+{
+    return config->max_forwards == 0 ? LMM_MAX_FORWARDS : config->max_forwards;
+}
+
+int lmm_part_row_count(int max_forwards)
+{
+    return max_forwards > LMM_MAX_FORWARDS ? LMM_F60_ROW_COUNT : LMM_ROW_COUNT;
 }
 
 // ---------------------------------------------------------------------------
@@ -410,7 +429,7 @@ typedef struct {
     int      active;
     uint32_t path;
     int      step;
-    int64_t  lfwd[LMM_MAX_FORWARDS];
+    int64_t  lfwd[LMM_FORWARDS_CAPACITY];
 } slot_t;
 
 int64_t lmm_output_count(int forwards, int steps, uint32_t paths)
@@ -423,9 +442,12 @@ int64_t lmm_run(const lmm_config_t *config, lmm_emit_t emit, void *context, lmm_
     slot_t        slot[LMM_SLOTS];
     int           forwards = config->forwards;
     int           steps    = config->steps;
+    int           maximum  = lmm_part_max_forwards(config);
 
     // start test of section 6.2
-    if (forwards < 1 || forwards > LMM_MAX_FORWARDS || steps < 1 || steps > forwards)
+    if (maximum != LMM_MAX_FORWARDS && maximum != LMM_F60_MAX_FORWARDS)
+        return -1;
+    if (forwards < 1 || forwards > maximum || steps < 1 || steps > forwards)
         return -1;
     if (config->factors < 1 || config->factors > LMM_MAX_FACTORS)
         return -1;
@@ -459,7 +481,7 @@ int64_t lmm_run(const lmm_config_t *config, lmm_emit_t emit, void *context, lmm_
                     slot[s].lfwd[i] = config->x0[i];
             }
 
-            unsigned forward_points[LMM_MAX_FORWARDS];
+            unsigned forward_points[LMM_FORWARDS_CAPACITY];
             lmm_path_step(slot[s].lfwd, config->rows, forwards, step, config->factors,
                           config->normals[beats], saturation, forward_points);
             beats += 1;

@@ -13,8 +13,17 @@
 // Sizes
 #define LMM_MAX_FACTORS  4
 #define LMM_SLOTS        32
-#define LMM_MAX_FORWARDS 40
-#define LMM_ROW_COUNT    1024
+
+// Parts: the largest N and the loading rows of lmm_stepper (release 1.2 and
+// the grade lmm_stepper_1067) and of the long-tenor derivative lmm_stepper_f60
+#define LMM_MAX_FORWARDS     40
+#define LMM_ROW_COUNT        1024
+#define LMM_F60_MAX_FORWARDS 60
+#define LMM_F60_ROW_COUNT    2048
+
+// Array sizes, the largest part's
+#define LMM_FORWARDS_CAPACITY 60
+#define LMM_ROWS_CAPACITY     2048
 
 // Widths and fraction bits
 #define LMM_LFWD_WIDTH       24
@@ -83,7 +92,8 @@ typedef struct {
     int             steps;         // NUM_STEPS
     uint32_t        paths;         // PATH_COUNT
     int             factors;       // NUM_FACTORS, K
-    int64_t         x0[LMM_MAX_FORWARDS];
+    int             max_forwards;  // the part's largest N: LMM_MAX_FORWARDS or LMM_F60_MAX_FORWARDS, 0 for the first
+    int64_t         x0[LMM_FORWARDS_CAPACITY];
     const lmm_row_t *rows;         // rows 0 .. base(steps) - 1
     const uint64_t  *normals;      // beats, paths * steps of them, in the order taken
 } lmm_config_t;
@@ -117,8 +127,13 @@ int64_t lmm_sign_extend(uint64_t value, int width);
 unsigned lmm_sat_points(const lmm_saturation_t *saturation);
 unsigned lmm_status_saturated(unsigned sat_points);
 
-// INFO of a design with the given factor count
+// INFO of lmm_stepper with the given factor count, and of the part with the given largest N
 uint32_t lmm_info(int factors);
+uint32_t lmm_info_part(int factors, int max_forwards);
+
+// Largest N and loading rows of a run's part
+int lmm_part_max_forwards(const lmm_config_t *config);
+int lmm_part_row_count(int max_forwards);
 
 // Earliest cycle after issue of a forward's clamps, -1 when it clamps nowhere
 int lmm_clamp_cycle(unsigned forward_points);
@@ -159,6 +174,7 @@ void lmm_path_step(int64_t *lfwd, const lmm_row_t *rows, int forwards, int step,
                    uint64_t normals, lmm_saturation_t *saturation, unsigned *forward_points);
 
 // A whole run in the scheduler order of section 4.1; returns the beat count, or -1 on a refused start
+// (N from 1 to the part's largest, NUM_STEPS from 1 to N)
 int64_t lmm_run(const lmm_config_t *config, lmm_emit_t emit, void *context, lmm_saturation_t *saturation);
 int64_t lmm_output_count(int forwards, int steps, uint32_t paths);
 

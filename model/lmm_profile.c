@@ -96,7 +96,7 @@ int64_t lmm_quantize(double value, int fraction, int width)
 static int case_open(lmm_case_t *run, int forwards, int steps, uint32_t paths, int factors)
 {
     memset(run, 0, sizeof(*run));
-    if (forwards < 1 || forwards > LMM_MAX_FORWARDS || steps < 1 || steps > forwards)
+    if (forwards < 1 || forwards > LMM_FORWARDS_CAPACITY || steps < 1 || steps > forwards)
         return -1;
     if (factors < 1 || factors > LMM_MAX_FACTORS || paths > LMM_CASE_MAX_PATHS)
         return -1;
@@ -105,6 +105,7 @@ static int case_open(lmm_case_t *run, int forwards, int steps, uint32_t paths, i
     run->config.steps    = steps;
     run->config.paths    = paths;
     run->config.factors  = factors;
+    run->config.max_forwards = forwards > LMM_MAX_FORWARDS ? LMM_F60_MAX_FORWARDS : LMM_MAX_FORWARDS;
     run->row_count       = lmm_row_base(forwards, steps);
     run->beat_count      = (int64_t)paths * steps;
 

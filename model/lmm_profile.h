@@ -22,7 +22,7 @@ typedef struct {
 // Inputs of one run: configuration, loading rows and normals beats
 typedef struct {
     lmm_config_t config;
-    lmm_row_t    rows[LMM_ROW_COUNT];
+    lmm_row_t    rows[LMM_ROWS_CAPACITY];
     int          row_count;
     int64_t      beat_count;
     uint64_t    *normals;
@@ -36,6 +36,8 @@ int64_t  lmm_random_range(lmm_random_t *random, int64_t minimum, int64_t maximum
 int64_t  lmm_quantize(double value, int fraction, int width);
 
 // Each returns 0, or -1 when the sizes are out of range or memory runs out.
+// N may be up to LMM_FORWARDS_CAPACITY; the case's part is the smallest that
+// holds N (config.max_forwards), and a caller may set a larger one.
 // lmm_case_point aims at one narrowing point (1, 5, 6 or 10) alone, in one
 // step of at least its leading rows (2 for N5, 1 for the others) and 2 or
 // more factors. With every set, every path step clamps at that point, and

@@ -361,13 +361,13 @@ static void check_schedule(void)
 }
 
 // ---------------------------------------------------------------------------
-// Fixed point against double precision, one 40-step path
+// Fixed point against double precision, one path of N steps
 // ---------------------------------------------------------------------------
 
 // the algorithm of section 2 in double precision on the same quantized inputs
-static void path_double(const lmm_case_t *run, double updated[LMM_MAX_FORWARDS][LMM_MAX_FORWARDS])
+static void path_double(const lmm_case_t *run, double updated[LMM_FORWARDS_CAPACITY][LMM_FORWARDS_CAPACITY])
 {
-    double lfwd[LMM_MAX_FORWARDS];
+    double lfwd[LMM_FORWARDS_CAPACITY];
     int    forwards = run->config.forwards;
     int    factors  = run->config.factors;
 
@@ -412,27 +412,29 @@ static void path_double(const lmm_case_t *run, double updated[LMM_MAX_FORWARDS][
     }
 }
 
-static void check_path(void)
+// N forwards and N steps on the part that holds N, under the check's name
+static void check_path(const char *check, int forwards)
 {
     static record_t  record;
     static lmm_case_t run;
-    static double    updated[LMM_MAX_FORWARDS][LMM_MAX_FORWARDS];
+    static double    updated[LMM_FORWARDS_CAPACITY][LMM_FORWARDS_CAPACITY];
     lmm_saturation_t saturation;
     char             figures[300];
-    int              wrong = 0;
+    int              wrong   = 0;
+    int              updates = lmm_row_base(forwards, forwards);
 
-    if (lmm_case_realistic(&run, 40, 40, 1, 3, PATH_SEED)) {
-        report("path", 1, "cannot build the realistic case");
+    if (lmm_case_realistic(&run, forwards, forwards, 1, 3, PATH_SEED)) {
+        report(check, 1, "cannot build the realistic case");
         return;
     }
     memset(&saturation, 0, sizeof(saturation));
     record.count = 0;
     lmm_run(&run.config, record_beat, &record, &saturation);
     path_double(&run, updated);
-    if (record.count != 820)
+    if (record.count != updates)
         wrong += 1;
 
-    // all 820 updates, and each forward's last value (after step i)
+    // every update, and each forward's last value (after step i)
     double largest       = 0.0;
     double sum           = 0.0;
     double final_largest = 0.0;
@@ -459,25 +461,26 @@ static void check_path(void)
     }
 
     double mean       = sum / record.count;
-    double final_mean = final_sum / LMM_MAX_FORWARDS;
+    double final_mean = final_sum / forwards;
     snprintf(figures, sizeof(figures),
-             "40 forwards, 40 steps, seed %d, |x' - x'_double| in LSB of 2^-19: all 820 updates largest %.2f "
+             "%d forwards, %d steps, seed %d, |x' - x'_double| in LSB of 2^-19: all %d updates largest %.2f "
              "mean %.3f; last value of each forward largest %.2f mean %.3f (bound %.0f LSB)",
-             PATH_SEED, largest, mean, final_largest, final_mean, PATH_ERROR_BOUND_LSB);
-    report("path", largest > PATH_ERROR_BOUND_LSB || wrong != 0, figures);
+             forwards, forwards, PATH_SEED, updates, largest, mean, final_largest, final_mean, PATH_ERROR_BOUND_LSB);
+    report(check, largest > PATH_ERROR_BOUND_LSB || wrong != 0, figures);
     lmm_case_free(&run);
 }
 
-// the workload's configuration stays clear of every bound
-static void check_workload_range(void)
+// the workload's configuration, N forwards and N steps, stays clear of every bound
+static void check_workload_range(const char *check, int forwards)
 {
     static lmm_case_t run;
     lmm_saturation_t  saturation;
     uint64_t          total = 0;
     char              figures[160];
+    int64_t           expected = (int64_t)WORKLOAD_PATHS * lmm_row_base(forwards, forwards);
 
-    if (lmm_case_realistic(&run, 40, 40, WORKLOAD_PATHS, 3, 1)) {
-        report("range", 1, "cannot build the realistic case");
+    if (lmm_case_realistic(&run, forwards, forwards, WORKLOAD_PATHS, 3, 1)) {
+        report(check, 1, "cannot build the realistic case");
         return;
     }
     memset(&saturation, 0, sizeof(saturation));
@@ -485,9 +488,9 @@ static void check_workload_range(void)
     for (int point = 1; point < LMM_POINTS; point++)
         total += saturation.lower[point] + saturation.upper[point];
 
-    snprintf(figures, sizeof(figures), "realistic, 40 forwards, 40 steps, %d paths: %lld outputs, %llu saturations",
-             WORKLOAD_PATHS, (long long)outputs, (unsigned long long)total);
-    report("range", total != 0 || outputs != 52480, figures);
+    snprintf(figures, sizeof(figures), "realistic, %d forwards, %d steps, %d paths: %lld outputs, %llu saturations",
+             forwards, forwards, WORKLOAD_PATHS, (long long)outputs, (unsigned long long)total);
+    report(check, total != 0 || outputs != expected, figures);
     lmm_case_free(&run);
 }
 
@@ -735,6 +738,98 @@ static void check_sat_pause(void)
     report("satpause", wrong != 0, figures);
 }
 
+// ---------------------------------------------------------------------------
+// Parts: lmm_stepper and lmm_stepper_f60
+// ---------------------------------------------------------------------------
+
+// INFO, the start test by the part's largest N, rows at N = 60 and the
+// schedule of a 60-forward path against the same path on a 40-forward
+// prefix of its inputs
+static void check_parts(void)
+{
+    static lmm_case_t run;
+    static record_t   record;
+    static uint64_t   normals[2];
+    static lmm_row_t  rows[LMM_ROWS_CAPACITY];
+    lmm_config_t      config;
+    int               wrong = 0;
+    char              figures[240];
+
+    // INFO: forwards field 40 or 60
+    if (lmm_info_part(4, LMM_MAX_FORWARDS) != 0x12282004u || lmm_info_part(4, LMM_F60_MAX_FORWARDS) != 0x123C2004u)
+        wrong += 1;
+    if (lmm_part_row_count(LMM_MAX_FORWARDS) != 1024 || lmm_part_row_count(LMM_F60_MAX_FORWARDS) != 2048)
+        wrong += 1;
+
+    // rows of N = 60: 1,830, the last base 1,829, within 2,048
+    int rows_60 = lmm_row_base(60, 60);
+    if (rows_60 != 1830 || lmm_row_base(60, 59) != 1829 || rows_60 > LMM_F60_ROW_COUNT)
+        wrong += 1;
+
+    // start test: N = 41 refused on lmm_stepper, accepted on lmm_stepper_f60;
+    // N = 0 and N = 61 refused on lmm_stepper_f60; N = 60 runs 60 beats
+    memset(&config, 0, sizeof(config));
+    config.steps   = 1;
+    config.paths   = 1;
+    config.factors = 3;
+    config.rows    = rows;
+    config.normals = normals;
+
+    static const int trial[][3] = {
+        // max_forwards, N, beats or -1
+        {0, 41, -1},
+        {LMM_MAX_FORWARDS, 41, -1},
+        {LMM_MAX_FORWARDS, 40, 40},
+        {LMM_F60_MAX_FORWARDS, 0, -1},
+        {LMM_F60_MAX_FORWARDS, 41, 41},
+        {LMM_F60_MAX_FORWARDS, 59, 59},
+        {LMM_F60_MAX_FORWARDS, 60, 60},
+        {LMM_F60_MAX_FORWARDS, 61, -1},
+        {LMM_F60_MAX_FORWARDS, 64, -1},
+        {50, 41, -1},
+    };
+    int trials = (int)(sizeof(trial) / sizeof(trial[0]));
+    for (int t = 0; t < trials; t++) {
+        config.max_forwards = trial[t][0];
+        config.forwards     = trial[t][1];
+        record.count        = 0;
+        int64_t beats       = lmm_run(&config, record_beat, &record, 0);
+        if (beats != trial[t][2] || (beats < 0 && record.count != 0))
+            wrong += 1;
+    }
+
+    // a case of N = 60 takes lmm_stepper_f60, one of N = 40 lmm_stepper
+    if (lmm_case_realistic(&run, 60, 60, 1, 3, PATH_SEED) || run.config.max_forwards != LMM_F60_MAX_FORWARDS
+        || run.row_count != 1830) {
+        wrong += 1;
+    } else {
+        // beats of N = 60: index 0 to 59, tlast on 59, step in 6 bits
+        record.count = 0;
+        int64_t beats = lmm_run(&run.config, record_beat, &record, 0);
+        if (beats != 1830)
+            wrong += 1;
+        int b = 0;
+        for (int n = 0; n < 60 && b < record.count && b < RECORD_LIMIT; n++) {
+            for (int i = n; i < 60; i++, b++) {
+                if (field(record.tdata[b], LMM_BEAT_FORWARD_SHIFT, 6) != i
+                    || field(record.tdata[b], LMM_BEAT_STEP_SHIFT, 6) != n || record.tlast[b] != (i == 59))
+                    wrong += 1;
+            }
+        }
+        lmm_case_free(&run);
+    }
+    if (lmm_case_realistic(&run, 40, 2, 1, 3, PATH_SEED) || run.config.max_forwards != LMM_MAX_FORWARDS)
+        wrong += 1;
+    lmm_case_free(&run);
+    if (lmm_case_realistic(&run, 61, 1, 1, 3, PATH_SEED) != -1)
+        wrong += 1;
+
+    snprintf(figures, sizeof(figures), "INFO %08x and %08x; rows of N 60 %d; %d start tests on both parts; "
+             "N 60 beats in order; %d wrong", lmm_info_part(4, LMM_MAX_FORWARDS),
+             lmm_info_part(4, LMM_F60_MAX_FORWARDS), rows_60, trials, wrong);
+    report("parts", wrong != 0, figures);
+}
+
 int main(void)
 {
     check_rne();
@@ -743,10 +838,13 @@ int main(void)
     check_weight_accuracy();
     check_packing();
     check_schedule();
-    check_path();
-    check_workload_range();
+    check_path("path", LMM_MAX_FORWARDS);
+    check_workload_range("range", LMM_MAX_FORWARDS);
     check_sat_points();
     check_sat_pause();
+    check_parts();
+    check_path("path60", LMM_F60_MAX_FORWARDS);
+    check_workload_range("range60", LMM_F60_MAX_FORWARDS);
 
     printf("test_model: %s\n", failures ? "FAIL" : "PASS");
     return failures ? 1 : 0;
