@@ -12,6 +12,7 @@
     "rtl/lmm_update.sv",
     "rtl/lmm_carry.sv",
     "rtl/lmm_ram_loading.sv",
+    "rtl/lmm_ram_loading_wide.sv",
     "rtl/lmm_ram_state.sv",
     "rtl/lmm_ldmem.sv",
     "rtl/lmm_state.sv",

@@ -2,8 +2,16 @@
 // lmm_ldmem.sv: loading rows in four single-port macros
 // ---------------------------------------------------------------------------
 
+// lmm_stepper holds a row a word in 256x128 macros. lmm_stepper_f60 holds
+// two rows a word in 256x256 macros without a write mask: row r is half r[0]
+// of word r[8:1] of macro r[10:9], and a window write is a read-modify-write
+// of the word.
 module lmm_ldmem
   import lmm_pkg::*;
+#(
+  parameter int MAX_FORWARDS = 40,
+  localparam int ROW_BITS    = row_bits(MAX_FORWARDS)
+)
 (
   input  logic         clk,
   input  logic         rst,
@@ -11,7 +19,7 @@ module lmm_ldmem
 
   // Pipeline read, driven by the issue register in cycle 1
   input  logic         read_valid,
-  input  logic [9:0]   read_row,
+  input  logic [ROW_BITS-1:0] read_row,
 
   // Row fields, registered in cycle 2
   output loading_vec_t row_loading,
@@ -22,13 +30,19 @@ module lmm_ldmem
   // from the command to ld_done, and ld_rdata is valid with ld_done.
   input  logic         ld_write,
   input  logic         ld_read,
-  input  logic [9:0]   ld_index,
+  input  logic [ROW_BITS-1:0] ld_index,
   input  logic [127:0] ld_wdata,
   output logic [127:0] ld_rdata,
   output logic         ld_done
 );
 
-  localparam int MACROS = ROW_COUNT / 256;
+  localparam bit WIDE      = loading_wide(MAX_FORWARDS);
+  localparam int WORD_BITS = WIDE ? 256 : 128;
+  localparam int MACROS    = loading_rows(MAX_FORWARDS) * 128 / (256 * WORD_BITS);
+
+  // Macros of each kind; the other kind's loop is empty
+  localparam int NARROW_MACROS = WIDE ? 0 : MACROS;
+  localparam int WIDE_MACROS   = WIDE ? MACROS : 0;
 
   // ---------------------------------------------------------------------------
   // Window command
@@ -36,6 +50,7 @@ module lmm_ldmem
 
   logic window_active;
   logic window_write;
+  logic window_finish;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -45,7 +60,7 @@ module lmm_ldmem
     end else begin
       window_active <= ld_write | ld_read;
       window_write  <= ld_write;
-      ld_done       <= window_active;
+      ld_done       <= window_finish;
     end
   end
 
@@ -53,18 +68,18 @@ module lmm_ldmem
   // Macros, cycle 1
   // ---------------------------------------------------------------------------
 
-  logic [9:0]   macro_row;
-  logic         macro_access;
-  logic [127:0] macro_data [MACROS];
+  logic [ROW_BITS-1:0]  macro_row;
+  logic                 macro_access;
+  logic [WORD_BITS-1:0] macro_data [MACROS];
 
   assign macro_row    = window_active ? ld_index : read_row;
   assign macro_access = window_active | read_valid;
 
-  for (genvar m = 0; m < MACROS; m++) begin : gen_macro
+  for (genvar m = 0; m < NARROW_MACROS; m++) begin : gen_macro
     lmm_ram_loading u_ram (
       .clk        (clk),
       .scan_en    (scan_en),
-      .enable     (macro_access & (macro_row[9:8] == 2'(m))),
+      .enable     (macro_access & (macro_row[ROW_BITS-1 -: 2] == 2'(m))),
       .write      (window_write),
       .address    (macro_row[7:0]),
       .write_data (ld_wdata),
@@ -78,7 +93,7 @@ module lmm_ldmem
 
   always_ff @(posedge clk) begin
     if (macro_access) begin
-      macro_select <= macro_row[9:8];
+      macro_select <= macro_row[ROW_BITS-1 -: 2];
     end
   end
 
@@ -96,7 +111,6 @@ module lmm_ldmem
 
   logic [127:0] row_data;
 
-  assign row_data = macro_data[macro_select];
   assign ld_rdata = row_data;
 
   always_ff @(posedge clk) begin
@@ -107,6 +121,68 @@ module lmm_ldmem
       row_half_variance <= row_data[95:72];
       row_accrual       <= row_data[111:96];
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Two rows a word, lmm_stepper_f60
+  // ---------------------------------------------------------------------------
+  // A window read reads the word in cycle 1 and answers in cycle 2, as a row
+  // a word does. A window write reads the word in cycle 1 and writes it back
+  // in cycle 2 with the written row in its half and the other row as read;
+  // ld_done follows in cycle 3. A reset up to cycle 1 leaves the word as it
+  // was, and one in cycle 2 comes after the write has been issued.
+
+  if (WIDE) begin : gen_wide
+
+    logic                row_half;
+    logic                window_merge;
+    logic [ROW_BITS-1:0] word_row;
+    logic                word_access;
+
+    always_ff @(posedge clk) begin
+      if (macro_access) begin
+        row_half <= macro_row[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        window_merge <= 1'b0;
+      end else begin
+        window_merge <= window_active & window_write;
+      end
+    end
+
+    assign window_finish = (window_active & ~window_write) | window_merge;
+
+    // The write-back addresses the word that cycle 1 read
+    assign word_row    = window_merge ? ld_index : macro_row;
+    assign word_access = macro_access | window_merge;
+
+    for (genvar m = 0; m < WIDE_MACROS; m++) begin : gen_macro
+
+      logic [255:0] merged_word;
+
+      assign merged_word = ld_index[0] ? {ld_wdata, macro_data[m][127:0]} : {macro_data[m][255:128], ld_wdata};
+
+      lmm_ram_loading_wide u_ram (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .enable     (word_access & (word_row[ROW_BITS-1 -: 2] == 2'(m))),
+        .write      (window_merge),
+        .address    (word_row[ROW_BITS-3:1]),
+        .write_data (merged_word),
+        .read_data  (macro_data[m])
+      );
+    end
+
+    assign row_data = row_half ? macro_data[macro_select][255:128] : macro_data[macro_select][127:0];
+
+  end else begin : gen_narrow
+
+    assign window_finish = window_active;
+    assign row_data      = macro_data[macro_select];
+
   end
 
 endmodule

@@ -7,10 +7,28 @@ package lmm_pkg;
   // Sizing
   parameter int NUM_FACTORS  = 4;
   parameter int NUM_SLOTS    = 32;
-  parameter int MAX_FORWARDS = 40;
-  parameter int ROW_COUNT    = 1024;
   parameter int NRM_DEPTH    = 4;
   parameter int OUT_DEPTH    = 40;
+
+  // Sizes by the part's largest forward count: 40 for lmm_stepper, 60 for
+  // lmm_stepper_f60. N (N + 1) / 2 rows: 1,024 in 128-bit macros, 2,048 in
+  // 256-bit macros of two rows a word.
+  function automatic int loading_rows(int max_forwards);
+    return (max_forwards > 40) ? 2048 : 1024;
+  endfunction
+
+  function automatic int row_bits(int max_forwards);
+    return $clog2(loading_rows(max_forwards));
+  endfunction
+
+  function automatic bit loading_wide(int max_forwards);
+    return loading_rows(max_forwards) > 1024;
+  endfunction
+
+  // Eight forwards a state macro
+  function automatic int state_macros(int max_forwards);
+    return (max_forwards + 7) / 8;
+  endfunction
 
   // Number formats
   typedef logic signed [23:0] lfwd_t;      // log-forward, 19 fraction bits

@@ -15,6 +15,10 @@
 // with the APB slave, so an access cut off by either reset is dropped.
 module lmm_regs
   import lmm_pkg::*;
+#(
+  parameter int MAX_FORWARDS = 40,
+  localparam int ROW_BITS    = row_bits(MAX_FORWARDS)
+)
 (
   input  logic         clk,
   input  logic         rst,
@@ -54,7 +58,7 @@ module lmm_regs
   // ld_done with the row on ld_rdata in that cycle
   output logic         ld_write,
   output logic         ld_read,
-  output logic [9:0]   ld_index,
+  output logic [ROW_BITS-1:0] ld_index,
   output logic [3:0][31:0] ld_wdata,
   input  logic [127:0] ld_rdata,
   input  logic         ld_done,
@@ -231,7 +235,7 @@ module lmm_regs
       select_paths_done: read_data[27:0] = paths_done;
       select_cycles:     read_data = cycles;
       select_stalls:     read_data = stalls;
-      select_ld_index:   read_data[9:0] = ld_index;
+      select_ld_index:   read_data[ROW_BITS-1:0] = ld_index;
       select_sat_points: read_data[5:0] = sat_points;
       select_ld_data:    read_data = ld_wdata[ld_word];
       select_x0:         read_data[23:0] = x0_rdata;
@@ -256,7 +260,7 @@ module lmm_regs
         path_count <= access_wdata[27:0];
       end
       if (select_ld_index) begin
-        ld_index <= access_wdata[9:0];
+        ld_index <= access_wdata[ROW_BITS-1:0];
       end
     end
   end

@@ -4,6 +4,10 @@
 
 module lmm_sched
   import lmm_pkg::*;
+#(
+  parameter int MAX_FORWARDS = 40,
+  localparam int ROW_BITS    = row_bits(MAX_FORWARDS)
+)
 (
   input  logic        clk,
   input  logic        rst,
@@ -52,7 +56,7 @@ module lmm_sched
   // Issue register, stage 0
   output logic        issue_valid,
   output tag_t        issue_tag,
-  output logic [9:0]  issue_row,
+  output logic [ROW_BITS-1:0] issue_row,
   output normal_vec_t issue_z
 );
 
@@ -77,7 +81,7 @@ module lmm_sched
   logic [NUM_SLOTS-1:0] slot_busy;
   logic [27:0]          slot_path [NUM_SLOTS];
   logic [5:0]           slot_step [NUM_SLOTS];
-  logic [9:0]           slot_base [NUM_SLOTS];
+  logic [ROW_BITS-1:0]  slot_base [NUM_SLOTS];
 
   // ---------------------------------------------------------------------------
   // Commands
@@ -202,7 +206,7 @@ module lmm_sched
 
   logic [27:0] current_path;
   logic [5:0]  current_step;
-  logic [9:0]  current_base;
+  logic [ROW_BITS-1:0] current_base;
   logic        credit_free;
   logic        issue_first;
   logic        issue_more;
@@ -259,7 +263,7 @@ module lmm_sched
       issue_tag.forward <= forward_next;
       issue_tag.first   <= issue_first;
       issue_tag.last    <= issue_last;
-      issue_row         <= turn_open ? issue_row + 10'd1 : current_base;
+      issue_row         <= turn_open ? issue_row + ROW_BITS'(1) : current_base;
     end
   end
 
@@ -311,11 +315,11 @@ module lmm_sched
   // step, to the next unstarted path at step 0, or out of the run
   logic       path_finished;
   logic       path_waiting;
-  logic [9:0] base_following;
+  logic [ROW_BITS-1:0] base_following;
 
   assign path_finished  = current_step == num_steps - 6'd1;
   assign path_waiting   = paths_started != path_count;
-  assign base_following = current_base + 10'(num_fwd - current_step);
+  assign base_following = current_base + ROW_BITS'(num_fwd - current_step);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -361,11 +365,11 @@ module lmm_sched
       if (start) begin
         slot_path[s] <= 28'(s);
         slot_step[s] <= 6'd0;
-        slot_base[s] <= 10'd0;
+        slot_base[s] <= '0;
       end else if (turn_start & path_finished) begin
         slot_path[s] <= paths_started;
         slot_step[s] <= 6'd0;
-        slot_base[s] <= 10'd0;
+        slot_base[s] <= '0;
       end else if (turn_start) begin
         slot_step[s] <= current_step + 6'd1;
         slot_base[s] <= base_following;

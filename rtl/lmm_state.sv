@@ -1,9 +1,12 @@
 // ---------------------------------------------------------------------------
-// lmm_state.sv: resident log-forwards in five register-file macros
+// lmm_state.sv: resident log-forwards in register-file macros
 // ---------------------------------------------------------------------------
 
 module lmm_state
   import lmm_pkg::*;
+#(
+  parameter int MAX_FORWARDS = 40
+)
 (
   input  logic       clk,
   input  logic       rst,
@@ -29,7 +32,8 @@ module lmm_state
   output logic [4:0] commit_slot
 );
 
-  localparam int MACROS = MAX_FORWARDS / 8;
+  // Five macros for 40 forwards, eight for 60
+  localparam int MACROS = state_macros(MAX_FORWARDS);
 
   // Slot s, forward i: macro i div 8, word 4 s + (i mod 8) div 2, half i mod 2
 

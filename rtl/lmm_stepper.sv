@@ -2,8 +2,15 @@
 // lmm_stepper.sv: forward-rate path stepper, top level
 // ---------------------------------------------------------------------------
 
+// MAX_FORWARDS chooses the part: 40 for lmm_stepper, 60 for lmm_stepper_f60.
+// The loading rows, the loading and state macros and the widths of the row
+// index follow from it.
 module lmm_stepper
   import lmm_pkg::*;
+#(
+  parameter int MAX_FORWARDS = 40,
+  localparam int ROW_BITS    = row_bits(MAX_FORWARDS)
+)
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,8 +44,8 @@ module lmm_stepper
   output logic [7:0]  scan_out
 );
 
-  // The accumulators stay below 40 * 2^34 in magnitude, so 41 bits carry
-  // A exactly from the predictor to the corrector
+  // The accumulators stay below 64 * 2^34 in magnitude for up to 60
+  // forwards, so 41 bits carry A exactly from the predictor to the corrector
   localparam int ACCUM_CARRIED = 41;
 
   typedef logic signed [ACCUM_CARRIED-1:0] accum_carried_t;
@@ -126,7 +133,7 @@ module lmm_stepper
 
   logic         ld_write;
   logic         ld_read;
-  logic [9:0]   ld_index;
+  logic [ROW_BITS-1:0] ld_index;
   logic [127:0] ld_wdata;
   logic [127:0] ld_rdata;
   logic         ld_done;
@@ -158,7 +165,9 @@ module lmm_stepper
     .ack_error     (ack_error)
   );
 
-  lmm_regs u_regs (
+  lmm_regs #(
+    .MAX_FORWARDS (MAX_FORWARDS)
+  ) u_regs (
     .clk           (clk),
     .rst           (core_rst),
     .handshake_rst (core_handshake_rst),
@@ -213,7 +222,7 @@ module lmm_stepper
 
   logic        issue_valid;
   tag_t        issue_tag;
-  logic [9:0]  issue_row;
+  logic [ROW_BITS-1:0] issue_row;
   normal_vec_t issue_z;
 
   lmm_nrm_in u_nrm_in (
@@ -230,7 +239,9 @@ module lmm_stepper
     .nrm_pop           (nrm_pop)
   );
 
-  lmm_sched u_sched (
+  lmm_sched #(
+    .MAX_FORWARDS (MAX_FORWARDS)
+  ) u_sched (
     .clk             (clk),
     .rst             (core_rst),
     .cmd_run         (cmd_run),
@@ -279,7 +290,9 @@ module lmm_stepper
   // Step 0 reads the initial curve in place of the state
   assign initial_step = issue_tag.step == 6'd0;
 
-  lmm_ldmem u_ldmem (
+  lmm_ldmem #(
+    .MAX_FORWARDS (MAX_FORWARDS)
+  ) u_ldmem (
     .clk               (clk),
     .rst               (core_rst),
     .scan_en           (scan_en),
@@ -296,7 +309,9 @@ module lmm_stepper
     .ld_done           (ld_done)
   );
 
-  lmm_x0 u_x0 (
+  lmm_x0 #(
+    .MAX_FORWARDS (MAX_FORWARDS)
+  ) u_x0 (
     .clk          (clk),
     .rst          (core_rst),
     .x0_write     (x0_write),
@@ -314,7 +329,9 @@ module lmm_stepper
   logic        commit_last;
   logic [4:0]  commit_slot;
 
-  lmm_state u_state (
+  lmm_state #(
+    .MAX_FORWARDS (MAX_FORWARDS)
+  ) u_state (
     .clk           (clk),
     .rst           (core_rst),
     .scan_en       (scan_en),
@@ -673,6 +690,11 @@ module lmm_stepper
                               && (drift_c_valid == drift_c_fields_valid)
                               && (update_c_valid == update_c_tag_valid));
     end
+  end
+
+  // Two parts: 40 forwards in 1,024 loading rows, 60 in 2,048
+  if ((MAX_FORWARDS != 40) && (MAX_FORWARDS != 60)) begin : gen_part_check
+    $error("lmm_stepper: MAX_FORWARDS is 40 or 60, not %0d", MAX_FORWARDS);
   end
 
 endmodule

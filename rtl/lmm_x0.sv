@@ -1,9 +1,12 @@
 // ---------------------------------------------------------------------------
-// lmm_x0.sv: initial curve, forty log-forwards
+// lmm_x0.sv: initial curve, one log-forward a forward
 // ---------------------------------------------------------------------------
 
 module lmm_x0
   import lmm_pkg::*;
+#(
+  parameter int MAX_FORWARDS = 40
+)
 (
   input  logic       clk,
   input  logic       rst,

@@ -15,6 +15,10 @@ module lmm_apb_tb;
   // Clocks and pins
   // ===========================================================================
 
+  // lmm_stepper's sizes, the register file's defaults
+  localparam int MAX_FORWARDS  = 40;
+  localparam int ROW_COUNT     = 1024;
+
   localparam int PCLK_PERIOD   = 4000;
   localparam int PCLK_HALF     = 2000;
   localparam int CLK_HALF      = 535;
