@@ -28,9 +28,13 @@ export LAYOUT_MACROS       = $(MACRO_NAMES)
 # ---------------------------------------------------------------------------
 # The outline is sized by the floorplan document's rule (section 1.2): the
 # least height, in steps of 0.54 um, at which the netlist with its scan
-# flops fills at most 54% of the L core.
+# flops fills at most 54% of the L core. The trial netlist (55,965 cells,
+# 16,470 registers, commit 807a7c8) gave a 346.68 x 173.34 um L, 321 steps,
+# at 53.96% of its 43,951.6 um2 core (23,716.7 um2 with the scan flops and
+# the twelve macros, run 91); the outline is frozen there. The hook fails
+# where a netlist no longer fits it at 54%.
 export OUTLINE_UTILIZATION = 54.0
-export OUTLINE_HEIGHT      =
+export OUTLINE_HEIGHT      = 173.34
 
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/floorplan_f60.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn_f60.tcl
@@ -45,3 +49,14 @@ export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn_f60.tcl
 # (flow/repair_f60.tcl, which keeps the taps off the port's own net).
 export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/cts_1067.tcl
 export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/repair_f60.tcl
+
+# Hold margins at FF, in ps. On the grade's final layout the flow read hold
+# at most 2.7 ps better than sign-off over sign-off's 3,000 worst endpoints
+# and at most 7.1 ps over all of them, all of it in the extraction of the
+# data paths (record "Hold, flow against sign-off, lmm_stepper_1067"). The routed
+# repair and the Vt recovery keep 13 ps, so that sign-off reads at least
+# 10 ps near the margin; the tree and global route repairs keep 5 ps more,
+# what an endpoint near the margin loses from the tree to the routed
+# database (config.mk).
+export HOLD_SLACK_MARGIN   = 18
+export ECO_HOLD_MARGIN     = 13

@@ -143,6 +143,24 @@ foreach row $rows {
   puts [format "%-52s %10.1f %9d %9d" $class $worst $count $failing]
 }
 
+# Paths from each macro kind's outputs and into its inputs, whichever
+# endpoint class they fall in
+puts "\nWorst setup slack through the macros' pins"
+foreach kind {loading state} master [list $loading_master $state_master] {
+  set macro_cells [get_cells -hierarchical -quiet -filter "ref_name == $master" *]
+  if { [llength $macro_cells] == 0 } {
+    continue
+  }
+  set outputs [get_pins -quiet -of_objects $macro_cells -filter "direction == output"]
+  set inputs  [get_pins -quiet -of_objects $macro_cells -filter "direction == input"]
+  foreach side {from to} pins [list $outputs $inputs] {
+    set paths [find_timing_paths -path_delay max -$side $pins -group_path_count 1 -endpoint_path_count 1]
+    foreach path_end $paths {
+      puts [format "%-52s %10.1f" "$side $kind macro pins" [get_property $path_end slack]]
+    }
+  }
+}
+
 # Worst path of each class beyond 5% of the period
 proc pin_or_port { name } {
   if { [string first / $name] < 0 } {
