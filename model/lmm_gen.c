@@ -19,8 +19,22 @@
 static const int saturating_point[] = {1, 4, 5, 6, 9, 10};
 #define SATURATING_POINTS (int)(sizeof(saturating_point) / sizeof(saturating_point[0]))
 
+// Parts that a case is made for: the forwards that a start accepts, which
+// are also the X0 registers that x0.hex holds
 typedef struct {
     const char *name;
+    int         forwards;
+} part_t;
+
+static const part_t parts[] = {
+    {"lmm_stepper", 40},
+    {"lmm_stepper_f60", 60},
+};
+#define PARTS (int)(sizeof(parts) / sizeof(parts[0]))
+
+typedef struct {
+    const char *name;
+    const part_t *part;
     const char *profile;
     const char *out;
     int         forwards;
@@ -37,6 +51,7 @@ static void usage(void)
 {
     fprintf(stderr, "usage: lmm_gen --name NAME --forwards N --steps S --paths P --seed SEED\n"
                     "               --profile realistic|extreme|point --out DIR [--factors K]\n"
+                    "               [--part lmm_stepper|lmm_stepper_f60]\n"
                     "               [--point 1|5|6|10 [--every 1]] [--sat-points MASK]\n");
     exit(2);
 }
@@ -63,9 +78,19 @@ static long long parse_integer(const char *text)
     return value;
 }
 
+static const part_t *find_part(const char *name)
+{
+    for (int p = 0; p < PARTS; p++) {
+        if (!strcmp(parts[p].name, name))
+            return &parts[p];
+    }
+    fail("unknown part", name);
+    return 0;
+}
+
 static arguments_t parse_arguments(int argc, char **argv)
 {
-    arguments_t arguments = {0, 0, 0, -1, -1, -1, DEFAULT_FACTORS, 0, 0, -1, 0};
+    arguments_t arguments = {0, &parts[0], 0, 0, -1, -1, -1, DEFAULT_FACTORS, 0, 0, -1, 0};
     int         has_seed  = 0;
 
     for (int a = 1; a < argc; a += 2) {
@@ -76,6 +101,8 @@ static arguments_t parse_arguments(int argc, char **argv)
 
         if (!strcmp(option, "--name"))
             arguments.name = value;
+        else if (!strcmp(option, "--part"))
+            arguments.part = find_part(value);
         else if (!strcmp(option, "--profile"))
             arguments.profile = value;
         else if (!strcmp(option, "--out"))
@@ -114,8 +141,10 @@ static arguments_t parse_arguments(int argc, char **argv)
         fail("--sat-points goes with the extreme profile", 0);
     if (arguments.sat_points != -1 && (arguments.sat_points < 1 || arguments.sat_points > 0x3F))
         fail("--sat-points must be 0x01 to 0x3f", 0);
-    if (arguments.forwards < 1 || arguments.forwards > LMM_MAX_FORWARDS)
-        fail("--forwards must be 1 to 40", 0);
+    if (arguments.part->forwards > LMM_MAX_FORWARDS)
+        fail("the model holds fewer forwards than the part", arguments.part->name);
+    if (arguments.forwards < 1 || arguments.forwards > arguments.part->forwards)
+        fail("--forwards must be 1 to the part's forwards", arguments.part->name);
     if (arguments.steps < 1 || arguments.steps > arguments.forwards)
         fail("--steps must be 1 to the forwards", 0);
     if (arguments.paths < 0 || arguments.paths > LMM_CASE_MAX_PATHS)
@@ -179,11 +208,12 @@ static void write_config(const arguments_t *arguments, const lmm_case_t *run, in
     close_case_file(stream);
 }
 
+// One line for each X0 register of the part, 0 beyond N
 static void write_x0(const arguments_t *arguments, const lmm_case_t *run)
 {
     FILE *stream = open_case_file(arguments, "x0.hex");
 
-    for (int i = 0; i < LMM_MAX_FORWARDS; i++) {
+    for (int i = 0; i < arguments->part->forwards; i++) {
         int64_t value = i < run->config.forwards ? run->config.x0[i] : 0;
         fprintf(stream, "%06llx\n", (unsigned long long)value & 0xFFFFFFull);
     }

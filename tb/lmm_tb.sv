@@ -1,10 +1,12 @@
 // ---------------------------------------------------------------------------
-// lmm_tb.sv: self-checking top-level testbench of lmm_stepper
+// lmm_tb.sv: self-checking top-level testbench of lmm_stepper and lmm_stepper_f60
 // ---------------------------------------------------------------------------
 
 // A run is chosen by +test=NAME and reads its cases from tests/cases/. It
 // drives the design through its ports alone, as a host, a generator and a
-// payoff engine would.
+// payoff engine would. The same bench serves lmm_stepper_f60 when the
+// design file defines LMM_PART_F60: each run then adds the derivative's
+// cases and limits (lmm_tb_pkg::PART_F60).
 
 module lmm_tb;
 
@@ -46,7 +48,11 @@ module lmm_tb;
   logic [7:0]  scan_in        = '0;
   logic [7:0]  scan_out;
 
+`ifdef LMM_PART_F60
+  lmm_stepper_f60 dut (
+`else
   lmm_stepper dut (
+`endif
     .clk               (clk),
     .rst_n             (rst_n),
     .s_axis_nrm_tdata  (s_axis_nrm_tdata),
@@ -423,12 +429,16 @@ module lmm_tb;
       end
     endtask
 
-    // INFO: REVISION 0x12, 40 forwards, 32 slots, the factor count of the design
+    // INFO: REVISION 0x12, the part's forwards, 32 slots, the factor count of
+    // the design; lmm_stepper_f60 reads 0x123C2004 exactly
     task read_info();
       apb_read(REG_INFO, expect_info, 0);
-      if (expect_info[31:24] !== INFO_REVISION || expect_info[23:16] !== 8'd40 || expect_info[15:8] !== 8'd32 ||
+      if (expect_info[31:24] !== INFO_REVISION || expect_info[23:16] !== 8'(FORWARDS) || expect_info[15:8] !== 8'd32 ||
           expect_info[7:4] !== 4'd0 || expect_info[3:0] < 4'd2 || expect_info[3:0] > 4'd4)
-        note_error($sformatf("INFO reads %08h, expected REVISION %02h in [31:24]", expect_info, INFO_REVISION));
+        note_error($sformatf("INFO reads %08h, expected REVISION %02h in [31:24] and %0d forwards in [23:16]",
+                             expect_info, INFO_REVISION, FORWARDS));
+      if (PART_F60 && expect_info !== INFO_F60)
+        note_error($sformatf("INFO reads %08h, expected %08h", expect_info, INFO_F60));
     endtask
 
     // ---------------------------------------------------------------------------
@@ -737,11 +747,13 @@ module lmm_tb;
     // path 0's step 1 to the first beat of the last round (path PATH_COUNT-32 at
     // its last step). All 32 slots are active throughout, the generation change
     // and the one-forward turns at the end of the first generation included.
+    // lmm_stepper_f60 runs its own workload at N = 60, whose 60 steps read
+    // rows 0 to 1,829.
     task test_workload();
       int  first;
       int  last;
       real ratio;
-      load_case("workload");
+      load_case(PART_F60 ? "f60_workload" : "workload");
       if (paths < 2 * SLOTS)
         bench_fail("the workload needs two generations of 32 paths");
       program_case();
@@ -776,7 +788,7 @@ module lmm_tb;
     // more inside a path step four times, so that the FIFO fills and the credits
     // run out.
     task test_stalls();
-      load_case("stalls");
+      load_case(PART_F60 ? "f60_stalls" : "stalls");
       program_case();
       u_source.gap_percent = 10 + random_below(50);
       u_sink.ready_percent = 30 + random_below(50);
@@ -825,7 +837,7 @@ module lmm_tb;
       refused_start(0,  1, "start with N = 0");
       apb_write(REG_CTRL, CTRL_CLEAR, 0);
       expect_read(REG_STATUS, STATUS_IDLE, "clear while idle");
-      refused_start(41, 1, "start with N = 41");
+      refused_start(FORWARDS + 1, 1, $sformatf("start with N = %0d", FORWARDS + 1));
       refused_start(63, 1, "start with N = 63");
       refused_start(5,  0, "start with NUM_STEPS = 0");
       refused_start(5,  6, "start with NUM_STEPS > N");
@@ -862,6 +874,35 @@ module lmm_tb;
       u_sink.ready_percent = 60;
       start_run();
       finish_run(1, "edge_few");
+      u_source.gap_percent = 0;
+      u_sink.ready_percent = 100;
+
+      if (PART_F60) begin
+        refused_start(60, 61, "start with N = 60 and NUM_STEPS = 61");
+
+        // N = 41, beyond lmm_stepper's forwards, with every step to the
+        // one-forward turns. Row 0 is written last, over a stale value and
+        // after row 1 of its word, and the start follows at once.
+        phase = "N = 41, row 0 written just before the start";
+        load_case("f60_n41");
+        program_config();
+        program_x0();
+        program_row(0, ~row_values[0]);
+        for (int row = 1; row < row_count; row++) program_row(row, row_values[row]);
+        program_row(0, row_values[0]);
+        start_run();
+        finish_run(1, "f60_n41");
+
+        phase = "N = 59, two generations of paths, with random stalls";
+        load_case("f60_n59");
+        program_case();
+        u_source.gap_percent = 20;
+        u_sink.ready_percent = 70;
+        start_run();
+        finish_run(1, "f60_n59");
+        u_source.gap_percent = 0;
+        u_sink.ready_percent = 100;
+      end
     endtask
 
     // ---------------------------------------------------------------------------
@@ -878,13 +919,15 @@ module lmm_tb;
         2:       return "point_n6";
         3:       return "point_n10";
         4:       return "extreme_n9";
-        default: return "saturation";
+        5:       return "saturation";
+        default: return "f60_saturation";
       endcase
     endfunction
 
+    // lmm_stepper_f60 adds its clamping case at N = 60
     task test_saturation();
       string name;
-      for (int c = 0; c < 6; c++) begin
+      for (int c = 0; c < (PART_F60 ? 7 : 6); c++) begin
         name = saturation_case(c);
         load_case(name);
         program_case();
@@ -945,11 +988,52 @@ module lmm_tb;
       check_registers(what);
     endtask
 
+    // Window test pattern of a row
+    function logic [127:0] row_pattern(input int row);
+      return {16'h0000, 16'(row * 7 + 1), 32'(row) * 32'h0101_0101 ^ 32'hC3A5_0F96,
+              32'(row) ^ 32'h2468_ACE0, ~32'(row)};
+    endfunction
+
+    // A window write, with the other row of its word read before and after
+    // it: lmm_stepper_f60 writes a row by a read-modify-write of the
+    // 256-bit word that holds rows 2w and 2w + 1, which must keep the other
+    // row. The written row then reads back.
+    task program_row_kept(input int row, input logic [127:0] value, input string what);
+      logic [127:0] other_before;
+      logic [127:0] other_after;
+      read_row(row ^ 1, other_before);
+      program_row(row, value);
+      read_row(row ^ 1, other_after);
+      if (other_after !== other_before)
+        note_error($sformatf("%s: the write of row %0d changed row %0d from %032h to %032h",
+                             what, row, row ^ 1, other_before, other_after));
+      expect_row(row, value, what);
+    endtask
+
+    // Rows of the window test: the first and last rows of each macro, and
+    // in lmm_stepper_f60 both rows of those words and the last 16 rows
+    function void window_rows(ref int rows [$]);
+      rows.delete();
+      if (PART_F60) begin
+        for (int row_macro = 0; row_macro < 4; row_macro++) begin
+          for (int offset = 0; offset < 2; offset++) rows.push_back(512 * row_macro + offset);
+          if (row_macro < 3)
+            for (int offset = 510; offset < 512; offset++) rows.push_back(512 * row_macro + offset);
+        end
+        for (int row = ROWS - 16; row < ROWS; row++) rows.push_back(row);
+      end else begin
+        rows = '{0, 1, 255, 256, 511, 512, 767, 768, 1022, 1023};
+      end
+    endfunction
+
     task test_apb();
       logic [31:0]  value;
       logic [127:0] pattern;
-      int           test_rows [10] = '{0, 1, 255, 256, 511, 512, 767, 768, 1022, 1023};
-      logic [11:0]  unmapped  [8]  = '{12'h02C, 12'h044, 12'h0FC, 12'h1A0, 12'h200, 12'h7FC, 12'h800, 12'hFFC};
+      int           test_rows [$];
+      logic [127:0] written [int];
+      logic [11:0]  unmapped  [12] = '{12'h02C, 12'h044, 12'h0FC, REG_X0 + 12'(4 * FORWARDS),
+                                      REG_X0 + 12'(4 * FORWARDS + 4), REG_X0 + 12'(4 * FORWARDS + 8),
+                                      REG_X0 + 12'(4 * FORWARDS + 12), 12'h1FC, 12'h200, 12'h7FC, 12'h800, 12'hFFC};
       logic [11:0]  read_only [6]  = '{REG_INFO, REG_STATUS, REG_PATHS_DONE, REG_CYCLES, REG_STALLS, REG_SAT_POINTS};
       int           paths_before;
       int           paths_after;
@@ -1010,17 +1094,23 @@ module lmm_tb;
       apb_write(REG_CTRL, CTRL_CLEAR, 0);
       expect_read(REG_STATUS, STATUS_IDLE, "CTRL.clear while idle");
 
-      phase = "Loading window: one row in each macro half and at each macro edge";
+      phase = "Loading window: the first and last rows of each macro, the other row of each word kept";
+      window_rows(test_rows);
       foreach (test_rows[index]) begin
-        pattern = {16'h0000, 16'(test_rows[index] * 7 + 1), 32'(test_rows[index]) * 32'h0101_0101 ^ 32'hC3A5_0F96,
-                   32'(test_rows[index]) ^ 32'h2468_ACE0, ~32'(test_rows[index])};
-        program_row(test_rows[index], pattern);
+        written[test_rows[index]] = row_pattern(test_rows[index]);
+        program_row_kept(test_rows[index], written[test_rows[index]], "window write");
       end
-      foreach (test_rows[index]) begin
-        pattern = {16'h0000, 16'(test_rows[index] * 7 + 1), 32'(test_rows[index]) * 32'h0101_0101 ^ 32'hC3A5_0F96,
-                   32'(test_rows[index]) ^ 32'h2468_ACE0, ~32'(test_rows[index])};
-        expect_row(test_rows[index], pattern, "window write and read");
+      if (PART_F60) begin
+        phase = "Loading window: the even row of each word written again, its odd row kept";
+        foreach (test_rows[index]) begin
+          if (test_rows[index] % 2 == 0) begin
+            written[test_rows[index]] = ~row_pattern(test_rows[index]) & {16'h0000, {112{1'b1}}};
+            program_row_kept(test_rows[index], written[test_rows[index]], "window write of an even row");
+          end
+        end
       end
+      foreach (test_rows[index])
+        expect_row(test_rows[index], written[test_rows[index]], "window write and read");
 
       phase = "LD_CMD with both bits writes the row and leaves the window";
       pattern = 128'h0000_1357_9BDF_0246_8ACE_FDB9_7531;
@@ -1030,6 +1120,8 @@ module lmm_tb;
       check_registers("LD_CMD with both bits");
       for (int word = 0; word < 4; word++) write_register(REG_LD_DATA0 + 12'(4 * word), 32'h0);
       expect_row(511, pattern, "LD_CMD with both bits");
+      if (written.exists(510))
+        expect_row(510, written[510], "LD_CMD with both bits, the other row of the word");
 
       phase = "A run with every protected access made while it runs";
       load_case("stalls");
@@ -1415,6 +1507,8 @@ module lmm_tb;
       run_sat_pauses("saturation", CTRL_RUN | CTRL_SAT_PAUSE);
       run_sat_pauses_stalled("sparse_n10");
       run_sat_pauses_stalled("pause_n10");
+      if (PART_F60)
+        run_sat_pauses("f60_saturation", CTRL_RUN | CTRL_SAT_PAUSE);
     endtask
 
     // CTRL writes that meet clamps in the same cycle, on cases whose every
@@ -1593,6 +1687,36 @@ module lmm_tb;
       end
     endtask
 
+    // rst_n in cycle k of a window write of the last row. The row then
+    // reads its old or its new value, and the other row of its word keeps
+    // its own: a reset during lmm_stepper_f60's read-modify-write leaves
+    // the word unchanged or fully merged.
+    task reset_in_row_write(input int cycle);
+      logic [127:0] other;
+      logic [127:0] old_value;
+      logic [127:0] new_value;
+      logic [127:0] found;
+      string        what;
+      what      = $sformatf("rst_n in cycle %0d of a window write", cycle);
+      phase     = what;
+      other     = row_pattern(ROWS - 2) ^ 128'(cycle);
+      old_value = row_pattern(ROWS - 1);
+      new_value = (~old_value & {16'h0000, {112{1'b1}}}) ^ 128'(cycle);
+      program_row(ROWS - 2, other);
+      program_row(ROWS - 1, old_value);
+      write_register(REG_LD_INDEX, 32'(ROWS - 1));
+      for (int word = 0; word < 4; word++)
+        write_register(REG_LD_DATA0 + 12'(4 * word), new_value[32 * word +: 32]);
+      reset_in_access(1, 0, cycle, 1, REG_LD_CMD, LD_CMD_WRITE);
+      wait_pclk(8);
+      read_row(ROWS - 1, found);
+      if (found !== old_value && found !== new_value)
+        note_error($sformatf("%s: row %0d reads %032h, neither its old %032h nor its new %032h",
+                             what, ROWS - 1, found, old_value, new_value));
+      expect_row(ROWS - 2, other, what);
+      $display("%s: row %0d holds its %s value", what, ROWS - 1, (found === new_value) ? "new" : "old");
+    endtask
+
     task test_resets();
       logic [31:0] value;
       logic [31:0] old_value;
@@ -1656,6 +1780,8 @@ module lmm_tb;
         expect_read(REG_NUM_FWD, 32'h0, $sformatf("rst_n in cycle %0d of a start", cycle));
         check_quiet($sformatf("rst_n in cycle %0d of a start", cycle));
       end
+
+      for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) reset_in_row_write(cycle);
 
       phase = "apb_presetn alone while idle, with an access held through it";
       program_config();

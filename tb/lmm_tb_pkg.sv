@@ -2,7 +2,17 @@
 // lmm_tb_pkg.sv: testbench register map, limits and beat helpers
 // ---------------------------------------------------------------------------
 
+// The part under test is lmm_stepper, or lmm_stepper_f60 where the design
+// file's bench defines LMM_PART_F60.
+
 package lmm_tb_pkg;
+
+  // Part under test
+`ifdef LMM_PART_F60
+  localparam bit PART_F60 = 1;
+`else
+  localparam bit PART_F60 = 0;
+`endif
 
   // Register offsets
   localparam logic [11:0] REG_INFO       = 12'h000;
@@ -24,7 +34,7 @@ package lmm_tb_pkg;
   localparam logic [31:0] MASK_NUM_FWD    = 32'h0000_003F;
   localparam logic [31:0] MASK_NUM_STEPS  = 32'h0000_003F;
   localparam logic [31:0] MASK_PATH_COUNT = 32'h0FFF_FFFF;
-  localparam logic [31:0] MASK_LD_INDEX   = 32'h0000_03FF;
+  localparam logic [31:0] MASK_LD_INDEX   = PART_F60 ? 32'h0000_07FF : 32'h0000_03FF;
   localparam logic [31:0] MASK_LD_DATA    = 32'hFFFF_FFFF;
   localparam logic [31:0] MASK_X0         = 32'h00FF_FFFF;
 
@@ -47,13 +57,16 @@ package lmm_tb_pkg;
   // INFO [31:24], REVISION: major release in [31:28], minor in [27:24]
   localparam logic [7:0]  INFO_REVISION  = 8'h12;
 
+  // INFO of lmm_stepper_f60: REVISION 0x12, 60 forwards, 32 slots, 4 factors
+  localparam logic [31:0] INFO_F60       = 32'h123C_2004;
+
   // SAT_POINTS bits of N1, N4, N5, N6, N9 and N10
   localparam logic [31:0] MASK_SAT_POINTS = 32'h0000_003F;
 
   // Block sizes
   localparam int SLOTS     = 32;
-  localparam int FORWARDS  = 40;
-  localparam int ROWS      = 1024;
+  localparam int FORWARDS  = PART_F60 ? 60 : 40;
+  localparam int ROWS      = PART_F60 ? 2048 : 1024;
   localparam int OUT_DEPTH = 40;
 
   // Cycles from a forward's issue to the edge at which the sink takes its
@@ -63,7 +76,7 @@ package lmm_tb_pkg;
 
   // Bench capacities
   localparam int MAX_BEATS   = 4096;
-  localparam int MAX_OUTPUTS = 65536;
+  localparam int MAX_OUTPUTS = 131072;
 
   // APB timing, in apb_pclk cycles
   localparam int ACCESS_CYCLES = 8;
