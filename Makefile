@@ -46,6 +46,24 @@ mutants:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# The same checks of the long-tenor derivative lmm_stepper_f60: its design
+# file runs the bench on lmm_stepper_f60 with the derivative's cases.
+CONFIG_F60 := signoff/lmm_stepper_f60.toml
+
+.PHONY: bench-f60 coverage-f60 mutants-f60 function-f60
+
+bench-f60:
+	$(SIGNOFF) run $(CONFIG_F60) --only lock,design,bench --out build/signoff/bench_f60
+
+coverage-f60:
+	$(SIGNOFF) run $(CONFIG_F60) --only design,bench,coverage --out build/signoff/cov_f60
+
+mutants-f60:
+	$(SIGNOFF) run $(CONFIG_F60) --only design,bench,mutants --out build/signoff/mutants_f60
+
+function-f60:
+	$(SIGNOFF) run $(CONFIG_F60) --only lock,design,bench,coverage,mutants --out build/signoff/function_f60
+
 # ---------------------------------------------------------------------------
 # Unit testbenches
 # ---------------------------------------------------------------------------

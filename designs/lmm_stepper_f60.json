@@ -57,6 +57,9 @@
       "tb/lmm_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "LMM_PART_F60"
+    ],
     "data": [
       "tests/cases"
     ],

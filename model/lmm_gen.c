@@ -27,8 +27,8 @@ typedef struct {
 } part_t;
 
 static const part_t parts[] = {
-    {"lmm_stepper", 40},
-    {"lmm_stepper_f60", 60},
+    {"lmm_stepper", LMM_MAX_FORWARDS},
+    {"lmm_stepper_f60", LMM_F60_MAX_FORWARDS},
 };
 #define PARTS (int)(sizeof(parts) / sizeof(parts[0]))
 
@@ -141,8 +141,6 @@ static arguments_t parse_arguments(int argc, char **argv)
         fail("--sat-points goes with the extreme profile", 0);
     if (arguments.sat_points != -1 && (arguments.sat_points < 1 || arguments.sat_points > 0x3F))
         fail("--sat-points must be 0x01 to 0x3f", 0);
-    if (arguments.part->forwards > LMM_MAX_FORWARDS)
-        fail("the model holds fewer forwards than the part", arguments.part->name);
     if (arguments.forwards < 1 || arguments.forwards > arguments.part->forwards)
         fail("--forwards must be 1 to the part's forwards", arguments.part->name);
     if (arguments.steps < 1 || arguments.steps > arguments.forwards)
@@ -424,6 +422,7 @@ int main(int argc, char **argv)
     if (!run)
         fail("out of memory", 0);
     build_case(&arguments, run, &saturation);
+    run->config.max_forwards = arguments.part->forwards;
 
     // inputs
     make_folder(arguments.out);
