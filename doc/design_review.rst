@@ -8,8 +8,9 @@ The plan was reviewed against the requirements before any RTL, by reviewers who 
 Each row below gives a failing case that they showed, its severity, the answer in the design and the
 test or run that covers it. A second round of cases, found by reading the plan, follows in section 3.
 Section 4 holds the review of the saturation status that release 1.1 adds, section 5 that of
-the pause on saturation that release 1.2 adds, and section 6 that of the plan of the speed grade
-``lmm_stepper_1067``. The state column says
+the pause on saturation that release 1.2 adds, section 6 that of the plan of the speed grade
+``lmm_stepper_1067``, and section 7 that of the plan of the long-tenor derivative
+``lmm_stepper_f60``. The state column says
 whether the covering test or run has passed on the current design.
 
 2. First review
@@ -579,3 +580,22 @@ The review found no failing case in the other parts of the plan:
   the bars.
 * The power estimate of 70.46 mW agrees with sign-off's 70.09 mW on the trial's layout, and the
   faster cells' leakage adds about 0.1 mW.
+
+7. Review of the long-tenor derivative lmm_stepper_f60 plan
+-----------------------------------------------------------
+
+The plan of the long-tenor derivative ``lmm_stepper_f60`` (specification, section 11, interface
+specification, section 5, and floorplan document, section 11) was reviewed for failures at limits,
+errors and mode changes and against its budgets. Severity S is serious and L is lesser. The table
+lists the failing cases.
+
+.. list-table::
+   :header-rows: 0
+   :widths: 6 30 4 30 20 10
+
+   * - Id
+     - Failing case
+     - Sev
+     - Answer in the design
+     - Closed by
+     - State

@@ -5,6 +5,8 @@ lmm_stepper interface specification
 --------
 
 ``lmm_stepper`` has the ports below and no others. Every output is driven by a register.
+The long-tenor derivative ``lmm_stepper_f60`` has the same ports, and section 5 gives where its
+host view differs.
 
 =========================  =====  ======  ============  ==========================================
 Port                       Dir    Width   Clock         Function
@@ -298,3 +300,136 @@ the engine, the outcome is fixed:
 * A clamp whose pause request comes after the last turn of the run has started: the run completes
   before the pause, and the engine ends idle with ``done``. SAT_POINTS keeps the run's points.
 * LD_CMD with both bits set writes the row and leaves LD_DATA unchanged.
+
+5. Long-tenor derivative lmm_stepper_f60
+----------------------------------------
+
+5.1 Ports and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``lmm_stepper_f60`` has exactly the ports of section 1, with their names, widths and clocks. It
+takes up to 60 forwards and 2,048 loading rows (specification, section 11). Its host view is that
+of sections 1 to 4, except for the registers and fields in the table.
+
+===========  ==============  ======  ==================================================================
+Offset       Name            Access  Fields in ``lmm_stepper_f60``
+===========  ==============  ======  ==================================================================
+``0x000``    INFO            RO      reads ``0x123C2004``, forwards field 60
+``0x00C``    NUM_FWD         RW      ``[5:0]`` ``N``, a start is accepted for 1 to 60, reset 0
+``0x024``    LD_INDEX        RW      ``[10:0]`` loading row of the window, 0 to 2,047, reset 0
+``0x100``    X0[0..59]       RW      ``[23:0]`` initial log-forward ``i`` at ``0x100 + 4 i``, up to ``0x1EC``
+===========  ==============  ======  ==================================================================
+
+The table gives the fields of INFO.
+
+===========  =============  ============  ==========
+Bits         Field          Value         Hex
+===========  =============  ============  ==========
+``[3:0]``    NUM_FACTORS    4             ``0x4``
+``[7:4]``    reserved       0             ``0x0``
+``[15:8]``   slots          32            ``0x20``
+``[23:16]``  forwards       60            ``0x3C``
+``[31:24]``  REVISION       release 1.2   ``0x12``
+===========  =============  ============  ==========
+
+A start is accepted when ``1 <= N <= 60`` and ``1 <= NUM_STEPS <= N``. Any other start is
+refused as release 1.2 refuses ``N = 41``: like every start request it clears PATHS_DONE, CYCLES,
+STALLS, SAT_POINTS, ``done`` and ``error``, and then it sets ``error``, leaves ``CTRL.run`` at 0,
+issues nothing and takes no normals beat. NUM_FWD keeps bits ``[5:0]`` of a write, so ``N = 0`` and
+``N = 61`` to ``63`` are refused, and a write of 64 or more keeps its low six bits. NUM_FWD cannot
+change while the engine is not idle (section 4.2), so a resume runs with the ``N`` of its start.
+
+LD_INDEX keeps bits ``[10:0]`` of a write. The X0 offsets ``0x1F0`` to ``0x1FC`` are not in the
+register table, as the X0 offsets beyond forward 39 are not in release 1.2's: an access to them
+completes with PSLVERR and no effect, and a read returns 0.
+
+In the output beat the forward index ``[29:24]`` holds 0 to 59 and the step ``[35:30]`` holds 0 to
+59. ``tlast`` marks forward ``N - 1``.
+
+5.2 Loading window
+~~~~~~~~~~~~~~~~~~
+
+Two rows share a 256-bit word of a loading macro: row ``r`` is half ``r[0]`` of word ``r[8:1]`` of
+macro ``r[10:9]`` (specification, section 11.3). A row keeps the layout of section 3 within its
+128 bits.
+
+* LD_CMD read returns the addressed 128-bit row in LD_DATA0 to LD_DATA3. The other row of the word
+  is not returned.
+* LD_CMD write is a read-modify-write of the word: the 128 bits of LD_DATA0 to LD_DATA3 replace the
+  addressed row and the other row of the word keeps its value. A read of the other row after the
+  write returns its earlier value.
+* LD_CMD with both bits set writes the row and leaves LD_DATA unchanged.
+
+An LD_CMD access completes only when its command has finished: a read with the row in LD_DATA, a
+write with the merged word written in the macro. A window write takes one ``clk`` cycle more than in
+release 1.2, because the macro reads the word before it writes it. That cycle, 1.07 ns, can move
+the acknowledge past one more ``apb_pclk`` edge, so an LD_CMD write completes in 4 to 9 ``apb_pclk``
+cycles. Every other access completes in 4 to 8 cycles, as in section 4.1.
+
+The loading macros have no reset. A row that has never been written reads an undefined value, also
+when the other row of its word has been written.
+
+5.3 Pipeline timing
+~~~~~~~~~~~~~~~~~~~
+
+The cycles of the tables of sections 3.1 and 3.2, and the forwards that issue after a clamped one,
+hold for the derivative with the stages of the specification, section 5.1. Where a travel stage is
+added in the derivative (specification, section 11.5), each cycle after that stage moves one cycle
+later, and the forwards after a clamped one and the output register's cycle grow by one with it.
+
+5.4 Meeting requests
+~~~~~~~~~~~~~~~~~~~~
+
+Section 4.3 holds for the derivative. The window reaches the loading macros only while the engine
+is idle, and idle means that the pipeline is empty, so a run's reads and a window command never
+share a macro. The APB slave carries one access at a time. The table gives the outcome of each
+case in which two requests meet on the loading memory, a reset or scan shift cuts a window command,
+or a size reaches its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - LD_CMD write, then a CTRL write that starts a run
+     - The LD_CMD access completes after the merged word has been written, and only then can the
+       start be issued. The run reads the new row.
+   * - A CTRL write that starts a run, then an access to LD_INDEX, LD_CMD or LD_DATA0 to LD_DATA3
+     - The engine has left idle before the start's access completes. The window access completes
+       with PSLVERR and no effect, and the word is unchanged. It is served again once the engine
+       is idle: the run has completed with ``done``, or a clear has aborted it. A refused start, or
+       a start with ``PATH_COUNT = 0``, leaves the engine idle, and the window access is served.
+   * - A CTRL write with ``clear = 1`` and a window write's read-modify-write
+     - They cannot meet. The LD_CMD access is in flight until the merged word has been written, so
+       the clear reaches the core after it. A clear while idle clears ``done``, ``error`` and
+       SAT_POINTS and does not touch the loading memory.
+   * - ``rst_n`` alone during an LD_CMD write
+     - The word is either unchanged or holds the merged row. The other row of the word keeps its
+       value in both cases. The access completes with PSLVERR and no further effect (section 4.2),
+       and LD_INDEX and LD_DATA0 to LD_DATA3 read 0 after the reset. The host writes the row again.
+   * - ``apb_presetn`` alone during an LD_CMD write
+     - An access still in flight never completes: ``pready`` stays low until the reset ends
+       (specification, section 7.2). A command that has reached the core completes its read-modify-write, and the
+       word holds the merged row. A command that has not is dropped, and the word is unchanged.
+       The reset lasts at least 8 ``apb_pclk`` cycles, 30 ``clk`` cycles, and the read-modify-write
+       ends within a few ``clk`` cycles, so the first access after the reset finds the word
+       settled. LD_INDEX and LD_DATA0 to LD_DATA3 keep their values. The host writes the row again.
+   * - ``scan_en`` at 1, during a window command or at any other time
+     - No macro is read or written while ``scan_en`` is 1, and a shift alone keeps every word. A
+       shift replaces every flip-flop's state, the window command's included. The ``clk`` edges
+       after ``scan_en`` falls run from the shifted state until a core reset takes effect and can
+       write any loading word. After a scan test the host resets the core and writes the loading
+       rows and X0 again.
+   * - LD_CMD write to row 2,046 or 2,047 (LD_INDEX ``0x7FE`` or ``0x7FF``)
+     - The rows share word 255 of macro 3, the last word. The write keeps the other of the two
+       rows. A write of ``0x800`` to LD_INDEX selects row 0.
+   * - A start with ``N = 60``
+     - Accepted with NUM_STEPS 1 to 60. The run reads rows 0 to 1,829 and X0[0] to X0[59], and its
+       output beats carry the forward index up to 59, with ``tlast`` on index 59.
+   * - A start with ``N = 61``, 62, 63 or 0
+     - Refused: ``error`` is set, ``CTRL.run`` reads 0, nothing issues and no normals beat is taken
+       (section 5.1).
+   * - An access to X0 at ``0x1EC`` and at ``0x1F0``
+     - ``0x1EC`` is X0[59], served as every X0 entry is. ``0x1F0`` to ``0x1FC`` complete with
+       PSLVERR and no effect, and a read returns 0.

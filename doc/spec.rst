@@ -12,6 +12,8 @@ leave for a payoff engine on another, and an APB3 register file configures the r
 
 The block is one level, hardened flat on ASAP7. It contains nine SRAM macros: four
 ``fakeram_256x128`` for the loadings and five ``fakeregfile_128x64`` for the resident log-forwards.
+The long-tenor derivative ``lmm_stepper_f60`` holds up to 60 forwards in larger memories
+(section 11).
 
 The C model is the bit-exact reference of this specification. Ports and registers are specified in
 the interface specification.
@@ -599,3 +601,241 @@ Via stacks M5 to M8                         two columns of two cuts a level,
 Static IR drop, VDD and VSS, routed trial   1.59% and 1.81% at 69.88 mW (run 67)
 Same netlist, release 1.2's grid            2.76% and 3.03% at 69.91 mW (run 66)
 ==========================================  ====================================
+
+11. Long-tenor derivative lmm_stepper_f60
+-----------------------------------------
+
+11.1 Targets
+~~~~~~~~~~~~
+
+``lmm_stepper_f60`` is the block for long-dated callables, which are priced on 15-year quarterly
+SOFR curves. Such a curve has 60 forwards and 1,830 step-forward pairs, beyond the 40 forwards
+and 1,024 loading rows of ``lmm_stepper``. The derivative has the function of release 1.2
+(sat_pause, SAT_POINTS, INFO REVISION 0x12) with up to 60 forwards, and the ports and port names
+of ``lmm_stepper``. Its loadings and state move to larger memories: four ``fakeram7_256x256``
+and eight ``fakeregfile_128x64``. It runs at 937.5 MHz with the budgets, modes, corners, layers,
+IR drop and Vt bars of the 937.5 MHz part. The table gives its targets, as its sign-off limits
+hold them, beside those of the 937.5 MHz part.
+
+==========================  ==================================================  ========================
+Target                      lmm_stepper_f60                                     937.5 MHz part
+==========================  ==================================================  ========================
+Core clock                  937.5 MHz (1,066.7 ps), met at SS, 0.63 V, 100 C,   the same
+                            with 5% OCV; hold met at FF
+APB clock                   250 MHz, asynchronous to the core                   the same
+Uncertainty                 setup 32 ps on the core clock, 120 ps on APB;       the same
+                            hold 10 ps
+Modes                       functional; scan shift at 100 MHz                   the same
+Normals stream              430 ps input and output delay                       the same
+Output stream               530 ps input and output delay                       the same
+APB                         1.8 ns input and output delay                       the same
+Reset and scan pins         40% of the core period, 426.7 ps                    the same
+(functional mode)
+Outline                     the L of section 9, sized at 54% utilization        293.76 x 146.88 um
+                            (section 11.7)
+Layers                      signals on M1 to M7; M8 and M9 carry power          the same
+Static IR drop              3% per rail                                         the same
+Macro power at full rate    3.2 mW per 256x256, 1.2 mW per 128x64 macro;        1.6 mW and 1.2 mW;
+                            22.4 mW in all                                      12.4 mW in all
+Vt mix after recovery       SLVT at most 25%, RVT at least 35% of cells         the same
+Cells                       at most 114,000 (plan 57,000)                       at most 100,000
+Throughput                  one forward update per cycle; a 60-forward step     one forward update per
+                            takes 60 cycles                                     cycle
+==========================  ==================================================  ========================
+
+A ``fakeram7_256x256`` access moves a 256-bit word, twice the 128 bits for which the requirements
+give 1.6 mW, so its power at full rate is 3.2 mW. The macro power is 4 x 3.2 + 8 x 1.2 = 22.4 mW.
+The cells ceiling is twice the planned size. The outline goal joins the derivative's limits at
+its RTL freeze.
+
+11.2 One RTL for three parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lmm_stepper`` takes one integer parameter, its number of forwards, 40 by default. The 937.5 MHz
+part and ``lmm_stepper_1067`` are ``lmm_stepper`` at 40 forwards. ``lmm_stepper_f60``
+(``rtl/lmm_stepper_f60.sv``) is a top with exactly the ports of ``lmm_stepper``, which holds
+``lmm_stepper`` at 60 forwards as instance ``u_stepper``. Every size that differs follows from the
+parameter. The table lists them.
+
+============================  ============================  ================================
+Size                          40 forwards                   60 forwards
+============================  ============================  ================================
+Forwards ``N``                1 to 40                       1 to 60
+Rows used at the largest N    820                           1,830
+Loading rows                  1,024                         2,048
+Loading macros                4 x ``fakeram_256x128``,      4 x ``fakeram7_256x256``,
+                              one row a word                two rows a word
+Loading macro wrapper         ``lmm_ram_loading``           ``lmm_ram_loading_wide``
+State macros                  5 x ``fakeregfile_128x64``    8 x ``fakeregfile_128x64``
+Log-forwards held             1,280                         2,048, of which 1,920 are used
+Row base and LD_INDEX         10 bits                       11 bits
+Initial curve X0              40 entries                    60 entries
+INFO forwards field           40                            60
+============================  ============================  ================================
+
+The parts at 40 forwards keep the function of release 1.2 cycle for cycle, with the same register
+names. Their synthesized netlists are those of release 1.2's RTL, or are proven equal to them. Logic of the derivative
+alone may stand in a generate block, but no existing register of the released parts moves into
+one, so their flattened names do not change. Sections 1 to 9 hold for the derivative except where
+this section differs.
+
+11.3 Rows and state addresses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows follow section 4.3: the row of ``(n, i)`` is ``base_n + (i - n)``, with ``base_0 = 0`` and
+``base_{n+1} = base_n + (N - n)``. ``N = 60`` needs ``60 x 61 / 2 = 1,830`` rows, 0 to 1,829, so the
+row base has 11 bits. Rows 1,830 to 2,047 are not read by a run and are reached through the window
+alone.
+
+A ``fakeram7_256x256`` word holds two rows. Row ``r`` (11 bits) lies in loading macro ``r[10:9]``,
+word ``r[8:1]``, half ``r[0]``. Half 0 is word bits ``[127:0]`` and half 1 is bits ``[255:128]``,
+so rows ``2w`` and ``2w + 1`` share word ``w``. Macro ``k`` holds rows ``512k`` to ``512k + 511``. The
+last word of the memory, word 255 of macro 3, holds rows 2,046 and 2,047. Within its half a row has
+the layout of release 1.2 (interface specification, section 3).
+
+The state follows section 4.3: the log-forward of slot ``s`` and forward ``i`` lies in state macro
+``i div 8``, word ``4 s + (i mod 8) div 2``, half ``i mod 2``. Forwards 56 to 59 lie in macro 7, of
+which words ``4 s`` and ``4 s + 1`` are used. The eight macros hold 2,048 log-forwards for the
+1,920 of 32 slots at 60 forwards.
+
+11.4 Loading memory accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``fakeram7_256x256`` has no write mask: a write stores the whole 256-bit word. The loading
+memory makes three kinds of access, and the pipeline and the window never meet, since the window
+reaches the macros only while idle (section 6.3) and idle means that the pipeline is empty.
+
+* Pipeline read. In cycle 1 the macro ``r[10:9]`` reads word ``r[8:1]``. In cycle 2 the half
+  ``r[0]`` of that macro's word is selected and the row fields are registered. The stages of
+  section 5.1 do not change.
+* Window read (LD_CMD read). The macro reads the word of row ``LD_INDEX``, and the addressed half,
+  128 bits, goes to LD_DATA0 to LD_DATA3 as row bits ``[127:0]``. The other half is not returned.
+* Window write (LD_CMD write). A read-modify-write of the word, on consecutive ``clk`` cycles: the
+  macro reads the word of row ``LD_INDEX``; the 128 bits of LD_DATA0 to LD_DATA3 replace the
+  addressed half, the other half keeps the value just read, and the macro writes the merged word.
+  The command reports done in the cycle after the write has been issued, so the access completes
+  only when the word holds the merged value. The other row of the word is kept.
+
+LD_CMD with both bits set writes the row and leaves LD_DATA unchanged, as in release 1.2. Its read
+of the word serves the merge alone.
+
+The merged word is written at one ``clk`` edge, from the read of the same word with no access
+between them. A reset during the read-modify-write therefore leaves the word either unchanged, when
+it acts before the write's edge, or fully merged, and never changes the other row. ``rst_n`` alone
+ends the command, and an access that it cuts off completes with PSLVERR. ``apb_presetn`` alone resets the APB
+slave and the handshake but not the loading memory: a command that has reached the core completes
+and its access is dropped. The host writes the row again after either reset. The interface
+specification, section 5.4, gives what the host sees.
+
+While ``scan_en`` is 1 the chip and write enables of every macro are held off, as in section 8,
+so a shift neither reads nor writes a word. A shift replaces the state of every flip-flop, the
+read-modify-write's included, and the ``clk`` edges after ``scan_en`` falls run from the shifted
+state until a core reset takes effect. Those edges can write any loading word. After a scan test
+the core is reset and the loading rows and X0 are written again.
+
+11.5 Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the stages of section 5.1, one update a cycle, fixed latency and no stall. A
+60-forward step takes 60 cycles. The die is larger and the state memory spans eight macros, so
+the travel from the state macros to the front end and back to them is longer than in the 937.5
+MHz part. The first trial keeps the stages of section 5.1. A travel stage is added in the
+derivative alone only if the trial placement shows the travel paths to the state or loading
+macros failing, and only if the bound below holds. The parts at 40 forwards keep their latency.
+
+The hazard bound of section 5.2 counts as follows. With 32 active slots a slot's next turn starts
+no earlier than 32 cycles after the issue of its last forward, since every other slot issues at
+least one forward in between. The write of that forward commits in cycle ``c``, the busy clear is
+registered at the scheduler in cycle ``c + 1`` and the issue decision sees the slot free from cycle
+``c + 2``. The slot is free in time when ``c + 2 <= 32``, so ``c <= 30``. The release 1.2 stages
+commit at ``c = 28``, which leaves room for two added stages between issue and commit. The state
+read of the next turn comes in cycle 33, after the commit in every case. Each added stage also
+lengthens the credit loop of section 5.3 by one cycle, against 38 that full rate allows with 40
+output FIFO entries. The table gives the figures in cycles after issue.
+
+================================================  =========  ===========  ===========  =========
+Figure                                            Section    One stage    Two stages   Bound
+                                                  5.1        added        added
+================================================  =========  ===========  ===========  =========
+Write committed in the state macro                28         29           30           30
+Slot free at the issue decision                   30         31           32           32
+State read of the slot's next turn, earliest      33         33           33           after the
+                                                                                       commit
+Credit loop, issue to credit return               31         32           33           38
+Output register takes the beat (FIFO empty)       28         29           30
+================================================  =========  ===========  ===========  =========
+
+A stage added before a narrowing point moves that point's cycles in the interface specification's
+tables (sections 3.1 and 3.2) one cycle later, and the forwards that issue after a clamped one
+grow by one. With fewer than 32 active slots, busy holds a slot that comes back early, as in
+section 5.2.
+
+11.6 Budgets
+~~~~~~~~~~~~
+
+The figures of this section are plan figures, which the trial synthesis replaces. The cells are
+planned at 57,000 after synthesis, against 53,156 for release 1.2's netlist (run 50), with about
+16,500 registers against 15,931. The added cells are the 20 added X0 entries (480 registers with
+their write enables and read select), the half select after the loading macros, the 256-bit merge
+of the window write, three more state macros' enables and read select, and the 11-bit row bases
+and LD_INDEX. The limit of 114,000 cells is twice the plan.
+
+The outline is sized by the rule of the floorplan document (section 1.2): the least height ``H``,
+in steps of 0.54 um, at which the netlist's cells, its flops at the area of their scan flops, and
+its macros fill at most 54% of the L core. Cells are counted at release 1.0's mean of
+0.1612 um2 a cell and the scan flops at 0.0729 um2 more a register. The table gives the plan.
+
+===============================  ==============  ========================================
+Quantity                         Plan            Source
+===============================  ==============  ========================================
+Cells of the netlist             9,190.8 um2     57,000 cells at 0.1612 um2
+Scan flops over the plain flops  1,202.8 um2     16,500 registers at 0.0729 um2
+Macros                           13,419.2 um2    4 x 2,793.0 + 8 x 280.9 um2
+Netlist total                    23,812.8 um2
+Core area needed at 54%          44,097.8 um2    23,812.8 / 0.54
+Margin ``m``                     1.08 um         4 rows
+Height ``H``                     173.88 um       322 steps of 0.54 um
+Width ``W``                      347.76 um       ``2 H``
+Core area ``A_core``             44,229.3 um2
+Starting utilization             53.8%
+===============================  ==============  ========================================
+
+The macros take 56% of the netlist's area, against 41% in the 937.5 MHz part. The north-west
+quarter of the plan's box is 173.88 x 86.94 um. The four loading macros, 33.25 um wide and 84 um
+tall, take 133 um of its width and its whole height less 2.94 um, so no front end fits beside them
+in that quarter. The floorplan document (section 11) places them and the state macros.
+
+The power plan at TT on the sustained workload starts from release 1.2's sign-off power (run 50).
+The accesses per update stay one loading read, one state read and one state write, so the macros'
+Liberty power lies between release 1.2's figure and release 1.2's mean of 3.93 mW a macro over
+twelve macros. Each macro leaks 0.129 mW by its Liberty view. The standard cells' dynamic power
+scales with the cells, by 57,000 / 53,156. The table gives each part in mW.
+
+=============================================  ====================  =================
+Part                                           Release 1.2 (run 50)  lmm_stepper_f60,
+                                                                     plan
+=============================================  ====================  =================
+Macros, Liberty views at the workload          35.34                 35.3 to 47.1
+Macros, added power at full rate               12.40                 22.40
+Macros, leakage                                1.16                  1.55
+Clock, registers and logic, dynamic            13.02                 13.96
+Standard cells, leakage                        0.03                  0.03
+Total                                          61.95                 73.3 to 85.1
+=============================================  ====================  =================
+
+The plan takes 75 to 85 mW at TT. The figures rest on the macros' typical-only views and are
+estimates. The power grid is the 937.5 MHz part's in style (M1 and M2 rails, M5 and M6 straps, M7
+landings, an M8 and M9 mesh, via stacks) and is sized from the IR map for 3% per rail at 22.4 mW
+of macro power (floorplan document, section 11).
+
+11.7 Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is the L of section 9, a 2:1 box with its north-east quarter notched for the normals
+generator, about 348 x 174 um by the plan of section 11.6. The trial netlist sizes it by the same
+rule, and the outline is then frozen. Ports by edge and the pin order on each edge are those of
+``lmm_stepper``. The pipeline follows the L from the loading macros to the state macros and the
+output on the south edge. Full scan in 8 chains, clock gating, a clock tap for each of the twelve
+macros and release 1.1's spare clusters are as in the 937.5 MHz part. The floorplan document,
+section 11, gives the placement of the macros, the channels on their pin faces, the front end
+next to the notch's normals pins and the power grid.
