@@ -410,11 +410,12 @@ or a size reaches its limit.
        and LD_INDEX and LD_DATA0 to LD_DATA3 read 0 after the reset. The host writes the row again.
    * - ``apb_presetn`` alone during an LD_CMD write
      - An access still in flight never completes: ``pready`` stays low until the reset ends
-       (specification, section 7.2). A command that has reached the core completes its read-modify-write, and the
-       word holds the merged row. A command that has not is dropped, and the word is unchanged.
-       The reset lasts at least 8 ``apb_pclk`` cycles, 30 ``clk`` cycles, and the read-modify-write
-       ends within a few ``clk`` cycles, so the first access after the reset finds the word
-       settled. LD_INDEX and LD_DATA0 to LD_DATA3 keep their values. The host writes the row again.
+       (specification, section 7.2). A command that has reached the core completes its
+       read-modify-write, and the word holds the merged row. A command that has not is dropped,
+       and the word is unchanged. The reset lasts at least 8 ``apb_pclk`` cycles, 30 ``clk``
+       cycles, and the read-modify-write ends 3 ``clk`` cycles after its command reaches the
+       loading memory, so the first access after the reset finds the word settled. LD_INDEX and
+       LD_DATA0 to LD_DATA3 keep their values. The host writes the row again.
    * - ``scan_en`` at 1, during a window command or at any other time
      - No macro is read or written while ``scan_en`` is 1, and a shift alone keeps every word. A
        shift replaces every flip-flop's state, the window command's included. The ``clk`` edges

@@ -626,6 +626,7 @@ APB clock                   250 MHz, asynchronous to the core                   
 Uncertainty                 setup 32 ps on the core clock, 120 ps on APB;       the same
                             hold 10 ps
 Modes                       functional; scan shift at 100 MHz                   the same
+Corners                     SS (0.63 V, 100 C), TT, FF (0.77 V, 0 C)            the same
 Normals stream              430 ps input and output delay                       the same
 Output stream               530 ps input and output delay                       the same
 APB                         1.8 ns input and output delay                       the same
@@ -639,19 +640,21 @@ Macro power at full rate    3.2 mW per 256x256, 1.2 mW per 128x64 macro;        
                             22.4 mW in all                                      12.4 mW in all
 Vt mix after recovery       SLVT at most 25%, RVT at least 35% of cells         the same
 Cells                       at most 114,000 (plan 57,000)                       at most 100,000
+Power at TT, workload       75 to 85 mW (plan)                                  61.95 mW (run 50)
 Throughput                  one forward update per cycle; a 60-forward step     one forward update per
                             takes 60 cycles                                     cycle
 ==========================  ==================================================  ========================
 
 A ``fakeram7_256x256`` access moves a 256-bit word, twice the 128 bits for which the requirements
 give 1.6 mW, so its power at full rate is 3.2 mW. The macro power is 4 x 3.2 + 8 x 1.2 = 22.4 mW.
-The cells ceiling is twice the planned size. The outline goal joins the derivative's limits at
+The power at TT is a plan figure (section 11.6). The outline goal joins the derivative's limits at
 its RTL freeze.
 
 11.2 One RTL for three parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``lmm_stepper`` takes one integer parameter, its number of forwards, 40 by default. The 937.5 MHz
+``lmm_stepper`` takes one integer parameter, ``MAX_FORWARDS``, its largest number of forwards,
+40 by default. The 937.5 MHz
 part and ``lmm_stepper_1067`` are ``lmm_stepper`` at 40 forwards. ``lmm_stepper_f60``
 (``rtl/lmm_stepper_f60.sv``) is a top with exactly the ports of ``lmm_stepper``, which holds
 ``lmm_stepper`` at 60 forwards as instance ``u_stepper``. Every size that differs follows from the
@@ -674,10 +677,10 @@ INFO forwards field           40                            60
 ============================  ============================  ================================
 
 The parts at 40 forwards keep the function of release 1.2 cycle for cycle, with the same register
-names. Their synthesized netlists are those of release 1.2's RTL, or are proven equal to them. Logic of the derivative
-alone may stand in a generate block, but no existing register of the released parts moves into
-one, so their flattened names do not change. Sections 1 to 9 hold for the derivative except where
-this section differs.
+names. Their synthesized netlists are those of release 1.2's RTL, or are proven equal to them. Logic
+of the derivative alone may stand in a generate block, but no existing register of the released
+parts moves into one, so their flattened names do not change. Sections 1 to 9 hold for the
+derivative except where this section differs.
 
 11.3 Rows and state addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,8 +691,8 @@ row base has 11 bits. Rows 1,830 to 2,047 are not read by a run and are reached 
 alone.
 
 A ``fakeram7_256x256`` word holds two rows. Row ``r`` (11 bits) lies in loading macro ``r[10:9]``,
-word ``r[8:1]``, half ``r[0]``. Half 0 is word bits ``[127:0]`` and half 1 is bits ``[255:128]``,
-so rows ``2w`` and ``2w + 1`` share word ``w``. Macro ``k`` holds rows ``512k`` to ``512k + 511``. The
+word ``r[8:1]``, half ``r[0]``. Half 0 is word bits ``[127:0]`` and half 1 is bits ``[255:128]``, so
+rows ``2w`` and ``2w + 1`` share word ``w``. Macro ``k`` holds rows ``512k`` to ``512k + 511``. The
 last word of the memory, word 255 of macro 3, holds rows 2,046 and 2,047. Within its half a row has
 the layout of release 1.2 (interface specification, section 3).
 
@@ -719,13 +722,26 @@ reaches the macros only while idle (section 6.3) and idle means that the pipelin
 LD_CMD with both bits set writes the row and leaves LD_DATA unchanged, as in release 1.2. Its read
 of the word serves the merge alone.
 
+The table gives the ``clk`` cycles of a window command, counted from the cycle in which the
+command reaches the loading memory (cycle 0), beside release 1.2's. In each cycle named the macro
+access is issued, and it takes effect at the cycle's closing edge.
+
+===============================  ==========  ===========  ===========
+Command                          Word read   Word write   Done
+===============================  ==========  ===========  ===========
+Window read                      1                        2
+Window write                     1           2            3
+Window write, release 1.2                    1            2
+===============================  ==========  ===========  ===========
+
 The merged word is written at one ``clk`` edge, from the read of the same word with no access
-between them. A reset during the read-modify-write therefore leaves the word either unchanged, when
-it acts before the write's edge, or fully merged, and never changes the other row. ``rst_n`` alone
-ends the command, and an access that it cuts off completes with PSLVERR. ``apb_presetn`` alone resets the APB
-slave and the handshake but not the loading memory: a command that has reached the core completes
-and its access is dropped. The host writes the row again after either reset. The interface
-specification, section 5.4, gives what the host sees.
+between them. A core reset during the read-modify-write therefore leaves the word either
+unchanged, when the synchronized reset is high in cycle 1 or earlier, or fully merged, when it
+rises in cycle 2 or later, and never changes the other row. ``rst_n`` alone ends the command, and
+an access that it cuts off completes with PSLVERR. ``apb_presetn`` alone resets the APB slave and
+the handshake but not the loading memory: a command that has reached the core completes, and its
+access is dropped. The host writes the row again after either reset. The
+interface specification, section 5.4, gives what the host sees.
 
 While ``scan_en`` is 1 the chip and write enables of every macro are held off, as in section 8,
 so a shift neither reads nor writes a word. A shift replaces the state of every flip-flop, the
@@ -745,8 +761,8 @@ macros failing, and only if the bound below holds. The parts at 40 forwards keep
 
 The hazard bound of section 5.2 counts as follows. With 32 active slots a slot's next turn starts
 no earlier than 32 cycles after the issue of its last forward, since every other slot issues at
-least one forward in between. The write of that forward commits in cycle ``c``, the busy clear is
-registered at the scheduler in cycle ``c + 1`` and the issue decision sees the slot free from cycle
+least one forward in between. The write of that forward commits in cycle ``c``, the busy clear
+reaches the scheduler in cycle ``c + 1`` and the issue decision sees the slot free from cycle
 ``c + 2``. The slot is free in time when ``c + 2 <= 32``, so ``c <= 30``. The release 1.2 stages
 commit at ``c = 28``, which leaves room for two added stages between issue and commit. The state
 read of the next turn comes in cycle 33, after the commit in every case. Each added stage also
