@@ -374,8 +374,10 @@ when the other row of its word has been written.
 
 The cycles of the tables of sections 3.1 and 3.2, and the forwards that issue after a clamped one,
 hold for the derivative with the stages of the specification, section 5.1. Where a travel stage is
-added in the derivative (specification, section 11.5), each cycle after that stage moves one cycle
-later, and the forwards after a clamped one and the output register's cycle grow by one with it.
+added in the derivative (specification, section 11.5), every cycle of those tables that lies after
+the stage comes one cycle later. A clamp at a point after the stage then lets one more forward
+issue before the engine leaves running, and a point before the stage has one more cycle to the
+forward's beat.
 
 5.4 Meeting requests
 ~~~~~~~~~~~~~~~~~~~~

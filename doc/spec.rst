@@ -685,7 +685,8 @@ derivative except where this section differs.
 11.3 Rows and state addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rows follow section 4.3: the row of ``(n, i)`` is ``base_n + (i - n)``, with ``base_0 = 0`` and
+A start is accepted when ``1 <= N <= 60`` and ``1 <= NUM_STEPS <= N``, and is refused otherwise as
+in section 6.2. Rows follow section 4.3: the row of ``(n, i)`` is ``base_n + (i - n)``, with ``base_0 = 0`` and
 ``base_{n+1} = base_n + (N - n)``. ``N = 60`` needs ``60 x 61 / 2 = 1,830`` rows, 0 to 1,829, so the
 row base has 11 bits. Rows 1,830 to 2,047 are not read by a run and are reached through the window
 alone.
