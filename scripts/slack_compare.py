@@ -1,24 +1,50 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# slack_compare.py: flow setup slack against sign-off's, per endpoint
+# slack_compare.py: flow setup or hold slack against sign-off's
 # ---------------------------------------------------------------------------
-# Joins the flow's per-endpoint setup slack (slack_compare.tcl) with the
-# sign-off timing facts of one mode and corner (sta.tsv) and prints the
+# Joins the flow's per-endpoint setup or hold slack (slack_compare.tcl) with
+# the sign-off timing facts of one mode and corner (sta.tsv) and prints the
 # distribution of flow minus sign-off over sign-off's worst endpoints. A
-# positive difference means the flow is optimistic. Exits 1 on an unparsed
-# line, an empty input, or a worst sign-off endpoint that the flow's file
-# does not hold.
+# positive difference means the flow is optimistic. --check hold compares
+# hold (sign-off's min rows, the flow's hold file); setup is the default.
+# Exits 1 on an unparsed line, an empty input, a flow row of the other
+# check, or a worst sign-off endpoint that the flow's file does not hold.
 
 import argparse
 import math
+import os
 import sys
+
+# The path classes of the sign-off record (scripts/path_classes.py)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import path_classes  # noqa: E402
+
+
+# Check roles of the timer by the side of the analysis that times them
+CHECK_SIDES = {
+    "setup": "max",
+    "output setup": "max",
+    "recovery": "max",
+    "gated setup": "max",
+    "latch setup": "max",
+    "data check setup": "max",
+    "hold": "min",
+    "output hold": "min",
+    "removal": "min",
+    "gated hold": "min",
+    "latch hold": "min",
+    "data check hold": "min",
+}
+
+# Side of the analysis by the compared check
+SIDES = {"setup": "max", "hold": "min"}
 
 
 class InputError(Exception):
     pass
 
 
-def read_flow(path):
+def read_flow(path, side="max"):
     """Endpoint to (slack in ps, start point) from the flow's TSV."""
     slacks = {}
     with open(path) as lines:
@@ -29,7 +55,10 @@ def read_flow(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 4:
                 raise InputError(f"{path}:{number}: expected 4 fields, got {len(fields)}")
-            endpoint, slack, _check, start = fields
+            endpoint, slack, check, start = fields
+            if CHECK_SIDES.get(check) != side:
+                name = "setup" if side == "max" else "hold"
+                raise InputError(f"{path}:{number}: check {check!r} is no {name} check")
             try:
                 value = float(slack)
             except ValueError:
@@ -44,8 +73,11 @@ def read_flow(path):
     return slacks
 
 
-def read_signoff(path):
-    """Endpoint to (setup slack in ps, start point) from sign-off's facts."""
+def read_signoff(path, side="max", checks=None):
+    """Endpoint to (slack in ps, start point) of one side from sign-off's facts.
+
+    checks, where given, takes each endpoint's check field (hold, output
+    hold, ...) of its worst row."""
     slacks = {}
     with open(path) as lines:
         for number, line in enumerate(lines, start=1):
@@ -54,8 +86,8 @@ def read_signoff(path):
                 continue
             if len(fields) != 7 or fields[1] not in ("max", "min"):
                 raise InputError(f"{path}:{number}: unparsed slack line: {line.rstrip()!r}")
-            _kind, side, _check, _port, slack, endpoint, start = fields
-            if side != "max":
+            _kind, row_side, check, _port, slack, endpoint, start = fields
+            if row_side != side:
                 continue
             try:
                 value = float(slack) * 1000.0
@@ -65,8 +97,11 @@ def read_signoff(path):
                 raise InputError(f"{path}:{number}: slack is not finite: {slack!r}")
             if endpoint not in slacks or value < slacks[endpoint][0]:
                 slacks[endpoint] = (value, start)
+                if checks is not None:
+                    checks[endpoint] = check
     if not slacks:
-        raise InputError(f"{path}: no setup slack line")
+        name = "setup" if side == "max" else "hold"
+        raise InputError(f"{path}: no {name} slack line")
     return slacks
 
 
@@ -78,6 +113,23 @@ def percentile(values, share):
     return values[low] + (values[high] - values[low]) * (position - low)
 
 
+def print_classes(rows, checks):
+    """Flow minus sign-off by the path class of sign-off's start and end."""
+    by_class = {}
+    for row in rows:
+        difference, endpoint, _flow, _signoff, _flow_start, signoff_start = row
+        fields = {"end": endpoint, "start": signoff_start, "output": checks[endpoint].startswith("output")}
+        name = path_classes.classify(fields, endpoint)
+        by_class.setdefault(name, []).append(difference)
+    print("by path class: endpoints, flow - sign-off min / median / max in ps, optimistic by more than 2 ps")
+    for name, _title, _rule in path_classes.CLASSES:
+        if name not in by_class:
+            continue
+        values = sorted(by_class[name])
+        print(f"  {name:<22} {len(values):6d}  {values[0]:+6.1f} / {percentile(values, 0.5):+6.1f} / "
+              f"{values[-1]:+6.1f}  {sum(1 for value in values if value > 2.0):5d}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flow", help="flow TSV of slack_compare.tcl")
@@ -85,6 +137,9 @@ def main():
     parser.add_argument("--worst", type=int, default=300, help="sign-off endpoints compared (300)")
     parser.add_argument("--outliers", type=int, default=15, help="most optimistic endpoints listed (15)")
     parser.add_argument("--joined", help="write the joined table to this TSV")
+    parser.add_argument("--check", choices=sorted(SIDES), default="setup", help="check compared (setup)")
+    parser.add_argument("--classes", action="store_true",
+                        help="also print the difference by path class (scripts/path_classes.py)")
     options = parser.parse_args()
 
     if options.worst < 1:
@@ -92,8 +147,10 @@ def main():
         return 1
 
     try:
-        flow = read_flow(options.flow)
-        signoff = read_signoff(options.signoff)
+        side = SIDES[options.check]
+        flow = read_flow(options.flow, side)
+        signoff_checks = {}
+        signoff = read_signoff(options.signoff, side, signoff_checks)
     except (InputError, OSError) as error:
         print(f"FAIL {error}")
         return 1
@@ -137,6 +194,13 @@ def main():
     print(f"most optimistic {options.outliers}:")
     for row in sorted(rows, reverse=True)[: options.outliers]:
         print(f"  {row[0]:+7.1f}  flow {row[2]:7.1f}  sign-off {row[3]:7.1f}  {row[1]}  from {row[5]}")
+
+    if options.classes:
+        try:
+            print_classes(rows, signoff_checks)
+        except path_classes.BadInput as error:
+            print(f"FAIL {error}")
+            return 1
 
     if options.joined:
         with open(options.joined, "w") as table:

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# slack_compare.tcl: the flow's setup slack at SS, per endpoint
+# slack_compare.tcl: the flow's setup or hold slack, per endpoint
 # ---------------------------------------------------------------------------
 # Usage: the place-and-route tool with -exit, and
 #   LAYOUT_ODB      routed database of the flow (6_final.odb)
@@ -10,16 +10,21 @@
 #                   as the routed repair does
 #   SLACK_COUNT     worst endpoints written (400)
 #   SLACK_SDC       constraints file (constraints/lmm_stepper.sdc)
-#   SLACK_SDC_MODE  constraints mode, func (default) or flow
+#   SLACK_SDC_MODE  constraints mode, func (default), flow or shift
 #   SLACK_ORDER     sdc_first (the routed repair's order, default) or
 #                   parasitics_first
 #   SLACK_SCRIPT    optional Tcl file sourced after the constraints and the
 #                   parasitics, for a trial setting (a derate, a margin)
+#   SLACK_CHECK     setup (default): setup slack at SS; hold: hold slack at
+#                   FF
+#   SLACK_SDC_GRADE constraints grade, 1067 (default) or 937
+#   SLACK_MACROS    macro libraries read (fakeram_256x128 fakeregfile_128x64)
 # The timing is the flow's own view of the sign-off mode: the SS libraries
-# as the flow reads them, the constraints in the functional mode of the
-# 1,066.7 MHz grade with the built tree, propagated clocks. Output columns:
-# endpoint pin, slack in ps, check, start point. Exits 1 on a missing input,
-# on a loaded driver without parasitics and on an empty path list.
+# (FF for hold) as the flow reads them, the constraints in the functional
+# mode of the 1,066.7 MHz grade with the built tree, propagated clocks.
+# Output columns: endpoint pin, slack in ps, check, start point. Exits 1 on
+# a missing input, on a macro without its library, on a loaded driver
+# without parasitics and on an empty path list.
 
 proc stop { message } {
   puts "Error: slack_compare: $message"
@@ -45,23 +50,62 @@ if { ![string is integer -strict $count] || $count < 1 } {
 }
 
 # ---------------------------------------------------------------------------
-# Libraries at SS
+# Check and corner
+# ---------------------------------------------------------------------------
+# Setup is read at SS, as the repairs' slow corner; hold at FF, their fast
+# corner.
+set slack_check setup
+if { [info exists ::env(SLACK_CHECK)] && $::env(SLACK_CHECK) ne "" } {
+  set slack_check $::env(SLACK_CHECK)
+}
+switch -- $slack_check {
+  setup {
+    set corner     SS
+    set path_delay max
+  }
+  hold {
+    set corner     FF
+    set path_delay min
+  }
+  default {
+    stop "SLACK_CHECK is neither setup nor hold: $slack_check"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Libraries at SS or FF
 # ---------------------------------------------------------------------------
 # The flow's selection: the dated 2025 view of the RVT cells is left out.
 foreach flavor {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_2\[012\]*.lib*]
+    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2\[012\]*.lib*]
     if { [llength $found] != 1 } {
-      stop "expected one $group $flavor SS library, found [llength $found]"
+      stop "expected one $group $flavor $corner library, found [llength $found]"
     }
     read_liberty [lindex $found 0]
   }
 }
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
+set macros {fakeram_256x128 fakeregfile_128x64}
+if { [info exists ::env(SLACK_MACROS)] && $::env(SLACK_MACROS) ne "" } {
+  set macros $::env(SLACK_MACROS)
+}
+foreach macro $macros {
+  if { ![file exists $platform/lib/NLDM/$macro.lib] } {
+    stop "no library of macro $macro"
+  }
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
 read_db $::env(LAYOUT_ODB)
+
+# Every macro of the layout must have its timing view, or its pins would
+# stand untimed: the derivative's macros are others than the grade's.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] && [get_lib_cells -quiet [$master getName]] eq "" } {
+    stop "macro [$inst getName] ([$master getName]) has no library; set SLACK_MACROS"
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Parasitics
@@ -111,6 +155,9 @@ if { [info exists ::env(SLACK_SDC_MODE)] && $::env(SLACK_SDC_MODE) ne "" } {
   set sdc_mode $::env(SLACK_SDC_MODE)
 }
 set sdc_grade 1067
+if { [info exists ::env(SLACK_SDC_GRADE)] && $::env(SLACK_SDC_GRADE) ne "" } {
+  set sdc_grade $::env(SLACK_SDC_GRADE)
+}
 puts "mode: $sdc_mode"
 set ::clock_tree_built 1
 set constraints [file dirname [file normalize [info script]]]/../constraints/lmm_stepper.sdc
@@ -172,13 +219,13 @@ if { [info exists ::env(SLACK_SCRIPT)] && $::env(SLACK_SCRIPT) ne "" } {
 }
 
 # ---------------------------------------------------------------------------
-# Worst setup endpoints
+# Worst setup or hold endpoints
 # ---------------------------------------------------------------------------
 # One path per endpoint and up to count in each path group; the list is then
 # sorted over the groups and cut to count.
-set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+set ends [find_timing_paths -path_delay $path_delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
 if { [llength $ends] == 0 } {
-  stop "no setup path"
+  stop "no $slack_check path"
 }
 
 set rows {}
@@ -198,5 +245,5 @@ foreach row $rows {
 }
 close $out
 
-puts "worst setup slack: [format %.3f [lindex $rows 0 1]] ps at [lindex $rows 0 0]"
+puts "worst $slack_check slack: [format %.3f [lindex $rows 0 1]] ps at [lindex $rows 0 0]"
 puts "endpoints written: [llength $rows] to $::env(SLACK_TSV)"
