@@ -7,8 +7,12 @@
 # distribution of flow minus sign-off over sign-off's worst endpoints. A
 # positive difference means the flow is optimistic. --check hold compares
 # hold (sign-off's min rows, the flow's hold file); setup is the default.
-# Exits 1 on an unparsed line, an empty input, a flow row of the other
-# check, or a worst sign-off endpoint that the flow's file does not hold.
+# --terms A B splits the slack difference of two flow runs that wrote
+# SLACK_TERMS (a flow run against one with sign-off's parasitics, say) into
+# launch clock, data path, capture clock, reconvergence credit, check time
+# and the rest, each as its share of A minus B. Exits 1 on an unparsed
+# line, an empty input, a flow row of the other check, or a worst sign-off
+# endpoint that the flow's or a terms file does not hold.
 
 import argparse
 import math
@@ -113,6 +117,76 @@ def percentile(values, share):
     return values[low] + (values[high] - values[low]) * (position - low)
 
 
+TERMS_HEADER = "endpoint\tslack_ps\tlaunch_clock_ps\tdata_arrival_ps\tcapture_clock_ps\tcrpr_ps\tcheck_time_ps"
+
+
+def read_terms(path):
+    """Endpoint to its slack terms in ps (launch clock None for a port)."""
+    terms = {}
+    with open(path) as lines:
+        header = lines.readline().rstrip("\n")
+        if header != TERMS_HEADER:
+            raise InputError(f"{path}:1: unexpected header: {header!r}")
+        for number, line in enumerate(lines, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                raise InputError(f"{path}:{number}: expected 7 fields, got {len(fields)}")
+            values = []
+            for field in fields[1:]:
+                if field == "" and len(values) == 1:
+                    values.append(None)
+                    continue
+                try:
+                    values.append(float(field))
+                except ValueError:
+                    raise InputError(f"{path}:{number}: term is no number: {field!r}")
+            slack, launch, arrival, capture, crpr, check = values
+            terms[fields[0]] = {"slack": slack, "launch": launch, "arrival": arrival,
+                                "capture": capture, "crpr": crpr, "check": check}
+    if not terms:
+        raise InputError(f"{path}: no endpoint")
+    return terms
+
+
+def print_terms(endpoints, first, second, check):
+    """Shares of first minus second slack: launch clock, data, capture, credit, check time, rest.
+
+    Hold slack is arrival - capture - uncertainty - credit - check time,
+    setup slack capture - uncertainty + credit - check time - arrival; the
+    credit carries its sign."""
+    sign = 1.0 if check == "hold" else -1.0
+    shares = {name: [] for name in ("slack", "launch clock", "data path", "capture clock", "both clocks", "credit",
+                                    "check time", "rest")}
+    for endpoint in endpoints:
+        a, b = first[endpoint], second[endpoint]
+        total = a["slack"] - b["slack"]
+        shares["slack"].append(total)
+        if a["launch"] is not None and b["launch"] is not None:
+            launch = sign * (a["launch"] - b["launch"])
+            shares["launch clock"].append(launch)
+        else:
+            launch = 0.0
+        data = sign * (a["arrival"] - b["arrival"]) - launch
+        shares["data path"].append(data)
+        capture = -sign * (a["capture"] - b["capture"])
+        shares["capture clock"].append(capture)
+        if a["launch"] is not None and b["launch"] is not None:
+            shares["both clocks"].append(launch + capture)
+        credit = -sign * (a["crpr"] - b["crpr"])
+        shares["credit"].append(credit)
+        check_time = -(a["check"] - b["check"])
+        shares["check time"].append(check_time)
+        shares["rest"].append(total - launch - data - capture - credit - check_time)
+    print("slack terms, first minus second run, ps (positive: the first reads more slack):")
+    print(f"  {'term':<14} {'ends':>5} {'min':>7} {'p5':>7} {'p50':>7} {'p95':>7} {'max':>7}")
+    for name, values in shares.items():
+        if not values:
+            continue
+        values = sorted(values)
+        print(f"  {name:<14} {len(values):5d} {values[0]:+7.2f} {percentile(values, 0.05):+7.2f} "
+              f"{percentile(values, 0.5):+7.2f} {percentile(values, 0.95):+7.2f} {values[-1]:+7.2f}")
+
+
 def print_classes(rows, checks):
     """Flow minus sign-off by the path class of sign-off's start and end."""
     by_class = {}
@@ -140,6 +214,8 @@ def main():
     parser.add_argument("--check", choices=sorted(SIDES), default="setup", help="check compared (setup)")
     parser.add_argument("--classes", action="store_true",
                         help="also print the difference by path class (scripts/path_classes.py)")
+    parser.add_argument("--terms", nargs=2, metavar=("FIRST", "SECOND"),
+                        help="also split FIRST minus SECOND slack by term (two SLACK_TERMS files)")
     options = parser.parse_args()
 
     if options.worst < 1:
@@ -201,6 +277,20 @@ def main():
         except path_classes.BadInput as error:
             print(f"FAIL {error}")
             return 1
+
+    if options.terms:
+        try:
+            first = read_terms(options.terms[0])
+            second = read_terms(options.terms[1])
+        except (InputError, OSError) as error:
+            print(f"FAIL {error}")
+            return 1
+        for path, terms in zip(options.terms, (first, second)):
+            missing = [endpoint for endpoint in worst if endpoint not in terms]
+            if missing:
+                print(f"FAIL {len(missing)} of the compared endpoints not in {path}, first {missing[0]}")
+                return 1
+        print_terms(worst, first, second, options.check)
 
     if options.joined:
         with open(options.joined, "w") as table:

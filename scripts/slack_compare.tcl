@@ -19,6 +19,12 @@
 #                   FF
 #   SLACK_SDC_GRADE constraints grade, 1067 (default) or 937
 #   SLACK_MACROS    macro libraries read (fakeram_256x128 fakeregfile_128x64)
+#   SLACK_TERMS     optional second output: the terms of each written
+#                   endpoint's slack, in ps: the launch register's clock
+#                   arrival (rise, early for hold, late for setup; empty
+#                   for a port), the data arrival, the capture clock
+#                   arrival, the clock reconvergence credit and the
+#                   library's check time
 # The timing is the flow's own view of the sign-off mode: the SS libraries
 # (FF for hold) as the flow reads them, the constraints in the functional
 # mode of the 1,066.7 MHz grade with the built tree, propagated clocks.
@@ -228,12 +234,37 @@ if { [llength $ends] == 0 } {
   stop "no $slack_check path"
 }
 
+# Clock arrival at the register that launches from a start pin, in ps, or
+# empty for a port. Pin properties are in the libraries' unit, ps.
+proc launch_clock { start } {
+  if { [$start is_top_level_port] } {
+    return ""
+  }
+  set side [expr {$::path_delay eq "min" ? "arrival_min_rise" : "arrival_max_rise"}]
+  foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+    if { [get_property $pin is_register_clock] } {
+      return [format %.3f [get_property $pin $side]]
+    }
+  }
+  return ""
+}
+
+# Path ends give times in s
+proc ps { seconds } {
+  return [format %.3f [expr {$seconds * 1e12}]]
+}
+
 set rows {}
 foreach end $ends {
   set pin   [get_full_name [$end pin]]
   set slack [expr {[$end slack] * 1e12}]
   set start [get_full_name [get_property $end startpoint]]
-  lappend rows [list $pin $slack [$end check_role] $start]
+  set terms {}
+  if { [info exists ::env(SLACK_TERMS)] && $::env(SLACK_TERMS) ne "" } {
+    set terms [list [launch_clock [get_property $end startpoint]] [ps [$end data_arrival_time]] \
+                 [ps [$end target_clk_arrival]] [ps [$end check_crpr]] [ps [$end margin]]]
+  }
+  lappend rows [list $pin $slack [$end check_role] $start $terms]
 }
 set rows [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]]
 
@@ -244,6 +275,17 @@ foreach row $rows {
   puts $out [format "%s\t%.3f\t%s\t%s" $pin $slack $check $start]
 }
 close $out
+
+if { [info exists ::env(SLACK_TERMS)] && $::env(SLACK_TERMS) ne "" } {
+  set out [open $::env(SLACK_TERMS) w]
+  puts $out "endpoint\tslack_ps\tlaunch_clock_ps\tdata_arrival_ps\tcapture_clock_ps\tcrpr_ps\tcheck_time_ps"
+  foreach row $rows {
+    lassign $row pin slack check start terms
+    puts $out [join [concat [list $pin [format %.3f $slack]] $terms] "\t"]
+  }
+  close $out
+  puts "slack terms written to $::env(SLACK_TERMS)"
+}
 
 puts "worst $slack_check slack: [format %.3f [lindex $rows 0 1]] ps at [lindex $rows 0 0]"
 puts "endpoints written: [llength $rows] to $::env(SLACK_TSV)"
