@@ -721,3 +721,49 @@ a file cut short, a slack that is no number, a file without slack rows and a mis
 and on one with another ``SIZE``, and passed with an obstruction added (printed as allowed). The
 hand-off's SDC writer failed on release 1.2's constraints, which do not read ``sdc_grade``, for
 grade 1067.
+
+Hold comparison of the flow and sign-off on bad inputs
+======================================================
+
+``scripts/slack_compare.tcl`` with ``SLACK_CHECK=hold`` and ``scripts/slack_compare.py --check
+hold`` (record "Hold, flow against sign-off, lmm_stepper_1067") were each run on the grade's
+final layout (run 77) and run 85's sign-off facts with one input made bad, from the repository
+root with ``R=build/flow/results/asap7/lmm_stepper/g1067_vt`` and ``S`` run 85's
+``timing/func/FF/sta.tsv``.
+
+The timing script with ``SLACK_CHECK=slow`` stopped before it read a library::
+
+    Error: slack_compare: SLACK_CHECK is neither setup nor hold: slow
+
+with ``SLACK_MACROS="fakeram7_256x999 fakeregfile_128x64"``::
+
+    Error: slack_compare: no library of macro fakeram7_256x999
+
+and with ``SLACK_MACROS=fakeregfile_128x64``, which leaves the loading macros without a timing
+view. Before the check on the layout's macros this run passed and read the worst hold at
++7.14 ps, where the good run reads +10.33 ps; with it the run stops::
+
+    Error: slack_compare: macro u_ldmem.gen_macro\[0\].u_ram.u_macro (fakeram_256x128) has no library; set SLACK_MACROS
+
+The comparison script exited 1 on a setup file given in hold mode (run 80's ``flow_mode.tsv``)::
+
+    FAIL build/slack_compare/setup_check/flow_mode.tsv:2: check 'setup' is no hold check
+
+on sign-off's file with its ``slack min`` rows taken out::
+
+    FAIL build/slack_compare/bad_hold/signoff_no_min.tsv: no hold slack line
+
+with ``--classes``, on both files with sign-off's worst endpoint renamed ``bad_endpoint``::
+
+    FAIL bad_endpoint: endpoint bad_endpoint from u_update_corrector.gen_factor[2].partial_low[2]$_DFFE_PP_/QN falls in no class
+
+with ``--terms``, on a terms file cut after 999 endpoints::
+
+    FAIL 2001 of the compared endpoints not in build/slack_compare/bad_hold/terms_cut.tsv, first select_fields[109]$_DFFE_PP_/D
+
+and on a terms file with a slack ``x1``::
+
+    FAIL build/slack_compare/bad_hold/terms_nan.tsv:3: term is no number: 'x1'
+
+On the good inputs every run of run 86 exits 0. The setup mode's bad inputs of section 6 of the
+record "Flow against sign-off, lmm_stepper_1067" were not run again.

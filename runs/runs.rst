@@ -60,6 +60,8 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 42    signoff     +36.7     not read   11.9       not read      0      10,949.8    Whole sign-off
 43    signoff     +36.7     not read   11.9       not read      0      10,949.8    Whole sign-off
 44    signoff     +36.7     not read   11.9       not read      0      10,949.8    Whole sign-off
+85    signoff     +39.2     not read   12.6       not read      n/a    not read    Hold, flow against sign-off
+86    compare     not read  not read   10.3       not read      n/a    not read    Hold, flow against sign-off
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -269,3 +271,12 @@ signoff-1067`` from nothing in a clean clone of that commit: the same final DEF 
 PASS, every own check passed, 58 min 19 s. Run 84 is ``--only slack,sdc``
 of release 1.2 with this tree's constraints: PASS, release 1.2's figures (record "Speed grade
 lmm_stepper_1067", section 10).
+
+Runs 85 and 86 compare hold at FF between the flow and sign-off on run 77's layout, the grade's
+final layout (record "Hold, flow against sign-off, lmm_stepper_1067"). Run 85 is ``signoff run
+signoff/lmm_stepper_1067.toml --only slack --out build/signoff/hold_1067 -j 4``: PASS, setup
++39.2 ps at SS, hold +12.6 ps at FF, 5 min 39 s. Run 86 is the set of the flow's hold timing
+runs of ``scripts/slack_compare.tcl`` on the same database with ``SLACK_CHECK=hold``; its row
+gives the routed repair's view (run base_flowmode), +10.33 ps. The flow reads sign-off's 3,000
+worst hold endpoints -6.0 to +2.7 ps from sign-off, and 13 ps of routed hold margin follows for
+the derivative's flow.
