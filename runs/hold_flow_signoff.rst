@@ -31,7 +31,8 @@ propagated clocks and the flow's parasitics, and writes the worst hold endpoints
 data arrival, the capture clock arrival, the clock reconvergence credit and the library's hold
 time. ``scripts/slack_compare.py --check hold`` joins the file with sign-off's ``sta.tsv`` and
 prints the distribution of flow minus sign-off over sign-off's worst endpoints; ``--classes``
-splits it by the path classes of ``scripts/path_classes.py``, and ``--terms A B`` splits the
+splits it by the path classes of ``scripts/path_classes.py`` (``--class-prefix u_stepper.``
+takes the derivative's top instance off the names first), and ``--terms A B`` splits the
 difference of two flow runs by term. A positive difference means that the flow is optimistic.
 
 Run 86 is the set of timing runs below, each ``$(LAYOUT_TOOL) -exit scripts/slack_compare.tcl``

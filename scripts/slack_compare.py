@@ -187,12 +187,18 @@ def print_terms(endpoints, first, second, check):
               f"{percentile(values, 0.5):+7.2f} {percentile(values, 0.95):+7.2f} {values[-1]:+7.2f}")
 
 
-def print_classes(rows, checks):
+def unprefixed(name, prefix):
+    """A name without the instance prefix of a wrapping top (u_stepper. in the derivative)."""
+    return name[len(prefix):] if prefix and name.startswith(prefix) else name
+
+
+def print_classes(rows, checks, prefix=""):
     """Flow minus sign-off by the path class of sign-off's start and end."""
     by_class = {}
     for row in rows:
         difference, endpoint, _flow, _signoff, _flow_start, signoff_start = row
-        fields = {"end": endpoint, "start": signoff_start, "output": checks[endpoint].startswith("output")}
+        fields = {"end": unprefixed(endpoint, prefix), "start": unprefixed(signoff_start, prefix),
+                  "output": checks[endpoint].startswith("output")}
         name = path_classes.classify(fields, endpoint)
         by_class.setdefault(name, []).append(difference)
     print("by path class: endpoints, flow - sign-off min / median / max in ps, optimistic by more than 2 ps")
@@ -214,6 +220,8 @@ def main():
     parser.add_argument("--check", choices=sorted(SIDES), default="setup", help="check compared (setup)")
     parser.add_argument("--classes", action="store_true",
                         help="also print the difference by path class (scripts/path_classes.py)")
+    parser.add_argument("--class-prefix", default="",
+                        help="instance prefix taken off the names before they are classed (u_stepper.)")
     parser.add_argument("--terms", nargs=2, metavar=("FIRST", "SECOND"),
                         help="also split FIRST minus SECOND slack by term (two SLACK_TERMS files)")
     options = parser.parse_args()
@@ -273,7 +281,7 @@ def main():
 
     if options.classes:
         try:
-            print_classes(rows, signoff_checks)
+            print_classes(rows, signoff_checks, options.class_prefix)
         except path_classes.BadInput as error:
             print(f"FAIL {error}")
             return 1
