@@ -159,11 +159,18 @@ module lmm_ldmem
     assign word_row    = window_merge ? ld_index : macro_row;
     assign word_access = macro_access | window_merge;
 
+    // Each macro merges its own word and selects its own half, so that a
+    // macro pair's pin channel carries 128 read bits and the written row in
+    // place of two 256-bit words each way
+    logic [127:0] half_data [WIDE_MACROS];
+    logic [127:0] pair_data [WIDE_MACROS / 2];
+
     for (genvar m = 0; m < WIDE_MACROS; m++) begin : gen_macro
 
       logic [255:0] merged_word;
 
       assign merged_word = ld_index[0] ? {ld_wdata, macro_data[m][127:0]} : {macro_data[m][255:128], ld_wdata};
+      assign half_data[m] = row_half ? macro_data[m][255:128] : macro_data[m][127:0];
 
       lmm_ram_loading_wide u_ram (
         .clk        (clk),
@@ -176,7 +183,12 @@ module lmm_ldmem
       );
     end
 
-    assign row_data = row_half ? macro_data[macro_select][255:128] : macro_data[macro_select][127:0];
+    // Macros 2p and 2p + 1 form pair p
+    for (genvar p = 0; p < WIDE_MACROS / 2; p++) begin : gen_pair
+      assign pair_data[p] = macro_select[0] ? half_data[2*p+1] : half_data[2*p];
+    end
+
+    assign row_data = macro_select[1] ? pair_data[1] : pair_data[0];
 
   end else begin : gen_narrow
 
