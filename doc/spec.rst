@@ -640,14 +640,15 @@ Macro power at full rate    3.2 mW per 256x256, 1.2 mW per 128x64 macro;        
                             22.4 mW in all                                      12.4 mW in all
 Vt mix after recovery       SLVT at most 25%, RVT at least 35% of cells         the same
 Cells                       at most 114,000 (plan 57,000)                       at most 100,000
-Power at TT, workload       75 to 85 mW (plan)                                  61.95 mW (run 50)
+Power at TT, workload       88 to 91 mW (plan)                                  61.95 mW (run 50)
 Throughput                  one forward update per cycle; a 60-forward step     one forward update per
                             takes 60 cycles                                     cycle
 ==========================  ==================================================  ========================
 
 A ``fakeram7_256x256`` access moves a 256-bit word, twice the 128 bits for which the requirements
 give 1.6 mW, so its power at full rate is 3.2 mW. The macro power is 4 x 3.2 + 8 x 1.2 = 22.4 mW.
-The power at TT is a plan figure (section 11.6). The outline goal joins the derivative's limits at
+Sign-off's power check adds this figure to the macros' Liberty power, which their clock pins
+set. The power at TT is a plan figure (section 11.6). The outline goal joins the derivative's limits at
 its RTL freeze.
 
 11.2 One RTL for three parts
@@ -682,6 +683,10 @@ of the derivative alone may stand in a generate block, but no existing register 
 parts moves into one, so their flattened names do not change. Sections 1 to 9 hold for the
 derivative except where this section differs.
 
+The accumulators of section 3.3 cannot overflow at 60 forwards. A product is below ``2^34`` in
+magnitude and a sum has at most 60 of them, so a sum stays below ``2^40``, inside the 48-bit
+accumulator's ``2^47``.
+
 11.3 Rows and state addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -709,9 +714,9 @@ The ``fakeram7_256x256`` has no write mask: a write stores the whole 256-bit wor
 memory makes three kinds of access, and the pipeline and the window never meet, since the window
 reaches the macros only while idle (section 6.3) and idle means that the pipeline is empty.
 
-* Pipeline read. In cycle 1 the macro ``r[10:9]`` reads word ``r[8:1]``. In cycle 2 the half
-  ``r[0]`` of that macro's word is selected and the row fields are registered. The stages of
-  section 5.1 do not change.
+* Pipeline read. In cycle 1 the macro ``r[10:9]`` reads word ``r[8:1]``. In cycle 2 the row
+  passes three selects, the half ``r[0]`` at each macro, the macro ``r[9]`` of each pair and the
+  pair ``r[10]``, and the row fields are registered. The stages of section 5.1 do not change.
 * Window read (LD_CMD read). The macro reads the word of row ``LD_INDEX``, and the addressed half,
   128 bits, goes to LD_DATA0 to LD_DATA3 as row bits ``[127:0]``. The other half is not returned.
 * Window write (LD_CMD write). A read-modify-write of the word, on consecutive ``clk`` cycles: the
@@ -734,6 +739,49 @@ Window read                      1                        2
 Window write                     1           2            3
 Window write, release 1.2                    1            2
 ===============================  ==========  ===========  ===========
+
+The selects and the merge stand at each macro, so that a loading channel carries rows, not
+words. Macros ``2p`` and ``2p + 1`` form pair ``p``, and their pin faces meet across the pair's
+channel (section 9). The table lists the logic of the loading memory by place.
+
+===============  ======================================================  =========================
+Place            Logic                                                   Size
+===============  ======================================================  =========================
+Each macro       merge: the written row into half ``LD_INDEX[0]``, the   256 two-way selects
+                 other half from the macro's own read data, to the
+                 macro's write data
+Each macro       half select: half ``r[0]`` of the macro's read data     128 two-way selects
+Each pair        macro select: macro ``2p`` or ``2p + 1`` by ``r[9]``    128 two-way selects
+Both pairs       pair select by ``r[10]``; row register of cycle 2       128 two-way selects,
+                                                                         112 registers
+===============  ======================================================  =========================
+
+A pair's channel carries the 128 bits of its selected row out, and the 128 written bits, the 8
+word-address bits, the two chip enables, the write enable, ``scan_en``, the three select bits
+(written half, half, macro) and the two SRAM clocks in: 273 nets at its mouth, about 290 with the
+buffer trees of the select nets. With the half select after the macro select, the mouth would
+carry the two faces' 2 x 523 = 1,046 signal nets, more than its vertical tracks. The table gives
+the mouth of a loading channel beside the 937.5 MHz part's (floorplan document, section 2.4).
+
+=============================================  ==========================  ==========================
+Figure                                         937.5 MHz part              lmm_stepper_f60
+=============================================  ==========================  ==========================
+Signal pins of the two pin faces               534                         1,046
+Nets through the mouth                         534                         273, about 290 with
+                                                                           buffer trees
+Channel width                                  13.52 um                    about 14 um
+Vertical tracks across the mouth (M3, M5, M7)  375 + 281 + 211 = 867       388 + 291 + 218 = 897
+Nets a track                                   0.62                        0.30 to 0.32
+=============================================  ==========================  ==========================
+
+The cells of a channel's merges and selects, 896 two-way selects, take about 120 um2 at the
+0.131 um2 of an AO22x1, in about 800 um2 of rows between the macros' 2 um halos (plan figure).
+The merge runs along one pin face: read bit ``k`` and write bit ``k`` of a macro lie 39.70 um
+apart. Its path in cycle 2 is the macro's 218 ps from clock to read data, one select and about
+40 um of wire, against 1,066.7 ps less 32 ps of uncertainty and the macro's 50 ps of setup. Its
+hold is the same 218 ps against 50 ps of hold and 10 ps of uncertainty, from and to one clock pin,
+so it needs no hold cell. These delays rest on the macro's typical-only view. The floorplan
+document, section 11, places the channels and keeps global placement out of their mouths.
 
 The merged word is written at one ``clk`` edge, from the read of the same word with no access
 between them. A core reset during the read-modify-write therefore leaves the word either
@@ -793,9 +841,9 @@ section 5.2.
 The figures of this section are plan figures, which the trial synthesis replaces. The cells are
 planned at 57,000 after synthesis, against 53,156 for release 1.2's netlist (run 50), with about
 16,500 registers against 15,931. The added cells are the 20 added X0 entries (480 registers with
-their write enables and read select), the half select after the loading macros, the 256-bit merge
-of the window write, three more state macros' enables and read select, and the 11-bit row bases
-and LD_INDEX. The limit of 114,000 cells is twice the plan.
+their write enables and read select), the merge of the window write and the half select at each
+loading macro and the macro and pair selects after them (section 11.4), three more state macros'
+enables and read select, and the 11-bit row bases and LD_INDEX. The limit of 114,000 cells is twice the plan.
 
 The outline is sized by the rule of the floorplan document (section 1.2): the least height ``H``,
 in steps of 0.54 um, at which the netlist's cells, its flops at the area of their scan flops, and
@@ -819,31 +867,55 @@ Starting utilization             53.8%
 
 The macros take 56% of the netlist's area, against 41% in the 937.5 MHz part. The north-west
 quarter of the plan's box is 173.88 x 86.94 um. The four loading macros, 33.25 um wide and 84 um
-tall, take 133 um of its width and its whole height less 2.94 um, so no front end fits beside them
-in that quarter. The floorplan document (section 11) places them and the state macros.
+tall, take 133 um of its width. With the core margin of 1.08 um and the 2 um kept from the core's
+north edge, an 84 um macro needs 87.08 um, more than the quarter's height. On the 2.16 um grid the
+macros' south edge lies at y = 86.40 um and their halo reaches y = 84.40 um, below the notch's
+south edge at y = 86.94 um; the west arm continues below them. No front end fits beside them in
+that quarter, and the front end's rows start below y = 84.40 um in the plan's box. The floorplan
+document (section 11) places them and the state macros on the frozen outline.
 
 The power plan at TT on the sustained workload starts from release 1.2's sign-off power (run 50).
-The accesses per update stay one loading read, one state read and one state write, so the macros'
-Liberty power lies between release 1.2's figure and release 1.2's mean of 3.93 mW a macro over
-twelve macros. Each macro leaks 0.129 mW by its Liberty view. The standard cells' dynamic power
-scales with the cells, by 57,000 / 53,156. The table gives each part in mW.
+In the kit's Liberty views every SRAM clock pin has an internal energy of 1.345 pJ on the rise and
+1.345 pJ on the fall, with no condition, on ``fakeram_256x128``, ``fakeram7_256x256`` and both
+``rclk`` and ``wclk`` of ``fakeregfile_128x64``. Every other macro pin has 0.013 pJ a toggle. One
+clock pin at 937.5 MHz therefore draws 2 x 1.345 pJ x 0.9375 GHz = 2.522 mW on every cycle,
+whatever the accesses, and the macros' Liberty power is the count of SRAM clock pins times
+2.522 mW. The table checks this against sign-off's readings.
+
+=======================  ======================  =====================  ==========================
+Part                     SRAM clock pins         Pins x 2.522 mW        Sign-off, Liberty views
+=======================  ======================  =====================  ==========================
+Release 1.2              4 + 5 x 2 = 14          35.31 mW               35.34 mW (run 50)
+lmm_stepper_1067         14, at 1.138 x clock    40.18 mW               40.16 mW (run 65)
+lmm_stepper_f60          4 + 8 x 2 = 20          50.44 mW               plan
+=======================  ======================  =====================  ==========================
+
+The grade's figure is its macro group of 55.49 mW less 14.17 mW of added power and 1.16 mW of
+leakage. The pins' toggles add about 0.03 mW. The three added state macros add 6 x 2.522 =
+15.1 mW, and a ``fakeram7_256x256`` has the clock energy of a ``fakeram_256x128``. Each macro
+leaks 0.129 mW by its Liberty view. A state macro draws 2 x 2.522 + 1.2 + 0.129 = 6.37 mW and a
+loading macro 2.522 + 3.2 + 0.129 = 5.85 mW. The standard cells' dynamic power scales with the
+cells, by 57,000 / 53,156, at the lower end, and takes 20% more at the upper end: release 1.2's
+5.6 mW of clock grows with a die 40% larger and 20 SRAM taps in place of 14. The table gives each
+part in mW.
 
 =============================================  ====================  =================
 Part                                           Release 1.2 (run 50)  lmm_stepper_f60,
                                                                      plan
 =============================================  ====================  =================
-Macros, Liberty views at the workload          35.34                 35.3 to 47.1
+Macros, Liberty views at the workload          35.34                 50.47
 Macros, added power at full rate               12.40                 22.40
 Macros, leakage                                1.16                  1.55
-Clock, registers and logic, dynamic            13.02                 13.96
+Macros, in all                                 48.90                 74.42
+Clock, registers and logic, dynamic            13.02                 13.96 to 16.75
 Standard cells, leakage                        0.03                  0.03
-Total                                          61.95                 73.3 to 85.1
+Total                                          61.95                 88.4 to 91.2
 =============================================  ====================  =================
 
-The plan takes 75 to 85 mW at TT. The figures rest on the macros' typical-only views and are
-estimates. The power grid is the 937.5 MHz part's in style (M1 and M2 rails, M5 and M6 straps, M7
-landings, an M8 and M9 mesh, via stacks) and is sized from the IR map for 3% per rail at 22.4 mW
-of macro power (floorplan document, section 11).
+The plan takes about 88 to 91 mW at TT, of which the macros draw 74.4 mW in sign-off's view and
+the eight state macros 51.0 mW. The figures are plan figures and estimates: they rest on the
+macros' typical-only views, and sign-off's power check on the trial's routed layout replaces
+them. The power grid is sized for this power (section 11.8).
 
 11.7 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -852,7 +924,39 @@ The die is the L of section 9, a 2:1 box with its north-east quarter notched for
 generator, about 348 x 174 um by the plan of section 11.6. The trial netlist sizes it by the same
 rule, and the outline is then frozen. Ports by edge and the pin order on each edge are those of
 ``lmm_stepper``. The pipeline follows the L from the loading macros to the state macros and the
-output on the south edge. Full scan in 8 chains, clock gating, a clock tap for each of the twelve
-macros and release 1.1's spare clusters are as in the 937.5 MHz part. The floorplan document,
-section 11, gives the placement of the macros, the channels on their pin faces, the front end
-next to the notch's normals pins and the power grid.
+output on the south edge. Full scan in 8 chains, clock gating and release 1.1's spare clusters are
+as in the 937.5 MHz part. The twelve macros have 20 SRAM clock pins, ``clk`` of each loading
+macro and ``rclk`` and ``wclk`` of each state macro, and each pin hangs on its own tap buffer,
+advanced ahead of the registers' mean arrival at FF as in the 937.5 MHz part (floorplan document,
+section 6). The floorplan document, section 11, gives the placement of the macros, the channels
+on their pin faces, the front end next to the notch's normals pins and the power grid.
+
+11.8 Power grid and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ir check drives the whole power of its power check, and the static drop scales with the
+current (section 10.6). The grid is therefore sized for the block's 88 to 91 mW at TT (section
+11.6), not for the macros' added power alone, with the eight state macros' 51.0 mW placed where
+the floorplan puts them. Its style is the 937.5 MHz part's (M1 and M2 rails, M5 and M6 straps, M7
+landings, an M8 and M9 mesh, via stacks), it starts from the grade's strap widths and stacks
+(section 10.6), and it is sized from the IR map of the trial's routed layout for at most 2.8% on
+each rail, which leaves the room between the flow's and sign-off's readings that the grade kept.
+The table scales the two grids' sign-off readings to the plan's power.
+
+=====================================  =========================  =================  =================
+Grid                                   Sign-off, VDD and VSS      At 88.4 mW         At 91.2 mW
+=====================================  =========================  =================  =================
+937.5 MHz part: M5 0.120 um, M8        2.44% and 2.67% at         3.48% and 3.81%    3.59% and 3.93%
+0.8 um, one column of cuts a stack     61.95 mW (run 50)
+lmm_stepper_1067: M5 0.216 um, M8      1.59% and 1.81% at         2.01% and 2.29%    2.08% and 2.36%
+1.6 um, two columns of two cuts        69.88 mW (run 67)
+=====================================  =========================  =================  =================
+
+The 937.5 MHz part's grid fails on both rails. The grade's meets 2.8% by the scaling, which keeps
+the map's shape, while the derivative's map changes. A state macro draws 6.37 mW against the
+grade's 7.24 mW, so each macro's via stacks carry less. The row of eight state macros draws
+51.0 mW over about 105 to 117 um, against five macros' 31.9 mW over 67 um in the 937.5 MHz part,
+so the mesh carries more of the drop. The IR map at the state-macro row and at the loading macros
+decides where the grid is widened. A loading channel of about 14 um is crossed by two or three
+pairs of the 0.216 um M5 straps, which take 24 to 36 of its 291 M5 tracks and leave the mouth's
+273 to 290 nets at least 861 of its 897 vertical tracks (section 11.4).
