@@ -270,7 +270,9 @@ An access completes with ``pslverr`` and no effect in these cases:
   after ``rst_n`` falls until 4 to 5 cycles after it rises, because the pin passes a two-flop
   synchronizer. An access that starts in that window, or is in flight when it opens, completes within
   3 ``apb_pclk`` cycles with PSLVERR and no effect. An access that starts 6 or more cycles after
-  ``rst_n`` rises is served.
+  ``rst_n`` rises is served. One access is an exception, in ``lmm_stepper_f60`` alone: an LD_CMD
+  write whose read-modify-write has issued its write before the core reset takes effect completes
+  with PSLVERR, and the loading word holds the merged row (section 5.4).
 
 An erroneous read returns 0.
 
