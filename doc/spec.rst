@@ -943,14 +943,14 @@ landings, an M8 and M9 mesh, via stacks), it starts from the grade's strap width
 each rail, which leaves the room between the flow's and sign-off's readings that the grade kept.
 The table scales the two grids' sign-off readings to the plan's power.
 
-=====================================  =========================  =================  =================
-Grid                                   Sign-off, VDD and VSS      At 88.4 mW         At 91.2 mW
-=====================================  =========================  =================  =================
-937.5 MHz part: M5 0.120 um, M8        2.44% and 2.67% at         3.48% and 3.81%    3.59% and 3.93%
-0.8 um, one column of cuts a stack     61.95 mW (run 50)
-lmm_stepper_1067: M5 0.216 um, M8      1.59% and 1.81% at         2.01% and 2.29%    2.08% and 2.36%
-1.6 um, two columns of two cuts        69.88 mW (run 67)
-=====================================  =========================  =================  =================
+================  =======================  ======================  ===============  ===============
+Grid              Straps and stacks        Sign-off, VDD and VSS   At 88.4 mW       At 91.2 mW
+================  =======================  ======================  ===============  ===============
+937.5 MHz part    M5 0.120 um, M8 0.8 um;  2.44% and 2.67% at      3.48% and 3.81%  3.59% and 3.93%
+                  one column of cuts       61.95 mW (run 50)
+lmm_stepper_1067  M5 0.216 um, M8 1.6 um;  1.59% and 1.81% at      2.01% and 2.29%  2.08% and 2.36%
+                  two columns of two cuts  69.88 mW (run 67)
+================  =======================  ======================  ===============  ===============
 
 The 937.5 MHz part's grid fails on both rails. The grade's meets 2.8% by the scaling, which keeps
 the map's shape, while the derivative's map changes. A state macro draws 6.37 mW against the
