@@ -585,12 +585,15 @@ The review found no failing case in the other parts of the plan:
 -----------------------------------------------------------
 
 The plan of the long-tenor derivative ``lmm_stepper_f60`` (specification, section 11, interface
-specification, section 5, and floorplan document, section 11) was reviewed for failures at limits,
-errors and mode changes and against its budgets. Severity S is serious and L is lesser. The table
-lists the failing cases.
+specification, section 5, and the release 1.2 sections that they cite) was reviewed for failures
+at limits, errors and mode changes and against its budgets. The floorplan document had no section
+11 at the review, so its plan was read from specification sections 11.6 and 11.7 and the
+floorplan document's sections 1 to 6 and 10. Kit figures are from the ASAP7 Liberty and LEF views
+of ``fakeram7_256x256``, ``fakeram_256x128`` and ``fakeregfile_128x64`` and the kit's routing
+tracks. Severity S is serious and L is lesser. The table lists the failing cases.
 
 .. list-table::
-   :header-rows: 0
+   :header-rows: 1
    :widths: 6 30 4 30 20 10
 
    * - Id
@@ -599,3 +602,120 @@ lists the failing cases.
      - Answer in the design
      - Closed by
      - State
+   * - R6-1
+     - Every SRAM clock pin has 1.345 pJ on each edge in its Liberty view, 2.522 mW at 937.5 MHz
+       whatever the accesses; 14 pins give release 1.2's 35.31 mW (run 50: 35.34 mW). The
+       derivative has 20 pins, 50.44 mW, so the block draws 88.4 mW at TT, against the plan's
+       73.3 to 85.1 mW from accesses per update.
+     - S
+     - The macros' Liberty power is counted by clock pin: 50.47 mW with toggles, 74.4 mW of
+       macros, 51.0 mW of them in the eight state macros at 6.37 mW each, and about 88 to 91 mW
+       at TT, marked as plan figures and estimates (specification, section 11.6).
+     - Sign-off's power check at TT on the trial's routed layout: macro group 74.4 mW within
+       0.2 mW, total within 88 to 91 mW.
+     - open
+   * - R6-2
+     - The grid is sized for 3% at 22.4 mW of macro power, but sign-off's ir check drives the
+       whole 88.4 mW. Release 1.2's grid, 2.44% and 2.67% at 61.95 mW (run 50), scales to 3.48%
+       on VDD and 3.81% on VSS, and eight state macros draw 51.0 mW in one row. A 3% aim leaves no
+       room between the flow's and sign-off's readings.
+     - S
+     - The grid is sized from the IR map for the whole 88 to 91 mW, starting from the grade's M5
+       0.216 um and M8 1.6 um straps and stacks of two columns of two cuts (run 67: 1.59% and
+       1.81% at 69.88 mW, 2.01% and 2.29% scaled to 88.4 mW), aiming at 2.8% or less on each rail
+       (specification, section 11.8).
+     - Sign-off's power and ir checks on the trial's routed layout, both rails at 2.8% or less;
+       the IR map at the state-macro row and at the loading macros.
+     - open
+   * - R6-3
+     - With the half select after the macro select, a loading channel's mouth carries the two pin
+       faces' 2 x 523 = 1,046 nets, more than the 867 to 962 vertical tracks of a 13.52 to 15 um
+       mouth. Release 1.2's 534 nets in 867 tracks reached 103% of detailed-route capacity.
+     - S
+     - Each ``fakeram7_256x256`` merges its own word and selects its own 128-bit half, then the
+       pair's macro select (RTL, commit 8aa1390). A pair's channel carries 128 read bits out and
+       the written row, the 8 address bits and 9 enable, select and clock nets in: 273 nets,
+       about 290 with buffer trees (specification, section 11.4).
+     - Smoke bench of the derivative in both simulators and byte-identical released netlists
+       (commit 8aa1390); global route on the trial floorplan, tightest area at each loading
+       channel mouth at or below release 1.2's 96%, overflow count; detailed route violations.
+     - open: routing on the trial
+   * - R6-4
+     - The plan gives a clock tap for each of the twelve macros. ``fakeregfile_128x64`` has
+       ``rclk`` and ``wclk``, so the macros have 20 SRAM clock pins, and a tap shared by two pins
+       departs from the 937.5 MHz part's hold basis.
+     - L
+     - 20 SRAM clock pins, each on its own tap buffer, advanced ahead of the registers' mean at
+       FF as in the 937.5 MHz part (specification, section 11.7).
+     - Clock report and layout check on the trial: 20 tap buffers, each SRAM clock 50 ps or more
+       ahead of the registers' mean at FF; hold cell report, no hold cell on an SRAM input.
+     - open
+   * - R6-L1
+     - An 84 um loading macro with the 1.08 um core margin and the 2 um north keep needs 87.08 um,
+       more than the plan box's 86.94 um quarter. On the 2.16 um grid its halo reaches y = 84.40
+       um, below the notch level, while the plan says the macros fit the quarter's height.
+     - L
+     - The macros' south edge lies at y = 86.40 um and their halo at y = 84.40 um in the plan's
+       box; the front end's rows start below the halo (specification, section 11.6).
+     - Floorplan document, section 11, with the positions on the frozen outline; the trial's
+       floorplan picture.
+     - open
+   * - R6-L2
+     - The plan's power arithmetic gives 73.3 to 85.1 mW and its target 75 to 85 mW.
+     - L
+     - One range, about 88 to 91 mW, in the targets and the power plan (specification, sections
+       11.1 and 11.6); its figure is closed with R6-1.
+     - Specification, sections 11.1 and 11.6.
+     - closed in the text
+   * - R6-L3
+     - The no-overflow argument of the accumulators counts at most 40 products a sum; at N = 60 a
+       sum has 60.
+     - L
+     - 60 products below ``2^34`` each stay below ``2^40``, inside the 48-bit accumulator's
+       ``2^47`` (specification, section 11.2).
+     - Specification, section 11.2.
+     - closed in the text
+   * - R6-L4
+     - Interface section 4.2 says that an access cut by the core reset has no effect, but an LD_CMD
+       write cut in cycle 2 or later leaves the merged word.
+     - L
+     - Section 4.2 names the exception: such a write completes with PSLVERR and the word holds the
+       merged row (interface specification, sections 4.2 and 5.4).
+     - Interface specification, section 4.2.
+     - closed in the text
+   * - R6-L5
+     - Specification sections 11.6 and 11.7 cite the floorplan document's section 11 for the
+       macros, channels, front end and grid, and the section does not exist.
+     - L
+     - The floorplan document's section 11 gives the derivative's placement, channels and grid.
+     - Floorplan document, section 11, in the design's documents.
+     - open
+   * - R6-L6
+     - Declared with ``:header-rows: 0``, this table renders its heading row as data.
+     - L
+     - One header row, as in sections 2 to 6.
+     - This table.
+     - closed in the text
+
+The review found no failing case in the other parts of the plan:
+
+* Rows 2,046 and 2,047 lie in word 255 of macro 3, halves 0 and 1. LD_INDEX ``0x800`` keeps bits
+  ``[10:0]`` and selects row 0.
+* At ``N = 60`` row (59, 59) is ``base_59 = 1,829``, in macro 3, word 146, half 1, and
+  ``base_60 = 1,830`` fits in 11 bits.
+* Output index 59 fits the 6-bit field. X0 at ``0x1EC`` is forward 59, and ``0x1F0`` completes
+  with PSLVERR. A NUM_FWD write of 64 keeps 0 and is refused, as are ``N = 61`` to 63.
+* The 32-cycle bound holds with two added stages: commit at cycle 30, slot free at 32, next read
+  at 33; credit loop 33 cycles or less against 38.
+* The window write's path from the macro's read data to its write data has 218 ps from clock to
+  read data against 50 ps of hold and 10 ps of uncertainty, so it needs no hold cell. A clear and
+  a window write cannot meet. With ``apb_presetn`` alone the reset's 8 ``apb_pclk`` cycles, 30
+  ``clk`` cycles, outlast the read-modify-write's 3. With ``rst_n`` alone the word is unchanged
+  or merged and its other row is kept. Scan shift is stated with its post-shift hazard.
+* The outline arithmetic of the plan: 57,000 cells at 0.16124 um2 give 9,190.7 um2; the core at
+  ``H = 173.88`` um is 44,229.3 um2, while 173.34 um gives 43,951.6 um2, below the 44,097.8 um2
+  needed; the starting utilization is 53.8%; the loading row with 13.52 um channels spans
+  x = 3.24 to 163.84 um, west of the notch edge at 172.80 um.
+* Travel: macro A's read pins lie about 75 um farther from the front end than in release 1.2,
+  whose SRAM read paths had +350.6 ps at 937.5 ps (run 59). The trial placement decides, within
+  the room for two added stages.
