@@ -1,24 +1,54 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# slack_compare.py: flow setup slack against sign-off's, per endpoint
+# slack_compare.py: flow setup or hold slack against sign-off's
 # ---------------------------------------------------------------------------
-# Joins the flow's per-endpoint setup slack (slack_compare.tcl) with the
-# sign-off timing facts of one mode and corner (sta.tsv) and prints the
+# Joins the flow's per-endpoint setup or hold slack (slack_compare.tcl) with
+# the sign-off timing facts of one mode and corner (sta.tsv) and prints the
 # distribution of flow minus sign-off over sign-off's worst endpoints. A
-# positive difference means the flow is optimistic. Exits 1 on an unparsed
-# line, an empty input, or a worst sign-off endpoint that the flow's file
-# does not hold.
+# positive difference means the flow is optimistic. --check hold compares
+# hold (sign-off's min rows, the flow's hold file); setup is the default.
+# --terms A B splits the slack difference of two flow runs that wrote
+# SLACK_TERMS (a flow run against one with sign-off's parasitics, say) into
+# launch clock, data path, capture clock, reconvergence credit, check time
+# and the rest, each as its share of A minus B. Exits 1 on an unparsed
+# line, an empty input, a flow row of the other check, or a worst sign-off
+# endpoint that the flow's or a terms file does not hold.
 
 import argparse
 import math
+import os
 import sys
+
+# The path classes of the sign-off record (scripts/path_classes.py)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import path_classes  # noqa: E402
+
+
+# Check roles of the timer by the side of the analysis that times them
+CHECK_SIDES = {
+    "setup": "max",
+    "output setup": "max",
+    "recovery": "max",
+    "gated setup": "max",
+    "latch setup": "max",
+    "data check setup": "max",
+    "hold": "min",
+    "output hold": "min",
+    "removal": "min",
+    "gated hold": "min",
+    "latch hold": "min",
+    "data check hold": "min",
+}
+
+# Side of the analysis by the compared check
+SIDES = {"setup": "max", "hold": "min"}
 
 
 class InputError(Exception):
     pass
 
 
-def read_flow(path):
+def read_flow(path, side="max"):
     """Endpoint to (slack in ps, start point) from the flow's TSV."""
     slacks = {}
     with open(path) as lines:
@@ -29,7 +59,10 @@ def read_flow(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 4:
                 raise InputError(f"{path}:{number}: expected 4 fields, got {len(fields)}")
-            endpoint, slack, _check, start = fields
+            endpoint, slack, check, start = fields
+            if CHECK_SIDES.get(check) != side:
+                name = "setup" if side == "max" else "hold"
+                raise InputError(f"{path}:{number}: check {check!r} is no {name} check")
             try:
                 value = float(slack)
             except ValueError:
@@ -44,8 +77,11 @@ def read_flow(path):
     return slacks
 
 
-def read_signoff(path):
-    """Endpoint to (setup slack in ps, start point) from sign-off's facts."""
+def read_signoff(path, side="max", checks=None):
+    """Endpoint to (slack in ps, start point) of one side from sign-off's facts.
+
+    checks, where given, takes each endpoint's check field (hold, output
+    hold, ...) of its worst row."""
     slacks = {}
     with open(path) as lines:
         for number, line in enumerate(lines, start=1):
@@ -54,8 +90,8 @@ def read_signoff(path):
                 continue
             if len(fields) != 7 or fields[1] not in ("max", "min"):
                 raise InputError(f"{path}:{number}: unparsed slack line: {line.rstrip()!r}")
-            _kind, side, _check, _port, slack, endpoint, start = fields
-            if side != "max":
+            _kind, row_side, check, _port, slack, endpoint, start = fields
+            if row_side != side:
                 continue
             try:
                 value = float(slack) * 1000.0
@@ -65,8 +101,11 @@ def read_signoff(path):
                 raise InputError(f"{path}:{number}: slack is not finite: {slack!r}")
             if endpoint not in slacks or value < slacks[endpoint][0]:
                 slacks[endpoint] = (value, start)
+                if checks is not None:
+                    checks[endpoint] = check
     if not slacks:
-        raise InputError(f"{path}: no setup slack line")
+        name = "setup" if side == "max" else "hold"
+        raise InputError(f"{path}: no {name} slack line")
     return slacks
 
 
@@ -78,6 +117,99 @@ def percentile(values, share):
     return values[low] + (values[high] - values[low]) * (position - low)
 
 
+TERMS_HEADER = "endpoint\tslack_ps\tlaunch_clock_ps\tdata_arrival_ps\tcapture_clock_ps\tcrpr_ps\tcheck_time_ps"
+
+
+def read_terms(path):
+    """Endpoint to its slack terms in ps (launch clock None for a port)."""
+    terms = {}
+    with open(path) as lines:
+        header = lines.readline().rstrip("\n")
+        if header != TERMS_HEADER:
+            raise InputError(f"{path}:1: unexpected header: {header!r}")
+        for number, line in enumerate(lines, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                raise InputError(f"{path}:{number}: expected 7 fields, got {len(fields)}")
+            values = []
+            for field in fields[1:]:
+                if field == "" and len(values) == 1:
+                    values.append(None)
+                    continue
+                try:
+                    values.append(float(field))
+                except ValueError:
+                    raise InputError(f"{path}:{number}: term is no number: {field!r}")
+            slack, launch, arrival, capture, crpr, check = values
+            terms[fields[0]] = {"slack": slack, "launch": launch, "arrival": arrival,
+                                "capture": capture, "crpr": crpr, "check": check}
+    if not terms:
+        raise InputError(f"{path}: no endpoint")
+    return terms
+
+
+def print_terms(endpoints, first, second, check):
+    """Shares of first minus second slack: launch clock, data, capture, credit, check time, rest.
+
+    Hold slack is arrival - capture - uncertainty - credit - check time,
+    setup slack capture - uncertainty + credit - check time - arrival; the
+    credit carries its sign."""
+    sign = 1.0 if check == "hold" else -1.0
+    shares = {name: [] for name in ("slack", "launch clock", "data path", "capture clock", "both clocks", "credit",
+                                    "check time", "rest")}
+    for endpoint in endpoints:
+        a, b = first[endpoint], second[endpoint]
+        total = a["slack"] - b["slack"]
+        shares["slack"].append(total)
+        if a["launch"] is not None and b["launch"] is not None:
+            launch = sign * (a["launch"] - b["launch"])
+            shares["launch clock"].append(launch)
+        else:
+            launch = 0.0
+        data = sign * (a["arrival"] - b["arrival"]) - launch
+        shares["data path"].append(data)
+        capture = -sign * (a["capture"] - b["capture"])
+        shares["capture clock"].append(capture)
+        if a["launch"] is not None and b["launch"] is not None:
+            shares["both clocks"].append(launch + capture)
+        credit = -sign * (a["crpr"] - b["crpr"])
+        shares["credit"].append(credit)
+        check_time = -(a["check"] - b["check"])
+        shares["check time"].append(check_time)
+        shares["rest"].append(total - launch - data - capture - credit - check_time)
+    print("slack terms, first minus second run, ps (positive: the first reads more slack):")
+    print(f"  {'term':<14} {'ends':>5} {'min':>7} {'p5':>7} {'p50':>7} {'p95':>7} {'max':>7}")
+    for name, values in shares.items():
+        if not values:
+            continue
+        values = sorted(values)
+        print(f"  {name:<14} {len(values):5d} {values[0]:+7.2f} {percentile(values, 0.05):+7.2f} "
+              f"{percentile(values, 0.5):+7.2f} {percentile(values, 0.95):+7.2f} {values[-1]:+7.2f}")
+
+
+def unprefixed(name, prefix):
+    """A name without the instance prefix of a wrapping top (u_stepper. in the derivative)."""
+    return name[len(prefix):] if prefix and name.startswith(prefix) else name
+
+
+def print_classes(rows, checks, prefix=""):
+    """Flow minus sign-off by the path class of sign-off's start and end."""
+    by_class = {}
+    for row in rows:
+        difference, endpoint, _flow, _signoff, _flow_start, signoff_start = row
+        fields = {"end": unprefixed(endpoint, prefix), "start": unprefixed(signoff_start, prefix),
+                  "output": checks[endpoint].startswith("output")}
+        name = path_classes.classify(fields, endpoint)
+        by_class.setdefault(name, []).append(difference)
+    print("by path class: endpoints, flow - sign-off min / median / max in ps, optimistic by more than 2 ps")
+    for name, _title, _rule in path_classes.CLASSES:
+        if name not in by_class:
+            continue
+        values = sorted(by_class[name])
+        print(f"  {name:<22} {len(values):6d}  {values[0]:+6.1f} / {percentile(values, 0.5):+6.1f} / "
+              f"{values[-1]:+6.1f}  {sum(1 for value in values if value > 2.0):5d}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flow", help="flow TSV of slack_compare.tcl")
@@ -85,6 +217,13 @@ def main():
     parser.add_argument("--worst", type=int, default=300, help="sign-off endpoints compared (300)")
     parser.add_argument("--outliers", type=int, default=15, help="most optimistic endpoints listed (15)")
     parser.add_argument("--joined", help="write the joined table to this TSV")
+    parser.add_argument("--check", choices=sorted(SIDES), default="setup", help="check compared (setup)")
+    parser.add_argument("--classes", action="store_true",
+                        help="also print the difference by path class (scripts/path_classes.py)")
+    parser.add_argument("--class-prefix", default="",
+                        help="instance prefix taken off the names before they are classed (u_stepper.)")
+    parser.add_argument("--terms", nargs=2, metavar=("FIRST", "SECOND"),
+                        help="also split FIRST minus SECOND slack by term (two SLACK_TERMS files)")
     options = parser.parse_args()
 
     if options.worst < 1:
@@ -92,8 +231,10 @@ def main():
         return 1
 
     try:
-        flow = read_flow(options.flow)
-        signoff = read_signoff(options.signoff)
+        side = SIDES[options.check]
+        flow = read_flow(options.flow, side)
+        signoff_checks = {}
+        signoff = read_signoff(options.signoff, side, signoff_checks)
     except (InputError, OSError) as error:
         print(f"FAIL {error}")
         return 1
@@ -137,6 +278,27 @@ def main():
     print(f"most optimistic {options.outliers}:")
     for row in sorted(rows, reverse=True)[: options.outliers]:
         print(f"  {row[0]:+7.1f}  flow {row[2]:7.1f}  sign-off {row[3]:7.1f}  {row[1]}  from {row[5]}")
+
+    if options.classes:
+        try:
+            print_classes(rows, signoff_checks, options.class_prefix)
+        except path_classes.BadInput as error:
+            print(f"FAIL {error}")
+            return 1
+
+    if options.terms:
+        try:
+            first = read_terms(options.terms[0])
+            second = read_terms(options.terms[1])
+        except (InputError, OSError) as error:
+            print(f"FAIL {error}")
+            return 1
+        for path, terms in zip(options.terms, (first, second)):
+            missing = [endpoint for endpoint in worst if endpoint not in terms]
+            if missing:
+                print(f"FAIL {len(missing)} of the compared endpoints not in {path}, first {missing[0]}")
+                return 1
+        print_terms(worst, first, second, options.check)
 
     if options.joined:
         with open(options.joined, "w") as table:
