@@ -712,3 +712,141 @@ drop at the via stacks over the state macros (specification, section 10.6). Two 
 On the routed trial with this grid the drop is 1.59% on VDD and 1.81% on VSS at 69.88 mW (run 67);
 the global route leaves 2 gcell edges over the derated capacity by 2 tracks, each with free tracks,
 the detailed route has no violation, and sign-off's grid and routing checks pass (run 68).
+
+11. Long-tenor derivative lmm_stepper_f60
+-----------------------------------------
+
+11.1 Outline
+~~~~~~~~~~~~
+
+``lmm_stepper_f60`` keeps the L of section 1.1 and its sizing rule of section 1.2: the least height
+``H``, in steps of 0.54 um, at which the netlist with its scan flops and its twelve macros fills at
+most 54% of the L core. ``make synth-f60`` synthesizes the top at 1,066.7 ps, and the derivative's
+stages run the flow from the floorplan with ``flow/config_f60.mk`` in ``build/flow_f60``. The
+outline hook sized the outline from the trial netlist of commit ``807a7c8`` (RTL ``dc70890``), and
+``OUTLINE_HEIGHT`` in ``flow/config_f60.mk`` freezes it. The table gives its sizing figures (run 91).
+
+===============================  ==============  ==========================================
+Quantity                         Value           Source
+===============================  ==============  ==========================================
+Cells of the netlist             9,096.8 um2     55,965 cells, 16,470 registers, 1,365 clock
+                                                 gates
+Scan flops over the plain flops  1,200.7 um2     ``SDFHxN`` in place of ``DFFHQNxN``
+Macros                           13,419.2 um2    4 x 2,793.0 + 8 x 280.9 um2
+Netlist total                    23,716.7 um2
+Core area needed at 54%          43,919.8 um2    23,716.7 / 0.54
+Margin ``m``                     1.08 um         4 rows
+Height ``H``                     173.34 um       321 steps of 0.54 um
+Width ``W``                      346.68 um       ``2 H``
+Core area ``A_core``             43,951.6 um2
+Starting utilization             53.96%
+===============================  ==============  ==========================================
+
+The plan's 57,000 cells and 24,000 um2 stand corrected to 55,965 cells and 23,716.7 um2 (-1.8% and
+-1.2%). The box is 1.18 times release 1.2's in each direction and its core 1.40 times as large. The
+twelve macros take 30.5% of the core, against 22.4% in release 1.2.
+
+11.2 Macros
+~~~~~~~~~~~
+
+The data flow runs from the loading macros through the front end to the state macros and on to
+the output pins on the south edge. ``flow/floorplan_f60.tcl`` places the macros by master name.
+
+The four ``fakeram7_256x256`` (33.25 x 84.0 um, 525 pins on one edge, on M4) fill the north-west
+quarter's height along the north edge of the west arm, as two mirrored pairs whose pin faces meet
+across channels:
+
+``A (MY) | channel | B (R0) C (MY) | channel | D (R0)``
+
+Four of them side by side take 134.4 um of the quarter's 171.2 um core width, so no front end fits
+beside them. A's back faces the west edge and D's back the notch's west edge, so no pin face
+meets a macro or the die edge. Each channel is 14.0 um wide and carries the 1,050 pin nets of its
+two faces, twice release 1.2's count at the same pin pitch per macro height. A soft blockage
+covers each channel's south mouth as in section 2.4. The front end, the slot table and X0 take
+the area below the macros.
+
+The eight ``fakeregfile_128x64`` stand in one row in the south-east arm, next to the inner
+corner, below the notch's south edge:
+
+``S0 (R0) S1 (MY) | channel | S2 (R0) S3 (MY) | channel | S4 (R0) S5 (MY) | channel | S6 (R0) S7 (MY)``
+
+S0's pins face west, towards the front end at the corner, and S7's east, towards the corrector;
+the other faces share three channels of 12.11 um. The row spans 105.4 um and leaves the arm's
+south half, 47 um high, to the data paths between the two arms. The table gives the positions,
+in um from the die origin (run 92).
+
+====  ==================  ======  =========================  ============================
+Name  Master              Orient  Lower left                 Pin face on
+====  ==================  ======  =========================  ============================
+A     fakeram7_256x256    MY      (3.078, 84.240)            14.00 um channel to B
+B     fakeram7_256x256    R0      (50.328, 84.240)           14.00 um channel to A
+C     fakeram7_256x256    MY      (84.294, 84.240)           14.00 um channel to D
+D     fakeram7_256x256    R0      (131.544, 84.240)          14.00 um channel to C
+S0    fakeregfile_128x64  R0      (179.442, 47.520)          the inner corner
+S1    fakeregfile_128x64  MY      (188.352, 47.520)          12.11 um channel to S2
+S2    fakeregfile_128x64  R0      (208.818, 47.520)          12.11 um channel to S1
+S3    fakeregfile_128x64  MY      (217.728, 47.520)          12.11 um channel to S4
+S4    fakeregfile_128x64  R0      (238.194, 47.520)          12.11 um channel to S3
+S5    fakeregfile_128x64  MY      (247.104, 47.520)          12.11 um channel to S6
+S6    fakeregfile_128x64  R0      (267.570, 47.520)          12.11 um channel to S5
+S7    fakeregfile_128x64  MY      (276.480, 47.520)          the corrector's area
+====  ==================  ======  =========================  ============================
+
+B and C, and each back-to-back state pair, stand about 0.55 um apart. The loading macros' tops
+stand 4.02 um below the core's north edge, D's east side 7.47 um from the notch's west edge, and
+the state macros' tops 4.47 um below the core's notch edge. Each y lies on a multiple of 2.16 um
+and each x clear of the M5 tracks over the pin stubs, as in section 2.3.
+
+11.3 Pins
+~~~~~~~~~
+
+The pins keep ``lmm_stepper``'s edges, order and layers (section 3), on spans scaled to the
+outline. The table gives the spans (run 92).
+
+=================  ========================================  ================================  ======
+Edge               Ports                                     Span                              Layers
+=================  ========================================  ================================  ======
+West               scan_out, scan_in, scan_en, clk, rst_n,   y = 3.1 to 81.2 um, below the     M4, M6
+                   apb_pclk, apb_presetn, APB (102 pins)     loading macros
+Notch, west        s_axis_nrm_tvalid, tready,                y = 88.7 to 116.7 um,             M4, M6
+                   tdata[31:0] (34 pins)                     from H/2 + 2 um
+Notch, south       s_axis_nrm_tdata[63:32] (32 pins)         x = 175.3 to 203.3 um,            M5, M7
+                                                             from W/2 + 2 um
+South              m_axis_fwd_* (67 pins)                    x = 266.0 to 306.0 um, 40 um      M5, M7
+                                                             centred at 0.825 W
+=================  ========================================  ================================  ======
+
+Both notch spans start at the inner corner. The notch's west span lies beside D's back, so the
+normals' wires pass the 7.47 um gap or cross over D above M4 to reach the input registers below
+the macros.
+
+11.4 Units after placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement is not fenced: the timing-driven global placement puts the units. The table gives the
+mean place of each unit's cells after global placement, in um (run 92, the same placement as run
+91's), against the plan of the specification's floorplan section.
+
+====================  ======  ==============  ==============================================
+Unit                  Cells   Mean (x, y)     Where
+====================  ======  ==============  ==============================================
+u_ldmem               1,455   (74.4, 111.4)   in the loading channels and below the macros
+u_regs, u_apb         1,700   (79.2, 68.8),   below the loading macros; APB at the west edge
+                              (12.9, 58.4)
+u_sched               5,472   (43.5, 52.1)    west arm, below macros A and B
+u_x0                  2,577   (117.0, 68.0)   below macros C and D
+u_nrm_in              486     (129.0, 79.3)   below D, next to the notch pins
+u_dwu_predictor       1,468   (74.8, 69.3)    below the loading macros
+u_drift_predictor     4,305   (85.1, 36.3)    west arm, south half
+u_update_predictor    5,801   (114.3, 27.8)   west arm, south half
+u_dwu_corrector       1,478   (130.2, 10.4)   along the south edge, west of the corner
+u_state               610     (232.7, 62.6)   at the state macros' pins
+u_drift_corrector     4,324   (193.2, 19.2)   south-east arm, below the state macros
+u_update_corrector    6,419   (231.7, 22.0)   south-east arm, below the state macros
+u_fwd_out             4,405   (298.0, 27.9)   south-east arm, above the output pins
+====================  ======  ==============  ==============================================
+
+The pipeline follows the L as planned: loadings and front end in the west arm, the predictor
+down to its south edge, the corrector and the output stream in the south-east arm. The
+scheduler stands west of the plan's place at the inner corner, between the APB register file
+and the slot table's readers; its travel paths keep 62.0 ps at placement (section 11.7).
