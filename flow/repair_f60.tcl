@@ -23,6 +23,54 @@ proc clock_driver_pin { net } {
   return ""
 }
 
+# The state macros' row stands far from the tree's upper nodes too. With
+# the 937.5 MHz part's 65 ps target and eight nodes tried, five state macro
+# clock pins came 34.0 to 35.4 ps ahead of the registers' mean at FF on the
+# final layout (run 97, clock report), under the 50 ps that their inputs'
+# hold needs (floorplan document, section 6). A 90 ps target for every
+# macro put the loading macros, whose nearer nodes all come late, 154 ps
+# ahead at FF and 297 ps at SS, which takes setup from their inputs and
+# hold from their read data (run 98, tree stage). The taps are therefore
+# hung in two rounds, each trying 32 nodes: the loading macros at the
+# 65 ps target with the part's BUFx6f, then the state macros at 110 ps with
+# a BUFx12f, whose shorter delay lets a farther, earlier node serve. The
+# procedure names its taps from 0 each round, so the first round's taps
+# and nets are renamed before the second.
+set ::sram_tap_trials 32
+rename hang_sram_clocks hang_sram_clocks_round
+
+proc hang_sram_clocks { } {
+  set block [ord::get_db_block]
+  set all_pins $::sram_clock_pins
+  set loading_pins {}
+  set state_pins {}
+  foreach entry $all_pins {
+    set master [[[$block findInst [lindex $entry 0]] getMaster] getName]
+    if { $master eq "fakeregfile_128x64" } {
+      lappend state_pins $entry
+    } else {
+      lappend loading_pins $entry
+    }
+  }
+
+  # Loading macros
+  set ::sram_clock_pins $loading_pins
+  set ::sram_clock_advance 65.0
+  hang_sram_clocks_round
+  for { set index 0 } { $index < [llength $loading_pins] } { incr index } {
+    [$block findInst "sram_clock_tap_$index"] rename "sram_clock_tap_loading_$index"
+    [$block findNet "sram_clock_$index"] rename "sram_clock_loading_$index"
+  }
+
+  # State macros
+  set ::sram_clock_pins $state_pins
+  set ::sram_clock_advance 110.0
+  set ::sram_tap_master BUFx12f_ASAP7_75t_L
+  hang_sram_clocks_round
+
+  set ::sram_clock_pins $all_pins
+}
+
 source [file join [file dirname [info script]] clock_port_buffer.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] spares_check_1067.tcl]
