@@ -94,6 +94,29 @@ eqcheck: $(SYNTH_NETLIST)
 	tail -5 $(EQCHECK_DIR)/eqcheck.out
 
 # ---------------------------------------------------------------------------
+# Equivalence of the derivative's synthesized netlist and its RTL
+# ---------------------------------------------------------------------------
+# The same check for lmm_stepper_f60 (flow/f60.mk): its top, its RTL as the
+# design file lists it, and its macros' Liberty views.
+
+F60_EQCHECK_DIR    := build/eqcheck_f60
+F60_EQCHECK_TOP    := lmm_stepper_f60
+F60_EQCHECK_MACROS := $(ASAP7_LIB_DIR)/fakeram7_256x256.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+
+.PHONY: eqcheck-f60
+eqcheck-f60: $(F60_NETLIST)
+	rm -rf $(F60_EQCHECK_DIR)
+	mkdir -p $(F60_EQCHECK_DIR)/in
+	$(GATESYN) ref --top $(F60_EQCHECK_TOP) $(addprefix --lib ,$(SS_LIBS) $(F60_EQCHECK_MACROS)) --remove-port scan_out \
+	    --findings $(F60_EQCHECK_DIR)/in/ref.findings -o $(F60_EQCHECK_DIR)/in/ref.v $(F60_RTL_FILES) > $(F60_EQCHECK_DIR)/ref.log 2>&1
+	tclsh tools/eqcheck_netlist.tcl $(F60_NETLIST) $(F60_EQCHECK_DIR)/in/$(F60_EQCHECK_TOP).v scan_out
+	cp -r $(F60_SYNTH_DIR)/hints $(F60_EQCHECK_DIR)/in/hints
+	tclsh tools/eqcheck_job.tcl $(F60_EQCHECK_TOP) $(SS_LIBS) $(F60_EQCHECK_MACROS) > $(F60_EQCHECK_DIR)/job.yaml
+	cd $$(readlink -f $(F60_EQCHECK_DIR)) && /usr/bin/time -f "eqcheck: %e s, %M kB" $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+	    || (tail -30 eqcheck.out; exit 1)
+	tail -5 $(F60_EQCHECK_DIR)/eqcheck.out
+
+# ---------------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
 # ---------------------------------------------------------------------------
 # Global placement is the last stage of the flow in CI. Its netlist holds the
