@@ -60,3 +60,11 @@ export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/repair_f60.tcl
 # database (config.mk).
 export HOLD_SLACK_MARGIN   = 18
 export ECO_HOLD_MARGIN     = 13
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Signals on M2 to M7, as config.mk sets them; stated here too, since the
+# layout check reads the layers from the configuration it is given.
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7

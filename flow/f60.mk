@@ -47,7 +47,7 @@ $(F60_NETLIST): $(F60_DESIGN_FILE) $(F60_RTL_FILES) $(SYNTH_TCL) $(SDC_FILE) scr
 F60_FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan_f60.tcl
 F60_CTS_HOOKS       = flow/repair_f60.tcl $(GRADE_1067_CTS_HOOKS)
 
-F60_MAKE = LAYOUT_MACROS='$(F60_MACROS)' SDC_PART=f60 $(MAKE) --no-print-directory SDC_GRADE=937 \
+F60_MAKE = LAYOUT_MACROS='$(F60_MACROS)' LAYOUT_MACRO_COUNTS='4 8' SDC_PART=f60 $(MAKE) --no-print-directory SDC_GRADE=937 \
 	FLOW_DESIGN=$(F60_DESIGN) FLOW_WORK=$(F60_WORK) \
 	FLOW_CONFIG=$(F60_CONFIG) FLOW_NETLIST=$(F60_NETLIST) \
 	FLOW_BASE_VARIANT=f60 FLOW_ECO_VARIANT=f60_eco FLOW_VT_VARIANT=f60_vt \
@@ -68,6 +68,17 @@ floorplan-f60 place-f60 cts-f60 route-f60 final-f60 eco-f60 vt-f60: %-f60: $(F60
 report-place-f60 utilization-f60: %-f60: $(F60_NETLIST)
 	$(F60_MAKE) $*
 
+# The layout check (scripts/check_layout.tcl) on the floorplan, the
+# placement and the final layout, with the derivative's macros: four
+# loading and eight state macros. The final layout is read as the flow
+# left it.
+.PHONY: check-floorplan-f60 check-place-f60 check-final-f60
+check-floorplan-f60 check-place-f60: %-f60: $(F60_NETLIST)
+	$(F60_MAKE) $*
+
+check-final-f60:
+	$(F60_MAKE) FLOW_SIGNOFF_RESULTS=$(F60_FINAL) CHECK_FINAL_NAME=final check-final
+
 power-sources-f60:
 	tclsh scripts/power_sources.tcl $(F60_FINAL)/6_final.def > $(F60_WORK)/power_sources.toml
 	cat $(F60_WORK)/power_sources.toml
@@ -75,6 +86,7 @@ power-sources-f60:
 # The final stage's own reports, read as the flow left them: vt-mix,
 # clock-gating, clock-report, hold-cells, layout-reports
 F60_REPORTS = FLOW_SIGNOFF_RESULTS=$(F60_FINAL) FLOW_CONFIG=$(F60_CONFIG) LAYOUT_MACROS='$(F60_MACROS)' \
+	LAYOUT_MACRO_COUNTS='4 8' \
 	REPORT_DIR=$(CURDIR)/build/reports/f60
 
 f60-report-%:

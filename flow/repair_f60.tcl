@@ -23,52 +23,48 @@ proc clock_driver_pin { net } {
   return ""
 }
 
-# The state macros' row stands far from the tree's upper nodes too. With
-# the 937.5 MHz part's 65 ps target and eight nodes tried, five state macro
-# clock pins came 34.0 to 35.4 ps ahead of the registers' mean at FF on the
-# final layout (run 97, clock report), under the 50 ps that their inputs'
-# hold needs (floorplan document, section 6). A 90 ps target for every
-# macro put the loading macros, whose nearer nodes all come late, 154 ps
-# ahead at FF and 297 ps at SS, which takes setup from their inputs and
-# hold from their read data (run 98, tree stage). The taps are therefore
-# hung in two rounds, each trying 32 nodes: the loading macros at the
-# 65 ps target with the part's BUFx6f, then the state macros at 110 ps with
-# a BUFx12f, whose shorter delay lets a farther, earlier node serve. The
-# procedure names its taps from 0 each round, so the first round's taps
-# and nets are renamed before the second.
-set ::sram_tap_trials 32
-rename hang_sram_clocks hang_sram_clocks_round
+# The state macros' row stands far from the tree's upper nodes too: with
+# the 937.5 MHz part's taps five state macro clock pins come 34.0 to 35.4 ps
+# ahead of the registers' mean at FF on the final layout (run 97, clock
+# report), under the 50 ps of the floorplan document's section 6. Trials
+# with more nodes tried and later targets (runs 98 and 103) reached 50 ps
+# only by hanging taps on the root buffer's net at the west edge, with
+# 0.45 ns of slew at the taps and every register's clock later, or left the
+# taps later still when the nodes were held within reach of the pins. The
+# taps therefore stay as the 937.5 MHz part hangs them; the few SRAM inputs
+# that then need hold cells get them from the repairs.
 
-proc hang_sram_clocks { } {
-  set block [ord::get_db_block]
-  set all_pins $::sram_clock_pins
-  set loading_pins {}
-  set state_pins {}
-  foreach entry $all_pins {
-    set master [[[$block findInst [lindex $entry 0]] getMaster] getName]
-    if { $master eq "fakeregfile_128x64" } {
-      lappend state_pins $entry
-    } else {
-      lappend loading_pins $entry
+# Input ports
+# Placement's timing-driven rebuffering left rst_n driving an inverter and a
+# synchronizer's D pin with no port buffer between (sign-off's electrical
+# check, run 100). Each data input port that drives anything but one
+# buffer gets one here, and each input port's net is kept from the repairs.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set port_buffer_master BUFx3_ASAP7_75t_R
+set port_buffer_index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk apb_pclk} } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
     }
   }
-
-  # Loading macros
-  set ::sram_clock_pins $loading_pins
-  set ::sram_clock_advance 65.0
-  hang_sram_clocks_round
-  for { set index 0 } { $index < [llength $loading_pins] } { incr index } {
-    [$block findInst "sram_clock_tap_$index"] rename "sram_clock_tap_loading_$index"
-    [$block findNet "sram_clock_$index"] rename "sram_clock_loading_$index"
+  set buffered [expr {[llength $loads] == 1 \
+    && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+  if { !$buffered && [llength $loads] > 0 } {
+    set box [$bterm getBBox]
+    set location [list [expr {max(1.5, double([$box xMin]) / $dbu)}] [expr {max(1.5, double([$box yMin]) / $dbu)}]]
+    insert_buffer -buffer_cell $port_buffer_master -net [$bterm getName] -location $location \
+      -buffer_name "port_buffer_$port_buffer_index" -net_name "port_net_$port_buffer_index"
+    puts "repair_f60: port [$bterm getName] drove [llength $loads] pins unbuffered; port_buffer_$port_buffer_index added"
+    incr port_buffer_index
   }
-
-  # State macros
-  set ::sram_clock_pins $state_pins
-  set ::sram_clock_advance 110.0
-  set ::sram_tap_master BUFx12f_ASAP7_75t_L
-  hang_sram_clocks_round
-
-  set ::sram_clock_pins $all_pins
+  [$bterm getNet] setDoNotTouch 1
 }
 
 source [file join [file dirname [info script]] clock_port_buffer.tcl]

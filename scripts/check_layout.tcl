@@ -16,7 +16,17 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
+# Macro masters of the part, loading macro first: LAYOUT_MACROS, or those of
+# lmm_stepper; LAYOUT_MACRO_COUNTS gives how many of each
+set layout_macros {fakeram_256x128 fakeregfile_128x64}
+if { [info exists ::env(LAYOUT_MACROS)] } {
+  set layout_macros $::env(LAYOUT_MACROS)
+}
+set layout_macro_counts {4 5}
+if { [info exists ::env(LAYOUT_MACRO_COUNTS)] } {
+  set layout_macro_counts $::env(LAYOUT_MACRO_COUNTS)
+}
+foreach macro $layout_macros {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(LAYOUT_DEF)
@@ -209,13 +219,17 @@ if { $stage eq "floorplan" } {
 # ---------------------------------------------------------------------------
 set loading {}
 set state   {}
+lassign $layout_macros loading_master state_master
+lassign $layout_macro_counts loading_count state_count
 foreach inst [$block getInsts] {
-  switch -- [[$inst getMaster] getName] {
-    fakeram_256x128    { lappend loading $inst }
-    fakeregfile_128x64 { lappend state $inst }
+  set master_name [[$inst getMaster] getName]
+  if { $master_name eq $loading_master } {
+    lappend loading $inst
+  } elseif { $master_name eq $state_master } {
+    lappend state $inst
   }
 }
-check macro_count [expr {[llength $loading] == 4 && [llength $state] == 5}] \
+check macro_count [expr {[llength $loading] == $loading_count && [llength $state] == $state_count}] \
   "[llength $loading] loading and [llength $state] state macros"
 
 set macro_faults {}

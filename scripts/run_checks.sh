@@ -19,6 +19,10 @@ steps=(
     eqcheck-place
     early-place
     xcheck
+    synth-f60
+    eqcheck-f60
+    check-place-f60
+    early-f60
 )
 
 log_dir=build/checks/logs
