@@ -773,7 +773,7 @@ corner, below the notch's south edge:
 S0's pins face west, towards the front end at the corner, and S7's east, towards the corrector;
 the other faces share three channels of 12.11 um. The row spans 105.4 um and leaves the arm's
 south half, 47 um high, to the data paths between the two arms. The table gives the positions,
-in um from the die origin (run 92).
+in um from the die origin (runs 92 and 104).
 
 ====  ==================  ======  =========================  ============================
 Name  Master              Orient  Lower left                 Pin face on
@@ -801,7 +801,7 @@ and each x clear of the M5 tracks over the pin stubs, as in section 2.3.
 ~~~~~~~~~
 
 The pins keep ``lmm_stepper``'s edges, order and layers (section 3), on spans scaled to the
-outline. The table gives the spans (run 92).
+outline. The table gives the spans (runs 92 and 104).
 
 =================  ========================================  ================================  ======
 Edge               Ports                                     Span                              Layers
@@ -825,7 +825,7 @@ the macros.
 
 Placement is not fenced: the timing-driven global placement puts the units. The table gives the
 mean place of each unit's cells after global placement, in um (run 92, the same placement as run
-91's), against the plan of the specification's floorplan section.
+91's, RTL ``dc70890``), against the plan of the specification's floorplan section.
 
 ====================  ======  ==============  ==============================================
 Unit                  Cells   Mean (x, y)     Where
@@ -849,4 +849,124 @@ u_fwd_out             4,405   (298.0, 27.9)   south-east arm, above the output p
 The pipeline follows the L as planned: loadings and front end in the west arm, the predictor
 down to its south edge, the corrector and the output stream in the south-east arm. The
 scheduler stands west of the plan's place at the inner corner, between the APB register file
-and the slot table's readers; its travel paths keep 62.0 ps at placement (section 11.7).
+and the slot table's readers; its paths keep 62.0 ps of setup at placement (run 91).
+
+11.5 Power grid
+~~~~~~~~~~~~~~~
+
+``flow/pdn_f60.tcl`` keeps the layers, stacks and bump pitch of section 4 with the grade's strap
+set of section 10.5: M5 straps of 0.216 um, M8 straps of 1.6 um, stacks of two columns and two
+rows of cuts, M6 and M9 as in section 4. The grid is sized for the workload's whole power, of
+which the limits' macro power is 4 x 3.2 + 8 x 1.2 = 22.4 mW and the macros' Liberty power at
+their 20 clock pins the larger share. The drop peaks at the state macros' row, where eight macros
+8.36 um wide draw most of the 74.4 mW of macro power through one M5 strap of each rail apiece.
+``scripts/power_sources.tcl`` writes the feed points from the final DEF: 22 VDD bumps on 380
+points and 20 VSS bumps on 280 points, on the 50 um bump grid of section 4.3. The table gives
+sign-off's static drop (``signoff run --only power,ir``, each with its own ``--out``).
+
+====  ======================  ========  ==================  ==================================
+Run   Layout                  Power     VDD                 VSS
+====  ======================  ========  ==================  ==================================
+93    run 92 (RTL dc70890)    88.07 mW  1.61%, 11.3 mV      2.13%, 14.9 mV
+101   run 99 (RTL 8aa1390)    88.40 mW  1.61%, 11.3 mV      2.68%, 18.7 mV, beside BUFx12f taps
+106   run 104 (RTL 8aa1390)   88.24 mW  1.60%, 11.2 mV      2.17%, 15.2 mV
+====  ======================  ========  ==================  ==================================
+
+The worst VDD point lies at state macro 3 and the worst VSS point at the clock tap of state macro
+6, in the 4.5 um strip between the row's top and the notch's south edge. Each rail stays under
+the 2.8% that the plan aims at and the 3% limit. Power and drop rest on the macros' typical-only
+views and are estimates. Release 1.2's thinner grid was not tried on the derivative.
+
+11.6 Clock tree and SRAM taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in sections 6 and 10.3: spare clusters on the clk port's net before the
+tree, the 20 SRAM clock pins (4 loading macros, 8 state macros with ``rclk`` and ``wclk``) off the
+tree, a root buffer at the clk port and a tap for each SRAM pin after it. ``flow/repair_f60.tcl``
+keeps the taps off a net that a port drives: in the shakedown of run 90 the first loading macro's
+tap hung on the clk port's own net, which then drove 30.5 fF ahead of the root buffer and made
+every register's clock 81 ps later. The table gives the tree of the final layout (run 104, the
+clock report).
+
+======================================  ========================================
+Figure                                  Value
+======================================  ========================================
+Clock buffers and inverters             1,632 below clk, 25 below apb_pclk
+Register arrival at SS                  401.0 to 427.4 ps, mean 411.4 ps
+Register arrival at FF                  213.2 to 235.4 ps, mean 221.4 ps, skew 22.2 ps
+SRAM clocks ahead of the mean at FF     34.2 to 112.1 ps
+SRAM clocks ahead of the mean at SS     86.0 to 230.1 ps
+Hold cells on SRAM inputs               0; worst SRAM input hold +29.2 ps at FF
+======================================  ========================================
+
+Five state macro clock pins of macros 1 to 3 come 34.2 to 35.7 ps ahead of the registers' mean
+at FF, under the 50 ps of section 6, and the clock report fails them. The state row stands far
+from the tree's upper nodes, so the nodes near its pins arrive late. Later targets and more nodes
+tried reached 50.7 ps or more only by hanging taps on the root buffer's net at the west edge,
+with 0.45 ns of slew at 15 tap inputs (runs 98 to 100), and nodes held within 80 or 150 um of the
+pins left the taps later (run 103). The taps therefore stay as the 937.5 MHz part hangs them.
+The SRAM inputs meet hold at FF with no hold cell (run 104) and at sign-off (run 105). A branch
+of the tree of its own for the state row, hung at an upper node and buffered along the arm, is
+the planned fix.
+
+11.7 Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the 8 chains of section 5, stitched by location and ordered again along the
+tree's leaves. The table gives the chains of the final layout, with the x of each chain's first
+and last flop (run 104, ``scan_chains.tsv``).
+
+=====  ========  =====  ================================
+Chain  Domain    Flops  Ends (x from the west edge, um)
+=====  ========  =====  ================================
+0      apb_pclk  87     2.7 and 2.8
+1      clk       2,341  27.7 and 28.2
+2      clk       2,341  25.2 and 26.8
+3      clk       2,341  23.8 and 26.7
+4      clk       2,341  26.2 and 26.2
+5      clk       2,341  26.8 and 27.6
+6      clk       2,341  29.5 and 29.2
+7      clk       2,337  32.0 and 32.1
+=====  ========  =====  ================================
+
+Every end lies within the layout check's 0.34 W of the west edge, and the layout check passes
+the chains (``make check-place-f60``). The scan flush test of ``make scan-flush`` was not run
+on the derivative: its testbench instantiates ``lmm_stepper`` with release 1.2's nine macros.
+Release 1.1's spare-cell clusters enter as in section 10.4: 107 clusters, 1,605 cells, 168.49
+um2, every register within 16.63 um of one, the 107 spare flops on 53 ungated leaves of clk (run
+104).
+
+11.8 Results of the first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the figures of the first full pass on the RTL of commit ``8aa1390`` (run 104,
+``make vt-f60`` on 8 threads, flow figures; sign-off figures from runs 105 and 106), with run 92
+on the RTL of commit ``dc70890`` beside it.
+
+========================================  ===================================  ==============================
+Figure                                    Run 104                              Run 92
+========================================  ===================================  ==============================
+Netlist                                   55,991 cells, 16,470 registers       55,965 cells, 16,470 registers
+Outline                                   346.68 x 173.34 um L, frozen         the same
+Setup WNS and TNS at placement, SS        -5.7 ps, -5.7 ps (ideal clocks)      -42.0 ps, -284.9 ps (run 91)
+Utilization after placement               55.1% over the L core                55.0%
+Global route                              92 gcell edges over the derated      95 edges by 99 tracks
+                                          capacity by 95 tracks, each with
+                                          free tracks; tightest area 108%
+Detailed route                            0 violations                         0 violations
+Setup and hold WNS, flow                  +35.00 ps SS, +16.23 ps FF           +35.09 ps, +13.03 ps
+Setup and hold WNS, sign-off              +40.5 ps SS, +15.2 ps FF (run 105)   +36.7 ps, +12.4 ps (run 94)
+Standard cells in the layout              66,594, 1,605 spares among them      66,272
+Standard-cell area, taps in               11,469.4 um2                         11,410.7 um2
+Utilization of the final layout           56.6% over the L core without fill   56.5%
+                                          and decap
+SLVT, LVT and RVT share of cells          2.2%, 8.4%, 89.4%                    2.5%, 9.1%, 88.5%
+Registers behind a clock gate             97.0% of 16,577                      not read
+Hold cells                                2,891, 0 on SRAM inputs              2,769 at the tree stage
+Power at TT, sign-off                     88.24 mW (run 106), an estimate      88.07 mW (run 93)
+Static IR drop, VDD and VSS               1.60% and 2.17% (run 106)            1.61% and 2.13% (run 93)
+========================================  ===================================  ==============================
+
+The tightest global-route area lies in the channel between C and D at mid-height, at the gcells
+beside the pin faces, where 525 pins a macro face stand at 0.144 um and leave on M4 and M6. No
+edge is short of tracks, and the detailed route has no violation.

@@ -767,3 +767,26 @@ and on a terms file with a slack ``x1``::
 
 On the good inputs every run of run 86 exits 0. The setup mode's bad inputs of section 6 of the
 record "Flow against sign-off, lmm_stepper_1067" were not run again.
+
+Checks of the long-tenor derivative on bad inputs
+=================================================
+
+The layout check takes the part's macro masters and counts from ``LAYOUT_MACROS`` and
+``LAYOUT_MACRO_COUNTS`` (``make check-place-f60``). On run 104's placed DEF with the derivative's
+counts, ``4 8``, it exits 0 with every check passed. With the counts of ``lmm_stepper``, ``4 5``,
+it exits 1::
+
+    FAIL macro_count: 4 loading and 8 state macros
+    1 failed
+
+Without ``LAYOUT_MACROS`` it reads ``lmm_stepper``'s macro views, and the derivative's DEF does
+not load (``ODB-0092 unknown library cell referenced (fakeram7_256x256)``), so the script ends with
+no ``0 failed`` line and the target fails.
+
+``scripts/design_files.tcl`` lists the RTL of a design file for synthesis. Given a file that does
+not exist it exits 1 with ``design_files: cannot read nothing.json``, so ``make synth-f60`` stops
+before synthesis.
+
+The derivative's equivalence check (``make eqcheck-f60``) and early sign-off run the commands of
+the 937.5 MHz part's steps, whose bad inputs are in the sections above; they were not run on bad
+inputs of the derivative.

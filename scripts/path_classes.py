@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 # Usage: python3 scripts/path_classes.py [--within PS] [--mode MODE]
 #            [--checks setup,hold] [--setup-corner SS] [--hold-corner FF]
+#            [--prefix INSTANCE.]
 #            LABEL=FOLDER[@SHIFT_PS] ...
 #
 # FOLDER is the output folder of a sign-off run. Setup rows are read from
@@ -18,7 +19,9 @@
 # each check, class and run the table gives the endpoints, the worst slack,
 # the endpoints within PS of that class's worst, and the endpoints with
 # negative slack. With two runs or more, the last column is the worst slack
-# of the last run less that of the run before it.
+# of the last run less that of the run before it. --prefix takes a wrapping
+# top's instance path (u_stepper. in lmm_stepper_f60) off every instance
+# name before it is classed and listed.
 #
 # Exit status: 0 with the table printed; 2 on a bad input: a missing or
 # empty file, a line of a kind that the script does not read, a slack row
@@ -49,6 +52,9 @@ CHECKS = {
 # Ports and instances of the apb_pclk domain; every other name is on clk
 APB_DOMAIN = re.compile(r"^(u_apb\.|u_reset\.u_apb_sync\.|apb_|scan_(in|out)\[0\]$)")
 RESET_PORTS = {"rst_n", "apb_presetn"}
+
+# Instance path of a wrapping top, taken off every name (--prefix)
+name_prefix = ""
 
 
 class BadInput(Exception):
@@ -141,6 +147,9 @@ def read_slacks(path, check):
                 ended = True
             elif kind == SLACK_KIND:
                 row = parse_slack(fields, where)
+                for side in ("end", "start"):
+                    if name_prefix and row[side].startswith(name_prefix):
+                        row[side] = row[side][len(name_prefix):]
                 if row["check"] != check:
                     continue
                 # One row per endpoint and path group: an endpoint of two
@@ -285,7 +294,11 @@ def main():
     parser.add_argument("--hold-corner", default="FF")
     parser.add_argument("--list", type=int, default=0,
                         help="also list this many worst endpoints of the last run, with their class")
+    parser.add_argument("--prefix", default="",
+                        help="instance path of a wrapping top, taken off every name (u_stepper.)")
     args = parser.parse_args()
+    global name_prefix
+    name_prefix = args.prefix
 
     try:
         runs = [parse_run(text) for text in args.runs]
