@@ -62,6 +62,24 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 44    signoff     +36.7     not read   11.9       not read      0      10,949.8    Whole sign-off
 85    signoff     +39.2     not read   12.6       not read      n/a    not read    Hold, flow against sign-off
 86    compare     not read  not read   10.3       not read      n/a    not read    Hold, flow against sign-off
+90    vt          +35.0     0.0        not read   103 tracks    0      not read    lmm_stepper_f60 first pass
+91    place       -42.0     -284.9     7.8        not run       n/a    10,775.5    lmm_stepper_f60 first pass
+92    vt          +35.09    0.0        13.03      99 tracks     0      11,410.7    lmm_stepper_f60 first pass
+93    signoff     not read  not read   not read   99 tracks     n/a    11,410.7    lmm_stepper_f60 first pass
+94    signoff     +36.7     not read   12.4       99 tracks     n/a    11,410.7    lmm_stepper_f60 first pass
+95    early       not read  not read   not read   not run       n/a    10,775.5    lmm_stepper_f60 first pass
+96    g1067_vt    not read  not read   not read   not read      0      not read    lmm_stepper_f60 first pass
+97    vt          +35.00    0.0        15.82      95 tracks     0      not read    lmm_stepper_f60 first pass
+98    cts         not read  not read   not read   not run       n/a    not read    lmm_stepper_f60 first pass
+99    vt          +35.03    0.0        15.19      125 tracks    0      11,395.4    lmm_stepper_f60 first pass
+100   signoff     +40.9     not read   14.0       125 tracks    n/a    11,395.4    lmm_stepper_f60 first pass
+101   signoff     not read  not read   not read   125 tracks    n/a    11,395.4    lmm_stepper_f60 first pass
+102   eqcheck     n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
+103   cts         not read  not read   not read   not run       n/a    not read    lmm_stepper_f60 first pass
+104   vt          +35.00    0.0        16.23      95 tracks     0      11,469.4    lmm_stepper_f60 first pass
+105   signoff     +40.5     not read   15.2       95 tracks     n/a    11,469.4    lmm_stepper_f60 first pass
+106   signoff     not read  not read   not read   95 tracks     n/a    11,469.4    lmm_stepper_f60 first pass
+107   CI          not read  not read   not read   not run       n/a    not read    lmm_stepper_f60 first pass
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -280,3 +298,19 @@ runs of ``scripts/slack_compare.tcl`` on the same database with ``SLACK_CHECK=ho
 gives the routed repair's view (run base_flowmode), +10.33 ps. The flow reads sign-off's 3,000
 worst hold endpoints -6.0 to +2.7 ps from sign-off, and 13 ps of routed hold margin follows for
 the derivative's flow.
+
+Runs 90 to 107 are the long-tenor derivative ``lmm_stepper_f60``'s trial and first full pass in
+its own work folder, ``build/flow_f60``, 8 threads (record "lmm_stepper_f60 first pass"). Run 90
+is a shakedown of the derivative's flow on the RTL before its first commit, in a folder of its
+own. Runs 91 and 92 take RTL ``dc70890`` (55,965 cells), runs 97 to 107 RTL ``8aa1390`` (55,991
+cells). Run 91 is the trial placement and the outline by the sizing rule; runs 92, 97, 99 and 104
+are ``make vt-f60``, run 104 on commit ``476b0e0`` the final layout. Runs 93, 101 and 106 are
+``signoff run signoff/lmm_stepper_f60.toml --only power,ir`` (88.07, 88.40 and 88.24 mW; VSS, the
+worse rail, 2.13%, 2.68% and 2.17%), runs 94, 100 and 105 ``--only slack,electrical`` (run 100
+failed electrical), run 95 ``--early`` on run 92's placed DEF. Run 96 is ``make vt-1067`` after
+the derivative's changes to the shared flow files: the grade's final DEF keeps ``c8b43d52fd23``.
+Runs 98 and 103 are tree-stage trials of the SRAM taps, run 102 ``make eqcheck-f60`` (EQUIVALENT),
+and run 107 the derivative's CI steps in a clean clone (331 s added). The slacks of the vt rows
+are the flow's final report, setup at SS and hold at FF; the signoff rows' are the sign-off
+command's. Area is the standard-cell area with taps, macros, fill and decap left out; overflow is
+the count of gcell edges over the global router's derated capacity, each with free tracks.

@@ -1,0 +1,162 @@
+lmm_stepper_f60 first full pass
+===============================
+
+The long-tenor derivative ``lmm_stepper_f60`` went from its trial netlist to a routed, Vt-recovered
+GDS in the flow variants ``f60``, ``f60_eco`` and ``f60_vt`` (``make vt-f60``, work folder
+``build/flow_f60``, 8 threads). Runs 90 to 107 made it; the floorplan document's section 11 gives
+the floorplan and the figures of the final layout. The whole sign-off of the derivative was not
+run here; the partial sign-off runs below each had their own ``--out``.
+
+1. Shakedown and trial
+----------------------
+
+Run 90 took the flow of commit ``b5b8a53`` from the floorplan to the Vt recovery on a netlist of
+the RTL as it stood before its first commit (55,988 cells), in a work folder of its own. It found
+two faults of the flow, both fixed before the trial.
+
+* The first loading macro's SRAM tap hung on the clk port's own net. The port then drove 30.5 fF
+  ahead of the root buffer, 243 ps of slew and 91 ps at SS, and the registers' clock arrived at
+  587 ps at SS on the sampled path. ``flow/repair_f60.tcl`` keeps the taps off a net that a port
+  drives; the sampled path's clock then arrived at 441 ps.
+* The tree's depth counts into the scan_en port's budget, and the apb_pclk registers' scan
+  enables have a crossing bound without clock latency: the tree stage's repair ended at -127.3 ps
+  on ``u_reset.u_apb_sync.stage_first[1]/SE``. Neither sign-off mode times that path at the core
+  period, so the derivative's flow mode leaves setup from scan_en to the shift mode, as the grade's
+  does (``sdc_part f60``, released parts unchanged).
+
+Run 91 is the trial: ``make synth-f60`` at 1,066.7 ps on RTL ``dc70890`` (55,965 cells, 16,470
+registers, 1,365 clock gates, against the planned 57,000 cells), the outline by the sizing rule at
+54% (346.68 x 173.34 um, 53.96% of the core, frozen in ``flow/config_f60.mk``), floorplan and global
+placement with scan flops and clock gates. Timing at SS with ideal clocks, 5% OCV and 32 ps of
+uncertainty (``make report-place-f60`` and ``scripts/place_classes.tcl``)::
+
+    worst slack max -42.0
+    tns max -284.9
+    in u_update_corrector                                     -42.0       521        15
+    in u_dwu_corrector                                        -18.1       115         3
+    in u_update_predictor                                      -8.0       521         3
+    travel: u_dwu_predictor to u_drift_predictor                1.0       222         0
+    from loading macro pins                                   357.4
+    to loading macro pins                                     202.0
+    from state macro pins                                     454.5
+    to state macro pins                                       262.4
+
+Every failing class lies inside a unit, in the multipliers' partial products and the drift-weight
+interpolation, and the worst misses by 3.9% of the period, within the 5% at which the RTL would
+take a change. Travel to and from the eight state macros and the four loading macros keeps over
+200 ps, so the derivative needs no travel stage. On RTL ``8aa1390`` (each loading macro selects its
+own half, review finding R6-3) the same placement step gave -5.7 ps and -5.7 ps (run 99's and run
+104's placement).
+
+2. First full pass and sign-off's checks
+----------------------------------------
+
+Run 92 is ``make vt-f60`` on commit ``e94dddb``, with the hold margins of the record "Hold, flow
+against sign-off, lmm_stepper_1067" (13 ps routed, 18 ps at the tree and global route), 4 min 33 s:
+global route with 95 gcell edges over the derated capacity by 99 tracks, each with free tracks,
+detailed route with 0 violations, setup +35.09 ps at SS and hold +13.03 ps at FF after the Vt
+recovery, SLVT 2.5% and RVT 88.5% of 66,272 cells. Run 93 (``--only power,ir``) read 88.07 mW at TT
+and 1.61% and 2.13% of drop, run 94 (``--only slack,electrical``) setup +36.7 ps and hold +12.4 ps,
+both passing, and run 95 (``--early`` on the placed DEF) passed sdc, constrained, exceptions and
+placement. Run 96 is ``make vt-1067`` in the same tree after the changes to the constraints, the
+flow's makefile and the report scripts: the grade's final DEF keeps its digest ``c8b43d52fd23``.
+
+Run 97 repeated the pass on RTL ``8aa1390`` (55,991 cells). The clock report failed five state
+macro clock pins 34.0 to 35.4 ps ahead of the registers' mean at FF, against the 50 ps floor of the
+floorplan document's section 6. The tap trials that followed did not mend it:
+
+====  ==========================================================  ==================================
+Run   Taps                                                        Result
+====  ==========================================================  ==================================
+97    937.5 MHz part's: 65 ps target, 8 nodes tried               5 pins 34.0 to 35.4 ps at FF
+98    32 nodes tried; a 90 ps target for all macros               loading macros 154 ps ahead at FF
+99    loading at 65 ps, state at 110 ps on BUFx12f taps           50.7 to 84.4 ps, clock report PASS
+100   sign-off of run 99                                          FAIL electrical, see below
+103   nodes within 80 um, then 150 um, of the pin                 state taps 8 to 58 ps, later still
+104   937.5 MHz part's taps                                       5 pins 34.2 to 35.7 ps at FF
+====  ==========================================================  ==================================
+
+Run 100 (``--only slack,electrical`` on run 99) failed on two counts::
+
+    fail slew/func/SS: 15 pins over; worst sram_clock_tap_15/A 0.4525 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+Run 99's state taps had reached their advance by hanging on the root buffer's net at the west edge,
+which then ran some 300 um across the die, so the later targets were dropped. Its rst_n fault came
+from placement: the timing-driven rebuffering removed the port buffer and left rst_n driving an
+inverter and the apb_pclk reset synchronizer's D pin. ``flow/repair_f60.tcl`` now gives every data
+input that drives anything but one buffer a buffer of its own after the tree (rst_n and six APB
+inputs in run 104) and keeps the input ports' nets from the repairs.
+
+Run 104 is ``make vt-f60`` on commit ``476b0e0``, the final layout (DEF sha256 ``587960fbec10``).
+Run 105 (``--only slack,electrical``) and run 106 (``--only power,ir``) on it::
+
+    PASS  electrical   13 of 13 items passed, 313 s
+    PASS  slack        36 of 36 items passed, 315 s
+    figures: period_ns=1.0667 setup_slack_ns=0.040545 hold_slack_ns=0.015199
+    ir drop/VDD 1.5997 % (at most 3), 11.2 mV at u_stepper.u_state.gen_macro[3].u_ram.u_macro
+    ir drop/VSS 2.1737 % (at most 3), 15.2 mV at sram_clock_tap_16 (265.14, 79.38)
+    figures: power_mw=88.238
+
+The table gives the passes before and after.
+
+========================================  ====================  ====================  ====================
+Figure                                    Run 92                Run 99                Run 104
+========================================  ====================  ====================  ====================
+RTL                                       dc70890               8aa1390               8aa1390
+Setup, flow, SS                           +35.09 ps             +35.03 ps             +35.00 ps
+Hold, flow, FF                            +13.03 ps             +15.19 ps             +16.23 ps
+Setup, sign-off, SS                       +36.7 ps              +40.9 ps              +40.5 ps
+Hold, sign-off, FF                        +12.4 ps              +14.0 ps              +15.2 ps
+Electrical, sign-off                      PASS                  FAIL (slew, rst_n)    PASS
+Power at TT                               88.07 mW              88.40 mW              88.24 mW
+IR, VDD and VSS                           1.61%, 2.13%          1.61%, 2.68%          1.60%, 2.17%
+SRAM clocks ahead at FF                   41.1 to 135.4 ps      50.7 to 84.4 ps       34.2 to 112.1 ps
+                                          (tree stage)
+Hold cells on SRAM inputs                 not read              3                     0
+Global route, edges over derated          95 by 99 tracks       119 by 125 tracks     92 by 95 tracks
+Standard cells                            66,272                66,161                66,594
+SLVT, RVT                                 2.5%, 88.5%           1.7%, 89.8%           2.2%, 89.4%
+========================================  ====================  ====================  ====================
+
+Sign-off's worst setup paths at SS on run 104 are the factor multipliers, +40.5 ps
+(``u_update_corrector.gen_factor[3].operand[14]`` to its ``partial_high[18]``), and the output
+stream's ready into the output unit's clock gates, +42.2 ps; hold at FF binds on scan links and
+pass-through registers at +15.2 to +15.5 ps (``scripts/path_classes.py --prefix u_stepper.``).
+No class fails.
+
+3. Checks and continuous integration
+------------------------------------
+
+On run 104's layout the derivative's own reports pass: Vt mix (SLVT 2.2%, RVT 89.4%), clock gating
+(97.0% of 16,577 registers behind a gate), hold cells (2,891, 0 on SRAM inputs, 1,494 on scan
+inputs), the layout check on the placement (16 of 16). The clock report fails its SRAM advance
+floor on the five pins above. Run 102 is ``make eqcheck-f60`` on the synthesized netlist of RTL
+``dc70890``: EQUIVALENT, the 12 macros compared at their pins, 23 s.
+
+Run 107 ran the derivative's CI steps in a clean clone of commit ``0ab8c01`` with an empty build
+folder, one make target a step as ``scripts/run_checks.sh`` runs them, with the 937.5 MHz part's
+``check-place`` after them to show the changed layout check still passing there::
+
+    synth-f60        pass     8 s
+    eqcheck-f60      pass    19 s
+    check-place-f60  pass   159 s
+    early-f60        pass   145 s
+    check-place      pass   138 s
+
+The four steps add 331 s to CI.
+
+4. What failed or went unchecked
+--------------------------------
+
+* The clock report's 50 ps floor on the SRAM clock advance at FF fails on five state macro pins
+  (34.2 to 35.7 ps). The planned fix is a branch of the tree for the state row, hung at an upper
+  node and buffered along the arm.
+* The scan flush test did not run on the derivative: its testbench instantiates ``lmm_stepper``
+  with nine macros.
+* The derivative's placed netlist was not proven against the RTL: there is no ``eqcheck-place``
+  of the derivative. ``eqcheck-f60`` proves the synthesized netlist (run 102 on RTL ``dc70890``,
+  run 107 on ``8aa1390``).
+* No whole sign-off of the derivative ran here. Power and drop rest on the macros' typical-only
+  views and are estimates.
+* Release 1.2's thinner grid was not tried on the derivative.
