@@ -904,7 +904,8 @@ at FF, under the 50 ps of section 6, and the clock report fails them. The state 
 from the tree's upper nodes, so the nodes near its pins arrive late. Later targets and more nodes
 tried reached 50.7 ps or more only by hanging taps on the root buffer's net at the west edge,
 with 0.45 ns of slew at 15 tap inputs (runs 98 to 100), and nodes held within 80 or 150 um of the
-pins left the taps later (run 103). The taps therefore stay as the 937.5 MHz part hangs them.
+pins left the taps later (run 103), and one branch buffer driving all 16 pins found no node early
+enough (run 108). The taps therefore stay as the 937.5 MHz part hangs them.
 The SRAM inputs meet hold at FF with no hold cell (run 104) and at sign-off (run 105). A branch
 of the tree of its own for the state row, hung at an upper node and buffered along the arm, is
 the planned fix.

@@ -74,6 +74,8 @@ Run   Taps                                                        Result
 100   sign-off of run 99                                          FAIL electrical, see below
 103   nodes within 80 um, then 150 um, of the pin                 state taps 8 to 58 ps, later still
 104   937.5 MHz part's taps                                       5 pins 34.2 to 35.7 ps at FF
+108   one BUFx12f branch driving all 16 state macro clock pins    pins' mean 64 ps after the
+                                                                  registers' at FF
 ====  ==========================================================  ==================================
 
 Run 100 (``--only slack,electrical`` on run 99) failed on two counts::
@@ -150,8 +152,11 @@ The four steps add 331 s to CI.
 --------------------------------
 
 * The clock report's 50 ps floor on the SRAM clock advance at FF fails on five state macro pins
-  (34.2 to 35.7 ps). The planned fix is a branch of the tree for the state row, hung at an upper
-  node and buffered along the arm.
+  (34.2 to 35.7 ps). A single branch buffer for the row's 16 pins (run 108, tree stage in a work
+  folder of its own) found no node early enough within 16 tried, and its pins came 285.8 ps at FF
+  against a 124.9 ps target. The planned fix is a branch for the state row buffered along the arm
+  from an upper node of the tree, built with the tree (a clock net of its own for the tree
+  builder) rather than hung on it afterwards.
 * The scan flush test did not run on the derivative: its testbench instantiates ``lmm_stepper``
   with nine macros.
 * The derivative's placed netlist was not proven against the RTL: there is no ``eqcheck-place``

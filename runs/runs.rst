@@ -80,6 +80,7 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 105   signoff     +40.5     not read   15.2       95 tracks     n/a    11,469.4    lmm_stepper_f60 first pass
 106   signoff     not read  not read   not read   95 tracks     n/a    11,469.4    lmm_stepper_f60 first pass
 107   CI          not read  not read   not read   not run       n/a    not read    lmm_stepper_f60 first pass
+108   cts         +49.4     0.0        not read   not run       n/a    not read    lmm_stepper_f60 first pass
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -299,7 +300,7 @@ gives the routed repair's view (run base_flowmode), +10.33 ps. The flow reads si
 worst hold endpoints -6.0 to +2.7 ps from sign-off, and 13 ps of routed hold margin follows for
 the derivative's flow.
 
-Runs 90 to 107 are the long-tenor derivative ``lmm_stepper_f60``'s trial and first full pass in
+Runs 90 to 108 are the long-tenor derivative ``lmm_stepper_f60``'s trial and first full pass in
 its own work folder, ``build/flow_f60``, 8 threads (record "lmm_stepper_f60 first pass"). Run 90
 is a shakedown of the derivative's flow on the RTL before its first commit, in a folder of its
 own. Runs 91 and 92 take RTL ``dc70890`` (55,965 cells), runs 97 to 107 RTL ``8aa1390`` (55,991
@@ -309,7 +310,7 @@ are ``make vt-f60``, run 104 on commit ``476b0e0`` the final layout. Runs 93, 10
 worse rail, 2.13%, 2.68% and 2.17%), runs 94, 100 and 105 ``--only slack,electrical`` (run 100
 failed electrical), run 95 ``--early`` on run 92's placed DEF. Run 96 is ``make vt-1067`` after
 the derivative's changes to the shared flow files: the grade's final DEF keeps ``c8b43d52fd23``.
-Runs 98 and 103 are tree-stage trials of the SRAM taps, run 102 ``make eqcheck-f60`` (EQUIVALENT),
+Runs 98, 103 and 108 are tree-stage trials of the SRAM taps (run 108 in a work folder of its own), run 102 ``make eqcheck-f60`` (EQUIVALENT),
 and run 107 the derivative's CI steps in a clean clone (331 s added). The slacks of the vt rows
 are the flow's final report, setup at SS and hold at FF; the signoff rows' are the sign-off
 command's. Area is the standard-cell area with taps, macros, fill and decap left out; overflow is
