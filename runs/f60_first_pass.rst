@@ -3,7 +3,7 @@ lmm_stepper_f60 first full pass
 
 The long-tenor derivative ``lmm_stepper_f60`` went from its trial netlist to a routed, Vt-recovered
 GDS in the flow variants ``f60``, ``f60_eco`` and ``f60_vt`` (``make vt-f60``, work folder
-``build/flow_f60``, 8 threads). Runs 90 to 107 made it; the floorplan document's section 11 gives
+``build/flow_f60``, 8 threads). Runs 90 to 108 made it; the floorplan document's section 11 gives
 the floorplan and the figures of the final layout. The whole sign-off of the derivative was not
 run here; the partial sign-off runs below each had their own ``--out``.
 
@@ -74,7 +74,7 @@ Run   Taps                                                        Result
 100   sign-off of run 99                                          FAIL electrical, see below
 103   nodes within 80 um, then 150 um, of the pin                 state taps 8 to 58 ps, later still
 104   937.5 MHz part's taps                                       5 pins 34.2 to 35.7 ps at FF
-108   one BUFx12f branch driving all 16 state macro clock pins    pins' mean 64 ps after the
+108   one BUFx12f branch driving all 16 state macro clock pins    pins' mean 80.9 ps after the
                                                                   registers' at FF
 ====  ==========================================================  ==================================
 
