@@ -716,6 +716,11 @@ the detailed route has no violation, and sign-off's grid and routing checks pass
 11. Long-tenor derivative lmm_stepper_f60
 -----------------------------------------
 
+.. image:: layout_f60.png
+
+The picture shows the final layout of run 104 as section 11.8 gives it, drawn as the picture of
+section 9 (``make layout-picture-f60``), with the spare-cell clusters in magenta.
+
 11.1 Outline
 ~~~~~~~~~~~~
 
