@@ -15,6 +15,16 @@
 #define EXTREME_ATTEMPTS 1000
 #define ATTEMPT_STRIDE   0x632BE59BD9B4E019ull
 
+// Ties profile: N9's sum, bits [17:0], at a tie with an odd or an even
+// quotient, or one LSB below a tie with an odd quotient
+static const int64_t tie_target[] = {0x2FFFF, 0x10000, 0x30000};
+#define TIE_TARGETS   (int)(sizeof(tie_target) / sizeof(tie_target[0]))
+#define TIE_LOW_MASK  0x3FFFF
+#define TIE_ATTEMPTS  64        // offsets of the predicted log-forward from x
+#define TIE_OFFSET_STEP 512     // about 0.001, which moves wc by about one LSB
+#define TIE_LOADING   65536     // 0.5 with 17 fraction bits, the smallest loading
+#define TIE_NORMAL    0.5       // bound of path 0's normals
+
 // Narrowing points that saturate, printed and required by the extreme profile
 static const int saturating_point[] = {1, 4, 5, 6, 9, 10};
 #define SATURATING_POINTS (int)(sizeof(saturating_point) / sizeof(saturating_point[0]))
@@ -52,6 +62,7 @@ static void usage(void)
     fprintf(stderr, "usage: lmm_gen --name NAME --forwards N --steps S --paths P --seed SEED\n"
                     "               --profile realistic|extreme|point --out DIR [--factors K]\n"
                     "               [--part lmm_stepper|lmm_stepper_f60]\n"
+                    "               (--profile ties: --steps 1 --paths 1)\n"
                     "               [--point 1|5|6|10 [--every 1]] [--sat-points MASK]\n");
     exit(2);
 }
@@ -131,7 +142,7 @@ static arguments_t parse_arguments(int argc, char **argv)
     if (!arguments.name || !arguments.profile || !arguments.out || !has_seed)
         usage();
     if (strcmp(arguments.profile, "realistic") && strcmp(arguments.profile, "extreme")
-        && strcmp(arguments.profile, "point"))
+        && strcmp(arguments.profile, "point") && strcmp(arguments.profile, "ties"))
         fail("unknown profile", arguments.profile);
     if (!strcmp(arguments.profile, "point") != (arguments.point != 0))
         fail("--point goes with the point profile, and only there", 0);
@@ -357,6 +368,201 @@ static unsigned point_bit(int point)
     return 0;
 }
 
+// ---------------------------------------------------------------------------
+// Ties profile
+// ---------------------------------------------------------------------------
+// One path, one path step. In every forward, the sum that N9 narrows to
+// R_k lies at its rounding boundary (tie_target, in turn, the turn moved on
+// with each offset below) for every other factor, and the other factors
+// take a random loading. Each factor is thus aimed at in every other
+// forward; the random sums in between keep the loadings that meet the next
+// targets apart, where targets close to the last ones would rule each
+// other out.
+// A change of one LSB in a drift accumulator, or in its clear, then moves
+// R_k by one, and a loading of at least 0.5 carries that move into x'.
+// The corrector weight is fixed ahead of the loadings: h is chosen so that
+// the predicted log-forward is x plus an offset, which is tried from 0 up
+// until w + wc is odd, so that the loadings reach every residue of the sum.
+
+typedef struct {
+    int64_t accum[LMM_MAX_FACTORS];
+    int64_t corrector_accum[LMM_MAX_FACTORS];
+} tie_sums_t;
+
+static int ties_clamped(const lmm_saturation_t *saturation)
+{
+    for (int point = 1; point < LMM_POINTS; point++) {
+        if (saturation->lower[point] || saturation->upper[point])
+            return 1;
+    }
+    return 0;
+}
+
+// The loading of magnitude 0.5 to 1 whose N9 sum meets the target, or 0.
+// With odd weights, loading = (target - sum) / weights modulo 2^18 is the
+// one residue that meets it.
+static int64_t tie_loading(int64_t sum, int64_t weights, int64_t target)
+{
+    uint64_t inverse  = (uint64_t)weights;
+    int64_t  largest  = ((int64_t)1 << (LMM_LOADING_WIDTH - 1)) - 1;
+    int64_t  smallest = -largest - 1;
+
+    // inverse of the odd weights modulo 2^64, by Newton's iteration
+    for (int round = 0; round < 6; round++)
+        inverse *= 2 - (uint64_t)weights * inverse;
+
+    int64_t residue = (int64_t)(((uint64_t)(target - sum) * inverse) & TIE_LOW_MASK);
+    if (residue >= TIE_LOADING && residue <= largest)
+        return residue;
+    if (residue - (TIE_LOW_MASK + 1) <= -TIE_LOADING && residue - (TIE_LOW_MASK + 1) >= smallest)
+        return residue - (TIE_LOW_MASK + 1);
+    return 0;
+}
+
+// Row of forward i, or -1 when no loading meets a target with this offset
+static int tie_aimed(int forward, int factor)
+{
+    return (forward + factor) % 2 == 0;
+}
+
+static int tie_row(int64_t x, int64_t offset, const int64_t *normal, int factors, int forward,
+                   lmm_random_t *random, tie_sums_t *sums, lmm_row_fields_t *fields, int64_t *updated)
+{
+    lmm_saturation_t own;
+    int64_t          operand[LMM_MAX_FACTORS];
+    tie_sums_t       next = *sums;
+
+    int64_t accrual   = fields->accrual;
+    int64_t predicted = x + offset;
+
+    memset(&own, 0, sizeof(own));
+    memset(fields, 0, sizeof(*fields));
+    fields->accrual = accrual;
+
+    int64_t weight           = lmm_n2_drift_weight(lmm_n1_weight_argument(x, accrual, &own), &own);
+    int64_t corrector_weight = lmm_n7_drift_weight(lmm_n6_weight_argument(predicted, accrual, &own), &own);
+    if (((weight + corrector_weight) & 1) == 0)
+        return -1;
+
+    for (int k = 0; k < factors; k++) {
+        int64_t target  = tie_target[(forward + k + offset / TIE_OFFSET_STEP) % TIE_TARGETS];
+        int64_t sum     = sums->accum[k] + sums->corrector_accum[k];
+        int64_t loading = tie_loading(sum, weight + corrector_weight, target);
+        if (!tie_aimed(forward, k)) {
+            loading = lmm_random_range(random, TIE_LOADING, (int64_t)1 << (LMM_LOADING_WIDTH - 1));
+            loading = lmm_random_range(random, 0, 2) ? -loading : loading;
+        }
+        if (!loading)
+            return -1;
+        fields->loading[k] = loading;
+        next.accum[k]           = lmm_n3_accumulate(sums->accum[k], weight, loading);
+        next.corrector_accum[k] = lmm_n8_accumulate(sums->corrector_accum[k], corrector_weight, loading);
+    }
+
+    // h so that the predicted log-forward is x + offset
+    int64_t projection = 0;
+    for (int k = 0; k < factors; k++) {
+        operand[k] = lmm_n4_predictor_operand(next.accum[k], normal[k], &own);
+        projection += fields->loading[k] * operand[k];
+    }
+    fields->half_variance = lmm_rne(projection, 16) - offset;
+    if (fields->half_variance != lmm_sign_extend((uint64_t)fields->half_variance, LMM_LFWD_WIDTH))
+        return -1;
+    if (lmm_n5_predicted(x, fields->loading, operand, fields->half_variance, factors, &own) != predicted)
+        return -1;
+
+    for (int k = 0; k < factors; k++) {
+        int64_t tie_sum = next.accum[k] + next.corrector_accum[k] + normal[k] * ((int64_t)1 << 23);
+        int64_t target  = tie_target[(forward + k + offset / TIE_OFFSET_STEP) % TIE_TARGETS];
+        if (tie_aimed(forward, k) && (tie_sum & TIE_LOW_MASK) != target)
+            return -1;
+        operand[k] = lmm_n9_corrector_operand(next.accum[k], next.corrector_accum[k], normal[k], &own);
+    }
+    *updated = lmm_n10_updated(x, fields->loading, operand, fields->half_variance, factors, &own);
+    if (ties_clamped(&own))
+        return -1;
+    *sums = next;
+    return 0;
+}
+
+static int tie_count(int forwards, int factors)
+{
+    int count = 0;
+
+    for (int i = 0; i < forwards; i++) {
+        for (int k = 0; k < factors; k++)
+            count += tie_aimed(i, k);
+    }
+    return count;
+}
+
+// Updated log-forwards of the run, against the prediction
+typedef struct {
+    const int64_t *updated;
+    int64_t        count;
+    int64_t        differ;
+} tie_check_t;
+
+static void tie_emit(void *context, uint64_t tdata, int tlast, unsigned sat_points, unsigned forward_points)
+{
+    tie_check_t *check = context;
+
+    (void)tlast;
+    (void)sat_points;
+    (void)forward_points;
+    if ((tdata & 0xFFFFFFull) != ((uint64_t)check->updated[check->count] & 0xFFFFFFull))
+        check->differ += 1;
+    check->count += 1;
+}
+
+static int build_ties(const arguments_t *arguments, lmm_case_t *run, uint64_t seed)
+{
+    lmm_random_t random;
+    int64_t      normal[LMM_MAX_FACTORS] = {0};
+    int64_t      updated[LMM_FORWARDS_CAPACITY];
+    tie_sums_t   sums;
+
+    if (arguments->steps != 1 || arguments->paths != 1 || arguments->factors < 1)
+        fail("the ties profile needs --steps 1 and --paths 1", arguments->name);
+    if (lmm_case_realistic(run, arguments->forwards, 1, 1, arguments->factors, seed))
+        fail("cannot build the case", arguments->name);
+    lmm_random_seed(&random, seed ^ ATTEMPT_STRIDE);
+
+    // small normals keep h and every sum within its format
+    for (int k = 0; k < arguments->factors; k++)
+        normal[k] = lmm_quantize(TIE_NORMAL * (2.0 * lmm_random_uniform(&random) - 1.0),
+                                 LMM_NORMAL_FRACTION, LMM_NORMAL_WIDTH);
+    uint64_t beat = 0;
+    for (int k = 0; k < LMM_MAX_FACTORS; k++)
+        beat |= ((uint64_t)normal[k] & 0xFFFFu) << (LMM_NORMAL_WIDTH * k);
+    run->normals[0] = beat;
+
+    memset(&sums, 0, sizeof(sums));
+    for (int i = 0; i < arguments->forwards; i++) {
+        lmm_row_fields_t fields;
+        lmm_row_t        row    = run->rows[i];
+        int              placed = 0;
+
+        for (int offset = 0; offset < TIE_ATTEMPTS && !placed; offset++) {
+            lmm_row_unpack(row, &fields);
+            placed = !tie_row(run->config.x0[i], offset * TIE_OFFSET_STEP, normal, arguments->factors, i, &random,
+                              &sums, &fields, &updated[i]);
+        }
+        if (!placed)
+            return -1;
+        run->rows[i] = lmm_row_pack(&fields);
+    }
+
+    // the model gives the predicted x' for every forward, and clamps nothing
+    lmm_saturation_t saturation;
+    tie_check_t      check = {updated, 0, 0};
+    memset(&saturation, 0, sizeof(saturation));
+    lmm_run(&run->config, tie_emit, &check, &saturation);
+    if (check.count != arguments->forwards || check.differ || lmm_sat_points(&saturation))
+        fail("the model's updates differ from the ties profile's, or clamp", arguments->name);
+    return 0;
+}
+
 static void build_case(const arguments_t *arguments, lmm_case_t *run, lmm_saturation_t *saturation)
 {
     int      forwards = arguments->forwards;
@@ -379,6 +585,22 @@ static void build_case(const arguments_t *arguments, lmm_case_t *run, lmm_satura
             fail("the run clamps other points than the one asked for, or none", arguments->name);
         }
         return;
+    }
+
+    // ties: candidates from the seed until every forward meets its targets
+    if (!strcmp(arguments->profile, "ties")) {
+        for (int attempt = 0; attempt < EXTREME_ATTEMPTS; attempt++) {
+            uint64_t candidate = arguments->seed + ATTEMPT_STRIDE * (uint64_t)attempt;
+            if (!build_ties(arguments, run, candidate)) {
+                printf("%s: ties candidate %d of seed %llu, %d sums at their rounding boundary\n", arguments->name,
+                       attempt, (unsigned long long)arguments->seed, tie_count(arguments->forwards, arguments->factors));
+                memset(saturation, 0, sizeof(*saturation));
+                lmm_run(&run->config, 0, 0, saturation);
+                return;
+            }
+            lmm_case_free(run);
+        }
+        fail("no candidate puts every N9 sum at its rounding boundary", arguments->name);
     }
 
     if (!strcmp(arguments->profile, "realistic")) {

@@ -13,6 +13,7 @@ steps=(
     check-generated
     unit-tests
     function
+    function-f60
     synth
     eqcheck
     check-place

@@ -439,6 +439,7 @@ module lmm_tb;
                              expect_info, INFO_REVISION, FORWARDS));
       if (PART_F60 && expect_info !== INFO_F60)
         note_error($sformatf("INFO reads %08h, expected %08h", expect_info, INFO_F60));
+      $display("INFO %08h", expect_info);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -824,6 +825,7 @@ module lmm_tb;
       expect_read(REG_STATUS, STATUS_IDLE | STATUS_ERROR, what);
       if (u_source.ready_cycles != ready_before || u_source.taken != 0)
         note_error($sformatf("%s: s_axis_nrm_tready rose after a refused start", what));
+      $display("%s: refused, STATUS idle and error, no normals beat taken and no output beat", what);
     endtask
 
     task test_edges();
@@ -964,6 +966,14 @@ module lmm_tb;
           end
           default: ;
         endcase
+      end
+
+      // N9's sums at their rounding boundary, with nothing clamped
+      if (PART_F60) begin
+        load_case("f60_ties");
+        program_case();
+        start_run();
+        finish_run(1, "f60_ties");
       end
     endtask
 
@@ -1111,6 +1121,9 @@ module lmm_tb;
       end
       foreach (test_rows[index])
         expect_row(test_rows[index], written[test_rows[index]], "window write and read");
+      $display("window: %0d writes of %0d rows, rows %0d to %0d, each read back with the other row of its word kept",
+               test_rows.size() + (PART_F60 ? test_rows.size() / 2 : 0), test_rows.size(),
+               test_rows[0], test_rows[test_rows.size() - 1]);
 
       phase = "LD_CMD with both bits writes the row and leaves the window";
       pattern = 128'h0000_1357_9BDF_0246_8ACE_FDB9_7531;
