@@ -297,6 +297,13 @@ module lmm_tb;
       return address >= REG_X0 && int'(address) < int'(REG_X0) + 4 * FORWARDS;
     endfunction
 
+    // An offset of the register table (interface specification, section 3)
+    function bit is_mapped(input logic [11:0] address);
+      logic [11:0] word;
+      word = {address[11:2], 2'b00};
+      return word <= REG_LD_CMD || (word >= REG_LD_DATA0 && word <= REG_SAT_POINTS) || is_x0(word);
+    endfunction
+
     function logic [31:0] field_mask(input logic [11:0] address);
       if (is_x0(address)) return MASK_X0;
       case (address)
@@ -1045,6 +1052,13 @@ module lmm_tb;
                                       REG_X0 + 12'(4 * FORWARDS + 4), REG_X0 + 12'(4 * FORWARDS + 8),
                                       REG_X0 + 12'(4 * FORWARDS + 12), 12'h1FC, 12'h200, 12'h7FC, 12'h800, 12'hFFC};
       logic [11:0]  read_only [6]  = '{REG_INFO, REG_STATUS, REG_PATHS_DONE, REG_CYCLES, REG_STALLS, REG_SAT_POINTS};
+      logic [11:0]  aliased   [19] = '{REG_INFO, REG_CTRL, REG_STATUS, REG_NUM_FWD, REG_NUM_STEPS, REG_PATH_COUNT,
+                                      REG_PATHS_DONE, REG_CYCLES, REG_STALLS, REG_LD_INDEX, REG_LD_CMD,
+                                      REG_LD_DATA0, REG_LD_DATA0 + 12'h4, REG_LD_DATA0 + 12'h8, REG_LD_DATA0 + 12'hC,
+                                      REG_SAT_POINTS, REG_X0, REG_X0 + 12'(4 * (FORWARDS / 2)),
+                                      REG_X0 + 12'(4 * (FORWARDS - 1))};
+      logic [11:0]  alias_address;
+      int           aliases = 0;
       int           paths_before;
       int           paths_after;
 
@@ -1093,6 +1107,21 @@ module lmm_tb;
       end
       foreach (read_only[index]) apb_write(read_only[index], 32'hFFFF_FFFF, 1);
       apb_read(REG_LD_CMD, value, 1);
+
+      // Every register's offset with one address bit of [11:2] inverted,
+      // where that offset is unmapped: no register answers to an alias
+      phase = "Offsets one address bit away from a register, unmapped there";
+      foreach (aliased[index]) begin
+        for (int bit_index = 2; bit_index < 12; bit_index++) begin
+          alias_address = aliased[index] ^ (12'h001 << bit_index);
+          if (!is_mapped(alias_address)) begin
+            apb_read(alias_address, value, 1);
+            apb_write(alias_address, 32'hFFFF_FFFF, 1);
+            aliases++;
+          end
+        end
+      end
+      $display("apb: %0d unmapped offsets one address bit away from a register refused, read and write", aliases);
       check_registers("after refused accesses");
       expect_read(REG_STATUS,     STATUS_IDLE, "after refused accesses");
       expect_read(REG_CTRL,       32'h0,       "after refused accesses");
@@ -1653,6 +1682,16 @@ module lmm_tb;
       expect_read(REG_NUM_FWD, expect_num_fwd, what);
     endtask
 
+    // An access whose setup cycle is the fourth after rst_n rises lies in
+    // the window in which the core reset is seen, up to 4 or 5 cycles after
+    // the rise: PSLVERR, no effect
+    task fourth_access_refused(input string what);
+      wait_pclk(3);
+      apb_write(REG_NUM_FWD, 32'd9, 1);
+      wait_pclk(8);
+      expect_read(REG_NUM_FWD, expect_num_fwd, what);
+    endtask
+
     // An access whose setup cycle is the sixth after rst_n rises is served
     task sixth_access_served(input string what);
       wait_pclk(5);
@@ -1757,6 +1796,11 @@ module lmm_tb;
       first_access_refused("rst_n alone while idle", 0);
       check_registers("after rst_n alone while idle");
       check_quiet("after rst_n alone while idle");
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        random_phase();
+        reset_pulse(1, 0, RESET_NS);
+        fourth_access_refused("access in the fourth cycle after rst_n");
+      end
       random_phase();
       reset_pulse(1, 0, RESET_NS);
       sixth_access_served("access in the sixth cycle after rst_n");
@@ -1795,6 +1839,17 @@ module lmm_tb;
       end
 
       for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) reset_in_row_write(cycle);
+
+      // A read that the core reset meets leaves nothing behind: prdata
+      // stays 0 outside the completing cycle of a read, and the next access
+      // is served as usual
+      phase = "rst_n in each cycle of a read";
+      for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) begin
+        reset_in_access(1, 0, cycle, 0, REG_INFO, '0);
+        wait_pclk(8);
+        expect_read(REG_INFO, expect_info, $sformatf("rst_n in cycle %0d of a read", cycle));
+        check_quiet($sformatf("rst_n in cycle %0d of a read", cycle));
+      end
 
       phase = "apb_presetn alone while idle, with an access held through it";
       program_config();
