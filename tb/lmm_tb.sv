@@ -902,6 +902,18 @@ module lmm_tb;
         start_run();
         finish_run(1, "f60_n41");
 
+        // Slots alone in short turns, each held by its busy bit
+        phase = "slots 0 to 26 alone in their last turns";
+        load_case("f60_slots");
+        program_case();
+        start_run();
+        finish_run(1, "f60_slots");
+        phase = "one path, every step";
+        load_case("f60_one_path");
+        program_case();
+        start_run();
+        finish_run(1, "f60_one_path");
+
         phase = "N = 59, two generations of paths, with random stalls";
         load_case("f60_n59");
         program_case();
