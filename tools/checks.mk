@@ -12,6 +12,12 @@ CHECKS_DIR          := build/checks
 CHECK_SIMULATOR      = $(POPPY) sim --threads 4 --timescale 1ns/1ps
 CHECK_NETLIST_FLAGS := -nospecify
 
+# The benches' device: lmm_stepper with nine macros unless CHECK_DUT names
+# another top with the same ports and CHECK_MACROS its macro count
+CHECK_DUT           ?=
+CHECK_MACROS        ?=
+CHECK_DEFINES        = $(if $(CHECK_DUT),-D LMM_DUT=$(CHECK_DUT)) $(if $(CHECK_MACROS),-D LMM_MACROS=$(CHECK_MACROS))
+
 CELL_MODEL_DIR      ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODEL_LIST     := $(CHECKS_DIR)/cells/cells.f
 
@@ -26,17 +32,22 @@ $(CELL_MODEL_LIST): tests/scan/cell_models.tcl
 
 XCHECK_DIR     := $(CHECKS_DIR)/xcheck
 XCHECK_NETLIST ?= build/synth/lmm_stepper.v
+XCHECK_RTL_LIST ?=
+# XCHECK_STITCHED=yes for a netlist after the stitch, whose scan_out is
+# defined only in a shift: the bench leaves scan_out out
+XCHECK_STITCHED ?=
+XCHECK_NETLIST_ARGS = $(if $(filter yes,$(XCHECK_STITCHED)),+scan_stitched)
 
 .PHONY: xcheck xcheck-rtl xcheck-netlist
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
-	tclsh tests/xcheck/run_xcheck.tcl rtl $(XCHECK_DIR) -- \
-	  $(CHECK_SIMULATOR) -f $(XCHECK_DIR)/rtl.f --top lmm_xcheck_tb
+	tclsh tests/xcheck/run_xcheck.tcl rtl $(XCHECK_DIR) $(XCHECK_RTL_LIST) -- \
+	  $(CHECK_SIMULATOR) $(CHECK_DEFINES) -f $(XCHECK_DIR)/rtl.f --top lmm_xcheck_tb
 
 xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODEL_LIST)
 	tclsh tests/xcheck/run_xcheck.tcl netlist $(XCHECK_DIR) $(XCHECK_NETLIST) $(CELL_MODEL_LIST) -- \
-	  $(CHECK_SIMULATOR) $(CHECK_NETLIST_FLAGS) -f $(XCHECK_DIR)/netlist.f --top lmm_xcheck_tb
+	  $(CHECK_SIMULATOR) $(CHECK_NETLIST_FLAGS) $(CHECK_DEFINES) $(XCHECK_NETLIST_ARGS) -f $(XCHECK_DIR)/netlist.f --top lmm_xcheck_tb
 
 # ---------------------------------------------------------------------------
 # Top-level bench on the synthesized netlist
@@ -88,4 +99,4 @@ scan-flush: $(SCAN_FLOW_TARGET) $(CELL_MODEL_LIST)
 	  > $(SCAN_DIR)/def_netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/def_netlist.log; exit 1; }
 	tclsh tests/scan/trace_chains.tcl $(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODEL_LIST) $(SCAN_DIR)
 	tclsh tests/scan/run_scan.tcl $(SCAN_DIR) $(SCAN_NETLIST) $(CELL_MODEL_LIST) $(SCAN_DIR)/chains.args -- \
-	  $(CHECK_SIMULATOR) $(CHECK_NETLIST_FLAGS) -f $(SCAN_DIR)/flush.f --top lmm_scan_tb
+	  $(CHECK_SIMULATOR) $(CHECK_NETLIST_FLAGS) $(CHECK_DEFINES) -f $(SCAN_DIR)/flush.f --top lmm_scan_tb
