@@ -105,3 +105,36 @@ layout-picture-f60:
 .PHONY: early-f60
 early-f60: place-f60
 	$(SIGNOFF) run $(F60_SIGNOFF) --early $(F60_RESULTS)/3_place.def --out build/signoff/early_f60
+
+# ---------------------------------------------------------------------------
+# Scan flush test and four-state reset check
+# ---------------------------------------------------------------------------
+# The 937.5 MHz part's own checks (tools/checks.mk) on the derivative's
+# final layout, read as the flow left it, in folders of the derivative. The
+# benches take the top lmm_stepper_f60 and its twelve macros (four loading,
+# eight state) by their defines; the macro models are sim/fakeram7_256x256.sv
+# and sim/fakeregfile_128x64.sv, the macro instances lie under u_stepper.
+# scan-flush-f60 writes the netlist of the final DEF, traces the 8 chains
+# and holds them to the stitch report, then shifts them. xcheck-f60 runs the
+# reset bench on the design file's RTL and on the final netlist
+# (F60_XCHECK_NETLIST names another netlist), whose scan_out is left out:
+# after the stitch it is defined only in a shift (F60_XCHECK_STITCHED=no
+# checks it, as on the synthesized netlist).
+F60_CHECKS_DIR      := build/checks_f60
+F60_MACRO_TOTAL     := 12
+F60_XCHECK_NETLIST  ?= $(F60_FINAL)/6_final.v
+F60_XCHECK_STITCHED ?= yes
+F60_RTL_LIST        := $(F60_CHECKS_DIR)/rtl_files.f
+
+F60_CHECKS = FLOW_SIGNOFF_RESULTS=$(F60_FINAL) LAYOUT_MACROS='$(F60_MACROS)' CHECKS_DIR=$(F60_CHECKS_DIR) \
+	CHECK_DUT=$(F60_DESIGN) CHECK_MACROS=$(F60_MACRO_TOTAL)
+
+.PHONY: scan-flush-f60 xcheck-f60
+scan-flush-f60:
+	$(MAKE) --no-print-directory $(F60_CHECKS) scan-flush SCAN_STAGE=6_final
+
+xcheck-f60:
+	mkdir -p $(F60_CHECKS_DIR)
+	tclsh scripts/design_files.tcl $(F60_DESIGN_FILE) > $(F60_RTL_LIST)
+	$(MAKE) --no-print-directory $(F60_CHECKS) XCHECK_RTL_LIST=$(F60_RTL_LIST) \
+	  XCHECK_NETLIST=$(F60_XCHECK_NETLIST) XCHECK_STITCHED=$(F60_XCHECK_STITCHED) xcheck

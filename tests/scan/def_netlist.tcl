@@ -5,7 +5,8 @@
 #
 # The layout flow hands its stages on as DEF. The flush bench simulates
 # Verilog, so this reads the DEF over the kit's LEF views and writes the
-# netlist, physical-only cells included.
+# netlist, physical-only cells included. LAYOUT_MACROS names the macro
+# masters whose views are read; without it they are the 937.5 MHz part's.
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
@@ -14,8 +15,13 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $lef_dir/fakeram_256x128.lef
-read_lef $lef_dir/fakeregfile_128x64.lef
+set macros {fakeram_256x128 fakeregfile_128x64}
+if { [info exists ::env(LAYOUT_MACROS)] && [string trim $::env(LAYOUT_MACROS)] ne "" } {
+  set macros $::env(LAYOUT_MACROS)
+}
+foreach macro $macros {
+  read_lef $lef_dir/$macro.lef
+}
 
 # Layout and netlist
 read_def $::env(LAYOUT_DEF)

@@ -15,13 +15,25 @@
 // plusargs chain_length_C and chain_invert_C.
 //
 // Every macro is filled at time 0 and watched during the shift by
-// lmm_scan_macro_watch, bound into both macro models.
+// lmm_scan_macro_watch, bound into every macro model.
+//
+// The device is lmm_stepper with its nine macros unless the simulator
+// defines LMM_DUT (the top module) and LMM_MACROS (its macro count), as the
+// derivative lmm_stepper_f60 with its twelve macros needs.
 `timescale 1ns / 1ps
+
+`ifndef LMM_DUT
+`define LMM_DUT lmm_stepper
+`endif
+`define LMM_STRING(name) `"name`"
+`ifndef LMM_MACROS
+`define LMM_MACROS 9
+`endif
 
 module lmm_scan_tb;
 
   localparam int  CHAINS         = 8;
-  localparam int  MACROS         = 9;
+  localparam int  MACROS         = `LMM_MACROS;
   localparam real SHIFT_HALF_NS  = 5.0;
   localparam int  FILL_MARGIN    = 8;
   localparam int  MAX_REPORTS    = 20;
@@ -53,7 +65,7 @@ module lmm_scan_tb;
   logic [7:0]  scan_in           = '0;
   logic [7:0]  scan_out;
 
-  lmm_stepper dut (.*);
+  `LMM_DUT dut (.*);
 
   // ---------------------------------------------------------------------------
   // Macro watches
@@ -66,6 +78,16 @@ module lmm_scan_tb;
 
   bind fakeram_256x128 lmm_scan_macro_watch #(
     .WIDTH (128),
+    .DEPTH (256)
+  ) u_scan_watch (
+    .clk      (clk),
+    .enable   (ce_in),
+    .write    (we_in),
+    .contents (memory)
+  );
+
+  bind fakeram7_256x256 lmm_scan_macro_watch #(
+    .WIDTH (256),
     .DEPTH (256)
   ) u_scan_watch (
     .clk      (clk),
@@ -105,6 +127,7 @@ module lmm_scan_tb;
       end
       longest = (chain_length[chain] > longest) ? chain_length[chain] : longest;
     end
+    $display("SCAN device %s, %0d macros", `LMM_STRING(`LMM_DUT), MACROS);
     fill        = longest + FILL_MARGIN;
     shift_count = fill + 2 * CHAINS + longest + 1;
   end

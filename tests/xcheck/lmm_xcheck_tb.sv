@@ -15,7 +15,20 @@
 //
 // The run covers a read of STATUS in the refusal window after the core
 // reset (PSLVERR, data 0) and a read after it, which must show idle.
+//
+// The device is lmm_stepper unless the simulator defines LMM_DUT, the top
+// module of a part with the same ports, such as lmm_stepper_f60.
+//
+// scan_out is 0 in the RTL and the synthesized netlist. After stitching it
+// shows the last flop of each chain, which has no reset, and is defined
+// only in a shift (interface specification, section 1, note 1). The
+// plusarg +scan_stitched leaves scan_out out of the check on such a netlist.
 `timescale 1ns / 1ps
+
+`ifndef LMM_DUT
+`define LMM_DUT lmm_stepper
+`endif
+`define LMM_STRING(name) `"name`"
 
 module lmm_xcheck_tb;
 
@@ -73,7 +86,7 @@ module lmm_xcheck_tb;
   logic [7:0]  scan_in           = 'x;
   logic [7:0]  scan_out;
 
-  lmm_stepper dut (.*);
+  `LMM_DUT dut (.*);
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -121,13 +134,23 @@ module lmm_xcheck_tb;
   // Core clock outputs, sampled mid-cycle
   // ---------------------------------------------------------------------------
 
+  bit scan_stitched;
+
+  initial begin
+    $display("XCHECK device %s", `LMM_STRING(`LMM_DUT));
+    scan_stitched = $test$plusargs("scan_stitched");
+    if (scan_stitched) begin
+      $display("XCHECK scan_out left out: stitched netlist, defined only in a shift");
+    end
+  end
+
   always @(negedge clk) begin
     if (released) begin
       samples++;
       if ($isunknown(s_axis_nrm_tready)) fault($sformatf("s_axis_nrm_tready is %b", s_axis_nrm_tready));
       if ($isunknown(m_axis_fwd_tvalid)) fault($sformatf("m_axis_fwd_tvalid is %b", m_axis_fwd_tvalid));
       if ($isunknown(m_axis_fwd_tlast))  fault($sformatf("m_axis_fwd_tlast is %b", m_axis_fwd_tlast));
-      if ($isunknown(scan_out))          fault($sformatf("scan_out is %b", scan_out));
+      if (!scan_stitched && $isunknown(scan_out)) fault($sformatf("scan_out is %b", scan_out));
 
       // Nothing is running, so neither stream may move
       if (s_axis_nrm_tready !== 1'b0) fault("s_axis_nrm_tready is not 0 without a run");
@@ -153,7 +176,7 @@ module lmm_xcheck_tb;
       samples++;
       if ($isunknown(apb_pready))  fault($sformatf("apb_pready is %b", apb_pready));
       if ($isunknown(apb_pslverr)) fault($sformatf("apb_pslverr is %b", apb_pslverr));
-      if ($isunknown(scan_out))    fault($sformatf("scan_out is %b at apb_pclk", scan_out));
+      if (!scan_stitched && $isunknown(scan_out)) fault($sformatf("scan_out is %b at apb_pclk", scan_out));
 
       // PRDATA outside and inside a read's completing cycle
       if (!(read_phase && apb_pready === 1'b1) && apb_prdata !== 32'd0) begin

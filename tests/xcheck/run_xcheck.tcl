@@ -1,10 +1,11 @@
 # ---------------------------------------------------------------------------
 # run_xcheck.tcl: four-state reset check on the RTL or a netlist
 # ---------------------------------------------------------------------------
-# Usage: tclsh tests/xcheck/run_xcheck.tcl rtl OUT_DIR -- SIMULATOR ...
+# Usage: tclsh tests/xcheck/run_xcheck.tcl rtl OUT_DIR [RTL_LIST] -- SIMULATOR ...
 #        tclsh tests/xcheck/run_xcheck.tcl netlist OUT_DIR NETLIST CELL_LIST -- SIMULATOR ...
 #
-# Runs from the repository root. Writes the file list OUT_DIR/DESIGN.f, which
+# Runs from the repository root. RTL_LIST lists the RTL in compile order,
+# rtl/files.f (lmm_stepper's) unless given. Writes the file list OUT_DIR/DESIGN.f, which
 # the simulator command after -- must read, runs that command with a time
 # limit and keeps its output in OUT_DIR/DESIGN.log. The check passes only on
 # exit code 0 with the bench's pass line and no fail line; a missing file, a
@@ -16,7 +17,7 @@ set fail_line    "XCHECK FAIL"
 
 set separator [lsearch -exact $argv --]
 if { $separator < 2 } {
-  puts stderr "usage: tclsh run_xcheck.tcl rtl|netlist OUT_DIR \[NETLIST CELL_LIST\] -- SIMULATOR ..."
+  puts stderr "usage: tclsh run_xcheck.tcl rtl|netlist OUT_DIR \[RTL_LIST | NETLIST CELL_LIST\] -- SIMULATOR ..."
   exit 2
 }
 set options [lrange $argv 0 [expr {$separator - 1}]]
@@ -49,7 +50,8 @@ proc list_lines { path } {
 # ---------------------------------------------------------------------------
 switch $design {
   rtl {
-    set sources [list_lines rtl/files.f]
+    set rtl_list [expr {$netlist eq "" ? "rtl/files.f" : $netlist}]
+    set sources [list_lines $rtl_list]
   }
   netlist {
     if { $netlist eq "" || $cell_list eq "" } {
