@@ -148,6 +148,20 @@ folder, one make target a step as ``scripts/run_checks.sh`` runs them, with the 
 
 The four steps add 331 s to CI.
 
+Runs 112 and 113 are the project's scan flush test and four-state reset check on run 104's final
+layout, with the benches' device set to ``lmm_stepper_f60`` and its twelve macros (``make
+scan-flush-f60``, ``make xcheck-f60``). Run 112 traces 16,470 of 16,470 flops on the 8 chains in the
+final DEF's netlist, in the order of the stitch report, with 107 spare flops on none; chain 0
+(``apb_pclk``) holds 87 flops, chains 1 to 6 2,341 each and chain 7 2,337, every chain inverting
+through an odd count of flops and no inverter. All 8 chains flush in 4,707 shifts at 100 MHz, and
+the 4 loading and 8 state macros keep every word with their enables held off at each shift edge:
+PASS. Run 113 passes on the design file's RTL and on the final netlist, 1,424 samples each with no
+unknown output, a refused STATUS read in the window after reset and ``0x00000004`` (idle) after
+it; on the final netlist ``scan_out`` is left out, since it shows each chain's last flop, which
+has no reset. Both checks fail on bad inputs: two flops of chain 3 swapped, loading macro 0's
+enables on ``scan_en`` (18 of 256 words changed), the macro count of ``lmm_stepper``, ``scan_out``
+checked on the stitched netlist (1,424 faults) and the output valid register's D on a data input.
+
 4. What failed or went unchecked
 --------------------------------
 
@@ -157,8 +171,11 @@ The four steps add 331 s to CI.
   against a 124.9 ps target. The planned fix is a branch for the state row buffered along the arm
   from an upper node of the tree, built with the tree (a clock net of its own for the tree
   builder) rather than hung on it afterwards.
-* The scan flush test did not run on the derivative: its testbench instantiates ``lmm_stepper``
-  with nine macros.
+* The scan flush test and the reset check run on the final layout by hand (runs 112 and 113),
+  not in continuous integration, which builds no layout of the derivative, and not in a whole
+  sign-off.
+* The reset check on the final netlist leaves ``scan_out`` out: after the stitch it shows each
+  chain's last flop, a register without reset (interface specification, section 1, note 1).
 * The derivative's placed netlist was not proven against the RTL: there is no ``eqcheck-place``
   of the derivative. ``eqcheck-f60`` proves the synthesized netlist (run 102 on RTL ``dc70890``,
   run 107 on ``8aa1390``).

@@ -81,6 +81,8 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 106   signoff     not read  not read   not read   95 tracks     n/a    11,469.4    lmm_stepper_f60 first pass
 107   CI          not read  not read   not read   not run       n/a    not read    lmm_stepper_f60 first pass
 108   cts         +49.4     0.0        not read   not run       n/a    not read    lmm_stepper_f60 first pass
+112   scan-flush  n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
+113   xcheck      n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -315,3 +317,14 @@ and run 107 the derivative's CI steps in a clean clone (331 s added). The slacks
 are the flow's final report, setup at SS and hold at FF; the signoff rows' are the sign-off
 command's. Area is the standard-cell area with taps, macros, fill and decap left out; overflow is
 the count of gcell edges over the global router's derated capacity, each with free tracks.
+
+Runs 112 and 113 are the project's own checks on run 104's final layout (DEF ``587960fbec10``), 4
+threads (record "lmm_stepper_f60 first pass", section 3). Run 112 is ``make scan-flush-f60``: the
+netlist of the final DEF, its 8 chains traced and held to the stitch report (``345b258c3df7``),
+then shifted: 16,470 of 16,470 flops on the chains (87, six of 2,341 and 2,337 flops, each
+inverting, no inverters, 40 to 267 buffers), 107 spare flops on none, 4,707 shifts at 100 MHz,
+12 macros unchanged, PASS, 17.6 s. Run 113 is ``make xcheck-f60``: the design file's RTL and the
+final netlist (``75f7cde83e1b``, ``scan_out`` left out), each PASS with 1,424 samples over 300
+``apb_pclk`` cycles and no unknown output, 1.3 s. On the same benches the flush test of release
+1.2's final DEF (``ef0d3d9345fb``, 4,565 shifts, 9 macros) and of the grade's (``c8b43d52fd23``,
+4,553 shifts) and the reset check on both parts' synthesized netlists pass as before.
