@@ -81,6 +81,8 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 106   signoff     not read  not read   not read   95 tracks     n/a    11,469.4    lmm_stepper_f60 first pass
 107   CI          not read  not read   not read   not run       n/a    not read    lmm_stepper_f60 first pass
 108   cts         +49.4     0.0        not read   not run       n/a    not read    lmm_stepper_f60 first pass
+110   signoff     +40.5     not read   15.2       not read      n/a    not read    Hold, flow against sign-off
+111   compare     not read  not read   15.9       not read      n/a    not read    Hold, flow against sign-off
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -315,3 +317,13 @@ and run 107 the derivative's CI steps in a clean clone (331 s added). The slacks
 are the flow's final report, setup at SS and hold at FF; the signoff rows' are the sign-off
 command's. Area is the standard-cell area with taps, macros, fill and decap left out; overflow is
 the count of gcell edges over the global router's derated capacity, each with free tracks.
+
+Runs 110 and 111 compare hold at FF between the flow and sign-off on run 104's layout, the
+derivative's final layout (record "Hold, flow against sign-off, lmm_stepper_1067", section 8).
+Run 110 is ``signoff run signoff/lmm_stepper_f60.toml --only slack --out build/signoff/hold_f60
+-j 4``: PASS, setup +40.5 ps at SS, hold +15.2 ps at FF, 5 min 48 s. Run 111 is the set of the
+flow's hold timing runs of ``scripts/slack_compare.tcl`` on the same database with
+``SLACK_CHECK=hold`` and the derivative's grade, part and macros; its row gives the routed
+repair's view (run base_flowmode), +15.90 ps. The flow reads sign-off's 3,000 worst hold
+endpoints -2.2 to +3.1 ps from sign-off, and the derivative's 13 ps and 18 ps of hold margin
+stand.
