@@ -3,6 +3,7 @@
 // ---------------------------------------------------------------------------
 
 #include <errno.h>
+#include <math.h>
 #include <stdio.h>
 #include <stdlib.h>
 #include <string.h>
@@ -24,6 +25,15 @@ static const int64_t tie_target[] = {0x2FFFF, 0x10000, 0x30000};
 #define TIE_OFFSET_STEP 512     // about 0.001, which moves wc by about one LSB
 #define TIE_LOADING   65536     // 0.5 with 17 fraction bits, the smallest loading
 #define TIE_NORMAL    0.5       // bound of path 0's normals
+
+// Clamp profile: factor CLAMP_FACTOR's predictor sum is driven below N4's
+// lower bound by the first CLAMP_LEAD forwards, whose weight argument is
+// CLAMP_LEAD_ARGUMENT; each later forward carries the clamped operand to x'
+#define CLAMP_FACTOR        1
+#define CLAMP_LEAD          30
+#define CLAMP_LEAD_ARGUMENT 2.0
+#define CLAMP_LEAD_ACCRUAL  0.25    // accrual of a quarter year
+#define CLAMP_SEARCH        8192
 
 // Narrowing points that saturate, printed and required by the extreme profile
 static const int saturating_point[] = {1, 4, 5, 6, 9, 10};
@@ -62,7 +72,7 @@ static void usage(void)
     fprintf(stderr, "usage: lmm_gen --name NAME --forwards N --steps S --paths P --seed SEED\n"
                     "               --profile realistic|extreme|point --out DIR [--factors K]\n"
                     "               [--part lmm_stepper|lmm_stepper_f60]\n"
-                    "               (--profile ties: --steps 1 --paths 1)\n"
+                    "               (--profile ties or clamp: --steps 1 --paths 1)\n"
                     "               [--point 1|5|6|10 [--every 1]] [--sat-points MASK]\n");
     exit(2);
 }
@@ -142,7 +152,8 @@ static arguments_t parse_arguments(int argc, char **argv)
     if (!arguments.name || !arguments.profile || !arguments.out || !has_seed)
         usage();
     if (strcmp(arguments.profile, "realistic") && strcmp(arguments.profile, "extreme")
-        && strcmp(arguments.profile, "point") && strcmp(arguments.profile, "ties"))
+        && strcmp(arguments.profile, "point") && strcmp(arguments.profile, "ties")
+        && strcmp(arguments.profile, "clamp"))
         fail("unknown profile", arguments.profile);
     if (!strcmp(arguments.profile, "point") != (arguments.point != 0))
         fail("--point goes with the point profile, and only there", 0);
@@ -563,6 +574,153 @@ static int build_ties(const arguments_t *arguments, lmm_case_t *run, uint64_t se
     return 0;
 }
 
+// ---------------------------------------------------------------------------
+// Clamp profile
+// ---------------------------------------------------------------------------
+// One path, one path step, 4 factors, N above CLAMP_LEAD. The leading
+// forwards drive the predictor sum A of factor CLAMP_FACTOR below N4's lower
+// bound (loading -1, normal -8, w near 0.88). Every later forward clamps
+// there, and is built so that S at the bound plus one or two LSB would give
+// another x': a loading of -0.25 moves xp by one LSB (xp's discarded bits are
+// chosen by h and the low loading bits of factor 2), the accrual puts wc at
+// a step of its table, and a loading near 1 in factor 0 carries the change
+// of wc through R_0 into x'. So the clamped value of N4, not only the clamp,
+// shows at the output.
+
+typedef struct {
+    int64_t accum[LMM_MAX_FACTORS];
+    int64_t corrector_accum[LMM_MAX_FACTORS];
+} clamp_sums_t;
+
+// One forward from its row; shift moves the clamped operand of CLAMP_FACTOR.
+// Returns x', with the forward's clamps in own.
+static int64_t clamp_forward(int64_t x, const lmm_row_fields_t *fields, const int64_t *normal, int64_t shift,
+                             clamp_sums_t *sums, lmm_saturation_t *own)
+{
+    int64_t operand[LMM_MAX_FACTORS];
+
+    int64_t weight = lmm_n2_drift_weight(lmm_n1_weight_argument(x, fields->accrual, own), own);
+    for (int k = 0; k < LMM_MAX_FACTORS; k++) {
+        sums->accum[k] = lmm_n3_accumulate(sums->accum[k], weight, fields->loading[k]);
+        operand[k]     = lmm_n4_predictor_operand(sums->accum[k], normal[k], own);
+    }
+    operand[CLAMP_FACTOR] += shift;
+    int64_t predicted = lmm_n5_predicted(x, fields->loading, operand, fields->half_variance, LMM_MAX_FACTORS, own);
+
+    int64_t corrector_weight = lmm_n7_drift_weight(lmm_n6_weight_argument(predicted, fields->accrual, own), own);
+    for (int k = 0; k < LMM_MAX_FACTORS; k++) {
+        sums->corrector_accum[k] = lmm_n8_accumulate(sums->corrector_accum[k], corrector_weight, fields->loading[k]);
+        operand[k] = lmm_n9_corrector_operand(sums->accum[k], sums->corrector_accum[k], normal[k], own);
+    }
+    return lmm_n10_updated(x, fields->loading, operand, fields->half_variance, LMM_MAX_FACTORS, own);
+}
+
+// A clamping forward's row: the first accrual, low bits and h that meet
+// every condition, or -1
+static int clamp_row(int64_t x, const int64_t *normal, int sign, const clamp_sums_t *sums,
+                     lmm_row_fields_t *fields, int64_t *updated)
+{
+    for (int64_t attempt = 0; attempt < CLAMP_SEARCH; attempt++) {
+        lmm_saturation_t own;
+        clamp_sums_t     trial = *sums;
+        int64_t          operand[LMM_MAX_FACTORS];
+
+        memset(fields, 0, sizeof(*fields));
+        fields->accrual                = attempt % 512 - 256;
+        fields->loading[0]             = sign * (((int64_t)1 << 17) - 1);
+        fields->loading[CLAMP_FACTOR]  = -(1 << 15);
+        fields->loading[2]             = 1 + attempt / 512;
+
+        // h so that xp lands on x, and xp's discarded bits in [0x8001, 0xFFFF],
+        // which a rise of S by one LSB times -0.25 takes below the half
+        memset(&own, 0, sizeof(own));
+        int64_t weight = lmm_n2_drift_weight(lmm_n1_weight_argument(x, fields->accrual, &own), &own);
+        int64_t projection = 0;
+        for (int k = 0; k < LMM_MAX_FACTORS; k++) {
+            operand[k] = lmm_n4_predictor_operand(lmm_n3_accumulate(sums->accum[k], weight, fields->loading[k]),
+                                                  normal[k], &own);
+            projection += fields->loading[k] * operand[k];
+        }
+        int64_t discarded = projection & 0xFFFF;
+        if (discarded <= 0x8000)
+            continue;
+        fields->half_variance = lmm_rne(projection, 16);
+        if (fields->half_variance != lmm_sign_extend((uint64_t)fields->half_variance, LMM_LFWD_WIDTH))
+            continue;
+
+        // the clamped operand, one and two LSB off the bound, changes x'
+        memset(&own, 0, sizeof(own));
+        int64_t exact = clamp_forward(x, fields, normal, 0, &trial, &own);
+        if (!own.lower[4] || own.lower[5] || own.upper[5] || own.lower[10] || own.upper[10] || own.lower[6]
+            || own.upper[6] || own.lower[1] || own.upper[1])
+            continue;
+        int moved = 1;
+        for (int64_t shift = 1; shift <= 2; shift++) {
+            lmm_saturation_t other;
+            clamp_sums_t     shifted = *sums;
+            memset(&other, 0, sizeof(other));
+            moved &= clamp_forward(x, fields, normal, shift, &shifted, &other) != exact;
+        }
+        if (!moved)
+            continue;
+        *updated = exact;
+        return 0;
+    }
+    return -1;
+}
+
+static int build_clamp(const arguments_t *arguments, lmm_case_t *run, uint64_t seed)
+{
+    int64_t      normal[LMM_MAX_FACTORS] = {0};
+    int64_t      updated[LMM_FORWARDS_CAPACITY];
+    clamp_sums_t sums;
+
+    if (arguments->steps != 1 || arguments->paths != 1 || arguments->factors != LMM_MAX_FACTORS
+        || arguments->forwards <= CLAMP_LEAD)
+        fail("the clamp profile needs --steps 1, --paths 1, 4 factors and more forwards than its lead",
+             arguments->name);
+    if (lmm_case_realistic(run, arguments->forwards, 1, 1, arguments->factors, seed))
+        fail("cannot build the case", arguments->name);
+
+    normal[CLAMP_FACTOR] = -((int64_t)1 << (LMM_NORMAL_WIDTH - 1));
+    uint64_t beat = 0;
+    for (int k = 0; k < LMM_MAX_FACTORS; k++)
+        beat |= ((uint64_t)normal[k] & 0xFFFFu) << (LMM_NORMAL_WIDTH * k);
+    run->normals[0] = beat;
+
+    memset(&sums, 0, sizeof(sums));
+    for (int i = 0; i < arguments->forwards; i++) {
+        lmm_row_fields_t fields;
+        lmm_saturation_t own;
+
+        memset(&fields, 0, sizeof(fields));
+        memset(&own, 0, sizeof(own));
+        if (i < CLAMP_LEAD) {
+            // lead: w near 0.88 and loading -1 in the aimed factor alone
+            fields.accrual = lmm_quantize(log(CLAMP_LEAD_ACCRUAL), LMM_ACCRUAL_FRACTION, LMM_ACCRUAL_WIDTH);
+            run->config.x0[i] = lmm_quantize(CLAMP_LEAD_ARGUMENT, LMM_LFWD_FRACTION, LMM_LFWD_WIDTH)
+                              - fields.accrual * 128;
+            fields.loading[CLAMP_FACTOR] = -((int64_t)1 << 17);
+            updated[i] = clamp_forward(run->config.x0[i], &fields, normal, 0, &sums, &own);
+        } else {
+            run->config.x0[i] = (int64_t)(seed % 1024) - 512;
+            if (clamp_row(run->config.x0[i], normal, (i % 2) ? -1 : 1, &sums, &fields, &updated[i]))
+                return -1;
+            clamp_forward(run->config.x0[i], &fields, normal, 0, &sums, &own);
+        }
+        run->rows[i] = lmm_row_pack(&fields);
+    }
+
+    // the model gives the predicted x' for every forward
+    lmm_saturation_t saturation;
+    tie_check_t      check = {updated, 0, 0};
+    memset(&saturation, 0, sizeof(saturation));
+    lmm_run(&run->config, tie_emit, &check, &saturation);
+    if (check.count != arguments->forwards || check.differ)
+        fail("the model's updates differ from the clamp profile's", arguments->name);
+    return 0;
+}
+
 static void build_case(const arguments_t *arguments, lmm_case_t *run, lmm_saturation_t *saturation)
 {
     int      forwards = arguments->forwards;
@@ -601,6 +759,22 @@ static void build_case(const arguments_t *arguments, lmm_case_t *run, lmm_satura
             lmm_case_free(run);
         }
         fail("no candidate puts every N9 sum at its rounding boundary", arguments->name);
+    }
+
+    // clamp: candidates from the seed until every later forward carries its clamp
+    if (!strcmp(arguments->profile, "clamp")) {
+        for (int attempt = 0; attempt < EXTREME_ATTEMPTS; attempt++) {
+            uint64_t candidate = arguments->seed + ATTEMPT_STRIDE * (uint64_t)attempt;
+            if (!build_clamp(arguments, run, candidate)) {
+                printf("%s: clamp candidate %d of seed %llu, %d forwards carry N4's clamped value to x'\n",
+                       arguments->name, attempt, (unsigned long long)arguments->seed, arguments->forwards - CLAMP_LEAD);
+                memset(saturation, 0, sizeof(*saturation));
+                lmm_run(&run->config, 0, 0, saturation);
+                return;
+            }
+            lmm_case_free(run);
+        }
+        fail("no candidate carries every clamp to x'", arguments->name);
     }
 
     if (!strcmp(arguments->profile, "realistic")) {

@@ -794,7 +794,7 @@ module lmm_tb;
 
     // Random tvalid gaps and random tready, and tready held low for 64 cycles or
     // more inside a path step four times, so that the FIFO fills and the credits
-    // run out.
+    // run out. A second run fills the FIFO behind a beat held at the port.
     task test_stalls();
       load_case(PART_F60 ? "f60_stalls" : "stalls");
       program_case();
@@ -810,6 +810,24 @@ module lmm_tb;
           $display("stalls: tready held low for %0d cycles after beat %0d", u_sink.hold_cycles, u_sink.beats);
         end
       join
+
+      // The output register holds the first turn's last beat with nothing
+      // behind it, the normals held back. Once they come, every credit is
+      // taken behind that beat, so the FIFO holds its full depth.
+      phase = "stalls: every credit taken behind a held beat, the FIFO empty before";
+      u_source.gap_percent = 0;
+      u_sink.ready_percent = 100;
+      u_source.restart(1);
+      u_source.beat_limit = 1;
+      u_sink.arm();
+      u_sink.take_limit = forwards - 1;
+      apb_write(REG_CTRL, CTRL_RUN, 0);
+      wait_beat_at_port(forwards - 1, phase);
+      wait_output_quiet(100, phase);
+      u_source.beat_limit = -1;
+      wait_clk(200);
+      u_sink.take_limit = -1;
+      finish_run(1, "stalls, full FIFO behind a held beat");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -987,12 +1005,17 @@ module lmm_tb;
         endcase
       end
 
-      // N9's sums at their rounding boundary, with nothing clamped
+      // N9's sums at their rounding boundary, with nothing clamped, and
+      // N4's clamped value carried to x'
       if (PART_F60) begin
         load_case("f60_ties");
         program_case();
         start_run();
         finish_run(1, "f60_ties");
+        load_case("f60_clamp");
+        program_case();
+        start_run();
+        finish_run(1, "f60_clamp");
       end
     endtask
 
