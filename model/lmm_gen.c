@@ -64,6 +64,7 @@ typedef struct {
     int         point;
     int         every;
     int         sat_points;
+    int         clamp_high;
     uint64_t    seed;
 } arguments_t;
 
@@ -73,6 +74,7 @@ static void usage(void)
                     "               --profile realistic|extreme|point --out DIR [--factors K]\n"
                     "               [--part lmm_stepper|lmm_stepper_f60]\n"
                     "               (--profile ties or clamp: --steps 1 --paths 1)\n"
+                    "               [--bound lower|upper, with --profile clamp]\n"
                     "               [--point 1|5|6|10 [--every 1]] [--sat-points MASK]\n");
     exit(2);
 }
@@ -111,7 +113,7 @@ static const part_t *find_part(const char *name)
 
 static arguments_t parse_arguments(int argc, char **argv)
 {
-    arguments_t arguments = {0, &parts[0], 0, 0, -1, -1, -1, DEFAULT_FACTORS, 0, 0, -1, 0};
+    arguments_t arguments = {0, &parts[0], 0, 0, -1, -1, -1, DEFAULT_FACTORS, 0, 0, -1, 0, 0};
     int         has_seed  = 0;
 
     for (int a = 1; a < argc; a += 2) {
@@ -124,6 +126,11 @@ static arguments_t parse_arguments(int argc, char **argv)
             arguments.name = value;
         else if (!strcmp(option, "--part"))
             arguments.part = find_part(value);
+        else if (!strcmp(option, "--bound")) {
+            if (strcmp(value, "lower") && strcmp(value, "upper"))
+                fail("--bound is lower or upper", value);
+            arguments.clamp_high = !strcmp(value, "upper");
+        }
         else if (!strcmp(option, "--profile"))
             arguments.profile = value;
         else if (!strcmp(option, "--out"))
@@ -159,6 +166,8 @@ static arguments_t parse_arguments(int argc, char **argv)
         fail("--point goes with the point profile, and only there", 0);
     if (arguments.every != 0 && (arguments.every != 1 || arguments.point == 0))
         fail("--every is 1, with --point", 0);
+    if (arguments.clamp_high && strcmp(arguments.profile, "clamp"))
+        fail("--bound goes with the clamp profile", 0);
     if (arguments.sat_points != -1 && strcmp(arguments.profile, "extreme"))
         fail("--sat-points goes with the extreme profile", 0);
     if (arguments.sat_points != -1 && (arguments.sat_points < 1 || arguments.sat_points > 0x3F))
@@ -578,10 +587,11 @@ static int build_ties(const arguments_t *arguments, lmm_case_t *run, uint64_t se
 // Clamp profile
 // ---------------------------------------------------------------------------
 // One path, one path step, 4 factors, N above CLAMP_LEAD. The leading
-// forwards drive the predictor sum A of factor CLAMP_FACTOR below N4's lower
-// bound (loading -1, normal -8, w near 0.88). Every later forward clamps
-// there, and is built so that S at the bound plus one or two LSB would give
-// another x': a loading of -0.25 moves xp by one LSB (xp's discarded bits are
+// forwards drive the predictor sum A of factor CLAMP_FACTOR past N4's lower
+// bound (loading -1, normal -8, w near 0.88), or its upper bound with the
+// signs turned. Every later forward clamps there, and is built so that S one
+// or two LSB inside the bound would give another x': a loading of -0.25
+// (0.25 at the upper bound) moves xp by one LSB (xp's discarded bits are
 // chosen by h and the low loading bits of factor 2), the accrual puts wc at
 // a step of its table, and a loading near 1 in factor 0 carries the change
 // of wc through R_0 into x'. So the clamped value of N4, not only the clamp,
@@ -617,7 +627,7 @@ static int64_t clamp_forward(int64_t x, const lmm_row_fields_t *fields, const in
 
 // A clamping forward's row: the first accrual, low bits and h that meet
 // every condition, or -1
-static int clamp_row(int64_t x, const int64_t *normal, int sign, const clamp_sums_t *sums,
+static int clamp_row(int64_t x, const int64_t *normal, int sign, int high, const clamp_sums_t *sums,
                      lmm_row_fields_t *fields, int64_t *updated)
 {
     for (int64_t attempt = 0; attempt < CLAMP_SEARCH; attempt++) {
@@ -628,11 +638,12 @@ static int clamp_row(int64_t x, const int64_t *normal, int sign, const clamp_sum
         memset(fields, 0, sizeof(*fields));
         fields->accrual                = attempt % 512 - 256;
         fields->loading[0]             = sign * (((int64_t)1 << 17) - 1);
-        fields->loading[CLAMP_FACTOR]  = -(1 << 15);
+        fields->loading[CLAMP_FACTOR]  = high ? (1 << 15) : -(1 << 15);
         fields->loading[2]             = 1 + attempt / 512;
 
         // h so that xp lands on x, and xp's discarded bits in [0x8001, 0xFFFF],
-        // which a rise of S by one LSB times -0.25 takes below the half
+        // which S one LSB inside the bound, times the loading, takes below
+        // the half
         memset(&own, 0, sizeof(own));
         int64_t weight = lmm_n2_drift_weight(lmm_n1_weight_argument(x, fields->accrual, &own), &own);
         int64_t projection = 0;
@@ -651,7 +662,7 @@ static int clamp_row(int64_t x, const int64_t *normal, int sign, const clamp_sum
         // the clamped operand, one and two LSB off the bound, changes x'
         memset(&own, 0, sizeof(own));
         int64_t exact = clamp_forward(x, fields, normal, 0, &trial, &own);
-        if (!own.lower[4] || own.lower[5] || own.upper[5] || own.lower[10] || own.upper[10] || own.lower[6]
+        if (!(high ? own.upper[4] : own.lower[4]) || own.lower[5] || own.upper[5] || own.lower[10] || own.upper[10] || own.lower[6]
             || own.upper[6] || own.lower[1] || own.upper[1])
             continue;
         int moved = 1;
@@ -659,7 +670,7 @@ static int clamp_row(int64_t x, const int64_t *normal, int sign, const clamp_sum
             lmm_saturation_t other;
             clamp_sums_t     shifted = *sums;
             memset(&other, 0, sizeof(other));
-            moved &= clamp_forward(x, fields, normal, shift, &shifted, &other) != exact;
+            moved &= clamp_forward(x, fields, normal, high ? -shift : shift, &shifted, &other) != exact;
         }
         if (!moved)
             continue;
@@ -682,7 +693,8 @@ static int build_clamp(const arguments_t *arguments, lmm_case_t *run, uint64_t s
     if (lmm_case_realistic(run, arguments->forwards, 1, 1, arguments->factors, seed))
         fail("cannot build the case", arguments->name);
 
-    normal[CLAMP_FACTOR] = -((int64_t)1 << (LMM_NORMAL_WIDTH - 1));
+    int high = arguments->clamp_high;
+    normal[CLAMP_FACTOR] = high ? ((int64_t)1 << (LMM_NORMAL_WIDTH - 1)) - 1 : -((int64_t)1 << (LMM_NORMAL_WIDTH - 1));
     uint64_t beat = 0;
     for (int k = 0; k < LMM_MAX_FACTORS; k++)
         beat |= ((uint64_t)normal[k] & 0xFFFFu) << (LMM_NORMAL_WIDTH * k);
@@ -700,11 +712,11 @@ static int build_clamp(const arguments_t *arguments, lmm_case_t *run, uint64_t s
             fields.accrual = lmm_quantize(log(CLAMP_LEAD_ACCRUAL), LMM_ACCRUAL_FRACTION, LMM_ACCRUAL_WIDTH);
             run->config.x0[i] = lmm_quantize(CLAMP_LEAD_ARGUMENT, LMM_LFWD_FRACTION, LMM_LFWD_WIDTH)
                               - fields.accrual * 128;
-            fields.loading[CLAMP_FACTOR] = -((int64_t)1 << 17);
+            fields.loading[CLAMP_FACTOR] = high ? ((int64_t)1 << 17) - 1 : -((int64_t)1 << 17);
             updated[i] = clamp_forward(run->config.x0[i], &fields, normal, 0, &sums, &own);
         } else {
             run->config.x0[i] = (int64_t)(seed % 1024) - 512;
-            if (clamp_row(run->config.x0[i], normal, (i % 2) ? -1 : 1, &sums, &fields, &updated[i]))
+            if (clamp_row(run->config.x0[i], normal, (i % 2) ? -1 : 1, high, &sums, &fields, &updated[i]))
                 return -1;
             clamp_forward(run->config.x0[i], &fields, normal, 0, &sums, &own);
         }
@@ -766,8 +778,9 @@ static void build_case(const arguments_t *arguments, lmm_case_t *run, lmm_satura
         for (int attempt = 0; attempt < EXTREME_ATTEMPTS; attempt++) {
             uint64_t candidate = arguments->seed + ATTEMPT_STRIDE * (uint64_t)attempt;
             if (!build_clamp(arguments, run, candidate)) {
-                printf("%s: clamp candidate %d of seed %llu, %d forwards carry N4's clamped value to x'\n",
-                       arguments->name, attempt, (unsigned long long)arguments->seed, arguments->forwards - CLAMP_LEAD);
+                printf("%s: clamp candidate %d of seed %llu, %d forwards carry N4's clamped value at its %s bound to x'\n",
+                       arguments->name, attempt, (unsigned long long)arguments->seed, arguments->forwards - CLAMP_LEAD,
+                       arguments->clamp_high ? "upper" : "lower");
                 memset(saturation, 0, sizeof(*saturation));
                 lmm_run(&run->config, 0, 0, saturation);
                 return;

@@ -1006,7 +1006,7 @@ module lmm_tb;
       end
 
       // N9's sums at their rounding boundary, with nothing clamped, and
-      // N4's clamped value carried to x'
+      // N4's clamped value at either bound carried to x'
       if (PART_F60) begin
         load_case("f60_ties");
         program_case();
@@ -1016,6 +1016,10 @@ module lmm_tb;
         program_case();
         start_run();
         finish_run(1, "f60_clamp");
+        load_case("f60_clamp_upper");
+        program_case();
+        start_run();
+        finish_run(1, "f60_clamp_upper");
       end
     endtask
 
