@@ -559,9 +559,12 @@ the trial (runs 55 and 56) and the recovered layout of the flow's chain without 
      - L
      - The ECO keeps 10 ps of hold at FF in the flow's view. Hold is compared at the worst
        endpoint only.
-     - Run 78: hold +12.6 ps at FF at sign-off, the flow's +13.4 ps (0.8 ps better than
-       sign-off). No endpoint-by-endpoint comparison of hold was made.
-     - open
+     - Run 78: hold +12.6 ps at FF at sign-off, the flow's +13.4 ps. Runs 85 and 86 compare hold
+       endpoint by endpoint on the grade's final layout: over sign-off's 3,000 worst at FF the
+       flow reads -6.0 to +2.7 ps from sign-off, all of it extraction on the data path (record
+       "Hold, flow against sign-off, lmm_stepper_1067"). The derivative's flow keeps 13 ps after
+       the route and 18 ps at the tree, and runs 110 and 111 read it at most 3.1 ps optimistic.
+     - closed
 
 The review found no failing case in the other parts of the plan:
 
@@ -611,9 +614,9 @@ tracks. Severity S is serious and L is lesser. The table lists the failing cases
      - The macros' Liberty power is counted by clock pin: 50.47 mW with toggles, 74.4 mW of
        macros, 51.0 mW of them in the eight state macros at 6.37 mW each, and about 88 to 91 mW
        at TT, marked as plan figures and estimates (specification, section 11.6).
-     - Sign-off's power check at TT on the trial's routed layout: macro group 74.4 mW within
-       0.2 mW, total within 88 to 91 mW.
-     - open
+     - Run 121, whole sign-off of the first full pass: macros 74.44 mW, total 88.24 mW at TT on
+       the workload.
+     - closed
    * - R6-2
      - The grid is sized for 3% at 22.4 mW of macro power, but sign-off's ir check drives the
        whole 88.4 mW. Release 1.2's grid, 2.44% and 2.67% at 61.95 mW (run 50), scales to 3.48%
@@ -624,9 +627,9 @@ tracks. Severity S is serious and L is lesser. The table lists the failing cases
        0.216 um and M8 1.6 um straps and stacks of two columns of two cuts (run 67: 1.59% and
        1.81% at 69.88 mW, 2.01% and 2.29% scaled to 88.4 mW), aiming at 2.8% or less on each rail
        (specification, section 11.8).
-     - Sign-off's power and ir checks on the trial's routed layout, both rails at 2.8% or less;
-       the IR map at the state-macro row and at the loading macros.
-     - open
+     - Runs 106 and 121: VDD 1.60% (11.2 mV at state macro 3), VSS 2.17% (15.2 mV beside the
+       state row's SRAM taps), with the grade's strap widths (floorplan document, section 11.5).
+     - closed
    * - R6-3
      - With the half select after the macro select, a loading channel's mouth carries the two pin
        faces' 2 x 523 = 1,046 nets, more than the 867 to 962 vertical tracks of a 13.52 to 15 um
@@ -636,10 +639,12 @@ tracks. Severity S is serious and L is lesser. The table lists the failing cases
        pair's macro select (RTL, commit 8aa1390). A pair's channel carries 128 read bits out and
        the written row, the 8 address bits and 9 enable, select and clock nets in: 273 nets,
        about 290 with buffer trees (specification, section 11.4).
-     - Smoke bench of the derivative in both simulators and byte-identical released netlists
-       (commit 8aa1390); global route on the trial floorplan, tightest area at each loading
-       channel mouth at or below release 1.2's 96%, overflow count; detailed route violations.
-     - open: routing on the trial
+     - Bench of the derivative (run 121, 14 of 14) and byte-identical released netlists (commit
+       8aa1390). Run 104: global route with 92 gcell edges over the derated capacity by 95 tracks,
+       each with free tracks (run 92 before the change: 95 by 99); detailed route 0 violations;
+       the tightest area is 108%, at mid-height of the channel between C and D, over release
+       1.2's 96%.
+     - open: 108% in the C-D channel
    * - R6-4
      - The plan gives a clock tap for each of the twelve macros. ``fakeregfile_128x64`` has
        ``rclk`` and ``wclk``, so the macros have 20 SRAM clock pins, and a tap shared by two pins
@@ -647,9 +652,10 @@ tracks. Severity S is serious and L is lesser. The table lists the failing cases
      - L
      - 20 SRAM clock pins, each on its own tap buffer, advanced ahead of the registers' mean at
        FF as in the 937.5 MHz part (specification, section 11.7).
-     - Clock report and layout check on the trial: 20 tap buffers, each SRAM clock 50 ps or more
-       ahead of the registers' mean at FF; hold cell report, no hold cell on an SRAM input.
-     - open
+     - Run 104: 20 tap buffers, 0 hold cells on SRAM inputs, SRAM inputs' hold +29.2 ps at FF
+       (run 110). The clock report fails five state macro clock pins 34.2 to 35.7 ps ahead of the
+       registers' mean at FF, under the 50 ps floor (floorplan document, section 11.6).
+     - open: five pins under 50 ps
    * - R6-L1
      - An 84 um loading macro with the 1.08 um core margin and the 2 um north keep needs 87.08 um,
        more than the plan box's 86.94 um quarter. On the 2.16 um grid its halo reaches y = 84.40
@@ -657,9 +663,9 @@ tracks. Severity S is serious and L is lesser. The table lists the failing cases
      - L
      - The macros' south edge lies at y = 86.40 um and their halo at y = 84.40 um in the plan's
        box; the front end's rows start below the halo (specification, section 11.6).
-     - Floorplan document, section 11, with the positions on the frozen outline; the trial's
-       floorplan picture.
-     - open
+     - Floorplan document, section 11.2: on the frozen outline (H = 173.34 um) the loading
+       macros' lower edge is y = 84.24 um.
+     - closed
    * - R6-L2
      - The plan's power arithmetic gives 73.3 to 85.1 mW and its target 75 to 85 mW.
      - L
@@ -688,8 +694,8 @@ tracks. Severity S is serious and L is lesser. The table lists the failing cases
        macros, channels, front end and grid, and the section does not exist.
      - L
      - The floorplan document's section 11 gives the derivative's placement, channels and grid.
-     - Floorplan document, section 11, in the design's documents.
-     - open
+     - Floorplan document, section 11.
+     - closed
    * - R6-L6
      - Declared with ``:header-rows: 0``, this table renders its heading row as data.
      - L

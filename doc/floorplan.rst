@@ -765,8 +765,10 @@ across channels:
 
 Four of them side by side take 134.4 um of the quarter's 171.2 um core width, so no front end fits
 beside them. A's back faces the west edge and D's back the notch's west edge, so no pin face
-meets a macro or the die edge. Each channel is 14.0 um wide and carries the 1,050 pin nets of its
-two faces, twice release 1.2's count at the same pin pitch per macro height. A soft blockage
+meets a macro or the die edge. Each channel is 14.0 um wide and holds the 1,050 pins of its two
+faces, twice release 1.2's count at the same pin pitch per macro height. Each macro selects its
+own half and merges its own word (specification, section 11.4), so the channel's south mouth
+carries about 290 nets. A soft blockage
 covers each channel's south mouth as in section 2.4. The front end, the slot table and X0 take
 the area below the macros.
 

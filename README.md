@@ -4,10 +4,81 @@
 It evolves the log-forwards of 32 resident paths with a four-factor log-Euler predictor-corrector
 step in spot measure and sustains one forward update per cycle of its core clock: 937.5 MHz in
 the part `lmm_stepper` (release 1.2) and 1,066.7 MHz in its speed grade `lmm_stepper_1067`.
+The long-tenor derivative `lmm_stepper_f60` holds up to 60 forwards at 937.5 MHz; it has had its
+first full pass and is not signed off yet.
 Normals enter on a 64-bit AXI4-Stream from a generator in the die's notch, updated log-forwards
 leave on a 64-bit AXI4-Stream, and an APB3 register file on a 250 MHz clock configures a run.
 The block is one level, hardened flat on ASAP7 in an L-shaped die with nine SRAM macros.
 The specification, the interface specification and the floorplan are in `doc/`.
+
+## Long-tenor derivative lmm_stepper_f60
+
+<img src="doc/layout_f60.png" width="560" alt="First full pass of lmm_stepper_f60: L die, four 256x256 loading macros along the north edge of the west arm, eight state macros in one row in the south-east arm, spare-cell clusters marked">
+
+`lmm_stepper_f60` is release 1.2's function with up to 60 forwards, for 15-year quarterly curves
+(1,830 step-forward pairs), at 937.5 MHz with the 937.5 MHz part's budgets, modes, corners,
+layers, IR and Vt bars. The host sees INFO `0x123C2004`, NUM_FWD 1 to 60, LD_INDEX `[10:0]` over
+2,048 rows and X0[0..59] at `0x100 + 4i`; every other register, field, beat and port is release
+1.2's (interface specification, section 5). The loadings lie in four `fakeram7_256x256`, two rows
+a word, so a row written through the window is a read-modify-write that keeps the word's other
+row; the state lies in eight `fakeregfile_128x64` (specification, section 11). One RTL serves the
+three parts: `lmm_stepper` takes `MAX_FORWARDS` (40 by default), and the top `lmm_stepper_f60`
+instantiates it with 60 as `u_stepper`. Limits `signoff/lmm_stepper_f60.limits.toml`,
+configuration `signoff/lmm_stepper_f60.toml`, design file `designs/lmm_stepper_f60.json`, flow
+variants `f60`, `f60_eco` and `f60_vt` in `build/flow_f60` (`make vt-f60`).
+
+The derivative has had its first full pass and is not signed off. Its figures come from run 104,
+`make vt-f60` on commit 476b0e0 (RTL 8aa1390; final DEF sha256 587960fbec10, rebuilt to the same
+digest in the project's folder on commit 4e51d76), and run 120, the whole `signoff run
+signoff/lmm_stepper_f60.toml -j 4` in the project's folder on commit f3ca8ea (40 min 32 s):
+SIGNOFF FAIL, 28 checks passed, `record` failed since `runs/signoff.csv` had no row of the
+derivative yet. Run 121 repeats it with `--record` (below).
+
+The table gives the derivative's targets against the first pass.
+
+| Target of the derivative's limits | Measured | Run |
+|---|---|---|
+| Core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | worst setup slack +40.5 ps (factor multipliers); TT +186.3 ps, FF +268.0 ps | 120 |
+| Hold met at FF as well, 10 ps uncertainty | worst hold slack +15.2 ps at FF (scan links), +24.0 ps at TT, +41.1 ps at SS | 120 |
+| APB clock 250 MHz; scan shift at 100 MHz | timed in both modes; crossings 8 of 8 items; shift setup +4,200.6 ps at SS | 120 |
+| Port budgets 430, 530 and 1,800 ps | all ports within budget | 120 |
+| Function, bit-exact, one update per cycle | bench 14 of 14 items, `cycles_per_update` 1.0 at N = 60; gatesim 20 of 20, equiv and rtl pass | 120 |
+| Signals on M1 to M7 | signals on M2 to M7, 519,386 um; none on M8 or M9 | 120 |
+| Static IR drop at most 3% per rail, macro power 3.2 and 1.2 mW | VDD 1.60% (11.2 mV), VSS 2.17% (15.2 mV) (estimate) | 106, 120 |
+| Vt mix: SLVT at most 25%, RVT at least 35% of cells | SLVT 2.2%, LVT 8.4%, RVT 89.4% of 66,594 cells | own check, 104 |
+| Cells at most 114,000 (planned 57,000) | 55,979 after synthesis, 66,594 placed | 120 |
+| DRC and LVS, no class of error beyond a stock block's | 0 DRC markers in judged rules (126 of 630 windows), LVS 7 of 7 | 120 |
+| Power (no limit) | 88.24 mW at TT on the sustained workload (release 1.2: 61.95 mW): macros 74.44 mW, clock 6.08 mW, registers 5.39 mW, logic 2.32 mW; leakage 1.58 mW among them (estimate) | 120 |
+| Outline: the L, 2:1 box, north-east quarter notched, 54% | 346.68 x 173.34 um box, sized by the rule from the trial netlist, 53.96% of the core; 55.1% after placement and 56.6% routed by `scripts/utilization.tcl` | 91, 104 |
+
+Violations and misses of the first pass, by class, with cause and planned fix:
+
+| Class | What fails | Cause | Planned fix |
+|---|---|---|---|
+| Sign-off record | `record` (run 120): no row of the derivative in `runs/signoff.csv` | the first whole run of a new level | run 121 with `--record`, its row committed |
+| SRAM clock advance (own clock report) | five state macro clock pins, of macros 1 to 3, 34.2 to 35.7 ps ahead of the registers' mean at FF, against the 50 ps floor of the floorplan document's section 6; their inputs' hold is +29.2 ps with no hold cell | the taps hang on the tree as in the 937.5 MHz part, and on the larger die no node near the state row is early enough; earlier nodes lie some 300 um away (runs 98 to 108) | a clock branch for the state row built with the tree from an upper node along the arm |
+| Routing congestion | 92 gcell edges over the global router's derated capacity by 95 tracks, each with free tracks; tightest area 108% in the channel between loading macros C and D; detailed route 0 violations | 1,050 macro pins a channel at 0.144 um pitch | a wider C-D channel or a soft blockage at mid-height, judged at global route |
+| Mutants | 2 of the 30 drawn survive (`lmm_regs.sv` line 297, `window_busy` held after `ld_done`; `lmm_carry.sv` line 31, a carry stage's valid stuck at 1) | each changes no port in the bench's reasoning, but sign-off did not prove it | a test that tells them apart, if one exists; otherwise they stay listed |
+
+Closed for the derivative:
+
+- Plan and review: specification section 11, interface specification section 5, floorplan document section 11; review R6-1 to R6-4 and R6-L1 to R6-L6 (design review, section 7), R6-1, R6-2, R6-L1 to R6-L6 closed by runs or text.
+- Model for N up to 60 and 2,048 rows (`config.max_forwards`); release 1.2's cases regenerate byte-identical (`make check-generated`).
+- RTL for three parts; the derivative's RTL is frozen at commit 8aa1390 (section 9).
+- Bench: N = 60 bit-exact over several steps and paths, N = 41 and N = 59, rows up to 2,047 through the window with the word's other row read back after each write, INFO `0x123C2004`, N = 61 refused with nothing issued, clamping and `sat_pause` at N = 60, the workload at N = 60 at 1.0 cycles per update. Coverage 661 of 661 lines and 333 of 333 branches; mutants 28 of 30 and 20 of 20 (run 120).
+- Released parts unchanged: `make synth` and `make synth-1067` give byte-identical netlists (0cd67981876e, c75d3803c4d6); equiv and rtl of release 1.2's and the grade's rebuilt layouts pass against the changed RTL (runs 122 and 123); `make vt-1067` still gives c8b43d52fd23 (run 96); both parts' bench items pass (run 120's configuration checks and `make function`).
+- First full pass to GDS: grid from the IR map with the grade's strap widths, 20 SRAM taps, 8 scan chains (scan flush on the final netlist, 4,707 shifts, run 112), 107 spare flops in release 1.1's clusters on ungated leaves, route, repair, Vt recovery, fill, GDS; four-state reset check (run 113).
+- Hold, flow against sign-off: on the grade's final layout the flow reads sign-off's 3,000 worst hold endpoints at FF -6.0 to +2.7 ps from sign-off (runs 85 and 86), on the derivative's -2.2 to +3.1 ps (runs 110 and 111); the derivative's flow keeps 13 ps of hold after the route and 18 ps at the tree.
+
+Open for the derivative, and weaknesses found:
+
+- Not signed off; closure, hand-off views and release follow. The outline goal joins the limits at the freeze.
+- The misses in the table above.
+- Macro power, IR and timing through the macros rest on their typical-only views (estimates).
+- The bench never raises `scan_en`; the macro enables forced off during a shift are checked by the scan flush test and by mutants only.
+- A scan shift without a reset after it can leave a window read-modify-write's registers in a state that writes a loading word: the host resets the core after a scan test (interface specification, section 5.4).
+- DRC ran on 126 of the die's 630 windows.
+- A window write completes one core cycle later than in release 1.2; its count of `apb_pclk` cycles (4 to 9) is not measured.
 
 ## Speed grade lmm_stepper_1067
 
@@ -70,7 +141,7 @@ Open for the grade, and weaknesses found:
 
 - The grade's mean clock arrival differs from release 1.2's (346.0 against 382.6 ps at SS): a chip top level balances its tree again for the grade.
 - The factor multipliers bind setup: the ten worst paths are all partial products and products of `lmm_update` and `lmm_drift`, +39.2 to +41.7 ps, with 205 endpoints within 10 ps of the worst (run 78).
-- Hold was compared between the flow and sign-off at the worst endpoint only (flow +13.4 ps, sign-off +12.6 ps at FF), not endpoint by endpoint (review R5-6).
+- Hold was compared between the flow and sign-off at the worst endpoint only in the grade's sign-off (flow +13.4 ps, sign-off +12.6 ps at FF); runs 85 and 86 then compared it endpoint by endpoint on the grade's final layout (review R5-6, closed; record "Hold, flow against sign-off, lmm_stepper_1067").
 - The grade's netlist fills 54.9% of the fixed outline's core after the scan swap, over the 54% at which the outline was sized (review R5-4).
 - Power, IR drop and timing through the macros rest on their typical-only views and the limits' macro power.
 - The flow's input margin of 6.5 ps is fitted on the grade's trial; it is re-checked on the final layout (run 80) but not on other layouts.
@@ -329,6 +400,11 @@ Every target runs from the repository root and writes to `build/`.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks, as continuous integration runs them (`.ci/run`) |
+| `make synth-f60`, `make vt-f60` | the derivative's synthesis at 1,066.7 ps; its layout from the floorplan through the tree, the route, the ECO and the Vt recovery (variants `f60`, `f60_eco`, `f60_vt` in `build/flow_f60`); `make place-f60`, `make route-f60`, `make final-f60` stop earlier |
+| `make function-f60`, `make bench-f60`, `make coverage-f60`, `make mutants-f60` | sign-off's function checks on the derivative's configuration |
+| `make eqcheck-f60`, `make early-f60`, `make check-place-f60` | equivalence of the derivative's netlist, sign-off's early checks and the layout check on its placement |
+| `make scan-flush-f60`, `make xcheck-f60`, `make layout-picture-f60`, `make power-sources-f60` | the scan flush test and four-state reset check on the derivative's final netlist; `doc/layout_f60.png`; the IR feed points of its configuration |
+| `signoff run signoff/lmm_stepper_f60.toml -j 4` | the derivative's whole sign-off on its `f60_vt` layout |
 | `make signoff-1067` | the grade: release 1.2 rebuilt from its commit and checked by digest, the grade's synthesis and layout from scratch, its hand-off views, its whole sign-off and `make checks-1067` |
 | `make synth-1067`, `make vt-1067` | the grade's synthesis at 937.5 ps; its layout from the floorplan through the spare clusters, the tree, the route, the ECO and the Vt recovery (variants `g1067`, `g1067_eco`, `g1067_vt`); `make route-1067`, `make final-1067` and `make eco-1067` stop earlier |
 | `make release-1.2`, `make release-1.2-lef` | release 1.2's layout from its commit (after releases 1.0 and 1.1), checked by digest; its hand-off LEF made in its own tree |
@@ -355,7 +431,8 @@ Every target runs from the repository root and writes to `build/`.
 the generated drift-weight table, the unit testbenches, sign-off's lock, design, bench, coverage
 and mutant checks, synthesis, equivalence of the synthesized netlist, the flow to placement with
 the layout check, equivalence of the placed netlist, sign-off's early checks on the placed DEF,
-and the four-state reset check.
+and the four-state reset check; then for the derivative its function checks, synthesis,
+equivalence, the flow to placement with the layout check, and sign-off's early checks.
 
 ## 5. Size by unit and factor count
 
@@ -458,7 +535,8 @@ from its commit.
 
 The table gives every finding of the design review (DR-1 to DR-10, L1 to L10), of the second
 review (R2-1, R2-2), of the saturation status of release 1.1 (R3-1 to R3-8) and of the speed
-grade's plan (R5-1 to R5-6) in short.
+grade's plan (R5-1 to R5-6) and of the long-tenor derivative's plan (R6-1 to R6-4, R6-L1 to R6-L6)
+in short.
 `doc/design_review.rst` holds each in full, with the run that closed it.
 
 | Id | Failing case | Answer in the design | Covered by | State |
@@ -498,7 +576,12 @@ grade's plan (R5-1 to R5-6) in short.
 | R5-3 | The grade's mean clock arrival moves from release 1.2's | root buffer at the `clk` port; the integration notes give the grade's arrivals | run 79: 346.0 ps at SS, 214.2 ps at FF (release 1.2: 382.6, 220.5) | closed; a top rebalances its tree |
 | R5-4 | The netlist fills 54.9% of the fixed outline's core, over the 54% of the sizing | the locked outline stands; the fit check at 55.0% | run 78: placement, routing and DRC pass at 57.5% over the L core (run 81) | closed as a stated departure |
 | R5-5 | Release 1.2's grid fails VSS at the grade's current (3.02%) | M5 straps 0.216 um, M8 1.6 um | run 78: VDD 1.59%, VSS 1.84%; grid and routing pass | closed |
-| R5-6 | Hold compared with sign-off only at the worst endpoint | the ECO's 10 ps hold margin | run 78: +12.6 ps at FF, the flow +13.4 ps; no endpoint-by-endpoint comparison | open |
+| R5-6 | Hold compared with sign-off only at the worst endpoint | endpoint-by-endpoint comparison at FF; the derivative's flow keeps 13 ps after the route, 18 ps at the tree | runs 85, 86: the flow -6.0 to +2.7 ps from sign-off over its 3,000 worst; runs 110, 111 on the derivative: -2.2 to +3.1 ps | closed |
+| R6-1 | 20 SRAM clock pins at 2.522 mW each in Liberty: about 88 mW at TT, not 75 to 85 | power plan by clock pin | run 120: macros 74.44 mW, total 88.24 mW | closed |
+| R6-2 | A grid sized for 22.4 mW of macro power fails at the whole 88 mW | grid from the IR map with the grade's strap widths, aim 2.8% | runs 106, 120: VDD 1.60%, VSS 2.17% | closed |
+| R6-3 | A loading channel's mouth carries 1,046 nets against 867 to 962 tracks | each macro selects its own half and merges its own word (8aa1390) | run 104: detailed route clean; tightest area 108% in the C-D channel | open |
+| R6-4 | Twelve taps planned for 20 SRAM clock pins | a tap for each clock pin | run 104: 20 taps; five state pins 34.2 to 35.7 ps ahead at FF, under 50 ps | open |
+| R6-L1 to R6-L6 | Macro height against the quarter, power range, accumulator count, reset exception, missing floorplan section, table header | corrected in the documents | floorplan document section 11; specification section 11; interface specification section 4.2 | closed |
 
 ## 9. RTL freeze
 
@@ -516,6 +599,21 @@ reason (a report, a review finding or a failing test) in its commit.
 The speed grade `lmm_stepper_1067` changes no RTL: every path class closes at 937.5 ps with
 release 1.2's RTL (run 78), so the freeze at commit 583f413 stands for both parts, and sign-off's
 equiv and rtl checks of the grade compare its final netlist with that RTL.
+
+The long-tenor derivative lifts the freeze of `lmm_stepper` for one change: `MAX_FORWARDS` and
+the derivative's sizes, loading macros and window read-modify-write, merged at commit 809a18d.
+`lmm_stepper` keeps release 1.2's function cycle for cycle: `make synth` and `make synth-1067`
+give byte-identical netlists (sha256 0cd67981876e and c75d3803c4d6), and sign-off's equiv and rtl
+checks of release 1.2's and the grade's rebuilt layouts pass against the changed RTL (runs 122
+and 123). The freeze of `lmm_stepper` is declared again at commit 809a18d; the one later change
+to a shared file, the derivative's loading select by macro at 8aa1390 (review R6-3), lies in a
+block that only the derivative elaborates, and leaves both netlists byte-identical.
+
+The RTL of `lmm_stepper_f60` is frozen at commit 8aa1390. Its synthesized netlist at 1,066.7 ps
+has 55,991 cells (16,470 registers) and 22,299.2 um2 of cells and macros in the synthesis
+report (`make synth-f60`). With its scan flops and twelve macros it takes 23,710.0 um2, which
+the sizing rule at 54% turns into the outline 346.68 x 173.34 um (53.9% of the 43,951.6 um2
+L core), the outline frozen in `flow/config_f60.mk` from the trial netlist (run 91).
 
 ## 10. Repository
 
