@@ -4,8 +4,8 @@ lmm_stepper_f60 first full pass
 The long-tenor derivative ``lmm_stepper_f60`` went from its trial netlist to a routed, Vt-recovered
 GDS in the flow variants ``f60``, ``f60_eco`` and ``f60_vt`` (``make vt-f60``, work folder
 ``build/flow_f60``, 8 threads). Runs 90 to 108 made it; the floorplan document's section 11 gives
-the floorplan and the figures of the final layout. The whole sign-off of the derivative was not
-run here; the partial sign-off runs below each had their own ``--out``.
+the floorplan and the figures of the final layout. The partial sign-off runs below each had their own
+``--out``; section 5 gives the whole sign-off.
 
 1. Shakedown and trial
 ----------------------
@@ -179,6 +179,91 @@ checked on the stitched netlist (1,424 faults) and the output valid register's D
 * The derivative's placed netlist was not proven against the RTL: there is no ``eqcheck-place``
   of the derivative. ``eqcheck-f60`` proves the synthesized netlist (run 102 on RTL ``dc70890``,
   run 107 on ``8aa1390``).
-* No whole sign-off of the derivative ran here. Power and drop rest on the macros' typical-only
-  views and are estimates.
+* Power and drop rest on the macros' typical-only views and are estimates (runs 120 and 121,
+  section 5).
 * Release 1.2's thinner grid was not tried on the derivative.
+
+5. Whole sign-off
+-----------------
+
+Run 120 is ``signoff run signoff/lmm_stepper_f60.toml -j 4`` in the project's folder on commit
+``f3ca8ea``, on run 104's layout rebuilt there by ``make vt-f60`` (the same DEF, sha256
+``587960fbec10``), 40 min 32 s. Every check ran, and one failed::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for lmm_stepper_f60: run once with --record, and commit it
+    SIGNOFF FAIL lmm_stepper_f60 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The derivative had no row in ``runs/signoff.csv``. Run 121 is the same command with ``--record``
+on commit ``050a964`` (the bench's last cases added, RTL and layout unchanged), 40 min 15 s::
+
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 0 (all): rtl/lmm_regs.sv:297: the value after 'window_busy <= 1'b0;' stuck at 1, in the logic of u_stepper.u_regs.window_busy
+            note: survivor 29 (all): rtl/lmm_carry.sv:31: u_stepper.u_carry_drift_c.gen_stage[2].valid stuck at 1
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD 1.5997 % (at most 3), 11.2 mV at u_stepper.u_state.gen_macro[3].u_ram.u_macro (221.908, 64.464)
+            drop/VSS 2.1737 % (at most 3), 15.2 mV at sram_clock_tap_16 (265.14, 79.38)
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 126 of the die's 630 windows; --seed draws others
+    SIGNOFF PASS lmm_stepper_f60: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are the rows ``lmm_stepper_f60`` of ``runs/signoff.csv``. The table gives them
+against release 1.2's whole sign-off (run 50).
+
+==================================  ==========================  ==========================
+Figure                              lmm_stepper_f60, run 121    release 1.2, run 50
+==================================  ==========================  ==========================
+Setup at SS, func                   +40.5 ps                    +36.3 ps
+Setup at TT and FF                  +186.3 ps, +268.0 ps        not listed here
+Hold at FF, func and shift          +15.2 ps                    +11.9 ps
+Setup at SS, shift                  +4,200.6 ps                 not listed here
+Mean clk arrival at SS and FF       383.2 ps, 241.6 ps          382.6 ps, 220.5 ps
+Clock skew                          26.2 ps                     not listed here
+Static IR drop, VDD and VSS         1.60%, 2.17%                2.44%, 2.67%
+Power at TT, workload               88.24 mW                    61.95 mW
+Macros, clock, registers, logic     74.44, 6.08, 5.39, 2.32 mW  not listed here
+Leakage                             1.58 mW                     not listed here
+Cells after synthesis               55,979                      53,156
+Cells placed                        66,594                      63,947
+Wire, M2 to M7                      519,386 um                  not listed here
+Die box                             346.68 x 173.34 um          293.76 x 146.88 um
+Coverage, lines and branches        661 of 661, 333 of 333      645 of 645, 319 of 319
+Mutants                             28 of 30, 20 of 20          30 of 30, 20 of 20
+==================================  ==========================  ==========================
+
+The ten worst setup endpoints at SS are the factor multipliers (+40.5 to +42.3 ps) and one
+clock-gate enable from ``m_axis_fwd_tready`` (+42.2 ps); the ten worst hold endpoints at FF are
+scan links, pass-through registers of the drift-weight carry and one APB input (+15.2 to +16.5
+ps), from ``scripts/path_classes.py --list 10 --prefix u_stepper.``::
+
+    1     +40.5  factor_multipliers     u_update_corrector.gen_factor[3].operand[14]$_DFFE_PP_/QN -> u_update_corrector.gen_factor[3].partial_high[18]$_DFFE_PP_/D
+    8     +42.2  ready_gates            m_axis_fwd_tready -> u_fwd_out.clockgate$_195/ENA
+    1     +15.2  scan_inputs            u_drift_predictor.gen_factor[0].product[35]$_DFFE_PP_/QN -> u_carry_weight_p.gen_stage[4].data[13]$_DFFE_PP_/SI
+    2     +15.4  input_ports            apb_paddr[8] -> u_apb.req_addr[8]$_DFFE_PP_/D
+
+Sign-off passes, but the derivative is not signed off. The project's clock report fails its SRAM
+advance floor on five state macro clock pins (section 4; ``signoff/pending`` row
+``f60_clock_report``), the two surviving mutants are answered by reasoning alone, and the
+outline goal is not yet among the derivative's limits. The violations by class are:
+
+* SRAM clock advance (own check): five pins 34.2 to 35.7 ps ahead at FF against 50 ps. Cause: no
+  node of the tree near the state row is early enough on the larger die. Fix: a branch for the
+  state row built with the tree.
+* Routing congestion (no check fails): 92 gcell edges over the derated capacity, each with free
+  tracks, tightest area 108% in the C-D loading channel, detailed route clean. Fix: a wider C-D
+  channel or a soft blockage at mid-height, judged at global route.
+* Mutants (the bar passes): the two survivors above change no port in the bench's reasoning, and
+  sign-off did not prove them. Fix: a test that tells them apart, if one exists.
+
+The released parts on the same commit: runs 122 and 123, ``--only equiv,rtl`` of release 1.2's
+and the grade's rebuilt layouts (DEF ``ef0d3d9345fb`` and ``c8b43d52fd23``), each with its own
+``--out``: equiv 6 of 6 and rtl 7 of 7 for both (880 and 887 of 49,180 compare points on random
+cycles). Run 124, ``make vt-1067`` in a new work folder (``build/flow_chk1067``), rebuilds the
+grade's final DEF to ``c8b43d52fd23`` in 3 min 31 s. Runs 125 and 126, ``--only lock,design,bench``
+on the grade's and the 937.5 MHz part's configurations, pass 14 of 14 items each. Release 1.2's
+layout is rebuilt from its own commit (``make release-1.2``), which the RTL change does not touch;
+its final DEF in the project's folder has the digest ``ef0d3d9345fb``.
+

@@ -85,6 +85,13 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 111   compare     not read  not read   15.9       not read      n/a    not read    Hold, flow against sign-off
 112   scan-flush  n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
 113   xcheck      n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
+120   signoff     +40.5     not read   15.2       92 tracks     0      11,310.2    lmm_stepper_f60 first pass
+121   signoff     +40.5     not read   15.2       92 tracks     0      11,310.2    lmm_stepper_f60 first pass
+122   signoff     n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
+123   signoff     n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
+124   g1067_vt    not read  not read   not read   not read      0      not read    lmm_stepper_f60 first pass
+125   bench       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
+126   bench       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -319,6 +326,16 @@ and run 107 the derivative's CI steps in a clean clone (331 s added). The slacks
 are the flow's final report, setup at SS and hold at FF; the signoff rows' are the sign-off
 command's. Area is the standard-cell area with taps, macros, fill and decap left out; overflow is
 the count of gcell edges over the global router's derated capacity, each with free tracks.
+
+Runs 120 and 121 are the derivative's whole sign-off on run 104's layout in the project's folder
+(record "lmm_stepper_f60 first pass", section 5): run 120 on commit f3ca8ea, SIGNOFF FAIL on
+``record`` alone (no row of the derivative in ``runs/signoff.csv``), 28 checks passed; run 121
+with ``--record`` on commit 050a964, SIGNOFF PASS, 28 checks passed. Their overflow column is run
+104's global route, and their area the sign-off's standard-cell area. Runs 122 and 123 are
+``--only equiv,rtl`` of release 1.2's and the grade's rebuilt layouts against the RTL of commit
+050a964, both passing; run 124 is ``make vt-1067`` in a new work folder on that commit, the
+grade's final DEF ``c8b43d52fd23``; runs 125 and 126 are the grade's and the 937.5 MHz part's
+bench items on that commit, 14 of 14 each.
 
 Runs 110 and 111 compare hold at FF between the flow and sign-off on run 104's layout, the
 derivative's final layout (record "Hold, flow against sign-off, lmm_stepper_1067", section 8).

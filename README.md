@@ -29,33 +29,37 @@ variants `f60`, `f60_eco` and `f60_vt` in `build/flow_f60` (`make vt-f60`).
 
 The derivative has had its first full pass and is not signed off. Its figures come from run 104,
 `make vt-f60` on commit 476b0e0 (RTL 8aa1390; final DEF sha256 587960fbec10, rebuilt to the same
-digest in the project's folder on commit 4e51d76), and run 120, the whole `signoff run
-signoff/lmm_stepper_f60.toml -j 4` in the project's folder on commit f3ca8ea (40 min 32 s):
-SIGNOFF FAIL, 28 checks passed, `record` failed since `runs/signoff.csv` had no row of the
-derivative yet. Run 121 repeats it with `--record` (below).
+digest in the project's folder on commit 4e51d76), and the whole `signoff run
+signoff/lmm_stepper_f60.toml -j 4` in the project's folder on that layout. Run 120, on commit
+f3ca8ea, gave SIGNOFF FAIL with 28 checks passed: `record` failed, since `runs/signoff.csv` had no
+row of the derivative yet. Run 121, the same with `--record` on commit 050a964 (40 min 15 s),
+gave SIGNOFF PASS with 28 checks passed, and its figures are the rows `lmm_stepper_f60` of
+`runs/signoff.csv` (record "lmm_stepper_f60 first pass", section 5). The derivative stays not
+signed off: the project's clock report fails on five SRAM clock pins (`signoff/pending` row
+`f60_clock_report`), two mutants survive, and the outline goal joins the limits at the freeze.
 
 The table gives the derivative's targets against the first pass.
 
 | Target of the derivative's limits | Measured | Run |
 |---|---|---|
-| Core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | worst setup slack +40.5 ps (factor multipliers); TT +186.3 ps, FF +268.0 ps | 120 |
-| Hold met at FF as well, 10 ps uncertainty | worst hold slack +15.2 ps at FF (scan links), +24.0 ps at TT, +41.1 ps at SS | 120 |
-| APB clock 250 MHz; scan shift at 100 MHz | timed in both modes; crossings 8 of 8 items; shift setup +4,200.6 ps at SS | 120 |
-| Port budgets 430, 530 and 1,800 ps | all ports within budget | 120 |
-| Function, bit-exact, one update per cycle | bench 14 of 14 items, `cycles_per_update` 1.0 at N = 60; gatesim 20 of 20, equiv and rtl pass | 120 |
-| Signals on M1 to M7 | signals on M2 to M7, 519,386 um; none on M8 or M9 | 120 |
-| Static IR drop at most 3% per rail, macro power 3.2 and 1.2 mW | VDD 1.60% (11.2 mV), VSS 2.17% (15.2 mV) (estimate) | 106, 120 |
+| Core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | worst setup slack +40.5 ps (factor multipliers); TT +186.3 ps, FF +268.0 ps | 121 |
+| Hold met at FF as well, 10 ps uncertainty | worst hold slack +15.2 ps at FF (scan links), +24.0 ps at TT, +41.1 ps at SS | 121 |
+| APB clock 250 MHz; scan shift at 100 MHz | timed in both modes; crossings 8 of 8 items; shift setup +4,200.6 ps at SS | 121 |
+| Port budgets 430, 530 and 1,800 ps | all ports within budget | 121 |
+| Function, bit-exact, one update per cycle | bench 14 of 14 items, `cycles_per_update` 1.0 at N = 60; gatesim 20 of 20, equiv and rtl pass | 121 |
+| Signals on M1 to M7 | signals on M2 to M7, 519,386 um; none on M8 or M9 | 121 |
+| Static IR drop at most 3% per rail, macro power 3.2 and 1.2 mW | VDD 1.60% (11.2 mV), VSS 2.17% (15.2 mV) (estimate) | 106, 121 |
 | Vt mix: SLVT at most 25%, RVT at least 35% of cells | SLVT 2.2%, LVT 8.4%, RVT 89.4% of 66,594 cells | own check, 104 |
-| Cells at most 114,000 (planned 57,000) | 55,979 after synthesis, 66,594 placed | 120 |
-| DRC and LVS, no class of error beyond a stock block's | 0 DRC markers in judged rules (126 of 630 windows), LVS 7 of 7 | 120 |
-| Power (no limit) | 88.24 mW at TT on the sustained workload (release 1.2: 61.95 mW): macros 74.44 mW, clock 6.08 mW, registers 5.39 mW, logic 2.32 mW; leakage 1.58 mW among them (estimate) | 120 |
+| Cells at most 114,000 (planned 57,000) | 55,979 after synthesis, 66,594 placed | 121 |
+| DRC and LVS, no class of error beyond a stock block's | 0 DRC markers in judged rules (126 of 630 windows), LVS 7 of 7 | 121 |
+| Power (no limit) | 88.24 mW at TT on the sustained workload (release 1.2: 61.95 mW): macros 74.44 mW, clock 6.08 mW, registers 5.39 mW, logic 2.32 mW; leakage 1.58 mW among them (estimate) | 121 |
 | Outline: the L, 2:1 box, north-east quarter notched, 54% | 346.68 x 173.34 um box, sized by the rule from the trial netlist, 53.96% of the core; 55.1% after placement and 56.6% routed by `scripts/utilization.tcl` | 91, 104 |
 
 Violations and misses of the first pass, by class, with cause and planned fix:
 
 | Class | What fails | Cause | Planned fix |
 |---|---|---|---|
-| Sign-off record | `record` (run 120): no row of the derivative in `runs/signoff.csv` | the first whole run of a new level | run 121 with `--record`, its row committed |
+| Sign-off record | `record` (run 120): no row of the derivative in `runs/signoff.csv` | the first whole run of a new level | closed: run 121 with `--record`, SIGNOFF PASS, its rows committed |
 | SRAM clock advance (own clock report) | five state macro clock pins, of macros 1 to 3, 34.2 to 35.7 ps ahead of the registers' mean at FF, against the 50 ps floor of the floorplan document's section 6; their inputs' hold is +29.2 ps with no hold cell | the taps hang on the tree as in the 937.5 MHz part, and on the larger die no node near the state row is early enough; earlier nodes lie some 300 um away (runs 98 to 108) | a clock branch for the state row built with the tree from an upper node along the arm |
 | Routing congestion | 92 gcell edges over the global router's derated capacity by 95 tracks, each with free tracks; tightest area 108% in the channel between loading macros C and D; detailed route 0 violations | 1,050 macro pins a channel at 0.144 um pitch | a wider C-D channel or a soft blockage at mid-height, judged at global route |
 | Mutants | 2 of the 30 drawn survive (`lmm_regs.sv` line 297, `window_busy` held after `ld_done`; `lmm_carry.sv` line 31, a carry stage's valid stuck at 1) | each changes no port in the bench's reasoning, but sign-off did not prove it | a test that tells them apart, if one exists; otherwise they stay listed |
@@ -65,8 +69,8 @@ Closed for the derivative:
 - Plan and review: specification section 11, interface specification section 5, floorplan document section 11; review R6-1 to R6-4 and R6-L1 to R6-L6 (design review, section 7), R6-1, R6-2, R6-L1 to R6-L6 closed by runs or text.
 - Model for N up to 60 and 2,048 rows (`config.max_forwards`); release 1.2's cases regenerate byte-identical (`make check-generated`).
 - RTL for three parts; the derivative's RTL is frozen at commit 8aa1390 (section 9).
-- Bench: N = 60 bit-exact over several steps and paths, N = 41 and N = 59, rows up to 2,047 through the window with the word's other row read back after each write, INFO `0x123C2004`, N = 61 refused with nothing issued, clamping and `sat_pause` at N = 60, the workload at N = 60 at 1.0 cycles per update. Coverage 661 of 661 lines and 333 of 333 branches; mutants 28 of 30 and 20 of 20 (run 120).
-- Released parts unchanged: `make synth` and `make synth-1067` give byte-identical netlists (0cd67981876e, c75d3803c4d6); equiv and rtl of release 1.2's and the grade's rebuilt layouts pass against the changed RTL (runs 122 and 123); `make vt-1067` still gives c8b43d52fd23 (run 96); both parts' bench items pass (run 120's configuration checks and `make function`).
+- Bench: N = 60 bit-exact over several steps and paths, N = 41 and N = 59, rows up to 2,047 through the window with the word's other row read back after each write, INFO `0x123C2004`, N = 61 refused with nothing issued, clamping and `sat_pause` at N = 60, the workload at N = 60 at 1.0 cycles per update. Coverage 661 of 661 lines and 333 of 333 branches; mutants 28 of 30 and 20 of 20 (run 121).
+- Released parts unchanged: `make synth` and `make synth-1067` give byte-identical netlists (0cd67981876e, c75d3803c4d6); equiv and rtl of release 1.2's and the grade's rebuilt layouts pass against the changed RTL (runs 122 and 123); `make vt-1067` in a new work folder still gives c8b43d52fd23 (run 124); both parts' bench items pass, 14 of 14 each (runs 125 and 126); release 1.2 is rebuilt from its own commit, which the change does not touch (final DEF ef0d3d9345fb).
 - First full pass to GDS: grid from the IR map with the grade's strap widths, 20 SRAM taps, 8 scan chains (scan flush on the final netlist, 4,707 shifts, run 112), 107 spare flops in release 1.1's clusters on ungated leaves, route, repair, Vt recovery, fill, GDS; four-state reset check (run 113).
 - Hold, flow against sign-off: on the grade's final layout the flow reads sign-off's 3,000 worst hold endpoints at FF -6.0 to +2.7 ps from sign-off (runs 85 and 86), on the derivative's -2.2 to +3.1 ps (runs 110 and 111); the derivative's flow keeps 13 ps of hold after the route and 18 ps at the tree.
 
@@ -577,8 +581,8 @@ in short.
 | R5-4 | The netlist fills 54.9% of the fixed outline's core, over the 54% of the sizing | the locked outline stands; the fit check at 55.0% | run 78: placement, routing and DRC pass at 57.5% over the L core (run 81) | closed as a stated departure |
 | R5-5 | Release 1.2's grid fails VSS at the grade's current (3.02%) | M5 straps 0.216 um, M8 1.6 um | run 78: VDD 1.59%, VSS 1.84%; grid and routing pass | closed |
 | R5-6 | Hold compared with sign-off only at the worst endpoint | endpoint-by-endpoint comparison at FF; the derivative's flow keeps 13 ps after the route, 18 ps at the tree | runs 85, 86: the flow -6.0 to +2.7 ps from sign-off over its 3,000 worst; runs 110, 111 on the derivative: -2.2 to +3.1 ps | closed |
-| R6-1 | 20 SRAM clock pins at 2.522 mW each in Liberty: about 88 mW at TT, not 75 to 85 | power plan by clock pin | run 120: macros 74.44 mW, total 88.24 mW | closed |
-| R6-2 | A grid sized for 22.4 mW of macro power fails at the whole 88 mW | grid from the IR map with the grade's strap widths, aim 2.8% | runs 106, 120: VDD 1.60%, VSS 2.17% | closed |
+| R6-1 | 20 SRAM clock pins at 2.522 mW each in Liberty: about 88 mW at TT, not 75 to 85 | power plan by clock pin | run 121: macros 74.44 mW, total 88.24 mW | closed |
+| R6-2 | A grid sized for 22.4 mW of macro power fails at the whole 88 mW | grid from the IR map with the grade's strap widths, aim 2.8% | runs 106, 121: VDD 1.60%, VSS 2.17% | closed |
 | R6-3 | A loading channel's mouth carries 1,046 nets against 867 to 962 tracks | each macro selects its own half and merges its own word (8aa1390) | run 104: detailed route clean; tightest area 108% in the C-D channel | open |
 | R6-4 | Twelve taps planned for 20 SRAM clock pins | a tap for each clock pin | run 104: 20 taps; five state pins 34.2 to 35.7 ps ahead at FF, under 50 ps | open |
 | R6-L1 to R6-L6 | Macro height against the quarter, power range, accumulator count, reset exception, missing floorplan section, table header | corrected in the documents | floorplan document section 11; specification section 11; interface specification section 4.2 | closed |
