@@ -938,8 +938,9 @@ Chain  Domain    Flops  Ends (x from the west edge, um)
 =====  ========  =====  ================================
 
 Every end lies within the layout check's 0.34 W of the west edge, and the layout check passes
-the chains (``make check-place-f60``). The scan flush test of ``make scan-flush`` was not run
-on the derivative: its testbench instantiates ``lmm_stepper`` with release 1.2's nine macros.
+the chains (``make check-place-f60``). The scan flush test runs on the derivative's final netlist
+with its twelve macros (``make scan-flush-f60``, run 112): 16,470 flops on the 8 chains, 4,707
+shifts, every macro word kept.
 Release 1.1's spare-cell clusters enter as in section 10.4: 107 clusters, 1,605 cells, 168.49
 um2, every register within 16.63 um of one, the 107 spare flops on 53 ungated leaves of clk (run
 104).
