@@ -92,6 +92,7 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 124   g1067_vt    not read  not read   not read   not read      0      not read    lmm_stepper_f60 first pass
 125   bench       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
 126   bench       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
+127   CI          n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 first pass
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -335,7 +336,8 @@ with ``--record`` on commit 050a964, SIGNOFF PASS, 28 checks passed. Their overf
 ``--only equiv,rtl`` of release 1.2's and the grade's rebuilt layouts against the RTL of commit
 050a964, both passing; run 124 is ``make vt-1067`` in a new work folder on that commit, the
 grade's final DEF ``c8b43d52fd23``; runs 125 and 126 are the grade's and the 937.5 MHz part's
-bench items on that commit, 14 of 14 each.
+bench items on that commit, 14 of 14 each. Run 127 is ``.ci/run`` in a clean clone of commit
+6d9f724 with an empty home folder: 15 of 15 steps in 15 min 10 s.
 
 Runs 110 and 111 compare hold at FF between the flow and sign-off on run 104's layout, the
 derivative's final layout (record "Hold, flow against sign-off, lmm_stepper_1067", section 8).

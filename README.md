@@ -72,6 +72,7 @@ Closed for the derivative:
 - Bench: N = 60 bit-exact over several steps and paths, N = 41 and N = 59, rows up to 2,047 through the window with the word's other row read back after each write, INFO `0x123C2004`, N = 61 refused with nothing issued, clamping and `sat_pause` at N = 60, the workload at N = 60 at 1.0 cycles per update. Coverage 661 of 661 lines and 333 of 333 branches; mutants 28 of 30 and 20 of 20 (run 121).
 - Released parts unchanged: `make synth` and `make synth-1067` give byte-identical netlists (0cd67981876e, c75d3803c4d6); equiv and rtl of release 1.2's and the grade's rebuilt layouts pass against the changed RTL (runs 122 and 123); `make vt-1067` in a new work folder still gives c8b43d52fd23 (run 124); both parts' bench items pass, 14 of 14 each (runs 125 and 126); release 1.2 is rebuilt from its own commit, which the change does not touch (final DEF ef0d3d9345fb).
 - First full pass to GDS: grid from the IR map with the grade's strap widths, 20 SRAM taps, 8 scan chains (scan flush on the final netlist, 4,707 shifts, run 112), 107 spare flops in release 1.1's clusters on ungated leaves, route, repair, Vt recovery, fill, GDS; four-state reset check (run 113).
+- Continuous integration: `.ci/run` passes 15 of 15 steps from a clean clone of commit 6d9f724 with an empty home folder, in 15 min 10 s, the derivative's function checks (131 s), synthesis, equivalence, placement with the layout check and early checks among them (run 127).
 - Hold, flow against sign-off: on the grade's final layout the flow reads sign-off's 3,000 worst hold endpoints at FF -6.0 to +2.7 ps from sign-off (runs 85 and 86), on the derivative's -2.2 to +3.1 ps (runs 110 and 111); the derivative's flow keeps 13 ps of hold after the route and 18 ps at the tree.
 
 Open for the derivative, and weaknesses found:
