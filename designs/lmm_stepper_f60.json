@@ -14,6 +14,7 @@
     "rtl/lmm_ram_loading.sv",
     "rtl/lmm_ram_loading_wide.sv",
     "rtl/lmm_ram_state.sv",
+    "rtl/lmm_ldmem_pair.sv",
     "rtl/lmm_ldmem.sv",
     "rtl/lmm_state.sv",
     "rtl/lmm_x0.sv",

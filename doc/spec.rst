@@ -960,3 +960,172 @@ so the mesh carries more of the drop. The IR map at the state-macro row and at t
 decides where the grid is widened. A loading channel of about 14 um is crossed by two or three
 pairs of the 0.216 um M5 straps, which take 24 to 36 of its 291 M5 tracks and leave the mouth's
 273 to 290 nets at least 861 of its 897 vertical tracks (section 11.4).
+
+12. Power revision of lmm_stepper_f60
+-------------------------------------
+
+12.1 Targets
+~~~~~~~~~~~~
+
+The power revision of ``lmm_stepper_f60`` gates each of its 20 SRAM clock pins to the cycles that
+access its port. The macros draw 74.44 mW of the block's 88.17 mW at TT on the whole workload
+(run 172), and 50.4 mW of those are the SRAM clock pins: their Liberty views charge 1.345 pJ on
+each edge whether or not the macro is accessed (section 11.6). At one update a cycle a cycle
+accesses 3 of the 20 pins: the ``clk`` of one loading macro, the ``rclk`` of one state macro and
+the ``wclk`` of one. Function, host view, INFO, ports, outline, pins and pin order are those of
+``v1.2-f60``, and the power grid stands as it is. The 40-forward parts keep their netlists: the
+gating is set by the parameter ``SRAM_CLOCK_GATES`` of ``lmm_stepper``, 1 in ``lmm_stepper_f60``
+and 0 by default.
+
+==========================================  ========================================================
+Target                                      Power revision
+==========================================  ========================================================
+SRAM clock edges                            each pin's rising edges equal its port's accesses, in the
+                                            workload's steady window
+Macro power, steady window, TT              at most 34.0 mW (``macro_power_mw``; plan 31.5 mW)
+SRAM clock advance                          every pin at least 50 ps ahead of the registers' mean
+                                            arrival at FF, aimed at 75 ps, with the gate in the path
+SRAM clock-pin slew                         at most 60 ps at TT
+Gate enables                                setup met at SS against the early SRAM clock, hold at FF
+SRAM inputs                                 hold met at FF with no hold cell on an SRAM input
+Loading mouths                              about 290 nets a mouth; no gcell edge of the macro
+                                            channels over the derated capacity at global route
+Everything else                             the targets of section 11.1
+==========================================  ========================================================
+
+12.2 Gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin is driven by its own clock gate, a kit integrated clock-gating cell
+instantiated in the macro's wrapper. Its enable is the enable pin of the port it clocks, the same
+net: a loading macro's ``clk`` opens with its chip enable ``ce_in``, a state macro's ``rclk`` with
+its read enable ``ren_in`` and its ``wclk`` with its write enable ``wen_in``. Each of these is
+already held at 0 while ``scan_en`` is 1 (section 8). The gate's latch is open while the clock is
+low and closes at the rising edge, so the gated clock rises at an edge exactly when the enable is 1
+before that edge, and the macro sees the same enable there as without the gate.
+
+A macro acts at a rising edge only when that edge's enable is 1: it reads or writes, and its read
+data hold otherwise. An edge removed where the enable is 0 therefore changes no macro state and no
+read data, and the function stays cycle for cycle as in ``v1.2-f60``. The table lists the accesses
+and the cycles in which each gate opens (cycles of section 11.4 and section 5.1).
+
+===============================  ===============================  ==================================
+Access                           Gate that opens, and its enable  Cycle whose closing edge it passes
+===============================  ===============================  ==================================
+Pipeline read of a row           loading macro ``r[10:9]``,       cycle 1
+                                 chip enable
+Window read (LD_CMD read)        loading macro of ``LD_INDEX``,   cycle 1
+                                 chip enable
+Window write, read of the word   loading macro of ``LD_INDEX``,   cycle 1
+                                 chip enable
+Window write, write-back         the same macro, chip enable      cycle 2
+                                 (write enable also 1)
+Pipeline read of a log-forward   state macro ``i div 8``,         cycle 1, steps 1 and later
+                                 read enable
+X0 read at step 0                none: step 0 reads X0 registers  no state read gate opens
+Write-back of a log-forward      state macro ``i div 8``,         cycle 27
+                                 write enable
+===============================  ===============================  ==================================
+
+A reset reaches the enables as before: they come from reset registers (the issue register's valid,
+the window's command registers, the state write enables) or from registers behind them, so a gate
+opens in a reset cycle only where the macro's enable is 1 in that cycle without the gate. In the
+window write, a reset up to cycle 1 leaves the word unchanged and one in cycle 2 comes after the
+write-back has been issued (section 11.4). At step 0 the log-forward comes from X0 (section 4.3),
+and the state macros' read gates stay closed.
+
+12.3 Test enable in scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates' test enable is tied to 0. In scan shift the macros' enables are 0, so no SRAM clock
+pin sees an edge: the macros hold no scan state, and a shift neither reads nor writes them nor
+draws their clock energy. The other choice, the test enable on ``scan_en``, would clock all 20 pins
+on every shift cycle with their enables held off, for 20 x 2.522 mW at 937.5 MHz's rate of edges and
+for nothing that scan needs. The register clock gates keep their test enable on ``scan_en``
+(section 8), since their registers shift.
+
+In shift mode the SRAM clocks are therefore off, and sign-off's shift-mode timing has no path into
+or out of a macro. ``make scan-mode-f60`` checks at every edge of ``clk`` that no macro enable is 1
+while ``scan_en`` is 1, on the RTL, the synthesized and the final netlist.
+
+12.4 Gate cell and its place in the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate is ``ICGx8DC_ASAP7_75t_R``, the last stage ahead of the SRAM clock pin: it takes the place
+of the pin's tap buffer (section 11.7). By the kit's Liberty views, with a 25 ps input transition
+into 27 fF (the pin's 25 fF and a short wire), the cells compare as the table gives.
+
+=========================================  ==============  ==============  ==============
+Last stage into 27 fF                      Delay, TT       Rise slew, TT   Delay, FF
+=========================================  ==============  ==============  ==============
+``BUFx6f_ASAP7_75t_L``, the tap buffer     30.9 ps         38.1 ps         23.3 ps
+``ICGx2_ASAP7_75t_R``                      71.7 ps         120.9 ps        49.6 ps
+``ICGx2_ASAP7_75t_R`` and the tap buffer   47.3 ps         37.9 ps         35.2 ps
+``ICGx5_ASAP7_75t_R``                      47.8 ps         53.5 ps         35.1 ps
+``ICGx8DC_ASAP7_75t_R``                    31.7 ps         33.0 ps         23.0 ps
+=========================================  ==============  ==============  ==============
+
+``ICGx8DC_ASAP7_75t_R`` meets sign-off's 60 ps clock-pin slew at TT by 27 ps and has the tap
+buffer's delay, so the gate adds no stage and no delay to the SRAM clock path. The project's
+register gate ``ICGx2_ASAP7_75t_R`` alone would miss the slew limit, and ahead of the tap buffer it
+would take 12 ps of the advance at FF. The gate is a kit cell in the RTL, so synthesis and the
+flow's repairs leave its size as written.
+
+The clock tree treats each gate as it treated the tap buffer. Before the tree is built the gates'
+clock pins come off the clock net, so that the tree builder puts no SRAM on a macro tree. After it,
+each gate stands at its pin and its clock input hangs on the tree node that brings the pin nearest
+the registers' mean arrival at FF less 75 ps: the state row's 16 gates on the hub of its buffered
+branch, the four loading gates on nodes of the register tree (floorplan document, section 11).
+The clock report gives each SRAM pin's advance at FF and SS and its rise slew at TT.
+
+12.5 Timing of the gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable is checked at the gate's clock pin, which comes about 75 ps plus the gate's delay
+before the registers' mean at FF, and more at SS. Its setup at SS is the path from the enable's
+registers through the enable logic into the gate, against a clock that comes early by the advance;
+this is the path into the macro's own enable pin, with the gate's setup in place of the macro's.
+Its hold at FF has the advance as margin, since the enable's registers are clocked later than the
+gate. The macros' inputs keep their hold at FF against the pin's early clock, with no hold cell on
+an SRAM input.
+
+12.6 Loading mouths
+~~~~~~~~~~~~~~~~~~~
+
+The merge of a window write into the word read and the select of the read row's half stand in the
+macro's wrapper ``lmm_ram_loading_wide``, and the macro select of each pair in ``lmm_ldmem_pair``.
+Both modules are kept through synthesis, so that no select of another macro or pair is merged into
+them. A pair's channel then carries the 128 read bits of its selected half out and the written row,
+the address, the enables, the selects and the gates' clocks in: about 290 nets a mouth, in place
+of up to 540 when synthesis merged the selects (review R6-3). The check is the global route: no
+gcell edge of the macro channels over the derated capacity.
+
+12.7 Power plan
+~~~~~~~~~~~~~~~
+
+Sign-off's power check runs over the workload's steady window, from the bench's
+``steady_from_ns`` to ``steady_to_ns``, where the stepper runs at one update a cycle. The window is
+about 30% of the workload; the rest is the rows' load over APB. In the window each cycle has one
+loading read, one state read and one state write at most, so the macros' clock pins draw at most
+3 x 2.522 = 7.57 mW, against 20 x 2.522 = 50.44 mW without the gates. The macros' added power at
+full rate is 22.4 mW and their leakage 1.55 mW, so the macro figure is planned at 31.5 mW; the
+goal ``macro_power_mw`` is at most 34.0 mW. The gating saves 17 x 2.522 = 42.9 mW in the window.
+The 20 gates' own clock pins toggle every cycle and add a few tens of microwatts each.
+
+The baseline is ``v1.2-f60``'s final layout measured in the same window, split into macros, clock,
+registers and logic; the revision's layout is measured the same way, and both stand beside the
+whole-workload figures (README, power revision).
+
+12.8 Checks of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Edges against accesses: over the workload's steady window, each SRAM clock pin's rising edges
+  equal its port's accesses (loading: chip enable; state: read enable for ``rclk``, write enable
+  for ``wclk``), on the RTL and on the final netlist. A gate held open is the bad input on which
+  the check fails. A sign-off mutant that only adds edges changes no port, and this check is its
+  test.
+* Clock report: the 20 pins' advance at FF (at least 50 ps) and rise slew at TT (at most 60 ps).
+* Scan mode: no macro enable at a ``clk`` edge while ``scan_en`` is 1 (section 12.3).
+* Released parts: ``v1.2-f60``, release 1.2 and the grade rebuild to their digests, and the
+  40-forward configurations' ``equiv`` and ``rtl`` pass on release 1.2's rebuilt layout with the
+  changed RTL.

@@ -9,8 +9,9 @@
 module lmm_ldmem
   import lmm_pkg::*;
 #(
-  parameter int MAX_FORWARDS = 40,
-  localparam int ROW_BITS    = row_bits(MAX_FORWARDS)
+  parameter int MAX_FORWARDS     = 40,
+  parameter bit SRAM_CLOCK_GATES = 1'b0,
+  localparam int ROW_BITS        = row_bits(MAX_FORWARDS)
 )
 (
   input  logic         clk,
@@ -159,33 +160,37 @@ module lmm_ldmem
     assign word_row    = window_merge ? ld_index : macro_row;
     assign word_access = macro_access | window_merge;
 
-    // Each macro merges its own word and selects its own half, so that a
+    // Each macro merges its own word and selects its own half in its kept
+    // wrapper, and each pair selects its macro in a kept module, so that a
     // macro pair's pin channel carries 128 read bits and the written row in
     // place of two 256-bit words each way
     logic [127:0] half_data [WIDE_MACROS];
     logic [127:0] pair_data [WIDE_MACROS / 2];
 
     for (genvar m = 0; m < WIDE_MACROS; m++) begin : gen_macro
-
-      logic [255:0] merged_word;
-
-      assign merged_word = ld_index[0] ? {ld_wdata, macro_data[m][127:0]} : {macro_data[m][255:128], ld_wdata};
-      assign half_data[m] = row_half ? macro_data[m][255:128] : macro_data[m][127:0];
-
-      lmm_ram_loading_wide u_ram (
+      lmm_ram_loading_wide #(
+        .CLOCK_GATE (SRAM_CLOCK_GATES)
+      ) u_ram (
         .clk        (clk),
         .scan_en    (scan_en),
         .enable     (word_access & (word_row[ROW_BITS-1 -: 2] == 2'(m))),
         .write      (window_merge),
         .address    (word_row[ROW_BITS-3:1]),
-        .write_data (merged_word),
-        .read_data  (macro_data[m])
+        .write_row  (ld_wdata),
+        .write_half (ld_index[0]),
+        .read_half  (row_half),
+        .half_data  (half_data[m])
       );
     end
 
     // Macros 2p and 2p + 1 form pair p
     for (genvar p = 0; p < WIDE_MACROS / 2; p++) begin : gen_pair
-      assign pair_data[p] = macro_select[0] ? half_data[2*p+1] : half_data[2*p];
+      lmm_ldmem_pair u_pair (
+        .select    (macro_select[0]),
+        .even_half (half_data[2*p]),
+        .odd_half  (half_data[2*p+1]),
+        .pair_half (pair_data[p])
+      );
     end
 
     assign row_data = macro_select[1] ? pair_data[1] : pair_data[0];
@@ -198,3 +203,4 @@ module lmm_ldmem
   end
 
 endmodule
+

@@ -5,7 +5,8 @@
 module lmm_state
   import lmm_pkg::*;
 #(
-  parameter int MAX_FORWARDS = 40
+  parameter int MAX_FORWARDS     = 40,
+  parameter bit SRAM_CLOCK_GATES = 1'b0
 )
 (
   input  logic       clk,
@@ -80,7 +81,9 @@ module lmm_state
   logic [63:0] macro_data [MACROS];
 
   for (genvar m = 0; m < MACROS; m++) begin : gen_macro
-    lmm_ram_state u_ram (
+    lmm_ram_state #(
+      .CLOCK_GATE (SRAM_CLOCK_GATES)
+    ) u_ram (
       .clk           (clk),
       .scan_en       (scan_en),
       .read          (read_valid & (read_forward[5:3] == 3'(m))),

@@ -4,12 +4,15 @@
 
 // MAX_FORWARDS chooses the part: 40 for lmm_stepper, 60 for lmm_stepper_f60.
 // The loading rows, the loading and state macros and the widths of the row
-// index follow from it.
+// index follow from it. SRAM_CLOCK_GATES puts a clock gate ahead of each
+// SRAM clock pin, opened by that port's access (lmm_stepper_f60 from its
+// power revision); the 40-forward parts keep it off.
 module lmm_stepper
   import lmm_pkg::*;
 #(
-  parameter int MAX_FORWARDS = 40,
-  localparam int ROW_BITS    = row_bits(MAX_FORWARDS)
+  parameter int MAX_FORWARDS     = 40,
+  parameter bit SRAM_CLOCK_GATES = 1'b0,
+  localparam int ROW_BITS        = row_bits(MAX_FORWARDS)
 )
 (
   input  logic        clk,
@@ -291,7 +294,8 @@ module lmm_stepper
   assign initial_step = issue_tag.step == 6'd0;
 
   lmm_ldmem #(
-    .MAX_FORWARDS (MAX_FORWARDS)
+    .MAX_FORWARDS     (MAX_FORWARDS),
+    .SRAM_CLOCK_GATES (SRAM_CLOCK_GATES)
   ) u_ldmem (
     .clk               (clk),
     .rst               (core_rst),
@@ -330,7 +334,8 @@ module lmm_stepper
   logic [4:0]  commit_slot;
 
   lmm_state #(
-    .MAX_FORWARDS (MAX_FORWARDS)
+    .MAX_FORWARDS     (MAX_FORWARDS),
+    .SRAM_CLOCK_GATES (SRAM_CLOCK_GATES)
   ) u_state (
     .clk           (clk),
     .rst           (core_rst),

@@ -3,7 +3,8 @@
 // ---------------------------------------------------------------------------
 
 // The stepper with 60 forwards: 2,048 loading rows in four 256x256 macros,
-// eight state macros and an 11-bit LD_INDEX. Ports as lmm_stepper's.
+// eight state macros and an 11-bit LD_INDEX. Ports as lmm_stepper's. Each of
+// the 20 SRAM clock pins is gated to the cycles that access its port.
 module lmm_stepper_f60 (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,7 +39,8 @@ module lmm_stepper_f60 (
 );
 
   lmm_stepper #(
-    .MAX_FORWARDS (60)
+    .MAX_FORWARDS     (60),
+    .SRAM_CLOCK_GATES (1'b1)
   ) u_stepper (
     .clk               (clk),
     .rst_n             (rst_n),
