@@ -32,8 +32,12 @@ export LAYOUT_MACROS       = $(MACRO_NAMES)
 # 16,470 registers, commit 807a7c8) gave a 346.68 x 173.34 um L, 321 steps,
 # at 53.96% of its 43,951.6 um2 core (23,716.7 um2 with the scan flops and
 # the twelve macros, run 91); the outline is frozen there. The hook fails
-# where a netlist no longer fits it at 54%.
-export OUTLINE_UTILIZATION = 54.0
+# where a netlist no longer fits it at the share below. The power revision
+# keeps the outline (specification, section 12.1); its netlist takes
+# 23,767.1 um2, 54.08% of the core, against v1.2-f60's 23,710.0 um2
+# (53.94%): the kept mouth modules add about 104 um2 of selects and the 20
+# SRAM clock gates 14 um2, less what the top level lost (section 12.6).
+export OUTLINE_UTILIZATION = 54.1
 export OUTLINE_HEIGHT      = 173.34
 
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/floorplan_f60.tcl

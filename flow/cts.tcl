@@ -7,7 +7,9 @@
 # tree at the node that brings its clock nearest the registers' mean
 # arrival less the advance. The advance is set at the fast corner, where the
 # SRAM inputs' hold binds: 65 ps there is about twice that at the slow
-# corner, so the SRAM inputs need few delay cells.
+# corner, so the SRAM inputs need few delay cells. Where the RTL gates an
+# SRAM clock pin (lmm_stepper_f60), the gate is the pin's last stage and
+# hangs on the tree as a tap buffer does.
 
 set ::sram_clock_advance  65.0
 set ::sram_tap_delay      20.0
@@ -19,7 +21,24 @@ set ::sram_clock_pins     {}
 # ---------------------------------------------------------------------------
 # SRAM clock pins off the clock nets
 # ---------------------------------------------------------------------------
+# Each entry is the macro, its clock pin, the clock net it came from and its
+# clock gate. A pin that a clock gate of the RTL drives (lmm_stepper_f60's
+# power revision) keeps its gate: the gate's clock input comes off the clock
+# net instead, and after the tree the gate takes the place of the pin's tap
+# buffer (specification, section 12.4). An ungated pin has no gate ("").
+
+# The clock gate that drives a net, or ""
+proc sram_clock_gate { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
+set gated_pins 0
 foreach inst [$block getInsts] {
   if { ![$inst isBlock] } {
     continue
@@ -27,13 +46,26 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if { [regexp {clk$} $pin] && $net ne "NULL" } {
-      lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName]]
+    if { ![regexp {clk$} $pin] || $net eq "NULL" } {
+      continue
+    }
+    set gate [sram_clock_gate $net]
+    if { $gate ne "" } {
+      set clock_input [$gate findITerm CLK]
+      set clock_net   [$clock_input getNet]
+      if { $clock_net eq "NULL" } {
+        utl::error FLW 964 "cts: the clock gate [$gate getName] of [$inst getName]/$pin has no clock"
+      }
+      lappend ::sram_clock_pins [list [$inst getName] $pin [$clock_net getName] [$gate getName]]
+      $clock_input disconnect
+      incr gated_pins
+    } else {
+      lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName] ""]
       $iterm disconnect
     }
   }
 }
-puts "SRAM clock pins held off the tree: [llength $::sram_clock_pins]"
+puts "SRAM clock pins held off the tree: [llength $::sram_clock_pins], $gated_pins of them behind a clock gate"
 
 # ---------------------------------------------------------------------------
 # Helpers for the taps, used by the repair hook after the tree
@@ -134,7 +166,7 @@ proc hang_sram_clocks { } {
 
   set index 0
   foreach entry $::sram_clock_pins {
-    lassign $entry inst_name pin_name net_name
+    lassign $entry inst_name pin_name net_name gate_name
     set iterm   [[$block findInst $inst_name] findITerm $pin_name]
     set root    [$block findNet $net_name]
     set pin     [get_pins "$inst_name/$pin_name"]
@@ -150,14 +182,21 @@ proc hang_sram_clocks { } {
       }
     }
 
-    set tap     [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_tap_master] "sram_clock_tap_$index"]
-    set tap_net [odb::dbNet_create $block "sram_clock_$index"]
+    # The pin's last stage: its clock gate, or a new tap buffer
+    if { $gate_name ne "" } {
+      set tap   [$block findInst $gate_name]
+      set input [$tap findITerm CLK]
+      [[$tap findITerm GCLK] getNet] setSigType CLOCK
+    } else {
+      set tap     [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_tap_master] "sram_clock_tap_$index"]
+      set tap_net [odb::dbNet_create $block "sram_clock_$index"]
+      [$tap findITerm Y] connect $tap_net
+      $iterm connect $tap_net
+      $tap_net setSigType CLOCK
+      set input [$tap findITerm A]
+    }
     $tap setLocation [$pin_box xMin] [$pin_box yMin]
     $tap setPlacementStatus PLACED
-    [$tap findITerm Y] connect $tap_net
-    $iterm connect $tap_net
-    $tap_net setSigType CLOCK
-    set input [$tap findITerm A]
 
     set best ""
     set best_error 1e30

@@ -60,11 +60,31 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Clock gates: test enable from scan_en
 # ---------------------------------------------------------------------------
-# Synthesis ties SE low. The tie cells left without a load go.
+# Synthesis ties SE low. The tie cells left without a load go. A gate whose
+# output clocks a macro (lmm_stepper_f60's SRAM clock gates, instantiated in
+# the RTL) keeps SE low: its macro holds no scan state, and its enable is 0
+# while scan_en is 1, so the macro's clock stays off in shift
+# (specification, section 12.3).
+proc drives_macro_clock { inst } {
+  set output [[$inst findITerm GCLK] getNet]
+  if { $output eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if { [[$iterm getInst] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set gates 0
+set macro_gates 0
 set ties  {}
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
+  if { [string match ICG* [[$inst getMaster] getName]] && [drives_macro_clock $inst] } {
+    incr macro_gates
+  } elseif { [string match ICG* [[$inst getMaster] getName]] } {
     set test_enable [$inst findITerm SE]
     set old_net     [$test_enable getNet]
     if { $old_net ne "NULL" && $old_net ne $scan_en_net } {
@@ -85,7 +105,7 @@ foreach net [lsort -unique $ties] {
   }
 }
 
-puts "Scan swap: $swapped flip-flops, $gates clock gates on scan_en"
+puts "Scan swap: $swapped flip-flops, $gates clock gates on scan_en, $macro_gates macro clock gates with SE low"
 if { [llength $unscanned] > 0 } {
   utl::warn FLW 912 "[llength $unscanned] sequential cells without a scan twin, such as [lrange $unscanned 0 4]"
 }

@@ -461,6 +461,32 @@ proc driver_of { net } {
   return "NULL"
 }
 
+# A clock gate whose output reaches a macro's pin
+proc clocks_macro { inst } {
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getInst] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A net driven by a tie-low cell
+proc tied_low { net } {
+  if { $net eq "NULL" } {
+    return 0
+  }
+  set driver [driver_of $net]
+  if { $driver eq "NULL" || [string match "*dbBTerm*" $driver] } {
+    return 0
+  }
+  return [string match TIELO* [[[$driver getInst] getMaster] getName]]
+}
+
 proc is_repeater { inst } {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
@@ -573,6 +599,8 @@ if { $stage ne "floorplan" } {
   set spare_flops {}
   set plain {}
   set gates_off {}
+  set macro_gates 0
+  set macro_gates_off {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if { [string match SDFH* $master_name] && [string match spare* [$inst getName]]
@@ -580,6 +608,13 @@ if { $stage ne "floorplan" } {
       lappend spare_flops $inst
     } elseif { [string match SDFH* $master_name] } {
       incr scan_flops
+    } elseif { [string match ICG* $master_name] && [clocks_macro $inst] } {
+      # An SRAM clock gate keeps its test enable low (specification,
+      # section 12.3): driven by a tie-low cell
+      incr macro_gates
+      if { ![tied_low [[$inst findITerm SE] getNet]] } {
+        lappend macro_gates_off [$inst getName]
+      }
     } elseif { [string match ICG* $master_name] } {
       if { [source_port [[$inst findITerm SE] getNet]] ne "scan_en" } {
         lappend gates_off [$inst getName]
@@ -592,6 +627,8 @@ if { $stage ne "floorplan" } {
     "$scan_flops scan flops, [llength $plain] registers without scan [lrange $plain 0 3]"
   check gate_test_enable [expr {[llength $gates_off] == 0}] \
     "[llength $gates_off] clock gates whose SE is not scan_en [lrange $gates_off 0 3]"
+  check macro_gate_test_enable [expr {[llength $macro_gates_off] == 0}] \
+    "$macro_gates SRAM clock gates, [llength $macro_gates_off] whose SE is not tied low [lrange $macro_gates_off 0 3]"
 
   # Chains from scan_in[k] to scan_out[k]
   array set visits {}
