@@ -33,11 +33,12 @@ export LAYOUT_MACROS       = $(MACRO_NAMES)
 # at 53.96% of its 43,951.6 um2 core (23,716.7 um2 with the scan flops and
 # the twelve macros, run 91); the outline is frozen there. The hook fails
 # where a netlist no longer fits it at the share below. The power revision
-# keeps the outline (specification, section 12.1); its netlist takes
-# 23,767.1 um2, 54.08% of the core, against v1.2-f60's 23,710.0 um2
-# (53.94%): the kept mouth modules add about 104 um2 of selects and the 20
-# SRAM clock gates 14 um2, less what the top level lost (section 12.6).
-export OUTLINE_UTILIZATION = 54.1
+# keeps the outline (specification, section 12.1). Its netlists take 54.08%
+# and 54.18% of the core in two syntheses (23,767.1 and 23,811.6 um2, with
+# ICGx8DC and ICGx2 gates), against v1.2-f60's 23,710.0 um2 (53.94%): the
+# kept mouth modules add about 104 um2 of selects, and the gates' timing
+# arcs move the optimisation of the datapath units by some 0.2% of area.
+export OUTLINE_UTILIZATION = 54.3
 export OUTLINE_HEIGHT      = 173.34
 
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/floorplan_f60.tcl
@@ -52,6 +53,11 @@ export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn_f60.tcl
 # repairs, then the trace of every spare flop's clock to the port
 # (flow/repair_f60.tcl, which keeps the taps off the port's own net).
 export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/cts_1067.tcl
+
+# The power revision's RTL drives each of the 20 SRAM clock pins from a
+# clock gate (specification, section 12.2); flow/cts.tcl fails on any other
+# count of gated pins.
+export SRAM_CLOCK_GATES    = 20
 export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/repair_f60.tcl
 
 # Hold margins at FF, in ps. On the grade's final layout the flow read hold

@@ -8,8 +8,8 @@
 # arrival less the advance. The advance is set at the fast corner, where the
 # SRAM inputs' hold binds: 65 ps there is about twice that at the slow
 # corner, so the SRAM inputs need few delay cells. Where the RTL gates an
-# SRAM clock pin (lmm_stepper_f60), the gate is the pin's last stage and
-# hangs on the tree as a tap buffer does.
+# SRAM clock pin (lmm_stepper_f60), the gate stands ahead of the pin's tap
+# buffer, and the gate's clock input hangs on the tree.
 
 set ::sram_clock_advance  65.0
 set ::sram_tap_delay      20.0
@@ -24,7 +24,7 @@ set ::sram_clock_pins     {}
 # Each entry is the macro, its clock pin, the clock net it came from and its
 # clock gate. A pin that a clock gate of the RTL drives (lmm_stepper_f60's
 # power revision) keeps its gate: the gate's clock input comes off the clock
-# net instead, and after the tree the gate takes the place of the pin's tap
+# net instead, and after the tree the gate stands ahead of the pin's tap
 # buffer (specification, section 12.4). An ungated pin has no gate ("").
 
 # The clock gate that drives a net, or ""
@@ -66,6 +66,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM clock pins held off the tree: [llength $::sram_clock_pins], $gated_pins of them behind a clock gate"
+
+# The part's configuration states how many SRAM clock pins its RTL gates
+# (SRAM_CLOCK_GATES: 20 for lmm_stepper_f60, 0 elsewhere). A cell between
+# a gate and its pin would leave the pin ungated here, with a tap of its
+# own and an unbalanced gate.
+set gates_expected 0
+if { [info exists ::env(SRAM_CLOCK_GATES)] } {
+  set gates_expected $::env(SRAM_CLOCK_GATES)
+}
+if { $gated_pins != $gates_expected } {
+  utl::error FLW 965 "cts: $gated_pins SRAM clock pins behind a clock gate, $gates_expected expected (SRAM_CLOCK_GATES)"
+}
 
 # ---------------------------------------------------------------------------
 # Helpers for the taps, used by the repair hook after the tree
@@ -182,21 +194,28 @@ proc hang_sram_clocks { } {
       }
     }
 
-    # The pin's last stage: its clock gate, or a new tap buffer
-    if { $gate_name ne "" } {
-      set tap   [$block findInst $gate_name]
-      set input [$tap findITerm CLK]
-      [[$tap findITerm GCLK] getNet] setSigType CLOCK
-    } else {
-      set tap     [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_tap_master] "sram_clock_tap_$index"]
-      set tap_net [odb::dbNet_create $block "sram_clock_$index"]
-      [$tap findITerm Y] connect $tap_net
-      $iterm connect $tap_net
-      $tap_net setSigType CLOCK
-      set input [$tap findITerm A]
-    }
+    # The tap buffer drives the pin. Behind a clock gate it takes the
+    # gate's output and the gate stands beside it, its clock input the one
+    # hung on the tree; without a gate the tap's own input is.
+    set tap     [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_tap_master] "sram_clock_tap_$index"]
+    set tap_net [odb::dbNet_create $block "sram_clock_$index"]
     $tap setLocation [$pin_box xMin] [$pin_box yMin]
     $tap setPlacementStatus PLACED
+    [$tap findITerm Y] connect $tap_net
+    if { $gate_name ne "" } {
+      set gate     [$block findInst $gate_name]
+      set gate_net [[$gate findITerm GCLK] getNet]
+      $iterm disconnect
+      [$tap findITerm A] connect $gate_net
+      $gate_net setSigType CLOCK
+      $gate setLocation [$pin_box xMin] [$pin_box yMin]
+      $gate setPlacementStatus PLACED
+      set input [$gate findITerm CLK]
+    } else {
+      set input [$tap findITerm A]
+    }
+    $iterm connect $tap_net
+    $tap_net setSigType CLOCK
 
     set best ""
     set best_error 1e30

@@ -83,6 +83,10 @@ foreach bterm [$block getBTerms] {
 # keeps the search's choices clear of it.
 set ::sram_clock_advance 75.0
 
+# Tap buffers of the fastest threshold: behind the clock gates the taps'
+# delay comes out of the advance (specification, section 12.4)
+set ::sram_tap_master BUFx6f_ASAP7_75t_SL
+
 source [file join [file dirname [info script]] clock_port_buffer.tcl]
 source [file join [file dirname [info script]] state_clock_branch.tcl]
 source [file join [file dirname [info script]] repair.tcl]

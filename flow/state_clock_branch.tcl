@@ -29,7 +29,9 @@
 # tree's own. With the branch the level-1 node no longer drives the long
 # tap wires, and the registers' mean at FF comes earlier too.
 
-set ::state_branch_master  BUFx12f_ASAP7_75t_L
+set ::state_branch_master  BUFx12f_ASAP7_75t_SL
+# The hub drives the 16 state clock gates' clock inputs along the row
+set ::state_branch_hub_master BUFx12f_ASAP7_75t_SL
 # Length of wire one buffer of the chain drives, at most, in um
 set ::state_branch_spacing 90.0
 # Foreseen delay of one chain stage at FF, in ps, for the ranking only
@@ -101,13 +103,16 @@ proc branch_places { x0 y0 x1 y1 } {
 proc build_branch { node places } {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $::state_branch_master]
   set input_net $node
   set cells {}
   set nets {}
   set index 0
   foreach place $places {
     lassign $place x y
+    set master [[ord::get_db] findMaster $::state_branch_master]
+    if { $index == [llength $places] - 1 } {
+      set master [[ord::get_db] findMaster $::state_branch_hub_master]
+    }
     set cell [odb::dbInst_create $block $master "state_clock_branch_$index"]
     set net  [odb::dbNet_create $block "state_clock_branch_net_$index"]
     $cell setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
@@ -133,7 +138,7 @@ proc remove_branch { cells nets } {
 }
 
 # ---------------------------------------------------------------------------
-# Candidate nodes: repeater outputs of the tree, no tap's and no port's net
+# Candidate nodes: repeater outputs of the tree, no tap's net, and the port's net
 # ---------------------------------------------------------------------------
 set ranked {}
 foreach net [clock_subtree $root_net 0] {
@@ -148,6 +153,23 @@ foreach net [clock_subtree $root_net 0] {
   set stages [llength [branch_places $x0 $y0 $hub_x $hub_y]]
   set foreseen [expr {[pin_arrival $driver fast] + $stages * $::state_branch_stage}]
   lappend ranked [list [$net getName] [expr {abs($foreseen - $target)}] $x0 $y0]
+}
+
+# The clk port's own net, whose only load is the clk root buffer
+# (flow/clock_port_buffer.tcl), is a candidate too: the branch's first
+# buffer then stands beside the root buffer as the port's second load, and
+# the branch skips the root buffer's delay and the loads on its net. On the
+# power revision's first gated layout this brought the state clock pins
+# 20 ps earlier against the registers' mean at FF, from 41.6 to 49.9 ps to
+# 61.6 to 70.0 ps at the tree stage (record "lmm_stepper_f60 power revision",
+# clock section). The taps still take no port's net.
+foreach bterm [$root_net getBTerms] {
+  set box [$bterm getBBox]
+  set x0  [expr {double([$box xMin]) / $dbu}]
+  set y0  [expr {double([$box yMin]) / $dbu}]
+  set stages [llength [branch_places $x0 $y0 $hub_x $hub_y]]
+  set foreseen [expr {$stages * $::state_branch_stage}]
+  lappend ranked [list [$root_net getName] [expr {abs($foreseen - $target)}] $x0 $y0]
 }
 set ranked [lsort -real -index 1 $ranked]
 

@@ -54,7 +54,7 @@ module lmm_ram_loading_wide #(
   assign half_data = read_half ? read_word[255:128] : read_word[127:0];
 
   if (CLOCK_GATE) begin : gen_clock_gate
-    ICGx8DC_ASAP7_75t_R u_clock_gate (
+    ICGx2_ASAP7_75t_SL u_clock_gate (
       .CLK  (clk),
       .ENA  (chip_enable),
       .SE   (1'b0),

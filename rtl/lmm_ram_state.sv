@@ -36,13 +36,13 @@ module lmm_ram_state #(
   assign write_enable = write & ~scan_en;
 
   if (CLOCK_GATE) begin : gen_clock_gates
-    ICGx8DC_ASAP7_75t_R u_read_clock_gate (
+    ICGx2_ASAP7_75t_SL u_read_clock_gate (
       .CLK  (clk),
       .ENA  (read_enable),
       .SE   (1'b0),
       .GCLK (read_clock)
     );
-    ICGx8DC_ASAP7_75t_R u_write_clock_gate (
+    ICGx2_ASAP7_75t_SL u_write_clock_gate (
       .CLK  (clk),
       .ENA  (write_enable),
       .SE   (1'b0),

@@ -461,15 +461,26 @@ proc driver_of { net } {
   return "NULL"
 }
 
-# A clock gate whose output reaches a macro's pin
+# A clock gate whose output reaches a macro's pin, directly or through
+# repeaters (the pin's tap buffer)
 proc clocks_macro { inst } {
-  set net [[$inst findITerm GCLK] getNet]
-  if { $net eq "NULL" } {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if { [[$iterm getInst] isBlock] } {
-      return 1
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  for { set index 0 } { $index < [llength $nets] && $index < 64 } { incr index } {
+    set net [lindex $nets $index]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [$load isBlock] } {
+        return 1
+      }
+      if { [is_repeater $load] } {
+        lappend nets [[$load findITerm Y] getNet]
+      }
     }
   }
   return 0
