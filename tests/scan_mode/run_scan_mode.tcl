@@ -4,8 +4,8 @@
 # Usage: tclsh tests/scan_mode/run_scan_mode.tcl OUT_DIR DESIGN_FILE NETLIST CELL_LIST -- SIMULATOR ...
 #
 # Runs from the repository root. NETLIST is "rtl" for the design file's RTL,
-# or a netlist that runs on the cell models of CELL_LIST. The script writes
-# the file list OUT_DIR/scan_mode.f (the design or the cells and netlist,
+# or a netlist; either runs on the cell models of CELL_LIST. The script writes
+# the file list OUT_DIR/scan_mode.f (the cells, the design or the netlist,
 # the macro models, the bench of the design file and the macro watches),
 # which the simulator command after -- must read, and runs that command
 # once with +test=scan_mode +watch_macros and +period_ns of the core clock.
@@ -70,8 +70,12 @@ if { [dict exists $bench defines] } {
 # ---------------------------------------------------------------------------
 # Sources
 # ---------------------------------------------------------------------------
+# The cell models come first in both cases: a netlist is made of them, and
+# the RTL instantiates the kit's clock gate ICGx8DC_ASAP7_75t_R ahead of
+# each SRAM clock pin (specification, section 12.2), whose function the
+# model gives.
 if { $netlist eq "rtl" } {
-  set design_sources [dict get $design files]
+  set design_sources [concat [list_lines $cell_list] [dict get $design files]]
 } else {
   set design_sources [concat [list_lines $cell_list] [list $netlist]]
 }
