@@ -107,13 +107,15 @@ scan-flush: $(SCAN_FLOW_TARGET) $(CELL_MODEL_LIST)
 # The top-level bench's scan_mode run with a watch bound into every macro
 # model (tests/scan_mode), which sign-off's bench, driving the ports alone,
 # leaves out. SCAN_MODE_NETLIST=rtl runs the design file's RTL; a netlist
-# path runs that netlist on the cell models. The run fails on a macro
-# enable at a clk edge while scan_en is 1.
+# path runs that netlist. Both run on the cell models without specify
+# blocks, since the RTL instantiates the kit's clock gate ahead of each
+# SRAM clock pin. The run fails on a macro enable at a clk edge while
+# scan_en is 1.
 
 SCAN_MODE_DESIGN  ?= designs/lmm_stepper_f60.json
 SCAN_MODE_NETLIST ?= rtl
 SCAN_MODE_DIR     ?= $(CHECKS_DIR)/scan_mode
-SCAN_MODE_FLAGS    = $(if $(filter rtl,$(SCAN_MODE_NETLIST)),,$(CHECK_NETLIST_FLAGS))
+SCAN_MODE_FLAGS    = $(CHECK_NETLIST_FLAGS)
 
 .PHONY: scan-mode
 scan-mode: $(CELL_MODEL_LIST)
