@@ -123,6 +123,34 @@ scan-mode: $(CELL_MODEL_LIST)
 	  $(CHECK_SIMULATOR) $(SCAN_MODE_FLAGS) -f $(SCAN_MODE_DIR)/scan_mode.f --top lmm_tb
 
 # ---------------------------------------------------------------------------
+# SRAM clock edges against port accesses
+# ---------------------------------------------------------------------------
+# The check "edges against accesses" (specification, section 12.8): the
+# top-level bench's workload run with a watch on each SRAM clock pin
+# (tests/sram_edges), then each pin's rising edges against its port's
+# accesses over the workload's steady window. SRAM_EDGES_SOURCE is rtl for
+# the design file's RTL, an RTL file list (.f) or a netlist (.v); each runs
+# on the cell models, which also give the RTL its kit clock gates, without
+# specify blocks. SRAM_EDGES_HELD_OPEN names the held-open pin of a bad
+# input (a file of tests/sram_edges/held_open_gate.py): the target then
+# passes only when the check fails at that pin alone. The verdict is also
+# written to SRAM_EDGES_DIR/verdict.txt.
+
+SRAM_EDGES_DESIGN    ?= designs/lmm_stepper_f60.json
+SRAM_EDGES_SOURCE    ?= rtl
+SRAM_EDGES_DIR       ?= $(CHECKS_DIR)/sram_edges
+SRAM_EDGES_PINS      ?= 20
+SRAM_EDGES_HELD_OPEN ?=
+
+.PHONY: sram-edges
+sram-edges: $(CELL_MODEL_LIST)
+	tclsh tests/sram_edges/run_sram_edges.tcl $(SRAM_EDGES_DIR) $(SRAM_EDGES_DESIGN) $(SRAM_EDGES_SOURCE) $(CELL_MODEL_LIST) -- \
+	  $(CHECK_SIMULATOR) $(CHECK_NETLIST_FLAGS) -f $(SRAM_EDGES_DIR)/sram_edges.f --top lmm_tb
+	python3 tests/sram_edges/sram_edges_verdict.py $(SRAM_EDGES_DIR)/events.txt $(SRAM_EDGES_DIR)/workload.log \
+	  $(SRAM_EDGES_PINS) $(if $(SRAM_EDGES_HELD_OPEN),--held-open $(SRAM_EDGES_HELD_OPEN)) \
+	  > $(SRAM_EDGES_DIR)/verdict.txt; status=$$?; cat $(SRAM_EDGES_DIR)/verdict.txt; exit $$status
+
+# ---------------------------------------------------------------------------
 # APB reset pulse across an LD_CMD read, RTL against a mutated copy
 # ---------------------------------------------------------------------------
 # The derivative's RTL and a copy with SHORT_RESET_MUTANT applied
