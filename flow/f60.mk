@@ -145,6 +145,32 @@ scan-mode-f60:
 scan-flush-f60:
 	$(MAKE) --no-print-directory $(F60_CHECKS) scan-flush SCAN_STAGE=6_final
 
+# sram-edges-f60 runs the check "edges against accesses" (specification,
+# section 12.8) on the RTL, or with F60_SRAM_EDGES_NETLIST=synth on the
+# synthesized netlist or =final on the final DEF's netlist, which
+# scan-flush-f60 writes. sram-edges-bad-f60 runs it on the bad input, a copy
+# of the same design with state macro 3's write clock gate held open
+# (tests/sram_edges/held_open_gate.py), and passes only when the check fails
+# at that pin alone.
+F60_SRAM_EDGES_NETLIST ?= rtl
+F60_SRAM_EDGES_SOURCE   = $(if $(filter synth,$(F60_SRAM_EDGES_NETLIST)),$(F60_NETLIST),$(if $(filter final,$(F60_SRAM_EDGES_NETLIST)),$(F60_CHECKS_DIR)/scan/6_final.v,rtl))
+F60_SRAM_EDGES_BAD_DIR  = $(F60_CHECKS_DIR)/sram_edges_bad_$(F60_SRAM_EDGES_NETLIST)
+F60_SRAM_EDGES_BAD_COPY = $(F60_SRAM_EDGES_BAD_DIR)/copy/$(if $(filter rtl,$(F60_SRAM_EDGES_SOURCE)),files.f,$(notdir $(F60_SRAM_EDGES_SOURCE)))
+F60_SRAM_EDGES_NEEDS    = $(if $(filter synth,$(F60_SRAM_EDGES_NETLIST)),$(F60_NETLIST))
+
+.PHONY: sram-edges-f60 sram-edges-bad-f60
+sram-edges-f60: $(F60_SRAM_EDGES_NEEDS)
+	$(MAKE) --no-print-directory CHECKS_DIR=$(F60_CHECKS_DIR) SRAM_EDGES_DESIGN=$(F60_DESIGN_FILE) \
+	  SRAM_EDGES_SOURCE=$(F60_SRAM_EDGES_SOURCE) SRAM_EDGES_DIR=$(F60_CHECKS_DIR)/sram_edges_$(F60_SRAM_EDGES_NETLIST) sram-edges
+
+sram-edges-bad-f60: $(F60_SRAM_EDGES_NEEDS)
+	rm -rf $(F60_SRAM_EDGES_BAD_DIR)
+	python3 tests/sram_edges/held_open_gate.py \
+	  $(if $(filter rtl,$(F60_SRAM_EDGES_SOURCE)),rtl $(F60_DESIGN_FILE),netlist $(F60_SRAM_EDGES_SOURCE)) $(F60_SRAM_EDGES_BAD_DIR)/copy
+	$(MAKE) --no-print-directory CHECKS_DIR=$(F60_CHECKS_DIR) SRAM_EDGES_DESIGN=$(F60_DESIGN_FILE) \
+	  SRAM_EDGES_SOURCE=$(F60_SRAM_EDGES_BAD_COPY) SRAM_EDGES_DIR=$(F60_SRAM_EDGES_BAD_DIR) \
+	  SRAM_EDGES_HELD_OPEN=$(F60_SRAM_EDGES_BAD_DIR)/copy/held_open.txt sram-edges
+
 xcheck-f60:
 	mkdir -p $(F60_CHECKS_DIR)
 	tclsh scripts/design_files.tcl $(F60_DESIGN_FILE) > $(F60_RTL_LIST)
@@ -179,7 +205,8 @@ signoff-f60: vt-f60
 # clock report, hold cells and clock paths of the final layout, the split
 # of sign-off's power figure, the spare-cell clusters, the layout check of
 # the final DEF, the hand-off LEF's pin reach from a top, the scan flush
-# test and the four-state reset check.
+# test, the SRAM clock edges against accesses on the final DEF's netlist,
+# which the scan flush test writes, and the four-state reset check.
 checks-f60:
 	$(MAKE) --no-print-directory f60-report-layout-reports f60-report-clock-paths
 	$(MAKE) --no-print-directory f60-report-power-split SIGNOFF_OUT=$(F60_SIGNOFF_OUT) \
@@ -188,6 +215,7 @@ checks-f60:
 	  SPARE_DIR=$(F60_REPORT_DIR)/spares
 	$(MAKE) --no-print-directory check-final-f60 lef-reach-f60
 	$(MAKE) --no-print-directory scan-flush-f60
+	$(MAKE) --no-print-directory sram-edges-f60 F60_SRAM_EDGES_NETLIST=final
 	$(MAKE) --no-print-directory xcheck-f60
 
 # ---------------------------------------------------------------------------
