@@ -15,6 +15,7 @@ steps=(
     function
     function-f60
     scan-mode-f60
+    sram-edges-f60
     synth
     eqcheck
     check-place

@@ -411,6 +411,7 @@ Every target runs from the repository root and writes to `build/`.
 | `make checks-f60` | the own checks of the derivative's final layout: layout reports, clock paths, power split, spare clusters, final layout check, LEF reach, scan flush, reset check |
 | `make handoff-f60`, `make views-f60`, `make lef-reach-f60` | the derivative's views in `build/handoff_f60/`; its LEF, models and SDC copied into `views/lmm_stepper_f60`; the LEF's 235 pins routed from a small top |
 | `make f60-report-clock-paths`, `make grt-f60`, `make congestion-picture-f60` | the tree's path to each SRAM clock pin and its early nodes; the derivative to global route; the loading channels' congestion picture |
+| `make sram-edges-f60`, `make sram-edges-bad-f60` | the workload run with each SRAM clock pin's rising edges held to its port's accesses over the steady window (`F60_SRAM_EDGES_NETLIST=synth` or `final` for a netlist); the same on a copy with one gate held open, which passes only when the check fails at that pin |
 | `make scan-mode-f60`, `make mutant-proofs-f60`, `make mutant-short-reset-f60` | the bench's `scan_mode` run with the macro pins watched (`F60_SCAN_MODE_NETLIST=synth` or `final` for a netlist); eqcheck in mode reset of the surviving mutants; the directed APB reset run on a mutated copy |
 | `make signoff-1067` | the grade: release 1.2 rebuilt from its commit and checked by digest, the grade's synthesis and layout from scratch, its hand-off views, its whole sign-off and `make checks-1067` |
 | `make synth-1067`, `make vt-1067` | the grade's synthesis at 937.5 ps; its layout from the floorplan through the spare clusters, the tree, the route, the ECO and the Vt recovery (variants `g1067`, `g1067_eco`, `g1067_vt`); `make route-1067`, `make final-1067` and `make eco-1067` stop earlier |
@@ -439,8 +440,8 @@ the generated drift-weight table, the unit testbenches, sign-off's lock, design,
 and mutant checks, synthesis, equivalence of the synthesized netlist, the flow to placement with
 the layout check, equivalence of the placed netlist, sign-off's early checks on the placed DEF,
 and the four-state reset check; then for the derivative its function checks, the scan mode run
-with the macro pins watched, synthesis, equivalence, the flow to placement with the layout check,
-and sign-off's early checks.
+with the macro pins watched, the SRAM clock edges against accesses on the RTL, synthesis,
+equivalence, the flow to placement with the layout check, and sign-off's early checks.
 
 ## 5. Size by unit and factor count
 
