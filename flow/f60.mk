@@ -157,19 +157,58 @@ xcheck-f60:
 include flow/f60_handoff.mk
 
 # ---------------------------------------------------------------------------
+# Release v1.2-f60, the start of the power revision's frozen check
+# ---------------------------------------------------------------------------
+# The power revision keeps v1.2-f60's outline, pins and pin order. The
+# released layout is rebuilt from its commit: the commit's files are
+# extracted into build/release_f60, and that tree's own `make vt-f60` runs
+# there, from synthesis to the Vt recovery's final layout, in the tree's
+# own build folder. The tree's vt rule copies the scan chain report last,
+# so that report marks a finished build. The final DEF must have the
+# digest of the released layout (tag v1.2-f60, run 174's layout) before the
+# DEF, database, GDS, SDC, netlist and scan chain report are copied to its
+# start/. The DEF is copied last: the sign-off's [frozen] check reads it,
+# and it stands there only after a passing digest check.
+RELEASE_F60_COMMIT     := f306e22
+RELEASE_F60_DEF_SHA256 := e1935996fca5ded7abfcb3aff5660d61a64d12114d0a9d160f0b7ed90edfdd9a
+RELEASE_F60_SOURCE     := $(CURDIR)/build/release_f60
+RELEASE_F60_RESULTS    := $(RELEASE_F60_SOURCE)/build/flow_f60/results/asap7/$(F60_DESIGN)/f60_vt
+RELEASE_F60_START      := $(RELEASE_F60_SOURCE)/start
+
+.PHONY: release-f60
+release-f60: $(RELEASE_F60_START)/6_final.def
+
+# The released tree's build, from its own committed files
+$(RELEASE_F60_RESULTS)/scan_chains.tsv:
+	@if [ ! -f $(RELEASE_F60_SOURCE)/Makefile ]; then \
+	  mkdir -p $(RELEASE_F60_SOURCE); \
+	  git archive $(RELEASE_F60_COMMIT) | tar -x -C $(RELEASE_F60_SOURCE); fi
+	$(MAKE) --no-print-directory -C $(RELEASE_F60_SOURCE) vt-f60
+
+# The digest check, then the copies; sha256sum --check exits 1 on a
+# different digest and on a missing DEF, and the rule stops there.
+$(RELEASE_F60_START)/6_final.def: $(RELEASE_F60_RESULTS)/scan_chains.tsv
+	echo "$(RELEASE_F60_DEF_SHA256)  $(RELEASE_F60_RESULTS)/6_final.def" | sha256sum --check
+	mkdir -p $(RELEASE_F60_START)
+	cp $(RELEASE_F60_RESULTS)/6_final.odb $(RELEASE_F60_RESULTS)/6_final.gds $(RELEASE_F60_RESULTS)/6_final.sdc \
+	  $(RELEASE_F60_RESULTS)/6_final.v $(RELEASE_F60_RESULTS)/scan_chains.tsv $(RELEASE_F60_START)/
+	cp $(RELEASE_F60_RESULTS)/6_final.def $@
+
+# ---------------------------------------------------------------------------
 # Whole sign-off of the derivative
 # ---------------------------------------------------------------------------
-# Everything from the committed files: synthesis, the layout through the
-# Vt recovery and GDS, the final DEF's digest, the hand-off views, the
-# sign-off command with the derivative's configuration, and the project's
-# own checks on the final layout, each writing to folders of the
-# derivative. SIGNOFF_ARGS=--record writes the run's figures to
+# Everything from the committed files: the rebuilt release v1.2-f60 that
+# the [frozen] check reads (make release-f60, made once), synthesis, the
+# layout through the Vt recovery and GDS, the final DEF's digest, the
+# hand-off views, the sign-off command with the derivative's
+# configuration, and the project's own checks on the final layout, each
+# writing to folders of the derivative. SIGNOFF_ARGS=--record writes the run's figures to
 # runs/signoff.csv; SIGNOFF_ARGS=--release judges the release bars.
 F60_SIGNOFF_OUT := build/signoff/lmm_stepper_f60
 F60_REPORT_DIR  := $(CURDIR)/build/reports/f60
 
 .PHONY: signoff-f60 checks-f60
-signoff-f60: vt-f60
+signoff-f60: release-f60 vt-f60
 	sha256sum $(F60_FINAL)/6_final.def
 	$(MAKE) --no-print-directory handoff-f60
 	$(SIGNOFF) run $(F60_SIGNOFF) -j 4 $(SIGNOFF_ARGS)
