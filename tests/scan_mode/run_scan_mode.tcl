@@ -71,7 +71,7 @@ if { [dict exists $bench defines] } {
 # Sources
 # ---------------------------------------------------------------------------
 # The cell models come first in both cases: a netlist is made of them, and
-# the RTL instantiates the kit's clock gate ICGx8DC_ASAP7_75t_R ahead of
+# the RTL instantiates the kit's clock gate ICGx2_ASAP7_75t_SL ahead of
 # each SRAM clock pin (specification, section 12.2), whose function the
 # model gives.
 if { $netlist eq "rtl" } {

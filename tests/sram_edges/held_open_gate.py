@@ -35,7 +35,7 @@ HELD_MACRO = 3
 GATE_PATH = f"u_stepper.u_state.gen_macro[{HELD_MACRO}].u_ram.gen_clock_gates.u_write_clock_gate"
 MACRO_PATH = f"u_stepper.u_state.gen_macro[{HELD_MACRO}].u_ram.u_macro"
 MACRO_PIN = "wclk"
-GATE_CELL = "ICGx8DC_ASAP7_75t_"
+GATE_CELL = "ICGx2_ASAP7_75t_"
 
 # RTL edits, as (file, text before, text after)
 RTL_EDITS = [

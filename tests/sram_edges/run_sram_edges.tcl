@@ -11,7 +11,7 @@
 #   NETLIST.v    a netlist
 # The cell models of CELL_LIST come first in every case: a netlist is made
 # of them, and the RTL instantiates the kit's clock gate
-# ICGx8DC_ASAP7_75t_R, whose function the model gives.
+# ICGx2_ASAP7_75t_SL, whose function the model gives.
 #
 # The script writes the file list OUT_DIR/sram_edges.f (the design file's
 # defines, the cells, the design, the macro models, the bench and the watch
