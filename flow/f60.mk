@@ -85,9 +85,12 @@ power-sources-f60:
 	cat $(F60_WORK)/power_sources.toml
 
 # The final stage's own reports, read as the flow left them: vt-mix,
-# clock-gating, clock-report, hold-cells, layout-reports
+# clock-gating, clock-report, hold-cells, layout-reports. The derivative's
+# clock report runs at TT as well, for the SRAM clock pins' rise slew
+# behind their clock gates (specification, section 12); the other parts
+# keep SS and FF.
 F60_REPORTS = FLOW_SIGNOFF_RESULTS=$(F60_FINAL) FLOW_CONFIG=$(F60_CONFIG) LAYOUT_MACROS='$(F60_MACROS)' \
-	LAYOUT_MACRO_COUNTS='4 8' \
+	LAYOUT_MACRO_COUNTS='4 8' REPORT_CORNERS='SS FF TT' \
 	REPORT_DIR=$(CURDIR)/build/reports/f60
 
 f60-report-%:

@@ -1,11 +1,11 @@
 # ---------------------------------------------------------------------------
-# clock_report.tcl: insertion delay, skew and SRAM clock advance
+# clock_report.tcl: insertion delay, skew, SRAM clock advance and slew
 # ---------------------------------------------------------------------------
 # Usage: openroad -exit scripts/clock_report.tcl, with
 #   LAYOUT_DEF     DEF of a stage after the clock tree
 #   LAYOUT_SDC     the flow constraints
 #   LAYOUT_SPEF    the stage's SPEF; empty for estimates from placement
-#   REPORT_CORNER  SS or FF, one corner a session
+#   REPORT_CORNER  SS, FF or TT, one corner a session
 #   PLATFORM_DIR   the ASAP7 platform
 # Arrivals are those of the rising clock edge at the clock pins, with
 # propagated clocks: the late arrival at SS and the early one at FF, the
@@ -15,6 +15,12 @@
 # clock pin's. Prints PASS or FAIL for each check and exits 1 on any
 # failure, or when an input is missing. The least advance at FF is the
 # design review's fix of DR-8.
+# At TT the report gives each SRAM clock pin's rise slew, with the pin's
+# last stage (its clock gate or tap buffer), and holds the worst to
+# sign-off's clock-pin slew limit on ASAP7, 60 ps (specification, section
+# 12). Insertion delay and advance are left to SS and FF, where their
+# arrival side is defined. The macros' Liberty views are typical-only and
+# are read at every corner.
 
 set platform $::env(PLATFORM_DIR)
 set corner   $::env(REPORT_CORNER)
@@ -42,13 +48,15 @@ proc finish { } {
 # ---------------------------------------------------------------------------
 set sram_advance_min 50.0
 set advance_corner   FF
+set sram_slew_max    60.0
+set slew_corner      TT
 
 # ---------------------------------------------------------------------------
 # Libraries of one corner, layout, parasitics and constraints
 # ---------------------------------------------------------------------------
 # The dated 2025 view of the RVT FF cells is left out, as in the flow.
-if { [lsearch {SS FF} $corner] < 0 } {
-  check corner 0 "REPORT_CORNER '$corner' is neither SS nor FF"
+if { [lsearch {SS FF TT} $corner] < 0 } {
+  check corner 0 "REPORT_CORNER '$corner' is none of SS, FF and TT"
   finish
 }
 foreach flavor {RVT LVT SLVT} {
@@ -156,6 +164,75 @@ foreach clock [all_clocks] {
 
 # Before the tree the figures below mean nothing
 if { $failures > 0 } {
+  finish
+}
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins' rise slew, at TT alone
+# ---------------------------------------------------------------------------
+# The late rise slew at each macro clock pin, after the pin's own wire, and
+# the cell that drives the pin's net. At TT the report ends here.
+proc pin_driver { iterm } {
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other isOutputSignal] } {
+      set inst [$other getInst]
+      return [list [$inst getName] [[$inst getMaster] getName]]
+    }
+  }
+  return {none none}
+}
+
+if { $corner eq $slew_corner } {
+  set slews {}
+  set worst ""
+  set slew_faults {}
+  puts [format "  %-40s %-5s %-22s %9s  %s" macro pin "driver master" "rise slew" driver]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set found 0
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if { ![regexp {clk$} $pin_name] } {
+        continue
+      }
+      incr found
+      set pin  [get_pins "[$inst getName]/$pin_name"]
+      set full [get_full_name $pin]
+      if { [$iterm getNet] eq "NULL" || [llength [get_property $pin clocks]] != 1 } {
+        lappend slew_faults "$full on [llength [get_property $pin clocks]] clocks"
+        continue
+      }
+      set slew [get_property $pin slew_max_rise]
+      if { ![string is double -strict $slew] } {
+        lappend slew_faults "$full slew '$slew' unparsed"
+        continue
+      }
+      lassign [pin_driver $iterm] driver master
+      lappend slews $slew
+      puts [format "  %-40s %-5s %-22s %9.1f  %s" [file dirname $full] $pin_name $master $slew $driver]
+      if { $worst eq "" || $slew > [lindex $worst 1] } {
+        set worst [list $full $slew $master]
+      }
+      if { $slew > $sram_slew_max } {
+        lappend slew_faults [format "%s %.1f ps" $full $slew]
+      }
+    }
+    if { $found == 0 } {
+      lappend slew_faults "[$inst getName] has no clock pin"
+    }
+  }
+  set timed [llength $slews]
+  if { $timed == 0 } {
+    lappend slew_faults "no SRAM clock pin timed"
+    set slews {0.0}
+    set worst {none 0.0 none}
+  }
+  check sram_slew [expr {[llength $slew_faults] == 0}] \
+    [format "%d SRAM clock pins %.1f to %.1f ps rise slew at %s, at most %.1f ps; worst %s %.1f ps from %s; %d faults %s" \
+       $timed [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews] $corner $sram_slew_max \
+       [lindex $worst 0] [lindex $worst 1] [lindex $worst 2] [llength $slew_faults] [lrange $slew_faults 0 3]]
   finish
 }
 

@@ -410,6 +410,7 @@ Every target runs from the repository root and writes to `build/`.
 | `signoff run signoff/lmm_stepper_f60.toml -j 4` | the derivative's whole sign-off on its `f60_vt` layout (needs `make handoff-f60` first, for `rebuilt`) |
 | `make checks-f60` | the own checks of the derivative's final layout: layout reports, clock paths, power split, spare clusters, final layout check, LEF reach, scan flush, reset check |
 | `make handoff-f60`, `make views-f60`, `make lef-reach-f60` | the derivative's views in `build/handoff_f60/`; its LEF, models and SDC copied into `views/lmm_stepper_f60`; the LEF's 235 pins routed from a small top |
+| `make f60-report-clock-report` | the clock report of the derivative's final layout, one session a corner: insertion delay, skew and the SRAM clock pins' advance at SS and FF (at least 50 ps at FF), the SRAM clock pins' rise slew at TT (at most 60 ps) |
 | `make f60-report-clock-paths`, `make grt-f60`, `make congestion-picture-f60` | the tree's path to each SRAM clock pin and its early nodes; the derivative to global route; the loading channels' congestion picture |
 | `make scan-mode-f60`, `make mutant-proofs-f60`, `make mutant-short-reset-f60` | the bench's `scan_mode` run with the macro pins watched (`F60_SCAN_MODE_NETLIST=synth` or `final` for a netlist); eqcheck in mode reset of the surviving mutants; the directed APB reset run on a mutated copy |
 | `make signoff-1067` | the grade: release 1.2 rebuilt from its commit and checked by digest, the grade's synthesis and layout from scratch, its hand-off views, its whole sign-off and `make checks-1067` |
