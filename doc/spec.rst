@@ -1042,52 +1042,73 @@ pin sees an edge: the macros hold no scan state, and a shift neither reads nor w
 draws their clock energy. The other choice, the test enable on ``scan_en``, would clock all 20 pins
 on every shift cycle with their enables held off, for 20 x 2.522 mW at 937.5 MHz's rate of edges and
 for nothing that scan needs. The register clock gates keep their test enable on ``scan_en``
-(section 8), since their registers shift.
+(section 8), since their registers shift. The scan step leaves a gate that clocks a macro with its
+test enable low, and the layout check holds it there (``macro_gate_test_enable``).
 
-In shift mode the SRAM clocks are therefore off, and sign-off's shift-mode timing has no path into
-or out of a macro. ``make scan-mode-f60`` checks at every edge of ``clk`` that no macro enable is 1
-while ``scan_en`` is 1, on the RTL, the synthesized and the final netlist.
+Sign-off's shift mode leaves ``scan_en`` free and times it at the shift clock's 10 ns, so the paths
+from ``scan_en`` and the registers into the gates' enables and the macros' enable pins are timed in
+shift as in the functional mode. No SRAM clock pin toggles in a shift: ``make scan-mode-f60``
+checks at every edge of ``clk`` that no macro enable is 1 while ``scan_en`` is 1, on the RTL, the
+synthesized and the final netlist, and ``make sram-edges-f60`` counts each pin's edges against
+its accesses.
 
 12.4 Gate cell and its place in the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gate is ``ICGx8DC_ASAP7_75t_R``, the last stage ahead of the SRAM clock pin: it takes the place
-of the pin's tap buffer (section 11.7). By the kit's Liberty views, with a 25 ps input transition
-into 27 fF (the pin's 25 fF and a short wire), the cells compare as the table gives.
+The gate is ``ICGx2_ASAP7_75t_SL``, and it stands ahead of the pin's tap buffer
+``BUFx6f_ASAP7_75t_SL``, which drives the 25 fF clock pin as before (section 11.7). By the kit's
+Liberty views, with a 25 ps input transition into 27 fF (the pin's 25 fF and a short wire), the
+candidate last stages compare as the table gives; the clock input's capacitance is what the
+tree's node drives.
 
-=========================================  ==============  ==============  ==============
-Last stage into 27 fF                      Delay, TT       Rise slew, TT   Delay, FF
-=========================================  ==============  ==============  ==============
-``BUFx6f_ASAP7_75t_L``, the tap buffer     30.9 ps         38.1 ps         23.3 ps
-``ICGx2_ASAP7_75t_R``                      71.7 ps         120.9 ps        49.6 ps
-``ICGx2_ASAP7_75t_R`` and the tap buffer   47.3 ps         37.9 ps         35.2 ps
-``ICGx5_ASAP7_75t_R``                      47.8 ps         53.5 ps         35.1 ps
-``ICGx8DC_ASAP7_75t_R``                    31.7 ps         33.0 ps         23.0 ps
-=========================================  ==============  ==============  ==============
+=========================================  ==========  ==========  ==========  ===============
+Last stage into 27 fF                      Delay, TT   Rise slew,  Delay, FF   Clock input
+                                                       TT                      capacitance
+=========================================  ==========  ==========  ==========  ===============
+``BUFx6f_ASAP7_75t_L``, v1.2-f60's tap     30.9 ps     38.1 ps     23.3 ps     1.39 fF
+``ICGx2_ASAP7_75t_R``                      71.7 ps     120.9 ps    49.6 ps     2.34 fF
+``ICGx2_ASAP7_75t_R`` and the tap buffer   47.3 ps     37.9 ps     35.2 ps     2.34 fF
+``ICGx5_ASAP7_75t_R``                      47.8 ps     53.5 ps     35.1 ps     2.33 fF
+``ICGx8DC_ASAP7_75t_R``                    31.7 ps     33.0 ps     23.0 ps     6.46 fF
+=========================================  ==========  ==========  ==========  ===============
 
-``ICGx8DC_ASAP7_75t_R`` meets sign-off's 60 ps clock-pin slew at TT by 27 ps and has the tap
-buffer's delay, so the gate adds no stage and no delay to the SRAM clock path. The project's
-register gate ``ICGx2_ASAP7_75t_R`` alone would miss the slew limit, and ahead of the tap buffer it
-would take 12 ps of the advance at FF. The gate is a kit cell in the RTL, so synthesis and the
-flow's repairs leave its size as written.
+``ICGx2`` alone misses sign-off's 60 ps clock-pin slew at TT, and ``ICGx5`` leaves 6.5 ps. An
+``ICGx8DC_ASAP7_75t_R`` as the pin's last stage has the tap buffer's delay, but its clock input
+takes 6.46 fF: the state row's 16 gates put 103 fF on the hub of the branch, and at the tree stage
+the state pins stood 20.5 to 34.1 ps ahead of the registers' mean at FF (record "lmm_stepper_f60
+power revision", runs 193 and 194). With the small gate ahead of the tap buffer the hub carries
+16 x 2.34 fF, and the gate adds its delay to the path. The branch, hub, gate and tap are of the
+fastest threshold (SLVT), and the branch starts on the ``clk`` port's own net, beside the clk root
+buffer, as the port's second load, so that it skips the root buffer's delay and loads. The gate
+and the tap are kit cells of the RTL and of the flow, so synthesis and the repairs leave their
+sizes as written.
 
-The clock tree treats each gate as it treated the tap buffer. Before the tree is built the gates'
-clock pins come off the clock net, so that the tree builder puts no SRAM on a macro tree. After it,
-each gate stands at its pin and its clock input hangs on the tree node that brings the pin nearest
-the registers' mean arrival at FF less 75 ps: the state row's 16 gates on the hub of its buffered
-branch, the four loading gates on nodes of the register tree (floorplan document, section 11).
-The clock report gives each SRAM pin's advance at FF and SS and its rise slew at TT.
+The clock tree treats each gate with its tap as it treated the tap buffer. Before the tree is
+built the gates' clock pins come off the clock net, so that the tree builder puts no SRAM on a
+macro tree. After it, each gate and its tap stand at the pin, and the gate's clock input hangs on
+the tree node that brings the pin nearest the registers' mean arrival at FF less 75 ps: the state
+row's 16 gates on the hub of its buffered branch, the four loading gates on nodes of the register
+tree (floorplan document, section 11). The flow fails unless exactly the part's gated pins (20)
+are found behind a gate. The clock report gives each SRAM pin's advance at FF and SS and its rise
+slew at TT.
+
+The advance is aimed at 75 ps and must be at least 50 ps. The state row stands about 300 um of
+wire from the clock port, so the branch's hub comes at about 92 to 98 ps at FF by the tree's
+estimate, and the gate and the tap add about 31 ps: the state pins reach the floor with about
+4 to 10 ps to spare on the final layout, and the aim of 75 ps is met by the loading pins alone
+(record "lmm_stepper_f60 power revision", clock section).
 
 12.5 Timing of the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A gate's enable is checked at the gate's clock pin, which comes about 75 ps plus the gate's delay
-before the registers' mean at FF, and more at SS. Its setup at SS is the path from the enable's
-registers through the enable logic into the gate, against a clock that comes early by the advance;
-this is the path into the macro's own enable pin, with the gate's setup in place of the macro's.
-Its hold at FF has the advance as margin, since the enable's registers are clocked later than the
-gate. The macros' inputs keep their hold at FF against the pin's early clock, with no hold cell on
-an SRAM input.
+A gate's enable is checked at the gate's clock pin, which comes before the macro's pin by the gate's
+and the tap's delay, and before the registers' mean by the advance and that delay. Its setup at SS
+is the path from the enable's registers through the enable logic into the gate, against that early
+clock; it is the path into the macro's own enable pin, with the gate's setup and earlier clock in
+place of the macro's. Its hold at FF has the advance as margin, since the enable's registers are
+clocked later than the gate. The macros' inputs keep their hold at FF against the pin's early
+clock, with no hold cell on an SRAM input. ``make f60-report-sram-gate-timing`` gives each gate's
+enable slack beside its macro's enable pin's, setup at SS and hold at FF in the functional mode.
 
 12.6 Loading mouths
 ~~~~~~~~~~~~~~~~~~~

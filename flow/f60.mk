@@ -88,9 +88,10 @@ power-sources-f60:
 # clock-gating, clock-report, hold-cells, layout-reports. The derivative's
 # clock report runs at TT as well, for the SRAM clock pins' rise slew
 # behind their clock gates (specification, section 12); the other parts
-# keep SS and FF.
+# keep SS and FF. The constraints load as in the derivative's flow
+# (SDC_PART=f60, SDC_GRADE=937).
 F60_REPORTS = FLOW_SIGNOFF_RESULTS=$(F60_FINAL) FLOW_CONFIG=$(F60_CONFIG) LAYOUT_MACROS='$(F60_MACROS)' \
-	LAYOUT_MACRO_COUNTS='4 8' REPORT_CORNERS='SS FF TT' \
+	LAYOUT_MACRO_COUNTS='4 8' REPORT_CORNERS='SS FF TT' SDC_PART=f60 SDC_GRADE=937 \
 	REPORT_DIR=$(CURDIR)/build/reports/f60
 
 f60-report-%:
@@ -177,7 +178,7 @@ sram-edges-bad-f60: $(F60_SRAM_EDGES_NEEDS)
 xcheck-f60:
 	mkdir -p $(F60_CHECKS_DIR)
 	tclsh scripts/design_files.tcl $(F60_DESIGN_FILE) > $(F60_RTL_LIST)
-	$(MAKE) --no-print-directory $(F60_CHECKS) XCHECK_RTL_LIST=$(F60_RTL_LIST) \
+	$(MAKE) --no-print-directory $(F60_CHECKS) XCHECK_RTL_LIST=$(F60_RTL_LIST) XCHECK_RTL_CELLS=yes \
 	  XCHECK_NETLIST=$(F60_XCHECK_NETLIST) XCHECK_STITCHED=$(F60_XCHECK_STITCHED) xcheck
 
 # ---------------------------------------------------------------------------
@@ -250,7 +251,7 @@ signoff-f60: release-f60 vt-f60
 # test, the SRAM clock edges against accesses on the final DEF's netlist,
 # which the scan flush test writes, and the four-state reset check.
 checks-f60:
-	$(MAKE) --no-print-directory f60-report-layout-reports f60-report-clock-paths
+	$(MAKE) --no-print-directory f60-report-layout-reports f60-report-clock-paths f60-report-sram-gate-timing
 	$(MAKE) --no-print-directory f60-report-power-split SIGNOFF_OUT=$(F60_SIGNOFF_OUT) \
 	  POWER_SPLIT_LIMITS=signoff/lmm_stepper_f60.limits.toml POWER_SPLIT_OUT=$(F60_REPORT_DIR)/power_split.txt
 	$(MAKE) --no-print-directory f60-report-spare-report SPARE_DEF=$(F60_FINAL)/6_final.def \

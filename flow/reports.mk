@@ -22,7 +22,7 @@ report_run = mkdir -p $(REPORT_DIR); \
 	grep -E '^(PASS|FAIL|Error|\[ERROR|  |[0-9]+ failed)' $(REPORT_DIR)/$(2).txt; \
 	test $$status -eq 0 && grep -q '^0 failed' $(REPORT_DIR)/$(2).txt
 
-.PHONY: vt-mix clock-gating clock-report hold-cells clock-paths layout-reports
+.PHONY: vt-mix clock-gating clock-report hold-cells clock-paths layout-reports sram-gate-timing
 vt-mix:
 	$(call report_run,vt_mix,vt_mix)
 
@@ -37,6 +37,13 @@ clock-report:
 
 hold-cells:
 	$(call report_run,hold_cells,hold_cells)
+
+# The SRAM clock gates' enables in the functional mode: setup at SS, hold
+# at FF, one session a corner (lmm_stepper_f60; fails where no gate is found)
+sram-gate-timing:
+	failed=0; \
+	$(foreach corner,SS FF,{ $(call report_run,sram_gate_timing,sram_gate_timing_$(corner),REPORT_CORNER=$(corner) SDC_MODE=func); } || failed=1;) \
+	test $$failed -eq 0
 
 # The tree's path to each SRAM clock pin and its early nodes by region, at
 # FF, where the SRAM advance floor binds

@@ -41,9 +41,15 @@ XCHECK_NETLIST_ARGS = $(if $(filter yes,$(XCHECK_STITCHED)),+scan_stitched)
 .PHONY: xcheck xcheck-rtl xcheck-netlist
 xcheck: xcheck-rtl xcheck-netlist
 
-xcheck-rtl:
-	tclsh tests/xcheck/run_xcheck.tcl rtl $(XCHECK_DIR) $(XCHECK_RTL_LIST) -- \
-	  $(CHECK_SIMULATOR) $(CHECK_DEFINES) -f $(XCHECK_DIR)/rtl.f --top lmm_xcheck_tb
+# XCHECK_RTL_CELLS=yes puts the cell models ahead of the RTL, for an RTL
+# that instantiates kit cells (lmm_stepper_f60's SRAM clock gates)
+XCHECK_RTL_CELLS ?=
+XCHECK_RTL_CELL_LIST = $(if $(filter yes,$(XCHECK_RTL_CELLS)),$(CELL_MODEL_LIST))
+XCHECK_RTL_FLAGS     = $(if $(filter yes,$(XCHECK_RTL_CELLS)),$(CHECK_NETLIST_FLAGS))
+
+xcheck-rtl: $(XCHECK_RTL_CELL_LIST)
+	tclsh tests/xcheck/run_xcheck.tcl rtl $(XCHECK_DIR) $(XCHECK_RTL_LIST) $(XCHECK_RTL_CELL_LIST) -- \
+	  $(CHECK_SIMULATOR) $(XCHECK_RTL_FLAGS) $(CHECK_DEFINES) -f $(XCHECK_DIR)/rtl.f --top lmm_xcheck_tb
 
 xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODEL_LIST)
 	tclsh tests/xcheck/run_xcheck.tcl netlist $(XCHECK_DIR) $(XCHECK_NETLIST) $(CELL_MODEL_LIST) -- \
@@ -157,16 +163,19 @@ sram-edges: $(CELL_MODEL_LIST)
 # (scripts/mutant_rtl.py) run the same directed bench after a 32 ns and a
 # 0.40 ns pulse of apb_presetn. The target passes when their ports agree
 # after the specification's shortest reset and differ after the shorter
-# pulse. One thread, so that it can run beside the mutant proofs.
+# pulse. One thread, so that it can run beside the mutant proofs. The cell
+# models come with the macro models: the RTL instantiates the kit's clock
+# gate ICGx2_ASAP7_75t_SL ahead of each SRAM clock pin.
 
 SHORT_RESET_DIR    := $(CHECKS_DIR)/short_reset
 SHORT_RESET_MUTANT ?= survivor_0
 
 .PHONY: mutant-short-reset-f60
-mutant-short-reset-f60:
+mutant-short-reset-f60: $(CELL_MODEL_LIST)
 	rm -rf $(SHORT_RESET_DIR)
 	mkdir -p $(SHORT_RESET_DIR)
 	tclsh scripts/design_files.tcl $(F60_DESIGN_FILE) > $(SHORT_RESET_DIR)/rtl_list.f
 	python3 scripts/mutant_rtl.py $(SHORT_RESET_MUTANT) $(F60_DESIGN_FILE) $(SHORT_RESET_DIR)/copy
 	tclsh tests/mutants/run_short_reset.tcl $(SHORT_RESET_DIR) $(SHORT_RESET_DIR)/rtl_list.f $(SHORT_RESET_DIR)/copy/files.f \
-	  sim/fakeram7_256x256.sv sim/fakeregfile_128x64.sv -- $(POPPY) sim --threads 1 --timescale 1ns/1ps
+	  $$(grep -v '^#' $(CELL_MODEL_LIST)) sim/fakeram7_256x256.sv sim/fakeregfile_128x64.sv -- \
+	  $(POPPY) sim --threads 1 --timescale 1ns/1ps $(CHECK_NETLIST_FLAGS)

@@ -1,11 +1,14 @@
 # ---------------------------------------------------------------------------
 # run_xcheck.tcl: four-state reset check on the RTL or a netlist
 # ---------------------------------------------------------------------------
-# Usage: tclsh tests/xcheck/run_xcheck.tcl rtl OUT_DIR [RTL_LIST] -- SIMULATOR ...
+# Usage: tclsh tests/xcheck/run_xcheck.tcl rtl OUT_DIR [RTL_LIST [CELL_LIST]] -- SIMULATOR ...
 #        tclsh tests/xcheck/run_xcheck.tcl netlist OUT_DIR NETLIST CELL_LIST -- SIMULATOR ...
 #
 # Runs from the repository root. RTL_LIST lists the RTL in compile order,
-# rtl/files.f (lmm_stepper's) unless given. Writes the file list OUT_DIR/DESIGN.f, which
+# rtl/files.f (lmm_stepper's) unless given. CELL_LIST, where given with the
+# RTL, puts the cell models ahead of it: lmm_stepper_f60's RTL instantiates
+# the kit's clock gate ICGx2_ASAP7_75t_SL ahead of each SRAM clock pin
+# (specification, section 12.2). Writes the file list OUT_DIR/DESIGN.f, which
 # the simulator command after -- must read, runs that command with a time
 # limit and keeps its output in OUT_DIR/DESIGN.log. The check passes only on
 # exit code 0 with the bench's pass line and no fail line; a missing file, a
@@ -52,6 +55,9 @@ switch $design {
   rtl {
     set rtl_list [expr {$netlist eq "" ? "rtl/files.f" : $netlist}]
     set sources [list_lines $rtl_list]
+    if { $cell_list ne "" } {
+      set sources [concat [list_lines $cell_list] $sources]
+    }
   }
   netlist {
     if { $netlist eq "" || $cell_list eq "" } {
