@@ -160,7 +160,8 @@ Run    Command                                                         Result
 130d   the failing inputs of section 4                                 each fails as listed
 =====  ==============================================================  ==========================
 
-Lock reads N/A in run 130: the worktree has no ``../shared/lock``. The limits files are unchanged.
+Lock reads N/A in run 130: the worktree has no copy of the lock beside it. The limits files are
+unchanged.
 In run 130b the final netlist shifted in the idle window, and the run wrote the rows again and
 ran bit-exact. The synthesized netlist gave the RTL's outcomes within one window of each class.
 The mutants' survivors are the two named before, ``rtl/lmm_regs.sv`` line 297 (``window_busy``

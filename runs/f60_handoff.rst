@@ -131,7 +131,7 @@ differs from build/handoff_f60/lmm_stepper_f60.lef", the five other items passin
 FAIL, exit 1. The moved LEF was never committed.
 
 ``signoff run ... --only lock`` could not compare anything from this working folder, which has no
-``../shared/lock`` (N/A); the lock check of the changed configuration was not run.
+copy of the lock beside it (N/A); the lock check of the changed configuration was not run.
 
 5. Figures of the notes
 -----------------------
