@@ -638,8 +638,12 @@ if { $stage ne "floorplan" } {
     "$scan_flops scan flops, [llength $plain] registers without scan [lrange $plain 0 3]"
   check gate_test_enable [expr {[llength $gates_off] == 0}] \
     "[llength $gates_off] clock gates whose SE is not scan_en [lrange $gates_off 0 3]"
-  check macro_gate_test_enable [expr {[llength $macro_gates_off] == 0}] \
-    "$macro_gates SRAM clock gates, [llength $macro_gates_off] whose SE is not tied low [lrange $macro_gates_off 0 3]"
+  # The part's count of SRAM clock gates, SRAM_CLOCK_GATES of its
+  # configuration (20 for lmm_stepper_f60), 0 where the configuration has none
+  set macro_gates_expected 0
+  regexp -line {^export\s+SRAM_CLOCK_GATES\s*=\s*(\d+)} $settings -> macro_gates_expected
+  check macro_gate_test_enable [expr {[llength $macro_gates_off] == 0 && $macro_gates == $macro_gates_expected}] \
+    "$macro_gates SRAM clock gates of $macro_gates_expected expected, [llength $macro_gates_off] whose SE is not tied low [lrange $macro_gates_off 0 3]"
 
   # Chains from scan_in[k] to scan_out[k]
   array set visits {}
