@@ -181,23 +181,23 @@ set_load 5 [all_outputs]
 # ---------------------------------------------------------------------------
 # Budgets count from the mean clock arrival at the registers. Each clock's
 # reference pin is the register clock pin nearest that mean at every corner
-# on the final layout (database sha256 560bc096f6f3), so the timer counts the
+# on the final layout (database sha256 5581e1f057f3), so the timer counts the
 # budgets from that pin's own arrival, early or late, at each corner. The
 # figures below are the rising edge's arrivals, in ps, with the driving cell
 # at the clock port and the flow's extraction of each corner.
 #
 #   Clock     Corner  Mean    Pin, early  Pin, late  Middle less mean
-#   clk       SS      362.3   332.1       392.6      +0.06
-#   clk       TT      271.9   250.1       293.7      +0.04
-#   clk       FF      221.6   204.7       238.5      +0.00
-#   apb_pclk  SS      153.2   141.5       164.9      -0.02
-#   apb_pclk  TT      112.0   103.8       120.3      +0.01
-#   apb_pclk  FF      89.1    82.8        95.5       +0.02
+#   clk       SS      334.6   305.1       364.2      -0.03
+#   clk       TT      243.7   223.2       264.1      -0.02
+#   clk       FF      195.0   179.3       210.7      +0.01
+#   apb_pclk  SS      153.3   141.4       164.4      -0.44
+#   apb_pclk  TT      113.1   104.8       121.4      +0.02
+#   apb_pclk  FF      90.2    84.0        96.9       +0.19
 
 # The clock tree is built, and the reference pins need propagated clocks.
 set_propagated_clock [all_clocks]
-set core_clock [list -clock clk -reference_pin [get_pins {u_stepper.u_sched.slot_base[27][6]$_DFFE_PP_/CLK}]]
-set apb_clock  [list -clock apb_pclk -reference_pin [get_pins {u_stepper.u_apb.apb_prdata[14]$_SDFFE_PP0P_/CLK}]]
+set core_clock [list -clock clk -reference_pin [get_pins {u_stepper.u_x0.curve[58][16]$_DFFE_PP_/CLK}]]
+set apb_clock  [list -clock apb_pclk -reference_pin [get_pins {u_stepper.u_apb.req_wdata[0]$_DFFE_PP_/CLK}]]
 
 # Normals stream, from the generator in the notch
 set normals_in  [get_ports {s_axis_nrm_tdata[*] s_axis_nrm_tvalid}]
