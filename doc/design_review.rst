@@ -880,3 +880,133 @@ layout (final DEF ``e1935996fca5``), read in runs 172 and 175 to 181.
        the block pin, chain 0 on ``apb_pclk``.
      - Hand-off check of run 169 (plain OpenSTA on the shift constraints).
      - closed in the text
+
+9. Review of the power revision of lmm_stepper_f60
+--------------------------------------------------
+
+The plan of the power revision (specification, section 12) was reviewed twice. The first reading
+of the plan, with the specification, the floorplan document, the RTL and sign-off's help, gave P1
+to P3. The second reading, of the plan and the changed RTL and flow at commit ``cb22e9a``, with
+sign-off runs on the changed RTL and what-if timing on ``v1.2-f60``'s extraction, gave R7-1 to
+R7-8; it found no failing case in ordinary operation, resets in any cycle, gatesim from random
+starts, X propagation, equivalence of the synthesized netlist, the gate's electrical limits, the
+Vt count, the spare cells or the kept modules. Severity S is serious and L is lesser. The layout
+figures are those of the revision's final layout (final DEF ``611b70f18438``, run 200).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 20 10
+
+   * - Id
+     - Failing case
+     - Sev
+     - Answer in the design
+     - Closed by
+     - State
+   * - P1
+     - A gate as the pin's last stage drives the 25 fF SRAM clock pin: ``ICGx2_ASAP7_75t_R``, the
+       project's register gate, gives about 103 ps of rise transition at TT against sign-off's
+       60 ps, and the flow's repairs may not resize it.
+     - S
+     - The gate ``ICGx2_ASAP7_75t_SL`` stands ahead of the pin's tap buffer ``BUFx6f_ASAP7_75t_SL``,
+       which drives the pin (specification, section 12.4). The clock report gives each pin's rise
+       slew at TT and fails above 60 ps (``sram_slew``).
+     - Final layout: 26.1 to 27.7 ps at TT (clock report at TT, run 200's layout); the check fails
+       at 93.2 ps with a ``BUFx2`` tap and at 92.4 ps with an ``ICGx2`` as the last stage (record
+       "SRAM clock-pin slew at TT").
+     - closed
+   * - P2
+     - The state hub arrives 108.1 ps ahead of the registers' mean at FF and the pins stand 68.7 to
+       87.6 ps ahead; a gate in the path adds 12 to 48 ps and leaves the worst state pins near or
+       under the 50 ps floor.
+     - S
+     - The branch, hub, gate and tap are SLVT, and the branch starts on the clk port's own net
+       beside the root buffer, which takes the root buffer's delay and loads out of the state
+       path; taps and gates aim at 75 ps (specification, section 12.4).
+     - Tree stage 61.8 to 77.1 ps ahead at FF (run 198); final layout 53.4 to 75.5 ps, the state
+       pins 53.4 to 59.7 ps, the loading pins 71.0 to 75.5 ps (clock report at FF). SRAM input
+       hold +35.1 ps at FF with no hold cell on an SRAM input. The aim of 75 ps is met by the
+       loading pins only.
+     - closed at the floor; the aim open for the state pins
+   * - P3
+     - The steady window is about 30% of the workload; a goal on 60% of the whole-run total fails
+       above about 33 mW of standard cells although the gating works.
+     - S
+     - ``v1.2-f60`` is measured in the window first; the goal is on ``macro_power_mw`` at most
+       34.0 mW (31.5 mW planned at three accesses a cycle), beside an own count of each SRAM clock
+       pin's edges against its accesses (specification, sections 12.7 and 12.8).
+     - Run 190: ``v1.2-f60`` 107.03 mW in the window, 74.50 mW of macros, 32.54 mW of standard
+       cells. Run 203: the revision 63.99 mW, 31.52 mW of macros. ``make sram-edges-f60``: 343,584
+       edges equal to 343,584 accesses on the RTL, the synthesized and the final netlist.
+     - closed
+   * - R7-1
+     - ``make scan-mode-f60`` on the RTL, the RTL half of ``xcheck-f60`` and
+       ``mutant-short-reset-f60`` stop at the kit clock gate in the RTL: the simulator has no
+       model for it.
+     - S
+     - Each RTL run takes the cell models ahead of the RTL (``tests/scan_mode``,
+       ``tests/xcheck``, ``tools/checks.mk``).
+     - Run 221: scan-mode on the RTL, the synthesized and the final netlist, xcheck on the RTL and
+       the final netlist, and the short-reset run pass.
+     - closed
+   * - R7-2
+     - The scan-mode watch samples at the macro's own clock pin; with ``rclk`` gated by the read
+       enable it never samples a state write enable raised while ``scan_en`` is 1. A copy with the
+       write enable not held off by ``scan_en`` passes.
+     - S
+     - The watch samples every enable at the core clock ``clk`` (``tests/scan_mode``).
+     - The bad copy fails with 27 enables at a clk edge while scan_en is 1; the design passes
+       (record "Edges against accesses", runs 218).
+     - closed
+   * - R7-3
+     - ``ICGx8DC_ASAP7_75t_R``'s clock input takes 5.94 to 6.46 fF against the tap's 1.25 to
+       1.39 fF; the 16 state gates add about 75 fF to the hub, which the branch's trials never
+       see, and the state pins lose about 20 ps of advance.
+     - S
+     - The gate is ``ICGx2_ASAP7_75t_SL`` (2.34 fF) ahead of the tap; see P2.
+     - Runs 193 and 194 with ``ICGx8DC``: state pins 20.5 to 34.1 ps and 25.8 to 29.8 ps at the
+       tree stage. Run 198 and the final layout: see P2.
+     - closed
+   * - R7-4
+     - Sign-off's clock-slew item counts register clock pins only; the clock report had no slew
+       check at the SRAM pins.
+     - L
+     - ``scripts/clock_report.tcl`` at TT checks the 20 SRAM pins' rise slew against 60 ps.
+     - See P1.
+     - closed
+   * - R7-5
+     - Section 12.3 said that shift mode times no path into a macro; shift mode leaves
+       ``scan_en`` free and times it into the enables at 10 ns.
+     - L
+     - Section 12.3 corrected.
+     - Run 202: shift setup +3,738.6 ps at SS, hold +13.5 ps at FF.
+     - closed
+   * - R7-6
+     - Section 12.5 understated the enable's setup: the gate's setup is about 108 to 114 ps at SS
+       and its clock comes a gate delay before the macro's pin.
+     - L
+     - Section 12.5 states the check, and ``make f60-report-sram-gate-timing`` gives each gate's
+       enable slack beside its macro enable's.
+     - Final layout: worst setup at a gate's enable +104.7 ps at SS (loading macro 0), worst hold
+       +130.6 ps at FF; a gate moved to the die's far corner reads -760.0 ps and fails (run 222).
+     - closed
+   * - R7-7
+     - The flow and the layout check do not hold the count of gated pins: a cell between a gate and
+       its pin would leave the pin ungated, and ``macro_gate_test_enable`` passes with 0 gates.
+     - L
+     - ``flow/cts.tcl`` fails unless the configuration's ``SRAM_CLOCK_GATES`` pins are gated (20
+       for the derivative, 0 elsewhere), and the layout check holds the gates to the same count
+       with their SE tied low.
+     - Run 201: the tree stage fails with 19 expected. Run 223: the layout check fails with one
+       gate's SE on ``scan_en`` and with 19 expected; the final layout passes, 20 of 20.
+     - closed
+   * - R7-8
+     - A gate held open changes no port, so the bench cannot catch a sign-off mutant that only adds
+       edges, and equivalence gives no verdict on it.
+     - L
+     - ``make sram-edges-f60`` counts each pin's edges against its accesses on the RTL, the
+       synthesized and the final netlist; ``make sram-edges-bad-f60`` shows it failing on a gate
+       held open. A sign-off mutant that only adds edges is listed with this check as its test.
+     - Run 221 (final netlist) and run 218; the sign-off mutants of the revision are listed in
+       the record "lmm_stepper_f60 power revision".
+     - closed

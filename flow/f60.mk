@@ -262,6 +262,21 @@ checks-f60:
 	$(MAKE) --no-print-directory xcheck-f60
 
 # ---------------------------------------------------------------------------
+# Power over the whole workload
+# ---------------------------------------------------------------------------
+# The configuration judges power over the workload's steady window
+# ([power] from_ns and to_ns). The whole workload's figure, for the
+# integration notes, comes from a copy of the configuration without the
+# window, written into the build folder and run for power alone.
+F60_WHOLE_CONFIG := build/signoff_config/lmm_stepper_f60_whole.toml
+
+.PHONY: power-whole-f60
+power-whole-f60:
+	mkdir -p $(dir $(F60_WHOLE_CONFIG))
+	grep -v -E '^(from_ns|to_ns)[[:space:]]*=' $(F60_SIGNOFF) > $(F60_WHOLE_CONFIG)
+	signoff run $(F60_WHOLE_CONFIG) --only power -j 4 --out build/signoff/power_whole_f60
+
+# ---------------------------------------------------------------------------
 # Global route alone
 # ---------------------------------------------------------------------------
 # The stages up to the flow's global route step (5_1_grt), without the
