@@ -913,7 +913,7 @@ figures are those of the revision's final layout (final DEF ``611b70f18438``, ru
        slew at TT and fails above 60 ps (``sram_slew``).
      - Final layout: 26.1 to 27.7 ps at TT (clock report at TT, run 200's layout); the check fails
        at 93.2 ps with a ``BUFx2`` tap and at 92.4 ps with an ``ICGx2`` as the last stage (record
-       "SRAM clock-pin slew at TT").
+       "SRAM clock pins' rise slew at TT").
      - closed
    * - P2
      - The state hub arrives 108.1 ps ahead of the registers' mean at FF and the pins stand 68.7 to
@@ -956,7 +956,7 @@ figures are those of the revision's final layout (final DEF ``611b70f18438``, ru
      - S
      - The watch samples every enable at the core clock ``clk`` (``tests/scan_mode``).
      - The bad copy fails with 27 enables at a clk edge while scan_en is 1; the design passes
-       (record "Edges against accesses", runs 218).
+       (record "lmm_stepper_f60 power revision: SRAM clock edges against accesses", run 218J).
      - closed
    * - R7-3
      - ``ICGx8DC_ASAP7_75t_R``'s clock input takes 5.94 to 6.46 fF against the tap's 1.25 to

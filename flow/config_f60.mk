@@ -36,8 +36,9 @@ export LAYOUT_MACROS       = $(MACRO_NAMES)
 # keeps the outline (specification, section 12.1). Its netlists take 54.08%
 # and 54.18% of the core in two syntheses (23,767.1 and 23,811.6 um2, with
 # ICGx8DC and ICGx2 gates), against v1.2-f60's 23,710.0 um2 (53.94%): the
-# kept mouth modules add about 104 um2 of selects, and the gates' timing
-# arcs move the optimisation of the datapath units by some 0.2% of area.
+# kept mouth modules add about 104 um2 of selects, and the datapath units
+# come out up to 1.5% larger (record "lmm_stepper_f60 power revision",
+# section 3).
 export OUTLINE_UTILIZATION = 54.3
 export OUTLINE_HEIGHT      = 173.34
 

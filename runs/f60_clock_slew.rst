@@ -1,6 +1,9 @@
 SRAM clock pins' rise slew at TT
 ================================
 
+The run table numbers the runs of this record run 219, its parts 1 to 9. The final layout's
+figures are those of run 200's layout (record "lmm_stepper_f60 power revision", section 4).
+
 1. Check
 --------
 

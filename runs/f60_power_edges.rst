@@ -7,7 +7,10 @@ holds each pin's rising edges to its port's accesses over the workload's steady 
 record gives the check, its runs on the RTL and on the synthesized netlist, its bad input, and
 the change to the scan mode watch that the gating asks for. Runs A to H and J are on commit
 ``1441eba``; the synthesized netlist is ``make synth-f60`` of that commit's RTL (56,040 cells,
-sha256 ``c1a8ddf52e11``). Every simulation ran on 4 threads.
+sha256 ``c1a8ddf52e11``). Every simulation ran on 4 threads. The run table numbers them run 218,
+its parts A to J; those runs had the first gate cell, ``ICGx8DC_ASAP7_75t_R``. Run 221 repeats the
+check and its bad input on the final RTL (``ICGx2_ASAP7_75t_SL``) and on the final netlist of run
+200 (record "lmm_stepper_f60 power revision", section 7).
 
 1. The check
 ------------

@@ -6,7 +6,10 @@ clock gates, the kept loading-mouth modules) and keeps v1.2-f60's outline, pins 
 record names the rebuilt start of that frozen check and the checks that the 40-forward parts keep
 their netlists and layouts on the changed RTL and flow scripts. Every run is on 2026-12-25, on
 branch ``release`` from commit ``cb22e9a``, with at most 8 threads. Times are wall-clock
-seconds of ``/usr/bin/time``; digests are sha256. No run number is given here.
+seconds of ``/usr/bin/time``; digests are sha256. The run table numbers them: run 213 is ``make
+release-f60`` (section 1), run 214 its frozen check (section 2), run 215 the grade's rebuild and
+release 1.2's start and netlist, run 216 the two parts' lock, design and bench items, and run 217
+their equiv and rtl checks (section 3).
 
 1. Rebuilt release v1.2-f60
 ---------------------------
