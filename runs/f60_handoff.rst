@@ -337,3 +337,149 @@ runs started, so the sign-off figures of the notes are those that the record of 
 * The SPEF files name the place-and-route tool in their header (section 6).
 * The lock check was not run from this folder (section 4).
 * No DRC, LVS or timing sign-off ran on the views themselves.
+
+8. Power revision views
+-----------------------
+
+The power revision's views (hand-off notes, section 12) are those of its final layout, the
+``f60_vt`` variant of ``build/flow_f60``: final DEF sha256 ``611b70f18438``, ``6_final.odb``
+``5581e1f057f3``, ``6_final.gds`` ``4838146b35b4``. ``make handoff-f60`` made them and ``make
+views-f60`` copied the six files into ``views/lmm_stepper_f60`` (commit ``8fada49``, the README
+naming the generator at commit ``334d50e``), in a run outside this record. Its work folder's check
+files and logs hold 74 PASS lines and no FAIL; its model runs printed setup +33.8, +209.2 and
++289.3 ps and hold +10.4, +2.9 and +1.1 ps at SS, TT and FF, and its read-back of the views by
+plain OpenSTA +35.2 ps of setup and +43.9 ps of hold in func, +3,697.9 ps and +43.9 ps in shift,
+at SS.
+
+Runs 204a to 204o read the figures of the notes' section 12 from copies of that run's
+``build/handoff_f60`` and ``build/handoff_work_f60`` and of the final layout's DEF, database,
+SDC, SPEF, netlist and stitch report (``build/layout``), in a working folder of its own on commit
+``8fada49``. The copied database and DEF have the digests above, and the six committed files
+equal the copied views by ``cmp``. ``v1.2-f60``'s LEF and models were taken from its release
+commit with ``git show f306e22:views/lmm_stepper_f60/FILE`` into a folder ``O``. The runs took
+place on 2026-12-25 from 13:54 to 14:18 UTC, one session at a time on 4 threads; runs 204h and
+204k, each under 2 s on one or two threads, ran beside a 4-thread session. With ``V`` and ``W``
+the copied views and work folder, ``R`` the copied layout, ``P`` the kit's platform folder, ``M``
+the two macro masters and ``$LAYOUT_TOOL`` the place-and-route tool::
+
+    tclsh scripts/lef_pins.tcl $V/lmm_stepper_f60.lef $W/outline.txt                # run 204a
+    tclsh scripts/lef_pins.tcl $O/lmm_stepper_f60.lef $W/outline.txt                # compared by diff
+    $PYTHON_EXE scripts/lef_compare.py $O/lmm_stepper_f60.lef $V/lmm_stepper_f60.lef
+    python3 scripts/lib_clocks.py $V/lmm_stepper_f60_SS.lib                         # run 204b, also TT, FF, O
+    grep -A4 'pin("clk")' $V/lmm_stepper_f60_SS.lib                                 # also TT, FF, O
+    SINKS_CORNER=SS SINKS_VIEWS=$V SINKS_DESIGN=lmm_stepper_f60 SINKS_MACROS="$M" \
+        SINKS_WORK=build/runs/sinks_work SINKS_CLOCKS='clk apb_pclk' SINKS_PART=ports \
+        sta -no_init -threads 4 -exit scripts/clock_sinks.tcl                     # run 204c, also pin; TT, FF
+    env -u SDC_GRADE -u SDC_PART HANDOFF_WORK=$W HANDOFF_DESIGN=lmm_stepper_f60 \
+        HANDOFF_MACROS="$M" HANDOFF_ODB=$R/6_final.odb PLATFORM_DIR=$P \
+        HANDOFF_SDC=constraints/lmm_stepper.sdc HANDOFF_SDC_GRADE=937 HANDOFF_SDC_PART=f60 \
+        $LAYOUT_TOOL -exit scripts/sram_taps.tcl                                   # run 204d
+    env -u SDC_GRADE -u SDC_PART HANDOFF_WORK=$W HANDOFF_DESIGN=lmm_stepper_f60 \
+        HANDOFF_MACROS="$M" HANDOFF_ODB=$R/6_final.odb PLATFORM_DIR=$P HANDOFF_CORNER=SS \
+        HANDOFF_SDC=$W/views.sdc $LAYOUT_TOOL -exit scripts/model_timing.tcl       # run 204e, also TT, FF
+    env -u SDC_GRADE -u SDC_PART HANDOFF_WORK=$W HANDOFF_DESIGN=lmm_stepper_f60 \
+        HANDOFF_MACROS="$M" HANDOFF_ODB=$R/6_final.odb PLATFORM_DIR=$P HANDOFF_CORNER=SS \
+        HANDOFF_SDC=$V/lmm_stepper_f60_shift.sdc \
+        $LAYOUT_TOOL -exit scripts/model_timing.tcl                                # run 204f
+    LAYOUT_DEF=$R/6_final.def LAYOUT_SDC=constraints/lmm_stepper.sdc LAYOUT_SPEF=$R/6_final.spef \
+        FLOW_CONFIG=flow/config_f60.mk PLATFORM_DIR=$P LAYOUT_MACROS="$M" LAYOUT_MACRO_COUNTS='4 8' \
+        SDC_PART=f60 SDC_GRADE=937 REPORT_CORNER=FF \
+        openroad -exit -threads 4 scripts/clock_report.tcl                         # run 204g, also SS, TT
+    python3 scripts/scan_inversion.py $V/lmm_stepper_f60.v $R/scan_chains.tsv      # run 204h
+    make scan-flush-f60 F60_FINAL=$PWD/build/layout                                 # run 204i
+    ARCS_CORNER=SS ARCS_VIEWS=$V ARCS_DESIGN=lmm_stepper_f60 ARCS_MACROS="$M" ARCS_PART=flat \
+        ARCS_INPUT='s_axis_nrm_tdata[0]' ARCS_OUTPUT=m_axis_fwd_tlast \
+        sta -no_init -threads 4 -exit scripts/model_arcs.tcl                      # run 204j, also model
+    signoff run signoff/lmm_stepper_f60.toml --only rebuilt --out build/signoff/rebuilt_rev   # run 204k
+    make scan-mode-f60 F60_SCAN_MODE_NETLIST=final F60_FINAL=$PWD/build/layout      # run 204m
+
+Run 204g's environment, with ``scripts/hold_cells.tcl`` in place of the clock report and no
+corner, is run 204n, and with ``scripts/sram_gate_timing.tcl``, ``SDC_MODE=func`` and
+``REPORT_CORNER`` SS and FF, run 204o. These are the sessions that ``make f60-report-clock-report``,
+``f60-report-hold-cells`` and ``f60-report-sram-gate-timing`` start, pointed at the copy.
+``F60_FINAL`` on the make command line points runs 204i and 204m at the copy, and their outputs go
+to the working folder's ``build/checks_f60``. Run 204l is an ad-hoc query in OpenSTA, not a
+project script, one corner a session: it reads the corner's kit Liberty and the macros' views, the
+copied netlist, the corner's SPEF and the func SDC, and prints ``slew_max_rise`` at the ``CLK``
+and ``GCLK`` pins of each ``ICGx2_ASAP7_75t_SL`` with the net on its ``CLK``; its last line,
+``report_check_types -min_pulse_width -verbose``, printed nothing. Its first attempt stopped at
+each corner with exit 1 on an error of the query itself (a list passed where one object was
+needed) and was mended before run 204l.
+
+Each session ended with exit 0 and, where the script counts, ``0 failed``.
+
+* Run 204a: both LEFs give the same 266 lines of ``lef_pins.tcl`` (235 pins, 4 edges, 27 buses):
+  102 pins on the west edge, 34 on the notch's west edge, 32 on its south edge and 67 on the south
+  edge. ``lef_compare.py``: "PASS: 0 differences", each LEF 237 pins with 312 shapes and
+  obstructions on 19 layers with 765 shapes. ``diff`` of the two files shows the first line alone,
+  the final DEF's digest.
+* Run 204b, ``lib_clocks.py``: ``clk`` ``min_clock_tree_path`` rise 131.2, 109.8 and 98.9 ps and
+  ``max_clock_tree_path`` rise 329.8, 243.0 and 197.4 ps at SS, TT and FF (``v1.2-f60``: 169.5,
+  136.2 and 117.4; 368.6, 278.8 and 230.6 ps, as run 176); minimum period 1,032.9, 729.7 and
+  578.5 ps; pulse width 205.2 and 208.9, 201.8 and 202.7, 202.4 and 202.5 ps rise and fall
+  (``v1.2-f60``: 139.8 and 123.9, 90.5 and 92.8, 63.8 and 80.8 ps); ``apb_pclk`` 141.2 to 151.6,
+  104.2 to 112.4 and 83.4 to 90.3 ps rise, minimum period 834.6, 605.6 and 474.8 ps. ``clk``
+  capacitance 4.7746, 5.1454 and 5.7249 fF (``v1.2-f60``: 2.4252, 2.6051 and 2.8823 fF).
+* Run 204c, ``clock_sinks.tcl``: part pin, ``clk`` register mean 310.2, 227.5 and 183.4 ps and
+  ``apb_pclk`` 146.7, 108.7 and 87.1 ps over 16,493 and 87 registers; without derates the latest
+  register ``u_stepper.u_regs.ld_wdata[108]`` at 329.9 ps and the earliest macro clock pin, loading
+  macro 2's, at 131.2 ps at SS (109.8 and 98.9 ps at TT and FF). Part ports: each group's setup at
+  SS and hold at FF as the notes' section 12.6 gives them; ``clk`` with the driver 334.8, 243.6
+  and 195.0 ps. Sessions of 32 to 36 s.
+* Run 204d, ``sram_taps.tcl``: means 334.6, 243.7 and 195.0 ps; each of the 20 macro clock pins
+  driven by its ``sram_clock_tap_N``, a ``BUFx6f_ASAP7_75t_SL``, and timed through its gate;
+  57.8 to 82.3 ps ahead of the registers' mean at FF (state pins 57.8 to 65.3 ps, loading pins 77.7
+  to 82.3 ps) and 126.4 to 176.5 ps at SS; 11.9 s.
+* Run 204e, ``model_timing.tcl``: worst setup +33.79 ps at SS on
+  ``u_stepper.u_dwu_predictor.interpolation_step[26]`` from ``segment_slope[2]``, next endpoints
+  +35.07 to +35.22 ps; +209.16 and +289.34 ps at TT and FF on ``u_stepper.u_fwd_out.clockgate$_202``
+  from ``m_axis_fwd_tready``; worst hold +1.07 ps at FF, +2.88 ps at TT and +10.37 ps at SS on
+  ``apb_paddr[4]`` into ``u_stepper.u_apb.req_addr[4]`` (the input buffer ``BUFx4_ASAP7_75t_R``,
+  23.21 ps at FF, against a capture clock 11.98 ps after the reference pin's early arrival and
+  10 ps of uncertainty), then ``req_addr[5]`` at +1.18 ps at FF; worst ``clk`` hold at FF +14.55 ps.
+* Run 204f, ``model_timing.tcl`` with the shift SDC at SS: worst setup +3,697.97 ps, ``scan_en``
+  through 24 buffers and inverters (2,072.4 ps) to ``u_stepper.u_fwd_out.clockgate$_42/SE``; worst
+  hold +43.85 ps on ``apb_paddr[4]``.
+* Run 204g, ``clock_report.tcl``: SS, ``clk`` late arrivals 346.0 to 374.6 ps, skew 28.7 ps, SRAM
+  pins 137.7 to 192.6 ps ahead; FF, early arrivals 173.5 to 189.5 ps, skew 16.1 ps,
+  ``sram_advance`` PASS, 20 pins 53.4 to 75.5 ps ahead against 50 ps, the state pins 53.4 to
+  59.7 ps; TT, ``sram_slew`` PASS, 20 pins 26.1 to 27.7 ps rise slew against 60 ps, each from its
+  ``BUFx6f_ASAP7_75t_SL``, the worst loading macro 1's ``clk``; 86, 87 and 81 s.
+* Run 204h, ``scan_inversion.py``: 8 chains of 87, six of 2,341 and 2,337 flops, each inverting,
+  1.4 s; the stitch report has sha256 ``1e389640d4e5``.
+* Run 204i, ``make scan-flush-f60``: 16,470 of 16,470 flops on 8 chains traced, 110 spare flops
+  on none; "SCAN PASS: 8 chains flushed in 4707 shifts at 100 MHz, 12 macros unchanged"; 15 s.
+* Run 204j, ``model_arcs.tcl`` at SS: ``s_axis_nrm_tdata[0]`` setup +1,162.36 ps flat with derates,
+  +1,184.73 ps flat without, +1,162.40 ps in the model; hold -198.30, -174.49 and -198.29 ps;
+  ``clk`` to ``m_axis_fwd_tlast`` early 445.42, 468.87 and 468.67 ps, late 522.78, 497.89 and
+  498.33 ps.
+* Run 204k: "PASS rebuilt 6 of 6 items passed", SIGNOFF PARTIAL, 1.3 s.
+* Run 204l, the gates' ``CLK`` rise slew: loading gates 0 and 1 on ``clknet_1_0_0_clk`` 105.3 to
+  106.0, 98.4 to 99.2 and 96.8 to 97.7 ps at SS, TT and FF; loading gates 2 and 3 on
+  ``clknet_port9138`` 194.7 to 195.8, 189.4 to 190.6 and 189.1 to 190.4 ps; the 16 state gates on
+  ``state_clock_branch_net_4`` 57.4 to 67.4, 45.1 to 57.8 and 40.4 to 55.8 ps; each ``GCLK`` 12.4
+  to 18.3 ps at SS; about 31 s a corner.
+* Run 204m, ``make scan-mode-f60`` on the final DEF's netlist of run 204i: "scan_en raised while
+  idle: 1742 loading macro accesses before it, none while scan_en was 1", 1,722 beats bit-exact
+  after the shift, BENCH PASS, 11.7 s.
+* Run 204n, ``hold_cells.tcl``: 2,651 hold cells, 0 on SRAM inputs; worst hold at 1,960 timed
+  SRAM input pins +35.1 ps at FF (``u_stepper.u_state.gen_macro[7].u_ram.u_macro/wdata_in[10]``);
+  84 s.
+* Run 204o, ``sram_gate_timing.tcl``: 20 gates found; worst enable setup +104.7 ps at SS at
+  loading gate 0 (its macro's chip enable +162.6 ps), worst enable hold +130.6 ps at FF at state
+  macro 6's write gate; 70 and 68 s.
+
+The sign-off figures of the notes' section 12 are those of runs 190, 202 and 203, read from their
+reports; sign-off's electrical item of run 202 names loading gate 3's ``CLK`` pin as the worst
+slew at TT and FF, 188.2 ps against 320 ps.
+
+Not run or open:
+
+* The revision's whole-workload power and static IR drop: not measured by these runs.
+* ``make lef-reach-f60`` on the revision's LEF: not run; its body is that of run 175's LEF.
+* ``make sram-edges-f60`` on the final netlist and ``make xcheck-f60`` were not run in this
+  record.
+* The pin behind the models' ``clk`` pulse-width arcs and the cause of the ``apb_pclk`` minimum
+  period at SS were not traced.
+* No DRC, LVS or timing sign-off ran on the views themselves; no whole sign-off of the revision is
+  in this record.
