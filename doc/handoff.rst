@@ -7,8 +7,8 @@ normals generator, and it holds nine SRAM macros. The block runs on a 937.5 MHz 
 250 MHz APB clock. Normals enter on a 64-bit AXI4-Stream at the notch, and updated log-forwards
 leave on a 64-bit AXI4-Stream at the south edge. These notes give what the chip's top level needs
 to place, supply, time and test the block. Section 10 gives what differs in the block's speed
-grade ``lmm_stepper_1067`` at 1,066.7 MHz, and section 11 the notes of the long-tenor derivative
-``lmm_stepper_f60``.
+grade ``lmm_stepper_1067`` at 1,066.7 MHz, section 11 the notes of the long-tenor derivative
+``lmm_stepper_f60`` and section 12 those of its power revision.
 
 These notes describe release 1.2, commit ``8ecbac8``, tag ``v1.2``. Release 1.2 is release 1.1 with CTRL bit 2,
 ``sat_pause``, and INFO REVISION ``0x12`` (section 9), wired from release 1.1's spare cells in
@@ -1625,3 +1625,435 @@ Other APB accesses              4 to 8 ``apb_pclk`` cycles           4 to 8 ``ap
 * The hand-off SDC files name reference pins of run 159's netlist, which serve with that netlist
   alone.
 * No DRC, LVS or timing sign-off ran on the views themselves.
+
+12. Power revision of lmm_stepper_f60
+-------------------------------------
+
+The power revision of ``lmm_stepper_f60`` (specification, section 12) gates each of the 20 SRAM
+clock pins to the cycles that access its port. Each pin is driven by its tap buffer, now a
+``BUFx6f_ASAP7_75t_SL``, and a kit clock gate ``ICGx2_ASAP7_75t_SL`` stands ahead of each tap,
+opened by the port's enable, with its test enable tied low. The state row's clock branch starts
+on the ``clk`` port's own net, beside the port buffer of the register tree, so the port drives
+two cells. Function, host view, INFO, ports, port names, outline, notch, pins and pin order are
+those of ``v1.2-f60`` (tag ``v1.2-f60``, final DEF ``e1935996fca5``), and the revision takes
+``v1.2-f60``'s site in the array's floorplan.
+
+The views are those of the revision's final layout, the ``f60_vt`` variant of ``build/flow_f60``
+(final DEF sha256 ``611b70f18438``, database ``5581e1f057f3``, GDS ``4838146b35b4``). ``make
+handoff-f60`` made them, and ``make views-f60`` copied them into ``views/lmm_stepper_f60`` (commit
+``8fada49``, its README naming the generator at commit ``334d50e``). ``v1.2-f60``'s committed
+views stay at its release commit ``f306e22``. The figures read on the views come from runs 204a
+to 204o, the scripts of record "Hand-off views of lmm_stepper_f60", section 8, on copies of the
+views, of their work folder and of the final layout. The revision's sign-off figures are those
+of run 202 (``--only slack,electrical,clocks,frozen``) and run 203 (``--only power``); no whole
+sign-off of the revision is given here. ``v1.2-f60``'s figures are those of section 11, with
+their runs. Figures through the SRAM macros rest on their typical-only views and are estimates.
+
+12.1 Views
+~~~~~~~~~~
+
+The views are the files of section 11.1, made by the same rules from the revision's layout. The
+table gives each view with its size, its sha256 and how it differs from ``v1.2-f60``'s view of
+run 171. The work folder's check files and logs hold 74 PASS lines and no FAIL; the committed
+six files equal the built ones (sign-off's ``rebuilt`` check, 6 of 6, run 204k).
+
+==============================  ===========  ============  ==============================================
+View                            Bytes        sha256        Against v1.2-f60's view
+==============================  ===========  ============  ==============================================
+``lmm_stepper_f60.gds``         105,288,776  4838146b35b4  the revision's final GDS, by its digest
+``lmm_stepper_f60.lef``         70,082       00c308e17efc  the same file but for its first line, which
+                                                           names the final DEF (section 12.7)
+``lmm_stepper_f60.v``           16,254,201   7c5a44575304  66,951 instances (66,377), the 12 macros, the
+                                                           20 SRAM clock gates and the 1,650 spare cells
+                                                           among them; 235 ports
+``lmm_stepper_f60_SS.spef``     80,973,081   d9ee84bf747f  70,504 nets (70,043), 84.93 pF (92.46 pF);
+                                                           1,863 drivers without a load (1,825); also
+                                                           ``_TT.spef`` (80,973,086) and ``_FF.spef``
+                                                           (80,973,127)
+``lmm_stepper_f60_SS.lib``      630,081      f147130c3c49  the same 235 pins and kinds of arc; new
+                                                           figures (sections 12.3 and 12.6); also
+                                                           ``_TT.lib`` (629,007, ``72830d5919d6``) and
+                                                           ``_FF.lib`` (640,930, ``d98f02528c4c``)
+``lmm_stepper_f60_func.sdc``    12,177       576d247072b9  new reference pins and means in the header
+                                                           (section 12.3); otherwise the same
+``lmm_stepper_f60_shift.sdc``   12,180       94ec2c1abfde  the same change
+``lmm_stepper_f60_vt_mix.txt``  612          57460c2b85da  SLVT 2.0%, LVT 8.5% and RVT 89.6% of 66,939
+                                                           standard cells (2.3%, 8.4% and 89.3% of 66,365)
+==============================  ===========  ============  ==============================================
+
+The LEF, the models and the Vt-mix report begin with "generated by make handoff-f60 from the
+layout of final DEF sha256 611b70f18438". A file serves only with the netlist of its own layout:
+the revision's SDC files name registers of the revision's netlist, and ``v1.2-f60``'s models and
+SDC files do not describe it.
+
+12.2 Power and the top's supply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures power at TT over the workload's steady window, 282,420 to 405,189 ns of the
+bench's workload run (122,769 ns), where the stepper runs at one update a cycle; the rest of the
+run is the rows' load over APB. The table gives both layouts in that window with the split of
+``scripts/power_split.tcl``. The macro figure is the macros' Liberty power and the limits'
+macro power, 4 x 3.2 + 8 x 1.2 = 22.4 mW, which both layouts carry alike. The current is the power
+over the 0.7 V of TT.
+
+==================================  =====================  =====================  ===========
+Figure, steady window, TT           v1.2-f60 (run 190)     Revision (run 203)     Change
+==================================  =====================  =====================  ===========
+Power                               107.03 mW              63.99 mW               -43.04 mW
+Macros                              74.50 mW               31.52 mW               -42.98 mW
+Macros, Liberty: loading, state     10.68 and 41.42 mW     3.07 and 6.05 mW       -42.98 mW
+Clock network                       9.84 mW                9.54 mW                -0.30 mW
+Registers                           15.31 mW               15.28 mW               -0.03 mW
+Logic                               7.39 mW                7.64 mW                +0.25 mW
+Leakage, within the total           1.57 mW                1.57 mW                0
+Energy over the window              13,140 nJ              7,856 nJ               -5,284 nJ
+Mean supply current at 0.7 V        152.9 mA               91.4 mA                -61.5 mA
+==================================  =====================  =====================  ===========
+
+The gating takes 42.98 mW off the macros, against the plan's 42.9 mW (specification, section
+12.7), and leaves each share of the standard cells within 0.3 mW of ``v1.2-f60``'s. The macro
+figure, 31.52 mW, lies within the specification's goal of at most 34.0 mW; run 203 ran the power
+check alone, not sign-off's goals. The top's supply to the block at full rate is 91.4 mA at TT,
+61.5 mA less than ``v1.2-f60``'s in the same window. These are mean figures of a run without cell
+delays, so they leave out glitch power, and the macros' share rests on their typical-only
+views.
+
+The revision's whole-workload power and its static IR drop are not measured in these notes. The
+figures of section 11.11, 88.17 mW and 1.60% on VDD and 2.06% on VSS, are ``v1.2-f60``'s on the
+whole workload (run 172), whose mean lies below the same layout's 107.03 mW in the steady window
+(run 190). The grid is unchanged: the LEF's supply pins, the M9 straps and their obstructions
+are byte for byte ``v1.2-f60``'s (section 12.7), and sign-off's bump points of section 11.6 serve
+both layouts. The top joins the straps as section 11.6 gives.
+
+12.3 Clocks, arrivals and the models' clock arcs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, modes, uncertainties, resets and crossing bounds are those of section 11.5. The
+``clk`` port drives two cells: the port buffer ``clkbuf_port9138`` (``BUFx12f_ASAP7_75t_L``), whose
+net feeds the register tree's root ``clkbuf_0_clk`` and two loading gates, and the state row's
+first branch buffer ``state_clock_branch_0`` (``BUFx12f_ASAP7_75t_SL``). In ``v1.2-f60`` the port
+drove the port buffer alone. The table gives the rising edge's register arrivals from the block's
+clock pin, measured as in section 11.5 on the hand-off netlist and SPEF with the func constraints
+(``scripts/clock_sinks.tcl``, run 204c): the pin driven by a 0 ps transition, each register's
+middle of its early and late arrival with the 5% derates, over 16,493 ``clk`` and 87
+``apb_pclk`` registers, the 110 spare flops among them, without the macros.
+
+==================================================  ===============  ===============  ===============  ====
+Figure (rising edge), revision (v1.2-f60)           SS               TT               FF               Run
+==================================================  ===============  ===============  ===============  ====
+``clk``, register mean from the pin                 310.2 (348.3)    227.5 (262.4)    183.4 (215.0)    204c
+``clk``, register middles from the pin              297.4 to 323.3   219.5 to 236.9   175.7 to 192.1   204c
+``clk``, earliest early and latest late arrival     277.1 and 346.4  203.5 and 255.0  163.3 and 207.2  204c
+``apb_pclk``, register mean from the pin            146.7 (143.8)    108.7 (105.9)    87.1 (84.8)      204c
+``apb_pclk``, register middles from the pin         144.8 to 148.1   106.9 to 110.2   85.3 to 88.7     204c
+``clk``, register mean with the port's driver       334.6 (362.3)    243.7 (271.9)    195.0 (221.6)    views
+``apb_pclk``, register mean with the port's driver  153.3 (153.2)    113.1 (112.0)    90.2 (89.1)      views
+``clk``, arrival with the driver, sign-off          337.4 (366.0)    246.6            197.8 (224.8)    202
+==================================================  ===============  ===============  ===============  ====
+
+Figures are in ps; the ``v1.2-f60`` figures in parentheses are those of section 11.5 (runs 179, 171
+and 172). The driver rows are the hand-off SDC's header (``make handoff-f60``), which run 204c
+reads within 0.2 ps. The top sets the revision's insertion to the register mean from the pin:
+the arrival at the block's ``clk`` pin plus 310.2 ps (SS), 227.5 ps (TT) or 183.4 ps (FF) is the
+arrival at its registers, and for ``apb_pclk`` the pin plus 146.7, 108.7 and 87.1 ps. Against
+``v1.2-f60`` the ``clk`` mean falls by 38.1, 34.9 and 31.6 ps; the tree was rebuilt for the
+revision, and the state row's branch moved from the port buffer's net to the port's own. A top
+that keeps its registers in step therefore drives the revision's ``clk`` pin 38.1 ps (SS),
+34.9 ps (TT) and 31.6 ps (FF) later than ``v1.2-f60``'s, and its ``apb_pclk`` pin 2.9, 2.8 and
+2.3 ps earlier. The generator in the notch and the payoff engine are clocked in step with these
+means, because the budgets count from them. Sign-off's clock check on the revision reads 25.8 ps
+of ``clk`` skew, 9.8 ps of ``clk`` port skew at SS in func and 26.1 ps of clock slew at TT at the
+register clock pins (run 202).
+
+The port's driver adds more than before: 24.4 ps (SS), 16.2 ps (TT) and 11.6 ps (FF) from the
+pin's ideal edge to the register mean, against 14.0, 9.5 and 6.6 ps in ``v1.2-f60``, because the
+port now drives two cells and their wires. The models give the ``clk`` pin's load (its
+``capacitance`` attribute, run 204b):
+
+========================  ========  ========  ========
+``clk`` pin capacitance   SS        TT        FF
+========================  ========  ========  ========
+v1.2-f60                  2.43 fF   2.61 fF   2.88 fF
+Revision                  4.77 fF   5.15 fF   5.72 fF
+========================  ========  ========  ========
+
+The top's clock driver at the block pin sees 2.3 to 2.8 fF more than for ``v1.2-f60``. A top that
+times its driver into the pin takes this load from the revision's models, not from
+``v1.2-f60``'s.
+
+The table gives the models' clock arcs by edge at zero input slew (``scripts/lib_clocks.py``,
+run 204b), with ``v1.2-f60``'s of section 11.5 in parentheses.
+
+=================================================  ===============  ===============  ===============
+Arc of the model, revision (v1.2-f60)              SS               TT               FF
+=================================================  ===============  ===============  ===============
+``clk`` ``min_clock_tree_path``, rise              131.2 (169.5)    109.8 (136.2)    98.9 (117.4)
+``clk`` ``min_clock_tree_path``, fall              144.3 (178.3)    123.4 (147.4)    109.9 (128.7)
+``clk`` ``max_clock_tree_path``, rise              329.8 (368.6)    243.0 (278.8)    197.4 (230.6)
+``clk`` ``max_clock_tree_path``, fall              336.2 (382.2)    250.8 (294.2)    205.9 (245.7)
+``apb_pclk`` ``min_clock_tree_path``, rise, fall   141.2, 146.2     104.2, 106.8     83.4, 85.0
+``apb_pclk`` ``max_clock_tree_path``, rise, fall   151.6, 163.5     112.4, 117.9     90.3, 93.8
+``clk`` minimum period                             1,032.9          729.7            578.5
+                                                   (1,031.7)        (732.1)          (572.4)
+``clk`` minimum pulse width, rise and fall         205.2, 208.9     201.8, 202.7     202.4, 202.5
+``apb_pclk`` minimum period                        834.6 (659.7)    605.6 (478.5)    474.8 (379.3)
+=================================================  ===============  ===============  ===============
+
+Each rise arc is the arrival of one sink without derates, from a 0 ps transition at the pin. The
+``clk`` ``min_clock_tree_path`` rise is loading macro 2's SRAM clock pin (131.2 ps at SS), and the
+``max_clock_tree_path`` rise the latest register, ``u_stepper.u_regs.ld_wdata[108]`` (329.9 ps at
+SS); run 204c reads both on the flat netlist with the derates set to 1, within 0.1 ps of the arcs
+at every corner. The mean of the ``clk`` max arcs' rise and fall, 333.0, 246.9 and 201.7 ps, lies
+22.8, 19.4 and 18.3 ps above the register mean from the pin. A tool that balances the top's tree
+on the arcs is given the register mean of the first table as the block pin's insertion, as in
+section 11.5.
+
+The ``clk`` pulse-width arcs rose from 63.8 to 139.8 ps to 201.8 to 208.9 ps. Their pin was not
+traced. The kit's ``ICGx2_ASAP7_75t_SL`` asks a clock pulse about as wide as the slew at its clock
+pin, and loading gates 2 and 3 see 189 to 196 ps there (section 12.4). At 937.5 MHz each phase of
+``clk`` lasts 533.3 ps, so the top's clock keeps 324 ps over the widest arc. The ``apb_pclk``
+minimum period rose by 174.9 ps at SS, to 834.6 ps against the 4,000 ps period; its cause was not
+traced either.
+
+12.4 SRAM clock gates and taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 20 SRAM clock pins is driven by its tap ``sram_clock_tap_N``
+(``BUFx6f_ASAP7_75t_SL``), whose input is the gated clock of the pin's own
+``ICGx2_ASAP7_75t_SL``: ``gen_clock_gate.u_clock_gate`` in each loading macro's wrapper,
+``gen_clock_gates.u_write_clock_gate`` (``wclk``) and ``gen_clock_gates.u_read_clock_gate``
+(``rclk``) in each state macro's. Each gate's test enable is on a ``TIELOx1_ASAP7_75t_R`` of its
+own. The gates' clock inputs hang on three nets: loading gates
+0 and 1 on the level-1 node ``clknet_1_0_0_clk``, loading gates 2 and 3 on the port buffer's net
+``clknet_port9138``, ahead of the tree's root, and the 16 state gates on the hub
+``state_clock_branch_net_4`` of the state row's branch, five ``BUFx12f_ASAP7_75t_SL`` buffers from
+the ``clk`` port's net (netlist view). The gates, taps and branch are internal: the top sees the
+``clk`` port alone, and the models hold the paths through the macros in their arcs.
+
+``scripts/sram_taps.tcl`` runs unchanged with a gate ahead of each tap. It times the macro pin
+through the gate and prints the cell that drives the pin, the tap (run 204d). The table gives how
+far each pin comes ahead of the registers' mean ``clk`` arrival, as the middle of its early and
+late arrival, on the hand-off SPEF with the func constraints, with ``v1.2-f60``'s figure at FF of
+section 11.8 (run 177) and the pin's rise slew at TT from the project's clock report on the final
+DEF and its SPEF (``scripts/clock_report.tcl``, run 204g).
+
+=============================================  ========  ===  ========  ========  ========  ========  =========
+Macro                                          Pin       Tap  Ahead,    Ahead,    Ahead,    v1.2-f60  Rise slew
+                                                              SS        TT        FF        FF        TT
+=============================================  ========  ===  ========  ========  ========  ========  =========
+``u_stepper.u_ldmem.gen_wide.gen_macro[0]``    ``clk``   0    147.2     103.3     78.1      76.7      26.3
+``u_stepper.u_ldmem.gen_wide.gen_macro[1]``    ``clk``   1    146.5     102.8     77.7      76.3      27.7
+``u_stepper.u_ldmem.gen_wide.gen_macro[2]``    ``clk``   2    176.5     115.6     82.3      96.4      26.7
+``u_stepper.u_ldmem.gen_wide.gen_macro[3]``    ``clk``   3    175.3     114.6     81.4      95.5      27.3
+``u_stepper.u_state.gen_macro[0]``             ``wclk``  4    126.4     82.3      57.8      83.3      26.3
+                                               ``rclk``  5    126.6     82.5      58.0      83.2      26.2
+``u_stepper.u_state.gen_macro[1]``             ``wclk``  6    128.0     83.9      59.4      84.2      26.3
+                                               ``rclk``  7    128.0     83.8      59.4      84.1      26.4
+``u_stepper.u_state.gen_macro[2]``             ``wclk``  8    128.7     84.6      60.2      84.9      26.1
+                                               ``rclk``  9    128.4     84.3      60.0      84.5      26.6
+``u_stepper.u_state.gen_macro[3]``             ``wclk``  10   132.7     88.8      64.7      88.0      26.3
+                                               ``rclk``  11   132.5     88.6      64.6      87.8      26.6
+``u_stepper.u_state.gen_macro[4]``             ``wclk``  12   133.1     89.3      65.3      88.6      26.1
+                                               ``rclk``  13   133.0     89.1      65.1      88.1      26.5
+``u_stepper.u_state.gen_macro[5]``             ``wclk``  14   129.4     85.3      60.9      85.3      26.3
+                                               ``rclk``  15   128.7     84.8      60.6      85.3      26.4
+``u_stepper.u_state.gen_macro[6]``             ``wclk``  16   128.6     84.5      60.0      84.7      26.1
+                                               ``rclk``  17   128.1     84.0      59.6      84.3      27.1
+``u_stepper.u_state.gen_macro[7]``             ``wclk``  18   127.6     83.3      58.8      83.7      26.2
+                                               ``rclk``  19   127.3     83.1      58.6      83.6      26.7
+=============================================  ========  ===  ========  ========  ========  ========  =========
+
+Figures are in ps. On the hand-off SPEF every pin comes 57.8 to 82.3 ps ahead at FF, the 16 state
+pins 57.8 to 65.3 ps and the loading pins 77.7 to 82.3 ps, against 76.3 to 96.4 ps in ``v1.2-f60``.
+The state pins lose 23.0 to 25.5 ps and loading macros 2 and 3 lose 14.1 ps,
+while loading macros 0 and 1 gain 1.4 ps. The project's clock report, on the flow's extraction and
+against the registers' mean early arrival, reads the 20 pins 53.4 to 75.5 ps ahead at FF (the state
+pins 53.4 to 59.7 ps) and 137.7 to 192.6 ps at SS, and passes against the specification's 50 ps
+floor; the pins' rise slew at TT is 26.1 to 27.7 ps, against sign-off's 60 ps clock-pin slew (run
+204g).
+
+The gates' clock inputs see slower edges than the pins. The table gives the rise slew at the
+gates' ``CLK`` pins on the hand-off netlist, SPEF and func constraints with the port's driver (an
+ad-hoc query in OpenSTA, run 204l). Each gate's output, which drives its tap alone, rises in 12
+to 18 ps at SS.
+
+==============================================  =====  ==============  ==============  ==============
+Gates                                           Count  Slew at SS      Slew at TT      Slew at FF
+==============================================  =====  ==============  ==============  ==============
+Loading 0 and 1, on ``clknet_1_0_0_clk``        2      105.3 to 106.0  98.4 to 99.2    96.8 to 97.7
+Loading 2 and 3, on ``clknet_port9138``         2      194.7 to 195.8  189.4 to 190.6  189.1 to 190.4
+State, on ``state_clock_branch_net_4``          16     57.4 to 67.4    45.1 to 57.8    40.4 to 55.8
+==============================================  =====  ==============  ==============  ==============
+
+Sign-off's electrical check names loading gate 3's ``CLK`` pin as the design's worst slew at TT
+and FF, 188.2 ps against its 320 ps limit, and passes (run 202). Its clock-slew item counts
+register clock pins alone.
+
+The gates' enables are timed in the functional mode at the gate's clock pin (specification,
+section 12.5). ``scripts/sram_gate_timing.tcl`` on the final DEF and its SPEF reads the worst
+setup slack at a gate's enable at SS +104.7 ps, at loading gate 0, beside +162.6 ps at that
+macro's chip enable, and the worst hold slack at FF +130.6 ps, at state macro 6's write gate
+(run 204o). The SRAM inputs meet hold at FF with no hold cell on any of them, the worst
++35.1 ps at ``u_stepper.u_state.gen_macro[7]``'s ``wdata_in[10]`` (``scripts/hold_cells.tcl``,
+run 204n), against +62.7 ps in ``v1.2-f60`` (run 170). Sign-off passes setup and hold on the
+revision (run 202, section 12.6).
+
+12.5 Scan
+~~~~~~~~~
+
+The revision keeps the 8 chains of section 11.9 with the same ports, clock domains and lengths,
+stitched anew on its layout: 87 flops on chain 0 (``apb_pclk``), 2,341 on chains 1 to 6 and 2,337
+on chain 7 (``clk``), 16,470 in all, from the final layout's stitch report (``scan_chains.tsv``,
+sha256 ``1e389640d4e5``). Each chain inverts from ``scan_in[c]`` to ``scan_out[c]`` on the hand-off
+netlist (``scripts/scan_inversion.py``, run 204h). The table gives the places of each chain's
+first and last flop, in um, which the new placement moved.
+
+=====  ================================  ================================
+Chain  First and last flop (x, y)        v1.2-f60 (section 11.9)
+=====  ================================  ================================
+0      (2.08, 17.95), (12.29, 38.48)     (2.67, 17.68), (2.62, 45.23)
+1      (30.81, 67.64), (30.81, 67.91)    (28.16, 69.25), (29.13, 70.06)
+2      (25.35, 53.87), (25.41, 52.78)    (27.19, 52.78), (27.95, 52.52)
+3      (24.81, 46.58), (25.57, 47.38)    (24.87, 48.20), (26.81, 45.23)
+4      (24.54, 37.94), (26.81, 39.55)    (27.03, 40.37), (27.08, 41.45)
+5      (26.22, 33.34), (27.03, 33.88)    (27.84, 32.53), (27.78, 33.34)
+6      (1.86, 17.68), (27.73, 24.16)     (2.62, 17.41), (29.89, 24.16)
+7      (30.43, 13.90), (30.86, 14.45)    (32.70, 14.45), (33.45, 12.82)
+=====  ================================  ================================
+
+The SRAM clocks are off in a shift. The gates' test enables are tied low, so a gate opens only on
+its port's enable, and the SRAM wrappers hold every macro enable at 0 while ``scan_en`` is 1
+(specification, section 12.3); the register clock gates keep ``scan_en`` as their test enable. The
+scan flush test shifted all 8 chains in 4,707 shifts at 100 MHz on the final DEF's netlist and
+left the 12 macros unchanged (``make scan-flush-f60``, run 204i), and the scan-mode run on that
+netlist found no macro enable at a ``clk`` edge while ``scan_en`` was 1 (``make scan-mode-f60``
+with ``F60_SCAN_MODE_NETLIST=final``, run 204m).
+
+Shift is timed on the block alone, as in section 11.9: ``lmm_stepper_f60_shift.sdc`` differs from
+the func file only in ``sdc_mode shift`` and holds no case analysis. Plain OpenSTA on the hand-off
+files reads +3,697.9 ps of shift setup and +43.9 ps of hold at SS (the views' own check in ``make
+handoff-f60``), and sign-off +3,738.6 ps of shift setup at SS (run 202), against
++4,112.5 ps (run 171) and +4,148.0 ps (run 172) for ``v1.2-f60``. The worst shift path runs from
+``scan_en`` through 24 buffers and inverters of its tree, 2,072 ps at SS, to the test enable of
+``u_stepper.u_fwd_out.clockgate$_42`` (``scripts/model_timing.tcl`` with the shift file, run 204f).
+The top keeps the shift budget of section 11.4, 4,000 ps of the 10,000 ps shift period on
+``scan_in[c]``, ``scan_out[c]`` and ``scan_en``, with chain 0 on ``apb_pclk`` and chains 1 to 7 on
+``clk``.
+
+12.6 Timing
+~~~~~~~~~~~
+
+Sign-off on the revision's layout (run 202): setup +40.1 ps at SS in func, +194.6 ps at TT and
++279.3 ps at FF; hold +13.5 ps at FF, +22.3 ps at TT and +41.8 ps at SS; shift setup +3,738.6 ps
+at SS; the frozen check 3 of 3 (pins, pin order and outline against ``v1.2-f60``'s final DEF).
+The worst setup at SS ends on ``u_stepper.u_dwu_corrector.interpolation_step[24]``, and at TT and
+FF on the clock gate ``u_stepper.u_fwd_out.clockgate$_202`` from ``m_axis_fwd_tready``.
+
+The table gives the worst slacks of the models' runs, the place-and-route tool's timing of the
+final database on each corner's hand-off SPEF with the func constraints without the driving cell
+(``scripts/model_timing.tcl``, one corner a session, run 204e), with ``v1.2-f60``'s of section
+11.12 (run 178) in parentheses. The model runs of ``make handoff-f60`` printed the same figures.
+
+=====  ================  ================  ================
+Check  SS                TT                FF
+=====  ================  ================  ================
+setup  +33.8 (+35.0) ps  +209.2 (+187.5)   +289.3 (+266.8)
+hold   +10.4 (+4.6) ps   +2.9 (-0.7)       +1.1 (-1.2)
+=====  ================  ================  ================
+
+The SS setup figure, +33.79 ps, ends on ``u_stepper.u_dwu_predictor.interpolation_step[26]`` from
+``u_stepper.u_dwu_predictor.segment_slope[2]``; the next endpoints read +35.07 to +35.22 ps. The
+TT and FF setup figures end on ``u_stepper.u_fwd_out.clockgate$_202`` from ``m_axis_fwd_tready``.
+The hold figures are the APB inputs: ``apb_paddr[4]`` into ``u_stepper.u_apb.req_addr[4]``, +1.07 ps
+at FF, +2.88 ps at TT and +10.37 ps at SS, then ``req_addr[5]`` at +1.18 ps at FF. The path at FF is
+the port's input buffer ``BUFx4_ASAP7_75t_R`` alone, 23.21 ps, into a register whose clock comes
+11.98 ps after the reference pin's early arrival, with 10 ps of uncertainty. The worst ``clk``
+hold at FF is +14.55 ps. The model runs no longer read a negative hold, but the APB inputs keep
+1.1 ps at FF without the driving cell, so the advice of section 11.4 stands: the top drives the
+APB inputs no faster than a ``BUFx2_ASAP7_75t_R`` on the port or adds hold delay. The SS setup
+figure lies 6.3 ps under sign-off's +40.1 ps, which extracts afresh; the difference was not
+traced. Plain OpenSTA on the hand-off files reads +35.2 ps of setup and +43.9 ps of hold at SS in
+func.
+
+The table gives each port group's worst slack on the flat netlist with the func constraints as
+shipped, setup at SS and hold at FF (``scripts/clock_sinks.tcl``, run 204c), with ``v1.2-f60``'s
+of section 11.12 (run 179) in parentheses. It bounds how far the block's registers may be clocked
+off the register mean of section 12.3, as section 11.12 explains.
+
+============================================  ====  ====================  ==================
+Port group                                    Dir.  Setup at SS           Hold at FF
+============================================  ====  ====================  ==================
+``s_axis_nrm_tvalid``, ``s_axis_nrm_tdata``   in    +87.8 (+125.9) ps     +17.2 (+24.5) ps
+``m_axis_fwd_tready``                         in    +42.0 (+34.4)         +27.9 (+16.6)
+APB inputs (47 ports)                         in    +1,737.9 (+1,688.4)   +15.5 (+12.7)
+``apb_presetn``                               in    +804.4 (+755.2)       +15.2 (+18.3)
+``rst_n``                                     in    +214.0 (+187.0)       +35.0 (+31.2)
+``scan_in[7:0]``                              in    +341.6 (+328.1)       +18.6 (+18.5)
+``s_axis_nrm_tready``                         out   +341.5 (+372.3)       +92.7 (+83.1)
+``m_axis_fwd_*`` (66 ports)                   out   +259.8 (+274.8)       +57.1 (+55.8)
+APB outputs (34 ports)                        out   +1,787.3 (+1,783.8)   +60.0 (+67.1)
+``scan_out[7:0]``                             out   +359.0 (+321.3)       +67.6 (+65.2)
+============================================  ====  ====================  ==================
+
+The least margins are now the hold slacks of ``apb_presetn`` (+15.2 ps) and the APB inputs
+(+15.5 ps) against a late block clock at FF, and the setup slack of ``m_axis_fwd_tready``
+(+42.0 ps) against an early one at SS. The normals input lost 38.1 ps of setup at SS and keeps
++87.8 ps.
+
+The models' check arcs hold the block's derates and their clock-to-output arcs none, as in
+section 11.12. Run 204j (``scripts/model_arcs.tcl`` at SS, as run 180) reads the setup slack of
+``s_axis_nrm_tdata[0]`` +1,162.36 ps flat with the derates and +1,162.40 ps in the model, and the
+late arrival of ``m_axis_fwd_tlast`` 522.78 ps flat with the derates, 497.89 ps flat without and
+498.33 ps in the model. The top therefore derates the instance's cell delays and leaves its timing
+checks underated; a top that leaves the instance out of its derates reads the outputs' late
+arrival 24.5 ps early and their early arrival 23.3 ps late at SS.
+
+12.7 LEF and pins
+~~~~~~~~~~~~~~~~~
+
+The revision's LEF is ``v1.2-f60``'s but for its first line, which names the final DEF
+(``611b70f18438`` in place of ``e1935996fca5``). ``scripts/lef_compare.py`` finds 0 differences
+between ``v1.2-f60``'s committed LEF (commit ``f306e22``) and the revision's, each with 237 pins on
+312 shapes and obstructions on 19 layers with 765 shapes (run 204a). ``scripts/lef_pins.tcl`` on
+both gives the same 235 pin lines, 4 edge lines and 27 bus lines, line for line (run 204a): 102 pins
+on the west edge, 34 on the notch's west edge, 32 on its south edge and 67 on the south edge, with
+the spans, steps and layers of section 11.3. The outline, notch, pins, pin order, layers, supply
+pins, keep-outs and the notch pins' approaches are those of sections 11.2, 11.3, 11.6 and 11.7, and
+sign-off's frozen check finds 0 changes of pins, pin order and outline against ``v1.2-f60``'s final
+DEF (run 202). The reach test of run 175 routed this LEF body from a top; it was not run again on
+the revision's file.
+
+12.8 What does not change, and open weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the top, the revision keeps ``v1.2-f60``'s cell name, module and libraries, die box, notch,
+235 signal pins with their edges, order and layers, supply pins and M9 straps, keep-outs, budgets,
+clocks, modes, crossing bounds, resets, register map, INFO value and LD_CMD write length
+(sections 11.2 to 11.7 and 11.13), 8 scan chains of the same lengths and the 110 spare clusters of
+15 cells. It changes the timing models, the SDC files' reference pins and means, the ``clk`` pin's
+load, the register means from the pins (section 12.3) and the power (section 12.2).
+
+* The revision's whole-workload power and its static IR drop are not measured; section 12.2 gives
+  the steady window alone. The IR figures of section 11.11 are ``v1.2-f60``'s on the whole
+  workload, at 88.17 mW.
+* The SRAM macros have typical-only Liberty views, which serve at all corners. The power saving of
+  42.98 mW rests on the Liberty's energy per clock edge of the macros, and slack through the macros,
+  the power and the IR drop are estimates.
+* The state pins come 57.8 to 65.3 ps ahead of the register mean at FF on the hand-off SPEF and
+  53.4 to 59.7 ps in the clock report, 3.4 ps over the specification's 50 ps floor at the worst and
+  under its 75 ps aim (section 12.4).
+* Loading gates 2 and 3 take their clock from the port buffer's net with 189 to 196 ps of slew at
+  their clock pins, within sign-off's 320 ps; no project check holds a gate's clock input slew
+  (section 12.4).
+* The ``clk`` pulse-width arcs rose to 201.8 to 208.9 ps and the ``apb_pclk`` minimum period at SS
+  to 834.6 ps; neither was traced to its pin (section 12.3).
+* The model runs read +1.1 ps of hold at FF on ``apb_paddr[4]`` without the driving cell; the top
+  must drive the APB inputs no faster than a ``BUFx2_ASAP7_75t_R`` or add hold delay (section 12.6).
+* The SS model run's worst setup, +33.8 ps, lies 6.3 ps under sign-off's +40.1 ps; the difference
+  was not traced (section 12.6).
+* The revision's figures come from sign-off runs 202 and 203 and runs 204a to 204o; no whole
+  sign-off of the revision, and no DRC, LVS or timing sign-off on the views themselves, is given
+  here. The reach test was not run on the revision's LEF (section 12.7).
+* The three SPEF files keep the extraction's header, which names the place-and-route tool, and are
+  not committed; the models leave out the crossing bounds (section 3.3).
+* The hand-off SDC files name reference pins of the revision's netlist and serve with it alone.
