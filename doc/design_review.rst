@@ -1010,3 +1010,95 @@ figures are those of the revision's final layout (final DEF ``611b70f18438``, ru
      - Run 221 (final netlist) and run 218; the sign-off mutants of the revision are listed in
        the record "lmm_stepper_f60 power revision".
      - closed
+
+10. Review of the power revision's hand-off
+-------------------------------------------
+
+The hand-off notes of the power revision (hand-off notes, section 12) and its committed views were
+read as the chip top's integrator who swaps the revision in for ``v1.2-f60``, with probes on the
+flat hand-off netlist and SPEF, a one-cell top on the models at SS and FF, pulse-width tests of one
+gate and one flop, link tests of both netlists and ``scripts/clock_sinks.tcl`` at SS and FF (run
+227). The LEF against ``v1.2-f60``'s, the models' pin capacitances and arcs, the SDC headers'
+arrivals, the register means from the pin and the port-group slacks were found right. Severity S
+is serious and L is lesser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 20 10
+
+   * - Id
+     - Failing case
+     - Sev
+     - Answer in the notes
+     - Closed by
+     - State
+   * - H11
+     - The notes said the revision's whole-workload power and IR drop were not measured and pointed
+       to ``v1.2-f60``'s 1.60% and 2.06% at 88.17 mW, which mixes the whole workload with the
+       window's 63.99 mW.
+     - S
+     - Section 12.2 gives both whole-workload figures (88.17 and 39.91 mW) and the revision's IR
+       drop at the window's power, 0.84% and 1.08%.
+     - Runs 224, 225 and 205.
+     - closed
+   * - H12
+     - Only mean figures: the step in supply current from the rows' load to a run grows, and the
+       notes gave no phase figures.
+     - S
+     - Section 12.2 gives each phase's mean and the step, +27.06 to +34.54 mW (+38.7 to +49.3 mA),
+       the charge per edge, and states that no trace, idle, di/dt or FF figure is given.
+     - Sign-off's means of runs 190, 203, 224 and 225.
+     - closed in the text; no power trace
+   * - H13
+     - The hand-off netlist needs the SEQ LVT and SLVT libraries (20 ``ICGx2_ASAP7_75t_SL``, 1
+       ``SDFHx1_ASAP7_75t_SL``, 22 ``SDFHx1_ASAP7_75t_L``), and section 12.8 said the libraries are
+       kept; without them 20 gates and 23 scan flops link as black boxes.
+     - L
+     - Section 12.8 lists the cells and the libraries of all three thresholds.
+     - Run 227's link tests.
+     - closed in the text
+   * - H14
+     - The notes do not say what a top gets when it swaps the revision in without re-balancing its
+       tree: ``m_axis_fwd_tready`` keeps +3.9 ps of setup at SS.
+     - L
+     - Section 12.6 gives the pin-arrival window (42.0 ps early at SS, 17.2 ps late at FF), the
+       drop-in slacks and the normals' hold loss, and asks for re-balancing at each corner.
+     - Run 227's one-cell top; run 204c's port-group table.
+     - closed in the text
+   * - H15
+     - The 205 ps pulse-width arc was not traced; it comes from loading gates 2 and 3's input slew,
+       and the block's flat timing does not check it.
+     - L
+     - Section 12.3 names its source and states the checks.
+     - Run 227: +324.4 ps at SS on a one-cell top.
+     - closed in the text; the gates' input slew stays a listed weakness
+   * - H16
+     - Test-mode behaviour of the SRAM clocks and the gates in test is not stated.
+     - L
+     - Section 12.5: capture pulses the SRAM clocks on scanned-in enables, the gates are untested
+       by scan, ``scan_en`` settles within 2,072 ps at SS, no launch on the last shift edge at
+       speed, no patterns.
+     - Run 204f's shift path.
+     - closed in the text
+   * - H17
+     - Electromigration and current per strap are missing.
+     - L
+     - Section 12.2: the kit has no current-density rules; worst grid segments 1.45 and 1.34 mA,
+       about 2.4 mA a VDD strap.
+     - Run 205's IR files.
+     - closed in the text
+   * - H18
+     - The ``apb_pclk`` pin capacitance, the new reference pins and two corner and run labels are
+       missing, and the FF arc mean was off by 0.1 ps.
+     - L
+     - Sections 12.3 and 12.4 corrected.
+     - Run 204b and 204c figures.
+     - closed in the text
+   * - H19
+     - With ideal clocks before the top's tree, the model's arcs give -56.0 ps of setup on
+       ``m_axis_fwd_tready`` and +412.7 ps of hold on the normals, so a top would over-repair.
+     - L
+     - Section 12.3: the check arcs serve propagated clocks; before the tree the register mean is
+       the pin's latency.
+     - Run 227's one-cell top.
+     - closed in the text

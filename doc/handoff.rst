@@ -1645,8 +1645,9 @@ handoff-f60`` made them, and ``make views-f60`` copied them into ``views/lmm_ste
 views stay at its release commit ``f306e22``. The figures read on the views come from runs 204a
 to 204o, the scripts of record "Hand-off views of lmm_stepper_f60", section 8, on copies of the
 views, of their work folder and of the final layout. The revision's sign-off figures are those
-of run 202 (``--only slack,electrical,clocks,frozen``) and run 203 (``--only power``); no whole
-sign-off of the revision is given here. ``v1.2-f60``'s figures are those of section 11, with
+of run 202 (``--only slack,electrical,clocks,frozen``), run 203 (``--only power``) and run 205,
+the whole sign-off with ``--record`` (SIGNOFF PASS, 30 checks), whose figures equal runs 202's and
+203's; run 224 gives the whole workload's power. ``v1.2-f60``'s figures are those of section 11, with
 their runs. Figures through the SRAM macros rest on their typical-only views and are estimates.
 
 12.1 Views
@@ -1718,12 +1719,45 @@ check alone, not sign-off's goals. The top's supply to the block at full rate is
 delays, so they leave out glitch power, and the macros' share rests on their typical-only
 views.
 
-The revision's whole-workload power and its static IR drop are not measured in these notes. The
-figures of section 11.11, 88.17 mW and 1.60% on VDD and 2.06% on VSS, are ``v1.2-f60``'s on the
-whole workload (run 172), whose mean lies below the same layout's 107.03 mW in the steady window
-(run 190). The grid is unchanged: the LEF's supply pins, the M9 straps and their obstructions
+Over the whole workload run, 405,490 ns, the revision draws 39.91 mW at TT (run 224, ``make
+power-whole-f60``): macros 26.29 mW (their Liberty power 3.89 mW), clock 5.83 mW, registers
+5.39 mW, logic 2.40 mW, leakage 1.58 mW within the total; ``v1.2-f60`` drew 88.17 mW on the same
+run (runs 172 and 225: macros 74.44, clock 6.01, registers 5.40, logic 2.32 mW). The whole run's
+mean lies below the steady window's, since the rows' load over APB leaves the pipeline idle. The
+peak mean is the window's 63.99 mW, 91.4 mA at 0.7 V. Sign-off's static IR drop at the window's
+power is 0.84% on VDD (5.89 mV) and 1.08% on VSS (7.56 mV), at the same bump points (run 205),
+against ``v1.2-f60``'s 1.60% and 2.06% on the whole workload's 88.17 mW (run 172). The grid is
+unchanged: the LEF's supply pins, the M9 straps and their obstructions
 are byte for byte ``v1.2-f60``'s (section 12.7), and sign-off's bump points of section 11.6 serve
 both layouts. The top joins the straps as section 11.6 gives.
+
+The workload has two phases: the rows' load over APB, with the pipeline idle, and the steady
+window. Their means follow from sign-off's figures: the whole run's energy less the window's,
+over the 282,721 ns outside the window. The step from the load phase into the steady window is
+what the top's supply meets when a run starts; it grows by 7.5 mW, since the load phase lost
+more to the gating than the window did.
+
+==========================================  ======================  ======================
+Figure at TT, from sign-off's means         v1.2-f60                Revision
+==========================================  ======================  ======================
+Whole workload, 405,490 ns                  88.17 mW, 126.0 mA      39.91 mW, 57.0 mA
+                                            (runs 172, 225)         (run 224)
+Load phase, outside the window              79.97 mW, 114.2 mA      29.45 mW, 42.1 mA
+Steady window                               107.03 mW, 152.9 mA     63.99 mW, 91.4 mA
+                                            (run 190)               (run 203)
+Step from the load phase to the window      +27.06 mW, +38.7 mA     +34.54 mW, +49.3 mA
+==========================================  ======================  ======================
+
+Both phases carry the specification's 22.4 mW of macro power, which sign-off adds at full rate
+whatever the accesses, so the real step is larger by up to that figure. No power trace in time,
+no idle power with the clocks running and no power at FF or SS is given, and the di/dt of a run's
+start is not bounded here. At a ``clk`` edge at most 3 of the 20 SRAM clock pins now take their
+1.345 pJ, 4.0 pJ against 26.9 pJ at every edge in ``v1.2-f60``, so the charge per edge falls.
+
+The kit's technology LEF has no current-density rules, so no electromigration limit is checked.
+Sign-off's IR run at the window's power (run 205) carries at most 1.45 mA in a VDD grid segment
+and 1.34 mA in a VSS one; the 91.4 mA of the window spread over the 38 VDD straps gives about
+2.4 mA a strap (integrator review H17, run 227).
 
 12.3 Clocks, arrivals and the models' clock arcs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1762,7 +1796,7 @@ that keeps its registers in step therefore drives the revision's ``clk`` pin 38.
 34.9 ps (TT) and 31.6 ps (FF) later than ``v1.2-f60``'s, and its ``apb_pclk`` pin 2.9, 2.8 and
 2.3 ps earlier. The generator in the notch and the payoff engine are clocked in step with these
 means, because the budgets count from them. Sign-off's clock check on the revision reads 25.8 ps
-of ``clk`` skew, 9.8 ps of ``clk`` port skew at SS in func and 26.1 ps of clock slew at TT at the
+of ``clk`` skew (its ``clock_skew`` figure over the corners), 9.8 ps of ``clk`` port skew at SS in func and 26.1 ps of clock slew at TT at the
 register clock pins (run 202).
 
 The port's driver adds more than before: 24.4 ps (SS), 16.2 ps (TT) and 11.6 ps (FF) from the
@@ -1803,17 +1837,34 @@ Each rise arc is the arrival of one sink without derates, from a 0 ps transition
 ``clk`` ``min_clock_tree_path`` rise is loading macro 2's SRAM clock pin (131.2 ps at SS), and the
 ``max_clock_tree_path`` rise the latest register, ``u_stepper.u_regs.ld_wdata[108]`` (329.9 ps at
 SS); run 204c reads both on the flat netlist with the derates set to 1, within 0.1 ps of the arcs
-at every corner. The mean of the ``clk`` max arcs' rise and fall, 333.0, 246.9 and 201.7 ps, lies
-22.8, 19.4 and 18.3 ps above the register mean from the pin. A tool that balances the top's tree
+at every corner. The mean of the ``clk`` max arcs' rise and fall, 333.0, 246.9 and 201.6 ps, lies
+22.8, 19.4 and 18.2 ps above the register mean from the pin. A tool that balances the top's tree
 on the arcs is given the register mean of the first table as the block pin's insertion, as in
 section 11.5.
 
-The ``clk`` pulse-width arcs rose from 63.8 to 139.8 ps to 201.8 to 208.9 ps. Their pin was not
-traced. The kit's ``ICGx2_ASAP7_75t_SL`` asks a clock pulse about as wide as the slew at its clock
-pin, and loading gates 2 and 3 see 189 to 196 ps there (section 12.4). At 937.5 MHz each phase of
-``clk`` lasts 533.3 ps, so the top's clock keeps 324 ps over the widest arc. The ``apb_pclk``
-minimum period rose by 174.9 ps at SS, to 834.6 ps against the 4,000 ps period; its cause was not
-traced either.
+The ``clk`` pulse-width arcs rose from 63.8 to 139.8 ps to 201.8 to 208.9 ps. They come from
+loading gates 2 and 3: the kit's ``ICGx2_ASAP7_75t_SL`` asks a clock pulse as wide as the slew at
+its clock pin, and gate 3 sees 195.8 ps there at SS (section 12.4), which with the pulse's
+shrink on the way gives the model's 205.2 ps (integrator review H15, run 227). The block's own
+flat timing prints no pulse-width check for these gates, since the kit's arcs are conditional;
+a one-cell top on the model checks it, +324.4 ps at SS. At 937.5 MHz each phase of ``clk`` lasts
+533.3 ps. The ``apb_pclk`` minimum period rose by 174.9 ps at SS, to 834.6 ps against the
+4,000 ps period; the flat netlist gives the same figure, and its path was not traced.
+
+The models' check arcs serve the top's timing with propagated clocks. Before the top's clock tree
+exists, an ideal clock at the block pin sets the model's earliest clock-tree arc (131.2 ps at SS,
+an SRAM pin) against setup and its latest (329.8 ps) against hold: a one-cell top then reads
+-56.0 ps of setup on ``m_axis_fwd_tready`` (+75.2 ps with propagated clocks) and +412.7 ps of
+hold on the normals (+82.9 ps), as ``v1.2-f60``'s models did. Such a top gives the block pin the
+register mean of the first table as its latency and repairs nothing at the block's ports before
+its own tree stands (integrator review H19, run 227).
+
+The ``apb_pclk`` pin's capacitance fell from 1.46 to 0.96 fF at SS in the models. The SDC files'
+reference pins are ``u_stepper.u_x0.curve[58][16]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_stepper.u_apb.req_wdata[0]$_DFFE_PP_/CLK`` for ``apb_pclk`` (``v1.2-f60``:
+``u_stepper.u_sched.slot_base[27][6]$_DFFE_PP_/CLK`` and
+``u_stepper.u_apb.apb_prdata[14]$_SDFFE_PP0P_/CLK``); the ``apb_pclk`` pin lies 0.44 ps off its
+register mean at SS.
 
 12.4 SRAM clock gates and taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1875,7 +1926,7 @@ floor; the pins' rise slew at TT is 26.1 to 27.7 ps, against sign-off's 60 ps cl
 The gates' clock inputs see slower edges than the pins. The table gives the rise slew at the
 gates' ``CLK`` pins on the hand-off netlist, SPEF and func constraints with the port's driver (an
 ad-hoc query in OpenSTA, run 204l). Each gate's output, which drives its tap alone, rises in 12
-to 18 ps at SS.
+to 18 ps at SS (run 204l).
 
 ==============================================  =====  ==============  ==============  ==============
 Gates                                           Count  Slew at SS      Slew at TT      Slew at FF
@@ -1929,6 +1980,15 @@ left the 12 macros unchanged (``make scan-flush-f60``, run 204i), and the scan-m
 netlist found no macro enable at a ``clk`` edge while ``scan_en`` was 1 (``make scan-mode-f60``
 with ``F60_SCAN_MODE_NETLIST=final``, run 204m).
 
+In a capture cycle the SRAM clocks pulse on the enables that the scanned-in state gives, so a
+test pattern may read and write the macros, which hold no scan state; a pattern set accounts for
+their read data as unknown unless it writes the macros first. The 20 gates are latches outside
+the chains with their test enables tied low: faults in a gate's latch and test enable are not
+tested by scan. The paths from ``scan_en`` to the gates' and macros' enables are timed at the
+shift clock only: ``scan_en`` settles within 2,072 ps at SS, which the top leaves before the
+first capture edge; launch on the last shift edge at speed is not supported. No test pattern and
+no fault coverage are given. With the SRAM clocks off, a shift at 100 MHz draws about 5.4 mW less
+than it would with all 20 pins clocked, 20 x 2 x 1.345 pJ at 100 MHz (integrator review H16).
 Shift is timed on the block alone, as in section 11.9: ``lmm_stepper_f60_shift.sdc`` differs from
 the func file only in ``sdc_mode shift`` and holds no case analysis. Plain OpenSTA on the hand-off
 files reads +3,697.9 ps of shift setup and +43.9 ps of hold at SS (the views' own check in ``make
@@ -1998,7 +2058,16 @@ APB outputs (34 ports)                        out   +1,787.3 (+1,783.8)   +60.0 
 The least margins are now the hold slacks of ``apb_presetn`` (+15.2 ps) and the APB inputs
 (+15.5 ps) against a late block clock at FF, and the setup slack of ``m_axis_fwd_tready``
 (+42.0 ps) against an early one at SS. The normals input lost 38.1 ps of setup at SS and keeps
-+87.8 ps.
++87.8 ps, and 7.3 ps of hold at FF and keeps +17.2 ps.
+
+The table bounds the ``clk`` pin's arrival against the top's registers: at most 42.0 ps earlier
+at SS and at most 17.2 ps later at FF than the arrival that sets the block's register mean in
+step. A top that swaps the revision in without re-balancing keeps ``v1.2-f60``'s pin arrival, so
+the block's registers come 38.1 ps early at SS and 31.6 ps early at FF: ``m_axis_fwd_tready``
+keeps +3.9 ps of setup at SS by this table, +37.1 ps in a one-cell top on the SS model, and the
+``m_axis_fwd_*`` outputs +25.5 ps of hold at FF (integrator review H14, run 227). A delay at the
+top scales otherwise over the corners than the 38.1, 34.9 and 31.6 ps; the top re-balances its
+tree to the means of section 12.3 at each corner.
 
 The models' check arcs hold the block's derates and their clock-to-output arcs none, as in
 section 11.12. Run 204j (``scripts/model_arcs.tcl`` at SS, as run 180) reads the setup slack of
@@ -2026,16 +2095,29 @@ the revision's file.
 12.8 What does not change, and open weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For the top, the revision keeps ``v1.2-f60``'s cell name, module and libraries, die box, notch,
+The hand-off netlist holds, among its sequential cells, 20 ``ICGx2_ASAP7_75t_SL`` (the SRAM clock
+gates), 1 ``SDFHx1_ASAP7_75t_SL`` and 22 ``SDFHx1_ASAP7_75t_L`` beside the RVT flops and gates, so
+flat timing, simulation and test of the netlist need the kit's SEQ libraries of all three
+thresholds at each corner (``asap7sc7p5t_SEQ_RVT``, ``_LVT`` and ``_SLVT``); ``v1.2-f60``'s
+netlist linked with the RVT SEQ library alone. Linked without the LVT and SLVT SEQ libraries, the
+revision's netlist leaves the 20 gates and 23 scan flops as black boxes with a warning only
+(integrator review H13, run 227). The kit ships Verilog models of its RVT cells only; the
+project's run-time models (``tests/scan/cell_models.tcl``) rename them for the other thresholds.
+
+For the top, the revision keeps ``v1.2-f60``'s cell name, module, die box, notch,
 235 signal pins with their edges, order and layers, supply pins and M9 straps, keep-outs, budgets,
 clocks, modes, crossing bounds, resets, register map, INFO value and LD_CMD write length
 (sections 11.2 to 11.7 and 11.13), 8 scan chains of the same lengths and the 110 spare clusters of
 15 cells. It changes the timing models, the SDC files' reference pins and means, the ``clk`` pin's
 load, the register means from the pins (section 12.3) and the power (section 12.2).
 
-* The revision's whole-workload power and its static IR drop are not measured; section 12.2 gives
-  the steady window alone. The IR figures of section 11.11 are ``v1.2-f60``'s on the whole
-  workload, at 88.17 mW.
+* Power and IR drop are sign-off's static figures at mean power (section 12.2); no power trace,
+  peak current, di/dt or power at FF or SS is given, and the kit has no current-density rules.
+* The step from the load phase into the steady window grows from +27.06 to +34.54 mW at TT
+  (section 12.2).
+* The hand-off netlist needs the SEQ libraries of all three thresholds (this section).
+* The 20 SRAM clock gates are not tested by scan, and no pattern or coverage is given (section
+  12.5).
 * The SRAM macros have typical-only Liberty views, which serve at all corners. The power saving of
   42.98 mW rests on the Liberty's energy per clock edge of the macros, and slack through the macros,
   the power and the IR drop are estimates.
@@ -2045,15 +2127,16 @@ load, the register means from the pins (section 12.3) and the power (section 12.
 * Loading gates 2 and 3 take their clock from the port buffer's net with 189 to 196 ps of slew at
   their clock pins, within sign-off's 320 ps; no project check holds a gate's clock input slew
   (section 12.4).
-* The ``clk`` pulse-width arcs rose to 201.8 to 208.9 ps and the ``apb_pclk`` minimum period at SS
-  to 834.6 ps; neither was traced to its pin (section 12.3).
+* The ``clk`` pulse-width arcs rose to 201.8 to 208.9 ps, set by loading gates 2 and 3's input
+  slew and not checked by the block's flat timing; the ``apb_pclk`` minimum period at SS rose to
+  834.6 ps, its path not traced (section 12.3).
 * The model runs read +1.1 ps of hold at FF on ``apb_paddr[4]`` without the driving cell; the top
   must drive the APB inputs no faster than a ``BUFx2_ASAP7_75t_R`` or add hold delay (section 12.6).
 * The SS model run's worst setup, +33.8 ps, lies 6.3 ps under sign-off's +40.1 ps; the difference
   was not traced (section 12.6).
-* The revision's figures come from sign-off runs 202 and 203 and runs 204a to 204o; no whole
-  sign-off of the revision, and no DRC, LVS or timing sign-off on the views themselves, is given
-  here. The reach test was not run on the revision's LEF (section 12.7).
+* The revision's figures come from sign-off runs 202, 203 and 205 and runs 204a to 204o; no DRC,
+  LVS or timing sign-off on the views themselves is given here. The reach test was not run on the
+  revision's LEF, which equals ``v1.2-f60``'s but for its first line (section 12.7).
 * The three SPEF files keep the extraction's header, which names the place-and-route tool, and are
   not committed; the models leave out the crossing bounds (section 3.3).
 * The hand-off SDC files name reference pins of the revision's netlist and serve with it alone.

@@ -164,8 +164,29 @@ Leakage, within the total                          1.57        1.57        0
 The macros' figure meets the goal of at most 34.0 mW by 2.48 mW and lies 0.02 mW above the plan's
 31.5 mW. The gating saves 42.98 mW of macro power, against the plan's 17 x 2.522 = 42.9 mW. The
 standard cells draw 32.54 mW in the window before and 32.46 mW after, against a whole-run mean of
-13.8 mW. Over the whole workload ``v1.2-f60`` drew 88.17 mW (run 172); the revision's
-whole-workload figure is run 224's (section 10).
+13.8 mW.
+
+Over the whole workload run (405,490 ns), run 224 is ``make power-whole-f60`` on the revision's
+layout (a copy of the configuration without the window, 10 min 3 s) and run 225 the same check on
+``v1.2-f60``'s rebuilt tree (``build/release_f60``, whose configuration has no window, 9 min 5 s):
+
+=================================================  ==========  ==========
+Part, mW, whole workload                           v1.2-f60    Revision
+                                                   (run 225)   (run 224)
+=================================================  ==========  ==========
+Macros, Liberty                                    52.04       3.89
+Macros, specification                              22.40       22.40
+Macros, sign-off figure                            74.44       26.29
+Clock network                                      6.01        5.83
+Registers                                          5.40        5.39
+Logic                                              2.32        2.40
+Total                                              88.17       39.91
+Leakage, within the total                          1.58        1.58
+=================================================  ==========  ==========
+
+Run 225 gives run 172's 88.17 mW again. The whole run's mean lies below the window's, since the
+rows' load over APB leaves the pipeline idle: from the means, the load phase draws 79.97 mW before
+and 29.45 mW after, and the step into the steady window grows from +27.06 to +34.54 mW.
 
 7. Edges against accesses and the own checks
 --------------------------------------------
