@@ -1,6 +1,53 @@
 lmm_stepper release notes
 =========================
 
+Power revision of lmm_stepper_f60
+---------------------------------
+
+The power revision of ``lmm_stepper_f60`` is tag ``v1.2-f60.1``. It is ``v1.2-f60``'s function,
+host view, INFO, ports, outline, pins and pin order, with each of the 20 SRAM clock pins gated to
+the cycles that access its port (specification, section 12; record "lmm_stepper_f60 power
+revision"): run 200, ``make vt-f60`` on commit ``2b5eb50`` with the gate count check, made the
+layout (final DEF sha256 ``611b70f18438``); run 205, ``signoff run signoff/lmm_stepper_f60.toml
+--record``, gave SIGNOFF PASS with 30 checks; run 206, the same with ``--release`` on commit ``0568c70`` (the design files of the tag; the tag's
+later commits change documents alone), passed 31 checks with the record (18 of 18) and nothing
+pending.
+
+What differs from v1.2-f60
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: a kit clock gate ``ICGx2_ASAP7_75t_SL`` ahead of each SRAM clock pin, opened by that port's
+  enable (loading ``clk`` by the chip enable, state ``rclk`` by the read enable, ``wclk`` by the
+  write enable), test enable tied low; set by the parameter ``SRAM_CLOCK_GATES`` of
+  ``lmm_stepper`` (1 in ``lmm_stepper_f60``, 0 in the 40-forward parts, whose netlists stay
+  byte-identical). Each loading macro's merge and half select stand in its kept wrapper, each
+  pair's select in the kept module ``lmm_ldmem_pair``.
+- Power at TT in the workload's steady window: 63.99 mW, of which the macros 31.52 mW (goal at
+  most 34.0 mW), against ``v1.2-f60``'s 107.03 mW and 74.50 mW; over the whole workload 39.91 mW
+  against 88.17 mW. Static IR drop at the window's power VDD 0.84%, VSS 1.08%.
+- Clock: each gate stands ahead of an SLVT tap buffer that drives the pin; the state row's branch
+  starts on the ``clk`` port's own net, so the port drives two cells (the models' ``clk`` pin
+  capacitance 4.77 fF at SS against 2.43 fF). The ``clk`` register mean from the pin is 310.2,
+  227.5 and 183.4 ps at SS, TT and FF (``v1.2-f60``: 348.3, 262.4 and 215.0 ps): a top drives the
+  revision's ``clk`` pin 38.1, 34.9 and 31.6 ps later to keep its registers in step (hand-off
+  notes, section 12.3). SRAM pins 53.4 to 75.5 ps ahead of the registers' mean at FF, rise slew
+  26.1 to 27.7 ps at TT.
+- Scan: the SRAM clocks stay off in shift; chains, lengths and ports unchanged.
+- Margins: setup +40.1 ps at SS, hold +13.5 ps at FF; shift setup +3,738.6 ps.
+- Layout: the same L; 56,696 cells after synthesis and 66,939 placed; SLVT 2.0%, RVT 89.6%;
+  the loading channels' global route with no edge over the derated capacity (mouths 191 and 305
+  nets).
+- Views: the LEF equals ``v1.2-f60``'s but for its header line; new timing models and SDC files,
+  committed in ``views/lmm_stepper_f60``.
+
+Known limits of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The state pins' advance at FF, 53.4 to 59.7 ps, meets the 50 ps floor but not the 75 ps aim.
+- Loading gates 2 and 3 see 188.2 ps of slew at their clock inputs at SS (limit 320 ps).
+- Mutant survivor 0 stays unproven.
+- Macro power, IR and timing through the macros rest on typical-only views; DRC is sampled.
+
 Long-tenor derivative lmm_stepper_f60
 -------------------------------------
 

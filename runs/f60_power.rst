@@ -236,3 +236,72 @@ views). The LEF equals ``v1.2-f60``'s committed LEF line for line but for its he
 The three models and the two modes' constraints are new: the ``clk`` register mean with the port's
 driver is 334.6, 243.7 and 195.0 ps at SS, TT and FF, against 362.3, 271.9 and 221.6 ps. The
 hand-off notes' section 12 gives what changes for the integrator.
+
+10. Sign-off and release
+------------------------
+
+Run 205 is ``signoff run signoff/lmm_stepper_f60.toml --record -j 4`` in the project's folder with
+the lock (185 files, the testbench and cases among them) on commit ``9e8d3f7``'s design files and
+run 200's layout: SIGNOFF PASS, 30 checks passed, 46 min 0.5 s, the figures written to
+``runs/signoff.csv``. Run 206 is the same with ``--release`` on commit ``0568c70``: SIGNOFF PASS, 31
+checks passed, the record 18 of 18, nothing pending, 51 min 19 s. Excerpts of run 206::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS lmm_stepper_f60: 31 passed; not applicable: antenna, levels, faults
+
+The figures of both runs:
+
+==========================================  ===================================================
+Figure                                      Runs 205 and 206
+==========================================  ===================================================
+Setup at SS, TT, FF (func)                  +40.1, +194.6, +279.3 ps
+Hold at FF, TT, SS (func)                   +13.5, +22.3, +41.8 ps
+Shift setup at SS, TT, FF                   +3,738.6, +4,461.4, +4,873.4 ps
+Clock arrival clk at SS and FF              337.4 ps, 197.8 ps (with the port's driving cell)
+Clock skew; port skew; clock slew           25.8 ps; 12.9 ps; 26.1 ps
+Power at TT, steady window                  63.99 mW: macros 31.52 (goal at most 34.0),
+                                            internal 28.05, switching 11.96, clock 9.54,
+                                            leakage 1.57 (estimate)
+IR drop at that power, VDD and VSS          0.84% (5.89 mV), 1.08% (7.56 mV) (estimate)
+Cells after synthesis; placed               56,696; 66,939
+Cell area; die area                         11,314.5 um2; 60,093.5 um2 (outline goal)
+Wire                                        489,776 um, 667,289 vias, none on M8 or M9
+Router violations; DRC                      0; 0 markers in judged rules, 126 of 630 windows
+Frozen against v1.2-f60's rebuilt DEF       pins, pin order, outline: 0 changes
+Mutants                                     29 of 30 caught, 20 of 20 in control logic
+Coverage                                    100% of lines and of branches
+Bench; gatesim                              15 of 15; 22 of 22
+==========================================  ===================================================
+
+The one surviving mutant is survivor 0 of ``v1.2-f60``'s draw, ``rtl/lmm_regs.sv`` line 297,
+``window_busy`` held set; the record "lmm_stepper_f60 mutant survivors" gives its reasoning. The
+revision's draw holds no mutant of a gate's enable or test enable. Run 207 is sign-off's DRC with
+``--seed 1`` and its own ``--out``: PASS, 0 markers in judged rules, 24 min 13 s.
+
+11. Open, and weaknesses found
+------------------------------
+
+* The state pins stand 53.4 to 59.7 ps ahead of the registers' mean at FF, over the 50 ps floor
+  and under the 75 ps aim (section 4).
+* Loading gates 2 and 3 hang on the clock root buffer's net over about 270 um of wire: 188.2 ps of
+  slew at their clock inputs (sign-off's worst slew, its limit 320 ps), which also sets the models'
+  ``clk`` pulse-width arcs; ``v1.2-f60``'s taps 2 and 3 had 254 ps by the tree's estimate. No
+  project check holds a gate's or a tap's input slew.
+* The ``clk`` port drives two cells; the models' ``clk`` pin capacitance doubles (hand-off notes,
+  section 12.3).
+* Mutant survivor 0 stays unproven; ``make mutant-proofs-f60`` was not run on the revision's RTL and
+  keeps ``v1.2-f60``'s survivor list.
+* The SRAM clock gates are latches outside the chains, not tested by scan.
+* Macro power, IR and timing through the macros rest on typical-only views; DRC is sampled.

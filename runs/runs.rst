@@ -157,6 +157,39 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 187   bench       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 closure and release
 188   signoff     n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 closure and release
 189   CI          n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 closure and release
+190   power       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
+191   bench       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
+192   synth       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
+193   cts         not read  not read   not read   6 tracks      n/a    not read    lmm_stepper_f60 power revision
+194   cts         not read  not read   not read   not run       n/a    not read    lmm_stepper_f60 power revision
+195   cts         not read  not read   not read   not run       n/a    not read    lmm_stepper_f60 power revision
+196   cts         not read  not read   not read   not run       n/a    not read    lmm_stepper_f60 power revision
+197   cts         not read  not read   not read   not run       n/a    not read    lmm_stepper_f60 power revision
+198   final       +35.1     0.0        +13.8      4 tracks      0      not read    lmm_stepper_f60 power revision
+199   final       not read  not read   not read   not read      0      not read    lmm_stepper_f60 power revision
+200   final       +35.1     0.0        +13.8      4 tracks      0      11,314.5    lmm_stepper_f60 power revision
+201   cts         failed    failed     failed     not run       n/a    n/a         lmm_stepper_f60 power revision
+202   signoff     +40.1     n/a        +13.5      n/a           n/a    n/a         lmm_stepper_f60 power revision
+203   power       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
+204   views       n/a       n/a        n/a        n/a           n/a    n/a         Hand-off views of lmm_stepper_f60
+205   signoff     +40.1     n/a        +13.5      n/a           0      11,314.5    lmm_stepper_f60 power revision
+206   signoff     +40.1     n/a        +13.5      n/a           0      11,314.5    lmm_stepper_f60 power revision
+207   drc         n/a       n/a        n/a        n/a           0      n/a         lmm_stepper_f60 power revision
+213   rebuild     n/a       n/a        n/a        n/a           n/a    n/a         Release starts and released parts for the power revision of lmm_stepper_f60
+214   signoff     n/a       n/a        n/a        n/a           n/a    n/a         Release starts and released parts for the power revision of lmm_stepper_f60
+215   rebuild     n/a       n/a        n/a        n/a           n/a    n/a         Release starts and released parts for the power revision of lmm_stepper_f60
+216   bench       n/a       n/a        n/a        n/a           n/a    n/a         Release starts and released parts for the power revision of lmm_stepper_f60
+217   signoff     n/a       n/a        n/a        n/a           n/a    n/a         Release starts and released parts for the power revision of lmm_stepper_f60
+218   edges       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision: SRAM clock edges against accesses
+219   slew        n/a       n/a        n/a        n/a           n/a    n/a         SRAM clock pins' rise slew at TT
+220   review      n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
+221   checks      n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
+222   gate-time   n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
+223   check-bad   n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
+224   power       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
+225   power       n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
+226   CI          n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
+227   review      n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
 ====  ==========  ========  =========  =========  ============  =====  ==========  =======================
 
 Runs 1 and 2 had the first power grid, whose mesh did not reach the rails. The slacks of runs
@@ -443,3 +476,24 @@ from a clean clone of commit 1cbe706; runs 183 to 186 are sign-off's DRC with se
 187 is both released parts' bench items; run 188 is ``make signoff-f60`` from a clean clone of
 the release; run 189 is continuous integration. The slacks of the signoff rows are sign-off's,
 setup at SS and hold at FF; their area is sign-off's standard-cell area.
+
+Runs 190 to 227 make the power revision of ``lmm_stepper_f60`` and release it (record
+"lmm_stepper_f60 power revision", which names the records of each part). Run 190 is sign-off's
+power check on ``v1.2-f60``'s layout over the steady window; runs 191 and 192 are the bench and
+the synthesis of the first gated RTL; runs 193 to 199 are the clock tree trials in
+``build/flow_f60g``, judged at the tree stage and runs 198 and 199 on the final layout too; run 200
+is ``make vt-f60`` in the project's folder (final DEF ``611b70f18438``); run 201 the tree stage's
+count check on a bad input; runs 202 and 203 sign-off's slack, electrical, clock and frozen checks
+and its power check on run 200's layout; run 204 the hand-off views and the notes' figures (204a
+to 204o); run 205 the whole sign-off with ``--record`` and run 206 with ``--release``; runs 207 to
+210 sign-off's DRC with seeds 1 to 4; run 211 ``make signoff-f60`` from a clean clone of the
+release; run 212 continuous integration on the landing commit; runs 213 to 217 the release start
+and the released parts; run 218 the edges check and the scan-mode watch; run 219 the clock
+report's slew check; run 220 the plan's review with its sign-off runs on the changed RTL; runs 221
+to 223 the own checks on run 200's layout and their bad inputs; runs 224 and 225 the whole
+workload's power of both layouts; run 226 continuous integration on commit ``9e8d3f7``; run 227 the
+integrator's review of the hand-off. Runs 193 to 199 give the flow's final slack where they
+reached the final stage and the tree stage's SRAM advance in the record; runs 193 and 194 had the
+netlist with ``ICGx8DC_ASAP7_75t_R`` gates (56,040 cells, ``c1a8ddf52e11``), runs 195 and 196 the
+one with ``ICGx2_ASAP7_75t_R`` gates and runs 197 to 200 the final one with ``ICGx2_ASAP7_75t_SL``
+gates (56,708 cells each; the final ``f973c7dc7dca``).

@@ -5,15 +5,92 @@ It evolves the log-forwards of 32 resident paths with a four-factor log-Euler pr
 step in spot measure and sustains one forward update per cycle of its core clock: 937.5 MHz in
 the part `lmm_stepper` (release 1.2) and 1,066.7 MHz in its speed grade `lmm_stepper_1067`.
 The long-tenor derivative `lmm_stepper_f60` holds up to 60 forwards at 937.5 MHz; it is signed
-off and released as tag `v1.2-f60`.
+off and released as tag `v1.2-f60`, and its power revision, which gates each SRAM clock pin to
+its accesses, as tag `v1.2-f60.1`.
 Normals enter on a 64-bit AXI4-Stream from a generator in the die's notch, updated log-forwards
 leave on a 64-bit AXI4-Stream, and an APB3 register file on a 250 MHz clock configures a run.
 The block is one level, hardened flat on ASAP7 in an L-shaped die with nine SRAM macros.
 The specification, the interface specification and the floorplan are in `doc/`.
 
+## Power revision lmm_stepper_f60, tag v1.2-f60.1
+
+<img src="doc/layout_f60.png" width="560" alt="Layout of the power revision of lmm_stepper_f60: L die, four 256x256 loading macros along the north edge of the west arm, eight state macros in one row in the south-east arm, spare-cell clusters marked">
+
+The power revision of `lmm_stepper_f60` gates each of its 20 SRAM clock pins to the cycles that
+access its port (specification, section 12). A kit clock gate `ICGx2_ASAP7_75t_SL`, test enable
+tied low, stands ahead of each pin's tap buffer and opens with that port's enable: a loading
+macro's `clk` with its chip enable, a state macro's `rclk` with its read enable and its `wclk`
+with its write enable. The loading memory's merge and half select stand in each macro's kept
+wrapper, and each pair's macro select in the kept module `lmm_ldmem_pair`. Function, host view,
+INFO, ports, outline, pins and pin order are those of `v1.2-f60`; the 40-forward parts keep
+their netlists (`SRAM_CLOCK_GATES` 0). The reason for the RTL change is run 172's power report:
+50.4 of the macros' 74.44 mW at TT were the SRAM clock pins, charged on every edge whether or not
+the port is accessed. The record "lmm_stepper_f60 power revision" gives the runs.
+
+The revision is signed off: SIGNOFF PASS with `--release`, nothing pending, released as tag `v1.2-f60.1`. Run 206, `signoff run signoff/lmm_stepper_f60.toml --release -j 4` in the project's folder on commit 0568c70 (the design files of the release; later commits change documents alone), gave SIGNOFF PASS with 31 checks passed, the record within its bounds (18 of 18), nothing pending, in 51 min 19 s.
+Its layout is run 200, `make vt-f60` in the project's folder on commit 2b5eb50 with the gate
+count check (final DEF sha256 611b70f18438). Run 205, `signoff run signoff/lmm_stepper_f60.toml
+--record -j 4` with the lock, gave SIGNOFF PASS with 30 checks, the goals among them, in 46 min
+0 s. The figures are the rows `lmm_stepper_f60` of `runs/signoff.csv`.
+
+| Target | Revision (runs 200 to 205) | v1.2-f60 (runs 172 to 190) |
+|---|---|---|
+| Core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +40.1 ps; TT +194.6 ps, FF +279.3 ps | +38.0 ps; TT +183.2 ps, FF +263.7 ps |
+| Hold at FF, TT and SS, 10 ps uncertainty | +13.5 ps at FF, +22.3 ps at TT, +41.8 ps at SS | +11.9, +19.0 and +35.4 ps |
+| Scan shift at 100 MHz | setup +3,738.6 ps at SS, hold +13.5 ps at FF | +4,148.0 ps |
+| Function, bit-exact, one update per cycle; the locked testbench | bench 15 of 15, `cycles_per_update` 1.0; gatesim 22 of 22; equiv 6 of 6, rtl 7 of 7; coverage 100% of lines and branches; mutants 29 of 30 and 20 of 20 | the same bench; mutants 28 of 30 and 20 of 20 |
+| `macro_power_mw` at most 34.0 mW, steady window at TT | 31.52 mW (plan 31.5 mW) | 74.50 mW in the same window (run 190) |
+| Each SRAM clock pin's edges equal its port's accesses (own check) | 343,584 edges, 343,584 accesses, 20 of 20 pins, on the RTL, the synthesized and the final netlist | no gates: 20 edges a cycle |
+| SRAM clock advance at FF at least 50 ps, aim 75 ps (own clock report) | 53.4 to 75.5 ps: state pins 53.4 to 59.7 ps, loading pins 71.0 to 75.5 ps | 68.7 to 87.6 ps |
+| SRAM clock-pin rise slew at TT at most 60 ps | 26.1 to 27.7 ps | 29.1 to 32.3 ps |
+| Gate enables: setup at SS, hold at FF | +104.7 ps, +130.6 ps | no gates |
+| SRAM input hold at FF, no hold cell on an SRAM input | +35.1 ps, 0 hold cells | +62.7 ps, 0 hold cells |
+| Outline, pins and pin order of v1.2-f60 (`[frozen]`) | 3 of 3, 0 changes; die 60,093.5 um2 (outline goal) | the start: rebuilt by `make release-f60` to e1935996fca5 |
+| Loading channels at global route: no gcell edge of a channel over the derated capacity | 0 in the channels; 3 edges by 4 tracks in all (one at B's pin face, one over C, one below the row); mouths 191 and 305 nets | 24 edges by 25 tracks, 14 at the channels; mouths 280 and 547 nets |
+| Static IR drop at most 3% per rail | VDD 0.84%, VSS 1.08% at the window's power (estimate) | VDD 1.60%, VSS 2.06% on the whole workload |
+| Vt mix: SLVT at most 25%, RVT at least 35% of cells | SLVT 2.0%, LVT 8.5%, RVT 89.6% of 66,939 cells | SLVT 2.3%, RVT 89.3% of 66,365 |
+| Cells at most 114,000 | 56,696 after synthesis, 66,939 placed | 55,979 and 66,365 |
+| DRC and LVS | 0 markers in judged rules; sign-off's draw (seed 0) judged 126 of the 630 windows, seed 1 another draw (run 207), each PASS; LVS 7 of 7 | 0 markers; seeds 0 to 4 judged 274 windows |
+
+Power at TT by group, in mW (sign-off's power check, split by `scripts/power_split.tcl`):
+
+| Group | v1.2-f60, steady window (run 190) | Revision, steady window (run 203) | v1.2-f60, whole workload (run 225) | Revision, whole workload (run 224) |
+|---|---|---|---|---|
+| Macros (`macro_power_mw`) | 74.50 | 31.52 | 74.44 | 26.29 |
+| of which the macros' Liberty power | 52.10 | 9.12 | 52.04 | 3.89 |
+| of which the specification's 22.4 mW | 22.40 | 22.40 | 22.40 | 22.40 |
+| Clock network | 9.84 | 9.54 | 6.01 | 5.83 |
+| Registers | 15.31 | 15.28 | 5.40 | 5.39 |
+| Logic | 7.39 | 7.64 | 2.32 | 2.40 |
+| Total | 107.03 | 63.99 | 88.17 | 39.91 |
+| Leakage, within the total | 1.57 | 1.57 | 1.58 | 1.58 |
+
+The steady window is 282,420 to 405,189 ns of the workload run, the stepper at one update a
+cycle; the rest of the run is the rows' load over APB. Run 225 gives run 172's 88.17 mW again.
+
+Closed in the revision:
+
+- The gates: one per SRAM clock pin, a kit cell in the RTL, opened by its port's enable (specification, section 12.2); test enable tied low, so the macros' clocks stay off in scan shift (section 12.3); the scan step and the layout check hold the 20 gates' SE low.
+- Edges against accesses: `make sram-edges-f60` holds each pin's rising edges to its port's accesses over the steady window on the RTL, the synthesized and the final netlist, and fails on a gate held open (`make sram-edges-bad-f60`).
+- Clock tree (review P1, P2, R7-3): each gate ahead of an SLVT tap buffer that drives the pin; the state row's SLVT branch from the `clk` port's net; the flow fails unless the 20 gated pins are found; clock report with the pins' slew at TT; the gates' enables timed by `make f60-report-sram-gate-timing`.
+- Power (review P3): `v1.2-f60` measured in the window first; the goal met.
+- Loading mouths (review R6-3): the kept modules bring the mouths to 191 and 305 nets, and no channel edge is over the derated capacity.
+- Layout: `[frozen]` outline, pins and pin order against `v1.2-f60`'s rebuilt final DEF; setup and hold in both modes at every corner; Vt mix; 110 spare clusters with every spare flop on an ungated leaf; scan flush, four-state reset check and `make scan-mode-f60` on the RTL, the synthesized and the final netlist.
+- Released parts: `make release-f60` rebuilds `v1.2-f60` to e1935996fca5 (276.5 s); `make release-1.2` gives ef0d3d9345fb and `make vt-1067` c8b43d52fd23; both parts pass lock, design and bench (14 of 14) and equiv and rtl on their rebuilt layouts with the changed RTL (runs 213 to 217).
+- Hand-off: views rebuilt and committed in `views/lmm_stepper_f60`, held by `rebuilt` (6 of 6); the LEF equals `v1.2-f60`'s but for its header; notes section 12 gives what changes for the integrator.
+- Reviews: the plan's P1 to P3 and R7-1 to R7-8 closed (design review, section 9); the integrator's review of the notes: H11 to H19, each answered in the notes (design review, section 10).
+
+Open in the revision, with reasons:
+
+- SRAM clock advance aim: the state pins stand 53.4 to 59.7 ps ahead at FF, above the 50 ps floor but under the 75 ps aim. The state row lies about 300 um of wire from the clock port, and the gate and the tap add about 31 ps after the hub; larger buffers, a split hub and a wider wire gave no gain (runs 193 to 199). A delay ahead of the register tree would add the advance at the price of insertion delay and was not taken.
+- The loading gates 2 and 3 hang on the clock root buffer's net over about 270 um of unbuffered wire: 188.2 ps of slew at their clock inputs at SS (the cell's limit is 320 ps), as `v1.2-f60`'s taps 2 and 3 had on the tree's level-0 net. No project check holds a gate's or a tap's input slew.
+- Mutant survivor 0 (`lmm_regs.sv` line 297, `window_busy` held set), drawn again in the revision's draw (29 of 30 caught, 20 of 20 in control logic, runs 205 and 206), stays unproven; `make mutant-proofs-f60` fails on it, a listed miss. The target keeps `v1.2-f60`'s survivor 29 too, which the revision's draw no longer holds, and was not run on the revision's RTL. No mutant of the draw touches a gate's enable or test enable, so none adds SRAM clock edges alone; `make sram-edges-f60` is the test for such a mutant.
+- Release 1.2's and the grade's released LEFs keep the notch obstruction strip (run 165).
+- Macro power, IR and timing through the macros rest on their typical-only views (estimates); DRC is sampled by windows.
+
 ## Long-tenor derivative lmm_stepper_f60
 
-<img src="doc/layout_f60.png" width="560" alt="Released layout of lmm_stepper_f60: L die, four 256x256 loading macros along the north edge of the west arm, eight state macros in one row in the south-east arm, spare-cell clusters marked">
+This section gives `v1.2-f60`, the release that the power revision revises; the picture above is the revision's layout, whose outline, macros and pins are `v1.2-f60`'s.
 
 `lmm_stepper_f60` is release 1.2's function with up to 60 forwards, for 15-year quarterly curves
 (1,830 step-forward pairs), at 937.5 MHz with the 937.5 MHz part's budgets, modes, corners,
@@ -406,7 +483,9 @@ Every target runs from the repository root and writes to `build/`.
 | `make function-f60`, `make bench-f60`, `make coverage-f60`, `make mutants-f60` | sign-off's function checks on the derivative's configuration |
 | `make eqcheck-f60`, `make early-f60`, `make check-place-f60` | equivalence of the derivative's netlist, sign-off's early checks and the layout check on its placement |
 | `make scan-flush-f60`, `make xcheck-f60`, `make layout-picture-f60`, `make power-sources-f60` | the scan flush test and four-state reset check on the derivative's final netlist; `doc/layout_f60.png`; the IR feed points of its configuration |
-| `make signoff-f60` | the derivative from its committed files: synthesis, layout through the Vt recovery and GDS, the final DEF's digest, the hand-off views, the whole sign-off (`SIGNOFF_ARGS=--record` or `--release`) and `make checks-f60` |
+| `make release-f60` | `v1.2-f60`'s layout rebuilt from its release commit f306e22 and checked by digest (e1935996fca5): the start of the revision's `[frozen]` check |
+| `make power-whole-f60`, `make f60-report-sram-gate-timing` | sign-off's power over the whole workload, from a copy of the configuration without the steady window; the SRAM clock gates' enable slacks, setup at SS and hold at FF |
+| `make signoff-f60` | the derivative from its committed files: `v1.2-f60` rebuilt by `make release-f60`, synthesis, layout through the Vt recovery and GDS, the final DEF's digest, the hand-off views, the whole sign-off (`SIGNOFF_ARGS=--record` or `--release`) and `make checks-f60` |
 | `signoff run signoff/lmm_stepper_f60.toml -j 4` | the derivative's whole sign-off on its `f60_vt` layout (needs `make handoff-f60` first, for `rebuilt`) |
 | `make checks-f60` | the own checks of the derivative's final layout: layout reports, clock paths, power split, spare clusters, final layout check, LEF reach, scan flush, reset check |
 | `make handoff-f60`, `make views-f60`, `make lef-reach-f60` | the derivative's views in `build/handoff_f60/`; its LEF, models and SDC copied into `views/lmm_stepper_f60`; the LEF's 235 pins routed from a small top |
@@ -520,6 +599,12 @@ insertion delay is 382.6 ps at SS and 220.5 ps at FF, with 24.8 ps of skew (run 
 
 ## 7. Releases
 
+The power revision of `lmm_stepper_f60` is tag `v1.2-f60.1`: `v1.2-f60` with each SRAM clock
+pin gated to its accesses and the loading selects kept at the macros. Run 200 made its layout,
+run 205 recorded its figures and run 206 is its release run; run 211 is its clean-clone run,
+`make signoff-f60`. `make release-f60` rebuilds `v1.2-f60` from its commit, the start of the
+revision's frozen check.
+
 The long-tenor derivative `lmm_stepper_f60` is tag `v1.2-f60`: release 1.2's function with up
 to 60 forwards on a larger L die with the same edges, from the RTL frozen at 8aa1390. Run 159
 made its layout, run 172 recorded its figures and run 174 is its release run (on commit 1cbe706,
@@ -552,8 +637,9 @@ from its commit.
 
 The table gives every finding of the design review (DR-1 to DR-10, L1 to L10), of the second
 review (R2-1, R2-2), of the saturation status of release 1.1 (R3-1 to R3-8) and of the speed
-grade's plan (R5-1 to R5-6), of the long-tenor derivative's plan (R6-1 to R6-4, R6-L1 to R6-L6)
-and of its hand-off (H1 to H10) in short.
+grade's plan (R5-1 to R5-6), of the long-tenor derivative's plan (R6-1 to R6-4, R6-L1 to R6-L6),
+of its hand-off (H1 to H10), and of its power revision (P1 to P3, R7-1 to R7-8, H11 and later) in
+short.
 `doc/design_review.rst` holds each in full, with the run that closed it.
 
 | Id | Failing case | Answer in the design | Covered by | State |
@@ -596,9 +682,13 @@ and of its hand-off (H1 to H10) in short.
 | R5-6 | Hold compared with sign-off only at the worst endpoint | endpoint-by-endpoint comparison at FF; the derivative's flow keeps 13 ps after the route, 18 ps at the tree | runs 85, 86: the flow -6.0 to +2.7 ps from sign-off over its 3,000 worst; runs 110, 111 on the derivative: -2.2 to +3.1 ps | closed |
 | R6-1 | 20 SRAM clock pins at 2.522 mW each in Liberty: about 88 mW at TT, not 75 to 85 | power plan by clock pin | run 121: macros 74.44 mW, total 88.24 mW | closed |
 | R6-2 | A grid sized for 22.4 mW of macro power fails at the whole 88 mW | grid from the IR map with the grade's strap widths, aim 2.8% | runs 106, 121: VDD 1.60%, VSS 2.17% | closed |
-| R6-3 | A loading channel's mouth carries 1,046 nets against 867 to 962 tracks | each macro selects its own half and merges its own word (8aa1390); an M6 blockage over B and C for the global route and a 14.92 um C-D channel | run 159: 24 gcell edges over the derated capacity by 25 tracks (first pass 92 by 95), 14 at the channels; detailed route clean | open: 14 channel edges |
+| R6-3 | A loading channel's mouth carries 1,046 nets against 867 to 962 tracks | each macro selects its own half and merges its own word (8aa1390); an M6 blockage over B and C for the global route and a 14.92 um C-D channel; in the power revision the selects in kept modules | run 159: 24 gcell edges by 25 tracks, 14 at the channels; run 200: 3 edges by 4 tracks, none in a channel, mouths 191 and 305 nets | closed in the revision |
 | R6-4 | Twelve taps planned for 20 SRAM clock pins | a tap for each clock pin; a buffered branch for the state row | runs 159, 170: 20 pins 68.7 to 87.6 ps ahead at FF, clock report PASS | closed |
 | H1 to H10 | The hand-off of the derivative, read as the array's integrator: notch pins unreachable, no clock figure from the pin, orientation and origin grid, power joins, APB-side table, tool names in views, and lesser points | clear approaches to the notch pins in the derivative's LEF; clock means from the pin; notes section 11 completed | runs 160 to 181; `make lef-reach-f60` (run 175) | closed for the derivative; release 1.2's and the grade's LEFs keep the notch strip |
+| P1 | A gate as the last stage drives the 25 fF SRAM clock pin at about 103 ps of slew against 60 ps | the gate ahead of an SLVT tap buffer that drives the pin; the clock report checks the slew at TT | final layout 26.1 to 27.7 ps | closed |
+| P2 | The gate's delay takes the advance under the 50 ps floor | SLVT branch, hub, gate and tap; the branch from the `clk` port's net | final layout 53.4 to 75.5 ps at FF, state pins 53.4 to 59.7 ps | closed at the floor; aim open for the state pins |
+| P3 | A goal on the whole-run baseline fails although the gating works | baseline in the steady window; goal on `macro_power_mw` at most 34 mW | runs 190, 203: 74.50 to 31.52 mW | closed |
+| R7-1 to R7-8 | The power revision at cb22e9a: RTL runs without the gate's model, a scan-mode watch blind to state writes, the strong gate's input load on the hub, no SRAM pin slew check, two specification errors, unenforced gate counts, no test for edge-only mutants | cell models in every RTL run; watch at the core clock; small gate and tap; slew check; corrected sections 12.3 and 12.5; count checks; `make sram-edges-f60` | runs 193 to 201, 218, 221 to 223 | closed |
 | R6-L1 to R6-L6 | Macro height against the quarter, power range, accumulator count, reset exception, missing floorplan section, table header | corrected in the documents | floorplan document section 11; specification section 11; interface specification section 4.2 | closed |
 
 ## 9. RTL freeze
@@ -632,6 +722,13 @@ has 55,991 cells (16,470 registers) and 22,299.2 um2 of cells and macros in the 
 report (`make synth-f60`). With its scan flops and twelve macros it takes 23,710.0 um2, which
 the sizing rule at 54% turns into the outline 346.68 x 173.34 um (53.9% of the 43,951.6 um2
 L core), the outline frozen in `flow/config_f60.mk` from the trial netlist (run 91).
+
+The power revision of `lmm_stepper_f60` lifts the freeze for two changes, both named by a report
+or a review: the SRAM clock gates (run 172's power report; commits 74ed133 and 2b5eb50, the gate
+cell chosen by the tree-stage trials of review R7-3) and the loading selects in kept modules
+(review R6-3). `lmm_stepper`'s netlists stay byte-identical, and sign-off's equiv and rtl checks of
+release 1.2's and the grade's rebuilt layouts pass against the changed RTL (runs 215 to 217). The
+RTL is frozen again at commit 2b5eb50.
 
 ## 10. Repository
 
