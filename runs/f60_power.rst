@@ -241,7 +241,7 @@ hand-off notes' section 12 gives what changes for the integrator.
 ------------------------
 
 Run 205 is ``signoff run signoff/lmm_stepper_f60.toml --record -j 4`` in the project's folder with
-the lock (185 files, the testbench and cases among them) on commit ``9e8d3f7``'s design files and
+the lock (185 files, the testbench and cases among them) on commit ``8fada49`` and
 run 200's layout: SIGNOFF PASS, 30 checks passed, 46 min 0.5 s, the figures written to
 ``runs/signoff.csv``. Run 206 is the same with ``--release`` on commit ``0568c70``: SIGNOFF PASS, 31
 checks passed, the record 18 of 18, nothing pending, 51 min 19 s. Excerpts of run 206::
