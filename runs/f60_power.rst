@@ -211,6 +211,9 @@ Run 221, the own checks on run 200's layout and the final RTL:
 * ``make scan-mode-f60``: passes on the RTL, the synthesized and the final netlist.
 * ``make mutant-short-reset-f60``: the ports agree after 32 ns and differ after 0.40 ns, PASS.
 * ``make f60-report-layout-reports``: Vt mix SLVT 2.0%, RVT 89.6% of 66,939 standard cells.
+* ``make f60-report-spare-report``: 110 clusters of 15 cells, every one with all ten kinds, all
+  RVT, inputs tied; the 110 spare flops all clocked from ``clk`` with no clock gate between (54
+  ungated leaves at the tree stage); the farthest register 16.96 um from a spare cell.
 
 Run 223: the layout check fails on run 200's DEF with state macro 3's write gate's SE moved to
 ``scan_en`` ("1 whose SE is not tied low") and with a configuration that expects 19 gates ("20
