@@ -46,7 +46,8 @@ Known limits of the revision
 - The state pins' advance at FF, 53.4 to 59.7 ps, meets the 50 ps floor but not the 75 ps aim.
 - Loading gates 2 and 3 see 188.2 ps of slew at their clock inputs at SS (limit 320 ps).
 - Mutant survivor 0 stays unproven.
-- Macro power, IR and timing through the macros rest on typical-only views; DRC is sampled.
+- Macro power, IR and timing through the macros rest on typical-only views; DRC is sampled:
+  seeds 0 to 4 judged 273 distinct windows with layout of the die's 630 (runs 206 to 210).
 
 Long-tenor derivative lmm_stepper_f60
 -------------------------------------

@@ -290,8 +290,14 @@ Bench; gatesim                              15 of 15; 22 of 22
 
 The one surviving mutant is survivor 0 of ``v1.2-f60``'s draw, ``rtl/lmm_regs.sv`` line 297,
 ``window_busy`` held set; the record "lmm_stepper_f60 mutant survivors" gives its reasoning. The
-revision's draw holds no mutant of a gate's enable or test enable. Run 207 is sign-off's DRC with
-``--seed 1`` and its own ``--out``: PASS, 0 markers in judged rules, 24 min 13 s.
+revision's draw holds no mutant of a gate's enable or test enable.
+
+Runs 207 to 210 are sign-off's DRC with ``--seed 1`` to ``4``, each with its own ``--out``, 3
+threads, beside other runs: each PASS with 0 markers in judged rules, in 24 min 13 s, 25 min 58 s,
+26 min 17 s and 23 min 24 s. ``scripts/drc_windows.py 630`` over run 206's draw and the four
+seeds: 273 distinct windows with layout of the die's 630, 124, 123, 119, 126 and 122 a run, and 16
+cuts that hold no layout but the nearest tap (windows in the notch), which it does not tell
+apart.
 
 11. Open, and weaknesses found
 ------------------------------

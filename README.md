@@ -50,7 +50,7 @@ count check (final DEF sha256 611b70f18438). Run 205, `signoff run signoff/lmm_s
 | Static IR drop at most 3% per rail | VDD 0.84%, VSS 1.08% at the window's power (estimate) | VDD 1.60%, VSS 2.06% on the whole workload |
 | Vt mix: SLVT at most 25%, RVT at least 35% of cells | SLVT 2.0%, LVT 8.5%, RVT 89.6% of 66,939 cells | SLVT 2.3%, RVT 89.3% of 66,365 |
 | Cells at most 114,000 | 56,696 after synthesis, 66,939 placed | 55,979 and 66,365 |
-| DRC and LVS | 0 markers in judged rules; sign-off's draw (seed 0) judged 126 of the 630 windows, seed 1 another draw (run 207), each PASS; LVS 7 of 7 | 0 markers; seeds 0 to 4 judged 274 windows |
+| DRC and LVS | 0 markers in judged rules; seeds 0 to 4 (runs 206 to 210) each PASS, 273 distinct windows with layout of the die's 630; LVS 7 of 7 | 0 markers; seeds 0 to 4 judged 274 windows |
 
 Power at TT by group, in mW (sign-off's power check, split by `scripts/power_split.tcl`):
 
