@@ -2089,8 +2089,8 @@ on the west edge, 34 on the notch's west edge, 32 on its south edge and 67 on th
 the spans, steps and layers of section 11.3. The outline, notch, pins, pin order, layers, supply
 pins, keep-outs and the notch pins' approaches are those of sections 11.2, 11.3, 11.6 and 11.7, and
 sign-off's frozen check finds 0 changes of pins, pin order and outline against ``v1.2-f60``'s final
-DEF (run 202). The reach test of run 175 routed this LEF body from a top; it was not run again on
-the revision's file.
+DEF (run 202). ``make lef-reach-f60`` on the revision's LEF routed all 235 pins from a small top
+with 0 violations, every wire on its pin's drawn metal (run 211).
 
 12.8 What does not change, and open weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2135,8 +2135,8 @@ load, the register means from the pins (section 12.3) and the power (section 12.
 * The SS model run's worst setup, +33.8 ps, lies 6.3 ps under sign-off's +40.1 ps; the difference
   was not traced (section 12.6).
 * The revision's figures come from sign-off runs 202, 203 and 205 and runs 204a to 204o; no DRC,
-  LVS or timing sign-off on the views themselves is given here. The reach test was not run on the
-  revision's LEF, which equals ``v1.2-f60``'s but for its first line (section 12.7).
+  LVS or timing sign-off on the views themselves is given here; the reach test routed the
+  revision's LEF with 0 violations (run 211, section 12.7).
 * The three SPEF files keep the extraction's header, which names the place-and-route tool, and are
   not committed; the models leave out the crossing bounds (section 3.3).
 * The hand-off SDC files name reference pins of the revision's netlist and serve with it alone.

@@ -11,7 +11,8 @@ revision"): run 200, ``make vt-f60`` on commit ``2b5eb50`` with the gate count c
 layout (final DEF sha256 ``611b70f18438``); run 205, ``signoff run signoff/lmm_stepper_f60.toml
 --record``, gave SIGNOFF PASS with 30 checks; run 206, the same with ``--release`` on commit ``0568c70`` (the design files of the tag; the tag's
 later commits change documents alone), passed 31 checks with the record (18 of 18) and nothing
-pending.
+pending. Run 211, ``make signoff-f60`` in a clean clone of the tag (commit ``0ea0138``), rebuilt
+``v1.2-f60`` to ``e1935996fca5`` and the same final DEF, and passed.
 
 What differs from v1.2-f60
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -299,6 +299,26 @@ seeds: 273 distinct windows with layout of the die's 630, 124, 123, 119, 126 and
 cuts that hold no layout but the nearest tap (windows in the notch), which it does not tell
 apart.
 
+Run 211 is ``make signoff-f60`` in a clean clone of tag ``v1.2-f60.1`` (commit ``0ea0138``) placed
+beside the lock, with an empty build folder and an empty home folder, 15:47 to 16:59 UTC, 71 min
+58 s, exit 0:
+
+* ``make release-f60``: ``v1.2-f60``'s final DEF ``e1935996fca5`` (``OK``).
+* ``make vt-f60``: the revision's final DEF ``611b70f18438``, the same as run 200's.
+* ``make handoff-f60``: the views, equal to the committed ones (``rebuilt`` 6 of 6).
+* The whole sign-off: SIGNOFF PASS with 31 checks passed, lock 3 of 3 and record 18 of 18 among
+  them.
+* ``make checks-f60``: every own check passes: SRAM advance 53.4 to 75.5 ps at FF, slew 26.1 to
+  27.7 ps at TT, SRAM input hold +35.1 ps, gate enables +104.7 and +130.6 ps, the power split, 110
+  spare flops on ungated leaves, the layout check with 20 of 20 SRAM clock gates, ``make
+  lef-reach-f60`` on the revision's LEF (235 pins, 0 violations, every wire on its pin's drawn
+  metal), the scan flush (8 chains, 4,707 shifts), ``make sram-edges-f60`` on the final netlist
+  (343,584 edges equal to the accesses) and the four-state reset check.
+
+Run 212 is ``.ci/run`` from a clean clone of commit ``2777546`` with an empty home folder: 17 of 17
+steps passed in 16 min 49 s, ``scan-mode-f60`` and ``sram-edges-f60`` among them. Run 226 was the
+same on commit ``9e8d3f7``: 17 of 17 in 14 min 56 s.
+
 11. Open, and weaknesses found
 ------------------------------
 

@@ -178,6 +178,8 @@ Run   Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow      DRC    Area (um2
 208   drc         n/a       n/a        n/a        n/a           0      n/a         lmm_stepper_f60 power revision
 209   drc         n/a       n/a        n/a        n/a           0      n/a         lmm_stepper_f60 power revision
 210   drc         n/a       n/a        n/a        n/a           0      n/a         lmm_stepper_f60 power revision
+211   signoff     +40.1     n/a        +13.5      n/a           0      11,314.5    lmm_stepper_f60 power revision
+212   CI          n/a       n/a        n/a        n/a           n/a    n/a         lmm_stepper_f60 power revision
 213   rebuild     n/a       n/a        n/a        n/a           n/a    n/a         Release starts and released parts for the power revision of lmm_stepper_f60
 214   signoff     n/a       n/a        n/a        n/a           n/a    n/a         Release starts and released parts for the power revision of lmm_stepper_f60
 215   rebuild     n/a       n/a        n/a        n/a           n/a    n/a         Release starts and released parts for the power revision of lmm_stepper_f60

@@ -31,7 +31,13 @@ The revision is signed off: SIGNOFF PASS with `--release`, nothing pending, rele
 Its layout is run 200, `make vt-f60` in the project's folder on commit 2b5eb50 with the gate
 count check (final DEF sha256 611b70f18438). Run 205, `signoff run signoff/lmm_stepper_f60.toml
 --record -j 4` with the lock, gave SIGNOFF PASS with 30 checks, the goals among them, in 46 min
-0 s. The figures are the rows `lmm_stepper_f60` of `runs/signoff.csv`.
+0 s. The figures are the rows `lmm_stepper_f60` of `runs/signoff.csv`. Run 211, `make
+signoff-f60` in a clean clone of tag `v1.2-f60.1` (commit 0ea0138) beside the lock, with empty
+build and home folders, rebuilt `v1.2-f60` to e1935996fca5, the revision's same final DEF
+(611b70f18438) and views, gave SIGNOFF PASS with 31 checks (lock 3 of 3, record 18 of 18) and
+passed every own check, in 71 min 58 s. Continuous integration, `.ci/run` from a clean clone of
+commit 2777546 with an empty home folder, passed 17 of 17 steps in 16 min 49 s (run 212); the
+later commits change documents alone.
 
 | Target | Revision (runs 200 to 205) | v1.2-f60 (runs 172 to 190) |
 |---|---|---|
@@ -602,7 +608,7 @@ insertion delay is 382.6 ps at SS and 220.5 ps at FF, with 24.8 ps of skew (run 
 The power revision of `lmm_stepper_f60` is tag `v1.2-f60.1`: `v1.2-f60` with each SRAM clock
 pin gated to its accesses and the loading selects kept at the macros. Run 200 made its layout,
 run 205 recorded its figures and run 206 is its release run; run 211 is its clean-clone run,
-`make signoff-f60`. `make release-f60` rebuilds `v1.2-f60` from its commit, the start of the
+`make signoff-f60`, which rebuilt the same final DEF and passed. `make release-f60` rebuilds `v1.2-f60` from its commit, the start of the
 revision's frozen check.
 
 The long-tenor derivative `lmm_stepper_f60` is tag `v1.2-f60`: release 1.2's function with up
