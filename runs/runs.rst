@@ -492,7 +492,7 @@ count check on a bad input; runs 202 and 203 sign-off's slack, electrical, clock
 and its power check on run 200's layout; run 204 the hand-off views and the notes' figures (204a
 to 204o); run 205 the whole sign-off with ``--record`` and run 206 with ``--release``; runs 207 to
 210 sign-off's DRC with seeds 1 to 4; run 211 ``make signoff-f60`` from a clean clone of the
-release; run 212 continuous integration on the landing commit; runs 213 to 217 the release start
+release; run 212 continuous integration on commit ``2777546``; runs 213 to 217 the release start
 and the released parts; run 218 the edges check and the scan-mode watch; run 219 the clock
 report's slew check; run 220 the plan's review with its sign-off runs on the changed RTL; runs 221
 to 223 the own checks on run 200's layout and their bad inputs; runs 224 and 225 the whole
