@@ -723,8 +723,8 @@ The review found no failing case in the other parts of the plan:
   ``base_60 = 1,830`` fits in 11 bits.
 * Output index 59 fits the 6-bit field. X0 at ``0x1EC`` is forward 59, and ``0x1F0`` completes
   with PSLVERR. A NUM_FWD write of 64 keeps 0 and is refused, as are ``N = 61`` to 63.
-* The 32-cycle bound holds with two added stages: commit at cycle 30, slot free at 32, next read
-  at 33; credit loop 33 cycles or less against 38.
+* The 32-cycle bound holds with one added stage: commit at cycle 29, slot free at 31, next turn
+  issued at 32, next read at 33; credit loop 32 cycles against 38.
 * The window write's path from the macro's read data to its write data has 218 ps from clock to
   read data against 50 ps of hold and 10 ps of uncertainty, so it needs no hold cell. A clear and
   a window write cannot meet. With ``apb_presetn`` alone the reset's 8 ``apb_pclk`` cycles, 30
@@ -736,7 +736,7 @@ The review found no failing case in the other parts of the plan:
   x = 3.24 to 163.84 um, west of the notch edge at 172.80 um.
 * Travel: macro A's read pins lie about 75 um farther from the front end than in release 1.2,
   whose SRAM read paths had +350.6 ps at 937.5 ps (run 59). The trial placement decides, within
-  the room for two added stages.
+  the room for one added stage.
 
 8. Review of lmm_stepper_f60's hand-off
 ---------------------------------------

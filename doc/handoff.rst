@@ -305,14 +305,18 @@ specification, section 4.2).
 Reset                Effect
 ===================  ==========================================================================
 ``rst_n``            The run is lost and the core registers take their reset values, SAT_POINTS
-                     among them. Both ends of the APB handshake are held in reset. Both streams
-                     hold ``tready`` and ``tvalid`` low from the third ``clk`` edge after the pin
-                     falls. An APB access during the reset, or up to 5 ``apb_pclk`` cycles after
-                     it ends, completes with PSLVERR and no effect. An access that starts 6 or
-                     more ``apb_pclk`` cycles after ``rst_n`` rises is served.
+                     among them. Both ends of the APB handshake are held in reset. The third
+                     ``clk`` edge after the pin falls drives ``tready`` and ``tvalid`` low, so a
+                     transfer can still complete at that edge and none after it; the normals
+                     generator is reset, with ``tvalid`` low, before the next start. An APB
+                     access during the reset, or up to 5 ``apb_pclk`` cycles after it ends,
+                     completes with PSLVERR and no effect. An access that starts 6 or more
+                     ``apb_pclk`` cycles after ``rst_n`` rises is served.
 ``apb_presetn``      The APB slave and both ends of the handshake are held in reset. The core
-                     and its run continue unchanged. ``pready`` is low from the third
-                     ``apb_pclk`` edge after the pin falls until the reset ends.
+                     and its run continue unchanged. The third ``apb_pclk`` edge after the pin
+                     falls drives ``pready`` low until the reset ends, so no access completes
+                     after that edge. An access that starts in the first ``apb_pclk`` cycle
+                     after the pin rises, or later, is served in 4 to 8 cycles.
 ===================  ==========================================================================
 
 The block needs no order between the two resets. Each reaches both domains, and the handshake

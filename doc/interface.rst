@@ -89,7 +89,7 @@ Offset       Name            Access  Fields
 ``0x014``    PATH_COUNT      RW      ``[27:0]`` the paths of a run, reset 0
 ``0x018``    PATHS_DONE      RO      ``[27:0]`` paths whose last beat has left in this run
 ``0x01C``    CYCLES          RO      ``[31:0]`` ``clk`` cycles spent running or pausing in this run
-``0x020``    STALLS          RO      ``[31:0]`` running cycles with no issue in this run
+``0x020``    STALLS          RO      ``[31:0]`` cycles in the running state, not pausing, with no issue in this run
 ``0x024``    LD_INDEX        RW      ``[9:0]`` loading row of the window
 ``0x028``    LD_CMD          WO      ``[0]`` write the window to the row, ``[1]`` read the row into it
 ``0x030``    LD_DATA0        RW      row bits ``[31:0]``
@@ -104,7 +104,8 @@ Every register resets to 0 on ``rst_n``, except STATUS, which reads ``idle`` aft
 INFO, which is constant. CYCLES and STALLS stop at their maximum value.
 
 A row written through the window holds the loadings ``l_k`` in bits ``[18k+17:18k]`` (``k < 4``,
-unused factors 0), ``h`` in ``[95:72]``, ``t`` in ``[111:96]`` and 0 in ``[127:112]``. The loading
+unused factors 0), ``h`` in ``[95:72]`` and ``t`` in ``[111:96]``; bits ``[127:112]`` are stored and
+read back, and a run ignores them. The loading
 macros have no reset, so rows must be written before a run reads them.
 
 INFO bits ``[31:24]`` hold REVISION, the release of the block: the major release in ``[31:28]``
@@ -270,8 +271,9 @@ An access completes with ``pslverr`` and no effect in these cases:
   to LD_DATA3 or X0;
 * the core reset is seen in the ``apb_pclk`` domain. It is seen from 2 to 3 ``apb_pclk`` cycles
   after ``rst_n`` falls until 4 to 5 cycles after it rises, because the pin passes a two-flop
-  synchronizer. An access that starts in that window, or is in flight when it opens, completes within
-  3 ``apb_pclk`` cycles with PSLVERR and no effect. An access that starts 6 or more cycles after
+  synchronizer. An access that starts in that window, or is in flight when it opens, completes with
+  PSLVERR and no effect within 3 ``apb_pclk`` cycles of its setup cycle, or of the window's opening
+  for an access in flight then. An access that starts 6 or more cycles after
   ``rst_n`` rises is served. One access is an exception, in ``lmm_stepper_f60`` alone: an LD_CMD
   write whose read-modify-write has issued its write before the core reset takes effect completes
   with PSLVERR, and the loading word holds the merged row (section 5.4).
@@ -304,6 +306,10 @@ the engine, the outcome is fixed:
 * A clamp whose pause request comes after the last turn of the run has started: the run completes
   before the pause, and the engine ends idle with ``done``. SAT_POINTS keeps the run's points.
 * LD_CMD with both bits set writes the row and leaves LD_DATA unchanged.
+* A CTRL write with ``run = 1`` and ``clear = 0`` while running or pausing can meet the run's
+  completion. In the completion cycle it only writes sat_pause, and the engine ends idle with
+  ``done``. After that cycle it reaches an idle engine and starts a run with the same registers, as
+  any start does. A host that must not start another run resumes only once STATUS reads paused.
 
 5. Long-tenor derivative lmm_stepper_f60
 ----------------------------------------

@@ -153,8 +153,12 @@ A forward issues in a cycle when all of these hold:
 * an output credit is free.
 
 Busy is set at the issue of the last forward of a turn and cleared by the write-back of that forward.
-The credit counter starts at the output FIFO depth. Each issue takes a credit, and each pop of the
-output FIFO returns one.
+The credit counter starts at the output FIFO depth. Each issue takes a credit, and each beat that
+leaves the output port returns one.
+
+A normals beat taken at a ``clk`` edge can be issued at the next edge. With the FIFO empty and the
+slot free, the turn's first beat is valid at the output port from the 29th edge after the one that
+took its normals beat.
 
 4.3 Rows and state addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,17 +207,18 @@ valid at the port from then on.
 ~~~~~~~~~~~~~~~~
 
 A slot can issue again no earlier than 32 cycles after the last forward of its previous turn, when
-32 slots are active and each turn has one forward. The write-back of that forward commits at cycle 28,
-and its busy clear reaches the scheduler by cycle 30. A read at cycle 33 therefore finds the value
-written. With fewer active slots, or after a stall, busy holds the slot and the scheduler issues
+32 slots are active and each turn has one forward. The write-back of that forward commits in cycle 28,
+and its busy clear reaches the scheduler in cycle 29. The slot's next turn issues in cycle 31 at the
+earliest. A read at cycle 33 therefore finds the value written. With fewer active slots, or after a stall, busy holds the slot and the scheduler issues
 bubbles. A read never finds a stale value.
 
 5.3 Output credits
 ~~~~~~~~~~~~~~~~~~
 
-The output FIFO has 40 entries. A credit returns to the scheduler two cycles after a pop, so the
-credit loop from issue to credit return is 31 cycles, under the 38 that full rate with a depth of 40
-allows. The FIFO never overflows, because nothing issues without a credit.
+The output FIFO has 40 entries, the output register among them. A credit returns to the scheduler
+two cycles after a beat leaves the output port, so the credit loop from issue to credit return is
+31 cycles, under the 38 that full rate with a depth of 40 allows. At most 40 forwards are issued
+beyond the beats that have left. The FIFO never overflows, because nothing issues without a credit.
 
 6. Control
 ----------
@@ -248,7 +253,8 @@ Running and pausing both show as ``running`` in STATUS. Paused is not idle.
 * Clear: writing ``CTRL.clear = 1`` while paused aborts the run to idle at once. While running or
   pausing, clear acts as a pause and then aborts to idle as soon as the pause completes. A clear while
   idle only clears ``done``, ``error`` and SAT_POINTS. An abort empties the normals FIFO and clears
-  SAT_POINTS when it reaches idle. Clear wins over a run bit written in the same access.
+  SAT_POINTS when it reaches idle. An abort sets no ``done``, and PATHS_DONE, CYCLES and STALLS keep
+  their values until the next start. Clear wins over a run bit written in the same access.
 * Pause on saturation: while ``CTRL.sat_pause`` is 1, a clamp at a narrowing point of a forward
   update while running requests a pause, as writing ``CTRL.run = 0`` does. The engine leaves
   running one cycle after the point registers the clamped value. A clamp while pausing or paused
@@ -296,13 +302,17 @@ Reset alone                   Effect
 ``rst_n``                     The run is lost and every register of the core takes its reset value.
                               Both ends of the handshake are held in reset. An APB access during
                               the reset, and up to 5 ``apb_pclk`` cycles after it, completes with
-                              PSLVERR and no effect (interface specification, section 4.2). Both
-                              streams hold ``tready`` and ``tvalid`` low from the third ``clk``
-                              edge after ``rst_n`` falls.
+                              PSLVERR and no effect (interface specification, section 4.2). The
+                              third ``clk`` edge after ``rst_n`` falls drives ``tready`` and
+                              ``tvalid`` low, so a transfer can still complete at that edge and
+                              none after it. As after an abort, the normals generator is reset,
+                              with ``tvalid`` low, before the next start.
 ``apb_presetn``               The APB slave and both ends of the handshake are held in reset. The
-                              run and every register of the core continue unchanged. ``pready`` is
-                              low from the third ``apb_pclk`` edge after the pin falls until the
-                              reset ends, so no access completes.
+                              run and every register of the core continue unchanged. The third
+                              ``apb_pclk`` edge after the pin falls drives ``pready`` low until
+                              the reset ends, so no access completes after that edge. An access
+                              that starts in the first ``apb_pclk`` cycle after the pin rises, or
+                              later, is served in 4 to 8 cycles.
 ============================  =====================================================================
 
 An access that the handshake had started when either reset arrived never completes its effect later:
@@ -811,24 +821,26 @@ macros failing, and only if the bound below holds. The parts at 40 forwards keep
 The hazard bound of section 5.2 counts as follows. With 32 active slots a slot's next turn starts
 no earlier than 32 cycles after the issue of its last forward, since every other slot issues at
 least one forward in between. The write of that forward commits in cycle ``c``, the busy clear
-reaches the scheduler in cycle ``c + 1`` and the issue decision sees the slot free from cycle
-``c + 2``. The slot is free in time when ``c + 2 <= 32``, so ``c <= 30``. The release 1.2 stages
-commit at ``c = 28``, which leaves room for two added stages between issue and commit. The state
+reaches the scheduler in cycle ``c + 1``, the issue decision sees the slot free in cycle ``c + 2``,
+and the slot's next turn issues in cycle ``c + 3``, one edge after that decision. The next turn is
+in time when ``c + 3 <= 32``, so ``c <= 29``. The release 1.2 stages commit at ``c = 28``, which
+leaves room for one added stage between issue and commit. The state
 read of the next turn comes in cycle 33, after the commit in every case. Each added stage also
 lengthens the credit loop of section 5.3 by one cycle, against 38 that full rate allows with 40
 output FIFO entries. The table gives the figures in cycles after issue.
 
-================================================  =========  ===========  ===========  =========
-Figure                                            Section    One stage    Two stages   Bound
-                                                  5.1        added        added
-================================================  =========  ===========  ===========  =========
-Write committed in the state macro                28         29           30           30
-Slot free at the issue decision                   30         31           32           32
-State read of the slot's next turn, earliest      33         33           33           after the
-                                                                                       commit
-Credit loop, issue to credit return               31         32           33           38
-Output register takes the beat (FIFO empty)       28         29           30
-================================================  =========  ===========  ===========  =========
+================================================  =========  ===========  =========
+Figure                                            Section    One stage    Bound
+                                                  5.1        added
+================================================  =========  ===========  =========
+Write committed in the state macro                28         29           29
+Slot free at the issue decision                   30         31           31
+Next turn issues, earliest                        31         32           32
+State read of the slot's next turn, earliest      33         33           after the
+                                                                          commit
+Credit loop, issue to credit return               31         32           38
+Output register takes the beat (FIFO empty)       28         29
+================================================  =========  ===========  =========
 
 A stage added before a narrowing point moves that point's cycles in the interface specification's
 tables (sections 3.1 and 3.2) one cycle later, and the forwards that issue after a clamped one
