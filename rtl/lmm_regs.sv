@@ -12,7 +12,7 @@
 // acknowledges only when the loading memory reports it done.
 //
 // The registers reset with the core alone. The handshake state also resets
-// with the APB slave, so an access cut off by either reset is dropped.
+// with the APB slave, so an access cut off by either reset is dropped whole.
 module lmm_regs
   import lmm_pkg::*;
 #(
@@ -215,8 +215,8 @@ module lmm_regs
                      || (access_write && read_only)
                      || (!access_write && select_ld_cmd)
                      || (access_write && protected_write && !idle);
-
-  assign write_accepted = access_valid && access_write && !access_error;
+  // No write loads a register in a cycle of the handshake reset, as no command pulse leaves in one.
+  assign write_accepted = access_valid && access_write && !access_error && !handshake_rst;
   assign window_command = write_accepted && select_ld_cmd && (access_wdata[1:0] != 2'b00);
 
   // STATUS bit 5: some point clamped in this run

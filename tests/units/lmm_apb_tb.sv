@@ -1049,6 +1049,65 @@ module lmm_apb_tb;
     ld_latency = 2;
   endtask
 
+  // A CTRL write cut by the APB reset acts whole or not at all: its command
+  // pulse and its sat_pause write come together or not at all. The reset
+  // pin falls in each of the 40 clk cycles from the access's setup cycle,
+  // which covers the request's crossing, the core end's synchronizer and
+  // the cycle that takes the request. Three writes: 0x5 (run, sat_pause 1)
+  // from sat_pause 0, and 0x0 (pause) and 0x2 (clear) from sat_pause 1.
+  int cut_ctrl_acted   = 0;
+  int cut_ctrl_dropped = 0;
+
+  task automatic test_apb_reset_cut_ctrl();
+    logic [31:0] ctrl_values [3];
+    ctrl_values[0] = 32'h5;
+    ctrl_values[1] = 32'h0;
+    ctrl_values[2] = 32'h2;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int cycle = 0; cycle < 40; cycle++) begin
+        logic [31:0] value;
+        logic        sat_pause_before;
+        int          commands_before;
+        int          commands;
+        logic        sat_pause_written;
+        value = ctrl_values[kind];
+        write_ok(CTRL, {29'd0, !value[2], 2'b00});
+        repeat (2) @(posedge apb_pclk);
+        sat_pause_before = sat_pause;
+        commands_before  = run_pulses + pause_pulses + clear_pulses;
+        fork
+          transfer(1'b1, CTRL, value);
+          begin
+            // The setup cycle starts when the master drives psel, at a
+            // falling edge of apb_pclk; the pin falls midway between two
+            // rising clk edges, in the cycle-th clk cycle after that.
+            @(negedge apb_pclk);
+            repeat (cycle + 1) @(posedge clk);
+            #(CLK_HALF);
+            reset_pulse(1'b0, 1'b1);
+          end
+        join
+        quiet_after_release($sformatf("cut CTRL 0x%0h at clk cycle %0d", value, cycle));
+        commands          = run_pulses + pause_pulses + clear_pulses - commands_before;
+        sat_pause_written = sat_pause !== sat_pause_before;
+        check(commands <= 1, $sformatf("cut CTRL 0x%0h at clk cycle %0d: %0d command pulses", value, cycle, commands));
+        check((commands == 1) == sat_pause_written,
+              $sformatf("cut CTRL 0x%0h at clk cycle %0d: %0d command pulses, sat_pause %s",
+                        value, cycle, commands, sat_pause_written ? "written" : "kept"));
+        cut_ctrl_acted   += int'(commands == 1 && sat_pause_written);
+        cut_ctrl_dropped += int'(commands == 0 && !sat_pause_written);
+        shadow_sat_pause = sat_pause;
+        transfer(1'b0, CTRL, 32'h0);
+        check(!done_error && done_rdata[2] == shadow_sat_pause,
+              $sformatf("cut CTRL 0x%0h at clk cycle %0d: CTRL read 0x%0h", value, cycle, done_rdata));
+      end
+    end
+    // The sweep reaches both outcomes, so it covers the request's crossing.
+    check(cut_ctrl_acted > 0 && cut_ctrl_dropped > 0,
+          $sformatf("cut CTRL sweep: %0d acted, %0d dropped", cut_ctrl_acted, cut_ctrl_dropped));
+    write_ok(CTRL, 32'h0);
+  endtask
+
   // A reset of one domain alone after an odd or an even number of accesses
   // replays none of them, in that domain or in the other.
   task automatic test_no_replay();
@@ -1183,6 +1242,8 @@ module lmm_apb_tb;
     progress("test_core_reset_window core alone");
     test_apb_reset_during_access();
     progress("test_apb_reset_during_access");
+    test_apb_reset_cut_ctrl();
+    progress("test_apb_reset_cut_ctrl");
     test_apb_reset_window();
     progress("test_apb_reset_window");
     test_no_replay();
@@ -1196,6 +1257,7 @@ module lmm_apb_tb;
     $display("served transfers took %0d to %0d cycles", served_min, served_max);
     $display("accesses cut by a reset: %0d served, %0d refused, %0d aborted; %0d NUM_FWD writes applied under the APB reset",
              trial_served, trial_refused, trial_aborted, trial_applied);
+    $display("CTRL writes cut by the APB reset: %0d acted whole, %0d dropped whole", cut_ctrl_acted, cut_ctrl_dropped);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
