@@ -208,6 +208,18 @@ set_input_delay  {*}$core_clock -min 0                $core_pins_in
 set_output_delay {*}$core_clock -max $core_pin_budget $core_pins_out
 set_output_delay {*}$core_clock -min 0                $core_pins_out
 
+# Scan enable, on apb_pclk as well
+# scan_en drives the scan-enable pins of chain 0's apb_pclk registers, so a
+# path from it to them is an apb_pclk path, which the hold false path
+# between the clocks does not cover. Where scan_en is free, in the flow's
+# mode and the shift mode, a minimum delay of 0 ps on apb_pclk, added to
+# its delays on clk, times their hold, and the flow's hold repair sees it.
+# Its setup to those pins stays timed from clk under the crossing bound
+# below; setup from an apb_pclk launch is not constrained.
+if {$sdc_mode ne "func"} {
+    set_input_delay {*}$apb_clock -add_delay -min 0 [get_ports scan_en]
+}
+
 # Scan chain 0, on apb_pclk
 # Chain 0 holds the apb_pclk registers, so its ends are timed on that clock.
 set apb_pins_in  [get_ports {scan_in[0]}]

@@ -45,6 +45,14 @@ sram-gate-timing:
 	$(foreach corner,SS FF,{ $(call report_run,sram_gate_timing,sram_gate_timing_$(corner),REPORT_CORNER=$(corner) SDC_MODE=func); } || failed=1;) \
 	test $$failed -eq 0
 
+# Hold from scan_en into the apb_pclk registers and clock gates at FF, in
+# the two modes in which scan_en is free: shift and the flow's mode
+.PHONY: scan-en-hold
+scan-en-hold:
+	failed=0; \
+	$(foreach mode,shift flow,{ $(call report_run,scan_en_hold,scan_en_hold_$(mode),REPORT_CORNER=FF SDC_MODE=$(mode)); } || failed=1;) \
+	test $$failed -eq 0
+
 # The tree's path to each SRAM clock pin and its early nodes by region, at
 # FF, where the SRAM advance floor binds
 clock-paths:
