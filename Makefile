@@ -93,25 +93,22 @@ test:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Everything from the RTL to the signed-off GDS: release 1.0's and 1.1's
-# layouts rebuilt from their commits and checked by digest, the metal-only
-# ECO on release 1.1, the hand-off views, the sign-off command and the
-# project's own checks on that layout, then the ECO's comparisons with
-# release 1.1: the spare report, the GDS layer by layer with the fixed
-# layers held, and the hand-off LEF against release 1.1's, rebuilt from
-# its commit.
+# Everything from the RTL to the signed-off GDS: release 1.2's layout
+# rebuilt from its commit and checked by digest (the start of the frozen
+# check), the part's synthesis and layout from scratch, the hand-off views,
+# the sign-off command and the project's own checks on that layout, then the
+# hand-off LEF against release 1.2's, rebuilt in release 1.2's own tree.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: metal-eco
+signoff: release-1.2 vt
 	$(MAKE) handoff
 	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_ARGS)
 	$(MAKE) power-split check-final layout-reports utilization xcheck
 	$(MAKE) scan-flush SCAN_STAGE=6_final
 	$(MAKE) spare-report
-	$(MAKE) gds-compare GDS_EXPECT_SAME='$(GDS_FIXED_LAYERS)'
-	$(MAKE) release-1.1-lef
-	$(MAKE) lef-compare LEF_A=$(RELEASE_1_1_LEF)
+	$(MAKE) release-1.2-lef
+	$(MAKE) lef-compare LEF_A=$(RELEASE_1_2_LEF) LEF_ALLOW=OBS
 
 # ---------------------------------------------------------------------------
 # Whole sign-off of the 1,066.7 MHz grade

@@ -70,9 +70,15 @@ export GPL_ROUTABILITY_DRIVEN       = 1
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
+# The tree hooks are the 1,066.7 MHz grade's: spare-cell clusters before
+# the tree, every spare flop on the clk port's net (flow/cts_1067.tcl), and
+# after it a root buffer at the clk port, the taps, chain order and
+# repairs, and the trace of every spare flop's clock (flow/repair_1067.tcl).
+# Release 1.2's layout took its spares from release 1.0's and 1.1's ECOs;
+# the part's layout from scratch takes them as the grade does.
 export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/parasitics.tcl
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts.tcl
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/repair.tcl
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_1067.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/repair_1067.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Setup margin of the repairs at the floorplan, tree and global route stages,

@@ -241,6 +241,44 @@ place_edge_pins $notch_west x $half_width -1 \
 place_edge_pins $notch_south y $half_height -1 \
   [expr {$half_width + 2.0}] [expr {$half_width + 2.0 + $notch_span}] {M5 M7} $notch_inset
 
+# The notch pins stand 0.2 um back from their edge, and the hand-off LEF
+# opens the strip between each pin and its edge, widened by 0.072 um on
+# each side, as the pin's clear approach (flow/handoff_lef.tcl). A routing
+# obstruction on the pin's layer covers that strip from 0.072 um in front
+# of the pin's end to the edge. The router keeps the kit's spacing to a
+# wide shape, 0.072 um, from an obstruction, so the pin keeps its rules,
+# and a wire beside the pin or in front of it ends at or behind the pin's
+# end: no wire of the block lies in the open strip.
+set approach_spacing 0.072
+proc approach_obstruction { block name axis edge spacing } {
+  set dbu [$block getDbUnitsPerMicron]
+  set pad [expr {round($spacing * $dbu)}]
+  set edge_dbu [expr {round($edge * $dbu)}]
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if { $axis eq "x" } {
+        # Pin along x, its end at xMax facing the edge at x = edge
+        odb::dbObstruction_create $block $layer [expr {[$box xMax] + $pad}] [expr {[$box yMin] - $pad}] \
+          $edge_dbu [expr {[$box yMax] + $pad}]
+      } else {
+        # Pin along y, its end at yMax facing the edge at y = edge
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pad}] [expr {[$box yMax] + $pad}] \
+          [expr {[$box xMax] + $pad}] $edge_dbu
+      }
+    }
+  }
+}
+foreach name $notch_west {
+  approach_obstruction $block $name x $half_width $approach_spacing
+}
+foreach name $notch_south {
+  approach_obstruction $block $name y $half_height $approach_spacing
+}
+puts [format "floorplan_f60: %d notch pin approaches kept clear of routing" \
+  [expr {[llength $notch_west] + [llength $notch_south]}]]
+
 # South edge, below the east end of the south-east arm: output stream
 set output_ports [concat [port_names m_axis_fwd_tvalid] [port_names m_axis_fwd_tlast] \
   [port_names m_axis_fwd_tready] [port_names m_axis_fwd_tdata*]]

@@ -73,7 +73,7 @@ FLOW_PDN_HOOK                  ?= flow/pdn.tcl
 FLOW_HOOKS_2_4_floorplan_pdn    = $(FLOW_PDN_HOOK)
 FLOW_HOOKS_3_1_place_gp_skip_io = flow/scan_swap.tcl
 FLOW_HOOKS_3_3_place_gp         = flow/scan_stitch.tcl
-FLOW_CTS_HOOKS                 ?= flow/cts.tcl flow/repair.tcl flow/scan_reorder.tcl flow/parasitics.tcl
+FLOW_CTS_HOOKS                 ?= $(GRADE_1067_CTS_HOOKS)
 FLOW_HOOKS_4_1_cts              = $(FLOW_CTS_HOOKS)
 FLOW_GRT_HOOKS                 ?=
 FLOW_HOOKS_5_1_grt              = $(FLOW_GRT_HOOKS)
@@ -227,81 +227,21 @@ $(RELEASE_1_1_LEF): $(RELEASE_1_1_START)/6_final.odb
 	cp $(RELEASE_1_1_SOURCE)/build/handoff/lmm_stepper.lef $@
 
 # ---------------------------------------------------------------------------
-# Functional ECO on release 1.0
+# The signed-off layout of lmm_stepper
 # ---------------------------------------------------------------------------
-# The func_eco variant takes release 1.0's final database as its routed
-# database and the new synthesized netlist, and patches the logic with
-# flow/eco_function.tcl; the func_vt variant then runs the Vt recovery on
-# the ECO's new cells alone. Each runs the final stages and the GDS merge.
-# func_vt's final database is the signed-off layout. Random patterns of
-# ECO_PATCH_BITS bits match the nets.
-FLOW_FUNC_ECO_RESULTS := $(FLOW_WORK)/results/asap7/lmm_stepper/func_eco
-FLOW_FUNC_VT_RESULTS  := $(FLOW_WORK)/results/asap7/lmm_stepper/func_vt
-ECO_PATCH_BITS        ?= 32768
+# The 937.5 MHz part is laid out from scratch by the chain above: the vt
+# variant's final database is its signed-off layout. Its [frozen] check
+# holds release 1.2's outline, pins and pin order, against release 1.2's
+# final DEF, which make release-1.2 (flow/grade.mk) rebuilds from its
+# commit and checks by digest.
+FLOW_SIGNOFF_RESULTS := $(FLOW_VT_RESULTS)
 
-.PHONY: func-eco func-vt
-func-eco: release-1.0 flow-netlist
-	rm -rf $(FLOW_FUNC_ECO_RESULTS)
-	mkdir -p $(FLOW_FUNC_ECO_RESULTS)
-	cp $(RELEASE_1_0_START)/6_final.odb $(FLOW_FUNC_ECO_RESULTS)/5_route.odb
-	cp $(RELEASE_1_0_START)/6_final.sdc $(FLOW_FUNC_ECO_RESULTS)/5_route.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=func_eco RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=5_4_eco_function \
-	  ECO_NETLIST=$(abspath $(FLOW_NETLIST)) ECO_START_RESULTS=$(RELEASE_1_0_START) ECO_PATCH_BITS=$(ECO_PATCH_BITS) run
-	$(FLOW_MAKE) FLOW_VARIANT=func_eco do-finish do-gds
-
-func-vt: func-eco
-	rm -rf $(FLOW_FUNC_VT_RESULTS)
-	mkdir -p $(FLOW_FUNC_VT_RESULTS)
-	cp $(FLOW_FUNC_ECO_RESULTS)/5_route.odb $(FLOW_FUNC_ECO_RESULTS)/5_route.sdc $(FLOW_FUNC_VT_RESULTS)/
-	$(FLOW_MAKE) FLOW_VARIANT=func_vt RUN_SCRIPT=$(CURDIR)/flow/vt_recovery.tcl RUN_LOG_NAME_STEM=5_5_vt_recovery \
-	  VT_RECOVERY_CELLS_FILE=$(FLOW_FUNC_ECO_RESULTS)/eco_cells.tsv run
-	$(FLOW_MAKE) FLOW_VARIANT=func_vt do-finish do-gds
-	cp $(FLOW_FUNC_ECO_RESULTS)/scan_chains.tsv $(FLOW_FUNC_ECO_RESULTS)/eco_cells.tsv $(FLOW_FUNC_VT_RESULTS)/
-
-# ---------------------------------------------------------------------------
-# Metal-only ECO on release 1.1
-# ---------------------------------------------------------------------------
-# The metal_eco variant takes release 1.1's final database as its routed
-# database and wires release 1.2's logic from its spare cells in three
-# stages: flow/eco_metal.tcl applies the patch of flow/eco_metal_patch.tcl
-# and checks it, flow/eco_metal_route.tcl routes the changed nets in a
-# scratch session from the DEF with every other net special, and
-# flow/eco_metal_splice.tcl writes their wires into the patched database.
-# The final stages and the GDS merge follow. Its final database is the
-# signed-off layout. New wires stay at or under ECO_METAL_TOP_LAYER.
-FLOW_METAL_ECO_RESULTS := $(FLOW_WORK)/results/asap7/lmm_stepper/metal_eco
-FLOW_SIGNOFF_RESULTS   := $(FLOW_METAL_ECO_RESULTS)
-ECO_METAL_TOP_LAYER    ?= M5
-
-.PHONY: metal-eco
-metal-eco: release-1.1 flow-netlist
-	rm -rf $(FLOW_METAL_ECO_RESULTS)
-	mkdir -p $(FLOW_METAL_ECO_RESULTS)
-	cp $(RELEASE_1_1_START)/6_final.odb $(FLOW_METAL_ECO_RESULTS)/5_route.odb
-	cp $(RELEASE_1_1_START)/6_final.sdc $(FLOW_METAL_ECO_RESULTS)/5_route.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=metal_eco RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_6_eco_metal \
-	  ECO_NETLIST=$(abspath $(FLOW_NETLIST)) ECO_START_RESULTS=$(RELEASE_1_1_START) ECO_PATCH_BITS=$(ECO_PATCH_BITS) \
-	  ECO_METAL_TOP_LAYER=$(ECO_METAL_TOP_LAYER) run
-	$(FLOW_MAKE) FLOW_VARIANT=metal_eco RUN_SCRIPT=$(CURDIR)/flow/eco_metal_route.tcl RUN_LOG_NAME_STEM=5_6_eco_metal_route \
-	  ECO_METAL_TOP_LAYER=$(ECO_METAL_TOP_LAYER) run
-	$(FLOW_MAKE) FLOW_VARIANT=metal_eco RUN_SCRIPT=$(CURDIR)/flow/eco_metal_splice.tcl RUN_LOG_NAME_STEM=5_6_eco_metal_splice run
-	$(FLOW_MAKE) FLOW_VARIANT=metal_eco do-finish do-gds
-
-# ---------------------------------------------------------------------------
-# Reference: the new RTL through the whole flow from scratch
-# ---------------------------------------------------------------------------
-# For comparison with the ECO layout only; it is not signed off. It runs in a
-# work folder of its own. The figures script gives cells, area and wire of
-# both.
-REFERENCE_WORK := $(CURDIR)/build/reference
-.PHONY: reference
-reference: $(FLOW_NETLIST)
-	rm -rf $(REFERENCE_WORK)
-	start=$$(date +%s); \
-	  $(MAKE) --no-print-directory vt FLOW_WORK=$(REFERENCE_WORK) > $(CURDIR)/build/reference.log 2>&1 || exit 1; \
-	  echo "reference: floorplan to Vt recovery and GDS in $$(( $$(date +%s) - start )) s"
-	@for layout in $(REFERENCE_WORK)/results/asap7/lmm_stepper/vt $(FLOW_FUNC_VT_RESULTS); do \
-	  echo "$$layout"; LAYOUT_ODB=$$layout/6_final.odb $(LAYOUT_TOOL) -exit scripts/layout_figures.tcl | grep -E '^(cells|spares|area_um2|wire_um) ' || exit 1; done
+# The ECOs of the earlier releases are not part of this build: release
+# 1.1's functional ECO on release 1.0 (flow/eco_function.tcl, make func-vt)
+# runs at commit 93fd601, and release 1.2's metal-only ECO on release 1.1
+# (flow/eco_metal.tcl, flow/eco_metal_patch.tcl, flow/eco_metal_route.tcl,
+# flow/eco_metal_splice.tcl, make metal-eco) at commit 8ecbac8. The rules
+# release-1.1 and release-1.2 extract those commits and run them there.
 
 # ---------------------------------------------------------------------------
 # Own checks, picture and early sign-off on the stage DEFs

@@ -298,8 +298,11 @@ $(HANDOFF_READ_BACK) &: $(HANDOFF_WORKSTEM).v $(HANDOFF_WORKSTEM)_func.sdc $(HAN
 # Macro statements, pins and their shapes, and the obstructions by layer of
 # LEF_A and LEF_B; any difference fails the target. LEF_B is this layout's
 # hand-off LEF by default, and LEF_A has no default: it names the abstract
-# of the release to compare with.
+# of the release to compare with. LEF_ALLOW names kinds of difference that
+# are printed as allowed, OBS for a layout whose obstructions follow its own
+# routing.
 LEF_B           ?= $(HANDOFF_STEM).lef
+LEF_ALLOW       ?=
 LEF_COMPARE_DIR := $(CURDIR)/build/reports/lef_compare
 
 .PHONY: lef-compare
@@ -307,5 +310,6 @@ lef-compare:
 	@test -n "$(LEF_A)" || { echo "lef-compare: LEF_A, the abstract to compare with, is not set"; exit 1; }
 	@test -n "$(PYTHON_EXE)" || { echo "lef-compare: PYTHON_EXE, a Python with the layout module, is not set"; exit 1; }
 	mkdir -p $(LEF_COMPARE_DIR)
-	$(PYTHON_EXE) scripts/lef_compare.py $(abspath $(LEF_A)) $(abspath $(LEF_B)) > $(LEF_COMPARE_DIR)/lef_compare.txt 2>&1; status=$$?; \
+	$(PYTHON_EXE) scripts/lef_compare.py $(foreach kind,$(LEF_ALLOW),--allow $(kind)) \
+	    $(abspath $(LEF_A)) $(abspath $(LEF_B)) > $(LEF_COMPARE_DIR)/lef_compare.txt 2>&1; status=$$?; \
 	cat $(LEF_COMPARE_DIR)/lef_compare.txt; test $$status -eq 0

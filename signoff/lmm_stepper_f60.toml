@@ -40,17 +40,17 @@ gds   = "build/flow_f60/results/asap7/lmm_stepper_f60/$layout/6_final.gds"
 # ---------------------------------------------------------------------------
 # Frozen layout
 # ---------------------------------------------------------------------------
-# The power revision (specification, section 12) takes v1.2-f60's place in
-# the array: v1.2-f60's outline, pins and pin order, against the released
-# final DEF, which make release-f60 rebuilds from its commit (f306e22) and
-# checks by digest. The RTL changes (the SRAM clock gates, the kept loading
-# modules), so no netlist, placement or wiring is held: cells, wires and
-# the grid are laid out anew.
+# lmm_stepper_f60 takes v1.2-f60's place in the array: v1.2-f60's outline,
+# pins and pin order, against the released final DEF, which make
+# release-f60 rebuilds from its commit (f306e22) and checks by digest. The
+# RTL differs from v1.2-f60's (the SRAM clock gates, the kept loading
+# modules, the register file's write-accept term), so no netlist,
+# placement or wiring is held: cells, wires and the grid are laid out anew.
 
 [frozen]
 start  = "build/release_f60/start/6_final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "the power revision keeps v1.2-f60's outline, pins and pin order; its RTL adds the SRAM clock gates and keeps the loading-mouth modules, so no netlist or placement is held"
+reason = "lmm_stepper_f60 keeps v1.2-f60's outline, pins and pin order; its RTL adds the SRAM clock gates, keeps the loading-mouth modules and qualifies the register file's write-accept term by the handshake reset, so no netlist or placement is held"
 
 # ---------------------------------------------------------------------------
 # Macros
