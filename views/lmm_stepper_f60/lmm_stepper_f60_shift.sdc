@@ -181,23 +181,23 @@ set_load 5 [all_outputs]
 # ---------------------------------------------------------------------------
 # Budgets count from the mean clock arrival at the registers. Each clock's
 # reference pin is the register clock pin nearest that mean at every corner
-# on the final layout (database sha256 5581e1f057f3), so the timer counts the
+# on the final layout (database sha256 96819d14263e), so the timer counts the
 # budgets from that pin's own arrival, early or late, at each corner. The
 # figures below are the rising edge's arrivals, in ps, with the driving cell
 # at the clock port and the flow's extraction of each corner.
 #
 #   Clock     Corner  Mean    Pin, early  Pin, late  Middle less mean
-#   clk       SS      334.6   305.1       364.2      -0.03
-#   clk       TT      243.7   223.2       264.1      -0.02
-#   clk       FF      195.0   179.3       210.7      +0.01
-#   apb_pclk  SS      153.3   141.4       164.4      -0.44
-#   apb_pclk  TT      113.1   104.8       121.4      +0.02
-#   apb_pclk  FF      90.2    84.0        96.9       +0.19
+#   clk       SS      327.0   298.7       355.4      +0.08
+#   clk       TT      243.1   223.0       263.0      -0.07
+#   clk       FF      197.2   181.7       212.8      +0.02
+#   apb_pclk  SS      148.7   137.5       159.9      -0.01
+#   apb_pclk  TT      109.5   101.6       117.4      +0.02
+#   apb_pclk  FF      87.0    80.8        93.2       -0.04
 
 # The clock tree is built, and the reference pins need propagated clocks.
 set_propagated_clock [all_clocks]
-set core_clock [list -clock clk -reference_pin [get_pins {u_stepper.u_x0.curve[58][16]$_DFFE_PP_/CLK}]]
-set apb_clock  [list -clock apb_pclk -reference_pin [get_pins {u_stepper.u_apb.req_wdata[0]$_DFFE_PP_/CLK}]]
+set core_clock [list -clock clk -reference_pin [get_pins {u_stepper.u_x0.curve[53][10]$_DFFE_PP_/CLK}]]
+set apb_clock  [list -clock apb_pclk -reference_pin [get_pins {u_stepper.u_apb.apb_prdata[2]$_SDFFE_PP0P_/CLK}]]
 
 # Normals stream, from the generator in the notch
 set normals_in  [get_ports {s_axis_nrm_tdata[*] s_axis_nrm_tvalid}]
@@ -230,6 +230,18 @@ set_input_delay  {*}$core_clock -max [expr {$core_pin_budget + $flow_input_margi
 set_input_delay  {*}$core_clock -min 0                $core_pins_in
 set_output_delay {*}$core_clock -max $core_pin_budget $core_pins_out
 set_output_delay {*}$core_clock -min 0                $core_pins_out
+
+# Scan enable, on apb_pclk as well
+# scan_en drives the scan-enable pins of chain 0's apb_pclk registers, so a
+# path from it to them is an apb_pclk path, which the hold false path
+# between the clocks does not cover. Where scan_en is free, in the flow's
+# mode and the shift mode, a minimum delay of 0 ps on apb_pclk, added to
+# its delays on clk, times their hold, and the flow's hold repair sees it.
+# Its setup to those pins stays timed from clk under the crossing bound
+# below; setup from an apb_pclk launch is not constrained.
+if {$sdc_mode ne "func"} {
+    set_input_delay {*}$apb_clock -add_delay -min 0 [get_ports scan_en]
+}
 
 # Scan chain 0, on apb_pclk
 # Chain 0 holds the apb_pclk registers, so its ends are timed on that clock.
