@@ -34,16 +34,16 @@ lmm_stepper_1067,wire_length_um,400341
 lmm_stepper_f60,bench_cycles_per_update,1
 lmm_stepper_f60,bench_steady_from_ns,282420
 lmm_stepper_f60,bench_steady_to_ns,405189
-lmm_stepper_f60,cell_area_um2,11314.5
+lmm_stepper_f60,cell_area_um2,11306.7
 lmm_stepper_f60,core_area_um2,58974.9
 lmm_stepper_f60,die_area_um2,60093.5
-lmm_stepper_f60,excepted_endpoints,510
+lmm_stepper_f60,excepted_endpoints,36080
 lmm_stepper_f60,exceptions,6
-lmm_stepper_f60,hold_slack_ns,0.013474
+lmm_stepper_f60,hold_slack_ns,0.013514
 lmm_stepper_f60,max_delays_ns,27.9333
 lmm_stepper_f60,period_ns,1.06667
-lmm_stepper_f60,power_mw,63.9905
-lmm_stepper_f60,setup_slack_ns,0.04006
-lmm_stepper_f60,synth_cells,56696
+lmm_stepper_f60,power_mw,63.9829
+lmm_stepper_f60,setup_slack_ns,0.034758
+lmm_stepper_f60,synth_cells,56083
 lmm_stepper_f60,timed_endpoints,90619
-lmm_stepper_f60,wire_length_um,489776
+lmm_stepper_f60,wire_length_um,476478
