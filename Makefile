@@ -96,15 +96,16 @@ test:
 # Everything from the RTL to the signed-off GDS: release 1.2's layout
 # rebuilt from its commit and checked by digest (the start of the frozen
 # check), the part's synthesis and layout from scratch, the hand-off views,
-# the sign-off command and the project's own checks on that layout, then the
-# hand-off LEF against release 1.2's, rebuilt in release 1.2's own tree.
+# the sign-off command and the project's own checks on that layout (the
+# hold from scan_en into apb_pclk among them), then the hand-off LEF against
+# release 1.2's, rebuilt in release 1.2's own tree.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: release-1.2 vt
 	$(MAKE) handoff
 	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_ARGS)
-	$(MAKE) power-split check-final layout-reports utilization xcheck
+	$(MAKE) power-split check-final layout-reports utilization xcheck scan-en-hold
 	$(MAKE) scan-flush SCAN_STAGE=6_final
 	$(MAKE) spare-report
 	$(MAKE) release-1.2-lef
@@ -139,6 +140,7 @@ grade-1067-%:
 .PHONY: checks-1067
 checks-1067:
 	$(MAKE) grade-1067-power-split grade-1067-check-final grade-1067-layout-reports grade-1067-xcheck
+	$(MAKE) grade-1067-scan-en-hold
 	$(MAKE) grade-1067-scan-flush SCAN_STAGE=6_final
 	$(MAKE) grade-1067-spare-report SPARE_DEF=$(GRADE_1067_FINAL)/6_final.def
 	$(MAKE) release-1.2-lef

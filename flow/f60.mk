@@ -245,13 +245,15 @@ signoff-f60: release-f60 vt-f60
 	$(MAKE) --no-print-directory checks-f60
 
 # The own checks after the derivative's sign-off: Vt mix, clock gating,
-# clock report, hold cells and clock paths of the final layout, the split
+# clock report, hold cells and clock paths of the final layout, the SRAM
+# gates' enables and the hold from scan_en into apb_pclk, the split
 # of sign-off's power figure, the spare-cell clusters, the layout check of
 # the final DEF, the hand-off LEF's pin reach from a top, the scan flush
 # test, the SRAM clock edges against accesses on the final DEF's netlist,
 # which the scan flush test writes, and the four-state reset check.
 checks-f60:
-	$(MAKE) --no-print-directory f60-report-layout-reports f60-report-clock-paths f60-report-sram-gate-timing
+	$(MAKE) --no-print-directory f60-report-layout-reports f60-report-clock-paths f60-report-sram-gate-timing \
+	  f60-report-scan-en-hold
 	$(MAKE) --no-print-directory f60-report-power-split SIGNOFF_OUT=$(F60_SIGNOFF_OUT) \
 	  POWER_SPLIT_LIMITS=signoff/lmm_stepper_f60.limits.toml POWER_SPLIT_OUT=$(F60_REPORT_DIR)/power_split.txt
 	$(MAKE) --no-print-directory f60-report-spare-report SPARE_DEF=$(F60_FINAL)/6_final.def \
