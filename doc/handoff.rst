@@ -423,8 +423,9 @@ routed netlist", section 1). The clock gates take ``scan_en`` as their test enab
 clocks all chains. On run 41, 97.7% of the 16,019 registers, the 89 spare flops among them,
 stand behind 1,325 clock gates (clock-gating report).
 
-``scan_en`` is a data input on ``clk``. The func constraints hold it at 0 by case analysis, and
-the top must hold it at 0 in functional operation. In shift its budget is 4,000 ps, as for the
+``scan_en`` is a data input on ``clk``; its hold into chain 0's ``apb_pclk`` scan flops and the
+``apb_pclk`` clock gates' test enables is timed on ``apb_pclk`` as well (section 13.2). The func
+constraints hold it at 0 by case analysis, and the top must hold it at 0 in functional operation. In shift its budget is 4,000 ps, as for the
 other ports. The placement's repair builds its buffer tree. The tree's figures are these:
 
 * 1,623 repeaters over 17,269 pins, at most 64 loads on a net, on the final DEF of run 41
@@ -2144,3 +2145,70 @@ load, the register means from the pins (section 12.3) and the power (section 12.
 * The three SPEF files keep the extraction's header, which names the place-and-route tool, and are
   not committed; the models leave out the crossing bounds (section 3.3).
 * The hand-off SDC files name reference pins of the revision's netlist and serve with it alone.
+
+13. Release 1.2.1 of the three parts
+------------------------------------
+
+``lmm_stepper`` (tag ``v1.2.1``), ``lmm_stepper_1067`` (tag ``v1.2.1-1067``) and
+``lmm_stepper_f60`` (tag ``v1.2-f60.2``) are laid out anew from one RTL and one constraint file.
+Ports, pins, pin order, outline, INFO value, function and host view are those of release 1.2,
+``v1.2-1067`` and ``v1.2-f60.1``. This section gives what changes for the integrator; the record
+"Write-accept term and scan_en hold: the three parts laid out anew" gives the runs.
+
+13.1 Register file
+~~~~~~~~~~~~~~~~~~
+
+A write that ``apb_presetn`` or ``rst_n`` cuts acts whole or not at all, at every offset of the
+reset against the access (specification, section 7.2). A CTRL write cut so either starts, pauses
+or clears with its sat_pause value written, or leaves CTRL and the engine as they were. The host
+still sees no completion of a cut access and writes it again.
+
+13.2 scan_en in shift
+~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches 87 ``apb_pclk`` scan flops and 7 ``apb_pclk`` clock gates as well as the
+``clk`` registers. The shift constraints, and the hand-off files ``*_shift.sdc``, give it a
+minimum input delay of 0 ps on ``apb_pclk`` beside its delays on ``clk``, so its hold into both
+domains is timed; its setup stays timed from ``clk``. A top that times shift flat drives
+``scan_en`` with a hold margin to both clocks' register arrivals. Worst hold from ``scan_en`` into
+``apb_pclk`` at FF, in the shift and flow modes (``make scan-en-hold`` and its part forms):
++28.6 ps on ``lmm_stepper`` (run 238), +156.9 ps on ``lmm_stepper_1067`` (run 240) and
++85.1 ps on ``lmm_stepper_f60`` (run 253).
+
+13.3 Clocks
+~~~~~~~~~~~
+
+The trees are new, so the register arrivals differ from the predecessors'. The hand-off SDC
+files give each clock's mean register arrival from the pin, with the driving cell, in ps;
+release 1.2's figures come from its hand-off SDC, made in its own tree from its rebuilt layout
+(run 260):
+
+======================  ======  ============  =================  ========================
+Part                    Corner  ``clk`` mean  ``apb_pclk`` mean  Predecessor's ``clk``
+======================  ======  ============  =================  ========================
+``lmm_stepper``         SS      332.1         106.5              376.3 (release 1.2)
+\                       FF      201.8         58.0               216.3
+``lmm_stepper_1067``    SS      348.4         138.6              not read
+\                       FF      213.7         80.4
+``lmm_stepper_f60``     SS      327.0         148.7              334.6 (``v1.2-f60.1``)
+\                       FF      197.2         87.0               195.0
+======================  ======  ============  =================  ========================
+
+Sign-off's mean ``clk`` arrival at SS (``clock_latency``) is 337.2 ps on ``lmm_stepper``,
+against release 1.2's 382.6 ps, and 349.7 ps on ``lmm_stepper_1067``, against ``v1.2-1067``'s
+346.0 ps (runs 247 and 248). A top balances its tree to the new views' arrivals. The SRAM clock
+pins stand ahead of the register mean at FF by 55.1 to 90.9 ps on ``lmm_stepper`` (14 pins),
+57.4 to 94.8 ps on ``lmm_stepper_1067`` (14 pins) and 55.4 to 79.1 ps on ``lmm_stepper_f60`` (20
+pins), against the specification's 50 ps floor (own clock reports, runs 249, 250 and 253).
+
+13.4 Views
+~~~~~~~~~~
+
+* ``lmm_stepper`` and ``lmm_stepper_1067``: each LEF equals release 1.2's hand-off LEF, pins,
+  shapes and obstructions, with 0 differences (``make lef-compare``, ``make lef-compare-1067``).
+  Their models and SDC files are rebuilt from the new layouts (``make handoff``, ``make
+  handoff-1067``).
+* ``lmm_stepper_f60``: the committed LEF equals ``v1.2-f60.1``'s but for its header line; the
+  notch pins' open approaches now hold no metal, since routing obstructions keep the block's wires
+  out of them; models and SDC files are committed anew in ``views/lmm_stepper_f60``.
+

@@ -1,6 +1,43 @@
 lmm_stepper release notes
 =========================
 
+Release 1.2.1 of the three parts
+--------------------------------
+
+Releases 1.2.1 (``lmm_stepper``, tag ``v1.2.1``), 1.2.1-1067 (``lmm_stepper_1067``, tag
+``v1.2.1-1067``) and f60.2 (``lmm_stepper_f60``, tag ``v1.2-f60.2``) are each part laid out
+anew from one RTL and one constraint file (record "Write-accept term and scan_en hold: the three
+parts laid out anew"). Outline, pins, pin order, INFO value, function and host view are those of
+release 1.2, ``v1.2-1067`` and ``v1.2-f60.1``.
+
+What differs
+~~~~~~~~~~~~
+
+- RTL: the register file's write-accept term is qualified by the core end's handshake reset. A
+  write that ``apb_presetn`` or ``rst_n`` cuts acts whole or not at all: a cut CTRL write no
+  longer writes sat_pause while its run, pause or clear is dropped.
+- Constraints: in the shift and flow modes ``scan_en`` has a minimum input delay of 0 ps on
+  ``apb_pclk`` as well, so its hold into the 87 ``apb_pclk`` scan flops and 7 ``apb_pclk`` clock
+  gates is timed, repaired and signed off; the hand-off shift SDC files carry it.
+- Layouts: new for all three parts; ``lmm_stepper`` takes the grade's clock tree hooks. Clock
+  arrivals differ from the predecessors': ``lmm_stepper``'s mean ``clk`` register arrival from
+  the pin is 332.1 ps at SS and 201.8 ps at FF, against release 1.2's 376.3 ps and 216.3 ps, so a
+  top balances its tree again (integration notes, section 13.3).
+- Views: the 40-forward parts' LEFs equal release 1.2's; the derivative's equals ``v1.2-f60.1``'s
+  but for its header. Models and SDC files are new.
+- Margins (sign-off): setup +36.6, +40.1 and +34.8 ps at SS; hold +11.5, +11.7 and +13.5 ps at
+  FF; ``scan_en`` into ``apb_pclk`` at FF +28.6, +156.9 and +85.1 ps.
+
+Known limits
+~~~~~~~~~~~~
+
+- INFO REVISION reads ``0x12`` as in release 1.2: a host cannot tell the releases apart by INFO.
+- ``lmm_stepper_f60``: the state SRAM pins stand 55.4 to 61.4 ps ahead of the register mean at FF,
+  over the 50 ps floor and under the 75 ps aim; loading gate 3's clock input sees 180.4 ps of slew
+  at FF (limit 320 ps); mutant survivor 0 stays unproven.
+- Release 1.2's and the grade's LEFs keep the notch obstruction strip.
+- Macro power, IR and timing through the macros rest on typical-only views; DRC is sampled.
+
 Power revision of lmm_stepper_f60
 ---------------------------------
 

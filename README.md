@@ -3,18 +3,109 @@
 `lmm_stepper` is the forward-rate path stepper of a LIBOR-market-model Monte Carlo accelerator.
 It evolves the log-forwards of 32 resident paths with a four-factor log-Euler predictor-corrector
 step in spot measure and sustains one forward update per cycle of its core clock: 937.5 MHz in
-the part `lmm_stepper` (release 1.2) and 1,066.7 MHz in its speed grade `lmm_stepper_1067`.
-The long-tenor derivative `lmm_stepper_f60` holds up to 60 forwards at 937.5 MHz; it is signed
-off and released as tag `v1.2-f60`, and its power revision, which gates each SRAM clock pin to
-its accesses, as tag `v1.2-f60.1`.
+the part `lmm_stepper` (release 1.2.1) and 1,066.7 MHz in its speed grade `lmm_stepper_1067`
+(release 1.2.1-1067). The long-tenor derivative `lmm_stepper_f60` holds up to 60 forwards at
+937.5 MHz, with each SRAM clock pin gated to its accesses (release f60.2).
 Normals enter on a 64-bit AXI4-Stream from a generator in the die's notch, updated log-forwards
 leave on a 64-bit AXI4-Stream, and an APB3 register file on a 250 MHz clock configures a run.
 The block is one level, hardened flat on ASAP7 in an L-shaped die with nine SRAM macros.
 The specification, the interface specification and the floorplan are in `doc/`.
 
+## Release 1.2.1 of the three parts
+
+<img src="doc/layout.png" width="430" alt="Layout of lmm_stepper release 1.2.1: L die, four loading macros in the north-west, five state macros in the south-east arm, spare-cell clusters marked"> <img src="doc/layout_1067.png" width="430" alt="Layout of lmm_stepper_1067 release 1.2.1-1067 on the same L die"> <img src="doc/layout_f60.png" width="430" alt="Layout of lmm_stepper_f60 release f60.2: larger L die, four 256x256 loading macros along the north edge of the west arm, eight state macros in one row in the south-east arm, spare-cell clusters marked">
+
+The three parts are laid out anew from one RTL and one constraint file for two mends, and keep
+their predecessors' outline, pins, pin order, INFO value, function and host view:
+
+- The register file's write-accept term is qualified by the handshake reset, so a write that
+  either reset cuts acts whole or not at all (specification, section 7.2).
+- `scan_en` has a minimum input delay of 0 ps on `apb_pclk` as well as its delays on `clk` in the
+  shift and flow modes, so its hold into chain 0's 87 `apb_pclk` scan flops and 7 `apb_pclk` clock
+  gates is timed, repaired by the flow and signed off.
+
+| Part | Release, tag | Predecessor | Layout (final DEF) | Sign-off |
+|---|---|---|---|---|
+| `lmm_stepper` | 1.2.1, `v1.2.1` | release 1.2 (`v1.2`) | run 232, `make vt` (32e3c34d5316) | run 252, `--release` on commit 01e774c: SIGNOFF PASS, 30 checks, record 18 of 18, 36 min 45 s |
+| `lmm_stepper_1067` | 1.2.1-1067, `v1.2.1-1067` | `v1.2-1067` | run 233, `make vt-1067` (0417ee9863e9) | run 256, `--release` on commit 4f294e5: SIGNOFF PASS, 30 checks, record 18 of 18, 36 min 58 s |
+| `lmm_stepper_f60` | f60.2, `v1.2-f60.2` | `v1.2-f60.1` | run 245, `make vt-f60` (c66d1a107885) | run 258, `--release` on commit 695889d: SIGNOFF PASS, 31 checks (`rebuilt` 6 of 6 among them), record 18 of 18, 54 min 20 s |
+
+The figures come from the runs of the record "Write-accept term and scan_en hold: the three parts
+laid out anew": the layouts above on commit b0c5b50 (the RTL frozen at
+a2a841a, the constraints of b416c71), sign-off runs 246, 247 and 251 with `--record` (every check
+but drc; their figures are the rows of `runs/signoff.csv`), the whole `--release` runs in the
+table, and the own checks of runs 238 to 240, 249, 250 and 253.
+
+| Figure | `lmm_stepper` | `lmm_stepper_1067` | `lmm_stepper_f60` |
+|---|---|---|---|
+| Setup at SS, func (sign-off) | +36.6 ps (release 1.2: +36.3) | +40.1 ps (+39.2) | +34.8 ps (+40.1) |
+| Hold at FF, func and shift (sign-off) | +11.5 ps (+11.9) | +11.7 ps (+12.6) | +13.5 ps (+13.5) |
+| Hold from `scan_en` into `apb_pclk` at FF, shift and flow (`scan-en-hold`) | +28.6 ps, 94 endpoints | +156.9 ps, 94 endpoints | +85.1 ps, 94 endpoints |
+| Shift setup at SS | +5,388.1 ps | +3,856.5 ps | +4,057.5 ps |
+| Power at TT (sign-off's workload; f60: steady window) | 62.19 mW (61.95) | 70.23 mW (70.16) | 63.98 mW (63.99), macros 31.55 mW against the goal of 34.0 |
+| Static IR drop, worst rail | 2.67% (2.67%) | 1.88% (1.84%) | 1.05% (1.08%) |
+| Cells after synthesis, placed | 53,467; 62,330 | 55,488; 64,421 | 56,083; 66,627 |
+| Vt mix (own check): SLVT, RVT | 2.1%, 89.0% | 3.0%, 85.5% | 1.9%, 89.9% |
+| Mutants caught (sign-off's draw) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| SRAM clock pins ahead of the register mean at FF (own clock report) | 55.1 to 90.9 ps | 57.4 to 94.8 ps | 55.4 to 79.1 ps |
+| Hand-off LEF | equal to release 1.2's, 0 differences | equal to release 1.2's, 0 differences | equal to `v1.2-f60.1`'s but for its header |
+
+Closed:
+
+- The cut write: the APB side's unit testbench sweeps `apb_presetn` over the 40 `clk` cycles from
+  a CTRL access's setup cycle for 0x5, 0x0 and 0x2, and requires the command pulse and the
+  sat_pause write together or neither; it fails on the RTL without the mend (run 228) and passes
+  at 8 of 8 seeds with it (run 229). CI runs it (`make unit-tests`).
+- The `scan_en` hold: timed in both modes in which `scan_en` is free; `make scan-en-hold` fails
+  with the constraints before the mend (0 endpoints timed, run 239) and passes on every part's
+  final layout; sign-off's slack check passes in both modes at every corner.
+- Layouts, each from scratch: `lmm_stepper` now takes the grade's tree hooks (spare clusters
+  before the tree, a root buffer at the `clk` port); its `[frozen]` check holds release 1.2's
+  outline, pins and pin order. On `lmm_stepper_f60` routing obstructions keep the block's wires
+  out of the notch pins' open approaches, which the hand-off LEF's own check holds (run 248).
+- Hand-off views rebuilt (`make handoff`, `make handoff-1067`, `make handoff-f60`), the
+  derivative's committed in `views/lmm_stepper_f60`; integration notes section 13 gives what
+  changes for the integrator, the new clock arrivals among them.
+- One command: run 261, `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit 695889d
+  beside the lock, with empty build and home folders, rebuilt release 1.2 to ef0d3d9345fb and the
+  same final DEF (32e3c34d5316), gave SIGNOFF PASS with 30 checks (lock 3 of 3, record 18 of 18)
+  and passed every own check, the LEF against release 1.2's among them, in 71 min 39 s. Run 257
+  rebuilt all three layouts in a clean clone of 4f294e5 to the same final DEFs.
+- Continuous integration: `.ci/run` passes 17 of 17 steps from a clean clone with an empty home
+  folder, on commit 4f294e5 in 16 min 8 s (run 254) and on commit 695889d, the design files of
+  the three releases, in 20 min 52 s (run 262).
+- The releases' ECO scripts (release 1.1's functional ECO, release 1.2's metal-only ECO) stay in
+  `flow/`, outside this build and CI; they run at commits 93fd601 (`make func-vt`) and 8ecbac8
+  (`make metal-eco`), which `make release-1.1` and `make release-1.2` extract and run.
+
+Open, with reasons:
+
+- INFO REVISION reads `0x12` in all three releases, as in release 1.2: the mends add no feature,
+  and the top-level bench and its cases hold INFO, so a host cannot tell release 1.2.1 from
+  release 1.2 by INFO.
+- `lmm_stepper_f60`: the eight state macros' pins stand 55.4 to 61.4 ps ahead of the register mean
+  at FF, over the 50 ps floor and under the 75 ps aim (specification, section 12), as in
+  `v1.2-f60.1`. Loading gate 3's clock input has sign-off's worst slew at TT and FF, 180.4 ps at
+  FF against the 320 ps limit (run 251; `v1.2-f60.1`: 188.2 ps); no project check holds a gate's
+  clock input slew.
+- Mutant survivor 0 of the derivative's draw (`lmm_regs.sv` line 297, `window_busy` held set)
+  survives again (29 of 30, run 251) and stays unproven; `make mutant-proofs-f60` was not rerun.
+  The 40-forward parts' draws catch 30 of 30.
+- A window read whose `ld_done` comes in the first cycle of the handshake reset still loads LD_DATA
+  while its acknowledge is dropped; LD_DATA is that access's only effect, so it acts whole, and the
+  term was left as it is (record, section 1).
+- Release 1.2's and the grade's LEFs keep the notch obstruction strip (run 165); the new layouts'
+  LEFs equal them.
+- Macro power, IR and timing through the macros rest on typical-only views (estimates); DRC is
+  sampled by windows (one draw in each whole run).
+- The one-command rebuild from nothing was run for `lmm_stepper` alone: `make signoff` in a clean
+  clone (run 261, below). `make signoff-1067` and `make signoff-f60` were not run from nothing for
+  these releases; their layouts were rebuilt in a clean clone to the same final DEFs (run 257), and
+  each part's whole sign-off ran in the project's folder.
+
 ## Power revision lmm_stepper_f60, tag v1.2-f60.1
 
-<img src="doc/layout_f60.png" width="560" alt="Layout of the power revision of lmm_stepper_f60: L die, four 256x256 loading macros along the north edge of the west arm, eight state macros in one row in the south-east arm, spare-cell clusters marked">
+The revision's layout picture is `doc/layout_f60.png` at tag `v1.2-f60.1`; the file in this tree shows release f60.2.
 
 The power revision of `lmm_stepper_f60` gates each of its 20 SRAM clock pins to the cycles that
 access its port (specification, section 12). A kit clock gate `ICGx2_ASAP7_75t_SL`, test enable
@@ -167,7 +258,7 @@ Open for the derivative, and weaknesses found:
 
 ## Speed grade lmm_stepper_1067
 
-<img src="doc/layout_1067.png" width="520" alt="Signed-off layout of lmm_stepper_1067: the same L die, macros and pins, spare-cell clusters marked">
+The grade's layout picture of `v1.2-1067` is `doc/layout_1067.png` at that tag; the file in this tree shows release 1.2.1-1067.
 
 `lmm_stepper_1067` is release 1.2's function at 1,066.7 MHz (937.5 ps), the DFI clock of
 LPDDR5X-8533 channels, on the 937.5 MHz part's outline, pins and pin order, so that it takes that
@@ -233,7 +324,7 @@ Open for the grade, and weaknesses found:
 
 ## Release 1.2, the 937.5 MHz part
 
-<img src="doc/layout.png" width="520" alt="Signed-off layout: L die, four loading macros in the north-west, five state macros in the south-east arm">
+The release's layout picture is `doc/layout.png` at tag `v1.2`; the file in this tree shows release 1.2.1.
 
 Release 1.2 of the block, the 937.5 MHz part, is commit 8ecbac8, tag `v1.2` (release notes in `doc/release_notes.rst`,
 integration notes in `doc/handoff.rst`). Release 1.2 adds CTRL bit 2, `sat_pause` (a clamp
@@ -493,7 +584,7 @@ Every target runs from the repository root and writes to `build/`.
 | `make power-whole-f60`, `make f60-report-sram-gate-timing` | sign-off's power over the whole workload, from a copy of the configuration without the steady window; the SRAM clock gates' enable slacks, setup at SS and hold at FF |
 | `make signoff-f60` | the derivative from its committed files: `v1.2-f60` rebuilt by `make release-f60`, synthesis, layout through the Vt recovery and GDS, the final DEF's digest, the hand-off views, the whole sign-off (`SIGNOFF_ARGS=--record` or `--release`) and `make checks-f60` |
 | `signoff run signoff/lmm_stepper_f60.toml -j 4` | the derivative's whole sign-off on its `f60_vt` layout (needs `make handoff-f60` first, for `rebuilt`) |
-| `make checks-f60` | the own checks of the derivative's final layout: layout reports, clock paths, power split, spare clusters, final layout check, LEF reach, scan flush, reset check |
+| `make checks-f60` | the own checks of the derivative's final layout: layout reports, clock paths, the SRAM gates' enables, the hold from `scan_en` into `apb_pclk`, power split, spare clusters, final layout check, LEF reach, scan flush, SRAM clock edges, reset check |
 | `make handoff-f60`, `make views-f60`, `make lef-reach-f60` | the derivative's views in `build/handoff_f60/`; its LEF, models and SDC copied into `views/lmm_stepper_f60`; the LEF's 235 pins routed from a small top |
 | `make f60-report-clock-report` | the clock report of the derivative's final layout, one session a corner: insertion delay, skew and the SRAM clock pins' advance at SS and FF (at least 50 ps at FF), the SRAM clock pins' rise slew at TT (at most 60 ps) |
 | `make f60-report-clock-paths`, `make grt-f60`, `make congestion-picture-f60` | the tree's path to each SRAM clock pin and its early nodes; the derivative to global route; the loading channels' congestion picture |
@@ -501,20 +592,19 @@ Every target runs from the repository root and writes to `build/`.
 | `make scan-mode-f60`, `make mutant-proofs-f60`, `make mutant-short-reset-f60` | the bench's `scan_mode` run with the macro pins watched (`F60_SCAN_MODE_NETLIST=synth` or `final` for a netlist); eqcheck in mode reset of the surviving mutants; the directed APB reset run on a mutated copy |
 | `make signoff-1067` | the grade: release 1.2 rebuilt from its commit and checked by digest, the grade's synthesis and layout from scratch, its hand-off views, its whole sign-off and `make checks-1067` |
 | `make synth-1067`, `make vt-1067` | the grade's synthesis at 937.5 ps; its layout from the floorplan through the spare clusters, the tree, the route, the ECO and the Vt recovery (variants `g1067`, `g1067_eco`, `g1067_vt`); `make route-1067`, `make final-1067` and `make eco-1067` stop earlier |
-| `make release-1.2`, `make release-1.2-lef` | release 1.2's layout from its commit (after releases 1.0 and 1.1), checked by digest; its hand-off LEF made in its own tree |
+| `make release-1.2`, `make release-1.2-lef` | release 1.2's layout from its commit (after releases 1.0 and 1.1), checked by digest, the start of the 40-forward parts' `[frozen]` checks; its hand-off LEF made in its own tree |
 | `make handoff-1067`, `make lef-compare-1067` | the grade's views in `build/handoff_1067/`; its LEF against release 1.2's |
 | `make checks-1067`, `make grade-1067-TARGET` | the own checks of the grade's layout after its sign-off; one own check (`check-final`, `layout-reports`, `spare-report`, ...) on the grade's layout |
-| `make signoff` | releases 1.0 and 1.1 rebuilt from their commits and checked by digest, the metal-only ECO on release 1.1, the hand-off views, the whole sign-off, the own layout checks, the spare report, the GDS and LEF comparisons with release 1.1 |
-| `make release-1.1`, `make metal-eco` | release 1.1's layout from its commit (after release 1.0's); the metal-only ECO on it in three stages (the signed-off layout) |
-| `make gds-compare`, `make lef-compare LEF_A=...`, `make release-1.1-lef` | release 1.1's GDS against the signed-off one layer by layer; two hand-off LEFs; release 1.1's hand-off LEF made in its own tree |
-| `make release-1.0`, `make func-eco`, `make func-vt` | release 1.0's layout from its commit; the functional ECO on it; the Vt recovery of the ECO's cells (release 1.1's chain) |
-| `make reference` | the RTL through the whole flow from scratch in a folder of its own, for comparison with the ECO |
+| `make signoff` | the 937.5 MHz part: release 1.2 rebuilt from its commit and checked by digest, synthesis and layout from scratch, the hand-off views, the whole sign-off (`SIGNOFF_ARGS=--record` or `--release`), the own layout checks, the spare report and the LEF against release 1.2's |
+| `make release-1.1`, `make release-1.0` | release 1.1's and release 1.0's layouts from their commits, checked by digest; release 1.1's functional ECO (`make func-vt`) and release 1.2's metal-only ECO (`make metal-eco`) run in their own commits, 93fd601 and 8ecbac8, whose scripts stay in `flow/` outside this build |
+| `make gds-compare`, `make lef-compare LEF_A=...`, `make release-1.1-lef` | two GDS files layer by layer; two hand-off LEFs (`LEF_ALLOW=OBS` prints obstruction differences as allowed); release 1.1's hand-off LEF made in its own tree |
+| `make scan-en-hold`, `make grade-1067-scan-en-hold`, `make f60-report-scan-en-hold` | hold from `scan_en` into the `apb_pclk` scan flops and clock gates at FF in the shift and flow modes, on each part's final layout |
 | `make spare-report` | the spare-cell report of the signed-off DEF (`SPARE_DEF=...` for another) |
 | `make layout-picture-final` | `doc/layout.png` from the signed-off DEF, spare cells marked |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the signed-off layout in `build/handoff/` |
 | `make function` | sign-off's bench, coverage and mutant checks |
 | `make synth` and `make synth-trials` | synthesis at K = 4, and the trial syntheses at K = 2, 3 and 4 |
-| `make place`, `make final`, `make eco`, `make vt` | the layout flow from scratch to placement, to the routed GDS, the timing ECO on the routed database, and the Vt recovery after it (release 1.0's chain) |
+| `make place`, `make final`, `make eco`, `make vt` | the 937.5 MHz part's layout from scratch to placement, to the routed GDS, the timing ECO on the routed database, and the Vt recovery after it, whose final database is the signed-off layout (variants `base`, `eco`, `vt` in `build/flow`) |
 | `make layout-reports` | Vt mix, clock gating, clock tree and hold cells of the signed-off layout |
 | `make check-final`, `make power-split` | the layout check on the signed-off DEF, and the sign-off's power split by part |
 | `make scan-flush SCAN_STAGE=6_final` | the scan flush test on the signed-off netlist |
@@ -522,7 +612,8 @@ Every target runs from the repository root and writes to `build/`.
 | `make bench-netlist` | every run of the top-level bench on the synthesized netlist (`BENCH_NETLIST=...` for another), from five start states of the flops |
 
 `make test` runs these steps and prints a line for each: the C model's tests, the comparison of
-the generated drift-weight table, the unit testbenches, sign-off's lock, design, bench, coverage
+the generated drift-weight table, the unit testbenches (the APB side's among them, with the cut
+CTRL write swept over 40 `clk` cycles), sign-off's lock, design, bench, coverage
 and mutant checks, synthesis, equivalence of the synthesized netlist, the flow to placement with
 the layout check, equivalence of the placed netlist, sign-off's early checks on the placed DEF,
 and the four-state reset check; then for the derivative its function checks, the scan mode run
@@ -604,6 +695,13 @@ unchanged. The clock tree puts each SRAM clock pin on its own tap buffer. The co
 insertion delay is 382.6 ps at SS and 220.5 ps at FF, with 24.8 ps of skew (run 42; run 30: 381.9 ps, 220.7 ps and 25.0 ps).
 
 ## 7. Releases
+
+Releases 1.2.1 (`lmm_stepper`, tag `v1.2.1`), 1.2.1-1067 (`lmm_stepper_1067`, tag
+`v1.2.1-1067`) and f60.2 (`lmm_stepper_f60`, tag `v1.2-f60.2`) are the three parts laid out
+anew from one RTL and one constraint file: the register file's write-accept term qualified by
+the handshake reset, and `scan_en`'s hold into the `apb_pclk` registers timed. Each keeps its
+predecessor's outline, pins and pin order and INFO value. The section "Release 1.2.1 of the three
+parts" above gives their runs.
 
 The power revision of `lmm_stepper_f60` is tag `v1.2-f60.1`: `v1.2-f60` with each SRAM clock
 pin gated to its accesses and the loading selects kept at the macros. Run 200 made its layout,
@@ -728,6 +826,10 @@ has 55,991 cells (16,470 registers) and 22,299.2 um2 of cells and macros in the 
 report (`make synth-f60`). With its scan flops and twelve macros it takes 23,710.0 um2, which
 the sizing rule at 54% turns into the outline 346.68 x 173.34 um (53.9% of the 43,951.6 um2
 L core), the outline frozen in `flow/config_f60.mk` from the trial netlist (run 91).
+
+Release 1.2.1 lifts the freeze of all three parts for one change, named by a failing test (run
+228): the register file's write-accept term is qualified by the handshake reset
+(`rtl/lmm_regs.sv`). The RTL is frozen again at commit a2a841a.
 
 The power revision of `lmm_stepper_f60` lifts the freeze for two changes, both named by a report
 or a review: the SRAM clock gates (run 172's power report; commits 74ed133 and 2b5eb50, the gate
