@@ -8,7 +8,7 @@ registers was timed in no mode. This record gives the runs that mend both and la
 (releases 1.2.1, 1.2.1-1067 and f60.2). Every run is on 2026-12-26, in the project's folder,
 from commit ``b04f9d7`` onwards, with 8 threads for layouts and 4 for sign-off and own checks.
 Times are wall-clock seconds; digests are sha256, first 12 digits. The run table numbers the
-runs 228 to 262.
+runs 228 to 263.
 
 1. The register file's write-accept term
 ----------------------------------------
@@ -242,5 +242,11 @@ ended: release 1.2 rebuilt from its commit (``ef0d3d9345fb``), synthesis and lay
 record 18 of 18, setup +36.6 ps, hold +11.5 ps), then the own checks, each passing: power split,
 layout check, layout reports, utilization, four-state reset check, ``scan_en`` hold (+28.6 ps),
 scan flush (8 chains), spare report, release 1.2's LEF made in its tree and the LEF comparison (0
-differences); 4,299 s in all. ``make signoff-1067`` and ``make signoff-f60`` were not run from
-nothing for these releases.
+differences); 4,299 s in all.
+
+Run 263 is ``make signoff-1067 SIGNOFF_ARGS=--release`` in a clean clone of commit ``07486c0``
+in the same way, after run 261: release 1.2 rebuilt, the grade's synthesis and layout (final DEF
+``0417ee9863e9``, the same as run 233), its views, SIGNOFF PASS with 30 checks (lock 3 of 3,
+record 18 of 18), then ``make checks-1067``, each passing (the ``scan_en`` hold +156.9 ps and the
+LEF against release 1.2's, 0 differences, among them); 4569 s in all. ``make signoff-f60`` was
+not run from nothing for release f60.2.

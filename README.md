@@ -70,7 +70,11 @@ Closed:
   beside the lock, with empty build and home folders, rebuilt release 1.2 to ef0d3d9345fb and the
   same final DEF (32e3c34d5316), gave SIGNOFF PASS with 30 checks (lock 3 of 3, record 18 of 18)
   and passed every own check, the LEF against release 1.2's among them, in 71 min 39 s. Run 257
-  rebuilt all three layouts in a clean clone of 4f294e5 to the same final DEFs.
+  rebuilt all three layouts in a clean clone of 4f294e5 to the same final DEFs. Run 263, `make
+  signoff-1067 SIGNOFF_ARGS=--release` in a clean clone of commit 07486c0 beside the lock, with
+  empty build and home folders, rebuilt release 1.2 and the grade's same final DEF (0417ee9863e9),
+  gave SIGNOFF PASS with 30 checks (lock 3 of 3, record 18 of 18) and passed every own check of
+  `make checks-1067`, in 76 min 9 s.
 - Continuous integration: `.ci/run` passes 17 of 17 steps from a clean clone with an empty home
   folder, on commit 4f294e5 in 16 min 8 s (run 254) and on commit 695889d, the design files of
   the three releases, in 20 min 52 s (run 262).
@@ -98,10 +102,10 @@ Open, with reasons:
   LEFs equal them.
 - Macro power, IR and timing through the macros rest on typical-only views (estimates); DRC is
   sampled by windows (one draw in each whole run).
-- The one-command rebuild from nothing was run for `lmm_stepper` alone: `make signoff` in a clean
-  clone (run 261, below). `make signoff-1067` and `make signoff-f60` were not run from nothing for
-  these releases; their layouts were rebuilt in a clean clone to the same final DEFs (run 257), and
-  each part's whole sign-off ran in the project's folder.
+- The one-command rebuild from nothing was run for `lmm_stepper` and `lmm_stepper_1067` (runs 261
+  and 263). `make signoff-f60` was not run from nothing for release f60.2; its layout was rebuilt
+  in a clean clone to the same final DEF (run 257), and its whole sign-off ran in the project's
+  folder (run 258).
 
 ## Power revision lmm_stepper_f60, tag v1.2-f60.1
 
